@@ -1,0 +1,286 @@
+Protocol models
+===============
+
+The ordering controller keeps the frames to one destination in order while
+their path moves from one VC to another. Two Murphi models check that flush
+protocol before the controller's RTL is written. The first model holds the
+messages (frames, installs, invalidates, flush requests and responses with
+their generation, timeouts, holds, releases and drops), and a message that
+arrives in a state that does not expect it is an error. The second model holds
+the lookup and decision pipeline cycle by cycle, with its tables and only the
+stalls and bypasses that the plan states. Both are checked by rumur at the
+smallest size at which requests collide.
+
+Running the models
+------------------
+
+You run both models with ``make model``, or with
+``make -f model/model.mk model`` from the top of the repository. The target
+generates each verifier, compiles it with ``-O2 -mcx16``, runs it with a limit
+of 300 s and prints ``PASS`` or the counterexample trace. A run that does not
+finish within the limit fails.
+
+``make model-faults`` turns each rule under test off alone and requires the
+verifier to find the counterexample that the rule removes. Each model names
+these rules as constants near its top, and ``true`` is the adopted rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``MODEL_BUILD``
+     - ``build/model``
+     - generated C, verifiers and logs
+   * - ``MODEL_THREADS``
+     - 2
+     - threads of each verifier
+   * - ``MODEL_TIME_LIMIT``
+     - 300
+     - seconds before a run counts as failed
+
+Message model
+-------------
+
+``model/flush_messages.m`` decides a frame in one step, so lookup and decision
+are atomic here. Keys A and B are MAC keys that share one LE-ARP slot, so an
+install of one evicts the other and starts a fallback flush for it. The host
+sends table writes with a tag and waits for the reply, may send one more
+write while a write is outstanding, answers every flush request, and may
+repeat one old flush response. Control packets travel over channels one
+message deep in each direction, and each uplink takes the head of its egress
+order FIFO whenever it likes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - flush entries
+     - 2, generation of 2 bits
+   * - keys and VCs
+     - A and B in one LE-ARP slot, VCs BUS and VC2 on uplink 0, VC1 on uplink 1
+   * - uplinks
+     - 2, each with an egress order FIFO of 4
+   * - frames
+     - 3, to A or B in any order
+   * - table writes
+     - 2 (install or invalidate), one of them may arrive while the other is outstanding
+   * - descriptors
+     - 2
+   * - timeouts and repeated responses
+     - 1 each
+
+Pipeline model
+--------------
+
+``model/flush_pipeline.m`` advances the whole block by one clock cycle per
+rule. Frames to K are IPv4 frames to destination K with DMAC M, and frames to
+M are other frames to DMAC M. M's path is its LE-ARP slot (VC_M on uplink 1),
+K's path is its shortcut slot (VC_K on uplink 0), and BUS is on uplink 0. The
+model starts from every combination of the two slots being absent, live, or
+live with path-new set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle (relative)
+     - Step in the model
+   * - odd
+     - the head of the request queue enters the read stage, so reads fall in even cycles
+   * - read + 1
+     - data captured
+   * - read + 2
+     - way compare and path choice, with written values and the token's queued write bypassed
+   * - read + 3
+     - decision: flush table match, hold, switch, forward or drop, markers, queue tail
+   * - same cycle
+     - release of any entry whose conditions hold, after the decision of that cycle joined
+   * - odd
+     - write slot: path-new clears first, then the token's write
+
+The model holds these tables: the LE-ARP and shortcut slots with valid,
+path-new and the new replaced bit, the queued path-new clears and token write,
+the flush table (valid, generation, key, VC or VC pending, markers out,
+response and timeout flags, clear written, reads still before the decision,
+fallback and re-arm), the hold queues with one shared pool of 2 descriptors,
+two egress order FIFOs of 5 with forwarded frames, markers and release
+tokens, two header processors of two frames each that output or write their
+frames in decision order, and the control unit's holding register. A held
+frame is written by its header processor before its descriptor is complete.
+The stalls are the decision stage waiting for a free flush entry, a release
+waiting for its path-new clear and earlier reads, an egress FIFO waiting for
+its header processor, and a release token waiting for a complete frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - flush entries
+     - 2
+   * - destinations
+     - K and M
+   * - frames
+     - 3, dispatched to the two header processors in turn
+   * - table writes
+     - 1 (install or invalidate of M or K)
+   * - timeouts
+     - 1
+   * - ready of each uplink
+     - free in every cycle
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Model
+     - Check
+   * - order
+     - both
+     - frames to one destination leave in arrival order, and dropped frames may be missing
+   * - ownership
+     - both
+     - one valid flush entry per key
+   * - ownership
+     - pipeline
+     - frames to K are held under one key at a time, and frames to M only under M
+   * - data
+     - both
+     - no frame leaves on the path that a fallback flush removed once that flush's request has gone out, until a new install of its key, and held frames are never released without a VC
+   * - data
+     - pipeline
+     - a frame to M never leaves on K's shortcut, and a held frame leaves only when complete
+   * - messages
+     - both
+     - a marker reaches the output only for an entry that waits for it
+   * - messages
+     - message
+     - a flush response with the current generation never arrives before its request, and the host never receives a reply it does not wait for or a request twice
+   * - switches
+     - pipeline
+     - a key switches again only after a new install of it
+   * - deadlock
+     - both
+     - from every reachable state the block can drain (a liveness property)
+
+Cover properties confirm that the runs reach a parked install, a BUSY reply,
+a re-armed entry, a filled fallback entry, a release by timeout, a frame to K
+held under M, a release that waits for earlier reads, and both entries in use.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (2 threads)
+     - Result
+   * - flush_messages
+     - 2,154,322
+     - 7,135,218
+     - 67 s
+     - no error
+   * - flush_pipeline
+     - 493,611
+     - 4,341,988
+     - 42 to 134 s
+     - no error
+
+The pipeline model's time depends on the load of the machine. With 4 frames
+the message model needed 317 s for 9.5 million states, so it was cut down to 3
+frames and one-deep channels.
+
+Counterexamples and the rules that remove them
+----------------------------------------------
+
+Each counterexample below came from the model with the rule turned off, and
+``make model-faults`` finds it again. The rules marked new are not in the plan
+and must be added to the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Counterexample without it
+   * - markers before the request (design review R3)
+     - A frame to B waits on stalled uplink 0. B is installed on VC1 and the next frame to B switches. Without markers the request goes out at once, the response releases the held frame on uplink 1, and it leaves before the older frame.
+   * - new: the flush timeout starts when the request has gone out
+     - Two frames to A are forwarded on BUS and the second waits on stalled uplink 0. A is installed on VC1, the next frame to A switches, and its marker on uplink 1 leaves. A timeout counted from allocation releases the held frame on uplink 1 before the marker on uplink 0 is out, and it overtakes the waiting frame.
+   * - generation check on responses (design review R7)
+     - An entry is released by timeout and reallocated with the next generation for a new switch of A. The host's answer to the first request then arrives. Matched by entry number alone it releases the new switch while its old-path frame still waits on the other uplink.
+   * - new: a frame on a resolved shortcut does not match MAC-key entries
+     - K is on its resolved shortcut and M switches to a new LE-ARP VC. A frame to K matches M's entry by its DMAC and is held on VC_M. M's response releases it, the next frame to K is forwarded on VC_K (uplink 0), and it leaves while the held frame still waits on uplink 1.
+   * - new: a shortcut installed over a resolved shortcut of the same key is marked replaced, and a replaced shortcut does not match MAC-key entries
+     - K is on its resolved shortcut and M is switching. The host installs K again, which sets path-new. The next frame to K has a shortcut with path-new set, so the rule for IPv4 and DMAC matching puts it into M's queue on VC_M, and it leaves before the previous frame to K that waits on uplink 0.
+   * - new: a frame on a shortcut does not join a MAC-key entry whose VC is pending
+     - M's LE-ARP entry is invalidated, which starts a fallback flush for M with the VC pending, and K has a new shortcut with path-new set. A frame to K joins M's entry by its DMAC and fills the pending VC from its own lookup, VC_K. The next frame to M is held there and leaves on K's shortcut.
+   * - held frames are store-and-forward (design review R8)
+     - The shortcut of K is invalidated, and the next frame to K is held under the fallback entry. The response releases the queue while the header processor is still writing the frame, and the release token reads it before it is complete.
+   * - the token's queued write is bypassed to later reads (design review R5)
+     - The shortcut of K is invalidated. The frame right behind the token reads the shortcut before the token's write, joins the fallback entry, fills its VC with VC_K, and leaves on VC_K after the fallback flush request.
+   * - at least three flush entries
+     - With one entry, K switches and an invalidate of M follows close behind. The invalidate was read before K's path-new clear was written and needs an entry for its fallback flush, so the decision stage stalls. K's entry waits for that read to pass the decision stage, and neither can move.
+
+The last case cannot occur in the 24-entry table. An entry waits only for the
+reads that were in flight when its clear was written. Reads come at most every
+second cycle, so no more than two entries can wait for a stalled decision,
+and the others release normally.
+
+Choices made in the models
+--------------------------
+
+These points are open in the plan, and the models fix them as follows. The
+specification must state them.
+
+- A marker counts as out when it reaches the head of its egress order FIFO,
+  that is, when every frame before it on that uplink has been transferred.
+- The flush timeout counts from the cycle the request is sent. A re-armed
+  entry counts again from its new request.
+- The host may retire a path only when the fallback flush request (VC pending)
+  for its key has arrived, because held frames still leave on the old VC up to
+  that point. Frames held by a re-armed entry before its release leave on the
+  entry's old VC.
+- A frame that fills a pending VC takes the VC of its own path, so a frame to
+  an IPv4 destination fills an IPv4-key entry with its LE-ARP or BUS VC.
+- The shortcut entry gets a replaced bit from its spare bits. An install over
+  a resolved entry of the same IPv4 key sets it, and the path-new clear clears
+  both bits with one masked write.
+- A held frame leaves on the VC stored in its entry, so the VC table is read
+  only for the switching frame.
+
+Two adopted rules never changed a result. Without parking an install for a key
+under flush, both models still pass, because the flush entry keeps its own VC
+and the key switches again after the release. Without the release condition
+on the path-new clear and the earlier reads, the pipeline model also passes,
+because the fastest flush round trip is longer than the three cycles between a
+read and its decision. Both rules stay, and the second one is what needs the
+three entries above.
+
+What the models leave out
+-------------------------
+
+- Flow counting. Without count write-backs a frame queues at most one write,
+  so the write slot never holds a backlog, and the rule that an install cancels
+  queued masked writes is not exercised. With count write-backs a frame can
+  queue two writes. A path-new clear from a read after an install must then not
+  be written before that install, or path-new stays set and the key switches
+  again.
+- VC table writes. A VC that is rewritten while frames use it can reorder
+  frames, and the host must not do that.
+- Frames of several words, hold-buffer cells and drops during a frame. A frame
+  is one step at the output, and a drop happens only for lack of a descriptor.
+- The full size. The models have 2 entries, 2 uplinks, 2 header processors and
+  2 destinations against 24 entries, 4 uplinks, 8 header processors and 1,280
+  cache entries. Generations never wrap within the budgets of the runs.
+- One BUS VC per destination. Frames to one destination from two ports whose
+  BUS VCs lie on different uplinks are not kept in order by any flush.
+- Register access, packet framing on the control stream, reset, and the hold
+  limit of the ECO.

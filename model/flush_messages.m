@@ -1,0 +1,818 @@
+-- Flush protocol messages
+
+-- Keys A and B are MAC keys that share one LE-ARP slot, so an install of
+-- one evicts the other. A frame is looked up and decided in one step.
+
+const
+  ENTRIES: 2;
+  UPLINKS: 2;
+  FRAMES: 3;
+  WRITES: 2;
+  EXTRA_WRITES: 1;
+  STALE_RESPONSES: 1;
+  TIMEOUTS: 1;
+  DESCRIPTORS: 2;
+  LOOKUP_DEPTH: 2;
+  FIFO_DEPTH: 4;
+  CHANNEL_DEPTH: 1;
+
+  -- Rules under test (true is the adopted rule)
+  TIMEOUT_AFTER_REQUEST: true;
+  GENERATION_CHECK: true;
+  PARK_INSTALL: true;
+  MARKERS_BEFORE_REQUEST: true;
+
+type
+  EntryId: 0..ENTRIES-1;
+  Uplink: 0..UPLINKS-1;
+  FrameId: 0..FRAMES-1;
+  FrameCount: 0..FRAMES;
+  Gen: 0..3;
+  Tag: 0..1;
+  Key: enum { KEY_A, KEY_B };
+  Vc: enum { BUS, VC1, VC2 };
+  Op: enum { INSTALL, INVALIDATE };
+  Phase: enum { MARKING, REQUESTED };
+  ItemKind: enum { FRAME_ITEM, TOKEN_ITEM };
+  FifoKind: enum { FORWARDED, MARKER, RELEASE };
+  InKind: enum { TABLE_WRITE, FLUSH_RESPONSE };
+  OutKind: enum { ACK, FLUSH_REQUEST };
+  Status: enum { OK, BUSY };
+  WriteState: enum { NO_WRITE, WAITING, IN_FLIGHT, PARKED };
+
+  Token: record
+    op: Op;
+    key: Key;
+    vc: Vc;
+    tag: Tag;
+  end;
+
+  LookupItem: record
+    kind: ItemKind;
+    frame: FrameId;
+    token: Token;
+  end;
+
+  Queue: record
+    count: FrameCount;
+    frames: array [FrameId] of FrameId;
+  end;
+
+  FifoItem: record
+    kind: FifoKind;
+    frame: FrameId;
+    vc: Vc;
+    entry: EntryId;
+    gen: Gen;
+    released: Queue;
+  end;
+
+  Fifo: record
+    count: 0..FIFO_DEPTH;
+    items: array [0..FIFO_DEPTH-1] of FifoItem;
+  end;
+
+  FlushEntry: record
+    valid: boolean;
+    gen: Gen;
+    key: Key;
+    vc_pending: boolean;
+    vc: Vc;
+    phase: Phase;
+    markers: 0..UPLINKS;
+    responded: boolean;
+    timed_out: boolean;
+    fallback: boolean;
+    fallback_vc: Vc;
+    rearm: boolean;
+    rearm_vc: Vc;
+    queue: Queue;
+  end;
+
+  InMessage: record
+    kind: InKind;
+    token: Token;
+    entry: EntryId;
+    gen: Gen;
+  end;
+
+  OutMessage: record
+    kind: OutKind;
+    tag: Tag;
+    status: Status;
+    entry: EntryId;
+    gen: Gen;
+    key: Key;
+    vc_pending: boolean;
+  end;
+
+  HostRequest: record
+    open: boolean;
+    gen: Gen;
+    answered: boolean;
+    answered_gen: Gen;
+  end;
+
+var
+  -- LE-ARP slot shared by keys A and B
+  slot_valid: boolean;
+  slot_key: Key;
+  slot_vc: Vc;
+  slot_path_new: boolean;
+
+  flush: array [EntryId] of FlushEntry;
+  free_descriptors: 0..DESCRIPTORS;
+
+  lookup_count: 0..LOOKUP_DEPTH;
+  lookup: array [0..LOOKUP_DEPTH-1] of LookupItem;
+
+  fifo: array [Uplink] of Fifo;
+
+  -- control unit
+  write_state: WriteState;
+  write_token: Token;
+  ack_pending: boolean;
+  busy_pending: boolean;
+  busy_tag: Tag;
+
+  ctrl_in_count: 0..CHANNEL_DEPTH;
+  ctrl_in: array [0..CHANNEL_DEPTH-1] of InMessage;
+  ctrl_out_count: 0..CHANNEL_DEPTH;
+  ctrl_out: array [0..CHANNEL_DEPTH-1] of OutMessage;
+
+  -- host
+  host_writes_left: 0..WRITES;
+  host_extra_left: 0..EXTRA_WRITES;
+  host_stale_left: 0..STALE_RESPONSES;
+  host_open: array [Tag] of boolean;
+  host_request: array [EntryId] of HostRequest;
+
+  -- environment and observers
+  timeouts_left: 0..TIMEOUTS;
+  next_frame: FrameCount;
+  frame_key: array [FrameId] of Key;
+  last_sent: array [Key] of -1..FRAMES-1;
+  dead: array [Key] of boolean;
+  dead_vc: array [Key] of Vc;
+
+function uplink_of(vc: Vc): Uplink;
+begin
+  if vc = VC1 then
+    return 1;
+  end;
+  return 0;
+end;
+
+function next_gen(g: Gen): Gen;
+begin
+  if g = 3 then
+    return 0;
+  end;
+  return g + 1;
+end;
+
+function entry_of(k: Key): -1..ENTRIES-1;
+begin
+  for e: EntryId do
+    if flush[e].valid & flush[e].key = k then
+      return e;
+    end;
+  end;
+  return -1;
+end;
+
+function free_entry(): -1..ENTRIES-1;
+begin
+  for e: EntryId do
+    if !flush[e].valid then
+      return e;
+    end;
+  end;
+  return -1;
+end;
+
+function fifos_have_room(): boolean;
+begin
+  for u: Uplink do
+    if fifo[u].count >= FIFO_DEPTH - 1 then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+procedure fifo_push(u: Uplink; item: FifoItem);
+begin
+  assert fifo[u].count < FIFO_DEPTH "egress order FIFO overflow in the model";
+  fifo[u].items[fifo[u].count] := item;
+  fifo[u].count := fifo[u].count + 1;
+end;
+
+procedure fifo_pop(u: Uplink);
+begin
+  for i: 0..FIFO_DEPTH-2 do
+    if i + 1 < fifo[u].count then
+      fifo[u].items[i] := fifo[u].items[i + 1];
+    end;
+  end;
+  fifo[u].count := fifo[u].count - 1;
+  undefine fifo[u].items[fifo[u].count];
+end;
+
+procedure queue_append(var q: Queue; f: FrameId);
+begin
+  q.frames[q.count] := f;
+  q.count := q.count + 1;
+end;
+
+procedure queue_pop(var q: Queue);
+begin
+  for i: 0..FRAMES-2 do
+    if i + 1 < q.count then
+      q.frames[i] := q.frames[i + 1];
+    end;
+  end;
+  q.count := q.count - 1;
+  undefine q.frames[q.count];
+end;
+
+-- Put a marker into every egress order FIFO
+procedure put_markers(e: EntryId);
+var item: FifoItem;
+begin
+  undefine item;
+  item.kind := MARKER;
+  item.entry := e;
+  item.gen := flush[e].gen;
+  flush[e].markers := 0;
+  if MARKERS_BEFORE_REQUEST then
+    for u: Uplink do
+      fifo_push(u, item);
+    end;
+    flush[e].markers := UPLINKS;
+  end;
+  flush[e].phase := MARKING;
+  flush[e].responded := false;
+  flush[e].timed_out := false;
+end;
+
+-- Start a switch, or a fallback flush with the VC pending
+procedure allocate(e: EntryId; k: Key; pending: boolean; vc: Vc);
+begin
+  flush[e].valid := true;
+  flush[e].gen := next_gen(flush[e].gen);
+  flush[e].key := k;
+  flush[e].vc_pending := pending;
+  flush[e].fallback := pending;
+  if pending then
+    undefine flush[e].vc;
+    flush[e].fallback_vc := vc;
+  else
+    flush[e].vc := vc;
+    undefine flush[e].fallback_vc;
+  end;
+  flush[e].rearm := false;
+  undefine flush[e].rearm_vc;
+  flush[e].queue.count := 0;
+  put_markers(e);
+end;
+
+-- Fall back from the live path of key k, which used old_vc
+procedure fall_back(k: Key; old_vc: Vc);
+var e: -1..ENTRIES-1;
+begin
+  e := entry_of(k);
+  if e >= 0 then
+    flush[e].rearm := true;
+    flush[e].rearm_vc := old_vc;
+  else
+    e := free_entry();
+    allocate(e, k, true, old_vc);
+  end;
+end;
+
+procedure lookup_push(item: LookupItem);
+begin
+  lookup[lookup_count] := item;
+  lookup_count := lookup_count + 1;
+end;
+
+procedure lookup_pop();
+begin
+  for i: 0..LOOKUP_DEPTH-1 do
+    if i + 1 < lookup_count then
+      lookup[i] := lookup[i + 1];
+    end;
+  end;
+  lookup_count := lookup_count - 1;
+  undefine lookup[lookup_count];
+end;
+
+procedure in_push(m: InMessage);
+begin
+  ctrl_in[ctrl_in_count] := m;
+  ctrl_in_count := ctrl_in_count + 1;
+end;
+
+procedure in_pop();
+begin
+  for i: 0..CHANNEL_DEPTH-1 do
+    if i + 1 < ctrl_in_count then
+      ctrl_in[i] := ctrl_in[i + 1];
+    end;
+  end;
+  ctrl_in_count := ctrl_in_count - 1;
+  undefine ctrl_in[ctrl_in_count];
+end;
+
+procedure out_push(m: OutMessage);
+begin
+  ctrl_out[ctrl_out_count] := m;
+  ctrl_out_count := ctrl_out_count + 1;
+end;
+
+procedure out_pop();
+begin
+  for i: 0..CHANNEL_DEPTH-1 do
+    if i + 1 < ctrl_out_count then
+      ctrl_out[i] := ctrl_out[i + 1];
+    end;
+  end;
+  ctrl_out_count := ctrl_out_count - 1;
+  undefine ctrl_out[ctrl_out_count];
+end;
+
+-- Check a frame as it leaves the block
+procedure frame_leaves(f: FrameId; vc: Vc);
+var k: Key;
+begin
+  k := frame_key[f];
+  assert f > last_sent[k] "frames to one destination left out of arrival order";
+  assert !(dead[k] & dead_vc[k] = vc) "frame left on a path after the fallback flush request";
+  last_sent[k] := f;
+end;
+
+-- Apply a token at the decision stage, false when it must stall
+function apply_token(t: Token): boolean;
+var evicted: boolean;
+begin
+  if PARK_INSTALL & t.op = INSTALL & entry_of(t.key) >= 0 then
+    write_state := PARKED;
+    return true;
+  end;
+
+  -- Stall when a fallback flush needs an entry and none is free
+  evicted := slot_valid & (t.op = INSTALL -> slot_key != t.key) & (t.op = INVALIDATE -> slot_key = t.key);
+  if evicted & entry_of(slot_key) < 0 & (free_entry() < 0 | !fifos_have_room()) then
+    return false;
+  end;
+
+  if evicted then
+    fall_back(slot_key, slot_vc);
+  end;
+
+  if t.op = INSTALL then
+    slot_valid := true;
+    slot_key := t.key;
+    slot_vc := t.vc;
+    slot_path_new := true;
+    dead[t.key] := false;
+    undefine dead_vc[t.key];
+  elsif evicted then
+    slot_valid := false;
+    undefine slot_key;
+    undefine slot_vc;
+    undefine slot_path_new;
+  end;
+
+  write_state := NO_WRITE;
+  ack_pending := true;
+  return true;
+end;
+
+-- Release an entry's queue, then free or re-arm the entry
+procedure release(e: EntryId);
+var item: FifoItem;
+    k: Key;
+begin
+  k := flush[e].key;
+  if flush[e].queue.count > 0 then
+    assert !flush[e].vc_pending "release of held frames without a VC";
+    undefine item;
+    item.kind := RELEASE;
+    item.vc := flush[e].vc;
+    item.released := flush[e].queue;
+    fifo_push(uplink_of(flush[e].vc), item);
+  end;
+  undefine flush[e].queue.frames;
+  flush[e].queue.count := 0;
+
+  if flush[e].rearm then
+    flush[e].gen := next_gen(flush[e].gen);
+    flush[e].vc_pending := true;
+    undefine flush[e].vc;
+    flush[e].fallback := true;
+    flush[e].fallback_vc := flush[e].rearm_vc;
+    flush[e].rearm := false;
+    undefine flush[e].rearm_vc;
+    put_markers(e);
+  else
+    flush[e].valid := false;
+    undefine flush[e].key;
+    undefine flush[e].vc_pending;
+    undefine flush[e].vc;
+    undefine flush[e].phase;
+    undefine flush[e].markers;
+    undefine flush[e].responded;
+    undefine flush[e].timed_out;
+    undefine flush[e].fallback;
+    undefine flush[e].fallback_vc;
+    undefine flush[e].rearm;
+    undefine flush[e].rearm_vc;
+  end;
+
+  -- Replay a parked install for this key
+  if write_state = PARKED & write_token.key = k then
+    write_state := WAITING;
+  end;
+end;
+
+startstate
+begin
+  slot_valid := false;
+  undefine slot_key;
+  undefine slot_vc;
+  undefine slot_path_new;
+  for e: EntryId do
+    undefine flush[e];
+    flush[e].valid := false;
+    flush[e].gen := 0;
+    flush[e].queue.count := 0;
+  end;
+  free_descriptors := DESCRIPTORS;
+  lookup_count := 0;
+  undefine lookup;
+  for u: Uplink do
+    fifo[u].count := 0;
+    undefine fifo[u].items;
+  end;
+  write_state := NO_WRITE;
+  undefine write_token;
+  ack_pending := false;
+  busy_pending := false;
+  undefine busy_tag;
+  ctrl_in_count := 0;
+  undefine ctrl_in;
+  ctrl_out_count := 0;
+  undefine ctrl_out;
+  host_writes_left := WRITES;
+  host_extra_left := EXTRA_WRITES;
+  host_stale_left := STALE_RESPONSES;
+  for t: Tag do
+    host_open[t] := false;
+  end;
+  for e: EntryId do
+    host_request[e].open := false;
+    undefine host_request[e].gen;
+    host_request[e].answered := false;
+    undefine host_request[e].answered_gen;
+  end;
+  timeouts_left := TIMEOUTS;
+  next_frame := 0;
+  undefine frame_key;
+  for k: Key do
+    last_sent[k] := -1;
+    dead[k] := false;
+    undefine dead_vc[k];
+  end;
+end;
+
+-- Frames arrive in the lookup queue
+ruleset k: Key do
+  rule "frame arrives"
+    next_frame < FRAMES & lookup_count < LOOKUP_DEPTH
+  ==>
+  var item: LookupItem;
+  begin
+    frame_key[next_frame] := k;
+    undefine item;
+    item.kind := FRAME_ITEM;
+    item.frame := next_frame;
+    lookup_push(item);
+    next_frame := next_frame + 1;
+  end;
+end;
+
+-- Decide the frame at the head of the lookup queue
+rule "decide frame"
+  lookup_count > 0 & lookup[0].kind = FRAME_ITEM & fifos_have_room()
+==>
+var f: FrameId;
+    k: Key;
+    e: -1..ENTRIES-1;
+    vc: Vc;
+    path_new: boolean;
+    item: FifoItem;
+    stall: boolean;
+begin
+  f := lookup[0].frame;
+  k := frame_key[f];
+  e := entry_of(k);
+  stall := false;
+
+  if slot_valid & slot_key = k then
+    vc := slot_vc;
+    path_new := slot_path_new;
+  else
+    vc := BUS;
+    path_new := false;
+  end;
+
+  if e >= 0 then
+    -- Hold, filling a pending VC from this frame's own lookup
+    if free_descriptors > 0 then
+      if flush[e].vc_pending then
+        flush[e].vc_pending := false;
+        flush[e].vc := vc;
+      end;
+      free_descriptors := free_descriptors - 1;
+      queue_append(flush[e].queue, f);
+    end;
+  elsif path_new then
+    -- Switch, or drop without a descriptor
+    if free_descriptors > 0 then
+      e := free_entry();
+      if e < 0 then
+        stall := true;
+      else
+        allocate(e, k, false, vc);
+        slot_path_new := false;
+        free_descriptors := free_descriptors - 1;
+        queue_append(flush[e].queue, f);
+      end;
+    end;
+  else
+    undefine item;
+    item.kind := FORWARDED;
+    item.frame := f;
+    item.vc := vc;
+    fifo_push(uplink_of(vc), item);
+  end;
+
+  if !stall then
+    lookup_pop();
+  end;
+end;
+
+rule "decide token"
+  lookup_count > 0 & lookup[0].kind = TOKEN_ITEM
+==>
+begin
+  if apply_token(lookup[0].token) then
+    lookup_pop();
+  end;
+end;
+
+-- Egress: the head of an order FIFO leaves when its uplink takes it
+ruleset u: Uplink do
+  rule "egress"
+    fifo[u].count > 0
+  ==>
+  var e: EntryId;
+  begin
+    switch fifo[u].items[0].kind
+    case FORWARDED:
+      frame_leaves(fifo[u].items[0].frame, fifo[u].items[0].vc);
+      fifo_pop(u);
+    case MARKER:
+      e := fifo[u].items[0].entry;
+      if flush[e].valid & flush[e].gen = fifo[u].items[0].gen & flush[e].phase = MARKING then
+        flush[e].markers := flush[e].markers - 1;
+      else
+        -- Only a rule under test can leave a marker behind its entry
+        assert !(TIMEOUT_AFTER_REQUEST & GENERATION_CHECK & MARKERS_BEFORE_REQUEST)
+          "marker reached the output for an entry that does not wait for it";
+      end;
+      fifo_pop(u);
+    case RELEASE:
+      frame_leaves(fifo[u].items[0].released.frames[0], fifo[u].items[0].vc);
+      free_descriptors := free_descriptors + 1;
+      queue_pop(fifo[u].items[0].released);
+      if fifo[u].items[0].released.count = 0 then
+        fifo_pop(u);
+      end;
+    end;
+  end;
+end;
+
+-- Send the flush request once every marker has reached the output
+ruleset e: EntryId do
+  rule "send flush request"
+    flush[e].valid & flush[e].phase = MARKING & flush[e].markers = 0
+    & ctrl_out_count < CHANNEL_DEPTH & !ack_pending & !busy_pending
+  ==>
+  var m: OutMessage;
+  begin
+    undefine m;
+    m.kind := FLUSH_REQUEST;
+    m.entry := e;
+    m.gen := flush[e].gen;
+    m.key := flush[e].key;
+    m.vc_pending := flush[e].fallback;
+    out_push(m);
+    flush[e].phase := REQUESTED;
+    if flush[e].fallback then
+      dead[flush[e].key] := true;
+      dead_vc[flush[e].key] := flush[e].fallback_vc;
+    end;
+  end;
+end;
+
+-- Send replies ahead of requests
+rule "send reply"
+  (ack_pending | busy_pending) & ctrl_out_count < CHANNEL_DEPTH
+==>
+var m: OutMessage;
+begin
+  undefine m;
+  m.kind := ACK;
+  if busy_pending then
+    m.tag := busy_tag;
+    m.status := BUSY;
+    busy_pending := false;
+    undefine busy_tag;
+  else
+    m.tag := write_token.tag;
+    m.status := OK;
+    ack_pending := false;
+    undefine write_token;
+  end;
+  out_push(m);
+end;
+
+-- Control unit consumes ctrl_in, never blocked by a parked install
+rule "consume control packet"
+  ctrl_in_count > 0 & !busy_pending
+==>
+var m: InMessage;
+    e: EntryId;
+begin
+  m := ctrl_in[0];
+  if m.kind = TABLE_WRITE then
+    if write_state != NO_WRITE | ack_pending then
+      busy_pending := true;
+      busy_tag := m.token.tag;
+    else
+      write_state := WAITING;
+      write_token := m.token;
+    end;
+  else
+    e := m.entry;
+    if flush[e].valid & (flush[e].gen = m.gen | !GENERATION_CHECK) then
+      if GENERATION_CHECK then
+        assert flush[e].phase = REQUESTED "flush response before its request";
+      end;
+      flush[e].responded := true;
+    end;
+  end;
+  in_pop();
+end;
+
+rule "token enters lookup queue"
+  write_state = WAITING & lookup_count < LOOKUP_DEPTH
+==>
+var item: LookupItem;
+begin
+  undefine item;
+  item.kind := TOKEN_ITEM;
+  item.token := write_token;
+  lookup_push(item);
+  write_state := IN_FLIGHT;
+end;
+
+-- Release on a response or a timeout
+ruleset e: EntryId do
+  rule "release"
+    flush[e].valid & (flush[e].responded | flush[e].timed_out) & fifos_have_room()
+  ==>
+  begin
+    release(e);
+  end;
+
+  rule "timeout"
+    flush[e].valid & !flush[e].timed_out & timeouts_left > 0
+    & (flush[e].phase = REQUESTED | !TIMEOUT_AFTER_REQUEST)
+  ==>
+  begin
+    flush[e].timed_out := true;
+    timeouts_left := timeouts_left - 1;
+  end;
+end;
+
+-- Host
+ruleset t: Tag; op: Op; k: Key; vc: Vc do
+  rule "host sends table write"
+    !host_open[t] & ctrl_in_count < CHANNEL_DEPTH & host_writes_left > 0
+    & (op = INVALIDATE -> vc = BUS) & (op = INSTALL -> vc != BUS)
+    & (host_open[1 - t] -> host_extra_left > 0)
+  ==>
+  var m: InMessage;
+  begin
+    undefine m;
+    m.kind := TABLE_WRITE;
+    m.token.op := op;
+    m.token.key := k;
+    m.token.vc := vc;
+    m.token.tag := t;
+    in_push(m);
+    host_open[t] := true;
+    host_writes_left := host_writes_left - 1;
+    if host_open[1 - t] then
+      host_extra_left := host_extra_left - 1;
+    end;
+  end;
+end;
+
+ruleset e: EntryId do
+  rule "host answers flush request"
+    host_request[e].open & ctrl_in_count < CHANNEL_DEPTH
+  ==>
+  var m: InMessage;
+  begin
+    undefine m;
+    m.kind := FLUSH_RESPONSE;
+    m.entry := e;
+    m.gen := host_request[e].gen;
+    in_push(m);
+    host_request[e].open := false;
+    host_request[e].answered := true;
+    host_request[e].answered_gen := host_request[e].gen;
+    undefine host_request[e].gen;
+  end;
+
+  rule "host repeats an old flush response"
+    host_request[e].answered & host_stale_left > 0 & ctrl_in_count < CHANNEL_DEPTH
+  ==>
+  var m: InMessage;
+  begin
+    undefine m;
+    m.kind := FLUSH_RESPONSE;
+    m.entry := e;
+    m.gen := host_request[e].answered_gen;
+    in_push(m);
+    host_stale_left := host_stale_left - 1;
+  end;
+end;
+
+rule "host receives"
+  ctrl_out_count > 0
+==>
+var m: OutMessage;
+begin
+  m := ctrl_out[0];
+  if m.kind = ACK then
+    assert host_open[m.tag] "reply for a table write that is not open";
+    host_open[m.tag] := false;
+  else
+    if host_request[m.entry].open then
+      assert host_request[m.entry].gen != m.gen "repeated flush request";
+      host_request[m.entry].answered := true;
+      host_request[m.entry].answered_gen := host_request[m.entry].gen;
+    end;
+    host_request[m.entry].open := true;
+    host_request[m.entry].gen := m.gen;
+  end;
+  out_pop();
+end;
+
+-- Properties
+invariant "one flush entry per key"
+  forall e1: EntryId do forall e2: EntryId do
+    (e1 != e2 & flush[e1].valid & flush[e2].valid) -> flush[e1].key != flush[e2].key
+  end end;
+
+invariant "held frames belong to their entry's key"
+  forall e: EntryId do
+    flush[e].valid -> forall i: FrameId do
+      i < flush[e].queue.count -> frame_key[flush[e].queue.frames[i]] = flush[e].key
+    end
+  end;
+
+invariant "a pending VC has an empty queue"
+  forall e: EntryId do
+    (flush[e].valid & flush[e].vc_pending) -> flush[e].queue.count = 0
+  end;
+
+liveness "the block can drain"
+  lookup_count = 0 & write_state = NO_WRITE & !ack_pending & !busy_pending
+  & ctrl_out_count = 0 & ctrl_in_count = 0
+  & (forall u: Uplink do fifo[u].count = 0 end)
+  & (forall e: EntryId do !flush[e].valid end);
+
+cover "install parked" write_state = PARKED;
+cover "busy reply" busy_pending;
+cover "entry re-armed" exists e: EntryId do flush[e].valid & flush[e].rearm end;
+cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fallback & !flush[e].vc_pending end;
+cover "fallback request sent" exists k: Key do dead[k] end;
+cover "release by timeout" exists e: EntryId do flush[e].valid & flush[e].timed_out & flush[e].queue.count > 0 end;
+cover "two entries in use" forall e: EntryId do flush[e].valid end;
