@@ -7,7 +7,7 @@ module clock_gate (
   output logic gated_clock
 );
 
-  sg13g2_slgcp_1 cell (
+  sg13g2_slgcp_1 gate (
     .CLK(clock),
     .GATE(enable),
     .SCE(test_enable),
