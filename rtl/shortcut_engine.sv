@@ -1,7 +1,7 @@
 // Shortcut engine top level
 
 module shortcut_engine #(
-  parameter int HEADER_PROCESSORS = 8
+  parameter int HEADER_PROCESSORS = 4
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
