@@ -1,0 +1,1512 @@
+// Shortcut engine testbench
+
+module shortcut_engine_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Bench limits
+  localparam int MAX_CYCLES = 131072;
+  localparam int INPUT_BITS = 324;
+  localparam int OUTPUT_BITS = 452;
+  localparam int REPORT_LIMIT = 12;
+  localparam int PROGRESS_INTERVAL = 5000;
+  localparam int WATCHDOG_MARGIN = 1000;
+
+  // Timing rules from the specification
+  localparam int RESET_SETTLE_CYCLES = 3;
+  localparam int TABLE_CLEAR_CYCLES = 510;
+  localparam int FLUSH_ENTRIES = 24;
+
+  // Slack of the bench's own order and counter checks. Frames from two ports are ordered by the
+  // cycle of their lookup word, but only when mac_ready stayed high for PROMPT_CYCLES after it,
+  // because a word can wait in the ingress skid while its header processor is full.
+  localparam int ORDER_SLACK_CYCLES = 8;
+  localparam int PROMPT_CYCLES = 4;
+  localparam int VC_CHANGE_WINDOW = 32;
+  localparam int ORDER_HISTORY = 64;
+  localparam int COUNTER_LAG_CYCLES = 8;
+  localparam int COUNTER_RING = 64;
+  localparam int WARMUP_CYCLES = 100;
+
+  // Control opcodes
+  localparam bit [7:0] OPCODE_WRITE_REG = 8'h01;
+  localparam bit [7:0] OPCODE_READ_REG = 8'h02;
+  localparam bit [7:0] OPCODE_INSTALL_LEARP = 8'h10;
+  localparam bit [7:0] OPCODE_INSTALL_SHORTCUT = 8'h11;
+  localparam bit [7:0] OPCODE_WRITE_VC = 8'h12;
+  localparam bit [7:0] OPCODE_INVALIDATE = 8'h13;
+  localparam bit [7:0] OPCODE_FLUSH_RESPONSE = 8'h20;
+  localparam bit [7:0] OPCODE_ACK = 8'h81;
+  localparam bit [7:0] OPCODE_READ_DATA = 8'h82;
+  localparam bit [7:0] OPCODE_FLUSH_REQUEST = 8'h90;
+  localparam bit [7:0] OPCODE_FLOW_DETECTED = 8'h91;
+
+  // Reply status codes
+  localparam bit [7:0] STATUS_OK = 8'd0;
+  localparam bit [7:0] STATUS_BUSY = 8'd1;
+  localparam bit [7:0] STATUS_MALFORMED = 8'd2;
+
+  // Register values
+  localparam bit [31:0] ID_VALUE = 32'h5CE0_0001;
+  localparam bit [31:0] ORDER_CONFIG_RESET = 32'h0000_0010;
+  localparam bit [31:0] FLOW_CONFIG_RESET = 32'h0000_0008;
+
+  // Counters that the bench keeps itself, with the lowest and highest counts a read may return
+  localparam int COUNTERS = 15;
+  localparam int COUNTER_NONE = -1;
+  localparam int COUNTER_FRAMES_STARTED = 0;
+  localparam int COUNTER_SOP_WORDS = 4;
+  localparam int COUNTER_FRAMES_OUT = 8;
+  localparam int COUNTER_ERROR_FRAMES = 12;
+  localparam int COUNTER_FLUSH_REQUESTS = 13;
+  localparam int COUNTER_FLOW_REQUESTS = 14;
+
+  // Design ports
+  logic         clk_core;
+  logic         rst_core_n;
+  logic [3:0]   mac_valid;
+  logic [3:0]   mac_sop;
+  logic [3:0]   mac_eop;
+  logic [3:0]   mac_error;
+  logic [255:0] mac_data;
+  logic [11:0]  mac_empty;
+  logic [3:0]   mac_ready;
+  logic [3:0]   sar_valid;
+  logic [3:0]   sar_sop;
+  logic [3:0]   sar_eop;
+  logic [3:0]   sar_error;
+  logic [255:0] sar_data;
+  logic [11:0]  sar_empty;
+  logic [127:0] sar_descriptor;
+  logic [3:0]   sar_ready;
+  logic         ctrl_in_valid;
+  logic         ctrl_in_last;
+  logic [31:0]  ctrl_in_data;
+  logic         ctrl_in_ready;
+  logic         ctrl_out_valid;
+  logic         ctrl_out_last;
+  logic [31:0]  ctrl_out_data;
+  logic         ctrl_out_ready;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  shortcut_engine dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .mac_valid(mac_valid),
+    .mac_sop(mac_sop),
+    .mac_eop(mac_eop),
+    .mac_error(mac_error),
+    .mac_data(mac_data),
+    .mac_empty(mac_empty),
+    .mac_ready(mac_ready),
+    .sar_valid(sar_valid),
+    .sar_sop(sar_sop),
+    .sar_eop(sar_eop),
+    .sar_error(sar_error),
+    .sar_data(sar_data),
+    .sar_empty(sar_empty),
+    .sar_descriptor(sar_descriptor),
+    .sar_ready(sar_ready),
+    .ctrl_in_valid(ctrl_in_valid),
+    .ctrl_in_last(ctrl_in_last),
+    .ctrl_in_data(ctrl_in_data),
+    .ctrl_in_ready(ctrl_in_ready),
+    .ctrl_out_valid(ctrl_out_valid),
+    .ctrl_out_last(ctrl_out_last),
+    .ctrl_out_data(ctrl_out_data),
+    .ctrl_out_ready(ctrl_out_ready),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Frame seen at a MAC port or a SAR uplink
+  class frame_record;
+    int number;
+    int port;
+    bit [63:0] words[$];
+    byte unsigned bytes[$];
+    bit error;
+    bit fault;
+    int sop_cycle;
+    int trigger_cycle;
+    int first_valid_cycle;
+    bit [31:0] descriptor;
+    bit [47:0] dmac;
+    bit ipv4;
+    bit [31:0] ipv4_destination;
+    bit contended;
+    int flush_mark;
+    bit prompt;
+    int prompt_checks;
+
+    function new();
+      number = 0;
+      port = 0;
+      error = 0;
+      fault = 0;
+      sop_cycle = 0;
+      trigger_cycle = -1;
+      first_valid_cycle = 0;
+      descriptor = 32'd0;
+      dmac = 48'd0;
+      ipv4 = 0;
+      ipv4_destination = 32'd0;
+      contended = 0;
+      flush_mark = 0;
+      prompt = 1;
+      prompt_checks = PROMPT_CYCLES;
+    endfunction
+  endclass
+
+  // Reply that a control request asks for
+  typedef struct {
+    bit [7:0] tag;
+    bit read;
+    bit table_write;
+    bit [2:0] status_allowed;
+    bit [11:0] address;
+    bit [31:0] mask;
+    bit [31:0] value;
+    int low_counter;
+    int high_counter;
+    bit [31:0] lower;
+    int cycle;
+  } expected_reply_t;
+
+  // Frame that has left, kept for the order check
+  typedef struct packed {
+    int number;
+    int port;
+    int trigger_cycle;
+    int uplink;
+    int sop_cycle;
+    bit shortcut;
+    bit prompt;
+  } departure_t;
+
+  // Run settings
+  string test_name;
+  string case_name;
+  int seed;
+  real period_ns;
+
+  // Case vectors, with one bit above each line that marks it unused
+  logic [INPUT_BITS:0] input_lines [MAX_CYCLES];
+  logic [OUTPUT_BITS:0] expected_lines [MAX_CYCLES];
+  int line_count;
+
+  // Run state
+  int current_cycle;
+  int failures;
+  int mismatches;
+  int stimulus_notes;
+  bit seen_reset;
+  int settle_cycles;
+  int cycles_since_release;
+
+  // Input frames
+  frame_record in_progress [4];
+  frame_record prompt_watch[$];
+  frame_record pending_frames[$];
+  int next_frame_number;
+  int frames_in_total;
+  int frames_matched;
+  int faulty_frames;
+  int stray_words;
+  int last_mac_eop_cycle;
+
+  // Output frames
+  frame_record out_progress [4];
+  bit first_valid_armed [4];
+  int first_valid_cycle [4];
+  int frames_out_total;
+  int sar_eop_cycles[$];
+  int worst_latency;
+  int latency_frames;
+  int ready_low_cycle [4];
+
+  // Flush requests not yet answered, for the latency figure
+  bit [FLUSH_ENTRIES-1:0] open_flushes;
+  int flush_events;
+
+  // Counters and their recent history for register reads
+  bit [31:0] counts [COUNTERS];
+  bit [31:0] count_history [COUNTERS][COUNTER_RING];
+
+  // Previous cycle of each output stream, for the hold rule
+  bit sar_waiting [4];
+  logic [63:0] sar_held_data [4];
+  logic [3:0] sar_held_flags [4];
+  logic [2:0] sar_held_empty [4];
+  logic [31:0] sar_held_descriptor [4];
+  bit ctrl_out_waiting;
+  bit ctrl_out_table_ack;
+  logic ctrl_out_held_last;
+  logic [31:0] ctrl_out_held_data;
+
+  // Previous cycle of each input stream, for the stimulus notes
+  bit mac_waiting [4];
+  logic [63:0] mac_held_data [4];
+  bit ctrl_in_waiting;
+  logic [31:0] ctrl_in_held_data;
+
+  // Control packets
+  bit [31:0] request_words[$];
+  bit [31:0] reply_words[$];
+  expected_reply_t expected_replies[$];
+  int table_writes_outstanding;
+  int requests_total;
+  int replies_total;
+
+  // Configuration as the host wrote it
+  bit [31:0] order_config;
+  bit [31:0] flow_config;
+  bit [7:0] bus_vc [4];
+  bit [255:0] bus_vc_seen;
+  bit [47:0] vc_tuples [int][$];
+  bit [255:0] learp_vcs [bit [47:0]];
+  bit [255:0] shortcut_vcs [bit [31:0]];
+  bit [31:0] ips_of_mac [bit [47:0]][$];
+  bit [47:0] macs_of_ip [bit [31:0]][$];
+  bit known_macs [bit [47:0]];
+  bit known_ips [bit [31:0]];
+  int vc_change_cycles[$];
+
+  // Order per destination
+  departure_t departures_by_mac [bit [47:0]][$];
+  departure_t departures_by_ip [bit [31:0]][$];
+  bit flushed_ips [bit [31:0]];
+  int order_unchecked;
+
+  // Output fields, as laid out in the expected file
+  string field_names [12] = '{"mac_ready", "sar_valid", "sar_sop", "sar_eop", "sar_error", "sar_empty",
+                              "sar_data", "sar_descriptor", "ctrl_in_ready", "ctrl_out_valid",
+                              "ctrl_out_last", "ctrl_out_data"};
+  int field_lsb [12] = '{447, 443, 439, 435, 431, 419, 163, 35, 34, 33, 32, 0};
+  int field_width [12] = '{1, 1, 1, 1, 1, 3, 64, 32, 1, 1, 1, 32};
+  int field_lanes [12] = '{4, 4, 4, 4, 4, 4, 4, 4, 1, 1, 1, 1};
+
+  // Report a failure
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= REPORT_LIMIT) begin
+      $display("ERROR cycle %0d: %s", current_cycle, message);
+    end
+  endfunction
+
+  // Note a fault of the case's own stimulus
+  function automatic void note_stimulus(string message);
+    stimulus_notes++;
+    if (stimulus_notes <= 4) begin
+      $display("NOTE cycle %0d: stimulus %s", current_cycle, message);
+    end
+  endfunction
+
+  // Format the first bytes of a frame
+  function automatic string show_bytes(byte unsigned bytes[$], int count);
+    string text;
+    text = "";
+    for (int index = 0; index < bytes.size() && index < count; index++) begin
+      text = {text, $sformatf("%02h", bytes[index])};
+    end
+    return text;
+  endfunction
+
+  // Clear everything that a reset of the design clears
+  function automatic void clear_run_state();
+    for (int lane = 0; lane < 4; lane++) begin
+      in_progress[lane] = null;
+      out_progress[lane] = null;
+      first_valid_armed[lane] = 0;
+      first_valid_cycle[lane] = 0;
+      sar_waiting[lane] = 0;
+      mac_waiting[lane] = 0;
+      bus_vc[lane] = 8'd0;
+      ready_low_cycle[lane] = -1;
+    end
+    open_flushes = '0;
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      counts[counter] = 0;
+      for (int slot = 0; slot < COUNTER_RING; slot++) begin
+        count_history[counter][slot] = 0;
+      end
+    end
+    pending_frames.delete();
+    prompt_watch.delete();
+    request_words.delete();
+    reply_words.delete();
+    expected_replies.delete();
+    departures_by_mac.delete();
+    departures_by_ip.delete();
+    flushed_ips.delete();
+    table_writes_outstanding = 0;
+    ctrl_out_waiting = 0;
+    ctrl_in_waiting = 0;
+    order_config = ORDER_CONFIG_RESET;
+    flow_config = FLOW_CONFIG_RESET;
+    bus_vc_seen[0] = 1'b1;
+  endfunction
+
+  // Clear the bench at the start
+  function automatic void clear_bench_state();
+    current_cycle = 0;
+    failures = 0;
+    mismatches = 0;
+    stimulus_notes = 0;
+    seen_reset = 0;
+    settle_cycles = 0;
+    cycles_since_release = 0;
+    next_frame_number = 0;
+    frames_in_total = 0;
+    frames_matched = 0;
+    faulty_frames = 0;
+    stray_words = 0;
+    last_mac_eop_cycle = -1;
+    frames_out_total = 0;
+    order_unchecked = 0;
+    worst_latency = -1;
+    latency_frames = 0;
+    flush_events = 0;
+    requests_total = 0;
+    replies_total = 0;
+    bus_vc_seen = '0;
+    sar_eop_cycles.delete();
+    vc_tuples.delete();
+    learp_vcs.delete();
+    shortcut_vcs.delete();
+    ips_of_mac.delete();
+    macs_of_ip.delete();
+    known_macs.delete();
+    known_ips.delete();
+    vc_change_cycles.delete();
+    clear_run_state();
+  endfunction
+
+  // Relate a MAC and an IPv4 destination seen in one frame
+  function automatic void associate(bit [47:0] mac, bit [31:0] address);
+    bit found;
+    found = 0;
+    if (ips_of_mac.exists(mac)) begin
+      for (int index = 0; index < ips_of_mac[mac].size(); index++) begin
+        if (ips_of_mac[mac][index] == address) begin
+          found = 1;
+        end
+      end
+    end
+    if (!found) begin
+      ips_of_mac[mac].push_back(address);
+      macs_of_ip[address].push_back(mac);
+    end
+  endfunction
+
+  // Parse the destination once word 4 or the last word is in
+  function automatic void parse_destination(frame_record frame);
+    bit [15:0] ethertype;
+    frame.dmac = frame.words[0][63:16];
+    frame.ipv4 = 0;
+    frame.ipv4_destination = 32'd0;
+    if (frame.words.size() >= 5) begin
+      ethertype = frame.words[1][31:16];
+      if (ethertype == 16'h0800 && frame.words[1][15:12] == 4'd4) begin
+        frame.ipv4 = 1;
+        frame.ipv4_destination = {frame.words[3][15:0], frame.words[4][63:48]};
+      end
+    end
+    known_macs[frame.dmac] = 1;
+    if (frame.ipv4) begin
+      known_ips[frame.ipv4_destination] = 1;
+      associate(frame.dmac, frame.ipv4_destination);
+    end
+  endfunction
+
+  // Take one word from a MAC port
+  function automatic void take_mac_word(int port);
+    bit [63:0] word;
+    bit first;
+    bit last;
+    int used;
+    frame_record frame;
+    word = mac_data[64*port +: 64];
+    first = mac_sop[port];
+    last = mac_eop[port];
+    used = last ? 8 - int'(mac_empty[3*port +: 3]) : 8;
+    if (first) begin
+      counts[COUNTER_SOP_WORDS + port]++;
+    end
+
+    // Discard a word outside a frame, counting each eop among them as a fault
+    if (in_progress[port] == null && !first) begin
+      stray_words++;
+      if (last) begin
+        counts[COUNTER_ERROR_FRAMES]++;
+      end
+      return;
+    end
+
+    // End an open frame with a sop word, which becomes its last word with error
+    if (in_progress[port] != null && first) begin
+      frame = in_progress[port];
+      frame.words.push_back(word);
+      for (int index = 0; index < 8; index++) begin
+        frame.bytes.push_back(word[63 - 8*index -: 8]);
+      end
+      if (frame.trigger_cycle < 0) begin
+        frame.trigger_cycle = current_cycle;
+        parse_destination(frame);
+        prompt_watch.push_back(frame);
+      end
+      frame.error = 1;
+      frame.fault = 1;
+      faulty_frames++;
+      counts[COUNTER_ERROR_FRAMES]++;
+      pending_frames.push_back(frame);
+      in_progress[port] = null;
+      last_mac_eop_cycle = current_cycle;
+      return;
+    end
+
+    // Start a frame
+    if (first) begin
+      frame = new();
+      frame.number = next_frame_number;
+      frame.port = port;
+      frame.sop_cycle = current_cycle;
+      frame.trigger_cycle = -1;
+      frame.flush_mark = flush_events;
+      frame.contended = pending_frames.size() > 0 || open_flushes != '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if ((lane != port && in_progress[lane] != null) || out_progress[lane] != null) begin
+          frame.contended = 1;
+        end
+      end
+      next_frame_number++;
+      frames_in_total++;
+      counts[COUNTER_FRAMES_STARTED + port]++;
+      in_progress[port] = frame;
+    end
+    frame = in_progress[port];
+
+    // Append the word
+    frame.words.push_back(word);
+    for (int index = 0; index < used; index++) begin
+      frame.bytes.push_back(word[63 - 8*index -: 8]);
+    end
+
+    // Note the lookup point
+    if (frame.trigger_cycle < 0 && (frame.words.size() == 5 || last)) begin
+      frame.trigger_cycle = current_cycle;
+      parse_destination(frame);
+      prompt_watch.push_back(frame);
+    end
+
+    // Finish the frame
+    if (last) begin
+      frame.error = mac_error[port];
+      if (frame.error) begin
+        counts[COUNTER_ERROR_FRAMES]++;
+      end
+      pending_frames.push_back(frame);
+      in_progress[port] = null;
+      last_mac_eop_cycle = current_cycle;
+    end
+  endfunction
+
+  // Check that a frame's VC fields fit one VC that the host configured
+  function automatic bit tuple_fits(bit [47:0] tuple, bit [31:0] descriptor, int uplink, bit check_lec,
+                                    bit [15:0] lec_id);
+    if (tuple[47:36] != descriptor[31:20]) return 0;
+    if (tuple[35:20] != descriptor[19:4]) return 0;
+    if (tuple[19:18] != descriptor[3:2]) return 0;
+    if (tuple[1:0] != uplink[1:0]) return 0;
+    if (check_lec && tuple[17:2] != lec_id) return 0;
+    return 1;
+  endfunction
+
+  // Collect the VC indexes a frame may leave on
+  function automatic bit [255:0] allowed_vcs(frame_record frame);
+    bit [255:0] allowed;
+    allowed = bus_vc_seen;
+    if (learp_vcs.exists(frame.dmac)) begin
+      allowed |= learp_vcs[frame.dmac];
+    end
+    if (ips_of_mac.exists(frame.dmac)) begin
+      for (int index = 0; index < ips_of_mac[frame.dmac].size(); index++) begin
+        if (shortcut_vcs.exists(ips_of_mac[frame.dmac][index])) begin
+          allowed |= shortcut_vcs[ips_of_mac[frame.dmac][index]];
+        end
+      end
+    end
+    if (frame.ipv4 && macs_of_ip.exists(frame.ipv4_destination)) begin
+      for (int index = 0; index < macs_of_ip[frame.ipv4_destination].size(); index++) begin
+        if (learp_vcs.exists(macs_of_ip[frame.ipv4_destination][index])) begin
+          allowed |= learp_vcs[macs_of_ip[frame.ipv4_destination][index]];
+        end
+      end
+    end
+    return allowed;
+  endfunction
+
+  // Check the descriptor against the VCs the frame may take
+  function automatic bit vc_fits(bit [255:0] allowed, bit [31:0] descriptor, int uplink, bit check_lec,
+                                 bit [15:0] lec_id);
+    for (int index = 0; index < 256; index++) begin
+      if (allowed[index]) begin
+        if (tuple_fits(48'd0, descriptor, uplink, check_lec, lec_id)) return 1;
+        if (vc_tuples.exists(index)) begin
+          for (int entry = 0; entry < vc_tuples[index].size(); entry++) begin
+            if (tuple_fits(vc_tuples[index][entry], descriptor, uplink, check_lec, lec_id)) return 1;
+          end
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Compare the body of an output frame with an input frame
+  function automatic bit body_matches(frame_record frame, frame_record out, int in_offset, int out_offset);
+    int length;
+    length = frame.bytes.size() - in_offset;
+    if (length < 0) length = 0;
+    if (out.bytes.size() - out_offset != length) return 0;
+    for (int index = 0; index < length; index++) begin
+      if (frame.bytes[in_offset + index] != out.bytes[out_offset + index]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Tell whether the host changed a VC or a BUS VC between two cycles
+  function automatic bit vc_changed_between(int first, int last);
+    foreach (vc_change_cycles[index]) begin
+      if (vc_change_cycles[index] >= first && vc_change_cycles[index] <= last) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Check the order of two frames to one destination
+  function automatic void check_pair(departure_t frame, departure_t earlier, string destination);
+    bit arrived_first;
+    bit left_first;
+    if (earlier.sop_cycle == frame.sop_cycle) return;
+    left_first = frame.sop_cycle < earlier.sop_cycle;
+    // Skip a change of uplink that a VC or BUS_VC write made without a flush, which keeps no order
+    if (earlier.port == frame.port) begin
+      arrived_first = frame.number < earlier.number;
+      if (earlier.uplink != frame.uplink &&
+          vc_changed_between(frame.trigger_cycle - VC_CHANGE_WINDOW, earlier.trigger_cycle + VC_CHANGE_WINDOW)) return;
+    // Compare two ports only on one uplink, since their BUS VCs may differ without a flush
+    end else begin
+      if (earlier.uplink != frame.uplink) return;
+      if (frame.trigger_cycle - earlier.trigger_cycle <= ORDER_SLACK_CYCLES &&
+          earlier.trigger_cycle - frame.trigger_cycle <= ORDER_SLACK_CYCLES) return;
+      arrived_first = frame.trigger_cycle < earlier.trigger_cycle;
+      if (arrived_first ? !frame.prompt : !earlier.prompt) return;
+    end
+    if (arrived_first != left_first) begin
+      fail($sformatf("order: frame %0d (port %0d, out at cycle %0d on uplink %0d) and frame %0d (port %0d, out at cycle %0d on uplink %0d) to %s left out of arrival order",
+                     frame.number, frame.port, frame.sop_cycle, frame.uplink, earlier.number, earlier.port,
+                     earlier.sop_cycle, earlier.uplink, destination));
+    end
+  endfunction
+
+  // Check order against the frames to the same destination that left before
+  function automatic void check_order(frame_record frame, int uplink, int sop_cycle, bit routed, bit [15:0] lec_id);
+    departure_t departure;
+    bit [255:0] shortcut_set;
+    bit fits_shortcut;
+    bit fits_other;
+    string mac_name;
+    string ip_name;
+
+    // Tell from the descriptor whether the frame took a shortcut
+    shortcut_set = '0;
+    if (frame.ipv4 && shortcut_vcs.exists(frame.ipv4_destination)) begin
+      shortcut_set = shortcut_vcs[frame.ipv4_destination];
+    end
+    fits_shortcut = vc_fits(shortcut_set, frame.descriptor, uplink, !routed, lec_id);
+    fits_other = vc_fits(allowed_vcs(frame) & ~shortcut_set, frame.descriptor, uplink, !routed, lec_id);
+    if (fits_shortcut == fits_other) begin
+      order_unchecked++;
+      return;
+    end
+    departure.number = frame.number;
+    departure.port = frame.port;
+    departure.trigger_cycle = frame.trigger_cycle;
+    departure.uplink = uplink;
+    departure.sop_cycle = sop_cycle;
+    departure.shortcut = fits_shortcut;
+    departure.prompt = frame.prompt && frame.prompt_checks == 0;
+    mac_name = $sformatf("DMAC %h", frame.dmac);
+    ip_name = $sformatf("IPv4 %h", frame.ipv4_destination);
+
+    // Compare with frames to its DMAC when neither took a shortcut. An IPv4 frame whose destination
+    // had a flush may have waited under the IPv4 key, which takes precedence, so it is left out.
+    if (!departure.shortcut && !(frame.ipv4 && flushed_ips.exists(frame.ipv4_destination))) begin
+      if (departures_by_mac.exists(frame.dmac)) begin
+        for (int index = 0; index < departures_by_mac[frame.dmac].size(); index++) begin
+          check_pair(departure, departures_by_mac[frame.dmac][index], mac_name);
+        end
+      end
+      departures_by_mac[frame.dmac].push_back(departure);
+      if (departures_by_mac[frame.dmac].size() > ORDER_HISTORY) begin
+        void'(departures_by_mac[frame.dmac].pop_front());
+      end
+    end
+
+    // Compare with frames to its IPv4 destination when either took a shortcut
+    if (frame.ipv4) begin
+      if (departures_by_ip.exists(frame.ipv4_destination)) begin
+        for (int index = 0; index < departures_by_ip[frame.ipv4_destination].size(); index++) begin
+          if (departure.shortcut || departures_by_ip[frame.ipv4_destination][index].shortcut) begin
+            check_pair(departure, departures_by_ip[frame.ipv4_destination][index], ip_name);
+          end
+        end
+      end
+      departures_by_ip[frame.ipv4_destination].push_back(departure);
+      if (departures_by_ip[frame.ipv4_destination].size() > ORDER_HISTORY) begin
+        void'(departures_by_ip[frame.ipv4_destination].pop_front());
+      end
+    end
+  endfunction
+
+  // Match a finished output frame with an input frame and check its header
+  function automatic void check_out_frame(int uplink, frame_record out);
+    bit routed;
+    bit [15:0] lec_id;
+    int in_offset;
+    int out_offset;
+    int found;
+    int score;
+    int best_score;
+    frame_record frame;
+    routed = out.descriptor[2];
+    lec_id = 16'd0;
+
+    // Check the rebuilt header
+    if (routed) begin
+      in_offset = 14;
+      out_offset = 8;
+      if (out.bytes.size() < 8 || out.bytes[0] != 8'hAA || out.bytes[1] != 8'hAA || out.bytes[2] != 8'h03 ||
+          out.bytes[3] != 8'h00 || out.bytes[4] != 8'h00 || out.bytes[5] != 8'h00 || out.bytes[6] != 8'h08 ||
+          out.bytes[7] != 8'h00) begin
+        fail($sformatf("header: frame out on uplink %0d with descriptor %h starts %s, not the LLC/SNAP header",
+                       uplink, out.descriptor, show_bytes(out.bytes, 8)));
+        return;
+      end
+    end else begin
+      in_offset = 0;
+      out_offset = 2;
+      if (out.bytes.size() < 2) begin
+        fail($sformatf("header: frame out on uplink %0d has %0d bytes, too short for a LEC ID", uplink,
+                       out.bytes.size()));
+        return;
+      end
+      lec_id = {out.bytes[0], out.bytes[1]};
+    end
+
+    // Find the earliest waiting input frame with this body, preferring one whose VC and error fit
+    found = -1;
+    best_score = -1;
+    foreach (pending_frames[index]) begin
+      if (best_score < 3 && body_matches(pending_frames[index], out, in_offset, out_offset)) begin
+        score = 0;
+        if (vc_fits(allowed_vcs(pending_frames[index]), out.descriptor, uplink, !routed, lec_id)) score += 2;
+        if (pending_frames[index].error == out.error) score += 1;
+        if (score > best_score) begin
+          best_score = score;
+          found = index;
+        end
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("frame out on uplink %0d (sop at cycle %0d, %0d bytes, descriptor %h, starts %s) matches no frame in",
+                     uplink, out.sop_cycle, out.bytes.size(), out.descriptor, show_bytes(out.bytes, 24)));
+      return;
+    end
+    frame = pending_frames[found];
+    pending_frames.delete(found);
+    frames_matched++;
+
+    // Check the error flag
+    if (out.error != frame.error) begin
+      fail($sformatf("frame %0d from port %0d left uplink %0d with sar_error %0d, its mac_error was %0d",
+                     frame.number, frame.port, uplink, out.error, frame.error));
+    end
+
+    // Check the descriptor against the frame's possible VCs
+    if (out.descriptor[1:0] != 2'b00) begin
+      fail($sformatf("descriptor %h of frame %0d has its spare bits set", out.descriptor, frame.number));
+    end
+    if (!vc_fits(allowed_vcs(frame), out.descriptor, uplink, !routed, lec_id)) begin
+      fail($sformatf("frame %0d (port %0d, DMAC %h%s) left uplink %0d with descriptor %h%s, which fits no VC the host gave its destination",
+                     frame.number, frame.port, frame.dmac,
+                     frame.ipv4 ? $sformatf(", IPv4 %h", frame.ipv4_destination) : "",
+                     uplink, out.descriptor, routed ? "" : $sformatf(" and LEC ID %h", lec_id)));
+    end
+
+    // Check order
+    frame.descriptor = out.descriptor;
+    check_order(frame, uplink, out.sop_cycle, routed, lec_id);
+
+    // Note the latency of a frame that met no other frame, flush or stalled uplink
+    if (!frame.contended && frame.flush_mark == flush_events && ready_low_cycle[uplink] < frame.sop_cycle) begin
+      latency_frames++;
+      if (out.first_valid_cycle - frame.sop_cycle > worst_latency) begin
+        worst_latency = out.first_valid_cycle - frame.sop_cycle;
+      end
+    end
+  endfunction
+
+  // Take one word from a SAR uplink
+  function automatic void take_sar_word(int uplink);
+    bit [63:0] word;
+    bit last;
+    int used;
+    frame_record out;
+    word = sar_data[64*uplink +: 64];
+    last = sar_eop[uplink];
+    used = last ? 8 - int'(sar_empty[3*uplink +: 3]) : 8;
+
+    // Check framing
+    if (sar_sop[uplink]) begin
+      if (out_progress[uplink] != null) begin
+        fail($sformatf("sar uplink %0d: sop inside a frame that started at cycle %0d", uplink,
+                       out_progress[uplink].sop_cycle));
+      end
+      out = new();
+      out.port = uplink;
+      out.sop_cycle = current_cycle;
+      out.first_valid_cycle = first_valid_armed[uplink] ? first_valid_cycle[uplink] : current_cycle;
+      out.descriptor = sar_descriptor[32*uplink +: 32];
+      first_valid_armed[uplink] = 0;
+      out_progress[uplink] = out;
+    end else if (out_progress[uplink] == null) begin
+      fail($sformatf("sar uplink %0d: word without sop outside a frame", uplink));
+      return;
+    end
+    if (!last && sar_empty[3*uplink +: 3] != 3'd0) begin
+      fail($sformatf("sar uplink %0d: sar_empty %0d on a word that is not the last", uplink,
+                     sar_empty[3*uplink +: 3]));
+    end
+    if (!last && sar_error[uplink]) begin
+      fail($sformatf("sar uplink %0d: sar_error on a word that is not the last", uplink));
+    end
+    out = out_progress[uplink];
+
+    // Append the word
+    out.words.push_back(word);
+    for (int index = 0; index < used; index++) begin
+      out.bytes.push_back(word[63 - 8*index -: 8]);
+    end
+
+    // Finish the frame
+    if (last) begin
+      out.error = sar_error[uplink];
+      out_progress[uplink] = null;
+      counts[COUNTER_FRAMES_OUT + uplink]++;
+      frames_out_total++;
+      sar_eop_cycles.push_back(current_cycle);
+      check_out_frame(uplink, out);
+    end
+  endfunction
+
+  // Expect a reply to a request
+  function automatic void expect_reply(bit [7:0] tag, bit read, bit table_write, bit [2:0] status_allowed);
+    expected_reply_t reply;
+    reply.tag = tag;
+    reply.read = read;
+    reply.table_write = table_write;
+    reply.status_allowed = status_allowed;
+    reply.address = 12'd0;
+    reply.mask = 32'd0;
+    reply.value = 32'd0;
+    reply.low_counter = COUNTER_NONE;
+    reply.high_counter = COUNTER_NONE;
+    reply.lower = 32'd0;
+    reply.cycle = current_cycle;
+    expected_replies.push_back(reply);
+  endfunction
+
+  // Give a counter's value some cycles ago
+  function automatic bit [31:0] count_before(int counter, int cycles_ago);
+    if (cycles_ago >= cycles_since_release) return 32'd0;
+    return count_history[counter][(current_cycle - cycles_ago) % COUNTER_RING];
+  endfunction
+
+  // Set what a register read must return
+  function automatic void expect_read(bit [7:0] tag, bit [11:0] byte_address);
+    bit [11:0] address;
+    int index;
+    address = {byte_address[11:2], 2'b00};
+    expect_reply(tag, 1, 0, 3'b001);
+    expected_replies[$].address = address;
+    expected_replies[$].mask = 32'hFFFF_FFFF;
+    expected_replies[$].value = 32'd0;
+    if (address == 12'h000) begin
+      expected_replies[$].value = ID_VALUE;
+    end else if (address == 12'h004) begin
+      expected_replies[$].mask = table_writes_outstanding == 0 ? 32'hFFFF_FFFF : 32'hFFFF_FFF9;
+      expected_replies[$].value = 32'd1;
+    end else if (address == 12'h008) begin
+      expected_replies[$].value = order_config;
+    end else if (address == 12'h00C) begin
+      expected_replies[$].value = flow_config;
+    end else if (address >= 12'h010 && address <= 12'h01C) begin
+      expected_replies[$].value = {24'd0, bus_vc[address[3:2]]};
+    end else if (address >= 12'h040 && address <= 12'h05C) begin
+      index = address >= 12'h050 ? COUNTER_FRAMES_OUT + address[3:2] : COUNTER_FRAMES_STARTED + address[3:2];
+      expected_replies[$].low_counter = index;
+      expected_replies[$].high_counter = address >= 12'h050 ? index : COUNTER_SOP_WORDS + address[3:2];
+    end else if (address == 12'h064) begin
+      expected_replies[$].low_counter = COUNTER_ERROR_FRAMES;
+      expected_replies[$].high_counter = COUNTER_ERROR_FRAMES;
+    end else if (address == 12'h068) begin
+      expected_replies[$].low_counter = COUNTER_FLUSH_REQUESTS;
+      expected_replies[$].high_counter = COUNTER_FLUSH_REQUESTS;
+    end else if (address == 12'h074) begin
+      expected_replies[$].low_counter = COUNTER_FLOW_REQUESTS;
+      expected_replies[$].high_counter = COUNTER_FLOW_REQUESTS;
+    end else if (address >= 12'h060 && address <= 12'h070) begin
+      expected_replies[$].mask = 32'd0;
+    end else if (address >= 12'h080 && address <= 12'h0DC) begin
+      expected_replies[$].mask = 32'hFFFF_FE00;
+    end
+    if (expected_replies[$].low_counter != COUNTER_NONE) begin
+      expected_replies[$].mask = 32'd0;
+      expected_replies[$].lower = count_before(expected_replies[$].low_counter, COUNTER_LAG_CYCLES);
+    end
+  endfunction
+
+  // Note a register write in the shadow registers
+  function automatic void write_register(bit [11:0] byte_address, bit [31:0] data);
+    bit [11:0] address;
+    address = {byte_address[11:2], 2'b00};
+    if (address == 12'h008) begin
+      order_config = {24'd0, data[7:0]};
+    end else if (address == 12'h00C) begin
+      flow_config = {16'd0, data[15:0]};
+    end else if (address >= 12'h010 && address <= 12'h01C) begin
+      bus_vc[address[3:2]] = data[7:0];
+      bus_vc_seen[data[7:0]] = 1'b1;
+      vc_change_cycles.push_back(current_cycle);
+    end
+  endfunction
+
+  // Expect the ACK of a table write, counting it as outstanding unless it must be BUSY
+  function automatic void take_table_write(bit [7:0] tag, bit [2:0] status_allowed);
+    expect_reply(tag, 0, status_allowed[0], status_allowed);
+    if (status_allowed[0]) begin
+      table_writes_outstanding++;
+    end
+  endfunction
+
+  // Act on a control packet that the bench sent
+  function automatic void take_request();
+    bit [31:0] header;
+    bit [7:0] opcode;
+    bit [7:0] tag;
+    int length;
+    int wanted;
+    bit [2:0] table_status;
+    bit [47:0] mac;
+    bit [7:0] vc_index;
+    header = request_words[0];
+    opcode = header[31:24];
+    tag = header[23:16];
+    length = request_words.size();
+    requests_total++;
+
+    // Find the packet's length
+    case (opcode)
+      OPCODE_WRITE_REG: wanted = 3;
+      OPCODE_READ_REG: wanted = 2;
+      OPCODE_INSTALL_LEARP: wanted = 4;
+      OPCODE_INSTALL_SHORTCUT: wanted = 4;
+      OPCODE_WRITE_VC: wanted = 4;
+      OPCODE_INVALIDATE: wanted = 2;
+      OPCODE_FLUSH_RESPONSE: wanted = 2;
+      default: wanted = 0;
+    endcase
+
+    // Answer a malformed packet
+    if (wanted == 0 || length != wanted) begin
+      expect_reply(tag, 0, 0, 3'b100);
+      return;
+    end
+
+    // Answer BUSY while a table write is outstanding, either way in the cycle its ACK leaves
+    if (table_writes_outstanding > 0) begin
+      table_status = 3'b001 << STATUS_BUSY;
+    end else begin
+      table_status = ctrl_out_table_ack ? 3'b011 : 3'b001;
+    end
+    case (opcode)
+      OPCODE_WRITE_REG: begin
+        write_register(request_words[1][11:0], request_words[2]);
+        expect_reply(tag, 0, 0, 3'b001);
+      end
+      OPCODE_READ_REG: begin
+        expect_read(tag, request_words[1][11:0]);
+      end
+      OPCODE_INSTALL_LEARP: begin
+        mac = {request_words[2], request_words[3][31:16]};
+        vc_index = request_words[3][15:8];
+        learp_vcs[mac][vc_index] = 1'b1;
+        known_macs[mac] = 1;
+        take_table_write(tag, table_status);
+      end
+      OPCODE_INSTALL_SHORTCUT: begin
+        vc_index = request_words[3][7:0];
+        shortcut_vcs[request_words[2]][vc_index] = 1'b1;
+        known_ips[request_words[2]] = 1;
+        take_table_write(tag, table_status);
+      end
+      OPCODE_WRITE_VC: begin
+        vc_index = request_words[1][7:0];
+        vc_tuples[int'(vc_index)].push_back({request_words[2][31:20], request_words[2][19:4],
+                                             request_words[2][3:2], request_words[3][15:0],
+                                             request_words[2][1:0]});
+        vc_change_cycles.push_back(current_cycle);
+        take_table_write(tag, table_status);
+      end
+      OPCODE_INVALIDATE: begin
+        take_table_write(tag, table_status);
+      end
+      OPCODE_FLUSH_RESPONSE: begin
+        if (request_words[1][4:0] < FLUSH_ENTRIES) begin
+          open_flushes[request_words[1][4:0]] = 1'b0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Check a flush request
+  function automatic void check_flush_request();
+    bit [31:0] entry_word;
+    bit [47:0] mac;
+    bit [31:0] address;
+    bit [7:0] new_vc;
+    bit pending;
+    entry_word = reply_words[1];
+    pending = entry_word[31];
+    new_vc = reply_words[4][7:0];
+    if ((entry_word & ~32'h8001_031F) != 32'd0) begin
+      fail($sformatf("flush request word 1 %h has reserved bits set", entry_word));
+    end
+    if (entry_word[4:0] >= FLUSH_ENTRIES) begin
+      fail($sformatf("flush request names entry %0d of %0d", entry_word[4:0], FLUSH_ENTRIES));
+    end
+    if (reply_words[4][31:8] != 24'd0 || (pending && new_vc != 8'd0)) begin
+      fail($sformatf("flush request word 4 %h is not a VC index (pending %0d)", reply_words[4], pending));
+    end
+    if (entry_word[16]) begin
+      address = reply_words[2];
+      flushed_ips[address] = 1;
+      if (reply_words[3] != 32'd0) begin
+        fail($sformatf("flush request for IPv4 %h has key low word %h", address, reply_words[3]));
+      end
+      if (!known_ips.exists(address)) begin
+        fail($sformatf("flush request for IPv4 %h, which no frame or install carried", address));
+      end
+      if (!pending && !(shortcut_vcs.exists(address) && shortcut_vcs[address][new_vc])) begin
+        fail($sformatf("flush request for IPv4 %h names VC %0d, which no shortcut install gave it", address, new_vc));
+      end
+    end else begin
+      mac = {reply_words[2], reply_words[3][31:16]};
+      if (reply_words[3][15:0] != 16'd0) begin
+        fail($sformatf("flush request for MAC %h has key low bits %h", mac, reply_words[3][15:0]));
+      end
+      if (!known_macs.exists(mac)) begin
+        fail($sformatf("flush request for MAC %h, which no frame or install carried", mac));
+      end
+      if (!pending && !(learp_vcs.exists(mac) && learp_vcs[mac][new_vc])) begin
+        fail($sformatf("flush request for MAC %h names VC %0d, which no LE-ARP install gave it", mac, new_vc));
+      end
+    end
+  endfunction
+
+  // Check a register read reply against its request
+  function automatic void check_read_data(expected_reply_t reply, bit [31:0] data);
+    bit [31:0] upper;
+    if (reply.low_counter != COUNTER_NONE) begin
+      upper = counts[reply.high_counter];
+      if (data < reply.lower || data > upper) begin
+        fail($sformatf("register %03h read %0d, the bench counted %0d to %0d", reply.address, data,
+                       reply.lower, upper));
+      end
+    end else if ((data & reply.mask) != (reply.value & reply.mask)) begin
+      fail($sformatf("register %03h read %h, expected %h in bits %h", reply.address, data, reply.value,
+                     reply.mask));
+    end
+  endfunction
+
+  // Act on a control packet that the design sent
+  function automatic void take_reply();
+    bit [31:0] header;
+    bit [7:0] opcode;
+    bit [7:0] tag;
+    bit [7:0] status;
+    int length;
+    int found;
+    header = reply_words[0];
+    opcode = header[31:24];
+    tag = header[23:16];
+    status = header[15:8];
+    length = reply_words.size();
+    replies_total++;
+    case (opcode)
+
+      // Acknowledge
+      OPCODE_ACK, OPCODE_READ_DATA: begin
+        if (length != (opcode == OPCODE_ACK ? 1 : 2) || header[7:0] != 8'd0 ||
+            (opcode == OPCODE_READ_DATA && status != STATUS_OK)) begin
+          fail($sformatf("reply %h has %0d words or nonzero low bits", header, length));
+          return;
+        end
+        found = -1;
+        foreach (expected_replies[index]) begin
+          if (found < 0 && expected_replies[index].tag == tag &&
+              expected_replies[index].read == (opcode == OPCODE_READ_DATA) &&
+              status <= STATUS_MALFORMED && expected_replies[index].status_allowed[status[1:0]]) begin
+            found = index;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("reply %h (opcode %h, tag %h, status %0d) answers no request", header, opcode, tag,
+                         status));
+          return;
+        end
+        if (expected_replies[found].table_write) begin
+          table_writes_outstanding--;
+          ctrl_out_table_ack = 1;
+        end
+        if (opcode == OPCODE_READ_DATA) begin
+          check_read_data(expected_replies[found], reply_words[1]);
+        end
+        expected_replies.delete(found);
+      end
+
+      // Flush request
+      OPCODE_FLUSH_REQUEST: begin
+        if (length != 5 || header[23:0] != 24'd0) begin
+          fail($sformatf("flush request %h has %0d words or a nonzero tag", header, length));
+          return;
+        end
+        counts[COUNTER_FLUSH_REQUESTS]++;
+        flush_events++;
+        if (reply_words[1][4:0] < FLUSH_ENTRIES) begin
+          open_flushes[reply_words[1][4:0]] = 1'b1;
+        end
+        check_flush_request();
+      end
+
+      // Flow detected
+      OPCODE_FLOW_DETECTED: begin
+        if (length != 2 || header[23:0] != 24'd0) begin
+          fail($sformatf("flow-detected request %h has %0d words or a nonzero tag", header, length));
+          return;
+        end
+        counts[COUNTER_FLOW_REQUESTS]++;
+        if (!known_ips.exists(reply_words[1])) begin
+          fail($sformatf("flow-detected request for IPv4 %h, which no frame carried", reply_words[1]));
+        end
+      end
+
+      default: begin
+        fail($sformatf("ctrl_out packet with unknown opcode %h", opcode));
+      end
+    endcase
+  endfunction
+
+  // Compare every output with the expected line
+  function automatic void compare_outputs(logic [OUTPUT_BITS-1:0] expected);
+    logic [OUTPUT_BITS-1:0] actual;
+    logic [63:0] actual_field;
+    logic [63:0] expected_field;
+    logic [63:0] mask;
+    actual = {1'b0, mac_ready, sar_valid, sar_sop, sar_eop, sar_error, sar_empty, sar_data, sar_descriptor,
+              ctrl_in_ready, ctrl_out_valid, ctrl_out_last, ctrl_out_data};
+    if (actual === expected) return;
+    for (int field = 0; field < 12; field++) begin
+      mask = field_width[field] == 64 ? 64'hFFFF_FFFF_FFFF_FFFF : (64'd1 << field_width[field]) - 64'd1;
+      for (int lane = 0; lane < field_lanes[field]; lane++) begin
+        actual_field = 64'(actual >> (field_lsb[field] + lane * field_width[field])) & mask;
+        expected_field = 64'(expected >> (field_lsb[field] + lane * field_width[field])) & mask;
+        if (field_names[field] == "sar_descriptor" && expected[443 + lane] === 1'b1 && expected[439 + lane] !== 1'b1) begin
+          continue;
+        end
+        if (actual_field !== expected_field) begin
+          mismatches++;
+          failures++;
+          if (failures <= REPORT_LIMIT) begin
+            if (field_lanes[field] > 1) begin
+              $display("MISMATCH cycle %0d %s[%0d] expected %0h got %0h", current_cycle, field_names[field], lane,
+                       expected_field, actual_field);
+            end else begin
+              $display("MISMATCH cycle %0d %s expected %0h got %0h", current_cycle, field_names[field],
+                       expected_field, actual_field);
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Check the rules of reset and table clear
+  function automatic void check_reset_rules();
+    if (mac_ready !== 4'd0) begin
+      fail($sformatf("mac_ready %b while in reset or table clear", mac_ready));
+    end
+    if (ctrl_in_ready !== 1'b0) begin
+      fail($sformatf("ctrl_in_ready %b while in reset or table clear", ctrl_in_ready));
+    end
+    if (sar_valid !== 4'd0) begin
+      fail($sformatf("sar_valid %b while in reset or table clear", sar_valid));
+    end
+    if (ctrl_out_valid !== 1'b0) begin
+      fail($sformatf("ctrl_out_valid %b while in reset or table clear", ctrl_out_valid));
+    end
+  endfunction
+
+  // Check the valid/ready rules of the output streams
+  function automatic void check_output_rules();
+    for (int uplink = 0; uplink < 4; uplink++) begin
+      if (sar_valid[uplink] !== 1'b1) begin
+        if (sar_sop[uplink] !== 1'b0 || sar_eop[uplink] !== 1'b0 || sar_error[uplink] !== 1'b0 ||
+            sar_empty[3*uplink +: 3] !== 3'd0 || sar_data[64*uplink +: 64] !== 64'd0 ||
+            sar_descriptor[32*uplink +: 32] !== 32'd0) begin
+          fail($sformatf("sar uplink %0d: outputs not 0 while sar_valid is %b", uplink, sar_valid[uplink]));
+        end
+      end
+      if (sar_waiting[uplink]) begin
+        if (sar_valid[uplink] !== 1'b1 || sar_data[64*uplink +: 64] !== sar_held_data[uplink] ||
+            {sar_sop[uplink], sar_eop[uplink], sar_error[uplink]} !== sar_held_flags[uplink][2:0] ||
+            sar_empty[3*uplink +: 3] !== sar_held_empty[uplink] ||
+            sar_descriptor[32*uplink +: 32] !== sar_held_descriptor[uplink]) begin
+          fail($sformatf("sar uplink %0d: word changed or withdrawn before sar_ready took it", uplink));
+        end
+      end
+      if (sar_valid[uplink] === 1'b1 && sar_sop[uplink] === 1'b1 && !first_valid_armed[uplink]) begin
+        first_valid_armed[uplink] = 1;
+        first_valid_cycle[uplink] = current_cycle;
+      end
+    end
+    if (ctrl_out_valid !== 1'b1 && (ctrl_out_last !== 1'b0 || ctrl_out_data !== 32'd0)) begin
+      fail($sformatf("ctrl_out_last/data %b/%h while ctrl_out_valid is %b", ctrl_out_last, ctrl_out_data,
+                     ctrl_out_valid));
+    end
+    if (ctrl_out_waiting) begin
+      if (ctrl_out_valid !== 1'b1 || ctrl_out_last !== ctrl_out_held_last || ctrl_out_data !== ctrl_out_held_data) begin
+        fail("ctrl_out word changed or withdrawn before ctrl_out_ready took it");
+      end
+    end else if (reply_words.size() > 0 && ctrl_out_valid !== 1'b1) begin
+      fail("ctrl_out_valid fell inside a packet");
+    end
+  endfunction
+
+  // Note the stimulus's own valid/ready faults
+  function automatic void check_stimulus_rules();
+    for (int port = 0; port < 4; port++) begin
+      if (mac_waiting[port] && (mac_valid[port] !== 1'b1 || mac_data[64*port +: 64] !== mac_held_data[port])) begin
+        note_stimulus($sformatf("MAC port %0d withdrew or changed a word that mac_ready had not taken", port));
+      end
+    end
+    if (ctrl_in_waiting && (ctrl_in_valid !== 1'b1 || ctrl_in_data !== ctrl_in_held_data)) begin
+      note_stimulus("ctrl_in withdrew or changed a word that ctrl_in_ready had not taken");
+    end
+  endfunction
+
+  // Follow mac_ready in the cycles after each frame's lookup word
+  function automatic void watch_prompt();
+    for (int index = prompt_watch.size() - 1; index >= 0; index--) begin
+      if (prompt_watch[index].trigger_cycle < current_cycle) begin
+        if (mac_ready[prompt_watch[index].port] !== 1'b1) begin
+          prompt_watch[index].prompt = 0;
+        end
+        prompt_watch[index].prompt_checks--;
+        if (prompt_watch[index].prompt_checks == 0) begin
+          prompt_watch.delete(index);
+        end
+      end
+    end
+  endfunction
+
+  // Remember this cycle's waiting words for the hold rules
+  function automatic void remember_waiting();
+    for (int lane = 0; lane < 4; lane++) begin
+      sar_waiting[lane] = sar_valid[lane] === 1'b1 && sar_ready[lane] !== 1'b1;
+      sar_held_data[lane] = sar_data[64*lane +: 64];
+      sar_held_flags[lane] = {1'b0, sar_sop[lane], sar_eop[lane], sar_error[lane]};
+      sar_held_empty[lane] = sar_empty[3*lane +: 3];
+      sar_held_descriptor[lane] = sar_descriptor[32*lane +: 32];
+      mac_waiting[lane] = mac_valid[lane] === 1'b1 && mac_ready[lane] !== 1'b1;
+      if (sar_ready[lane] !== 1'b1) begin
+        ready_low_cycle[lane] = current_cycle;
+      end
+      mac_held_data[lane] = mac_data[64*lane +: 64];
+    end
+    ctrl_out_waiting = ctrl_out_valid === 1'b1 && ctrl_out_ready !== 1'b1;
+    ctrl_out_held_last = ctrl_out_last;
+    ctrl_out_held_data = ctrl_out_data;
+    ctrl_in_waiting = ctrl_in_valid === 1'b1 && ctrl_in_ready !== 1'b1;
+    ctrl_in_held_data = ctrl_in_data;
+  endfunction
+
+  // Follow every transfer of this cycle
+  function automatic void take_transfers();
+    for (int port = 0; port < 4; port++) begin
+      if (mac_valid[port] === 1'b1 && mac_ready[port] === 1'b1) begin
+        take_mac_word(port);
+      end
+    end
+    for (int uplink = 0; uplink < 4; uplink++) begin
+      if (sar_valid[uplink] === 1'b1 && sar_ready[uplink] === 1'b1) begin
+        take_sar_word(uplink);
+      end
+    end
+
+    // Take replies before requests, so a table write sees an ACK that leaves in its cycle
+    ctrl_out_table_ack = 0;
+    if (ctrl_out_valid === 1'b1 && ctrl_out_ready === 1'b1) begin
+      reply_words.push_back(ctrl_out_data);
+      if (ctrl_out_last === 1'b1) begin
+        take_reply();
+        reply_words.delete();
+      end
+    end
+    if (ctrl_in_valid === 1'b1 && ctrl_in_ready === 1'b1) begin
+      request_words.push_back(ctrl_in_data);
+      if (ctrl_in_last) begin
+        take_request();
+        request_words.delete();
+      end
+    end
+  endfunction
+
+  // Check one cycle, just before the next rising edge
+  function automatic void check_cycle(int cycle);
+    current_cycle = cycle;
+
+    // Compare with the expected file outside reset and its settling cycles
+    if (rst_core_n !== 1'b1) begin
+      settle_cycles = RESET_SETTLE_CYCLES;
+      seen_reset = 1;
+      cycles_since_release = 0;
+    end else if (settle_cycles > 0) begin
+      settle_cycles--;
+    end else begin
+      compare_outputs(expected_lines[cycle][OUTPUT_BITS-1:0]);
+    end
+    if (!seen_reset) return;
+
+    // Hold the ports closed in reset and table clear
+    if (rst_core_n !== 1'b1 || cycles_since_release < TABLE_CLEAR_CYCLES) begin
+      check_reset_rules();
+    end
+    if (rst_core_n !== 1'b1) begin
+      clear_run_state();
+      return;
+    end
+
+    // Check the streams and follow the transfers
+    if (settle_cycles == 0) begin
+      check_output_rules();
+    end
+    check_stimulus_rules();
+    take_transfers();
+    watch_prompt();
+    remember_waiting();
+
+    // Keep the counters' history
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      count_history[counter][cycle % COUNTER_RING] = counts[counter];
+    end
+    cycles_since_release++;
+  endfunction
+
+  // Measure the workload's steady-state rate
+  function automatic void report_throughput();
+    int window_start;
+    int window_end;
+    int frames;
+    window_start = -1;
+    frames = 0;
+    if (sar_eop_cycles.size() > 0) begin
+      window_start = sar_eop_cycles[0] + WARMUP_CYCLES;
+    end
+    window_end = last_mac_eop_cycle;
+    if (window_start < 0 || window_end - window_start < 1000) begin
+      fail($sformatf("workload: no steady-state window (first frame out %0d, last frame in %0d)",
+                     window_start, window_end));
+      return;
+    end
+    foreach (sar_eop_cycles[index]) begin
+      if (sar_eop_cycles[index] >= window_start && sar_eop_cycles[index] < window_end) begin
+        frames++;
+      end
+    end
+    $display("Steady state from cycle %0d to %0d: %0d frames out", window_start, window_end, frames);
+    $display("FIGURE frames_per_kcycle %0d", (frames * 1000) / (window_end - window_start));
+  endfunction
+
+  // Report the run and end it
+  task automatic finish_run();
+    current_cycle = line_count;
+    if (test_name == "workload") begin
+      report_throughput();
+    end
+    if (test_name == "latency") begin
+      if (worst_latency < 0) begin
+        fail("latency: no frame left the block uncontended");
+      end else begin
+        $display("Latency measured on %0d uncontended frames", latency_frames);
+        $display("FIGURE latency_cycles %0d", worst_latency);
+      end
+    end
+    $display("Frames in %0d, out %0d, matched %0d, not out %0d, cut by a framing fault %0d, stray words %0d",
+             frames_in_total, frames_out_total, frames_matched, pending_frames.size(), faulty_frames, stray_words);
+    $display("Control requests %0d, replies and requests out %0d, flush requests %0d, replies awaited %0d",
+             requests_total, replies_total, counts[COUNTER_FLUSH_REQUESTS], expected_replies.size());
+    $display("Frames whose order was not checked, for an ambiguous path: %0d", order_unchecked);
+    if (stimulus_notes > 0) begin
+      $display("Stimulus notes %0d", stimulus_notes);
+    end
+    if (failures > 0) begin
+      $display("%0d failures (%0d output mismatches) in test=%s", failures, mismatches, case_name);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Load the case files
+  task automatic load_case();
+    string input_path;
+    string expected_path;
+    int file;
+    int expected_count;
+    input_path = {"tests/cases/", case_name, ".in.hex"};
+    expected_path = {"tests/cases/", case_name, ".out.hex"};
+    file = $fopen(input_path, "r");
+    if (file == 0) begin
+      $display("ERROR: cannot read %s", input_path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $fclose(file);
+    file = $fopen(expected_path, "r");
+    if (file == 0) begin
+      $display("ERROR: cannot read %s", expected_path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $fclose(file);
+    for (int line = 0; line < MAX_CYCLES; line++) begin
+      input_lines[line] = {1'b1, {INPUT_BITS{1'b0}}};
+      expected_lines[line] = {1'b1, {OUTPUT_BITS{1'b0}}};
+    end
+    $readmemh(input_path, input_lines);
+    $readmemh(expected_path, expected_lines);
+    line_count = 0;
+    while (line_count < MAX_CYCLES && input_lines[line_count][INPUT_BITS] === 1'b0) begin
+      line_count++;
+    end
+    expected_count = 0;
+    while (expected_count < MAX_CYCLES && expected_lines[expected_count][OUTPUT_BITS] === 1'b0) begin
+      expected_count++;
+    end
+    if (line_count == 0 || line_count != expected_count) begin
+      $display("ERROR: %s has %0d lines and %s has %0d", input_path, line_count, expected_path, expected_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // Apply one line of inputs
+  task automatic apply_inputs(int line);
+    {rst_core_n, mac_valid, mac_sop, mac_eop, mac_error, mac_empty, mac_data, sar_ready, ctrl_in_valid,
+     ctrl_in_last, ctrl_in_data, ctrl_out_ready} = input_lines[line][INPUT_BITS-1:0];
+  endtask
+
+  // Run the case
+  initial begin : stimulus
+    real half_period;
+    real input_delay;
+    real sample_margin;
+
+    // Hold the design in reset with quiet inputs
+    clk_core = 1'b0;
+    rst_core_n = 1'b0;
+    mac_valid = '0;
+    mac_sop = '0;
+    mac_eop = '0;
+    mac_error = '0;
+    mac_data = '0;
+    mac_empty = '0;
+    sar_ready = '0;
+    ctrl_in_valid = 1'b0;
+    ctrl_in_last = 1'b0;
+    ctrl_in_data = '0;
+    ctrl_out_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    clear_bench_state();
+
+    // Read the run's settings
+    test_name = "smoke";
+    seed = 0;
+    period_ns = 6.430;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    case_name = test_name == "random" ? $sformatf("random_seed%0d", seed) : test_name;
+    load_case();
+    $display("Bench test=%s: %0d cycles from tests/cases/%s at %.3f ns", test_name, line_count, case_name,
+             period_ns);
+
+    // Start the watchdog
+    fork
+      begin
+        #((line_count + WATCHDOG_MARGIN) * period_ns);
+        $display("ERROR: watchdog, the run did not end after %0d cycles", line_count + WATCHDOG_MARGIN);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // Apply inputs after each rising edge and check outputs before the next
+    half_period = period_ns / 2.0;
+    input_delay = period_ns / 5.0;
+    sample_margin = period_ns / 10.0;
+    #(half_period);
+    for (int cycle = 0; cycle < line_count; cycle++) begin
+      clk_core = 1'b1;
+      #(input_delay);
+      apply_inputs(cycle);
+      #(half_period - input_delay);
+      clk_core = 1'b0;
+      #(half_period - sample_margin);
+      check_cycle(cycle);
+      if (cycle % PROGRESS_INTERVAL == PROGRESS_INTERVAL - 1) begin
+        $display("Cycle %0d: frames in %0d, out %0d, failures %0d", cycle + 1, frames_in_total, frames_out_total,
+                 failures);
+      end
+      if (failures >= REPORT_LIMIT) begin
+        $display("Stopping at cycle %0d after %0d failures", cycle, failures);
+        break;
+      end
+      #(sample_margin);
+    end
+    finish_run();
+  end
+
+endmodule
