@@ -49,7 +49,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=latency",
+      "+test=flush",
+      "+test=overflow",
+      "+test=backpressure",
+      "+test=control",
+      "+test=reset",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
