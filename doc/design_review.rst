@@ -4,29 +4,37 @@ Design review
 The plan of the shortcut engine was reviewed twice before design work began, by reviewers who had
 taken no part in it. The first review found faults R1 to R11 in ordinary operation, at limits and
 errors, and in the budgets. The second review, made after the first fixes, found S1 to S6 in the
-flush protocol and the stream handshakes. Every fault below is fixed in the Shortcut engine
-specification and the Shortcut engine interface. The last column names the bench run (``test=``),
-Murphi model or flow run that covers the fault. A test or run that does not exist yet is marked
-planned.
+flush protocol and the stream handshakes. The protocol models then found P1 to P4 before the
+ordering controller's RTL was written, and the first run of the RTL against the reference model and
+the testbench found I1 to I3. Every fault below is fixed in the Shortcut engine specification and the
+Shortcut engine interface. The last column names the bench run (``test=``), Murphi model or flow run
+that covers the fault. A test or run that does not exist yet is marked planned.
 
 .. csv-table::
    :header: "Case", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 5, 33, 7, 30, 25
 
-   "R1", "A header processor kept a frame from its first word in to its last word out, about 21 cycles for a 64-byte emulated-LAN frame. Eight processors then carried 59.2 Mframes/s, short of 59.5.", "high", "Each processor keeps up to three frames in a ring of 16 words and takes a new frame once the last word of the previous one is in, every 8 cycles for minimum frames.", "``test=workload``, at least 383 frames per 1000 cycles, and a build with 4 processors (planned)"
-   "R2", "A switch in cycle 11 needed the new uplink to choose a bank, but the uplink comes from the VC table read in that same cycle, with about 0.5 ns left after its clock-to-output time.", "high", "The decision does not use the uplink. Descriptors come from one shared pool, and the entry's VC fields and uplink are written in the next cycle.", "Placement timing report of the decision stage (planned), ``test=flush`` with a frame of the same key right after a switch (planned)"
-   "R3", "Old-path frames stalled behind a SAR uplink were still inside when the flush request left. The response could return first and the released frames overtook them.", "high", "A switch puts a marker in all four order FIFOs, and the request leaves only when every marker has reached its output register.", "``test=flush`` with ``sar_ready`` low on the old uplink (planned)"
-   "R4", "A flow-count write-back from a read made before a shortcut install landed after it and overwrote the install. A stale path-new clear could do the same.", "high", "Path-new clears and count write-backs write only their own bits. A write to an index cancels queued masked writes to it from earlier reads.", "``test=control``, a shortcut install while frames to the destination are in the lookup pipeline (planned)"
-   "R5", "An install written between a frame's read and its decision was undone, because the frame switched from its stale copy to the old VC and the change was never flushed.", "high", "Installs and invalidates pass the decision stage as tokens, in order with frames (this replaces the first fix, in which an install waited for lookups of its index).", "``model/flush_messages.m``, pipeline model (planned), ``test=flush`` racing an install against frames of its key (planned)"
-   "R6", "An install for a key under flush waited in the control parser and blocked the flush response behind it, so the entry ended only by timeout.", "high", "The install is parked in one holding register and replayed at the release. Flush responses and register accesses pass it. See also S1.", "``test=control``, install then flush response for the same key, released by the response (planned)"
-   "R7", "A late or repeated flush response, matched by entry number alone, released the entry's next user. A response to a free entry left a stale flag.", "high", "Each entry has a 2-bit generation, carried by request and response. A response to a free entry or another generation is dropped and counted.", "``test=errors`` with late, repeated and free-entry responses (planned), ``model/flush_messages.m``"
-   "R8", "A released queue began to send a long frame still being written. When the bank ran out of cells the frame was marked dropped, but its start had already left.", "high", "A descriptor is complete only at the frame's end or drop, and a held frame leaves only when complete.", "``test=overflow`` with a 1518-byte frame released while it is written (planned)"
-   "R9", "The hold-buffer rows faced away from their channels, so no capture flip-flop could sit beside a read pin.", "high", "R0 above each channel and MX below it, with the bottom row's pinless edge on the south halo.", "Floorplan check of macro orientation, placement timing of every SRAM read (planned)"
-   "R10", "About 17,000 flip-flop bits at 87 um2 left 0.3 mm2 inside 1.8 mm2 for the other 66,000 cells.", "medium", "Cells estimated at 2.17 mm2 and a core of about 3,030 x 1,900 um, set from the first synthesis. Descriptors kept small.", "First synthesis area report, floorplan check of 62% utilization (planned)"
-   "R11", "The 0.6 ns ECO reserve could not hold a 24-to-1 select and a 6-bit compare, about 1.4 to 1.8 ns.", "medium", "The ECO compares each entry's own count from registers and ANDs it into that entry's hold decision, one gate level.", "Synthesis and placement timing report of the key-match path, ECO sign-off (planned)"
-   "S1", "An install was parked and the host sent a further table write. That write waited in the parser, the flush response behind it could not arrive, and with the timeout off the entry was never released.", "high", "One table write may be outstanding. Every table write gets an ``ACK`` when written, and a further one is answered BUSY at once, so ``ctrl_in`` never waits behind a parked install.", "``test=control``, a table write while one is parked (planned), ``model/flush_messages.m``"
-   "S2", "Frames held under one entry used their own lookups. An overwrite during the flush sent part of the queue to another bank and VC, out of order.", "high", "The entry stores the VC table's output at allocation, and every matching frame takes bank, header and descriptor from it.", "``test=flush`` with a ``WRITE_VC`` and an overwrite during a flush (planned)"
-   "S3", "With ``sar_ready`` registered before use, the output register sent a word in the cycle after the SAR lowered ready, and the word was lost.", "high", "``sar_ready`` and ``ctrl_out_ready`` drive the output registers' load enables directly, with a small skid buffer.", "``test=backpressure`` (planned), port timing of ``sar_ready`` in the synthesis report (planned)"
-   "S4", "An invalidate, or an install over another key, moved a destination's frames to BUS while its earlier frames were still queued on the old VC, so they left out of order.", "high", "Table writes travel as tokens. Losing a live path starts a fallback flush with the VC pending, and a key already under flush is re-armed.", "``model/flush_messages.m``, pipeline model (planned), ``test=flush`` (planned)"
-   "S5", "While the router's MAC was under flush, a new shortcut switched its destination to an IPv4 key. That entry could be released first, and frames overtook those held under the MAC.", "high", "The decision matches both keys, the IPv4 key first. A frame on a new shortcut whose DMAC is under flush joins the MAC queue and the switch waits.", "``test=flush`` with a shortcut install while the router's MAC is under flush (planned)"
-   "S6", "The held counts reached no output, so synthesis would remove the 144 count flip-flops that the ECO needs.", "medium", "``HELD_STATUS[0..23]`` returns each entry's valid bit, generation and held count.", "``test=control`` reading ``HELD_STATUS`` during a flush (planned), first synthesis flip-flop count (planned)"
+   "R1", "A header processor kept a frame from its first word in to its last word out, about 21 cycles for a 64-byte emulated-LAN frame. Eight processors then carried 59.2 Mframes/s, short of 59.5.", "high", "Each processor keeps up to three frames in a ring of 16 words and takes a new frame 9 cycles after the previous one started, for minimum frames. Four processors, the default, carry 69.1 Mframes/s.", "``test=workload`` at 4 processors, at least 383 frames per 1000 cycles, and a separate testbench build at 8 processors (planned)"
+   "R2", "A switch in cycle 11 needed the new uplink to choose a bank, but the uplink comes from the VC table read in that same cycle, with about 0.5 ns left after its clock-to-output time.", "high", "The decision does not use the uplink. Descriptors come from one shared pool, and the entry's VC fields and uplink are written in the next cycle.", "``test=flush`` with frames of the same key right after a switch, placement timing report of the decision stage (planned)"
+   "R3", "Old-path frames stalled behind a SAR uplink were still inside when the flush request left. The response could return first and the released frames overtook them.", "high", "A switch puts a marker in all four order FIFOs, and the request leaves only when every marker has passed, that is, when every earlier frame has transferred at its SAR port.", "``test=flush`` with ``sar_ready`` low on the old uplink, ``model/flush_messages.m``"
+   "R4", "A flow-count write-back from a read made before a shortcut install landed after it and overwrote the install. A stale path-new clear could do the same.", "high", "Path-new clears and count updates write only their own bits. A decision makes at most one write in each table, the writes reach the SRAM in decision order, and every write is merged into the reads issued before it, so no write-back from an earlier read can land after a later install.", "``test=control``, a shortcut install while frames to the destination are in the lookup pipeline"
+   "R5", "An install written between a frame's read and its decision was undone, because the frame switched from its stale copy to the old VC and the change was never flushed.", "high", "Installs and invalidates pass the decision stage as tokens, in order with frames, and the token's write is merged into later reads (this replaces the first fix, in which an install waited for lookups of its index).", "``model/flush_pipeline.m`` (token bypass), ``test=control`` with an install behind frames of its key"
+   "R6", "An install for a key under flush waited in the control parser and blocked the flush response behind it, so the entry ended only by timeout.", "high", "The install is parked in one holding register and replayed at the release. Flush responses and register accesses pass it. See also S1.", "``test=control``, install then flush response for the same key, released by the response"
+   "R7", "A late or repeated flush response, matched by entry number alone, released the entry's next user. A response to a free entry left a stale flag.", "high", "Each entry has a 2-bit generation, carried by request and response. A response to a free entry, to an entry whose request has not been sent, or with another generation is dropped and counted.", "``test=errors`` with late, repeated, free-entry and wrong-generation responses, ``model/flush_messages.m``"
+   "R8", "A released queue began to send a long frame still being written. When the bank ran out of cells the frame was marked dropped, but its start had already left.", "high", "A descriptor is complete only when the frame's length word is written or the frame is dropped, and a held frame leaves only when complete.", "``test=overflow`` with a 1518-byte frame released while it is written, ``model/flush_pipeline.m``"
+   "R9", "The hold-buffer rows faced away from their channels, so no capture flip-flop could sit beside a read pin.", "high", "R0 above each channel and MX below it, with the bottom row's pinless edge on the south halo.", "Floorplan check of macro orientation against the pin side, placement timing of every SRAM read (planned)"
+   "R10", "About 17,000 flip-flop bits at 87 um2 left 0.3 mm2 inside 1.8 mm2 for the other 66,000 cells.", "medium", "Cells estimated at 2.17 mm2 and a core of about 3,030 x 1,900 um, set from the first synthesis. Descriptors kept small. The first trial synthesis gave 110,399 cells and 21,442 flip-flops at 4 processors.", "First synthesis cell count, floorplan check of 62% starting utilization"
+   "R11", "The 0.6 ns ECO reserve could not hold a 24-to-1 select and a 6-bit compare, about 1.4 to 1.8 ns.", "medium", "The ECO compares each entry's own count from registers and ANDs it into that entry's bit of ``entry_hold``, one gate level. The key match is registered one cycle ahead of the decision.", "First trial synthesis, 2.14 ns of slack on the key-match path. Placement timing report of that path and the ECO sign-off (planned)"
+   "S1", "An install was parked and the host sent a further table write. That write waited in the parser, the flush response behind it could not arrive, and with the timeout off the entry was never released.", "high", "One table write may be outstanding, until its ``ACK`` is queued. A further one is answered BUSY at once, so ``ctrl_in`` never waits behind a parked install.", "``test=control``, table writes right behind one another, ``model/flush_messages.m``"
+   "S2", "Frames held under one entry used their own lookups. An overwrite during the flush sent part of the queue to another bank and VC, out of order.", "high", "The entry stores the VC table's output at allocation, or from its first held frame when the VC is pending, and every other matching frame takes bank, header and descriptor from it.", "``test=flush`` with a ``WRITE_VC`` and an overwrite during a flush (planned)"
+   "S3", "With ``sar_ready`` registered before use, the output register sent a word in the cycle after the SAR lowered ready, and the word was lost.", "high", "``sar_ready`` and ``ctrl_out_ready`` drive the output registers' load enables directly, with a skid buffer of 2 words. See also I2.", "``test=backpressure``, port timing of ``sar_ready`` in the synthesis report (planned)"
+   "S4", "An invalidate, or an install over another key, moved a destination's frames to BUS while its earlier frames were still queued on the old VC, so they left out of order.", "high", "Table writes travel as tokens. Losing a live path starts a fallback flush with the VC pending, and a key already under flush is re-armed.", "``model/flush_messages.m``, ``model/flush_pipeline.m``, ``test=control`` with an invalidate and its fallback flush"
+   "S5", "While the router's MAC was under flush, a new shortcut switched its destination to an IPv4 key. That entry could be released first, and frames overtook those held under the MAC.", "high", "The decision matches both keys, the IPv4 key first. A frame on a new shortcut whose DMAC is under flush joins the MAC queue and the switch waits. P1 to P3 narrow this rule.", "``model/flush_pipeline.m``, ``test=flush`` with a first shortcut install while the router's MAC is under flush (planned)"
+   "S6", "The held counts reached no output, so synthesis would remove the 144 count flip-flops that the ECO needs.", "medium", "``HELD_STATUS[0..23]`` returns each entry's valid bit, generation and held count.", "``test=overflow`` reading ``HELD_STATUS`` during a flush"
+   "P1", "K was on its resolved shortcut and its router's MAC M switched. A frame to K matched M's entry by its DMAC and was held on M's VC. M's response released it after the next frame to K had left on K's shortcut.", "high", "A frame on a shortcut whose path-new bit is clear is compared with IPv4-key entries only.", "``model/flush_pipeline.m`` with the rule turned off, ``test=flush`` with a frame on a settled shortcut while its DMAC switches"
+   "P2", "K was on its resolved shortcut and M was switching. The host installed K again, which set path-new, so the next frame to K joined M's queue and left before the previous frame to K.", "high", "An install over a resolved shortcut of the same destination sets a new replaced bit, and the switch clears it with path-new. A frame on a replaced shortcut does not match MAC-key entries.", "``model/flush_pipeline.m`` with the rule turned off, ``test=flush`` with a settled shortcut installed again while its DMAC switches"
+   "P3", "M's LE-ARP entry was invalidated, and its fallback entry waited with the VC pending. A frame to K on a new shortcut joined M's entry by its DMAC and filled the VC with K's shortcut, so the next frame to M left on that shortcut.", "high", "A frame on a shortcut does not match a MAC-key entry whose VC is pending.", "``model/flush_pipeline.m`` with the rule turned off, ``test=flush`` (planned)"
+   "P4", "An old-path frame waited on a stalled uplink while a new switch's marker on another uplink had passed. A timeout counted from the allocation released the held frame before the request had even left, and it overtook the waiting frame.", "high", "The timeout counts ticks from the second cycle after the request's last word transfers on ``ctrl_out``, and a re-armed entry counts again from its new request.", "``model/flush_messages.m`` with the rule turned off, ``test=flush`` with a request held back across a tick and responses around the tick"
+   "I1", "After the decision stage stalled, a lower-numbered header processor's newer request went into the lookup queue ahead of an older request of another processor, so two frames from one port left out of order.", "high", "The lookup queue takes requests in the order in which they became valid, lower processor first only within one cycle.", "``test=backpressure`` with the decisions stalled behind a full order FIFO, order check per port and destination in every run"
+   "I2", "The SAR output register loaded only while ``sar_ready`` was high, so a SAR that waits for ``sar_valid`` before it raises ready, as the handshake allows, never received a word.", "high", "The SAR output register loads when ``sar_ready`` is high or ``sar_valid`` is low, as the ``ctrl_out`` register already did, so valid never waits for ready.", "``test=backpressure`` with ``sar_ready`` and ``ctrl_out_ready`` low while words wait"
+   "I3", "A frame whose last input word held 7 or 8 bytes grew by one output word, and the word before that new eop word carried a nonzero ``sar_empty``.", "low", "``sar_empty`` is 0 on every word but the eop word.", "Every bench run, which compares ``sar_empty`` on every word, ``test=smoke`` and ``test=random``"

@@ -1,12 +1,12 @@
 Shortcut engine interface
 =========================
 
-You drive the shortcut engine through three streams and read its results from a fourth. Frames
-enter on four 64-bit MAC streams and leave on four 64-bit SAR streams with a VC descriptor. The host
+You drive the shortcut engine through three streams and read its results from a fourth. Frames enter
+on four 64-bit MAC streams and leave on four 64-bit SAR streams with a VC descriptor. The host
 configures the block, installs cache entries and answers flush requests on a 32-bit control stream,
-and it receives replies and requests on a second one. This document gives every rule that you need to
-verify the block at its ports. How the block is built is described in the Shortcut engine
-specification.
+and it receives replies and requests on a second one. This document gives every rule that you need
+to verify the block at its ports. How the block is built, and the cycle of each internal step, is
+described in the Shortcut engine specification.
 
 Ports
 -----
@@ -32,7 +32,7 @@ Port                Dir  Width  Budget  Use
 ``sar_error``       out  4      2.9 ns  Set on the eop word of a frame that had ``mac_error``
 ``sar_empty``       out  12     2.9 ns  3 bits per uplink, unused bytes of the eop word
 ``sar_data``        out  256    2.9 ns  Uplink u in bits 64u+63 to 64u
-``sar_descriptor``  out  128    2.9 ns  Uplink u in bits 32u+31 to 32u, valid with ``sar_sop``
+``sar_descriptor``  out  128    2.9 ns  Uplink u in bits 32u+31 to 32u, on the sop word
 ``sar_ready``       in   4      2.9 ns  One bit for each uplink
 ``ctrl_in_valid``   in   1      3.2 ns  Control input stream
 ``ctrl_in_last``    in   1      3.2 ns  Last word of a packet
@@ -48,6 +48,16 @@ Port                Dir  Width  Budget  Use
 ``scan_out``        out  16             Chain outputs, 8 ns in shift
 ==================  ===  =====  ======  ===================================================
 
+The block has one parameter, ``HEADER_PROCESSORS``, the number of header processors. It is 4 by
+default, and 4 to 10 are accepted. Every figure in this document holds for the default.
+
+Block cycles
+~~~~~~~~~~~~
+
+Some rules below depend on the block's own cycle count. Cycle 0 is the first cycle after the reset
+synchronizer releases the reset. If ``rst_core_n`` is first high in cycle k, cycle 0 is cycle k+2.
+The count goes on from there, and even and odd always refer to it.
+
 Streams
 -------
 
@@ -55,6 +65,11 @@ A word transfers at a rising edge of ``clk_core`` at which both valid and ready 
 for the MAC, SAR and control streams alike. A sender that raises valid keeps valid and its data
 unchanged until the word transfers. The block does this on ``sar_*`` and ``ctrl_out_*``, and it
 expects the same of you on ``mac_*`` and ``ctrl_in_*``.
+
+The block raises ``sar_valid`` and ``ctrl_out_valid`` whenever it has a word, whether ready is high
+or not, so you may hold ``sar_ready`` or ``ctrl_out_ready`` low until you see valid. In the same
+way, ``mac_ready`` and ``ctrl_in_ready`` depend only on the block's own state and never on your
+valid.
 
 Frame format
 ~~~~~~~~~~~~
@@ -69,17 +84,25 @@ MAC input
 ~~~~~~~~~
 
 Each port p carries one frame at a time. The block reads ``mac_error`` and ``mac_empty`` only on the
-eop word. ``mac_ready`` may fall at any word, also inside a frame, when no header processor is free
-or the frame's processor is full. It stays low from reset until the tables are cleared.
+eop word and ignores the unused bytes of that word. ``mac_ready`` may fall at any word, also inside
+a frame, when no header processor is free or the frame's processor is full. It stays low from reset
+until the tables are cleared.
+
+Each port has an input buffer of 2 words. The block starts at most one new frame a cycle. When
+frames wait to start on several ports, the ports take turns round-robin, beginning with the port
+after the one that started a frame last, and with port 0 after reset. A new frame goes to the free
+header processor that has been free longest, the lower-numbered one on a tie.
 
 A frame shorter than 60 bytes (a runt) is looked up and forwarded like any other. Two framing faults
-are handled as follows, and ``ERROR_FRAMES`` counts each of them once.
+are handled as follows.
 
-* A word without sop that arrives while no frame is open is discarded. Each eop among such words
-  counts one fault.
-* A sop word that arrives while a frame is open ends the open frame. The block takes the word as that
-  frame's last word, with eop and error set and empty 0. The words that follow, up to the next sop,
-  are words outside a frame.
+* A word without sop that arrives while no frame is open is discarded, with or without eop. Nothing
+  is counted for it.
+* A sop word that arrives while a frame is open ends the open frame and starts a new one. The open
+  frame ends after the bytes received so far, with its error flag set, as if an eop word with
+  ``mac_error`` and no bytes had followed them. The sop word begins the next frame as usual.
+
+``ERROR_FRAMES`` counts every frame that ended with ``mac_error`` or was ended by a sop in this way.
 
 SAR output
 ~~~~~~~~~~
@@ -87,11 +110,11 @@ SAR output
 Frames on one uplink are never interleaved. ``sar_valid`` may fall inside a frame, when a forwarded
 frame's words have not yet arrived from the MAC. Held frames leave only once they are complete. The
 block forwards a frame whose MAC ended it with ``mac_error``, and sets ``sar_error`` on its eop
-word. ``sar_empty`` is 0 on every word but the eop word.
+word. ``sar_empty`` is 0 on every word but the eop word, and the unused bytes of the eop word are 0.
 
 The descriptor of uplink u is ``{VPI[11:0], VCI[15:0], encapsulation[1:0], 2'b00}`` in bits 31:20,
-19:4, 3:2 and 1:0. Only its value on the sop word is specified, and the testbench compares it on
-that word only.
+19:4, 3:2 and 1:0. It is present on the sop word, and ``sar_descriptor`` is 0 on every other word
+and in every cycle without a word.
 
 Idle outputs
 ~~~~~~~~~~~~
@@ -115,9 +138,9 @@ Version             14      High nibble 4 for IPv4
 IPv4 destination    30-33   Complete in word 4
 ==================  ======  ==================================================================
 
-A frame is IPv4 when its EtherType is 0x0800 and its version is 4. A frame that ends before word 4 is
-non-IPv4. The lookup is requested when word 4 has been received, or at the eop word of a shorter
-frame.
+A frame is IPv4 when its EtherType is 0x0800, its version is 4, and it has at least 33 bytes, so that
+word 4 holds at least one byte. Bytes of the destination that lie beyond the frame's end are taken as
+0. The lookup is requested when word 4 has been received, or at the eop word of a shorter frame.
 
 Each key is hashed with CRC-16/CCITT-FALSE, with polynomial 0x1021, initial value 0xFFFF, no
 reflection and no final XOR. The key's bytes are taken in network order, 6 bytes for a MAC and 4 for
@@ -148,10 +171,15 @@ Row  Frame                                                       VC index
 4    Otherwise                                                   ``BUS_VC[p]`` of its port
 ===  ==========================================================  ============================
 
-A shortcut entry that has not been resolved is a counting entry and carries no path. When more than
-one way holds the key, the lowest way is taken. The VC table entry of the chosen index gives the
-uplink, VPI, VCI, encapsulation and LEC ID. A held frame uses instead the VC that its flush entry
-holds (see `Order and flush`_).
+A shortcut entry that has not been resolved is a counting entry and carries no path. An LE-ARP entry
+is live while its valid bit is set. When more than one way holds the key, the lowest way is taken.
+The VC table entry of the chosen index gives the uplink, VPI, VCI, encapsulation and LEC ID. A held
+frame uses instead the VC that its flush entry holds (see `Order and flush`_).
+
+Each cache entry has a path-new bit, which every install sets. A shortcut entry also has a replaced
+bit. An ``INSTALL_SHORTCUT`` sets it when the cache already holds, at that index, a resolved entry
+for the same destination whose path-new bit is clear or whose replaced bit is set. The path of a
+frame is new when the chosen entry's path-new bit is set. The BUS VC is never new.
 
 Rebuild
 ~~~~~~~
@@ -166,56 +194,134 @@ Encapsulation[0]  Output frame                                     Length in byt
 1, LLC/SNAP       AA AA 03 00 00 00 08 00, then bytes 14 onward    8 + max(0, n-14)  8 words, ``sar_empty`` 6
 ================  ===============================================  ================  =========================
 
-With LAN emulation the sop word is ``{LEC ID, bytes 0 to 5}``. With LLC/SNAP the sop word holds the 8
-header bytes and the next word holds bytes 14 to 21. A non-IPv4 frame never takes a shortcut, but if
-you configure an LLC/SNAP encapsulation on a BUS or LE-ARP VC, its frames are rebuilt as in the table.
+With LAN emulation the sop word is ``{LEC ID, bytes 0 to 5}``. With LLC/SNAP the sop word holds the
+8 header bytes and the next word holds bytes 14 to 21. A frame of 14 bytes or less leaves an
+LLC/SNAP VC as the 8 header bytes alone. A non-IPv4 frame never takes a shortcut, but if you
+configure an LLC/SNAP encapsulation on a BUS or LE-ARP VC, its frames are rebuilt as in the table.
 
 Order and flush
 ---------------
 
-Frames to one destination leave the block in the order in which they arrived, also when the path to
-that destination changes. The destination is the frame's IPv4 destination when it takes a shortcut,
-and its DMAC otherwise. Frames to different destinations may overtake each other.
+Frames from one MAC port to one destination leave the block in the order in which they arrived, also
+when the path to that destination changes. The destination of an IPv4 frame is its IPv4 destination
+address, and that of any other frame is its DMAC. Frames from different ports are not ordered with
+each other, even when they go to one destination, and frames to different destinations may overtake
+each other. A dropped frame is missing from the sequence and changes nothing else. The guarantee for
+an IPv4 destination assumes that its frames from one port carry one DMAC while they take no
+shortcut. Frames to one IPv4 destination with two DMACs take two LE-ARP or BUS paths, and no flush
+orders them.
 
-Every install sets the entry's path-new flag. The first frame that takes the new path starts a
-switch. The block holds that frame and every later frame to the same destination, and sends a
-``FLUSH_REQUEST`` once every frame that was decided earlier has left through its SAR port. You then
-drain the old path, by whatever means the network's protocol gives, and answer with a
-``FLUSH_RESPONSE`` that names the request's entry and generation. The held frames then leave in
-order on the new VC, followed by the later frames.
+The first frame that takes a new path starts a switch. The block holds that frame and every later
+frame to the same destination, and sends a ``FLUSH_REQUEST`` once every frame that was decided
+earlier has been transferred at its SAR port. You then drain the old path, by whatever means the
+network's protocol gives, and answer with a ``FLUSH_RESPONSE`` that names the request's entry and
+generation. The held frames then leave in order on the new VC, followed by the later frames.
 
-An invalidate of a live entry, or an install that overwrites a live entry of another key, starts a
-fallback flush at once. Its request has ``vc_pending`` set and new VC 0. Frames to that destination
-are held, and all of them leave on the VC that the first of them finds by its own lookup, which now
-falls back to LE-ARP or BUS. If the destination already had a flush in progress, the new request
-follows the release of the old one. Invalidating a counting entry starts no flush.
+Flush entries
+~~~~~~~~~~~~~
 
-A held frame uses the VC fields that its flush entry stored when it was allocated, for its uplink,
-its rebuilt header and its descriptor. A later ``WRITE_VC`` does not change them. The block has 24
-flush entries. An entry's generation goes up by one, modulo 4, at every allocation and re-arm, starting from 0
-at reset, so the first request from an entry carries generation 1.
+The block has 24 flush entries. An entry is in use from its allocation to its release. A switch
+allocates the entry under the key of the new path, the DMAC for an LE-ARP entry and the IPv4
+destination for a shortcut. Its generation goes up by one, modulo 4, at every allocation and re-arm,
+starting from 0 at reset, so the first request from an entry carries generation 1. A switch's entry
+stores the VC fields of the new path when it is allocated. A held frame uses these fields for its
+uplink, its rebuilt header and its descriptor, and a later ``WRITE_VC`` does not change them.
 
-A frame is held under its IPv4 destination when that destination is under flush, even if its DMAC is
-under flush too. When a new shortcut is first used while the DMAC of its frames is under flush, the
-frames join the DMAC's queue, and the switch to the shortcut waits until that queue is released.
-A frame on an established shortcut, whose path-new flag is clear, is never held for its DMAC.
+A frame is compared with the entries in use as follows.
 
-The release happens on the matching response, or when the entry's timeout expires. The timeout is
-``ORDER_CONFIG[7:0]`` units of 1024 cycles, and 0 disables it. A 10-bit counter that starts at reset
-marks every 1024th cycle. An entry counts these ticks from the cycle in which its request's last word
-transfers, and it times out at the tick that brings its count to the timeout or above. The timeout
-thus ends between (T - 1) x 1024 + 1 and T x 1024 cycles after the request, for a setting T.
+* An IPv4 frame's IPv4 destination is compared with the entries keyed by an IPv4 destination.
+* Its DMAC is compared with the entries keyed by a MAC address, unless its path is a shortcut whose
+  path-new bit is clear or whose replaced bit is set. A frame whose path is a shortcut also skips
+  MAC-keyed entries whose VC is pending (see `Fallback flush`_).
+* A match on the IPv4 destination takes precedence over a match on the DMAC.
 
-A response is stale when it names entry 24 or above, an entry that is free, an entry whose request
-has not yet been sent, or a generation other than the entry's. The block drops it and counts it in
-``STALE_RESPONSES``. A response that matches an entry already released by its timeout is therefore
-stale. A flush response gets no reply.
+The frame's decision is given by the first row that applies.
 
-An entry holds at most 63 frames, and the 64 descriptors are shared by all entries. A frame that
-would be held when no descriptor is free, or as the 64th of its entry, is dropped and counted in
-``OVERFLOW_DROPS``. A held frame is also dropped and counted when its uplink's bank runs out of
-space while the frame is written. The bank holds 32 cells of 64 bytes, the frame takes its length
-plus 8 bytes rounded up to whole cells, and the frames of every entry on that uplink share it.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - The frame matches an entry
+     - Held under that entry. It is dropped and counted in ``OVERFLOW_DROPS`` instead when the entry
+       already holds 63 frames or no frame descriptor is free.
+   * - No match, the path is new
+     - Switch. A free entry is allocated with the path's key, the frame is held under it, and the
+       cache entry's path-new and replaced bits are cleared. With no free descriptor the frame is
+       dropped and counted, nothing is allocated, and path-new stays set. Otherwise, with no free
+       entry, the decisions wait until an entry is released.
+   * - No match, the path is not new
+     - Forwarded on the path's VC
+
+A frame whose path is a new shortcut and whose DMAC matches therefore joins the MAC-keyed entry, and
+the shortcut's path-new bit stays set. The switch to the shortcut follows that entry's release. A
+frame on an established shortcut is never held for its DMAC.
+
+Release
+~~~~~~~
+
+An entry is released by its flush response or by its timeout. At the release its held frames are
+queued on the entry's uplink behind every frame already queued there, and they leave in order of
+their decisions. A frame decided in the release cycle for that entry joins them. The entry is then
+free, and a later frame to its key no longer matches it.
+
+The release happens in an odd cycle, from the third cycle after the response's last word transfers,
+or from the cycle after the timeout tick. It waits while any uplink's order queue is nearly full
+(see `Where requests meet`_), and in the second cycle after the release of a re-armed entry. One
+entry is released a cycle, the lowest-numbered first.
+
+The timeout is ``ORDER_CONFIG[7:0]`` units of 1024 cycles, and 0 disables it. Ticks fall in block
+cycles 1023, 2047 and every 1024th cycle after. An entry counts the ticks from the second cycle
+after its request's last word transfers on ``ctrl_out``, so a tick in the first cycle after it is
+not counted. The count stops at 255. The entry times out at the tick that brings its count to the
+timeout or above, and a re-armed entry counts again from its new request. For a setting T the
+timeout tick thus comes (T - 1) x 1024 + 2 to T x 1024 + 1 cycles after the request's last word.
+
+A response matches when it names an entry in use whose request has been sent, with the entry's
+generation. A matching response that arrives after the entry took a response or timed out, but
+before its release, has no effect and is not counted. Every other response is stale, such as one
+that names entry 24 or above, a free entry, an entry whose request has not been sent, or another
+generation. The block drops it and counts it in ``STALE_RESPONSES``. A response that matches an
+entry already released by its timeout is therefore stale. A response that reaches the entry in the
+cycle of its timeout tick, which is a response whose last word transferred two cycles before the
+tick, takes precedence over the timeout. A flush response gets no reply.
+
+Fallback flush
+~~~~~~~~~~~~~~
+
+A path is also lost when you remove a live entry, by an ``INVALIDATE`` of a live LE-ARP entry or a
+resolved shortcut entry, or by an install into a way that holds a live entry of another key. The
+table write then starts a fallback flush for the removed key. It allocates an entry under that key,
+with its VC pending, and sends a request with ``vc_pending`` set and new VC 0. The frames that match
+the entry are held. The first of them sets the entry's VC from its own path, which now falls back to
+LE-ARP or BUS, and the later ones use that VC. A frame that would set the VC but is dropped leaves
+it pending. A frame on a shortcut does not join a MAC-keyed entry whose VC is pending, and it is
+decided as if that entry were not there.
+
+If the removed key already has an entry in use, that entry is marked to re-arm instead. At its
+release it is not freed. It takes the next generation and a pending VC, and its new request follows
+the released frames. Frames held before the release leave on the entry's old VC. A request of a
+fallback flush or a re-arm has ``vc_pending`` set and new VC 0, also when a frame has set the VC
+before the request leaves. An install over a live entry of the same key, or an ``INVALIDATE`` of a
+counting or free entry, starts no flush.
+
+An install for a key that has an entry in use, of the same kind, is parked until that entry is
+released. It is then replayed, and it passes the lookup and decision again as if it had just
+arrived. An ``INVALIDATE`` is never parked.
+
+Frame storage
+~~~~~~~~~~~~~
+
+The 64 frame descriptors are shared by all entries, and an entry holds at most 63 frames. A frame
+that would be held when no descriptor is free, or as the 64th frame of its entry, is dropped and
+counted in ``OVERFLOW_DROPS``. Each uplink has its own bank of 32 cells of 64 bytes, shared by every
+entry on that uplink. A held frame takes its rebuilt length plus 8 bytes, rounded up to whole cells,
+and it takes the cells one by one as it is written. When its bank has no free cell as the frame is
+written, the frame is dropped and counted in ``OVERFLOW_DROPS``, and the cells that it had taken
+return to the bank. A bank takes one frame at a time, whole. When several header processors wait
+with frames for one bank, they take turns round-robin by processor number, beginning with the
+processor after the one served last.
 
 Flow detection
 --------------
@@ -226,22 +332,23 @@ whose destination has no resolved shortcut entry is counted as follows.
 
 * If the destination has no entry, the block allocates a counting entry in the lowest free way at
   its index, with count 1. If both ways are taken, nothing is allocated.
-* If the destination has a counting entry, its count goes up by 1.
-* When the count reaches the threshold, the block queues one ``FLOW_DETECTED`` request for the
-  destination and sets the entry's requested bit. An entry with its requested bit set is no longer
-  counted.
+* If the destination has a counting entry, its count goes up by 1. The count stops at 65,535.
+* When the count reaches the threshold or more and the entry's requested bit is clear, the block
+  queues one ``FLOW_DETECTED`` request for the destination and sets the requested bit. Later frames
+  still count, but they make no further request.
 
-``FLOW_REQUESTS`` counts the requests sent. A request that cannot be queued because the output is
-full is not made, and the entry's next frame tries again. An install of the destination's shortcut
-replaces the counting entry.
+The block keeps one ``FLOW_DETECTED`` request waiting for ``ctrl_out``. While that place is taken, a
+frame that reaches the threshold makes no request and leaves the requested bit clear, so a later
+frame to the same destination tries again. An ``INSTALL_SHORTCUT`` into the counting entry's way
+replaces the entry.
 
 Control packets
 ---------------
 
 A control packet is a header word followed by payload words, and ``ctrl_*_last`` marks its final
-word. The header holds the opcode in bits 31:24 and a tag in bits 23:16, which the reply echoes. Bits
-15:0 are 0 in every header that you send, and the block ignores them. Payload bits not named below
-are ignored on input and 0 on output.
+word. The header holds the opcode in bits 31:24 and a tag in bits 23:16, which the reply echoes.
+Bits 15:0 are 0 in every header that you send, and the block ignores them. Payload bits not named
+below are ignored on input and 0 on output.
 
 .. table:: Input packets
 
@@ -275,31 +382,64 @@ are ignored on input and 0 on output.
    0x91    ``FLOW_DETECTED``     2      Tag 0, w1 IPv4 destination
    ======  ====================  =====  =====================================================
 
-``WRITE_REG`` is answered by an ``ACK`` once the register holds the new value, and ``READ_REG`` by
-``READ_DATA``. The table writes (the installs, ``WRITE_VC`` and ``INVALIDATE``) are answered by an
-``ACK`` once the SRAM has been written. A packet with an unknown opcode or the wrong number of words
-is consumed up to its last word and answered by an ``ACK`` with status MALFORMED. Words of a packet
-may arrive with gaps between them.
+``WRITE_REG`` is answered by an ``ACK`` and ``READ_REG`` by ``READ_DATA``. The table writes (the
+installs, ``WRITE_VC`` and ``INVALIDATE``) are answered by an ``ACK`` once the SRAM has been
+written. A packet with an unknown opcode or the wrong number of words is consumed up to its last
+word and answered by an ``ACK`` with status MALFORMED. Words of a packet may arrive with gaps
+between them.
 
-You may have one table write outstanding, from its last word until its ``ACK`` has been sent. A
-table write that arrives while one is outstanding is consumed, has no effect, and is answered at once
-with status BUSY. An install for a key that is under flush is parked until that key's entry is
-released, and it stays outstanding until then. Register accesses and flush responses are never held
-up by it. ``ctrl_in_ready`` falls only during reset and the table clear, and while the reply queue
-cannot take the reply of another packet because ``ctrl_out_ready`` has been low.
+Input flow
+~~~~~~~~~~
 
-The output is arbitrated by whole packets. Replies go first, then flush requests (lowest entry first),
-then flow-detected requests. ``ctrl_out_valid`` stays high from a packet's header to its last word.
+``ctrl_in_ready`` is 0 during reset and the table clear, and in the cycle after every packet's last
+word transfers. The block answers ``WRITE_REG``, ``READ_REG`` and every BUSY or MALFORMED packet
+from one reply register. ``ctrl_in_ready`` also stays 0 while that register is full, from the second
+cycle after such a packet's last word, and it rises again in the cycle after the reply's last word
+has entered the output buffer. With an idle output the input therefore rests for 2 cycles after a
+packet answered by an ``ACK`` and for 3 after a ``READ_REG``. ``WRITE_REG`` changes the register
+from the second cycle after its last word transfers. With an idle output the reply's header appears
+on ``ctrl_out`` in the fourth cycle after the last word.
 
-The host's duties are these.
+Table writes
+~~~~~~~~~~~~
+
+You may have one table write outstanding. It is outstanding from its last word until its ``ACK`` has
+been queued for ``ctrl_out``, which happens once the SRAM has been written. The ``ACK`` may then
+still wait for the output. A table write whose last word transfers while another is outstanding is
+consumed, has no effect, and is answered at once with status BUSY. A parked install stays
+outstanding until the ``ACK`` of its replay is queued. Register accesses and flush responses are never
+held up by a table write.
+
+Output order
+~~~~~~~~~~~~
+
+The output is arbitrated by whole packets, and ``ctrl_out_valid`` stays high from a packet's header
+to its last word. When a packet ends, the next one is chosen in this order.
+
+1. A reply from the reply register (``READ_DATA``, or an ``ACK`` of ``WRITE_REG``, BUSY or
+   MALFORMED)
+2. The ``ACK`` of a table write
+3. A ``FLUSH_REQUEST``. The block keeps one request ready for the output. Whenever that place is
+   empty, it takes the request of the lowest entry whose markers have all passed.
+4. The waiting ``FLOW_DETECTED`` request
+
+The output has a buffer of 2 words behind its output register. A packet's words enter the buffer one
+a cycle while it has a free place, and a word spends at least one cycle there before it reaches
+``ctrl_out``.
+
+Host duties
+~~~~~~~~~~~
 
 * Choose every install's index with the hash above, and never install one key in two ways.
 * Wait for each table write's ``ACK`` before the next, and repeat a write that was answered BUSY.
 * Answer every flush request with its entry and generation.
-* Age LE-ARP entries yourself. The block stores the age but never expires an entry, so you
+* Age LE-ARP entries yourself. The block stores the age but never reads it or expires an entry, so you
   invalidate expired ones.
 * Change the fields of a VC that carries traffic only by installing a new VC index. A frame whose VC
-  read comes before a ``WRITE_VC`` uses the old fields.
+  read comes before a ``WRITE_VC`` uses the old fields. A ``WRITE_VC`` or ``BUS_VC`` write that moves
+  traffic to another uplink is not flushed, so frames on either side of it may leave out of order.
+* Retire an old path only after the fallback request for its key has arrived, because held frames
+  still leave on the old VC up to then.
 
 Registers
 ---------
@@ -312,23 +452,21 @@ ignored.
 Address             Name                     Access  Reset          Fields
 ==================  =======================  ======  =============  ==============================
 0x000               ``ID``                   RO      0x5CE0_0001
-0x004               ``STATUS``               RO      0              Bit 0 tables cleared, bit 1
-                                                                    table write outstanding, bit
-                                                                    2 install parked
+0x004               ``STATUS``               RO      0              See below
 0x008               ``ORDER_CONFIG``         RW      0x0000_0010    7:0 flush timeout in units of
                                                                     1024 cycles, 0 for none. 13:8
                                                                     reserved, read 0.
 0x00C               ``FLOW_CONFIG``          RW      0x0000_0008    15:0 flow-detection threshold,
                                                                     0 for off
 0x010 + 4p          ``BUS_VC[p]``, p 0 to 3  RW      0              7:0 VC index of port p's BUS
-0x040 + 4p          ``FRAMES_IN[p]``         RO      0              Frames whose sop was accepted
-                                                                    on MAC port p
+0x040 + 4p          ``FRAMES_IN[p]``         RO      0              Frames started on MAC port p
 0x050 + 4u          ``FRAMES_OUT[u]``        RO      0              Frames whose eop left on SAR
                                                                     uplink u
 0x060               ``OVERFLOW_DROPS``       RO      0              Frames dropped for want of a
-                                                                    descriptor or of bank space
+                                                                    descriptor, of room in their
+                                                                    entry, or of bank space
 0x064               ``ERROR_FRAMES``         RO      0              Frames with ``mac_error`` and
-                                                                    framing faults
+                                                                    frames ended by a sop
 0x068               ``FLUSH_REQUESTS``       RO      0              Flush requests sent
 0x06C               ``STALE_RESPONSES``      RO      0              Flush responses dropped
 0x070               ``FLUSH_TIMEOUTS``       RO      0              Entries released by timeout
@@ -337,19 +475,67 @@ Address             Name                     Access  Reset          Fields
                                                                     5:0 held count of entry e
 ==================  =======================  ======  =============  ==============================
 
-The counters are 32 bits wide and wrap. A counter counts an event in the cycle in which it happens,
-and a request when its last word transfers. ``HELD_STATUS[e]`` has e from 0 to 23. Its held count is
-the number of frames decided for hold under the entry since it was allocated, including frames later
-dropped for bank space, and it returns to 0 at release. A write to a RW register takes effect from
-the next cycle. In the ECO revision bits 13:8 of ``ORDER_CONFIG`` hold the per-destination hold
-limit, which is 0 for no limit.
+.. table:: STATUS bits
+
+   ===  ============================================================================================
+   Bit  Meaning when 1
+   ===  ============================================================================================
+   0    The post-reset table clear is done (from block cycle 512).
+   1    A table write is outstanding. It is 0 again once the write's ``ACK`` is queued, also while
+        that ``ACK`` still waits for ``ctrl_out``.
+   2    The outstanding table write is an install parked behind a flush entry.
+   ===  ============================================================================================
+
+A ``READ_REG`` returns the values that the registers hold in the cycle after its last word
+transfers. ``HELD_STATUS[e]`` has e from 0 to 23. Its valid bit is 1 while the entry is in use. Its
+held count is the number of frames held under the entry since it was allocated or re-armed, counting
+the switching frame and frames later dropped for bank space, and it returns to 0 at the release. In
+the ECO revision bits 13:8 of ``ORDER_CONFIG`` hold the per-destination hold limit, which is 0 for
+no limit.
+
+Counters
+~~~~~~~~
+
+The counters are 32 bits wide and wrap. Each one lags its event by a few cycles. The table gives the
+event and the first cycle whose register value includes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Counter
+     - Event
+     - Included from
+   * - ``FRAMES_IN[p]``
+     - The frame's sop word leaves the port's input buffer for a header processor
+     - the 3rd cycle after
+   * - ``ERROR_FRAMES``
+     - The frame's last word leaves the input buffer, with ``mac_error`` or ended by a sop
+     - the 3rd cycle after
+   * - ``FRAMES_OUT[u]``
+     - The frame's eop word transfers on ``sar_*``
+     - the 3rd cycle after
+   * - ``OVERFLOW_DROPS``
+     - The decision drops the frame, or its bank has no free cell for it. Drops of several banks in
+       one cycle are added one a cycle.
+     - the 3rd cycle after
+   * - ``FLUSH_REQUESTS``, ``FLOW_REQUESTS``
+     - The request's header word enters the output buffer
+     - the 2nd cycle after
+   * - ``STALE_RESPONSES``
+     - The response's last word transfers on ``ctrl_in``
+     - the 4th cycle after
+   * - ``FLUSH_TIMEOUTS``
+     - An entry that timed out is released
+     - the 2nd cycle after
 
 Reset
 -----
 
 ``rst_core_n`` is the block's only reset, and ``clk_core`` its only clock, so a reset always acts on
 the whole block. The reset is asserted asynchronously. Its release passes a two-stage synchronizer,
-so the block leaves reset at the second rising edge after ``rst_core_n`` rises.
+so the block leaves reset at the second rising edge after ``rst_core_n`` rises, at the start of
+block cycle 0.
 
 A reset clears every register and counter to its reset value, frees every flush entry and
 descriptor, and sets every generation to 0. Frames in flight and held frames are lost. A frame that
@@ -358,10 +544,10 @@ last word, so the SAR and the host must discard such a partial frame or packet. 
 was outstanding gets no ``ACK``. The SRAMs are not reset.
 
 While ``rst_core_n`` is low, ``mac_ready``, ``ctrl_in_ready``, ``sar_valid`` and ``ctrl_out_valid``
-are 0, so no port accepts or offers a transfer. After the release the control unit clears every entry
-of every table, one index in each write slot, which takes 256 write slots or 512 cycles.
-``mac_ready`` and ``ctrl_in_ready`` stay 0 until the clear is done. They rise about 515 cycles after
-``rst_core_n`` rises, and the reference model gives the exact cycle.
+are 0, so no port accepts or offers a transfer. After the release the control unit clears every
+entry of every table, index k in block cycle 2k + 1, which takes 512 cycles. ``mac_ready`` and
+``ctrl_in_ready`` stay 0 until the clear is done and rise together in block cycle 513. If
+``rst_core_n`` is first high in cycle k, that is cycle k + 515.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -387,8 +573,8 @@ First cycle after the clear
 In the first cycle in which ``mac_ready`` and ``ctrl_in_ready`` are high, every cache entry is free,
 ``BUS_VC`` is 0 on every port, and VC table entry 0 is all zeros. A frame accepted in that cycle
 therefore takes VC 0. It leaves on uplink 0 with LAN emulation, with LEC ID 0x0000 in front and a
-descriptor of 0. A ``READ_REG`` of ``STATUS`` returns 1, and one of ``ID`` returns 0x5CE0_0001.
-Flow counting is on with a threshold of 8.
+descriptor of 0. A ``READ_REG`` of ``STATUS`` returns 1, and one of ``ID`` returns 0x5CE0_0001. Flow
+counting is on with a threshold of 8.
 
 Latency and throughput
 ----------------------
@@ -396,21 +582,28 @@ Latency and throughput
 ===================================  ================================  ====================
 Figure                               Value                             Verified by
 ===================================  ================================  ====================
-Latency, word 0 at the MAC port to   14 or 15 cycles, at most 16       test=latency
+Latency, word 0 at the MAC port to   15 or 16 cycles, at most 16       test=latency
 word 0 at the SAR port, uncontended
 Lookups                              One every 2 cycles (77.76 M/s)    test=workload
 Frames leaving, four ports of        At least 383 per 1000 cycles      test=workload
-back-to-back 64-byte frames over     (59.5 Mframes/s)
+back-to-back 64-byte frames over     (59.5 Mframes/s), 444 expected
 four uplinks
 Table clear after reset              512 cycles                        test=reset
-Flush timeout for a setting T        (T - 1) x 1024 + 1 to T x 1024    test=flush
-                                     cycles
+Flush timeout tick for a setting T   (T - 1) x 1024 + 2 to             test=flush
+                                     T x 1024 + 1 cycles after the
+                                     request
 ===================================  ================================  ====================
 
-The latency is 14 cycles when the lookup meets a read slot at once, and 15 when it waits one cycle
-for it. The workload's figure is limited by the uplinks as well as by the lookups. A 64-byte frame
-leaves as 9 words with LAN emulation, so an uplink carries at most 1000 / 9 = 111 such frames per
-1000 cycles and four carry 444. With LLC/SNAP it leaves as 8 words, and four uplinks carry 500.
+The latency counts from the cycle in which word 0 transfers at the MAC port, as cycle 0, to the
+first cycle in which it is valid at the SAR port. It is 15 cycles when word 0 transfers in an even
+block cycle and 16 when it transfers in an odd one, because the lookup reads only in even cycles. A
+frame shorter than five words makes its request at its eop word and leaves correspondingly earlier.
+
+Each header processor takes a new minimum frame every 9 cycles, 8 to receive it and one to be
+offered again, so the 4 processors take 4 / 9 of a frame a cycle, 444 per 1000 cycles. The uplinks
+give the same limit with LAN emulation, since a 64-byte frame leaves as 9 words and four uplinks
+carry 4 x 1000 / 9 = 444 such frames per 1000 cycles. With LLC/SNAP a frame leaves as 8 words, and
+the uplinks would carry 500.
 
 Where requests meet
 -------------------
@@ -424,20 +617,23 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Case
      - Outcome
    * - Install or invalidate against a lookup of the same index
-     - The table write passes the decision stage in order with the frames. A frame accepted before
-       it uses the old entry, and a frame accepted after it uses the new one, by bypass if needed.
-   * - Masked write-back (path-new clear, count, counting allocation) against an install to the
-       same index
-     - The install cancels every queued masked write from an earlier read. The installed fields
-       stand, and later frames' write-backs apply to the new entry.
+     - The table write passes the decision stage in order with the frames. A frame whose request was
+       accepted before it uses the old entry, and a frame accepted after it uses the new one, by
+       bypass if needed.
+   * - Masked write (path-new clear, count, counting allocation) against an install to the same index
+     - Every decision makes at most one write in each table, and the writes reach the SRAM in the
+       order of the decisions. A masked write decided before the install is written first and then
+       overwritten. A frame decided after the install has read the new entry, so its write applies to
+       the new entry.
    * - Release against a frame of the same key decided in the same cycle
      - The frame joins the queue and leaves with it. The next frame finds the key without an entry.
    * - Flush response against timeout in one cycle
      - One release, counted as a response. ``FLUSH_TIMEOUTS`` does not count it and the response
        is not stale.
    * - Two header processors parking into one bank
-     - They write word by word in turn, in the order of their decisions. Each frame has its own
-       cells, so the frames are unchanged and only the processors wait.
+     - The bank takes whole frames one at a time, the processors in turn by processor number. Each
+       frame has its own cells, so the frames are unchanged. When cells run out, the frame being
+       written is the one dropped.
    * - A second install for a key under flush
      - The first install is parked and outstanding, so the second is answered BUSY and has no
        effect.
@@ -448,30 +644,42 @@ The table gives the outcome wherever two requests can meet on one address or res
        its release has no effect and is not counted.
    * - Register write against a counter increment in the same cycle
      - Counters are read-only, so the write is ignored and acknowledged, and the increment happens.
-       A read in that cycle returns the value before the increment.
-   * - Register write against a frame or timeout that uses the register in the same cycle
-     - The frame or timeout uses the old value. The new value applies from the next cycle.
+   * - Register write against a frame or timeout that uses the register
+     - The frame or timeout uses the value that the register holds when it reads it. ``BUS_VC`` is
+       read one cycle before the frame's decision, ``FLOW_CONFIG`` at the decision, and
+       ``ORDER_CONFIG`` at every tick.
    * - Two frames to the same new IPv4 destination allocating counting entries
      - The first allocates the entry. The second sees it by bypass and counts in it, so there is one
        entry with count 2.
    * - A frame to a key whose fallback flush is pending
-     - The frame is held. The first such frame fills the entry's VC from its own lookup, and the
-       later ones use that VC. If it is dropped, the VC stays pending.
+     - The frame is held. The first such frame sets the entry's VC from its own path, and the later
+       ones use that VC. If it is dropped, the VC stays pending. A frame on a shortcut does not join
+       a MAC-keyed entry whose VC is pending.
    * - Invalidate of a key that is under flush
      - The entry is marked to re-arm. At its release a new fallback flush starts, with a new
        generation, and its request follows the released frames.
    * - Install over a live entry of another key
      - A fallback flush starts for the other key, then the install is written.
+   * - Install of a shortcut over a resolved entry of the same destination
+     - The install is written with path-new and replaced set. The next frame to the destination
+       switches under its IPv4 destination, even if its DMAC is under flush.
    * - Fallback flush or switch while every flush entry is in use
      - The decision stage waits, with every frame behind it, until an entry is released.
-   * - Lookup requests from two header processors in one cycle
-     - The lower processor goes first.
+   * - Two entries ready for release in one cycle
+     - The lower entry is released first, the other in a later odd cycle.
+   * - Lookup requests from two header processors
+     - Requests are served in the order in which they were made, also after the decision stage has
+       stalled. Two requests made in one cycle go lower processor first. A waiting table write goes
+       ahead of them.
    * - Frames starting on two MAC ports in one cycle
-     - The lower port gets a header processor first.
-   * - Reply, flush request and flow-detected request ready together
-     - Replies first, then flush requests by entry number, then flow-detected requests, each packet
-       whole.
+     - One starts in this cycle and the other in a later one. The ports take turns round-robin.
+   * - Replies and requests ready together on ``ctrl_out``
+     - In the order of `Output order`_, each packet whole.
    * - ``WRITE_VC`` against frames that use that VC
      - A frame whose VC read comes first uses the old fields. Held frames keep their entry's copy.
    * - ``READ_REG`` of ``HELD_STATUS`` in a cycle that changes the entry
      - The read returns the value before that cycle's change.
+   * - Decisions against full order queues
+     - Each uplink queues up to 16 frames, releases and markers between the decision stage and its
+       SAR port. While any queue holds 13 or more, no frame or table write is decided and no entry
+       is released.

@@ -1,81 +1,90 @@
 Shortcut engine specification
 =============================
 
-The shortcut engine connects four 10 Gb/s Ethernet ports to four OC-192c ATM uplinks of the
-router interface chip. It takes four 64-bit frame streams from the MAC, finds the ATM virtual
-channel (VC) of each frame, rebuilds the frame's header for LAN emulation or for an MPOA shortcut,
-and hands the frame to the AAL5 SAR on one of four 64-bit streams together with a VC descriptor.
-When the path to a destination changes, the engine holds that destination's new frames until the
-old path has drained, so frames to one destination leave in the order in which they arrived.
+The shortcut engine connects four 10 Gb/s Ethernet ports to four OC-192c ATM uplinks of the router
+interface chip. It takes four 64-bit frame streams from the MAC, finds the ATM virtual channel (VC)
+of each frame, rebuilds the frame's header for LAN emulation or for an MPOA shortcut, and hands the
+frame to the AAL5 SAR on one of four 64-bit streams together with a VC descriptor. When the path to
+a destination changes, the engine holds that destination's new frames until the old path has
+drained, so frames from one port to one destination leave in the order in which they arrived.
 
-The block is one hard macro named ``shortcut_engine`` in IHP SG13G2. It has one clock,
-``clk_core``, at 155.52 MHz (6.430 ns), about 100,000 placed cells and 15 SRAMs, and it is built
-flat. There are two revisions. The base revision is described here, and the ECO revision adds a
-per-destination hold limit (see `ECO revision`_). Everything that you can see at the ports and
-registers is specified in the Shortcut engine interface. This document describes the structure
-behind it and derives the main sizes and margins.
+The block is one hard macro named ``shortcut_engine`` in IHP SG13G2. It has one clock, ``clk_core``,
+at 155.52 MHz (6.430 ns), about 100,000 placed cells and 15 SRAMs, and it is built flat. There are
+two revisions. The base revision is described here, and the ECO revision adds a per-destination hold
+limit (see `ECO revision`_). Everything that you can see at the ports and registers is specified in
+the Shortcut engine interface. This document describes the structure behind it, gives the cycle of
+each internal step, and derives the main sizes and margins. Cycle numbers that are called even or
+odd count from block cycle 0, the first cycle after the reset synchronizer releases the reset.
 
 Units
 -----
 
-Frames flow from west to east. Each MAC stream fans out to every header processor, and every
-header processor feeds every egress scheduler and every hold-buffer bank. Both crossbars are
-registered on both sides, so a wire that crosses the die has a whole cycle to do it.
+Frames flow from west to east. Each MAC stream fans out to every header processor, and every header
+processor feeds every egress scheduler and every hold-buffer bank. Both crossbars are registered on
+both sides, so a wire that crosses the die has a whole cycle to do it.
 
 =======================  ===========  ============================================================
 Unit                     Count        Function and storage
 =======================  ===========  ============================================================
-``mac_ingress``          4            Skid register of 2 words, framing check, frame start to the
+``mac_ingress``          4            Input buffer of 2 words, framing check, frame start to the
                                       dispatcher, ``mac_ready`` from a register
-``frame_dispatcher``     1            Gives each new frame to the free header processor that has
-                                      waited longest, the lower port first when two frames start
-                                      together
-``header_processor``     8 (4 to 10)  Captures the first 64 bytes, hashes the DMAC and IPv4
+``frame_dispatcher``     1            Starts at most one frame a cycle, taking the ports in turn,
+                                      and gives it to the free header processor that has been
+                                      free longest. Ring credits of every processor.
+``header_processor``     4 (4 to 10)  Captures the first 64 bytes, hashes the DMAC and IPv4
                                       destination, requests a lookup, rebuilds and realigns the
                                       header, and streams the frame to egress or to the hold
                                       buffer, or drops it. Ring of 16 words in flip-flops.
-``lookup_engine``        1            Request queue in arrival order, LE-ARP, shortcut and VC table
-                                      pipelines, flow counting, table writes. 7 SRAMs.
+``lookup_engine``        1            Request queue in the order of the requests, LE-ARP,
+                                      shortcut and VC table pipelines, flow counting, table
+                                      writes. 7 SRAMs.
 ``ordering_controller``  1            Flush table of 24 entries in flip-flops, per-frame decision,
                                       markers, flush requests, release, flush timeout
 ``hold_buffer``          1            Parks frames per uplink bank, descriptor pool, releases queues
                                       in order. 8 two-port SRAMs.
-``egress_scheduler``     4            Order FIFO of decisions, frame mux from the header processors
-                                      and the hold bank, output register with its skid buffer
+``egress_scheduler``     4            Order FIFO of 16 entries, frame mux from the header
+                                      processors and the hold bank, output register with a skid
+                                      buffer of 2 words
 ``control_unit``         1            Control packets, registers and counters, replies and
                                       requests, post-reset table clear
 =======================  ===========  ============================================================
 
-The SRAMs, clock gates and the reset synchronizer sit behind the wrappers ``sram_1p_256x64``,
-``sram_1p_256x48``, ``sram_2p_256x32``, ``clock_gate`` and ``reset_synchronizer``.
+The number of header processors is the parameter ``HEADER_PROCESSORS``, 4 by default (see `Header
+processor count`_). The SRAMs, clock gates and the reset synchronizer sit behind the wrappers
+``sram_1p_256x64``, ``sram_1p_256x48``, ``sram_2p_256x32``, ``clock_gate`` and
+``reset_synchronizer``.
 
 Pipeline and latency
 --------------------
 
-Cycle 0 is the cycle in which word 0 of a frame transfers at the MAC port. The table gives the
-planned pipeline with no contention.
+Cycle 0 is the cycle in which word 0 of a frame transfers at the MAC port. The table gives the steps
+of a 64-byte frame with no contention. Where two cycles are given, the first holds when cycle 0 is
+an even block cycle and the second when it is odd, because the caches are read only in even cycles.
 
-=====  =======================================================================================
-Cycle  Step
-=====  =======================================================================================
-0      Word 0 enters the ingress register
-1      Crossbar into the header processor's ring
-5      Word 4, which completes the IPv4 destination, reaches the ring
-6      Both hashes are computed
-7      The lookup queue accepts the request
-8      Cache address register (a request out of phase with the read slot waits here one cycle)
-9      SRAM read of every way, data captured beside the macros
-10     Way compare and path choice (shortcut, LE-ARP or BUS), result register
-11     VC table read and ordering decision in parallel
-12     Decision and VC entry reach the header processor, header rebuilt
-13     Egress order FIFO and frame mux
-14     Output register, first word at ``sar_data``
-=====  =======================================================================================
+===========  ===========================================================================================
+Cycle        Step
+===========  ===========================================================================================
+0            Word 0 transfers into the port's input buffer
+1            The dispatcher starts the frame on the offered header processor, word 0 crosses
+2            Word 0 in the processor's input register, DMAC hash
+6            Word 4 in the input register, IPv4 destination complete, its hash
+7            Lookup request valid and accepted into the lookup queue
+8 or 9       Cache read of every way in the first even cycle
+9 or 10      Read data captured beside the macros
+10 or 11     Way compare with the write bypass, path choice, VC table read, flush-table key match
+             into registers
+11 or 12     Decision in the odd cycle, VC entry captured
+12 or 13     Decision broadcast to the header processors, header rebuilt, first output word into the
+             processor's output register
+13 or 14     Push into the uplink's order FIFO, with the uplink and descriptor from the VC capture
+             register
+14 or 15     FIFO head register, the frame mux takes the first word
+15 or 16     Output register, first word at ``sar_data``
+===========  ===========================================================================================
 
-The specification's bound is 16 cycles from word 0 at the MAC port to word 0 at the SAR port.
-The planned figure is 14 cycles when the request meets a read slot at once, and 15 when it waits
-one cycle for it. The remaining cycle may be spent on one more crossbar register if placement needs
-it. A frame shorter than five words makes its request at its last word instead of word 4.
+The specification's bound is 16 cycles from word 0 at the MAC port to word 0 at the SAR port, and
+the worst uncontended figure is 16. A frame shorter than five words makes its request in the cycle
+after its eop word reaches the input register, instead of word 4.
 
 Lookup rate
 ~~~~~~~~~~~
@@ -83,63 +92,76 @@ Lookup rate
 Each cache and the VC table alternate a read slot and a write slot, so the lookup engine starts one
 lookup every 2 cycles. That gives 155.52 / 2 = 77.76 million lookups a second. Four ports of
 back-to-back minimum frames offer exactly as much, because a 60-byte or 64-byte frame occupies 8
-words and 4 / 8 = 0.5 frames a cycle. The specification requires 59.5 Mframes/s, which is
-59.5 / 155.52 = 0.383 frames a cycle, or 383 frames per 1000 cycles. The read slots left over,
-1 - 0.383 / 0.5 = 23% of them, serve install and invalidate tokens and let the queue catch up after
-a stall.
+words and 4 / 8 = 0.5 frames a cycle. The specification requires 59.5 Mframes/s, which is 59.5 /
+155.52 = 0.383 frames a cycle, or 383 frames per 1000 cycles. The read slots left over serve
+table-write tokens and let the queue catch up after a stall.
 
-Every table has its own write slot, and a frame needs at most one write in any one table (a path-new
-clear, a flow-count write-back or a counting allocation). The write slots therefore keep up with
-the read slots, and installs take the slots that frames leave free.
+A frame needs at most one write in any one table (a path-new clear, a count update or a counting
+allocation), and a token at most one. The write slots therefore keep up with the read slots.
 
 Header processor count
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A header processor is free for a new frame once the last word of its previous frame has entered its
-ring. For a minimum frame of 8 words it takes a new frame every 8 cycles, while an older frame
-waits for its decision and another drains. N processors take N / 8 frames a cycle.
+A header processor is free for a new frame when it is not receiving one and fewer than three of its
+frames are in flight. It becomes free in the cycle after its frame's last word crosses, and the
+dispatcher's offer is registered, so it can start the next frame in the second cycle after that last
+word. For a minimum frame of 8 words a processor therefore takes a new frame every 9 cycles, while
+an older frame waits for its decision and another drains. N processors take N / 9 frames a cycle,
+and the lookup engine takes at most 0.5.
 
-==========  ================  =========  ============================
-Processors  Frames per cycle  Mframes/s  Against 59.5 Mframes/s
-==========  ================  =========  ============================
-3           0.375             58.3       short
-4           0.5               77.8       meets, the smallest accepted
-8           1.0               155.5      planned
-10          1.25              194.4      the largest accepted
-==========  ================  =========  ============================
+==========  ==========================  ==============  =========  ============================
+Processors  Processors' frames a cycle  Block's frames  Mframes/s  Against 59.5 Mframes/s
+==========  ==========================  ==============  =========  ============================
+3           0.333                       0.333           51.8       short
+4           0.444                       0.444           69.1       meets, the default
+8           0.889                       0.5             77.8       meets, limited by lookups
+10          1.111                       0.5             77.8       the largest accepted
+==========  ==========================  ==============  =========  ============================
 
-Eight processors take twice the peak that four ports can offer, so a processor that waits behind a
-busy uplink or a busy hold-buffer bank does not slow the ports. Ten is the upper end because the
-processors are most of the cells, and more would not fit the outline below.
+The first trial synthesis, at 6.430 ns and the slow corner, gave these sizes.
+
+==========  =======  ===========
+Processors  Cells    Flip-flops
+==========  =======  ===========
+8           145,523  28,128
+4           110,399  21,442
+==========  =======  ===========
+
+Each processor costs about 8,800 cells and 1,670 flip-flops. ``HEADER_PROCESSORS`` is 4 by default,
+because that count comes nearest to the requirements' estimate of about 100,000 cells and still
+exceeds 59.5 Mframes/s. The testbench and the cases use the default.
 
 Ring depth
 ~~~~~~~~~~
 
-Word k of a frame enters the ring in cycle k + 1, and the first word is read out in cycle 13, so
-words 0 to 12 are in the ring when reading starts. From then on one word enters and one leaves each
-cycle. An emulated-LAN frame grows by the 2-byte LEC ID, so output word k holds the last 2 bytes of
-input word k - 1 and the first 6 of input word k. Input word k - 1 must therefore stay one cycle
-longer.
+The dispatcher sends a word only while the processor's ring has a free place, and it counts the free
+places as credits. Word k of a frame crosses to the processor in cycle k + 1. Word 0 leaves the ring
+when the decision arrives, in cycle 12 or 13. Its place is returned as a credit in the next cycle
+and can be used from the cycle after, 14 or 15. Until then every word that has crossed holds a
+place.
 
-=========================================================  =====
-Part                                                       Words
-=========================================================  =====
-Words received before the first read (cycles 1 to 13)      13
-Word kept for the 2-byte growth                            1
-The two cycles between the planned 14 and the bound of 16  2
-Ring depth                                                 16
-=========================================================  =====
+=============================================================  =====
+Part                                                           Words
+=============================================================  =====
+Words sent before the first place returns (cycles 1 to 14)     14
+Spare places up to the next power of two                       2
+Ring depth                                                     16
+=============================================================  =====
 
-An LLC/SNAP frame shrinks by 6 bytes and needs no extra word. When the egress is blocked the ring
-fills, and the ingress lowers ``mac_ready`` until there is room again.
+From then on one word enters and one leaves each cycle. An emulated-LAN frame grows by the 2-byte
+LEC ID, so output word k holds the last 2 bytes of input word k - 1 and the first 6 of input word k.
+The processor keeps those 2 bytes in a register, so the growth needs no ring place. The first output
+word of an LLC/SNAP frame is the fixed header, and it frees words 0 and 1 at once. A ring of 16
+words keeps its 4-bit pointers free of wrap logic. When the egress is blocked the ring fills, the
+dispatcher stops sending, the port's input buffer fills, and ``mac_ready`` falls.
 
 Memories
 --------
 
-Both caches are set-associative. One CRC-16 of the key gives an 8-bit index, and all ways of a
-cache are read at that index in one access. The memories are not reset. After reset the control
-unit clears every entry of every table in 256 write slots (512 cycles), and ``mac_ready`` and
-``ctrl_in_ready`` stay low until it is done.
+Both caches are set-associative. One CRC-16 of the key gives an 8-bit index, and all ways of a cache
+are read at that index in one access. The memories are not reset. After reset the control unit
+clears every entry of every table, index k in block cycle 2k + 1, so the clear ends in cycle 511.
+``mac_ready`` and ``ctrl_in_ready`` rise in cycle 513.
 
 ================================  =====================================================
 Table                             Macros
@@ -150,39 +172,122 @@ VC table                          1 x ``RM_IHPSG13_1P_256x48_c2_bm_bist``
 Hold buffer, 4 banks of 256 x 64  8 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``, A writes, B reads
 ================================  =====================================================
 
-.. list-table:: Cache and VC table entries
+.. list-table:: Entry layouts
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 14 14 72
 
    * - Table
-     - Fields, most significant first
-     - Notes
+     - Bits
+     - Field
    * - LE-ARP
-     - MAC 48, VC index 8, age 6, valid 1, path-new 1
-     - The age is written by the install and not used by the block
+     - 63:16
+     - MAC address
+   * -
+     - 15:8
+     - VC index
+   * -
+     - 7:2
+     - Age, written by the install and read by nothing in the block
+   * -
+     - 1
+     - Valid. The entry is live while it is set.
+   * -
+     - 0
+     - Path-new
    * - Shortcut
-     - IPv4 destination 32, VC index 8, flow count 16, valid 1, resolved 1, path-new 1,
-       requested 1, spare 4
-     - A valid entry that is not resolved is a counting entry and carries no path
+     - 63:32
+     - IPv4 destination
+   * -
+     - 31:24
+     - VC index, 0 in a counting entry
+   * -
+     - 23:8
+     - Flow count, stops at 65,535
+   * -
+     - 7
+     - Valid
+   * -
+     - 6
+     - Resolved. A valid entry that is not resolved is a counting entry and carries no path.
+   * -
+     - 5
+     - Path-new
+   * -
+     - 4
+     - Requested, set when the entry's flow-detected request is queued
+   * -
+     - 3
+     - Replaced, set by an install over a settled shortcut of the same destination
+   * -
+     - 2:0
+     - 0
    * - VC table
-     - VPI 12, VCI 16, LEC ID 16, encapsulation 2, uplink 2
-     -
+     - 47:36
+     - VPI
+   * -
+     - 35:20
+     - VCI
+   * -
+     - 19:18
+     - Encapsulation. Bit 0 selects LLC/SNAP, bit 1 only goes to the descriptor.
+   * -
+     - 17:2
+     - LEC ID
+   * -
+     - 1:0
+     - Uplink
 
-An LE-ARP entry, or a resolved shortcut entry, is live when its valid bit is set. Path-new is set
-by every install and tells the decision stage that the next frame on this path switches. It is
-cleared again by a bit-masked write of its own field. The flow count and the requested bit are
-written back in the same way. A write to a (table, index), such as an install, cancels every queued
-masked write to it that comes from an earlier read. A read that follows a write to the same index in
-the pipeline gets the written value by bypass.
+Every install sets path-new and tells the decision stage that the next frame on this path switches.
+An LE-ARP install writes valid and path-new. A shortcut install writes valid, resolved and path-new,
+a count of 0 and a clear requested bit, and it sets replaced when the read of its index finds a
+resolved entry of the same destination whose path-new is clear or whose replaced bit is set. An
+invalidate writes the entry as 0.
+
+Reads and writes
+~~~~~~~~~~~~~~~~
+
+Reads use the even cycles and writes the odd ones. A decision makes at most one write in each table,
+and the write waits in a register for the next odd cycle. The writes therefore reach the SRAM in the
+order of the decisions and never wait behind each other. The path-new clear and the count update are
+bit-masked writes of their own fields.
+
+============================  ================  ==================
+Write                         Table             Bits written
+============================  ================  ==================
+LE-ARP path-new clear         LE-ARP            0
+Shortcut path-new clear       Shortcut          5 and 3
+Count update                  Shortcut          23:8 and 4
+Counting allocation           Shortcut          all
+Install, invalidate           LE-ARP, shortcut  all
+============================  ================  ==================
+
+Each cache keeps the write that waits for its slot and the write done in the last slot, and merges
+both into every read captured since, each under its own mask. The merge is selected in the odd cycle
+before the compare, so the compare cycle keeps one merge gate in front of the key compare. A compare
+thus sees every write decided before it, including the token's write and the path-new clear of the
+decision just before. There is no cancelling of queued writes, because a masked write from an
+earlier read can only be written before a later decision's write, never after it.
 
 Installs, invalidates and VC writes from the control unit travel through the lookup queue as tokens,
-in order with frames. A token reads its (table, way, index) in a read slot, passes the decision
-stage and writes in the write slot. A frame accepted before the token therefore sees the old entry,
-and a frame accepted after it sees the new one.
+in order with frames. A cache token reads its (table, way, index) in a read slot, passes the
+decision stage and writes in the odd cycle after its decision. A VC write token writes the VC table
+in its compare cycle, where frames read it. A frame accepted before the token therefore sees the old
+entry, and a frame accepted after it sees the new one.
 
 The SRAM reads are captured by a flip-flop beside the macro's pins with no logic in between (see
 `SRAM read margin`_). ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST pins are tied off in the
 wrappers.
+
+Lookup queue
+~~~~~~~~~~~~
+
+A header processor makes its request in the cycle after word 4 reaches its input register, and it
+may have at most 2 requests waiting for decisions. The lookup queue holds 2 entries and accepts one
+a cycle. A waiting token goes first. Requests go in the order in which they became valid, lower
+processor first when two became valid in one cycle, so a port's frames keep their order also after
+the decision stage has stalled. The head of the queue is read in the first even cycle in which the
+compare stage will be free. Between its read and its decision an entry holds the compare stage and
+then the decision stage, so at most two entries are past the read.
 
 Flush table
 ~~~~~~~~~~~
@@ -192,55 +297,86 @@ The flush table has 24 entries in flip-flops. Each entry has a 2-bit state.
 =======  ===================================================================================
 State    Meaning
 =======  ===================================================================================
-FREE     Not allocated, matches no frame
-NEW      Allocated by a switch or a fallback flush, markers travelling, request not yet sent
+FREE     Not in use, matches no frame
+NEW      Allocated by a switch or a fallback flush, or re-armed. Markers travelling, request
+         not yet sent.
 LIVE     Request sent, waiting for the flush response or the timeout
-LEAVING  Response or timeout taken, release waiting for its conditions (see `Release`_)
+LEAVING  Response or timeout taken, waiting for the release
 =======  ===================================================================================
 
 .. table:: Flush entry fields
 
-   ================  ======  =======================================================================
-   Field             Bits    Use
-   ================  ======  =======================================================================
-   state             2       FREE, NEW, LIVE, LEAVING
-   generation        2       Incremented at every allocation and re-arm, carried by the request and
-                             the response
-   key kind, key     1 + 48  MAC, or IPv4 destination in the low 32 bits
-   VC pending        1       Fallback flush whose VC is not known yet
-   re-arm            1       Start a new fallback flush when the entry is released
-   VC index          8       New VC, reported in the flush request
-   VC fields         48      Uplink, VPI, VCI, encapsulation and LEC ID, copied from the VC table's
-                             output
-   held count        6       Frames decided for hold since allocation
-   queue head, tail  6 + 6   Descriptors of the first and last held frame
-   timeout           8       Ticks of 1024 cycles since the request left
-   write done        1       The entry's own cache write is done and every earlier read has been
-                             decided
-   ================  ======  =======================================================================
+   ==================  ======  ====================================================================
+   Field               Bits    Use
+   ==================  ======  ====================================================================
+   state               2       FREE, NEW, LIVE, LEAVING
+   generation          2       Incremented at every allocation and re-arm, carried by the request
+                               and the response
+   key kind, key       1 + 48  MAC, or IPv4 destination in the low 32 bits
+   fallback            1       Allocated by a fallback flush or re-armed, reported as
+                               ``vc_pending`` in the request
+   VC pending          1       The VC is not known yet
+   re-arm              1       Start a new fallback flush when the entry is released
+   by timeout          1       The entry left LIVE by its timeout
+   VC index            8       New VC, reported in the flush request, 0 for a fallback
+   VC fields           48      Uplink, VPI, VCI, encapsulation and LEC ID, copied from the VC
+                               table's output
+   held count          6       Frames held since allocation or re-arm
+   queue head, tail    6 + 6   Descriptors of the first and last held frame
+   markers             4       One for each uplink, cleared as the marker passes
+   request queued      1       The request is in the request register
+   ticks               8       Timeout ticks counted since the request left, stopping at 255
+   match registers     3       Key equality bits for the next decision, and the shortcut flag
+   VC fill             1       Copy the VC table's output in this cycle
+   ==================  ======  ====================================================================
 
-That is 138 bits an entry and 3,312 flip-flops in the table. The VC fields are written in the cycle
-after allocation and bypassed to a frame of the same key decided in that cycle. Every frame held
-under the entry uses these fields and not its own lookup result. It is parked in bank ``uplink``,
+That is 148 flip-flops an entry and 3,552 in the table. A switch's entry copies the VC fields in the
+cycle after its allocation. An entry with VC pending copies them in the cycle after its first held
+frame, from that frame's own VC read. Every frame held under the entry uses these fields and not its
+own lookup result, except the frame that fills a pending VC. It is parked in bank ``uplink``,
 rebuilt with the entry's VC and sent with the entry's descriptor.
 
 Ordering loop
 -------------
 
-The decision stage takes at most one frame or token a cycle, in the order of the lookup queue, which
-keeps every port's frames in arrival order. Because the lookup engine reads every second cycle,
-decisions in fact come at most every second cycle. In one cycle the stage matches the frame against
-every entry, chooses its action, updates the held count and queue tail of the matched or new entry,
-and applies a release. The next frame sees all of it.
+The decision stage takes at most one frame or token a cycle, in the order of the lookup queue.
+Decisions come only in odd cycles. In one cycle the stage matches the frame against every entry,
+chooses its action, updates the held count and queue tail of the matched or new entry, and applies a
+release. The next frame sees all of it.
+
+Loop structure
+~~~~~~~~~~~~~~
+
+The key match is computed one cycle ahead. In the even compare cycle the lookup engine hands the
+frame's IPv4 destination and DMAC, or a token's keys, to the flush table. Every entry compares them
+with its own kind and key and registers the two equality bits, together with a flag that the frame's
+path is a shortcut. An entry's key and state change only at a decision or a release, which both come
+in odd cycles, so the table does not change in the compare cycle. No entry can be allocated between
+the compare and the decision either, because only the waiting decision could allocate one.
+
+In the odd decision cycle each entry gates its registered equality bits with its current valid bit.
+The gate covers an entry that was released while the decision stage stalled. The MAC-key match is
+also gated off for an entry with VC pending when the frame is on a shortcut. The IPv4-key matches win
+over the MAC-key matches, which gives the 24-bit vector ``hold_match``. Each entry then forms its own
+hold decision, ``entry_hold = hold_match & ~count_full``, where ``count_full`` is its held count at
+63. This per-entry vector is where the ECO ANDs in its limit compare (see `ECO reserve`_). The
+action follows from the OR of ``entry_hold``, the path-new bit and the free descriptor, and each entry
+updates itself from its own bit of ``entry_hold`` and the shared descriptor number.
+
+The decision register holds the action, the processor and the descriptor. The VC that goes with the
+decision is a 2:1 select after registers, between the VC capture register (the frame's own VC) and
+the registered VC of the matched entry. Frame pushes and markers go to the order FIFOs in the cycle
+after the decision broadcast, when the VC capture register gives the uplink.
 
 Matching
 ~~~~~~~~
 
-The stage compares the frame's IPv4 destination with every IPv4-key entry and its DMAC with every
-MAC-key entry. An IPv4-key match takes precedence, so frames to one IPv4 destination are never held
-under two keys. A frame whose path is a resolved shortcut with path-new clear is compared with
-IPv4-key entries only, because none of its destination's frames can be waiting under a MAC key.
-Entries in state FREE match nothing.
+An IPv4 frame's destination is compared with every IPv4-key entry. The DMAC is compared with every
+MAC-key entry, unless the frame's path is a shortcut whose path-new bit is clear or whose replaced
+bit is set. A frame whose path is a shortcut does not match a MAC-key entry with VC pending. An
+IPv4-key match takes precedence, so frames to one IPv4 destination are never held under two keys.
+Entries in state FREE match nothing. The three shortcut rules come from the protocol models, and the
+Protocol models document gives the counterexample of each.
 
 Decision
 ~~~~~~~~
@@ -255,15 +391,16 @@ The first row that applies gives the action.
      - Case
      - Action
    * - 1
-     - Any order FIFO has fewer than 4 free places
+     - Any order FIFO holds 13 or more entries
      - Stall
    * - 2
-     - Match
-     - HOLD in the entry's queue. If the entry's VC is pending, this frame's own looked-up VC fills
-       it.
+     - Match, the entry holds fewer than 63 frames, a descriptor is free
+     - HOLD in the entry's queue. If the entry's VC is pending, this frame's own VC fills it. A
+       MAC-key match of a frame on a new shortcut leaves the shortcut's path-new set, so the switch
+       is postponed.
    * - 3
-     - Path is a shortcut with path-new set and the DMAC matches a MAC-key entry
-     - HOLD in the MAC-key entry's queue. Path-new stays set, so there is no new switch.
+     - Match
+     - DROP, count
    * - 4
      - Path-new set, no free descriptor
      - DROP, count. Nothing is allocated and path-new stays set.
@@ -272,18 +409,17 @@ The first row that applies gives the action.
      - Stall until an entry is released
    * - 6
      - Path-new set
-     - Switch. Allocate a FREE entry (NEW), put a marker in every order FIFO, HOLD the frame and
-       queue the masked path-new clear.
+     - Switch. Allocate the lowest FREE entry (NEW) with a held count of 1, put a marker in every
+       order FIFO, HOLD the frame and write the masked path-new clear.
    * - 7
      - Otherwise
      - FORWARD on the looked-up VC, ORDER_FRAME into that uplink's order FIFO
 
-A HOLD becomes a DROP when no descriptor is free or the entry already holds 63 frames, the most
-that its 6-bit count can record. ``OVERFLOW_DROPS`` counts it, and a pending VC stays pending.
-Row 3 is a case of row 2 in which the switch is postponed. A switch allocates the entry by the key of
-the chosen path, the IPv4 destination for a shortcut and the DMAC for an LE-ARP entry. The decision
-does not need the uplink, since descriptors come from one shared pool. The new entry's VC fields,
-including the uplink that selects the bank, come from the VC table in the next cycle.
+``OVERFLOW_DROPS`` counts the drops of rows 3 and 4, and a pending VC stays pending. A switch
+allocates the entry by the key of the chosen path, the IPv4 destination for a shortcut and the DMAC
+for an LE-ARP entry. The decision does not need the uplink, since descriptors come from one shared
+pool. The new entry's VC fields, including the uplink that selects the bank, come from the VC table
+in the next cycle.
 
 Tokens
 ~~~~~~
@@ -294,61 +430,74 @@ Token at the decision stage                            Action
 Install for key K while K has an entry                 Returned to the control unit's holding
                                                        register and replayed when K's entry is
                                                        released
-Install over a live entry of another key M             Fallback flush for M, then the write
+Install over a live entry of another key M, or         Fallback flush for M, then the write
+invalidate of a live entry of key M
+The same while M has an entry                          Mark M's entry re-arm, then the write
 Install over a FREE, counting or same-key entry        The write, with path-new set
-VC write                                               The write
-Invalidate of a live entry of key K                    Fallback flush for K, then a write that frees
-                                                       the entry
 Invalidate of a counting or FREE entry                 The write only
+VC write                                               Nothing, written at its compare
 Fallback flush that needs an entry while none is FREE  Stall until one is released
 =====================================================  =============================================
 
-A fallback flush for key K allocates an entry with VC pending, puts a marker in every order FIFO and
-will send a flush request with the VC pending. If K already has an entry, that entry is marked
-re-arm instead. The first frame that matches the new entry fills its VC fields from its own lookup,
-which now falls back to LE-ARP or BUS. Later frames use the entry's fields. A counting shortcut
-entry carries no path, so invalidating one frees it without a flush.
+A fallback flush for key M allocates the lowest FREE entry with VC pending and a held count of 0,
+and it puts a marker in every order FIFO. Its request has ``vc_pending`` set and VC 0. The first
+frame that matches the entry fills its VC fields from its own lookup, which now falls back to LE-ARP
+or BUS. Later frames use the entry's fields. A counting shortcut entry carries no path, so
+invalidating one frees it without a flush.
 
 Markers and requests
 ~~~~~~~~~~~~~~~~~~~~
 
 The flush request must not overtake frames that left the decision stage before the switch. At every
-allocation a marker enters each of the four egress order FIFOs. A marker reaches its FIFO's head
-only once every earlier frame in that FIFO has left through the output register, and the egress
-scheduler then pulses ``marker_done``. Once all four markers are done, the request waits for the
-control stream. The entry becomes LIVE when the request's last word has been sent, and its timeout
-starts then. The request carries the entry number, the generation, the key and the new VC index.
+allocation a marker enters each of the four egress order FIFOs, in the cycle after the decision
+broadcast. A marker passes when it is the head of its FIFO, the skid buffer is empty and
+``sar_valid`` is 0, that is, once every earlier frame on that uplink has transferred at the SAR
+port. The egress scheduler then pulses ``marker_done`` in the next cycle, and the entry clears that
+uplink's marker bit. Once all four are clear, the request waits for the request register, which
+takes the lowest such entry whenever it is empty, and then for the control stream. The entry becomes
+LIVE in the second cycle after the request's last word transfers on ``ctrl_out``, and its tick count
+starts from 0 then. The request carries the entry number, the generation, the key and the new VC
+index.
 
 Release
 ~~~~~~~
 
 A matching flush response in state LIVE, or the timeout, moves the entry to LEAVING. A response
-and a timeout in the same cycle count as a response. A response that names an entry in state FREE
-or NEW, or another generation, is stale and is dropped. The entry is released in the first cycle in
-which both of these hold:
+reaches the ordering controller in the second cycle after its last word, so the entry can leave in
+the third. A response and a timeout tick in the same cycle count as a response. A response in
+LEAVING with the entry's generation is accepted and changes nothing. A response that names an entry
+in state FREE or NEW, or another generation, is stale and is dropped.
 
-* its own cache write (the path-new clear, or the freeing write of a fallback flush) is done, and
-  every lookup read issued before that write has passed the decision stage, and
-* its uplink's order FIFO takes no push from the decision stage in that cycle.
-
-Each order FIFO takes at most one push a cycle. Since decisions come every second cycle at most,
-a release waits one cycle at most for the second condition. A release puts one ORDER_RELEASE with
-the queue head, the held count and the entry's VC descriptor into the order FIFO of the entry's
-uplink, unless the queue is empty. A frame of the same key decided in the release cycle joins the
-queue first and leaves with it. The entry then becomes FREE, and a parked install for its key is
-replayed.
+The release takes the lowest LEAVING entry in an odd cycle, unless any order FIFO holds 13 or more
+entries or the markers of a re-armed entry go out in that cycle. It puts one ORDER_RELEASE with the
+queue head, the held count and the entry's VC descriptor into the order FIFO of the entry's uplink,
+unless the queue is empty. A frame of the same key decided in the release cycle joins the queue
+first and leaves with it, and its count is added beforehand. The token is pushed at the end of the
+release cycle and enters the FIFO in the next, an even cycle. When that joining frame also fills the
+entry's pending VC, the token waits one more cycle for the VC capture register. The pushes of a
+decision enter the FIFOs in odd cycles, so no order FIFO takes two pushes in one cycle. A late token
+enters in an odd cycle too, but the decision that delayed it was a hold and pushes nothing. The
+entry then becomes FREE, and a parked install for its key is replayed. ``FLUSH_TIMEOUTS`` counts the
+release of an entry that left LIVE by its timeout.
 
 An entry marked re-arm is not freed. It takes a new generation, VC pending and state NEW, and its
-new markers go into the order FIFOs in the cycles after the release. On the entry's uplink the marker
-follows the release, so the new request leaves only after the released frames.
+new markers enter the order FIFOs two cycles after its release token. On the entry's uplink the
+marker follows the release, so the new request leaves only after the released frames.
+
+The plan first let an entry leave only once its own cache write was done and every lookup read
+issued before that write had passed the decision stage. The ordering controller has no such guard.
+Every cache write, the path-new clear included, is merged into every read issued before it (see
+`Reads and writes`_), so no decision after the release can see the old path-new bit. The pipeline
+model passes without the guard.
 
 Loop timing
 ~~~~~~~~~~~
 
 The path from the key match through the decision to the decision register closes in one cycle with
-at least 0.6 ns of setup slack, which is reserved for the ECO (see `ECO reserve`_). The loop lies
-between the lookup block and the hold buffer. Its cells are placed together, with white space left
-around them for the ECO's cells.
+at least 0.6 ns of setup slack, which is reserved for the ECO (see `ECO reserve`_). At the first
+trial synthesis that path had 2.14 ns of slack at 6.430 ns. The placed timing report gives the
+figure that counts. The loop lies between the lookup block and the hold buffer. Its cells are placed
+together, with white space left around them for the ECO's cells.
 
 Hold buffer
 -----------
@@ -356,35 +505,87 @@ Hold buffer
 Bank u holds the frames whose VC leaves on uplink u, so a bank's read port feeds one egress
 scheduler. A bank is two 256x32 macros side by side in width, 256 words of 64 bits, divided into 32
 cells of 8 words. The cells of a frame are chained by a 5-bit next pointer per cell, kept in
-flip-flops beside the bank. The first word of a frame's first cell holds its length in bytes and
-its error flag, which keeps the descriptors small.
+flip-flops beside the bank. Slot 0 of a frame's first cell holds its length in words, the empty
+count of its last word and its error flag, which keeps the descriptors small.
 
-The 64 frame descriptors form one pool shared by the four banks. A descriptor holds the bank (2
-bits), the first cell (5), the next descriptor of its queue (6) and the complete and dropped flags,
-15 bits in all. The decision stage takes a descriptor for every held frame and links it to the tail
-of its entry's queue. The header processor then writes the frame cell by cell.
+The 64 frame descriptors form one pool shared by the four banks. A descriptor holds the first cell
+(5 bits), the next descriptor of its queue (6) and the complete and dropped flags, 13 bits in all.
+It needs no bank, because the queue's release names the bank. The pool offers its lowest idle
+descriptor from a register. The decision stage takes it for every held frame and links it to the
+tail of its entry's queue. The header processor then writes the frame.
 
-A bank's write port takes one word a cycle. When several header processors have words for one bank,
-they take turns word by word in the order of their decisions. Each frame has its own cells, so the
-turns delay the processors but change no frame. If a bank runs out of cells during a frame, the frame
-is marked dropped and complete, its cells are freed, and ``OVERFLOW_DROPS`` counts it. A held frame
-leaves only once its descriptor is complete, so held frames are store-and-forward. A released queue
-is read in order, dropped frames are skipped, and cells and descriptors return to their free lists
-as they are read or skipped.
+A bank's write port takes one word a cycle and one frame at a time. When several header processors
+have frames for one bank, the bank grants them whole frames, round-robin by processor number,
+beginning with the processor after the one granted last. The first word of a frame goes to slot 1 of
+a new cell, and a further cell is taken each time the slot wraps, the lowest free cell first. The
+length word is written last, and the descriptor is marked complete as it is written, from the third
+cycle after the eop word reaches the bank. If no cell is free when one is needed, the frame is
+dropped. Its descriptor is marked complete and dropped, its cells are freed, the rest of its words
+are discarded, and ``OVERFLOW_DROPS`` counts it. Drops of several banks in one cycle are counted one
+a cycle.
+
+A released queue is read in order. The reader waits for each descriptor to be complete, skips a
+dropped frame and returns its descriptor, and reads the length word and then the data into an output
+queue of 4 words. A held frame therefore leaves only once it is complete, so held frames are
+store-and-forward. Cells return to the free list as they are read, and the descriptor when its last
+read is issued.
 
 A 1514-byte frame without FCS grows to 1516 bytes on an emulated-LAN VC. With its length word that
 is 191 words, or 24 of a bank's 32 cells.
+
+Egress scheduler
+----------------
+
+The order FIFO of an uplink holds 16 entries, a head register and 15 more. It reports
+``order_almost_full`` from a register when 13 or more are used, so that the decision stage stops
+with room for the pushes still on their way. The head entry chooses the word source. An ORDER_FRAME
+takes the words of one header processor until its eop, an ORDER_RELEASE takes the words of the hold
+bank's reader until it reports the queue done, and an ORDER_MARKER passes as described in `Markers
+and requests`_.
+
+The chosen word goes to the output register, or to a skid buffer of 2 words when the output register
+is full and not being taken. A word is taken from its source only while the skid buffer has room, so
+the choice never waits for ``sar_ready``. The output register loads when ``sar_ready`` is high or
+``sar_valid`` is low, so a word is offered whether the SAR is ready or not. ``sar_ready`` drives
+this load enable directly. The VC descriptor is taken from the head entry on the sop word only, and
+every field of the output register is 0 while it holds no word.
 
 Control unit
 ------------
 
 The control unit parses control packets, holds the registers and counters, sends replies and
-requests, and runs the post-reset clear. The host may have one table write unacknowledged. The
-control unit keeps it until it is written, or parked in the holding register when its key is under
-flush. A further table write is answered BUSY at once, so ``ctrl_in`` never waits behind a parked
-install. Register accesses and flush responses always pass. The output is arbitrated by packet,
-replies first, then flush requests, then flow-detected requests. The formats are given in the
-Shortcut engine interface, section Control packets.
+requests, and runs the post-reset clear. Each input word is registered before it is parsed, so a
+packet ends in the cycle after its last word. ``WRITE_REG``, ``READ_REG`` and the BUSY and MALFORMED
+answers share one reply register. ``ctrl_in_ready`` comes from a register and is low in the cycle
+after every last word and while the reply register is full, so a packet's reply always finds the
+register free. Flush responses go to the ordering controller in the next cycle.
+
+The host may have one table write unacknowledged. The control unit keeps it in one holding register
+until its ``ACK`` is queued for output.
+
+=========  ===========================================================================================
+State      Meaning
+=========  ===========================================================================================
+IDLE       No table write outstanding
+WAITING    The token waits for the lookup queue
+IN FLIGHT  The token is in the lookup pipeline
+PARKED     The install waits for the release of the flush entry named at its decision
+WRITTEN    The SRAM has been written and the ``ACK`` waits for the output
+=========  ===========================================================================================
+
+A further table write is answered BUSY at once, so ``ctrl_in`` never waits behind a parked install.
+A parked install returns to WAITING when its entry is released, also in the cycle in which it parks.
+Register accesses and flush responses always pass. ``STATUS`` bit 1 is set in every state but IDLE,
+and bit 2 in PARKED.
+
+The output has a buffer of 2 words behind the ``ctrl_out`` register, which loads when
+``ctrl_out_ready`` is high or ``ctrl_out_valid`` is low. Packets enter the buffer a word a cycle, in
+the order replies, table-write ``ACK``, flush requests, flow-detected requests, each packet whole.
+The flush request is held in a request register of the ordering controller and the flow-detected
+request in a register of one place, which a frame that reaches the threshold fills only when it is
+empty. The event counters register their pulses before they add them, so a counter lags its event by
+2 or 3 cycles. The formats and counting points are given in the Shortcut engine interface, sections
+Control packets and Registers.
 
 Clocking
 --------
@@ -402,14 +603,14 @@ Uncertainty        0.2 ns setup, 0.05 ns hold
 =================  ==============================================
 
 The insertion delay and skew limits let the top balance the MAC and SAR trees against this block.
-The SRAM clock pins are tapped early because the read path needs the time (see `SRAM read
-margin`_), and the early clock also shortens the hold that the SRAMs' address and data pins need.
-Those pins ask for up to 1.05 ns of hold at the slow corner, so hold buffers on them are expected.
+The SRAM clock pins are tapped early because the read path needs the time (see `SRAM read margin`_),
+and the early clock also shortens the hold that the SRAMs' address and data pins need. Those pins
+ask for up to 1.05 ns of hold at the slow corner, so hold buffers on them are expected.
 
-Each header processor, each egress scheduler and the lookup pipeline has one clock gate, 13 in all
-with 8 processors. The gate is ``sg13g2_slgcp_1`` behind ``clock_gate``, and its test enable is
-``scan_en``. A gate's enable is timed to the gate's own clock pin, which is earlier in the tree
-than the flip-flops it drives.
+Each header processor, each egress scheduler and the lookup pipeline's capture registers have one
+clock gate, 9 in all with the default 4 processors. The gate is ``sg13g2_slgcp_1`` behind
+``clock_gate``, and its test enable is ``scan_en``. A gate's enable is timed to the gate's own clock
+pin, which is earlier in the tree than the flip-flops it drives.
 
 Reset and scan
 --------------
@@ -422,8 +623,9 @@ section Reset.
 
 Full scan uses ``sg13g2_sdfrbp_1``. There are 16 chains of equal length, stitched by location after
 the first global placement. No chain ends on the first stage of the reset synchronizer. The chain
-length is the flip-flop count over 16 and is set from the first synthesis. ``scan_en`` drives the
-scan enables and the clock gates' test enables, and it gets its own buffer tree.
+length is the flip-flop count over 16, about 1,340 with the 21,442 flip-flops of the first
+synthesis. ``scan_en`` drives the scan enables and the clock gates' test enables, and it gets its
+own buffer tree.
 
 Floorplan
 ---------
@@ -445,9 +647,10 @@ Total                                                 15     1.400
 
 The flip-flop storage alone (rings, flush table, descriptors, cell pointers and order FIFOs) is
 about 15,000 bits. At 87 um2 a bit for ``sg13g2_sdfrbp_1`` (69 um2) with its enable mux, that is
-about 1.3 mm2. With the logic around it the cells are estimated at 2.17 mm2. The core is then
-(2.17 + 1.40) / 0.62 = 5.76 mm2. At 1.6:1 the width is sqrt(5.76 x 1.6) = 3.04 mm and the height
-1.90 mm, so the core is planned at about 3,030 x 1,900 um. The cell area, and with it the outline, is set from the first synthesis.
+about 1.3 mm2. With the logic around it the cells are estimated at 2.17 mm2. The core is then (2.17
++ 1.40) / 0.62 = 5.76 mm2. At 1.6:1 the width is sqrt(5.76 x 1.6) = 3.04 mm and the height 1.90 mm,
+so the core is planned at about 3,030 x 1,900 um. The cell area, and with it the outline, is set
+from the first synthesis.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -467,10 +670,10 @@ Macro placement
                                       --- channel ---
                                       [HB MX][HB MX]
 
-Every signal pin of these SRAMs is on the macro's bottom edge, so in R0 the pins face down and in
-MX they face up. Each channel therefore has R0 macros above it and MX macros below it, and the
-capture flip-flops sit in the channel beside the read pins. Macros keep R0 or MX and never take a
-quarter turn.
+Every signal pin of these SRAMs is on the macro's bottom edge, so in R0 the pins face down and in MX
+they face up. Each channel therefore has R0 macros above it and MX macros below it, and the capture
+flip-flops sit in the channel beside the read pins. Macros keep R0 or MX and never take a quarter
+turn.
 
 ===========  =======================================================================================
 Group        Placement
@@ -504,14 +707,14 @@ Power grid
 
 Signals use Metal1 to Metal5, and TopMetal2 belongs to the top. The grid has Metal1 rails along the
 rows, Metal5 straps and TopMetal1 straps. The block's supply pins are on TopMetal1, where the top
-reaches them from TopMetal2. Over each SRAM a macro grid of Metal5 straps crosses the macro's
-Metal4 supply pins. The strap pitches are set in the power grid script and checked by the first IR
+reaches them from TopMetal2. Over each SRAM a macro grid of Metal5 straps crosses the macro's Metal4
+supply pins. The strap pitches are set in the power grid script and checked by the first IR
 analysis.
 
-The specification allows 3% static IR drop on each rail. In a hierarchy the drops of the levels
-add, so this 3% is the block's share, measured from its own TopMetal1 pins. The top's grid from the
-pads to those pins has a share of its own, and the chip's total is the sum. The block's figure is
-set from the first power-grid run with the workload run's activity.
+The specification allows 3% static IR drop on each rail. In a hierarchy the drops of the levels add,
+so this 3% is the block's share, measured from its own TopMetal1 pins. The top's grid from the pads
+to those pins has a share of its own, and the chip's total is the sum. The block's figure is set
+from the first power-grid run with the workload run's activity.
 
 Margins
 -------
@@ -520,8 +723,8 @@ SRAM read margin
 ~~~~~~~~~~~~~~~~
 
 The read path runs from the SRAM's clock pin to the capture flip-flop beside its data pins, with no
-logic between. The figures rest on the kit's abstract SRAM timing models at the slow corner
-(1.08 V, 125 C), so they are estimates.
+logic between. The figures rest on the kit's abstract SRAM timing models at the slow corner (1.08 V,
+125 C), so they are estimates.
 
 ==================================================  ===========  =====================
 Term                                                256x64 (ns)  256x48, 256x32 (ns)
@@ -535,10 +738,10 @@ Setup of ``sg13g2_sdfrbp_1``, about                 -0.32        -0.32
 Margin                                              0.48         0.36
 ==================================================  ===========  =====================
 
-The clock-to-output time ranges over 5.15 to 5.46 ns for the 256x64 macros and over 5.26 to
-5.57 ns for the others, depending on clock slew and load. Without the early clock the margin
-would be 0.06 to 0.18 ns, which leaves nothing for wire. The placed timing of every SRAM read path
-gives the real figure.
+The clock-to-output time ranges over 5.15 to 5.46 ns for the 256x64 macros and over 5.26 to 5.57 ns
+for the others, depending on clock slew and load. Without the early clock the margin would be 0.06
+to 0.18 ns, which leaves nothing for wire. The placed timing of every SRAM read path gives the real
+figure.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -563,35 +766,41 @@ ECO reserve
 ~~~~~~~~~~~
 
 The ECO adds one gate level on the path from the key match to the decision register. At the slow
-corner a NAND2 or AND2 with a typical load takes about 0.15 to 0.25 ns. The reserve of 0.6 ns
-covers that gate and the wire to the white space where the ECO's cells are placed. A 24-to-1 select
-of the held count followed by a 6-bit compare would take about 1.4 to 1.8 ns, so the ECO instead
-compares each entry's own count against the limit, from registers, in parallel with the key match.
-The base revision's timing report of that path gives its slack.
+corner a NAND2 or AND2 with a typical load takes about 0.15 to 0.25 ns. The reserve of 0.6 ns covers
+that gate and the wire to the white space where the ECO's cells are placed. A 24-to-1 select of the
+held count followed by a 6-bit compare would take about 1.4 to 1.8 ns, so the ECO instead compares
+each entry's own count against the limit, from registers, in parallel with the key match. The base
+revision's timing report of that path gives its slack, which was 2.14 ns at the first trial
+synthesis.
 
 ECO revision
 ------------
 
 After the netlist is frozen, the ECO defines bits 13:8 of ``ORDER_CONFIG`` as the hold limit, where
 zero means no limit. It adds 24 compares, one for each entry's held count against the limit, and
-ANDs each into its entry's hold decision. A frame to a destination whose count has reached the limit
-is dropped and counted in ``OVERFLOW_DROPS``. The frozen RTL and scripts stay as they are, and the
-change is a patch in ``eco/`` applied to a copy. The ECO script works on the routed database, keeps
-the clock tree, moves or resizes at most 300 instances, hangs the six new flip-flops on existing
-clock leaves and scan chains, and is proved equal to the patched RTL.
+ANDs each into its entry's bit of ``entry_hold`` (see `Loop structure`_). A frame to a destination
+whose count has reached the limit is dropped and counted in ``OVERFLOW_DROPS``. The frozen RTL and
+scripts stay as they are, and the change is a patch in ``eco/`` applied to a copy. The ECO script
+works on the routed database, keeps the clock tree, moves or resizes at most 300 instances, hangs
+the six new flip-flops on existing clock leaves and scan chains, and is proved equal to the patched
+RTL.
 
 Verification
 ------------
 
 The reference model in ``model/`` is cycle-exact at the ports and writes the cases in
-``tests/cases/``. The testbench is self-checking, compares every port in every cycle, and keeps
-its own scoreboard of order per destination. Its runs are smoke, workload, latency, flush,
-overflow, backpressure, control, reset, errors and two random seeds. The workload run prints
-``FIGURE frames_per_kcycle``, which must be at least 383. The latency run prints the worst
-uncontended ``FIGURE latency_cycles``, which must be at most 16.
+``tests/cases/``. The testbench is self-checking, compares every port in every cycle, and keeps its
+own scoreboard of order per MAC port and destination. Its runs are smoke, workload, latency, flush,
+overflow, backpressure, control, reset, errors and two random seeds, all with the default of 4
+header processors. The workload run prints ``FIGURE frames_per_kcycle``, which must be at least 383,
+and 444 is expected. The latency run prints the worst uncontended ``FIGURE latency_cycles``, which
+must be at most 16, and 16 is expected. The workload at 8 header processors needs a separate build
+of the testbench, because the sign-off bench does not override parameters. That build is planned as
+a make target outside sign-off.
 
 Two Murphi models check the flush protocol at two entries and two keys. The message model covers
-table writes, BUSY replies, parking, markers, requests, responses, generations, timeouts,
-fallback flushes and re-arm. The pipeline model covers the lookup and decision stages cycle by
-cycle with the stalls and bypasses described above. The Design review table names the test or run
-that covers each fault found in review.
+table writes, BUSY replies, parking, markers, requests, responses, generations, timeouts, fallback
+flushes and re-arm. The pipeline model covers the lookup and decision stages cycle by cycle with the
+stalls and bypasses described above. It also passes without the release guard that the ordering
+controller leaves out (see `Release`_). The Design review table names the test or run that covers
+each fault found in review.

@@ -202,8 +202,8 @@ Counterexamples and the rules that remove them
 ----------------------------------------------
 
 Each counterexample below came from the model with the rule turned off, and
-``make model-faults`` finds it again. The rules marked new are not in the plan
-and must be added to the specification.
+``make model-faults`` finds it again. The rules marked new were not in the
+plan, and the Shortcut engine specification and interface now state them.
 
 .. list-table::
    :header-rows: 1
@@ -237,13 +237,14 @@ and the others release normally.
 Choices made in the models
 --------------------------
 
-These points are open in the plan, and the models fix them as follows. The
-specification must state them.
+These points were open in the plan. The models fix them as follows, and the
+Shortcut engine specification and interface now state them.
 
 - A marker counts as out when it reaches the head of its egress order FIFO,
   that is, when every frame before it on that uplink has been transferred.
 - The flush timeout counts from the cycle the request is sent. A re-armed
-  entry counts again from its new request.
+  entry counts again from its new request. The RTL counts the ticks from the
+  second cycle after the request's last word transfers.
 - The host may retire a path only when the fallback flush request (VC pending)
   for its key has arrived, because held frames still leave on the old VC up to
   that point. Frames held by a re-armed entry before its release leave on the
@@ -261,24 +262,28 @@ under flush, both models still pass, because the flush entry keeps its own VC
 and the key switches again after the release. Without the release condition
 on the path-new clear and the earlier reads, the pipeline model also passes,
 because the fastest flush round trip is longer than the three cycles between a
-read and its decision. Both rules stay, and the second one is what needs the
-three entries above.
+read and its decision. The parking rule stays. The ordering controller leaves
+the release condition out, because every cache write, the path-new clear
+included, is merged into the reads issued before it. The pipeline model with
+``RELEASE_AFTER_CLEAR`` set to false finds no error in 484,848 states. Without
+the condition an entry never waits for earlier reads, so the deadlock of the
+one-entry table above does not arise.
 
 What the models leave out
 -------------------------
 
 - Flow counting. Without count write-backs a frame queues at most one write,
-  so the write slot never holds a backlog, and the rule that an install cancels
-  queued masked writes is not exercised. With count write-backs a frame can
-  queue two writes. A path-new clear from a read after an install must then not
-  be written before that install, or path-new stays set and the key switches
-  again.
+  so the write slot never holds a backlog. With count write-backs a frame
+  could queue two writes, and a path-new clear from a read after an install
+  must then not be written before that install, or path-new stays set and the
+  key switches again. The RTL rules this out, because a decision makes at most
+  one write in each table and the writes reach the SRAM in decision order.
 - VC table writes. A VC that is rewritten while frames use it can reorder
   frames, and the host must not do that.
 - Frames of several words, hold-buffer cells and drops during a frame. A frame
   is one step at the output, and a drop happens only for lack of a descriptor.
 - The full size. The models have 2 entries, 2 uplinks, 2 header processors and
-  2 destinations against 24 entries, 4 uplinks, 8 header processors and 1,280
+  2 destinations against 24 entries, 4 uplinks, 4 header processors and 1,280
   cache entries. Generations never wrap within the budgets of the runs.
 - One BUS VC per destination. Frames to one destination from two ports whose
   BUS VCs lie on different uplinks are not kept in order by any flush.
