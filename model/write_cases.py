@@ -1,0 +1,1196 @@
+# Reference case writer
+
+import argparse
+import filecmp
+import os
+import random
+import sys
+import tempfile
+from collections import deque
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import reference_model as rm
+
+RESET_CYCLES = 5
+FRAME_ID_OFFSET = 38
+
+
+# ---------------------------------------------------------------- frames
+
+def mac_bytes(value):
+    return value.to_bytes(6, "big")
+
+
+def fill_bytes(seed, length):
+    generator = random.Random(seed)
+    return bytes(generator.randrange(256) for _ in range(length))
+
+
+def ethernet_frame(frame_id, dmac, smac, length, ethertype=0x88B5):
+    header = mac_bytes(dmac) + mac_bytes(smac) + ethertype.to_bytes(2, "big")
+    body = bytearray(fill_bytes(frame_id, length - len(header)))
+    body[FRAME_ID_OFFSET - 14:FRAME_ID_OFFSET - 10] = frame_id.to_bytes(4, "big")
+    return header + bytes(body)
+
+
+def ipv4_frame(frame_id, dmac, smac, destination, length):
+    header = mac_bytes(dmac) + mac_bytes(smac) + bytes([0x08, 0x00])
+    ip = bytearray(20)
+    ip[0] = 0x45
+    total = length - 14
+    ip[2:4] = total.to_bytes(2, "big")
+    ip[8] = 64
+    ip[9] = 17
+    ip[12:16] = bytes([10, 0, 0, 1])
+    ip[16:20] = destination.to_bytes(4, "big")
+    body = bytearray(fill_bytes(frame_id, length - 34))
+    body[FRAME_ID_OFFSET - 34:FRAME_ID_OFFSET - 30] = frame_id.to_bytes(4, "big")
+    return header + bytes(ip) + bytes(body)
+
+
+def frame_words(frame, error=0, noise=None):
+    words = []
+    count = (len(frame) + 7) // 8
+    for index in range(count):
+        chunk = frame[8 * index:8 * index + 8]
+        empty = 8 - len(chunk)
+        last = index == count - 1
+
+        # Fill what the block must ignore: unused bytes, and empty and error on other words than the eop
+        padding = bytes(empty) if noise is None else bytes(noise.randrange(256) for _ in range(empty))
+        data = int.from_bytes(chunk + padding, "big")
+        if last:
+            words.append((1 if index == 0 else 0, 1, empty, error, data))
+        elif noise is None:
+            words.append((1 if index == 0 else 0, 0, 0, 0, data))
+        else:
+            words.append((1 if index == 0 else 0, 0, noise.randrange(8), noise.randrange(2), data))
+    return words
+
+
+# ---------------------------------------------------------------- stimulus
+
+class FrameWords(list):
+    pass
+
+
+class SentFrame:
+    def __init__(self, frame_id, port, data, error, key):
+        self.frame_id = frame_id
+        self.port = port
+        self.data = data
+        self.error = error
+        self.key = key
+        self.first_cycle = None
+
+
+class MacSource:
+    def __init__(self, port):
+        self.port = port
+        self.items = deque()
+        self.words = None
+        self.index = 0
+        self.frame = None
+        self.sent = []
+        self.idle_until = 0
+
+    def add(self, words, frame=None, not_before=0, gap=0):
+        self.items.append((words, frame, not_before, gap))
+
+    def busy(self):
+        return self.words is not None or bool(self.items)
+
+    def drive(self, cycle, inputs):
+        if self.words is None and self.items and cycle >= self.idle_until:
+            words, frame, not_before, gap = self.items[0]
+            if cycle >= not_before:
+                self.items.popleft()
+                self.words = words
+                self.index = 0
+                self.frame = frame
+                self.gap_after = gap
+        if self.words is None:
+            return
+        sop, eop, empty, error, data = self.words[self.index]
+        port = self.port
+        inputs.mac_valid[port] = 1
+        inputs.mac_sop[port] = sop
+        inputs.mac_eop[port] = eop
+        inputs.mac_empty[port] = empty
+        inputs.mac_error[port] = error
+        inputs.mac_data[port] = data
+
+    def observe(self, cycle, inputs, outputs):
+        if not inputs.mac_valid[self.port] or not outputs.mac_ready[self.port]:
+            return
+        if self.index == 0 and self.frame is not None:
+            self.frame.first_cycle = cycle
+            self.sent.append(self.frame)
+        self.index += 1
+        if self.index == len(self.words):
+            self.words = None
+            self.frame = None
+            self.idle_until = cycle + 1 + self.gap_after
+
+    def abandon(self, restart):
+        self.words = None
+        self.frame = None
+        if restart:
+            self.items.clear()
+
+
+class Host:
+    def __init__(self):
+        self.commands = deque()
+        self.responses = []
+        self.words = None
+        self.index = 0
+        self.waiting_tag = None
+        self.received = []
+        self.collect = []
+        self.respond = None
+        self.out_ready = lambda cycle: 1
+        self.replies = {}
+        self.requests = []
+        self.tag = 0
+        self.log = []
+
+    def next_tag(self):
+        self.tag = (self.tag + 1) & 0xFF
+        return self.tag
+
+    def command(self, words, wait=True, not_before=0, condition=None):
+        self.commands.append((list(words), wait, not_before, condition))
+
+    def respond_at(self, cycle, entry, generation, tag=0):
+        words = [(rm.OP_FLUSH_RESPONSE << 24) | (tag << 16), (generation << 8) | entry]
+        self.responses.append((cycle, words))
+
+    def drive(self, cycle, inputs):
+        if self.words is None:
+            self.responses.sort(key=lambda item: item[0])
+            if self.responses and self.responses[0][0] <= cycle:
+                self.words = self.responses.pop(0)[1]
+                self.index = 0
+                self.wait_after = False
+            elif self.commands and self.waiting_tag is None:
+                words, wait, not_before, condition = self.commands[0]
+                if cycle >= not_before and (condition is None or condition(cycle)):
+                    self.commands.popleft()
+                    self.words = words
+                    self.index = 0
+                    self.wait_after = wait
+        inputs.ctrl_out_ready = self.out_ready(cycle)
+        if self.words is None:
+            return
+        inputs.ctrl_in_valid = 1
+        inputs.ctrl_in_last = 1 if self.index == len(self.words) - 1 else 0
+        inputs.ctrl_in_data = self.words[self.index]
+
+    def observe(self, cycle, inputs, outputs):
+        if inputs.ctrl_in_valid and outputs.ctrl_in_ready:
+            self.index += 1
+            if self.index == len(self.words):
+                if self.wait_after:
+                    self.waiting_tag = (self.words[0] >> 16) & 0xFF
+                self.words = None
+        if outputs.ctrl_out_valid and inputs.ctrl_out_ready:
+            self.collect.append(outputs.ctrl_out_data)
+            if outputs.ctrl_out_last:
+                self.packet(cycle, self.collect)
+                self.collect = []
+
+    def packet(self, cycle, words):
+        opcode = words[0] >> 24
+        tag = (words[0] >> 16) & 0xFF
+        self.received.append((cycle, list(words)))
+        if opcode in (rm.OP_ACK, rm.OP_READ_DATA):
+            self.replies[tag] = words
+            if self.waiting_tag == tag:
+                self.waiting_tag = None
+        elif opcode == rm.OP_FLUSH_REQUEST:
+            entry = words[1] & 0x1F
+            generation = (words[1] >> 8) & 3
+            self.requests.append((cycle, entry, generation, words))
+            if self.respond is not None:
+                delay = self.respond(cycle, entry, generation, words)
+                if delay is not None:
+                    self.respond_at(cycle + 1 + delay, entry, generation)
+
+    def abandon(self):
+        self.words = None
+        self.waiting_tag = None
+        self.collect = []
+        self.responses = []
+
+
+# ---------------------------------------------------------------- control packets
+
+def header(opcode, tag):
+    return (opcode << 24) | (tag << 16)
+
+
+class Commands:
+    def __init__(self, host):
+        self.host = host
+
+    def write_reg(self, address, data, **options):
+        self.host.command([header(rm.OP_WRITE_REG, self.host.next_tag()), address, data], **options)
+
+    def read_reg(self, address, **options):
+        self.host.command([header(rm.OP_READ_REG, self.host.next_tag()), address], **options)
+
+    def write_vc(self, index, vpi, vci, encapsulation, uplink, lec_id, **options):
+        fields = (vpi << 20) | (vci << 4) | (encapsulation << 2) | uplink
+        self.host.command([header(rm.OP_WRITE_VC, self.host.next_tag()), index, fields, lec_id], **options)
+
+    def install_learp(self, mac, vc_index, age=1, way=None, **options):
+        index = rm.table_index(mac_bytes(mac))
+        way = 0 if way is None else way
+        words = [header(rm.OP_INSTALL_LEARP, self.host.next_tag()), (way << 8) | index, mac >> 16,
+                 ((mac & 0xFFFF) << 16) | (vc_index << 8) | age]
+        self.host.command(words, **options)
+
+    def install_shortcut(self, destination, vc_index, way=0, **options):
+        index = rm.table_index(destination.to_bytes(4, "big"))
+        words = [header(rm.OP_INSTALL_SHORTCUT, self.host.next_tag()), (way << 8) | index, destination, vc_index]
+        self.host.command(words, **options)
+
+    def invalidate_learp(self, mac, way=0, **options):
+        index = rm.table_index(mac_bytes(mac))
+        self.host.command([header(rm.OP_INVALIDATE, self.host.next_tag()), (way << 8) | index], **options)
+
+    def invalidate_shortcut(self, destination, way=0, **options):
+        index = rm.table_index(destination.to_bytes(4, "big"))
+        self.host.command([header(rm.OP_INVALIDATE, self.host.next_tag()), (1 << 16) | (way << 8) | index],
+                          **options)
+
+    def raw(self, words, **options):
+        self.host.command(words, **options)
+
+
+# ---------------------------------------------------------------- case run
+
+class OutputFrame:
+    def __init__(self, uplink, cycle, descriptor, first_valid):
+        self.uplink = uplink
+        self.first_cycle = cycle
+        self.first_valid = first_valid
+        self.descriptor = descriptor
+        self.data = bytearray()
+        self.error = 0
+        self.last_cycle = None
+
+
+class Case:
+    def __init__(self, name, cycles, seed=0):
+        self.name = name
+        self.cycles = cycles
+        self.random = random.Random(seed)
+        self.model = rm.ShortcutEngine()
+        self.sources = [MacSource(port) for port in range(rm.PORTS)]
+        self.host = Host()
+        self.commands = Commands(self.host)
+        self.sar_ready = lambda cycle, uplink: 1
+        self.reset_low = set(range(RESET_CYCLES))
+        self.next_frame_id = 1
+        self.noise = None
+        self.outputs = [[] for _ in range(rm.UPLINKS)]
+        self.open_outputs = [None] * rm.UPLINKS
+        self.events = {}
+        self.first_valid = [None] * rm.UPLINKS
+        self.sar_eop_cycles = []
+        self.mac_eop_cycles = []
+        self.lines_in = []
+        self.lines_out = []
+        self.cycle = 0
+
+    # Queue a frame on a MAC port
+    def frame(self, port, dmac, length=64, destination=None, error=0, not_before=0, gap=0):
+        frame_id = self.next_frame_id
+        self.next_frame_id += 1
+        smac = 0x020000000000 | (port << 8) | 1
+        if destination is None:
+            data = ethernet_frame(frame_id, dmac, smac, length)
+        else:
+            data = ipv4_frame(frame_id, dmac, smac, destination, length)
+        sent = SentFrame(frame_id, port, data, error, (dmac, destination))
+        self.sources[port].add(frame_words(data, error, self.noise), sent, not_before, gap)
+        return sent
+
+    def frame_words_only(self, port, dmac, length):
+        frame_id = self.next_frame_id
+        self.next_frame_id += 1
+        smac = 0x020000000000 | (port << 8) | 1
+        data = ethernet_frame(frame_id, dmac, smac, length)
+        words = frame_words(data)
+        words = FrameWords(words)
+        words.sent = SentFrame(frame_id, port, data, 1, (dmac, None))
+        return words
+
+    def at(self, cycle, action):
+        self.events.setdefault(cycle, []).append(action)
+
+    def run(self):
+        model = self.model
+        for cycle in range(self.cycles):
+            self.cycle = cycle
+            for action in self.events.get(cycle, []):
+                action(cycle)
+            inputs = rm.Inputs()
+            inputs.rst_core_n = 0 if cycle in self.reset_low else 1
+            if not inputs.rst_core_n:
+                for source in self.sources:
+                    source.abandon(cycle >= RESET_CYCLES)
+                self.host.abandon()
+                self.open_outputs = [None] * rm.UPLINKS
+                self.first_valid = [None] * rm.UPLINKS
+            else:
+                for source in self.sources:
+                    source.drive(cycle, inputs)
+                self.host.drive(cycle, inputs)
+            for uplink in range(rm.UPLINKS):
+                inputs.sar_ready[uplink] = self.sar_ready(cycle, uplink)
+            model.apply_reset(inputs)
+            outputs = model.outputs()
+            self.lines_in.append(inputs.pack())
+            self.lines_out.append(outputs.pack())
+            if inputs.rst_core_n:
+                for source in self.sources:
+                    source.observe(cycle, inputs, outputs)
+                self.host.observe(cycle, inputs, outputs)
+            self.collect_outputs(cycle, inputs, outputs)
+            model.clock(inputs)
+
+    def collect_outputs(self, cycle, inputs, outputs):
+        for port in range(rm.PORTS):
+            if inputs.mac_valid[port] and outputs.mac_ready[port] and inputs.mac_eop[port]:
+                self.mac_eop_cycles.append(cycle)
+        for uplink in range(rm.UPLINKS):
+            if outputs.sar_valid[uplink] and outputs.sar_sop[uplink] and self.first_valid[uplink] is None:
+                self.first_valid[uplink] = cycle
+            if not outputs.sar_valid[uplink] or not inputs.sar_ready[uplink]:
+                continue
+            if outputs.sar_sop[uplink]:
+                self.open_outputs[uplink] = OutputFrame(uplink, cycle, outputs.sar_descriptor[uplink],
+                                                        self.first_valid[uplink])
+                self.first_valid[uplink] = None
+            frame = self.open_outputs[uplink]
+            chunk = outputs.sar_data[uplink].to_bytes(8, "big")
+            if outputs.sar_eop[uplink]:
+                chunk = chunk[:8 - outputs.sar_empty[uplink]]
+                frame.error = outputs.sar_error[uplink]
+                frame.last_cycle = cycle
+                self.sar_eop_cycles.append(cycle)
+                self.outputs[uplink].append(frame)
+                self.open_outputs[uplink] = None
+            frame.data += chunk
+
+    def write(self, folder):
+        with open(os.path.join(folder, self.name + ".in.hex"), "w") as handle:
+            for value in self.lines_in:
+                handle.write("%0*x\n" % (rm.INPUT_DIGITS, value))
+        with open(os.path.join(folder, self.name + ".out.hex"), "w") as handle:
+            for value in self.lines_out:
+                handle.write("%0*x\n" % (rm.OUTPUT_DIGITS, value))
+
+    # Match output frames to sent frames and check the order per MAC port and destination
+    # The destination of an IPv4 frame is its IPv4 destination, and of any other frame its DMAC.
+    def check(self):
+        sent = {}
+        for source in self.sources:
+            for frame in source.sent:
+                sent[frame.frame_id] = frame
+        seen = {}
+        for uplink in range(rm.UPLINKS):
+            for out in self.outputs[uplink]:
+                llc = (out.descriptor >> 2) & 1
+                offset = FRAME_ID_OFFSET - 6 if llc else FRAME_ID_OFFSET + 2
+                frame_id = int.from_bytes(out.data[offset:offset + 4], "big")
+                frame = sent.get(frame_id)
+                if frame is None and out.error:
+                    continue
+                assert frame is not None, "%s: unknown frame on uplink %d at %d" % (self.name, uplink, out.first_cycle)
+                assert frame_id not in seen, "%s: frame %d sent twice" % (self.name, frame_id)
+                if llc:
+                    body = bytes(out.data[8:])
+                    assert body == frame.data[14:], "%s: frame %d payload" % (self.name, frame_id)
+                else:
+                    assert bytes(out.data[2:]) == frame.data, "%s: frame %d payload" % (self.name, frame_id)
+                assert out.error == frame.error, "%s: frame %d error" % (self.name, frame_id)
+                seen[frame_id] = out
+        self.order_misses = []
+        last = {}
+        for frame_id in sorted(seen, key=lambda f: seen[f].first_cycle):
+            frame = sent[frame_id]
+            dmac, destination = frame.key
+            order_key = (frame.port, "mac", dmac) if destination is None else (frame.port, "ipv4", destination)
+            if last.get(order_key, 0) > frame_id:
+                self.order_misses.append((last[order_key], frame_id))
+            else:
+                last[order_key] = frame_id
+        self.delivered = seen
+        self.sent = sent
+        return seen
+
+    def counts(self):
+        return sum(len(frames) for frames in self.outputs)
+
+
+# ---------------------------------------------------------------- configuration
+
+BUS_VC_BASE = 0
+LEARP_VC_BASE = 8
+SHORTCUT_VC_BASE = 16
+LEC_BASE = 0x1100
+
+
+def configure(case, bus_uplinks=(0, 1, 2, 3)):
+    commands = case.commands
+    for port in range(rm.PORTS):
+        index = BUS_VC_BASE + port
+        commands.write_vc(index, 0, 32 + port, 0, bus_uplinks[port], LEC_BASE + port)
+        commands.write_reg(rm.REG_BUS_VC + 4 * port, index)
+    for uplink in range(rm.UPLINKS):
+        commands.write_vc(LEARP_VC_BASE + uplink, 1, 100 + uplink, 0, uplink, LEC_BASE + 0x10 + uplink)
+        commands.write_vc(SHORTCUT_VC_BASE + uplink, 2, 200 + uplink, 1, uplink, 0)
+
+
+def station(number):
+    return 0x00A0C9000000 | number
+
+
+def destination_address(number):
+    return 0xC0A80000 | number
+
+
+# ---------------------------------------------------------------- figures
+
+WARMUP_CYCLES = 100
+
+
+# Count frames leaving from the first eop plus a warm-up to the last frame in, as the testbench does
+def report_workload(case):
+    start = case.sar_eop_cycles[0] + WARMUP_CYCLES
+    end = case.mac_eop_cycles[-1]
+    frames = sum(1 for cycle in case.sar_eop_cycles if start <= cycle < end)
+    print("Steady state from cycle %d to %d: %d frames out" % (start, end, frames))
+    print("FIGURE frames_per_kcycle %d" % (frames * 1000 // (end - start)))
+
+
+def report_latency(case):
+    worst = max(out.first_valid - case.sent[frame_id].first_cycle for frame_id, out in case.delivered.items())
+    print("FIGURE latency_cycles %d" % worst)
+
+
+# ---------------------------------------------------------------- ready patterns
+
+def pattern(table):
+    return lambda cycle, uplink: table[uplink](cycle)
+
+
+def random_ready(seed, high_percent):
+    generator = random.Random(seed)
+    values = {}
+
+    def ready(cycle):
+        if cycle not in values:
+            values[cycle] = 1 if generator.randrange(100) < high_percent else 0
+        return values[cycle]
+    return ready
+
+
+def window_low(start, end):
+    return lambda cycle: 0 if start <= cycle < end else 1
+
+
+# ---------------------------------------------------------------- cases
+
+TRAFFIC_START = 800
+
+
+def case_smoke():
+    case = Case("smoke", 2500, seed=11)
+    configure(case)
+    commands = case.commands
+    commands.install_learp(station(1), LEARP_VC_BASE + 1)
+    commands.install_shortcut(destination_address(7), SHORTCUT_VC_BASE + 2)
+    case.host.respond = lambda cycle, entry, generation, words: 20
+    start = 900
+    case.frame(0, 0xFFFFFFFFFFFF, 64, not_before=start)
+    case.frame(1, station(2), 64, not_before=start)
+    case.frame(2, station(1), 64, not_before=start + 40)
+    case.frame(2, station(1), 64, not_before=start + 40)
+    case.frame(3, station(9), 100, destination=destination_address(7), not_before=start + 80)
+    case.frame(3, station(9), 100, destination=destination_address(7), not_before=start + 80)
+    case.frame(0, station(1), 200, not_before=start + 300)
+    case.frame(1, station(9), 64, destination=destination_address(7), not_before=start + 300)
+    commands.read_reg(rm.REG_ID, not_before=start + 600)
+    commands.read_reg(rm.REG_FRAMES_IN, not_before=start + 600)
+    commands.read_reg(rm.REG_FRAMES_OUT + 4, not_before=start + 600)
+    commands.read_reg(rm.REG_FLUSH_REQUESTS, not_before=start + 600)
+    return case
+
+
+def workload_destinations():
+    addresses = []
+    for uplink in range(rm.UPLINKS):
+        for number in range(2):
+            addresses.append((destination_address(0x200 + 16 * uplink + number), SHORTCUT_VC_BASE + uplink))
+    return addresses
+
+
+def case_workload():
+    case = Case("workload", 5000, seed=21)
+    configure(case)
+    commands = case.commands
+    addresses = workload_destinations()
+    for address, vc_index in addresses:
+        commands.install_shortcut(address, vc_index)
+    case.host.respond = lambda cycle, entry, generation, words: 4
+
+    # Switch every shortcut once, then run four ports of back-to-back frames over them
+    for number, (address, vc_index) in enumerate(addresses):
+        case.frame(number % rm.PORTS, station(0x300), 64, destination=address, not_before=950)
+    for port in range(rm.PORTS):
+        for number in range(540):
+            address = addresses[(number + 2 * port) % len(addresses)][0]
+            case.frame(port, station(0x300 + port), 64, destination=address, not_before=1100)
+    case.report = report_workload
+    return case
+
+
+def case_latency():
+    case = Case("latency", 3000, seed=31)
+    configure(case)
+    commands = case.commands
+
+    # Give ports 1 and 3 an LLC/SNAP BUS so that both rebuilds are timed
+    commands.write_vc(BUS_VC_BASE + 1, 0, 33, 1, 1, LEC_BASE + 1)
+    commands.write_vc(BUS_VC_BASE + 3, 0, 35, 3, 3, LEC_BASE + 3)
+
+    # Single frames far apart on every port, unknown unicast and broadcast, starting on odd and even cycles
+    line = 1000
+    for number in range(32):
+        port = number % rm.PORTS
+        dmac = 0xFFFFFFFFFFFF if (number // rm.PORTS) % 3 == 2 else station(0x40 + number)
+        address = destination_address(0x41) if number % 3 == 1 else None
+        length = (64, 60, 128, 200, 1000)[number % 5]
+        case.frame(port, dmac, length, destination=address, not_before=line + (number % 2))
+        line += 60
+    case.report = report_latency
+    return case
+
+
+def first_tick_after(case, line):
+    # Find the first timeout tick that counts for a request whose last word left at this line
+    prescaler = case.model.ordering.prescaler
+    tick = line + (rm.TIMEOUT_UNIT_CYCLES - 1 - prescaler)
+    return tick if tick > line else tick + rm.TIMEOUT_UNIT_CYCLES
+
+
+def request_key(key):
+    # Give the key words of a flush request for a MAC address or an IPv4 destination
+    if key > 0xFFFFFFFF:
+        return key >> 16, (key & 0xFFFF) << 16
+    return key, 0
+
+
+# Answer flush requests after a delay, or keep them for a later answer
+class Responder:
+    def __init__(self, host, delay):
+        self.host = host
+        self.delay = delay
+        self.rules = {}
+        self.kept = {}
+
+    def rule(self, key, delay):
+        self.rules[request_key(key)] = delay
+
+    def __call__(self, cycle, entry, generation, words):
+        key = (words[2], words[3])
+        delay = self.rules.get(key, self.delay)
+        if callable(delay):
+            delay = delay(cycle, entry, generation)
+        if delay is None:
+            self.kept.setdefault(key, []).append((entry, generation))
+        return delay
+
+    # Answer the oldest kept request of a key
+    def answer(self, cycle, key):
+        entry, generation = self.kept[request_key(key)].pop(0)
+        self.host.respond_at(cycle, entry, generation)
+        return entry, generation
+
+
+def case_flush():
+    case = Case("flush", 4600, seed=41)
+    configure(case)
+    commands = case.commands
+    host = case.host
+    responder = Responder(host, 30)
+    host.respond = responder
+
+    # Switch K1 from the BUS to its new LE-ARP entry and answer the request
+    k1 = station(0x51)
+    for number in range(10):
+        case.frame(0, k1, 64, not_before=900 + 40 * number)
+    commands.install_learp(k1, LEARP_VC_BASE + 2, not_before=1000)
+
+    # A switch followed at once by frames of the same key, back to back on one port and across ports
+    k2 = station(0x52)
+    commands.install_learp(k2, LEARP_VC_BASE + 3, not_before=1100)
+    for number in range(4):
+        case.frame(1, k2, 64, not_before=1250)
+    case.frame(2, k2, 64, not_before=1252)
+
+    # Stall the old uplink while K4 switches, so that its request waits for the old frames (R3)
+    k4 = station(0x54)
+    for number in range(10):
+        case.frame(0, k4, 128, not_before=1300)
+    commands.install_learp(k4, LEARP_VC_BASE + 1, not_before=1345)
+    case.frame(3, k4, 64, not_before=1450)
+    case.frame(3, k4, 64, not_before=1450)
+
+    # A shortcut switch for an IPv4 destination whose earlier frames went by LE-ARP
+    d5 = destination_address(0x55)
+    k5 = station(0x56)
+    commands.install_learp(k5, LEARP_VC_BASE + 0, not_before=1700)
+    for number in range(3):
+        case.frame(2, k5, 64, destination=d5, not_before=1800 + 30 * number)
+    commands.install_shortcut(d5, SHORTCUT_VC_BASE + 3, not_before=1900)
+    for number in range(3):
+        case.frame(2, k5, 64, destination=d5, not_before=2000 + 8 * number)
+
+    # While the DMAC of a settled shortcut switches, a frame on the shortcut stays on it. Install the
+    # shortcut again, so that its next frame switches under the IPv4 key and does not join the MAC key.
+    d7 = destination_address(0x57)
+    m7 = station(0x57)
+    commands.install_learp(m7, LEARP_VC_BASE + 0, not_before=2050)
+    commands.install_shortcut(d7, SHORTCUT_VC_BASE + 1, not_before=2050)
+    case.frame(3, m7, 64, destination=d7, not_before=2100)
+    case.frame(3, m7, 64, destination=d7, not_before=2200)
+    commands.install_learp(m7, LEARP_VC_BASE + 2, not_before=2250)
+    case.frame(3, m7, 64, not_before=2300)
+    case.frame(3, m7, 64, destination=d7, not_before=2310)
+    commands.install_shortcut(d7, SHORTCUT_VC_BASE + 1, not_before=2330)
+    case.frame(3, m7, 64, destination=d7, not_before=2380)
+    case.frame(3, m7, 64, not_before=2390)
+    responder.rule(m7, lambda cycle, entry, generation: 150 if generation > 1 else 30)
+    commands.write_reg(rm.REG_ORDER_CONFIG, 1, not_before=2450)
+
+    # Hold KA's request back on a stalled old uplink across a tick. Its timeout counts from the request,
+    # so the held frame leaves one tick later.
+    ka = station(0x68)
+    case.frame(3, ka, 64, not_before=2890)
+    case.frame(3, ka, 64, not_before=2890)
+    commands.install_learp(ka, LEARP_VC_BASE + 1, not_before=2920)
+    case.frame(3, ka, 64, not_before=2990)
+    responder.rule(ka, None)
+
+    # Race responses against the timeout tick, three cycles before it, in it and three cycles after it
+    # Each response takes three cycles of the control input, since ctrl_in_ready falls after a packet.
+    racers = [station(0x60 + number) for number in range(3)]
+    for number, mac in enumerate(racers):
+        commands.install_learp(mac, LEARP_VC_BASE + number, not_before=3150)
+        case.frame(number, mac, 64, not_before=3300 + 20 * number)
+
+        def race(cycle, entry, generation, offset=3 * number - 3):
+            # The response's last word is taken two cycles before the controller sees it
+            host.respond_at(first_tick_after(case, cycle) - 3 + offset, entry, generation)
+        responder.rule(mac, race)
+
+    # Switch KA again while its old frame waits on a stalled uplink, so that its timed-out entry is taken
+    # with the next generation. The late answer to the first request is then stale and releases nothing (R7).
+    case.frame(3, ka, 64, not_before=4130)
+    commands.install_learp(ka, LEARP_VC_BASE + 2, not_before=4150)
+    case.frame(3, ka, 64, not_before=4220)
+    case.at(4250, lambda cycle: responder.answer(cycle, ka))
+    case.at(4250, lambda cycle: responder.rule(ka, 30))
+    case.sar_ready = pattern([window_low(1320, 1560), window_low(4120, 4330), always_high, window_low(2880, 3110)])
+    for address in (rm.REG_FLUSH_REQUESTS, rm.REG_FLUSH_TIMEOUTS, rm.REG_STALE_RESPONSES, rm.REG_STATUS):
+        commands.read_reg(address, not_before=4480)
+    return case
+
+
+def always_high(cycle):
+    return 1
+
+
+def case_overflow():
+    case = Case("overflow", 3800, seed=51)
+    configure(case)
+    commands = case.commands
+    host = case.host
+    commands.write_reg(rm.REG_ORDER_CONFIG, 0)
+    keys = [station(0x70 + number) for number in range(4)]
+    for number, mac in enumerate(keys):
+        commands.install_learp(mac, LEARP_VC_BASE + number)
+
+    # Hold 20 frames under each of four keys, so that the last 16 find no descriptor
+    held = {}
+
+    def respond(cycle, entry, generation, words):
+        held[words[2], words[3]] = (entry, generation)
+        return None
+    host.respond = respond
+    for number in range(20):
+        for port, mac in enumerate(keys):
+            case.frame(port, mac, 64, not_before=1000)
+
+    def release_all(cycle):
+        for entry, generation in held.values():
+            host.respond_at(cycle, entry, generation)
+        held.clear()
+    case.at(1500, release_all)
+
+    # Send 64 frames to one key, so that the held count drops the 64th
+    big = station(0x7A)
+    commands.install_learp(big, LEARP_VC_BASE + 1, not_before=1600)
+    for number in range(16):
+        for port in range(rm.PORTS):
+            case.frame(port, big, 64, not_before=1700)
+    case.at(2300, release_all)
+
+    # Park a 1518-byte frame while another queue fills bank 2, and release it while it is written (R8)
+    fill = station(0x7B)
+    long_key = station(0x7C)
+    commands.install_learp(fill, LEARP_VC_BASE + 2, not_before=2400)
+    commands.install_learp(long_key, LEARP_VC_BASE + 2, not_before=2400)
+    for number in range(14):
+        case.frame(number % 2, fill, 64, not_before=2600)
+    case.frame(2, long_key, 1518, not_before=2680)
+
+    def respond_long(cycle, entry, generation, words):
+        if (words[2], words[3]) == (long_key >> 16, (long_key & 0xFFFF) << 16):
+            return 2
+        held[words[2], words[3]] = (entry, generation)
+        return None
+    case.at(2350, lambda cycle: setattr(host, "respond", respond_long))
+    case.at(3000, release_all)
+    for address in (rm.REG_OVERFLOW_DROPS, rm.REG_FLUSH_REQUESTS) + tuple(rm.REG_HELD_STATUS + 4 * e for e in range(6)):
+        commands.read_reg(address, not_before=3300)
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure", 4000, seed=61)
+    configure(case)
+    commands = case.commands
+    host = case.host
+    host.respond = lambda cycle, entry, generation, words: 10
+    keys = [station(0x80 + number) for number in range(4)]
+    for number, mac in enumerate(keys):
+        commands.install_learp(mac, LEARP_VC_BASE + number)
+    addresses = [destination_address(0x90 + number) for number in range(4)]
+    for number, address in enumerate(addresses):
+        commands.install_shortcut(address, SHORTCUT_VC_BASE + number)
+    generator = case.random
+    for port in range(rm.PORTS):
+        for number in range(60):
+            kind = generator.randrange(4)
+            length = generator.choice((64, 64, 100, 256))
+            if kind == 0:
+                case.frame(port, keys[generator.randrange(4)], length, not_before=1000)
+            elif kind == 1:
+                case.frame(port, station(0x300), length, destination=addresses[generator.randrange(4)],
+                           not_before=1000)
+            elif kind == 2:
+                case.frame(port, station(0x200 + generator.randrange(8)), length, not_before=1000)
+            else:
+                case.frame(port, 0xFFFFFFFFFFFF, length, not_before=1000)
+
+    # Drive sar_ready at random, on alternate cycles, with long stalls, and always high
+    alternate = lambda cycle: 0 if 2900 <= cycle < 3300 else cycle & 1
+    stalls = lambda cycle: 0 if (cycle % 400) >= 300 else 1
+    case.sar_ready = pattern([random_ready(62, 60), alternate, stalls, always_high])
+
+    # Fill uplink 1's order FIFO past its limit with short frames from every port, so the decisions stall
+    for port in range(rm.PORTS):
+        commands.write_reg(rm.REG_BUS_VC + 4 * port, BUS_VC_BASE + 1, not_before=2800)
+        for number in range(40):
+            case.frame(port, 0xFFFFFFFFFFFF, 40, not_before=2900)
+
+    # Hold ctrl_out_ready low while requests and replies wait, and switch a key in the middle
+    host.out_ready = lambda cycle: 0 if 1300 <= cycle < 1420 or (cycle % 7) == 3 else 1
+    commands.install_learp(keys[0], LEARP_VC_BASE + 3, way=1, not_before=1250)
+    for number in range(6):
+        commands.read_reg(rm.REG_FRAMES_OUT + 4 * (number % 4), wait=False, not_before=1300)
+    for address in (rm.REG_FRAMES_IN, rm.REG_FRAMES_OUT, rm.REG_OVERFLOW_DROPS):
+        commands.read_reg(address, not_before=3900)
+    return case
+
+
+def case_control():
+    case = Case("control", 4700, seed=71)
+    commands = case.commands
+    host = case.host
+    host.respond = lambda cycle, entry, generation, words: 12
+
+    # Every register, written where writable and read back
+    for address in range(0, 0x80, 4):
+        commands.read_reg(address)
+    commands.read_reg(rm.REG_HELD_STATUS)
+    commands.read_reg(rm.REG_HELD_STATUS + 4 * 23)
+    commands.read_reg(0xFFC)
+    commands.read_reg(rm.REG_ID | 3)
+    commands.write_reg(rm.REG_ORDER_CONFIG, 0xFFFFFF05)
+    commands.write_reg(rm.REG_FLOW_CONFIG, 0xFFFF0003)
+    commands.write_reg(rm.REG_ID, 0x12345678)
+    commands.write_reg(rm.REG_FRAMES_IN, 7)
+    commands.write_reg(0x7FC, 1)
+    configure(case)
+    for address in (rm.REG_ID, rm.REG_ORDER_CONFIG, rm.REG_FLOW_CONFIG, rm.REG_BUS_VC + 12, rm.REG_FRAMES_IN):
+        commands.read_reg(address)
+
+    # Send malformed packets with an unknown opcode, too few or too many words, or a lone header
+    tag = host.next_tag()
+    commands.raw([header(0x55, tag), 1, 2])
+    tag = host.next_tag()
+    commands.raw([header(rm.OP_READ_REG, tag), 0, 0])
+    tag = host.next_tag()
+    commands.raw([header(rm.OP_INSTALL_LEARP, tag), 0])
+    tag = host.next_tag()
+    commands.raw([header(rm.OP_WRITE_REG, tag)])
+    tag = host.next_tag()
+    commands.raw([header(rm.OP_WRITE_VC, tag), 1, 2, 3, 4, 5, 6])
+
+    # Send a second and third table write right behind the first
+    commands.install_learp(station(0xA1), LEARP_VC_BASE + 1, wait=False)
+    commands.install_learp(station(0xA2), LEARP_VC_BASE + 2, wait=False)
+    commands.write_vc(40, 5, 6, 0, 2, 0x4444, wait=False)
+    commands.read_reg(rm.REG_STATUS)
+
+    # Flow detection with a threshold of 3, and the shortcut that follows it
+    flow = destination_address(0xB0)
+    for number in range(5):
+        case.frame(0, station(0xB1), 64, destination=flow, not_before=1000 + 20 * number)
+    commands.install_shortcut(flow, SHORTCUT_VC_BASE + 1, not_before=1150)
+    for number in range(3):
+        case.frame(0, station(0xB1), 64, destination=flow, not_before=1200 + 20 * number)
+
+    # Install a shortcut while frames to its destination are in the lookup pipeline (R4)
+    r4 = destination_address(0xC0)
+    for number in range(12):
+        case.frame(1, station(0xC1), 64, destination=r4, not_before=1300)
+    commands.install_shortcut(r4, SHORTCUT_VC_BASE + 2, not_before=1330)
+
+    # Invalidate a live LE-ARP entry (fallback flush) and a counting shortcut entry
+    live = station(0xD1)
+    commands.install_learp(live, LEARP_VC_BASE + 0, not_before=1500)
+    case.frame(2, live, 64, not_before=1600)
+    case.frame(2, live, 64, not_before=1650)
+    commands.invalidate_learp(live, not_before=1700)
+    case.frame(2, live, 64, not_before=1760)
+    counting = destination_address(0xD2)
+    case.frame(3, station(0xD3), 64, destination=counting, not_before=1700)
+    commands.invalidate_shortcut(counting, not_before=1800)
+    commands.invalidate_learp(station(0xD4), way=3, not_before=1800)
+
+    # Park an install for a key under flush, then release it with the flush response (R6)
+    r6 = station(0xE1)
+    responder = Responder(host, 12)
+    case.at(1850, lambda cycle: setattr(host, "respond", responder))
+    responder.rule(r6, None)
+    commands.install_learp(r6, LEARP_VC_BASE + 1, not_before=1900)
+    case.frame(3, r6, 64, not_before=2000)
+    commands.install_learp(r6, LEARP_VC_BASE + 2, wait=False, not_before=2100)
+    commands.read_reg(rm.REG_STATUS, not_before=2150)
+    commands.install_learp(station(0xE2), LEARP_VC_BASE + 2, not_before=2150)
+    commands.read_reg(rm.REG_HELD_STATUS, not_before=2150)
+    case.at(2250, lambda cycle: responder.answer(cycle, r6))
+    case.at(2250, lambda cycle: responder.rule(r6, 12))
+    case.frame(3, r6, 64, not_before=2400)
+    commands.read_reg(rm.REG_STATUS, not_before=2600)
+
+    # Invalidate the live LE-ARP entry of M3 while a new shortcut to K3 carries frames with DMAC M3. The
+    # shortcut frame switches under K3 instead of joining M3's fallback entry, whose VC is pending, and the
+    # next frame to M3 fills that VC from its own lookup, the BUS.
+    m3 = station(0xF3)
+    k3 = destination_address(0xF3)
+    commands.install_learp(m3, LEARP_VC_BASE + 2, not_before=2620)
+    case.frame(0, m3, 64, not_before=2650)
+    commands.install_shortcut(k3, SHORTCUT_VC_BASE + 3, not_before=2700)
+    case.at(2740, lambda cycle: responder.rule(m3, None))
+    commands.invalidate_learp(m3, way=0, not_before=2750)
+    case.frame(1, m3, 64, destination=k3, not_before=2790)
+    case.frame(1, m3, 64, not_before=2800)
+    case.at(2900, lambda cycle: responder.answer(cycle, m3))
+
+    # Invalidate the settled shortcut to K5 while all four ports send to it. The frames read right behind
+    # the token see the freed entry through the bypass and join the fallback entry on M5's LE-ARP VC.
+    m5 = station(0xF5)
+    k5 = destination_address(0xF5)
+    commands.install_learp(m5, LEARP_VC_BASE + 1, not_before=2950)
+    case.frame(2, m5, 64, destination=k5, not_before=2980)
+    commands.install_shortcut(k5, SHORTCUT_VC_BASE + 0, not_before=3030)
+    case.frame(2, m5, 64, destination=k5, not_before=3060)
+    for port in range(rm.PORTS):
+        for number in range(5):
+            case.frame(port, m5, 64, destination=k5, not_before=3120)
+    commands.invalidate_shortcut(k5, not_before=3130)
+
+    # Invalidate the settled shortcut to K8 as a 1518-byte frame to it arrives, and answer the fallback
+    # request at once. The release waits until the held frame is complete (R8).
+    m8 = station(0xF8)
+    k8 = destination_address(0xF8)
+    commands.install_shortcut(k8, SHORTCUT_VC_BASE + 2, not_before=3330)
+    case.frame(3, m8, 64, destination=k8, not_before=3360)
+    case.at(3420, lambda cycle: responder.rule(k8, 2))
+    commands.invalidate_shortcut(k8, not_before=3450)
+    case.frame(3, m8, 1518, destination=k8, not_before=3456)
+
+    # Fill all 24 flush entries with switches left unanswered, so that the 25th switch stalls the decision
+    # stage until one entry is released
+    # Keys that share an index take different ways, from way 1 up, clear of the entries installed before.
+    fillers = [station(0x310 + number) for number in range(rm.FLUSH_ENTRIES + 1)]
+    ways = {}
+    for number, mac in enumerate(fillers):
+        index = rm.table_index(mac_bytes(mac))
+        ways[index] = ways.get(index, 0) + 1
+        commands.install_learp(mac, LEARP_VC_BASE + number % rm.UPLINKS, way=ways[index], not_before=3600)
+        case.frame(number % rm.PORTS, mac, 64, not_before=4150)
+        responder.rule(mac, None)
+    commands.read_reg(rm.REG_HELD_STATUS + 4 * 23, not_before=4230)
+    commands.read_reg(rm.REG_STATUS, not_before=4230)
+    case.at(4260, lambda cycle: responder.answer(cycle, fillers[0]))
+
+    def answer_rest(cycle):
+        for number, mac in enumerate(fillers[1:]):
+            responder.answer(cycle + 3 * number, mac)
+    case.at(4330, answer_rest)
+    for address in range(rm.REG_FRAMES_IN, rm.REG_HELD_STATUS, 4):
+        commands.read_reg(address, not_before=4450)
+    return case
+
+
+def case_reset():
+    case = Case("reset", 3700, seed=81)
+    configure(case)
+    commands = case.commands
+    host = case.host
+    host.respond = lambda cycle, entry, generation, words: 40
+    k = station(0xF1)
+    commands.install_learp(k, LEARP_VC_BASE + 2)
+    for number in range(10):
+        for port in range(rm.PORTS):
+            case.frame(port, k if port == 0 else station(0xF2 + port), 100, not_before=850)
+
+    # Reset alone in mid-traffic for the minimum 4 cycles, then an access in the first cycle after the clear
+    first = 900
+    case.reset_low |= set(range(first, first + 4))
+
+    def after_reset(cycle):
+        for port in range(rm.PORTS):
+            case.frame(port, station(0x123), 64, not_before=cycle)
+        commands.read_reg(rm.REG_STATUS, not_before=cycle)
+        commands.read_reg(rm.REG_ID, not_before=cycle)
+        configure(case)
+        for number in range(4):
+            case.frame(number, 0xFFFFFFFFFFFF, 64, not_before=cycle + 900)
+            case.frame(number, station(0x126), 64, not_before=cycle + 900)
+    case.at(first + 4, after_reset)
+
+    # A second reset with a control packet and frames in flight, held for 10 cycles
+    second = 2200
+    case.at(second - 30, lambda cycle: [case.frame(port, station(0x124), 256, not_before=cycle)
+                                        for port in range(rm.PORTS)])
+    case.at(second - 5, lambda cycle: commands.read_reg(rm.REG_FRAMES_IN, wait=False))
+    case.reset_low |= set(range(second, second + 10))
+
+    def after_second(cycle):
+        commands.read_reg(rm.REG_STATUS, not_before=cycle)
+        case.frame(2, station(0x125), 64, not_before=cycle)
+    case.at(second + 10, after_second)
+    case.at(3250, lambda cycle: [commands.read_reg(address) for address in
+                                 (rm.REG_FRAMES_IN, rm.REG_FRAMES_IN + 8, rm.REG_FRAMES_OUT, rm.REG_STATUS)])
+    return case
+
+
+def case_errors():
+    case = Case("errors", 3600, seed=91)
+    configure(case)
+    commands = case.commands
+    host = case.host
+
+    # Frames with mac_error, forwarded and held
+    case.frame(0, station(0x11), 64, error=1, not_before=900)
+    case.frame(1, station(0x12), 100, destination=destination_address(0x13), error=1, not_before=900)
+    held = station(0x14)
+    commands.install_learp(held, LEARP_VC_BASE + 1)
+    host.respond = lambda cycle, entry, generation, words: 30
+    case.frame(2, held, 64, not_before=950)
+    case.frame(2, held, 64, error=1, not_before=950)
+
+    # Start a frame inside another, which ends the open frame with an empty error word and starts anew
+    open_frame = case.frame_words_only(3, station(0x15), 96)
+    cut = open_frame.sent
+    cut.data = cut.data[:8 * (len(open_frame) - 1)]
+    next_frame = case.frame_words_only(3, station(0x16), 64)
+    next_frame.sent.error = 0
+    case.sources[3].add(open_frame[:-1], cut, 1000)
+    case.sources[3].add(next_frame, next_frame.sent, 1000)
+    case.frame(3, station(0x17), 64, not_before=1050)
+
+    # Words without sop outside a frame, with one eop among them
+    stray = frame_words(ethernet_frame(0xFFFE, station(0x18), 0x020000000001, 64))[1:]
+    case.sources[0].add(stray, None, 1100)
+    case.frame(0, station(0x19), 64, not_before=1120)
+
+    # Answer a timed-out request late and twice, then name free, unknown and wrong-generation entries (R7)
+    commands.write_reg(rm.REG_ORDER_CONFIG, 1, not_before=1150)
+    late = station(0x1A)
+    late_key = (late >> 16, (late & 0xFFFF) << 16)
+    seen = {}
+
+    def respond(cycle, entry, generation, words):
+        if (words[2], words[3]) == late_key:
+            seen["late"] = (entry, generation)
+            return None
+        return 30
+    case.at(1150, lambda cycle: setattr(host, "respond", respond))
+    commands.install_learp(late, LEARP_VC_BASE + 3, not_before=1200)
+    case.frame(1, late, 64, not_before=1300)
+    case.frame(1, late, 64, not_before=1310)
+
+    def late_responses(cycle):
+        entry, generation = seen["late"]
+        host.respond_at(cycle, entry, generation)
+        host.respond_at(cycle + 10, entry, generation)
+        host.respond_at(cycle + 20, 20, 1)
+        host.respond_at(cycle + 30, 30, 0)
+        host.respond_at(cycle + 40, entry, (generation + 1) & 3)
+    case.at(2500, late_responses)
+    for address in (rm.REG_ERROR_FRAMES, rm.REG_STALE_RESPONSES, rm.REG_FLUSH_TIMEOUTS, rm.REG_FRAMES_IN,
+                    rm.REG_FRAMES_IN + 12, rm.REG_OVERFLOW_DROPS):
+        commands.read_reg(address, not_before=3200)
+    return case
+
+
+def case_random(seed):
+    case = Case("random_seed%d" % seed, 3400, seed=1000 + seed)
+    case.noise = random.Random(seed)
+    generator = case.random
+    configure(case)
+    commands = case.commands
+    host = case.host
+    commands.write_reg(rm.REG_ORDER_CONFIG, 1)
+    commands.write_reg(rm.REG_FLOW_CONFIG, generator.choice((2, 4, 8)))
+    stations = [station(0x400 + number) for number in range(8)]
+    addresses = [destination_address(0x500 + number) for number in range(8)]
+
+    def respond(cycle, entry, generation, words):
+        if generator.randrange(8) == 0:
+            return None
+        return generator.randrange(5, 120)
+    host.respond = respond
+
+    # Table writes during the traffic
+    line = 900
+    for number in range(24):
+        choice = generator.randrange(5)
+        if choice == 0:
+            commands.install_learp(generator.choice(stations), LEARP_VC_BASE + generator.randrange(4),
+                                   way=generator.randrange(2), not_before=line)
+        elif choice == 1:
+            commands.install_shortcut(generator.choice(addresses), SHORTCUT_VC_BASE + generator.randrange(4),
+                                      not_before=line)
+        elif choice == 2:
+            commands.invalidate_learp(generator.choice(stations), way=generator.randrange(2), not_before=line)
+        elif choice == 3:
+            commands.invalidate_shortcut(generator.choice(addresses), not_before=line)
+        else:
+            commands.read_reg(generator.choice((rm.REG_STATUS, rm.REG_FRAMES_OUT, rm.REG_HELD_STATUS,
+                                                rm.REG_OVERFLOW_DROPS)), not_before=line)
+        line += generator.randrange(20, 110)
+
+    # Frames of every kind with random gaps
+    for port in range(rm.PORTS):
+        line = 850 + generator.randrange(50)
+        for number in range(45):
+            length = generator.choice((60, 64, 64, 72, 128, 200, 333, 700))
+            kind = generator.randrange(6)
+            gap = generator.choice((0, 0, 0, 3, 17))
+            if kind == 0:
+                case.frame(port, 0xFFFFFFFFFFFF, length, not_before=line, gap=gap)
+            elif kind in (1, 2):
+                case.frame(port, generator.choice(stations), length, not_before=line, gap=gap)
+            elif kind in (3, 4):
+                case.frame(port, generator.choice(stations), length, destination=generator.choice(addresses),
+                           not_before=line, gap=gap)
+            else:
+                case.frame(port, station(0x600 + generator.randrange(4)), length,
+                           destination=destination_address(0x700 + generator.randrange(4)), not_before=line, gap=gap)
+    case.sar_ready = pattern([random_ready(seed * 10 + uplink, 85) for uplink in range(rm.UPLINKS)])
+    out_ready = random_ready(seed * 10 + 9, 90)
+    host.out_ready = out_ready
+    return case
+
+
+CASES = {
+    "smoke": case_smoke,
+    "workload": case_workload,
+    "latency": case_latency,
+    "flush": case_flush,
+    "overflow": case_overflow,
+    "backpressure": case_backpressure,
+    "control": case_control,
+    "reset": case_reset,
+    "errors": case_errors,
+    "random_seed1": lambda: case_random(1),
+    "random_seed2": lambda: case_random(2),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    parser.add_argument("--only", nargs="*", help="cases to write")
+    arguments = parser.parse_args()
+    names = arguments.only or list(CASES)
+    if not arguments.check:
+        os.makedirs(arguments.out, exist_ok=True)
+        write_all(names, arguments.out)
+        return 0
+
+    # Regenerate and compare with the committed files
+    with tempfile.TemporaryDirectory(prefix="cases.") as folder:
+        write_all(names, folder)
+        failed = []
+        for name in names:
+            for suffix in (".in.hex", ".out.hex"):
+                fresh = os.path.join(folder, name + suffix)
+                kept = os.path.join(arguments.out, name + suffix)
+                if not os.path.exists(kept) or not filecmp.cmp(fresh, kept, shallow=False):
+                    failed.append(name + suffix)
+    if failed:
+        print("CHECK FAIL: differ from the generator: %s" % " ".join(failed))
+        return 1
+    print("CHECK PASS: %d cases match" % len(names))
+    return 0
+
+
+def write_all(names, folder):
+    for name in names:
+        case = CASES[name]()
+        print("case %s: %d cycles" % (name, case.cycles), flush=True)
+        case.run()
+        case.check()
+        case.write(folder)
+        report = getattr(case, "report", None)
+        if report is not None:
+            report(case)
+        print("case %s: %d frames in, %d frames out" % (name, len(case.sent), len(case.delivered)), flush=True)
+        for later, earlier in case.order_misses:
+            first, second = case.sent[earlier], case.sent[later]
+            print("case %s: ORDER MISS frame %d (port %d, DMAC %012x, IPv4 %s, in at %d) left at %d after frame %d "
+                  "(DMAC %012x, in at %d, out at %d)" % (
+                      name, earlier, first.port, first.key[0], "%08x" % first.key[1] if first.key[1] is not None else "-",
+                      first.first_cycle, case.delivered[earlier].first_cycle, later, second.key[0],
+                      second.first_cycle, case.delivered[later].first_cycle), flush=True)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
