@@ -105,6 +105,7 @@ module egress_scheduler
   logic [1:0]     skid_count;
   sar_word_t      output_word;
   sar_word_t      output_next;
+  logic           output_load;
   logic           skid_push;
   logic           skid_pop;
 
@@ -240,16 +241,17 @@ module egress_scheduler
     end
   end
 
-  // Load the output register when the SAR is ready, from the skid buffer first
-  assign skid_pop = sar_ready & (skid_count != 2'd0);
-  assign skid_push = chosen_valid & ((skid_count != 2'd0) | ~sar_ready);
+  // Load the output register when it is empty or taken, from the skid buffer first
+  assign output_load = sar_ready | ~sar_valid;
+  assign skid_pop = output_load & (skid_count != 2'd0);
+  assign skid_push = chosen_valid & ((skid_count != 2'd0) | ~output_load);
   assign output_next = skid_count != 2'd0 ? skid[0] : (chosen_valid ? chosen : '0);
 
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       output_word <= '0;
       sar_valid <= 1'b0;
-    end else if (sar_ready) begin
+    end else if (output_load) begin
       output_word <= output_next;
       sar_valid <= (skid_count != 2'd0) | chosen_valid;
     end

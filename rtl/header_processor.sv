@@ -401,7 +401,7 @@ module header_processor
           step_freed = 2'd1;
           if (last_here) begin
             next_eop = short_tail;
-            next_empty = 3'(4'd6 - end_bytes);
+            next_empty = short_tail ? 3'(4'd6 - end_bytes) : 3'd0;
             next_stage = short_tail ? STAGE_FIRST : STAGE_EXTRA;
           end
         end else if (last_here) begin
@@ -426,7 +426,7 @@ module header_processor
         step_freed = 2'd1;
         if (last_here) begin
           next_eop = short_tail;
-          next_empty = 3'(4'd6 - end_bytes);
+          next_empty = short_tail ? 3'(4'd6 - end_bytes) : 3'd0;
           next_stage = short_tail ? STAGE_FIRST : STAGE_EXTRA;
         end
       end

@@ -85,6 +85,14 @@ module lookup_engine
   lookup_request_t       accepted_request;
   logic [PROCESSORS-1:0] accepted;
 
+  // Request age
+  logic [PROCESSORS-1:0] request_pending;
+  logic [PROCESSORS-1:0] request_arriving;
+  logic [PROCESSORS-1:0] older_than [PROCESSORS];
+  logic [PROCESSORS-1:0] request_oldest;
+  logic [PROCESSORS-1:0] oldest_ready;
+  logic                  request_waiting;
+
   // Read stage
   logic                  read_now;
   logic                  learp_read;
@@ -196,15 +204,19 @@ module lookup_engine
   assign read_now = !phase && queue_valid[0] && (!a_valid || !b_valid);
   assign compare_now = !phase && a_valid && !b_valid;
 
-  // Accept one entry a cycle, the token first, then the lowest processor
+  // Accept one entry a cycle, the token first, then the oldest request
+  // Waiting requests go in the order in which they became valid, so a lower processor cannot overtake
+  // an older request after a stall. Only with none waiting does the lowest new request go straight in.
   assign queue_room = !queue_valid[1] || read_now;
   assign token_accept = token_valid && queue_room;
+  assign request_waiting = |request_pending;
+  assign oldest_ready = (!token_valid && queue_room) ? request_oldest : '0;
 
   always_comb begin
     logic lower_valid;
-    lower_valid = token_valid || !queue_room;
+    lower_valid = token_valid || !queue_room || request_waiting;
     for (int h = 0; h < PROCESSORS; h++) begin
-      lookup_request_ready[h] = !lower_valid;
+      lookup_request_ready[h] = !lower_valid || oldest_ready[h];
       lower_valid = lower_valid || lookup_request_valid[h];
     end
   end
@@ -212,6 +224,45 @@ module lookup_engine
   assign accepted = lookup_request_valid & lookup_request_ready;
   assign request_accept = |accepted;
   assign entry_accept = token_accept || request_accept;
+
+  // Mark requests that wait from one cycle to the next
+  assign request_arriving = lookup_request_valid & ~request_pending;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      request_pending <= '0;
+    end else begin
+      request_pending <= (request_pending | lookup_request_valid) & ~accepted;
+    end
+  end
+
+  // Keep one age bit for each pair of processors
+  // A new request is younger than every waiting one, and of two new in one cycle the lower processor's
+  // is older.
+  for (genvar i = 0; i < PROCESSORS; i++) begin : age_row
+    assign older_than[i][i] = 1'b1;
+    for (genvar j = i + 1; j < PROCESSORS; j++) begin : age_pair
+      logic first_older;
+
+      always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+          first_older <= 1'b0;
+        end else if (request_arriving[i] || request_arriving[j]) begin
+          first_older <= request_arriving[i] ? (request_arriving[j] || !request_pending[j]) : request_pending[i];
+        end
+      end
+
+      assign older_than[i][j] = first_older;
+      assign older_than[j][i] = !first_older;
+    end
+  end
+
+  // Find the oldest waiting request
+  always_comb begin
+    for (int h = 0; h < PROCESSORS; h++) begin
+      request_oldest[h] = request_pending[h] && (&(older_than[h] | ~request_pending));
+    end
+  end
 
   // Select the accepted request
   always_comb begin
