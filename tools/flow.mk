@@ -1,0 +1,90 @@
+# Layout flow of shortcut_engine
+
+FLOW_DESIGN := shortcut_engine
+FLOW_BUILD := build/$(FLOW_DESIGN)
+FLOW_THREADS ?= 8
+FLOW_KIT_SETTINGS := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Tools by step
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+PICTURE := openroad
+
+STAGE := python3 tools/stage.py --build $(FLOW_BUILD) --variables FLOW_THREADS
+FLOW_ENVIRONMENT := env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
+LIBRARY_SCRIPTS := flow/settings.tcl flow/libraries.tcl $(FLOW_KIT_SETTINGS)
+NETLIST := $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
+
+export FLOW_THREADS
+
+.PHONY: synth floorplan place cts route final picture check-floorplan check-floorplan-test flow-clean
+
+# Synthesis
+synth:
+	@$(STAGE) --name synth \
+	  --inputs tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(RTL_SOURCES) \
+	  --outputs $(NETLIST) \
+	  -- $(SYNTHESIS) tools/synth.tcl $(FLOW_BUILD)/synth constraints/func.sdc $(RTL_SOURCES)
+	@grep -E "FLOW-040" $(FLOW_BUILD)/logs/synth.log || true
+
+# Floorplan, pins, scan swap and power grid
+floorplan: synth
+	@$(STAGE) --name floorplan \
+	  --inputs $(NETLIST) $(LIBRARY_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/grid.tcl \
+	    constraints/func.sdc \
+	  --outputs $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.def \
+	  -- $(FLOW_ENVIRONMENT) FLOW_NETLIST=$(NETLIST) $(LAYOUT) -exit flow/floorplan.tcl
+	@grep -E "^(Floorplan|Scan):" $(FLOW_BUILD)/logs/floorplan.log | grep -vE " (R0|MX) at " || true
+
+# Global placement, scan stitching, repair and detailed placement
+place: floorplan
+	@$(STAGE) --name place \
+	  --inputs $(FLOW_BUILD)/floorplan.odb $(LIBRARY_SCRIPTS) flow/place.tcl flow/sram_flops.tcl flow/scan_stitch.tcl flow/path_report.tcl \
+	    constraints/func.sdc \
+	  --outputs $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.def \
+	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/place.tcl
+	@grep -E "^(Place|Scan|Paths):|^Design area|^wns|^tns" $(FLOW_BUILD)/logs/place.log || true
+
+# Clock tree and timing repair
+cts: place
+	@$(STAGE) --name cts \
+	  --inputs $(FLOW_BUILD)/place.odb $(LIBRARY_SCRIPTS) flow/cts.tcl flow/sram_clock.tcl flow/path_report.tcl constraints/func.sdc \
+	  --outputs $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def \
+	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/cts.tcl
+	@grep -E "^Paths:|^Design area|^wns|^tns|^worst slack" $(FLOW_BUILD)/logs/cts.log || true
+
+# Global and detailed routing
+route: cts
+	@$(STAGE) --name route \
+	  --inputs $(FLOW_BUILD)/cts.odb $(LIBRARY_SCRIPTS) flow/route.tcl tools/hooks/route_repair.tcl \
+	    constraints/func.sdc \
+	  --outputs $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def \
+	  -- $(FLOW_ENVIRONMENT) FLOW_ROUTE_REPAIR=tools/hooks/route_repair.tcl $(LAYOUT) -exit flow/route.tcl
+
+# Extraction, final timing, netlist and DEF
+final: route
+	@$(STAGE) --name final \
+	  --inputs $(FLOW_BUILD)/route.odb $(LIBRARY_SCRIPTS) flow/final.tcl flow/path_report.tcl constraints/func.sdc \
+	  --outputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).v $(FLOW_BUILD)/final/$(FLOW_DESIGN).def \
+	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/final.tcl
+	@grep -E "^Paths:|^Design area|^wns|^tns|^worst slack" $(FLOW_BUILD)/logs/final.log || true
+
+# Layout picture of the placement
+picture: place
+	@$(STAGE) --name picture \
+	  --inputs $(FLOW_BUILD)/place.def $(LIBRARY_SCRIPTS) flow/picture.tcl \
+	  --outputs $(FLOW_BUILD)/place.png \
+	  -- $(FLOW_ENVIRONMENT) FLOW_STAGE=place QT_QPA_PLATFORM=offscreen $(PICTURE) -exit flow/picture.tcl
+
+# Floorplan and scan check of the placed design
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --netlist $(NETLIST) --settings flow/settings.tcl
+
+# Check that the floorplan check fails on a flipped macro
+check-floorplan-test: place
+	python3 scripts/check_floorplan.py --test --def $(FLOW_BUILD)/place.def --netlist $(NETLIST) \
+	  --settings flow/settings.tcl --scratch $(FLOW_BUILD)/check_test
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
