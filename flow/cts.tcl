@@ -1,0 +1,72 @@
+# Clock tree of shortcut_engine
+
+set corners {slow fast}
+source flow/settings.tcl
+source flow/libraries.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+# Read the placement and the functional constraints
+read_db $build/place.odb
+read_sdc constraints/func.sdc
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+
+# Free the test controls for repair
+# The functional constraints hold scan_en and scan_mode low. Freeing them here times the shift paths of
+# the chains in the same session, so that hold repair covers them too.
+proc free_test_controls {} {
+  global scan_enable_port
+  unset_case_analysis [get_ports $scan_enable_port]
+  unset_case_analysis [get_ports scan_mode]
+}
+free_test_controls
+
+# Build the tree
+# The leaves take at most eight sinks, the kit's fanout limit, and skew is bounded well inside the 0.6 ns
+# of the specification so that routing keeps some of it.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer
+
+# Clock the SRAMs early
+source flow/sram_clock.tcl
+
+# Time the ports against the built tree
+# The port budgets count from the mean clock arrival, which exists only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+free_test_controls
+
+# Repair setup, then hold at both corners
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report the functional mode
+set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports scan_mode]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/cts_hold_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/cts_setup.rpt
+
+# Report the plan's path groups
+set stage cts
+source flow/path_report.tcl
+
+# Join new cells to the supplies
+global_connect
+
+# Save the tree
+write_db $build/cts.odb
+write_def $build/cts.def

@@ -1,0 +1,40 @@
+# Final reports of shortcut_engine
+
+set corners {slow fast}
+source flow/settings.tcl
+source flow/libraries.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+# Read the routing and the functional constraints
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Extract the wires and time with them
+file mkdir $build/final
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final/$design.spef
+read_spef $build/final/$design.spef
+
+# Report
+report_wns
+report_tns
+report_worst_slack -min
+report_clock_skew
+report_design_area
+report_checks -path_delay max -group_path_count 20 -format end > $reports/final_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/final_hold_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/final_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+
+# Report the plan's path groups
+set stage final
+source flow/path_report.tcl
+
+# Write the netlist and the layout
+write_verilog $build/final/$design.v
+write_def $build/final/$design.def

@@ -1,0 +1,66 @@
+# Placement of shortcut_engine
+
+source flow/settings.tcl
+source flow/libraries.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+# Read the floorplan and the functional constraints
+read_db $build/floorplan.odb
+read_sdc constraints/func.sdc
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+
+# Leave white space around the ordering controller
+# Its cells are spread by padding so that the hold-limit ECO finds free sites beside the loop's logic.
+set ordering_cells [get_cells $ordering_pattern]
+if {[llength $ordering_cells] == 0} {
+  error "Place: no cells match $ordering_pattern"
+}
+set_placement_padding -instances $ordering_cells -left $ordering_padding -right $ordering_padding
+puts "Place: [llength $ordering_cells] ordering controller cells padded by $ordering_padding sites"
+
+# Place by timing
+# The placer's own buffering is kept off, so that the SRAM flip-flops stay wired straight to their pins
+# until they are moved. Repairs follow once every cell has its place.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# Pull the SRAM flip-flops up to their pins
+source flow/sram_flops.tcl
+
+# Stitch the scan chains by the placed locations
+source flow/scan_stitch.tcl
+
+# Repair slew, load and fanout
+# The test controls are freed first, because repairs leave the nets of ports under case analysis
+# unbuffered, and scan_en and scan_mode need their buffer trees.
+unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# Report the functional mode
+set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports scan_mode]
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 20 -format end > $reports/place_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+# Report the plan's path groups
+set stage place
+source flow/path_report.tcl
+
+# Join new cells to the supplies
+global_connect
+
+# Save the placement
+write_db $build/place.odb
+write_def $build/place.def

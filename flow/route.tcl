@@ -1,0 +1,53 @@
+# Routing of shortcut_engine
+
+set corners {slow fast}
+source flow/settings.tcl
+source flow/libraries.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+# Read the clock tree and the functional constraints
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports scan_mode]
+
+# Keep signals on Metal2 to Metal5
+# Metal2 and Metal3 hold most pins and lose most capacity to them, so the router counts less of it there.
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock Metal3-$signal_top_layer
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Route globally and repair on the routed wires
+global_route -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Route in detail
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# Repair on the extracted wires where the flow provides a routed repair
+# Detours around crowded channels add wire that global routing did not foresee.
+if {[info exists ::env(FLOW_ROUTE_REPAIR)]} {
+  source $::env(FLOW_ROUTE_REPAIR)
+}
+
+# Fill the rows
+filler_placement $fill_cells
+check_placement -verbose
+
+# Join new cells to the supplies
+global_connect
+
+# Save the routing
+write_db $build/route.odb
+write_def $build/route.def

@@ -1,0 +1,74 @@
+# Layout settings of shortcut_engine
+
+# Design
+set design shortcut_engine
+set clock_port clk_core
+
+# Floorplan
+set start_utilization 0.62
+set aspect_ratio 1.6
+set core_margin 10.0
+set macro_halo 20.0
+set lookup_channel 100.0
+set hold_channel 90.0
+set egress_strip 220.0
+set lookup_pattern {*learp*}
+set shortcut_pattern {*shortcut*}
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set mac_pins {mac_*}
+set sar_pins {sar_*}
+set ctrl_pins {ctrl_*}
+set south_pins {scan_* clk_core rst_core_n}
+
+# Routing layers
+set signal_bottom_layer Metal2
+set signal_top_layer Metal5
+set supply_top_layer TopMetal1
+
+# Power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set macro_strap_width 2.2
+set macro_strap_pitch 20.0
+
+# Scan
+set scan_chains 16
+set scan_cell sg13g2_sdfrbp_1
+set scan_replaced {sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
+set scan_kept {sg13g2_sdfbbp_1}
+set scan_enable_port scan_en
+set scan_input_port scan_in
+set scan_output_port scan_out
+set synchronizer_pattern {reset_sync.*}
+
+# Placement
+set place_density 0.70
+set ordering_pattern {ordering.*}
+set ordering_padding 1
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# Path groups
+set ingress_pattern {ingress*}
+set processor_pattern {processors*}
+set egress_pattern {egress*}
+set hold_pattern {hold.*}
+set lookup_unit_pattern {lookup.*}
+
+# Clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set sram_clock_levels 3
+set sram_clock_buffer sg13g2_buf_8
+set setup_margin 0.0
+set hold_margin 0.1
+set routed_hold_margin 0.05
+
+# Routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,48 @@
+# Early SRAM clock taps
+
+# The SRAMs' read paths have little to spare beside their clock to output time, and their address and
+# data pins need long hold. Each SRAM clock pin therefore gets a buffer of its own in front of the pin,
+# fed from a net the settings' number of levels further up the built tree, so that the SRAM is clocked
+# ahead of the flip-flops. The buffer keeps the long tap wire off the pin's slew.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set halo [expr {int($macro_halo * [$block getDbUnitsPerMicron])}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match *_CLK $pin] || [string match *BIST* $pin] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+
+    # Climb the tree
+    set net [$iterm getNet]
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+
+    # Put a buffer in front of the pin on the earlier net
+    set name "sram_clock_$moved"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set tap [odb::dbNet_create $block $name]
+    $iterm disconnect
+    $iterm connect $tap
+    [$buffer findITerm X] connect $tap
+    [$buffer findITerm A] connect $net
+    set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    set y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - $halo - $row_height : [$box yMax] + $halo}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "Clock: $moved SRAM clock pins tapped $sram_clock_levels levels up the tree through their own buffers"
