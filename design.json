@@ -71,7 +71,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]
