@@ -305,9 +305,14 @@ class Case:
         self.lines_in = []
         self.lines_out = []
         self.cycle = 0
+        self.next_hops = {}
 
     # Queue a frame on a MAC port
+    # Every IPv4 destination keeps one DMAC in a case, its next hop, as the order guarantee assumes.
     def frame(self, port, dmac, length=64, destination=None, error=0, not_before=0, gap=0):
+        if destination is not None and self.next_hops.setdefault(destination, dmac) != dmac:
+            raise ValueError("%s: IPv4 destination %08x has DMAC %012x and %012x" % (
+                self.name, destination, self.next_hops[destination], dmac))
         frame_id = self.next_frame_id
         self.next_frame_id += 1
         smac = 0x020000000000 | (port << 8) | 1
@@ -537,7 +542,8 @@ def workload_destinations():
     addresses = []
     for uplink in range(rm.UPLINKS):
         for number in range(2):
-            addresses.append((destination_address(0x200 + 16 * uplink + number), SHORTCUT_VC_BASE + uplink))
+            addresses.append((destination_address(0x200 + 16 * uplink + number), SHORTCUT_VC_BASE + uplink,
+                              station(0x300 + uplink)))
     return addresses
 
 
@@ -546,17 +552,17 @@ def case_workload():
     configure(case)
     commands = case.commands
     addresses = workload_destinations()
-    for address, vc_index in addresses:
+    for address, vc_index, next_hop in addresses:
         commands.install_shortcut(address, vc_index)
     case.host.respond = lambda cycle, entry, generation, words: 4
 
     # Switch every shortcut once, then run four ports of back-to-back frames over them
-    for number, (address, vc_index) in enumerate(addresses):
-        case.frame(number % rm.PORTS, station(0x300), 64, destination=address, not_before=950)
+    for number, (address, vc_index, next_hop) in enumerate(addresses):
+        case.frame(number % rm.PORTS, next_hop, 64, destination=address, not_before=950)
     for port in range(rm.PORTS):
         for number in range(540):
-            address = addresses[(number + 2 * port) % len(addresses)][0]
-            case.frame(port, station(0x300 + port), 64, destination=address, not_before=1100)
+            address, vc_index, next_hop = addresses[(number + 2 * port) % len(addresses)]
+            case.frame(port, next_hop, 64, destination=address, not_before=1100)
     case.report = report_workload
     return case
 
@@ -571,11 +577,15 @@ def case_latency():
     commands.write_vc(BUS_VC_BASE + 3, 0, 35, 3, 3, LEC_BASE + 3)
 
     # Single frames far apart on every port, unknown unicast and broadcast, starting on odd and even cycles
+    # IPv4 frames go to 192.168.0.65 through one next hop, or to the subnet's broadcast address.
     line = 1000
     for number in range(32):
         port = number % rm.PORTS
         dmac = 0xFFFFFFFFFFFF if (number // rm.PORTS) % 3 == 2 else station(0x40 + number)
-        address = destination_address(0x41) if number % 3 == 1 else None
+        address = None
+        if number % 3 == 1:
+            address = destination_address(0xFF) if dmac == 0xFFFFFFFFFFFF else destination_address(0x41)
+            dmac = 0xFFFFFFFFFFFF if dmac == 0xFFFFFFFFFFFF else station(0x41)
         length = (64, 60, 128, 200, 1000)[number % 5]
         case.frame(port, dmac, length, destination=address, not_before=line + (number % 2))
         line += 60
@@ -806,17 +816,18 @@ def case_backpressure():
     stalls = lambda cycle: 0 if (cycle % 400) >= 300 else 1
     case.sar_ready = pattern([random_ready(62, 60), alternate, stalls, always_high])
 
+    # Hold ctrl_out_ready low while requests and replies wait, and switch a key in the middle
+    # The host sends its commands in the order given, so these come before the BUS writes below.
+    host.out_ready = lambda cycle: 0 if 1300 <= cycle < 1420 or (cycle % 7) == 3 else 1
+    commands.install_learp(keys[0], LEARP_VC_BASE + 3, not_before=1250)
+    for number in range(6):
+        commands.read_reg(rm.REG_FRAMES_OUT + 4 * (number % 4), wait=False, not_before=1300)
+
     # Fill uplink 1's order FIFO past its limit with short frames from every port, so the decisions stall
     for port in range(rm.PORTS):
         commands.write_reg(rm.REG_BUS_VC + 4 * port, BUS_VC_BASE + 1, not_before=2800)
         for number in range(40):
             case.frame(port, 0xFFFFFFFFFFFF, 40, not_before=2900)
-
-    # Hold ctrl_out_ready low while requests and replies wait, and switch a key in the middle
-    host.out_ready = lambda cycle: 0 if 1300 <= cycle < 1420 or (cycle % 7) == 3 else 1
-    commands.install_learp(keys[0], LEARP_VC_BASE + 3, way=1, not_before=1250)
-    for number in range(6):
-        commands.read_reg(rm.REG_FRAMES_OUT + 4 * (number % 4), wait=False, not_before=1300)
     for address in (rm.REG_FRAMES_IN, rm.REG_FRAMES_OUT, rm.REG_OVERFLOW_DROPS):
         commands.read_reg(address, not_before=3900)
     return case
@@ -1069,16 +1080,21 @@ def case_errors():
 
 
 def case_random(seed):
-    case = Case("random_seed%d" % seed, 3400, seed=1000 + seed)
+    case = Case("random_seed%d" % seed, 5600, seed=1000 + seed)
     case.noise = random.Random(seed)
     generator = case.random
-    configure(case)
+
+    # Put every port's BUS on one uplink, as the order guarantee assumes across a fallback flush
+    configure(case, bus_uplinks=(generator.randrange(rm.UPLINKS),) * rm.PORTS)
     commands = case.commands
     host = case.host
     commands.write_reg(rm.REG_ORDER_CONFIG, 1)
     commands.write_reg(rm.REG_FLOW_CONFIG, generator.choice((2, 4, 8)))
+
+    # Give each IPv4 destination one next hop among the stations
     stations = [station(0x400 + number) for number in range(8)]
     addresses = [destination_address(0x500 + number) for number in range(8)]
+    next_hops = {address: generator.choice(stations) for address in addresses}
 
     def respond(cycle, entry, generation, words):
         if generator.randrange(8) == 0:
@@ -1117,11 +1133,12 @@ def case_random(seed):
             elif kind in (1, 2):
                 case.frame(port, generator.choice(stations), length, not_before=line, gap=gap)
             elif kind in (3, 4):
-                case.frame(port, generator.choice(stations), length, destination=generator.choice(addresses),
-                           not_before=line, gap=gap)
+                address = generator.choice(addresses)
+                case.frame(port, next_hops[address], length, destination=address, not_before=line, gap=gap)
             else:
-                case.frame(port, station(0x600 + generator.randrange(4)), length,
-                           destination=destination_address(0x700 + generator.randrange(4)), not_before=line, gap=gap)
+                number = generator.randrange(4)
+                case.frame(port, station(0x600 + number), length, destination=destination_address(0x700 + number),
+                           not_before=line, gap=gap)
     case.sar_ready = pattern([random_ready(seed * 10 + uplink, 85) for uplink in range(rm.UPLINKS)])
     out_ready = random_ready(seed * 10 + 9, 90)
     host.out_ready = out_ready

@@ -7,6 +7,21 @@ build="${BENCH_BUILD:-$root/build/bench}"
 threads="${THREADS:-4}"
 kit_sram="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
+# Build with another header processor count for design review R1, apart from the default build
+defines=()
+if [ "${1:-}" = "--processors" ]; then
+  if ! [[ "${2:-}" =~ ^[0-9]+$ ]]; then
+    echo "Usage: tb/run.sh [--processors N] [test=NAME[,seed=N]] ..."
+    exit 1
+  fi
+  if [ "$2" != 4 ]; then
+    defines=("+define+BENCH_PROCESSORS=$2")
+    build="$build/processors$2"
+    echo "Header processors $2: the bench skips the expected-file compare and checks with its own scoreboard"
+  fi
+  shift 2
+fi
+
 # Runs of the bench, or those named on the command line
 runs=("+test=smoke" "+test=workload" "+test=latency" "+test=flush" "+test=overflow" "+test=backpressure"
       "+test=control" "+test=reset" "+test=errors" "+test=random +seed=1" "+test=random +seed=2")
@@ -49,7 +64,7 @@ done
 mkdir -p "$build"
 echo "Building the testbench in $build"
 start=$SECONDS
-(cd "$root" && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+(cd "$root" && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL "${defines[@]}" \
   --top-module shortcut_engine_tb --Mdir "$build/obj" -j "$threads" -o shortcut_engine_tb \
   "${sources[@]}" "${models[@]}") > "$build/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$build/obj/shortcut_engine_tb" ]; then

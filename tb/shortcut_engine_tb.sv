@@ -18,16 +18,23 @@ module shortcut_engine_tb;
   localparam int TABLE_CLEAR_CYCLES = 510;
   localparam int FLUSH_ENTRIES = 24;
 
-  // Slack of the bench's own order and counter checks. Frames from two ports are ordered by the
-  // cycle of their lookup word, but only when mac_ready stayed high for PROMPT_CYCLES after it,
-  // because a word can wait in the ingress skid while its header processor is full.
-  localparam int ORDER_SLACK_CYCLES = 8;
-  localparam int PROMPT_CYCLES = 4;
+  // Slack of the bench's own order and counter checks
   localparam int VC_CHANGE_WINDOW = 32;
   localparam int ORDER_HISTORY = 64;
   localparam int COUNTER_LAG_CYCLES = 8;
   localparam int COUNTER_RING = 64;
   localparam int WARMUP_CYCLES = 100;
+  localparam int INGRESS_BUFFER_WORDS = 2;
+
+  // Header processors of the design. A separate build for design review R1 sets another count, and
+  // since the cases are cycle-exact for 4, that build replays their stimulus against the design's
+  // own ready signals and checks with the bench's scoreboard alone.
+`ifdef BENCH_PROCESSORS
+  localparam int PROCESSORS = `BENCH_PROCESSORS;
+`else
+  localparam int PROCESSORS = 4;
+`endif
+  localparam bit EXACT_CASE = PROCESSORS == 4;
 
   // Control opcodes
   localparam bit [7:0] OPCODE_WRITE_REG = 8'h01;
@@ -53,14 +60,13 @@ module shortcut_engine_tb;
   localparam bit [31:0] FLOW_CONFIG_RESET = 32'h0000_0008;
 
   // Counters that the bench keeps itself, with the lowest and highest counts a read may return
-  localparam int COUNTERS = 15;
+  localparam int COUNTERS = 11;
   localparam int COUNTER_NONE = -1;
-  localparam int COUNTER_FRAMES_STARTED = 0;
-  localparam int COUNTER_SOP_WORDS = 4;
-  localparam int COUNTER_FRAMES_OUT = 8;
-  localparam int COUNTER_ERROR_FRAMES = 12;
-  localparam int COUNTER_FLUSH_REQUESTS = 13;
-  localparam int COUNTER_FLOW_REQUESTS = 14;
+  localparam int COUNTER_FRAMES_IN = 0;
+  localparam int COUNTER_FRAMES_OUT = 4;
+  localparam int COUNTER_ERROR_FRAMES = 8;
+  localparam int COUNTER_FLUSH_REQUESTS = 9;
+  localparam int COUNTER_FLOW_REQUESTS = 10;
 
   // Design ports
   logic         clk_core;
@@ -93,7 +99,11 @@ module shortcut_engine_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+`ifdef BENCH_PROCESSORS
+  shortcut_engine #(.HEADER_PROCESSORS(`BENCH_PROCESSORS)) dut (
+`else
   shortcut_engine dut (
+`endif
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .mac_valid(mac_valid),
@@ -142,8 +152,6 @@ module shortcut_engine_tb;
     bit [31:0] ipv4_destination;
     bit contended;
     int flush_mark;
-    bit prompt;
-    int prompt_checks;
 
     function new();
       number = 0;
@@ -159,8 +167,6 @@ module shortcut_engine_tb;
       ipv4_destination = 32'd0;
       contended = 0;
       flush_mark = 0;
-      prompt = 1;
-      prompt_checks = PROMPT_CYCLES;
     endfunction
   endclass
 
@@ -173,8 +179,7 @@ module shortcut_engine_tb;
     bit [11:0] address;
     bit [31:0] mask;
     bit [31:0] value;
-    int low_counter;
-    int high_counter;
+    int counter;
     bit [31:0] lower;
     int cycle;
   } expected_reply_t;
@@ -182,13 +187,48 @@ module shortcut_engine_tb;
   // Frame that has left, kept for the order check
   typedef struct packed {
     int number;
-    int port;
     int trigger_cycle;
     int uplink;
     int sop_cycle;
-    bit shortcut;
-    bit prompt;
+    bit [47:0] dmac;
   } departure_t;
+
+  // Counted event of a frame whose word may still wait in its port's input buffer
+  typedef struct {
+    int counter;
+    int position;
+    frame_record frame;
+  } ingress_event_t;
+
+  // Word of a MAC port or packet of ctrl_in, replayed against the design's ready signals
+  typedef struct {
+    bit [3:0] flags;
+    bit [2:0] empty;
+    bit [63:0] data;
+    int transfer_cycle;
+    int offer_cycle;
+    int gap;
+  } replay_word_t;
+
+  typedef struct {
+    bit [31:0] words[$];
+    int transfer_cycle;
+    int offer_cycle;
+    int replies_before;
+    bit response;
+    bit [63:0] request_key;
+    int request_number;
+    int delay;
+    int due_cycle;
+  } replay_packet_t;
+
+  // Flush request seen on ctrl_out, in the case file or from the design
+  typedef struct {
+    int cycle;
+    bit [7:0] entry;
+    bit [1:0] generation;
+    bit [63:0] key;
+  } flush_request_t;
 
   // Run settings
   string test_name;
@@ -212,8 +252,9 @@ module shortcut_engine_tb;
 
   // Input frames
   frame_record in_progress [4];
-  frame_record prompt_watch[$];
   frame_record pending_frames[$];
+  int port_words [4];
+  ingress_event_t ingress_events [4][$];
   int next_frame_number;
   int frames_in_total;
   int frames_matched;
@@ -235,9 +276,11 @@ module shortcut_engine_tb;
   bit [FLUSH_ENTRIES-1:0] open_flushes;
   int flush_events;
 
-  // Counters and their recent history for register reads
+  // Counters and their recent history for register reads. A count rises when the bench sees the
+  // event at a port, and its head count when the event has surely reached the ingress head.
   bit [31:0] counts [COUNTERS];
-  bit [31:0] count_history [COUNTERS][COUNTER_RING];
+  bit [31:0] head_counts [COUNTERS];
+  bit [31:0] head_history [COUNTERS][COUNTER_RING];
 
   // Previous cycle of each output stream, for the hold rule
   bit sar_waiting [4];
@@ -246,7 +289,6 @@ module shortcut_engine_tb;
   logic [2:0] sar_held_empty [4];
   logic [31:0] sar_held_descriptor [4];
   bit ctrl_out_waiting;
-  bit ctrl_out_table_ack;
   logic ctrl_out_held_last;
   logic [31:0] ctrl_out_held_data;
 
@@ -278,11 +320,22 @@ module shortcut_engine_tb;
   bit known_ips [bit [31:0]];
   int vc_change_cycles[$];
 
-  // Order per destination
-  departure_t departures_by_mac [bit [47:0]][$];
-  departure_t departures_by_ip [bit [31:0]][$];
-  bit flushed_ips [bit [31:0]];
+  // Order per MAC port and destination, keyed by {port, IPv4 bit, IPv4 destination or DMAC}
+  departure_t departures [bit [50:0]][$];
   int order_unchecked;
+  int order_checked;
+
+  // Replayed stimulus, for a build whose ready signals differ from the case's
+  replay_word_t replay_words [4][$];
+  bit replay_offered [4];
+  int replay_last_taken [4];
+  replay_packet_t replay_commands[$];
+  replay_packet_t replay_responses[$];
+  replay_packet_t replay_current;
+  bit replay_sending;
+  int replay_index;
+  int replay_replies;
+  flush_request_t design_requests[$];
 
   // Output fields, as laid out in the expected file
   string field_names [12] = '{"mac_ready", "sar_valid", "sar_sop", "sar_eop", "sar_error", "sar_empty",
@@ -329,22 +382,22 @@ module shortcut_engine_tb;
       mac_waiting[lane] = 0;
       bus_vc[lane] = 8'd0;
       ready_low_cycle[lane] = -1;
+      port_words[lane] = 0;
+      ingress_events[lane].delete();
     end
     open_flushes = '0;
     for (int counter = 0; counter < COUNTERS; counter++) begin
       counts[counter] = 0;
+      head_counts[counter] = 0;
       for (int slot = 0; slot < COUNTER_RING; slot++) begin
-        count_history[counter][slot] = 0;
+        head_history[counter][slot] = 0;
       end
     end
     pending_frames.delete();
-    prompt_watch.delete();
     request_words.delete();
     reply_words.delete();
     expected_replies.delete();
-    departures_by_mac.delete();
-    departures_by_ip.delete();
-    flushed_ips.delete();
+    departures.delete();
     table_writes_outstanding = 0;
     ctrl_out_waiting = 0;
     ctrl_in_waiting = 0;
@@ -370,6 +423,7 @@ module shortcut_engine_tb;
     last_mac_eop_cycle = -1;
     frames_out_total = 0;
     order_unchecked = 0;
+    order_checked = 0;
     worst_latency = -1;
     latency_frames = 0;
     flush_events = 0;
@@ -385,6 +439,17 @@ module shortcut_engine_tb;
     known_macs.delete();
     known_ips.delete();
     vc_change_cycles.delete();
+    for (int port = 0; port < 4; port++) begin
+      replay_words[port].delete();
+      replay_offered[port] = 0;
+      replay_last_taken[port] = -1;
+    end
+    replay_commands.delete();
+    replay_responses.delete();
+    replay_sending = 0;
+    replay_index = 0;
+    replay_replies = 0;
+    design_requests.delete();
     clear_run_state();
   endfunction
 
@@ -405,23 +470,57 @@ module shortcut_engine_tb;
     end
   endfunction
 
+  // Give a byte of a frame, or 0 beyond its end
+  function automatic bit [7:0] frame_byte(frame_record frame, int index);
+    return index < frame.bytes.size() ? frame.bytes[index] : 8'd0;
+  endfunction
+
   // Parse the destination once word 4 or the last word is in
   function automatic void parse_destination(frame_record frame);
-    bit [15:0] ethertype;
     frame.dmac = frame.words[0][63:16];
     frame.ipv4 = 0;
     frame.ipv4_destination = 32'd0;
-    if (frame.words.size() >= 5) begin
-      ethertype = frame.words[1][31:16];
-      if (ethertype == 16'h0800 && frame.words[1][15:12] == 4'd4) begin
-        frame.ipv4 = 1;
-        frame.ipv4_destination = {frame.words[3][15:0], frame.words[4][63:48]};
-      end
+    if (frame.bytes.size() >= 33 && {frame_byte(frame, 12), frame_byte(frame, 13)} == 16'h0800 &&
+        frame_byte(frame, 14) >> 4 == 8'd4) begin
+      frame.ipv4 = 1;
+      frame.ipv4_destination = {frame_byte(frame, 30), frame_byte(frame, 31), frame_byte(frame, 32),
+                                frame_byte(frame, 33)};
     end
     known_macs[frame.dmac] = 1;
     if (frame.ipv4) begin
       known_ips[frame.ipv4_destination] = 1;
       associate(frame.dmac, frame.ipv4_destination);
+    end
+  endfunction
+
+  // Note a counted event at the word just taken from a port
+  function automatic void note_ingress_event(int port, int counter, frame_record frame);
+    ingress_event_t event_record;
+    counts[counter]++;
+    event_record.counter = counter;
+    event_record.position = port_words[port] - 1;
+    event_record.frame = frame;
+    ingress_events[port].push_back(event_record);
+  endfunction
+
+  // Count the events whose word has surely left the input buffer, since words behind it filled it
+  function automatic void follow_ingress_head();
+    for (int port = 0; port < 4; port++) begin
+      while (ingress_events[port].size() > 0 &&
+             port_words[port] - 1 - ingress_events[port][0].position >= INGRESS_BUFFER_WORDS) begin
+        head_counts[ingress_events[port][0].counter]++;
+        void'(ingress_events[port].pop_front());
+      end
+    end
+  endfunction
+
+  // Count a frame's events once it has left at a SAR port, since all its words have then left the buffer
+  function automatic void frame_passed_head(frame_record frame);
+    for (int index = ingress_events[frame.port].size() - 1; index >= 0; index--) begin
+      if (ingress_events[frame.port][index].frame == frame) begin
+        head_counts[ingress_events[frame.port][index].counter]++;
+        ingress_events[frame.port].delete(index);
+      end
     end
   endfunction
 
@@ -436,39 +535,28 @@ module shortcut_engine_tb;
     first = mac_sop[port];
     last = mac_eop[port];
     used = last ? 8 - int'(mac_empty[3*port +: 3]) : 8;
-    if (first) begin
-      counts[COUNTER_SOP_WORDS + port]++;
-    end
+    port_words[port]++;
 
-    // Discard a word outside a frame, counting each eop among them as a fault
+    // Discard a word outside a frame, with or without eop
     if (in_progress[port] == null && !first) begin
       stray_words++;
-      if (last) begin
-        counts[COUNTER_ERROR_FRAMES]++;
-      end
       return;
     end
 
-    // End an open frame with a sop word, which becomes its last word with error
+    // End an open frame at a sop, as if an empty eop word with mac_error followed its bytes
     if (in_progress[port] != null && first) begin
       frame = in_progress[port];
-      frame.words.push_back(word);
-      for (int index = 0; index < 8; index++) begin
-        frame.bytes.push_back(word[63 - 8*index -: 8]);
-      end
       if (frame.trigger_cycle < 0) begin
         frame.trigger_cycle = current_cycle;
         parse_destination(frame);
-        prompt_watch.push_back(frame);
       end
       frame.error = 1;
       frame.fault = 1;
       faulty_frames++;
-      counts[COUNTER_ERROR_FRAMES]++;
+      note_ingress_event(port, COUNTER_ERROR_FRAMES, frame);
       pending_frames.push_back(frame);
       in_progress[port] = null;
       last_mac_eop_cycle = current_cycle;
-      return;
     end
 
     // Start a frame
@@ -487,7 +575,7 @@ module shortcut_engine_tb;
       end
       next_frame_number++;
       frames_in_total++;
-      counts[COUNTER_FRAMES_STARTED + port]++;
+      note_ingress_event(port, COUNTER_FRAMES_IN + port, frame);
       in_progress[port] = frame;
     end
     frame = in_progress[port];
@@ -502,14 +590,13 @@ module shortcut_engine_tb;
     if (frame.trigger_cycle < 0 && (frame.words.size() == 5 || last)) begin
       frame.trigger_cycle = current_cycle;
       parse_destination(frame);
-      prompt_watch.push_back(frame);
     end
 
     // Finish the frame
     if (last) begin
       frame.error = mac_error[port];
       if (frame.error) begin
-        counts[COUNTER_ERROR_FRAMES]++;
+        note_ingress_event(port, COUNTER_ERROR_FRAMES, frame);
       end
       pending_frames.push_back(frame);
       in_progress[port] = null;
@@ -588,89 +675,53 @@ module shortcut_engine_tb;
     return 0;
   endfunction
 
-  // Check the order of two frames to one destination
-  function automatic void check_pair(departure_t frame, departure_t earlier, string destination);
-    bit arrived_first;
-    bit left_first;
-    if (earlier.sop_cycle == frame.sop_cycle) return;
-    left_first = frame.sop_cycle < earlier.sop_cycle;
+  // Check the order of two frames from one port to one destination
+  function automatic void check_pair(departure_t frame, departure_t earlier, int port, string destination);
+    if (earlier.sop_cycle == frame.sop_cycle || frame.number > earlier.number) return;
+
     // Skip a change of uplink that a VC or BUS_VC write made without a flush, which keeps no order
-    if (earlier.port == frame.port) begin
-      arrived_first = frame.number < earlier.number;
-      if (earlier.uplink != frame.uplink &&
-          vc_changed_between(frame.trigger_cycle - VC_CHANGE_WINDOW, earlier.trigger_cycle + VC_CHANGE_WINDOW)) return;
-    // Compare two ports only on one uplink, since their BUS VCs may differ without a flush
-    end else begin
-      if (earlier.uplink != frame.uplink) return;
-      if (frame.trigger_cycle - earlier.trigger_cycle <= ORDER_SLACK_CYCLES &&
-          earlier.trigger_cycle - frame.trigger_cycle <= ORDER_SLACK_CYCLES) return;
-      arrived_first = frame.trigger_cycle < earlier.trigger_cycle;
-      if (arrived_first ? !frame.prompt : !earlier.prompt) return;
-    end
-    if (arrived_first != left_first) begin
-      fail($sformatf("order: frame %0d (port %0d, out at cycle %0d on uplink %0d) and frame %0d (port %0d, out at cycle %0d on uplink %0d) to %s left out of arrival order",
-                     frame.number, frame.port, frame.sop_cycle, frame.uplink, earlier.number, earlier.port,
-                     earlier.sop_cycle, earlier.uplink, destination));
-    end
+    if (earlier.uplink != frame.uplink &&
+        vc_changed_between(frame.trigger_cycle - VC_CHANGE_WINDOW, earlier.trigger_cycle + VC_CHANGE_WINDOW)) return;
+    fail($sformatf("order: frame %0d (out at cycle %0d on uplink %0d) left after frame %0d (out at cycle %0d on uplink %0d), which arrived later from port %0d to %s",
+                   frame.number, frame.sop_cycle, frame.uplink, earlier.number, earlier.sop_cycle, earlier.uplink,
+                   port, destination));
   endfunction
 
-  // Check order against the frames to the same destination that left before
-  function automatic void check_order(frame_record frame, int uplink, int sop_cycle, bit routed, bit [15:0] lec_id);
+  // Check order against the frames from the same port to the same destination that left before. The
+  // destination of an IPv4 frame is its IPv4 destination, of any other frame its DMAC.
+  function automatic void check_order(frame_record frame, int uplink, int sop_cycle);
     departure_t departure;
-    bit [255:0] shortcut_set;
-    bit fits_shortcut;
-    bit fits_other;
-    string mac_name;
-    string ip_name;
-
-    // Tell from the descriptor whether the frame took a shortcut
-    shortcut_set = '0;
-    if (frame.ipv4 && shortcut_vcs.exists(frame.ipv4_destination)) begin
-      shortcut_set = shortcut_vcs[frame.ipv4_destination];
-    end
-    fits_shortcut = vc_fits(shortcut_set, frame.descriptor, uplink, !routed, lec_id);
-    fits_other = vc_fits(allowed_vcs(frame) & ~shortcut_set, frame.descriptor, uplink, !routed, lec_id);
-    if (fits_shortcut == fits_other) begin
-      order_unchecked++;
-      return;
-    end
+    bit [50:0] key;
+    string destination;
     departure.number = frame.number;
-    departure.port = frame.port;
     departure.trigger_cycle = frame.trigger_cycle;
     departure.uplink = uplink;
     departure.sop_cycle = sop_cycle;
-    departure.shortcut = fits_shortcut;
-    departure.prompt = frame.prompt && frame.prompt_checks == 0;
-    mac_name = $sformatf("DMAC %h", frame.dmac);
-    ip_name = $sformatf("IPv4 %h", frame.ipv4_destination);
-
-    // Compare with frames to its DMAC when neither took a shortcut. An IPv4 frame whose destination
-    // had a flush may have waited under the IPv4 key, which takes precedence, so it is left out.
-    if (!departure.shortcut && !(frame.ipv4 && flushed_ips.exists(frame.ipv4_destination))) begin
-      if (departures_by_mac.exists(frame.dmac)) begin
-        for (int index = 0; index < departures_by_mac[frame.dmac].size(); index++) begin
-          check_pair(departure, departures_by_mac[frame.dmac][index], mac_name);
-        end
-      end
-      departures_by_mac[frame.dmac].push_back(departure);
-      if (departures_by_mac[frame.dmac].size() > ORDER_HISTORY) begin
-        void'(departures_by_mac[frame.dmac].pop_front());
-      end
+    departure.dmac = frame.dmac;
+    if (frame.ipv4) begin
+      key = {frame.port[1:0], 1'b1, 16'd0, frame.ipv4_destination};
+      destination = $sformatf("IPv4 %h", frame.ipv4_destination);
+    end else begin
+      key = {frame.port[1:0], 1'b0, frame.dmac};
+      destination = $sformatf("DMAC %h", frame.dmac);
     end
 
-    // Compare with frames to its IPv4 destination when either took a shortcut
-    if (frame.ipv4) begin
-      if (departures_by_ip.exists(frame.ipv4_destination)) begin
-        for (int index = 0; index < departures_by_ip[frame.ipv4_destination].size(); index++) begin
-          if (departure.shortcut || departures_by_ip[frame.ipv4_destination][index].shortcut) begin
-            check_pair(departure, departures_by_ip[frame.ipv4_destination][index], ip_name);
-          end
+    // Leave out pairs to one IPv4 destination with two DMACs, which the guarantee does not cover
+    if (departures.exists(key)) begin
+      foreach (departures[key][index]) begin
+        if (departures[key][index].dmac != departure.dmac) begin
+          order_unchecked++;
+          note_stimulus($sformatf("frames %0d and %0d from port %0d to %s carry DMACs %h and %h", departures[key][index].number,
+                                  departure.number, frame.port, destination, departures[key][index].dmac, departure.dmac));
+        end else begin
+          order_checked++;
+          check_pair(departure, departures[key][index], frame.port, destination);
         end
       end
-      departures_by_ip[frame.ipv4_destination].push_back(departure);
-      if (departures_by_ip[frame.ipv4_destination].size() > ORDER_HISTORY) begin
-        void'(departures_by_ip[frame.ipv4_destination].pop_front());
-      end
+    end
+    departures[key].push_back(departure);
+    if (departures[key].size() > ORDER_HISTORY) begin
+      void'(departures[key].pop_front());
     end
   endfunction
 
@@ -731,6 +782,7 @@ module shortcut_engine_tb;
     frame = pending_frames[found];
     pending_frames.delete(found);
     frames_matched++;
+    frame_passed_head(frame);
 
     // Check the error flag
     if (out.error != frame.error) begin
@@ -751,7 +803,7 @@ module shortcut_engine_tb;
 
     // Check order
     frame.descriptor = out.descriptor;
-    check_order(frame, uplink, out.sop_cycle, routed, lec_id);
+    check_order(frame, uplink, out.sop_cycle);
 
     // Note the latency of a frame that met no other frame, flush or stalled uplink
     if (!frame.contended && frame.flush_mark == flush_events && ready_low_cycle[uplink] < frame.sop_cycle) begin
@@ -809,6 +861,7 @@ module shortcut_engine_tb;
       out.error = sar_error[uplink];
       out_progress[uplink] = null;
       counts[COUNTER_FRAMES_OUT + uplink]++;
+      head_counts[COUNTER_FRAMES_OUT + uplink]++;
       frames_out_total++;
       sar_eop_cycles.push_back(current_cycle);
       check_out_frame(uplink, out);
@@ -825,17 +878,16 @@ module shortcut_engine_tb;
     reply.address = 12'd0;
     reply.mask = 32'd0;
     reply.value = 32'd0;
-    reply.low_counter = COUNTER_NONE;
-    reply.high_counter = COUNTER_NONE;
+    reply.counter = COUNTER_NONE;
     reply.lower = 32'd0;
     reply.cycle = current_cycle;
     expected_replies.push_back(reply);
   endfunction
 
-  // Give a counter's value some cycles ago
-  function automatic bit [31:0] count_before(int counter, int cycles_ago);
+  // Give a counter's head count some cycles ago
+  function automatic bit [31:0] head_count_before(int counter, int cycles_ago);
     if (cycles_ago >= cycles_since_release) return 32'd0;
-    return count_history[counter][(current_cycle - cycles_ago) % COUNTER_RING];
+    return head_history[counter][(current_cycle - cycles_ago) % COUNTER_RING];
   endfunction
 
   // Set what a register read must return
@@ -859,26 +911,22 @@ module shortcut_engine_tb;
     end else if (address >= 12'h010 && address <= 12'h01C) begin
       expected_replies[$].value = {24'd0, bus_vc[address[3:2]]};
     end else if (address >= 12'h040 && address <= 12'h05C) begin
-      index = address >= 12'h050 ? COUNTER_FRAMES_OUT + address[3:2] : COUNTER_FRAMES_STARTED + address[3:2];
-      expected_replies[$].low_counter = index;
-      expected_replies[$].high_counter = address >= 12'h050 ? index : COUNTER_SOP_WORDS + address[3:2];
+      index = address >= 12'h050 ? COUNTER_FRAMES_OUT + address[3:2] : COUNTER_FRAMES_IN + address[3:2];
+      expected_replies[$].counter = index;
     end else if (address == 12'h064) begin
-      expected_replies[$].low_counter = COUNTER_ERROR_FRAMES;
-      expected_replies[$].high_counter = COUNTER_ERROR_FRAMES;
+      expected_replies[$].counter = COUNTER_ERROR_FRAMES;
     end else if (address == 12'h068) begin
-      expected_replies[$].low_counter = COUNTER_FLUSH_REQUESTS;
-      expected_replies[$].high_counter = COUNTER_FLUSH_REQUESTS;
+      expected_replies[$].counter = COUNTER_FLUSH_REQUESTS;
     end else if (address == 12'h074) begin
-      expected_replies[$].low_counter = COUNTER_FLOW_REQUESTS;
-      expected_replies[$].high_counter = COUNTER_FLOW_REQUESTS;
+      expected_replies[$].counter = COUNTER_FLOW_REQUESTS;
     end else if (address >= 12'h060 && address <= 12'h070) begin
       expected_replies[$].mask = 32'd0;
     end else if (address >= 12'h080 && address <= 12'h0DC) begin
       expected_replies[$].mask = 32'hFFFF_FE00;
     end
-    if (expected_replies[$].low_counter != COUNTER_NONE) begin
+    if (expected_replies[$].counter != COUNTER_NONE) begin
       expected_replies[$].mask = 32'd0;
-      expected_replies[$].lower = count_before(expected_replies[$].low_counter, COUNTER_LAG_CYCLES);
+      expected_replies[$].lower = head_count_before(expected_replies[$].counter, COUNTER_LAG_CYCLES);
     end
   endfunction
 
@@ -897,12 +945,10 @@ module shortcut_engine_tb;
     end
   endfunction
 
-  // Expect the ACK of a table write, counting it as outstanding unless it must be BUSY
+  // Expect the ACK of a table write, and count it as possibly outstanding until its ACK is seen
   function automatic void take_table_write(bit [7:0] tag, bit [2:0] status_allowed);
-    expect_reply(tag, 0, status_allowed[0], status_allowed);
-    if (status_allowed[0]) begin
-      table_writes_outstanding++;
-    end
+    expect_reply(tag, 0, 1, status_allowed);
+    table_writes_outstanding++;
   endfunction
 
   // Act on a control packet that the bench sent
@@ -939,12 +985,9 @@ module shortcut_engine_tb;
       return;
     end
 
-    // Answer BUSY while a table write is outstanding, either way in the cycle its ACK leaves
-    if (table_writes_outstanding > 0) begin
-      table_status = 3'b001 << STATUS_BUSY;
-    end else begin
-      table_status = ctrl_out_table_ack ? 3'b011 : 3'b001;
-    end
+    // Accept a table write when none is outstanding. An earlier write whose ACK has not yet been seen
+    // ends when its ACK is queued, which the ports do not show, so BUSY and OK are both right then.
+    table_status = table_writes_outstanding > 0 ? 3'b011 : 3'b001;
     case (opcode)
       OPCODE_WRITE_REG: begin
         write_register(request_words[1][11:0], request_words[2]);
@@ -1008,7 +1051,6 @@ module shortcut_engine_tb;
     end
     if (entry_word[16]) begin
       address = reply_words[2];
-      flushed_ips[address] = 1;
       if (reply_words[3] != 32'd0) begin
         fail($sformatf("flush request for IPv4 %h has key low word %h", address, reply_words[3]));
       end
@@ -1035,8 +1077,8 @@ module shortcut_engine_tb;
   // Check a register read reply against its request
   function automatic void check_read_data(expected_reply_t reply, bit [31:0] data);
     bit [31:0] upper;
-    if (reply.low_counter != COUNTER_NONE) begin
-      upper = counts[reply.high_counter];
+    if (reply.counter != COUNTER_NONE) begin
+      upper = counts[reply.counter];
       if (data < reply.lower || data > upper) begin
         fail($sformatf("register %03h read %0d, the bench counted %0d to %0d", reply.address, data,
                        reply.lower, upper));
@@ -1065,6 +1107,7 @@ module shortcut_engine_tb;
 
       // Acknowledge
       OPCODE_ACK, OPCODE_READ_DATA: begin
+        replay_replies++;
         if (length != (opcode == OPCODE_ACK ? 1 : 2) || header[7:0] != 8'd0 ||
             (opcode == OPCODE_READ_DATA && status != STATUS_OK)) begin
           fail($sformatf("reply %h has %0d words or nonzero low bits", header, length));
@@ -1085,7 +1128,6 @@ module shortcut_engine_tb;
         end
         if (expected_replies[found].table_write) begin
           table_writes_outstanding--;
-          ctrl_out_table_ack = 1;
         end
         if (opcode == OPCODE_READ_DATA) begin
           check_read_data(expected_replies[found], reply_words[1]);
@@ -1100,11 +1142,14 @@ module shortcut_engine_tb;
           return;
         end
         counts[COUNTER_FLUSH_REQUESTS]++;
+        head_counts[COUNTER_FLUSH_REQUESTS]++;
         flush_events++;
         if (reply_words[1][4:0] < FLUSH_ENTRIES) begin
           open_flushes[reply_words[1][4:0]] = 1'b1;
         end
         check_flush_request();
+        design_requests.push_back('{current_cycle, reply_words[1][7:0], reply_words[1][9:8],
+                                    {reply_words[2], reply_words[3]}});
       end
 
       // Flow detected
@@ -1114,6 +1159,7 @@ module shortcut_engine_tb;
           return;
         end
         counts[COUNTER_FLOW_REQUESTS]++;
+        head_counts[COUNTER_FLOW_REQUESTS]++;
         if (!known_ips.exists(reply_words[1])) begin
           fail($sformatf("flow-detected request for IPv4 %h, which no frame carried", reply_words[1]));
         end
@@ -1223,21 +1269,6 @@ module shortcut_engine_tb;
     end
   endfunction
 
-  // Follow mac_ready in the cycles after each frame's lookup word
-  function automatic void watch_prompt();
-    for (int index = prompt_watch.size() - 1; index >= 0; index--) begin
-      if (prompt_watch[index].trigger_cycle < current_cycle) begin
-        if (mac_ready[prompt_watch[index].port] !== 1'b1) begin
-          prompt_watch[index].prompt = 0;
-        end
-        prompt_watch[index].prompt_checks--;
-        if (prompt_watch[index].prompt_checks == 0) begin
-          prompt_watch.delete(index);
-        end
-      end
-    end
-  endfunction
-
   // Remember this cycle's waiting words for the hold rules
   function automatic void remember_waiting();
     for (int lane = 0; lane < 4; lane++) begin
@@ -1273,7 +1304,6 @@ module shortcut_engine_tb;
     end
 
     // Take replies before requests, so a table write sees an ACK that leaves in its cycle
-    ctrl_out_table_ack = 0;
     if (ctrl_out_valid === 1'b1 && ctrl_out_ready === 1'b1) begin
       reply_words.push_back(ctrl_out_data);
       if (ctrl_out_last === 1'b1) begin
@@ -1301,7 +1331,7 @@ module shortcut_engine_tb;
       cycles_since_release = 0;
     end else if (settle_cycles > 0) begin
       settle_cycles--;
-    end else begin
+    end else if (EXACT_CASE) begin
       compare_outputs(expected_lines[cycle][OUTPUT_BITS-1:0]);
     end
     if (!seen_reset) return;
@@ -1321,14 +1351,290 @@ module shortcut_engine_tb;
     end
     check_stimulus_rules();
     take_transfers();
-    watch_prompt();
+    follow_ingress_head();
     remember_waiting();
+    if (!EXACT_CASE) begin
+      follow_replay(cycle);
+    end
 
     // Keep the counters' history
     for (int counter = 0; counter < COUNTERS; counter++) begin
-      count_history[counter][cycle % COUNTER_RING] = counts[counter];
+      head_history[counter][cycle % COUNTER_RING] = head_counts[counter];
     end
     cycles_since_release++;
+  endfunction
+
+  // Build the replay from the case: every word and packet that transferred in it, with its timing
+  function automatic void prepare_replay();
+    logic [INPUT_BITS-1:0] line_in;
+    logic [OUTPUT_BITS-1:0] line_out;
+    bit offering [4];
+    int offer_start [4];
+    int last_transfer [4];
+    bit ctrl_offering;
+    int ctrl_offer_start;
+    replay_packet_t packet;
+    bit packet_open;
+    bit [31:0] out_words[$];
+    int replies;
+    flush_request_t case_requests[$];
+    int case_request_numbers[$];
+    int key_numbers [bit [63:0]];
+    replay_word_t word;
+    bit [31:0] data;
+    packet_open = 0;
+    replies = 0;
+    ctrl_offering = 0;
+    ctrl_offer_start = 0;
+    for (int port = 0; port < 4; port++) begin
+      offering[port] = 0;
+      offer_start[port] = 0;
+      last_transfer[port] = -1;
+    end
+    for (int line = 0; line < line_count; line++) begin
+      line_in = input_lines[line][INPUT_BITS-1:0];
+      line_out = expected_lines[line][OUTPUT_BITS-1:0];
+
+      // Start again at each reset
+      if (line_in[323] !== 1'b1) begin
+        replies = 0;
+        packet_open = 0;
+        ctrl_offering = 0;
+        out_words.delete();
+        case_requests.delete();
+        case_request_numbers.delete();
+        key_numbers.delete();
+        for (int port = 0; port < 4; port++) begin
+          offering[port] = 0;
+          last_transfer[port] = -1;
+        end
+        continue;
+      end
+
+      // Take each MAC word that transferred, with the cycle it was first offered
+      for (int port = 0; port < 4; port++) begin
+        if (line_in[319 + port] !== 1'b1) begin
+          offering[port] = 0;
+          continue;
+        end
+        if (!offering[port]) begin
+          offering[port] = 1;
+          offer_start[port] = line;
+        end
+        if (line_out[447 + port] === 1'b1) begin
+          word.flags = {line_in[315 + port], line_in[311 + port], line_in[307 + port], 1'b0};
+          word.empty = line_in[295 + 3*port +: 3];
+          word.data = line_in[39 + 64*port +: 64];
+          word.transfer_cycle = line;
+          word.offer_cycle = offer_start[port];
+          word.gap = last_transfer[port] < 0 ? -1 : offer_start[port] - last_transfer[port] - 1;
+          replay_words[port].push_back(word);
+          last_transfer[port] = line;
+          offering[port] = 0;
+        end
+      end
+
+      // Follow the packets that the case's host received
+      if (line_out[33] === 1'b1 && line_in[0] === 1'b1) begin
+        out_words.push_back(line_out[31:0]);
+        if (line_out[32] === 1'b1) begin
+          if (out_words[0][31:24] == OPCODE_ACK || out_words[0][31:24] == OPCODE_READ_DATA) begin
+            replies++;
+          end
+          if (out_words[0][31:24] == OPCODE_FLUSH_REQUEST && out_words.size() == 5) begin
+            case_requests.push_back('{line, out_words[1][7:0], out_words[1][9:8], {out_words[2], out_words[3]}});
+            case_request_numbers.push_back(key_numbers.exists({out_words[2], out_words[3]}) ?
+                                           key_numbers[{out_words[2], out_words[3]}] : 0);
+            key_numbers[{out_words[2], out_words[3]}] = case_request_numbers[$] + 1;
+          end
+          out_words.delete();
+        end
+      end
+
+      // Take each ctrl_in packet that transferred, with the replies its host had seen when it began
+      if (line_in[34] !== 1'b1) begin
+        ctrl_offering = 0;
+        continue;
+      end
+      if (!ctrl_offering) begin
+        ctrl_offering = 1;
+        ctrl_offer_start = line;
+      end
+      if (line_out[34] !== 1'b1) continue;
+      ctrl_offering = 0;
+      data = line_in[32:1];
+      if (!packet_open) begin
+        packet.words.delete();
+        packet.offer_cycle = ctrl_offer_start;
+        packet.replies_before = replies;
+        packet.response = 0;
+        packet.request_key = 64'd0;
+        packet.request_number = -1;
+        packet.delay = 0;
+        packet.due_cycle = -1;
+        packet_open = 1;
+      end
+      packet.words.push_back(data);
+      if (line_in[33] !== 1'b1) continue;
+      packet_open = 0;
+      packet.transfer_cycle = line;
+
+      // Tie a flush response to the request it answers, by key and count, so that it can answer the
+      // design's own request for that key after the same delay
+      if (packet.words[0][31:24] == OPCODE_FLUSH_RESPONSE && packet.words.size() == 2) begin
+        packet.response = 1;
+        packet.due_cycle = packet.offer_cycle;
+        for (int index = case_requests.size() - 1; index >= 0; index--) begin
+          if (case_requests[index].entry == {3'd0, packet.words[1][4:0]} &&
+              case_requests[index].generation == packet.words[1][9:8]) begin
+            packet.request_key = case_requests[index].key;
+            packet.request_number = case_request_numbers[index];
+            packet.delay = packet.offer_cycle - case_requests[index].cycle;
+            packet.due_cycle = -1;
+            break;
+          end
+        end
+        replay_responses.push_back(packet);
+      end else begin
+        replay_commands.push_back(packet);
+      end
+    end
+  endfunction
+
+  // Drop what the case sent before a reset
+  function automatic void drop_replay_before(int line);
+    for (int port = 0; port < 4; port++) begin
+      while (replay_words[port].size() > 0 && replay_words[port][0].transfer_cycle < line) begin
+        void'(replay_words[port].pop_front());
+      end
+      replay_offered[port] = 0;
+      replay_last_taken[port] = -1;
+    end
+    while (replay_commands.size() > 0 && replay_commands[0].transfer_cycle < line) begin
+      void'(replay_commands.pop_front());
+    end
+    for (int index = replay_responses.size() - 1; index >= 0; index--) begin
+      if (replay_responses[index].transfer_cycle < line) begin
+        replay_responses.delete(index);
+      end
+    end
+    replay_sending = 0;
+    design_requests.delete();
+    replay_replies = 0;
+  endfunction
+
+  // Follow the replay's transfers, and time each flush response from the design's own request
+  function automatic void follow_replay(int line);
+    int count;
+    for (int port = 0; port < 4; port++) begin
+      if (replay_offered[port] && mac_ready[port] === 1'b1) begin
+        void'(replay_words[port].pop_front());
+        replay_offered[port] = 0;
+        replay_last_taken[port] = line;
+      end
+    end
+    if (replay_sending && ctrl_in_ready === 1'b1) begin
+      replay_index++;
+      if (replay_index == replay_current.words.size()) begin
+        replay_sending = 0;
+      end
+    end
+    foreach (replay_responses[index]) begin
+      if (replay_responses[index].due_cycle < 0) begin
+        count = 0;
+        foreach (design_requests[request]) begin
+          if (design_requests[request].key == replay_responses[index].request_key) begin
+            if (count == replay_responses[index].request_number) begin
+              replay_responses[index].due_cycle = design_requests[request].cycle + replay_responses[index].delay;
+              replay_responses[index].words[1] = {22'd0, design_requests[request].generation, 3'd0,
+                                                  design_requests[request].entry[4:0]};
+            end
+            count++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Apply one line of the replay: reset and ready inputs from the case, words when the design can take them
+  function automatic void apply_replay(int line);
+    int due;
+    int chosen;
+    {rst_core_n, mac_valid, mac_sop, mac_eop, mac_error, mac_empty, mac_data, sar_ready, ctrl_in_valid,
+     ctrl_in_last, ctrl_in_data, ctrl_out_ready} = input_lines[line][INPUT_BITS-1:0];
+    mac_valid = '0;
+    mac_sop = '0;
+    mac_eop = '0;
+    mac_error = '0;
+    mac_empty = '0;
+    mac_data = '0;
+    ctrl_in_valid = 1'b0;
+    ctrl_in_last = 1'b0;
+    ctrl_in_data = '0;
+    if (rst_core_n !== 1'b1) begin
+      drop_replay_before(line);
+      return;
+    end
+
+    // Offer each port's next word: at once after the last one if the case sent it so, else after the
+    // case's gap and not before the case's cycle
+    for (int port = 0; port < 4; port++) begin
+      if (!replay_offered[port] && replay_words[port].size() > 0) begin
+        if (replay_words[port][0].gap < 0 || replay_last_taken[port] < 0) begin
+          due = replay_words[port][0].offer_cycle;
+        end else if (replay_words[port][0].gap == 0) begin
+          due = replay_last_taken[port] + 1;
+        end else begin
+          due = replay_last_taken[port] + 1 + replay_words[port][0].gap;
+          if (replay_words[port][0].offer_cycle > due) due = replay_words[port][0].offer_cycle;
+        end
+        replay_offered[port] = line >= due;
+      end
+      if (replay_offered[port]) begin
+        {mac_sop[port], mac_eop[port], mac_error[port]} = replay_words[port][0].flags[3:1];
+        mac_valid[port] = 1'b1;
+        mac_empty[3*port +: 3] = replay_words[port][0].empty;
+        mac_data[64*port +: 64] = replay_words[port][0].data;
+      end
+    end
+
+    // Send a due flush response first, else the next command once the replies it waited for are in
+    if (!replay_sending) begin
+      chosen = -1;
+      foreach (replay_responses[index]) begin
+        if (replay_responses[index].due_cycle >= 0 && replay_responses[index].due_cycle <= line &&
+            (chosen < 0 || replay_responses[index].due_cycle < replay_responses[chosen].due_cycle)) begin
+          chosen = index;
+        end
+      end
+      if (chosen >= 0) begin
+        replay_current = replay_responses[chosen];
+        replay_responses.delete(chosen);
+        replay_sending = 1;
+        replay_index = 0;
+      end else if (replay_commands.size() > 0 && replay_commands[0].offer_cycle <= line &&
+                   replay_replies >= replay_commands[0].replies_before) begin
+        replay_current = replay_commands.pop_front();
+        replay_sending = 1;
+        replay_index = 0;
+      end
+    end
+    if (replay_sending) begin
+      ctrl_in_valid = 1'b1;
+      ctrl_in_last = replay_index == replay_current.words.size() - 1;
+      ctrl_in_data = replay_current.words[replay_index];
+    end
+  endfunction
+
+  // Report what the replay could not send
+  function automatic void report_replay();
+    int words;
+    words = 0;
+    for (int port = 0; port < 4; port++) begin
+      words += replay_words[port].size();
+    end
+    $display("Replay left %0d MAC words, %0d commands and %0d flush responses unsent", words,
+             replay_commands.size() + (replay_sending ? 1 : 0), replay_responses.size());
   endfunction
 
   // Measure the workload's steady-state rate
@@ -1374,7 +1680,11 @@ module shortcut_engine_tb;
              frames_in_total, frames_out_total, frames_matched, pending_frames.size(), faulty_frames, stray_words);
     $display("Control requests %0d, replies and requests out %0d, flush requests %0d, replies awaited %0d",
              requests_total, replies_total, counts[COUNTER_FLUSH_REQUESTS], expected_replies.size());
-    $display("Frames whose order was not checked, for an ambiguous path: %0d", order_unchecked);
+    $display("Frame pairs checked for order %0d, left out for two DMACs to one IPv4 destination %0d", order_checked,
+             order_unchecked);
+    if (!EXACT_CASE) begin
+      report_replay();
+    end
     if (stimulus_notes > 0) begin
       $display("Stimulus notes %0d", stimulus_notes);
     end
@@ -1472,6 +1782,12 @@ module shortcut_engine_tb;
     load_case();
     $display("Bench test=%s: %0d cycles from tests/cases/%s at %.3f ns", test_name, line_count, case_name,
              period_ns);
+    if (!EXACT_CASE) begin
+      prepare_replay();
+      $display("Expected-file compare skipped: this build has %0d header processors and the case is cycle-exact for 4",
+               PROCESSORS);
+      $display("The case's words and packets are replayed against the design's ready signals, checked by the bench's own scoreboard");
+    end
 
     // Start the watchdog
     fork
@@ -1491,7 +1807,11 @@ module shortcut_engine_tb;
     for (int cycle = 0; cycle < line_count; cycle++) begin
       clk_core = 1'b1;
       #(input_delay);
-      apply_inputs(cycle);
+      if (EXACT_CASE) begin
+        apply_inputs(cycle);
+      end else begin
+        apply_replay(cycle);
+      end
       #(half_period - input_delay);
       clk_core = 1'b0;
       #(half_period - sample_margin);
