@@ -2,7 +2,6 @@
 
 # Design
 set design shortcut_engine
-set clock_port clk_core
 
 # Floorplan
 set start_utilization 0.62
