@@ -88,3 +88,9 @@ check-floorplan-test: place
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Small picture of the placed layout for the README
+.PHONY: doc-picture
+doc-picture: place
+	$(FLOW_ENVIRONMENT) FLOW_STAGE=place FLOW_PICTURE_WIDTH=800 FLOW_PICTURE=doc/layout.png \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE) -exit flow/picture.tcl
