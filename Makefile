@@ -14,7 +14,7 @@ all: place
 
 # Lock, design and bench as the sign-off command judges them
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
 lock:
 	signoff lock

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow or of a check on the full-size design. WNS and TNS are setup
+figures at the slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty, from the layout
+tool's own timing unless the row says sign-off. Hold is the worst hold slack. Area is the cell and
+macro area. A record of each run that decided something is beside this table.
+
+=====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
+Run    Commit     Stage reached    WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC        Area (mm2)   Decided
+=====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
+r01    f97daf7    synthesis        +0.02 est.  n/a          n/a        n/a       n/a        3.85         8 processors give 145,523 cells
+r02    340a1a4    synthesis        +0.03 est.  n/a          n/a        n/a       n/a        3.26         4 processors, 110,399 cells
+r03    6727583    final            -0.55       -142.16      +0.11      0         0          3.87         first route: SRAM reads and loop miss
+r04    0ef6e44    bench            n/a         n/a          n/a        n/a       n/a        n/a          model and RTL agree in every cycle
+r05    cdbe0a0    sign-off bench   n/a         n/a          n/a        n/a       n/a        n/a          bench passes, mutants 60%
+r06    72f021a    final            -0.01       -0.01        +0.10      0         0          3.87         SRAM flops at pins route clean
+=====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
+
+"est." is the synthesis tool's own estimate of the layout. Overflow is the global router's, and DRC
+counts the detailed router's violations.
