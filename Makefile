@@ -8,7 +8,7 @@ SIGNOFF_OUT := build/signoff
 include tools/flow.mk
 include model/model.mk
 
-.PHONY: all ci lock cases cases-check bench function early signoff clean
+.PHONY: all ci lock cases cases-check bench function early check-held-counts clean
 
 all: place
 
@@ -34,8 +34,12 @@ bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
+# Held counts kept for the ECO, and the check shown failing on a damaged netlist
+check-held-counts: synth
+	python3 scripts/check_held_counts.py --test $(NETLIST)
+
 # Continuous integration
-ci: cases-check function place check-floorplan check-floorplan-test early
+ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early
 
 clean:
 	rm -rf build/*

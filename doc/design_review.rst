@@ -30,7 +30,7 @@ that covers the fault. A test or run that does not exist yet is marked planned.
    "S3", "With ``sar_ready`` registered before use, the output register sent a word in the cycle after the SAR lowered ready, and the word was lost.", "high", "``sar_ready`` and ``ctrl_out_ready`` drive the output registers' load enables directly, with a skid buffer of 2 words. See also I2.", "``test=backpressure``, port timing of ``sar_ready`` in the synthesis report (planned)"
    "S4", "An invalidate, or an install over another key, moved a destination's frames to BUS while its earlier frames were still queued on the old VC, so they left out of order.", "high", "Table writes travel as tokens. Losing a live path starts a fallback flush with the VC pending, and a key already under flush is re-armed.", "``model/flush_messages.m``, ``model/flush_pipeline.m``, ``test=control`` with an invalidate and its fallback flush"
    "S5", "While the router's MAC was under flush, a new shortcut switched its destination to an IPv4 key. That entry could be released first, and frames overtook those held under the MAC.", "high", "The decision matches both keys, the IPv4 key first. A frame on a new shortcut whose DMAC is under flush joins the MAC queue and the switch waits. P1 to P3 narrow this rule.", "``model/flush_pipeline.m``, ``test=flush`` with a first shortcut install while the router's MAC is under flush (planned)"
-   "S6", "The held counts reached no output, so synthesis would remove the 144 count flip-flops that the ECO needs.", "medium", "``HELD_STATUS[0..23]`` returns each entry's valid bit, generation and held count.", "``test=overflow`` reading ``HELD_STATUS`` during a flush"
+   "S6", "The held counts reached no output, so synthesis would remove the 144 count flip-flops that the ECO needs.", "medium", "``HELD_STATUS[0..23]`` returns each entry's valid bit, generation and held count.", "``test=overflow`` reading ``HELD_STATUS`` during a flush, and ``make check-held-counts``, which finds all 144 count flip-flops in the synthesized netlist"
    "P1", "K was on its resolved shortcut and its router's MAC M switched. A frame to K matched M's entry by its DMAC and was held on M's VC. M's response released it after the next frame to K had left on K's shortcut.", "high", "A frame on a shortcut whose path-new bit is clear is compared with IPv4-key entries only.", "``model/flush_pipeline.m`` with the rule turned off, ``test=flush`` with a frame on a settled shortcut while its DMAC switches"
    "P2", "K was on its resolved shortcut and M was switching. The host installed K again, which set path-new, so the next frame to K joined M's queue and left before the previous frame to K.", "high", "An install over a resolved shortcut of the same destination sets a new replaced bit, and the switch clears it with path-new. A frame on a replaced shortcut does not match MAC-key entries.", "``model/flush_pipeline.m`` with the rule turned off, ``test=flush`` with a settled shortcut installed again while its DMAC switches"
    "P3", "M's LE-ARP entry was invalidated, and its fallback entry waited with the VC pending. A frame to K on a new shortcut joined M's entry by its DMAC and filled the VC with K's shortcut, so the next frame to M left on that shortcut.", "high", "A frame on a shortcut does not match a MAC-key entry whose VC is pending.", "``model/flush_pipeline.m`` with the rule turned off, ``test=flush`` (planned)"
