@@ -26,10 +26,10 @@ that covers the fault. A test or run that does not exist yet is marked planned.
    "R10", "About 17,000 flip-flop bits at 87 um2 left 0.3 mm2 inside 1.8 mm2 for the other 66,000 cells.", "medium", "Cells estimated at 2.17 mm2 and a core of about 3,030 x 1,900 um, set from the first synthesis. Descriptors kept small. The first trial synthesis gave 110,399 cells and 21,442 flip-flops at 4 processors.", "First synthesis cell count, floorplan check of 62% starting utilization"
    "R11", "The 0.6 ns ECO reserve could not hold a 24-to-1 select and a 6-bit compare, about 1.4 to 1.8 ns.", "medium", "The ECO compares each entry's own count from registers and ANDs it into that entry's bit of ``entry_hold``, one gate level. The key match is registered one cycle ahead of the decision.", "First trial synthesis, 2.14 ns of slack on the key-match path. Placement timing report of that path and the ECO sign-off (planned)"
    "S1", "An install was parked and the host sent a further table write. That write waited in the parser, the flush response behind it could not arrive, and with the timeout off the entry was never released.", "high", "One table write may be outstanding, until its ``ACK`` is queued. A further one is answered BUSY at once, so ``ctrl_in`` never waits behind a parked install.", "``test=control``, table writes right behind one another, ``model/flush_messages.m``"
-   "S2", "Frames held under one entry used their own lookups. An overwrite during the flush sent part of the queue to another bank and VC, out of order.", "high", "The entry stores the VC table's output at allocation, or from its first held frame when the VC is pending, and every other matching frame takes bank, header and descriptor from it.", "``test=flush`` with a ``WRITE_VC`` and an overwrite during a flush (planned)"
+   "S2", "Frames held under one entry used their own lookups. An overwrite during the flush sent part of the queue to another bank and VC, out of order.", "high", "The entry stores the VC table's output at allocation, or from its first held frame when the VC is pending, and every other matching frame takes bank, header and descriptor from it.", "``test=flush``, whose frames to a MAC overwritten in the LE-ARP cache during its flush leave on the entry's uplink and VC; a ``WRITE_VC`` during a flush is not tested yet"
    "S3", "With ``sar_ready`` registered before use, the output register sent a word in the cycle after the SAR lowered ready, and the word was lost.", "high", "``sar_ready`` and ``ctrl_out_ready`` drive the output registers' load enables directly, with a skid buffer of 2 words. See also I2.", "``test=backpressure``, port timing of ``sar_ready`` in the synthesis report (planned)"
    "S4", "An invalidate, or an install over another key, moved a destination's frames to BUS while its earlier frames were still queued on the old VC, so they left out of order.", "high", "Table writes travel as tokens. Losing a live path starts a fallback flush with the VC pending, and a key already under flush is re-armed.", "``model/flush_messages.m``, ``model/flush_pipeline.m``, ``test=control`` with an invalidate and its fallback flush"
-   "S5", "While the router's MAC was under flush, a new shortcut switched its destination to an IPv4 key. That entry could be released first, and frames overtook those held under the MAC.", "high", "The decision matches both keys, the IPv4 key first. A frame on a new shortcut whose DMAC is under flush joins the MAC queue and the switch waits. P1 to P3 narrow this rule.", "``model/flush_pipeline.m``, ``test=flush`` with a first shortcut install while the router's MAC is under flush (planned)"
+   "S5", "While the router's MAC was under flush, a new shortcut switched its destination to an IPv4 key. That entry could be released first, and frames overtook those held under the MAC.", "high", "The decision matches both keys, the IPv4 key first. A frame on a new shortcut whose DMAC is under flush joins the MAC queue and the switch waits. P1 to P3 narrow this rule.", "``model/flush_pipeline.m``, ``test=flush``, with a first shortcut install while the router's MAC is under flush"
    "S6", "The held counts reached no output, so synthesis would remove the 144 count flip-flops that the ECO needs.", "medium", "``HELD_STATUS[0..23]`` returns each entry's valid bit, generation and held count.", "``test=overflow`` reading ``HELD_STATUS`` during a flush, and ``make check-held-counts``, which finds all 144 count flip-flops in the synthesized netlist"
    "P1", "K was on its resolved shortcut and its router's MAC M switched. A frame to K matched M's entry by its DMAC and was held on M's VC. M's response released it after the next frame to K had left on K's shortcut.", "high", "A frame on a shortcut whose path-new bit is clear is compared with IPv4-key entries only.", "``model/flush_pipeline.m`` with the rule turned off, ``test=flush`` with a frame on a settled shortcut while its DMAC switches"
    "P2", "K was on its resolved shortcut and M was switching. The host installed K again, which set path-new, so the next frame to K joined M's queue and left before the previous frame to K.", "high", "An install over a resolved shortcut of the same destination sets a new replaced bit, and the switch clears it with path-new. A frame on a replaced shortcut does not match MAC-key entries.", "``model/flush_pipeline.m`` with the rule turned off, ``test=flush`` with a settled shortcut installed again while its DMAC switches"

@@ -635,7 +635,7 @@ class Responder:
 
 
 def case_flush():
-    case = Case("flush", 4600, seed=41)
+    case = Case("flush", 5900, seed=41)
     configure(case)
     commands = case.commands
     host = case.host
@@ -721,6 +721,39 @@ def case_flush():
     case.sar_ready = pattern([window_low(1320, 1560), window_low(4120, 4330), always_high, window_low(2880, 3110)])
     for address in (rm.REG_FLUSH_REQUESTS, rm.REG_FLUSH_TIMEOUTS, rm.REG_STALE_RESPONSES, rm.REG_STATUS):
         commands.read_reg(address, not_before=4480)
+
+    # Restore the reset timeout, so that only responses release the entries below
+    commands.write_reg(rm.REG_ORDER_CONFIG, 0x10, not_before=4520)
+
+    # Switch M2 from port 3's BUS on uplink 3 to VC A on uplink 1, and leave the request unanswered. An
+    # install of N2 into M2's way and index then re-arms M2's entry, and the next frames to M2 miss the
+    # LE-ARP cache but are held under the entry and leave on VC A after the release (S2).
+    m2 = station(0x72)
+    n2 = station(0x162)
+    responder.rule(m2, None)
+    case.frame(3, m2, 64, not_before=4560)
+    commands.install_learp(m2, LEARP_VC_BASE + 1, not_before=4600)
+    case.frame(3, m2, 64, not_before=4700)
+    commands.install_learp(n2, LEARP_VC_BASE + 0, not_before=4780)
+    case.frame(3, m2, 64, not_before=4880)
+    case.frame(3, m2, 64, not_before=4880)
+    case.at(4960, lambda cycle: responder.answer(cycle, m2))
+    case.at(4960, lambda cycle: responder.rule(m2, 30))
+    case.frame(3, m2, 64, not_before=5100)
+
+    # Hold F1 to X under its router's MAC R, whose LE-ARP entry is new, then install a shortcut for X. F2
+    # finds the new shortcut with no IPv4 entry and joins R's queue behind F1, and F3 after R's release
+    # switches under X (S5).
+    r5 = station(0x74)
+    x5 = destination_address(0x74)
+    responder.rule(r5, None)
+    commands.install_learp(r5, LEARP_VC_BASE + 2, not_before=5150)
+    case.frame(0, r5, 64, destination=x5, not_before=5250)
+    commands.install_shortcut(x5, SHORTCUT_VC_BASE + 3, not_before=5300)
+    case.frame(0, r5, 64, destination=x5, not_before=5400)
+    case.at(5480, lambda cycle: responder.answer(cycle, r5))
+    case.at(5480, lambda cycle: responder.rule(r5, 30))
+    case.frame(0, r5, 64, destination=x5, not_before=5580)
     return case
 
 
@@ -833,8 +866,75 @@ def case_backpressure():
     return case
 
 
+# Pick stations whose LE-ARP index has bit 2 clear, each at its own index
+def probe_stations(count, first, taken):
+    found = []
+    number = first
+    while len(found) < count:
+        mac = station(number)
+        index = rm.table_index(mac_bytes(mac))
+        if not index & 4 and index not in taken:
+            taken.add(index)
+            found.append(mac)
+        number += 1
+    return found
+
+
+# Add the late probes of the control case
+def control_probes(case, start):
+    commands = case.commands
+    host = case.host
+    for uplink in range(rm.UPLINKS):
+        commands.write_vc(LEARP_VC_BASE + uplink, 1, 100 + uplink, 0, uplink, LEC_BASE + 0x10 + uplink,
+                          not_before=start)
+
+    # Count a flow request while ctrl_out is stalled between the request's two words
+    commands.write_reg(rm.REG_FLOW_CONFIG, 1, not_before=start)
+    earlier_ready = host.out_ready
+    host.out_ready = lambda cycle: 0 if start + 100 <= cycle < start + 260 else earlier_ready(cycle)
+    commands.read_reg(rm.REG_ID, wait=False, not_before=start + 110)
+    case.frame(0, station(0x7F0), 64, destination=destination_address(0x7F0), not_before=start + 110)
+    commands.read_reg(rm.REG_FLOW_REQUESTS, wait=False, not_before=start + 160)
+    commands.read_reg(rm.REG_FLOW_REQUESTS, not_before=start + 170)
+    commands.write_reg(rm.REG_FLOW_CONFIG, 0, not_before=start + 300)
+
+    # Send a frame to each fresh install at offsets around the install, so some read the bypassed write
+    taken = set()
+    cycle = start + 400
+    trials = [(way, offset) for way in range(4) for offset in range(-6, 14)]
+    for (way, offset), mac in zip(trials, probe_stations(len(trials), 0x710, taken)):
+        commands.install_learp(mac, LEARP_VC_BASE + 1, way=way, not_before=cycle)
+        case.frame(1, mac, 64, not_before=cycle + offset)
+        cycle += 50
+
+    # Keep 20 switches unanswered, so that the later entries hold second frames by their DMAC
+    keys = probe_stations(20, 0x7A0, taken)
+    kept = {}
+    earlier_respond = host.respond
+
+    def respond(cycle, entry, generation, words):
+        key = (words[2], words[3])
+        if key in [request_key(mac) for mac in keys]:
+            kept[key] = (entry, generation)
+            return None
+        return earlier_respond(cycle, entry, generation, words)
+    case.at(start, lambda cycle: setattr(host, "respond", respond))
+    for number, mac in enumerate(keys):
+        commands.install_learp(mac, LEARP_VC_BASE + number % rm.UPLINKS, way=2, not_before=cycle)
+    for number, mac in enumerate(keys):
+        case.frame(number % rm.PORTS, mac, 64, not_before=cycle + 450)
+    for number, mac in enumerate(keys):
+        case.frame(number % rm.PORTS, mac, 64, not_before=cycle + 600)
+
+    def answer_kept(cycle):
+        for number, (entry, generation) in enumerate(sorted(kept.values())):
+            host.respond_at(cycle + 3 * number, entry, generation)
+    case.at(cycle + 800, answer_kept)
+    commands.read_reg(rm.REG_STATUS, not_before=cycle + 1000)
+
+
 def case_control():
-    case = Case("control", 4700, seed=71)
+    case = Case("control", 10500, seed=71)
     commands = case.commands
     host = case.host
     host.respond = lambda cycle, entry, generation, words: 12
@@ -973,6 +1073,7 @@ def case_control():
     case.at(4330, answer_rest)
     for address in range(rm.REG_FRAMES_IN, rm.REG_HELD_STATUS, 4):
         commands.read_reg(address, not_before=4450)
+    control_probes(case, 4700)
     return case
 
 

@@ -15,6 +15,7 @@ module shortcut_engine_tb;
 
   // Timing rules from the specification
   localparam int RESET_SETTLE_CYCLES = 3;
+  localparam int SCAN_MODE_SETTLE = 8;
   localparam int TABLE_CLEAR_CYCLES = 510;
   localparam int FLUSH_ENTRIES = 24;
 
@@ -1744,7 +1745,24 @@ module shortcut_engine_tb;
   task automatic apply_inputs(int line);
     {rst_core_n, mac_valid, mac_sop, mac_eop, mac_error, mac_empty, mac_data, sar_ready, ctrl_in_valid,
      ctrl_in_last, ctrl_in_data, ctrl_out_ready} = input_lines[line][INPUT_BITS-1:0];
+    scan_mode = scan_mode_wanted(line);
   endtask
+
+  // Raise scan_mode in the reset run once the synchronizer has released the reset
+  // With scan_en low the flip-flops stay functional and take their reset straight from rst_core_n, which is high,
+  // so the outputs must not change. scan_mode falls with rst_core_n so that every release still passes the
+  // synchronizer, as the case expects.
+  function automatic logic scan_mode_wanted(int line);
+    if (test_name != "reset" || line < SCAN_MODE_SETTLE) begin
+      return 1'b0;
+    end
+    for (int back = 0; back <= SCAN_MODE_SETTLE; back++) begin
+      if (input_lines[line - back][INPUT_BITS-1] !== 1'b1) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   // Run the case
   initial begin : stimulus
