@@ -15,7 +15,9 @@ r03    6727583    final            -0.55       -142.16      +0.11      0        
 r04    0ef6e44    bench            n/a         n/a          n/a        n/a       n/a        n/a          model and RTL agree in every cycle
 r05    cdbe0a0    sign-off bench   n/a         n/a          n/a        n/a       n/a        n/a          bench passes, mutants 60%
 r06    72f021a    final            -0.01       -0.01        +0.10      0         0          3.87         SRAM flops at pins route clean
+r07    0b40243    sign-off mutant  n/a         n/a          n/a        n/a       n/a        n/a          mutants 77%, control 80%
+r08    0b40243    sign-off timing  -0.40 s/o   -18.95 s/o   -0.25 s/o  n/a       n/a        n/a          max RC repair, VC table clock
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
-"est." is the synthesis tool's own estimate of the layout. Overflow is the global router's, and DRC
+"est." is the synthesis tool's own estimate of the layout, and "s/o" a figure of the sign-off command. Overflow is the global router's, and DRC
 counts the detailed router's violations.

@@ -21,6 +21,7 @@ routing exist at full size and route with no router violation. Setup misses by 0
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock `clk_core` setup | 6.430 ns, slow corner | WNS -0.01 ns, TNS -0.01 ns routed and extracted; -1.66 ns placed with ideal clocks, -0.11 ns after the clock tree (layout tool's timing, not sign-off) | r06, 72f021a |
+| Setup and hold by sign-off | no negative slack | setup -0.40 ns (189 endpoints) and shift-mode hold -0.25 ns by the sign-off command's timing group on r06's layout | r08, 0b40243 |
 | Hold | slow and fast corners | +0.10 ns after the clock tree and after routing (layout tool's timing) | r06, 72f021a |
 | Ordering loop reserve | at least 0.6 ns, key match to decision | +0.04 ns routed (2.14 ns in the unit's trial synthesis): **not met** | r06, 72f021a |
 | Latency | at most 16 cycles | 16 cycles (bench, sign-off figure `bench_latency_cycles`) | r05, cdbe0a0 |
@@ -31,7 +32,7 @@ routing exist at full size and route with no router violation. Setup misses by 0
 | Router DRC | none | 0 violations; 2 antenna violations left on ctrl_in_data | r06, 72f021a |
 | Static IR drop | at most 3% per rail | not measured; the core grid has no Metal5 straps yet | |
 | Bench | every run passes | 11 of 11 runs pass | r05, cdbe0a0 |
-| Mutants | 85% of 30, 70% of 20 in control | 60% of 30 (open); control passes | r05, cdbe0a0 |
+| Mutants | 85% of 30, 70% of 20 in control | 77% of 30 (open), 80% of 20 in control | r07, 0b40243 |
 | Sign-off | SIGNOFF PASS | no whole run yet; no GDS yet | |
 
 Open items stand in `signoff/pending`, each with its reason. The records of the
