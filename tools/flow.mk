@@ -10,6 +10,7 @@ RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
 PICTURE := openroad
+STREAM := klayout
 
 STAGE := python3 tools/stage.py --build $(FLOW_BUILD) --variables FLOW_THREADS
 FLOW_ENVIRONMENT := env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
@@ -18,7 +19,7 @@ NETLIST := $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
 
 export FLOW_THREADS
 
-.PHONY: synth floorplan place cts route final picture check-floorplan check-floorplan-test flow-clean
+.PHONY: synth floorplan place cts route final gds picture route-check check-floorplan check-floorplan-test flow-clean
 
 # Synthesis
 synth:
@@ -40,7 +41,7 @@ floorplan: synth
 # Global placement, scan stitching, repair and detailed placement
 place: floorplan
 	@$(STAGE) --name place \
-	  --inputs $(FLOW_BUILD)/floorplan.odb $(LIBRARY_SCRIPTS) flow/place.tcl flow/sram_flops.tcl flow/scan_stitch.tcl flow/path_report.tcl \
+	  --inputs $(FLOW_BUILD)/floorplan.odb $(LIBRARY_SCRIPTS) flow/place.tcl flow/sram_flops.tcl flow/scan_stitch.tcl flow/path_report.tcl flow/ordering_region.tcl \
 	    constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/place.tcl
@@ -49,7 +50,7 @@ place: floorplan
 # Clock tree and timing repair
 cts: place
 	@$(STAGE) --name cts \
-	  --inputs $(FLOW_BUILD)/place.odb $(LIBRARY_SCRIPTS) flow/cts.tcl flow/sram_clock.tcl flow/path_report.tcl constraints/func.sdc \
+	  --inputs $(FLOW_BUILD)/place.odb $(LIBRARY_SCRIPTS) flow/cts.tcl flow/sram_clock.tcl flow/path_report.tcl flow/ordering_region.tcl constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/cts.tcl
 	@grep -E "^Paths:|^Design area|^wns|^tns|^worst slack" $(FLOW_BUILD)/logs/cts.log || true
@@ -69,6 +70,19 @@ final: route
 	  --outputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).v $(FLOW_BUILD)/final/$(FLOW_DESIGN).def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/final.tcl
 	@grep -E "^Paths:|^Design area|^wns|^tns|^worst slack" $(FLOW_BUILD)/logs/final.log || true
+
+# Stream of the final layout with the cells' and SRAMs' layouts
+gds: final
+	@$(STAGE) --name gds \
+	  --inputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).def flow/gds.py \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  --outputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).gds \
+	  -- $(FLOW_ENVIRONMENT) $(STREAM) -zz -r flow/gds.py
+	@grep -E "^Stream check:" $(FLOW_BUILD)/logs/gds.log || true
+
+# Router violations, unrouted nets and unlisted setup misses of the final layout
+route-check: final
+	python3 scripts/check_route.py --reports $(FLOW_BUILD)/reports --pending signoff/pending --design $(FLOW_DESIGN)
 
 # Layout picture of the placement
 picture: place
