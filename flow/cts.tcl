@@ -13,6 +13,12 @@ read_db $build/place.odb
 read_sdc constraints/func.sdc
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 
+# Drop the ordering fence, whose cells have their places
+# The tree's buffers join no group, and with the fence in force they were legalized outside it, which
+# tripled the tree's skew.
+source flow/ordering_region.tcl
+ordering_unfence
+
 # Free the test controls for repair
 # The functional constraints hold scan_en and scan_mode low. Freeing them here times the shift paths of
 # the chains in the same session, so that hold repair covers them too.
@@ -63,6 +69,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $r
 # Report the plan's path groups
 set stage cts
 source flow/path_report.tcl
+ordering_report cts
 
 # Join new cells to the supplies
 global_connect

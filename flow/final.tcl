@@ -31,6 +31,27 @@ report_checks -path_delay min -group_path_count 20 -format end > $reports/final_
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/final_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 
+# Count the signal nets that have pins to join and no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+# Write the figures that the route check reads
+set figures [open $reports/final_figures.rpt w]
+puts $figures [format "setup_wns_ns %.4f" [worst_slack -max]]
+puts $figures [format "setup_tns_ns %.4f" [total_negative_slack -max]]
+puts $figures [format "hold_wns_ns %.4f" [worst_slack -min]]
+puts $figures "unrouted_nets $unrouted"
+close $figures
+puts "Figures: [string map {\n {, }} [string trim [read [set handle [open $reports/final_figures.rpt]]]]]"
+close $handle
+
 # Report the plan's path groups
 set stage final
 source flow/path_report.tcl

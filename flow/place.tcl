@@ -21,6 +21,10 @@ if {[llength $ordering_cells] == 0} {
 set_placement_padding -instances $ordering_cells -left $ordering_padding -right $ordering_padding
 puts "Place: [llength $ordering_cells] ordering controller cells padded by $ordering_padding sites"
 
+# Fence the ordering controller if the settings give it a box
+source flow/ordering_region.tcl
+ordering_fence
+
 # Place by timing
 # The placer's own buffering is kept off, so that the SRAM flip-flops stay wired straight to their pins
 # until they are moved. Repairs follow once every cell has its place.
@@ -40,6 +44,7 @@ unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+ordering_adopt
 detailed_placement
 check_placement -verbose
 
@@ -57,6 +62,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Report the plan's path groups
 set stage place
 source flow/path_report.tcl
+ordering_report place
 
 # Join new cells to the supplies
 global_connect

@@ -41,6 +41,16 @@ if {[info exists ::env(FLOW_ROUTE_REPAIR)]} {
   source $::env(FLOW_ROUTE_REPAIR)
 }
 
+# Protect the gates that the routed repair put on long wires
+# The routed repair hangs hold buffers on input ports after the router has cured antennas, and the long
+# port wires then break the ratio again. Diodes go on every net within the margin, and the router joins them.
+global_route -start_incremental
+repair_antennas $antenna_cell -diode_only -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
 # Fill the rows
 filler_placement $fill_cells
 check_placement -verbose

@@ -48,6 +48,9 @@ set synchronizer_pattern {reset_sync.*}
 set place_density 0.70
 set ordering_pattern {ordering.*}
 set ordering_padding 1
+# Left empty, because the fence cost the routed lookup-to-ordering paths more than the loop gained.
+# A box {left bottom right top} in microns, such as {800 845 1995 1440}, turns it on.
+set ordering_fence_box {}
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Path groups
@@ -71,3 +74,15 @@ set routed_hold_margin 0.05
 # Routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Core grid Metal5 straps
+# Each strap lies over a rail of its own net, so the pitch and the gap to the ground strap are counted
+# in rows: an even number to the next strap of the same net and an odd one to the other net. At half
+# this pitch the straps took enough of Metal5 from the router to leave setup 0.3 ns worse after routing.
+set core_strap_width 2.2
+set core_strap_rows 40
+set core_strap_ground_rows 19
+
+# Antenna diodes after the routed repair
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
