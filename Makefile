@@ -39,7 +39,7 @@ check-held-counts: synth
 	python3 scripts/check_held_counts.py --test $(NETLIST)
 
 # Continuous integration
-ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early
+ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check
 
 clean:
 	rm -rf build/*
