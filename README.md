@@ -16,24 +16,25 @@ the eight hold-buffer SRAMs in the south-east, MAC pins west, SAR pins east and 
 ## Status
 
 The design is **not signed off**. The RTL, the reference model, the testbench and the flow through
-routing exist at full size and route with no router violation. Setup misses by 0.01 ns after routing, the ordering loop lacks its 0.6 ns ECO reserve, the mutant bar is not met, the core power grid lacks its Metal5 straps, no GDS is written and no whole sign-off run has been made yet.
+routing exist at full size and route with no router violation. Setup is met after the clock tree but misses by 1.03 ns after routing, the ordering loop lacks its 0.6 ns ECO reserve, the mutant bar is not met, IR drop is unmeasured, and no whole sign-off run has been made yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock `clk_core` setup | 6.430 ns, slow corner | WNS -0.01 ns, TNS -0.01 ns routed and extracted; -1.66 ns placed with ideal clocks, -0.11 ns after the clock tree (layout tool's timing, not sign-off) | r06, 72f021a |
+| Clock `clk_core` setup | 6.430 ns, slow corner | WNS -1.03 ns, TNS -29.43 ns routed and extracted; -0.98 ns placed with ideal clocks, 0.00 ns after the clock tree (layout tool's timing, CI's flow) | r09, 8f02221 |
+| Clock setup, earlier layout | 6.430 ns | -0.01 ns routed (layout tool), -0.40 ns by sign-off | r06, r08 |
 | Setup and hold by sign-off | no negative slack | setup -0.40 ns (189 endpoints) and shift-mode hold -0.25 ns by the sign-off command's timing group on r06's layout | r08, 0b40243 |
-| Hold | slow and fast corners | +0.10 ns after the clock tree and after routing (layout tool's timing) | r06, 72f021a |
-| Ordering loop reserve | at least 0.6 ns, key match to decision | +0.04 ns routed (2.14 ns in the unit's trial synthesis): **not met** | r06, 72f021a |
+| Hold | slow and fast corners | +0.09 ns routed (layout tool's timing) | r09, 8f02221 |
+| Ordering loop reserve | at least 0.6 ns, key match to decision | 0.55 ns after the clock tree, 0.93 ns placed; the loop group -0.11 ns routed: **not met** | r09, 8f02221 |
 | Latency | at most 16 cycles | 16 cycles (bench, sign-off figure `bench_latency_cycles`) | r05, cdbe0a0 |
 | Throughput | at least 383 frames per 1000 cycles | 442 (bench, `bench_frames_per_kcycle`) | r05, cdbe0a0 |
 | Size | about 100,000 cells | 110,576 synthesized cells at four header processors | r06, 72f021a |
-| Outline | 1.6:1 at 62% starting utilization | core 2,902.6 x 1,814.4 um, 62.0%; 74% after routing | r06, 72f021a |
-| Insertion delay, skew | at most 3.0 ns, 0.6 ns | 1.82 to 2.08 ns, 259 ps skew at the slow corner (layout tool's report; sign-off not run) | r06, 72f021a |
-| Router DRC | none | 0 violations; 2 antenna violations left on ctrl_in_data | r06, 72f021a |
-| Static IR drop | at most 3% per rail | not measured; the core grid has no Metal5 straps yet | |
+| Outline | 1.6:1 at 62% starting utilization | core 2,905.0 x 1,814.4 um, 62.0%; 74% after routing | r09, 8f02221 |
+| Insertion delay, skew | at most 3.0 ns, 0.6 ns | up to 2.39 ns at the slow corner (layout tool); sign-off's clock check passed on r06's layout | r09; r08 |
+| Router DRC, antennas | none | 0 violations, 0 antenna violations | r09, 8f02221 |
+| Static IR drop | at most 3% per rail | not measured; the grid now has Metal1 rails, Metal5 and TopMetal1 straps | |
 | Bench | every run passes | 11 of 11 runs pass | r05, cdbe0a0 |
 | Mutants | 85% of 30, 70% of 20 in control | 77% of 30 (open), 80% of 20 in control | r07, 0b40243 |
-| Sign-off | SIGNOFF PASS | no whole run yet; no GDS yet | |
+| Sign-off | SIGNOFF PASS | no whole run yet; the flow streams a GDS (`make gds`) that no deck has checked | |
 
 Open items stand in `signoff/pending`, each with its reason. The records of the
 runs are in `runs/`.
@@ -45,16 +46,18 @@ The test command is:
     make ci
 
 It checks that the committed bench cases are what the reference model writes, runs the sign-off
-command on lock, design, bench and mutants, synthesizes and places the full design, holds the placement to
-the floorplan and scan targets (and shows that check failing on a flipped macro), and runs the
-sign-off command's early check of the constraints on the placed design. `.ci/run` installs what it
-needs and calls it.
+command on lock, design, bench and mutants, synthesizes the full design and checks that the 144
+held-count flip-flops survive, places it, holds the placement to the floorplan and scan targets
+(and shows both checks failing on a damaged input), runs the sign-off command's early check of the
+constraints, then builds the clock tree, routes and extracts, and fails on a router violation, an
+unrouted net or a setup miss that `signoff/pending` does not list. It takes about 15 minutes at 8
+threads. `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one stage of the flow each, in `build/shortcut_engine/`, redone only when an input's content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | one stage of the flow each, in `build/shortcut_engine/`, redone only when an input's content changes |
 | `make bench` | every testbench run in the simulator, outside the sign-off command |
 | `make cases` | writes the bench cases again from the reference model |
 | `make model` | the two Murphi models of the flush protocol (needs the Debian package rumur; not in CI) |
