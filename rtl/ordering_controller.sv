@@ -133,14 +133,6 @@ module ordering_controller
   logic        held_pending;
   logic [5:0]  held_tail;
   logic        held_empty;
-  vc_entry_t   primary_vc;
-  logic        primary_pending;
-  logic [5:0]  primary_tail;
-  logic        primary_empty;
-  vc_entry_t   secondary_vc;
-  logic        secondary_pending;
-  logic [5:0]  secondary_tail;
-  logic        secondary_empty;
   action_t     action;
   logic        decision_own_vc;
   vc_entry_t   decision_entry_vc;
@@ -269,40 +261,25 @@ module ordering_controller
   assign matched = primary_hit || secondary_hit;
   assign hold_match = primary_hit ? primary_match : secondary_match;
 
-  // Gather the fields of the IPv4-key and the MAC-key entries apart
-  // The hit then only selects between the two, so that its fanout to every entry stays off the loop's path.
+  // Gather the fields of the entry that the frame would join
   always_comb begin
-    primary_vc = '0;
-    primary_pending = 1'b0;
-    primary_tail = '0;
-    primary_empty = 1'b0;
-    secondary_vc = '0;
-    secondary_pending = 1'b0;
-    secondary_tail = '0;
-    secondary_empty = 1'b0;
+    held_vc = '0;
+    held_pending = 1'b0;
+    held_tail = '0;
+    held_empty = 1'b0;
     primary_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (primary_match[e]) begin
-        primary_vc = primary_vc | vc[e];
-        primary_pending = primary_pending | vc_pending[e];
-        primary_tail = primary_tail | tail[e];
-        primary_empty = primary_empty | (count[e] == 6'd0);
-        primary_index = primary_index | 5'(e);
+      if (hold_match[e]) begin
+        held_vc = held_vc | vc[e];
+        held_pending = held_pending | vc_pending[e];
+        held_tail = held_tail | tail[e];
+        held_empty = held_empty | (count[e] == 6'd0);
       end
-      if (secondary_match[e]) begin
-        secondary_vc = secondary_vc | vc[e];
-        secondary_pending = secondary_pending | vc_pending[e];
-        secondary_tail = secondary_tail | tail[e];
-        secondary_empty = secondary_empty | (count[e] == 6'd0);
+      if (primary_match[e]) begin
+        primary_index = primary_index | 5'(e);
       end
     end
   end
-
-  // Take the fields of the entry that the frame would join
-  assign held_vc = primary_hit ? primary_vc : secondary_vc;
-  assign held_pending = primary_hit ? primary_pending : secondary_pending;
-  assign held_tail = primary_hit ? primary_tail : secondary_tail;
-  assign held_empty = primary_hit ? primary_empty : secondary_empty;
 
   // Decide per entry whether it takes one more frame
   assign entry_hold = hold_match & ~count_full;
