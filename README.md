@@ -16,21 +16,21 @@ the eight hold-buffer SRAMs in the south-east, MAC pins west, SAR pins east and 
 ## Status
 
 The design is **not signed off**. The RTL, the reference model, the testbench and the flow through
-routing exist at full size and route with no router violation. Setup is met after the clock tree but misses by 1.03 ns after routing, the ordering loop lacks its 0.6 ns ECO reserve, the mutant bar is not met, IR drop is unmeasured, and no whole sign-off run has been made yet.
+routing exist at full size and route with no router violation. Setup meets after routing by the layout tool's timing at nominal RC (+0.05 ns) but sign-off, at maximum RC, read 0.4 ns worse on an earlier layout, the ordering loop lacks its 0.6 ns ECO reserve, the mutant bar is not met, IR drop is unmeasured, and no whole sign-off run has been made yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock `clk_core` setup | 6.430 ns, slow corner | WNS -1.03 ns, TNS -29.43 ns routed and extracted; -0.98 ns placed with ideal clocks, 0.00 ns after the clock tree (layout tool's timing, CI's flow) | r09, 8f02221 |
+| Clock `clk_core` setup | 6.430 ns, slow corner | WNS +0.05 ns, TNS 0.00 ns routed and extracted at nominal RC; -2.28 ns placed with ideal clocks, -1.04 ns after the clock tree (layout tool's timing, CI's flow) | r10, 06fee7f |
 | Clock setup, earlier layout | 6.430 ns | -0.01 ns routed (layout tool), -0.40 ns by sign-off | r06, r08 |
 | Setup and hold by sign-off | no negative slack | setup -0.40 ns (189 endpoints) and shift-mode hold -0.25 ns by the sign-off command's timing group on r06's layout | r08, 0b40243 |
-| Hold | slow and fast corners | +0.09 ns routed (layout tool's timing) | r09, 8f02221 |
-| Ordering loop reserve | at least 0.6 ns, key match to decision | 0.55 ns after the clock tree, 0.93 ns placed; the loop group -0.11 ns routed: **not met** | r09, 8f02221 |
+| Hold | slow and fast corners | +0.09 ns routed (layout tool's timing) | r10, 06fee7f |
+| Ordering loop reserve | at least 0.6 ns, key match to decision | 0.47 ns after the clock tree, 0.33 ns placed; the loop group +0.05 ns routed: **not met** | r10, 06fee7f |
 | Latency | at most 16 cycles | 16 cycles (bench, sign-off figure `bench_latency_cycles`) | r05, cdbe0a0 |
 | Throughput | at least 383 frames per 1000 cycles | 442 (bench, `bench_frames_per_kcycle`) | r05, cdbe0a0 |
-| Size | about 100,000 cells | 110,576 synthesized cells at four header processors | r06, 72f021a |
-| Outline | 1.6:1 at 62% starting utilization | core 2,905.0 x 1,814.4 um, 62.0%; 74% after routing | r09, 8f02221 |
-| Insertion delay, skew | at most 3.0 ns, 0.6 ns | up to 2.39 ns at the slow corner (layout tool); sign-off's clock check passed on r06's layout | r09; r08 |
-| Router DRC, antennas | none | 0 violations, 0 antenna violations | r09, 8f02221 |
+| Size | about 100,000 cells | 110,576 synthesized cells at four header processors | r10, 06fee7f |
+| Outline | 1.6:1 at 62% starting utilization | core 2,902.6 x 1,814.4 um, 62.0%; 74% after routing | r10, 06fee7f |
+| Insertion delay, skew | at most 3.0 ns, 0.6 ns | up to 2.40 ns at the slow corner (layout tool); sign-off's clock check passed on r06's layout | r10; r08 |
+| Router DRC, antennas | none | 0 violations, 0 antenna violations | r10, 06fee7f |
 | Static IR drop | at most 3% per rail | not measured; the grid now has Metal1 rails, Metal5 and TopMetal1 straps | |
 | Bench | every run passes | 11 of 11 runs pass | r05, cdbe0a0 |
 | Mutants | 85% of 30, 70% of 20 in control | 77% of 30 (open), 80% of 20 in control | r07, 0b40243 |
