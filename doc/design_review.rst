@@ -21,7 +21,7 @@ that covers the fault. A test or run that does not exist yet is marked planned.
    "R5", "An install written between a frame's read and its decision was undone, because the frame switched from its stale copy to the old VC and the change was never flushed.", "high", "Installs and invalidates pass the decision stage as tokens, in order with frames, and the token's write is merged into later reads (this replaces the first fix, in which an install waited for lookups of its index).", "``model/flush_pipeline.m`` (token bypass), ``test=control`` with an install behind frames of its key"
    "R6", "An install for a key under flush waited in the control parser and blocked the flush response behind it, so the entry ended only by timeout.", "high", "The install is parked in one holding register and replayed at the release. Flush responses and register accesses pass it. See also S1.", "``test=control``, install then flush response for the same key, released by the response"
    "R7", "A late or repeated flush response, matched by entry number alone, released the entry's next user. A response to a free entry left a stale flag.", "high", "Each entry has a 2-bit generation, carried by request and response. A response to a free entry, to an entry whose request has not been sent, or with another generation is dropped and counted.", "``test=errors`` with late, repeated, free-entry and wrong-generation responses, ``model/flush_messages.m``"
-   "R8", "A released queue began to send a long frame still being written. When the bank ran out of cells the frame was marked dropped, but its start had already left.", "high", "A descriptor is complete only when the frame's length word is written or the frame is dropped, and a held frame leaves only when complete.", "``test=overflow`` with a 1518-byte frame released while it is written, ``model/flush_pipeline.m``"
+   "R8", "A released queue began to send a long frame still being written. When the bank ran out of cells the frame was marked dropped, but its start had already left.", "high", "A descriptor is complete only once the frame's length word is being written or the frame is dropped, and a held frame leaves only when complete. The length word passes a register beside the memory pins and reaches the memory one cycle after the flag is set, one cycle before the first read.", "``test=overflow`` with a 1518-byte frame released while it is written, ``model/flush_pipeline.m``"
    "R9", "The hold-buffer rows faced away from their channels, so no capture flip-flop could sit beside a read pin.", "high", "R0 above each channel and MX below it, with the bottom row's pinless edge on the south halo.", "Floorplan check of macro orientation against the pin side, placement timing of every SRAM read (planned)"
    "R10", "About 17,000 flip-flop bits at 87 um2 left 0.3 mm2 inside 1.8 mm2 for the other 66,000 cells.", "medium", "Cells estimated at 2.17 mm2 and a core of about 3,030 x 1,900 um, set from the first synthesis. Descriptors kept small. The first trial synthesis gave 110,399 cells and 21,442 flip-flops at 4 processors.", "First synthesis cell count, floorplan check of 62% starting utilization"
    "R11", "The 0.6 ns ECO reserve could not hold a 24-to-1 select and a 6-bit compare, about 1.4 to 1.8 ns.", "medium", "The ECO compares each entry's own count from registers and ANDs it into that entry's bit of ``entry_hold``, one gate level. The key match is registered one cycle ahead of the decision.", "First trial synthesis, 2.14 ns of slack on the key-match path. Placement timing report of that path and the ECO sign-off (planned)"

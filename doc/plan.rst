@@ -518,11 +518,20 @@ A bank's write port takes one word a cycle and one frame at a time. When several
 have frames for one bank, the bank grants them whole frames, round-robin by processor number,
 beginning with the processor after the one granted last. The first word of a frame goes to slot 1 of
 a new cell, and a further cell is taken each time the slot wraps, the lowest free cell first. The
-length word is written last, and the descriptor is marked complete as it is written, from the third
-cycle after the eop word reaches the bank. If no cell is free when one is needed, the frame is
-dropped. Its descriptor is marked complete and dropped, its cells are freed, the rest of its words
-are discarded, and ``OVERFLOW_DROPS`` counts it. Drops of several banks in one cycle are counted one
-a cycle.
+length word is written last, and the descriptor is marked complete as the length word leaves the
+writer's register, from the third cycle after the eop word reaches the bank. If no cell is free
+when one is needed, the frame is dropped. Its descriptor is marked complete and dropped, its cells
+are freed, the rest of its words are discarded, and ``OVERFLOW_DROPS`` counts it. Drops of several
+banks in one cycle are counted one a cycle.
+
+The writer's registers take the words of header processors from across the die, and every write
+then passes a second register that is placed beside the memory pins. This register delays only the
+memory write. The grants, the cells and the descriptor flags keep their cycles, and so does
+everything at the ports. The memory takes the length word one cycle after the descriptor is marked
+complete, and the reader's first read of the frame comes one cycle later still. This holds also for
+a queue released in the cycle in which its last frame was parked, because the reader waits for that
+frame's complete flag. A cell that the reader returns is written again four cycles after its last
+read at the earliest.
 
 A released queue is read in order. The reader waits for each descriptor to be complete, skips a
 dropped frame and returns its descriptor, and reads the length word and then the data into an output

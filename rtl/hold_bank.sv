@@ -114,6 +114,9 @@ module hold_bank #(
   logic                  write_length;
   logic [7:0]            write_address;
   logic [63:0]           write_data;
+  logic                  memory_write_valid;
+  logic [7:0]            memory_write_address;
+  logic [63:0]           memory_write_data;
 
   // Cells
   logic [31:0]           cell_free;
@@ -303,9 +306,25 @@ module hold_bank #(
     end
   end
 
+  // Register the write again beside the memories
+  // The writer's registers take the header processors' words from across the die, and this second
+  // register is placed at the memory pins, so each wire has a cycle of its own.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      memory_write_valid <= 1'b0;
+      memory_write_address <= 8'd0;
+      memory_write_data <= 64'd0;
+    end else begin
+      memory_write_valid <= write_valid;
+      memory_write_address <= write_address;
+      memory_write_data <= write_data;
+    end
+  end
+
   // Report frame starts, drops and completions to the descriptor table
-  // A frame is complete in the cycle its length word is written, so a reader that sees the
-  // flag reads the length one cycle after the write.
+  // A frame is marked complete as its length word leaves the writer's register, one cycle before the
+  // memory takes it. The reader's first read of the length comes two cycles after the mark, one
+  // cycle after the write.
   assign frame_start = allocate & word_sop;
   assign frame_start_descriptor = word_descriptor;
   assign frame_start_cell = cell_offer;
@@ -348,9 +367,9 @@ module hold_bank #(
   // Two memories side by side make the 64-bit bank
   sram_2p_256x32 memory_high (
     .clock(clock),
-    .write_enable(write_valid),
-    .write_address(write_address),
-    .write_data(write_data[63:32]),
+    .write_enable(memory_write_valid),
+    .write_address(memory_write_address),
+    .write_data(memory_write_data[63:32]),
     .read_enable(issue),
     .read_address(read_address),
     .read_data(memory_data[63:32])
@@ -358,9 +377,9 @@ module hold_bank #(
 
   sram_2p_256x32 memory_low (
     .clock(clock),
-    .write_enable(write_valid),
-    .write_address(write_address),
-    .write_data(write_data[31:0]),
+    .write_enable(memory_write_valid),
+    .write_address(memory_write_address),
+    .write_data(memory_write_data[31:0]),
     .read_enable(issue),
     .read_address(read_address),
     .read_data(memory_data[31:0])
