@@ -535,7 +535,8 @@ Reset
 ``rst_core_n`` is the block's only reset, and ``clk_core`` its only clock, so a reset always acts on
 the whole block. The reset is asserted asynchronously. Its release passes a two-stage synchronizer,
 so the block leaves reset at the second rising edge after ``rst_core_n`` rises, at the start of
-block cycle 0.
+block cycle 0. The hold-buffer banks leave it one edge later, which no port shows, because no frame
+reaches them before ``mac_ready`` rises.
 
 A reset clears every register and counter to its reset value, frees every flush entry and
 descriptor, and sets every generation to 0. Frames in flight and held frames are lost. A frame that
@@ -559,12 +560,16 @@ Edges       What they cover
 ==========  ==================================================================================
 2           The synchronizer's two stages. The release needs two edges, and the specification
             counts the same two on the way in, so that the assertion has crossed the reset tree,
-            which is bounded to one period, and reached both stages and every flip-flop.
+            which is bounded to one period, and reached both stages and every flip-flop outside
+            the hold-buffer banks.
 1           The clock gates and SRAMs. Each gate's latch takes the enable of its cleared unit
             while the clock is low, and the SRAMs see their enables low at the next edge, so no
-            gated pulse or SRAM write is left half done.
+            gated pulse or SRAM write is left half done. Each hold-buffer bank takes its reset
+            through a register of its own and a second stretch of tree, also bounded to one
+            period, so the bank's flip-flops are cleared by this edge.
 1           The stream handshakes. Every partner sees ready and valid low at a rising edge before
-            the reset ends, so every frame or packet in transfer is cut off at a known cycle.
+            the reset ends, so every frame or packet in transfer is cut off at a known cycle. The
+            hold-buffer SRAMs see their enables low at this edge.
 ==========  ==================================================================================
 
 First cycle after the clear

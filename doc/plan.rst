@@ -630,6 +630,12 @@ reset comes straight from ``rst_core_n``. The reset tree is bounded to one perio
 at the ports, and its minimum length of 4 cycles, are given in the Shortcut engine interface,
 section Reset.
 
+Each hold-buffer bank takes its reset from a register of its own, a one-stage
+``reset_synchronizer`` fed by the synchronized reset, because the banks lie at the far end of the
+tree. The register is cleared asynchronously with the rest of the block and releases the bank one
+cycle later, in block cycle 1. Its own tree to the bank is also bounded to one period. No frame
+reaches a bank before ``mac_ready`` rises, so the later release is not seen at the ports.
+
 Full scan uses ``sg13g2_sdfrbp_1``. There are 16 chains of equal length, stitched by location after
 the first global placement. No chain ends on the first stage of the reset synchronizer. The chain
 length is the flip-flop count over 16, about 1,340 with the 21,442 flip-flops of the first

@@ -5,6 +5,7 @@ module hold_bank #(
 ) (
   input  logic                         clock,
   input  logic                         reset_n,
+  input  logic                         scan_mode,
 
   // Header processor output registers
   input  logic [PROCESSORS-1:0][63:0]  processor_data,
@@ -79,6 +80,9 @@ module hold_bank #(
     logic        sop;
     logic        eop;
   } read_tag_t;
+
+  // Reset of the bank
+  logic                  bank_reset_n;
 
   // Writer
   writer_state_t         writer_state;
@@ -167,6 +171,19 @@ module hold_bank #(
   logic                  queue_pop;
   held_word_t            queue_word;
 
+  // Release the bank's reset from a register of its own
+  // The synchronized reset reaches every flip-flop of the block, and its tree is longest at the banks.
+  // This register gives the bank's stretch of the tree a cycle of its own, so the bank leaves reset
+  // one cycle after the rest of the block.
+  reset_synchronizer #(
+    .STAGES(1)
+  ) reset_release (
+    .clock(clock),
+    .reset_n(reset_n),
+    .scan_mode(scan_mode),
+    .synchronized_reset_n(bank_reset_n)
+  );
+
   // Grant the bank to one frame at a time, round robin over the processors
   assign request = processor_valid & processor_sop;
   assign arbitrate = writer_state != WRITER_FRAME;
@@ -221,8 +238,8 @@ module hold_bank #(
   assign allocate = word_valid & needs_cell & cell_offer_valid;
   assign drop_now = word_valid & needs_cell & ~cell_offer_valid;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       writer_state <= WRITER_IDLE;
       grant <= '0;
       later <= '0;
@@ -273,8 +290,8 @@ module hold_bank #(
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       for (int cell_index = 0; cell_index < 32; cell_index++) begin
         next_cell[cell_index] <= 5'd0;
       end
@@ -284,8 +301,8 @@ module hold_bank #(
   end
 
   // Register the memory write
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       write_valid <= 1'b0;
       write_length <= 1'b0;
       write_address <= 8'd0;
@@ -309,8 +326,8 @@ module hold_bank #(
   // Register the write again beside the memories
   // The writer's registers take the header processors' words from across the die, and this second
   // register is placed at the memory pins, so each wire has a cycle of its own.
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       memory_write_valid <= 1'b0;
       memory_write_address <= 8'd0;
       memory_write_data <= 64'd0;
@@ -350,8 +367,8 @@ module hold_bank #(
   assign cell_taken = refill ? lowest_free_mask : 32'd0;
   assign cell_returned = (reader_cell_return ? 32'd1 << read_cell : 32'd0) | ((drop_now & ~word_sop) ? frame_cells : 32'd0);
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       cell_free <= '1;
       cell_offer_valid <= 1'b0;
       cell_offer <= 5'd0;
@@ -390,8 +407,8 @@ module hold_bank #(
   // reader moves to a new descriptor.
   assign descriptor_change = ((reader_state == READER_IDLE) & release_valid) | frame_read;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       fetched <= 1'b0;
       fetched_complete <= 1'b0;
       fetched_dropped <= 1'b0;
@@ -421,8 +438,8 @@ module hold_bank #(
   assign descriptor_return_index = reader_descriptor;
   assign release_done = reader_state == READER_DONE;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       reader_state <= READER_IDLE;
       reader_descriptor <= 6'd0;
       remaining <= 6'd0;
@@ -484,8 +501,8 @@ module hold_bank #(
   end
 
   // Follow each read through the memory
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       tag_issued <= '0;
       tag_captured <= '0;
     end else begin
@@ -498,8 +515,8 @@ module hold_bank #(
   end
 
   // Capture the memory output with nothing in between
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       captured_data <= 64'd0;
     end else begin
       captured_data <= memory_data;
@@ -511,8 +528,8 @@ module hold_bank #(
   assign queue_pop = held_take & held_valid;
   assign queue_word = queue[queue_read];
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       for (int entry = 0; entry < 4; entry++) begin
         queue[entry] <= '0;
       end

@@ -7,6 +7,7 @@ module hold_buffer
 ) (
   input  logic                                      clock,
   input  logic                                      reset_n,
+  input  logic                                      scan_mode,
 
   // Header processor output registers
   input  logic [PROCESSORS-1:0][63:0]               processor_data,
@@ -83,6 +84,7 @@ module hold_buffer
     ) unit (
       .clock(clock),
       .reset_n(reset_n),
+      .scan_mode(scan_mode),
       .processor_data(processor_data),
       .processor_sop(processor_sop),
       .processor_eop(processor_eop),

@@ -285,6 +285,7 @@ module shortcut_engine #(
   ) hold (
     .clock(clk_core),
     .reset_n(reset_n),
+    .scan_mode(scan_mode),
     .processor_data(processor_data),
     .processor_sop(processor_sop),
     .processor_eop(processor_eop),
