@@ -5,6 +5,7 @@ module hold_bank #(
 ) (
   input  logic                         clock,
   input  logic                         reset_n,
+  input  logic                         scan_mode,
 
   // Header processor output registers
   input  logic [PROCESSORS-1:0][63:0]  processor_data,
@@ -80,6 +81,9 @@ module hold_bank #(
     logic        eop;
   } read_tag_t;
 
+  // Reset of the bank
+  logic                  bank_reset_n;
+
   // Writer
   writer_state_t         writer_state;
   logic [PROCESSORS-1:0] grant;
@@ -114,6 +118,9 @@ module hold_bank #(
   logic                  write_length;
   logic [7:0]            write_address;
   logic [63:0]           write_data;
+  logic                  memory_write_valid;
+  logic [7:0]            memory_write_address;
+  logic [63:0]           memory_write_data;
 
   // Cells
   logic [31:0]           cell_free;
@@ -163,6 +170,19 @@ module hold_bank #(
   logic                  queue_push;
   logic                  queue_pop;
   held_word_t            queue_word;
+
+  // Release the bank's reset from a register of its own
+  // The synchronized reset reaches every flip-flop of the block, and its tree is longest at the banks.
+  // This register gives the bank's stretch of the tree a cycle of its own, so the bank leaves reset
+  // one cycle after the rest of the block.
+  reset_synchronizer #(
+    .STAGES(1)
+  ) reset_release (
+    .clock(clock),
+    .reset_n(reset_n),
+    .scan_mode(scan_mode),
+    .synchronized_reset_n(bank_reset_n)
+  );
 
   // Grant the bank to one frame at a time, round robin over the processors
   assign request = processor_valid & processor_sop;
@@ -218,8 +238,8 @@ module hold_bank #(
   assign allocate = word_valid & needs_cell & cell_offer_valid;
   assign drop_now = word_valid & needs_cell & ~cell_offer_valid;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       writer_state <= WRITER_IDLE;
       grant <= '0;
       later <= '0;
@@ -270,8 +290,8 @@ module hold_bank #(
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       for (int cell_index = 0; cell_index < 32; cell_index++) begin
         next_cell[cell_index] <= 5'd0;
       end
@@ -281,8 +301,8 @@ module hold_bank #(
   end
 
   // Register the memory write
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       write_valid <= 1'b0;
       write_length <= 1'b0;
       write_address <= 8'd0;
@@ -303,9 +323,25 @@ module hold_bank #(
     end
   end
 
+  // Register the write again beside the memories
+  // The writer's registers take the header processors' words from across the die, and this second
+  // register is placed at the memory pins, so each wire has a cycle of its own.
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
+      memory_write_valid <= 1'b0;
+      memory_write_address <= 8'd0;
+      memory_write_data <= 64'd0;
+    end else begin
+      memory_write_valid <= write_valid;
+      memory_write_address <= write_address;
+      memory_write_data <= write_data;
+    end
+  end
+
   // Report frame starts, drops and completions to the descriptor table
-  // A frame is complete in the cycle its length word is written, so a reader that sees the
-  // flag reads the length one cycle after the write.
+  // A frame is marked complete as its length word leaves the writer's register, one cycle before the
+  // memory takes it. The reader's first read of the length comes two cycles after the mark, one
+  // cycle after the write.
   assign frame_start = allocate & word_sop;
   assign frame_start_descriptor = word_descriptor;
   assign frame_start_cell = cell_offer;
@@ -331,8 +367,8 @@ module hold_bank #(
   assign cell_taken = refill ? lowest_free_mask : 32'd0;
   assign cell_returned = (reader_cell_return ? 32'd1 << read_cell : 32'd0) | ((drop_now & ~word_sop) ? frame_cells : 32'd0);
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       cell_free <= '1;
       cell_offer_valid <= 1'b0;
       cell_offer <= 5'd0;
@@ -348,9 +384,9 @@ module hold_bank #(
   // Two memories side by side make the 64-bit bank
   sram_2p_256x32 memory_high (
     .clock(clock),
-    .write_enable(write_valid),
-    .write_address(write_address),
-    .write_data(write_data[63:32]),
+    .write_enable(memory_write_valid),
+    .write_address(memory_write_address),
+    .write_data(memory_write_data[63:32]),
     .read_enable(issue),
     .read_address(read_address),
     .read_data(memory_data[63:32])
@@ -358,9 +394,9 @@ module hold_bank #(
 
   sram_2p_256x32 memory_low (
     .clock(clock),
-    .write_enable(write_valid),
-    .write_address(write_address),
-    .write_data(write_data[31:0]),
+    .write_enable(memory_write_valid),
+    .write_address(memory_write_address),
+    .write_data(memory_write_data[31:0]),
     .read_enable(issue),
     .read_address(read_address),
     .read_data(memory_data[31:0])
@@ -371,8 +407,8 @@ module hold_bank #(
   // reader moves to a new descriptor.
   assign descriptor_change = ((reader_state == READER_IDLE) & release_valid) | frame_read;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       fetched <= 1'b0;
       fetched_complete <= 1'b0;
       fetched_dropped <= 1'b0;
@@ -402,8 +438,8 @@ module hold_bank #(
   assign descriptor_return_index = reader_descriptor;
   assign release_done = reader_state == READER_DONE;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       reader_state <= READER_IDLE;
       reader_descriptor <= 6'd0;
       remaining <= 6'd0;
@@ -465,8 +501,8 @@ module hold_bank #(
   end
 
   // Follow each read through the memory
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       tag_issued <= '0;
       tag_captured <= '0;
     end else begin
@@ -479,8 +515,8 @@ module hold_bank #(
   end
 
   // Capture the memory output with nothing in between
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       captured_data <= 64'd0;
     end else begin
       captured_data <= memory_data;
@@ -492,8 +528,8 @@ module hold_bank #(
   assign queue_pop = held_take & held_valid;
   assign queue_word = queue[queue_read];
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge bank_reset_n) begin
+    if (!bank_reset_n) begin
       for (int entry = 0; entry < 4; entry++) begin
         queue[entry] <= '0;
       end
