@@ -9,6 +9,7 @@ include tools/flow.mk
 include model/model.mk
 
 .PHONY: all ci lock cases cases-check bench function early check-held-counts clean
+.PHONY: scan-shift scan-shift-test
 
 all: place
 
@@ -37,6 +38,13 @@ early: place
 # Held counts kept for the ECO, and the check shown failing on a damaged netlist
 check-held-counts: synth
 	python3 scripts/check_held_counts.py --test $(NETLIST)
+
+# Scan shift through every chain of the final netlist, and the check shown failing on damaged netlists
+scan-shift: final
+	python3 scripts/scan_shift.py --netlist $(FLOW_BUILD)/final/$(FLOW_DESIGN).v --build build/scan_shift --threads $(THREADS)
+
+scan-shift-test: final
+	python3 scripts/scan_shift.py --test --netlist $(FLOW_BUILD)/final/$(FLOW_DESIGN).v --build build/scan_shift --threads $(THREADS)
 
 # Continuous integration
 ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check
