@@ -11,6 +11,7 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr
 PICTURE := openroad
 STREAM := klayout
+SIMULATOR := poppy
 
 STAGE := python3 tools/stage.py --build $(FLOW_BUILD) --variables FLOW_THREADS
 FLOW_ENVIRONMENT := env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
@@ -20,6 +21,7 @@ NETLIST := $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
 export FLOW_THREADS
 
 .PHONY: synth floorplan place cts route final gds picture route-check check-floorplan check-floorplan-test flow-clean
+.PHONY: known-outputs-rtl known-outputs-netlist known-outputs-test
 
 # Synthesis
 synth:
@@ -102,6 +104,22 @@ check-floorplan-test: place
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Four-state runs in which no control output may be unknown after reset, on the RTL and the final netlist
+# The check script writes the file list and puts it in place of {files}.
+KNOWN_OUTPUTS_RUN := $(SIMULATOR) sim -f {files} -nospecify --top known_outputs_tb --seed 1 --threads 2
+
+known-outputs-rtl:
+	python3 scripts/known_outputs.py --out build/known_outputs/rtl -- $(KNOWN_OUTPUTS_RUN)
+
+known-outputs-netlist: final
+	python3 scripts/known_outputs.py --netlist $(FLOW_BUILD)/final/$(FLOW_DESIGN).v --out build/known_outputs/netlist \
+	  -- $(KNOWN_OUTPUTS_RUN)
+
+# Check that a register without reset behind ctrl_out_valid fails the run
+known-outputs-test: final
+	python3 scripts/known_outputs.py --test --netlist $(FLOW_BUILD)/final/$(FLOW_DESIGN).v \
+	  --out build/known_outputs/netlist -- $(KNOWN_OUTPUTS_RUN)
 
 # Small picture of the placed layout for the README
 .PHONY: doc-picture
