@@ -21,7 +21,7 @@ NETLIST := $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
 export FLOW_THREADS
 
 .PHONY: synth floorplan place cts route final gds picture route-check check-floorplan check-floorplan-test flow-clean
-.PHONY: known-outputs-rtl known-outputs-netlist known-outputs-test
+.PHONY: known-outputs-rtl known-outputs-netlist known-outputs-test clock-report clock-report-test
 
 # Synthesis
 synth:
@@ -120,6 +120,16 @@ known-outputs-netlist: final
 known-outputs-test: final
 	python3 scripts/known_outputs.py --test --netlist $(FLOW_BUILD)/final/$(FLOW_DESIGN).v \
 	  --out build/known_outputs/netlist -- $(KNOWN_OUTPUTS_RUN)
+
+# Clock insertion delay and skew of the routed design at the slow, fast and typical corners
+clock-report: final
+	python3 scripts/check_clock.py --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def \
+	  --spef $(FLOW_BUILD)/final/$(FLOW_DESIGN).spef --out $(FLOW_BUILD)/clock \
+	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/clock_report.tcl
+
+# Check that a tightened limit and a report cut short fail the clock check
+clock-report-test: clock-report
+	python3 scripts/check_clock.py --test --out $(FLOW_BUILD)/clock
 
 # Small picture of the placed layout for the README
 .PHONY: doc-picture
