@@ -9,7 +9,7 @@ include tools/flow.mk
 include model/model.mk
 
 .PHONY: all ci lock cases cases-check bench function early check-held-counts clean
-.PHONY: scan-shift scan-shift-test
+.PHONY: scan-shift scan-shift-test check-floorplan-routed check-floorplan-routed-test
 
 all: place
 
@@ -45,6 +45,15 @@ scan-shift: final
 
 scan-shift-test: final
 	python3 scripts/scan_shift.py --test --netlist $(FLOW_BUILD)/final/$(FLOW_DESIGN).v --build build/scan_shift --threads $(THREADS)
+
+# Floorplan, routing layer and scan check of the routed design, and its failure on a damaged copy
+check-floorplan-routed: final
+	python3 scripts/check_floorplan.py --routed --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --netlist $(NETLIST) \
+	  --settings flow/settings.tcl
+
+check-floorplan-routed-test: final
+	python3 scripts/check_floorplan.py --test --routed --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --netlist $(NETLIST) \
+	  --settings flow/settings.tcl --scratch $(FLOW_BUILD)/check_test_routed
 
 # Continuous integration
 ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check

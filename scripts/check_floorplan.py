@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of the placed design."""
+"""Floorplan, routing layer and scan check of the placed or routed design."""
 
 import argparse
 import fnmatch
@@ -12,6 +12,8 @@ KIT_VIEWS = "ihp-sg13g2/libs.ref"
 PLATFORM_VIEWS = "platforms/ihp-sg13g2/lef"
 ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+ROUTING = re.compile(r"(?:ROUTED|FIXED|COVER|NEW) (\S+)")
+VIA_USE = re.compile(r"\)\s+(?!RECT\b|MASK\b|VIRTUAL\b|NEW\b)([A-Za-z]\w*)")
 
 
 class Failures:
@@ -68,9 +70,20 @@ def read_lef_sizes(paths):
     return sizes, pin_bottoms
 
 
+# Read the metal layers of each via in the technology LEF
+def read_lef_vias(path):
+    with open(path) as handle:
+        text = handle.read()
+    vias = {}
+    for via in re.finditer(r"^\s*VIA\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.S | re.M | re.I):
+        vias[via.group(1)] = re.findall(r"^\s*LAYER\s+(\S+)\s*;", via.group(2), re.M)
+    return vias
+
+
 # Read the parts of a DEF that the checks need
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "wire_layers": set(), "special_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "wire_layers": set(), "special_layers": set(),
+              "vias": {}, "wire_vias": set(), "special_vias": set(), "routed_nets": 0}
     section = None
     statement = []
     with open(path) as handle:
@@ -87,7 +100,7 @@ def read_def(path):
                 elif stripped.startswith("ROW "):
                     fields = stripped.split()
                     design["rows"].append((float(fields[3]), float(fields[4]), int(fields[7]), float(fields[11])))
-                elif re.match(r"(COMPONENTS|PINS|NETS|SPECIALNETS) \d+", stripped):
+                elif re.match(r"(VIAS|COMPONENTS|PINS|NETS|SPECIALNETS) \d+", stripped):
                     section = stripped.split()[0]
                 continue
             if stripped.startswith("END " + section):
@@ -98,7 +111,11 @@ def read_def(path):
                 continue
             text = " ".join(statement)
             statement = []
-            if section == "COMPONENTS":
+            if section == "VIAS":
+                name = text.split()[1]
+                layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
+                design["vias"][name] = list(layers.groups()) if layers else re.findall(r"\+ (?:RECT|POLYGON) (\S+)", text)
+            elif section == "COMPONENTS":
                 match = re.match(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
                 if match:
                     design["components"][match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)), match.group(5))
@@ -118,9 +135,14 @@ def read_def(path):
             elif section == "NETS":
                 name = text.split()[1]
                 design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0])
-                design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+)", text))
+                layers = re.findall(ROUTING, text)
+                if layers:
+                    design["routed_nets"] += 1
+                    design["wire_layers"].update(layers)
+                    design["wire_vias"].update(re.findall(VIA_USE, text))
             elif section == "SPECIALNETS":
-                design["special_layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+)", text))
+                design["special_layers"].update(re.findall(ROUTING, text))
+                design["special_vias"].update(re.findall(VIA_USE, text))
     return design
 
 
@@ -376,7 +398,7 @@ def trace_chains(design, settings, failures):
     failures.check(not problems, f"{len(lengths)} scan chains from scan_in to scan_out" +
                    (f", but {problems[:4]}" if problems else ""))
     spread = max(lengths) - min(lengths) if lengths else 0
-    failures.check(lengths and spread <= max(2, 0.01 * max(lengths)), f"chain lengths within {spread} flops of each other")
+    failures.check(lengths and spread <= 1, f"chain lengths within 1 flip-flop of each other (spread {spread})")
     enable_net = pin_net.get(("PIN", settings["scan_enable_port"]))
     enable_loads = len(design["nets"].get(enable_net, [])) - 1
     failures.check(0 < enable_loads <= 8, f"{settings['scan_enable_port']} drives a buffer tree ({enable_loads} loads at the port)")
@@ -384,15 +406,33 @@ def trace_chains(design, settings, failures):
     failures.check(missing == 0, f"all {len(scan_flops)} scan flip-flops on a chain ({missing} off)")
 
 
-def check_layers(design, settings, failures):
+def check_layers(design, settings, failures, lef_vias, routed):
     top = LAYER_ORDER.index(settings["signal_top_layer"])
-    signal = sorted(layer for layer in design["wire_layers"] if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top)
+    vias = dict(lef_vias, **design["vias"])
+    unknown = sorted(via for via in design["wire_vias"] | design["special_vias"] if via not in vias)
+    wire_layers = set(design["wire_layers"])
+    special_layers = set(design["special_layers"])
+    for via in design["wire_vias"]:
+        wire_layers.update(vias.get(via, []))
+    for via in design["special_vias"]:
+        special_layers.update(vias.get(via, []))
+    signal = sorted(layer for layer in wire_layers if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top)
     failures.check(settings["signal_top_layer"] == "Metal5" and LAYER_ORDER.index(settings["signal_bottom_layer"]) >= 0,
                    f"router set to {settings['signal_bottom_layer']} to {settings['signal_top_layer']}")
-    failures.check(not signal, "signal wires on Metal1 to Metal5" + (f", not {signal}" if signal else "") +
+    if routed:
+        failures.check(design["routed_nets"] > 0 and not unknown,
+                       f"{design['routed_nets']} routed signal nets, their vias known" +
+                       (f", not {unknown[:3]}" if unknown else ""))
+    failures.check(not signal, "signal wires and vias on Metal1 to Metal5" + (f", not {signal}" if signal else "") +
                    ("" if design["wire_layers"] else " (no routing yet)"))
-    banned = sorted(layer for layer in design["special_layers"] if layer == "TopMetal2")
+    banned = sorted(layer for layer in special_layers if layer == "TopMetal2")
     failures.check(not banned, "no supply wire on TopMetal2")
+    if routed:
+        pins = sorted(name for name, pin in design["pins"].items() if "TopMetal2" in pin["layers"])
+        users = [kind for kind, layers in (("signal wires", wire_layers), ("supply wires", special_layers))
+                 if "TopMetal2" in layers or "TopVia2" in layers]
+        users += [f"pin {name}" for name in pins[:3]]
+        failures.check(not users, "nothing on TopMetal2" + (f", but {users}" if users else ""))
 
 
 def run_check(arguments):
@@ -405,9 +445,17 @@ def run_check(arguments):
     lefs = [platform_copy if os.path.isfile(platform_copy := os.path.join(platform, os.path.basename(path))) else path
             for path in lefs]
     sizes, pin_bottoms = read_lef_sizes(lefs)
+    technology = os.path.join(kit, "sg13g2_stdcell/lef/sg13g2_tech.lef")
+    if os.path.isfile(platform_copy := os.path.join(platform, os.path.basename(technology))):
+        technology = platform_copy
+    if not os.path.isfile(technology):
+        print(f"Floorplan check FAILED: {technology} is missing")
+        return 1
+    lef_vias = read_lef_vias(technology)
     print(f"Reading {arguments.def_file}", flush=True)
     design = read_def(arguments.def_file)
-    print(f"Read {len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets", flush=True)
+    print(f"Read {len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets, "
+          f"{design['routed_nets']} of them routed", flush=True)
     counts = read_netlist_cells(arguments.netlist, sizes)
     netlist_area = sum(sizes[cell][0] * sizes[cell][1] * count for cell, count in counts.items())
     print(f"Synthesized netlist: {sum(counts.values())} cells, {netlist_area:.0f} um2 with macros")
@@ -415,7 +463,7 @@ def run_check(arguments):
     core = check_outline(design, settings, netlist_area, failures, arguments.tolerance)
     lookup_east = check_macros(design, settings, sizes, pin_bottoms, core, failures)
     check_pins(design, settings, lookup_east, failures)
-    check_layers(design, settings, failures)
+    check_layers(design, settings, failures, lef_vias, arguments.routed)
     trace_chains(design, settings, failures)
 
     placed_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in design["components"].values()
@@ -428,19 +476,24 @@ def run_check(arguments):
     return 0
 
 
-# Make a small DEF with one macro flipped
-def write_bad_input(source, target):
+# Make a small DEF with one macro flipped, and for a routed DEF one net moved to TopMetal2
+def write_bad_input(source, target, routed):
     with open(source) as handle:
         text = handle.read()
     header = text[:text.index("COMPONENTS ")]
-    header = "\n".join(line for line in header.splitlines() if not line.startswith(("TRACKS", "GCELLGRID", "VIAS")))
+    header = "\n".join(line for line in header.splitlines() if not line.startswith(("TRACKS", "GCELLGRID")))
     macros = re.findall(r"^\s*- \S+ RM_IHPSG13\S+ .*$", text, re.M)
     flipped = re.sub(r"\) N ;$", ") FN ;", macros[0])
     pins = text[text.index("\nPINS "):text.index("END PINS") + len("END PINS")]
+    nets = ""
+    if routed:
+        start = text.index("\nNETS ")
+        net = re.search(r"^\s*- [^;]*?\+ ROUTED Metal\d.*?;\s*$", text[start:], re.M | re.S).group(0)
+        nets = "NETS 1 ;\n" + re.sub(r"\+ ROUTED Metal\d", "+ ROUTED TopMetal2", net, count=1).strip() + "\nEND NETS\n"
     with open(target, "w") as handle:
         handle.write(header + "\n")
         handle.write(f"COMPONENTS {len(macros)} ;\n" + "\n".join([flipped] + macros[1:]) + "\nEND COMPONENTS\n")
-        handle.write(pins.strip() + "\nEND DESIGN\n")
+        handle.write(pins.strip() + "\n" + nets + "END DESIGN\n")
     return macros[0].split()[1]
 
 
@@ -450,6 +503,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--tolerance", type=float, default=0.02)
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed, check its wires too")
     parser.add_argument("--test", action="store_true", help="show that a flipped macro fails the check")
     parser.add_argument("--scratch", default="build/check_floorplan")
     arguments = parser.parse_args()
@@ -460,18 +514,19 @@ def main():
     if not arguments.test:
         return run_check(arguments)
 
-    # Run the check on a flipped macro and expect it to fail there
+    # Run the check on a flipped macro, and a routed DEF with a wire on TopMetal2, and expect it to fail there
     os.makedirs(arguments.scratch, exist_ok=True)
     bad = os.path.join(arguments.scratch, "flipped_macro.def")
-    macro = write_bad_input(arguments.def_file, bad)
-    print(f"Test: {macro} flipped to MY in {bad}")
+    macro = write_bad_input(arguments.def_file, bad, arguments.routed)
+    print(f"Test: {macro} flipped to MY in {bad}" + (", and one net routed on TopMetal2" if arguments.routed else ""))
     command = [sys.executable, __file__, "--def", bad, "--netlist", arguments.netlist, "--settings", arguments.settings]
-    result = subprocess.run(command, capture_output=True, text=True)
+    result = subprocess.run(command + (["--routed"] if arguments.routed else []), capture_output=True, text=True)
     print(result.stdout)
-    caught = result.returncode == 1 and f"FAIL  {macro} is MY" in result.stdout
-    print("Test passed: the flipped macro fails the check" if caught else "Test FAILED: the flipped macro was not caught")
+    expected = [f"FAIL  {macro} is MY"] + (["FAIL  nothing on TopMetal2"] if arguments.routed else [])
+    caught = result.returncode == 1 and all(line in result.stdout for line in expected)
+    print("Test passed: the damaged DEF fails the check" if caught else
+          f"Test FAILED: the damaged DEF was not caught, expected {expected}")
     return 0 if caught else 1
-
 
 if __name__ == "__main__":
     sys.exit(main())
