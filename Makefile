@@ -9,7 +9,7 @@ include tools/flow.mk
 include model/model.mk
 
 .PHONY: all ci lock cases cases-check bench function early check-held-counts clean
-.PHONY: scan-shift scan-shift-test check-floorplan-routed check-floorplan-routed-test
+.PHONY: own-checks own-checks-test scan-shift scan-shift-test check-floorplan-routed check-floorplan-routed-test
 
 all: place
 
@@ -54,6 +54,11 @@ check-floorplan-routed: final
 check-floorplan-routed-test: final
 	python3 scripts/check_floorplan.py --test --routed --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --netlist $(NETLIST) \
 	  --settings flow/settings.tcl --scratch $(FLOW_BUILD)/check_test_routed
+
+# The project's own checks of the final layout, beside the sign-off command
+own-checks: scan-shift known-outputs-rtl known-outputs-netlist clock-report check-floorplan-routed
+
+own-checks-test: scan-shift-test known-outputs-test clock-report-test check-floorplan-routed-test
 
 # Continuous integration
 ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check
