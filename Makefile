@@ -9,6 +9,7 @@ include tools/flow.mk
 include model/model.mk
 
 .PHONY: all ci lock cases cases-check bench function early check-held-counts clean
+.PHONY: own-checks own-checks-test scan-shift scan-shift-test check-floorplan-routed check-floorplan-routed-test
 
 all: place
 
@@ -37,6 +38,27 @@ early: place
 # Held counts kept for the ECO, and the check shown failing on a damaged netlist
 check-held-counts: synth
 	python3 scripts/check_held_counts.py --test $(NETLIST)
+
+# Scan shift through every chain of the final netlist, and the check shown failing on damaged netlists
+scan-shift: final
+	python3 scripts/scan_shift.py --netlist $(FLOW_BUILD)/final/$(FLOW_DESIGN).v --build build/scan_shift --threads $(THREADS)
+
+scan-shift-test: final
+	python3 scripts/scan_shift.py --test --netlist $(FLOW_BUILD)/final/$(FLOW_DESIGN).v --build build/scan_shift --threads $(THREADS)
+
+# Floorplan, routing layer and scan check of the routed design, and its failure on a damaged copy
+check-floorplan-routed: final
+	python3 scripts/check_floorplan.py --routed --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --netlist $(NETLIST) \
+	  --settings flow/settings.tcl
+
+check-floorplan-routed-test: final
+	python3 scripts/check_floorplan.py --test --routed --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --netlist $(NETLIST) \
+	  --settings flow/settings.tcl --scratch $(FLOW_BUILD)/check_test_routed
+
+# The project's own checks of the final layout, beside the sign-off command
+own-checks: scan-shift known-outputs-rtl known-outputs-netlist clock-report check-floorplan-routed
+
+own-checks-test: scan-shift-test known-outputs-test clock-report-test check-floorplan-routed-test
 
 # Continuous integration
 ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check
