@@ -14,6 +14,7 @@ import reference_model as rm
 
 RESET_CYCLES = 5
 FRAME_ID_OFFSET = 38
+ID_LENGTH = FRAME_ID_OFFSET + 4
 
 
 # ---------------------------------------------------------------- frames
@@ -32,6 +33,11 @@ def ethernet_frame(frame_id, dmac, smac, length, ethertype=0x88B5):
     body = bytearray(fill_bytes(frame_id, length - len(header)))
     body[FRAME_ID_OFFSET - 14:FRAME_ID_OFFSET - 10] = frame_id.to_bytes(4, "big")
     return header + bytes(body)
+
+
+# A runt too short for the identifier, cut from a longer frame so that its first bytes stay a header
+def runt_frame(frame_id, dmac, smac, length):
+    return ethernet_frame(frame_id, dmac, smac, ID_LENGTH)[:length]
 
 
 def ipv4_frame(frame_id, dmac, smac, destination, length):
@@ -272,6 +278,12 @@ class Commands:
 
 # ---------------------------------------------------------------- case run
 
+# Tell whether an output frame carries a sent frame's bytes, behind its LLC/SNAP header or its LEC ID
+def carries(out_data, data, llc):
+    if llc:
+        return len(out_data) >= 8 and bytes(out_data[8:]) == data[14:]
+    return bytes(out_data[2:]) == data
+
 class OutputFrame:
     def __init__(self, uplink, cycle, descriptor, first_valid):
         self.uplink = uplink
@@ -316,7 +328,9 @@ class Case:
         frame_id = self.next_frame_id
         self.next_frame_id += 1
         smac = 0x020000000000 | (port << 8) | 1
-        if destination is None:
+        if destination is None and length < ID_LENGTH:
+            data = runt_frame(frame_id, dmac, smac, length)
+        elif destination is None:
             data = ethernet_frame(frame_id, dmac, smac, length)
         else:
             data = ipv4_frame(frame_id, dmac, smac, destination, length)
@@ -408,23 +422,34 @@ class Case:
             for frame in source.sent:
                 sent[frame.frame_id] = frame
         seen = {}
+        short = []
         for uplink in range(rm.UPLINKS):
             for out in self.outputs[uplink]:
                 llc = (out.descriptor >> 2) & 1
                 offset = FRAME_ID_OFFSET - 6 if llc else FRAME_ID_OFFSET + 2
+                if len(out.data) < offset + 4:
+                    short.append(out)
+                    continue
                 frame_id = int.from_bytes(out.data[offset:offset + 4], "big")
                 frame = sent.get(frame_id)
                 if frame is None and out.error:
                     continue
                 assert frame is not None, "%s: unknown frame on uplink %d at %d" % (self.name, uplink, out.first_cycle)
                 assert frame_id not in seen, "%s: frame %d sent twice" % (self.name, frame_id)
-                if llc:
-                    body = bytes(out.data[8:])
-                    assert body == frame.data[14:], "%s: frame %d payload" % (self.name, frame_id)
-                else:
-                    assert bytes(out.data[2:]) == frame.data, "%s: frame %d payload" % (self.name, frame_id)
+                assert carries(out.data, frame.data, llc), "%s: frame %d payload" % (self.name, frame_id)
                 assert out.error == frame.error, "%s: frame %d error" % (self.name, frame_id)
                 seen[frame_id] = out
+
+        # Give each output too short for the identifier the earliest runt that it rebuilds
+        runts = sorted((frame for frame in sent.values() if len(frame.data) < ID_LENGTH), key=lambda f: f.first_cycle)
+        for out in sorted(short, key=lambda o: o.first_cycle):
+            llc = (out.descriptor >> 2) & 1
+            found = [frame for frame in runts if frame.frame_id not in seen and frame.error == out.error and
+                     carries(out.data, frame.data, llc)]
+            if not found and out.error:
+                continue
+            assert found, "%s: unknown runt on uplink %d at %d" % (self.name, out.uplink, out.first_cycle)
+            seen[found[0].frame_id] = out
         self.order_misses = []
         last = {}
         for frame_id in sorted(seen, key=lambda f: seen[f].first_cycle):
@@ -568,7 +593,7 @@ def case_workload():
 
 
 def case_latency():
-    case = Case("latency", 3000, seed=31)
+    case = Case("latency", 3800, seed=31)
     configure(case)
     commands = case.commands
 
@@ -589,6 +614,17 @@ def case_latency():
         length = (64, 60, 128, 200, 1000)[number % 5]
         case.frame(port, dmac, length, destination=address, not_before=line + (number % 2))
         line += 60
+
+    # Runts one at a time, so that the processors take them in turn and each gets every short form
+    # Ports 1 and 3 rebuild them for LLC/SNAP and ports 0 and 2 for LAN emulation.
+    llc_lengths = (9, 10, 11, 12, 13, 14, 15, 16, 1, 5, 7, 8, 17, 22, 23, 24)
+    lane_lengths = (1, 4, 6, 7, 8, 9, 13, 15, 16, 20, 31, 32)
+    for number, length in enumerate(llc_lengths):
+        case.frame(1 + 2 * (number % 2), station(0x80 + number), length, not_before=line)
+        line += 30
+    for number, length in enumerate(lane_lengths):
+        case.frame(2 * (number % 2), station(0xA0 + number), length, not_before=line)
+        line += 30
     case.report = report_latency
     return case
 
