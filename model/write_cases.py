@@ -318,6 +318,7 @@ class Case:
         self.lines_out = []
         self.cycle = 0
         self.next_hops = {}
+        self.expectations = []
 
     # Queue a frame on a MAC port
     # Every IPv4 destination keeps one DMAC in a case, its next hop, as the order guarantee assumes.
@@ -466,6 +467,47 @@ class Case:
 
     def counts(self):
         return sum(len(frames) for frames in self.outputs)
+
+
+# ---------------------------------------------------------------- releases
+
+class Release:
+    def __init__(self, cycle, entry, key, uplink, joined, deferred, parked):
+        self.cycle = cycle
+        self.entry = entry
+        self.key = key
+        self.uplink = uplink
+        self.joined = joined
+        self.deferred = deferred
+        self.parked = parked
+
+
+# Record every release of the model's flush table, with what met it in its cycle: a frame held into the
+# released queue, a frame that also filled the entry's pending VC, or an install parked behind the entry
+class ReleaseWatch:
+    def __init__(self, case):
+        self.case = case
+        self.releases = []
+        self.ordering = case.model.ordering
+        self.release_one = self.ordering.release_one
+        self.ordering.release_one = self.observe
+
+    def observe(self, cycle, s):
+        ordering = self.ordering
+        leaving = [index for index, entry in enumerate(ordering.entries) if entry.state == rm.LEAVING]
+        if leaving:
+            index = leaving[0]
+            entry = ordering.entries[index]
+            taken = s.descriptor_take
+            self.releases.append(Release(self.case.cycle, index, entry.key, entry.vc.uplink,
+                                         taken is not None and taken[0] in entry.descriptors,
+                                         index == ordering.filled,
+                                         s.token_parked and s.parked_key == (entry.key_kind, entry.key)))
+        self.release_one(cycle, s)
+
+    def count(self, keys, kind, uplink=None):
+        return sum(1 for release in self.releases if release.key in keys and getattr(release, kind) and
+                   (uplink is None or release.uplink == uplink))
 
 
 # ---------------------------------------------------------------- configuration
@@ -671,7 +713,7 @@ class Responder:
 
 
 def case_flush():
-    case = Case("flush", 5900, seed=41)
+    case = Case("flush", 7500, seed=41)
     configure(case)
     commands = case.commands
     host = case.host
@@ -790,7 +832,65 @@ def case_flush():
     case.at(5480, lambda cycle: responder.answer(cycle, r5))
     case.at(5480, lambda cycle: responder.rule(r5, 30))
     case.frame(0, r5, 64, destination=x5, not_before=5580)
+    release_races(case, responder, 5700)
     return case
+
+
+# Race frames and installs against the release of their key's entry, at offsets around the release cycle
+# The three kinds run one after the other, so that the stalls of one never move the releases of another.
+def release_races(case, responder, start):
+    commands = case.commands
+    watch = ReleaseWatch(case)
+    spacing = 40
+
+    # A switch's entry released as a frame of its key is held: the frame joins the queue and leaves with it
+    offsets = range(-10, -4)
+    joined = [station(0x180 + number) for number in range(len(offsets))]
+    for number, mac in enumerate(joined):
+        responder.rule(mac, None)
+        commands.install_learp(mac, LEARP_VC_BASE + number % rm.UPLINKS, not_before=start)
+        case.frame(number % rm.PORTS, mac, 64, not_before=start + 120 + 10 * number)
+    line = start + 250
+    for number, offset in enumerate(offsets):
+        case.at(line, lambda cycle, mac=joined[number]: responder.answer(cycle, mac))
+        case.frame(number % rm.PORTS, joined[number], 64, not_before=line + offset)
+        line += spacing
+
+    # A fallback entry, its VC pending, released as its first frame is held: the frame fills the VC and the
+    # release goes out one cycle later on that frame's uplink, the BUS of port 2 or 1
+    trials = [(2, offset) for offset in range(-10, -4)] + [(1, offset) for offset in range(-8, -5)]
+    pending = [station(0x1A0 + number) for number in range(len(trials))]
+    for mac in pending:
+        responder.rule(mac, None)
+        commands.install_learp(mac, LEARP_VC_BASE + 3, not_before=line)
+        commands.invalidate_learp(mac, not_before=line)
+    line += 32 * len(pending) + 50
+    for (port, offset), mac in zip(trials, pending):
+        case.at(line, lambda cycle, mac=mac: responder.answer(cycle, mac))
+        case.frame(port, mac, 64, not_before=line + offset)
+        line += spacing
+
+    # An install for a key whose entry is released in the cycle that the install reaches the decision
+    offsets = range(-8, -2)
+    parked = [station(0x1C0 + number) for number in range(len(offsets))]
+    for number, mac in enumerate(parked):
+        responder.rule(mac, None)
+        commands.install_learp(mac, LEARP_VC_BASE + 1, not_before=line)
+        case.frame(number % rm.PORTS, mac, 64, not_before=line + 120 + 10 * number)
+    line += 250
+    for number, offset in enumerate(offsets):
+        case.at(line, lambda cycle, mac=parked[number]: responder.answer(cycle, mac))
+        commands.install_learp(parked[number], LEARP_VC_BASE + 2, not_before=line + offset)
+        line += spacing
+
+    case.expectations.append(("releases joined by a frame held in their cycle",
+                              lambda: watch.count(joined, "joined")))
+    case.expectations.append(("releases deferred to uplink 2 by a frame that filled the pending VC",
+                              lambda: watch.count(pending, "deferred", uplink=2)))
+    case.expectations.append(("releases deferred to uplink 1", lambda: watch.count(pending, "deferred", uplink=1)))
+    case.expectations.append(("installs parked in the cycle of their entry's release",
+                              lambda: watch.count(parked, "parked")))
+    return line
 
 
 def always_high(cycle):
@@ -1336,6 +1436,10 @@ def write_all(names, folder):
         report = getattr(case, "report", None)
         if report is not None:
             report(case)
+        for description, met in case.expectations:
+            count = met()
+            print("case %s: %s %d" % (name, description, count), flush=True)
+            assert count > 0, "%s: the stimulus no longer reaches: %s" % (name, description)
         print("case %s: %d frames in, %d frames out" % (name, len(case.sent), len(case.delivered)), flush=True)
         for later, earlier in case.order_misses:
             first, second = case.sent[earlier], case.sent[later]
