@@ -510,6 +510,35 @@ class ReleaseWatch:
                    (uplink is None or release.uplink == uplink))
 
 
+# Count the cycles in which the model's table write token waits because the lookup queue is full
+class TokenWatch:
+    def __init__(self, case):
+        self.waits = 0
+        self.lookup = case.model.lookup
+        self.token_waiting = case.model.control.token_waiting
+        case.model.control.token_waiting = self.observe
+
+    def observe(self):
+        token = self.token_waiting()
+        if token is not None and len(self.lookup.queue) >= 2 and not self.lookup.read_now():
+            self.waits += 1
+        return token
+
+
+# Count the cycles in which the model's decision stage has an item and waits for a full order FIFO
+class DecisionStallWatch:
+    def __init__(self, case):
+        self.cycles = 0
+        self.ordering = case.model.ordering
+        self.step = self.ordering.step
+        self.ordering.step = self.observe
+
+    def observe(self, cycle, s, lookup):
+        if lookup.stage_b is not None and lookup.phase == 1 and s.almost_full:
+            self.cycles += 1
+        self.step(cycle, s, lookup)
+
+
 # ---------------------------------------------------------------- configuration
 
 BUS_VC_BASE = 0
@@ -954,7 +983,7 @@ def case_overflow():
 
 
 def case_backpressure():
-    case = Case("backpressure", 4000, seed=61)
+    case = Case("backpressure", 6400, seed=61)
     configure(case)
     commands = case.commands
     host = case.host
@@ -981,7 +1010,7 @@ def case_backpressure():
                 case.frame(port, 0xFFFFFFFFFFFF, length, not_before=1000)
 
     # Drive sar_ready at random, on alternate cycles, with long stalls, and always high
-    alternate = lambda cycle: 0 if 2900 <= cycle < 3300 else cycle & 1
+    alternate = lambda cycle: 0 if 2900 <= cycle < 3300 or 5600 <= cycle < 6000 else (cycle & 1 if cycle < 4600 else 1)
     stalls = lambda cycle: 0 if (cycle % 400) >= 300 else 1
     case.sar_ready = pattern([random_ready(62, 60), alternate, stalls, always_high])
 
@@ -992,13 +1021,31 @@ def case_backpressure():
     for number in range(6):
         commands.read_reg(rm.REG_FRAMES_OUT + 4 * (number % 4), wait=False, not_before=1300)
 
-    # Fill uplink 1's order FIFO past its limit with short frames from every port, so the decisions stall
+    # Flood uplink 1 with short frames from every port while it stalls, so that every ring fills
     for port in range(rm.PORTS):
         commands.write_reg(rm.REG_BUS_VC + 4 * port, BUS_VC_BASE + 1, not_before=2800)
-        for number in range(40):
+        for number in range(20):
             case.frame(port, 0xFFFFFFFFFFFF, 40, not_before=2900)
     for address in (rm.REG_FRAMES_IN, rm.REG_FRAMES_OUT, rm.REG_OVERFLOW_DROPS):
         commands.read_reg(address, not_before=3900)
+
+    # Stall uplink 1 behind a runt that fits its output and skid registers, and switch sixteen keys held for
+    # the other banks. Their markers fill uplink 1's order FIFO to its limit, so the decisions stall, frames
+    # wait in the lookup queue, and a table write's token waits for room there.
+    switched = [station(0x2C0 + number) for number in range(16)]
+    for number, mac in enumerate(switched):
+        commands.install_learp(mac, LEARP_VC_BASE + (0, 2, 3)[number % 3], not_before=5200)
+    case.frame(0, 0xFFFFFFFFFFFF, 16, not_before=5610)
+    for number, mac in enumerate(switched):
+        case.frame(number % rm.PORTS, mac, 64, not_before=5640)
+        case.frame(number % rm.PORTS, mac, 64, not_before=5640)
+    watch = TokenWatch(case)
+    stalls = DecisionStallWatch(case)
+    commands.install_learp(station(0x2F0), LEARP_VC_BASE + 2, not_before=5800)
+    case.expectations.append(("cycles the decisions stalled behind a full order FIFO", lambda: stalls.cycles))
+    case.expectations.append(("cycles a token waited for the full lookup queue", lambda: watch.waits))
+    for address in (rm.REG_FRAMES_IN, rm.REG_FRAMES_OUT, rm.REG_OVERFLOW_DROPS, rm.REG_FLUSH_REQUESTS):
+        commands.read_reg(address, not_before=6250)
     return case
 
 
