@@ -13,6 +13,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import reference_model as rm
 
 RESET_CYCLES = 5
+
+# Lines from the first with rst_core_n high to the first with the ports open: two for the synchronizer, then
+# the table clear until block cycle 513
+CLEAR_LINES = 515
 FRAME_ID_OFFSET = 38
 ID_LENGTH = FRAME_ID_OFFSET + 4
 
@@ -1261,7 +1265,7 @@ def case_control():
 
 
 def case_reset():
-    case = Case("reset", 3700, seed=81)
+    case = Case("reset", 6400, seed=81)
     configure(case)
     commands = case.commands
     host = case.host
@@ -1300,7 +1304,116 @@ def case_reset():
     case.at(second + 10, after_second)
     case.at(3250, lambda cycle: [commands.read_reg(address) for address in
                                  (rm.REG_FRAMES_IN, rm.REG_FRAMES_IN + 8, rm.REG_FRAMES_OUT, rm.REG_STATUS)])
+
+    # Reset for the minimum length in mid-traffic, and again during the table clear that follows
+    third = 3400
+    fourth = third + 4 + 300
+
+    def offer_everywhere(cycle, length=64):
+        for port in range(rm.PORTS):
+            case.frame(port, station(0x127 + port), length, not_before=cycle)
+        commands.read_reg(rm.REG_STATUS, not_before=cycle)
+    case.at(third - 20, lambda cycle: offer_everywhere(cycle, 200))
+    case.reset_low |= set(range(third, third + 4))
+    case.at(third + 4, offer_everywhere)
+    case.reset_low |= set(range(fourth, fourth + 4))
+    case.at(fourth + 4, offer_everywhere)
+    busy_reset(case, fourth + 4 + CLEAR_LINES)
     return case
+
+
+# Reset for the minimum length while every part of the block is busy: frames held under a flush, an install
+# parked behind it, a flush request half sent on a stalled ctrl_out, a frame half sent on a stalled SAR
+# uplink and a frame half received. Then reset again in the cycle after the ports open, and show that
+# the same key switches and is released from a fresh start.
+def busy_reset(case, start):
+    commands = case.commands
+    host = case.host
+    key = station(0x1F1)
+    responder = Responder(host, 20)
+    responder.rule(key, None)
+    switch = start + 300
+    reset = switch + 90
+
+    # Hold the key's frames, park a second install and stall both outputs in the middle of their packets
+    def busy(cycle):
+        host.respond = responder
+        configure(case)
+        commands.install_learp(key, LEARP_VC_BASE + 2)
+        for number in range(4):
+            case.frame(0, key, 64, not_before=switch)
+        case.frame(1, station(0x1F2), 1000, not_before=switch)
+        case.frame(3, station(0x1F3), 1000, not_before=switch + 40)
+        commands.install_learp(key, LEARP_VC_BASE + 3, not_before=switch + 20)
+    case.at(start, busy)
+    host.out_ready = lambda cycle: 0 if switch + 22 <= cycle < reset else 1
+    case.sar_ready = lambda cycle, uplink: 0 if uplink == 1 and switch + 30 <= cycle < reset else 1
+    watch = ResetWatch(case, reset)
+    case.reset_low |= set(range(reset, reset + 4))
+    case.at(reset + 4, lambda cycle: [case.frame(0, key, 64, not_before=cycle),
+                                      commands.read_reg(rm.REG_STATUS, not_before=cycle)])
+
+    # Reset again one cycle after the ports open, when the first word and packet word have just been taken
+    opened = reset + 4 + CLEAR_LINES
+    case.reset_low |= set(range(opened + 1, opened + 5))
+
+    def after(cycle):
+        responder.rule(key, 20)
+        commands.read_reg(rm.REG_STATUS, not_before=cycle)
+        configure(case)
+        commands.install_learp(key, LEARP_VC_BASE + 2, not_before=cycle)
+        for number in range(3):
+            case.frame(0, key, 64, not_before=cycle + CLEAR_LINES + 300)
+        for address in (rm.REG_FLUSH_REQUESTS, rm.REG_OVERFLOW_DROPS, rm.REG_HELD_STATUS, rm.REG_STATUS,
+                        rm.REG_FRAMES_IN, rm.REG_FRAMES_OUT + 8):
+            commands.read_reg(address, not_before=cycle + CLEAR_LINES + 500)
+    case.at(opened + 5, after)
+    for description, name in (("frames held at the busy reset", "held"), ("installs parked", "parked"),
+                              ("ctrl_out packets cut", "packet"), ("SAR frames cut", "sar_frame"),
+                              ("MAC frames cut", "mac_frame")):
+        case.expectations.append((description, lambda name=name: getattr(watch, name)))
+    taken = TakenWatch(case, opened)
+    case.expectations.append(("MAC words taken in the cycle before the last reset", lambda: taken.words))
+    case.expectations.append(("ctrl_in words taken then", lambda: taken.packet_words))
+
+
+# Count the MAC and ctrl_in words that transfer in one line
+class TakenWatch:
+    def __init__(self, case, cycle):
+        self.case = case
+        self.words = self.packet_words = 0
+        case.at(cycle, self.before)
+        case.at(cycle + 1, self.after)
+
+    def state(self):
+        sources = self.case.sources
+        return ([(len(source.sent), source.index if source.words is not None else -1) for source in sources],
+                self.case.host.index if self.case.host.words is not None else -1)
+
+    def before(self, cycle):
+        self.start = self.state()
+
+    def after(self, cycle):
+        sources, packet = self.state()
+        self.words = sum(1 for first, last in zip(self.start[0], sources) if first != last)
+        self.packet_words = int(packet != self.start[1])
+
+
+# Note what the model holds in the cycle before a reset
+class ResetWatch:
+    def __init__(self, case, cycle):
+        self.case = case
+        self.held = self.parked = self.packet = self.sar_frame = self.mac_frame = self.taken = 0
+        case.at(cycle - 1, self.before)
+
+    def before(self, cycle):
+        model = self.case.model
+        self.held = sum(len(entry.descriptors) for entry in model.ordering.entries)
+        self.parked = int(model.control.parked_token() is not None)
+        self.packet = int(bool(self.case.host.collect))
+        self.sar_frame = sum(1 for frame in self.case.open_outputs if frame is not None)
+        self.mac_frame = sum(1 for source in self.case.sources if source.words is not None and source.index > 0)
+
 
 
 def case_errors():

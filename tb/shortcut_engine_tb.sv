@@ -16,7 +16,7 @@ module shortcut_engine_tb;
   // Timing rules from the specification
   localparam int RESET_SETTLE_CYCLES = 3;
   localparam int SCAN_MODE_SETTLE = 8;
-  localparam int TABLE_CLEAR_CYCLES = 510;
+  localparam int PORTS_CLOSED_CYCLES = 515;
   localparam int FLUSH_ENTRIES = 24;
 
   // Slack of the bench's own order and counter checks
@@ -1206,6 +1206,14 @@ module shortcut_engine_tb;
     end
   endfunction
 
+  // Check that both input ports open together once the table clear is done, in block cycle 513
+  function automatic void check_ports_open();
+    if (mac_ready !== 4'hF || ctrl_in_ready !== 1'b1) begin
+      fail($sformatf("mac_ready %b and ctrl_in_ready %b in the first cycle after the table clear, %0d cycles after the reset",
+                     mac_ready, ctrl_in_ready, cycles_since_release));
+    end
+  endfunction
+
   // Check the rules of reset and table clear
   function automatic void check_reset_rules();
     if (mac_ready !== 4'd0) begin
@@ -1337,9 +1345,11 @@ module shortcut_engine_tb;
     end
     if (!seen_reset) return;
 
-    // Hold the ports closed in reset and table clear
-    if (rst_core_n !== 1'b1 || cycles_since_release < TABLE_CLEAR_CYCLES) begin
+    // Hold the ports closed in reset and table clear, and open them in the first cycle after
+    if (rst_core_n !== 1'b1 || cycles_since_release < PORTS_CLOSED_CYCLES) begin
       check_reset_rules();
+    end else if (cycles_since_release == PORTS_CLOSED_CYCLES) begin
+      check_ports_open();
     end
     if (rst_core_n !== 1'b1) begin
       clear_run_state();
