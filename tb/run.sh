@@ -23,8 +23,10 @@ if [ "${1:-}" = "--processors" ]; then
 fi
 
 # Runs of the bench, or those named on the command line
+# The second reset run starts from random flip-flop and memory contents instead of zeros.
 runs=("+test=smoke" "+test=workload" "+test=latency" "+test=flush" "+test=overflow" "+test=backpressure"
-      "+test=control" "+test=reset" "+test=errors" "+test=random +seed=1" "+test=random +seed=2")
+      "+test=control" "+test=reset" "+test=errors" "+test=random +seed=1" "+test=random +seed=2"
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5")
 if [ $# -gt 0 ]; then
   runs=()
   for name in "$@"; do
@@ -60,11 +62,11 @@ for macro in "${macros[@]}"; do
   [ -n "$macro" ] && models+=("$kit_sram/$macro.v")
 done
 
-# Build once
+# Build once, with initial values that a run can randomize
 mkdir -p "$build"
 echo "Building the testbench in $build"
 start=$SECONDS
-(cd "$root" && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL "${defines[@]}" \
+(cd "$root" && verilator --binary --timing --x-initial unique -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL "${defines[@]}" \
   --top-module shortcut_engine_tb --Mdir "$build/obj" -j "$threads" -o shortcut_engine_tb \
   "${sources[@]}" "${models[@]}") > "$build/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$build/obj/shortcut_engine_tb" ]; then
