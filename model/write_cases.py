@@ -476,7 +476,7 @@ class Case:
 # ---------------------------------------------------------------- releases
 
 class Release:
-    def __init__(self, cycle, entry, key, uplink, joined, deferred, parked):
+    def __init__(self, cycle, entry, key, uplink, joined, deferred, parked, incomplete, by_response):
         self.cycle = cycle
         self.entry = entry
         self.key = key
@@ -484,10 +484,13 @@ class Release:
         self.joined = joined
         self.deferred = deferred
         self.parked = parked
+        self.incomplete = incomplete
+        self.by_response = by_response
 
 
 # Record every release of the model's flush table, with what met it in its cycle: a frame held into the
-# released queue, a frame that also filled the entry's pending VC, or an install parked behind the entry
+# released queue, a frame that also filled the entry's pending VC, an install parked behind the entry, or
+# a held frame still being written
 class ReleaseWatch:
     def __init__(self, case):
         self.case = case
@@ -503,10 +506,14 @@ class ReleaseWatch:
             index = leaving[0]
             entry = ordering.entries[index]
             taken = s.descriptor_take
+            frames = self.case.model.hold.frames
             self.releases.append(Release(self.case.cycle, index, entry.key, entry.vc.uplink,
                                          taken is not None and taken[0] in entry.descriptors,
                                          index == ordering.filled,
-                                         s.token_parked and s.parked_key == (entry.key_kind, entry.key)))
+                                         s.token_parked and s.parked_key == (entry.key_kind, entry.key),
+                                         any(frames[descriptor] is None or not frames[descriptor].complete(cycle)
+                                             for descriptor in entry.descriptors),
+                                         not entry.by_timeout))
         self.release_one(cycle, s)
 
     def count(self, keys, kind, uplink=None):
@@ -773,6 +780,8 @@ def case_flush():
     commands.install_learp(k4, LEARP_VC_BASE + 1, not_before=1345)
     case.frame(3, k4, 64, not_before=1450)
     case.frame(3, k4, 64, not_before=1450)
+    case.expectations.append(("requests for K4, all sent after its old uplink's stall (R3)",
+                              lambda: requests_after(host, k4, 1560)))
 
     # A shortcut switch for an IPv4 destination whose earlier frames went by LE-ARP
     d5 = destination_address(0x55)
@@ -926,6 +935,12 @@ def release_races(case, responder, start):
     return line
 
 
+# Count a key's flush requests, or give 0 if one of them left before the cycle
+def requests_after(host, key, cycle):
+    cycles = [line for line, entry, generation, words in host.requests if (words[2], words[3]) == request_key(key)]
+    return len(cycles) if cycles and min(cycles) >= cycle else 0
+
+
 def always_high(cycle):
     return 1
 
@@ -981,6 +996,9 @@ def case_overflow():
         return None
     case.at(2350, lambda cycle: setattr(host, "respond", respond_long))
     case.at(3000, release_all)
+    watch = ReleaseWatch(case)
+    case.expectations.append(("releases of the 1518-byte frame before it is complete (R8)",
+                              lambda: watch.count([long_key], "incomplete")))
     for address in (rm.REG_OVERFLOW_DROPS, rm.REG_FLUSH_REQUESTS) + tuple(rm.REG_HELD_STATUS + 4 * e for e in range(6)):
         commands.read_reg(address, not_before=3300)
     return case
@@ -1199,6 +1217,9 @@ def case_control():
     commands.read_reg(rm.REG_HELD_STATUS, not_before=2150)
     case.at(2250, lambda cycle: responder.answer(cycle, r6))
     case.at(2250, lambda cycle: responder.rule(r6, 12))
+    parking = ReleaseWatch(case)
+    case.expectations.append(("releases by response of the entry that an install waited for (R6)",
+                              lambda: parking.count([r6], "by_response")))
     case.frame(3, r6, 64, not_before=2400)
     commands.read_reg(rm.REG_STATUS, not_before=2600)
 
@@ -1238,6 +1259,9 @@ def case_control():
     case.at(3420, lambda cycle: responder.rule(k8, 2))
     commands.invalidate_shortcut(k8, not_before=3450)
     case.frame(3, m8, 1518, destination=k8, not_before=3456)
+    watch = ReleaseWatch(case)
+    case.expectations.append(("releases of the fallback entry before its 1518-byte frame is complete (R8)",
+                              lambda: watch.count([k8], "incomplete")))
 
     # Fill all 24 flush entries with switches left unanswered, so that the 25th switch stalls the decision
     # stage until one entry is released
@@ -1440,6 +1464,16 @@ def case_errors():
     case.sources[3].add(open_frame[:-1], cut, 1000)
     case.sources[3].add(next_frame, next_frame.sent, 1000)
     case.frame(3, station(0x17), 64, not_before=1050)
+
+    # Cut a frame on each other port the same way, one after exactly four words
+    for port, words in ((0, 4), (1, 2), (2, 6)):
+        open_frame = case.frame_words_only(port, station(0x30 + port), 64)
+        cut = open_frame.sent
+        cut.data = cut.data[:8 * words]
+        following = case.frame_words_only(port, station(0x34 + port), 64)
+        following.sent.error = 0
+        case.sources[port].add(open_frame[:words], cut, 1200)
+        case.sources[port].add(following, following.sent, 1200)
 
     # Words without sop outside a frame, with one eop among them
     stray = frame_words(ethernet_frame(0xFFFE, station(0x18), 0x020000000001, 64))[1:]
