@@ -1510,6 +1510,65 @@ def case_errors():
     return case
 
 
+# Count the frames that start on a header processor which already has two requests awaiting decisions
+class AwaitingWatch:
+    def __init__(self, case):
+        self.frames = 0
+        for processor in case.model.header_processors:
+            processor.step = self.wrap(processor)
+
+    def wrap(self, processor):
+        step = processor.step
+
+        def observe(s):
+            word = s.crossbar[processor.index]
+            if word is not None and word.sop and len(processor.awaiting) >= rm.REQUESTS_AWAITING:
+                self.frames += 1
+            step(s)
+        return observe
+
+
+def case_order():
+    case = Case("order", 2300, seed=38)
+    generator = case.random
+
+    # Put the BUS of ports 0 and 2 on a slow uplink 0, and give a runt its own LE-ARP entry on uplink 1
+    configure(case, bus_uplinks=(0, 2, 0, 3))
+    commands = case.commands
+    case.host.respond = lambda cycle, entry, generation, words: 10
+    commands.write_vc(30, 0, 77, 0, 1, 0x77)
+    switched = [station(0x2C0 + number) for number in range(generator.randrange(13, 22))]
+    for number, mac in enumerate(switched):
+        commands.install_learp(mac, LEARP_VC_BASE + (0, 2, 3)[number % 3], not_before=900)
+    runt = station(0x2BF)
+    commands.install_learp(runt, 30, not_before=900)
+
+    # Stall uplink 1 behind the runt, and run uplink 0 at random below full rate
+    start = 1500
+    stall_end = start + generator.randrange(100, 400)
+    slow = generator.randrange(20, 70)
+    slow_ready = random_ready(38 * 7 + 1, slow)
+    uplinks = [lambda cycle: slow_ready(cycle) if cycle >= start - 50 else 1, window_low(start, stall_end),
+               always_high, always_high]
+    case.sar_ready = pattern(uplinks)
+    case.frame(3, runt, 64, not_before=1300)
+    case.frame(3, runt, 16, not_before=start + 2)
+
+    # Send short frames from every port to two stations while the switches' markers fill uplink 1's order
+    # FIFO, so that the decisions stall and some processors take a third frame behind two awaiting requests
+    line = start + generator.randrange(-40, 20)
+    for port in range(rm.PORTS):
+        for number in range(generator.randrange(6, 20)):
+            case.frame(port, station(0x500 + generator.randrange(2)), generator.choice((40, 40, 40, 64)),
+                       not_before=line + generator.randrange(0, 60), gap=generator.choice((0, 0, 2, 5)))
+    line = start + 15 + generator.randrange(0, 30)
+    for mac in switched:
+        case.frame(generator.randrange(rm.PORTS), mac, 40, not_before=line + generator.randrange(0, 30))
+    watch = AwaitingWatch(case)
+    case.expectations.append(("frames started behind two awaiting requests", lambda: watch.frames))
+    return case
+
+
 def case_random(seed):
     case = Case("random_seed%d" % seed, 5600, seed=1000 + seed)
     case.noise = random.Random(seed)
@@ -1588,6 +1647,7 @@ CASES = {
     "errors": case_errors,
     "random_seed1": lambda: case_random(1),
     "random_seed2": lambda: case_random(2),
+    "order": case_order,
 }
 
 
