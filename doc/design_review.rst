@@ -14,15 +14,15 @@ that covers the fault. A test or run that does not exist yet is marked planned.
    :header: "Case", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 5, 33, 7, 30, 25
 
-   "R1", "A header processor kept a frame from its first word in to its last word out, about 21 cycles for a 64-byte emulated-LAN frame. Eight processors then carried 59.2 Mframes/s, short of 59.5.", "high", "Each processor keeps up to three frames in a ring of 16 words and takes a new frame 9 cycles after the previous one started, for minimum frames. Four processors, the default, carry 69.1 Mframes/s.", "``test=workload`` at 4 processors, at least 383 frames per 1000 cycles, and a separate testbench build at 8 processors (planned)"
-   "R2", "A switch in cycle 11 needed the new uplink to choose a bank, but the uplink comes from the VC table read in that same cycle, with about 0.5 ns left after its clock-to-output time.", "high", "The decision does not use the uplink. Descriptors come from one shared pool, and the entry's VC fields and uplink are written in the next cycle.", "``test=flush`` with frames of the same key right after a switch, placement timing report of the decision stage (planned)"
-   "R3", "Old-path frames stalled behind a SAR uplink were still inside when the flush request left. The response could return first and the released frames overtook them.", "high", "A switch puts a marker in all four order FIFOs, and the request leaves only when every marker has passed, that is, when every earlier frame has transferred at its SAR port.", "``test=flush`` with ``sar_ready`` low on the old uplink, ``model/flush_messages.m``"
+   "R1", "A header processor kept a frame from its first word in to its last word out, about 21 cycles for a 64-byte emulated-LAN frame. Eight processors then carried 59.2 Mframes/s, short of 59.5.", "high", "Each processor keeps up to three frames in a ring of 16 words and takes a new frame 9 cycles after the previous one started, for minimum frames. Four processors, the default, carry 69.1 Mframes/s.", "``test=workload`` at 4 processors, at least 383 frames per 1000 cycles, and the same run in the testbench built with 8 processors by ``tb/run.sh --processors 8``"
+   "R2", "A switch in cycle 11 needed the new uplink to choose a bank, but the uplink comes from the VC table read in that same cycle, with about 0.5 ns left after its clock-to-output time.", "high", "The decision does not use the uplink. Descriptors come from one shared pool, and the entry's VC fields and uplink are written in the next cycle.", "``test=flush`` with frames of the same key right after a switch and with a frame held in the release cycle, and the ordering loop group of the layout's path report"
+   "R3", "Old-path frames stalled behind a SAR uplink were still inside when the flush request left. The response could return first and the released frames overtook them.", "high", "A switch puts a marker in all four order FIFOs, and the request leaves only when every marker has passed, that is, when every earlier frame has transferred at its SAR port.", "``test=flush`` with ``sar_ready`` low on the old uplink, where the request leaves only after the stall, ``model/flush_messages.m``"
    "R4", "A flow-count write-back from a read made before a shortcut install landed after it and overwrote the install. A stale path-new clear could do the same.", "high", "Path-new clears and count updates write only their own bits. A decision makes at most one write in each table, the writes reach the SRAM in decision order, and every write is merged into the reads issued before it, so no write-back from an earlier read can land after a later install.", "``test=control``, a shortcut install while frames to the destination are in the lookup pipeline"
-   "R5", "An install written between a frame's read and its decision was undone, because the frame switched from its stale copy to the old VC and the change was never flushed.", "high", "Installs and invalidates pass the decision stage as tokens, in order with frames, and the token's write is merged into later reads (this replaces the first fix, in which an install waited for lookups of its index).", "``model/flush_pipeline.m`` (token bypass), ``test=control`` with an install behind frames of its key"
-   "R6", "An install for a key under flush waited in the control parser and blocked the flush response behind it, so the entry ended only by timeout.", "high", "The install is parked in one holding register and replayed at the release. Flush responses and register accesses pass it. See also S1.", "``test=control``, install then flush response for the same key, released by the response"
+   "R5", "An install written between a frame's read and its decision was undone, because the frame switched from its stale copy to the old VC and the change was never flushed.", "high", "Installs and invalidates pass the decision stage as tokens, in order with frames, and the token's write is merged into later reads (this replaces the first fix, in which an install waited for lookups of its index).", "``model/flush_pipeline.m`` (token bypass), ``test=control`` with frames from 6 cycles before to 13 cycles after an install of their key, in all four ways"
+   "R6", "An install for a key under flush waited in the control parser and blocked the flush response behind it, so the entry ended only by timeout.", "high", "The install is parked in one holding register and replayed at the release. Flush responses and register accesses pass it. See also S1.", "``test=control``, install then flush response for the same key, released by the response, and ``test=flush`` with the install parked in the release cycle"
    "R7", "A late or repeated flush response, matched by entry number alone, released the entry's next user. A response to a free entry left a stale flag.", "high", "Each entry has a 2-bit generation, carried by request and response. A response to a free entry, to an entry whose request has not been sent, or with another generation is dropped and counted.", "``test=errors`` with late, repeated, free-entry and wrong-generation responses, ``model/flush_messages.m``"
-   "R8", "A released queue began to send a long frame still being written. When the bank ran out of cells the frame was marked dropped, but its start had already left.", "high", "A descriptor is complete only once the frame's length word is being written or the frame is dropped, and a held frame leaves only when complete. The length word passes a register beside the memory pins and reaches the memory one cycle after the flag is set, one cycle before the first read.", "``test=overflow`` with a 1518-byte frame released while it is written, ``model/flush_pipeline.m``"
-   "R9", "The hold-buffer rows faced away from their channels, so no capture flip-flop could sit beside a read pin.", "high", "R0 above each channel and MX below it, with the bottom row's pinless edge on the south halo.", "Floorplan check of macro orientation against the pin side, placement timing of every SRAM read (planned)"
+   "R8", "A released queue began to send a long frame still being written. When the bank ran out of cells the frame was marked dropped, but its start had already left.", "high", "A descriptor is complete only once the frame's length word is being written or the frame is dropped, and a held frame leaves only when complete. The length word passes a register beside the memory pins and reaches the memory one cycle after the flag is set, one cycle before the first read.", "``test=overflow`` with a 1518-byte frame released while it is written, and ``test=control`` with one held under a fallback entry, ``model/flush_pipeline.m``"
+   "R9", "The hold-buffer rows faced away from their channels, so no capture flip-flop could sit beside a read pin.", "high", "R0 above each channel and MX below it, with the bottom row's pinless edge on the south halo.", "``make check-floorplan``, macro orientation against the pin side and channel, and the SRAM read groups of the layout's path report"
    "R10", "About 17,000 flip-flop bits at 87 um2 left 0.3 mm2 inside 1.8 mm2 for the other 66,000 cells.", "medium", "Cells estimated at 2.17 mm2 and a core of about 3,030 x 1,900 um, set from the first synthesis. Descriptors kept small. The first trial synthesis gave 110,399 cells and 21,442 flip-flops at 4 processors.", "First synthesis cell count, floorplan check of 62% starting utilization"
    "R11", "The 0.6 ns ECO reserve could not hold a 24-to-1 select and a 6-bit compare, about 1.4 to 1.8 ns.", "medium", "The ECO compares each entry's own count from registers and ANDs it into that entry's bit of ``entry_hold``, one gate level. The key match is registered one cycle ahead of the decision.", "First trial synthesis, 2.14 ns of slack on the key-match path. Placement timing report of that path and the ECO sign-off (planned)"
    "S1", "An install was parked and the host sent a further table write. That write waited in the parser, the flush response behind it could not arrive, and with the timeout off the entry was never released.", "high", "One table write may be outstanding, until its ``ACK`` is queued. A further one is answered BUSY at once, so ``ctrl_in`` never waits behind a parked install.", "``test=control``, table writes right behind one another, ``model/flush_messages.m``"
@@ -33,8 +33,8 @@ that covers the fault. A test or run that does not exist yet is marked planned.
    "S6", "The held counts reached no output, so synthesis would remove the 144 count flip-flops that the ECO needs.", "medium", "``HELD_STATUS[0..23]`` returns each entry's valid bit, generation and held count.", "``test=overflow`` reading ``HELD_STATUS`` during a flush, and ``make check-held-counts``, which finds all 144 count flip-flops in the synthesized netlist"
    "P1", "K was on its resolved shortcut and its router's MAC M switched. A frame to K matched M's entry by its DMAC and was held on M's VC. M's response released it after the next frame to K had left on K's shortcut.", "high", "A frame on a shortcut whose path-new bit is clear is compared with IPv4-key entries only.", "``model/flush_pipeline.m`` with the rule turned off, ``test=flush`` with a frame on a settled shortcut while its DMAC switches"
    "P2", "K was on its resolved shortcut and M was switching. The host installed K again, which set path-new, so the next frame to K joined M's queue and left before the previous frame to K.", "high", "An install over a resolved shortcut of the same destination sets a new replaced bit, and the switch clears it with path-new. A frame on a replaced shortcut does not match MAC-key entries.", "``model/flush_pipeline.m`` with the rule turned off, ``test=flush`` with a settled shortcut installed again while its DMAC switches"
-   "P3", "M's LE-ARP entry was invalidated, and its fallback entry waited with the VC pending. A frame to K on a new shortcut joined M's entry by its DMAC and filled the VC with K's shortcut, so the next frame to M left on that shortcut.", "high", "A frame on a shortcut does not match a MAC-key entry whose VC is pending.", "``model/flush_pipeline.m`` with the rule turned off, ``test=flush`` (planned)"
+   "P3", "M's LE-ARP entry was invalidated, and its fallback entry waited with the VC pending. A frame to K on a new shortcut joined M's entry by its DMAC and filled the VC with K's shortcut, so the next frame to M left on that shortcut.", "high", "A frame on a shortcut does not match a MAC-key entry whose VC is pending.", "``model/flush_pipeline.m`` with the rule turned off, ``test=control`` with a frame on a new shortcut while its DMAC's fallback entry waits for its VC"
    "P4", "An old-path frame waited on a stalled uplink while a new switch's marker on another uplink had passed. A timeout counted from the allocation released the held frame before the request had even left, and it overtook the waiting frame.", "high", "The timeout counts ticks from the second cycle after the request's last word transfers on ``ctrl_out``, and a re-armed entry counts again from its new request.", "``model/flush_messages.m`` with the rule turned off, ``test=flush`` with a request held back across a tick and responses around the tick"
-   "I1", "After the decision stage stalled, a lower-numbered header processor's newer request went into the lookup queue ahead of an older request of another processor, so two frames from one port left out of order.", "high", "The lookup queue takes requests in the order in which they became valid, lower processor first only within one cycle.", "``test=backpressure`` with the decisions stalled behind a full order FIFO, order check per port and destination in every run"
+   "I1", "After the decision stage stalled, a lower-numbered header processor's newer request went into the lookup queue ahead of an older request of another processor, so two frames from one port left out of order.", "high", "The lookup queue takes requests in the order in which they became valid, lower processor first only within one cycle.", "``test=backpressure`` with the decisions stalled behind a full order FIFO, order check per port and destination in every run. ``test=order`` still fails on a related order miss (open)"
    "I2", "The SAR output register loaded only while ``sar_ready`` was high, so a SAR that waits for ``sar_valid`` before it raises ready, as the handshake allows, never received a word.", "high", "The SAR output register loads when ``sar_ready`` is high or ``sar_valid`` is low, as the ``ctrl_out`` register already did, so valid never waits for ready.", "``test=backpressure`` with ``sar_ready`` and ``ctrl_out_ready`` low while words wait"
    "I3", "A frame whose last input word held 7 or 8 bytes grew by one output word, and the word before that new eop word carried a nonzero ``sar_empty``.", "low", "``sar_empty`` is 0 on every word but the eop word.", "Every bench run, which compares ``sar_empty`` on every word, ``test=smoke`` and ``test=random``"

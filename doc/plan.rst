@@ -806,12 +806,18 @@ Verification
 The reference model in ``model/`` is cycle-exact at the ports and writes the cases in
 ``tests/cases/``. The testbench is self-checking, compares every port in every cycle, and keeps its
 own scoreboard of order per MAC port and destination. Its runs are smoke, workload, latency, flush,
-overflow, backpressure, control, reset, errors and two random seeds, all with the default of 4
-header processors. The workload run prints ``FIGURE frames_per_kcycle``, which must be at least 383,
-and 444 is expected. The latency run prints the worst uncontended ``FIGURE latency_cycles``, which
-must be at most 16, and 16 is expected. The workload at 8 header processors needs a separate build
-of the testbench, because the sign-off bench does not override parameters. That build is planned as
-a make target outside sign-off.
+overflow, backpressure, control, reset, errors, two random seeds, and the reset case again from
+random flip-flop and memory contents, all with the default of 4 header processors. The workload run
+prints ``FIGURE frames_per_kcycle``, which must be at least 383, and 444 is expected. The latency
+run prints the worst uncontended ``FIGURE latency_cycles``, which must be at most 16, and 16 is
+expected. Every run checks that the input ports stay closed from the reset until block cycle 513
+and open together then.
+
+The runs at 8 header processors need a separate build of the testbench, because the sign-off bench
+does not override parameters. ``tb/run.sh --processors 8`` builds it and replays each case's words
+and packets against the design's own ready signals, checked by the bench's scoreboard alone. A
+further case, order, shows an order miss after a decision stall that the design still has. The
+run script runs it after sign-off's runs, and it fails until the design is fixed.
 
 Two Murphi models check the flush protocol at two entries and two keys. The message model covers
 table writes, BUSY replies, parking, markers, requests, responses, generations, timeouts, fallback
