@@ -473,7 +473,7 @@ class Case:
         return sum(len(frames) for frames in self.outputs)
 
 
-# ---------------------------------------------------------------- releases
+# ---------------------------------------------------------------- watches on the model
 
 class Release:
     def __init__(self, cycle, entry, key, uplink, joined, deferred, parked, incomplete, by_response):
