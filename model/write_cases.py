@@ -170,8 +170,11 @@ class Host:
         self.tag = (self.tag + 1) & 0xFF
         return self.tag
 
-    def command(self, words, wait=True, not_before=0, condition=None):
-        self.commands.append((list(words), wait, not_before, condition))
+    def command(self, words, wait=True, not_before=0, condition=None, first=False):
+        if first:
+            self.commands.appendleft((list(words), wait, not_before, condition))
+        else:
+            self.commands.append((list(words), wait, not_before, condition))
 
     def respond_at(self, cycle, entry, generation, tag=0):
         words = [(rm.OP_FLUSH_RESPONSE << 24) | (tag << 16), (generation << 8) | entry]
@@ -476,7 +479,7 @@ class Case:
 # ---------------------------------------------------------------- watches on the model
 
 class Release:
-    def __init__(self, cycle, entry, key, uplink, joined, deferred, parked, incomplete, by_response):
+    def __init__(self, cycle, entry, key, uplink, joined, deferred, parked, incomplete, by_response, rearm):
         self.cycle = cycle
         self.entry = entry
         self.key = key
@@ -486,6 +489,7 @@ class Release:
         self.parked = parked
         self.incomplete = incomplete
         self.by_response = by_response
+        self.rearm = rearm
 
 
 # Record every release of the model's flush table, with what met it in its cycle: a frame held into the
@@ -513,7 +517,7 @@ class ReleaseWatch:
                                          s.token_parked and s.parked_key == (entry.key_kind, entry.key),
                                          any(frames[descriptor] is None or not frames[descriptor].complete(cycle)
                                              for descriptor in entry.descriptors),
-                                         not entry.by_timeout))
+                                         not entry.by_timeout, entry.rearm))
         self.release_one(cycle, s)
 
     def count(self, keys, kind, uplink=None):
@@ -1130,6 +1134,14 @@ def control_probes(case, start):
         case.frame(number % rm.PORTS, mac, 64, not_before=cycle + 450)
     for number, mac in enumerate(keys):
         case.frame(number % rm.PORTS, mac, 64, not_before=cycle + 600)
+
+    # Invalidate the key of entry 10 under its flush, ahead of the commands queued for later, so that the
+    # entry is re-armed with the next generation
+    ordering = case.model.ordering
+    case.at(cycle + 700, lambda line: commands.invalidate_learp(ordering.entries[10].key, way=2, first=True))
+    watch = ReleaseWatch(case)
+    case.expectations.append(("re-armed releases of entry 10", lambda: sum(1 for release in watch.releases
+                                                                           if release.entry == 10 and release.rearm)))
 
     def answer_kept(cycle):
         for number, (entry, generation) in enumerate(sorted(kept.values())):
