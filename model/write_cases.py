@@ -13,7 +13,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import reference_model as rm
 
 RESET_CYCLES = 5
+
+# Lines from the first with rst_core_n high to the first with the ports open: two for the synchronizer, then
+# the table clear until block cycle 513
+CLEAR_LINES = 515
 FRAME_ID_OFFSET = 38
+ID_LENGTH = FRAME_ID_OFFSET + 4
 
 
 # ---------------------------------------------------------------- frames
@@ -32,6 +37,11 @@ def ethernet_frame(frame_id, dmac, smac, length, ethertype=0x88B5):
     body = bytearray(fill_bytes(frame_id, length - len(header)))
     body[FRAME_ID_OFFSET - 14:FRAME_ID_OFFSET - 10] = frame_id.to_bytes(4, "big")
     return header + bytes(body)
+
+
+# A runt too short for the identifier, cut from a longer frame so that its first bytes stay a header
+def runt_frame(frame_id, dmac, smac, length):
+    return ethernet_frame(frame_id, dmac, smac, ID_LENGTH)[:length]
 
 
 def ipv4_frame(frame_id, dmac, smac, destination, length):
@@ -160,8 +170,11 @@ class Host:
         self.tag = (self.tag + 1) & 0xFF
         return self.tag
 
-    def command(self, words, wait=True, not_before=0, condition=None):
-        self.commands.append((list(words), wait, not_before, condition))
+    def command(self, words, wait=True, not_before=0, condition=None, first=False):
+        if first:
+            self.commands.appendleft((list(words), wait, not_before, condition))
+        else:
+            self.commands.append((list(words), wait, not_before, condition))
 
     def respond_at(self, cycle, entry, generation, tag=0):
         words = [(rm.OP_FLUSH_RESPONSE << 24) | (tag << 16), (generation << 8) | entry]
@@ -272,6 +285,12 @@ class Commands:
 
 # ---------------------------------------------------------------- case run
 
+# Tell whether an output frame carries a sent frame's bytes, behind its LLC/SNAP header or its LEC ID
+def carries(out_data, data, llc):
+    if llc:
+        return len(out_data) >= 8 and bytes(out_data[8:]) == data[14:]
+    return bytes(out_data[2:]) == data
+
 class OutputFrame:
     def __init__(self, uplink, cycle, descriptor, first_valid):
         self.uplink = uplink
@@ -306,6 +325,7 @@ class Case:
         self.lines_out = []
         self.cycle = 0
         self.next_hops = {}
+        self.expectations = []
 
     # Queue a frame on a MAC port
     # Every IPv4 destination keeps one DMAC in a case, its next hop, as the order guarantee assumes.
@@ -316,7 +336,9 @@ class Case:
         frame_id = self.next_frame_id
         self.next_frame_id += 1
         smac = 0x020000000000 | (port << 8) | 1
-        if destination is None:
+        if destination is None and length < ID_LENGTH:
+            data = runt_frame(frame_id, dmac, smac, length)
+        elif destination is None:
             data = ethernet_frame(frame_id, dmac, smac, length)
         else:
             data = ipv4_frame(frame_id, dmac, smac, destination, length)
@@ -408,23 +430,34 @@ class Case:
             for frame in source.sent:
                 sent[frame.frame_id] = frame
         seen = {}
+        short = []
         for uplink in range(rm.UPLINKS):
             for out in self.outputs[uplink]:
                 llc = (out.descriptor >> 2) & 1
                 offset = FRAME_ID_OFFSET - 6 if llc else FRAME_ID_OFFSET + 2
+                if len(out.data) < offset + 4:
+                    short.append(out)
+                    continue
                 frame_id = int.from_bytes(out.data[offset:offset + 4], "big")
                 frame = sent.get(frame_id)
                 if frame is None and out.error:
                     continue
                 assert frame is not None, "%s: unknown frame on uplink %d at %d" % (self.name, uplink, out.first_cycle)
                 assert frame_id not in seen, "%s: frame %d sent twice" % (self.name, frame_id)
-                if llc:
-                    body = bytes(out.data[8:])
-                    assert body == frame.data[14:], "%s: frame %d payload" % (self.name, frame_id)
-                else:
-                    assert bytes(out.data[2:]) == frame.data, "%s: frame %d payload" % (self.name, frame_id)
+                assert carries(out.data, frame.data, llc), "%s: frame %d payload" % (self.name, frame_id)
                 assert out.error == frame.error, "%s: frame %d error" % (self.name, frame_id)
                 seen[frame_id] = out
+
+        # Give each output too short for the identifier the earliest runt that it rebuilds
+        runts = sorted((frame for frame in sent.values() if len(frame.data) < ID_LENGTH), key=lambda f: f.first_cycle)
+        for out in sorted(short, key=lambda o: o.first_cycle):
+            llc = (out.descriptor >> 2) & 1
+            found = [frame for frame in runts if frame.frame_id not in seen and frame.error == out.error and
+                     carries(out.data, frame.data, llc)]
+            if not found and out.error:
+                continue
+            assert found, "%s: unknown runt on uplink %d at %d" % (self.name, out.uplink, out.first_cycle)
+            seen[found[0].frame_id] = out
         self.order_misses = []
         last = {}
         for frame_id in sorted(seen, key=lambda f: seen[f].first_cycle):
@@ -441,6 +474,84 @@ class Case:
 
     def counts(self):
         return sum(len(frames) for frames in self.outputs)
+
+
+# ---------------------------------------------------------------- watches on the model
+
+class Release:
+    def __init__(self, cycle, entry, key, uplink, joined, deferred, parked, incomplete, by_response, rearm):
+        self.cycle = cycle
+        self.entry = entry
+        self.key = key
+        self.uplink = uplink
+        self.joined = joined
+        self.deferred = deferred
+        self.parked = parked
+        self.incomplete = incomplete
+        self.by_response = by_response
+        self.rearm = rearm
+
+
+# Record every release of the model's flush table, with what met it in its cycle: a frame held into the
+# released queue, a frame that also filled the entry's pending VC, an install parked behind the entry, or
+# a held frame still being written
+class ReleaseWatch:
+    def __init__(self, case):
+        self.case = case
+        self.releases = []
+        self.ordering = case.model.ordering
+        self.release_one = self.ordering.release_one
+        self.ordering.release_one = self.observe
+
+    def observe(self, cycle, s):
+        ordering = self.ordering
+        leaving = [index for index, entry in enumerate(ordering.entries) if entry.state == rm.LEAVING]
+        if leaving:
+            index = leaving[0]
+            entry = ordering.entries[index]
+            taken = s.descriptor_take
+            frames = self.case.model.hold.frames
+            self.releases.append(Release(self.case.cycle, index, entry.key, entry.vc.uplink,
+                                         taken is not None and taken[0] in entry.descriptors,
+                                         index == ordering.filled,
+                                         s.token_parked and s.parked_key == (entry.key_kind, entry.key),
+                                         any(frames[descriptor] is None or not frames[descriptor].complete(cycle)
+                                             for descriptor in entry.descriptors),
+                                         not entry.by_timeout, entry.rearm))
+        self.release_one(cycle, s)
+
+    def count(self, keys, kind, uplink=None):
+        return sum(1 for release in self.releases if release.key in keys and getattr(release, kind) and
+                   (uplink is None or release.uplink == uplink))
+
+
+# Count the cycles in which the model's table write token waits because the lookup queue is full
+class TokenWatch:
+    def __init__(self, case):
+        self.waits = 0
+        self.lookup = case.model.lookup
+        self.token_waiting = case.model.control.token_waiting
+        case.model.control.token_waiting = self.observe
+
+    def observe(self):
+        token = self.token_waiting()
+        if token is not None and len(self.lookup.queue) >= 2 and not self.lookup.read_now():
+            self.waits += 1
+        return token
+
+
+# Count the cycles in which the model's decision stage has an item and waits for a full order FIFO
+class DecisionStallWatch:
+    def __init__(self, case):
+        self.cycles = 0
+        self.ordering = case.model.ordering
+        self.step = self.ordering.step
+        self.ordering.step = self.observe
+
+    def observe(self, cycle, s, lookup):
+        if lookup.stage_b is not None and lookup.phase == 1 and s.almost_full:
+            self.cycles += 1
+        self.step(cycle, s, lookup)
 
 
 # ---------------------------------------------------------------- configuration
@@ -568,7 +679,7 @@ def case_workload():
 
 
 def case_latency():
-    case = Case("latency", 3000, seed=31)
+    case = Case("latency", 3800, seed=31)
     configure(case)
     commands = case.commands
 
@@ -589,6 +700,17 @@ def case_latency():
         length = (64, 60, 128, 200, 1000)[number % 5]
         case.frame(port, dmac, length, destination=address, not_before=line + (number % 2))
         line += 60
+
+    # Runts one at a time, so that the processors take them in turn and each gets every short form
+    # Ports 1 and 3 rebuild them for LLC/SNAP and ports 0 and 2 for LAN emulation.
+    llc_lengths = (9, 10, 11, 12, 13, 14, 15, 16, 1, 5, 7, 8, 17, 22, 23, 24)
+    lane_lengths = (1, 4, 6, 7, 8, 9, 13, 15, 16, 20, 31, 32)
+    for number, length in enumerate(llc_lengths):
+        case.frame(1 + 2 * (number % 2), station(0x80 + number), length, not_before=line)
+        line += 30
+    for number, length in enumerate(lane_lengths):
+        case.frame(2 * (number % 2), station(0xA0 + number), length, not_before=line)
+        line += 30
     case.report = report_latency
     return case
 
@@ -635,7 +757,7 @@ class Responder:
 
 
 def case_flush():
-    case = Case("flush", 5900, seed=41)
+    case = Case("flush", 7500, seed=41)
     configure(case)
     commands = case.commands
     host = case.host
@@ -662,6 +784,8 @@ def case_flush():
     commands.install_learp(k4, LEARP_VC_BASE + 1, not_before=1345)
     case.frame(3, k4, 64, not_before=1450)
     case.frame(3, k4, 64, not_before=1450)
+    case.expectations.append(("requests for K4, all sent after its old uplink's stall (R3)",
+                              lambda: requests_after(host, k4, 1560)))
 
     # A shortcut switch for an IPv4 destination whose earlier frames went by LE-ARP
     d5 = destination_address(0x55)
@@ -754,7 +878,71 @@ def case_flush():
     case.at(5480, lambda cycle: responder.answer(cycle, r5))
     case.at(5480, lambda cycle: responder.rule(r5, 30))
     case.frame(0, r5, 64, destination=x5, not_before=5580)
+    release_races(case, responder, 5700)
     return case
+
+
+# Race frames and installs against the release of their key's entry, at offsets around the release cycle
+# The three kinds run one after the other, so that the stalls of one never move the releases of another.
+def release_races(case, responder, start):
+    commands = case.commands
+    watch = ReleaseWatch(case)
+    spacing = 40
+
+    # A switch's entry released as a frame of its key is held: the frame joins the queue and leaves with it
+    offsets = range(-10, -4)
+    joined = [station(0x180 + number) for number in range(len(offsets))]
+    for number, mac in enumerate(joined):
+        responder.rule(mac, None)
+        commands.install_learp(mac, LEARP_VC_BASE + number % rm.UPLINKS, not_before=start)
+        case.frame(number % rm.PORTS, mac, 64, not_before=start + 120 + 10 * number)
+    line = start + 250
+    for number, offset in enumerate(offsets):
+        case.at(line, lambda cycle, mac=joined[number]: responder.answer(cycle, mac))
+        case.frame(number % rm.PORTS, joined[number], 64, not_before=line + offset)
+        line += spacing
+
+    # A fallback entry, its VC pending, released as its first frame is held: the frame fills the VC and the
+    # release goes out one cycle later on that frame's uplink, the BUS of port 2 or 1
+    trials = [(2, offset) for offset in range(-10, -4)] + [(1, offset) for offset in range(-8, -5)]
+    pending = [station(0x1A0 + number) for number in range(len(trials))]
+    for mac in pending:
+        responder.rule(mac, None)
+        commands.install_learp(mac, LEARP_VC_BASE + 3, not_before=line)
+        commands.invalidate_learp(mac, not_before=line)
+    line += 32 * len(pending) + 50
+    for (port, offset), mac in zip(trials, pending):
+        case.at(line, lambda cycle, mac=mac: responder.answer(cycle, mac))
+        case.frame(port, mac, 64, not_before=line + offset)
+        line += spacing
+
+    # An install for a key whose entry is released in the cycle that the install reaches the decision
+    offsets = range(-8, -2)
+    parked = [station(0x1C0 + number) for number in range(len(offsets))]
+    for number, mac in enumerate(parked):
+        responder.rule(mac, None)
+        commands.install_learp(mac, LEARP_VC_BASE + 1, not_before=line)
+        case.frame(number % rm.PORTS, mac, 64, not_before=line + 120 + 10 * number)
+    line += 250
+    for number, offset in enumerate(offsets):
+        case.at(line, lambda cycle, mac=parked[number]: responder.answer(cycle, mac))
+        commands.install_learp(parked[number], LEARP_VC_BASE + 2, not_before=line + offset)
+        line += spacing
+
+    case.expectations.append(("releases joined by a frame held in their cycle",
+                              lambda: watch.count(joined, "joined")))
+    case.expectations.append(("releases deferred to uplink 2 by a frame that filled the pending VC",
+                              lambda: watch.count(pending, "deferred", uplink=2)))
+    case.expectations.append(("releases deferred to uplink 1", lambda: watch.count(pending, "deferred", uplink=1)))
+    case.expectations.append(("installs parked in the cycle of their entry's release",
+                              lambda: watch.count(parked, "parked")))
+    return line
+
+
+# Count a key's flush requests, or give 0 if one of them left before the cycle
+def requests_after(host, key, cycle):
+    cycles = [line for line, entry, generation, words in host.requests if (words[2], words[3]) == request_key(key)]
+    return len(cycles) if cycles and min(cycles) >= cycle else 0
 
 
 def always_high(cycle):
@@ -812,13 +1000,16 @@ def case_overflow():
         return None
     case.at(2350, lambda cycle: setattr(host, "respond", respond_long))
     case.at(3000, release_all)
+    watch = ReleaseWatch(case)
+    case.expectations.append(("releases of the 1518-byte frame before it is complete (R8)",
+                              lambda: watch.count([long_key], "incomplete")))
     for address in (rm.REG_OVERFLOW_DROPS, rm.REG_FLUSH_REQUESTS) + tuple(rm.REG_HELD_STATUS + 4 * e for e in range(6)):
         commands.read_reg(address, not_before=3300)
     return case
 
 
 def case_backpressure():
-    case = Case("backpressure", 4000, seed=61)
+    case = Case("backpressure", 6400, seed=61)
     configure(case)
     commands = case.commands
     host = case.host
@@ -845,7 +1036,7 @@ def case_backpressure():
                 case.frame(port, 0xFFFFFFFFFFFF, length, not_before=1000)
 
     # Drive sar_ready at random, on alternate cycles, with long stalls, and always high
-    alternate = lambda cycle: 0 if 2900 <= cycle < 3300 else cycle & 1
+    alternate = lambda cycle: 0 if 2900 <= cycle < 3300 or 5600 <= cycle < 6000 else (cycle & 1 if cycle < 4600 else 1)
     stalls = lambda cycle: 0 if (cycle % 400) >= 300 else 1
     case.sar_ready = pattern([random_ready(62, 60), alternate, stalls, always_high])
 
@@ -856,13 +1047,31 @@ def case_backpressure():
     for number in range(6):
         commands.read_reg(rm.REG_FRAMES_OUT + 4 * (number % 4), wait=False, not_before=1300)
 
-    # Fill uplink 1's order FIFO past its limit with short frames from every port, so the decisions stall
+    # Flood uplink 1 with short frames from every port while it stalls, so that every ring fills
     for port in range(rm.PORTS):
         commands.write_reg(rm.REG_BUS_VC + 4 * port, BUS_VC_BASE + 1, not_before=2800)
-        for number in range(40):
+        for number in range(20):
             case.frame(port, 0xFFFFFFFFFFFF, 40, not_before=2900)
     for address in (rm.REG_FRAMES_IN, rm.REG_FRAMES_OUT, rm.REG_OVERFLOW_DROPS):
         commands.read_reg(address, not_before=3900)
+
+    # Stall uplink 1 behind a runt that fits its output and skid registers, and switch sixteen keys held for
+    # the other banks. Their markers fill uplink 1's order FIFO to its limit, so the decisions stall, frames
+    # wait in the lookup queue, and a table write's token waits for room there.
+    switched = [station(0x2C0 + number) for number in range(16)]
+    for number, mac in enumerate(switched):
+        commands.install_learp(mac, LEARP_VC_BASE + (0, 2, 3)[number % 3], not_before=5200)
+    case.frame(0, 0xFFFFFFFFFFFF, 16, not_before=5610)
+    for number, mac in enumerate(switched):
+        case.frame(number % rm.PORTS, mac, 64, not_before=5640)
+        case.frame(number % rm.PORTS, mac, 64, not_before=5640)
+    watch = TokenWatch(case)
+    stalls = DecisionStallWatch(case)
+    commands.install_learp(station(0x2F0), LEARP_VC_BASE + 2, not_before=5800)
+    case.expectations.append(("cycles the decisions stalled behind a full order FIFO", lambda: stalls.cycles))
+    case.expectations.append(("cycles a token waited for the full lookup queue", lambda: watch.waits))
+    for address in (rm.REG_FRAMES_IN, rm.REG_FRAMES_OUT, rm.REG_OVERFLOW_DROPS, rm.REG_FLUSH_REQUESTS):
+        commands.read_reg(address, not_before=6250)
     return case
 
 
@@ -925,6 +1134,14 @@ def control_probes(case, start):
         case.frame(number % rm.PORTS, mac, 64, not_before=cycle + 450)
     for number, mac in enumerate(keys):
         case.frame(number % rm.PORTS, mac, 64, not_before=cycle + 600)
+
+    # Invalidate the key of entry 10 under its flush, ahead of the commands queued for later, so that the
+    # entry is re-armed with the next generation
+    ordering = case.model.ordering
+    case.at(cycle + 700, lambda line: commands.invalidate_learp(ordering.entries[10].key, way=2, first=True))
+    watch = ReleaseWatch(case)
+    case.expectations.append(("re-armed releases of entry 10", lambda: sum(1 for release in watch.releases
+                                                                           if release.entry == 10 and release.rearm)))
 
     def answer_kept(cycle):
         for number, (entry, generation) in enumerate(sorted(kept.values())):
@@ -1012,6 +1229,9 @@ def case_control():
     commands.read_reg(rm.REG_HELD_STATUS, not_before=2150)
     case.at(2250, lambda cycle: responder.answer(cycle, r6))
     case.at(2250, lambda cycle: responder.rule(r6, 12))
+    parking = ReleaseWatch(case)
+    case.expectations.append(("releases by response of the entry that an install waited for (R6)",
+                              lambda: parking.count([r6], "by_response")))
     case.frame(3, r6, 64, not_before=2400)
     commands.read_reg(rm.REG_STATUS, not_before=2600)
 
@@ -1051,6 +1271,9 @@ def case_control():
     case.at(3420, lambda cycle: responder.rule(k8, 2))
     commands.invalidate_shortcut(k8, not_before=3450)
     case.frame(3, m8, 1518, destination=k8, not_before=3456)
+    watch = ReleaseWatch(case)
+    case.expectations.append(("releases of the fallback entry before its 1518-byte frame is complete (R8)",
+                              lambda: watch.count([k8], "incomplete")))
 
     # Fill all 24 flush entries with switches left unanswered, so that the 25th switch stalls the decision
     # stage until one entry is released
@@ -1078,7 +1301,7 @@ def case_control():
 
 
 def case_reset():
-    case = Case("reset", 3700, seed=81)
+    case = Case("reset", 6400, seed=81)
     configure(case)
     commands = case.commands
     host = case.host
@@ -1117,7 +1340,116 @@ def case_reset():
     case.at(second + 10, after_second)
     case.at(3250, lambda cycle: [commands.read_reg(address) for address in
                                  (rm.REG_FRAMES_IN, rm.REG_FRAMES_IN + 8, rm.REG_FRAMES_OUT, rm.REG_STATUS)])
+
+    # Reset for the minimum length in mid-traffic, and again during the table clear that follows
+    third = 3400
+    fourth = third + 4 + 300
+
+    def offer_everywhere(cycle, length=64):
+        for port in range(rm.PORTS):
+            case.frame(port, station(0x127 + port), length, not_before=cycle)
+        commands.read_reg(rm.REG_STATUS, not_before=cycle)
+    case.at(third - 20, lambda cycle: offer_everywhere(cycle, 200))
+    case.reset_low |= set(range(third, third + 4))
+    case.at(third + 4, offer_everywhere)
+    case.reset_low |= set(range(fourth, fourth + 4))
+    case.at(fourth + 4, offer_everywhere)
+    busy_reset(case, fourth + 4 + CLEAR_LINES)
     return case
+
+
+# Reset for the minimum length while every part of the block is busy: frames held under a flush, an install
+# parked behind it, a flush request half sent on a stalled ctrl_out, a frame half sent on a stalled SAR
+# uplink and a frame half received. Then reset again in the cycle after the ports open, and show that
+# the same key switches and is released from a fresh start.
+def busy_reset(case, start):
+    commands = case.commands
+    host = case.host
+    key = station(0x1F1)
+    responder = Responder(host, 20)
+    responder.rule(key, None)
+    switch = start + 300
+    reset = switch + 90
+
+    # Hold the key's frames, park a second install and stall both outputs in the middle of their packets
+    def busy(cycle):
+        host.respond = responder
+        configure(case)
+        commands.install_learp(key, LEARP_VC_BASE + 2)
+        for number in range(4):
+            case.frame(0, key, 64, not_before=switch)
+        case.frame(1, station(0x1F2), 1000, not_before=switch)
+        case.frame(3, station(0x1F3), 1000, not_before=switch + 40)
+        commands.install_learp(key, LEARP_VC_BASE + 3, not_before=switch + 20)
+    case.at(start, busy)
+    host.out_ready = lambda cycle: 0 if switch + 22 <= cycle < reset else 1
+    case.sar_ready = lambda cycle, uplink: 0 if uplink == 1 and switch + 30 <= cycle < reset else 1
+    watch = ResetWatch(case, reset)
+    case.reset_low |= set(range(reset, reset + 4))
+    case.at(reset + 4, lambda cycle: [case.frame(0, key, 64, not_before=cycle),
+                                      commands.read_reg(rm.REG_STATUS, not_before=cycle)])
+
+    # Reset again one cycle after the ports open, when the first word and packet word have just been taken
+    opened = reset + 4 + CLEAR_LINES
+    case.reset_low |= set(range(opened + 1, opened + 5))
+
+    def after(cycle):
+        responder.rule(key, 20)
+        commands.read_reg(rm.REG_STATUS, not_before=cycle)
+        configure(case)
+        commands.install_learp(key, LEARP_VC_BASE + 2, not_before=cycle)
+        for number in range(3):
+            case.frame(0, key, 64, not_before=cycle + CLEAR_LINES + 300)
+        for address in (rm.REG_FLUSH_REQUESTS, rm.REG_OVERFLOW_DROPS, rm.REG_HELD_STATUS, rm.REG_STATUS,
+                        rm.REG_FRAMES_IN, rm.REG_FRAMES_OUT + 8):
+            commands.read_reg(address, not_before=cycle + CLEAR_LINES + 500)
+    case.at(opened + 5, after)
+    for description, name in (("frames held at the busy reset", "held"), ("installs parked", "parked"),
+                              ("ctrl_out packets cut", "packet"), ("SAR frames cut", "sar_frame"),
+                              ("MAC frames cut", "mac_frame")):
+        case.expectations.append((description, lambda name=name: getattr(watch, name)))
+    taken = TakenWatch(case, opened)
+    case.expectations.append(("MAC words taken in the cycle before the last reset", lambda: taken.words))
+    case.expectations.append(("ctrl_in words taken then", lambda: taken.packet_words))
+
+
+# Count the MAC and ctrl_in words that transfer in one line
+class TakenWatch:
+    def __init__(self, case, cycle):
+        self.case = case
+        self.words = self.packet_words = 0
+        case.at(cycle, self.before)
+        case.at(cycle + 1, self.after)
+
+    def state(self):
+        sources = self.case.sources
+        return ([(len(source.sent), source.index if source.words is not None else -1) for source in sources],
+                self.case.host.index if self.case.host.words is not None else -1)
+
+    def before(self, cycle):
+        self.start = self.state()
+
+    def after(self, cycle):
+        sources, packet = self.state()
+        self.words = sum(1 for first, last in zip(self.start[0], sources) if first != last)
+        self.packet_words = int(packet != self.start[1])
+
+
+# Note what the model holds in the cycle before a reset
+class ResetWatch:
+    def __init__(self, case, cycle):
+        self.case = case
+        self.held = self.parked = self.packet = self.sar_frame = self.mac_frame = self.taken = 0
+        case.at(cycle - 1, self.before)
+
+    def before(self, cycle):
+        model = self.case.model
+        self.held = sum(len(entry.descriptors) for entry in model.ordering.entries)
+        self.parked = int(model.control.parked_token() is not None)
+        self.packet = int(bool(self.case.host.collect))
+        self.sar_frame = sum(1 for frame in self.case.open_outputs if frame is not None)
+        self.mac_frame = sum(1 for source in self.case.sources if source.words is not None and source.index > 0)
+
 
 
 def case_errors():
@@ -1144,6 +1476,16 @@ def case_errors():
     case.sources[3].add(open_frame[:-1], cut, 1000)
     case.sources[3].add(next_frame, next_frame.sent, 1000)
     case.frame(3, station(0x17), 64, not_before=1050)
+
+    # Cut a frame on each other port the same way, one after exactly four words
+    for port, words in ((0, 4), (1, 2), (2, 6)):
+        open_frame = case.frame_words_only(port, station(0x30 + port), 64)
+        cut = open_frame.sent
+        cut.data = cut.data[:8 * words]
+        following = case.frame_words_only(port, station(0x34 + port), 64)
+        following.sent.error = 0
+        case.sources[port].add(open_frame[:words], cut, 1200)
+        case.sources[port].add(following, following.sent, 1200)
 
     # Words without sop outside a frame, with one eop among them
     stray = frame_words(ethernet_frame(0xFFFE, station(0x18), 0x020000000001, 64))[1:]
@@ -1177,6 +1519,65 @@ def case_errors():
     for address in (rm.REG_ERROR_FRAMES, rm.REG_STALE_RESPONSES, rm.REG_FLUSH_TIMEOUTS, rm.REG_FRAMES_IN,
                     rm.REG_FRAMES_IN + 12, rm.REG_OVERFLOW_DROPS):
         commands.read_reg(address, not_before=3200)
+    return case
+
+
+# Count the frames that start on a header processor which already has two requests awaiting decisions
+class AwaitingWatch:
+    def __init__(self, case):
+        self.frames = 0
+        for processor in case.model.header_processors:
+            processor.step = self.wrap(processor)
+
+    def wrap(self, processor):
+        step = processor.step
+
+        def observe(s):
+            word = s.crossbar[processor.index]
+            if word is not None and word.sop and len(processor.awaiting) >= rm.REQUESTS_AWAITING:
+                self.frames += 1
+            step(s)
+        return observe
+
+
+def case_order():
+    case = Case("order", 2300, seed=38)
+    generator = case.random
+
+    # Put the BUS of ports 0 and 2 on a slow uplink 0, and give a runt its own LE-ARP entry on uplink 1
+    configure(case, bus_uplinks=(0, 2, 0, 3))
+    commands = case.commands
+    case.host.respond = lambda cycle, entry, generation, words: 10
+    commands.write_vc(30, 0, 77, 0, 1, 0x77)
+    switched = [station(0x2C0 + number) for number in range(generator.randrange(13, 22))]
+    for number, mac in enumerate(switched):
+        commands.install_learp(mac, LEARP_VC_BASE + (0, 2, 3)[number % 3], not_before=900)
+    runt = station(0x2BF)
+    commands.install_learp(runt, 30, not_before=900)
+
+    # Stall uplink 1 behind the runt, and run uplink 0 at random below full rate
+    start = 1500
+    stall_end = start + generator.randrange(100, 400)
+    slow = generator.randrange(20, 70)
+    slow_ready = random_ready(38 * 7 + 1, slow)
+    uplinks = [lambda cycle: slow_ready(cycle) if cycle >= start - 50 else 1, window_low(start, stall_end),
+               always_high, always_high]
+    case.sar_ready = pattern(uplinks)
+    case.frame(3, runt, 64, not_before=1300)
+    case.frame(3, runt, 16, not_before=start + 2)
+
+    # Send short frames from every port to two stations while the switches' markers fill uplink 1's order
+    # FIFO, so that the decisions stall and some processors take a third frame behind two awaiting requests
+    line = start + generator.randrange(-40, 20)
+    for port in range(rm.PORTS):
+        for number in range(generator.randrange(6, 20)):
+            case.frame(port, station(0x500 + generator.randrange(2)), generator.choice((40, 40, 40, 64)),
+                       not_before=line + generator.randrange(0, 60), gap=generator.choice((0, 0, 2, 5)))
+    line = start + 15 + generator.randrange(0, 30)
+    for mac in switched:
+        case.frame(generator.randrange(rm.PORTS), mac, 40, not_before=line + generator.randrange(0, 30))
+    watch = AwaitingWatch(case)
+    case.expectations.append(("frames started behind two awaiting requests", lambda: watch.frames))
     return case
 
 
@@ -1258,6 +1659,7 @@ CASES = {
     "errors": case_errors,
     "random_seed1": lambda: case_random(1),
     "random_seed2": lambda: case_random(2),
+    "order": case_order,
 }
 
 
@@ -1300,6 +1702,10 @@ def write_all(names, folder):
         report = getattr(case, "report", None)
         if report is not None:
             report(case)
+        for description, met in case.expectations:
+            count = met()
+            print("case %s: %s %d" % (name, description, count), flush=True)
+            assert count > 0, "%s: the stimulus no longer reaches: %s" % (name, description)
         print("case %s: %d frames in, %d frames out" % (name, len(case.sent), len(case.delivered)), flush=True)
         for later, earlier in case.order_misses:
             first, second = case.sent[earlier], case.sent[later]
