@@ -11,6 +11,7 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr
 PICTURE := openroad
 STREAM := klayout
+EQUIVALENCE := eqcheck
 
 STAGE := python3 tools/stage.py --build $(FLOW_BUILD) --variables FLOW_THREADS
 FLOW_ENVIRONMENT := env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
@@ -20,6 +21,7 @@ NETLIST := $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
 export FLOW_THREADS
 
 .PHONY: synth floorplan place cts route final gds picture route-check check-floorplan check-floorplan-test flow-clean
+.PHONY: equivalence equivalence-test
 
 # Synthesis
 synth:
@@ -83,6 +85,17 @@ gds: final
 # Router violations, unrouted nets and unlisted setup misses of the final layout
 route-check: final
 	python3 scripts/check_route.py --reports $(FLOW_BUILD)/reports --pending signoff/pending --design $(FLOW_DESIGN)
+
+# Final netlist against the RTL, in functional mode with the scan outputs left out
+EQUIVALENCE_ARGUMENTS = --checker $(EQUIVALENCE) --synthesis $(SYNTHESIS) --build $(FLOW_BUILD) \
+  --netlist $(FLOW_BUILD)/final/$(FLOW_DESIGN).v --remove-port scan_out --threads $(FLOW_THREADS)
+
+equivalence: final
+	python3 tools/equivalence.py $(EQUIVALENCE_ARGUMENTS) --stages $(FLOW_BUILD)/synth/stages --budget 900 $(RTL_SOURCES)
+
+# Check that the equivalence check fails on a netlist with one inverted output
+equivalence-test: final
+	python3 tools/equivalence.py --test $(EQUIVALENCE_ARGUMENTS) --budget 600 $(RTL_SOURCES)
 
 # Layout picture of the placement
 picture: place
