@@ -39,7 +39,8 @@ check-held-counts: synth
 	python3 scripts/check_held_counts.py --test $(NETLIST)
 
 # Continuous integration
-ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check
+ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check \
+  equivalence equivalence-test
 
 clean:
 	rm -rf build/*

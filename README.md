@@ -30,6 +30,7 @@ routing exist at full size and route with no router violation. Setup meets after
 | Size | about 100,000 cells | 110,576 synthesized cells at four header processors | r10, 06fee7f |
 | Outline | 1.6:1 at 62% starting utilization | core 2,902.6 x 1,814.4 um, 62.0%; 74% after routing | r10, 06fee7f |
 | Insertion delay, skew | at most 3.0 ns, 0.6 ns | up to 2.40 ns at the slow corner (layout tool); sign-off's clock check passed on r06's layout | r10; r08 |
+| Equivalence | final netlist equal to the RTL | proved in functional mode, scan outputs left out (equivalence checker, 57 s) | r10, 06fee7f |
 | Router DRC, antennas | none | 0 violations, 0 antenna violations | r10, 06fee7f |
 | Static IR drop | at most 3% per rail | not measured; the grid now has Metal1 rails, Metal5 and TopMetal1 straps | |
 | Bench | every run passes | 11 of 11 runs pass | r05, cdbe0a0 |
@@ -50,8 +51,10 @@ command on lock, design, bench and mutants, synthesizes the full design and chec
 held-count flip-flops survive, places it, holds the placement to the floorplan and scan targets
 (and shows both checks failing on a damaged input), runs the sign-off command's early check of the
 constraints, then builds the clock tree, routes and extracts, and fails on a router violation, an
-unrouted net or a setup miss that `signoff/pending` does not list. It takes about 15 minutes at 8
-threads. `.ci/run` installs what it needs and calls it.
+unrouted net or a setup miss that `signoff/pending` does not list. Last, it proves the final netlist
+equal to the RTL with the equivalence checker and shows that check failing on a netlist with one
+inverted output. The flow takes about 15 minutes at 8 threads, and the two equivalence steps took
+about 4 minutes more on r10's netlist at 4 threads. `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
@@ -62,6 +65,7 @@ Other targets:
 | `make cases` | writes the bench cases again from the reference model |
 | `make model` | the two Murphi models of the flush protocol (needs the Debian package rumur; not in CI) |
 | `make function`, `make early` | the sign-off command on lock, design, bench and mutants, and its early check |
+| `make equivalence`, `equivalence-test` | the final netlist proved equal to the RTL in functional mode, and the same check on a netlist with one inverted output, which must fail |
 
 `build/` is a scratch folder; make it a link to a folder under `/var/cache` on your machine.
 
