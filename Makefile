@@ -61,7 +61,8 @@ own-checks: scan-shift known-outputs-rtl known-outputs-netlist clock-report chec
 own-checks-test: scan-shift-test known-outputs-test clock-report-test check-floorplan-routed-test
 
 # Continuous integration
-ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check
+ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check \
+  equivalence equivalence-test
 
 clean:
 	rm -rf build/*
