@@ -252,8 +252,8 @@ class FrameDispatcher:
                 self.port_busy[port] = False
 
         free_before = [self.free(h) for h in range(count)]
-        candidate = [free_before[h] and self.credit[h] != 0 and not (started and started[0] == h)
-                     for h in range(count)]
+        candidate = [free_before[h] and self.credit[h] != 0 and not s.request_busy[h]
+                     and not (started and started[0] == h) for h in range(count)]
         oldest = None
         for h in range(count):
             if candidate[h] and (oldest is None or self.older(h, oldest)):
@@ -379,6 +379,7 @@ class HeaderProcessor:
         self.consumed = 0
         self.credit_return = 0
         self.frame_done = 0
+        self.request_busy = False
 
     def ring_consumed(self):
         return self.consumed + sum(frame.words_used() for frame in self.frames)
@@ -449,6 +450,12 @@ class HeaderProcessor:
                 self.open_frame = None
 
         self.credit_return = self.ring_consumed() - consumed_before
+
+        # Refuse new frames until a new frame could be requested at its word 4
+        # A frame behind an unrequested frame, or behind two awaiting decisions, would request after a later
+        # frame of its port on another processor had, and the lookup queue would serve that one first.
+        self.request_busy = (any(not frame.request_made for frame in self.frames)
+                             or len(self.awaiting) == REQUESTS_AWAITING)
 
     def advance_output(self):
         if not self.frames:
@@ -1790,6 +1797,7 @@ class ShortcutEngine:
                          for entry in ordering.entries]
         s.credit_return = [hp.credit_return for hp in self.header_processors]
         s.frame_done = [hp.frame_done for hp in self.header_processors]
+        s.request_busy = [hp.request_busy for hp in self.header_processors]
         s.output_plan = control.plan_output(s)
         plan = s.output_plan
         s.flush_request_taken = plan.entry if (plan.taken and plan.source == SOURCE_REQUEST) else None

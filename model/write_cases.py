@@ -1522,22 +1522,27 @@ def case_errors():
     return case
 
 
-# Count the frames that start on a header processor which already has two requests awaiting decisions
-class AwaitingWatch:
+# Count the cycles in which a frame waits to start while a free processor is passed over as busy
+# A processor with two requests awaiting decisions, or with an unrequested frame, would request a new frame late.
+class BusyWatch:
     def __init__(self, case):
-        self.frames = 0
-        for processor in case.model.header_processors:
-            processor.step = self.wrap(processor)
+        self.awaiting = 0
+        self.unrequested = 0
+        dispatcher = case.model.dispatcher
+        processors = case.model.header_processors
+        route = dispatcher.route
 
-    def wrap(self, processor):
-        step = processor.step
-
-        def observe(s):
-            word = s.crossbar[processor.index]
-            if word is not None and word.sop and len(processor.awaiting) >= rm.REQUESTS_AWAITING:
-                self.frames += 1
-            step(s)
-        return observe
+        def observe(s, heads):
+            if any(head is not None and head.sop for head in heads):
+                for h, processor in enumerate(processors):
+                    if not dispatcher.free(h) or dispatcher.credit[h] == 0 or not s.request_busy[h]:
+                        continue
+                    if len(processor.awaiting) >= rm.REQUESTS_AWAITING:
+                        self.awaiting += 1
+                    elif not all(frame.request_made for frame in processor.frames):
+                        self.unrequested += 1
+            route(s, heads)
+        dispatcher.route = observe
 
 
 def case_order():
@@ -1567,7 +1572,7 @@ def case_order():
     case.frame(3, runt, 16, not_before=start + 2)
 
     # Send short frames from every port to two stations while the switches' markers fill uplink 1's order
-    # FIFO, so that the decisions stall and some processors take a third frame behind two awaiting requests
+    # FIFO, so that the decisions stall while processors wait for two decisions and frames wait to start
     line = start + generator.randrange(-40, 20)
     for port in range(rm.PORTS):
         for number in range(generator.randrange(6, 20)):
@@ -1576,8 +1581,11 @@ def case_order():
     line = start + 15 + generator.randrange(0, 30)
     for mac in switched:
         case.frame(generator.randrange(rm.PORTS), mac, 40, not_before=line + generator.randrange(0, 30))
-    watch = AwaitingWatch(case)
-    case.expectations.append(("frames started behind two awaiting requests", lambda: watch.frames))
+    watch = BusyWatch(case)
+    case.expectations.append(("cycles a free processor with two awaiting requests was passed over",
+                              lambda: watch.awaiting))
+    case.expectations.append(("cycles a free processor with an unrequested frame was passed over",
+                              lambda: watch.unrequested))
     return case
 
 

@@ -27,7 +27,8 @@ module frame_dispatcher #(
 
   // Ring space and frame completion from the header processors
   input  logic [PROCESSORS-1:0][1:0]    credit_return,
-  input  logic [PROCESSORS-1:0]         frame_done
+  input  logic [PROCESSORS-1:0]         frame_done,
+  input  logic [PROCESSORS-1:0]         request_busy
 );
 
   localparam int RING_WORDS = 16;
@@ -191,10 +192,11 @@ module frame_dispatcher #(
 
   // Offer the processor that has waited longest
   // The offer is registered from this cycle's free set, so a processor is offered from the second
-  // cycle after it becomes free. The processor granted now is left out of the next offer.
+  // cycle after it becomes free. The processor granted now is left out of the next offer, and so is
+  // one whose lookup requests are busy.
   always_comb begin
     for (int processor = 0; processor < PROCESSORS; processor++) begin
-      candidate[processor] = free[processor] & credit_available[processor] & ~started[processor];
+      candidate[processor] = free[processor] & credit_available[processor] & ~request_busy[processor] & ~started[processor];
     end
     for (int processor = 0; processor < PROCESSORS; processor++) begin
       oldest[processor] = candidate[processor];

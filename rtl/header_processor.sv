@@ -20,6 +20,7 @@ module header_processor
   input  logic            word_expected,
   output logic [1:0]      credit_return,
   output logic            frame_done,
+  output logic            request_busy,
 
   // Lookup and decision
   output logic            lookup_request_valid,
@@ -118,6 +119,7 @@ module header_processor
   logic [1:0]  awaiting;
   logic [1:0]  awaiting_next;
   logic [1:0]  request_slot_next;
+  logic        unrequested_next;
 
   // Output
   logic [1:0]  output_stage;
@@ -313,6 +315,11 @@ module header_processor
     end
   end
 
+  // Refuse new frames until a new frame could be requested at its word 4
+  // A frame taken behind an unrequested frame or two undecided ones would request late, after a later
+  // frame of its port on another processor, and the lookup queue would serve that one first.
+  assign unrequested_next = |(slot_occupied_next & ~slot_requested_next);
+
   always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       slot_occupied <= 3'd0;
@@ -324,6 +331,7 @@ module header_processor
       decision_slot <= 2'd0;
       awaiting <= 2'd0;
       lookup_request_valid <= 1'b0;
+      request_busy <= 1'b0;
     end else begin
       slot_occupied <= slot_occupied_next;
       slot_parsed <= slot_parsed_next;
@@ -333,6 +341,7 @@ module header_processor
       request_slot <= request_slot_next;
       awaiting <= awaiting_next;
       lookup_request_valid <= slot_started[request_slot_next] & slot_parsed_next[request_slot_next] & ~slot_requested_next[request_slot_next] & (awaiting_next != 2'd2);
+      request_busy <= (word_valid & word_start) | unrequested_next | (awaiting_next == 2'd2);
       if (decision_hit) begin
         decision_slot <= next_slot(decision_slot);
       end

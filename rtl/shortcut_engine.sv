@@ -113,6 +113,7 @@ module shortcut_engine #(
   logic [PROCESSORS-1:0]              word_expected;
   logic [PROCESSORS-1:0][1:0]         credit_return;
   logic [PROCESSORS-1:0]              frame_done;
+  logic [PROCESSORS-1:0]              request_busy;
 
   // Header processor output registers
   logic [PROCESSORS-1:0][63:0]        processor_data;
@@ -190,7 +191,8 @@ module shortcut_engine #(
     .word_port(word_port),
     .word_expected(word_expected),
     .credit_return(credit_return),
-    .frame_done(frame_done)
+    .frame_done(frame_done),
+    .request_busy(request_busy)
   );
 
   // Header processors
@@ -218,6 +220,7 @@ module shortcut_engine #(
       .word_expected(word_expected[processor]),
       .credit_return(credit_return[processor]),
       .frame_done(frame_done[processor]),
+      .request_busy(request_busy[processor]),
       .lookup_request_valid(lookup_request_valid[processor]),
       .lookup_request(lookup_request[processor]),
       .lookup_request_ready(lookup_request_ready[processor]),
