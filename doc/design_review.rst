@@ -6,7 +6,7 @@ taken no part in it. The first review found faults R1 to R11 in ordinary operati
 errors, and in the budgets. The second review, made after the first fixes, found S1 to S6 in the
 flush protocol and the stream handshakes. The protocol models then found P1 to P4 before the
 ordering controller's RTL was written, and the first run of the RTL against the reference model and
-the testbench found I1 to I3. Every fault below is fixed in the Shortcut engine specification and the
+the testbench found I1 to I3. The testbench's order case later found I4. Every fault below is fixed in the Shortcut engine specification and the
 Shortcut engine interface. The last column names the bench run (``test=``), Murphi model or flow run
 that covers the fault. A test or run that does not exist yet is marked planned.
 
@@ -35,6 +35,7 @@ that covers the fault. A test or run that does not exist yet is marked planned.
    "P2", "K was on its resolved shortcut and M was switching. The host installed K again, which set path-new, so the next frame to K joined M's queue and left before the previous frame to K.", "high", "An install over a resolved shortcut of the same destination sets a new replaced bit, and the switch clears it with path-new. A frame on a replaced shortcut does not match MAC-key entries.", "``model/flush_pipeline.m`` with the rule turned off, ``test=flush`` with a settled shortcut installed again while its DMAC switches"
    "P3", "M's LE-ARP entry was invalidated, and its fallback entry waited with the VC pending. A frame to K on a new shortcut joined M's entry by its DMAC and filled the VC with K's shortcut, so the next frame to M left on that shortcut.", "high", "A frame on a shortcut does not match a MAC-key entry whose VC is pending.", "``model/flush_pipeline.m`` with the rule turned off, ``test=control`` with a frame on a new shortcut while its DMAC's fallback entry waits for its VC"
    "P4", "An old-path frame waited on a stalled uplink while a new switch's marker on another uplink had passed. A timeout counted from the allocation released the held frame before the request had even left, and it overtook the waiting frame.", "high", "The timeout counts ticks from the second cycle after the request's last word transfers on ``ctrl_out``, and a re-armed entry counts again from its new request.", "``model/flush_messages.m`` with the rule turned off, ``test=flush`` with a request held back across a tick and responses around the tick"
-   "I1", "After the decision stage stalled, a lower-numbered header processor's newer request went into the lookup queue ahead of an older request of another processor, so two frames from one port left out of order.", "high", "The lookup queue takes requests in the order in which they became valid, lower processor first only within one cycle.", "``test=backpressure`` with the decisions stalled behind a full order FIFO, order check per port and destination in every run. ``test=order`` still fails on a related order miss (open)"
+   "I1", "After the decision stage stalled, a lower-numbered header processor's newer request went into the lookup queue ahead of an older request of another processor, so two frames from one port left out of order.", "high", "The lookup queue takes requests in the order in which they became valid, lower processor first only within one cycle.", "``test=backpressure`` with the decisions stalled behind a full order FIFO, order check per port and destination in every run, and ``test=order`` for the related I4"
    "I2", "The SAR output register loaded only while ``sar_ready`` was high, so a SAR that waits for ``sar_valid`` before it raises ready, as the handshake allows, never received a word.", "high", "The SAR output register loads when ``sar_ready`` is high or ``sar_valid`` is low, as the ``ctrl_out`` register already did, so valid never waits for ready.", "``test=backpressure`` with ``sar_ready`` and ``ctrl_out_ready`` low while words wait"
    "I3", "A frame whose last input word held 7 or 8 bytes grew by one output word, and the word before that new eop word carried a nonzero ``sar_empty``.", "low", "``sar_empty`` is 0 on every word but the eop word.", "Every bench run, which compares ``sar_empty`` on every word, ``test=smoke`` and ``test=random``"
+   "I4", "The decisions stalled while a header processor had two requests awaiting decisions. It took frame 56 from port 3 anyway and could not request it, while frame 57 of the same port and DMAC, on another processor, was requested first. Frame 57 left uplink 3 first, at cycle 1872 of the order case. With 8 processors the backpressure case lost order the same way at cycle 3591.", "high", "A processor reports its requests busy while it holds a frame whose request has not been accepted or waits for two decisions, and the dispatcher offers no frame to a busy processor. Every frame is then requested in the cycle after its word 4, so a port's requests become valid in its frame order. ``test=workload`` still gives 442 frames per 1000 cycles and ``test=latency`` 16 cycles.", "``test=order``, which stalls the decisions while short frames from every port reach processors that wait for decisions, ``test=backpressure`` with ``tb/run.sh --processors 8``, and the order check in every run"

@@ -85,13 +85,17 @@ MAC input
 
 Each port p carries one frame at a time. The block reads ``mac_error`` and ``mac_empty`` only on the
 eop word and ignores the unused bytes of that word. ``mac_ready`` may fall at any word, also inside
-a frame, when no header processor is free or the frame's processor is full. It stays low from reset
-until the tables are cleared.
+a frame, when no header processor can take a new frame or the frame's processor is full. It stays
+low from reset until the tables are cleared.
 
 Each port has an input buffer of 2 words. The block starts at most one new frame a cycle. When
 frames wait to start on several ports, the ports take turns round-robin, beginning with the port
-after the one that started a frame last, and with port 0 after reset. A new frame goes to the free
-header processor that has been free longest, the lower-numbered one on a tie.
+after the one that started a frame last, and with port 0 after reset. A header processor is free
+when it receives no frame and holds fewer than three. It takes a new frame only while, in addition,
+the lookup requests of all its frames have been accepted and it waits for at most one decision. A
+new frame goes to the processor that has been free longest among those that can take it, the
+lower-numbered one on a tie. A frame start therefore also waits, and ``mac_ready`` can fall, while
+decisions are stalled behind a full order queue.
 
 A frame shorter than 60 bytes (a runt) is looked up and forwarded like any other. Two framing faults
 are handled as follows.
@@ -675,7 +679,8 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Lookup requests from two header processors
      - Requests are served in the order in which they were made, also after the decision stage has
        stalled. Two requests made in one cycle go lower processor first. A waiting table write goes
-       ahead of them.
+       ahead of them. A processor takes a frame only when it can request it at its word 4, so the
+       frames of one port are requested, and decided, in their order.
    * - Frames starting on two MAC ports in one cycle
      - One starts in this cycle and the other in a later one. The ports take turns round-robin.
    * - Replies and requests ready together on ``ctrl_out``

@@ -102,11 +102,13 @@ allocation), and a token at most one. The write slots therefore keep up with the
 Header processor count
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A header processor is free for a new frame when it is not receiving one and fewer than three of its
-frames are in flight. It becomes free in the cycle after its frame's last word crosses, and the
-dispatcher's offer is registered, so it can start the next frame in the second cycle after that last
-word. For a minimum frame of 8 words a processor therefore takes a new frame every 9 cycles, while
-an older frame waits for its decision and another drains. N processors take N / 9 frames a cycle,
+A header processor is free for a new frame when it is not receiving one, fewer than three of its
+frames are in flight, and its lookup requests are not busy (see `Lookup queue`_). It becomes free in
+the cycle after its frame's last word crosses, and the dispatcher's offer is registered, so it can
+start the next frame in the second cycle after that last word. A frame of 7 words or more has its
+request accepted by then when the lookup queue has room, so the busy rule costs it no cycle. For a
+minimum frame of 8 words a processor therefore takes a new frame every 9 cycles, while an older
+frame waits for its decision and another drains. N processors take N / 9 frames a cycle,
 and the lookup engine takes at most 0.5.
 
 ==========  ==========================  ==============  =========  ============================
@@ -284,10 +286,29 @@ Lookup queue
 A header processor makes its request in the cycle after word 4 reaches its input register, and it
 may have at most 2 requests waiting for decisions. The lookup queue holds 2 entries and accepts one
 a cycle. A waiting token goes first. Requests go in the order in which they became valid, lower
-processor first when two became valid in one cycle, so a port's frames keep their order also after
-the decision stage has stalled. The head of the queue is read in the first even cycle in which the
-compare stage will be free. Between its read and its decision an entry holds the compare stage and
-then the decision stage, so at most two entries are past the read.
+processor first when two became valid in one cycle. The head of the queue is read in the first even
+cycle in which the compare stage will be free. Between its read and its decision an entry holds the
+compare stage and then the decision stage, so at most two entries are past the read.
+
+A processor has one request output, and it requests its frames in their order. A frame that it took
+while an earlier frame's request still waited for the queue, or while two requests waited for
+decisions, would therefore request late, and a later frame of the same port on another processor
+could request first and be served first. To avoid this, the processor reports its requests as busy
+(``request_busy``, from a register) while it holds a frame whose request has not been accepted,
+while 2 requests wait for decisions, and in the cycle after a frame starts on it. The dispatcher
+offers no frame to a busy processor.
+
+A port's frames then reach the decision stage in their order, whatever stalls. The dispatcher starts
+a port's frames one after another, so each frame's word 4 (or its eop word, in a frame shorter than
+five words) reaches its processor after that of the frame before. A processor is not busy when it
+takes a frame, so each of its older frames has been requested and at most one waits for a decision.
+Until the new frame's word 4 arrives the processor receives no other frame, and its older requests
+stay accepted while decisions can only arrive, so that still holds then. The frame's request is
+therefore valid in the cycle after its word 4, and the requests of one port become valid in strictly
+increasing cycles. The queue takes them in that order, and the decisions follow the queue. A stall
+of the decision stage, the queue or a SAR port only delays requests that are already valid, and they
+keep their order. A frame shorter than 7 words, or one whose request waits for the queue, delays its
+processor's next frame until the request is accepted.
 
 Flush table
 ~~~~~~~~~~~
@@ -806,18 +827,18 @@ Verification
 The reference model in ``model/`` is cycle-exact at the ports and writes the cases in
 ``tests/cases/``. The testbench is self-checking, compares every port in every cycle, and keeps its
 own scoreboard of order per MAC port and destination. Its runs are smoke, workload, latency, flush,
-overflow, backpressure, control, reset, errors, two random seeds, and the reset case again from
-random flip-flop and memory contents, all with the default of 4 header processors. The workload run
-prints ``FIGURE frames_per_kcycle``, which must be at least 383, and 444 is expected. The latency
-run prints the worst uncontended ``FIGURE latency_cycles``, which must be at most 16, and 16 is
+overflow, backpressure, control, reset, errors, two random seeds, the reset case again from random
+flip-flop and memory contents, and order, all with the default of 4 header processors. The order run
+stalls the decisions while short frames from every port reach processors that already wait for
+decisions, which the busy rule of `Lookup queue`_ holds back. The workload run prints
+``FIGURE frames_per_kcycle``, which must be at least 383, and 444 is expected. The latency run
+prints the worst uncontended ``FIGURE latency_cycles``, which must be at most 16, and 16 is
 expected. Every run checks that the input ports stay closed from the reset until block cycle 513
 and open together then.
 
 The runs at 8 header processors need a separate build of the testbench, because the sign-off bench
 does not override parameters. ``tb/run.sh --processors 8`` builds it and replays each case's words
-and packets against the design's own ready signals, checked by the bench's scoreboard alone. A
-further case, order, shows an order miss after a decision stall that the design still has. The
-run script runs it after sign-off's runs, and it fails until the design is fixed.
+and packets against the design's own ready signals, checked by the bench's scoreboard alone.
 
 Two Murphi models check the flush protocol at two entries and two keys. The message model covers
 table writes, BUSY replies, parking, markers, requests, responses, generations, timeouts, fallback
