@@ -56,11 +56,11 @@
       "+test=overflow",
       "+test=backpressure",
       "+test=control",
-      "+test=reset",
       "+test=errors",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=order"
     ]
   },
   "spec": "doc/plan.rst",

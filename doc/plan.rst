@@ -834,7 +834,8 @@ decisions, which the busy rule of `Lookup queue`_ holds back. The workload run p
 ``FIGURE frames_per_kcycle``, which must be at least 383, and 444 is expected. The latency run
 prints the worst uncontended ``FIGURE latency_cycles``, which must be at most 16, and 16 is
 expected. Every run checks that the input ports stay closed from the reset until block cycle 513
-and open together then.
+and open together then. The sign-off command takes at most twelve runs, so its list leaves out the
+reset run from zeros, whose stimulus and expected outputs the run from random contents repeats.
 
 The runs at 8 header processors need a separate build of the testbench, because the sign-off bench
 does not override parameters. ``tb/run.sh --processors 8`` builds it and replays each case's words

@@ -23,8 +23,7 @@ if [ "${1:-}" = "--processors" ]; then
 fi
 
 # Runs of the bench, or those named on the command line
-# The second reset run starts from random flip-flop and memory contents instead of zeros. The order run
-# fails on the design's known order miss, listed in signoff/pending, and is not one of sign-off's runs.
+# The second reset run starts from random flip-flop and memory contents instead of zeros.
 runs=("+test=smoke" "+test=workload" "+test=latency" "+test=flush" "+test=overflow" "+test=backpressure"
       "+test=control" "+test=reset" "+test=errors" "+test=random +seed=1" "+test=random +seed=2"
       "+test=reset +verilator+rand+reset+2 +verilator+seed+5" "+test=order")
