@@ -31,9 +31,8 @@ foreach macro [$block getInsts] {
     }
 
     # Put a buffer in front of the pin on the earlier net
-    set name "sram_clock_$moved"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set tap [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$moved"]
+    set tap [odb::dbNet_create $block "sram_clock_$moved"]
     $iterm disconnect
     $iterm connect $tap
     [$buffer findITerm X] connect $tap
