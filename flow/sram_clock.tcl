@@ -8,7 +8,20 @@ set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set halo [expr {int($macro_halo * [$block getDbUnitsPerMicron])}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Count the loads of a net
+proc net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 set moved 0
+set lowered 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -22,13 +35,27 @@ foreach macro [$block getInsts] {
 
     # Climb the tree
     set net [$iterm getNet]
+    set path {}
     for {set level 0} {$level < $sram_clock_levels} {incr level} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
         break
       }
       set net [[[$driver getInst] findITerm A] getNet]
+      lappend path $net
     }
+
+    # Step back down to a net with room for one more load
+    # Taps of neighbouring SRAMs meet on the same upper nets, and the kit's fanout limit holds on clocks too.
+    while {[llength $path] > 1 && [net_loads [lindex $path end]] >= $clock_fanout_limit} {
+      set path [lrange $path 0 end-1]
+      incr lowered
+    }
+    if {[llength $path] == 0 || [net_loads [lindex $path end]] >= $clock_fanout_limit} {
+      puts "Clock: [$macro getName]/$pin keeps its leaf, with no buffer of the tree above it that has room"
+      continue
+    }
+    set net [lindex $path end]
 
     # Put a buffer in front of the pin on the earlier net
     set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$moved"]
@@ -44,4 +71,5 @@ foreach macro [$block getInsts] {
     incr moved
   }
 }
-puts "Clock: $moved SRAM clock pins tapped $sram_clock_levels levels up the tree through their own buffers"
+puts "Clock: $moved SRAM clock pins tapped up to $sram_clock_levels levels up the tree through their own buffers,\
+  $lowered steps lower for the fanout limit of $clock_fanout_limit"
