@@ -67,6 +67,7 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set sram_clock_levels 3
 set sram_clock_buffer sg13g2_buf_8
+set sram_clock_excluded {lookup.vc_table.*}
 set clock_fanout_limit 8
 set setup_margin 0.0
 set hold_margin 0.1

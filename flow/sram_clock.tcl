@@ -4,6 +4,7 @@
 # data pins need long hold. Each SRAM clock pin therefore gets a buffer of its own in front of the pin,
 # fed from a net the settings' number of levels further up the built tree, so that the SRAM is clocked
 # ahead of the flip-flops. The buffer keeps the long tap wire off the pin's slew.
+# The VC table stays on its leaf, because its read has time to spare and its address setup binds.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set halo [expr {int($macro_halo * [$block getDbUnitsPerMicron])}]
@@ -24,6 +25,16 @@ set moved 0
 set lowered 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set excluded 0
+  foreach pattern $sram_clock_excluded {
+    if {[string match $pattern [$macro getName]]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    puts "Clock: [$macro getName] stays on its leaf of the tree"
     continue
   }
   set box [$macro getBBox]
