@@ -20,13 +20,7 @@ source flow/ordering_region.tcl
 ordering_unfence
 
 # Free the test controls for repair
-# The functional constraints hold scan_en and scan_mode low. Freeing them here times the shift paths of
-# the chains in the same session, so that hold repair covers them too.
-proc free_test_controls {} {
-  global scan_enable_port
-  unset_case_analysis [get_ports $scan_enable_port]
-  unset_case_analysis [get_ports scan_mode]
-}
+source flow/test_controls.tcl
 free_test_controls
 
 # Build the tree
@@ -52,10 +46,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
-# Report the functional mode
-set_case_analysis 0 [get_ports $scan_enable_port]
-set_case_analysis 0 [get_ports scan_mode]
+# Report hold with the test controls free, which covers the shift mode
 estimate_parasitics -placement
+puts [format "Hold: worst slack %.3f ns with the test controls free" [worst_slack -min]]
+
+# Report the functional mode
+hold_test_controls
 report_clock_skew
 report_clock_latency
 report_wns
@@ -65,6 +61,7 @@ report_design_area
 report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $reports/cts_hold_ends.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/cts_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 
 # Report the plan's path groups
 set stage cts

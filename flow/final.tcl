@@ -20,6 +20,14 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final/$design.spef
 read_spef $build/final/$design.spef
 
+# Report hold with the test controls free, which covers the shift mode
+source flow/test_controls.tcl
+free_test_controls
+set test_hold [worst_slack -min]
+puts [format "Hold: worst slack %.3f ns with the test controls free" $test_hold]
+report_checks -path_delay min -group_path_count 20 -format end > $reports/final_test_hold_ends.rpt
+hold_test_controls
+
 # Report
 report_wns
 report_tns
@@ -47,6 +55,7 @@ set figures [open $reports/final_figures.rpt w]
 puts $figures [format "setup_wns_ns %.4f" [worst_slack -max]]
 puts $figures [format "setup_tns_ns %.4f" [total_negative_slack -max]]
 puts $figures [format "hold_wns_ns %.4f" [worst_slack -min]]
+puts $figures [format "test_hold_wns_ns %.4f" $test_hold]
 puts $figures "unrouted_nets $unrouted"
 close $figures
 puts "Figures: [string map {\n {, }} [string trim [read [set handle [open $reports/final_figures.rpt]]]]]"

@@ -39,8 +39,8 @@ source flow/scan_stitch.tcl
 # Repair slew, load and fanout
 # The test controls are freed first, because repairs leave the nets of ports under case analysis
 # unbuffered, and scan_en and scan_mode need their buffer trees.
-unset_case_analysis [get_ports $scan_enable_port]
-unset_case_analysis [get_ports scan_mode]
+source flow/test_controls.tcl
+free_test_controls
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -49,8 +49,7 @@ detailed_placement
 check_placement -verbose
 
 # Report the functional mode
-set_case_analysis 0 [get_ports $scan_enable_port]
-set_case_analysis 0 [get_ports scan_mode]
+hold_test_controls
 estimate_parasitics -placement
 report_design_area
 report_wns

@@ -13,8 +13,8 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports $scan_enable_port]
-unset_case_analysis [get_ports scan_mode]
+source flow/test_controls.tcl
+free_test_controls
 
 # Keep signals on Metal2 to Metal5
 # Metal2 and Metal3 hold most pins and lose most capacity to them, so the router counts less of it there.
