@@ -65,6 +65,10 @@ close $handle
 set stage final
 source flow/path_report.tcl
 
+# Report the ports without a buffer
+source flow/ports.tcl
+report_unbuffered_ports routing
+
 # Write the netlist and the layout
 write_verilog $build/final/$design.v
 write_def $build/final/$design.def

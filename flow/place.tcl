@@ -36,11 +36,17 @@ source flow/sram_flops.tcl
 # Stitch the scan chains by the placed locations
 source flow/scan_stitch.tcl
 
-# Repair slew, load and fanout
+# Buffer every port
 # The test controls are freed first, because repairs leave the nets of ports under case analysis
 # unbuffered, and scan_en and scan_mode need their buffer trees.
 source flow/test_controls.tcl
+source flow/ports.tcl
 free_test_controls
+buffer_ports -buffer_cell $port_buffer
+puts "Ports: [buffer_remaining_ports] inputs buffered by hand"
+report_unbuffered_ports buffering
+
+# Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -49,6 +55,7 @@ detailed_placement
 check_placement -verbose
 
 # Report the functional mode
+report_unbuffered_ports placement
 hold_test_controls
 estimate_parasitics -placement
 report_design_area

@@ -21,6 +21,7 @@ set mac_pins {mac_*}
 set sar_pins {sar_*}
 set ctrl_pins {ctrl_*}
 set south_pins {scan_* clk_core rst_core_n}
+set port_buffer sg13g2_buf_2
 
 # Routing layers
 set signal_bottom_layer Metal2
