@@ -14,11 +14,16 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# Extract the wires and time with them
+# Extract the wires at each corner and time with them
 file mkdir $build/final
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final/$design.spef
-read_spef $build/final/$design.spef
+foreach corner $corners {
+  extract_parasitics -ext_model_file [corner_rules $corner]
+  write_spef $build/final/$design.$corner.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $build/final/$design.$corner.spef
+}
+report_parasitic_annotation
 
 # Report hold with the test controls free, which covers the shift mode
 source flow/test_controls.tcl

@@ -39,8 +39,68 @@ if {[info exists corners] && "fast" in $corners} {
   }
 }
 
-# Set wire parasitics from the kit's flow platform
-source $platform/setRC.tcl
+# Scale the wire capacitance to the corners that sign-off times
+# The platform's wire values and the kit's extraction rules are nominal. Sign-off times the slow corner
+# with their capacitance times 1.12 and the fast corner with it times 0.88, so estimates and extraction
+# here take the same factors, and repairs aim at what sign-off will read.
+set corner_capacitance {slow 1.12 fast 0.88}
+
+# Set the wire values of the platform, scaled, for one corner or for all
+proc scaled_wire_rc {factor {corner {}}} {
+  global platform
+  set handle [open $platform/setRC.tcl]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    set command [string trim $line]
+    if {[lindex $command 0] ni {set_layer_rc set_wire_rc}} {
+      continue
+    }
+    set at [lsearch -exact $command -capacitance]
+    if {$at >= 0} {
+      incr at
+      lset command $at [expr {[lindex $command $at] * $factor}]
+    }
+    if {$corner ne ""} {
+      lappend command -corner $corner
+    }
+    {*}$command
+  }
+}
+if {[info exists corners] && "fast" in $corners} {
+  foreach corner $corners {
+    scaled_wire_rc [dict get $corner_capacitance $corner] $corner
+  }
+} else {
+  scaled_wire_rc [dict get $corner_capacitance slow]
+}
+
+# Write the extraction rules of a corner
+# Only the coupling and fringe columns of the capacitance tables are scaled. Resistance tables, whose
+# middle columns are spacings, stay as they are.
+proc corner_rules {corner} {
+  global platform corner_capacitance
+  set factor [dict get $corner_capacitance $corner]
+  set folder $::env(FLOW_BUILD)/rules
+  file mkdir $folder
+  set path $folder/rcx_$corner.rules
+  set input [open $platform/rcx_patterns.rules]
+  set output [open $path w]
+  set capacitance 0
+  while {[gets $input line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq "Metal"} {
+      set capacitance [expr {[lindex $fields 2] ne "RESOVER"}]
+    } elseif {$capacitance && [llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
+      lassign $fields distance coupling fringe resistance
+      set line [format "%s %g %g %s" $distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $resistance]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  return $path
+}
 
 # Keep layout repairs off special cells
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}

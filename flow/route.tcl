@@ -36,8 +36,10 @@ global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 # Repair on the extracted wires where the flow provides a routed repair
-# Detours around crowded channels add wire that global routing did not foresee.
+# Detours around crowded channels add wire that global routing did not foresee. The repair extracts
+# with the slow corner's rules, which sign-off's setup check reads.
 if {[info exists ::env(FLOW_ROUTE_REPAIR)]} {
+  set extraction_rules [corner_rules slow]
   source $::env(FLOW_ROUTE_REPAIR)
 }
 
