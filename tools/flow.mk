@@ -4,6 +4,7 @@ FLOW_DESIGN := shortcut_engine
 FLOW_BUILD := build/$(FLOW_DESIGN)
 FLOW_THREADS ?= 8
 FLOW_KIT_SETTINGS := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+FLOW_KIT_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Tools by step
@@ -42,34 +43,36 @@ floorplan: synth
 place: floorplan
 	@$(STAGE) --name place \
 	  --inputs $(FLOW_BUILD)/floorplan.odb $(LIBRARY_SCRIPTS) flow/place.tcl flow/sram_flops.tcl flow/scan_stitch.tcl flow/path_report.tcl flow/ordering_region.tcl \
-	    constraints/func.sdc \
+	    flow/test_controls.tcl flow/ports.tcl constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/place.tcl
-	@grep -E "^(Place|Scan|Paths):|^Design area|^wns|^tns" $(FLOW_BUILD)/logs/place.log || true
+	@grep -E "^(Place|Scan|Paths|Ports):|^Design area|^wns|^tns" $(FLOW_BUILD)/logs/place.log || true
 
 # Clock tree and timing repair
 cts: place
 	@$(STAGE) --name cts \
-	  --inputs $(FLOW_BUILD)/place.odb $(LIBRARY_SCRIPTS) flow/cts.tcl flow/sram_clock.tcl flow/path_report.tcl flow/ordering_region.tcl constraints/func.sdc \
+	  --inputs $(FLOW_BUILD)/place.odb $(LIBRARY_SCRIPTS) flow/cts.tcl flow/sram_clock.tcl flow/path_report.tcl flow/ordering_region.tcl \
+	    flow/test_controls.tcl constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/cts.tcl
-	@grep -E "^Paths:|^Design area|^wns|^tns|^worst slack" $(FLOW_BUILD)/logs/cts.log || true
+	@grep -E "^(Paths|Clock|Hold):|^Design area|^wns|^tns|^worst slack" $(FLOW_BUILD)/logs/cts.log || true
 
 # Global and detailed routing
 route: cts
 	@$(STAGE) --name route \
 	  --inputs $(FLOW_BUILD)/cts.odb $(LIBRARY_SCRIPTS) flow/route.tcl tools/hooks/route_repair.tcl \
-	    constraints/func.sdc \
+	    flow/test_controls.tcl $(FLOW_KIT_RULES) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def \
 	  -- $(FLOW_ENVIRONMENT) FLOW_ROUTE_REPAIR=tools/hooks/route_repair.tcl $(LAYOUT) -exit flow/route.tcl
 
 # Extraction, final timing, netlist and DEF
 final: route
 	@$(STAGE) --name final \
-	  --inputs $(FLOW_BUILD)/route.odb $(LIBRARY_SCRIPTS) flow/final.tcl flow/path_report.tcl constraints/func.sdc \
+	  --inputs $(FLOW_BUILD)/route.odb $(LIBRARY_SCRIPTS) flow/final.tcl flow/path_report.tcl \
+	    flow/test_controls.tcl flow/ports.tcl $(FLOW_KIT_RULES) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).v $(FLOW_BUILD)/final/$(FLOW_DESIGN).def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/final.tcl
-	@grep -E "^Paths:|^Design area|^wns|^tns|^worst slack" $(FLOW_BUILD)/logs/final.log || true
+	@grep -E "^(Paths|Hold|Ports):|^Design area|^wns|^tns|^worst slack" $(FLOW_BUILD)/logs/final.log || true
 
 # Stream of the final layout with the cells' and SRAMs' layouts
 gds: final
