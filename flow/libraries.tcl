@@ -75,6 +75,15 @@ if {[info exists corners] && "fast" in $corners} {
   scaled_wire_rc [dict get $corner_capacitance slow]
 }
 
+# Take each via's resistance from the technology LEF
+# The platform's via values are a tenth of the LEF's, and extraction here takes them from this setting,
+# not from the LEF as sign-off's does. With them the clock tree read about 70 ps faster than at sign-off.
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+    set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
+  }
+}
+
 # Write the extraction rules of a corner
 # Only the coupling and fringe columns of the capacitance tables are scaled. Resistance tables, whose
 # middle columns are spacings, stay as they are.
