@@ -63,6 +63,18 @@ report_checks -path_delay min -group_path_count 20 -format end > $reports/cts_ho
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/cts_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 
+# Report the slowest edge at a register's clock pin
+# Sign-off bounds it at the typical corner, which the flow does not time, and the slow corner reads
+# about 1.4 times as slow there.
+set clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew} {
+    set clock_slew [get_property $pin slew_max]
+    set clock_slew_pin [get_full_name $pin]
+  }
+}
+puts [format "Clock: slowest edge at a register %.3f ns at the slow corner, at %s" $clock_slew $clock_slew_pin]
+
 # Report the plan's path groups
 set stage cts
 source flow/path_report.tcl

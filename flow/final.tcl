@@ -44,6 +44,18 @@ report_checks -path_delay min -group_path_count 20 -format end > $reports/final_
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/final_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 
+# Report the slowest edge at a register's clock pin
+# Sign-off bounds it at the typical corner, which the flow does not time, and the slow corner reads
+# about 1.4 times as slow there.
+set clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew} {
+    set clock_slew [get_property $pin slew_max]
+    set clock_slew_pin [get_full_name $pin]
+  }
+}
+puts [format "Clock: slowest edge at a register %.3f ns at the slow corner, at %s" $clock_slew $clock_slew_pin]
+
 # Count the signal nets that have pins to join and no wire
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
@@ -61,6 +73,7 @@ puts $figures [format "setup_wns_ns %.4f" [worst_slack -max]]
 puts $figures [format "setup_tns_ns %.4f" [total_negative_slack -max]]
 puts $figures [format "hold_wns_ns %.4f" [worst_slack -min]]
 puts $figures [format "test_hold_wns_ns %.4f" $test_hold]
+puts $figures [format "clock_slew_ns %.4f" $clock_slew]
 puts $figures "unrouted_nets $unrouted"
 close $figures
 puts "Figures: [string map {\n {, }} [string trim [read [set handle [open $reports/final_figures.rpt]]]]]"
