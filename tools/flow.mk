@@ -72,7 +72,7 @@ final: route
 	    flow/test_controls.tcl flow/ports.tcl $(FLOW_KIT_RULES) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).v $(FLOW_BUILD)/final/$(FLOW_DESIGN).def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/final.tcl
-	@grep -E "^(Paths|Hold|Ports):|^Design area|^wns|^tns|^worst slack" $(FLOW_BUILD)/logs/final.log || true
+	@grep -E "^(Paths|Hold|Ports|Clock):|^Design area|^wns|^tns|^worst slack" $(FLOW_BUILD)/logs/final.log || true
 
 # Stream of the final layout with the cells' and SRAMs' layouts
 gds: final
