@@ -13,8 +13,8 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports $scan_enable_port]
-unset_case_analysis [get_ports scan_mode]
+source flow/test_controls.tcl
+free_test_controls
 
 # Keep signals on Metal2 to Metal5
 # Metal2 and Metal3 hold most pins and lose most capacity to them, so the router counts less of it there.
@@ -36,8 +36,10 @@ global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 # Repair on the extracted wires where the flow provides a routed repair
-# Detours around crowded channels add wire that global routing did not foresee.
+# Detours around crowded channels add wire that global routing did not foresee. The repair extracts
+# with the slow corner's rules, which sign-off's setup check reads.
 if {[info exists ::env(FLOW_ROUTE_REPAIR)]} {
+  set extraction_rules [corner_rules slow]
   source $::env(FLOW_ROUTE_REPAIR)
 }
 

@@ -21,6 +21,7 @@ set mac_pins {mac_*}
 set sar_pins {sar_*}
 set ctrl_pins {ctrl_*}
 set south_pins {scan_* clk_core rst_core_n}
+set port_buffer sg13g2_buf_2
 
 # Routing layers
 set signal_bottom_layer Metal2
@@ -67,6 +68,8 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set sram_clock_levels 3
 set sram_clock_buffer sg13g2_buf_8
+set sram_clock_excluded {lookup.vc_table.*}
+set clock_fanout_limit 8
 set setup_margin 0.0
 set hold_margin 0.1
 set routed_hold_margin 0.05
