@@ -125,7 +125,7 @@ proc ordering_unfence {} {
 # Report the path from the key match to the decision registers
 proc ordering_report {stage} {
   global reports
-  set match [get_cells {ordering.entry*.table_entry.primary_equal* ordering.entry*.table_entry.secondary_equal*}]
+  set match [get_cells {ordering.entry*.table_entry.primary_equal* ordering.entry*.table_entry.secondary_equal* ordering.entry*.table_entry.primary_pick_equal* ordering.entry*.table_entry.secondary_pick_equal*}]
   set decision [get_cells {ordering.decision* ordering.descriptor_link*}]
   if {[llength $match] == 0 || [llength $decision] == 0} {
     error "Paths: no key match or decision registers"

@@ -15,10 +15,11 @@ module flush_entry
   input  logic        primary_enable,
   input  logic [47:0] secondary_key,
   input  logic        secondary_kind,
-  input  logic        secondary_enable,
-  input  logic        secondary_skip_pending,
+  input  logic        skip_pending,
   output logic        primary_match,
   output logic        secondary_match,
+  output logic        primary_pick,
+  output logic        secondary_pick,
 
   // Decision and release
   input  logic        allocate,
@@ -77,23 +78,36 @@ module flush_entry
   logic [7:0]  ticks;
   logic [7:0]  next_ticks;
   logic        fill;
+  logic        primary_now;
+  logic        secondary_now;
   logic        primary_equal;
   logic        secondary_equal;
-  logic        skip_pending;
+  logic        primary_pick_equal;
+  logic        secondary_pick_equal;
   logic        rearm_now;
   logic [UPLINKS-1:0] markers_arrived;
   logic        timed_out;
 
   // Match the keys of the next decision against this entry
+  // The MAC-key match is registered without its enable, which comes late from the cache compare and is
+  // applied once for all entries in the decision cycle.
+  assign primary_now = primary_enable && kind == primary_kind && key == primary_key;
+  assign secondary_now = kind == secondary_kind && key == secondary_key;
+
+  // Register each match twice, once for the decision and once for the field selects
+  // The field selects load a match with about 30 gates. A copy of its own keeps that load and its wire off
+  // the decision's path.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       primary_equal <= 1'b0;
       secondary_equal <= 1'b0;
-      skip_pending <= 1'b0;
+      primary_pick_equal <= 1'b0;
+      secondary_pick_equal <= 1'b0;
     end else if (compare_valid) begin
-      primary_equal <= primary_enable && kind == primary_kind && key == primary_key;
-      secondary_equal <= secondary_enable && kind == secondary_kind && key == secondary_key;
-      skip_pending <= secondary_skip_pending;
+      primary_equal <= primary_now;
+      secondary_equal <= secondary_now;
+      primary_pick_equal <= primary_now;
+      secondary_pick_equal <= secondary_now;
     end
   end
 
@@ -101,6 +115,8 @@ module flush_entry
   assign valid = state != FREE;
   assign primary_match = primary_equal && valid;
   assign secondary_match = secondary_equal && valid && !(skip_pending && vc_pending);
+  assign primary_pick = primary_pick_equal && valid;
+  assign secondary_pick = secondary_pick_equal && valid && !(skip_pending && vc_pending);
 
   assign leaving = state == LEAVING;
   assign count_full = &count;

@@ -103,6 +103,10 @@ module lookup_engine
   logic                  a_token;
   logic [3:0]            a_processor;
   lookup_request_t       a_request;
+  logic [47:0]           a_primary_key;
+  logic                  a_primary_kind;
+  logic                  a_primary_enable;
+  logic [47:0]           a_dmac;
 
   // Capture clock
   logic                  capture_enable;
@@ -336,6 +340,23 @@ module lookup_engine
     end
   end
 
+  // Keep the flush-table keys in registers of their own
+  // They feed only the 24 entry compares, so that these registers can sit among the entries. The token's
+  // fields stay the same from its acceptance to its write, which lets its IPv4 key be taken at the read.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      a_primary_key <= '0;
+      a_primary_kind <= 1'b0;
+      a_primary_enable <= 1'b0;
+      a_dmac <= '0;
+    end else if (read_now) begin
+      a_primary_key <= queue_token[0] ? token_key : {16'h0000, queue_request[0].ipv4_destination};
+      a_primary_kind <= queue_token[0] ? token_shortcut : 1'b1;
+      a_primary_enable <= queue_token[0] ? (token_install && !token_vc_write) : queue_request[0].ipv4;
+      a_dmac <= queue_request[0].dmac;
+    end
+  end
+
   // Clock the capture registers only in the cycle after a read
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -477,10 +498,10 @@ module lookup_engine
 
   // Hand the keys to the flush-table match
   assign compare_valid = compare_now;
-  assign primary_key = a_token ? token_key : {16'h0000, a_request.ipv4_destination};
-  assign primary_kind = a_token ? token_shortcut : 1'b1;
-  assign primary_enable = a_token ? (token_install && !token_vc_write) : a_request.ipv4;
-  assign secondary_key = a_token ? old_key : a_request.dmac;
+  assign primary_key = a_primary_key;
+  assign primary_kind = a_primary_kind;
+  assign primary_enable = a_primary_enable;
+  assign secondary_key = a_token ? old_key : a_dmac;
   assign secondary_kind = a_token ? token_shortcut : 1'b0;
   assign secondary_enable = a_token ? evict : !(use_shortcut && (!chosen_path_new || chosen_replaced));
   assign secondary_skip_pending = !a_token && use_shortcut;

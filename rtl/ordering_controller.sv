@@ -78,6 +78,18 @@ module ordering_controller
 );
 
   localparam int ENTRIES = FLUSH_ENTRIES;
+  localparam int OFFER_LEAVES = 32;
+
+  // Fields of an entry offered to the request register
+  typedef struct packed {
+    logic        ready;
+    logic        fallback;
+    logic        kind;
+    logic [1:0]  generation;
+    logic [4:0]  entry;
+    logic [47:0] key;
+    logic [7:0]  vc_index;
+  } offer_t;
 
   // Entry fields
   logic [ENTRIES-1:0] valid;
@@ -85,6 +97,8 @@ module ordering_controller
   logic [ENTRIES-1:0] request_ready;
   logic [ENTRIES-1:0] primary_match;
   logic [ENTRIES-1:0] secondary_match;
+  logic [ENTRIES-1:0] primary_pick;
+  logic [ENTRIES-1:0] secondary_pick;
   logic [ENTRIES-1:0] response_accepted;
   logic [ENTRIES-1:0] fallback;
   logic [ENTRIES-1:0] vc_pending;
@@ -108,19 +122,25 @@ module ordering_controller
   logic [ENTRIES-1:0] request_queue;
 
   // Decision
-  logic [ENTRIES-1:0] hold_match;
+  logic        secondary_active;
+  logic        skip_pending;
+  logic [ENTRIES-1:0] entry_room;
+  logic [ENTRIES-1:0] primary_take;
+  logic [ENTRIES-1:0] secondary_take;
   logic [ENTRIES-1:0] entry_hold;
   logic [ENTRIES-1:0] first_free;
   logic        primary_hit;
   logic        secondary_hit;
+  logic        secondary_chosen;
   logic        matched;
   logic        frame;
   logic        token;
   logic        frame_hold;
   logic        frame_switch;
   logic        frame_forward;
+  logic        hold_enable;
+  logic        allocate_enable;
   logic        switch_wanted;
-  logic        fallback_wanted;
   logic        rearm_wanted;
   logic        park_wanted;
   logic        need_entry;
@@ -129,6 +149,14 @@ module ordering_controller
   logic        stall;
   logic [4:0]  free_index;
   logic [4:0]  primary_index;
+  vc_entry_t   primary_vc;
+  logic        primary_pending;
+  logic [5:0]  primary_tail;
+  logic        primary_empty;
+  vc_entry_t   secondary_vc;
+  logic        secondary_pending;
+  logic [5:0]  secondary_tail;
+  logic        secondary_empty;
   vc_entry_t   held_vc;
   logic        held_pending;
   logic [5:0]  held_tail;
@@ -170,6 +198,7 @@ module ordering_controller
 
   // Requests and timeout ticks
   logic [ENTRIES-1:0] first_request;
+  offer_t      offer [1:2*OFFER_LEAVES-1];
   logic [9:0]  prescaler;
   logic        tick;
 
@@ -186,10 +215,11 @@ module ordering_controller
       .primary_enable(primary_enable),
       .secondary_key(secondary_key),
       .secondary_kind(secondary_kind),
-      .secondary_enable(secondary_enable),
-      .secondary_skip_pending(secondary_skip_pending),
+      .skip_pending(skip_pending),
       .primary_match(primary_match[e]),
       .secondary_match(secondary_match[e]),
+      .primary_pick(primary_pick[e]),
+      .secondary_pick(secondary_pick[e]),
       .allocate(allocate[e]),
       .allocate_fallback(token),
       .allocate_key(result_key),
@@ -236,77 +266,111 @@ module ordering_controller
   end
 
   // Pick the lowest free, leaving and requesting entries
+  // Each entry looks at all lower entries at once. A running flag made synthesis chain the picks with the
+  // field selects behind them, 24 gates deep.
   always_comb begin
-    logic found_free;
-    logic found_leaving;
-    logic found_request;
-    found_free = 1'b0;
-    found_leaving = 1'b0;
-    found_request = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      first_free[e] = !valid[e] && !found_free;
-      first_leaving[e] = leaving[e] && !found_leaving;
-      first_request[e] = request_ready[e] && !found_request;
-      found_free = found_free || !valid[e];
-      found_leaving = found_leaving || leaving[e];
-      found_request = found_request || request_ready[e];
+      logic [ENTRIES-1:0] lower;
+      lower = (ENTRIES'(1) << e) - ENTRIES'(1);
+      first_free[e] = !valid[e] && !(|(~valid & lower));
+      first_leaving[e] = leaving[e] && !(|(leaving & lower));
+      first_request[e] = request_ready[e] && !(|(request_ready & lower));
     end
   end
 
   assign free_exists = !(&valid);
 
+  // Register the MAC-key enable and the pending-entry skip once for all entries
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      secondary_active <= 1'b0;
+      skip_pending <= 1'b0;
+    end else if (compare_valid) begin
+      secondary_active <= secondary_enable;
+      skip_pending <= secondary_skip_pending;
+    end
+  end
+
   // Hold on the IPv4-key match first, else on the MAC-key match
   assign primary_hit = |primary_match;
-  assign secondary_hit = |secondary_match;
+  assign secondary_hit = secondary_active && (|secondary_match);
   assign matched = primary_hit || secondary_hit;
-  assign hold_match = primary_hit ? primary_match : secondary_match;
+  assign secondary_chosen = secondary_active && !primary_hit;
 
-  // Gather the fields of the entry that the frame would join
+  // Gather the fields of the IPv4-key and the MAC-key matches apart
+  // The hit then selects only between the two results and does not wait for every entry's select.
   always_comb begin
-    held_vc = '0;
-    held_pending = 1'b0;
-    held_tail = '0;
-    held_empty = 1'b0;
+    primary_vc = '0;
+    primary_pending = 1'b0;
+    primary_tail = '0;
+    primary_empty = 1'b0;
+    secondary_vc = '0;
+    secondary_pending = 1'b0;
+    secondary_tail = '0;
+    secondary_empty = 1'b0;
     primary_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (hold_match[e]) begin
-        held_vc = held_vc | vc[e];
-        held_pending = held_pending | vc_pending[e];
-        held_tail = held_tail | tail[e];
-        held_empty = held_empty | (count[e] == 6'd0);
-      end
       if (primary_match[e]) begin
+        primary_pending = primary_pending | vc_pending[e];
+        primary_empty = primary_empty | (count[e] == 6'd0);
+      end
+      if (secondary_match[e]) begin
+        secondary_pending = secondary_pending | vc_pending[e];
+        secondary_empty = secondary_empty | (count[e] == 6'd0);
+      end
+      if (primary_pick[e]) begin
+        primary_vc = primary_vc | vc[e];
+        primary_tail = primary_tail | tail[e];
         primary_index = primary_index | 5'(e);
+      end
+      if (secondary_pick[e]) begin
+        secondary_vc = secondary_vc | vc[e];
+        secondary_tail = secondary_tail | tail[e];
       end
     end
   end
 
+  // Take the fields of the entry that the frame would join
+  assign held_vc = primary_vc | (secondary_chosen ? secondary_vc : '0);
+  assign held_pending = primary_pending || (secondary_chosen && secondary_pending);
+  assign held_tail = primary_tail | (secondary_chosen ? secondary_tail : '0);
+  assign held_empty = primary_empty || (secondary_chosen && secondary_empty);
+
   // Decide per entry whether it takes one more frame
-  assign entry_hold = hold_match & ~count_full;
+  // Every rule that can refuse a matching frame goes into entry_room. The two keys are reduced apart, so
+  // that the IPv4-key hit selects only between the two reductions.
+  assign entry_room = ~count_full;
+  assign primary_take = primary_match & entry_room;
+  assign secondary_take = secondary_match & entry_room;
+  assign entry_hold = primary_take | (secondary_chosen ? secondary_take : '0);
 
   // Choose the frame's action
   assign frame = result_valid && !result_token;
   assign token = result_valid && result_token;
   assign switch_wanted = !matched && result_path_new;
-  assign frame_hold = (|entry_hold) && descriptor_available;
+  assign frame_hold = ((|primary_take) || (secondary_chosen && (|secondary_take))) && descriptor_available;
   assign frame_switch = switch_wanted && descriptor_available;
   assign frame_forward = !matched && !result_path_new;
 
   // Choose the token's action
   assign park_wanted = primary_hit;
-  assign fallback_wanted = !primary_hit && result_evict && !secondary_hit;
   assign rearm_wanted = !primary_hit && result_evict && secondary_hit;
 
   // Stall while any order FIFO is nearly full, or until an entry is free
-  assign need_entry = token ? fallback_wanted : frame_switch;
+  // A frame switches and a token falls back only without a match, so the match enters the need once.
+  assign need_entry = !matched && (token ? result_evict : (result_path_new && descriptor_available));
   assign order_blocked = |order_almost_full;
   assign stall = order_blocked || (need_entry && !free_exists);
   assign decision_advance = phase && result_valid && !stall;
   assign decision_switch = frame_switch;
   assign decision_park = park_wanted;
 
-  assign allocate = (decision_advance && need_entry) ? first_free : '0;
-  assign hold = (decision_advance && frame && descriptor_available) ? entry_hold : '0;
+  // Enable the holds without the stall, which a matching frame never has beyond a full order FIFO
+  assign hold_enable = phase && frame && !order_blocked && descriptor_available;
+
+  assign allocate_enable = phase && result_valid && !order_blocked && free_exists && need_entry;
+  assign allocate = allocate_enable ? first_free : '0;
+  assign hold = hold_enable ? entry_hold : '0;
   assign rearm_set = (decision_advance && token && rearm_wanted) ? secondary_match : '0;
 
   always_comb begin
@@ -368,7 +432,8 @@ module ordering_controller
   end
 
   // Report a parked install with the entry it waits for
-  assign token_park = decision_advance && token && park_wanted;
+  // The install has an IPv4-key match and needs no entry, so only a full order FIFO stalls it.
+  assign token_park = phase && token && !order_blocked && park_wanted;
   assign park_entry = primary_index;
 
   // Keep the decision's pushes for the next cycle, when the uplink is known
@@ -381,7 +446,7 @@ module ordering_controller
     end else begin
       push_frame <= decision_advance && frame && frame_forward;
       push_processor <= result_processor;
-      push_markers <= decision_advance && need_entry;
+      push_markers <= allocate_enable;
       push_marker_entry <= free_index;
     end
   end
@@ -413,13 +478,14 @@ module ordering_controller
 
   // Let a frame held in the release cycle join the released queue, with its count ready beforehand
   assign leaving_count_next = leaving_count + 6'd1;
-  assign leaving_hold = decision_advance && frame && descriptor_available && (primary_hit ? (|(primary_match & first_leaving & ~count_full)) : (|(secondary_match & first_leaving & ~count_full)));
+  assign leaving_hold = hold_enable && ((|(primary_take & first_leaving)) || (secondary_chosen && (|(secondary_take & first_leaving))));
   assign release_count = leaving_hold ? leaving_count_next : leaving_count;
   assign release_head = (leaving_count == 6'd0) ? descriptor_free : leaving_head;
 
   // Delay the release by one cycle when that frame also gives the entry its VC
   assign release_deferred = leaving_pending && leaving_hold;
-  assign release_push = release_fire && release_count != 6'd0 && !release_deferred;
+  // A joining frame never finds a full count, so the queue is empty only without one
+  assign release_push = release_fire && (leaving_hold || leaving_count != 6'd0) && !release_deferred;
 
   assign entry_release = release_fire;
   assign release_entry = leaving_index;
@@ -493,6 +559,28 @@ module ordering_controller
   // Offer the lowest entry whose markers are all done to the control stream
   assign request_queue = (!request_valid) ? first_request : '0;
 
+  // Choose the request's fields by a tree of two-way selects, each taking its lower half when that is ready
+  // A select of 24 one-hot terms left each entry's pick driving 64 gates at the end of the path. In the
+  // tree the selects at the leaves come straight from the ready bits, and only the upper ones wait for
+  // wider ORs. Node 1 is the root and node n has the children 2n and 2n + 1.
+  always_comb begin
+    for (int n = 0; n < OFFER_LEAVES; n++) begin
+      offer[OFFER_LEAVES + n] = '0;
+      if (n < ENTRIES) begin
+        offer[OFFER_LEAVES + n].ready = request_ready[n];
+        offer[OFFER_LEAVES + n].fallback = fallback[n];
+        offer[OFFER_LEAVES + n].kind = kind[n];
+        offer[OFFER_LEAVES + n].generation = generation[n];
+        offer[OFFER_LEAVES + n].entry = 5'(n);
+        offer[OFFER_LEAVES + n].key = key[n];
+        offer[OFFER_LEAVES + n].vc_index = vc_index[n];
+      end
+    end
+    for (int n = OFFER_LEAVES - 1; n >= 1; n--) begin
+      offer[n] = offer[2 * n].ready ? offer[2 * n] : offer[2 * n + 1];
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       request_valid <= 1'b0;
@@ -504,15 +592,13 @@ module ordering_controller
       request_vc_index <= '0;
     end else if (!request_valid) begin
       request_valid <= |request_ready;
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (first_request[e]) begin
-          request_fallback <= fallback[e];
-          request_kind <= kind[e];
-          request_generation <= generation[e];
-          request_entry <= 5'(e);
-          request_key <= key[e];
-          request_vc_index <= vc_index[e];
-        end
+      if (offer[1].ready) begin
+        request_fallback <= offer[1].fallback;
+        request_kind <= offer[1].kind;
+        request_generation <= offer[1].generation;
+        request_entry <= offer[1].entry;
+        request_key <= offer[1].key;
+        request_vc_index <= offer[1].vc_index;
       end
     end else if (request_taken) begin
       request_valid <= 1'b0;
