@@ -8,14 +8,14 @@ SIGNOFF_OUT := build/signoff
 include tools/flow.mk
 include model/model.mk
 
-.PHONY: all ci lock cases cases-check bench function early check-held-counts clean
+.PHONY: all ci lock cases cases-check bench function early check-held-counts clean signoff
 .PHONY: own-checks own-checks-test scan-shift scan-shift-test check-floorplan-routed check-floorplan-routed-test
 
 all: place
 
-# Lock, design and bench as the sign-off command judges them
+# Lock, design, bench, coverage and mutants as the sign-off command judges them
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 lock:
 	signoff lock
@@ -63,6 +63,16 @@ own-checks-test: scan-shift-test known-outputs-test clock-report-test check-floo
 # Continuous integration
 ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check \
   equivalence equivalence-test
+
+# Every result from the RTL to GDS, the whole sign-off run and the project's own checks
+# The own checks run even when sign-off fails, and the target fails if either does. Give
+# SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_DESIGN) || status=1; \
+	$(MAKE) -k equivalence equivalence-test own-checks own-checks-test || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
