@@ -878,7 +878,9 @@ def case_flush():
     case.at(5480, lambda cycle: responder.answer(cycle, r5))
     case.at(5480, lambda cycle: responder.rule(r5, 30))
     case.frame(0, r5, 64, destination=x5, not_before=5580)
-    release_races(case, responder, 5700)
+    line = release_races(case, responder, 5700)
+    line = entry_number_races(case, responder, line + 200)
+    case.cycles = max(case.cycles, line + 300)
     return case
 
 
@@ -936,6 +938,102 @@ def release_races(case, responder, start):
     case.expectations.append(("releases deferred to uplink 1", lambda: watch.count(pending, "deferred", uplink=1)))
     case.expectations.append(("installs parked in the cycle of their entry's release",
                               lambda: watch.count(parked, "parked")))
+    return line
+
+
+# Record the model's releases of an entry with an install parked behind it, and whether the entry below
+# it was still in use then
+class ParkWatch:
+    def __init__(self, case):
+        self.replays = []
+        self.ordering = case.model.ordering
+        self.release_one = self.ordering.release_one
+        self.ordering.release_one = self.observe
+
+    def observe(self, cycle, s):
+        entries = self.ordering.entries
+        leaving = [index for index, entry in enumerate(entries) if entry.state == rm.LEAVING]
+        if leaving and s.parked_token is not None:
+            index = leaving[0]
+            if rm.parked_key(s.parked_token) == (entries[index].key_kind, entries[index].key):
+                self.replays.append((index, index > 0 and entries[index - 1].state != rm.FREE))
+        self.release_one(cycle, s)
+
+    def count(self, entries):
+        return sum(1 for index, lower_in_use in self.replays if index in entries and lower_in_use)
+
+
+# Count frames whose DMAC equals the key of an IPv4-key entry, which they must not join
+class CrossKindWatch:
+    def __init__(self, case):
+        self.frames = []
+        self.ordering = case.model.ordering
+        self.match = self.ordering.match
+        self.ordering.match = self.observe
+
+    def observe(self, request, result):
+        found = self.match(request, result)
+        for index, entry in enumerate(self.ordering.entries):
+            if entry.state != rm.FREE and entry.key_kind == rm.KEY_IPV4 and entry.key == request.dmac:
+                self.frames.append((index, found))
+        return found
+
+    def count(self, entry):
+        return sum(1 for index, found in self.frames if index == entry and found != index)
+
+
+# Fill entries 0 to 7 with MAC keys below and IPv4 keys from entry 5 up, and keep their requests. A
+# frame whose DMAC is 00:00 and then entry 5's IPv4 destination is forwarded on the BUS and does not
+# join that entry. Installs then park behind the odd entries 5, 7, 3 and 1, and each is replayed by its
+# own entry's release while the even entry below is still in use.
+def entry_number_races(case, responder, start):
+    commands = case.commands
+    watch = ParkWatch(case)
+    kinds = CrossKindWatch(case)
+    macs = [station(0x1E0 + number) for number in range(5)]
+    destinations = [destination_address(0x1E5 + number) for number in range(3)]
+    router = station(0x1EF)
+    for number, mac in enumerate(macs):
+        responder.rule(mac, None)
+        commands.install_learp(mac, LEARP_VC_BASE + number % rm.UPLINKS, not_before=start)
+    for number, address in enumerate(destinations):
+        responder.rule(address, None)
+        commands.install_shortcut(address, SHORTCUT_VC_BASE + number, not_before=start)
+
+    # Switch the keys one at a time from one port, so that they take the entries in order
+    line = start + 400
+    for mac in macs:
+        case.frame(0, mac, 64, not_before=line)
+        line += 30
+    for address in destinations:
+        case.frame(0, router, 64, destination=address, not_before=line)
+        line += 30
+    case.frame(1, destinations[0], 64, not_before=line + 20)
+    case.frame(2, destinations[0], 64, not_before=line + 60)
+    line += 120
+
+    # Park an install behind each odd entry and release that entry alone
+    parks = [(destinations[0], True), (destinations[2], True), (macs[3], False), (macs[1], False)]
+    for number, (key, shortcut) in enumerate(parks):
+        if shortcut:
+            commands.install_shortcut(key, SHORTCUT_VC_BASE + 3, not_before=line)
+        else:
+            commands.install_learp(key, LEARP_VC_BASE + 3, not_before=line)
+        case.at(line + 100, lambda cycle, key=key: responder.answer(cycle, key))
+        line += 160
+
+    # Release the rest
+    for key in (macs[0], macs[2], macs[4], destinations[1]):
+        case.at(line, lambda cycle, key=key: responder.answer(cycle, key))
+        line += 40
+    for key in macs + destinations:
+        case.at(line, lambda cycle, key=key: responder.rule(key, 30))
+
+    case.expectations.append(("frames with an IPv4-key entry's key as DMAC, not held under entry 5",
+                              lambda: kinds.count(5)))
+    for entry in (1, 3, 5, 7):
+        case.expectations.append(("installs replayed by entry %d's release while entry %d is in use" % (entry, entry - 1),
+                                  lambda entry=entry: watch.count((entry,))))
     return line
 
 
