@@ -686,7 +686,22 @@ about 15,000 bits. At 87 um2 a bit for ``sg13g2_sdfrbp_1`` (69 um2) with its ena
 about 1.3 mm2. With the logic around it the cells are estimated at 2.17 mm2. The core is then (2.17
 + 1.40) / 0.62 = 5.76 mm2. At 1.6:1 the width is sqrt(5.76 x 1.6) = 3.04 mm and the height 1.90 mm,
 so the core is planned at about 3,030 x 1,900 um. The cell area, and with it the outline, is set
-from the first synthesis.
+from the synthesized netlist.
+
+At RTL freeze (commit fa81796) synthesis gives 111,896 cells, 21,876 of them flip-flops, with a
+standard-cell area of 1.8923 mm2 before scan (run r13). The core is then (1.8923 + 1.4001) / 0.62 =
+5.3103 mm2, and at 1.6:1 its width is sqrt(5.3103 x 1.6) = 2.9149 mm and its height 1.8218 mm. The
+floorplan rounds the width to the 0.48 um site pitch and the height to whole 3.78 um rows, which
+gives the frozen outline below. The die adds a 10 um margin on every side.
+
+=======  =========================  ==========
+Outline  Width x height (um)        Area (mm2)
+=======  =========================  ==========
+Core     2,915.04 x 1,821.96        5.311
+Die      2,935.04 x 1,841.96        5.406
+=======  =========================  ==========
+
+The ratio is 1.600 and the starting utilization 62.0%, counting cells and macros over the core.
 
 Macro placement
 ~~~~~~~~~~~~~~~
