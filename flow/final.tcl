@@ -14,8 +14,14 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# Extract the wires at each corner and time with them
+# Extract the wires at nominal RC for the clock report
+# The clock report scales this extraction to each corner itself, and the corner files below differ
+# from it only by those factors.
 file mkdir $build/final
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final/$design.spef
+
+# Extract the wires at each corner and time with them
 foreach corner $corners {
   extract_parasitics -ext_model_file [corner_rules $corner]
   write_spef $build/final/$design.$corner.spef

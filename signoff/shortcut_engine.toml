@@ -159,6 +159,12 @@ name = [
 ]
 reason = "the read data pins of RM_IHPSG13_1P_256x48_c2_bm_bist carry a max_capacitance of 6.4e-14 pF in the flow platform's Liberty, the kit's 0.064 pF written in farads, which no wire or flip-flop input can meet"
 
+[[allow]]
+what = "constant_output"
+names = ["sar_descriptor[0]", "sar_descriptor[1]", "sar_descriptor[32]", "sar_descriptor[33]",
+         "sar_descriptor[64]", "sar_descriptor[65]", "sar_descriptor[96]", "sar_descriptor[97]"]
+reason = "bits 1:0 of each uplink's VC descriptor are reserved and always 0, as the interface specifies for the SAR output"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
