@@ -10,6 +10,7 @@ set_thread_count $thread_count
 
 # Read the placement and the functional constraints
 read_db $build/place.odb
+set_wire_values
 read_sdc constraints/func.sdc
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 

@@ -8,6 +8,7 @@ set_thread_count $thread_count
 # Read the netlist and the functional constraints
 read_verilog $::env(FLOW_NETLIST)
 link_design $design
+set_wire_values
 read_sdc constraints/func.sdc
 
 # Measure the synthesized area

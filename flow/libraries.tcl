@@ -45,7 +45,15 @@ if {[info exists corners] && "fast" in $corners} {
 # here take the same factors, and repairs aim at what sign-off will read.
 set corner_capacitance {slow 1.12 fast 0.88}
 
-# Set the wire values of the platform, scaled, for one corner or for all
+# Note each via's resistance in the technology LEF
+set via_resistance [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+    dict set via_resistance [$layer getName] [$layer getResistance]
+  }
+}
+
+# Set the platform's wire values for one corner or for all, scaled
 proc scaled_wire_rc {factor {corner {}}} {
   global platform
   set handle [open $platform/setRC.tcl]
@@ -67,20 +75,24 @@ proc scaled_wire_rc {factor {corner {}}} {
     {*}$command
   }
 }
-if {[info exists corners] && "fast" in $corners} {
-  foreach corner $corners {
-    scaled_wire_rc [dict get $corner_capacitance $corner] $corner
-  }
-} else {
-  scaled_wire_rc [dict get $corner_capacitance slow]
-}
 
-# Take each via's resistance from the technology LEF
-# The platform's via values are a tenth of the LEF's, and extraction here takes them from this setting,
-# not from the LEF as sign-off's does. With them the clock tree read about 70 ps faster than at sign-off.
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
-    set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
+# Set the wire values of every corner
+# Each step calls this once its design is read. The platform's values are fitted for estimates, but its
+# via values are a tenth of the LEF's, and a step with one corner writes them into the database's
+# technology, from which extraction here takes each via's resistance. Sign-off's extraction takes the
+# LEF's, so these go back into the technology; with the platform's the clock tree read about 70 ps
+# faster than at sign-off.
+proc set_wire_values {} {
+  global corners corner_capacitance via_resistance
+  if {[info exists corners] && "fast" in $corners} {
+    foreach corner $corners {
+      scaled_wire_rc [dict get $corner_capacitance $corner] $corner
+    }
+  } else {
+    scaled_wire_rc [dict get $corner_capacitance slow]
+  }
+  dict for {via ohms} $via_resistance {
+    [[ord::get_db_tech] findLayer $via] setResistance $ohms
   }
 }
 

@@ -9,6 +9,7 @@ set_thread_count $thread_count
 
 # Read the floorplan and the functional constraints
 read_db $build/floorplan.odb
+set_wire_values
 read_sdc constraints/func.sdc
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 

@@ -10,6 +10,7 @@ set_thread_count $thread_count
 
 # Read the clock tree and the functional constraints
 read_db $build/cts.odb
+set_wire_values
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
