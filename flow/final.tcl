@@ -15,8 +15,9 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# Extract the wires at each corner and time with them
+# Extract the wires at each corner with the LEF's vias and time with them
 file mkdir $build/final
+set_extraction_vias lef
 foreach corner $corners {
   extract_parasitics -ext_model_file [corner_rules $corner]
   write_spef $build/final/$design.$corner.spef

@@ -98,13 +98,10 @@ proc scaled_wire_rc {factor {corner {}}} {
 }
 
 # Set the wire values of every corner
-# Each step calls this once its design is read. The platform's values are fitted for estimates, but its
-# via values are a tenth of the LEF's, and a step with one corner writes them into the database's
-# technology, from which extraction here takes each via's resistance. Sign-off's extraction takes the
-# LEF's, so these go back into the technology; with the platform's the clock tree read about 70 ps
-# faster than at sign-off.
+# Each step calls this once its design is read, since a database brings back the via values that an
+# earlier step wrote into its technology.
 proc set_wire_values {} {
-  global corners corner_capacitance via_resistance
+  global corners corner_capacitance
   if {[info exists corners] && "fast" in $corners} {
     foreach corner $corners {
       scaled_wire_rc [dict get $corner_capacitance $corner] $corner
@@ -112,7 +109,30 @@ proc set_wire_values {} {
   } else {
     scaled_wire_rc [dict get $corner_capacitance slow]
   }
-  dict for {via ohms} $via_resistance {
+  set_extraction_vias platform
+}
+
+# Give the technology the via resistance that extraction is to take
+# Extraction here takes each via's resistance from the database's technology, sign-off's from the LEF.
+# The platform's values are a tenth of the LEF's and read the clock tree about 70 ps faster. The
+# routed repair first extracts with them all the same: its rounds at the LEF's values stalled from
+# 0.8 to 1.6 ns short of setup, while at the platform's they closed. A second pass and the final report
+# then take the LEF's, which cost the closed layout 0.05 to 0.3 ns on a few paths.
+proc set_extraction_vias {source} {
+  global platform via_resistance
+  set values $via_resistance
+  if {$source eq "platform"} {
+    set handle [open $platform/setRC.tcl]
+    foreach line [split [read $handle] \n] {
+      set command [string trim $line]
+      if {[lindex $command 0] eq "set_layer_rc" && [set at [lsearch -exact $command -via]] >= 0} {
+        set kilohms [lindex $command [lsearch -exact $command -resistance]+1]
+        dict set values [lindex $command $at+1] [expr {$kilohms * 1000.0}]
+      }
+    }
+    close $handle
+  }
+  dict for {via ohms} $values {
     [[ord::get_db_tech] findLayer $via] setResistance $ohms
   }
 }

@@ -38,9 +38,12 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 # Repair on the extracted wires where the flow provides a routed repair
 # Detours around crowded channels add wire that global routing did not foresee. The repair extracts
-# with the slow corner's rules, which sign-off's setup check reads.
+# with the slow corner's rules, which sign-off's setup check reads, first with the platform's vias and
+# then again with the LEF's.
 if {[info exists ::env(FLOW_ROUTE_REPAIR)]} {
   set extraction_rules [corner_rules slow]
+  source $::env(FLOW_ROUTE_REPAIR)
+  set_extraction_vias lef
   source $::env(FLOW_ROUTE_REPAIR)
 }
 
