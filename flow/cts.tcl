@@ -44,6 +44,38 @@ free_test_controls
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Give registers far from their leaf a buffer of their own
+# The tree can leave a few registers on a leaf across the core, whose clock edge then fails sign-off's
+# bound of 150 ps at the typical corner (161 ps on the first layout), which the settings' limit at the
+# slow corner stands for. The buffer stands among those registers, driven from their leaf. This follows
+# the repairs, which resize the tree's leaves.
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set slow_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+}
+set split 0
+dict for {net pins} $slow_sinks {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $units}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $units}]
+  insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins $pins] -location [list $x $y] \
+    -buffer_name clock_split -net_name clock_split_net
+  incr split [llength $pins]
+}
+puts "Clock: $split register clock pins over $clock_slew_limit ns at the slow corner moved behind\
+  [dict size $slow_sinks] buffers of their own"
 detailed_placement
 check_placement -verbose
 

@@ -70,6 +70,7 @@ set sram_clock_levels 3
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_excluded {lookup.vc_table.*}
 set clock_fanout_limit 8
+set clock_slew_limit 0.2
 set setup_margin 0.0
 set routed_setup_margin 0.1
 set hold_margin 0.1
