@@ -10,14 +10,16 @@ set_thread_count $thread_count
 
 # Read the routing and the functional constraints
 read_db $build/route.odb
+set_wire_values
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# Extract the wires at nominal RC for the clock report
+# Extract the wires at nominal RC with the LEF's vias for the clock report
 # The clock report scales this extraction to each corner itself, and the corner files below differ
 # from it only by those factors.
 file mkdir $build/final
+set_extraction_vias lef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final/$design.spef
 

@@ -23,19 +23,40 @@ if {[info exists views_only]} {
   return
 }
 
+# Copy an SRAM's timing view without the read data pins' capacitance limit
+# The platform's copies of the single-port SRAMs write the kit's 0.064 pF as 6.4e-14 pF, which no load
+# meets, and the routed repair undid every round that added to those pins' load. Sign-off holds these
+# pins to the constraints' limits instead, which set none, so the copy that the flow reads has none.
+proc memory_view {kit_path} {
+  set path [view lib $kit_path]
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regsub -all -line {^\s*max_capacitance\s*:\s*"[^"]*"\s*;\s*$} $text {} text]} {
+    return $path
+  }
+  set folder $::env(FLOW_BUILD)/liberty
+  file mkdir $folder
+  set copy $folder/[file tail $path]
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  return $copy
+}
+
 # Read the timing views at the slow corner, and at the fast corner for hold once the clock tree stands
 if {[info exists corners] && "fast" in $corners} {
   define_corners slow fast
   read_liberty -corner slow [view lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
   read_liberty -corner fast [view lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
   foreach memory $memories {
-    read_liberty -corner slow [view lib $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib]
-    read_liberty -corner fast [view lib $kit/sg13g2_sram/lib/${memory}_fast_1p32V_m55C.lib]
+    read_liberty -corner slow [memory_view $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib]
+    read_liberty -corner fast [memory_view $kit/sg13g2_sram/lib/${memory}_fast_1p32V_m55C.lib]
   }
 } else {
   read_liberty [view lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
   foreach memory $memories {
-    read_liberty [view lib $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib]
+    read_liberty [memory_view $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib]
   }
 }
 
@@ -45,7 +66,15 @@ if {[info exists corners] && "fast" in $corners} {
 # here take the same factors, and repairs aim at what sign-off will read.
 set corner_capacitance {slow 1.12 fast 0.88}
 
-# Set the wire values of the platform, scaled, for one corner or for all
+# Note each via's resistance in the technology LEF
+set via_resistance [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+    dict set via_resistance [$layer getName] [$layer getResistance]
+  }
+}
+
+# Set the platform's wire values for one corner or for all, scaled
 proc scaled_wire_rc {factor {corner {}}} {
   global platform
   set handle [open $platform/setRC.tcl]
@@ -67,20 +96,44 @@ proc scaled_wire_rc {factor {corner {}}} {
     {*}$command
   }
 }
-if {[info exists corners] && "fast" in $corners} {
-  foreach corner $corners {
-    scaled_wire_rc [dict get $corner_capacitance $corner] $corner
+
+# Set the wire values of every corner
+# Each step calls this once its design is read, since a database brings back the via values that an
+# earlier step wrote into its technology.
+proc set_wire_values {} {
+  global corners corner_capacitance
+  if {[info exists corners] && "fast" in $corners} {
+    foreach corner $corners {
+      scaled_wire_rc [dict get $corner_capacitance $corner] $corner
+    }
+  } else {
+    scaled_wire_rc [dict get $corner_capacitance slow]
   }
-} else {
-  scaled_wire_rc [dict get $corner_capacitance slow]
+  set_extraction_vias platform
 }
 
-# Take each via's resistance from the technology LEF
-# The platform's via values are a tenth of the LEF's, and extraction here takes them from this setting,
-# not from the LEF as sign-off's does. With them the clock tree read about 70 ps faster than at sign-off.
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
-    set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
+# Give the technology the via resistance that extraction is to take
+# Extraction here takes each via's resistance from the database's technology, sign-off's from the LEF.
+# The platform's values are a tenth of the LEF's and read the clock tree about 70 ps faster. The
+# routed repair first extracts with them all the same: its rounds at the LEF's values stalled from
+# 0.8 to 1.6 ns short of setup, while at the platform's they closed. A second pass and the final report
+# then take the LEF's, which cost the closed layout 0.05 to 0.3 ns on a few paths.
+proc set_extraction_vias {source} {
+  global platform via_resistance
+  set values $via_resistance
+  if {$source eq "platform"} {
+    set handle [open $platform/setRC.tcl]
+    foreach line [split [read $handle] \n] {
+      set command [string trim $line]
+      if {[lindex $command 0] eq "set_layer_rc" && [set at [lsearch -exact $command -via]] >= 0} {
+        set kilohms [lindex $command [lsearch -exact $command -resistance]+1]
+        dict set values [lindex $command $at+1] [expr {$kilohms * 1000.0}]
+      }
+    }
+    close $handle
+  }
+  dict for {via ohms} $values {
+    [[ord::get_db_tech] findLayer $via] setResistance $ohms
   }
 }
 

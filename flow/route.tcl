@@ -10,6 +10,7 @@ set_thread_count $thread_count
 
 # Read the clock tree and the functional constraints
 read_db $build/cts.odb
+set_wire_values
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -37,9 +38,12 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 # Repair on the extracted wires where the flow provides a routed repair
 # Detours around crowded channels add wire that global routing did not foresee. The repair extracts
-# with the slow corner's rules, which sign-off's setup check reads.
+# with the slow corner's rules, which sign-off's setup check reads, first with the platform's vias and
+# then again with the LEF's.
 if {[info exists ::env(FLOW_ROUTE_REPAIR)]} {
   set extraction_rules [corner_rules slow]
+  source $::env(FLOW_ROUTE_REPAIR)
+  set_extraction_vias lef
   source $::env(FLOW_ROUTE_REPAIR)
 }
 
