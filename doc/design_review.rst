@@ -24,7 +24,7 @@ that covers the fault. A test or run that does not exist yet is marked planned.
    "R8", "A released queue began to send a long frame still being written. When the bank ran out of cells the frame was marked dropped, but its start had already left.", "high", "A descriptor is complete only once the frame's length word is being written or the frame is dropped, and a held frame leaves only when complete. The length word passes a register beside the memory pins and reaches the memory one cycle after the flag is set, one cycle before the first read.", "``test=overflow`` with a 1518-byte frame released while it is written, and ``test=control`` with one held under a fallback entry, ``model/flush_pipeline.m``"
    "R9", "The hold-buffer rows faced away from their channels, so no capture flip-flop could sit beside a read pin.", "high", "R0 above each channel and MX below it, with the bottom row's pinless edge on the south halo.", "``make check-floorplan``, macro orientation against the pin side and channel, and the SRAM read groups of the layout's path report"
    "R10", "About 17,000 flip-flop bits at 87 um2 left 0.3 mm2 inside 1.8 mm2 for the other 66,000 cells.", "medium", "Cells estimated at 2.17 mm2 and a core of about 3,030 x 1,900 um, set from the first synthesis. Descriptors kept small. The first trial synthesis gave 110,399 cells and 21,442 flip-flops at 4 processors.", "First synthesis cell count, floorplan check of 62% starting utilization"
-   "R11", "The 0.6 ns ECO reserve could not hold a 24-to-1 select and a 6-bit compare, about 1.4 to 1.8 ns.", "medium", "The ECO compares each entry's own count from registers and ANDs it into that entry's bit of ``entry_hold``, one gate level. The key match is registered one cycle ahead of the decision.", "First trial synthesis, 2.14 ns of slack on the key-match path. Placement timing report of that path and the ECO sign-off (planned)"
+   "R11", "The 0.6 ns ECO reserve could not hold a 24-to-1 select and a 6-bit compare, about 1.4 to 1.8 ns.", "medium", "The ECO compares each entry's own count from registers and ANDs it into that entry's bit of ``entry_room``, beside the key match. The key match is registered one cycle ahead of the decision, the IPv4-key and MAC-key matches are reduced apart so that the hit only chooses between the two results.", "First trial synthesis, 2.14 ns of slack on the key-match path. The flow's report of that path after placement and the clock tree, 0.65 ns after the tree in r12; the routed reserve at maximum RC is not met yet. The ECO sign-off (planned)"
    "S1", "An install was parked and the host sent a further table write. That write waited in the parser, the flush response behind it could not arrive, and with the timeout off the entry was never released.", "high", "One table write may be outstanding, until its ``ACK`` is queued. A further one is answered BUSY at once, so ``ctrl_in`` never waits behind a parked install.", "``test=control``, table writes right behind one another, ``model/flush_messages.m``"
    "S2", "Frames held under one entry used their own lookups. An overwrite during the flush sent part of the queue to another bank and VC, out of order.", "high", "The entry stores the VC table's output at allocation, or from its first held frame when the VC is pending, and every other matching frame takes bank, header and descriptor from it.", "``test=flush``, whose frames to a MAC overwritten in the LE-ARP cache during its flush leave on the entry's uplink and VC; a ``WRITE_VC`` during a flush is not tested yet"
    "S3", "With ``sar_ready`` registered before use, the output register sent a word in the cycle after the SAR lowered ready, and the word was lost.", "high", "``sar_ready`` and ``ctrl_out_ready`` drive the output registers' load enables directly, with a skid buffer of 2 words. See also I2.", "``test=backpressure``, port timing of ``sar_ready`` in the synthesis report (planned)"

@@ -368,21 +368,41 @@ release. The next frame sees all of it.
 Loop structure
 ~~~~~~~~~~~~~~
 
-The key match is computed one cycle ahead. In the even compare cycle the lookup engine hands the
-frame's IPv4 destination and DMAC, or a token's keys, to the flush table. Every entry compares them
-with its own kind and key and registers the two equality bits, together with a flag that the frame's
-path is a shortcut. An entry's key and state change only at a decision or a release, which both come
-in odd cycles, so the table does not change in the compare cycle. No entry can be allocated between
-the compare and the decision either, because only the waiting decision could allocate one.
+The key match is computed one cycle ahead. When a frame or token enters the compare stage, the
+lookup engine copies the frame's IPv4 destination and DMAC, or the token's key, into registers that
+feed only the flush table. A token's second key, the one that it evicts, comes straight from the
+cache read. In the even compare cycle every entry compares them with its own kind and key and
+registers each equality bit twice, once for the decision and once for the selects of the entry's VC
+and queue tail, which load it with about 30 gates. The enable of the MAC-key match and the flag that
+the frame's path is a shortcut come late from the cache compare, so they are registered once for the
+whole table rather than in every entry. An entry's key and state change only at a decision or a
+release, which both come in odd cycles, so the table does not change in the compare cycle. No entry
+can be allocated between the compare and the decision either, because only the waiting decision
+could allocate one.
 
 In the odd decision cycle each entry gates its registered equality bits with its current valid bit.
 The gate covers an entry that was released while the decision stage stalled. The MAC-key match is
-also gated off for an entry with VC pending when the frame is on a shortcut. The IPv4-key matches win
-over the MAC-key matches, which gives the 24-bit vector ``hold_match``. Each entry then forms its own
-hold decision, ``entry_hold = hold_match & ~count_full``, where ``count_full`` is its held count at
-63. This per-entry vector is where the ECO ANDs in its limit compare (see `ECO reserve`_). The
-action follows from the OR of ``entry_hold``, the path-new bit and the free descriptor, and each entry
-updates itself from its own bit of ``entry_hold`` and the shared descriptor number.
+also gated off for an entry with VC pending when the frame is on a shortcut, and every MAC-key match
+is gated by the registered enable. An entry has room for one more frame unless its held count is 63,
+which gives the 24-bit vector ``entry_room``. This per-entry vector is where the ECO ANDs in its
+limit compare (see `ECO reserve`_), so the compare works from registers beside the key match and adds
+no gate after it.
+
+The IPv4-key and the MAC-key matches are reduced apart. Each side has its own OR of the matches with
+room, and its own select of the matched entry's VC, queue tail, VC-pending and empty flags. Only the
+last gate of each result takes the IPv4-key hit, which chooses the IPv4-key side whenever it matched,
+so the hit never waits for a select in the 24 entries. The entry's own hold bit, ``entry_hold``, is
+its IPv4-key match with room, or its MAC-key match with room when no IPv4-key entry matched. Each
+entry updates itself from its own bit of ``entry_hold`` and the shared descriptor number. The action
+follows from the two reductions, the path-new bit and the free descriptor.
+
+A frame or token that matches never needs a free entry, so the enables that follow a match are
+formed from registers alone: the holds from the phase, the frame, the order FIFOs and the free
+descriptor, and a parked install from the phase, the token and the order FIFOs. The match enters the
+allocation once, through the need for an entry. The lowest free, leaving and requesting entries are
+found by comparing each entry with all lower ones at once, not by a running flag, which synthesis
+had chained with the selects of the fields behind it. The request register takes its fields through
+a tree of two-way selects, each taking its lower half when that is ready.
 
 The decision register holds the action, the processor and the descriptor. The VC that goes with the
 decision is a 2:1 select after registers, between the VC capture register (the frame's own VC) and
@@ -516,9 +536,13 @@ Loop timing
 
 The path from the key match through the decision to the decision register closes in one cycle with
 at least 0.6 ns of setup slack, which is reserved for the ECO (see `ECO reserve`_). At the first
-trial synthesis that path had 2.14 ns of slack at 6.430 ns. The placed timing report gives the
-figure that counts. The loop lies between the lookup block and the hold buffer. Its cells are placed
-together, with white space left around them for the ECO's cells.
+trial synthesis that path had 2.14 ns of slack at 6.430 ns. The routed timing at the slow corner
+with maximum RC gives the figure that counts. The loop lies between the lookup block and the hold
+buffer, and one site of padding on each side of every ordering controller cell leaves white space
+for the ECO's cells. A fence between the lower lookup row and the hold buffer, west of the VC table
+(``ordering_fence_box`` in the layout settings), can also hold the controller's cells together. In
+run r12 it raised the loop's slack after the clock tree from 0.65 to 1.17 ns, but it doubled the
+global-route overflow and routed 0.8 ns worse, so it is left off.
 
 Hold buffer
 -----------
@@ -829,7 +853,7 @@ ECO revision
 
 After the netlist is frozen, the ECO defines bits 13:8 of ``ORDER_CONFIG`` as the hold limit, where
 zero means no limit. It adds 24 compares, one for each entry's held count against the limit, and
-ANDs each into its entry's bit of ``entry_hold`` (see `Loop structure`_). A frame to a destination
+ANDs each into its entry's bit of ``entry_room`` (see `Loop structure`_). A frame to a destination
 whose count has reached the limit is dropped and counted in ``OVERFLOW_DROPS``. The frozen RTL and
 scripts stay as they are, and the change is a patch in ``eco/`` applied to a copy. The ECO script
 works on the routed database, keeps the clock tree, moves or resizes at most 300 instances, hangs
