@@ -870,7 +870,7 @@ overflow, backpressure, control, reset, errors, two random seeds, the reset case
 flip-flop and memory contents, and order, all with the default of 4 header processors. The order run
 stalls the decisions while short frames from every port reach processors that already wait for
 decisions, which the busy rule of `Lookup queue`_ holds back. The workload run prints
-``FIGURE frames_per_kcycle``, which must be at least 383, and 444 is expected. The latency run
+``FIGURE frames_per_kcycle``, which must be at least 383, and 442 was measured in run r13. The latency run
 prints the worst uncontended ``FIGURE latency_cycles``, which must be at most 16, and 16 is
 expected. Every run checks that the input ports stay closed from the reset until block cycle 513
 and open together then. The sign-off command takes at most twelve runs, so its list leaves out the
@@ -886,3 +886,10 @@ flushes and re-arm. The pipeline model covers the lookup and decision stages cyc
 stalls and bypasses described above. It also passes without the release guard that the ordering
 controller leaves out (see `Release`_). The Design review table names the test or run that covers
 each fault found in review.
+
+The block is signed off as one level. Sign-off times the whole routed block flat with its macros'
+Liberty views, so its timing is the block's flat timing, and no separate flat-timing script is
+needed. The project's own checks cover what sign-off does not measure: the scan shift through every
+chain at 50 MHz, a four-state simulation in which no control output is unknown after reset, clock
+insertion delay and skew at every corner from the routed database, and the floorplan, routing
+layers and chains of the routed DEF. ``make signoff`` runs them after the whole sign-off run.
