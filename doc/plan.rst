@@ -712,7 +712,7 @@ about 1.3 mm2. With the logic around it the cells are estimated at 2.17 mm2. The
 so the core is planned at about 3,030 x 1,900 um. The cell area, and with it the outline, is set
 from the synthesized netlist.
 
-At RTL freeze (commit fa81796) synthesis gives 111,896 cells, 21,876 of them flip-flops, with a
+At RTL freeze (commit a9a596e) synthesis gives 111,896 cells, 21,876 of them flip-flops, with a
 standard-cell area of 1.8923 mm2 before scan (run r13). The core is then (1.8923 + 1.4001) / 0.62 =
 5.3103 mm2, and at 1.6:1 its width is sqrt(5.3103 x 1.6) = 2.9149 mm and its height 1.8218 mm. The
 floorplan rounds the width to the 0.48 um site pitch and the height to whole 3.78 um rows, which

@@ -15,27 +15,39 @@ the eight hold-buffer SRAMs in the south-east, MAC pins west, SAR pins east and 
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the testbench and the flow through
-routing exist at full size and route with no router violation. Setup meets after routing by the layout tool's timing at nominal RC (+0.05 ns) but sign-off, at maximum RC, read 0.4 ns worse on an earlier layout, the ordering loop lacks its 0.6 ns ECO reserve, the mutant bar is not met, IR drop is unmeasured, and no whole sign-off run has been made yet.
+The design is **not signed off**. The RTL is frozen, the flow routes the full design with no
+router violation, and the last whole sign-off run (r14) ends SIGNOFF OPEN: 27 checks pass, setup,
+hold and reset recovery at every corner among them, and two stay open, both listed in
+`signoff/pending`. The static IR drop reaches 8.35% on VDD against 3%, because the core grid's
+straps are too sparse, and 24 of 30 mutants are caught against a bar of 26.
+
+RTL freeze: the RTL is frozen at commit a9a596e. Later RTL changes need a reason from a report, a
+review or a failing test. The frozen outline, derived in the specification's outline section, is a
+core of 2,915.04 x 1,821.96 um (5.311 mm2) in a die of 2,935.04 x 1,841.96 um (5.406 mm2).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock `clk_core` setup | 6.430 ns, slow corner | WNS +0.05 ns, TNS 0.00 ns routed and extracted at nominal RC; -2.28 ns placed with ideal clocks, -1.04 ns after the clock tree (layout tool's timing, CI's flow) | r10, 06fee7f |
-| Clock setup, earlier layout | 6.430 ns | -0.01 ns routed (layout tool), -0.40 ns by sign-off | r06, r08 |
-| Setup and hold by sign-off | no negative slack | setup -0.40 ns (189 endpoints) and shift-mode hold -0.25 ns by the sign-off command's timing group on r06's layout | r08, 0b40243 |
-| Hold | slow and fast corners | +0.09 ns routed (layout tool's timing) | r10, 06fee7f |
-| Ordering loop reserve | at least 0.6 ns, key match to decision | 0.47 ns after the clock tree, 0.33 ns placed; the loop group +0.05 ns routed: **not met** | r10, 06fee7f |
-| Latency | at most 16 cycles | 16 cycles (bench, sign-off figure `bench_latency_cycles`) | r05, cdbe0a0 |
-| Throughput | at least 383 frames per 1000 cycles | 442 (bench, `bench_frames_per_kcycle`) | r05, cdbe0a0 |
-| Size | about 100,000 cells | 110,576 synthesized cells at four header processors | r10, 06fee7f |
-| Outline | 1.6:1 at 62% starting utilization | core 2,902.6 x 1,814.4 um, 62.0%; 74% after routing | r10, 06fee7f |
-| Insertion delay, skew | at most 3.0 ns, 0.6 ns | up to 2.40 ns at the slow corner (layout tool); sign-off's clock check passed on r06's layout | r10; r08 |
-| Equivalence | final netlist equal to the RTL | proved in functional mode, scan outputs left out (equivalence checker, 57 s) | r10, 06fee7f |
-| Router DRC, antennas | none | 0 violations, 0 antenna violations | r10, 06fee7f |
-| Static IR drop | at most 3% per rail | not measured; the grid now has Metal1 rails, Metal5 and TopMetal1 straps | |
-| Bench | every run passes | 11 of 11 runs pass | r05, cdbe0a0 |
-| Mutants | 85% of 30, 70% of 20 in control | 77% of 30 (open), 80% of 20 in control | r07, 0b40243 |
-| Sign-off | SIGNOFF PASS | no whole run yet; the flow streams a GDS (`make gds`) that no deck has checked | |
+| Clock `clk_core` setup | 6.430 ns, slow corner | WNS +0.146 ns, TNS 0 routed and extracted at maximum RC (layout tool); 0.00 ns placed with ideal clocks and after the clock tree | r14, 328fd79 |
+| Setup by sign-off | no negative slack | +0.232 ns, no endpoint misses; -0.80 ns on r13's layout | r14, 02f3c9c; r13 |
+| Hold | slow and fast corners | +0.086 ns by sign-off, +0.087 ns by the layout tool | r14, 02f3c9c |
+| Reset recovery by sign-off | no negative slack | passes; -0.33 ns into hold bank 1 on r13 | r14, 02f3c9c; r13 |
+| Placed timing | WNS at least -0.32 ns (5% of the period) | 0.00 ns, TNS 0 | r14, 328fd79 |
+| Ordering loop reserve | at least 0.6 ns, key match to decision | 0.87 ns placed, 0.65 ns after the clock tree, 0.75 ns routed at maximum RC (layout tool) | r14, 328fd79 |
+| Latency | at most 16 cycles | 16 cycles (bench, sign-off figure `bench_latency_cycles`) | r14, 02f3c9c |
+| Throughput | at least 383 frames per 1000 cycles | 442 (bench, `bench_frames_per_kcycle`) | r14, 02f3c9c |
+| Size | about 100,000 cells | 111,896 synthesized cells at four header processors | r14, 328fd79 |
+| Outline | 1.6:1 at 62% starting utilization | core 2,915.04 x 1,821.96 um, 62.0%; 74% after routing | r14, 328fd79 |
+| Insertion delay, skew | at most 3.0 ns, 0.6 ns | insertion 2.483 ns and skew 0.340 ns at slow with maximum RC, 1.086 and 0.145 ns fast, 1.583 and 0.205 ns typical (own clock report on the routed database) | r14, 328fd79 |
+| Equivalence | final netlist equal to the RTL | proved in functional mode with the scan outputs left out (equivalence checker, 57 s in CI); sign-off's equiv passed | r14, 02f3c9c |
+| Router DRC, antennas | none | 0 violations, 0 antenna violations | r14, 328fd79 |
+| DRC, LVS by sign-off | none | 0 violations, LVS clean (SRAMs as the kit's black boxes, extra rules off, density not checked) | r14, 02f3c9c |
+| Static IR drop | at most 3% per rail | 8.35% VDD and 6.22% VSS: **not met** (6.89% and 6.68% on r13) | r14, 02f3c9c |
+| Bench | every run passes | 12 of 12 runs in sign-off's list pass; `tb/run.sh` runs 13, all pass | r14, 02f3c9c |
+| Coverage | 90% of lines and branches | 100% of lines (1,651), 99.7% of branches (756 of 758) | r14, 02f3c9c |
+| Mutants | 85% of 30, 70% of 20 in control | 80% of 30 (open), 90% of 20 in control | r14, 02f3c9c |
+| Scan shift | every chain shifts at 50 MHz | 16 chains of 1,367 to 1,368 flip-flops, 0 wrong bits | r14, 328fd79 |
+| Known control outputs | none unknown after reset | none unknown in 630 cycles, RTL and final netlist | r14, 328fd79 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, open: IR drop and mutants (r13: SIGNOFF FAIL) | r14, 02f3c9c |
 
 Open items stand in `signoff/pending`, each with its reason. The records of the
 runs are in `runs/`.
@@ -47,14 +59,14 @@ The test command is:
     make ci
 
 It checks that the committed bench cases are what the reference model writes, runs the sign-off
-command on lock, design, bench and mutants, synthesizes the full design and checks that the 144
+command on lock, design, bench, coverage and mutants, synthesizes the full design and checks that the 144
 held-count flip-flops survive, places it, holds the placement to the floorplan and scan targets
 (and shows both checks failing on a damaged input), runs the sign-off command's early check of the
 constraints, then builds the clock tree, routes and extracts, and fails on a router violation, an
 unrouted net or a setup miss that `signoff/pending` does not list. Last, it proves the final netlist
 equal to the RTL with the equivalence checker and shows that check failing on a netlist with one
-inverted output. The flow takes about 15 minutes at 8 threads, and the two equivalence steps took
-about 4 minutes more on r10's netlist at 4 threads. `.ci/run` installs what it needs and calls it.
+inverted output. A clean run took 34 minutes at 8 threads beside a sign-off run, of which the
+flow took about 12 and the two equivalence steps 5. `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
@@ -64,7 +76,8 @@ Other targets:
 | `make bench` | every testbench run in the simulator, outside the sign-off command |
 | `make cases` | writes the bench cases again from the reference model |
 | `make model` | the two Murphi models of the flush protocol (needs the Debian package rumur; not in CI) |
-| `make function`, `make early` | the sign-off command on lock, design, bench and mutants, and its early check |
+| `make function`, `make early` | the sign-off command on lock, design, bench, coverage and mutants, and its early check |
+| `make signoff` | every stage to GDS, the whole sign-off run, the equivalence check and the own checks with their failing inputs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | the project's own checks of the final layout: scan shift through every chain, no unknown control output after reset (RTL and netlist), clock insertion delay and skew at every corner, and the floorplan, routing layer and scan check of the routed DEF |
 | `make own-checks-test` | each of those checks on a damaged input, where it must fail |
 | `make equivalence`, `equivalence-test` | the final netlist proved equal to the RTL in functional mode, and the same check on a netlist with one inverted output, which must fail |
