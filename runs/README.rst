@@ -27,3 +27,7 @@ r14    02f3c9c    sign-off, whole  +0.23 s/o   0.00 s/o     +0.09 s/o  7621     
 
 "est." is the synthesis tool's own estimate of the layout, and "s/o" a figure of the sign-off command. Overflow is the global router's, and DRC
 counts the detailed router's violations.
+
+``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (``make signoff
+SIGNOFF_FLAGS=--record``), and its check ``record`` then holds later runs to within 2% of it. The
+committed file is run r14's.
