@@ -780,16 +780,37 @@ South  ``clk_core``, ``rst_core_n``, ``scan_*``      36
 Power grid
 ~~~~~~~~~~
 
-Signals use Metal1 to Metal5, and TopMetal2 belongs to the top. The grid has Metal1 rails along the
-rows, Metal5 straps and TopMetal1 straps. The block's supply pins are on TopMetal1, where the top
-reaches them from TopMetal2. Over each SRAM a macro grid of Metal5 straps crosses the macro's Metal4
-supply pins. The strap pitches are set in the power grid script and checked by the first IR
-analysis.
+Signals use Metal1 to Metal5, and TopMetal2 belongs to the top. The grid has Metal1 rails, 0.44 um
+wide, along the rows, and TopMetal1 straps, 2.2 um wide, every 75.6 um for each net. The TopMetal1
+straps are the block's supply pins, where the top reaches them from TopMetal2. Every rail joins each
+TopMetal1 strap of its net that crosses it by a via stack from Metal1 to TopMetal1. Over each SRAM
+a macro grid of Metal5 straps, 2.2 um wide every 20 um, crosses the macro's Metal4 supply pins and
+joins the TopMetal1 straps above. The core has no Metal5 straps, because the grid builder joins a
+rail that lies under a Metal5 strap of its net to that strap alone, by one or two stacks, and no
+longer to the TopMetal1 straps. On the r14 layout such rails, one in every 40 rows, carried up to
+1.2 mA through a single stack and dropped 100 mV at their far ends.
 
 The specification allows 3% static IR drop on each rail. In a hierarchy the drops of the levels add,
-so this 3% is the block's share, measured from its own TopMetal1 pins. The top's grid from the pads
-to those pins has a share of its own, and the chip's total is the sum. The block's figure is set
-from the first power-grid run with the workload run's activity.
+so this 3% is the block's share, measured from its own TopMetal1 pins, and the drop of the top's grid
+from the bumps to those pins is the top's. The block's own drop is estimated below from the kit's
+resistances and r14's workload power, and the sign-off figure is in the README.
+
+==============================================  ==========================================
+Item                                            Value
+==============================================  ==========================================
+Supply current (227 mW at 1.2 V)                189 mA, 17 mA of it in the SRAMs
+Cell current density (172 mA over 3.5 mm2)     0.049 uA per um2
+Current per um of a VDD rail (7.56 um of rows)  0.37 uA
+Metal1 rail (0.135 ohm per square, 0.44 um)     0.31 ohm per um
+Rail drop, fed every 75.6 um (i r L^2 / 8)      0.08 mV
+Current per stack (75.6 um of rail)             28 uA
+Stack (Via1 to Via4 1 x 5 cuts, TopVia1 1 x 2)  4 x 4 + 2 = 18 ohm, so 0.5 mV
+Block drop, estimated                           0.6 mV, 0.05% of 1.2 V
+==============================================  ==========================================
+
+The estimate leaves almost all of the 3% to spare, which covers denser logic than the average (the
+header processors' rings), the ECO's cells and the top's own share. A stack's 28 uA is far below the
+0.4 mA that the technology LEF allows through one Via1 cut.
 
 Margins
 -------

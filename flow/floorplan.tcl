@@ -109,20 +109,22 @@ proc macro_size {name} {
 
 # Place the lookup rows along the north edge
 # Every signal pin of these SRAMs is on the bottom edge, so the row above the channel stays R0 and the row
-# below it is mirrored (MX) to face up. The LE-ARP ways sit west, over the header processor pool.
+# below it is mirrored (MX) to face up. The LE-ARP ways sit west, over the header processor pool. Every
+# wire between the channel and the logic below passes between the macros or beside the row, so the gaps
+# are wider than two halos.
 lassign [macro_size [lindex $lookup_ways 0]] cache_width cache_height
 set upper_row [list [lindex $lookup_ways 0] [lindex $lookup_ways 1] [lindex $shortcut_ways 0]]
 set lower_row [list [lindex $lookup_ways 2] [lindex $lookup_ways 3] [lindex $shortcut_ways 1]]
 set upper_y [snap_y [expr {$core_top - $macro_halo - $cache_height}] down]
 set lower_y [snap_y [expr {$upper_y - $lookup_channel - $cache_height}] down]
-set x [snap_x [expr {$core_left + $macro_halo}] up]
+set x [snap_x [expr {$core_left + $lookup_west_space}] up]
 set channels {}
 foreach upper $upper_row lower $lower_row {
   put_macro $upper $x $upper_y R0
   put_macro $lower $x $lower_y MX
   lappend channels [list $x [expr {$lower_y + $cache_height}] [expr {$x + $cache_width}] $upper_y]
   set lookup_east [expr {$x + $cache_width}]
-  set x [snap_x [expr {$lookup_east + 2 * $macro_halo}] up]
+  set x [snap_x [expr {$lookup_east + $macro_gap}] up]
 }
 if {$lookup_east + $macro_halo > $core_right} {
   error "Floorplan: the lookup rows end at [format %.0f $lookup_east] um, beyond the core"
@@ -133,7 +135,7 @@ if {$lookup_east + $macro_halo > $core_right} {
 # its pinless edge to the south halo. Banks 0 and 1 form the upper pair, west and east.
 lassign [macro_size [lindex $hold_macros 0]] hold_width hold_height
 set east_column [snap_x [expr {$core_right - $egress_strip - $hold_width}] down]
-set west_column [snap_x [expr {$east_column - 2 * $macro_halo - $hold_width}] down]
+set west_column [snap_x [expr {$east_column - $macro_gap - $hold_width}] down]
 if {$west_column < $core_left + $macro_halo} {
   error "Floorplan: the hold buffer does not fit beside the egress strip"
 }
@@ -157,6 +159,38 @@ put_macro [lindex $vc_table 0] [snap_x [expr {$east_column + $hold_width - $vc_w
 
 # Clear the rows under the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Keep the gaps beside the SRAMs for wires
+# Every wire across a row of SRAMs passes between two macros or west of the lookup rows, and cells there
+# would take Metal2 and Metal3 from those wires, so hard blockages cover the gaps.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($units)} }]
+  }
+}
+set west_edge [tcl::mathfunc::min {*}[lmap box $macro_boxes { lindex $box 0 }]]
+set gap_count 0
+foreach box $macro_boxes {
+  lassign $box left bottom right top
+  set gap_left {}
+  foreach other $macro_boxes {
+    if {abs([lindex $other 1] - $bottom) < 0.01 && [lindex $other 2] < $left && $left - [lindex $other 2] <= $macro_gap + 1.0} {
+      set gap_left [lindex $other 2]
+    }
+  }
+  if {$gap_left eq "" && abs($left - $west_edge) < 0.01 && $top > $lower_y} {
+    set gap_left $core_left
+  }
+  if {$gap_left eq ""} { continue }
+  set gap_bottom [expr {max($core_bottom, $bottom - $macro_halo)}]
+  set gap_top [expr {min($core_top, $top + $macro_halo)}]
+  lassign [lmap value [list $gap_left $gap_bottom $left $gap_top] { expr {int(round($value * $units))} }] x1 y1 x2 y2
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  incr gap_count
+}
+puts "Floorplan: $gap_count gaps beside SRAMs kept free of cells"
 
 # Keep logic out of the SRAM channels
 # The channels carry every wire of the facing pins, so the placer may put only the SRAMs' own flip-flops

@@ -11,24 +11,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The block's supply pins are the TopMetal1 straps, which the top reaches from TopMetal2. The rails join
-# the TopMetal1 straps by via stacks, and the Metal5 straps run along the rails between them.
+# The block's supply pins are the TopMetal1 straps, which the top reaches from TopMetal2. Every rail joins
+# each TopMetal1 strap of its net by a via stack. The core has no Metal5 straps, because the grid builder
+# joins a rail under a Metal5 strap of its net to that strap alone and leaves out the rail's stacks.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $supply_top_layer
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer $supply_top_layer -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
 
-# Lay the Metal5 straps over rails of their own nets
-# The first row's lower rail is ground, so a power strap starts one row up. The grid builder only sees
-# a rail joined where a Metal1 to Metal5 connection exists, which it would fill along the whole strap and
-# so close Metal2 to Metal4 under it; a few cut columns give one stack per strap piece instead.
-set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-add_pdn_stripe -grid core_grid -layer Metal5 -width $core_strap_width -starts_with POWER \
-  -pitch [expr {$core_strap_rows * $row_height}] \
-  -offset [expr {$row_height - $core_strap_width / 2}] \
-  -spacing [expr {$core_strap_ground_rows * $row_height - $core_strap_width}]
 add_pdn_connect -grid core_grid -layers [list Metal1 $supply_top_layer]
-add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_columns 4
-add_pdn_connect -grid core_grid -layers [list Metal5 $supply_top_layer]
 
 # SRAM grids
 # Metal5 straps cross each macro's upright Metal4 supply pins and join the TopMetal1 straps above.
@@ -38,3 +28,7 @@ add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers [list Metal5 $supply_top_layer]
 
 pdngen
+
+# Check the grid
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -18,11 +18,8 @@ source flow/test_controls.tcl
 free_test_controls
 
 # Keep signals on Metal2 to Metal5
-# Metal2 and Metal3 hold most pins and lose most capacity to them, so the router counts less of it there.
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock Metal3-$signal_top_layer
-foreach {layer share} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $share
-}
+source flow/routing_capacity.tcl
 
 # Route globally and repair on the routed wires
 global_route -congestion_report_file $reports/route_congestion.rpt

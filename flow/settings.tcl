@@ -8,6 +8,9 @@ set start_utilization 0.62
 set aspect_ratio 1.6
 set core_margin 10.0
 set macro_halo 20.0
+# Gaps that the wires across a row of SRAMs pass through, wider than two halos
+set macro_gap 100.0
+set lookup_west_space 60.0
 set lookup_channel 100.0
 set hold_channel 90.0
 set egress_strip 220.0
@@ -74,19 +77,16 @@ set clock_slew_limit 0.2
 set setup_margin 0.0
 set routed_setup_margin 0.1
 set hold_margin 0.1
-set routed_hold_margin 0.05
+# The routed repair keeps 0.08 ns of hold, because the layout tool's hold at the fast corner has read
+# up to 30 ps above sign-off's.
+set routed_hold_margin 0.08
 
 # Routing
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# A base share on every layer, and a further share on Metal2 and Metal3 among the cells, whose pins
+# take tracks there
+set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+set cell_area_adjustments {Metal2 0.65 Metal3 0.5}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# Core grid Metal5 straps
-# Each strap lies over a rail of its own net, so the pitch and the gap to the ground strap are counted
-# in rows: an even number to the next strap of the same net and an odd one to the other net. At half
-# this pitch the straps took enough of Metal5 from the router to leave setup 0.3 ns worse after routing.
-set core_strap_width 2.2
-set core_strap_rows 40
-set core_strap_ground_rows 19
 
 # Antenna diodes after the routed repair
 set antenna_cell sg13g2_antennanp
