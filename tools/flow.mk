@@ -64,7 +64,7 @@ cts: place
 # Global and detailed routing
 route: cts
 	@$(STAGE) --name route \
-	  --inputs $(FLOW_BUILD)/cts.odb $(LIBRARY_SCRIPTS) flow/route.tcl tools/hooks/route_repair.tcl \
+	  --inputs $(FLOW_BUILD)/cts.odb $(LIBRARY_SCRIPTS) flow/route.tcl flow/routing_capacity.tcl tools/hooks/route_repair.tcl \
 	    flow/test_controls.tcl $(FLOW_KIT_RULES) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def \
 	  -- $(FLOW_ENVIRONMENT) FLOW_ROUTE_REPAIR=tools/hooks/route_repair.tcl $(LAYOUT) -exit flow/route.tcl
