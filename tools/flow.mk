@@ -79,12 +79,14 @@ final: route
 	@grep -E "^(Paths|Hold|Ports|Clock):|^Design area|^wns|^tns|^worst slack" $(FLOW_BUILD)/logs/final.log || true
 
 # Stream of the final layout with the cells' and SRAMs' layouts
+GDS_STAGE = $(STAGE) --name gds \
+  --inputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).def flow/gds.py \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+  --outputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).gds \
+  -- $(FLOW_ENVIRONMENT) $(STREAM) -zz -r flow/gds.py
+
 gds: final
-	@$(STAGE) --name gds \
-	  --inputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).def flow/gds.py \
-	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-	  --outputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).gds \
-	  -- $(FLOW_ENVIRONMENT) $(STREAM) -zz -r flow/gds.py
+	@$(GDS_STAGE)
 	@grep -E "^Stream check:" $(FLOW_BUILD)/logs/gds.log || true
 
 # Router violations, unrouted nets and unlisted setup misses of the final layout
