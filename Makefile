@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/shortcut_engine.toml
 SIGNOFF_OUT := build/signoff
 
 include tools/flow.mk
+include tools/handoff.mk
 include model/model.mk
 
 .PHONY: all ci lock cases cases-check bench function early check-held-counts clean signoff

@@ -81,6 +81,7 @@ Other targets:
 | `make own-checks` | the project's own checks of the final layout: scan shift through every chain, no unknown control output after reset (RTL and netlist), clock insertion delay and skew at every corner, and the floorplan, routing layer and scan check of the routed DEF |
 | `make own-checks-test` | each of those checks on a damaged input, where it must fail |
 | `make equivalence`, `equivalence-test` | the final netlist proved equal to the RTL in functional mode, and the same check on a netlist with one inverted output, which must fail |
+| `make handoff` | the hand-off views of both revisions (`handoff-base`, `handoff-eco`) in each build folder's `handoff/`: GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF of each corner and SDC of each mode, then their check; `handoff-test` shows the check failing on damaged views. How to use them is in `doc/integration.rst` |
 
 `build/` is a scratch folder; make it a link to a folder under `/var/cache` on your machine.
 
