@@ -149,8 +149,7 @@ clock-report: final
 clock-report-test: clock-report
 	python3 scripts/check_clock.py --test --out $(FLOW_BUILD)/clock
 
-# Small picture of the placed layout for the README
+# Small picture of the final layout for the README, cells coloured by unit
 .PHONY: doc-picture
-doc-picture: place
-	$(FLOW_ENVIRONMENT) FLOW_STAGE=place FLOW_PICTURE_WIDTH=800 FLOW_PICTURE=doc/layout.png \
-	  QT_QPA_PLATFORM=offscreen $(PICTURE) -exit flow/picture.tcl
+doc-picture: final
+	$(FLOW_ENVIRONMENT) FLOW_PICTURE_WIDTH=800 FLOW_PICTURE=doc/layout.png $(STREAM) -zz -r flow/unit_picture.py
