@@ -22,17 +22,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Write the constraints and the port drivers
-# The writer leaves out driving cells, so the mode's own lines are added back.
+# Write the constraints
 set written $handoff/$design.$mode.sdc
 write_sdc -digits 4 $written
-set handle [open constraints/$mode.sdc]
-set drivers [lsearch -all -inline -regexp [split [read $handle] \n] {^\s*set_driving_cell\s}]
-close $handle
-set handle [open $written a]
-puts $handle "# Drive at every input"
-foreach line $drivers {
-  puts $handle $line
-}
-close $handle
-puts "Constraints: $written, mode $mode, [llength $drivers] driver lines"
+puts "Constraints: $written, mode $mode"
