@@ -84,7 +84,7 @@ Other targets:
 | `make own-checks` | the project's own checks of the final layout: scan shift through every chain, no unknown control output after reset (RTL and netlist), clock insertion delay and skew at every corner, and the floorplan, routing layer and scan check of the routed DEF |
 | `make own-checks-test` | each of those checks on a damaged input, where it must fail |
 | `make equivalence`, `equivalence-test` | the final netlist proved equal to the RTL in functional mode, and the same check on a netlist with one inverted output, which must fail |
-| `make handoff` | the hand-off views of both revisions (`handoff-base`, `handoff-eco`) in each build folder's `handoff/`: GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF of each corner and SDC of each mode, then their check; `handoff-test` shows the check failing on damaged views. How to use them is in `doc/integration.rst` |
+| `make handoff` | the hand-off views of both revisions (`handoff-base`, `handoff-eco`) in each build folder's `handoff/`: GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF of each corner and SDC of each mode, then their check; `handoff-test` shows the check failing on damaged views. How to use them is described in the Shortcut engine integration guide |
 
 `build/` is a scratch folder; make it a link to a folder under `/var/cache` on your machine.
 
@@ -108,5 +108,5 @@ signed off.
 | `tools/` | the synthesis script, the make include and the tool notes |
 | `scripts/` | the project's own checks: floorplan and scan, routing, scan shift, known outputs, clock tree |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
-| `doc/` | the specification, the interface, the protocol models and the design review |
+| `doc/` | the specification, the interface, the integration guide, the protocol models and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
