@@ -79,12 +79,14 @@ final: route
 	@grep -E "^(Paths|Hold|Ports|Clock):|^Design area|^wns|^tns|^worst slack" $(FLOW_BUILD)/logs/final.log || true
 
 # Stream of the final layout with the cells' and SRAMs' layouts
+GDS_STAGE = $(STAGE) --name gds \
+  --inputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).def flow/gds.py \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+  --outputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).gds \
+  -- $(FLOW_ENVIRONMENT) $(STREAM) -zz -r flow/gds.py
+
 gds: final
-	@$(STAGE) --name gds \
-	  --inputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).def flow/gds.py \
-	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-	  --outputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).gds \
-	  -- $(FLOW_ENVIRONMENT) $(STREAM) -zz -r flow/gds.py
+	@$(GDS_STAGE)
 	@grep -E "^Stream check:" $(FLOW_BUILD)/logs/gds.log || true
 
 # Router violations, unrouted nets and unlisted setup misses of the final layout
@@ -147,8 +149,7 @@ clock-report: final
 clock-report-test: clock-report
 	python3 scripts/check_clock.py --test --out $(FLOW_BUILD)/clock
 
-# Small picture of the placed layout for the README
+# Small picture of the final layout for the README, cells coloured by unit
 .PHONY: doc-picture
-doc-picture: place
-	$(FLOW_ENVIRONMENT) FLOW_STAGE=place FLOW_PICTURE_WIDTH=800 FLOW_PICTURE=doc/layout.png \
-	  QT_QPA_PLATFORM=offscreen $(PICTURE) -exit flow/picture.tcl
+doc-picture: final
+	$(FLOW_ENVIRONMENT) FLOW_PICTURE_WIDTH=800 FLOW_PICTURE=doc/layout.png $(STREAM) -zz -r flow/unit_picture.py
