@@ -880,6 +880,8 @@ def case_flush():
     case.frame(0, r5, 64, destination=x5, not_before=5580)
     line = release_races(case, responder, 5700)
     line = entry_number_races(case, responder, line + 200)
+    line = high_entry_races(case, responder, line + 200)
+    line = replaced_install(case, responder, line + 200)
     case.cycles = max(case.cycles, line + 300)
     return case
 
@@ -1035,6 +1037,139 @@ def entry_number_races(case, responder, start):
         case.expectations.append(("installs replayed by entry %d's release while entry %d is in use" % (entry, entry - 1),
                                   lambda entry=entry: watch.count((entry,))))
     return line
+
+
+# Count the cycles in which the model's decision stage holds a table write token that waits for a free entry
+class TokenStallWatch:
+    def __init__(self, case):
+        self.cycles = 0
+        self.ordering = case.model.ordering
+        self.decide_token = self.ordering.decide_token
+
+        def observe(cycle, item, s, lookup):
+            done = self.decide_token(cycle, item, s, lookup)
+            self.cycles += not done
+            return done
+        self.ordering.decide_token = observe
+
+
+# Fill all 24 entries with MAC keys in way 1, which the case leaves empty, and keep their requests. An
+# install that evicts a live key with no entry then stalls the decision stage until entry 0 is released.
+# Installs then park behind each odd entry from 9 up, and each is replayed by its own entry's release
+# while the even entry below is still in use.
+def high_entry_races(case, responder, start):
+    commands = case.commands
+    watch = ParkWatch(case)
+    stalls = TokenStallWatch(case)
+    taken = set()
+    macs = probe_stations(rm.FLUSH_ENTRIES, 0x240, taken)
+    for number, mac in enumerate(macs):
+        responder.rule(mac, None)
+        commands.install_learp(mac, LEARP_VC_BASE + number % rm.UPLINKS, way=1, not_before=start)
+    evicted = probe_stations(1, 0x2E0, taken)[0]
+    commands.install_learp(evicted, LEARP_VC_BASE + 2, way=1, not_before=start)
+
+    # Switch the keys one at a time from one port, so that they take the entries in order
+    line = start + 600
+    for mac in macs:
+        case.frame(0, mac, 64, not_before=line)
+        line += 30
+    line += 100
+
+    # Overwrite the live key with no entry while the table is full, and release entry 0 a while later
+    newcomer = station(0x2E0 + 0x100)
+    index = rm.table_index(mac_bytes(evicted))
+    commands.raw([header(rm.OP_INSTALL_LEARP, case.host.next_tag()), (1 << 8) | index, newcomer >> 16,
+                  ((newcomer & 0xFFFF) << 16) | ((LEARP_VC_BASE + 1) << 8) | 1], not_before=line)
+    case.at(line + 120, lambda cycle: responder.answer(cycle, macs[0]))
+    line += 250
+
+    # Park an install behind each odd entry from 9 up and release that entry alone
+    parked = range(9, rm.FLUSH_ENTRIES, 2)
+    for entry in parked:
+        commands.install_learp(macs[entry], LEARP_VC_BASE + 3, way=1, not_before=line)
+        case.at(line + 100, lambda cycle, key=macs[entry]: responder.answer(cycle, key))
+        line += 160
+
+    # Release the rest
+    for entry in range(1, rm.FLUSH_ENTRIES):
+        if entry not in parked:
+            case.at(line, lambda cycle, key=macs[entry]: responder.answer(cycle, key))
+            line += 20
+    for mac in macs:
+        case.at(line, lambda cycle, key=mac: responder.rule(key, 30))
+
+    case.expectations.append(("cycles an evicting install waited at the decision for a free entry",
+                              lambda: stalls.cycles))
+    for entry in parked:
+        case.expectations.append(("installs replayed by entry %d's release while entry %d is in use" % (entry, entry - 1),
+                                  lambda entry=entry: watch.count((entry,))))
+    return line
+
+
+# Count shortcut installs over a settled entry of their own destination whose read follows a read of another
+# shortcut index
+class ReplacedWatch:
+    def __init__(self, case):
+        self.installs = 0
+        self.last_index = None
+        self.lookup = case.model.lookup
+        self.compare = self.lookup.compare
+        self.lookup.compare = self.observe
+
+    def observe(self, item, s):
+        self.compare(item, s)
+        if item.token is None:
+            if item.request.ipv4 and not item.request.group:
+                self.last_index = item.result.shortcut_index
+        elif item.token.opcode == rm.OP_INSTALL_SHORTCUT and item.result.replaced:
+            if self.last_index is not None and self.last_index != item.result.index:
+                self.installs += 1
+
+
+# Count frames on a replaced shortcut that find a live entry of their DMAC and do not join it
+class SkipWatch:
+    def __init__(self, case):
+        self.frames = 0
+        self.ordering = case.model.ordering
+        self.match = self.ordering.match
+
+        def observe(request, result):
+            found = self.match(request, result)
+            if result.path == "shortcut" and result.replaced and self.ordering.entry_of(rm.KEY_MAC, request.dmac) is not None:
+                self.frames += found is None
+            return found
+        self.ordering.match = observe
+
+
+# Switch a router's MAC and keep its request, then install its settled shortcut again right behind a frame
+# to another destination, so that the install's read follows another shortcut index. The next frame on the
+# shortcut must switch under its IPv4 key and not join the router's MAC entry.
+def replaced_install(case, responder, start):
+    commands = case.commands
+    installs = ReplacedWatch(case)
+    skips = SkipWatch(case)
+    router = station(0x2A0)
+    target = destination_address(0x2A0)
+    other = destination_address(0x2A1)
+    assert rm.table_index(target.to_bytes(4, "big")) != rm.table_index(other.to_bytes(4, "big"))
+    commands.install_learp(router, LEARP_VC_BASE + 1, not_before=start)
+    commands.install_shortcut(target, SHORTCUT_VC_BASE + 2, not_before=start)
+    case.frame(0, router, 64, destination=target, not_before=start + 100)
+    case.frame(0, router, 64, destination=target, not_before=start + 200)
+    responder.rule(router, None)
+    commands.install_learp(router, LEARP_VC_BASE + 3, not_before=start + 250)
+    case.frame(1, router, 64, not_before=start + 300)
+    case.frame(2, station(0x2A1), 64, destination=other, not_before=start + 360)
+    commands.install_shortcut(target, SHORTCUT_VC_BASE + 2, not_before=start + 380)
+    case.frame(0, router, 64, destination=target, not_before=start + 460)
+    case.at(start + 600, lambda cycle: responder.answer(cycle, router))
+    case.at(start + 600, lambda cycle: responder.rule(router, 30))
+    case.expectations.append(("shortcut installs over themselves read after another shortcut index",
+                              lambda: installs.installs))
+    case.expectations.append(("frames on a replaced shortcut that skip their router's live MAC entry",
+                              lambda: skips.frames))
+    return start + 700
 
 
 # Count a key's flush requests, or give 0 if one of them left before the cycle
