@@ -18,7 +18,7 @@ that covers the fault. A test or run that does not exist yet is marked planned.
    "R2", "A switch in cycle 11 needed the new uplink to choose a bank, but the uplink comes from the VC table read in that same cycle, with about 0.5 ns left after its clock-to-output time.", "high", "The decision does not use the uplink. Descriptors come from one shared pool, and the entry's VC fields and uplink are written in the next cycle.", "``test=flush`` with frames of the same key right after a switch and with a frame held in the release cycle, and the ordering loop group of the layout's path report"
    "R3", "Old-path frames stalled behind a SAR uplink were still inside when the flush request left. The response could return first and the released frames overtook them.", "high", "A switch puts a marker in all four order FIFOs, and the request leaves only when every marker has passed, that is, when every earlier frame has transferred at its SAR port.", "``test=flush`` with ``sar_ready`` low on the old uplink, where the request leaves only after the stall, ``model/flush_messages.m``"
    "R4", "A flow-count write-back from a read made before a shortcut install landed after it and overwrote the install. A stale path-new clear could do the same.", "high", "Path-new clears and count updates write only their own bits. A decision makes at most one write in each table, the writes reach the SRAM in decision order, and every write is merged into the reads issued before it, so no write-back from an earlier read can land after a later install.", "``test=control``, a shortcut install while frames to the destination are in the lookup pipeline"
-   "R5", "An install written between a frame's read and its decision was undone, because the frame switched from its stale copy to the old VC and the change was never flushed.", "high", "Installs and invalidates pass the decision stage as tokens, in order with frames, and the token's write is merged into later reads (this replaces the first fix, in which an install waited for lookups of its index).", "``model/flush_pipeline.m`` (token bypass), ``test=control`` with frames from 6 cycles before to 13 cycles after an install of their key, in all four ways"
+   "R5", "An install written between a frame's read and its decision was undone, because the frame switched from its stale copy to the old VC and the change was never flushed.", "high", "Installs and invalidates pass the decision stage as tokens, in order with frames, and the token's write is merged into later reads (this replaces the first fix, in which an install waited for lookups of its index).", "``model/flush_pipeline.m`` (token bypass), ``test=control`` with frames from 6 cycles before to 13 cycles after an install of their key, in all four LE-ARP ways and both shortcut ways"
    "R6", "An install for a key under flush waited in the control parser and blocked the flush response behind it, so the entry ended only by timeout.", "high", "The install is parked in one holding register and replayed at the release. Flush responses and register accesses pass it. See also S1.", "``test=control``, install then flush response for the same key, released by the response, and ``test=flush`` with the install parked in the release cycle and installs parked behind every odd entry, with all 24 entries in use from entry 9 on"
    "R7", "A late or repeated flush response, matched by entry number alone, released the entry's next user. A response to a free entry left a stale flag.", "high", "Each entry has a 2-bit generation, carried by request and response. A response to a free entry, to an entry whose request has not been sent, or with another generation is dropped and counted.", "``test=errors`` with late, repeated, free-entry and wrong-generation responses, ``model/flush_messages.m``"
    "R8", "A released queue began to send a long frame still being written. When the bank ran out of cells the frame was marked dropped, but its start had already left.", "high", "A descriptor is complete only once the frame's length word is being written or the frame is dropped, and a held frame leaves only when complete. The length word passes a register beside the memory pins and reaches the memory one cycle after the flag is set, one cycle before the first read.", "``test=overflow`` with a 1518-byte frame released while it is written, and ``test=control`` with one held under a fallback entry, ``model/flush_pipeline.m``"

@@ -1322,6 +1322,20 @@ def probe_stations(count, first, taken):
     return found
 
 
+# Pick IPv4 destinations, each at its own shortcut index
+def probe_destinations(count, first, taken):
+    found = []
+    number = first
+    while len(found) < count:
+        address = destination_address(number)
+        index = rm.table_index(address.to_bytes(4, "big"))
+        if index not in taken:
+            taken.add(index)
+            found.append(address)
+        number += 1
+    return found
+
+
 # Add the late probes of the control case
 def control_probes(case, start):
     commands = case.commands
@@ -1347,6 +1361,17 @@ def control_probes(case, start):
     for (way, offset), mac in zip(trials, probe_stations(len(trials), 0x710, taken)):
         commands.install_learp(mac, LEARP_VC_BASE + 1, way=way, not_before=cycle)
         case.frame(1, mac, 64, not_before=cycle + offset)
+        cycle += 50
+
+    # Do the same for shortcuts in both ways, clear of the destinations that the case installed before, and
+    # send a second frame late enough to read the SRAM
+    used = set(rm.table_index(destination_address(number).to_bytes(4, "big"))
+               for number in (0xB0, 0xC0, 0xD2, 0xF3, 0xF5, 0xF8, 0x7F0))
+    trials = [(way, offset) for way in range(2) for offset in range(-6, 14)]
+    for (way, offset), address in zip(trials, probe_destinations(len(trials), 0x780, used)):
+        commands.install_shortcut(address, SHORTCUT_VC_BASE + 2, way=way, not_before=cycle)
+        case.frame(2, station(0x7E0), 64, destination=address, not_before=cycle + offset)
+        case.frame(3, station(0x7E0), 64, destination=address, not_before=cycle + 45)
         cycle += 50
 
     # Keep 20 switches unanswered, so that the later entries hold second frames by their DMAC
@@ -1384,7 +1409,7 @@ def control_probes(case, start):
 
 
 def case_control():
-    case = Case("control", 10500, seed=71)
+    case = Case("control", 12500, seed=71)
     commands = case.commands
     host = case.host
     host.respond = lambda cycle, entry, generation, words: 12
