@@ -1711,7 +1711,7 @@ class ResetWatch:
 
 
 def case_errors():
-    case = Case("errors", 3600, seed=91)
+    case = Case("errors", 4200, seed=91)
     configure(case)
     commands = case.commands
     host = case.host
@@ -1777,7 +1777,33 @@ def case_errors():
     for address in (rm.REG_ERROR_FRAMES, rm.REG_STALE_RESPONSES, rm.REG_FLUSH_TIMEOUTS, rm.REG_FRAMES_IN,
                     rm.REG_FRAMES_IN + 12, rm.REG_OVERFLOW_DROPS):
         commands.read_reg(address, not_before=3200)
+
+    # Reset for the minimum length while an error frame's count is in its event register, and read the
+    # counters after the clear
+    watch = ErrorResetWatch(case, 3400)
+    case.frame(2, station(0x1B), 64, error=1, not_before=3400)
+    for address in (rm.REG_ERROR_FRAMES, rm.REG_FRAMES_IN + 8):
+        commands.read_reg(address, not_before=3450)
+    case.expectations.append(("resets with an error frame's count in flight", lambda: watch.resets))
     return case
+
+
+# Reset for 4 lines from the line in which an error frame's count pulse has passed the event register
+class ErrorResetWatch:
+    def __init__(self, case, start):
+        self.case = case
+        self.start = start
+        self.resets = 0
+        model = case.model
+        self.clock = model.clock
+
+        def observe(inputs):
+            self.clock(inputs)
+            line = case.cycle
+            if self.resets == 0 and line >= self.start and any(unit.count_error_frame for unit in model.ingress):
+                case.reset_low |= set(range(line + 2, line + 6))
+                self.resets += 1
+        model.clock = observe
 
 
 # Count the cycles in which a frame waits to start while a free processor is passed over as busy
