@@ -880,6 +880,8 @@ def case_flush():
     case.frame(0, r5, 64, destination=x5, not_before=5580)
     line = release_races(case, responder, 5700)
     line = entry_number_races(case, responder, line + 200)
+    line = high_entry_races(case, responder, line + 200)
+    line = replaced_install(case, responder, line + 200)
     case.cycles = max(case.cycles, line + 300)
     return case
 
@@ -1037,6 +1039,139 @@ def entry_number_races(case, responder, start):
     return line
 
 
+# Count the cycles in which the model's decision stage holds a table write token that waits for a free entry
+class TokenStallWatch:
+    def __init__(self, case):
+        self.cycles = 0
+        self.ordering = case.model.ordering
+        self.decide_token = self.ordering.decide_token
+
+        def observe(cycle, item, s, lookup):
+            done = self.decide_token(cycle, item, s, lookup)
+            self.cycles += not done
+            return done
+        self.ordering.decide_token = observe
+
+
+# Fill all 24 entries with MAC keys in way 1, which the case leaves empty, and keep their requests. An
+# install that evicts a live key with no entry then stalls the decision stage until entry 0 is released.
+# Installs then park behind each odd entry from 9 up, and each is replayed by its own entry's release
+# while the even entry below is still in use.
+def high_entry_races(case, responder, start):
+    commands = case.commands
+    watch = ParkWatch(case)
+    stalls = TokenStallWatch(case)
+    taken = set()
+    macs = probe_stations(rm.FLUSH_ENTRIES, 0x240, taken)
+    for number, mac in enumerate(macs):
+        responder.rule(mac, None)
+        commands.install_learp(mac, LEARP_VC_BASE + number % rm.UPLINKS, way=1, not_before=start)
+    evicted = probe_stations(1, 0x2E0, taken)[0]
+    commands.install_learp(evicted, LEARP_VC_BASE + 2, way=1, not_before=start)
+
+    # Switch the keys one at a time from one port, so that they take the entries in order
+    line = start + 600
+    for mac in macs:
+        case.frame(0, mac, 64, not_before=line)
+        line += 30
+    line += 100
+
+    # Overwrite the live key with no entry while the table is full, and release entry 0 a while later
+    newcomer = station(0x2E0 + 0x100)
+    index = rm.table_index(mac_bytes(evicted))
+    commands.raw([header(rm.OP_INSTALL_LEARP, case.host.next_tag()), (1 << 8) | index, newcomer >> 16,
+                  ((newcomer & 0xFFFF) << 16) | ((LEARP_VC_BASE + 1) << 8) | 1], not_before=line)
+    case.at(line + 120, lambda cycle: responder.answer(cycle, macs[0]))
+    line += 250
+
+    # Park an install behind each odd entry from 9 up and release that entry alone
+    parked = range(9, rm.FLUSH_ENTRIES, 2)
+    for entry in parked:
+        commands.install_learp(macs[entry], LEARP_VC_BASE + 3, way=1, not_before=line)
+        case.at(line + 100, lambda cycle, key=macs[entry]: responder.answer(cycle, key))
+        line += 160
+
+    # Release the rest
+    for entry in range(1, rm.FLUSH_ENTRIES):
+        if entry not in parked:
+            case.at(line, lambda cycle, key=macs[entry]: responder.answer(cycle, key))
+            line += 20
+    for mac in macs:
+        case.at(line, lambda cycle, key=mac: responder.rule(key, 30))
+
+    case.expectations.append(("cycles an evicting install waited at the decision for a free entry",
+                              lambda: stalls.cycles))
+    for entry in parked:
+        case.expectations.append(("installs replayed by entry %d's release while entry %d is in use" % (entry, entry - 1),
+                                  lambda entry=entry: watch.count((entry,))))
+    return line
+
+
+# Count shortcut installs over a settled entry of their own destination whose read follows a read of another
+# shortcut index
+class ReplacedWatch:
+    def __init__(self, case):
+        self.installs = 0
+        self.last_index = None
+        self.lookup = case.model.lookup
+        self.compare = self.lookup.compare
+        self.lookup.compare = self.observe
+
+    def observe(self, item, s):
+        self.compare(item, s)
+        if item.token is None:
+            if item.request.ipv4 and not item.request.group:
+                self.last_index = item.result.shortcut_index
+        elif item.token.opcode == rm.OP_INSTALL_SHORTCUT and item.result.replaced:
+            if self.last_index is not None and self.last_index != item.result.index:
+                self.installs += 1
+
+
+# Count frames on a replaced shortcut that find a live entry of their DMAC and do not join it
+class SkipWatch:
+    def __init__(self, case):
+        self.frames = 0
+        self.ordering = case.model.ordering
+        self.match = self.ordering.match
+
+        def observe(request, result):
+            found = self.match(request, result)
+            if result.path == "shortcut" and result.replaced and self.ordering.entry_of(rm.KEY_MAC, request.dmac) is not None:
+                self.frames += found is None
+            return found
+        self.ordering.match = observe
+
+
+# Switch a router's MAC and keep its request, then install its settled shortcut again right behind a frame
+# to another destination, so that the install's read follows another shortcut index. The next frame on the
+# shortcut must switch under its IPv4 key and not join the router's MAC entry.
+def replaced_install(case, responder, start):
+    commands = case.commands
+    installs = ReplacedWatch(case)
+    skips = SkipWatch(case)
+    router = station(0x2A0)
+    target = destination_address(0x2A0)
+    other = destination_address(0x2A1)
+    assert rm.table_index(target.to_bytes(4, "big")) != rm.table_index(other.to_bytes(4, "big"))
+    commands.install_learp(router, LEARP_VC_BASE + 1, not_before=start)
+    commands.install_shortcut(target, SHORTCUT_VC_BASE + 2, not_before=start)
+    case.frame(0, router, 64, destination=target, not_before=start + 100)
+    case.frame(0, router, 64, destination=target, not_before=start + 200)
+    responder.rule(router, None)
+    commands.install_learp(router, LEARP_VC_BASE + 3, not_before=start + 250)
+    case.frame(1, router, 64, not_before=start + 300)
+    case.frame(2, station(0x2A1), 64, destination=other, not_before=start + 360)
+    commands.install_shortcut(target, SHORTCUT_VC_BASE + 2, not_before=start + 380)
+    case.frame(0, router, 64, destination=target, not_before=start + 460)
+    case.at(start + 600, lambda cycle: responder.answer(cycle, router))
+    case.at(start + 600, lambda cycle: responder.rule(router, 30))
+    case.expectations.append(("shortcut installs over themselves read after another shortcut index",
+                              lambda: installs.installs))
+    case.expectations.append(("frames on a replaced shortcut that skip their router's live MAC entry",
+                              lambda: skips.frames))
+    return start + 700
+
+
 # Count a key's flush requests, or give 0 if one of them left before the cycle
 def requests_after(host, key, cycle):
     cycles = [line for line, entry, generation, words in host.requests if (words[2], words[3]) == request_key(key)]
@@ -1187,6 +1322,20 @@ def probe_stations(count, first, taken):
     return found
 
 
+# Pick IPv4 destinations, each at its own shortcut index
+def probe_destinations(count, first, taken):
+    found = []
+    number = first
+    while len(found) < count:
+        address = destination_address(number)
+        index = rm.table_index(address.to_bytes(4, "big"))
+        if index not in taken:
+            taken.add(index)
+            found.append(address)
+        number += 1
+    return found
+
+
 # Add the late probes of the control case
 def control_probes(case, start):
     commands = case.commands
@@ -1212,6 +1361,17 @@ def control_probes(case, start):
     for (way, offset), mac in zip(trials, probe_stations(len(trials), 0x710, taken)):
         commands.install_learp(mac, LEARP_VC_BASE + 1, way=way, not_before=cycle)
         case.frame(1, mac, 64, not_before=cycle + offset)
+        cycle += 50
+
+    # Do the same for shortcuts in both ways, clear of the destinations that the case installed before, and
+    # send a second frame late enough to read the SRAM
+    used = set(rm.table_index(destination_address(number).to_bytes(4, "big"))
+               for number in (0xB0, 0xC0, 0xD2, 0xF3, 0xF5, 0xF8, 0x7F0))
+    trials = [(way, offset) for way in range(2) for offset in range(-6, 14)]
+    for (way, offset), address in zip(trials, probe_destinations(len(trials), 0x780, used)):
+        commands.install_shortcut(address, SHORTCUT_VC_BASE + 2, way=way, not_before=cycle)
+        case.frame(2, station(0x7E0), 64, destination=address, not_before=cycle + offset)
+        case.frame(3, station(0x7E0), 64, destination=address, not_before=cycle + 45)
         cycle += 50
 
     # Keep 20 switches unanswered, so that the later entries hold second frames by their DMAC
@@ -1249,7 +1409,7 @@ def control_probes(case, start):
 
 
 def case_control():
-    case = Case("control", 10500, seed=71)
+    case = Case("control", 12500, seed=71)
     commands = case.commands
     host = case.host
     host.respond = lambda cycle, entry, generation, words: 12
@@ -1551,7 +1711,7 @@ class ResetWatch:
 
 
 def case_errors():
-    case = Case("errors", 3600, seed=91)
+    case = Case("errors", 4200, seed=91)
     configure(case)
     commands = case.commands
     host = case.host
@@ -1617,7 +1777,33 @@ def case_errors():
     for address in (rm.REG_ERROR_FRAMES, rm.REG_STALE_RESPONSES, rm.REG_FLUSH_TIMEOUTS, rm.REG_FRAMES_IN,
                     rm.REG_FRAMES_IN + 12, rm.REG_OVERFLOW_DROPS):
         commands.read_reg(address, not_before=3200)
+
+    # Reset for the minimum length while an error frame's count is in its event register, and read the
+    # counters after the clear
+    watch = ErrorResetWatch(case, 3400)
+    case.frame(2, station(0x1B), 64, error=1, not_before=3400)
+    for address in (rm.REG_ERROR_FRAMES, rm.REG_FRAMES_IN + 8):
+        commands.read_reg(address, not_before=3450)
+    case.expectations.append(("resets with an error frame's count in flight", lambda: watch.resets))
     return case
+
+
+# Reset for 4 lines from the line in which an error frame's count pulse has passed the event register
+class ErrorResetWatch:
+    def __init__(self, case, start):
+        self.case = case
+        self.start = start
+        self.resets = 0
+        model = case.model
+        self.clock = model.clock
+
+        def observe(inputs):
+            self.clock(inputs)
+            line = case.cycle
+            if self.resets == 0 and line >= self.start and any(unit.count_error_frame for unit in model.ingress):
+                case.reset_low |= set(range(line + 2, line + 6))
+                self.resets += 1
+        model.clock = observe
 
 
 # Count the cycles in which a frame waits to start while a free processor is passed over as busy
