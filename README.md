@@ -19,7 +19,8 @@ The design is **not signed off**. The RTL is frozen, the flow routes the full de
 router violation, and the last whole sign-off run (r14) ends SIGNOFF OPEN: 27 checks pass, setup,
 hold and reset recovery at every corner among them, and two stay open, both listed in
 `signoff/pending`. The static IR drop reaches 8.35% on VDD against 3%, because the core grid's
-straps are too sparse, and 24 of 30 mutants are caught against a bar of 26.
+straps are too sparse, and 24 of 30 mutants are caught against a bar of 26. Better tests have since
+met the mutant bar (run r15, 26 of 30), so only the IR drop stays in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit a9a596e. Later RTL changes need a reason from a report, a
 review or a failing test. The frozen outline, derived in the specification's outline section, is a
@@ -44,7 +45,7 @@ core of 2,915.04 x 1,821.96 um (5.311 mm2) in a die of 2,935.04 x 1,841.96 um (5
 | Static IR drop | at most 3% per rail | 8.35% VDD and 6.22% VSS: **not met** (6.89% and 6.68% on r13) | r14, 02f3c9c |
 | Bench | every run passes | 12 of 12 runs in sign-off's list pass; `tb/run.sh` runs 13, all pass | r14, 02f3c9c |
 | Coverage | 90% of lines and branches | 100% of lines (1,651), 99.7% of branches (756 of 758) | r14, 02f3c9c |
-| Mutants | 85% of 30, 70% of 20 in control | 80% of 30 (open), 90% of 20 in control | r14, 02f3c9c |
+| Mutants | 85% of 30, 70% of 20 in control | 87% of 30 (26), 95% of 20 in control; 80% and 90% on r14 | r15, 587710e |
 | Scan shift | every chain shifts at 50 MHz | 16 chains of 1,367 to 1,368 flip-flops, 0 wrong bits | r14, 328fd79 |
 | Known control outputs | none unknown after reset | none unknown in 630 cycles, RTL and final netlist | r14, 328fd79 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, open: IR drop and mutants (r13: SIGNOFF FAIL) | r14, 02f3c9c |
