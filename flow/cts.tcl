@@ -36,9 +36,12 @@ source flow/sram_clock.tcl
 # Time the ports against the built tree
 # The port budgets count from the mean clock arrival, which exists only now, so the constraints are read again.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 free_test_controls
+source flow/port_budgets.tcl
+fast_port_budget
 
 # Repair setup, then hold at both corners
 estimate_parasitics -placement

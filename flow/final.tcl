@@ -33,6 +33,12 @@ foreach corner $corners {
 }
 report_parasitic_annotation
 
+# Time the ports from the extracted tree, with the fast corner's hold budget as sign-off has it
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source flow/port_budgets.tcl
+fast_port_budget
+
 # Report hold with the test controls free, which covers the shift mode
 source flow/test_controls.tcl
 free_test_controls

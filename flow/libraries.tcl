@@ -23,17 +23,22 @@ if {[info exists views_only]} {
   return
 }
 
-# Copy an SRAM's timing view without the read data pins' capacitance limit
+# Copy an SRAM's timing view with its read data pins' capacitance limit in picofarads
 # The platform's copies of the single-port SRAMs write the kit's 0.064 pF as 6.4e-14 pF, which no load
 # meets, and the routed repair undid every round that added to those pins' load. Sign-off holds these
-# pins to the constraints' limits instead, which set none, so the copy that the flow reads has none.
+# pins to the kit's 64 fF, so the copy that the flow reads has that limit.
 proc memory_view {kit_path} {
   set path [view lib $kit_path]
   set handle [open $path]
   set text [read $handle]
   close $handle
-  if {![regsub -all -line {^\s*max_capacitance\s*:\s*"[^"]*"\s*;\s*$} $text {} text]} {
+  set pattern {(max_capacitance\s*:\s*)"([0-9.]+e-1[0-9])"}
+  if {![regexp $pattern $text]} {
     return $path
+  }
+  while {[regexp -indices $pattern $text whole prefix value]} {
+    set farads [string range $text {*}$value]
+    set text [string replace $text {*}$whole "[string range $text {*}$prefix][format %.4g [expr {$farads * 1e12}]]"]
   }
   set folder $::env(FLOW_BUILD)/liberty
   file mkdir $folder

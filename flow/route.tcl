@@ -24,6 +24,15 @@ source flow/routing_capacity.tcl
 # Route globally and repair on the routed wires
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
+
+# Time the ports from the routed tree
+# The port budgets count from the clock arrival with the parasitics that the constraints see when they
+# are read, so they are read again now that the tree's wires are routed.
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+free_test_controls
+source flow/port_budgets.tcl
+fast_port_budget
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
