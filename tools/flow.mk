@@ -55,7 +55,7 @@ place: floorplan
 # Clock tree and timing repair
 cts: place
 	@$(STAGE) --name cts \
-	  --inputs $(FLOW_BUILD)/place.odb $(LIBRARY_SCRIPTS) flow/cts.tcl flow/sram_clock.tcl flow/path_report.tcl flow/ordering_region.tcl \
+	  --inputs $(FLOW_BUILD)/place.odb $(LIBRARY_SCRIPTS) flow/cts.tcl flow/port_budgets.tcl flow/sram_clock.tcl flow/path_report.tcl flow/ordering_region.tcl \
 	    flow/test_controls.tcl constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/cts.tcl
@@ -64,7 +64,7 @@ cts: place
 # Global and detailed routing
 route: cts
 	@$(STAGE) --name route \
-	  --inputs $(FLOW_BUILD)/cts.odb $(LIBRARY_SCRIPTS) flow/route.tcl flow/routing_capacity.tcl tools/hooks/route_repair.tcl \
+	  --inputs $(FLOW_BUILD)/cts.odb $(LIBRARY_SCRIPTS) flow/route.tcl flow/port_budgets.tcl flow/routing_capacity.tcl tools/hooks/route_repair.tcl \
 	    flow/test_controls.tcl $(FLOW_KIT_RULES) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def \
 	  -- $(FLOW_ENVIRONMENT) FLOW_ROUTE_REPAIR=tools/hooks/route_repair.tcl $(LAYOUT) -exit flow/route.tcl
@@ -72,7 +72,7 @@ route: cts
 # Extraction, final timing, netlist and DEF
 final: route
 	@$(STAGE) --name final \
-	  --inputs $(FLOW_BUILD)/route.odb $(LIBRARY_SCRIPTS) flow/final.tcl flow/path_report.tcl \
+	  --inputs $(FLOW_BUILD)/route.odb $(LIBRARY_SCRIPTS) flow/final.tcl flow/port_budgets.tcl flow/path_report.tcl \
 	    flow/test_controls.tcl flow/ports.tcl $(FLOW_KIT_RULES) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).v $(FLOW_BUILD)/final/$(FLOW_DESIGN).def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/final.tcl
