@@ -96,6 +96,8 @@ close $handle
 # Report the plan's path groups
 set stage final
 source flow/path_report.tcl
+source flow/ordering_region.tcl
+ordering_report final
 
 # Report the ports without a buffer
 source flow/ports.tcl

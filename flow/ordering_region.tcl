@@ -141,3 +141,33 @@ proc ordering_report {stage} {
   puts $handle $ends
   close $handle
 }
+
+# Keep the decision registers beside the logic that computes them
+# The decision registers feed the hold buffer and the egress, and timing-driven placement pulled some of
+# them a millimetre toward those loads, so that the key match's last gates drove that wire inside the
+# loop. Each goes to the cell that drives its D input, and the wire to its loads starts from the register.
+proc ordering_pull_decision {} {
+  global decision_pattern
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![llength [lmap pattern $decision_pattern { if {[string match $pattern $name]} { set pattern } else continue }]]} {
+      continue
+    }
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$data getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        $inst setLocation {*}[[$other getInst] getLocation]
+        incr moved
+        break
+      }
+    }
+  }
+  if {$moved == 0} {
+    error "Place: no decision registers match $decision_pattern"
+  }
+  puts "Place: $moved decision registers moved to the cells that drive them"
+}

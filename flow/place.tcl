@@ -31,8 +31,9 @@ ordering_fence
 # until they are moved. Repairs follow once every cell has its place.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
-# Pull the SRAM flip-flops up to their pins
+# Pull the SRAM flip-flops up to their pins, and the decision registers back to the ordering controller
 source flow/sram_flops.tcl
+ordering_pull_decision
 
 # Stitch the scan chains by the placed locations
 source flow/scan_stitch.tcl
