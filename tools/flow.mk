@@ -72,7 +72,7 @@ route: cts
 # Extraction, final timing, netlist and DEF
 final: route
 	@$(STAGE) --name final \
-	  --inputs $(FLOW_BUILD)/route.odb $(LIBRARY_SCRIPTS) flow/final.tcl flow/port_budgets.tcl flow/path_report.tcl \
+	  --inputs $(FLOW_BUILD)/route.odb $(LIBRARY_SCRIPTS) flow/final.tcl flow/port_budgets.tcl flow/path_report.tcl flow/ordering_region.tcl \
 	    flow/test_controls.tcl flow/ports.tcl $(FLOW_KIT_RULES) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/final/$(FLOW_DESIGN).v $(FLOW_BUILD)/final/$(FLOW_DESIGN).def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/final.tcl
