@@ -84,3 +84,30 @@ foreach macro [$block getInsts] {
 }
 puts "Clock: $moved SRAM clock pins tapped up to $sram_clock_levels levels up the tree through their own buffers,\
   $lowered steps lower for the fanout limit of $clock_fanout_limit"
+
+# Remove the tree's buffers that the taps left without a load
+# A leaf buffer that clocked only SRAMs drives nothing once their pins are tapped, and then neither may
+# the buffer above it.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]] || $input eq "NULL" || $output eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK" || ($net ne "NULL" && [net_loads $net] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "Clock: $removed buffers of the tree left without a load by the taps removed"
