@@ -10,6 +10,7 @@ include tools/handoff.mk
 include model/model.mk
 
 .PHONY: all ci lock cases cases-check bench function early check-held-counts clean signoff
+.PHONY: loop-report loop-report-test
 .PHONY: own-checks own-checks-test scan-shift scan-shift-test check-floorplan-routed check-floorplan-routed-test
 
 all: place
@@ -56,10 +57,24 @@ check-floorplan-routed-test: final
 	python3 scripts/check_floorplan.py --test --routed --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --netlist $(NETLIST) \
 	  --settings flow/settings.tcl --scratch $(FLOW_BUILD)/check_test_routed
 
-# The project's own checks of the final layout, beside the sign-off command
-own-checks: scan-shift known-outputs-rtl known-outputs-netlist clock-report check-floorplan-routed
+# Ordering loop reserve with sign-off's slow-corner parasitics, after a whole sign-off run, and the
+# check shown failing on a reserve that no layout keeps
+LOOP_RESERVE ?= 0.6
+LOOP_RUN = FLOW_BUILD=$(FLOW_BUILD) LOOP_DEF=$(FLOW_BUILD)/final/$(FLOW_DESIGN).def \
+  LOOP_SPEF=$(SIGNOFF_OUT)/$(FLOW_DESIGN)/parasitics/slow_1p08V_125C.spef LOOP_OUT=$(FLOW_BUILD)/loop \
+  openroad -no_splash -threads $(THREADS) -exit scripts/loop_report.tcl
 
-own-checks-test: scan-shift-test known-outputs-test clock-report-test check-floorplan-routed-test
+loop-report: final
+	LOOP_RESERVE=$(LOOP_RESERVE) $(LOOP_RUN)
+
+loop-report-test: final
+	@if LOOP_RESERVE=10 $(LOOP_RUN); then echo "loop-report-test: a 10 ns reserve passed"; exit 1; fi
+	@echo "loop-report-test: a 10 ns reserve fails, as it must"
+
+# The project's own checks of the final layout, beside the sign-off command
+own-checks: scan-shift known-outputs-rtl known-outputs-netlist clock-report check-floorplan-routed loop-report
+
+own-checks-test: scan-shift-test known-outputs-test clock-report-test check-floorplan-routed-test loop-report-test
 
 # Continuous integration
 ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check \
