@@ -24,6 +24,8 @@ r12    a9a596e    final            -0.79       -84.09       +0.08      6949     
 r13    a9a596e    sign-off, whole  -0.80 s/o   -82.06 s/o   +0.09 s/o  6949      0 s/o      3.94         recovery, IR drop, repair stalls on SRAM pins
 r14    02f3c9c    sign-off, whole  +0.23 s/o   0.00 s/o     +0.09 s/o  7621      0 s/o      3.96         SIGNOFF OPEN: only IR drop and mutants
 r15    587710e    sign-off mutant  n/a         n/a          n/a        n/a       n/a        n/a          mutants 87%, control 95%, bar met
+r16    fd18b54    final            0.00        0.00         +0.08      531       0          3.93         no core Metal5 straps, 100 um SRAM gaps
+r17    1982926    sign-off, part   pass s/o    0.00 s/o     -0.01 s/o  531       n/a        3.93         IR 0.19%; port hold, SRAM load, loop 0.44
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 "est." is the synthesis tool's own estimate of the layout, and "s/o" a figure of the sign-off command. Overflow is the global router's, and DRC
