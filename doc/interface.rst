@@ -693,3 +693,112 @@ The table gives the outcome wherever two requests can meet on one address or res
      - Each uplink queues up to 16 frames, releases and markers between the decision stage and its
        SAR port. While any queue holds 13 or more, no frame or table write is decided and no entry
        is released.
+
+ECO revision
+------------
+
+The block is delivered in two revisions. The base revision is described above. The ECO revision adds
+a hold limit for each destination, so that one destination under flush cannot fill the shared hold
+space. Everything above holds for the ECO revision too, except where this section says otherwise.
+
+Hold limit
+~~~~~~~~~~
+
+In the ECO revision bits 13:8 of ``ORDER_CONFIG`` hold the hold limit, and a ``READ_REG`` of
+``ORDER_CONFIG`` returns them. A limit of 0 sets no limit, and the reset value is 0.
+
+==================  =======================  ======  =============  ==============================
+Address             Name                     Access  Reset          Fields
+==================  =======================  ======  =============  ==============================
+0x008               ``ORDER_CONFIG``         RW      0x0000_0010    7:0 flush timeout in units of
+                                                                    1024 cycles, 0 for none. 13:8
+                                                                    hold limit, 0 for none.
+==================  =======================  ======  =============  ==============================
+
+A frame that matches a flush entry is held under it only while the entry's held count, as
+``HELD_STATUS`` shows it, is below the limit. Once the count has reached the limit, the frame is
+dropped and counted in ``OVERFLOW_DROPS``, in the same way as a frame that finds no free descriptor.
+The frames already held stay in the queue in their order and leave at the release. A dropped frame
+is missing from the sequence of its destination and changes nothing else, so it takes no
+descriptor, no cell and no entry, and it does not fill a pending VC. Frames that match no entry are
+never dropped by the limit.
+
+The first row of the decision table in `Flush entries`_ becomes the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - The frame matches an entry
+     - Held under that entry. It is dropped and counted in ``OVERFLOW_DROPS`` instead when the
+       entry's held count has reached a hold limit other than 0, when the entry already holds 63
+       frames, or when no frame descriptor is free.
+
+A frame is counted once, also when more than one of these reasons applies. Because a held count
+never exceeds 63, a limit of 63 behaves exactly as a limit of 0.
+
+Where the limit meets other events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - The frame that allocates an entry
+     - A switching frame is held whenever a descriptor is free, whatever the limit. Its entry starts
+       with a held count of 1, so at limit 1 it is the only frame held, and every later frame to
+       its key is dropped until the release.
+   * - Frames of a fallback entry
+     - The entry starts with a held count of 0, so its first frame is held and fills the pending VC
+       at any limit. Later frames count against the limit as in any entry.
+   * - Frames of a re-armed entry
+     - Frames held before the release count toward the released queue. At the release the held
+       count returns to 0 and the entry's new generation counts against the limit from its first
+       frame, which is held and fills the pending VC.
+   * - A limit written lower than a count already held
+     - The frames already held stay and leave at the release. ``HELD_STATUS`` keeps showing the
+       count above the limit, and every further frame that would join the entry is dropped. A
+       higher limit, or 0, written later lets the next frame join again.
+   * - A limit written in the cycle of a decision
+     - A decision uses the limit that the register holds in its own cycle. The register takes a
+       ``WRITE_REG`` from the second cycle after the packet's last word transfers, so a decision in
+       that cycle or later uses the new limit and a decision one cycle earlier uses the old one.
+       Uncontended, a frame is decided 11 cycles after its word 0 transfers when its latency is 15,
+       and 12 cycles after when it is 16.
+   * - A release in the cycle of a decision for its key
+     - The decision is made against the held count before the release. A frame whose entry has
+       reached the limit is dropped and does not join the released queue, which leaves without it.
+       A frame below the limit joins the queue and leaves with it, as in the base revision. The
+       next frame finds the key without an entry, or the re-armed entry with a count of 0.
+   * - A frame that matches an IPv4-key entry at its limit and a MAC-key entry with room
+     - Dropped. The IPv4-key match takes precedence as usual, and the MAC-key entry is not used.
+   * - Installs and invalidates for a key whose entry is at its limit
+     - Not affected. An install is parked, and an invalidate re-arms the entry, as in the base
+       revision.
+   * - A flush response or timeout of an entry at its limit
+     - Not affected. The limit never releases an entry, and a dropped frame does not change the
+       entry's request, response or timeout.
+
+Counters and status
+~~~~~~~~~~~~~~~~~~~
+
+``OVERFLOW_DROPS`` counts every frame that the limit drops, from the 3rd cycle after its decision,
+as for the other drops at the decision. The held count in ``HELD_STATUS`` counts the frames held
+under the entry since its allocation or re-arm, the switching frame included, and never a frame
+that the limit dropped. It exceeds the limit only after the limit has been lowered below it, and it
+returns to 0 at the release.
+
+Verification
+~~~~~~~~~~~~
+
+The ECO revision runs every testbench run of the base revision. Its overflow run continues after
+the base stimulus with a directed part for the hold limit: limit 4 with frames from two ports and a
+station on the BUS between them, limit 1, a limit lowered under a held count and then set to 0, a
+limit write and a release raced against decisions at cycle offsets around them, a re-armed and a
+fallback entry, and limit 63. It reads ``ORDER_CONFIG``, ``OVERFLOW_DROPS`` and ``HELD_STATUS`` after
+each part. The control run reads back ``ORDER_CONFIG`` after a write that sets bits 31 to 8, and gets
+the limit 63 in bits 13:8.

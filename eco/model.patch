@@ -41,10 +41,10 @@ index 74188ad..1873ef2 100644
              self.flow_config = data & 0xFFFF
          elif REG_BUS_VC <= address < REG_BUS_VC + 4 * PORTS:
 diff --git a/model/write_cases.py b/model/write_cases.py
-index 19f6454..2a19f12 100644
+index 19f6454..ff3263b 100644
 --- a/model/write_cases.py
 +++ b/model/write_cases.py
-@@ -1103,9 +1103,245 @@ def case_overflow():
+@@ -1103,9 +1103,274 @@ def case_overflow():
                                lambda: watch.count([long_key], "incomplete")))
      for address in (rm.REG_OVERFLOW_DROPS, rm.REG_FLUSH_REQUESTS) + tuple(rm.REG_HELD_STATUS + 4 * e for e in range(6)):
          commands.read_reg(address, not_before=3300)
@@ -66,6 +66,7 @@ index 19f6454..2a19f12 100644
 +        self.case = case
 +        self.decisions = []
 +        self.releases = []
++        self.precedence = []
 +        self.limit_now = 0
 +        self.limit_before = 0
 +        self.ordering = case.model.ordering
@@ -86,10 +87,14 @@ index 19f6454..2a19f12 100644
 +        entry = self.ordering.entries[matched] if matched is not None else None
 +        count = len(entry.descriptors) if entry is not None else None
 +        key = (entry.key_kind, entry.key) if entry is not None else None
++        mac_entry = self.ordering.entry_of(rm.KEY_MAC, item.request.dmac)
++        mac_room = mac_entry is not None and len(self.ordering.entries[mac_entry].descriptors) < self.limit_now
 +        decided = self.decide_frame(cycle, item, s, lookup)
 +        if decided:
 +            action = self.ordering.decision.action
 +            self.decisions.append((self.case.cycle, matched, key, count, self.limit_now, self.limit_before, action))
++            if key is not None and key[0] == rm.KEY_IPV4 and mac_room:
++                self.precedence.append((key[1], count >= self.limit_now, action))
 +        return decided
 +
 +    def observe_release(self, cycle, s):
@@ -251,6 +256,27 @@ index 19f6454..2a19f12 100644
 +    case.at(line + 400, lambda cycle: responder.answer(cycle, fallback))
 +    line += 500
 +
++    # An IPv4-key entry at limit 2 drops a frame whose DMAC's entry has room. Its shortcut is invalidated,
++    # so the frame falls back to the router's LE-ARP path and matches both entries.
++    destination = destination_address(0x843)
++    router = station(0x843)
++    responder.rule(destination, None)
++    responder.rule(router, None)
++    commands.write_reg(rm.REG_ORDER_CONFIG, hold_limit(2), not_before=line)
++    commands.install_shortcut(destination, SHORTCUT_VC_BASE + 0, not_before=line)
++    commands.install_learp(router, LEARP_VC_BASE + 2, not_before=line)
++    case.frame(0, router, 64, destination=destination, not_before=line + 100)
++    case.frame(0, router, 64, destination=destination, not_before=line + 100)
++    case.frame(1, router, 64, not_before=line + 150)
++    commands.invalidate_shortcut(destination, not_before=line + 200)
++    case.frame(0, router, 64, destination=destination, not_before=line + 300)
++    read_counts(line + 350)
++    case.at(line + 500, lambda cycle: responder.answer(cycle, router))
++    case.at(line + 500, lambda cycle: responder.answer(cycle, destination))
++    case.frame(0, router, 64, destination=destination, not_before=line + 600)
++    case.at(line + 700, lambda cycle: responder.answer(cycle, destination))
++    line += 800
++
 +    # Limit 63 drops the 64th frame of one key, as the held count's own bound does
 +    largest = station(0x842)
 +    responder.rule(largest, None)
@@ -283,6 +309,9 @@ index 19f6454..2a19f12 100644
 +                              lambda: watch.at_limit([rearmed], rm.DROP)))
 +    case.expectations.append(("frames dropped by a fallback entry at limit 1",
 +                              lambda: watch.at_limit([fallback], rm.DROP)))
++    case.expectations.append(("frames dropped at an IPv4-key entry's limit while the MAC-key entry had room",
++                              lambda: sum(1 for key, full, taken in watch.precedence
++                                          if key == destination and full and taken == rm.DROP)))
 +    case.expectations.append(("frames dropped at limit 63", lambda: watch.at_limit([largest], rm.DROP)))
 +    return line
 +
@@ -290,3 +319,26 @@ index 19f6454..2a19f12 100644
  def case_backpressure():
      case = Case("backpressure", 6400, seed=61)
      configure(case)
+diff --git a/tests/cases/README.rst b/tests/cases/README.rst
+index 28766d5..f259b73 100644
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
+@@ -84,9 +84,16 @@ Case               Cycles  Content
+                            are each replayed by their own entry's release while the entry below
+                            is still in use. The writer prints how often each race was met and
+                            stops if one never is.
+-``overflow``       3800    Frames held with no free descriptor, the 64th frame of one entry, and
++``overflow``       12360   Frames held with no free descriptor, the 64th frame of one entry, and
+                            a 1518-byte frame that runs its bank out of cells after its release
+-                           (design review R8)
++                           (design review R8). From cycle 3800 the hold limit: limit 4 from two
++                           ports with a BUS station between, limit 1, a limit lowered under a
++                           held count and then set to 0, limit 2 written at offsets around a
++                           decision, releases at limit 2 raced against a frame at and below the
++                           limit, a re-armed and a fallback entry, an IPv4-key entry at its limit
++                           against a MAC-key entry with room, and limit 63. ``ORDER_CONFIG``,
++                           ``OVERFLOW_DROPS`` and ``HELD_STATUS`` are read after each part. The
++                           writer prints how often each race was met and stops if one never is.
+ ``backpressure``   6400    Random, alternating, stalled and steady ``sar_ready`` on the four
+                            uplinks, ``ctrl_out_ready`` low while replies and requests wait, a
+                            switch under load, and a flood of broadcast frames into a stalled
