@@ -860,6 +860,39 @@ works on the routed database, keeps the clock tree, moves or resizes at most 300
 the six new flip-flops on existing clock leaves and scan chains, and is proved equal to the patched
 RTL.
 
+The patch ``eco/rtl.patch`` adds six flip-flops, ``hold_limit`` in ``control_registers``, loaded
+with ``ORDER_CONFIG`` and read back in its bits 13:8, and carries them through ``control_unit`` and
+``shortcut_engine`` to the ordering controller. There each entry forms ``limit_reached`` from its
+own held count, which is set when the limit is not 0 and the count has reached it, and
+``entry_room`` becomes ``~count_full & ~limit_reached``. Both the count and the limit come from
+registers, so the compare settles beside the key match and only the AND of ``entry_room`` lies on
+the loop. Every register of the base revision keeps its name. The reference model, the case
+writer, the pipeline model and the testbench have patches of their own in ``eco/``.
+
+``make eco-sources`` copies the frozen RTL, testbench, model and cases to ``build/eco/src`` and
+applies every patch there, and the ECO revision is built and checked from that copy only.
+
+==========================  ==================================================================
+Target                      Result
+==========================  ==================================================================
+``make eco-sources``        the patched copy in ``build/eco/src``
+``make eco-rtl-list``       the patched RTL files in the order of ``design.json``
+``make eco-cases``          the ECO cases written again by the patched model, and
+                            ``eco/cases.patch`` from them
+``make eco-cases-check``    the patched cases compared with what the patched model writes
+``make eco-bench``          every testbench run of the ECO revision in the simulator
+``make eco-model``          the two Murphi models of the ECO revision
+``make eco-model-faults``   each rule under test turned off in the ECO's models
+``make eco-function``       the sign-off command on lock, design, bench, coverage and mutants
+                            of the ECO revision
+==========================  ==================================================================
+
+The ECO revision's sign-off configuration names ``eco/shortcut_engine_eco.json``, which lists the
+patched files and passes ``+cases`` to each bench run so that the bench reads the patched cases.
+Its netlist and layout are expected in ``build/shortcut_engine_eco/`` (``synth/`` for the patched
+RTL's netlist, ``final/`` for the DEF and GDS of the ECO). Besides the locked limits it bounds the
+instances moved and resized at 300.
+
 Verification
 ------------
 

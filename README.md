@@ -80,6 +80,7 @@ Other targets:
 | `make signoff` | every stage to GDS, the whole sign-off run, the equivalence check and the own checks with their failing inputs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | the project's own checks of the final layout: scan shift through every chain, no unknown control output after reset (RTL and netlist), clock insertion delay and skew at every corner, and the floorplan, routing layer and scan check of the routed DEF |
 | `make own-checks-test` | each of those checks on a damaged input, where it must fail |
+| `make eco-sources`, `eco-bench`, `eco-cases-check`, `eco-model`, `eco-function` | the ECO revision: the frozen sources copied to `build/eco/src` with the patches of `eco/` applied, and its bench, cases, Murphi models and sign-off function checks (the specification's ECO revision section lists them all) |
 | `make equivalence`, `equivalence-test` | the final netlist proved equal to the RTL in functional mode, and the same check on a netlist with one inverted output, which must fail |
 
 `build/` is a scratch folder; make it a link to a folder under `/var/cache` on your machine.
@@ -103,6 +104,7 @@ signed off.
 | `flow/` | the layout scripts, one for each stage |
 | `tools/` | the synthesis script, the make include and the tool notes |
 | `scripts/` | the project's own checks: floorplan and scan, routing, scan shift, known outputs, clock tree |
+| `eco/` | the ECO revision's patches against the frozen RTL, model, cases and testbench, its make include and its design file |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | the specification, the interface, the protocol models and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
