@@ -289,3 +289,49 @@ What the models leave out
   BUS VCs lie on different uplinks are not kept in order by any flush.
 - Register access, packet framing on the control stream, reset, and the hold
   limit of the ECO.
+
+ECO revision
+------------
+
+The ECO revision's copy of the pipeline model, made by ``eco/protocol_model.patch``, adds the hold
+limit. The limit starts at 0 (none), and in any one cycle the host may write it to 1. The write
+takes effect at the clock edge, so the decisions of later cycles use it, as the register does. A
+frame that matches an entry whose queue already holds as many frames as the limit is dropped, and
+it takes no descriptor and fills no pending VC. A frame that allocates an entry always finds it
+empty. Run it with ``make eco-model``, and its rules under test with ``make eco-model-faults``. The
+message model is the same in both revisions.
+
+The write in any cycle doubles the states. With one timeout as well, the model took 589 s for
+1,075,018 states, past the limit of 300 s, so the ECO copy sets ``TIMEOUTS`` to 0. A timeout
+releases an entry in the same way as a response, and the base revision's models check timeouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (2 threads)
+     - Result
+   * - flush_pipeline, ECO revision
+     - 434,090
+     - 4,996,884
+     - 241 to 244 s
+     - no error
+
+The order, ownership, data and deadlock properties above hold unchanged. The covers confirm that a
+frame is refused at the limit and that the limit is written below a count already held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Counterexample without it
+   * - a frame refused by the limit is dropped (``LIMIT_DROPS``)
+     - K's shortcut is new, and the first frame to K switches and is held under K. The host writes
+       limit 1, and the second frame to K is refused. Forwarded on VC_K, it leaves on uplink 0
+       while the first frame still waits for the response, so it overtakes that frame.
+
+The ECO copy's verifier also finds every counterexample of the base revision's rules. Its time is
+close to the limit, and on a busier machine it can pass it. You then cut the model down further
+before you trust a pass.

@@ -23,6 +23,7 @@ r11    06fee7f    sign-off, whole  -0.40 s/o   -18.95 s/o   -0.25 s/o  n/a      
 r12    a9a596e    final            -0.79       -84.09       +0.08      6949      0          3.94         sign-off corners; no fence; loop RTL kept
 r13    a9a596e    sign-off, whole  -0.80 s/o   -82.06 s/o   +0.09 s/o  6949      0 s/o      3.94         recovery, IR drop, repair stalls on SRAM pins
 r14    02f3c9c    sign-off, whole  +0.23 s/o   0.00 s/o     +0.09 s/o  7621      0 s/o      3.96         SIGNOFF OPEN: only IR drop and mutants
+r16    93ede4c    sign-off func.   n/a         n/a          n/a        n/a       n/a        n/a          ECO revision: bench passes, mutants 80%
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 "est." is the synthesis tool's own estimate of the layout, and "s/o" a figure of the sign-off command. Overflow is the global router's, and DRC
