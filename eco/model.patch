@@ -41,7 +41,7 @@ index 74188ad..1873ef2 100644
              self.flow_config = data & 0xFFFF
          elif REG_BUS_VC <= address < REG_BUS_VC + 4 * PORTS:
 diff --git a/model/write_cases.py b/model/write_cases.py
-index 19f6454..ff3263b 100644
+index 19f6454..7fc27dd 100644
 --- a/model/write_cases.py
 +++ b/model/write_cases.py
 @@ -1103,9 +1103,274 @@ def case_overflow():
@@ -120,8 +120,8 @@ index 19f6454..ff3263b 100644
 +
 +
 +# Drive the hold limit against a switch, the frames that follow it, a limit lowered under a held count, a
-+# limit write and a release in the cycle of a decision, a re-armed and a fallback entry, and limits 1 and
-+# 63. Frames to other keys pass on the BUS between them.
++# limit write and a release in the cycle of a decision, a re-armed and a fallback entry, an IPv4-key entry
++# at its limit, and limits 1 and 63. Frames to other keys pass on the BUS between them.
 +def hold_limit_sections(case, start):
 +    commands = case.commands
 +    host = case.host

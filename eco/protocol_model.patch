@@ -1,5 +1,5 @@
 diff --git a/model/flush_pipeline.m b/model/flush_pipeline.m
-index e83fc5d..03c2e08 100644
+index e83fc5d..b08b583 100644
 --- a/model/flush_pipeline.m
 +++ b/model/flush_pipeline.m
 @@ -12,7 +12,9 @@ const
@@ -25,7 +25,7 @@ index e83fc5d..03c2e08 100644
    host_ops_left: 0..HOST_OPS;
    timeouts_left: 0..TIMEOUTS;
  
-+  -- hold limit, 0 for none; the host writes 1 once, in any cycle
++  -- Hold limit, 0 for none, which the host sets to 1 once in any cycle
 +  hold_limit: 0..1;
 +
    -- observers

@@ -18,6 +18,10 @@ It ended as follows, after 27 minutes, 23 of them in the mutant check::
             fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
     figures: bench_frames_per_kcycle=442 bench_latency_cycles=16
 
+With the miss listed in ``signoff/pending`` a second run of the same command at commit 85d1c9b
+gave the same figures and ended ``OPEN  mutants`` and ``SIGNOFF PARTIAL shortcut_engine_eco (not
+signed off): 4 passed; open: mutants``.
+
 The six survivors of the main draw are those of the base revision (run r14): ``b_evict``'s hold
 path, the lost resets of ``event_error_frame``, ``token_vc_index`` and entry 0's
 ``primary_pick_equal``, a cache's write enable stuck in the write slot, and the select of
@@ -26,7 +30,7 @@ by hand in those lines were each caught, by the overflow, control or smoke run: 
 ``>`` instead of ``>=``, the compare without its test for a limit of 0, bit 5 of the limit not
 written, the limit missing from the read-back of ``ORDER_CONFIG``, and a reset value of 1. The
 base RTL against the ECO's cases fails the overflow run at cycle 3937 and the control run at cycle
-996. The miss of the mutant bar stands in ``signoff/pending``.
+996.
 
 ==============================  ===============  ===============
 Figure                          Base, r14        ECO, r16
