@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff
 include tools/flow.mk
 include tools/handoff.mk
 include model/model.mk
+include eco/eco.mk
 
 .PHONY: all ci lock cases cases-check bench function early check-held-counts clean signoff
 .PHONY: loop-report loop-report-test
