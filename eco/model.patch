@@ -323,10 +323,10 @@ diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 index 28766d5..f259b73 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -84,9 +84,16 @@ Case               Cycles  Content
-                            are each replayed by their own entry's release while the entry below
-                            is still in use. The writer prints how often each race was met and
-                            stops if one never is.
+@@ -90,9 +90,16 @@ Case               Cycles  Content
+                            its router's MAC is under flush, and its next frame switches under
+                            the IPv4 key instead of joining the MAC entry. The writer prints how
+                            often each race was met and stops if one never is.
 -``overflow``       3800    Frames held with no free descriptor, the 64th frame of one entry, and
 +``overflow``       12360   Frames held with no free descriptor, the 64th frame of one entry, and
                             a 1518-byte frame that runs its bank out of cells after its release
