@@ -26,7 +26,9 @@ r14    02f3c9c    sign-off, whole  +0.23 s/o   0.00 s/o     +0.09 s/o  7621     
 r15    587710e    sign-off mutant  n/a         n/a          n/a        n/a       n/a        n/a          mutants 87%, control 95%, bar met
 r16    fd18b54    final            0.00        0.00         +0.08      531       0          3.93         no core Metal5 straps, 100 um SRAM gaps
 r17    1982926    sign-off, part   pass s/o    0.00 s/o     -0.01 s/o  531       n/a        3.93         IR 0.19%; port hold, SRAM load, loop 0.44
+r18    3b546c1    sign-off, whole  +0.12 s/o   0.00 s/o     +0.11 s/o  432       0 s/o      3.93         SIGNOFF PASS, clean checkout; loop 1.06
 r19    93ede4c    sign-off func.   n/a         n/a          n/a        n/a       n/a        n/a          ECO revision: bench passes, mutants 80%
+r20    6435823    sign-off func.   n/a         n/a          n/a        n/a       n/a        n/a          ECO revision with the mutant tests: mutants 87%
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 "est." is the synthesis tool's own estimate of the layout, and "s/o" a figure of the sign-off command. Overflow is the global router's, and DRC
@@ -34,4 +36,4 @@ counts the detailed router's violations.
 
 ``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (``make signoff
 SIGNOFF_FLAGS=--record``), and its check ``record`` then holds later runs to within 2% of it. The
-committed file is run r14's.
+committed file is run r18's.

@@ -69,3 +69,8 @@ states in 70 s and the pipeline model with the hold limit with 434,090 states in
 under test, the new ``LIMIT_DROPS`` included, gives its counterexample (``make eco-model-faults``).
 Gate-level simulation, equivalence and the layout checks of the ECO revision were not run, because
 its netlist and layout come from the layout ECO.
+
+Run r20 repeated these checks at commit 6435823, after the base revision's mutant tests of run r15
+were merged and the ECO cases written again from them (``make eco-cases``). All five checks pass:
+12 of 12 bench runs, 442 frames per 1000 cycles and 16 cycles, 100% of 1,656 lines and 756 of 758
+branches, 26 of 30 mutants (86.7%) and 19 of 20 in control.
