@@ -1,0 +1,635 @@
+# Hold-limit ECO on the routed base layout
+
+set corners {slow fast}
+source flow/settings.tcl
+source flow/eco_settings.tcl
+source flow/libraries.tcl
+set build $::env(FLOW_BUILD)
+set base $::env(FLOW_BASE)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+# Read the base layout and the functional constraints
+read_db $base/route.odb
+set_wire_values
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $base/final/$design.$corner.spef
+}
+source flow/test_controls.tcl
+source flow/ordering_region.tcl
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Find the centre of a cell
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc microns {length} {
+  global units
+  format %.1f [expr {$length / double($units)}]
+}
+
+# Count the loads of a net
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Find the source of a net behind buffers and inverters, with the number of inversions on the way
+proc net_root {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $inverted]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list "" $inverted]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_inv_\d+$} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^sg13g2_(buf_\d+|dlygate\w+)$} $master]} {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $inverted]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list "" $inverted]
+}
+
+# Find the clock leaves, nets of the tree whose loads are all flip-flops
+proc clock_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [sink_count $net] == 0} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] findMTerm SCD] eq "NULL"} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Find the cells that drive the clock tree, with their kind and place
+proc clock_cells {} {
+  set cells [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      }
+    }
+  }
+  return $cells
+}
+
+# Note every cell's kind and place, and the clock tree's cells
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set clock_before [clock_cells]
+puts "ECO: base layout of [dict size $before] cells, [dict size $clock_before] of them in the clock tree"
+
+# Check that the clock tree's cells are as they were
+proc check_clock_tree {step} {
+  global clock_before
+  set now [clock_cells]
+  dict for {name state} $clock_before {
+    if {![dict exists $now $name] || [dict get $now $name] ne $state} {
+      error "ECO: $step changed the clock tree cell $name"
+    }
+  }
+  if {[dict size $now] != [dict size $clock_before]} {
+    error "ECO: $step changed the number of clock tree cells from [dict size $clock_before] to [dict size $now]"
+  }
+}
+
+# Keep signals on Metal2 to Metal5 as the routing does
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock Metal3-$signal_top_layer
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Open an incremental global route, so that the edits below are routed again at its end
+global_route -start_incremental
+
+# Take the patched netlist's changed cones into the layout
+# OpenROAD has no functional netlist update, so the make include names the router's own in a hook. It
+# pairs registers, macros and ports by name, finds which of their inputs change function, and brings in
+# only the gates behind those, near the cells that they join.
+if {![info exists ::env(FLOW_ECO_NETLIST)]} {
+  error "ECO: no netlist update is named by FLOW_ECO_NETLIST"
+}
+set eco_netlist $build/update/netlist.v
+source $::env(FLOW_ECO_NETLIST)
+check_clock_tree "the netlist update"
+
+# List the new cells, the new flip-flops and the cells that the update changed
+set added {}
+set new_flops {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      lappend new_flops $inst
+    }
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed $inst
+  }
+}
+puts "ECO: the update added [llength $added] cells, [llength $new_flops] of them flip-flops, and changed [llength $changed]"
+
+# Hang each new flip-flop on a clock leaf of its own clock that has room, and move it there
+# The kit's fanout limit of 8 holds on the tree too, and the tree's cells stay as they are, so a new
+# flip-flop can only join a leaf that drives fewer registers. The flip-flop goes to the leaf's registers
+# rather than taking a long clock wire to it. Of the leaves with room, the one whose clock arrives
+# earliest comes first, with each micron between it and the flip-flop's place counted as the settings'
+# wire delay, since the flip-flop's outputs feed the ordering loop.
+set edited_nets {}
+set leaves [clock_leaves]
+set leaf_roots [dict create]
+set leaf_arrivals [dict create]
+foreach leaf $leaves {
+  dict set leaf_roots $leaf [net_root $leaf]
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal]} {
+      dict set leaf_arrivals $leaf [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+        arrival_max_rise]
+      break
+    }
+  }
+}
+foreach flop $new_flops {
+  set clock_pin [$flop findITerm CLK]
+  set root [net_root [$clock_pin getNet]]
+  set place [centre $flop]
+  lappend edited_nets [$clock_pin getNet]
+  $clock_pin disconnect
+  set best {}
+  foreach leaf $leaves {
+    if {[dict get $leaf_roots $leaf] ne $root || [sink_count $leaf] >= $clock_fanout_limit} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [centre [$iterm getInst]] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+      }
+    }
+    set sinks [list [expr {$x / [sink_count $leaf]}] [expr {$y / [sink_count $leaf]}]]
+    set cost [expr {[dict get $leaf_arrivals $leaf] + [microns [distance $sinks $place]] * $eco_wire_delay}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $leaf $sinks]
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no leaf of [lindex $root 0] has room for [$flop getName]"
+  }
+  lassign $best cost leaf sinks
+  $clock_pin connect $leaf
+  lassign $sinks x y
+  $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] [expr {$y - [[$flop getMaster] getHeight] / 2}]
+  puts [format "ECO: %s moved %s um to clock leaf %s, now of %d registers, clock at %.3f ns" [$flop getName] \
+    [microns [distance $sinks $place]] [$leaf getName] [sink_count $leaf] [dict get $leaf_arrivals $leaf]]
+}
+
+# Take a new flip-flop's reset and scan enable from the nearest flip-flop whose pins have the same source
+proc nearest_equal {flop pin} {
+  set net [[$flop findITerm $pin] getNet]
+  set root [net_root $net]
+  set place [centre $flop]
+  set best {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $flop || [[$other getMaster] findMTerm SCD] eq "NULL"} {
+      continue
+    }
+    set length [distance [centre $other] $place]
+    if {$best ne "" && $length >= [lindex $best 0]} {
+      continue
+    }
+    set other_net [[$other findITerm $pin] getNet]
+    if {$other_net ne "NULL" && $other_net ne $net && [net_root $other_net] eq $root} {
+      set best [list $length $other_net]
+    }
+  }
+  if {$best ne ""} {
+    lappend ::edited_nets $net
+    [$flop findITerm $pin] disconnect
+    [$flop findITerm $pin] connect [lindex $best 1]
+  }
+}
+foreach flop $new_flops {
+  nearest_equal $flop RESET_B
+  nearest_equal $flop SCE
+}
+
+# Read the base layout's chains
+set chain_source [dict create]
+set handle [open $build/update/chains.txt]
+while {[gets $handle line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "flop"} {
+    dict set chain_source [lindex $fields 1] [lrange $fields 3 4]
+  }
+}
+close $handle
+set chain_next [dict create]
+set chain_of [dict create]
+set chain_length [dict create]
+dict for {name source} $chain_source {
+  if {[lindex $source 0] eq "flop"} {
+    dict set chain_next [lindex $source 1] $name
+  }
+}
+dict for {name source} $chain_source {
+  if {[lindex $source 0] eq "port"} {
+    set chain [lindex $source 1]
+    set flop $name
+    while {1} {
+      dict set chain_of $flop $chain
+      dict incr chain_length $chain
+      if {![dict exists $chain_next $flop]} {
+        break
+      }
+      set flop [dict get $chain_next $flop]
+    }
+  }
+}
+
+# Join each new flip-flop to the nearest link of a chain that is shortest at the time
+# The chains stay within one flip-flop of each other, as the floorplan check demands, even where that
+# takes a link from a chain farther off than the one next to the flip-flop. The new flip-flop takes the
+# scan input of the link's second flip-flop and feeds that pin itself. Only links without buffers or
+# delay cells between the two flip-flops are cut.
+foreach flop $new_flops {
+  set place [centre $flop]
+  set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
+  set best {}
+  dict for {name next} $chain_next {
+    if {[dict get $chain_length [dict get $chain_of $name]] > $shortest} {
+      continue
+    }
+    set previous [$block findInst $name]
+    set length [distance [centre $previous] $place]
+    if {$best ne "" && $length >= [lindex $best 0]} {
+      continue
+    }
+    set successor [$block findInst $next]
+    set link [[$previous findITerm Q] getNet]
+    if {$link ne "NULL" && [[$successor findITerm SCD] getNet] eq $link} {
+      set best [list $length $previous $successor]
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no chain link for [$flop getName]"
+  }
+  lassign $best length previous successor
+  set output [[$flop findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "[$flop getName]_scan_q"]
+    [$flop findITerm Q] connect $output
+  }
+  set scan_data [$flop findITerm SCD]
+  if {[$scan_data getNet] ne "NULL"} {
+    lappend edited_nets [$scan_data getNet]
+    $scan_data disconnect
+  }
+  $scan_data connect [[$previous findITerm Q] getNet]
+  [$successor findITerm SCD] disconnect
+  [$successor findITerm SCD] connect $output
+  set chain [dict get $chain_of [$previous getName]]
+  dict set chain_of [$flop getName] $chain
+  dict set chain_next [$flop getName] [$successor getName]
+  dict set chain_next [$previous getName] [$flop getName]
+  dict incr chain_length $chain
+  puts "ECO: [$flop getName] joins chain $chain behind [$previous getName], [microns $length] um away"
+}
+set lengths [dict values $chain_length]
+puts "ECO: chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops"
+
+# Lift the fill, whose white space the new cells take
+# The fill is laid again at the end, and each filler that no new cell overlaps goes back as it was.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+
+# Keep the repairs off every cell and net that the ECO has not touched
+# A cell is touched if the ECO added or changed it, and a net if it joins such a cell. The rest, the
+# clock tree among it, is marked dont_touch until the end, so that repairs size, buffer and move only
+# the new logic and its nets.
+proc touched {inst} {
+  global before
+  set name [$inst getName]
+  expr {![dict exists $before $name] || \
+          [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}
+}
+proc freeze_untouched {} {
+  set block [ord::get_db_block]
+  set open_nets [dict create]
+  set frozen 0
+  foreach inst [$block getInsts] {
+    if {[touched $inst]} {
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set open_nets [[$iterm getNet] getName] 1
+        }
+      }
+    } else {
+      $inst setDoNotTouch 1
+      incr frozen
+    }
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch [expr {![dict exists $open_nets [$net getName]]}]
+  }
+  puts "ECO: $frozen untouched cells and their nets kept out of the repairs"
+}
+proc thaw {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+}
+
+# Legalize the new and changed cells beside their logic
+# Repairs shift untouched neighbours aside to make room for their buffers, so those cells go back to
+# their places first. Every cell that the ECO has not touched is then locked, so that only the new and
+# changed ones move.
+proc place_changes {} {
+  global before changed
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || $inst in $changed} {
+      continue
+    }
+    lassign [dict get $before $name] master location orient
+    if {[[$inst getMaster] getName] eq $master && ([$inst getLocation] ne $location || [$inst getOrient] ne $orient)} {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+    }
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
+          [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+place_changes
+check_clock_tree "the placement"
+
+# Take the router's own repair settings where the make include names them
+if {[info exists ::env(FLOW_ECO_REPAIR)]} {
+  source $::env(FLOW_ECO_REPAIR)
+}
+
+# Repair the new logic's loads and timing on estimated wires
+# The netlist update brings the new gates in at synthesis sizes, with no buffer on their wide nets.
+freeze_untouched
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+place_changes
+
+# Route again the nets of every cell that has changed since the last route, and the nets named
+proc route_changes {nets} {
+  global before routed reports
+  set touched [dict create]
+  foreach net $nets {
+    dict set touched [$net getName] $net
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq $state} {
+      continue
+    }
+    dict set routed $name $state
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: [dict size $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
+set routed $before
+route_changes $edited_nets
+
+# Extract the routed wires at each corner and time them
+proc time_routed {} {
+  global corners build
+  foreach corner $corners {
+    extract_parasitics -ext_model_file [corner_rules $corner]
+    write_spef $build/update/$corner.spef
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $build/update/$corner.spef
+  }
+  free_test_controls
+  set slacks [list [worst_slack -max] [worst_slack -min]]
+  puts [format "ECO: routed setup slack %.3f ns, hold slack %.3f ns with the test controls free" {*}$slacks]
+  return $slacks
+}
+set_extraction_vias lef
+lassign [time_routed] setup hold
+
+# Repair on the extracted wires where the change missed
+# The rounds aim at the routed repair's margin, as the base layout's did, and stop once setup meets it.
+# If the new logic alone cannot close setup, the untouched cells on the failing paths are freed for the
+# next round too, up to the settings' number, and count among the ECO's resized cells.
+for {set round 1} {$round <= 3 && ($setup < $routed_setup_margin || $hold < $routed_hold_margin)} {incr round} {
+  global_route -start_incremental
+  freeze_untouched
+  if {$setup < 0 && $round > 1} {
+    set freed [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+                    -sort_by_slack] {
+      foreach point [get_property $path points] {
+        set inst [sta::sta_to_db_inst [get_property [get_property $point pin] instance]]
+        if {[$inst isDoNotTouch] && [dict size $freed] < $eco_freed_cells} {
+          $inst setDoNotTouch 0
+          dict set freed [$inst getName] 1
+        }
+      }
+    }
+    puts "ECO: [dict size $freed] untouched cells on failing paths freed for repair"
+  }
+  if {$setup < $routed_setup_margin} {
+    repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp
+  }
+  if {$hold < $routed_hold_margin} {
+    repair_timing -hold -hold_margin $routed_hold_margin
+  }
+  place_changes
+  route_changes {}
+  lassign [time_routed] setup hold
+}
+check_clock_tree "the repair"
+thaw
+if {$setup < 0} {
+  puts [format "ECO: setup still missed by %.3f ns after the routed repair" [expr {-$setup}]]
+}
+
+# Protect the gates on the new long wires
+global_route -start_incremental
+repair_antennas $antenna_cell -diode_only -ratio_margin $antenna_margin
+place_changes
+route_changes {}
+check_antennas -report_file $reports/eco_antennas.rpt
+
+# Lay the fill again
+# Fillers that overlap no cell go back under their names, and new ones fill the rest.
+set boxes [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend boxes [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master location orient
+  set master [[ord::get_db] findMaster $master]
+  lassign $location x y
+  set right [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $boxes $y]} {
+    foreach span [dict get $boxes $y] {
+      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+filler_placement -prefix ECO_FILLER_ $fill_cells
+check_placement -verbose
+puts "ECO: [llength $fillers] fillers lifted, $restored laid back as they were"
+
+# Join new cells to the supplies
+global_connect
+
+# Count the cells that the ECO added, removed, moved and resized
+set counts [dict create added 0 removed 0 moved 0 resized 0]
+set now [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set name [$inst getName]
+  dict set now $name 1
+  if {![dict exists $before $name]} {
+    dict incr counts added
+    continue
+  }
+  lassign [dict get $before $name] master location orient
+  if {[[$inst getMaster] getName] ne $master} {
+    dict incr counts resized
+  }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    dict incr counts moved
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $now $name] && [[[ord::get_db] findMaster [lindex $state 0]] getType] ne "CORE_SPACER"} {
+    dict incr counts removed
+  }
+}
+puts "ECO: cells added [dict get $counts added], removed [dict get $counts removed],\
+  moved [dict get $counts moved], resized [dict get $counts resized]"
+if {[dict get $counts moved] + [dict get $counts resized] > $eco_change_limit} {
+  error "ECO: [expr {[dict get $counts moved] + [dict get $counts resized]}] cells moved or resized, over $eco_change_limit"
+}
+
+# Report the loop and the functional mode
+hold_test_controls
+ordering_report eco
+
+# Report the key match through the new logic behind the new flip-flops to the decision registers
+set new_logic {}
+foreach cell [get_fanout -flat -only_cells -from [get_pins [lmap flop $new_flops {format %s/Q [$flop getName]}]]] {
+  if {![dict exists $before [[sta::sta_to_db_inst $cell] getName]]} {
+    lappend new_logic $cell
+  }
+}
+set match [get_cells {ordering.entry*.table_entry.primary_equal* ordering.entry*.table_entry.secondary_equal*
+  ordering.entry*.table_entry.primary_pick_equal* ordering.entry*.table_entry.secondary_pick_equal*}]
+set decision [get_cells {ordering.decision* ordering.descriptor_link*}]
+with_output_to_variable text {
+  report_checks -from $match -through [get_pins -of_objects $new_logic -filter "direction == output"] \
+    -to $decision -path_delay max -fields {slew cap fanout}
+}
+set slack unconstrained
+regexp {(-?[0-9.]+) +slack \((MET|VIOLATED)\)} $text -> slack
+puts [format "Paths: %-28s worst setup slack %s" "key match through the limit" $slack]
+set handle [open $reports/eco_limit.rpt w]
+puts $handle $text
+close $handle
+
+# Save the ECO's routing
+write_db $build/route.odb
+write_def $build/route.def
