@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 
 include tools/flow.mk
 include model/model.mk
+include tools/eco.mk
 
 .PHONY: all ci lock cases cases-check bench function early check-held-counts clean signoff
 .PHONY: own-checks own-checks-test scan-shift scan-shift-test check-floorplan-routed check-floorplan-routed-test

@@ -2,6 +2,7 @@
 
 FLOW_DESIGN := shortcut_engine
 FLOW_BUILD := build/$(FLOW_DESIGN)
+ECO_LAYOUT := build/$(FLOW_DESIGN)_eco
 FLOW_THREADS ?= 8
 FLOW_KIT_SETTINGS := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 FLOW_KIT_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -70,7 +71,15 @@ route: cts
 	  -- $(FLOW_ENVIRONMENT) FLOW_ROUTE_REPAIR=tools/hooks/route_repair.tcl $(LAYOUT) -exit flow/route.tcl
 
 # Extraction, final timing, netlist and DEF
-final: route
+# The ECO's routed database comes from its own step on the base layout, so the final step of the ECO's
+# folder follows that step.
+ifeq ($(FLOW_BUILD),$(ECO_LAYOUT))
+FLOW_ROUTED := eco-route
+else
+FLOW_ROUTED := route
+endif
+
+final: $(FLOW_ROUTED)
 	@$(STAGE) --name final \
 	  --inputs $(FLOW_BUILD)/route.odb $(LIBRARY_SCRIPTS) flow/final.tcl flow/path_report.tcl \
 	    flow/test_controls.tcl flow/ports.tcl $(FLOW_KIT_RULES) constraints/func.sdc \

@@ -1,0 +1,68 @@
+# Layout of the ECO revision on the routed base
+
+BASE_LAYOUT := build/$(FLOW_DESIGN)
+ECO_NETLIST := $(ECO_LAYOUT)/synth/$(FLOW_DESIGN).v
+ECO_STAGE := python3 tools/stage.py --build $(ECO_LAYOUT) --variables FLOW_THREADS
+ECO_ENVIRONMENT := env FLOW_BUILD=$(ECO_LAYOUT) FLOW_BASE=$(BASE_LAYOUT) FLOW_THREADS=$(FLOW_THREADS)
+BASE_RESULTS := $(BASE_LAYOUT)/route.odb \
+  $(BASE_LAYOUT)/final/$(FLOW_DESIGN).slow.spef $(BASE_LAYOUT)/final/$(FLOW_DESIGN).fast.spef
+
+.PHONY: eco-synth eco-chains eco-netlist eco-route eco-final eco-gds eco-equivalence eco-equivalence-test
+
+# Base results, built only where missing
+# The ECO reads the base's files and never its stage targets, so that a thread count given for the ECO
+# does not lay the base out again.
+$(BASE_RESULTS):
+	$(MAKE) final FLOW_BUILD=$(BASE_LAYOUT)
+
+# Synthesis of the patched RTL with the base's script and settings
+eco-synth: eco-sources
+	@$(ECO_STAGE) --name synth \
+	  --inputs tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(ECO_RTL) \
+	  --outputs $(ECO_NETLIST) \
+	  -- $(SYNTHESIS) tools/synth.tcl $(ECO_LAYOUT)/synth constraints/func.sdc $(ECO_RTL)
+
+# Scan chains of the base layout
+eco-chains: $(BASE_RESULTS)
+	@$(ECO_STAGE) --name chains \
+	  --inputs $(BASE_LAYOUT)/route.odb flow/settings.tcl flow/libraries.tcl flow/eco_chains.tcl \
+	  --outputs $(ECO_LAYOUT)/update/chains.txt \
+	  -- $(ECO_ENVIRONMENT) $(LAYOUT) -exit flow/eco_chains.tcl
+	@grep -E "^Scan:" $(ECO_LAYOUT)/logs/chains.log || true
+
+# Patched netlist with the base's scan flip-flops and chains
+eco-netlist: eco-synth eco-chains
+	@$(ECO_STAGE) --name netlist \
+	  --inputs $(ECO_NETLIST) $(ECO_LAYOUT)/update/chains.txt flow/settings.tcl flow/libraries.tcl \
+	    flow/scan_swap.tcl flow/eco_netlist.tcl \
+	  --outputs $(ECO_LAYOUT)/update/netlist.v \
+	  -- $(ECO_ENVIRONMENT) $(LAYOUT) -exit flow/eco_netlist.tcl
+	@grep -E "^Scan:" $(ECO_LAYOUT)/logs/netlist.log || true
+
+# Changed cones, placement, incremental routing, repair and fill on the routed base
+eco-route: eco-netlist $(BASE_RESULTS)
+	@$(ECO_STAGE) --name route \
+	  --inputs $(BASE_RESULTS) $(ECO_LAYOUT)/update/netlist.v $(ECO_LAYOUT)/update/chains.txt \
+	    $(LIBRARY_SCRIPTS) flow/eco_settings.tcl flow/eco.tcl flow/test_controls.tcl flow/ordering_region.tcl \
+	    tools/hooks/eco_netlist.tcl tools/hooks/eco_repair.tcl $(FLOW_KIT_RULES) constraints/func.sdc \
+	  --outputs $(ECO_LAYOUT)/route.odb $(ECO_LAYOUT)/route.def \
+	  -- $(ECO_ENVIRONMENT) FLOW_ECO_NETLIST=tools/hooks/eco_netlist.tcl FLOW_ECO_REPAIR=tools/hooks/eco_repair.tcl \
+	    $(LAYOUT) -exit flow/eco.tcl
+	@grep -E "^(ECO|Paths):|^wns|^tns|^worst slack" $(ECO_LAYOUT)/logs/route.log || true
+
+# Final reports, netlist, DEF, parasitics and stream of the ECO by the base's own steps
+eco-final:
+	@$(MAKE) --no-print-directory final FLOW_BUILD=$(ECO_LAYOUT)
+
+eco-gds:
+	@$(MAKE) --no-print-directory gds FLOW_BUILD=$(ECO_LAYOUT)
+
+# ECO netlist against the patched RTL, and the same check on a netlist with one inverted output
+ECO_EQUIVALENCE_ARGUMENTS = --checker $(EQUIVALENCE) --synthesis $(SYNTHESIS) --build $(ECO_LAYOUT) \
+  --netlist $(ECO_LAYOUT)/final/$(FLOW_DESIGN).v --remove-port scan_out --threads $(FLOW_THREADS)
+
+eco-equivalence: eco-final
+	python3 tools/equivalence.py $(ECO_EQUIVALENCE_ARGUMENTS) --stages $(ECO_LAYOUT)/synth/stages --budget 900 $(ECO_RTL)
+
+eco-equivalence-test: eco-final
+	python3 tools/equivalence.py --test $(ECO_EQUIVALENCE_ARGUMENTS) --budget 600 $(ECO_RTL)
