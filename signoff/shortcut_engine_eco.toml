@@ -195,3 +195,10 @@ extra_rules = false
 figure = "eco_cells_moved_resized"
 value = "cells_moved + cells_resized"
 max = 300
+
+# The routed base that the ECO script starts from
+[frozen]
+start = "build/shortcut_engine/final/shortcut_engine.def"
+keep = ["pins", "outline", "clock_tree"]
+except = ["control.registers.hold_limit*"]
+reason = "the six hold-limit flip-flops of ORDER_CONFIG bits 13:8 are new sinks, hung on existing clock leaves that drove fewer than eight registers; no cell of the tree is added, moved or resized"
