@@ -62,8 +62,9 @@ check-floorplan-routed-test: final
 # Ordering loop reserve with sign-off's slow-corner parasitics, after a whole sign-off run, and the
 # check shown failing on a reserve that no layout keeps
 LOOP_RESERVE ?= 0.6
+LOOP_SIGNOFF ?= $(SIGNOFF_OUT)/$(FLOW_DESIGN)
 LOOP_RUN = FLOW_BUILD=$(FLOW_BUILD) LOOP_DEF=$(FLOW_BUILD)/final/$(FLOW_DESIGN).def \
-  LOOP_SPEF=$(SIGNOFF_OUT)/$(FLOW_DESIGN)/parasitics/slow_1p08V_125C.spef LOOP_OUT=$(FLOW_BUILD)/loop \
+  LOOP_SPEF=$(LOOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef LOOP_OUT=$(FLOW_BUILD)/loop \
   openroad -no_splash -threads $(THREADS) -exit scripts/loop_report.tcl
 
 loop-report: final
@@ -82,14 +83,19 @@ own-checks-test: scan-shift-test known-outputs-test clock-report-test check-floo
 ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check \
   equivalence equivalence-test
 
-# Every result from the RTL to GDS, the whole sign-off run and the project's own checks
-# The own checks run even when sign-off fails, and the target fails if either does. Give
-# SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures.
+# Every result of both revisions from the RTL to GDS, their whole sign-off runs and the own checks
+# The base's layout comes first, and the ECO revision's is made on it. The own checks run even when
+# sign-off fails, and the target fails if either does. Give SIGNOFF_FLAGS=--record to renew
+# runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-signoff: gds
+signoff: gds eco-gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_DESIGN) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_DESIGN)_eco || status=1; \
 	$(MAKE) -k equivalence equivalence-test own-checks own-checks-test || status=1; \
+	$(MAKE) -k eco-equivalence eco-equivalence-test || status=1; \
+	$(MAKE) -k own-checks own-checks-test FLOW_BUILD=$(ECO_LAYOUT) RTL_SOURCES="$(ECO_RTL)" \
+	  LOOP_SIGNOFF=$(SIGNOFF_OUT)/$(FLOW_DESIGN)_eco || status=1; \
 	exit $$status
 
 clean:
