@@ -33,28 +33,44 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
   }
 }
+set straps [lsort -real -index 1 $straps]
 set straps [lsort -real -index 0 $straps]
 
 # Block TopMetal1 around the straps rather than over them
 # A blockage over the supply pins can keep the top's grid from dropping vias onto them, and TopMetal1
-# holds nothing but these straps.
+# holds nothing but these straps. A strap may be pinned in pieces along its length, and the blockage
+# then fills the space between the pieces.
 set supply_blockages {}
 set from 0.0
-foreach strap $straps {
-  lassign $strap x0 y0 x1 y1
-  if {$x0 < $from} {
-    error "Abstract: supply straps overlap at x $x0 um"
+set column {}
+foreach strap [concat $straps [list {}]] {
+  if {[llength $column] && ($strap eq "" || [lindex $strap 0] != [lindex $column 0 0])} {
+    lassign [lindex $column 0] x0 - x1
+    if {$x0 < $from} {
+      error "Abstract: supply straps overlap at x $x0 um"
+    }
+    if {$x0 > $from} {
+      lappend supply_blockages [list $from 0.0 $x0 $height]
+    }
+    set y 0.0
+    foreach piece $column {
+      if {[lindex $piece 2] != $x1} {
+        error "Abstract: supply strap pieces of different widths at x $x0 um"
+      }
+      if {[lindex $piece 1] > $y} {
+        lappend supply_blockages [list $x0 $y $x1 [lindex $piece 1]]
+      }
+      set y [expr {max($y, [lindex $piece 3])}]
+    }
+    if {$y < $height} {
+      lappend supply_blockages [list $x0 $y $x1 $height]
+    }
+    set from $x1
+    set column {}
   }
-  if {$x0 > $from} {
-    lappend supply_blockages [list $from 0.0 $x0 $height]
+  if {$strap ne ""} {
+    lappend column $strap
   }
-  if {$y0 > 0.0} {
-    lappend supply_blockages [list $x0 0.0 $x1 $y0]
-  }
-  if {$y1 < $height} {
-    lappend supply_blockages [list $x0 $y1 $x1 $height]
-  }
-  set from $x1
 }
 if {$from < $width} {
   lappend supply_blockages [list $from 0.0 $width $height]
