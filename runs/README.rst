@@ -29,6 +29,7 @@ r17    1982926    sign-off, part   pass s/o    0.00 s/o     -0.01 s/o  531      
 r18    3b546c1    sign-off, whole  +0.12 s/o   0.00 s/o     +0.11 s/o  432       0 s/o      3.93         SIGNOFF PASS, clean checkout; loop 1.06
 r19    93ede4c    sign-off func.   n/a         n/a          n/a        n/a       n/a        n/a          ECO revision: bench passes, mutants 80%
 r20    6435823    sign-off func.   n/a         n/a          n/a        n/a       n/a        n/a          ECO revision with the mutant tests: mutants 87%
+r21    3e96237    ECO on r14, s/o  +0.10 s/o   0.00 s/o     +0.09 s/o  n/a       0 s/o      3.96         hold-limit ECO on the r14 base, 31 moved or resized
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 "est." is the synthesis tool's own estimate of the layout, and "s/o" a figure of the sign-off command. Overflow is the global router's, and DRC
