@@ -63,7 +63,8 @@ check-floorplan-routed-test: final
 # check shown failing on a reserve that no layout keeps
 LOOP_RESERVE ?= 0.6
 LOOP_SIGNOFF ?= $(SIGNOFF_OUT)/$(FLOW_DESIGN)
-LOOP_RUN = FLOW_BUILD=$(FLOW_BUILD) LOOP_DEF=$(FLOW_BUILD)/final/$(FLOW_DESIGN).def \
+LOOP_BASE_DEF ?=
+LOOP_RUN = FLOW_BUILD=$(FLOW_BUILD) LOOP_BASE_DEF=$(LOOP_BASE_DEF) LOOP_DEF=$(FLOW_BUILD)/final/$(FLOW_DESIGN).def \
   LOOP_SPEF=$(LOOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef LOOP_OUT=$(FLOW_BUILD)/loop \
   openroad -no_splash -threads $(THREADS) -exit scripts/loop_report.tcl
 
@@ -95,7 +96,7 @@ signoff: gds eco-gds
 	$(MAKE) -k equivalence equivalence-test own-checks own-checks-test || status=1; \
 	$(MAKE) -k eco-equivalence eco-equivalence-test || status=1; \
 	$(MAKE) -k own-checks own-checks-test FLOW_BUILD=$(ECO_LAYOUT) RTL_SOURCES="$(ECO_RTL)" \
-	  LOOP_SIGNOFF=$(SIGNOFF_OUT)/$(FLOW_DESIGN)_eco || status=1; \
+	  LOOP_SIGNOFF=$(SIGNOFF_OUT)/$(FLOW_DESIGN)_eco LOOP_BASE_DEF=$(FLOW_BUILD)/final/$(FLOW_DESIGN).def || status=1; \
 	exit $$status
 
 clean:

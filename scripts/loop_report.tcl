@@ -37,9 +37,45 @@ set loop_slack [get_property $path slack]
 file mkdir $::env(LOOP_OUT)
 report_checks -from $match -to $decision -path_delay max -group_path_count 20 -format end > $::env(LOOP_OUT)/loop_ends.rpt
 report_checks -from $match -to $decision -path_delay max -fields {slew cap fanout} -digits 3 > $::env(LOOP_OUT)/loop_path.rpt
+# Report the paths through the cells that the ECO added behind the hold limit, given the base layout
+set limit_slack ""
+if {[info exists ::env(LOOP_BASE_DEF)] && $::env(LOOP_BASE_DEF) ne ""} {
+  set base_cells [dict create]
+  set handle [open $::env(LOOP_BASE_DEF)]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*- (\S+) \S+ \+ } $line -> name]} {
+      dict set base_cells $name 1
+    }
+  }
+  close $handle
+  set limit_flops [get_cells control.registers.hold_limit*]
+  if {[llength $limit_flops] == 0} {
+    error "Loop: no hold limit flip-flops in the ECO layout"
+  }
+  set new_logic {}
+  foreach cell [get_fanout -flat -only_cells -from [get_pins -of_objects $limit_flops -filter "direction == output"]] {
+    if {![dict exists $base_cells [[sta::sta_to_db_inst $cell] getName]]} {
+      lappend new_logic $cell
+    }
+  }
+  if {[llength $new_logic] == 0} {
+    error "Loop: no cell behind the hold limit is new to the base layout"
+  }
+  set through [get_pins -of_objects $new_logic -filter "direction == output"]
+  set limit_path [lindex [find_timing_paths -from $match -through $through -to $decision -path_delay max] 0]
+  if {$limit_path eq ""} {
+    error "Loop: no path from the key match through the new logic to the decision registers"
+  }
+  set limit_slack [get_property $limit_path slack]
+  report_checks -from $match -through $through -to $decision -path_delay max -fields {slew cap fanout} -digits 3 \
+    > $::env(LOOP_OUT)/loop_limit_path.rpt
+  puts [format "Loop: key match through the %d new cells behind the hold limit to decision %.3f ns" \
+    [llength $new_logic] $limit_slack]
+}
+
 puts [format "Loop: key match to decision %.3f ns at the slow corner with maximum RC, reserve %.3f ns, design worst %.3f ns" \
   $loop_slack $reserve $slack]
-if {$loop_slack < $reserve} {
+if {$loop_slack < $reserve || ($limit_slack ne "" && $limit_slack < $reserve)} {
   puts "Loop: FAIL, the reserve is not kept"
   exit 1
 }
