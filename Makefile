@@ -81,7 +81,7 @@ own-checks: scan-shift known-outputs-rtl known-outputs-netlist clock-report chec
 own-checks-test: scan-shift-test known-outputs-test clock-report-test check-floorplan-routed-test loop-report-test
 
 # Continuous integration
-ci: cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check \
+ci: cases-check eco-cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check \
   equivalence equivalence-test
 
 # Every result of both revisions from the RTL to GDS, their whole sign-off runs and the own checks

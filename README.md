@@ -66,15 +66,16 @@ The test command is:
 
     make ci
 
-It checks that the committed bench cases are what the reference model writes, runs the sign-off
+It checks that the committed bench cases, those of the base and those of the ECO revision, are what the reference model writes, runs the sign-off
 command on lock, design, bench, coverage and mutants, synthesizes the full design and checks that the 144
 held-count flip-flops survive, places it, holds the placement to the floorplan and scan targets
 (and shows both checks failing on a damaged input), runs the sign-off command's early check of the
 constraints, then builds the clock tree, routes and extracts, and fails on a router violation, an
 unrouted net or a setup miss that `signoff/pending` does not list. Last, it proves the final netlist
 equal to the RTL with the equivalence checker and shows that check failing on a netlist with one
-inverted output. A clean run took 34 minutes at 8 threads beside a sign-off run, of which the
-flow took about 12 and the two equivalence steps 5. `.ci/run` installs what it needs and calls it.
+inverted output. A clean run from an empty build folder with an empty HOME took 19.5 minutes at 8
+threads (commit ba847d0, without the ECO case check, which takes about 15 s), of which the flow took
+about 7. `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
