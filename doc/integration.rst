@@ -6,9 +6,10 @@ clock, one reset, 810 signal pins on its four edges and its supply on TopMetal1 
 from its LEF abstract, time it at the top with its Liberty model, and reach its supply from
 TopMetal2. The block uses Metal1 to TopMetal1, and TopMetal2 belongs to the top.
 
-The figures in this guide are of the base revision's layout of run r14 (commit 328fd79), from which
-``make handoff-base`` built the views. That layout is not signed off, because its static IR drop and
-its mutant figure are still open.
+The figures in this guide are of the base revision's layout of run r18 (commit 3b546c1), which is
+signed off (SIGNOFF PASS), and of the views that ``make handoff-base`` built from that layout with the
+hand-off scripts of commit c28d24f. The ECO revision's figures are of the ECO layout on the r18 base,
+run r22. See `Revisions`_ for that revision.
 
 Views
 -----
@@ -64,18 +65,26 @@ below count from the die's lower left corner, and the abstract gives each pin's 
 ports' functions and widths are given in the Shortcut engine interface, section Ports.
 
 =====  ======  ==============================================  ====  ====================================
-Edge   Layer   Ports                                           Pins  Span along the edge (um, run r14)
+Edge   Layer   Ports                                           Pins  Span along the edge (um, run r18)
 =====  ======  ==============================================  ====  ====================================
-West   Metal3  ``mac_*``                                       288   y from 656.3 to 1,256.2
-East   Metal3  ``sar_*``                                       416   y from 59.9 to 1,545.2
-North  Metal2  ``ctrl_*``                                      70    x from 2,484.9 to 2,551.1
-South  Metal2  ``clk_core``, ``rst_core_n``, ``scan_*``        36    x from 30.2 to 1,238.8
+West   Metal3  ``mac_*``                                       288   y from 694.2 to 1,286.4
+East   Metal3  ``sar_*``                                       416   y from 49.9 to 1,424.1
+North  Metal2  ``ctrl_*``                                      70    x from 2,644.2 to 2,710.5
+South  Metal2  ``clk_core``, ``rst_core_n``, ``scan_*``        36    x from 31.1 to 1,178.3
 =====  ======  ==============================================  ====  ====================================
 
-In run r14 the north edge holds the ``ctrl_in_*`` pins first from the west and then the
-``ctrl_out_*`` pins, at a pitch of about 0.96 um. On the south edge ``clk_core`` lies at x = 1,238.8
-um with ``scan_en`` beside it, ``rst_core_n`` at x = 710.8 um with ``scan_mode`` beside it, the
-``scan_in`` pins from x = 30.2 to 1,222.5 um and the ``scan_out`` pins from x = 896.1 to 1,052.6 um.
+The positions are the pins' centres. In run r18 the pins on the west and east edges lie on a grid of
+0.84 um, and those on the north and south edges on a grid of 0.96 um. The ``mac_*`` pins form one
+group. Most ``sar_*`` pins form two groups, 106 pins from y = 49.9 to 255.7 um and 308 pins from y =
+703.4 to 1,116.7 um, and the last two, ``sar_descriptor[97]`` and ``sar_descriptor[32]``, lie at y =
+1,418.3 and 1,424.1 um. Both of those are tied to 0 (see `Timing model`_).
+
+The north edge holds the ``ctrl_in_*`` pins first from the west and then the ``ctrl_out_*`` pins,
+0.96 um apart over 66.2 um, east of the lookup SRAM rows. On the south edge ``clk_core`` lies at x =
+1,178.3 um with ``scan_en`` beside it, and ``rst_core_n`` at x = 643.6 um with ``scan_mode`` beside
+it. The ``scan_in`` pins lie in two groups, ``scan_in[0]`` and ``scan_in[10]`` to ``scan_in[14]``
+from x = 31.1 to 35.9 um and the other ten from x = 1,154.3 to 1,163.0 um. The ``scan_out`` pins lie
+from x = 957.5 to 1,009.4 um.
 
 Clock
 -----
@@ -94,14 +103,16 @@ its figures include that buffer.
 =========  ===============================  ===========================  ===========================
 Corner     Model clock tree path (ns)       Own check, registers (ns)    Own check, SRAM clock pins
 =========  ===============================  ===========================  ===========================
-slow       1.648 to 2.368                   2.483 latest, skew 0.340     1.740 to 2.239 ns
-typical    1.090 to 1.524                   1.583 latest, skew 0.205     1.127 to 1.454 ns
-fast       0.757 to 1.054                   1.086 latest, skew 0.145     0.776 to 1.010 ns
+slow       1.760 to 2.633                   2.755 latest, skew 0.428     1.852 to 2.333 ns
+typical    1.167 to 1.760                   1.805 latest, skew 0.294     1.212 to 1.496 ns
+fast       0.825 to 1.243                   1.264 latest, skew 0.222     0.849 to 1.034 ns
 =========  ===============================  ===========================  ===========================
 
-The model figures are from run r14's views, at a ``clk_core`` slew of 0.1 ns. The own check's figures
-are from run r14's ``make clock-report``. The specification's limits are 3.0 ns of insertion delay
-and 0.6 ns of skew at every corner.
+The model figures are from run r18's views, at a ``clk_core`` slew of 0.1 ns. The own check's figures
+are from run r18's ``make clock-report``. Sign-off's clock check of run r18 reads 0.404 ns of skew and
+a mean arrival of 2.304 ns at the registers at the slow corner. The specification's limits are 3.0 ns
+of insertion delay and 0.6 ns of skew at every corner. The slow corner's insertion delay of 2.755 ns
+lies 0.245 ns inside its limit.
 
 Timing model
 ------------
@@ -125,27 +136,31 @@ and data paths, and they leave out the clock uncertainty and the drivers at the 
 applies itself. Note that a derate that the top applies to every cell also scales the models'
 clock-to-output arcs a second time. Set the block instance's cell derate to 1.0 to avoid that.
 
-The arcs at the interface ports are given below at a ``clk_core`` slew of 0.1 ns and a load of 23.4
-fF, the tables' nearest points. A setup or hold figure is the time that the data must arrive before,
-or stay after, the rising edge at the ``clk_core`` pin, and it already contains the block's clock
-insertion delay. That is why the hold figures are large and the setup figures can be negative.
+The arcs at the interface ports are given below at a ``clk_core`` slew and an input slew of 0.1 ns
+and a load of 23.4 fF, the tables' nearest points. A setup or hold figure is the time that the data
+must arrive before, or stay after, the rising edge at the ``clk_core`` pin, and it already contains
+the block's clock insertion delay. That is why the hold figures are large and the setup figures can
+be negative.
 
 ========================================  ==================  ================  ================  ================
 Ports                                     Arc                 Slow (ns)         Typical (ns)      Fast (ns)
 ========================================  ==================  ================  ================  ================
-MAC inputs                                setup               -1.229 to 0.558   -0.818 to 0.248   -0.587 to 0.087
-MAC inputs                                hold                1.085 to 1.637    0.749 to 1.068    0.552 to 0.749
-``mac_ready``                             clock to output     2.683 to 2.864    1.734 to 1.839    1.198 to 1.249
-SAR outputs                               clock to output     2.735 to 4.264    1.763 to 2.659    1.204 to 1.732
-``sar_ready``                             setup               0.545 to 0.863    0.250 to 0.430    0.083 to 0.224
-``sar_ready``                             hold                1.302 to 1.484    0.871 to 0.985    0.623 to 0.698
-``ctrl_in_*``, ``ctrl_out_ready``         setup               -1.090 to 0.388   -0.749 to 0.163   -0.546 to 0.054
-``ctrl_in_*``, ``ctrl_out_ready``         hold                0.387 to 1.469    0.353 to 0.992    0.337 to 0.716
-``ctrl_out_*``, ``ctrl_in_ready``         clock to output     3.157 to 4.258    1.992 to 2.662    1.346 to 1.746
+MAC inputs                                setup               -1.256 to 0.308   -0.852 to 0.096   -0.611 to -0.024
+MAC inputs                                hold                1.388 to 1.699    0.953 to 1.125    0.697 to 0.808
+``mac_ready``                             clock to output     3.067 to 3.268    1.982 to 2.067    1.391 to 1.470
+SAR outputs                               clock to output     2.915 to 4.099    1.888 to 2.614    1.286 to 1.687
+``sar_ready``                             setup               0.175 to 0.610    0.039 to 0.270    -0.037 to 0.088
+``sar_ready``                             hold                1.498 to 1.734    1.003 to 1.146    0.722 to 0.794
+``ctrl_in_*``, ``ctrl_out_ready``         setup               -1.233 to 0.070   -0.816 to -0.024  -0.618 to -0.078
+``ctrl_in_*``, ``ctrl_out_ready``         hold                0.795 to 1.619    0.598 to 1.080    0.490 to 0.792
+``ctrl_out_*``, ``ctrl_in_ready``         clock to output     3.153 to 4.395    2.007 to 2.739    1.374 to 1.790
 ========================================  ==================  ================  ================  ================
 
-The figures are from run r14's views. The minimum period of ``clk_core`` in the slow model is 6.084
-ns, which is the period less the routed setup slack of run r14 and the uncertainty.
+The figures are from run r18's views. The minimum period of ``clk_core`` is 6.091 ns in the slow
+model, 3.678 ns in the typical model and 2.361 ns in the fast model. The slow figure is the period
+less the 0.2 ns uncertainty and the routed setup slack of 0.139 ns that the layout tool reads in run
+r18. Sign-off read 0.124 ns of setup slack on the same layout, which gives 6.106 ns, so allow
+0.015 ns more than the slow model states.
 
 The models leave out the following, which you must cover at the top by other means:
 
@@ -153,7 +168,7 @@ The models leave out the following, which you must cover at the top by other mea
   ``scan_mode`` have no arcs. Time the shift at the top with the netlist, the SPEF and the shift
   mode's constraints.
 - The functional mode's false path to ``scan_out``. The models give ``scan_out`` clock-to-output
-  arcs (2.802 to 4.371 ns at the slow corner in run r14), which the top can ignore outside shift.
+  arcs (3.083 to 5.395 ns at the slow corner in run r18), which the top can ignore outside shift.
 - A hold check on ``rst_core_n``. Its only arc is a setup arc, from the one-period bound on the
   reset's wires (see `Reset`_).
 - Bits 1:0 of each uplink's ``sar_descriptor``, which are tied to 0 and have no arcs.
@@ -170,8 +185,8 @@ layout, and they need nothing but the views. They are the files to time the bloc
 netlist and SPEF. At the top, use the models with the top's own constraints instead.
 
 The port budgets count from the mean clock arrival at the block's registers. The written files give
-that arrival as the clock pin of one register, ``processors[1].unit.out_to_bank[1]$_DFFE_PP0P_/CLK``
-in run r14, which is the register nearest the mean at the slow corner. The budgets themselves are
+that arrival as the clock pin of one register, ``egress[2].unit.stored[0][28]$_DFFE_PP0P_/CLK`` in
+run r18, which is the register nearest the mean at the slow corner. The budgets themselves are
 those of the Shortcut engine interface, section Ports. The sources of the two files are
 ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 
@@ -193,26 +208,44 @@ Supply
 ------
 
 The block has two supply pins, ``VDD`` and ``VSS``, both on TopMetal1. Each is a set of vertical
-straps, 2.2 um wide, that run from about y = 9.4 um to y = 1,832.6 um. The 38 ``VDD`` straps start at
-x = 65.6 um and the 39 ``VSS`` straps at x = 27.8 um, each net at a pitch of 75.6 um, so a ``VDD``
-strap lies 37.8 um east of each ``VSS`` strap. These are run r14's straps. Connect them from TopMetal2
-straps across them, with TopVia2 vias where the two cross. The SRAMs' array and periphery supplies are
-joined to ``VDD`` inside the block.
+straps, 2.2 um wide. The regular straps of the two nets alternate at a pitch of 75.6 um for each net,
+so a ``VDD`` strap lies 37.8 um east of each ``VSS`` strap, and they run the height of the core.
+Three shorter straps lie off that pitch beside the SRAMs: a ``VDD`` strap west of LE-ARP ways 0 and
+2, a ``VSS`` strap in the gap between the LE-ARP ways, and a ``VSS`` strap in the gap between the two
+columns of the hold buffer. These are pinned in pieces, so the ``VDD`` pin has 40 shapes and the
+``VSS`` pin 44. The table gives the straps of run r18, with x at each strap's left edge.
 
-Sign-off run r14 reads 227.2 mW for the block. The specification allows 3% of static IR drop on each
-rail, counted from the block's TopMetal1 pins, and the top's grid from the pads to those pins has a
-share of its own.
+=====  ======  ==================  =========  ==============================================
+Net    Straps  x (um)              Pitch      y (um)
+=====  ======  ==================  =========  ==============================================
+VDD    38      65.6 to 2,862.8     75.6 um    9.8 to 1,832.2
+VSS    39      27.8 to 2,900.6     75.6 um    9.4 or 9.8 to 1,832.2 or 1,832.6
+VDD    1       18.6                           1,449.6 to 1,617.1 and 1,668.8 to 1,832.2
+VSS    1       903.2                          1,445.8 to 1,613.4 and 1,665.0 to 1,832.6
+VSS    1       1,936.1                        9.4 to 192.1, 236.2 to 600.3 and 644.4 to 834.7
+=====  ======  ==================  =========  ==============================================
 
-**Placeholder: the static IR drop that the block uses of its 3% on each rail, with the run that
-measured it, is entered here once the changed power grid is signed off.**
+Connect the straps from TopMetal2 straps across them, with TopVia2 vias where the two cross. The
+SRAMs' array and periphery supplies are joined to ``VDD`` inside the block.
+
+Sign-off run r18 reads 219.0 mW for the block at the typical corner, on the testbench's workload run.
+The specification allows 3% of static IR drop on each rail, counted from the block's TopMetal1 pins.
+At those 219.0 mW, run r18's static drop is 0.178% on ``VDD`` (2.13 mV) and 0.101% on ``VSS`` (1.21
+mV), so the block uses about 0.18% of its 3%. The drop of the top's own grid from its bumps to the
+block's TopMetal1 pins is the top's, and it adds to the block's. Sign-off holds every one of the 40
+``VDD`` and 44 ``VSS`` pin shapes at the ideal supply, so connect every strap, and every piece of a
+strap, to the top's grid. The worst points are clock tree buffers: on ``VDD`` a leaf buffer of egress
+scheduler 2 near the south-east corner, and on ``VSS`` a buffer of header processor 2's clock.
 
 Scan and test
 -------------
 
-The block has full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and in
-run r14 each chain holds 1,367 or 1,368 flip-flops of ``sg13g2_sdfrbp_1``. The chains were stitched
-by location, so their order follows the placement, and the final netlist gives each chain's order. The
-project's scan shift simulation passed through all 16 chains at 50 MHz in run r14.
+The block has full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In run
+r18 the chains hold 21,876 flip-flops, 1,368 on chains 3, 7, 11 and 15 and 1,367 on every other
+chain. They are ``sg13g2_sdfrbp_1`` cells, 326 of which are sized up to ``sg13g2_sdfrbp_2``. The
+chains were stitched by location, so their order follows the placement, and the final netlist gives
+each chain's order. The project's scan shift simulation passed through all 16 chains at 50 MHz in run
+r18.
 
 ==================  ===========  =============  ==========================================================
 Mode                ``scan_en``  ``scan_mode``  Effect
@@ -245,20 +278,34 @@ The ECO revision adds a per-destination hold limit in ``ORDER_CONFIG`` bits 13:8
 and read 0 in the base revision. Its function is specified in the Shortcut engine interface, section
 ECO revision.
 
-=========================  ==========================================  ==========================================
-Item                       Base revision                               ECO revision
-=========================  ==========================================  ==========================================
-``ORDER_CONFIG`` 13:8      reserved, read 0                            per-destination hold limit, 0 for none
-Layout                     the flow's layout                           the base layout changed by the ECO script
-Changed instances          none                                        added cells, at most 300 moved or resized
-Flip-flops                 21,876 (run r14)                            six more, on existing clock leaves
-Scan chains                1,367 or 1,368 flip-flops (run r14)         the six new flip-flops join existing
-                                                                       chains
-Views                      ``build/shortcut_engine/handoff/``          ``build/shortcut_engine_eco/handoff/``
-=========================  ==========================================  ==========================================
+The base revision's figures below are of run r18, and the ECO revision's of the ECO layout on the r18
+base, run r22. The two final DEFs have the same signal pins and supply shapes, and no SRAM or clock
+tree cell differs between them. The changed instances were counted in the two final DEFs, fill,
+decap and antenna cells left out, and they agree with the ECO step's own count.
+
+==========================  =========================================  ============================================
+Item                        Base revision, run r18                     ECO revision, run r22
+==========================  =========================================  ============================================
+``ORDER_CONFIG`` 13:8       reserved, read 0                           per-destination hold limit, 0 for none
+Layout                      the flow's layout                          the base layout changed by the ECO script
+Changed instances           none                                       560 added, 21 removed, 4 resized, none moved
+Flip-flops                  21,876                                     21,882, the six new ones on existing clock
+                                                                       leaves
+Scan chains                 1,367 or 1,368 flip-flops                  chains 8, 9, 10, 12, 13 and 14 one longer,
+                                                                       1,367 or 1,368 flip-flops
+Minimum period, slow model  6.091 ns                                   6.166 ns
+Sign-off                    SIGNOFF PASS                               not finished
+Views                       ``build/shortcut_engine/handoff/``         ``build/shortcut_engine_eco/handoff/``
+==========================  =========================================  ============================================
 
 Both revisions' views use the same file names and the same cell name, ``shortcut_engine``, so keep
 them in their own folders and never mix the views of the two. Take the ECO revision's timing models,
 netlist and SPEF from its own folder, because its cells and wires differ from the base revision's.
-No view of the ECO revision had been built when the figures of this guide were taken, and ``make
-handoff`` fails until the ECO revision's final layout exists.
+At the slow corner and the points of `Timing model`_, every port arc of the ECO revision's model lies
+within 0.08 ns of the base revision's, except the clock-to-output arc of ``sar_descriptor[11]``,
+which is 0.31 ns later. The hand-off check passed on the views of both revisions.
+
+The ECO revision's whole sign-off, run r22, had not finished when the figures of this guide were
+taken. Its clock insertion delay, skew, static IR drop and power, and the scan shift simulation
+through its chains, had not been measured on this layout, so this guide gives no such figure for the
+ECO revision.
