@@ -768,14 +768,18 @@ Halos        20 um around every macro
 Pins
 ~~~~
 
-=====  ============================================  ===========  ==========================
-Edge   Ports                                         Signal pins  Pitch
-=====  ============================================  ===========  ==========================
-West   ``mac_*``                                     288          about 6.6 um over 1,900 um
-East   ``sar_*``                                     416          about 4.6 um over 1,900 um
-North  ``ctrl_*``, east of the lookup rows           70           about 8 um over 550 um
-South  ``clk_core``, ``rst_core_n``, ``scan_*``      36
-=====  ============================================  ===========  ==========================
+=====  ============================================  ===========  ============================  ======================================
+Edge   Ports                                         Signal pins  Span, run r18 (um)            Pitch, run r18
+=====  ============================================  ===========  ============================  ======================================
+West   ``mac_*``                                     288          y 694.2 to 1,286.4 (592.2)    0.84 um or more, 2.06 um on average
+East   ``sar_*``                                     416          y 49.9 to 1,424.1 (1,374.2)   0.84 um or more, in two main groups
+North  ``ctrl_*``, east of the lookup rows           70           x 2,644.2 to 2,710.5 (66.2)   0.96 um
+South  ``clk_core``, ``rst_core_n``, ``scan_*``      36           x 31.1 to 1,178.3 (1,147.2)   0.96 um or more, in groups
+=====  ============================================  ===========  ============================  ======================================
+
+The spans run between pin centres and count from the die's lower left corner. The pins lie on a grid
+of 0.84 um on the west and east edges and of 0.96 um on the north and south edges. The groups on the
+east and south edges are given in the Shortcut engine integration guide, section Ports.
 
 Power grid
 ~~~~~~~~~~
