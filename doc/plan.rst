@@ -803,7 +803,7 @@ resistances and r14's workload power, and the sign-off figure is in the README.
 Item                                            Value
 ==============================================  ==========================================
 Supply current (227 mW at 1.2 V)                189 mA, 17 mA of it in the SRAMs
-Cell current density (172 mA over 3.5 mm2)     0.049 uA per um2
+Cell current density (172 mA over 3.5 mm2)      0.049 uA per um2
 Current per um of a VDD rail (7.56 um of rows)  0.37 uA
 Metal1 rail (0.135 ohm per square, 0.44 um)     0.31 ohm per um
 Rail drop, fed every 75.6 um (i r L^2 / 8)      0.08 mV
