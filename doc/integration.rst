@@ -109,7 +109,7 @@ fast       0.825 to 1.243                   1.264 latest, skew 0.222     0.849 t
 =========  ===============================  ===========================  ===========================
 
 The model figures are from run r18's views, at a ``clk_core`` slew of 0.1 ns. The own check's figures
-are from run r18's ``make clock-report``. Sign-off's clock check of run r18 reads 0.404 ns of skew and
+are from run r18's ``make clock-report``. Sign-off's clock check of run r18 reads 0.404 ns of skew, and
 a mean arrival of 2.304 ns at the registers at the slow corner. The specification's limits are 3.0 ns
 of insertion delay and 0.6 ns of skew at every corner. The slow corner's insertion delay of 2.755 ns
 lies 0.245 ns inside its limit.
