@@ -544,6 +544,43 @@ for the ECO's cells. A fence between the lower lookup row and the hold buffer, w
 run r12 it raised the loop's slack after the clock tree from 0.65 to 1.17 ns, but it doubled the
 global-route overflow and routed 0.8 ns worse, so it is left off.
 
+After global placement the 46 decision registers (``decision*`` and ``descriptor_link*``) are moved
+to the cells that drive their D inputs, so that the wires to the hold buffer and the egress start
+from the registers and lie outside the loop. Without that step, timing-driven placement once pulled
+``descriptor_link_tail[5]`` a millimetre toward the hold buffer, and the loop kept 0.44 ns (run r17).
+
+``make loop-report`` times the loop on the final layout with sign-off's slow-corner parasitics and
+fails below 0.6 ns. On the signed-off base layout (run r18) the worst path keeps 1.063 ns. It starts
+at an entry's registered key match (``ordering.entry[20].table_entry.primary_equal``), runs through
+the reduction of the matches and the take decision, and ends at ``ordering.descriptor_link``:
+
+::
+
+    Startpoint: ordering.entry[20].table_entry.primary_equal$_DFFE_PP0P_
+    Endpoint: ordering.descriptor_link$_DFF_PP0_
+         4    0.111    0.364    0.404    5.139 ^ _12743_/X (sg13g2_and2_2)
+         2    0.148    0.476    0.573    6.472 ^ load_slew135396/X (sg13g2_buf_2)
+                       0.091    0.000    7.169 ^ ordering.descriptor_link$_DFF_PP0_/D (sg13g2_sdfrbp_1)
+                                         1.063   slack (MET)
+
+In the ECO revision (the ECO layout on the r18 base, run r22) the loop is unchanged outside the
+compares: the same worst path keeps 1.072 ns. The ECO's 24 compares and the AND into
+``entry_room`` take 351 new cells behind the hold limit's flip-flops. The worst path from a key
+match through one of them to a decision register keeps 1.585 ns:
+
+::
+
+    Startpoint: ordering.entry[0].table_entry.secondary_equal$_DFFE_PP0P_
+    Endpoint: ordering.decision[55]$_DFF_PP0_
+         1    0.012    0.403    0.452    4.171 ^ ordering._11535_/Y (sg13g2_nor4_1)
+         1    0.005    0.179    0.320    4.490 v ordering._13755__eco167129/Y (sg13g2_nand4_1)
+         3    0.087    0.831    0.734    5.428 v ordering._13645_/Y (sg13g2_a21oi_1)
+                                         1.585   slack (MET)
+
+Both figures come from ``make loop-report`` on the ECO layout with the ECO sign-off run's
+slow-corner parasitics, where the report also times the paths through the cells that the ECO
+added.
+
 Hold buffer
 -----------
 
@@ -753,16 +790,20 @@ turn.
 ===========  =======================================================================================
 Group        Placement
 ===========  =======================================================================================
-Caches       Two rows of three along the north edge, facing a 100 um channel. The LE-ARP ways lie
-             over the header processor pool and the shortcut ways toward the centre. A row is 3 x
-             784.48 = 2,353 um wide, and the pair with its channel is 337.6 um high.
-Hold buffer  Two columns of four in the south-east. Each bank's two macros face each other across a
-             90 um channel. The bottom row's pinless edge lies on the south halo, and a 220 um
-             egress strip separates the buffer from the east edge. The macros and channels take 2 x
-             702.83 = 1,406 um in width and 4 x 136.97 + 2 x 90 = 728 um in height.
+Caches       Two rows of three along the north edge, facing a 100 um channel, 60 um from the west
+             edge and 100 um apart. The LE-ARP ways lie over the header processor pool and the
+             shortcut ways toward the centre. A row is 3 x 784.48 + 2 x 100 = 2,553 um wide, and the
+             pair with its channel is 337.6 um high.
+Hold buffer  Two columns of four in the south-east, 100 um apart. Each bank's two macros face each
+             other across a 90 um channel. The bottom row's pinless edge lies on the south halo, and
+             a 220 um egress strip separates the buffer from the east edge. The macros and channels
+             take 2 x 702.83 + 100 = 1,506 um in width and 4 x 136.97 + 2 x 90 = 728 um in height.
 VC table     Above the hold buffer in MX (pins up), next to the ordering controller and the egress
              strip
 Halos        20 um around every macro
+Gaps         Every wire between a channel and the logic beyond a row of macros passes between two
+             macros or west of the lookup rows. Those gaps are kept free of cells by hard blockages
+             and keep the full Metal2 and Metal3 capacity at global routing (run r16)
 ===========  =======================================================================================
 
 Pins
