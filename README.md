@@ -73,9 +73,8 @@ held-count flip-flops survive, places it, holds the placement to the floorplan a
 constraints, then builds the clock tree, routes and extracts, and fails on a router violation, an
 unrouted net or a setup miss that `signoff/pending` does not list. Last, it proves the final netlist
 equal to the RTL with the equivalence checker and shows that check failing on a netlist with one
-inverted output. A clean run from an empty build folder with an empty HOME took 19.5 minutes at 8
-threads (commit ba847d0, without the ECO case check, which takes about 15 s), of which the flow took
-about 7. `.ci/run` installs what it needs and calls it.
+inverted output. A clean run from an empty build folder with an empty HOME took 21.5 minutes at 8
+threads (commit 31663fd, beside a sign-off run), of which the flow took about 7. `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
