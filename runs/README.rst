@@ -30,6 +30,7 @@ r18    3b546c1    sign-off, whole  +0.12 s/o   0.00 s/o     +0.11 s/o  432      
 r19    93ede4c    sign-off func.   n/a         n/a          n/a        n/a       n/a        n/a          ECO revision: bench passes, mutants 80%
 r20    6435823    sign-off func.   n/a         n/a          n/a        n/a       n/a        n/a          ECO revision with the mutant tests: mutants 87%
 r21    3e96237    ECO on r14, s/o  +0.10 s/o   0.00 s/o     +0.09 s/o  n/a       0 s/o      3.96         hold-limit ECO on the r14 base, 31 moved or resized
+r22    d2021a3    ECO, s/o whole   +0.10 s/o   0.00 s/o     +0.11 s/o  n/a       0 s/o      3.93         ECO SIGNOFF PASS on r18, 4 resized
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 "est." is the synthesis tool's own estimate of the layout, and "s/o" a figure of the sign-off command. Overflow is the global router's, and DRC
@@ -37,4 +38,4 @@ counts the detailed router's violations.
 
 ``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (``make signoff
 SIGNOFF_FLAGS=--record``), and its check ``record`` then holds later runs to within 2% of it. The
-committed file is run r18's.
+committed file holds run r18's rows and run r22's for the ECO revision.

@@ -14,3 +14,19 @@ shortcut_engine,setup_slack_ns,0.12442
 shortcut_engine,synth_cells,111881
 shortcut_engine,timed_endpoints,134773
 shortcut_engine,wire_length_um,9.42297e+06
+shortcut_engine_eco,bench_frames_per_kcycle,442
+shortcut_engine_eco,bench_latency_cycles,16
+shortcut_engine_eco,cell_area_um2,2.53322e+06
+shortcut_engine_eco,core_area_um2,5.31109e+06
+shortcut_engine_eco,die_area_um2,5.40623e+06
+shortcut_engine_eco,eco_cells_moved_resized,4
+shortcut_engine_eco,excepted_endpoints,43810
+shortcut_engine_eco,exceptions,10
+shortcut_engine_eco,hold_slack_ns,0.106348
+shortcut_engine_eco,max_delays_ns,6.43
+shortcut_engine_eco,period_ns,6.43
+shortcut_engine_eco,power_mw,219.06
+shortcut_engine_eco,setup_slack_ns,0.096301
+shortcut_engine_eco,synth_cells,112022
+shortcut_engine_eco,timed_endpoints,134809
+shortcut_engine_eco,wire_length_um,9.46153e+06

@@ -21,8 +21,7 @@ supply straps are left out.
 
 The base revision is **signed off**: `make signoff` from a clean checkout (run r18, commit 3b546c1)
 ends SIGNOFF PASS, with 29 checks passed and nothing in `signoff/pending`, and every own check of
-the layout passes. The ECO revision (the per-destination hold limit) is not yet signed off; its
-patch, tests and layout script are in `eco/` and `flow/`, and the section below lists its state.
+the layout passes. The ECO revision is signed off too (run r22), and the section below gives its figures.
 
 RTL freeze: the RTL is frozen at commit a9a596e. Later RTL changes need a reason from a report, a
 review or a failing test. The frozen outline, derived in the specification's outline section, is a
@@ -56,9 +55,15 @@ The records of the runs are in `runs/`, and `runs/signoff.csv` holds run r18's f
 
 ### ECO revision
 
-The ECO revision's function checks pass with the base revision's tests and its own hold-limit
-cases: bench, coverage (100% of 1,656 lines) and mutants (`make eco-function`). Its layout ECO on
-the routed base and its whole sign-off are not yet recorded here.
+The ECO revision (the per-destination hold limit in `ORDER_CONFIG` bits 13:8) is **signed off**:
+its stage on the routed r18 base and its whole sign-off run (r22) end SIGNOFF PASS with 30 checks,
+setup +0.096 ns, hold +0.106 ns, IR drop 0.178%, 560 cells added, 21 removed, 4 resized and none
+moved (goal at most 300 moved or resized), and the pins, outline and clock tree unchanged. Its loop
+keeps 1.072 ns, and 1.585 ns through the new compares (`make loop-report`). The ECO's own checks
+were last run on the ECO layout of the r14 base (run r21), not yet on r22's.
+
+Release 1.0 is not yet declared: `signoff run --release` has not been run on either configuration.
+`make handoff` builds and checks the views of both revisions (passed on r18 and r22).
 
 ## Building and testing
 
