@@ -71,9 +71,15 @@ LOOP_RUN = FLOW_BUILD=$(FLOW_BUILD) LOOP_BASE_DEF=$(LOOP_BASE_DEF) LOOP_DEF=$(FL
 loop-report: final
 	LOOP_RESERVE=$(LOOP_RESERVE) $(LOOP_RUN)
 
+# The test counts only a failure on the reserve itself: one for a missing file or a crash is no pass.
 loop-report-test: final
-	@if LOOP_RESERVE=10 $(LOOP_RUN); then echo "loop-report-test: a 10 ns reserve passed"; exit 1; fi
-	@echo "loop-report-test: a 10 ns reserve fails, as it must"
+	@mkdir -p $(FLOW_BUILD)/loop
+	@if LOOP_RESERVE=10 $(LOOP_RUN) >$(FLOW_BUILD)/loop/test.log 2>&1; then \
+	  cat $(FLOW_BUILD)/loop/test.log; echo "loop-report-test: a 10 ns reserve passed"; exit 1; fi
+	@cat $(FLOW_BUILD)/loop/test.log
+	@if ! grep -q '^Loop: FAIL, the reserve is not kept' $(FLOW_BUILD)/loop/test.log; then \
+	  echo "loop-report-test: the report failed for another reason than the reserve"; exit 1; fi
+	@echo "loop-report-test: a 10 ns reserve fails on the reserve, as it must"
 
 # The project's own checks of the final layout, beside the sign-off command
 own-checks: scan-shift known-outputs-rtl known-outputs-netlist clock-report check-floorplan-routed loop-report
