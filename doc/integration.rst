@@ -9,7 +9,8 @@ TopMetal2. The block uses Metal1 to TopMetal1, and TopMetal2 belongs to the top.
 The figures in this guide are of the base revision's layout of run r18 (commit 3b546c1), which is
 signed off (SIGNOFF PASS), and of the views that ``make handoff-base`` built from that layout with the
 hand-off scripts of commit c28d24f. The ECO revision's figures are of the ECO layout on the r18 base,
-run r22. See `Revisions`_ for that revision.
+run r22. See `Revisions`_ for that revision. Release 1.0 is commit a692688, whose release sign-off
+runs (run r23) were made on layouts byte-equal to those of runs r18 and r22.
 
 Views
 -----
@@ -294,7 +295,7 @@ Flip-flops                  21,876                                     21,882, t
 Scan chains                 1,367 or 1,368 flip-flops                  chains 8, 9, 10, 12, 13 and 14 one longer,
                                                                        1,367 or 1,368 flip-flops
 Minimum period, slow model  6.091 ns                                   6.166 ns
-Sign-off                    SIGNOFF PASS                               not finished
+Sign-off                    SIGNOFF PASS                               SIGNOFF PASS
 Views                       ``build/shortcut_engine/handoff/``         ``build/shortcut_engine_eco/handoff/``
 ==========================  =========================================  ============================================
 
@@ -303,9 +304,14 @@ them in their own folders and never mix the views of the two. Take the ECO revis
 netlist and SPEF from its own folder, because its cells and wires differ from the base revision's.
 At the slow corner and the points of `Timing model`_, every port arc of the ECO revision's model lies
 within 0.08 ns of the base revision's, except the clock-to-output arc of ``sar_descriptor[11]``,
-which is 0.31 ns later. The hand-off check passed on the views of both revisions.
+which is 0.31 ns later. That port's register, ``egress[0].unit.output_word[9]``, is where the ECO
+joins the new flip-flop ``control.registers.hold_limit[4]`` to scan chain 13: its output now also
+drives that flip-flop's scan input about 207 um away, in place of its neighbour's, and the longer wire
+loads the register's output (both final netlists read). The hand-off check passed on the views of
+both revisions.
 
-The ECO revision's whole sign-off, run r22, had not finished when the figures of this guide were
-taken. Its clock insertion delay, skew, static IR drop and power, and the scan shift simulation
-through its chains, had not been measured on this layout, so this guide gives no such figure for the
-ECO revision.
+The ECO revision's whole sign-off, run r22, ends SIGNOFF PASS with 0.178% static drop on ``VDD`` and
+219.1 mW. On the same ECO layout (byte-equal DEF, rebuilt from commit 188e315 in run r23) the own
+clock report reads an insertion delay of 2.754 ns and a skew of 0.429 ns at the slow corner with
+maximum RC, 1.264 and 0.222 ns at the fast corner and 1.805 and 0.293 ns at the typical corner, and
+the scan shift simulation passes through all 16 chains (1,367 or 1,368 flip-flops, 0 wrong bits).

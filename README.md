@@ -19,9 +19,13 @@ supply straps are left out.
 
 ## Status
 
-The base revision is **signed off**: `make signoff` from a clean checkout (run r18, commit 3b546c1)
-ends SIGNOFF PASS, with 29 checks passed and nothing in `signoff/pending`, and every own check of
-the layout passes. The ECO revision is signed off too (run r22), and the section below gives its figures.
+**Release 1.0 is commit a692688.** From a clean checkout of it, `make signoff SIGNOFF_FLAGS="--release -j 8"`
+(run r23) builds both revisions and ends SIGNOFF PASS for each under the release bars, with nothing
+in `signoff/pending`: the base revision `shortcut_engine` with 30 checks passed, and the ECO revision
+`shortcut_engine_eco` with 31 checks passed, its frozen pins, outline and clock tree unchanged. Their layouts are byte-equal to those of the recording runs
+r18 (base, commit 3b546c1) and r22 (ECO), whose figures the table gives and which the release runs
+held to within 2% (sign-off's `record` check). Every own check of both layouts passes and fails on
+its damaged input. What stays open is listed under Open below.
 
 RTL freeze: the RTL is frozen at commit a9a596e. Later RTL changes need a reason from a report, a
 review or a failing test. The frozen outline, derived in the specification's outline section, is a
@@ -50,6 +54,7 @@ core of 2,915.04 x 1,821.96 um (5.311 mm2) in a die of 2,935.04 x 1,841.96 um (5
 | Scan shift | every chain shifts at 50 MHz | 16 chains of 1,367 to 1,368 flip-flops, 0 wrong bits | r18, 3b546c1 |
 | Known control outputs | none unknown after reset | none unknown in 630 cycles, RTL and final netlist | r18, 3b546c1 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r18, 3b546c1 |
+| Release | `signoff run --release`, nothing open | base SIGNOFF PASS, 30 checks passed, and ECO SIGNOFF PASS, 31 checks (the recorded figures held); `rtl` rests 155 of 70,216 compare points on random runs, the release draw of mutants kills 26 of 30 | r23, a692688 |
 
 The records of the runs are in `runs/`, and `runs/signoff.csv` holds run r18's figures.
 
@@ -59,11 +64,33 @@ The ECO revision (the per-destination hold limit in `ORDER_CONFIG` bits 13:8) is
 its stage on the routed r18 base and its whole sign-off run (r22) end SIGNOFF PASS with 30 checks,
 setup +0.096 ns, hold +0.106 ns, IR drop 0.178%, 560 cells added, 21 removed, 4 resized and none
 moved (goal at most 300 moved or resized), and the pins, outline and clock tree unchanged. Its loop
-keeps 1.072 ns, and 1.585 ns through the new compares (`make loop-report`). The ECO's own checks
-were last run on the ECO layout of the r14 base (run r21), not yet on r22's.
-
-Release 1.0 is not yet declared: `signoff run --release` has not been run on either configuration.
+keeps 1.072 ns, and 1.585 ns through the new compares (`make loop-report`). Its own checks pass on
+that layout (run r23): equivalence to the patched RTL, scan shift through all 16 chains, no unknown
+control output, clock insertion 2.754 ns and skew 0.429 ns at slow, and the floorplan check.
 `make handoff` builds and checks the views of both revisions (passed on r18 and r22).
+
+### Open
+
+Nothing is open in sign-off. These were seen and left as they are:
+
+- Sign-off's `rtl` check pairs the lookup queue's registers by behaviour only (synthesis and its RTL
+  reader name the unpacked array differently), and one release draw left 18 of them unpaired (run
+  r23). They are listed under `[[retimed]]`, so what they feed rests on random runs: in the release
+  run 155 of 70,216 compare points rest on 64 random runs, those and the header processors' hash
+  index registers. The equivalence checker's proof of the whole netlist stands beside it.
+- Mutants: three or four of 30 survive, depending on the draw, and one of 20 in control, each argued
+  in run r15.
+- The slow-corner clock insertion is 2.755 ns against the 3.0 ns limit (r18).
+- Global routing still overflows 432 tracks above the west hold column (r18); detailed routing ends
+  clean.
+- At the end of placement the layout tool reads -1.58 ns with ideal clocks, on the hold banks' reset
+  chains; the repairs after the tree close it.
+- The base bench can miss a reset that falls in the simulator's time-0 step on a random start; the
+  fix is in the ECO revision's bench patch only.
+- The ECO's new flip-flops sit 550 to 690 um from their drivers, on the nearest clock leaves with
+  room, and the scan join behind `egress[0].unit.output_word[9]` makes `sar_descriptor[11]`'s
+  clock-to-output 0.31 ns later in the ECO's timing model.
+- The ECO Murphi pipeline model runs 241 to 244 s against its 300 s limit.
 
 ## Building and testing
 
@@ -78,8 +105,8 @@ held-count flip-flops survive, places it, holds the placement to the floorplan a
 constraints, then builds the clock tree, routes and extracts, and fails on a router violation, an
 unrouted net or a setup miss that `signoff/pending` does not list. Last, it proves the final netlist
 equal to the RTL with the equivalence checker and shows that check failing on a netlist with one
-inverted output. A clean run from an empty build folder with an empty HOME took 21.5 minutes at 8
-threads (commit 31663fd, beside a sign-off run), of which the flow took about 7. `.ci/run` installs what it needs and calls it.
+inverted output. A clean run from an empty build folder with an empty HOME took 32.7 minutes at 8
+threads (commit a692688, beside a release sign-off run; 21.5 minutes at 31663fd), of which the flow took about 7. `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
@@ -90,7 +117,7 @@ Other targets:
 | `make cases` | writes the bench cases again from the reference model |
 | `make model` | the two Murphi models of the flush protocol (needs the Debian package rumur; not in CI) |
 | `make function`, `make early` | the sign-off command on lock, design, bench, coverage and mutants, and its early check |
-| `make signoff` | every stage to GDS, the whole sign-off run, the equivalence check and the own checks with their failing inputs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to GDS, the whole sign-off run, the equivalence check and the own checks with their failing inputs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars (the two can't be combined) |
 | `make loop-report`, `loop-report-test` | the ordering loop's key-match-to-decision slack with sign-off's slow-corner parasitics, after a whole sign-off run, held to the 0.6 ns reserve, and the same report failing on a 10 ns reserve |
 | `make own-checks` | the project's own checks of the final layout: scan shift through every chain, no unknown control output after reset (RTL and netlist), clock insertion delay and skew at every corner, the floorplan, routing layer and scan check of the routed DEF, and the loop report |
 | `make own-checks-test` | each of those checks on a damaged input, where it must fail |
