@@ -33,6 +33,9 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 # Clock the SRAMs early
 source flow/sram_clock.tcl
 
+# Leave room for late flip-flops
+source flow/clock_room.tcl
+
 # Time the ports against the built tree
 # The port budgets count from the mean clock arrival, which exists only now, so the constraints are read again.
 set ::clock_tree_built 1

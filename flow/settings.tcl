@@ -72,8 +72,13 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set sram_clock_levels 3
 set sram_clock_buffer sg13g2_buf_8
+# A tap farther than this from its tree buffer starts with a buffer of its own there
+set sram_clock_tap_reach 150.0
+set sram_clock_feed_cell sg13g2_buf_16
 set sram_clock_excluded {lookup.vc_table.*}
 set clock_fanout_limit 8
+# Units whose full clock leaves are split, for the flip-flops of later changes
+set clock_room_patterns {control.registers.* ordering.*}
 set clock_slew_limit 0.2
 set setup_margin 0.0
 set routed_setup_margin 0.1

@@ -21,7 +21,10 @@ proc net_loads {net} {
   return $loads
 }
 
+set units [$block getDbUnitsPerMicron]
+set sram_clock_feed_buffer [[ord::get_db] findMaster $sram_clock_feed_cell]
 set moved 0
+set fed 0
 set lowered 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -74,16 +77,32 @@ foreach macro [$block getInsts] {
     $iterm disconnect
     $iterm connect $tap
     [$buffer findITerm X] connect $tap
-    [$buffer findITerm A] connect $net
     set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
     set y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - $halo - $row_height : [$box yMax] + $halo}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+
+    # Start a long tap at the tree's buffer
+    # A tap wire of several hundred microns on an upper net of the tree slows every register below that
+    # net. A second buffer beside the net's driver takes the long wire off the tree.
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $sram_clock_tap_reach * $units} {
+      set feed [odb::dbInst_create $block $sram_clock_feed_buffer "sram_clock_feed_buffer_$moved"]
+      set feed_net [odb::dbNet_create $block "sram_clock_feed_$moved"]
+      [$feed findITerm A] connect $net
+      [$feed findITerm X] connect $feed_net
+      [$buffer findITerm A] connect $feed_net
+      $feed setLocation $driver_x $driver_y
+      $feed setPlacementStatus PLACED
+      incr fed
+    } else {
+      [$buffer findITerm A] connect $net
+    }
     incr moved
   }
 }
 puts "Clock: $moved SRAM clock pins tapped up to $sram_clock_levels levels up the tree through their own buffers,\
-  $lowered steps lower for the fanout limit of $clock_fanout_limit"
+  $lowered steps lower for the fanout limit of $clock_fanout_limit, $fed of them fed from beside the tree's buffer"
 
 # Remove the tree's buffers that the taps left without a load
 # A leaf buffer that clocked only SRAMs drives nothing once their pins are tapped, and then neither may
