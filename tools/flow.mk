@@ -56,7 +56,7 @@ place: floorplan
 # Clock tree and timing repair
 cts: place
 	@$(STAGE) --name cts \
-	  --inputs $(FLOW_BUILD)/place.odb $(LIBRARY_SCRIPTS) flow/cts.tcl flow/port_budgets.tcl flow/sram_clock.tcl flow/path_report.tcl flow/ordering_region.tcl \
+	  --inputs $(FLOW_BUILD)/place.odb $(LIBRARY_SCRIPTS) flow/cts.tcl flow/port_budgets.tcl flow/sram_clock.tcl flow/clock_room.tcl flow/path_report.tcl flow/ordering_region.tcl \
 	    flow/test_controls.tcl constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/cts.tcl
