@@ -294,7 +294,29 @@ dict for {name source} $chain_source {
 # The chains stay within one flip-flop of each other, as the floorplan check demands, even where that
 # takes a link from a chain farther off than the one next to the flip-flop. The new flip-flop takes the
 # scan input of the link's second flip-flop and feeds that pin itself. Only links without buffers or
-# delay cells between the two flip-flops are cut.
+# delay cells between the two flip-flops are cut, and none behind a flip-flop that drives a port, whose
+# clock-to-output the added scan load would slow.
+proc drives_port {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate\w*)_\d+$} [$master getName]]} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return 0
+}
+
 foreach flop $new_flops {
   set place [centre $flop]
   set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
@@ -310,7 +332,7 @@ foreach flop $new_flops {
     }
     set successor [$block findInst $next]
     set link [[$previous findITerm Q] getNet]
-    if {$link ne "NULL" && [[$successor findITerm SCD] getNet] eq $link} {
+    if {$link ne "NULL" && [[$successor findITerm SCD] getNet] eq $link && ![drives_port $link]} {
       set best [list $length $previous $successor]
     }
   }
