@@ -35,6 +35,10 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 source flow/sram_flops.tcl
 ordering_pull_decision
 
+# Build the hold banks' reset trees
+source flow/reset_tree.tcl
+build_reset_trees
+
 # Stitch the scan chains by the placed locations
 source flow/scan_stitch.tcl
 
