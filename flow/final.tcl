@@ -99,6 +99,23 @@ source flow/path_report.tcl
 source flow/ordering_region.tcl
 ordering_report final
 
+# Report recovery and removal at each corner
+foreach corner $corners {
+  set slacks {}
+  foreach {check delay} {recovery max removal min} {
+    with_output_to_variable text {
+      report_checks -path_group asynchronous -path_delay $delay -corner $corner -group_path_count 20 -format end
+    }
+    set handle [open $reports/final_${check}_$corner.rpt w]
+    puts $handle $text
+    close $handle
+    set slack none
+    regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack
+    lappend slacks $slack
+  }
+  puts [format "Paths: %-28s worst recovery slack %s, removal %s" "resets at the $corner corner" {*}$slacks]
+}
+
 # Report the ports without a buffer
 source flow/ports.tcl
 report_unbuffered_ports routing
