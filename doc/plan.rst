@@ -724,6 +724,63 @@ length is the flip-flop count over 16, about 1,340 with the 21,442 flip-flops of
 synthesis. ``scan_en`` drives the scan enables and the clock gates' test enables, and it gets its
 own buffer tree.
 
+Hold bank reset trees
+~~~~~~~~~~~~~~~~~~~~~
+
+A bank's reset net starts at its bypass mux, which passes the release register's output, or
+``rst_core_n`` in ``scan_mode``, and it ends at the reset pins of the bank's 835 flip-flops. These
+flip-flops do not sit together. The SRAM registers lie in the bank's channel, and the registers of
+the writer, the cell list and the release queues lie near the units that they serve. A bank's reset
+pins therefore fall into three or four groups spread over up to about 2,100 x 1,100 um. Left to the
+layout tool's repair, such a net becomes chains of up to 35 buffers at placement, whose last
+reset arrives about 5.7 ns after the clock edge. The flow therefore builds the four trees itself,
+after global placement and the moves of the SRAM and decision registers, and before the scan chains
+are stitched.
+
+A tree is built from the leaves up. The reset pins are split into groups by recursive bisection.
+Each cut runs across the wider spread of the pins and divides them in proportion to the number of
+groups on either side, so the groups are compact and nearly even in size. Each group gets one
+buffer, which is placed on the load nearest the group's centroid. Every load is a placed cell, so no
+buffer lands on an SRAM or in a gap kept free beside one. The inputs of these buffers are grouped in
+the same way for the next level, until a single buffer remains, and the bypass mux drives it.
+
+=====  ================  ======================  ==================
+Level  Buffers per bank  Loads of each buffer    Cell
+=====  ================  ======================  ==================
+1      105               7 or 8 reset pins       ``sg13g2_buf_4``
+2      27                3 or 4 level 1 buffers  ``sg13g2_buf_8``
+3      7                 3 or 4 level 2 buffers  ``sg13g2_buf_8``
+4      2                 3 or 4 level 3 buffers  ``sg13g2_buf_8``
+5      1                 2 level 4 buffers       ``sg13g2_buf_8``
+=====  ================  ======================  ==================
+
+The four trees hold 568 buffers. A leaf takes up to eight reset pins, because the kit's cells have
+a maximum fanout of 8, which sign-off holds on every net, and full leaves need the fewest buffers.
+The levels above take four. With eight, each upper net reached across most of its bank and took up
+to 1.1 ns of wire delay. A leaf's pins and wire come to 0.2 to 0.3 pF, because some groups reach a
+stray flip-flop, and an ``sg13g2_buf_4`` drives that load in about 0.6 ns where an
+``sg13g2_buf_2`` takes about 0.85 ns. The upper levels drive the long wires between a bank's groups
+and use ``sg13g2_buf_8``. In trials on the global placement of commit 21e00ba, with ideal clocks and
+before repair, the worst recovery slack of a bank was 1.40 ns with eight loads at every level and
+2.20 ns with the levels above the leaves at four.
+
+Every buffer and net of the trees is marked with ``set_dont_touch``. Without the mark, the timing
+repair sized most of the buffers down to ``sg13g2_buf_1``, and the repairs put buffers of their own
+in front of about 600 reset pins.
+
+=========================  ================================  ======================
+Worst slack of a bank      Repair's chains (commit 21e00ba)  Trees (commit 176e581)
+=========================  ================================  ======================
+Recovery at placement      0.29 ns                           1.96 ns
+Recovery after routing     1.16 ns                           2.67 ns
+Removal after routing      0.28 ns                           0.46 ns
+=========================  ================================  ======================
+
+The table gives the layout tool's figures for layouts built with four threads. Placement is timed
+with ideal clocks at the slow corner, and the routed layout with its own extraction, recovery at the
+slow corner and removal at the fast corner. In ``scan_mode`` the same trees carry ``rst_core_n``,
+which the one-period bound on the reset port covers.
+
 Floorplan
 ---------
 
