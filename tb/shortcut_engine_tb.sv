@@ -1780,9 +1780,9 @@ module shortcut_engine_tb;
     real input_delay;
     real sample_margin;
 
-    // Hold the design in reset with quiet inputs
+    // Start with quiet inputs and the reset released
     clk_core = 1'b0;
-    rst_core_n = 1'b0;
+    rst_core_n = 1'b1;
     mac_valid = '0;
     mac_sop = '0;
     mac_eop = '0;
@@ -1831,6 +1831,18 @@ module shortcut_engine_tb;
     half_period = period_ns / 2.0;
     input_delay = period_ns / 5.0;
     sample_margin = period_ns / 10.0;
+
+    // Run three cycles with the reset released, then assert it
+    // From a random start the synchronizer can be low from time 0, and a reset net that falls at time 0 is not
+    // an edge to the simulator. A flip-flop on a gated clock that stays off during the reset would then keep
+    // its start value. After these cycles the reset's fall reaches every flip-flop as an edge.
+    repeat (3) begin
+      #(half_period);
+      clk_core = 1'b1;
+      #(half_period);
+      clk_core = 1'b0;
+    end
+    rst_core_n = 1'b0;
     #(half_period);
     for (int cycle = 0; cycle < line_count; cycle++) begin
       clk_core = 1'b1;
