@@ -59,27 +59,42 @@ check-floorplan-routed-test: final
 	python3 scripts/check_floorplan.py --test --routed --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --netlist $(NETLIST) \
 	  --settings flow/settings.tcl --scratch $(FLOW_BUILD)/check_test_routed
 
-# Ordering loop reserve with sign-off's slow-corner parasitics, after a whole sign-off run, and the
-# check shown failing on a reserve that no layout keeps
+# Ordering loop reserve with sign-off's slow-corner parasitics, after its parasitics check (alone with
+# --only parasitics, or in a whole run), and the check shown failing on a reserve that no layout
+# keeps and on parasitics with nets removed
 LOOP_RESERVE ?= 0.6
 LOOP_SIGNOFF ?= $(SIGNOFF_OUT)/$(FLOW_DESIGN)
+LOOP_SPEF ?= $(LOOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 LOOP_BASE_DEF ?=
 LOOP_RUN = FLOW_BUILD=$(FLOW_BUILD) LOOP_BASE_DEF=$(LOOP_BASE_DEF) LOOP_DEF=$(FLOW_BUILD)/final/$(FLOW_DESIGN).def \
-  LOOP_SPEF=$(LOOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef LOOP_OUT=$(FLOW_BUILD)/loop \
-  openroad -no_splash -threads $(THREADS) -exit scripts/loop_report.tcl
+  LOOP_OUT=$(FLOW_BUILD)/loop openroad -no_splash -threads $(THREADS) -exit scripts/loop_report.tcl
 
 loop-report: final
-	LOOP_RESERVE=$(LOOP_RESERVE) $(LOOP_RUN)
+	LOOP_SPEF=$(LOOP_SPEF) LOOP_RESERVE=$(LOOP_RESERVE) $(LOOP_RUN)
 
-# The test counts only a failure on the reserve itself: one for a missing file or a crash is no pass.
+# The test counts only a failure for the fault it plants: one for a missing file or a crash is no pass.
 loop-report-test: final
 	@mkdir -p $(FLOW_BUILD)/loop
-	@if LOOP_RESERVE=10 $(LOOP_RUN) >$(FLOW_BUILD)/loop/test.log 2>&1; then \
+	@if LOOP_SPEF=$(LOOP_SPEF) LOOP_RESERVE=10 $(LOOP_RUN) >$(FLOW_BUILD)/loop/test.log 2>&1; then \
 	  cat $(FLOW_BUILD)/loop/test.log; echo "loop-report-test: a 10 ns reserve passed"; exit 1; fi
 	@cat $(FLOW_BUILD)/loop/test.log
 	@if ! grep -q '^Loop: FAIL, the reserve is not kept' $(FLOW_BUILD)/loop/test.log; then \
 	  echo "loop-report-test: the report failed for another reason than the reserve"; exit 1; fi
 	@echo "loop-report-test: a 10 ns reserve fails on the reserve, as it must"
+	@echo "loop-report-test: removing every thousandth net from a copy of the parasitics"
+	@awk '/^\*D_NET/ { count++; removed = count % 1000 == 0 } !removed { print } /^\*END/ { removed = 0 }' \
+	  $(LOOP_SPEF) > $(FLOW_BUILD)/loop/nets_removed.spef
+	@removed=$$(( $$(grep -c '^\*D_NET' $(LOOP_SPEF)) - $$(grep -c '^\*D_NET' $(FLOW_BUILD)/loop/nets_removed.spef) )); \
+	if [ $$removed -eq 0 ]; then echo "loop-report-test: no net was removed"; exit 1; fi; \
+	if LOOP_SPEF=$(FLOW_BUILD)/loop/nets_removed.spef LOOP_RESERVE=$(LOOP_RESERVE) $(LOOP_RUN) \
+	  >$(FLOW_BUILD)/loop/test_nets_removed.log 2>&1; then \
+	  cat $(FLOW_BUILD)/loop/test_nets_removed.log; echo "loop-report-test: parasitics without $$removed nets passed"; exit 1; fi; \
+	cat $(FLOW_BUILD)/loop/test_nets_removed.log; \
+	if ! grep -q "^Loop: FAIL, $$removed of [0-9]* nets with wires and loads lack parasitics" \
+	  $(FLOW_BUILD)/loop/test_nets_removed.log; then \
+	  echo "loop-report-test: the report failed for another reason than the $$removed removed nets"; exit 1; fi; \
+	echo "loop-report-test: parasitics without $$removed nets fail on those nets, as they must"
+	@rm -f $(FLOW_BUILD)/loop/nets_removed.spef
 
 # The project's own checks of the final layout, beside the sign-off command
 own-checks: scan-shift known-outputs-rtl known-outputs-netlist clock-report check-floorplan-routed loop-report

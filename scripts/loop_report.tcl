@@ -12,7 +12,7 @@ rename kept_set_dont_use set_dont_use
 read_def $::env(LOOP_DEF)
 set spef $::env(LOOP_SPEF)
 if {![file exists $spef]} {
-  error "Loop: no parasitics at $spef; run the whole sign-off first"
+  error "Loop: no parasitics at $spef; run sign-off's parasitics check first"
 }
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
@@ -22,7 +22,76 @@ sta::set_path_divider /
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-report_parasitic_annotation
+
+# Count the nets with wires and loads
+# Unconnected outputs and nets without wires or loads carry no parasitics and are left out, as in
+# sign-off's parasitics check.
+set loaded [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    dict set loaded [$net getName] 1
+  }
+}
+if {[dict size $loaded] == 0} {
+  error "Loop: no net with wires and loads in $::env(LOOP_DEF)"
+}
+
+# Find those whose driver has no or partial parasitics
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set missing [dict create]
+set drivers_found 0
+set drivers_listed 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+    incr drivers_found $count
+  } elseif {[regexp {^ (\S.*)$} $line -> name]} {
+    incr drivers_listed
+    if {[string match */* $name]} {
+      set driver [get_pins -quiet $name]
+      set to_layout sta::sta_to_db_pin
+    } else {
+      set driver [get_ports -quiet $name]
+      set to_layout sta::sta_to_db_port
+    }
+    if {[llength $driver] != 1} {
+      error "Loop: driver $name of the annotation report is not in the layout"
+    }
+    set net [[$to_layout $driver] getNet]
+    if {$net ne "NULL" && [dict exists $loaded [$net getName]]} {
+      dict set missing [$net getName] 1
+    }
+  } elseif {$line ne "" && ![string match "  *" $line]} {
+    error "Loop: unread line in the annotation report: $line"
+  }
+}
+if {$drivers_listed != $drivers_found} {
+  error "Loop: the annotation report lists $drivers_listed drivers of the $drivers_found it found"
+}
+puts [format "Parasitics: %d nets with wires and loads, %d annotated, %d missing" \
+  [dict size $loaded] [expr {[dict size $loaded] - [dict size $missing]}] [dict size $missing]]
+if {[dict size $missing] > 0} {
+  foreach name [lrange [dict keys $missing] 0 9] {
+    puts "Parasitics: missing on $name"
+  }
+  puts [format "Loop: FAIL, %d of %d nets with wires and loads lack parasitics" [dict size $missing] [dict size $loaded]]
+  exit 1
+}
 
 # Report the key-match-to-decision paths and hold them to the reserve
 set reserve $::env(LOOP_RESERVE)
