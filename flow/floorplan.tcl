@@ -192,6 +192,18 @@ foreach box $macro_boxes {
 }
 puts "Floorplan: $gap_count gaps beside SRAMs kept free of cells"
 
+# Keep the placer off the halos
+# The rows under the halos are cut, but global placement still spreads cells into the strips between
+# stacked SRAMs, and legalization then pulls them up to 200 um apart (the egress multiplexers in the
+# 40 um strip between hold banks 2 and 0 read -1.58 ns at placement). Hard blockages cover each halo.
+foreach box $macro_boxes {
+  lassign $box left bottom right top
+  set halo_box [list [expr {max($core_left, $left - $macro_halo)}] [expr {max($core_bottom, $bottom - $macro_halo)}] \
+    [expr {min($core_right, $right + $macro_halo)}] [expr {min($core_top, $top + $macro_halo)}]]
+  lassign [lmap value $halo_box { expr {int(round($value * $units))} }] x1 y1 x2 y2
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+}
+
 # Keep logic out of the SRAM channels
 # The channels carry every wire of the facing pins, so the placer may put only the SRAMs' own flip-flops
 # there. Soft blockages keep other cells out of global placement and still let legalization use the rows.

@@ -58,6 +58,13 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 ordering_adopt
 detailed_placement
+
+# Repair again on the legal places
+# Legalization moves some repaired cells up to 200 um, most of them out of the rows beside the hold
+# banks' SRAMs, and the paths through them then miss by up to 2 ns.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 
 # Report the functional mode

@@ -62,7 +62,7 @@ set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 # Fanouts and buffers go by level from the leaves, the last also for every level above. A leaf takes
 # eight resets, the kit's fanout limit, which sign-off holds on every net. Higher levels take four,
 # which keeps their wires short between a bank's groups of flip-flops.
-set reset_tree_registers {hold.banks*.unit.reset_release.stage*}
+set reset_tree_registers {hold.banks*.unit.reset_release.stage* reset_sync.stage[1]*}
 set reset_tree_fanouts {8 4}
 set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 
