@@ -20,6 +20,15 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 source flow/ordering_region.tcl
 ordering_unfence
 
+# Lift the soft blockages over the SRAM channels
+# They kept other logic out of the channels during global placement. Left in, they turned the tree's
+# buffers away from the channel rows, and the channel registers' clocks came back in from above the SRAMs.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Free the test controls for repair
 source flow/test_controls.tcl
 free_test_controls
