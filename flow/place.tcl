@@ -34,6 +34,7 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 # Pull the SRAM flip-flops up to their pins, and the decision registers back to the ordering controller
 source flow/sram_flops.tcl
 ordering_pull_decision
+source flow/spare_cells.tcl
 
 # Stitch the scan chains by the placed locations
 source flow/scan_stitch.tcl

@@ -58,6 +58,35 @@ set decision_pattern {ordering.decision* ordering.descriptor_link*}
 set ordering_fence_box {}
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
+# Spare cells
+# A group holds the gates of one small metal-only change: a held or status bit in each flip-flop, a
+# field bit in each mux, and a few compare gates. Every other input is tied low, the resets high.
+set spare_prefix spare
+set spare_group {
+  flop sg13g2_sdfrbp_1 2
+  mux2 sg13g2_mux2_1 2
+  nand2 sg13g2_nand2_1 2
+  nor2 sg13g2_nor2_1 2
+  inv sg13g2_inv_1 2
+  a21oi sg13g2_a21oi_1 1
+  o21ai sg13g2_o21ai_1 1
+  xor2 sg13g2_xor2_1 1
+  xnor2 sg13g2_xnor2_1 1
+  buf4 sg13g2_buf_4 1
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_high_pins {RESET_B}
+set spare_flow_pins {CLK SCE SCD}
+set spare_group_rows 3
+set spare_region_size 250.0
+set spare_logic_share 0.25
+set spare_late_patterns {ordering.* control.registers.*}
+set spare_late_share 0.25
+set spare_late_split 2
+set spare_search 100.0
+
 # Path groups
 set ingress_pattern {ingress*}
 set processor_pattern {processors*}
