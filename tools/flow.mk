@@ -47,7 +47,7 @@ floorplan: synth
 # Global placement, scan stitching, repair and detailed placement
 place: floorplan
 	@$(STAGE) --name place \
-	  --inputs $(FLOW_BUILD)/floorplan.odb $(LIBRARY_SCRIPTS) flow/place.tcl flow/sram_flops.tcl flow/scan_stitch.tcl flow/path_report.tcl flow/ordering_region.tcl \
+	  --inputs $(FLOW_BUILD)/floorplan.odb $(LIBRARY_SCRIPTS) flow/place.tcl flow/sram_flops.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/path_report.tcl flow/ordering_region.tcl \
 	    flow/test_controls.tcl flow/ports.tcl constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/place.tcl
