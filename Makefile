@@ -14,6 +14,7 @@ include tools/eco.mk
 .PHONY: all ci lock cases cases-check bench function early check-held-counts clean signoff
 .PHONY: loop-report loop-report-test
 .PHONY: own-checks own-checks-test scan-shift scan-shift-test check-floorplan-routed check-floorplan-routed-test
+.PHONY: check-spares check-spares-test
 
 all: place
 
@@ -59,6 +60,18 @@ check-floorplan-routed-test: final
 	python3 scripts/check_floorplan.py --test --routed --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --netlist $(NETLIST) \
 	  --settings flow/settings.tcl --scratch $(FLOW_BUILD)/check_test_routed
 
+# Spare cells of the final layout against the regions and groups that the base's placement chose, and the
+# check shown failing on a copy without one group and on a copy with one input off its tie
+SPARE_PLAN ?= build/$(FLOW_DESIGN)/reports/spare_cells.tsv
+
+check-spares: final
+	python3 scripts/check_spares.py --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --plan $(SPARE_PLAN) \
+	  --settings flow/settings.tcl
+
+check-spares-test: final
+	python3 scripts/check_spares.py --test --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --plan $(SPARE_PLAN) \
+	  --settings flow/settings.tcl --scratch $(FLOW_BUILD)/check_spares
+
 # Ordering loop reserve with sign-off's slow-corner parasitics, after a whole sign-off run, and the
 # check shown failing on a reserve that no layout keeps
 LOOP_RESERVE ?= 0.6
@@ -82,9 +95,10 @@ loop-report-test: final
 	@echo "loop-report-test: a 10 ns reserve fails on the reserve, as it must"
 
 # The project's own checks of the final layout, beside the sign-off command
-own-checks: scan-shift known-outputs-rtl known-outputs-netlist clock-report check-floorplan-routed loop-report
+own-checks: scan-shift known-outputs-rtl known-outputs-netlist clock-report check-floorplan-routed check-spares loop-report
 
-own-checks-test: scan-shift-test known-outputs-test clock-report-test check-floorplan-routed-test loop-report-test
+own-checks-test: scan-shift-test known-outputs-test clock-report-test check-floorplan-routed-test check-spares-test \
+  loop-report-test
 
 # Continuous integration
 ci: cases-check eco-cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check \
