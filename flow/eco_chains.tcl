@@ -65,5 +65,41 @@ foreach bterm [$block getBTerms] {
   puts $handle [join [list end [$bterm getName] [lindex $source 1]] \t]
   incr chains
 }
+
+# Write each spare cell with its ties, and the clock port of the spare flip-flops
+# The patched RTL has no spare cells, so the ECO netlist takes them from here. The flip-flops' clock,
+# scan enable and scan pins are left out, because the netlist step wires those as the flow does.
+set spares 0
+set spare_clock ""
+foreach inst [$block getInsts] {
+  if {![string match "${spare_prefix}_*" [$inst getName]]} {
+    continue
+  }
+  set ties {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$iterm isOutputSignal] && [[$inst getMaster] findMTerm SCD] ne "NULL" || \
+          [[$iterm getMTerm] getSigType] ne "SIGNAL" || $pin in $spare_flow_pins} {
+      continue
+    }
+    lappend ties $pin [$net getName]
+  }
+  puts $handle [join [list spare [$inst getName] [[$inst getMaster] getName] {*}$ties] \t]
+  incr spares
+
+  # Follow the clock back through the tree to its port
+  if {[$inst findITerm CLK] ne "NULL" && $spare_clock eq ""} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [$net getFirstOutput] ne "NULL"} {
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      error "Scan: no clock port reaches [$inst getName]/CLK"
+    }
+    set spare_clock [[lindex [$net getBTerms] 0] getName]
+    puts $handle [join [list clock $spare_clock] \t]
+  }
+}
 close $handle
-puts "Scan: $flops flip-flops in $chains chains of the base layout"
+puts "Scan: $flops flip-flops in $chains chains of the base layout, $spares spare cells"

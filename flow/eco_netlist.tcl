@@ -16,18 +16,48 @@ source flow/scan_swap.tcl
 set sources [dict create]
 set masters [dict create]
 set ends [dict create]
+set spares [dict create]
+set spare_clock ""
 set handle [open $build/update/chains.txt]
 while {[gets $handle line] >= 0} {
   set fields [split $line \t]
-  if {[lindex $fields 0] eq "flop"} {
-    lassign $fields kind name master source_kind source
-    dict set masters $name $master
-    dict set sources $name [list $source_kind $source]
-  } else {
-    dict set ends [lindex $fields 1] [lindex $fields 2]
+  switch [lindex $fields 0] {
+    flop {
+      lassign $fields kind name master source_kind source
+      dict set masters $name $master
+      dict set sources $name [list $source_kind $source]
+    }
+    end {
+      dict set ends [lindex $fields 1] [lindex $fields 2]
+    }
+    spare {
+      dict set spares [lindex $fields 1] [lrange $fields 2 end]
+    }
+    clock {
+      set spare_clock [lindex $fields 1]
+    }
   }
 }
 close $handle
+
+# Carry the spare cells over from the base layout with their names and ties
+# Their flip-flops take the clock port and scan_en, and join their chains below like the others.
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+dict for {name fields} $spares {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $fields 0]] $name]
+  foreach {pin net_name} [lrange $fields 1 end] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $net_name]
+    }
+    [$inst findITerm $pin] connect $net
+  }
+  if {[$inst findITerm CLK] ne "NULL"} {
+    [$inst findITerm CLK] connect [[$block findBTerm $spare_clock] getNet]
+    [$inst findITerm SCE] connect $enable_net
+  }
+}
+puts "Scan: [dict size $spares] spare cells carried over from the base layout"
 
 # Give each flip-flop of the base its layout's cell
 # The layout sized some flip-flops up, and the netlist update would otherwise size them back.
