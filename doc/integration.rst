@@ -315,3 +315,50 @@ The ECO revision's whole sign-off, run r22, ends SIGNOFF PASS with 0.178% static
 clock report reads an insertion delay of 2.754 ns and a skew of 0.429 ns at the slow corner with
 maximum RC, 1.264 and 0.222 ns at the fast corner and 1.805 and 0.293 ns at the typical corner, and
 the scan shift simulation passes through all 16 chains (1,367 or 1,368 flip-flops, 0 wrong bits).
+
+Spare cells
+-----------
+
+The base revision's layout holds 98 groups of spare cells, 1,960 cells in all, so that a later fix
+can be made in the metal layers alone while the base layers stay as they are. The figures in this
+section are of the layout of commit e9dab12, built with four threads. Each group holds two scan
+flip-flops (``sg13g2_sdfrbp_1``), two 2-input muxes, two NAND2, two NOR2, two inverters, one AOI
+(``sg13g2_a21oi_1``), one OAI (``sg13g2_o21ai_1``), one XOR, one XNOR and one drive-4 buffer, with
+four ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that hold their inputs. The Shortcut engine
+specification, section Spare cells, gives the reasons for this mix and the rule that places the
+groups.
+
+The groups lie on a grid of regions of 242.9 x 260.3 um over the logic, one near the centre of each
+region and one in each quarter of the 15 regions where the ordering controller and the control
+registers make up a quarter of the cells. No group lies over an SRAM, in an SRAM channel or in a gap
+kept free for wires. ``build/shortcut_engine/reports/spare_cells.tsv`` lists each region with its
+group count and each group with its box in um, and every spare instance and net is named with the
+prefix ``spare`` and its group's number, such as ``spare_12_nand2_0``.
+
+=====================  ===========================================================================
+Pin                    Connection in the base layout
+=====================  ===========================================================================
+Gate inputs            A net of the group's ``sg13g2_tielo``, at most 8 inputs on each
+Gate outputs           Unconnected
+Flip-flop ``D``        A net of the group's ``sg13g2_tielo``
+Flip-flop ``RESET_B``  The group's ``sg13g2_tiehi``, so the reset is inactive
+Flip-flop ``CLK``      A leaf of the clock tree, with at most 8 sinks
+Flip-flop ``SCE``      The ``scan_en`` tree
+Flip-flop ``SCD``      The ``Q`` of the previous flip-flop of its scan chain, or a ``scan_in`` port
+Flip-flop ``Q``        The next flip-flop's ``SCD``, or the buffer of a ``scan_out`` port
+=====================  ===========================================================================
+
+To use a spare in a metal-only change, you choose a group near the logic to be changed, cut the
+branch of the tie net that reaches each input you need, and wire that input and the cell's output
+in metal. Inputs that the fix does not use stay on their tie. A spare flip-flop already has its
+clock on a leaf of the tree, its scan enable and its place in a chain, so you wire only its ``D``
+and its ``Q``, and its ``Q`` keeps driving the next scan input. Its reset is tied inactive. If the
+new bit needs the block's reset, cut ``RESET_B`` from the ``sg13g2_tiehi`` and join it to the reset
+net of a neighbouring flip-flop. No cell is added, moved or resized, and the clock tree and the scan
+chains stay as they are, so the change differs from the base only in the metal layers and in the
+spares' connections. In its sign-off configuration, name the spares in the [frozen] table with
+``except = ["spare*"]``.
+
+The spare flip-flops add 196 places to the scan chains, which hold 1,379 or 1,380 flip-flops each in
+this layout. In functional mode they load 0 on every clock. During scan shift they pass the pattern
+on like any other flip-flop, so a test pattern must count them.

@@ -857,6 +857,86 @@ The estimate leaves almost all of the 3% to spare, which covers denser logic tha
 header processors' rings), the ECO's cells and the top's own share. A stack's 28 uA is far below the
 0.4 mA that the technology LEF allows through one Via1 cut.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layout carries groups of spare cells, so that a fix found after the base layers are made
+can be done in the metal layers alone. A group is sized for one small fix of the kinds that are
+likely in this block: a few gates of a compare, a counter or status bit, a 2-to-1 select of a field,
+or a held bit.
+
+=====================  =====  ===================================================================
+Cell                   Count  Use in a fix
+=====================  =====  ===================================================================
+``sg13g2_sdfrbp_1``    2      A held bit or a status bit, already on the clock tree and a chain
+``sg13g2_mux2_1``      2      One bit of a 2-to-1 field select, or the hold mux of a held bit
+``sg13g2_xor2_1``      1      A compare bit, or the toggle of a counter bit
+``sg13g2_xnor2_1``     1      A compare bit
+``sg13g2_nand2_1``     2      Joining compare bits and enables
+``sg13g2_nor2_1``      2      Joining compare bits and enables
+``sg13g2_a21oi_1``     1      Set or clear of a status bit
+``sg13g2_o21ai_1``     1      Set or clear of a status bit
+``sg13g2_inv_1``       2      Polarity
+``sg13g2_buf_4``       1      A long wire or a wide load
+``sg13g2_tielo``       4      Holds the other 29 inputs low, at most 8 each
+``sg13g2_tiehi``       1      Holds both flip-flops' resets inactive
+=====================  =====  ===================================================================
+
+A group is 20 cells on 82.56 um of row, 312.1 um2, laid out as a block three rows high. A fix that
+needs more than one group, such as a 6-bit compare or a 6-bit field select, takes the four groups of
+a split region (below), which hold 8 compare gates, 8 muxes and 8 flip-flops.
+
+Every input of a spare cell is held by a tie cell of its own group, each tie driving at most the
+kit's fanout of 8. The gates' outputs are left unconnected. The flip-flops' clock pins are joined to
+the root of ``clk_core`` before the tree is built, so the tree's builder puts them on its leaves, and
+their scan enables to ``scan_en``. The stitcher then takes them into the 16 chains like every other
+scan flip-flop. A metal-only change therefore cuts a tie and wires the freed input, and never touches
+the clock tree or a chain. The gates, the tie cells and the tie nets are marked dont_touch, so that
+no repair sizes, buffers or removes them. The flip-flops are not marked, because the tree's builder
+and the stitcher connect their pins after placement, and the layout tool refuses to connect a pin of
+a dont_touch cell. Like all the spares they are fixed, and ``make check-spares`` holds the final DEF
+to their places, sizes and connections.
+
+``flow/spare_cells.tcl`` places the groups after global placement and before the chains are
+stitched, by this rule:
+
+1. The core is cut into a grid of regions of about 250 um, 12 x 7 regions of 242.9 x 260.3 um.
+2. A region whose placed cells cover less than 25% of it lies over SRAMs or their channels and gets
+   no group.
+3. A region where the ordering controller (``ordering.*``) and the control registers
+   (``control.registers.*``) hold at least 25% of the cell area is split in four, with a group in
+   each quarter, because late changes fall in those units.
+4. Every other region gets one group at its centre.
+5. A group takes the free place nearest its region's or quarter's centre, within 100 um and inside
+   the region, on rows and sites, clear of the macros' halos, the gaps beside the SRAMs and the SRAM
+   channels. Detailed placement then moves the other cells around the fixed spares.
+
+A region's centre lies within about 180 um of every point of the region, and a quarter's within
+about 90 um. The settings are in the Spare cells block of ``flow/settings.tcl``, and the script
+writes the regions and groups that it chose to ``reports/spare_cells.tsv`` in the build folder.
+Every instance and net of the spares begins with ``spare``: ``spare_12_nand2_0`` is a cell,
+``spare_12_tielo_net_0`` a tie net and ``spare_12_flop_0_scan_q`` a chain link. A later metal-only
+change can therefore name them in sign-off's [frozen] table with ``except = ["spare*"]``, so that
+every other cell and connection is held to the base. The ECO revision's netlist step carries the
+spares over from the base layout, because the patched RTL has none.
+
+The placement made these groups in the layout of commit e9dab12, built with four threads. The mean
+group lies 5.4 um from its centre point, and six lie 62 um south of theirs, which fall in the halo
+below the lookup rows. The split regions cover x 739 to 1,711 um between y 792 and 1,313 um, the
+row between y 1,052 and 1,313 um as far east as x 2,682 um, and x 1,468 to 2,196 um between y 1,313
+and 1,573 um. The counts of placed cells leave out fill, decap and antenna cells.
+
+=====================  ===============================================================
+Item                   Result
+=====================  ===============================================================
+Regions                84, 31 of them without logic and 15 split
+Groups                 98, 38 alone in their region and 60 in split regions
+Cells                  1,960, 1.40% of the 139,677 placed cells
+Area                   30,584 um2, 1.19% of the placed cell area
+Spare flip-flops       196, on 108 leaves of the clock tree
+Scan chains            1,379 or 1,380 flip-flops, 22,072 in all
+=====================  ===============================================================
+
 Margins
 -------
 
