@@ -1070,5 +1070,6 @@ The block is signed off as one level. Sign-off times the whole routed block flat
 Liberty views, so its timing is the block's flat timing, and no separate flat-timing script is
 needed. The project's own checks cover what sign-off does not measure: the scan shift through every
 chain at 50 MHz, a four-state simulation in which no control output is unknown after reset, clock
-insertion delay and skew at every corner from the routed database, and the floorplan, routing
-layers and chains of the routed DEF. ``make signoff`` runs them after the whole sign-off run.
+insertion delay and skew at every corner from the routed database, the floorplan, routing layers
+and chains of the routed DEF, and its spare cells. ``make signoff`` runs them after the whole
+sign-off run.

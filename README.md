@@ -119,7 +119,7 @@ Other targets:
 | `make function`, `make early` | the sign-off command on lock, design, bench, coverage and mutants, and its early check |
 | `make signoff` | every stage to GDS, the whole sign-off run, the equivalence check and the own checks with their failing inputs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars (the two can't be combined) |
 | `make loop-report`, `loop-report-test` | the ordering loop's key-match-to-decision slack with sign-off's slow-corner parasitics, after a whole sign-off run, held to the 0.6 ns reserve, and the same report failing on a 10 ns reserve |
-| `make own-checks` | the project's own checks of the final layout: scan shift through every chain, no unknown control output after reset (RTL and netlist), clock insertion delay and skew at every corner, the floorplan, routing layer and scan check of the routed DEF, and the loop report |
+| `make own-checks` | the project's own checks of the final layout: scan shift through every chain, no unknown control output after reset (RTL and netlist), clock insertion delay and skew at every corner, the floorplan, routing layer and scan check of the routed DEF, the spare cells (`check-spares`), and the loop report |
 | `make own-checks-test` | each of those checks on a damaged input, where it must fail |
 | `make eco-sources`, `eco-bench`, `eco-cases-check`, `eco-model`, `eco-function` | the ECO revision: the frozen sources copied to `build/eco/src` with the patches of `eco/` applied, and its bench, cases, Murphi models and sign-off function checks (the specification's ECO revision section lists them all) |
 | `make equivalence`, `equivalence-test` | the final netlist proved equal to the RTL in functional mode, and the same check on a netlist with one inverted output, which must fail |
@@ -148,7 +148,7 @@ signed off.
 | `constraints/` | the SDC of the functional and scan shift modes |
 | `flow/` | the layout scripts, one for each stage |
 | `tools/` | the synthesis script, the make include and the tool notes |
-| `scripts/` | the project's own checks: floorplan and scan, routing, scan shift, known outputs, clock tree |
+| `scripts/` | the project's own checks: floorplan and scan, routing, scan shift, known outputs, clock tree, spare cells |
 | `eco/` | the ECO revision's patches against the frozen RTL, model, cases and testbench, its make include and its design file |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | the specification, the interface, the integration guide, the protocol models and the design review |
