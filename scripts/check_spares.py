@@ -9,7 +9,7 @@ import sys
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, SCRIPTS)
-from check_floorplan import KIT_VIEWS, PLATFORM_VIEWS  # noqa: E402
+from check_floorplan import KIT_VIEWS, PLATFORM_VIEWS
 
 SETTINGS = ["spare_prefix", "spare_group", "spare_tie_low", "spare_tie_high", "spare_tie_fanout", "spare_high_pins",
             "spare_flow_pins", "spare_region_size", "spare_logic_share", "spare_late_share", "spare_late_split",
