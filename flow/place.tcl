@@ -35,7 +35,10 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 source flow/sram_flops.tcl
 ordering_pull_decision
 
-# Build the hold banks' reset trees
+# Place the spare cell groups
+source flow/spare_cells.tcl
+
+# Build the reset trees of the core and the hold banks
 source flow/reset_tree.tcl
 build_reset_trees
 
