@@ -149,6 +149,7 @@ foreach {west_bank east_bank} {2 3 0 1} {
   }
   set y [snap_y [expr {$facing_y + $hold_height + 2 * $macro_halo}] up]
 }
+set hold_gap [list [expr {$west_column + $hold_width}] $core_bottom $east_column [expr {$y - $macro_halo}]]
 
 # Place the VC table above the hold buffer, pins up
 lassign [macro_size [lindex $vc_table 0]] vc_width vc_height
@@ -190,6 +191,13 @@ foreach box $macro_boxes {
   odb::dbBlockage_create $block $x1 $y1 $x2 $y2
   incr gap_count
 }
+
+# Keep the gap between the hold columns free from bottom to top
+# Between the channels it leaves pockets of rows that only the gap's own wires reach, and registers
+# placed there took their clock edge from above the columns, 0.29 ns slow at the slow corner.
+lassign [lmap value $hold_gap { expr {int(round($value * $units))} }] x1 y1 x2 y2
+odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+incr gap_count
 puts "Floorplan: $gap_count gaps beside SRAMs kept free of cells"
 
 # Keep the placer off the halos
