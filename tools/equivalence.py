@@ -39,11 +39,13 @@ def libraries(macros):
 
 # Write the RTL as the reference
 # gatesyn reads x where the RTL reads past the end of an array (the header processors' three slots), so
-# the findings decide whether an x of the reference may take any value.
+# the findings decide whether an x of the reference may take any value. Array bits are named flat, as in
+# synthesis, or the checker can't pair the arrays' registers and runs out of time.
 def write_reference(synthesis, folder, top, sources, library_files, removed_ports, threads):
     reference = os.path.join(folder, "reference.v")
     findings = os.path.join(folder, "reference.findings")
-    command = [synthesis, "ref", "--top", top, "-o", reference, "--findings", findings, "--threads", str(threads)]
+    command = [synthesis, "ref", "--top", top, "-o", reference, "--findings", findings, "--names", "flat",
+               "--threads", str(threads)]
     for library in library_files:
         command += ["--lib", library]
     for port in removed_ports:

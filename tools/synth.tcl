@@ -36,7 +36,9 @@ set_keep_registers
 set_keep_hierarchy -all -across
 
 # Read the design
-read_rtl -top shortcut_engine {*}$sources
+# Array bits are counted over the whole array, first element high, as sign-off's RTL reader names them
+# (lookup.queue_request[121] is entry 0, bit 21). Named by element, they paired with it only by behaviour.
+read_rtl -arrays registers -top shortcut_engine {*}$sources
 read_sdc -read_dir /opt/signoff $constraints
 
 # Keep the clock gate cells
