@@ -181,10 +181,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-[[retimed]]
-registers = ["lookup.queue_request*"]
-reason = "not moved, but named otherwise: synthesis names the lookup queue's two-entry unpacked array of request structures by entry and bit (queue_request[E][B]) and sign-off's RTL reader by one flat bit index, so no register of it pairs by name; in the release run of commit 188e315, 18 of its 200 bits (hash index bits) found no partner by behaviour either, where runs r18 and r22 had paired all. What they feed rests on the random runs; the equivalence checker proves the whole final netlist equal to the RTL (make equivalence, make eco-equivalence)"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
