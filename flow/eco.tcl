@@ -228,6 +228,17 @@ foreach flop $new_flops {
 }
 
 # Take a new flip-flop's reset and scan enable from the nearest flip-flop whose pins have the same source
+# Only a net with room under the kit's fanout limit is taken. The reset trees' nets are marked
+# dont_touch, so the mark is lifted while the pin joins and set again.
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
 proc nearest_equal {flop pin} {
   set net [[$flop findITerm $pin] getNet]
   set root [net_root $net]
@@ -242,14 +253,19 @@ proc nearest_equal {flop pin} {
       continue
     }
     set other_net [[$other findITerm $pin] getNet]
-    if {$other_net ne "NULL" && $other_net ne $net && [net_root $other_net] eq $root} {
+    if {$other_net ne "NULL" && $other_net ne $net && [net_root $other_net] eq $root
+        && [input_loads $other_net] < $::clock_fanout_limit} {
       set best [list $length $other_net]
     }
   }
   if {$best ne ""} {
+    set target [lindex $best 1]
+    set kept [$target isDoNotTouch]
+    $target setDoNotTouch 0
     lappend ::edited_nets $net
     [$flop findITerm $pin] disconnect
-    [$flop findITerm $pin] connect [lindex $best 1]
+    [$flop findITerm $pin] connect $target
+    $target setDoNotTouch $kept
   }
 }
 foreach flop $new_flops {
@@ -527,6 +543,9 @@ for {set round 1} {$round <= 3 && ($setup < $routed_setup_margin || $hold < $rou
                     -sort_by_slack] {
       foreach point [get_property $path points] {
         set inst [sta::sta_to_db_inst [get_property [get_property $point pin] instance]]
+        if {$inst eq "NULL"} {
+          continue
+        }
         if {[$inst isDoNotTouch] && [dict size $freed] < $eco_freed_cells} {
           $inst setDoNotTouch 0
           dict set freed [$inst getName] 1
