@@ -51,7 +51,7 @@ set synchronizer_pattern {reset_sync.*}
 # Placement
 set place_density 0.70
 set ordering_pattern {ordering.*}
-set ordering_padding 1
+set ordering_padding 2
 set decision_pattern {ordering.decision* ordering.descriptor_link*}
 # Left empty, because the fence cost the routed lookup-to-ordering paths more than the loop gained.
 # A box {left bottom right top} in microns, such as {800 845 1995 1440}, turns it on.
