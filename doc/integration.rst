@@ -271,6 +271,15 @@ at least 4 rising edges of ``clk_core`` with the clock running. What a reset cle
 open again and the length rule are given in the Shortcut engine interface, section Reset. The wires
 from ``rst_core_n`` to its loads are bounded to one period in both modes and have no hold check.
 
+Fill and density
+----------------
+
+The block's rows hold filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) and no decap cells, and
+its layout holds no metal fill. Metal fill and the kit's density rules are the top's. Fill the
+block's area at the top, after the merge, on Metal1 to TopMetal1 over the block as over the rest of
+the die, and run the density check on the merged layout. The block's own DRC runs are made on its
+layout without fill, and they leave density out.
+
 Revisions
 ---------
 
@@ -362,3 +371,28 @@ spares' connections. In its sign-off configuration, name the spares in the [froz
 The spare flip-flops add 196 places to the scan chains, which hold 1,379 or 1,380 flip-flops each in
 this layout. In functional mode they load 0 on every clock. During scan shift they pass the pattern
 on like any other flip-flop, so a test pattern must count them.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 keeps the RTL, the pins, the outline, the SRAM places, the supply straps and the ECO
+revision's function of release 1.0. Its layouts are new, and its views must replace those of 1.0
+as a whole.
+
+==========================  ==================================================================
+Change                      What it means at the top
+==========================  ==================================================================
+Spare cell groups           See `Spare cells`_. The scan chains are longer by the spare
+                            flip-flops, so scan patterns change.
+Register names              Bits of unpacked arrays are named by one flat index, as the RTL
+                            reader of sign-off counts them (``lookup.queue_request[121]`` in
+                            place of ``lookup.queue_request[0][21]``). Scripts that name the
+                            block's registers must use the new names.
+Clock tree                  Long SRAM clock taps start at a buffer beside the tree's own
+                            buffer, and full leaves beside the control registers and the
+                            ordering controller are split. The insertion delay is lower.
+Reset distribution          The core reset and each hold bank's reset reach their flip-flops
+                            through planned buffer trees in place of repair's chains.
+ECO revision's scan joins   The ECO's new flip-flops join the chains only behind registers that
+                            drive no port, so no output port's clock-to-output moves.
+==========================  ==================================================================

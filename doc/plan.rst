@@ -698,6 +698,22 @@ The SRAM clock pins are tapped early because the read path needs the time (see `
 and the early clock also shortens the hold that the SRAMs' address and data pins need. Those pins
 ask for up to 1.05 ns of hold at the slow corner, so hold buffers on them are expected.
 
+The tree is built after placement, with leaves of at most eight sinks, the kit's fanout limit.
+Three steps of the flow shape it around the layout.
+
+- Each SRAM clock pin gets a buffer of its own in front of the pin, fed from a net up to three
+  levels above its leaf. Where that net's driver is more than 150 um from the pin, the tap starts
+  at a second buffer (``sg13g2_buf_16``) beside the driver, so the long tap wire loads that buffer
+  alone. A tap wire of up to 1,500 um hung on an upper net had slowed every register below it, and
+  had raised the slow-corner insertion delay from 2.48 ns to 2.76 ns between releases.
+- Full leaves whose sinks are mostly registers of the control registers or the ordering controller
+  are split in two by a copy of the leaf's buffer on the same upper net, where that net has room.
+  Late changes add their flip-flops there, and each must join a leaf with fewer than eight sinks
+  near its driver.
+- The soft blockages that keep other logic out of the SRAM channels during global placement are
+  lifted before the tree is built. Left in, they turned the tree's buffers out of the channels, and
+  the channel registers took their clock from above the SRAMs.
+
 Each header processor, each egress scheduler and the lookup pipeline's capture registers have one
 clock gate, 9 in all with the default 4 processors. The gate is ``sg13g2_slgcp_1`` behind
 ``clock_gate``, and its test enable is ``scan_en``. A gate's enable is timed to the gate's own clock
@@ -724,8 +740,8 @@ length is the flip-flop count over 16, about 1,340 with the 21,442 flip-flops of
 synthesis. ``scan_en`` drives the scan enables and the clock gates' test enables, and it gets its
 own buffer tree.
 
-Hold bank reset trees
-~~~~~~~~~~~~~~~~~~~~~
+Reset trees
+~~~~~~~~~~~
 
 A bank's reset net starts at its bypass mux, which passes the release register's output, or
 ``rst_core_n`` in ``scan_mode``, and it ends at the reset pins of the bank's 835 flip-flops. These
@@ -775,6 +791,12 @@ Recovery at placement      0.29 ns                           1.96 ns
 Recovery after routing     1.16 ns                           2.67 ns
 Removal after routing      0.28 ns                           0.46 ns
 =========================  ================================  ======================
+
+The core reset is built the same way. Its net starts at the bypass mux behind the second stage of
+``reset_sync`` and ends at 18,534 reset pins, every flip-flop but the banks' own and the
+synchronizers'. Left to repair it became chains of up to 55 buffers and missed recovery at
+placement by 0.51 ns. Its tree has seven levels of 2,317, 580, 145, 37, 10, 3 and 1 buffers, with
+the same fanouts and cells as the banks' trees.
 
 The table gives the layout tool's figures for layouts built with four threads. Placement is timed
 with ideal clocks at the slow corner, and the routed layout with its own extraction, recovery at the
