@@ -46,10 +46,17 @@ module crc16_hash #(
   localparam terms_t TERMS = key_terms();
   localparam logic [7:0] OFFSET = zero_key_index();
 
-  // Sum the key bits of each index bit
+  // Sum the key bits of each index bit, byte by byte
+  // The byte sums are kept as nets, so that synthesis breaks each sum where the RTL does. Sign-off's
+  // register comparison could not decide sums of 18 to 24 key bits whose gates were shared among index bits.
+  (* keep *) logic [7:0][BYTES-1:0] byte_sum;
+
   always_comb begin
     for (int position = 0; position < 8; position++) begin
-      index[position] = ^(key & TERMS[position]) ^ OFFSET[position];
+      for (int byte_index = 0; byte_index < BYTES; byte_index++) begin
+        byte_sum[position][byte_index] = ^(key[8*byte_index +: 8] & TERMS[position][8*byte_index +: 8]);
+      end
+      index[position] = ^byte_sum[position] ^ OFFSET[position];
     end
   end
 
