@@ -879,10 +879,13 @@ Hold buffer  Two columns of four in the south-east, 100 um apart. Each bank's tw
              take 2 x 702.83 + 100 = 1,506 um in width and 4 x 136.97 + 2 x 90 = 728 um in height.
 VC table     Above the hold buffer in MX (pins up), next to the ordering controller and the egress
              strip
-Halos        20 um around every macro
+Halos        20 um around every macro, covered by hard blockages so that global placement puts no
+             cell there (run r24)
 Gaps         Every wire between a channel and the logic beyond a row of macros passes between two
              macros or west of the lookup rows. Those gaps are kept free of cells by hard blockages
-             and keep the full Metal2 and Metal3 capacity at global routing (run r16)
+             and keep the full Metal2 and Metal3 capacity at global routing (run r16). The gap
+             between the hold columns is blocked from the bottom of the core to the top halo, so no
+             pocket of rows is left between the channels (run r24)
 ===========  =======================================================================================
 
 Pins

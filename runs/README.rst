@@ -32,6 +32,7 @@ r20    6435823    sign-off func.   n/a         n/a          n/a        n/a      
 r21    3e96237    ECO on r14, s/o  +0.10 s/o   0.00 s/o     +0.09 s/o  n/a       0 s/o      3.96         hold-limit ECO on the r14 base, 31 moved or resized
 r22    d2021a3    ECO, s/o whole   +0.10 s/o   0.00 s/o     +0.11 s/o  n/a       0 s/o      3.93         ECO SIGNOFF PASS on r18, 4 resized
 r23    a692688    release, both    +0.12 s/o   0.00 s/o     +0.11 s/o  432       0 s/o      3.93         release 1.0: both SIGNOFF PASS, --release
+r24    721caff    final            0.00        0.00         +0.10      595       0          4.03         1.1 layout: spares, reset trees, clock 2.49 ns
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 "est." is the synthesis tool's own estimate of the layout, and "s/o" a figure of the sign-off command. Overflow is the global router's, and DRC

@@ -118,7 +118,7 @@ Other targets:
 | `make model` | the two Murphi models of the flush protocol (needs the Debian package rumur; not in CI) |
 | `make function`, `make early` | the sign-off command on lock, design, bench, coverage and mutants, and its early check |
 | `make signoff` | every stage to GDS, the whole sign-off run, the equivalence check and the own checks with their failing inputs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars (the two can't be combined) |
-| `make loop-report`, `loop-report-test` | the ordering loop's key-match-to-decision slack with sign-off's slow-corner parasitics, after a whole sign-off run, held to the 0.6 ns reserve, and the same report failing on a 10 ns reserve |
+| `make loop-report`, `loop-report-test` | the ordering loop's key-match-to-decision slack with sign-off's slow-corner parasitics (after a whole sign-off run, or `signoff run ... --only parasitics`), held to the 0.6 ns reserve and failing if any net with wires and loads lacks parasitics, and the same report failing on a 10 ns reserve and on parasitics with nets removed |
 | `make own-checks` | the project's own checks of the final layout: scan shift through every chain, no unknown control output after reset (RTL and netlist), clock insertion delay and skew at every corner, the floorplan, routing layer and scan check of the routed DEF, the spare cells (`check-spares`), and the loop report |
 | `make own-checks-test` | each of those checks on a damaged input, where it must fail |
 | `make eco-sources`, `eco-bench`, `eco-cases-check`, `eco-model`, `eco-function` | the ECO revision: the frozen sources copied to `build/eco/src` with the patches of `eco/` applied, and its bench, cases, Murphi models and sign-off function checks (the specification's ECO revision section lists them all) |
