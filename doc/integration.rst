@@ -328,9 +328,9 @@ the scan shift simulation passes through all 16 chains (1,367 or 1,368 flip-flop
 Spare cells
 -----------
 
-The base revision's layout holds 98 groups of spare cells, 1,960 cells in all, so that a later fix
+The base revision's layout holds 101 groups of spare cells, 2,020 cells in all, so that a later fix
 can be made in the metal layers alone while the base layers stay as they are. The figures in this
-section are of the layout of commit e9dab12, built with four threads. Each group holds two scan
+section are of the layout of commit 721caff (run r24). Each group holds two scan
 flip-flops (``sg13g2_sdfrbp_1``), two 2-input muxes, two NAND2, two NOR2, two inverters, one AOI
 (``sg13g2_a21oi_1``), one OAI (``sg13g2_o21ai_1``), one XOR, one XNOR and one drive-4 buffer, with
 four ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that hold their inputs. The Shortcut engine
@@ -338,7 +338,7 @@ specification, section Spare cells, gives the reasons for this mix and the rule 
 groups.
 
 The groups lie on a grid of regions of 242.9 x 260.3 um over the logic, one near the centre of each
-region and one in each quarter of the 15 regions where the ordering controller and the control
+region and one in each quarter of the 16 regions where the ordering controller and the control
 registers make up a quarter of the cells. No group lies over an SRAM, in an SRAM channel or in a gap
 kept free for wires. ``build/shortcut_engine/reports/spare_cells.tsv`` lists each region with its
 group count and each group with its box in um, and every spare instance and net is named with the
@@ -368,7 +368,7 @@ chains stay as they are, so the change differs from the base only in the metal l
 spares' connections. In its sign-off configuration, name the spares in the [frozen] table with
 ``except = ["spare*"]``.
 
-The spare flip-flops add 196 places to the scan chains, which hold 1,379 or 1,380 flip-flops each in
+The spare flip-flops add 202 places to the scan chains, which hold 1,379 or 1,380 flip-flops each in
 this layout. In functional mode they load 0 on every clock. During scan shift they pass the pattern
 on like any other flip-flop, so a test pattern must count them.
 

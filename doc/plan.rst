@@ -1002,21 +1002,21 @@ change can therefore name them in sign-off's [frozen] table with ``except = ["sp
 every other cell and connection is held to the base. The ECO revision's netlist step carries the
 spares over from the base layout, because the patched RTL has none.
 
-The placement made these groups in the layout of commit e9dab12, built with four threads. The mean
-group lies 5.4 um from its centre point, and six lie 62 um south of theirs, which fall in the halo
-below the lookup rows. The split regions cover x 739 to 1,711 um between y 792 and 1,313 um, the
-row between y 1,052 and 1,313 um as far east as x 2,682 um, and x 1,468 to 2,196 um between y 1,313
-and 1,573 um. The counts of placed cells leave out fill, decap and antenna cells.
+The placement made these groups in the layout of commit 721caff (run r24). The split regions cover
+x 253 to 1,468 um between y 792 and 1,052 um, the row between y 1,052 and 1,313 um as far east as x
+1,953 um, and x 10 to 496 um and 1,225 to 1,468 um between y 1,313 and 1,573 um, where the ordering
+controller lies in that layout. The counts of placed cells leave out fill, decap and antenna cells
+(``make check-spares``).
 
 =====================  ===============================================================
 Item                   Result
 =====================  ===============================================================
-Regions                84, 31 of them without logic and 15 split
-Groups                 98, 38 alone in their region and 60 in split regions
-Cells                  1,960, 1.40% of the 139,677 placed cells
-Area                   30,584 um2, 1.19% of the placed cell area
-Spare flip-flops       196, on 108 leaves of the clock tree
-Scan chains            1,379 or 1,380 flip-flops, 22,072 in all
+Regions                84, 31 of them without logic and 16 split
+Groups                 101, 37 alone in their region and 64 in split regions
+Cells                  2,020, 1.41% of the 143,317 placed cells
+Area                   31,520 um2, 1.20% of the placed cell area
+Spare flip-flops       202, on 118 leaves of the clock tree
+Scan chains            1,379 or 1,380 flip-flops, 22,078 in all
 =====================  ===============================================================
 
 Margins
