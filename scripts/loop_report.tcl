@@ -121,25 +121,34 @@ if {[info exists ::env(LOOP_BASE_DEF)] && $::env(LOOP_BASE_DEF) ne ""} {
   if {[llength $limit_flops] == 0} {
     error "Loop: no hold limit flip-flops in the ECO layout"
   }
-  set new_logic {}
-  foreach cell [get_fanout -flat -only_cells -from [get_pins -of_objects $limit_flops -filter "direction == output"]] {
+  # Take every cell between the hold limit and the decision registers, new or kept by name: the ECO can
+  # join the limit into the decision through a base cell whose function it changed, and no new cell
+  # then lies on the loop.
+  set limit_fanout [get_fanout -flat -only_cells -from [get_pins -of_objects $limit_flops -filter "direction == output"]]
+  set decision_fanin [dict create]
+  foreach cell [get_fanin -flat -only_cells -to [get_pins -of_objects $decision -filter "direction == input"]] {
+    dict set decision_fanin [get_full_name $cell] 1
+  }
+  set limit_logic [lmap cell $limit_fanout { expr {[dict exists $decision_fanin [get_full_name $cell]] ? $cell : [continue]} }]
+  set new_count 0
+  foreach cell $limit_logic {
     if {![dict exists $base_cells [[sta::sta_to_db_inst $cell] getName]]} {
-      lappend new_logic $cell
+      incr new_count
     }
   }
-  if {[llength $new_logic] == 0} {
+  if {$new_count == 0} {
     error "Loop: no cell behind the hold limit is new to the base layout"
   }
-  set through [get_pins -of_objects $new_logic -filter "direction == output"]
+  set through [get_pins -of_objects $limit_logic -filter "direction == output"]
   set limit_path [lindex [find_timing_paths -from $match -through $through -to $decision -path_delay max] 0]
   if {$limit_path eq ""} {
-    error "Loop: no path from the key match through the new logic to the decision registers"
+    error "Loop: no path from the key match through the hold limit's logic to the decision registers"
   }
   set limit_slack [get_property $limit_path slack]
   report_checks -from $match -through $through -to $decision -path_delay max -fields {slew cap fanout} -digits 3 \
     > $::env(LOOP_OUT)/loop_limit_path.rpt
-  puts [format "Loop: key match through the %d new cells behind the hold limit to decision %.3f ns" \
-    [llength $new_logic] $limit_slack]
+  puts [format "Loop: key match through the %d cells between the hold limit and the decision (%d new) %.3f ns" \
+    [llength $limit_logic] $new_count $limit_slack]
 }
 
 puts [format "Loop: key match to decision %.3f ns at the slow corner with maximum RC, reserve %.3f ns, design worst %.3f ns" \
