@@ -10,7 +10,9 @@ The figures in this guide are of the base revision's layout of run r18 (commit 3
 signed off (SIGNOFF PASS), and of the views that ``make handoff-base`` built from that layout with the
 hand-off scripts of commit c28d24f. The ECO revision's figures are of the ECO layout on the r18 base,
 run r22. See `Revisions`_ for that revision. Release 1.0 is commit a692688, whose release sign-off
-runs (run r23) were made on layouts byte-equal to those of runs r18 and r22.
+runs (run r23) were made on layouts byte-equal to those of runs r18 and r22. Release 1.1 has new
+layouts of both revisions, which `Changes from release 1.0`_ and `Spare cells`_ describe. The other
+figures of this guide are still release 1.0's, and its views must not be mixed with release 1.1's.
 
 Views
 -----

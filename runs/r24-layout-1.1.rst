@@ -39,10 +39,10 @@ soft blockages over the SRAM channels had kept the tree's buffers out of the cha
 before the tree (commit 7a706ad) took one layout from 2.679 to 2.647 ns.
 
 The tree also splits full leaves of the control registers and the ordering controller, so that a
-late change finds room beside its drivers. On commit 721caff the ECO's new flip-flops join leaves 18
-to 48 um from their place, against 550 to 690 um in run r22. Their scan joins, which now skip
-registers that drive a port and keep the chains within one flip-flop of each other, lie 9 to 1,640
-um from the new flip-flops.
+late change finds room beside its drivers. On commit 721caff the ECO's new flip-flops join leaves 19
+to 66 um from their place, against 550 to 690 um in run r22. Their scan joins, which now skip
+registers that drive a port and keep the chains within one flip-flop of each other, lie 4 to 841 um
+from the new flip-flops.
 
 End of placement
 ----------------
@@ -101,7 +101,7 @@ First global route overflow            432 tracks       595 tracks
 Router violations                      0                0
 Design area                            3.93 mm2         4.03 mm2
 Spare cells                            none             101 groups, 2,020 cells
-ECO setup after its routed repair      n/a              +0.028 ns
+ECO setup after its routed repair      n/a              +0.034 ns
 =====================================  ===============  ===============
 
 Not checked here: the sign-off command's figures, which run r25 gives for this commit.
