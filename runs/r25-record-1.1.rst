@@ -126,8 +126,22 @@ Loop reserve (slow, maximum RC)   1.171 ns                           1.153 ns; 1
 The hand-off views of both revisions were built and checked from the same layouts with ``make
 handoff`` in the working copy (byte-equal final DEFs), and the check passed for both.
 
+The kit's extra DRC rules
+-------------------------
+
+Sign-off leaves the kit's extra DRC rules out of a design of this size. They were run once on each
+revision's final layout of this run, each in a run of its own with a copy of the configuration that
+sets ``extra_rules = true`` and ``--only drc`` with its own output folder, side by side at 3 cores
+each::
+
+    PASS  drc          3 of 3 items passed, 4251 s      (base, shortcut_engine_extra)
+    PASS  drc          3 of 3 items passed, 4258 s      (ECO, shortcut_engine_eco)
+
+Both found no marker: 0 shapes missing from the GDS, 0 cells differing from the database, and 862
+KLayout rules, main and extra, with no marker, the SRAMs as the kit's black boxes and density not
+checked. A probe of the same kind on the release 1.0 base layout had also found none (76 minutes).
+
 Not run
 -------
 
-The kit's extra DRC rules (sign-off leaves them out of a design of this size), and the release run
-under ``--release``, which compares its figures with the ones recorded here.
+The release run under ``--release``, which compares its figures with the ones recorded here.

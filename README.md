@@ -62,7 +62,7 @@ as its reason. The frozen outline, derived in the specification's outline sectio
 | Insertion delay, skew | at most 3.0 ns, 0.6 ns | insertion 2.487 ns and skew 0.244 ns at slow with maximum RC, 1.065 and 0.097 ns fast, 1.583 and 0.150 ns typical (own clock report on the routed database); sign-off's clock skew 0.229 ns | r25, 721caff |
 | Equivalence | final netlist equal to the RTL | proved in functional mode with the scan outputs left out (equivalence checker); sign-off's equiv and rtl passed, rtl with all 21,876 registers proved | r25, 721caff |
 | Router DRC, antennas | none | 0 violations, 0 antenna violations; first global routing overflow 595 tracks (432 on r18) | r24, 721caff |
-| DRC, LVS by sign-off | none | 0 violations, LVS clean (SRAMs as the kit's black boxes, extra rules off, density not checked) | r25, 721caff |
+| DRC, LVS by sign-off | none | 0 violations, LVS clean (SRAMs as the kit's black boxes, density not checked); the kit's extra rules, run apart with `--only drc` on each revision, 0 markers | r25, 721caff |
 | Static IR drop | at most 3% per rail | 0.153% VDD (1.84 mV), 0.181% VSS (2.17 mV) | r25, 721caff |
 | Power | reported | 222.3 mW at the workload | r25, 721caff |
 | Bench | every run passes | 12 of 12 runs in sign-off's list pass; `tb/run.sh` runs 13, all pass | r25, 721caff |
@@ -97,9 +97,6 @@ Nothing is open in sign-off. These were seen and left as they are:
   the rest in one row of gcells above the hold columns where the routing capacity regions meet. Every
   edge still has free tracks, and detailed routing ends clean. The release 1.1 request asked for
   zero; six layouts of run r24 did not reach it.
-- The kit's extra DRC rules have not been run on the 1.1 layouts. Run on the release 1.0 base layout
-  with `--only drc` and the extra rules on (76 minutes), they found no marker. Two runs on the 1.1
-  layouts were stopped when the machine ran out of memory beside the recording run.
 - Mutants: three of 30 survive and one of 20 in control, each argued in runs r15 and r25.
 - The ECO's scan joins keep the chains within one flip-flop of each other and skip registers that
   drive a port, so one new flip-flop joins its chain 841 um away.
