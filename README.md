@@ -24,10 +24,12 @@ supply straps are left out.
 | 1.0 | a692688 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r23) |
 | 1.1 | 721caff, not yet released | both revisions' layouts rebuilt with spare cells (run r24); the recording run r25 from a clean checkout gives the figures below; the release run under `--release` is still to come |
 
-**Release 1.0 is commit a692688** and stays buildable from it. **Release 1.1 is not yet released.** Its
-base revision, commit 721caff, ends SIGNOFF PASS with 29 checks in the recording run r25 (`make
-signoff SIGNOFF_FLAGS="--record -j 8"` from a clean clone, which renewed `runs/signoff.csv`). What
-changed from 1.0:
+**Release 1.0 is commit a692688** and stays buildable from it. **Release 1.1 is not yet released.** At
+commit 721caff its base revision ends SIGNOFF PASS with 29 checks and its ECO revision SIGNOFF PASS
+with 30 checks in the recording run r25 (`make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean
+clone, which renewed `runs/signoff.csv`), and the kit's extra DRC rules find no marker on either
+layout. The run under `--release`, from a clean checkout of the commit that will be tagged 1.1, is
+still to be made. What changed from 1.0:
 
 - 101 groups of spare cells (2,020 cells, 1.41% of the placed cells) for metal-only changes, placed by
   a grid rule that is denser over the ordering controller and the control registers, tied, fixed,
@@ -103,8 +105,8 @@ Nothing is open in sign-off. These were seen and left as they are:
 - The placement density setting of 0.70 has no effect, because the placer raises any target below
   0.82 to 0.82 (run r24).
 - The ECO Murphi pipeline model runs 241 to 244 s against its 300 s limit.
-- The Shortcut engine integration guide still gives release 1.0's figures (runs r18 and r22), but
-  for its spare cell section and its list of changes.
+- The Shortcut engine integration guide still gives release 1.0's figures (runs r18 and r22), except
+  in its spare cell section and its list of changes.
 
 ## Building and testing
 
