@@ -23,6 +23,7 @@ source flow/routing_capacity.tcl
 
 # Route globally and repair on the routed wires
 global_route -congestion_report_file $reports/route_congestion.rpt
+check_gcell_grid $gcell_size
 estimate_parasitics -global_routing
 
 # Time the ports from the routed tree

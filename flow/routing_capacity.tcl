@@ -57,11 +57,73 @@ proc free_core_rectangles {halo} {
   return $rectangles
 }
 
+# Turn the free rectangles into whole gcells, each gcell in one rectangle at most
+# The router cuts every gcell that a region touches, once for each region, so rectangles that meet
+# inside a gcell cut it two or three times. A gcell takes the further cut once when any part of it lies
+# over rows of cells; runs of such gcells along a row, repeated over the next rows, make one rectangle,
+# drawn a tenth of a micron inside its gcells' outer edges.
+proc gcell_rectangles {rectangles size} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set origin_x [expr {[$die xMin] / double($units)}]
+  set origin_y [expr {[$die yMin] / double($units)}]
+  set columns [expr {int(ceil(([$die xMax] / double($units) - $origin_x) / $size))}]
+  set rows [expr {int(ceil(([$die yMax] / double($units) - $origin_y) / $size))}]
+  set free [dict create]
+  foreach rectangle $rectangles {
+    lassign $rectangle x0 y0 x1 y1
+    if {$x1 - $x0 < 1e-6 || $y1 - $y0 < 1e-6} { continue }
+    set first_column [expr {int(floor(($x0 - $origin_x) / $size))}]
+    set last_column [expr {min($columns - 1, int(ceil(($x1 - $origin_x) / $size)) - 1)}]
+    set first_row [expr {int(floor(($y0 - $origin_y) / $size))}]
+    set last_row [expr {min($rows - 1, int(ceil(($y1 - $origin_y) / $size)) - 1)}]
+    for {set row $first_row} {$row <= $last_row} {incr row} {
+      for {set column $first_column} {$column <= $last_column} {incr column} {
+        dict set free $row,$column 1
+      }
+    }
+  }
+  # Runs along each row, as column pairs
+  set runs {}
+  for {set row 0} {$row < $rows} {incr row} {
+    set row_runs {}
+    set start -1
+    for {set column 0} {$column <= $columns} {incr column} {
+      set is_free [expr {$column < $columns && [dict exists $free $row,$column]}]
+      if {$is_free && $start < 0} {
+        set start $column
+      } elseif {!$is_free && $start >= 0} {
+        lappend row_runs [list $start [expr {$column - 1}]]
+        set start -1
+      }
+    }
+    lappend runs $row_runs
+  }
+  # Rows with the same runs merge into one rectangle per run
+  set result {}
+  set first_row 0
+  for {set row 1} {$row <= $rows} {incr row} {
+    if {$row < $rows && [lindex $runs $row] eq [lindex $runs $first_row]} { continue }
+    foreach run [lindex $runs $first_row] {
+      lassign $run first_column last_column
+      lappend result [list \
+        [expr {$origin_x + $first_column * $size + 0.1}] \
+        [expr {$origin_y + $first_row * $size + 0.1}] \
+        [expr {$origin_x + ($last_column + 1) * $size - 0.1}] \
+        [expr {$origin_y + $row * $size - 0.1}]]
+    }
+    set first_row $row
+  }
+  return $result
+}
+
 # Keep the pin-access share on the rows of cells alone
 # Metal2 and Metal3 lose tracks to the cells' pins, so the router counts less of them among the cells.
 # The halos and the blocked gaps beside the SRAMs hold no cells, and every wire that crosses a row of
-# SRAMs passes there, so they keep the base share and the rows of cells take the further cut.
-set free_rectangles [free_core_rectangles $macro_halo]
+# SRAMs passes there, so they keep the base share (none on Metal2 and Metal3) and the rows of cells
+# take the further cut.
+set free_rectangles [gcell_rectangles [free_core_rectangles $macro_halo] $gcell_size]
 foreach {layer share} $cell_area_adjustments {
   set base [dict get $layer_adjustments $layer]
   set further [expr {1.0 - (1.0 - $share) / (1.0 - $base)}]
@@ -69,5 +131,30 @@ foreach {layer share} $cell_area_adjustments {
     set_global_routing_region_adjustment $rectangle -layer $layer -adjustment $further
   }
 }
-puts [format "Routing: %d cell-area rectangles cut further on %s" [llength $free_rectangles] \
+puts [format "Routing: %d cell-area rectangles of whole gcells cut further on %s" [llength $free_rectangles] \
   [join [dict keys $cell_area_adjustments] " and "]]
+
+# The router's gcells must be those that the rectangles were drawn on
+# Call after global_route: it fails where the router's grid does not start at the die's corner or
+# does not step by gcell_size, since the cuts would then fall across gcells again.
+proc check_gcell_grid {size} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "Routing: the router left no gcell grid to check the capacity rectangles against"
+  }
+  set die [$block getDieArea]
+  set step [expr {round($size * $units)}]
+  foreach {name lines origin} [list x [$grid getGridX] [$die xMin] y [$grid getGridY] [$die yMin]] {
+    if {[lindex $lines 0] != $origin} {
+      error "Routing: the router's gcells start at $name = [lindex $lines 0], not at the die's corner $origin"
+    }
+    foreach low [lrange $lines 0 end-1] high [lrange $lines 1 end] {
+      if {$high - $low != $step && $high != [lindex $lines end]} {
+        error "Routing: the router's gcells step by [expr {$high - $low}] in $name, not by $step"
+      }
+    }
+  }
+  puts [format "Routing: the router's gcells are %.2f um squares from the die's corner, as assumed" $size]
+}

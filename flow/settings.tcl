@@ -126,9 +126,15 @@ set routed_hold_margin 0.08
 
 # Routing
 # A base share on every layer, and a further share on Metal2 and Metal3 among the cells, whose pins
-# take tracks there
-set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+# take tracks there. Outside the cells, in the SRAMs' halos and the blocked gap between the hold
+# columns, Metal2 and Metal3 keep every track: no cell pin is there, and most wires run straight
+# through. With 0.15 there too, the gap's vertical tracks were all taken beside the top row of hold
+# SRAMs.
+# The router's gcells are squares of 15 Metal2 pitches from the die's corner, which the capacity
+# rectangles follow (the route step checks it).
+set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.15 Metal5 0.15}
 set cell_area_adjustments {Metal2 0.65 Metal3 0.5}
+set gcell_size 7.2
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Antenna diodes after the routed repair
