@@ -14,7 +14,7 @@ include tools/eco.mk
 .PHONY: all ci lock cases cases-check bench function early check-held-counts clean signoff
 .PHONY: loop-report loop-report-test
 .PHONY: own-checks own-checks-test scan-shift scan-shift-test check-floorplan-routed check-floorplan-routed-test
-.PHONY: check-spares check-spares-test
+.PHONY: check-spares check-spares-test guide-figures guide-figures-test
 
 all: place
 
@@ -108,6 +108,24 @@ loop-report-test: final
 	  echo "loop-report-test: the report failed for another reason than the $$removed removed nets"; exit 1; fi; \
 	echo "loop-report-test: parasitics without $$removed nets fail on those nets, as they must"
 	@rm -f $(FLOW_BUILD)/loop/nets_removed.spef
+
+# Figures of the integration guide from each revision's views, final DEF, clock report and sign-off report
+# Run it after make handoff, the clock report of both layouts and both whole sign-off runs. The ECO's
+# run compares its layout and models with the base's, and both read the base's spare cell plan.
+GUIDE_FIGURES = python3 scripts/guide_figures.py --spares $(SPARE_PLAN)
+GUIDE_BASE = --handoff $(FLOW_BUILD)/handoff --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --clock $(FLOW_BUILD)/clock \
+  --signoff $(SIGNOFF_OUT)/$(FLOW_DESIGN)/report.json
+
+guide-figures:
+	$(GUIDE_FIGURES) $(GUIDE_BASE) --out build/guide_figures_base.txt
+	$(GUIDE_FIGURES) --handoff $(ECO_LAYOUT)/handoff --def $(ECO_LAYOUT)/final/$(FLOW_DESIGN).def \
+	  --clock $(ECO_LAYOUT)/clock --signoff $(SIGNOFF_OUT)/$(FLOW_DESIGN)_eco/report.json \
+	  --base-handoff $(FLOW_BUILD)/handoff --base-def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def \
+	  --base-signoff $(SIGNOFF_OUT)/$(FLOW_DESIGN)/report.json --out build/guide_figures_eco.txt
+
+# A slow model without clk_core's timing groups and an abstract without one pin must each stop it
+guide-figures-test:
+	$(GUIDE_FIGURES) --test $(GUIDE_BASE) --scratch build/guide_figures_test
 
 # The project's own checks of the final layout, beside the sign-off command
 own-checks: scan-shift known-outputs-rtl known-outputs-netlist clock-report check-floorplan-routed check-spares loop-report
