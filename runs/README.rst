@@ -34,6 +34,7 @@ r22    d2021a3    ECO, s/o whole   +0.10 s/o   0.00 s/o     +0.11 s/o  n/a      
 r23    a692688    release, both    +0.12 s/o   0.00 s/o     +0.11 s/o  432       0 s/o      3.93         release 1.0: both SIGNOFF PASS, --release
 r24    721caff    final            0.00        0.00         +0.10      595       0          4.03         1.1 layout: spares, reset trees, clock 2.49 ns
 r25    721caff    record, both     +0.13 s/o   0.00 s/o     +0.08 s/o  595       0 s/o      4.03         1.1 recorded: both SIGNOFF PASS, rtl proves all
+r26    4fa3fd2    release, both    +0.13 s/o   0.00 s/o     +0.08 s/o  595       0 s/o      4.03         r25 layouts pass --release; superseded by r27
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 "est." is the synthesis tool's own estimate of the layout, and "s/o" a figure of the sign-off command. Overflow is the global router's, and DRC
