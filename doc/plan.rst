@@ -880,10 +880,10 @@ Hold buffer  Two columns of four in the south-east, 100 um apart. Each bank's tw
 VC table     Above the hold buffer in MX (pins up), next to the ordering controller and the egress
              strip
 Halos        20 um around every macro, covered by hard blockages so that global placement puts no
-             cell there (run r24)
+             cell there (run r24). They keep every Metal2 and Metal3 track at global routing (run r27)
 Gaps         Every wire between a channel and the logic beyond a row of macros passes between two
              macros or west of the lookup rows. Those gaps are kept free of cells by hard blockages
-             and keep the full Metal2 and Metal3 capacity at global routing (run r16). The gap
+             and keep every Metal2 and Metal3 track at global routing (runs r16 and r27). The gap
              between the hold columns is blocked from the bottom of the core to the top halo, so no
              pocket of rows is left between the channels (run r24)
 ===========  =======================================================================================

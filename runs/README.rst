@@ -35,6 +35,7 @@ r23    a692688    release, both    +0.12 s/o   0.00 s/o     +0.11 s/o  432      
 r24    721caff    final            0.00        0.00         +0.10      595       0          4.03         1.1 layout: spares, reset trees, clock 2.49 ns
 r25    721caff    record, both     +0.13 s/o   0.00 s/o     +0.08 s/o  595       0 s/o      4.03         1.1 recorded: both SIGNOFF PASS, rtl proves all
 r26    4fa3fd2    release, both    +0.13 s/o   0.00 s/o     +0.08 s/o  595       0 s/o      4.03         r25 layouts pass --release; superseded by r27
+r27    af4e7a0    record, both     +0.08 s/o   0.00 s/o     +0.10 s/o  91        0 s/o      4.00         capacity cut once per gcell; 1.1 recorded
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 "est." is the synthesis tool's own estimate of the layout, and "s/o" a figure of the sign-off command. Overflow is the global router's, and DRC
@@ -42,5 +43,5 @@ counts the detailed router's violations.
 
 ``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (``make signoff
 SIGNOFF_FLAGS=--record``), and its check ``record`` then holds later runs to within 2% of it. The
-committed file holds run r25's rows of both revisions (release 1.1). Release 1.0's, of runs r18 and
+committed file holds run r27's rows of both revisions (release 1.1). Release 1.0's, of runs r18 and
 r22, stand in the file at commit a692688.

@@ -1,32 +1,32 @@
 name,figure,value
 shortcut_engine,bench_frames_per_kcycle,442
 shortcut_engine,bench_latency_cycles,16
-shortcut_engine,cell_area_um2,2.63356e+06
+shortcut_engine,cell_area_um2,2.59799e+06
 shortcut_engine,core_area_um2,5.31109e+06
 shortcut_engine,die_area_um2,5.40623e+06
 shortcut_engine,excepted_endpoints,43798
 shortcut_engine,exceptions,10
-shortcut_engine,hold_slack_ns,0.081204
+shortcut_engine,hold_slack_ns,0.103895
 shortcut_engine,max_delays_ns,6.43
 shortcut_engine,period_ns,6.43
-shortcut_engine,power_mw,222.253
-shortcut_engine,setup_slack_ns,0.128598
+shortcut_engine,power_mw,222.023
+shortcut_engine,setup_slack_ns,0.080743
 shortcut_engine,synth_cells,111826
 shortcut_engine,timed_endpoints,135177
-shortcut_engine,wire_length_um,1.01827e+07
+shortcut_engine,wire_length_um,1.00744e+07
 shortcut_engine_eco,bench_frames_per_kcycle,442
 shortcut_engine_eco,bench_latency_cycles,16
-shortcut_engine_eco,cell_area_um2,2.63967e+06
+shortcut_engine_eco,cell_area_um2,2.60502e+06
 shortcut_engine_eco,core_area_um2,5.31109e+06
 shortcut_engine_eco,die_area_um2,5.40623e+06
-shortcut_engine_eco,eco_cells_moved_resized,46
+shortcut_engine_eco,eco_cells_moved_resized,45
 shortcut_engine_eco,excepted_endpoints,43810
 shortcut_engine_eco,exceptions,10
-shortcut_engine_eco,hold_slack_ns,0.081203
+shortcut_engine_eco,hold_slack_ns,0.103894
 shortcut_engine_eco,max_delays_ns,6.43
 shortcut_engine_eco,period_ns,6.43
-shortcut_engine_eco,power_mw,222.365
-shortcut_engine_eco,setup_slack_ns,0.07566
+shortcut_engine_eco,power_mw,222.137
+shortcut_engine_eco,setup_slack_ns,0.014752
 shortcut_engine_eco,synth_cells,112336
 shortcut_engine_eco,timed_endpoints,135213
-shortcut_engine_eco,wire_length_um,1.02357e+07
+shortcut_engine_eco,wire_length_um,1.01356e+07
