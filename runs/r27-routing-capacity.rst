@@ -93,3 +93,31 @@ runs from the new ``control.registers.hold_limit[1]`` to ``ordering.order_push[3
 path that the ECO adds to the decision; at +0.015 ns it is the thinnest margin of the release. The
 frozen pins, outline and clock tree show 0 changes, and the ECO moved or resized 45 cells against
 the goal of at most 300.
+
+Own checks
+----------
+
+The whole make took 84 minutes (beside the start of run r28) and exited with 0. Every own check
+passed on both layouts and failed on its damaged input.
+
+================================  =================================  =====================================
+Own check                         base                               ECO
+================================  =================================  =====================================
+Equivalence to the RTL            proved; inverted output fails      proved to the patched RTL; inverted
+                                                                     output fails
+Scan shift                        16 chains of 1,379 to 1,380,       16 chains of 1,380 to 1,381,
+                                  0 wrong bits                       0 wrong bits
+Known control outputs             none unknown, RTL and netlist      none unknown, RTL and netlist
+Clock insertion, skew (slow)      2.513, 0.258 ns                    2.513, 0.258 ns
+Clock insertion, skew (fast)      1.077, 0.106 ns                    1.077, 0.106 ns
+Clock insertion, skew (typical)   1.598, 0.156 ns                    1.598, 0.156 ns
+Floorplan, layers, scan (DEF)     pass                               pass
+Spare cells                       101 groups, 1.46% of 138,400       101 groups, 1.45% of 139,114
+                                  placed cells, pass                 placed cells, pass
+Parasitics of the loop report     138,088 of 138,088 nets            138,802 of 138,802 nets
+Loop reserve (slow, maximum RC)   1.443 ns                           1.398 ns; 1.658 ns through the hold
+                                                                     limit's 848 cells
+================================  =================================  =====================================
+
+The loop keeps 0.27 ns more than in run r25 (1.171 ns) with the same placement and tree; only the
+routing and the repairs after it differ.
