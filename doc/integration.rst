@@ -6,13 +6,13 @@ clock, one reset, 810 signal pins on its four edges and its supply on TopMetal1 
 from its LEF abstract, time it at the top with its Liberty model, and reach its supply from
 TopMetal2. The block uses Metal1 to TopMetal1, and TopMetal2 belongs to the top.
 
-The figures in this guide are of the base revision's layout of run r18 (commit 3b546c1), which is
-signed off (SIGNOFF PASS), and of the views that ``make handoff-base`` built from that layout with the
-hand-off scripts of commit c28d24f. The ECO revision's figures are of the ECO layout on the r18 base,
-run r22. See `Revisions`_ for that revision. Release 1.0 is commit a692688, whose release sign-off
-runs (run r23) were made on layouts byte-equal to those of runs r18 and r22. Release 1.1 has new
-layouts of both revisions, which `Changes from release 1.0`_ and `Spare cells`_ describe. The other
-figures of this guide are still release 1.0's, and its views must not be mixed with release 1.1's.
+This guide describes release 1.1, commit 5cc3354. Its figures are of the layouts of both revisions
+in run r27, which the release run r28 rebuilt byte for byte from a clean checkout of the release and
+signed off (SIGNOFF PASS under ``--release``), and of the views that ``make handoff`` built from that
+checkout. ``make guide-figures`` reads them from the views, the final DEFs, the own clock reports and
+the sign-off reports (``scripts/guide_figures.py``). See `Revisions`_ for the ECO revision, and
+`Changes from release 1.0`_ for what differs from release 1.0 (commit a692688), whose views must not
+be mixed with release 1.1's.
 
 Views
 -----
@@ -68,26 +68,27 @@ below count from the die's lower left corner, and the abstract gives each pin's 
 ports' functions and widths are given in the Shortcut engine interface, section Ports.
 
 =====  ======  ==============================================  ====  ====================================
-Edge   Layer   Ports                                           Pins  Span along the edge (um, run r18)
+Edge   Layer   Ports                                           Pins  Span along the edge (um, run r27)
 =====  ======  ==============================================  ====  ====================================
-West   Metal3  ``mac_*``                                       288   y from 694.2 to 1,286.4
-East   Metal3  ``sar_*``                                       416   y from 49.9 to 1,424.1
+West   Metal3  ``mac_*``                                       288   y from 777.3 to 1,285.5
+East   Metal3  ``sar_*``                                       416   y from 39.8 to 1,480.4
 North  Metal2  ``ctrl_*``                                      70    x from 2,644.2 to 2,710.5
 South  Metal2  ``clk_core``, ``rst_core_n``, ``scan_*``        36    x from 31.1 to 1,178.3
 =====  ======  ==============================================  ====  ====================================
 
-The positions are the pins' centres. In run r18 the pins on the west and east edges lie on a grid of
-0.84 um, and those on the north and south edges on a grid of 0.96 um. The ``mac_*`` pins form one
-group. Most ``sar_*`` pins form two groups, 106 pins from y = 49.9 to 255.7 um and 308 pins from y =
-703.4 to 1,116.7 um, and the last two, ``sar_descriptor[97]`` and ``sar_descriptor[32]``, lie at y =
-1,418.3 and 1,424.1 um. Both of those are tied to 0 (see `Timing model`_).
+The positions are the pins' centres. The pins on the west and east edges lie on a grid of 0.84 um,
+and those on the north and south edges on a grid of 0.96 um. The ``mac_*`` pins form one group. The
+``sar_*`` pins form three groups, 106 pins from y = 39.8 to 450.6 um, 280 pins from y = 847.1 to
+1,165.4 um, and the 30 pins ``sar_descriptor[2]`` to ``sar_descriptor[31]`` from y = 1,407.3 to
+1,480.4 um. The pins of release 1.0 lay elsewhere on the same edges (see `Changes from release
+1.0`_).
 
 The north edge holds the ``ctrl_in_*`` pins first from the west and then the ``ctrl_out_*`` pins,
 0.96 um apart over 66.2 um, east of the lookup SRAM rows. On the south edge ``clk_core`` lies at x =
-1,178.3 um with ``scan_en`` beside it, and ``rst_core_n`` at x = 643.6 um with ``scan_mode`` beside
+1,178.3 um with ``scan_en`` beside it, and ``rst_core_n`` at x = 765.5 um with ``scan_mode`` beside
 it. The ``scan_in`` pins lie in two groups, ``scan_in[0]`` and ``scan_in[10]`` to ``scan_in[14]``
 from x = 31.1 to 35.9 um and the other ten from x = 1,154.3 to 1,163.0 um. The ``scan_out`` pins lie
-from x = 957.5 to 1,009.4 um.
+from x = 721.4 to 753.0 um.
 
 Clock
 -----
@@ -106,16 +107,16 @@ its figures include that buffer.
 =========  ===============================  ===========================  ===========================
 Corner     Model clock tree path (ns)       Own check, registers (ns)    Own check, SRAM clock pins
 =========  ===============================  ===========================  ===========================
-slow       1.760 to 2.633                   2.755 latest, skew 0.428     1.852 to 2.333 ns
-typical    1.167 to 1.760                   1.805 latest, skew 0.294     1.212 to 1.496 ns
-fast       0.825 to 1.243                   1.264 latest, skew 0.222     0.849 to 1.034 ns
+slow       1.843 to 2.382                   2.513 latest, skew 0.258     1.947 to 2.395 ns
+typical    1.184 to 1.531                   1.598 latest, skew 0.156     1.234 to 1.515 ns
+fast       0.808 to 1.041                   1.077 latest, skew 0.106     0.832 to 1.017 ns
 =========  ===============================  ===========================  ===========================
 
-The model figures are from run r18's views, at a ``clk_core`` slew of 0.1 ns. The own check's figures
-are from run r18's ``make clock-report``. Sign-off's clock check of run r18 reads 0.404 ns of skew, and
-a mean arrival of 2.304 ns at the registers at the slow corner. The specification's limits are 3.0 ns
-of insertion delay and 0.6 ns of skew at every corner. The slow corner's insertion delay of 2.755 ns
-lies 0.245 ns inside its limit.
+The model figures are from run r27's views, at a ``clk_core`` slew of 0.1 ns. The own check's figures
+are from run r27's ``make clock-report``. Sign-off's clock check of run r27 reads 0.248 ns of skew, and
+a mean arrival of 2.275 ns at the registers at the slow corner. The specification's limits are 3.0 ns
+of insertion delay and 0.6 ns of skew at every corner. The slow corner's insertion delay of 2.513 ns
+lies 0.487 ns inside its limit.
 
 Timing model
 ------------
@@ -140,7 +141,9 @@ applies itself. Note that a derate that the top applies to every cell also scale
 clock-to-output arcs a second time. Set the block instance's cell derate to 1.0 to avoid that.
 
 The arcs at the interface ports are given below at a ``clk_core`` slew and an input slew of 0.1 ns
-and a load of 23.4 fF, the tables' nearest points. A setup or hold figure is the time that the data
+(the tables' nearest point, 0.0966 ns) and a load of 23.4 fF. That load is a point of most output
+tables, and the figures of the others (135 of 459 outputs in the slow model) are interpolated in
+load between their two nearest points. A setup or hold figure is the time that the data
 must arrive before, or stay after, the rising edge at the ``clk_core`` pin, and it already contains
 the block's clock insertion delay. That is why the hold figures are large and the setup figures can
 be negative.
@@ -148,22 +151,22 @@ be negative.
 ========================================  ==================  ================  ================  ================
 Ports                                     Arc                 Slow (ns)         Typical (ns)      Fast (ns)
 ========================================  ==================  ================  ================  ================
-MAC inputs                                setup               -1.256 to 0.308   -0.852 to 0.096   -0.611 to -0.024
-MAC inputs                                hold                1.388 to 1.699    0.953 to 1.125    0.697 to 0.808
-``mac_ready``                             clock to output     3.067 to 3.268    1.982 to 2.067    1.391 to 1.470
-SAR outputs                               clock to output     2.915 to 4.099    1.888 to 2.614    1.286 to 1.687
-``sar_ready``                             setup               0.175 to 0.610    0.039 to 0.270    -0.037 to 0.088
-``sar_ready``                             hold                1.498 to 1.734    1.003 to 1.146    0.722 to 0.794
-``ctrl_in_*``, ``ctrl_out_ready``         setup               -1.233 to 0.070   -0.816 to -0.024  -0.618 to -0.078
-``ctrl_in_*``, ``ctrl_out_ready``         hold                0.795 to 1.619    0.598 to 1.080    0.490 to 0.792
-``ctrl_out_*``, ``ctrl_in_ready``         clock to output     3.153 to 4.395    2.007 to 2.739    1.374 to 1.790
+MAC inputs                                setup               -1.252 to 0.375   -0.812 to 0.122   -0.576 to 0.023
+MAC inputs                                hold                0.807 to 1.675    0.612 to 1.079    0.481 to 0.757
+``mac_ready``                             clock to output     3.143 to 3.354    2.007 to 2.119    1.361 to 1.407
+SAR outputs                               clock to output     2.853 to 4.787    1.819 to 2.925    1.221 to 1.849
+``sar_ready``                             setup               0.320 to 0.631    0.127 to 0.333    0.049 to 0.189
+``sar_ready``                             hold                1.333 to 1.656    0.876 to 1.071    0.588 to 0.725
+``ctrl_in_*``, ``ctrl_out_ready``         setup               -0.636 to 0.325   -0.450 to 0.088   -0.351 to -0.044
+``ctrl_in_*``, ``ctrl_out_ready``         hold                0.184 to 1.232    0.225 to 0.843    0.261 to 0.608
+``ctrl_out_*``, ``ctrl_in_ready``         clock to output     3.524 to 4.753    2.210 to 2.929    1.484 to 1.879
 ========================================  ==================  ================  ================  ================
 
-The figures are from run r18's views. The minimum period of ``clk_core`` is 6.091 ns in the slow
-model, 3.678 ns in the typical model and 2.361 ns in the fast model. The slow figure is the period
-less the 0.2 ns uncertainty and the routed setup slack of 0.139 ns that the layout tool reads in run
-r18. Sign-off read 0.124 ns of setup slack on the same layout, which gives 6.106 ns, so allow
-0.015 ns more than the slow model states.
+The figures are from run r27's views. The minimum period of ``clk_core`` is 6.098 ns in the slow
+model, 3.677 ns in the typical model and 2.393 ns in the fast model. The slow figure is the period
+less the 0.2 ns uncertainty and the routed setup slack of 0.132 ns that the layout tool reads in run
+r27. Sign-off read 0.081 ns of setup slack on the same layout, which gives 6.149 ns, so allow
+0.051 ns more than the slow model states.
 
 The models leave out the following, which you must cover at the top by other means:
 
@@ -171,7 +174,7 @@ The models leave out the following, which you must cover at the top by other mea
   ``scan_mode`` have no arcs. Time the shift at the top with the netlist, the SPEF and the shift
   mode's constraints.
 - The functional mode's false path to ``scan_out``. The models give ``scan_out`` clock-to-output
-  arcs (3.083 to 5.395 ns at the slow corner in run r18), which the top can ignore outside shift.
+  arcs (3.116 to 4.826 ns at the slow corner in run r27), which the top can ignore outside shift.
 - A hold check on ``rst_core_n``. Its only arc is a setup arc, from the one-period bound on the
   reset's wires (see `Reset`_).
 - Bits 1:0 of each uplink's ``sar_descriptor``, which are tied to 0 and have no arcs.
@@ -188,8 +191,9 @@ layout, and they need nothing but the views. They are the files to time the bloc
 netlist and SPEF. At the top, use the models with the top's own constraints instead.
 
 The port budgets count from the mean clock arrival at the block's registers. The written files give
-that arrival as the clock pin of one register, ``egress[2].unit.stored[0][28]$_DFFE_PP0P_/CLK`` in
-run r18, which is the register nearest the mean at the slow corner. The budgets themselves are
+that arrival as the clock pin of one register, ``hold.descriptor_first_cell[283]$_DFFE_PP0P_/CLK``
+in the base revision of run r27, which is the register that the flow found nearest the mean arrival.
+The ECO revision's files name another register (see `Revisions`_). The budgets themselves are
 those of the Shortcut engine interface, section Ports. The sources of the two files are
 ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 
@@ -216,7 +220,8 @@ so a ``VDD`` strap lies 37.8 um east of each ``VSS`` strap, and they run the hei
 Three shorter straps lie off that pitch beside the SRAMs: a ``VDD`` strap west of LE-ARP ways 0 and
 2, a ``VSS`` strap in the gap between the LE-ARP ways, and a ``VSS`` strap in the gap between the two
 columns of the hold buffer. These are pinned in pieces, so the ``VDD`` pin has 40 shapes and the
-``VSS`` pin 44. The table gives the straps of run r18, with x at each strap's left edge.
+``VSS`` pin 44. The table gives the straps of run r27, with x at each strap's left edge. They are
+the same as in release 1.0.
 
 =====  ======  ==================  =========  ==============================================
 Net    Straps  x (um)              Pitch      y (um)
@@ -231,24 +236,24 @@ VSS    1       1,936.1                        9.4 to 192.1, 236.2 to 600.3 and 6
 Connect the straps from TopMetal2 straps across them, with TopVia2 vias where the two cross. The
 SRAMs' array and periphery supplies are joined to ``VDD`` inside the block.
 
-Sign-off run r18 reads 219.0 mW for the block at the typical corner, on the testbench's workload run.
+Sign-off run r27 reads 222.0 mW for the block at the typical corner, on the testbench's workload run.
 The specification allows 3% of static IR drop on each rail, counted from the block's TopMetal1 pins.
-At those 219.0 mW, run r18's static drop is 0.178% on ``VDD`` (2.13 mV) and 0.101% on ``VSS`` (1.21
+At those 222.0 mW, run r27's static drop is 0.159% on ``VDD`` (1.90 mV) and 0.184% on ``VSS`` (2.21
 mV), so the block uses about 0.18% of its 3%. The drop of the top's own grid from its bumps to the
 block's TopMetal1 pins is the top's, and it adds to the block's. Sign-off holds every one of the 40
 ``VDD`` and 44 ``VSS`` pin shapes at the ideal supply, so connect every strap, and every piece of a
-strap, to the top's grid. The worst points are clock tree buffers: on ``VDD`` a leaf buffer of egress
-scheduler 2 near the south-east corner, and on ``VSS`` a buffer of header processor 2's clock.
+strap, to the top's grid. The worst points lie near the east edge: on ``VDD`` a flip-flop of egress
+scheduler 3 at (2,734.5, 816.0) um, and on ``VSS`` a clock tree buffer at (2,731.4, 525.8) um.
 
 Scan and test
 -------------
 
 The block has full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In run
-r18 the chains hold 21,876 flip-flops, 1,368 on chains 3, 7, 11 and 15 and 1,367 on every other
-chain. They are ``sg13g2_sdfrbp_1`` cells, 326 of which are sized up to ``sg13g2_sdfrbp_2``. The
-chains were stitched by location, so their order follows the placement, and the final netlist gives
-each chain's order. The project's scan shift simulation passed through all 16 chains at 50 MHz in run
-r18.
+r27 the chains hold 22,078 flip-flops, the 21,876 registers of the design and 202 spare flip-flops
+(see `Spare cells`_), 1,379 on chains 0 and 8 and 1,380 on every other chain. They are
+``sg13g2_sdfrbp_1`` cells, 441 of which are sized up to ``sg13g2_sdfrbp_2``. The chains were
+stitched by location, so their order follows the placement, and the final netlist gives each chain's
+order. The project's scan shift simulation passed through all 16 chains at 50 MHz in run r27.
 
 ==================  ===========  =============  ==========================================================
 Mode                ``scan_en``  ``scan_mode``  Effect
@@ -290,22 +295,23 @@ The ECO revision adds a per-destination hold limit in ``ORDER_CONFIG`` bits 13:8
 and read 0 in the base revision. Its function is specified in the Shortcut engine interface, section
 ECO revision.
 
-The base revision's figures below are of run r18, and the ECO revision's of the ECO layout on the r18
-base, run r22. The two final DEFs have the same signal pins and supply shapes, and no SRAM or clock
-tree cell differs between them. The changed instances were counted in the two final DEFs, fill,
-decap and antenna cells left out, and they agree with the ECO step's own count.
+The figures below are of both revisions' layouts in run r27, the ECO revision's made by the ECO
+script on the base layout. The two final DEFs have the same signal pins and supply shapes, and no
+SRAM or clock tree cell differs between them. The changed instances were counted in the two final
+DEFs, fill, decap and antenna cells left out, and they agree with the ECO step's own count.
 
 ==========================  =========================================  ============================================
-Item                        Base revision, run r18                     ECO revision, run r22
+Item                        Base revision, run r27                     ECO revision, run r27
 ==========================  =========================================  ============================================
 ``ORDER_CONFIG`` 13:8       reserved, read 0                           per-destination hold limit, 0 for none
 Layout                      the flow's layout                          the base layout changed by the ECO script
-Changed instances           none                                       560 added, 21 removed, 4 resized, none moved
-Flip-flops                  21,876                                     21,882, the six new ones on existing clock
-                                                                       leaves
-Scan chains                 1,367 or 1,368 flip-flops                  chains 8, 9, 10, 12, 13 and 14 one longer,
-                                                                       1,367 or 1,368 flip-flops
-Minimum period, slow model  6.091 ns                                   6.166 ns
+Changed instances           none                                       721 added, 7 removed, 28 resized, 17 moved
+Flip-flops                  21,876, and 202 spare flip-flops           21,882, the six new ones on existing clock
+                                                                       leaves, and 202 spare flip-flops
+Scan chains                 1,379 or 1,380 flip-flops                  chains 0 and 8 two longer and chains 6 and
+                                                                       7 one longer, 1,380 or 1,381 flip-flops
+Minimum period, slow model  6.098 ns                                   6.240 ns
+Setup slack by sign-off     +0.081 ns                                  +0.015 ns
 Sign-off                    SIGNOFF PASS                               SIGNOFF PASS
 Views                       ``build/shortcut_engine/handoff/``         ``build/shortcut_engine_eco/handoff/``
 ==========================  =========================================  ============================================
@@ -313,26 +319,28 @@ Views                       ``build/shortcut_engine/handoff/``         ``build/s
 Both revisions' views use the same file names and the same cell name, ``shortcut_engine``, so keep
 them in their own folders and never mix the views of the two. Take the ECO revision's timing models,
 netlist and SPEF from its own folder, because its cells and wires differ from the base revision's.
-At the slow corner and the points of `Timing model`_, every port arc of the ECO revision's model lies
-within 0.08 ns of the base revision's, except the clock-to-output arc of ``sar_descriptor[11]``,
-which is 0.31 ns later. That port's register, ``egress[0].unit.output_word[9]``, is where the ECO
-joins the new flip-flop ``control.registers.hold_limit[4]`` to scan chain 13: its output now also
-drives that flip-flop's scan input about 207 um away, in place of its neighbour's, and the longer wire
-loads the register's output (both final netlists read). The hand-off check passed on the views of
-both revisions.
+At the slow corner and the points of `Timing model`_, 1,104 of the 1,106 port arcs of the ECO
+revision's model lie within 0.08 ns of the base revision's. The two others are those of
+``ctrl_in_data[7]``, whose setup figure is 0.153 ns lower and whose hold figure is 0.144 ns higher
+(1.232 ns at most over the group, as in the base), so hold that input as the ECO model states. The
+ECO's repair sized that port's capture register, ``control.parser.word_data[7]``, up to
+``sg13g2_sdfrbp_2``. The ECO model's slow minimum period of 6.240 ns is the layout tool's, which reads
+0.010 ns of setup miss where sign-off reads +0.015 ns, so the model is 0.025 ns pessimistic. Its
+written constraints give the port budgets' reference as ``egress[1].unit.stored[386]$_DFFE_PP0P_/CLK``.
+The hand-off check passed on the views of both revisions.
 
-The ECO revision's whole sign-off, run r22, ends SIGNOFF PASS with 0.178% static drop on ``VDD`` and
-219.1 mW. On the same ECO layout (byte-equal DEF, rebuilt from commit 188e315 in run r23) the own
-clock report reads an insertion delay of 2.754 ns and a skew of 0.429 ns at the slow corner with
-maximum RC, 1.264 and 0.222 ns at the fast corner and 1.805 and 0.293 ns at the typical corner, and
-the scan shift simulation passes through all 16 chains (1,367 or 1,368 flip-flops, 0 wrong bits).
+The ECO revision's whole sign-off, run r27, ends SIGNOFF PASS with 0.184% static drop on ``VSS`` and
+222.1 mW. On the same ECO layout the own clock report reads an insertion delay of 2.513 ns and a skew
+of 0.258 ns at the slow corner with maximum RC, 1.077 and 0.106 ns at the fast corner and 1.598 and
+0.156 ns at the typical corner, the same as the base, and the scan shift simulation passes through
+all 16 chains (1,380 or 1,381 flip-flops, 0 wrong bits).
 
 Spare cells
 -----------
 
 The base revision's layout holds 101 groups of spare cells, 2,020 cells in all, so that a later fix
 can be made in the metal layers alone while the base layers stay as they are. The figures in this
-section are of the layout of commit 721caff (run r24). Each group holds two scan
+section are of the layout of run r27. Each group holds two scan
 flip-flops (``sg13g2_sdfrbp_1``), two 2-input muxes, two NAND2, two NOR2, two inverters, one AOI
 (``sg13g2_a21oi_1``), one OAI (``sg13g2_o21ai_1``), one XOR, one XNOR and one drive-4 buffer, with
 four ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that hold their inputs. The Shortcut engine
@@ -377,13 +385,19 @@ on like any other flip-flop, so a test pattern must count them.
 Changes from release 1.0
 ------------------------
 
-Release 1.1 keeps the RTL, the pins, the outline, the SRAM places, the supply straps and the ECO
-revision's function of release 1.0. Its layouts are new, and its views must replace those of 1.0
-as a whole.
+Release 1.1 keeps the RTL, the ports, the pin sides and layers, the outline, the SRAM places, the
+supply straps and the ECO revision's function of release 1.0. Its layouts are new, and its views must
+replace those of 1.0 as a whole.
 
 ==========================  ==================================================================
 Change                      What it means at the top
 ==========================  ==================================================================
+Pin positions               The pins stay on their edges and layers, but the layout placed
+                            them anew along the edges (`Ports`_). The ``mac_*`` pins span
+                            y = 777.3 to 1,285.5 um (694.2 to 1,286.4 in 1.0), the ``sar_*``
+                            pins y = 39.8 to 1,480.4 um (49.9 to 1,424.1), ``rst_core_n`` lies
+                            at x = 765.5 um (643.6) and the ``scan_out`` pins at x = 721.4 to
+                            753.0 um (957.5 to 1,009.4). Route the top to the new abstract.
 Spare cell groups           See `Spare cells`_. The scan chains are longer by the spare
                             flip-flops, so scan patterns change.
 Register names              Bits of unpacked arrays are named by one flat index, as the RTL
@@ -397,4 +411,6 @@ Reset distribution          The core reset and each hold bank's reset reach thei
                             through planned buffer trees in place of repair's chains.
 ECO revision's scan joins   The ECO's new flip-flops join the chains only behind registers that
                             drive no port, so no output port's clock-to-output moves.
+Timing models               New figures throughout (`Clock`_, `Timing model`_). The slow model's
+                            minimum period is 6.098 ns in the base revision, against 6.091 ns.
 ==========================  ==================================================================

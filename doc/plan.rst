@@ -892,15 +892,18 @@ Pins
 ~~~~
 
 =====  ============================================  ===========  ============================  ======================================
-Edge   Ports                                         Signal pins  Span, run r18 (um)            Pitch, run r18
+Edge   Ports                                         Signal pins  Span, run r27 (um)            Pitch, run r27
 =====  ============================================  ===========  ============================  ======================================
-West   ``mac_*``                                     288          y 694.2 to 1,286.4 (592.2)    0.84 um or more, 2.06 um on average
-East   ``sar_*``                                     416          y 49.9 to 1,424.1 (1,374.2)   0.84 um or more, in two main groups
+West   ``mac_*``                                     288          y 777.3 to 1,285.5 (508.2)    0.84 um or more, 1.77 um on average
+East   ``sar_*``                                     416          y 39.8 to 1,480.4 (1,440.6)   0.84 um or more, in three groups
 North  ``ctrl_*``, east of the lookup rows           70           x 2,644.2 to 2,710.5 (66.2)   0.96 um
 South  ``clk_core``, ``rst_core_n``, ``scan_*``      36           x 31.1 to 1,178.3 (1,147.2)   0.96 um or more, in groups
 =====  ============================================  ===========  ============================  ======================================
 
-The spans run between pin centres and count from the die's lower left corner. The pins lie on a grid
+The spans run between pin centres and count from the die's lower left corner. The pin placer
+chooses the places along each edge at the floorplan step, and its choice moved with release 1.1's
+changes to the netlist and the floorplan, while the edges and layers stayed those of release 1.0
+(run r18). The pins lie on a grid
 of 0.84 um on the west and east edges and of 0.96 um on the north and south edges. The groups on the
 east and south edges are given in the Shortcut engine integration guide, section Ports.
 
@@ -1002,19 +1005,20 @@ change can therefore name them in sign-off's [frozen] table with ``except = ["sp
 every other cell and connection is held to the base. The ECO revision's netlist step carries the
 spares over from the base layout, because the patched RTL has none.
 
-The placement made these groups in the layout of commit 721caff (run r24). The split regions cover
+The placement made these groups in the layout of commit 721caff (run r24), and release 1.1 keeps that
+placement. The split regions cover
 x 253 to 1,468 um between y 792 and 1,052 um, the row between y 1,052 and 1,313 um as far east as x
 1,953 um, and x 10 to 496 um and 1,225 to 1,468 um between y 1,313 and 1,573 um, where the ordering
 controller lies in that layout. The counts of placed cells leave out fill, decap and antenna cells
-(``make check-spares``).
+(``make check-spares``, run r27).
 
 =====================  ===============================================================
 Item                   Result
 =====================  ===============================================================
 Regions                84, 31 of them without logic and 16 split
 Groups                 101, 37 alone in their region and 64 in split regions
-Cells                  2,020, 1.41% of the 143,317 placed cells
-Area                   31,520 um2, 1.20% of the placed cell area
+Cells                  2,020, 1.46% of the 138,400 placed cells
+Area                   31,520 um2, 1.21% of the placed cell area
 Spare flip-flops       202, on 118 leaves of the clock tree
 Scan chains            1,379 or 1,380 flip-flops, 22,078 in all
 =====================  ===============================================================

@@ -36,6 +36,7 @@ r24    721caff    final            0.00        0.00         +0.10      595      
 r25    721caff    record, both     +0.13 s/o   0.00 s/o     +0.08 s/o  595       0 s/o      4.03         1.1 recorded: both SIGNOFF PASS, rtl proves all
 r26    4fa3fd2    release, both    +0.13 s/o   0.00 s/o     +0.08 s/o  595       0 s/o      4.03         r25 layouts pass --release; superseded by r27
 r27    af4e7a0    record, both     +0.08 s/o   0.00 s/o     +0.10 s/o  91        0 s/o      4.00         capacity cut once per gcell; 1.1 recorded
+r28    5cc3354    release, both    +0.08 s/o   0.00 s/o     +0.10 s/o  91        0 s/o      4.00         release 1.1: both SIGNOFF PASS, --release
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 "est." is the synthesis tool's own estimate of the layout, and "s/o" a figure of the sign-off command. Overflow is the global router's, and DRC
