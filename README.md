@@ -158,6 +158,7 @@ Other targets:
 | `make eco-equivalence`, `eco-equivalence-test` | the ECO's final netlist proved equal to the patched RTL, and the same check on a netlist with one inverted output |
 | `make own-checks FLOW_BUILD=build/shortcut_engine_eco` | the project's own checks of the ECO's layout |
 | `make handoff` | the hand-off views of both revisions (`handoff-base`, `handoff-eco`) in each build folder's `handoff/`: GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF of each corner and SDC of each mode, then their check; `handoff-test` shows the check failing on damaged views. How to use them is described in the Shortcut engine integration guide |
+| `make guide-figures`, `guide-figures-test` | the integration guide's figures of both revisions (pins, clock, port arcs, constraints, supply, scan, revisions, spare regions) read from the hand-off views, final DEFs, own clock reports and sign-off reports into `build/guide_figures_base.txt` and `build/guide_figures_eco.txt`, after `make signoff` and `make handoff`; the test shows the script stopping on a model without `clk_core`'s timing and on an abstract without one pin |
 
 `build/` is a scratch folder; make it a link to a folder under `/var/cache` on your machine.
 
@@ -179,7 +180,7 @@ signed off.
 | `constraints/` | the SDC of the functional and scan shift modes |
 | `flow/` | the layout scripts, one for each stage |
 | `tools/` | the synthesis script, the make include and the tool notes |
-| `scripts/` | the project's own checks: floorplan and scan, routing, scan shift, known outputs, clock tree, spare cells |
+| `scripts/` | the project's own checks: floorplan and scan, routing, scan shift, known outputs, clock tree, spare cells, hand-off views; the integration guide's figures |
 | `eco/` | the ECO revision's patches against the frozen RTL, model, cases and testbench, its make include and its design file |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | the specification, the interface, the integration guide, the protocol models and the design review |
