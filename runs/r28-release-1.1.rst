@@ -22,19 +22,19 @@ Sign-off
 Each run took 27 minutes, most of it in mutants (27 of 30, 19 of 20 in control, as in run r25) and
 DRC. The figures are those of run r27:
 
-=====================================  ===============  ===============
-Figure (sign-off)                      base             ECO
-=====================================  ===============  ===============
-Setup, slow, maximum RC                +0.081 ns        +0.015 ns
-Hold (fast corner)                     +0.104 ns        +0.104 ns
-Recovery (slow), removal (fast)        +2.113, +0.560   +1.894, +0.417
-Static IR drop, VDD / VSS              0.159% / 0.184%  0.159% / 0.184%
-Power                                  222.0 mW         222.1 mW
-Cell area, utilization                 2.598 mm2, 75.3% 2.605 mm2, 75.4%
-Registers proved by ``rtl``            21,876 of all    21,882 of all
-Added, removed, resized, moved         n/a              721, 7, 28, 17
-Frozen pins, outline, clock tree       n/a              0 changes
-=====================================  ===============  ===============
+=====================================  ==================  ==================
+Figure (sign-off)                      base                ECO
+=====================================  ==================  ==================
+Setup, slow, maximum RC                +0.081 ns           +0.015 ns
+Hold (fast corner)                     +0.104 ns           +0.104 ns
+Recovery (slow), removal (fast)        +2.113, +0.560      +1.894, +0.417
+Static IR drop, VDD / VSS              0.159% / 0.184%     0.159% / 0.184%
+Power                                  222.0 mW            222.1 mW
+Cell area, utilization                 2.598 mm2, 75.3%    2.605 mm2, 75.4%
+Registers proved by ``rtl``            21,876 of all       21,882 of all
+Added, removed, resized, moved         n/a                 721, 7, 28, 17
+Frozen pins, outline, clock tree       n/a                 0 changes
+=====================================  ==================  ==================
 
 Own checks
 ----------
