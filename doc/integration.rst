@@ -410,7 +410,8 @@ Clock tree                  Long SRAM clock taps start at a buffer beside the tr
 Reset distribution          The core reset and each hold bank's reset reach their flip-flops
                             through planned buffer trees in place of repair's chains.
 ECO revision's scan joins   The ECO's new flip-flops join the chains only behind registers that
-                            drive no port, so no output port's clock-to-output moves.
+                            drive no port, so no output's register gains a scan load. The
+                            revisions' output arcs differ by 0.067 ns at most (`Revisions`_).
 Timing models               New figures throughout (`Clock`_, `Timing model`_). The slow model's
                             minimum period is 6.098 ns in the base revision, against 6.091 ns.
 ==========================  ==================================================================
