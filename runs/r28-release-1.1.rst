@@ -62,7 +62,14 @@ the script stopping on a model without ``clk_core``'s timing and on an abstract 
 The kit's extra DRC rules
 -------------------------
 
-Each revision's final GDS of this run is checked with the kit's extra rules in a run of its own,
+Each revision's final GDS of this run was checked with the kit's extra rules in a run of its own,
 ``signoff run build/extra/NAME_extra.toml --only drc -j 3`` with its own ``--out``, where the copy of
-the configuration sets ``extra_rules = true``. The two runs started at 05:15 and 05:20, side by side;
-this record is renewed when they end.
+the configuration sets ``extra_rules = true``. The two runs went side by side from 05:15 and 05:20::
+
+    PASS  drc          3 of 3 items passed, 5122 s      (base, shortcut_engine_extra)
+    PASS  drc          3 of 3 items passed, 5138 s      (ECO, shortcut_engine_eco)
+
+Both found no marker: 0 shapes missing from the GDS, 0 cells differing from the database, and 862
+KLayout rules, main and extra, with no marker, the SRAMs as the kit's black boxes and density not
+checked. A first try on the byte-equal base layout, beside run r27's sign-off, was stopped after 21
+minutes, because its four KLayout processes and the sign-off run left 5 GB of the machine's memory.

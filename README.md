@@ -27,8 +27,9 @@ supply straps are left out.
 **Release 1.1 is commit 5cc3354.** `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean clone
 of it, with an empty build folder, ends SIGNOFF PASS for the base revision (30 checks) and the ECO
 revision (31 checks), and every own check passes and fails on its damaged input (run r28). `make
-handoff` from the same checkout built the views of both revisions and their check passed. Release
-1.0 (commit a692688) stays buildable from its commit. What changed from 1.0:
+handoff` from the same checkout built the views of both revisions and their check passed, and the
+kit's extra DRC rules find no marker on either final layout. Release 1.0 (commit a692688) stays
+buildable from its commit. What changed from 1.0:
 
 - 101 groups of spare cells (2,020 cells, 1.46% of the placed cells) for metal-only changes, placed by
   a grid rule that is denser over the ordering controller and the control registers, tied, fixed,
@@ -69,7 +70,7 @@ as its reason. The frozen outline, derived in the specification's outline sectio
 | Equivalence | final netlist equal to the RTL | proved in functional mode with the scan outputs left out (equivalence checker); sign-off's equiv and rtl passed, rtl with all 21,876 registers proved | r28, 5cc3354 |
 | Router DRC, antennas | none | 0 violations, 0 antenna violations; first global routing overflow 91 tracks (595 in r24 to r26, 432 on r18) | r27, af4e7a0 |
 | DRC, LVS by sign-off | none | 0 violations, LVS clean (SRAMs as the kit's black boxes, density not checked) | r28, 5cc3354 |
-| The kit's extra DRC rules | run once on each revision's final layout | running on release 1.1's final layouts in run r28's checkout (`--only drc` with the extra rules); on the earlier layouts of run r25 both found 0 markers | r28, 5cc3354 |
+| The kit's extra DRC rules | run once on each revision's final layout | PASS on both revisions' final layouts, 862 rules, 0 markers (`--only drc` with the extra rules, a run of its own for each, in run r28's checkout) | r28, 5cc3354 |
 | Static IR drop | at most 3% per rail | 0.159% VDD (1.90 mV), 0.184% VSS (2.21 mV) | r28, 5cc3354 |
 | Power | reported | 222.0 mW at the workload | r28, 5cc3354 |
 | Bench | every run passes | 12 of 12 runs in sign-off's list pass; `tb/run.sh` runs 13, all pass | r28, 5cc3354 |
@@ -99,8 +100,7 @@ the views of both revisions from the same checkout.
 
 ### Open
 
-Nothing is open in sign-off. The kit's extra DRC rules are still running on release 1.1's final
-layouts (run r28). These were seen and left as they are:
+Nothing is open in sign-off. These were seen and left as they are:
 
 - Global routing overflows 91 tracks on 86 gcell edges at the first global route (run r27; 595 in
   runs r24 to r26, 432 on r18). The release 1.1 request asked for zero. Run r27 found and fixed the
