@@ -49,7 +49,9 @@ set scan_output_port scan_out
 set synchronizer_pattern {reset_sync.*}
 
 # Placement
-set place_density 0.70
+# The cells take 84.4% of the free area, and the placer raises any lower target to that share
+# rounded up to the next hundredth (GPL-0302), so 0.85 is the density it places at.
+set place_density 0.85
 set ordering_pattern {ordering.*}
 set ordering_padding 2
 set decision_pattern {ordering.decision* ordering.descriptor_link*}
