@@ -170,12 +170,139 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: the update added [llength $added] cells, [llength $new_flops] of them flip-flops, and changed [llength $changed]"
 
-# Hang each new flip-flop on a clock leaf of its own clock that has room, and move it there
+# Find the centre of the cells that a flip-flop drives
+proc load_centre {flop} {
+  set x 0
+  set y 0
+  set count 0
+  foreach output [$flop getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [centre [$iterm getInst]] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return [centre $flop]
+  }
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# Find the free spans of each row in the base layout, with the fill counted as free
+proc free_spans {} {
+  global before
+  set block [ord::get_db_block]
+  set taken [dict create]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    dict for {y spans} $taken {
+      if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
+        dict lappend taken $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set free [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set x [$box xMin]
+    set spans [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+    set row_free {}
+    foreach span $spans {
+      lassign $span left right
+      if {$right <= [$box xMin] || $left >= [$box xMax]} {
+        continue
+      }
+      if {$left > $x} {
+        lappend row_free [list $x [expr {min($left, [$box xMax])}]]
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < [$box xMax]} {
+      lappend row_free [list $x [$box xMax]]
+    }
+    dict lappend free $y [list [$box xMin] [[$row getSite] getWidth] [$row getOrient] $row_free]
+  }
+  return $free
+}
+
+# Place a cell in the free span nearest a point that holds it with the given room in whole sites, and take the span
+# Rows are searched outward from the point, until a row lies farther off than the best span found.
+proc take_span {inst point room} {
+  global spans
+  set site [lindex [dict get $spans [lindex [dict keys $spans] 0]] 0 1]
+  set room [expr {(($room + $site - 1) / $site) * $site}]
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] + $room}]
+  set half [expr {[$master getHeight] / 2}]
+  set rows [lsort -integer -index 0 [lmap y [dict keys $spans] {
+    list [expr {abs($y + $half - [lindex $point 1])}] $y
+  }]]
+  set best {}
+  foreach entry $rows {
+    lassign $entry height y
+    if {$best ne "" && $height >= [lindex $best 0]} {
+      break
+    }
+    set row_index 0
+    foreach row [dict get $spans $y] {
+      lassign $row origin site orient row_free
+      set index 0
+      foreach span $row_free {
+        lassign $span left right
+        if {$right - $left >= $width} {
+          set x [expr {[lindex $point 0] - $width / 2}]
+          set x [expr {$origin + (($x - $origin) / $site) * $site}]
+          set x [expr {max($left, min($right - $width, $x))}]
+          set length [expr {$height + abs($x + $width / 2 - [lindex $point 0])}]
+          if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $y $row_index $index $x]
+          }
+        }
+        incr index
+      }
+      incr row_index
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no free span holds [$inst getName]"
+  }
+  lassign $best length y row_index index x
+  set rows [dict get $spans $y]
+  lassign [lindex $rows $row_index] origin site orient row_free
+  lassign [lindex $row_free $index] left right
+  set row_free [lreplace $row_free $index $index [list $left $x] [list [expr {$x + $width}] $right]]
+  dict set spans $y [lreplace $rows $row_index $row_index [list $origin $site $orient $row_free]]
+  $inst setOrient $orient
+  $inst setLocation [expr {$x + ($room / $site / 2) * $site}] $y
+}
+
+# Place each new flip-flop beside its loads, and hang it on a clock leaf of its own clock that has room
+# The netlist update puts a new register beside the registers of its own unit (the control registers),
+# but each hold-limit bit drives the compares of all 24 flush entries in the ordering controller, several
+# hundred microns away. The flip-flop therefore takes the free span nearest the centre of its loads. The
+# whitespace there lies mostly in gaps of a few microns, and a flip-flop left to the legalizer went 100 to
+# 300 um from its leaf and loads, which cost the hold-limit paths up to 0.3 ns.
 # The kit's fanout limit of 8 holds on the tree too, and the tree's cells stay as they are, so a new
-# flip-flop can only join a leaf that drives fewer registers. The flip-flop goes to the leaf's registers
-# rather than taking a long clock wire to it. Of the leaves with room, the one whose clock arrives
-# earliest comes first, with each micron between it and the flip-flop's place counted as the settings'
-# wire delay, since the flip-flop's outputs feed the ordering loop.
+# flip-flop can only join a leaf that drives fewer registers. Of the leaves with room, the one whose clock
+# arrives earliest comes first, with each micron between its registers and the flip-flop counted as the
+# settings' wire delay.
 set edited_nets {}
 set leaves [clock_leaves]
 set leaf_roots [dict create]
@@ -190,9 +317,12 @@ foreach leaf $leaves {
     }
   }
 }
+set spans [free_spans]
 foreach flop $new_flops {
   set clock_pin [$flop findITerm CLK]
   set root [net_root [$clock_pin getNet]]
+  set loads [load_centre $flop]
+  take_span $flop $loads [expr {round($eco_flop_margin * $units)}]
   set place [centre $flop]
   lappend edited_nets [$clock_pin getNet]
   $clock_pin disconnect
@@ -221,10 +351,9 @@ foreach flop $new_flops {
   }
   lassign $best cost leaf sinks
   $clock_pin connect $leaf
-  lassign $sinks x y
-  $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] [expr {$y - [[$flop getMaster] getHeight] / 2}]
-  puts [format "ECO: %s moved %s um to clock leaf %s, now of %d registers, clock at %.3f ns" [$flop getName] \
-    [microns [distance $sinks $place]] [$leaf getName] [sink_count $leaf] [dict get $leaf_arrivals $leaf]]
+  puts [format "ECO: %s placed %s um from the centre of its loads on clock leaf %s, %s um away, now of %d registers,\
+    clock at %.3f ns" [$flop getName] [microns [distance [centre $flop] $loads]] [$leaf getName] \
+    [microns [distance $sinks [centre $flop]]] [sink_count $leaf] [dict get $leaf_arrivals $leaf]]
 }
 
 # Take a new flip-flop's reset and scan enable from the nearest flip-flop whose pins have the same source
@@ -650,7 +779,9 @@ if {[dict get $counts moved] + [dict get $counts resized] > $eco_change_limit} {
 hold_test_controls
 ordering_report eco
 
-# Report the key match through the new logic behind the new flip-flops to the decision registers
+# Report the paths of the new flip-flops, and the key match through the new logic behind them
+# The key match reaches the new logic only on its way to the entries' own registers, not to the decision
+# registers, so these paths end anywhere.
 set new_logic {}
 foreach cell [get_fanout -flat -only_cells -from [get_pins [lmap flop $new_flops {format %s/Q [$flop getName]}]]] {
   if {![dict exists $before [[sta::sta_to_db_inst $cell] getName]]} {
@@ -659,16 +790,25 @@ foreach cell [get_fanout -flat -only_cells -from [get_pins [lmap flop $new_flops
 }
 set match [get_cells {ordering.entry*.table_entry.primary_equal* ordering.entry*.table_entry.secondary_equal*
   ordering.entry*.table_entry.primary_pick_equal* ordering.entry*.table_entry.secondary_pick_equal*}]
-set decision [get_cells {ordering.decision* ordering.descriptor_link*}]
-with_output_to_variable text {
-  report_checks -from $match -through [get_pins -of_objects $new_logic -filter "direction == output"] \
-    -to $decision -path_delay max -fields {slew cap fanout}
-}
-set slack unconstrained
-regexp {(-?[0-9.]+) +slack \((MET|VIOLATED)\)} $text -> slack
-puts [format "Paths: %-28s worst setup slack %s" "key match through the limit" $slack]
 set handle [open $reports/eco_limit.rpt w]
-puts $handle $text
+foreach {label from through} [list "new flip-flops onward" [get_cells [lmap flop $new_flops {$flop getName}]] {} \
+    "key match through the limit" $match [get_pins -of_objects $new_logic -filter "direction == output"]] {
+  set options [list -from $from -path_delay max -fields {slew cap fanout}]
+  if {[llength $through] > 0} {
+    lappend options -through $through
+  }
+  with_output_to_variable text {
+    report_checks {*}$options
+  }
+  set slack unconstrained
+  regexp {(-?[0-9.]+) +slack \((MET|VIOLATED)\)} $text -> slack
+  puts [format "Paths: %-28s worst setup slack %s" $label $slack]
+  puts $handle $text
+  with_output_to_variable ends {
+    report_checks {*}$options -group_path_count 20 -format end
+  }
+  puts $handle $ends
+}
 close $handle
 
 # Save the ECO's routing

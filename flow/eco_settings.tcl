@@ -3,6 +3,9 @@
 # Cells of the base that the ECO may move or resize, the specification's limit
 set eco_change_limit 300
 
+# Room kept beside a new flip-flop in its free span, in um, so that a larger size still fits
+set eco_flop_margin 1.0
+
 # Delay charged per micron between a new flip-flop's place and the clock leaf that takes it, in ns
 set eco_wire_delay 0.001
 
