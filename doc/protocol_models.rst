@@ -305,6 +305,27 @@ The write in any cycle doubles the states. With one timeout as well, the model t
 1,075,018 states, past the limit of 300 s, so the ECO copy sets ``TIMEOUTS`` to 0. A timeout
 releases an entry in the same way as a response, and the base revision's models check timeouts.
 
+The verifier tries every input of the cycle rule in every state, first in its search and then again
+on one thread when it proves that the block can drain from every state. These tries took most of
+the time, more than the cycles themselves, so the ECO copy gives the rule fewer of them:
+
+- An event is one number for none, a response to an entry, or a timeout of an entry. There are no
+  timeout numbers while ``TIMEOUTS`` is 0, so the rule has 360 inputs in place of 720.
+- Ready high is offered to an uplink only where a frame can leave on it in that cycle, because
+  elsewhere it gives the same next state as ready low (``ready_matters``). A run of the rule with
+  every input and an assertion wherever ready let a frame leave found no error in the same 434,090
+  states. If you change the egress step, change ``ready_matters`` with it. A state count that falls
+  shows that it no longer matches.
+- The narrow inputs are the outer parameters of the rule, which the verifier writes less often.
+- The ECO copy's make file passes ``RUMUR_FLAGS`` (``--pack-state off``) to the generator, which
+  keeps each state's trace link unpacked.
+
+The states, the properties and the result are those of the model before these changes, and only
+the duplicate ready inputs are gone from the rules fired. The times below come from ``make
+eco-model`` on commit c45514b, run twice with the previous patch and the new one in turn, on the
+15-core build machine with a load average of about 1. The message model in the same runs took 43 to
+49 s. Run r19 measured 241 to 244 s with the previous patch on a busier machine.
+
 .. list-table::
    :header-rows: 1
 
@@ -313,10 +334,15 @@ releases an entry in the same way as a response, and the base revision's models 
      - Rules fired
      - Time (2 threads)
      - Result
-   * - flush_pipeline, ECO revision
+   * - flush_pipeline, ECO revision, previous patch
      - 434,090
      - 4,996,884
-     - 241 to 244 s
+     - 153 and 167 s
+     - no error
+   * - flush_pipeline, ECO revision
+     - 434,090
+     - 2,730,170
+     - 70 and 74 s
      - no error
 
 The order, ownership, data and deadlock properties above hold unchanged. The covers confirm that a
@@ -332,6 +358,6 @@ frame is refused at the limit and that the limit is written below a count alread
        limit 1, and the second frame to K is refused. Forwarded on VC_K, it leaves on uplink 0
        while the first frame still waits for the response, so it overtakes that frame.
 
-The ECO copy's verifier also finds every counterexample of the base revision's rules. Its time is
-close to the limit, and on a busier machine it can pass it. You then cut the model down further
-before you trust a pass.
+The ECO copy's verifier also finds every counterexample of the base revision's rules. With every
+rule under test turned off in turn, ``make eco-model-faults`` gives each expected counterexample,
+as it did with the previous patch.

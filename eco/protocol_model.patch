@@ -1,5 +1,5 @@
 diff --git a/model/flush_pipeline.m b/model/flush_pipeline.m
-index e83fc5d..b08b583 100644
+index e83fc5d..ac32b93 100644
 --- a/model/flush_pipeline.m
 +++ b/model/flush_pipeline.m
 @@ -12,7 +12,9 @@ const
@@ -21,7 +21,16 @@ index e83fc5d..b08b583 100644
  
  type
    EntryId: 0..ENTRIES-1;
-@@ -159,6 +162,9 @@ var
+@@ -44,6 +47,8 @@ type
+   WriteState: enum { NO_WRITE, IN_FLIGHT, PARKED, REPLAY };
+   Arrival: enum { NO_FRAME, FRAME_K, FRAME_M };
+   Event: enum { NO_EVENT, RESPONSE, TIMEOUT };
++  -- 0 for none, 1 to ENTRIES a response, and above that a timeout, so no timeout is offered while TIMEOUTS is 0
++  EventNumber: 0..ENTRIES * (1 + TIMEOUTS);
+ 
+   Slot: record
+     valid: boolean;
+@@ -159,6 +164,9 @@ var
    host_ops_left: 0..HOST_OPS;
    timeouts_left: 0..TIMEOUTS;
  
@@ -31,7 +40,7 @@ index e83fc5d..b08b583 100644
    -- observers
    next_frame: FrameCount;
    last_sent: array [Dest] of -1..FRAMES-1;
-@@ -400,11 +406,28 @@ end;
+@@ -400,11 +408,28 @@ end;
  
  -- Hold a frame in an entry, filling a pending VC from the frame's own path
  procedure hold(f: FrameId; e: EntryId; vc: Vc);
@@ -60,7 +69,7 @@ index e83fc5d..b08b583 100644
    if flush[e].vc_pending then
      flush[e].vc_pending := false;
      flush[e].vc := vc;
-@@ -629,7 +652,7 @@ end;
+@@ -629,7 +654,7 @@ end;
  
  -- Clock cycle
  procedure cycle(arrival: Arrival; op: Op; event: Event; event_entry: EntryId;
@@ -69,7 +78,7 @@ index e83fc5d..b08b583 100644
  var item: Item;
      decided: boolean;
      f: FrameId;
-@@ -821,6 +844,11 @@ begin
+@@ -821,6 +846,11 @@ begin
      next_frame := next_frame + 1;
    end;
  
@@ -81,7 +90,7 @@ index e83fc5d..b08b583 100644
    odd_cycle := !odd_cycle;
  end;
  
-@@ -888,6 +916,7 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
+@@ -888,6 +918,7 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
      undefine write_op;
      host_ops_left := HOST_OPS;
      timeouts_left := TIMEOUTS;
@@ -89,28 +98,79 @@ index e83fc5d..b08b583 100644
      next_frame := 0;
      for d: Dest do
        last_sent[d] := -1;
-@@ -898,7 +927,7 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
- end;
- 
- ruleset arrival: Arrival; op: Op; event: Event; event_entry: EntryId;
--        ready0: boolean; ready1: boolean do
-+        ready0: boolean; ready1: boolean; limit_write: boolean do
-   rule "cycle"
-     (arrival != NO_FRAME -> (next_frame < FRAMES & request_count < REQUEST_DEPTH - 1
-                                & processor[next_frame % PROCESSORS].count < PROCESSOR_FRAMES))
-@@ -907,9 +936,10 @@ ruleset arrival: Arrival; op: Op; event: Event; event_entry: EntryId;
-     & (event = RESPONSE -> (flush[event_entry].valid & flush[event_entry].host_open))
-     & (event = TIMEOUT -> (flush[event_entry].valid & flush[event_entry].phase = REQUESTED
-                            & !flush[event_entry].timed_out & timeouts_left > 0))
-+    & (limit_write -> hold_limit = 0)
-   ==>
-   begin
--    cycle(arrival, op, event, event_entry, ready0, ready1);
-+    cycle(arrival, op, event, event_entry, ready0, ready1, limit_write);
+@@ -897,19 +928,64 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
    end;
  end;
  
-@@ -942,3 +972,7 @@ cover "K frame held under M" exists e: EntryId do flush[e].valid & flush[e].key
+-ruleset arrival: Arrival; op: Op; event: Event; event_entry: EntryId;
+-        ready0: boolean; ready1: boolean do
++-- Decode an event number
++function event_kind(event: EventNumber): Event;
++begin
++  if event = 0 then
++    return NO_EVENT;
++  elsif event <= ENTRIES then
++    return RESPONSE;
++  end;
++  return TIMEOUT;
++end;
++
++function event_entry(event: EventNumber): EntryId;
++begin
++  if event = 0 then
++    return 0;
++  end;
++  return (event - 1) % ENTRIES;
++end;
++
++-- Offer ready high only where a frame can leave on the uplink in this cycle, because elsewhere it gives the
++-- same next state as ready low. A frame sent on uplink 0 can bring uplink 1's frame to the head of its
++-- header processor in the same cycle, so uplink 1 is offered it for every forwarded frame.
++function ready_matters(u: Uplink): boolean;
++var f: FrameId;
++begin
++  if fifo[u].count > 0 then
++    switch fifo[u].items[0].kind
++    case MARKER:
++      return false;
++    case FORWARD:
++      f := fifo[u].items[0].frame;
++      return u = 1 | processor[frame[f].processor].frames[0] = f;
++    case RELEASE:
++      f := fifo[u].items[0].released.frames[0];
++      return frame[f].state = WRITTEN | (!STORE_AND_FORWARD & frame[f].state != DROPPED);
++    end;
++  end;
++  return (decision_stage.full & decision_stage.item.kind = FRAME_ITEM)
++    | exists e: EntryId do flush[e].valid & (flush[e].responded | flush[e].timed_out) end;
++end;
++
++-- The verifier tries every input for every state and writes the inner parameters most often, so the narrow
++-- ones go first
++ruleset limit_write: boolean; ready1: boolean; ready0: boolean;
++        arrival: Arrival; event: EventNumber; op: Op do
+   rule "cycle"
+     (arrival != NO_FRAME -> (next_frame < FRAMES & request_count < REQUEST_DEPTH - 1
+                                & processor[next_frame % PROCESSORS].count < PROCESSOR_FRAMES))
+     & (op != NO_OP -> (write_state = NO_WRITE & host_ops_left > 0 & request_count < REQUEST_DEPTH - 1))
+-    & (event = NO_EVENT -> event_entry = 0)
+-    & (event = RESPONSE -> (flush[event_entry].valid & flush[event_entry].host_open))
+-    & (event = TIMEOUT -> (flush[event_entry].valid & flush[event_entry].phase = REQUESTED
+-                           & !flush[event_entry].timed_out & timeouts_left > 0))
++    & ((event > 0 & event <= ENTRIES) -> (flush[event - 1].valid & flush[event - 1].host_open))
++    & (event > ENTRIES -> (event <= 2 * ENTRIES & timeouts_left > 0 & flush[event - ENTRIES - 1].valid
++                           & flush[event - ENTRIES - 1].phase = REQUESTED & !flush[event - ENTRIES - 1].timed_out))
++    & (limit_write -> hold_limit = 0)
++    & (ready0 -> ready_matters(0))
++    & (ready1 -> ready_matters(1))
+   ==>
+   begin
+-    cycle(arrival, op, event, event_entry, ready0, ready1);
++    cycle(arrival, op, event_kind(event), event_entry(event), ready0, ready1, limit_write);
+   end;
+ end;
+ 
+@@ -942,3 +1018,7 @@ cover "K frame held under M" exists e: EntryId do flush[e].valid & flush[e].key
  cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fallback & !flush[e].vc_pending end;
  cover "release waits for reads" exists e: EntryId do flush[e].valid & flush[e].responded & flush[e].reads_before > 0 end;
  cover "two entries in use" forall e: EntryId do flush[e].valid end;
@@ -119,10 +179,19 @@ index e83fc5d..b08b583 100644
 +cover "hold limit under a held count" exists e: EntryId do flush[e].valid & flush[e].queue.count > hold_limit
 +  & hold_limit > 0 end;
 diff --git a/model/model.mk b/model/model.mk
-index 398aed5..ec41af8 100644
+index 398aed5..a19a518 100644
 --- a/model/model.mk
 +++ b/model/model.mk
-@@ -21,6 +21,7 @@ MODEL_FAULTS := \
+@@ -5,6 +5,8 @@ MODEL_BUILD ?= build/model
+ MODEL_THREADS ?= 2
+ MODEL_TIME_LIMIT ?= 300
+ RUMUR ?= rumur
++# Keep each state's trace link unpacked, which is faster and costs little memory at these sizes
++RUMUR_FLAGS ?= --pack-state off
+ MODEL_CC ?= cc
+ MODEL_CFLAGS ?= -O2 -mcx16 -std=gnu11
+ MODEL_LIBS ?= -lpthread
+@@ -21,6 +23,7 @@ MODEL_FAULTS := \
    flush_pipeline.PENDING_MAC_NOT_JOINED \
    flush_pipeline.STORE_AND_FORWARD \
    flush_pipeline.TOKEN_BYPASS \
@@ -130,7 +199,7 @@ index 398aed5..ec41af8 100644
    flush_pipeline.ENTRIES
  
  expect.flush_messages.MARKERS_BEFORE_REQUEST := left out of arrival order
-@@ -31,6 +32,7 @@ expect.flush_pipeline.REPLACED_SHORTCUT_BIT := left out of arrival order
+@@ -31,6 +34,7 @@ expect.flush_pipeline.REPLACED_SHORTCUT_BIT := left out of arrival order
  expect.flush_pipeline.PENDING_MAC_NOT_JOINED := left on the shortcut of K
  expect.flush_pipeline.STORE_AND_FORWARD := left before it was complete
  expect.flush_pipeline.TOKEN_BYPASS := after the fallback flush request
@@ -138,3 +207,12 @@ index 398aed5..ec41af8 100644
  expect.flush_pipeline.ENTRIES := the block can drain. violated
  
  # A table of one entry shows the deadlock that three or more entries avoid
+@@ -46,7 +50,7 @@ model-faults: $(MODEL_FAULTS:%=model-fault-%)
+ define model_run
+ 	@mkdir -p $(MODEL_BUILD)
+ 	@echo "model $(1): generating the verifier"
+-	@$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off --output $(MODEL_BUILD)/$(1).c $(2)
++	@$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off $(RUMUR_FLAGS) --output $(MODEL_BUILD)/$(1).c $(2)
+ 	@$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c $(MODEL_LIBS)
+ 	@echo "model $(1): checking, limit $(MODEL_TIME_LIMIT) s"
+ 	@timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; \
