@@ -3,6 +3,7 @@
 FLOW_DESIGN := shortcut_engine
 FLOW_BUILD := build/$(FLOW_DESIGN)
 ECO_LAYOUT := build/$(FLOW_DESIGN)_eco
+M1_LAYOUT := build/$(FLOW_DESIGN)_m1
 FLOW_THREADS ?= 8
 FLOW_KIT_SETTINGS := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 FLOW_KIT_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -75,6 +76,8 @@ route: cts
 # folder follows that step.
 ifeq ($(FLOW_BUILD),$(ECO_LAYOUT))
 FLOW_ROUTED := eco-route
+else ifeq ($(FLOW_BUILD),$(M1_LAYOUT))
+FLOW_ROUTED := m1-route
 else
 FLOW_ROUTED := route
 endif
