@@ -802,3 +802,105 @@ limit write and a release raced against decisions at cycle offsets around them, 
 fallback entry, and limit 63. It reads ``ORDER_CONFIG``, ``OVERFLOW_DROPS`` and ``HELD_STATUS`` after
 each part. The control run reads back ``ORDER_CONFIG`` after a write that sets bits 31 to 8, and gets
 the limit 63 in bits 13:8.
+
+Metal revision
+--------------
+
+From release 1.2 the block is also delivered as a metal revision, ``shortcut_engine_m1``. It is the
+base revision with two changes, made in the metal and via layers of the base revision's layout: the
+SAR descriptor tells which frames left from the hold buffer, and ``ID`` tells the revision.
+Everything above holds for the metal revision too, except where this section says otherwise. The
+ECO revision does not carry these changes. In it, as in the base revision, descriptor bits 1:0 are 0
+and ``ID`` reads 0x5CE0_0001.
+
+Held-frame flag
+~~~~~~~~~~~~~~~
+
+Bit 0 of uplink u's descriptor, ``sar_descriptor`` bit 32u, is the held-frame flag. It is 1 on the
+sop word of every frame that leaves from the hold buffer, which is every frame held under a flush
+entry and sent after the entry's release, by its flush response or by its timeout. It is 0 on the
+sop word of a frame sent straight from a header processor, on every other word, and in every cycle
+in which ``sar_valid`` is 0. Bit 1 stays reserved and reads 0.
+
+==========  ==================================================================================
+Bits        Field of uplink u's descriptor in the metal revision
+==========  ==================================================================================
+31:20       VPI
+19:4        VCI
+3:2         Encapsulation
+1           Reserved, 0
+0           Held-frame flag, 1 on the sop word of a frame that leaves from the hold buffer
+==========  ==================================================================================
+
+The flag changes nothing else at the SAR ports. The words, the cycles in which they are valid,
+their order and descriptor bits 31:2 are those of the base revision. The flagged frames are exactly
+the frames of released queues: the frame that switched the path, the frames that matched its entry,
+and a frame decided in the release cycle that joins the queue. A frame to the same destination
+decided after the release is sent straight, with the flag at 0, although it follows the flagged
+frames on the uplink. The frames of a fallback or re-armed entry that leave at its release are
+flagged as well, on the VC that they leave on.
+
+Where the flag meets other events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - ``sar_ready`` low while held frames are sent
+     - The flag belongs to its word. Every word keeps its flag while it waits, however long
+       ``sar_ready`` stays low, so a flagged sop word still carries the flag when it transfers and
+       the words after it carry 0.
+   * - A release that waits for the next held frame's first words
+     - The bank reads each frame's length before its words, so a released queue leaves with gaps of
+       a few cycles between its frames. ``sar_valid`` is 0 in those cycles, and the flag is 0 with
+       it.
+   * - A single-word frame from the hold buffer
+     - Its one word is both sop and eop and carries the flag.
+   * - A held frame marked dropped in its bank
+     - A frame that found no free cell in its bank never leaves, so no word is flagged for it. It is
+       counted in ``OVERFLOW_DROPS`` as in the base revision. The release skips it, and the frames
+       of the queue before and after it leave flagged.
+   * - A release by timeout
+     - The released frames leave flagged exactly as after a flush response. ``FLUSH_TIMEOUTS``
+       counts the release.
+   * - A held frame with ``mac_error``
+     - Flagged on its sop word, with ``sar_error`` on its eop word as in the base revision.
+   * - A reset in mid-frame
+     - The reset clears the flag at once, with ``sar_valid`` and the rest of the output, also while a
+       flagged sop word waits for ``sar_ready``. That frame and every other held frame are lost, as
+       in the base revision, and the flag stays 0 until a frame held after the reset leaves.
+
+Revision ID
+~~~~~~~~~~~
+
+In the metal revision ``ID`` reads 0x5CE0_0002, also in the first cycle after the table clear. A
+``WRITE_REG`` to ``ID`` is ignored and acknowledged, whatever its data, and a later ``READ_REG`` of
+any register returns that register's value.
+
+==================  =======================  ======  =============  ==============================
+Address             Name                     Access  Reset          Fields
+==================  =======================  ======  =============  ==============================
+0x000               ``ID``                   RO      0x5CE0_0002
+==================  =======================  ======  =============  ==============================
+
+Verification
+~~~~~~~~~~~~
+
+The metal revision runs every testbench run of the base revision on the cases that its own
+reference model writes. In every run the testbench checks bit 0 and bit 1 of every uplink's
+descriptor in every cycle from the first reset on, the reset's own cycles included. Bit 0 must match
+the model on every sop word and be 0 in every other cycle, and bit 1 must be 0. A frame may leave
+flagged only after a flush request has named its DMAC or its IPv4 destination.
+
+The flush run continues after the base stimulus with a directed part. Single-word frames and longer
+ones are held on uplink 1 and released by a flush response, so that the release waits between
+frames while old sop words fill the bank's word queue. Frames held on uplink 2 are released by a
+timeout of one unit. Frames held on uplink 3 are released while ``sar_ready`` is low and then taken
+at random, so that flagged words wait behind the output. Frames to an unknown station are sent
+straight on uplinks 1 and 3 meanwhile. The overflow run adds a queue whose second frame its bank
+drops between flagged frames. The reset run adds a reset while uplink 1 holds a flagged sop word at
+its output, and then switches the same key again. The control run writes ``ID`` with the data
+0x0000_0FFC and 0xFFFF_FFFF and reads ``FLOW_CONFIG``, ``STATUS`` and ``ID`` after the writes.
