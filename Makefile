@@ -10,11 +10,14 @@ include tools/handoff.mk
 include model/model.mk
 include eco/eco.mk
 include tools/eco.mk
+include m1/m1.mk
+include tools/m1.mk
 
 .PHONY: all ci lock cases cases-check bench function early check-held-counts clean signoff
 .PHONY: loop-report loop-report-test
 .PHONY: own-checks own-checks-test scan-shift scan-shift-test check-floorplan-routed check-floorplan-routed-test
-.PHONY: check-spares check-spares-test guide-figures guide-figures-test
+.PHONY: check-spares check-spares-test guide-figures guide-figures-test base-layout base-layout-test
+.PHONY: gds-layers gds-layers-test
 
 all: place
 
@@ -62,15 +65,46 @@ check-floorplan-routed-test: final
 
 # Spare cells of the final layout against the regions and groups that the base's placement chose, and the
 # check shown failing on a copy without one group and on a copy with one input off its tie
+# A revision that uses spares gives its list of changed spare pins in SPARE_USED. The test then also
+# fails a copy with one listed pin on another net, and takes a list of base connections where none is given.
 SPARE_PLAN ?= build/$(FLOW_DESIGN)/reports/spare_cells.tsv
+SPARE_USED ?=
+SPARE_USED_TEST ?= $(or $(SPARE_USED),tests/cases/spares_used_base.tsv)
 
 check-spares: final
 	python3 scripts/check_spares.py --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --plan $(SPARE_PLAN) \
-	  --settings flow/settings.tcl
+	  --settings flow/settings.tcl $(if $(SPARE_USED),--used $(SPARE_USED))
 
 check-spares-test: final
 	python3 scripts/check_spares.py --test --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --plan $(SPARE_PLAN) \
-	  --settings flow/settings.tcl --scratch $(FLOW_BUILD)/check_spares
+	  --settings flow/settings.tcl --used $(SPARE_USED_TEST) --scratch $(FLOW_BUILD)/check_spares
+
+# Base revision's final DEF and GDS against release 1.1's checksums, since the metal revision is made on
+# that layout, and the check shown failing on a DEF with one component moved, a GDS with one coordinate
+# shifted and a missing GDS. The GDS is hashed with its dates cleared, because every stream carries the
+# time at which it was written.
+BASE_LAYOUT_SUMS ?= runs/base-layout-1.1.sha256
+BASE_LAYOUT_DEF ?= build/$(FLOW_DESIGN)/final/$(FLOW_DESIGN).def
+BASE_LAYOUT_GDS ?= build/$(FLOW_DESIGN)/final/$(FLOW_DESIGN).gds
+BASE_CHECKSUMS = python3 scripts/base_layout.py --sums $(BASE_LAYOUT_SUMS) --def $(BASE_LAYOUT_DEF) --gds $(BASE_LAYOUT_GDS)
+
+base-layout: gds
+	$(BASE_CHECKSUMS) --check
+
+base-layout-test: gds
+	$(BASE_CHECKSUMS) --test --scratch build/base_layout
+
+# Layers that differ between the base's GDS and the metal revision's, which are the masks to be made,
+# failing on any layer below Metal1 or outside the wiring, and the check shown passing on the base
+# against itself, failing on a copy with one cell moved and passing on a copy with one wire moved
+GDS_LAYERS_BASE ?= build/$(FLOW_DESIGN)/final/$(FLOW_DESIGN).gds
+GDS_LAYERS_REVISION ?= build/$(FLOW_DESIGN)_m1/final/$(FLOW_DESIGN).gds
+
+gds-layers:
+	python3 scripts/compare_gds_layers.py --base $(GDS_LAYERS_BASE) --revision $(GDS_LAYERS_REVISION)
+
+gds-layers-test: gds
+	python3 scripts/compare_gds_layers.py --test --base $(GDS_LAYERS_BASE) --scratch build/gds_layers
 
 # Ordering loop reserve with sign-off's slow-corner parasitics, after its parasitics check (alone with
 # --only parasitics, or in a whole run), and the check shown failing on a reserve that no layout
@@ -134,7 +168,7 @@ own-checks-test: scan-shift-test known-outputs-test clock-report-test check-floo
   loop-report-test
 
 # Continuous integration
-ci: cases-check eco-cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check \
+ci: cases-check eco-cases-check m1-cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check \
   equivalence equivalence-test
 
 # Every result of both revisions from the RTL to GDS, their whole sign-off runs and the own checks
@@ -146,7 +180,7 @@ signoff: gds eco-gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_DESIGN) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_DESIGN)_eco || status=1; \
-	$(MAKE) -k equivalence equivalence-test own-checks own-checks-test || status=1; \
+	$(MAKE) -k equivalence equivalence-test own-checks own-checks-test base-layout base-layout-test gds-layers-test || status=1; \
 	$(MAKE) -k eco-equivalence eco-equivalence-test || status=1; \
 	$(MAKE) -k own-checks own-checks-test FLOW_BUILD=$(ECO_LAYOUT) RTL_SOURCES="$(ECO_RTL)" \
 	  LOOP_SIGNOFF=$(SIGNOFF_OUT)/$(FLOW_DESIGN)_eco LOOP_BASE_DEF=$(FLOW_BUILD)/final/$(FLOW_DESIGN).def || status=1; \

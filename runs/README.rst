@@ -37,6 +37,8 @@ r25    721caff    record, both     +0.13 s/o   0.00 s/o     +0.08 s/o  595      
 r26    4fa3fd2    release, both    +0.13 s/o   0.00 s/o     +0.08 s/o  595       0 s/o      4.03         r25 layouts pass --release; superseded by r27
 r27    af4e7a0    record, both     +0.08 s/o   0.00 s/o     +0.10 s/o  91        0 s/o      4.00         capacity cut once per gcell; 1.1 recorded
 r28    5cc3354    release, both    +0.08 s/o   0.00 s/o     +0.10 s/o  91        0 s/o      4.00         release 1.1: both SIGNOFF PASS, --release
+r29    b38d7ff    ECO, s/o part    +0.08 s/o   0.00 s/o     +0.10 s/o  n/a       0          4.00         ECO flops in free spans, limit paths +0.15
+r30    b69b458    final, m1        -2.50       -13.30       +0.09      n/a       0          n/a          metal revision on 1.1's base: setup missed
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 "est." is the synthesis tool's own estimate of the layout, and "s/o" a figure of the sign-off command. Overflow is the global router's, and DRC

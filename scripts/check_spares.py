@@ -160,6 +160,33 @@ def read_plan(path):
     return regions, groups, boxes
 
 
+# Read the metal revision's list of spare pins whose connection changed
+# An empty net, or -, stands for an unconnected pin, as the base leaves the spare gates' outputs.
+USED_HEADER = ["instance", "master", "group", "pin", "base_net", "net"]
+
+
+def read_used(path):
+    used = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != USED_HEADER:
+        raise ValueError(f"{path} does not begin with the header {' '.join(USED_HEADER)}")
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(USED_HEADER) or not fields[2].isdigit():
+            raise ValueError(f"{path} line {number} is not instance, master, group number, pin, base net and net")
+        instance, master, group, pin, base_net, net = fields
+        if (instance, pin) in used:
+            raise ValueError(f"{path} line {number} lists {instance}/{pin} a second time")
+        used[(instance, pin)] = {"master": master, "group": int(group), "base_net": base_net.strip("-") or None,
+                                 "net": net.strip("-") or None}
+    if not used:
+        raise ValueError(f"{path} lists no pin")
+    return used
+
+
 class Layout:
     def __init__(self, design, cells):
         self.design = design
@@ -389,7 +416,7 @@ def check_places(layout, spares, settings, failures):
     return spare_set
 
 
-def check_ties(layout, spares, settings, failures):
+def check_ties(layout, spares, settings, failures, used):
     prefix = settings["spare_prefix"]
     tie_masters = {settings["spare_tie_low"]: "L_LO", settings["spare_tie_high"]: "L_HI"}
     untied = []
@@ -400,7 +427,7 @@ def check_ties(layout, spares, settings, failures):
             for member in members:
                 master = layout.master(member)
                 for pin, (direction, use) in layout.cells[master][2].items():
-                    if use != "SIGNAL":
+                    if use != "SIGNAL" or (member, pin) in used:
                         continue
                     net = layout.net_of.get((member, pin))
                     if direction == "OUTPUT":
@@ -420,21 +447,69 @@ def check_ties(layout, spares, settings, failures):
                         resets.append(f"{member}/{pin} held by {tie}, not high")
     tie_nets = {net for net, drivers in layout.drivers.items()
                 if len(drivers) == 1 and drivers[0][0].startswith(prefix) and layout.master(drivers[0][0]) in tie_masters}
+    # A tie net may be left without loads where the change took every one of them
+    emptied = {row["base_net"] for row in used.values()}
     crowded = [f"{net} has {len(layout.loads.get(net, []))} loads" for net in sorted(tie_nets)
-               if not 0 < len(layout.loads.get(net, [])) <= settings["spare_tie_fanout"]]
+               if not 0 < len(layout.loads.get(net, [])) <= settings["spare_tie_fanout"]
+               and not (net in emptied and not layout.loads.get(net))]
     foreign = [f"{net} reaches {instance}" for net in sorted(tie_nets) for instance, pin in layout.loads.get(net, [])
                if not instance.startswith(prefix)]
-    failures.check(not untied, "every input of every spare cell on a net driven by a spare tie", untied)
+    unlisted = "unlisted " if used else ""
+    failures.check(not untied, f"every {unlisted}input of every spare cell on a net driven by a spare tie", untied)
     failures.check(not crowded and not foreign, f"{len(tie_nets)} tie nets, each with 1 to {settings['spare_tie_fanout']} "
                    "spare loads", crowded + foreign)
-    failures.check(not resets, "spare flip-flop resets held inactive", resets)
-    failures.check(not loaded, "spare gate outputs unloaded", loaded)
+    failures.check(not resets, f"{unlisted}spare flip-flop resets held inactive", resets)
+    failures.check(not loaded, f"{unlisted}spare gate outputs unloaded", loaded)
 
 
-def check_flops(layout, spares, settings, failures):
+def check_used(layout, used, settings, failures):
+    prefix = settings["spare_prefix"]
+    name_pattern = re.compile(rf"{re.escape(prefix)}_(\d+)_[a-z0-9]+_\d+$")
+    tie_masters = {settings["spare_tie_low"], settings["spare_tie_high"]}
+    wrong_cells = []
+    wrong_pins = []
+    wrong_nets = []
+    for (instance, pin), row in sorted(used.items()):
+        master = layout.master(instance)
+        match = name_pattern.match(instance)
+        if not master:
+            wrong_cells.append(f"{instance} is not in the layout")
+            continue
+        if not match or master in tie_masters:
+            wrong_cells.append(f"{instance} ({master}) is not a spare gate or flip-flop")
+            continue
+        if master != row["master"] or int(match.group(1)) != row["group"]:
+            wrong_cells.append(f"{instance} is {master} of group {match.group(1)}, listed as {row['master']} "
+                               f"of group {row['group']}")
+        pins = layout.cells[master][2]
+        if pin not in pins or pins[pin][1] != "SIGNAL":
+            wrong_pins.append(f"{instance}/{pin} is no signal pin of {master}")
+        elif pin in settings["spare_flow_pins"]:
+            wrong_pins.append(f"{instance}/{pin} keeps its clock or scan connection and cannot be used")
+        net = layout.net_of.get((instance, pin))
+        if net != row["net"]:
+            wrong_nets.append(f"{instance}/{pin} is on {net or 'no net'}, not {row['net'] or 'no net'} as listed")
+    failures.check(not wrong_cells, f"{len({instance for instance, pin in used})} used spares in the layout with "
+                   "their listed masters and groups", wrong_cells)
+    failures.check(not wrong_pins, "used pins are signal pins other than clock and scan", wrong_pins)
+    failures.check(not wrong_nets, f"{len(used)} used pins on their listed nets", wrong_nets)
+
+    # Count the used spares by master
+    masters = {}
+    for instance in {instance for instance, pin in used}:
+        masters[layout.master(instance) or "(missing)"] = masters.get(layout.master(instance) or "(missing)", 0) + 1
+    groups = {row["group"] for row in used.values()}
+    print(f"Used spares: {sum(masters.values())} cells in {len(groups)} group{'s' if len(groups) != 1 else ''}, "
+          f"{len(used)} pins: "
+          + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())), flush=True)
+
+
+def check_flops(layout, spares, settings, failures, used):
     flops = sorted(member for kinds in spares.values() for members in kinds.values() for member in members
                    if layout.is_scan_flop(member))
     limit = settings["clock_fanout_limit"]
+    used_flops = {instance for instance, pin in used}
+    used_nets = {row["net"] for row in used.values()}
     clocks = []
     enables = []
     chains = []
@@ -470,10 +545,14 @@ def check_flops(layout, spares, settings, failures):
         if source is None or not (source[0] == "PIN" and source[1].startswith(settings["scan_input_port"] + "[")
                                   or source[1] == "Q" and layout.is_scan_flop(source[0])):
             chains.append(f"{flop}/SCD comes from {source}, not a scan flip-flop's Q or a scan input")
+        # A used flip-flop's output, or one that listed pins now load, keeps its scan link and may
+        # drive the change's logic beside it
         stops = layout.scan_stops(layout.net_of.get((flop, "Q")))
+        used_flop = flop in used_flops or layout.net_of.get((flop, "Q")) in used_nets
         out = [stop for stop in stops if stop[0] == "PIN" and stop[1].startswith(settings["scan_output_port"] + "[")]
         nxt = [stop for stop in stops if stop[1] == "SCD" and layout.is_scan_flop(stop[0])]
-        if len(stops) != 1 or len(out) + len(nxt) != 1 or stops[0][2]:
+        links = out + nxt
+        if len(links) != 1 or links[0][2] or len(stops) != 1 and not used_flop:
             chains.append(f"{flop}/Q reaches {stops[:3]}, not exactly one scan input or scan output")
     print(f"Spare flip-flops: {len(flops)} on {len(leaves)} clock leaves", flush=True)
     failures.check(flops and not clocks, f"spare flip-flops clocked from tree leaves of at most {limit} loads", clocks)
@@ -484,7 +563,7 @@ def check_flops(layout, spares, settings, failures):
 
 def run_check(arguments):
     failures = Failures()
-    for path in (arguments.def_file, arguments.plan, arguments.settings):
+    for path in (arguments.def_file, arguments.plan, arguments.settings) + ((arguments.used,) if arguments.used else ()):
         if not os.path.isfile(path):
             print(f"Spare check FAILED: {path} is missing")
             return 1
@@ -503,14 +582,21 @@ def run_check(arguments):
         print(f"Spare check FAILED: no LEF view of {unknown[:3]}")
         return 1
     layout = Layout(design, cells)
+    used = {}
+    if arguments.used:
+        used = read_used(arguments.used)
+        print(f"Used list {arguments.used}: {len(used)} pins", flush=True)
 
     spares = check_groups(layout, settings, regions, planned, footprints, failures)
     print("Checking places", flush=True)
     check_places(layout, spares, settings, failures)
+    if used:
+        print("Checking the used spares against their list", flush=True)
+        check_used(layout, used, settings, failures)
     print("Checking ties and outputs", flush=True)
-    check_ties(layout, spares, settings, failures)
+    check_ties(layout, spares, settings, failures, used)
     print("Checking clocks, scan enables and chains", flush=True)
-    check_flops(layout, spares, settings, failures)
+    check_flops(layout, spares, settings, failures, used)
 
     # Report the spares' share of the cells
     members = [member for kinds in spares.values() for group in kinds.values() for member in group]
@@ -551,9 +637,9 @@ def write_damaged(source, target, dropped_prefix=None, loose=None):
 
 
 # Run the check on a damaged copy and expect it to fail on the given line
-def expect_failure(arguments, name, path, expected):
+def expect_failure(arguments, name, path, expected, used=None):
     command = [sys.executable, os.path.abspath(__file__), "--def", path, "--plan", arguments.plan,
-               "--settings", arguments.settings]
+               "--settings", arguments.settings] + (["--used", used] if used else [])
     result = subprocess.run(command, capture_output=True, text=True)
     print("\n".join(line for line in result.stdout.splitlines() if line.startswith(("FAIL", "      ", "Spare check"))))
     caught = result.returncode == 1 and any(line.startswith("      ") and expected in line for line in result.stdout.splitlines())
@@ -562,7 +648,7 @@ def expect_failure(arguments, name, path, expected):
 
 
 def run_test(arguments):
-    for path in (arguments.def_file, arguments.plan, arguments.settings):
+    for path in (arguments.def_file, arguments.plan, arguments.settings) + ((arguments.used,) if arguments.used else ()):
         if not os.path.isfile(path):
             print(f"Spare check test FAILED: {path} is missing")
             return 1
@@ -571,8 +657,11 @@ def run_test(arguments):
     if not planned:
         print("Spare check test FAILED: the plan holds no groups")
         return 1
+    used = read_used(arguments.used) if arguments.used else {}
     os.makedirs(arguments.scratch, exist_ok=True)
     prefix = settings["spare_prefix"]
+    lists = [None, arguments.used] if arguments.used else [None]
+    results = []
 
     # Remove the last group of a split region
     split = [group for group, region in planned.items() if regions[region]["groups"] > 1]
@@ -582,20 +671,38 @@ def run_test(arguments):
     removed = os.path.join(arguments.scratch, "group_removed.def")
     print(f"Test group: group {group} of region {column},{row} removed in {removed}", flush=True)
     write_damaged(arguments.def_file, removed, dropped_prefix=f"{prefix}_{group}_")
-    first = expect_failure(arguments, "group", removed, f"region {column},{row} holds {groups - 1} of {groups} groups")
+    for listed in lists:
+        results.append(expect_failure(arguments, "group" + (" with the used list" if listed else ""), removed,
+                                      f"region {column},{row} holds {groups - 1} of {groups} groups", listed))
 
-    # Take the first input of the first group's first gate off its tie
+    # Take the first input of a gate that the list does not use off its tie
     cells = read_lef(lef_paths())
-    kind, master, count = next(entry for entry in settings["spare_group"] if "SCD" not in cells[entry[1]][2])
-    pin = sorted(name for name, (direction, use) in cells[master][2].items() if direction == "INPUT" and use == "SIGNAL")[0]
-    instance = f"{prefix}_{min(planned)}_{kind}_0"
+    candidates = [(f"{prefix}_{number}_{kind}_{index}", pin) for number in sorted(planned)
+                  for kind, master, count in settings["spare_group"] if "SCD" not in cells[master][2]
+                  for index in range(count)
+                  for pin in sorted(name for name, (direction, use) in cells[master][2].items()
+                                    if direction == "INPUT" and use == "SIGNAL")]
+    used_instances = {instance for instance, pin in used}
+    instance, pin = next(candidate for candidate in candidates if candidate[0] not in used_instances)
     untied = os.path.join(arguments.scratch, "input_untied.def")
     print(f"Test tie: {instance}/{pin} moved off its tie onto a net of its own in {untied}", flush=True)
     write_damaged(arguments.def_file, untied, loose=(instance, pin, f"{prefix}_test_loose"))
-    second = expect_failure(arguments, "tie", untied, f"{instance}/{pin} not on a spare tie")
+    for listed in lists:
+        results.append(expect_failure(arguments, "tie" + (" with the used list" if listed else ""), untied,
+                                      f"{instance}/{pin} not on a spare tie", listed))
 
-    if first and second:
-        print("Test passed: both damaged DEFs fail the spare check")
+    # Move the first listed pin with a net onto another net
+    if used:
+        (instance, pin), row = next(item for item in sorted(used.items()) if item[1]["net"])
+        other = os.path.join(arguments.scratch, "used_pin_moved.def")
+        print(f"Test used: {instance}/{pin}, listed on {row['net']}, moved onto a net of its own in {other}", flush=True)
+        write_damaged(arguments.def_file, other, loose=(instance, pin, f"{prefix}_test_other"))
+        results.append(expect_failure(arguments, "used", other,
+                                      f"{instance}/{pin} is on {prefix}_test_other, not {row['net']} as listed",
+                                      arguments.used))
+
+    if all(results):
+        print(f"Test passed: all {len(results)} damaged DEFs fail the spare check")
         return 0
     print("Test FAILED: a damaged DEF passed")
     return 1
@@ -606,6 +713,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True, help="the regions and groups that the placement wrote")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--used", help="the metal revision's spare pins whose connection changed")
     parser.add_argument("--test", action="store_true", help="show that damaged DEFs fail the check")
     parser.add_argument("--scratch", default="build/check_spares")
     arguments = parser.parse_args()

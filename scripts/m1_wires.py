@@ -1,0 +1,372 @@
+#!/usr/bin/env python3
+"""Metal revision wiring."""
+
+import argparse
+import os
+import re
+import sys
+
+# Default wire widths of the signal layers, in database units
+WIDTHS = {"Metal1": 160, "Metal2": 200, "Metal3": 200, "Metal4": 200, "Metal5": 200}
+CHANGE_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4"}
+CHANGE_VIAS = {"Via1", "Via2", "Via3"}
+BRANCH_PIN = 1000
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# Split a DEF into the text before NETS, the net statements by name in order, and the text after
+def read_nets(path, section="NETS"):
+    text = open(path).read()
+    start = text.index(f"\n{section} ")
+    body_start = text.index("\n", start + 1) + 1
+    end = text.index(f"\nEND {section}", start)
+    nets = {}
+    order = []
+    for statement in text[body_start:end].split(";\n"):
+        if not statement.strip():
+            continue
+        name = plain(re.match(r"\s*- (\S+)", statement).group(1))
+        nets[name] = statement.rstrip().rstrip(";").rstrip() + " ;"
+        order.append(name)
+    return text[:start + 1], nets, order, text[end + 1:]
+
+
+def split_statement(statement):
+    index = statement.find("+ ROUTED")
+    if index < 0:
+        return statement[:-1].rstrip(), ""
+    return statement[:index].rstrip(), statement[index:-1].rstrip()
+
+
+# Layers and vias that a net's wires use
+def wire_layers(wiring, via_layers):
+    layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", wiring))
+    for via in re.findall(r"\) (\w+)(?=\s|$)", wiring):
+        if via != "RECT":
+            layers |= via_layers.get(via, {via})
+    return layers
+
+
+# Cut layers of each via that the technology LEF or the DEF defines
+def read_via_layers(tech_lef, def_text):
+    layers = {}
+    for match in re.finditer(r"\nVIA\s+(\S+)(.*?)\n\s*END \1", open(tech_lef).read(), re.S | re.I):
+        layers[match.group(1)] = set(re.findall(r"LAYER (\w+)", match.group(2)))
+    for match in re.finditer(r"- (\S+) \+ VIARULE .*?\+ LAYERS (\w+) (\w+) (\w+)", def_text):
+        layers[match.group(1)] = {match.group(2), match.group(3), match.group(4)}
+    return layers
+
+
+# Rewrite a regular net's wires as special wires, with the regular wires' half-width ends
+def special_wiring(wiring):
+    elements = re.split(r"\+ ROUTED |\n\s*NEW ", wiring.strip())
+    out = []
+    for element in elements:
+        tokens = element.replace("(", " ( ").replace(")", " ) ").split()
+        if not tokens:
+            continue
+        layer = tokens[0]
+        width = WIDTHS[layer]
+        index = 1
+        points = []
+        via = None
+        rect = None
+        x = y = None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "TAPER":
+                index += 1
+            elif token == "TAPERRULE":
+                index += 2
+            elif token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                x = x if values[0] == "*" else int(values[0])
+                y = y if values[1] == "*" else int(values[1])
+                extension = int(values[2]) if len(values) > 2 else width // 2
+                points.append((x, y, extension))
+                index = close + 1
+            elif token == "RECT":
+                close = tokens.index(")", index)
+                rect = [int(value) for value in tokens[index + 2:close]]
+                index = close + 1
+            else:
+                via = token
+                index += 1
+        if rect:
+            left, bottom, right, top = x + rect[0], y + rect[1], x + rect[2], y + rect[3]
+            # A special wire's half-width must lie on the 5 nm grid: a patch grows to the next 10 units
+            if right - left <= top - bottom:
+                span = -(-(right - left) // 10) * 10
+                out.append(f"{layer} {span} ( {left + span // 2} {bottom} 0 ) ( {left + span // 2} {top} 0 )")
+            else:
+                span = -(-(top - bottom) // 10) * 10
+                out.append(f"{layer} {span} ( {left} {bottom + span // 2} 0 ) ( {right} {bottom + span // 2} 0 )")
+        elif len(points) >= 2:
+            path = " ".join(f"( {px} {py} {pe} )" for px, py, pe in points)
+            out.append(f"{layer} {width} {path}" + (f" {via}" if via else ""))
+        elif via:
+            out.append(f"{layer} 0 ( {points[0][0]} {points[0][1]} ) {via}")
+    return out
+
+
+# Placements of the components
+def read_places(text):
+    start = text.index("\nCOMPONENTS ")
+    places = {}
+    for statement in text[start:text.index("\nEND COMPONENTS", start)].split(";")[1:]:
+        name = re.search(r"- (\S+)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        if name and place:
+            places[plain(name.group(1))] = (int(place.group(1)), int(place.group(2)))
+    return places
+
+
+# Point on a held net's Metal2 to Metal4 wires nearest to a place, where its branch will end
+# The branch ends on a pin of its own laid over the held wire, so that the router never lands on the
+# via that the held net already has on a cell pin. Points where an earlier round's branch met another
+# net are skipped.
+def branch_point(wiring, place, skipped):
+    best = None
+    for element in re.split(r"\+ ROUTED |\n\s*NEW ", wiring.strip()):
+        match = re.match(r"(Metal[234]) (?:TAPER )?\( (\d+) (\d+)(?: \d+)? \) \( (\S+) (\S+)(?: \d+)? \)\s*$", element.strip())
+        if not match:
+            continue
+        layer = match.group(1)
+        x1, y1 = int(match.group(2)), int(match.group(3))
+        x2 = x1 if match.group(4) == "*" else int(match.group(4))
+        y2 = y1 if match.group(5) == "*" else int(match.group(5))
+        horizontal = y1 == y2
+        low, high = (min(x1, x2), max(x1, x2)) if horizontal else (min(y1, y2), max(y1, y2))
+        if high - low < 2 * BRANCH_PIN:
+            continue
+        along = place[0] if horizontal else place[1]
+        along = min(max(along, low + BRANCH_PIN), high - BRANCH_PIN)
+        along -= along % 5
+        point = (along, y1) if horizontal else (x1, along)
+        if any(abs(point[0] - x) + abs(point[1] - y) < 3 * BRANCH_PIN for x, y in skipped):
+            continue
+        distance = abs(point[0] - place[0]) + abs(point[1] - place[1])
+        if best is None or distance < best[0]:
+            best = (distance, point, layer, horizontal)
+    if best is None:
+        raise SystemExit("Wires: a held net has no Metal2 to Metal4 wire long enough for its branch")
+    return best[1:]
+
+
+def connections(header):
+    return re.findall(r"\( (\S+) (\S+) \)", header)
+
+
+def special_statement(name_text, pins, use, wiring):
+    lines = [f"    - {name_text} " + " ".join(f"( {a} {b} )" for a, b in pins) + f" + USE {use}"]
+    elements = special_wiring(wiring) if wiring else []
+    for index, element in enumerate(elements):
+        lines.append(("      + ROUTED " if index == 0 else "      NEW ") + element)
+    return "\n".join(lines) + " ;"
+
+
+def read_changes(path):
+    routed = []
+    branches = []
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "route":
+            routed.append(plain(fields[1]))
+        else:
+            target = tuple(fields[2].split(" "))
+            pins = [tuple(pin.split(" ")) for pin in fields[3].split(",")]
+            branches.append((plain(fields[1]), (plain(target[0]), target[1]), [(plain(a), b) for a, b in pins]))
+    return routed, branches
+
+
+# Scratch layout: the changed nets stay regular, every other net becomes special wiring that the router keeps
+def scratch(args):
+    routed, branches = read_changes(args.nets)
+    before, nets, order, after = read_nets(args.patched)
+    places = read_places(before)
+    skipped = []
+    if args.skip and os.path.exists(args.skip):
+        skipped = [tuple(int(value) for value in line.split(":")[1:]) for line in open(args.skip).read().split()
+                   if line.startswith("point:")]
+    branch_by_net = {name: (target, pins) for name, target, pins in branches}
+    regular = []
+    special = []
+    ports = []
+    for name in order:
+        statement = nets[name]
+        if name in routed:
+            regular.append(statement)
+            continue
+        header, wiring = split_statement(statement)
+        name_text = re.match(r"\s*- (\S+)", header).group(1)
+        use = re.search(r"\+ USE (\w+)", header).group(1)
+        pins = connections(header)
+        if name in branch_by_net:
+            target, new_pins = branch_by_net[name]
+            kept = [pin for pin in pins if (plain(pin[0]), pin[1]) not in new_pins]
+            branch_pins = [pin for pin in pins if pin not in kept]
+            index = [branch[0] for branch in branches].index(name)
+            point, layer, horizontal = branch_point(wiring, places[target[0]], skipped)
+            half = (BRANCH_PIN // 2, WIDTHS[layer] // 2) if horizontal else (WIDTHS[layer] // 2, BRANCH_PIN // 2)
+            ports.append(f"    - m1_branch_{index} + NET m1_branch_{index} + DIRECTION INPUT + USE SIGNAL\n"
+                         f"      + PORT + LAYER {layer} ( {-half[0]} {-half[1]} ) ( {half[0]} {half[1]} )"
+                         f" + FIXED ( {point[0]} {point[1]} ) N ;")
+            regular.append(f"    - m1_branch_{index} ( PIN m1_branch_{index} ) "
+                           + " ".join(f"( {a} {b} )" for a, b in branch_pins) + " + USE SIGNAL ;")
+            pins = kept
+        special.append(special_statement(name_text, pins, use, wiring))
+
+    pins_start = before.index("\nPINS ")
+    pins_end = before.index("\nEND PINS")
+    count = int(re.match(r"\nPINS (\d+)", before[pins_start:]).group(1))
+    before = (before[:pins_start] + f"\nPINS {count + len(ports)} ;" + before[before.index("\n", pins_start + 1):pins_end]
+              + "\n" + "\n".join(ports) + before[pins_end:])
+    special_start = before.index("\nSPECIALNETS ")
+    special_end = before.index("\nEND SPECIALNETS")
+    count = int(re.match(r"\nSPECIALNETS (\d+)", before[special_start:]).group(1))
+    text = (before[:special_start] + f"\nSPECIALNETS {count + len(special)} ;"
+            + before[before.index("\n", special_start + 1):special_end] + "\n" + "\n".join(special)
+            + before[special_end:] + f"NETS {len(regular)} ;\n" + "\n".join(regular) + "\n" + after)
+    open(args.out, "w").write(text)
+    print(f"Wires: {len(special)} nets held as special wiring, {len(regular)} nets to route, in {args.out}")
+
+
+# Splice the routed changes into the patched layout and check every other wire against the base
+def splice(args):
+    routed, branches = read_changes(args.nets)
+    before, nets, order, after = read_nets(args.patched)
+    _, scratch_nets, _, _ = read_nets(args.routed)
+    _, base_nets, _, _ = read_nets(args.base)
+    base_text = open(args.base).read()
+    via_layers = read_via_layers(args.tech_lef, base_text)
+    allowed = CHANGE_LAYERS | CHANGE_VIAS
+    failures = []
+    used_layers = set()
+
+    for name in routed:
+        header, _ = split_statement(nets[name])
+        _, wiring = split_statement(scratch_nets[name])
+        if len(connections(header)) >= 2 and not wiring:
+            failures.append(f"{name} has no wires")
+        used_layers |= wire_layers(wiring, via_layers)
+        nets[name] = header + ("\n      " + wiring if wiring else "") + " ;"
+        if name in base_nets:
+            base_layers = wire_layers(split_statement(base_nets[name])[1], via_layers)
+            if base_layers - allowed:
+                failures.append(f"{name} is routed again and had wires on {sorted(base_layers - allowed)}")
+    for index, (name, target, pins) in enumerate(branches):
+        _, wiring = split_statement(scratch_nets[f"m1_branch_{index}"])
+        if not wiring:
+            failures.append(f"the branch of {name} has no wires")
+            continue
+        used_layers |= wire_layers(wiring, via_layers)
+        header, old_wiring = split_statement(nets[name])
+        nets[name] = header + "\n      " + old_wiring + "\n      NEW " + wiring[len("+ ROUTED "):] + " ;"
+    if used_layers - allowed:
+        failures.append(f"the change uses {sorted(used_layers - allowed)}")
+
+    # Every other net keeps the base's statement, and each branch keeps the base's wires
+    changed = set(routed) | {name for name, _, _ in branches}
+    held = 0
+    for name, statement in base_nets.items():
+        if name in changed:
+            continue
+        if nets.get(name) != statement:
+            failures.append(f"{name} differs from the base")
+        held += 1
+    for name, _, _ in branches:
+        if not split_statement(nets[name])[1].startswith(split_statement(base_nets[name])[1]):
+            failures.append(f"{name} lost some of the base's wires")
+    for section in ("COMPONENTS", "PINS", "SPECIALNETS"):
+        start = base_text.index(f"\n{section} ")
+        base_section = base_text[start:base_text.index(f"\nEND {section}", start)]
+        start = before.index(f"\n{section} ")
+        if before[start:before.index(f"\nEND {section}", start)] != base_section:
+            failures.append(f"{section} differ from the base")
+
+    text = before + f"NETS {len(order)} ;\n" + "\n".join(nets[name] for name in order) + "\n" + after
+    open(args.out, "w").write(text)
+    print(f"Wires: {len(routed)} nets routed whole, {len(branches)} branches, on {' '.join(sorted(used_layers))}")
+    print(f"Wires: {held} nets, the components, pins and supply wiring held as in the base")
+    if failures:
+        for failure in failures[:50]:
+            print(f"Wires: FAIL, {failure}")
+        print(f"Wires: FAIL, {len(failures)} faults")
+        sys.exit(1)
+    print("Wires: PASS")
+
+
+# Spares that the router could not reach: those nearest each violation of a changed net, but for the
+# shorts between a branch's own pin and the held net that it joins, which the splice merges
+def unreachable(args):
+    routed, branches = read_changes(args.nets)
+    branch_names = {f"m1_branch_{index}": name for index, (name, _, _) in enumerate(branches)}
+    changed = set(routed) | set(branch_names)
+    places = read_places(open(args.patched).read())
+    spare_nets = {}
+    for line in open(args.used).read().splitlines()[1:]:
+        instance, _, _, _, _, net = line.split("\t")
+        spare_nets.setdefault(plain(net), set()).add(plain(instance))
+    listed = set(open(args.list).read().split()) if args.list_exists else set()
+    found = set()
+    faults = 0
+    for report in open(args.drc).read().split("violation type:")[1:]:
+        sources = [plain(source) for source in re.findall(r"net:(\S+)", report)]
+        if not any(source in changed for source in sources):
+            continue
+        if len(sources) == 2 and any(branch_names.get(a) == b for a, b in (sources, sources[::-1])):
+            continue
+        faults += 1
+        box = [float(value) * 1000 for value in re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report).groups()]
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        candidates = set()
+        for source in sources:
+            candidates |= spare_nets.get(source, set())
+        candidates = [name for name in candidates if name in places and name not in listed]
+        if any(source in branch_names for source in sources):
+            found.add(f"point:{int(centre[0])}:{int(centre[1])}")
+        elif candidates:
+            found.add(min(candidates, key=lambda name: abs(places[name][0] - centre[0]) + abs(places[name][1] - centre[1])))
+        print(f"Wires: violation of a changed net: {' '.join(report.split())}")
+    with open(args.list, "a") as handle:
+        for name in sorted(found):
+            handle.write(name + "\n")
+    print(f"Wires: {faults} violations of changed nets, {len(found)} spares or branch points added to {args.list}")
+    sys.exit(0 if faults == 0 else 3)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    scratch_parser = commands.add_parser("scratch")
+    scratch_parser.add_argument("--patched", required=True)
+    scratch_parser.add_argument("--nets", required=True)
+    scratch_parser.add_argument("--out", required=True)
+    scratch_parser.add_argument("--skip")
+    splice_parser = commands.add_parser("splice")
+    splice_parser.add_argument("--patched", required=True)
+    splice_parser.add_argument("--nets", required=True)
+    splice_parser.add_argument("--routed", required=True)
+    splice_parser.add_argument("--base", required=True)
+    splice_parser.add_argument("--tech-lef", required=True)
+    splice_parser.add_argument("--out", required=True)
+    reach_parser = commands.add_parser("unreachable")
+    reach_parser.add_argument("--drc", required=True)
+    reach_parser.add_argument("--nets", required=True)
+    reach_parser.add_argument("--patched", required=True)
+    reach_parser.add_argument("--used", required=True)
+    reach_parser.add_argument("--list", required=True)
+    args = parser.parse_args()
+    if args.command == "unreachable":
+        args.list_exists = os.path.exists(args.list)
+        unreachable(args)
+    else:
+        scratch(args) if args.command == "scratch" else splice(args)
+
+
+if __name__ == "__main__":
+    main()

@@ -23,6 +23,7 @@ supply straps are left out.
 |---|---|---|
 | 1.0 | a692688 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r23) |
 | 1.1 | 5cc3354 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r28), after the recording run r27; own checks and the hand-off check pass |
+| 1.2 | not released | metal revision `shortcut_engine_m1` built on release 1.1's routed base, function checks pass, layout misses setup by 2.50 ns (run r30); not signed off |
 
 **Release 1.1 is commit 5cc3354.** `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean clone
 of it, with an empty build folder, ends SIGNOFF PASS for the base revision (30 checks) and the ECO
@@ -98,9 +99,40 @@ the pins, outline and clock tree unchanged, and all 21,882 registers proved by `
 loop-report`). Its own checks pass on that layout, and `make handoff` built and checked
 the views of both revisions from the same checkout.
 
+### Release 1.2, in work
+
+Release 1.2 adds a third revision, `shortcut_engine_m1`, a metal-only change of the base on the spare
+cells that release 1.1 placed: each uplink's VC descriptor bit 0 flags the sop word of a frame that
+leaves from the hold buffer, and `ID` reads 0x5CE0_0002 (Shortcut engine interface, section Metal
+revision). The base revision's layout stays release 1.1's. What stands (run r30):
+
+- The change as patches in `m1/`, applied to a copy by `make m1-sources`, with the model's cases and
+  the bench's checks of bit 0 in every cycle. `make m1-function` (sign-off's lock, design, bench,
+  coverage and mutants) passes: bench 15 of 15, lines 100%, mutants 27 of 30 and 19 of 20, no mutant
+  drawn in the new logic. Three planted faults of the new logic are listed under `[[fault]]` and each
+  failed the bench when run by hand; sign-off's faults check was not run.
+- The layout stage `make m1-route`: taps found by function in the base's netlist
+  (`scripts/m1_taps.py`, committed as `flow/m1_taps.tcl`), 93 spare cells chosen and connected by
+  `flow/m1.tcl`, the changed nets routed on Metal1 to Metal4 with every other net and the supply held
+  as special wiring (`scripts/m1_wires.py`), and the splice checked against the base's DEF: every
+  other net, the components, pins and supply wiring are unchanged. No cell is added, moved or removed.
+- `make base-layout` compares the base's final DEF and GDS with release 1.1's checksums (the GDS with
+  its dates zeroed, since every stream writes the time) and passes on a rebuild; `make gds-layers`
+  gives the masks that differ between the base's and a revision's GDS.
+
+The layout's final netlist is proved equal to the patched RTL (`make m1-equivalence`), and its
+stream differs from the base's in Metal1 to Metal4 and Via1 to Via3 alone (`make gds-layers`), both
+in run r30.
+
+Open for release 1.2: the metal revision misses setup by 2.50 ns (its new flip-flops, whose taps and
+spare groups lie up to 700 um apart, and 0.14 ns on egress[3]'s skid buffer), so it is not signed
+off; its sign-off run, own checks, hand-off views, extra DRC rules and integration
+guide section are not done; nor are the recording
+and release runs of all three configurations.
+
 ### Open
 
-Nothing is open in sign-off. These were seen and left as they are:
+Nothing is open in release 1.1's sign-off. These were seen and left as they are:
 
 - Global routing overflows 91 tracks on 86 gcell edges at the first global route (run r27; 595 in
   runs r24 to r26, 432 on r18). The release 1.1 request asked for zero. Run r27 found and fixed the
@@ -111,18 +143,21 @@ Nothing is open in sign-off. These were seen and left as they are:
   stay, so zero needs more room above the hold columns than the frozen outline and SRAM places give.
   Every edge still has free tracks, and detailed routing ends clean. The sign-off command's open-item
   list takes only rows that name one of its checks, so this item is listed here.
-- The ECO's setup margin is +0.015 ns, the release's thinnest. It moves by tenths of a nanosecond
-  with changes to the base layout that do not touch its logic: +0.076 ns on the layouts of runs r25
-  and r26, and a miss of 0.225 ns with one site of ordering padding in place of two (run r24).
+- The ECO's setup margin is +0.015 ns in release 1.1, the release's thinnest. Its cause, the
+  legalizer moving the new hold-limit flip-flops 100 to 400 um from their compares, is fixed in the
+  ECO script for release 1.2: the flip-flops now go into free row spans beside their loads, and the
+  ECO's worst setup slack is the base's own, +0.081 ns, with the hold-limit paths at +0.154 ns
+  (run r29, sign-off's slack group alone). That layout is not recorded or released yet.
 - Mutants: three of 30 survive and one of 20 in control, each argued in runs r15 and r25.
 - The ECO's scan joins keep the chains within one flip-flop of each other and skip registers that
   drive a port, so one new flip-flop joins its chain 841 um away.
 - The pins of release 1.1 lie at other places along their edges than those of release 1.0; the top
   must be routed to the new abstract (Shortcut engine integration guide, section Changes from
   release 1.0).
-- The placement density setting of 0.70 has no effect, because the placer raises any target below
-  0.82 to 0.82 (run r24).
-- The ECO Murphi pipeline model runs 241 to 244 s against its 300 s limit.
+- The placement density is now set to the 0.85 that the placer used in place of the 0.70 setting,
+  which left the base's final DEF byte-equal (run r30).
+- The ECO Murphi pipeline model now runs 70 to 74 s against its 300 s limit, over the same 434,090
+  states (Shortcut engine protocol models, ECO section); it ran 241 to 244 s before.
 
 ## Building and testing
 
