@@ -1,8 +1,8 @@
 # Hand-off views of shortcut_engine
 
 # Each revision's views go to its build folder's handoff/, from the final layout of that revision.
-# The base revision's layout is the flow's own. The ECO revision's comes from the ECO stage, with the
-# same file names under build/shortcut_engine_eco/final/.
+# The base revision's layout is the flow's own. The ECO and metal revisions' come from their own stages,
+# with the same file names under build/shortcut_engine_eco/final/ and build/shortcut_engine_m1/final/.
 HANDOFF_THREADS ?= $(FLOW_THREADS)
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES := func shift
@@ -13,15 +13,18 @@ VIEW_ENVIRONMENT := env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(HANDOFF_THREADS)
 VIEW_LIBRARIES := flow/settings.tcl flow/libraries.tcl flow/corner_views.tcl
 PORT_HELPER := /opt/signoff/sdc.tcl
 
-.PHONY: handoff handoff-base handoff-eco handoff-views handoff-check handoff-test
+.PHONY: handoff handoff-base handoff-eco handoff-m1 handoff-views handoff-check handoff-test
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-m1
 
 handoff-base:
 	$(MAKE) gds handoff-views FLOW_BUILD=build/$(FLOW_DESIGN)
 
 handoff-eco:
 	$(MAKE) handoff-views FLOW_BUILD=build/$(FLOW_DESIGN)_eco
+
+handoff-m1:
+	$(MAKE) handoff-views FLOW_BUILD=build/$(FLOW_DESIGN)_m1
 
 # Views of the revision in FLOW_BUILD, then their check
 handoff-views:

@@ -6,7 +6,7 @@ M1_ENVIRONMENT := env FLOW_BUILD=$(M1_LAYOUT) FLOW_BASE=$(BASE_LAYOUT) FLOW_THRE
   M1_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 M1_BASE := $(BASE_LAYOUT)/route.odb $(BASE_LAYOUT)/route.def
 
-.PHONY: m1-synth m1-taps m1-taps-check m1-route m1-final m1-gds m1-equivalence m1-equivalence-test
+.PHONY: m1-synth m1-critical m1-taps m1-taps-check m1-route m1-final m1-gds m1-equivalence m1-equivalence-test
 
 # Synthesis of the patched RTL with the base's script and settings
 m1-synth: m1-sources
@@ -15,15 +15,25 @@ m1-synth: m1-sources
 	  --outputs $(M1_NETLIST) \
 	  -- $(SYNTHESIS) tools/synth.tcl $(M1_LAYOUT)/synth constraints/func.sdc $(M1_RTL)
 
-# Taps of the change from the base's final netlist and DEF, and their check against the committed list
-m1-taps: $(BASE_RESULTS)
-	python3 scripts/m1_taps.py --netlist $(BASE_LAYOUT)/final/$(FLOW_DESIGN).v --def $(BASE_LAYOUT)/final/$(FLOW_DESIGN).def \
-	  --out flow/m1_taps.tcl
+# Nets on the base's paths with little setup slack, which the taps avoid
+M1_CRITICAL := $(M1_LAYOUT)/update/critical_nets.txt
 
-m1-taps-check: $(BASE_RESULTS)
+m1-critical: $(BASE_RESULTS)
+	@$(MAKE) --no-print-directory final
 	@mkdir -p $(M1_LAYOUT)/update
-	python3 scripts/m1_taps.py --netlist $(BASE_LAYOUT)/final/$(FLOW_DESIGN).v --def $(BASE_LAYOUT)/final/$(FLOW_DESIGN).def \
-	  --out $(M1_LAYOUT)/update/taps.tcl
+	env FLOW_BUILD=$(BASE_LAYOUT) FLOW_THREADS=$(FLOW_THREADS) M1_CRITICAL=$(M1_CRITICAL) $(LAYOUT) -exit flow/m1_critical.tcl \
+	  > $(M1_LAYOUT)/update/critical.log 2>&1 || { tail -20 $(M1_LAYOUT)/update/critical.log; exit 1; }
+	@grep "^Critical:" $(M1_LAYOUT)/update/critical.log
+
+# Taps of the change from the base's final netlist and DEF, and their check against the committed list
+M1_TAPS = python3 scripts/m1_taps.py --netlist $(BASE_LAYOUT)/final/$(FLOW_DESIGN).v \
+  --def $(BASE_LAYOUT)/final/$(FLOW_DESIGN).def --critical $(M1_CRITICAL)
+
+m1-taps: m1-critical
+	$(M1_TAPS) --out flow/m1_taps.tcl
+
+m1-taps-check: m1-critical
+	$(M1_TAPS) --out $(M1_LAYOUT)/update/taps.tcl
 	diff flow/m1_taps.tcl $(M1_LAYOUT)/update/taps.tcl && echo "m1-taps-check: the committed taps are the base's"
 
 # Spare connections and the changed nets' wires on the routed base

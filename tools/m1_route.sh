@@ -9,7 +9,7 @@ rm -f $update/unreachable.txt
 
 # Choose and connect the spares, then route the changed nets with every other net held
 # A round that leaves router violations on changed nets skips the spares there in the next one.
-for round in $(seq 1 ${M1_ROUNDS:-4}); do
+for round in $(seq 1 ${M1_ROUNDS:-8}); do
   echo "m1: round $round"
   laypnr -exit flow/m1.tcl > $build/logs/m1_edit_$round.log 2>&1 || { tail -20 $build/logs/m1_edit_$round.log; exit 1; }
   grep "^M1:" $build/logs/m1_edit_$round.log
@@ -22,7 +22,7 @@ for round in $(seq 1 ${M1_ROUNDS:-4}); do
     --patched $update/patched.def --used $build/reports/spares_used.tsv --list $update/unreachable.txt || status=$?
   if [ $status -eq 0 ]; then
     break
-  elif [ $status -ne 3 ] || [ $round -eq ${M1_ROUNDS:-4} ]; then
+  elif [ $status -ne 3 ] || [ $round -eq ${M1_ROUNDS:-8} ]; then
     echo "m1: the changed nets still have router violations"
     exit 1
   fi
