@@ -171,19 +171,25 @@ own-checks-test: scan-shift-test known-outputs-test clock-report-test check-floo
 ci: cases-check eco-cases-check m1-cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check \
   equivalence equivalence-test
 
-# Every result of both revisions from the RTL to GDS, their whole sign-off runs and the own checks
-# The base's layout comes first, and the ECO revision's is made on it. The own checks run even when
-# sign-off fails, and the target fails if either does. Give SIGNOFF_FLAGS=--record to renew
+# Every result of the three revisions from the RTL to GDS, their whole sign-off runs and the own checks
+# The base's layout comes first, and the ECO and metal revisions are made on it. The own checks run
+# even when sign-off fails, and the target fails if any does. Give SIGNOFF_FLAGS=--record to renew
 # runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-signoff: gds eco-gds
+signoff: gds eco-gds m1-synth m1-gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_DESIGN) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_DESIGN)_eco || status=1; \
-	$(MAKE) -k equivalence equivalence-test own-checks own-checks-test base-layout base-layout-test gds-layers-test || status=1; \
+	signoff run $(M1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_DESIGN)_m1 || status=1; \
+	$(MAKE) -k equivalence equivalence-test own-checks own-checks-test base-layout base-layout-test \
+	  gds-layers gds-layers-test || status=1; \
 	$(MAKE) -k eco-equivalence eco-equivalence-test || status=1; \
 	$(MAKE) -k own-checks own-checks-test FLOW_BUILD=$(ECO_LAYOUT) RTL_SOURCES="$(ECO_RTL)" \
 	  LOOP_SIGNOFF=$(SIGNOFF_OUT)/$(FLOW_DESIGN)_eco LOOP_BASE_DEF=$(FLOW_BUILD)/final/$(FLOW_DESIGN).def || status=1; \
+	$(MAKE) -k m1-equivalence m1-equivalence-test m1-taps-check || status=1; \
+	$(MAKE) -k own-checks own-checks-test FLOW_BUILD=$(M1_LAYOUT) RTL_SOURCES="$(M1_RTL)" \
+	  SPARE_USED=$(M1_LAYOUT)/reports/spares_used.tsv \
+	  LOOP_SIGNOFF=$(SIGNOFF_OUT)/$(FLOW_DESIGN)_m1 LOOP_BASE_DEF=$(FLOW_BUILD)/final/$(FLOW_DESIGN).def || status=1; \
 	exit $$status
 
 clean:

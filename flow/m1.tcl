@@ -112,149 +112,449 @@ proc driver_point {name} {
   error "M1: $name has no driver"
 }
 
-# Drive a net from a tap through a buffer of the wanted polarity, the nearest free one to the tap's driver
-# Each tapped net gains exactly one spare input. Inverters come from inv, nand2, nor2 and o21ai cells
-# with their inputs joined, and from xnor2 with one input left tied low; buffers from xor2 likewise, and
-# from buf_4 where the tap's buffer drives the way across the unit.
-proc tap_buffer {tap positive wanted output {strong 0}} {
-  set point [driver_point $tap]
-  if {$positive == $wanted} {
-    set master [expr {$strong ? "sg13g2_buf_4" : "sg13g2_xor2_1"}]
-    set inst [take_spare $master $point]
-    join_pin $inst A $tap
-    join_pin $inst X $output
-    return $inst
-  }
+# Distance between two points in microns
+proc distance {a b} {
+  expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
+}
+
+# Take the free spare of the first master in a list of kinds nearest to a point
+proc take_nearest {masters point} {
+  global used
   set best ""
-  foreach master {sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_o21ai_1 sg13g2_xnor2_1} {
+  foreach master $masters {
     if {[catch {take_spare $master $point} inst]} {
       continue
     }
-    lassign [centre $inst] x y
-    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+    set inst_distance [distance [centre $inst] $point]
     if {$best ne ""} {
-      if {$distance >= $best_distance} {
-        dict unset ::used [$inst getName]
+      if {$inst_distance >= $best_distance} {
+        dict unset used [$inst getName]
         continue
       }
-      dict unset ::used [$best getName]
+      dict unset used [$best getName]
     }
     set best $inst
-    set best_distance $distance
+    set best_distance $inst_distance
   }
   if {$best eq ""} {
-    error "M1: no inverter left for $tap"
+    error "M1: no free cell of $masters"
   }
-  switch [[$best getMaster] getName] {
-    sg13g2_inv_1 { join_pin $best A $tap }
-    sg13g2_nand2_1 - sg13g2_nor2_1 { join_pin $best A $tap; join_pin $best B $tap }
-    sg13g2_o21ai_1 { join_pin $best A1 $tap; join_pin $best B1 $tap }
-    sg13g2_xnor2_1 { join_pin $best A $tap }
-  }
-  join_pin $best Y $output
   return $best
 }
 
+# Drive a net with the complement of another through the nearest spare that inverts
+# Inverters come from inv, nand2, nor2 and o21ai cells with their inputs joined, and from xnor2 with one
+# input left tied low. Where the wire runs far, only the stronger inv and nand2 cells are taken.
+proc invert_at {input output point {far 0}} {
+  global used
+  set kinds [expr {$far ? {sg13g2_inv_1 sg13g2_nand2_1} : {sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_o21ai_1 sg13g2_xnor2_1}}]
+  set inst [take_nearest $kinds $point]
+  # An inv, which the pods' logic leaves free, is taken where it lies within 25 um of the nearest cell
+  if {[[$inst getMaster] getName] ne "sg13g2_inv_1" && ![catch {take_spare sg13g2_inv_1 $point} inverter]} {
+    if {[distance [centre $inverter] $point] <= [distance [centre $inst] $point] + 25.0} {
+      dict unset used [$inst getName]
+      set inst $inverter
+    } else {
+      dict unset used [$inverter getName]
+    }
+  }
+  switch [[$inst getMaster] getName] {
+    sg13g2_inv_1 { join_pin $inst A $input }
+    sg13g2_nand2_1 - sg13g2_nor2_1 { join_pin $inst A $input; join_pin $inst B $input }
+    sg13g2_o21ai_1 { join_pin $inst A1 $input; join_pin $inst B1 $input }
+    sg13g2_xnor2_1 { join_pin $inst A $input }
+  }
+  join_pin $inst Y $output
+  return $inst
+}
+
+# Bring a tap to the pods of logic that use it, in the wanted polarity
+# Each tapped net gains exactly one spare input, the first stage, taken nearest to the tap's driver
+# once the pods' logic has its cells. Where a pod lies more than m1_strong_distance away, the first
+# stage is a spare drive-4 buffer within m1_buffer_reach of the driver if one is free. Otherwise it is
+# an inverter (only inv and nand2 where a pod lies more than m1_far_distance away), or, where the tap
+# already has the wanted polarity and lies near, an xor2 with one input tied low as a buffer. A pod
+# that wants the other polarity than the first stage gives reads it through an inverter of its own.
+proc tap_plan {key tap positive wanted name pods} {
+  global m1_far_distance m1_strong_distance m1_late_taps
+  set driver [driver_point $tap]
+  set far 0
+  dict for {pod point} $pods {
+    if {[distance $driver $point] > $m1_far_distance} {
+      set far 1
+    }
+  }
+  set nets [dict create]
+  dict for {pod point} $pods {
+    dict set nets $pod ${name}_$pod
+  }
+  set strong 0
+  dict for {pod point} $pods {
+    set limit [dict get $m1_strong_distance [expr {[dict exists $m1_strong_distance $key] ? $key : "default"}]]
+    if {[distance $driver $point] > $limit} {
+      set strong 1
+    }
+  }
+  return [dict create tap $tap positive $positive wanted $wanted name $name pods $pods driver $driver far $far \
+    strong $strong nets $nets]
+}
+
+# Move every pin of one net onto another, and drop the first
+proc merge_net {from to} {
+  global block new_pins lost
+  set net [$block findNet $from]
+  foreach iterm [$net getITerms] {
+    join_pin [$iterm getInst] [[$iterm getMTerm] getName] $to
+  }
+  dict unset new_pins $from
+  dict unset lost $from
+  odb::dbNet_destroy $net
+}
+
+proc tap_build {plan} {
+  global used m1_buffer_reach
+  set buffer ""
+  dict with plan {}
+  set line ${name}_line
+  if {$buffer ne ""} {
+    join_pin $buffer A $tap
+    join_pin $buffer X $line
+    set line_positive $positive
+  } elseif {$positive != $wanted} {
+    invert_at $tap $line $driver $far
+    set line_positive [expr {!$positive}]
+  } else {
+    set buffer [take_spare sg13g2_xor2_1 $driver]
+    join_pin $buffer A $tap
+    join_pin $buffer X $line
+    set line_positive $positive
+  }
+  dict set plan line $line
+  dict set plan line_positive $line_positive
+  return $plan
+}
+
+# Each pod reads a tap's line, or its complement through an inverter of its own
+proc tap_pods {plan} {
+  set inverters {}
+  dict with plan {}
+  dict for {pod net} $nets {
+    if {$line_positive == $wanted} {
+      merge_net $net $line
+    } elseif {[dict exists $inverters $pod]} {
+      set inverter [dict get $inverters $pod]
+      foreach pin [expr {[[$inverter getMaster] getName] eq "sg13g2_inv_1" ? {A} : {A B}}] {
+        join_pin $inverter $pin $line
+      }
+      join_pin $inverter Y $net
+    } else {
+      invert_at $line $net [dict get $pods $pod] 1
+    }
+  }
+}
+
+# Inverters of the pods that read a buffered tap inverted, kept beside the pods before any first stage
+# takes a cell, since these lie on the tap's path and the first stages may lie farther off
+proc tap_reserve {plan} {
+  set buffer ""
+  dict with plan {}
+  if {$buffer eq "" || $positive == $wanted} {
+    return $plan
+  }
+  dict for {pod point} $pods {
+    dict set plan inverters $pod [take_nearest {sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1} $point]
+  }
+  return $plan
+}
+
+
+# Taps that arrive late in the cycle, the distance from a tap's driver to a pod beyond which the tap
+# may get a drive-4 buffer, and the farthest that the buffer may lie from the driver, in um
+set m1_late_taps {sop output_load busy}
+set m1_far_distance 150.0
+# The sop, the latest of all, takes a buffer from a shorter distance on
+set m1_strong_distance {sop 250.0 default 400.0}
+set m1_missing_mux 200.0
+set m1_local_reach 30.0
+set m1_buffer_reach 200.0
+
+# Free spares of one master by group
+proc free_by_group {master} {
+  global spares used unreachable
+  set free [dict create]
+  foreach inst [dict get $spares $master] {
+    set name [$inst getName]
+    if {[dict exists $used $name] || [dict exists $unreachable $name]} {
+      continue
+    }
+    regexp {^spare_(\d+)_} $name -> group
+    dict lappend free $group $inst
+  }
+  return $free
+}
+
+# The free flip-flops of one group nearest to a point, where each of the two holds that the pod needs
+# and the group cannot make (with a mux2, or once with an xor2, nand2 and xnor2) counts as
+# m1_missing_mux um more, since it then lies in another group
+proc take_flops {count point} {
+  global used m1_missing_mux
+  set free [free_by_group sg13g2_sdfrbp_1]
+  set muxes [free_by_group sg13g2_mux2_1]
+  set xors [free_by_group sg13g2_xor2_1]
+  set xnors [free_by_group sg13g2_xnor2_1]
+  set nands [free_by_group sg13g2_nand2_1]
+  set best ""
+  dict for {group insts} $free {
+    if {[llength $insts] < $count} {
+      continue
+    }
+    set have [expr {[dict exists $muxes $group] ? [llength [dict get $muxes $group]] : 0}]
+    if {[dict exists $xors $group] && [dict exists $xnors $group] && [dict exists $nands $group]} {
+      incr have
+    }
+    set missing [expr {max(0, 2 - $have)}]
+    set pair_distance [expr {[distance [centre [lindex $insts 0]] $point] + $missing * $m1_missing_mux}]
+    if {$best eq "" || $pair_distance < $best_distance} {
+      set best [lrange $insts 0 [expr {$count - 1}]]
+      set best_distance $pair_distance
+    }
+  }
+  if {$best eq ""} {
+    error "M1: no group with $count free flip-flops left"
+  }
+  foreach inst $best {
+    dict set used [$inst getName] 1
+  }
+  return $best
+}
+
+# Net that a pod reads for a tap
+proc tap_net {key pod} {
+  upvar plans plans
+  dict get [dict get $plans $key] nets $pod
+}
+
+# The hold of a held bit: next = load ? value : q, at its flip-flop
+# A free mux2 within m1_local_reach of the flip-flop makes it. Where its group has none left, as where
+# fixed wiring shuts a mux's output in, an xor2, a nand2 and an xnor2 of the group make it as
+# next = XNOR(q, NAND(load, XOR(value, q))), and only where those are missing too a mux of another group.
+proc hold_bit {name load value q flop} {
+  global m1_local_reach used
+  set point [centre $flop]
+  set mux [take_spare sg13g2_mux2_1 $point]
+  if {[distance [centre $mux] $point] <= $m1_local_reach} {
+    join_pin $mux S $load
+    join_pin $mux A0 $q
+    join_pin $mux A1 $value
+    join_pin $mux X $name
+    return
+  }
+  set cells {}
+  foreach master {sg13g2_xor2_1 sg13g2_nand2_1 sg13g2_xnor2_1} {
+    if {![catch {take_spare $master $point} cell]} {
+      lappend cells $cell
+    }
+  }
+  if {[llength $cells] == 3 && [tcl::mathfunc::max {*}[lmap cell $cells {distance [centre $cell] $point}]] <= $m1_local_reach} {
+    dict unset used [$mux getName]
+    lassign $cells xor nand xnor
+    join_pin $xor A $value
+    join_pin $xor B $q
+    join_pin $xor X ${name}_change
+    join_pin $nand A $load
+    join_pin $nand B ${name}_change
+    join_pin $nand Y ${name}_keep
+    join_pin $xnor A $q
+    join_pin $xnor B ${name}_keep
+    join_pin $xnor Y $name
+    return
+  }
+  foreach cell $cells {
+    dict unset used [$cell getName]
+  }
+  join_pin $mux S $load
+  join_pin $mux A0 $q
+  join_pin $mux A1 $value
+  join_pin $mux X $name
+}
+
 # Make the held bits of each uplink
+# The sop and the output load arrive last, so the logic gathers at their drivers' midpoint: the skid
+# bits' flip-flops are the free pair of one group nearest to it (pod A, with the skid logic), the output
+# bit's the nearest other free flip-flop (pod B, with the output logic). Each pod forms its own flag.
 # Flag = word taken from the bank and sop. The skid bits load while busy unless their word waits, the
-# output bit loads with the output register, and each bit's reset comes from a new leaf of the core
-# reset tree. The logic lies nearest to the skid buffer's count, each tap's buffer nearest to its driver.
+# output bit loads with the output register while busy, and the three bits' resets come from a new
+# leaf of the core reset tree.
 dict for {uplink setup} $m1_uplinks {
-  set point [dict get $setup anchor]
   set prefix m1_uplink${uplink}
   set taps [dict get $setup tap]
-  lassign [dict get $taps pop] pop pop_positive
-  lassign [dict get $taps sop] sop sop_positive
-  lassign [dict get $taps empty] empty empty_positive
-  lassign [dict get $taps full] full full_positive
-  lassign [dict get $taps output_load] load load_positive
-  lassign [dict get $taps busy] busy busy_positive
+  set sop_point [driver_point [lindex [dict get $taps sop] 0]]
+  set load_point [driver_point [lindex [dict get $taps output_load] 0]]
 
-  # Flip-flops
-  set flops {}
-  foreach bit {skid1 skid0 output} {
-    set flop [take_spare sg13g2_sdfrbp_1 $point]
-    dict set flops $bit $flop
+  set late_point [lmap a $sop_point b $load_point {expr {($a + $b) / 2.0}}]
+
+  # Flip-flops of the two pods, nearest to the midpoint of the sop's and the output load's drivers, the
+  # two latest taps
+  lassign [take_flops 2 $late_point] flop_skid1 flop_skid0
+  set flop_output [take_flops 1 $late_point]
+  set point_a [centre $flop_skid0]
+  set point_b [centre $flop_output]
+  set flops [dict create skid1 $flop_skid1 skid0 $flop_skid0 output $flop_output]
+  dict for {bit flop} $flops {
     join_pin $flop D ${prefix}_${bit}_next
     dict set held $uplink $bit [[[$flop findITerm Q] getNet] getName]
   }
   set q1 [dict get $held $uplink skid1]
   set q0 [dict get $held $uplink skid0]
   set qo [dict get $held $uplink output]
+  puts [format "M1: uplink %d pods at (%.0f, %.0f) and (%.0f, %.0f), sop at (%.0f, %.0f), output load at (%.0f, %.0f)" \
+    $uplink {*}$point_a {*}$point_b {*}$sop_point {*}$load_point]
 
-  # Flag
-  set gate [take_spare sg13g2_nor2_1 $point]
-  join_pin $gate A ${prefix}_pop_n
-  join_pin $gate B ${prefix}_sop_n
-  join_pin $gate Y ${prefix}_flag
-
-  # Second skid bit: hold while full or idle
-  set gate [take_spare sg13g2_inv_1 $point]
-  join_pin $gate A ${prefix}_full
-  join_pin $gate Y ${prefix}_full_n
-  set gate [take_spare sg13g2_nand2_1 $point]
-  join_pin $gate A ${prefix}_busy
-  join_pin $gate B ${prefix}_full_n
-  join_pin $gate Y ${prefix}_skid1_hold
-  set gate [take_spare sg13g2_mux2_1 $point]
-  join_pin $gate S ${prefix}_skid1_hold
-  join_pin $gate A0 ${prefix}_flag
-  join_pin $gate A1 $q1
-  join_pin $gate X ${prefix}_skid1_next
-
-  # First skid bit: hold while a word waits or idle, else take the second's flag or the new one
-  set gate [take_spare sg13g2_a21oi_1 $point]
-  join_pin $gate A1 ${prefix}_full
-  join_pin $gate A2 $q1
-  join_pin $gate B1 ${prefix}_flag
-  join_pin $gate Y ${prefix}_skid0_value_n
-  set gate [take_spare sg13g2_inv_1 $point]
-  join_pin $gate A ${prefix}_skid0_value_n
-  join_pin $gate Y ${prefix}_skid0_value
-  set gate [take_spare sg13g2_o21ai_1 $point]
-  join_pin $gate A1 ${prefix}_empty
-  join_pin $gate A2 ${prefix}_output_load
-  join_pin $gate B1 ${prefix}_busy
-  join_pin $gate Y ${prefix}_skid0_hold
-  set gate [take_spare sg13g2_mux2_1 $point]
-  join_pin $gate S ${prefix}_skid0_hold
-  join_pin $gate A0 ${prefix}_skid0_value
-  join_pin $gate A1 $q0
-  join_pin $gate X ${prefix}_skid0_next
-
-  # Output bit: load with the output register while busy
-  set gate [take_spare sg13g2_mux2_1 $point]
-  join_pin $gate S ${prefix}_empty
-  join_pin $gate A0 $q0
-  join_pin $gate A1 ${prefix}_flag
-  join_pin $gate X ${prefix}_output_value
-  set gate [take_spare sg13g2_nand2_1 $point]
-  join_pin $gate A ${prefix}_busy
-  join_pin $gate B ${prefix}_output_load
-  join_pin $gate Y ${prefix}_output_hold
-  set gate [take_spare sg13g2_mux2_1 $point]
-  join_pin $gate S ${prefix}_output_hold
-  join_pin $gate A0 ${prefix}_output_value
-  join_pin $gate A1 $qo
-  join_pin $gate X ${prefix}_output_next
-
-  # Taps, each through its own buffer
-  foreach {net positive wanted output} [list $pop $pop_positive 0 ${prefix}_pop_n $sop $sop_positive 0 ${prefix}_sop_n \
-      $empty $empty_positive 1 ${prefix}_empty $full $full_positive 1 ${prefix}_full \
-      $load $load_positive 1 ${prefix}_output_load] {
-    tap_buffer $net $positive $wanted $output
+  # Plan the taps: which pods take each, and the net each pod reads
+  set both [dict create a $point_a b $point_b]
+  set plans [dict create]
+  # Pop, sop, empty, output load and busy are read inverted, full as it is
+  foreach {key wanted pods} [list pop 0 $both sop 0 $both empty 0 $both full 1 [dict create a $point_a] \
+      output_load 0 $both busy 0 $both] {
+    lassign [dict get $taps $key] tap positive
+    dict set plans $key [tap_plan $key $tap $positive $wanted ${prefix}_$key $pods]
   }
-  tap_buffer $busy $busy_positive 1 ${prefix}_busy 1
+
+  dict set uplink_plans $uplink $plans
+  dict set uplink_points $uplink [list $point_a $point_b]
+  dict set uplink_flops $uplink $flops
+}
+
+# Drive-4 buffers of the strong taps of every uplink: pairs of a tap and a free buffer within reach of
+# its driver are taken nearest first, the late taps' before the others', so that no tap takes the
+# buffer that lies next to another's driver
+set pairs {}
+dict for {uplink plans} $uplink_plans {
+  dict for {key plan} $plans {
+    if {![dict get $plan strong]} {
+      continue
+    }
+    foreach inst [dict get $spares sg13g2_buf_4] {
+      if {[dict exists $used [$inst getName]] || [dict exists $unreachable [$inst getName]]} {
+        continue
+      }
+      set reach [distance [centre $inst] [dict get $plan driver]]
+      if {$reach <= $m1_buffer_reach} {
+        lappend pairs [list [expr {$key in $m1_late_taps ? 0 : 1}] $reach $uplink $key $inst]
+      }
+    }
+  }
+}
+# lsort is stable: by lateness, then reach, then key and uplink
+set pairs [lsort -integer -index 0 [lsort -real -index 1 [lsort -dictionary -index 3 [lsort -integer -index 2 $pairs]]]]
+set buffered [dict create]
+foreach pair $pairs {
+  lassign $pair late reach uplink key inst
+  if {[dict exists $buffered "$uplink $key"] || [dict exists $used [$inst getName]]} {
+    continue
+  }
+  dict set used [$inst getName] 1
+  dict set buffered "$uplink $key" 1
+  dict set uplink_plans $uplink $key buffer $inst
+}
+
+
+# Logic of the pods of every uplink, beside its flip-flops
+dict for {uplink setup} $m1_uplinks {
+  set prefix m1_uplink${uplink}
+  set plans [dict get $uplink_plans $uplink]
+  lassign [dict get $uplink_points $uplink] point_a point_b
+  set flops [dict get $uplink_flops $uplink]
+  set flop_skid1 [dict get $flops skid1]
+  set flop_skid0 [dict get $flops skid0]
+  set flop_output [dict get $flops output]
+  set q1 [dict get $held $uplink skid1]
+  set q0 [dict get $held $uplink skid0]
+  set qo [dict get $held $uplink output]
+
+  # Pod A, the skid bits. Flag = NOR(NOT pop, NOT sop). The second bit loads the flag while busy and not
+  # full. The first bit loads flag OR (full AND second bit), formed as NOT((NOT pop OR NOT sop) AND
+  # NAND(full, second bit)), while busy and either empty or loading the output, so that the sop passes
+  # two gates to either flip-flop.
+  set gate [take_spare sg13g2_nor2_1 $point_a]
+  join_pin $gate A [tap_net pop a]
+  join_pin $gate B [tap_net sop a]
+  join_pin $gate Y ${prefix}_flag_a
+  set gate [take_spare sg13g2_nor2_1 $point_a]
+  join_pin $gate A [tap_net busy a]
+  join_pin $gate B [tap_net full a]
+  join_pin $gate Y ${prefix}_skid1_load
+  set gate [take_spare sg13g2_nand2_1 $point_a]
+  join_pin $gate A [tap_net full a]
+  join_pin $gate B $q1
+  join_pin $gate Y ${prefix}_full_skid1_n
+  set gate [take_spare sg13g2_o21ai_1 $point_a]
+  join_pin $gate A1 [tap_net pop a]
+  join_pin $gate A2 [tap_net sop a]
+  join_pin $gate B1 ${prefix}_full_skid1_n
+  join_pin $gate Y ${prefix}_skid0_value
+  set gate [take_spare sg13g2_a21oi_1 $point_a]
+  join_pin $gate A1 [tap_net empty a]
+  join_pin $gate A2 [tap_net output_load a]
+  join_pin $gate B1 [tap_net busy a]
+  join_pin $gate Y ${prefix}_skid0_load
+  hold_bit ${prefix}_skid0_next ${prefix}_skid0_load ${prefix}_skid0_value $q0 $flop_skid0
+  # The first bit's value passes one gate more, so its hold takes the group's mux first
+  hold_bit ${prefix}_skid1_next ${prefix}_skid1_load ${prefix}_flag_a $q1 $flop_skid1
+
+  # Pod B, the output bit: loads the flag when the skid buffer is empty, else the first skid bit, while
+  # busy and loading the output
+  set gate [take_spare sg13g2_nor2_1 $point_b]
+  join_pin $gate A [tap_net pop b]
+  join_pin $gate B [tap_net sop b]
+  join_pin $gate Y ${prefix}_flag_b
+  set gate [take_spare sg13g2_mux2_1 $point_b]
+  join_pin $gate S [tap_net empty b]
+  join_pin $gate A0 ${prefix}_flag_b
+  join_pin $gate A1 $q0
+  join_pin $gate X ${prefix}_output_value
+  set gate [take_spare sg13g2_nor2_1 $point_b]
+  join_pin $gate A [tap_net busy b]
+  join_pin $gate B [tap_net output_load b]
+  join_pin $gate Y ${prefix}_output_load_enable
+  hold_bit ${prefix}_output_next ${prefix}_output_load_enable ${prefix}_output_value $qo $flop_output
+
+}
+
+# Taps of every uplink, after the pods have taken their cells: the pods' own inverters of buffered taps,
+# every first stage nearest to its driver, then the pods' connections
+foreach key {busy sop output_load pop empty full} {
+  dict for {uplink plans} $uplink_plans {
+    dict set uplink_plans $uplink $key [tap_reserve [dict get $plans $key]]
+  }
+}
+foreach key {busy sop output_load pop empty full} {
+  dict for {uplink plans} $uplink_plans {
+    dict set uplink_plans $uplink $key [tap_build [dict get $plans $key]]
+  }
+}
+foreach key {busy sop output_load pop empty full} {
+  dict for {uplink plans} $uplink_plans {
+    tap_pods [dict get $plans $key]
+  }
+}
+
+# Port and reset leaf of every uplink
+dict for {uplink setup} $m1_uplinks {
+  set prefix m1_uplink${uplink}
+  lassign [dict get $uplink_points $uplink] point_a point_b
+  set flops [dict get $uplink_flops $uplink]
+  set qo [dict get $held $uplink output]
 
   # Port: the output bit drives the port buffer through a drive-4 buffer
   set port_buffer [$block findInst [dict get $setup port_buffer]]
-  set driver [take_spare sg13g2_buf_4 [centre [dict get $flops output]]]
+  set driver [take_spare sg13g2_buf_4 $point_b]
   join_pin $driver A $qo
   join_pin $driver X ${prefix}_port
   join_pin $port_buffer A ${prefix}_port
 
   # Reset leaf from the nearest level-2 net of the core reset tree
-  set leaf [take_spare sg13g2_buf_4 $point]
+  set leaf [take_spare sg13g2_buf_4 $point_a]
   lassign [centre $leaf] leaf_x leaf_y
   set best ""
   foreach net [$block getNets] {
@@ -263,10 +563,10 @@ dict for {uplink setup} $m1_uplinks {
     }
     foreach iterm [$net getITerms] {
       lassign [centre [$iterm getInst]] x y
-      set distance [expr {hypot($x - $leaf_x, $y - $leaf_y)}]
-      if {$best eq "" || $distance < $best_distance} {
+      set net_distance [expr {hypot($x - $leaf_x, $y - $leaf_y)}]
+      if {$best eq "" || $net_distance < $best_distance} {
         set best $net
-        set best_distance $distance
+        set best_distance $net_distance
       }
     }
   }
@@ -359,7 +659,16 @@ puts "M1: [dict size $used] spare cells used, [llength $routed] nets routed whol
 # Write the change lists and the patched layout
 set handle [open $reports/spares_used.tsv w]
 puts $handle "instance\tmaster\tgroup\tpin\tbase_net\tnet"
+# A pin moved twice (onto a pod's net, then with it onto the tap's) is listed once, from its base net
+set pin_changes [dict create]
 foreach change $changes {
+  lassign $change instance master group pin old_name name
+  if {[dict exists $pin_changes [list $instance $pin]]} {
+    set old_name [lindex [dict get $pin_changes [list $instance $pin]] 4]
+  }
+  dict set pin_changes [list $instance $pin] [list $instance $master $group $pin $old_name $name]
+}
+dict for {key change} $pin_changes {
   puts $handle [join $change \t]
 }
 close $handle

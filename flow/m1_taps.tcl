@@ -17,8 +17,8 @@ dict set m1_uplinks 1 anchor {2833.680 962.010}
 dict set m1_uplinks 1 tap pop {{net154980} 1}
 dict set m1_uplinks 1 tap sop {{net166960} 1}
 dict set m1_uplinks 1 tap empty {{net139317} 1}
-dict set m1_uplinks 1 tap full {{net157884} 0}
-dict set m1_uplinks 1 tap output_load {{egress[1].unit._00290_} 0}
+dict set m1_uplinks 1 tap full {{_05594_} 0}
+dict set m1_uplinks 1 tap output_load {{net154815} 1}
 dict set m1_uplinks 1 tap busy {{egress[1].unit.gate._03_} 1}
 dict set m1_uplinks 1 port_buffer {_12974_}
 
@@ -28,7 +28,7 @@ dict set m1_uplinks 2 tap pop {{_05514_} 1}
 dict set m1_uplinks 2 tap sop {{net156045} 1}
 dict set m1_uplinks 2 tap empty {{egress[2].unit._00164_} 1}
 dict set m1_uplinks 2 tap full {{_05511_} 0}
-dict set m1_uplinks 2 tap output_load {{net160345} 0}
+dict set m1_uplinks 2 tap output_load {{egress[2].unit._00630_} 1}
 dict set m1_uplinks 2 tap busy {{egress[2].unit.gate._03_} 1}
 dict set m1_uplinks 2 port_buffer {_12976_}
 
@@ -36,9 +36,9 @@ dict set m1_uplinks 2 port_buffer {_12976_}
 dict set m1_uplinks 3 anchor {2747.040 725.760}
 dict set m1_uplinks 3 tap pop {{_06805_} 1}
 dict set m1_uplinks 3 tap sop {{net166845} 1}
-dict set m1_uplinks 3 tap empty {{egress[3].unit._00231_} 0}
+dict set m1_uplinks 3 tap empty {{egress[3].unit._00230_} 1}
 dict set m1_uplinks 3 tap full {{net158910} 0}
-dict set m1_uplinks 3 tap output_load {{egress[3].unit._00243_} 0}
+dict set m1_uplinks 3 tap output_load {{egress[3].unit._00237_} 1}
 dict set m1_uplinks 3 tap busy {{egress[3].unit.gate._03_} 1}
 dict set m1_uplinks 3 port_buffer {_12978_}
 

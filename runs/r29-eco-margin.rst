@@ -2,7 +2,7 @@ ECO setup margin
 ================
 
 Run r29 lays the hold-limit ECO out again on release 1.1's routed base with ``make eco-route
-eco-final`` on commit b38d7ff, and judges it with ``signoff run signoff/shortcut_engine_eco.toml -j 4
+eco-final`` on commit b38d7ff (a commit of a session that did not land; the same ECO script landed as be79efe), and judges it with ``signoff run signoff/shortcut_engine_eco.toml -j 4
 --only parasitics,slack,electrical`` and ``--only frozen,goals``. The base's build folder is a copy of
 run r28's, whose layout is byte-equal to what this checkout builds, and was not laid out again
 (``make -n eco-route`` names no base stage). The ECO's route and final steps give byte-equal DEF,

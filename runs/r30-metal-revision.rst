@@ -1,7 +1,7 @@
 Run r30: first layouts of the metal revision
 ============================================
 
-Commit b69b458, working copy with the release 1.1 base rebuilt at 8 threads (`make gds`; final DEF
+Commit b69b458 (a commit of a session that did not land; the same files landed in 449235b), working copy with the release 1.1 base rebuilt at 8 threads (`make gds`; final DEF
 byte-equal to run r28's, GDS equal but for its dates). The metal revision's stage
 (`make m1-final FLOW_THREADS=8`) reads the base's routed database, connects spare cells and routes
 the changed nets with every other net held.

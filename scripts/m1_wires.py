@@ -11,6 +11,8 @@ WIDTHS = {"Metal1": 160, "Metal2": 200, "Metal3": 200, "Metal4": 200, "Metal5": 
 CHANGE_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4"}
 CHANGE_VIAS = {"Via1", "Via2", "Via3"}
 BRANCH_PIN = 1000
+# Distance in database units within which a router fault lies at a spare's pins
+SPARE_REACH = 10000
 
 
 def plain(name):
@@ -325,12 +327,18 @@ def unreachable(args):
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         candidates = set()
         for source in sources:
-            candidates |= spare_nets.get(source, set())
+            candidates |= spare_nets.get(branch_names.get(source, source), set())
         candidates = [name for name in candidates if name in places and name not in listed]
-        if any(source in branch_names for source in sources):
+        nearest = min(candidates, key=lambda name: abs(places[name][0] - centre[0]) + abs(places[name][1] - centre[1]),
+                      default=None)
+        # A branch's fault at a spare's pins skips that spare, any other the point where the branch met
+        # the other net
+        near_spare = nearest is not None and abs(places[nearest][0] - centre[0]) + abs(places[nearest][1] - centre[1]) \
+            < SPARE_REACH
+        if any(source in branch_names for source in sources) and not near_spare:
             found.add(f"point:{int(centre[0])}:{int(centre[1])}")
-        elif candidates:
-            found.add(min(candidates, key=lambda name: abs(places[name][0] - centre[0]) + abs(places[name][1] - centre[1])))
+        elif nearest is not None:
+            found.add(nearest)
         print(f"Wires: violation of a changed net: {' '.join(report.split())}")
     with open(args.list, "a") as handle:
         for name in sorted(found):
