@@ -335,6 +335,10 @@ of 0.258 ns at the slow corner with maximum RC, 1.077 and 0.106 ns at the fast c
 0.156 ns at the typical corner, the same as the base, and the scan shift simulation passes through
 all 16 chains (1,380 or 1,381 flip-flops, 0 wrong bits).
 
+The metal revision, ``shortcut_engine_m1`` (Shortcut engine interface, section Metal revision), is in
+work for release 1.2 and not signed off (run r31): its views are not delivered, and nothing in this
+guide describes it yet. The ECO revision does not carry its change.
+
 Spare cells
 -----------
 

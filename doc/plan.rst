@@ -1125,6 +1125,97 @@ Its netlist and layout are expected in ``build/shortcut_engine_eco/`` (``synth/`
 RTL's netlist, ``final/`` for the DEF and GDS of the ECO). Besides the locked limits it bounds the
 instances moved and resized at 300.
 
+Metal revision
+--------------
+
+From release 1.2 the base layers of the base revision's layout are fixed, and the metal revision
+``shortcut_engine_m1`` makes its change in the metal and via layers alone, on the spare cells that
+release 1.1 placed (`Spare cells`_). It flags held frames in each uplink's descriptor bit 0 and reads
+0x5CE0_0002 from ``ID`` (Shortcut engine interface, section Metal revision). The frozen RTL and
+scripts stay as they are: the change is a set of patches in ``m1/`` applied to a copy, like the ECO
+revision's, and ``make m1-sources``, ``m1-cases``, ``m1-cases-check``, ``m1-bench`` and
+``m1-function`` do for it what the ECO's targets do for that revision.
+
+RTL form
+~~~~~~~~
+
+The patch writes the new bits as the spares build them. Each uplink's egress scheduler gets three
+flip-flops on the ungated clock with the core reset: ``skid_held[1]`` and ``skid_held[0]`` beside the
+skid buffer's two entries and ``output_held`` beside the output register. The flag of the word
+chosen in a cycle is ``held_take & held_valid & held_sop`` (finding M1). ``skid_held[1]`` loads the
+flag while busy and the skid buffer is not full, ``skid_held[0]`` loads the flag, or
+``skid_held[1]`` when the buffer is full, while busy and either empty or loading the output, and
+``output_held`` loads, while busy and loading the output, the flag when the buffer is empty and
+``skid_held[0]`` otherwise. ``busy`` is the scheduler's clock-gate enable, so no bit changes in a
+cycle in which the gated registers keep their values. The skid entries' load conditions exist in no
+single net of the base's netlist, so the RTL states them in this form, and the bench checks the bit
+that results against the reference model's flag of each word. Bit 0 of ``sar_descriptor`` is ``output_held``, bit 1 stays 0. For the
+identity, bit 1 of the reply register takes OR the select of address 0x000 and bit 0 takes AND NOT
+that select, at the register's load (finding M2).
+
+Layout
+~~~~~~
+
+``make m1-route`` works on the base revision's routed database, and ``make m1-final`` and
+``m1-gds`` then run the base's own final and stream steps on it. The steps are these.
+
+1. ``scripts/m1_taps.py`` evaluates every net of the base's final netlist over random register
+   states and inputs and finds, per uplink, the nets of the bank's pop, the chosen sop, the skid
+   buffer's empty and full flags, the output load and the clock gate's enable, and for the
+   identity the select of address 0x000 and the reply register's load. Of the nets with a function
+   it takes the one nearest the skid buffer's count, of the polarity that an inverter turns into
+   what the logic reads. ``flow/m1_taps.tcl`` is its output, committed as generated, and ``make
+   m1-taps-check`` compares it with a new run. The equivalence check proves every tap.
+2. ``flow/m1.tcl`` chooses the spares by rule. The two skid bits of an uplink take the two free
+   flip-flops of the group nearest to the midpoint of the sop's and the output load's drivers, the
+   two latest taps, and the output bit the nearest other free flip-flop; a group that cannot make two
+   holds counts 200 um farther. The logic of each bit lies nearest its flip-flop: each hold is
+   a mux2 of the flip-flop's group, or, where the group has none left, an xor2, a nand2 and an
+   xnor2 as ``XNOR(q, NAND(load, XOR(value, q)))``. Each tapped net gains one spare input, an
+   inverter taken nearest to its driver, or for a late tap more than 400 um from a pod a drive-4
+   buffer within 200 um of its driver with an inverter of its own in each pod. Each uplink's three
+   flip-flops take a reset leaf of their own, a spare ``sg13g2_buf_4`` fed from the nearest
+   level-2 net of the core reset tree with fewer than 8 loads (finding M3). Each changed
+   ``sar_descriptor`` port is cut from its tie and driven from ``output_held`` through a spare
+   drive-4 buffer into the port's own buffer. The spare flip-flops keep their clock and scan pins.
+   No cell is added, moved, resized or removed. The script writes the changed spare pins to
+   ``reports/spares_used.tsv``.
+3. ``scripts/m1_wires.py`` writes a scratch layout in which every other net, the supply nets
+   included, is special wiring, and where a tapped net gains a branch it ends on a pin laid over its
+   held wire. The router routes the changed nets on Metal1 to Metal4 (finding M4). A round that
+   leaves a router violation on a changed net marks the spare or branch point there, and the next
+   round chooses again without it, up to eight rounds. The wires are then spliced into the base's
+   DEF, and the script checks that every other net, the components, pins and supply wiring are as
+   in the base.
+
+The change stays at or below Metal4 because the logic it joins lies within a few hundred microns,
+Metal2 to Metal4 have free tracks over the logic, and Via4 and above would add masks. It crosses no
+SRAM. Sign-off's [frozen] check of the metal revision holds the base layers, pins, outline and clock
+tree against the base's final DEF, and lists Via4, Metal5, TopVia1 and TopMetal1 as unchanged.
+``make gds-layers`` compares the two streams layer by layer and names the masks to be made.
+
+The spare cells used, with their groups, the pins that changed and the nets they joined, are listed
+by ``flow/m1.tcl`` in ``reports/spares_used.tsv`` of the metal revision's build folder, and ``make
+check-spares SPARE_USED=...`` holds the layout to that list. Run r31 (commit 282fe10) gave:
+
+==============================  ================================================================
+Item                            Run r31
+==============================  ================================================================
+Spare cells used                105 (the layout step's count), 12 of them flip-flops
+Per uplink                      3 flip-flops in two pods, a reset leaf, a port buffer, six taps
+Identity                        5 cells nearest the reply register
+Changed nets                    146 routed whole and 42 branches
+Layers changed                  Metal1 to Metal4, Via1 to Via3
+New paths, flow, slow corner    all new flip-flops met; worst setup -0.047 ns on the base's
+                                egress[3] skid paths, which uplink 3's output-load tap loads
+Sign-off                        28 checks passed; slack (-0.051 ns), routing (3 Metal1
+                                Min_Area faults at branch pins) and faults failed, and record
+                                has no row yet
+==============================  ================================================================
+
+The metal revision is therefore not signed off. What stays open is listed in the README.
+
+
 Verification
 ------------
 

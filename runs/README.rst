@@ -39,7 +39,11 @@ r27    af4e7a0    record, both     +0.08 s/o   0.00 s/o     +0.10 s/o  91       
 r28    5cc3354    release, both    +0.08 s/o   0.00 s/o     +0.10 s/o  91        0 s/o      4.00         release 1.1: both SIGNOFF PASS, --release
 r29    b38d7ff    ECO, s/o part    +0.08 s/o   0.00 s/o     +0.10 s/o  n/a       0          4.00         ECO flops in free spans, limit paths +0.15
 r30    b69b458    final, m1        -2.50       -13.30       +0.09      n/a       0          n/a          metal revision on 1.1's base: setup missed
+r31    282fe10    s/o whole, m1    -0.05 s/o   -0.22 s/o    +0.10 s/o  n/a       3 s/o      n/a          m1 in pods: 28 pass; slack, routing fail
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
+
+Runs r29 and r30 were made on commits of a session that did not land (b38d7ff, b69b458); their files
+landed unchanged as be79efe and 449235b.
 
 "est." is the synthesis tool's own estimate of the layout, and "s/o" a figure of the sign-off command. Overflow is the global router's, and DRC
 counts the detailed router's violations.

@@ -23,7 +23,7 @@ supply straps are left out.
 |---|---|---|
 | 1.0 | a692688 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r23) |
 | 1.1 | 5cc3354 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r28), after the recording run r27; own checks and the hand-off check pass |
-| 1.2 | not released | metal revision `shortcut_engine_m1` built on release 1.1's routed base, function checks pass, layout misses setup by 2.50 ns (run r30); not signed off |
+| 1.2 | not released | metal revision `shortcut_engine_m1` on release 1.1's routed base: SIGNOFF FAIL, 28 checks passed, setup -0.051 ns, 3 Metal1 Min_Area faults, faults check open (run r31) |
 
 **Release 1.1 is commit 5cc3354.** `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean clone
 of it, with an empty build folder, ends SIGNOFF PASS for the base revision (30 checks) and the ECO
@@ -104,31 +104,54 @@ the views of both revisions from the same checkout.
 Release 1.2 adds a third revision, `shortcut_engine_m1`, a metal-only change of the base on the spare
 cells that release 1.1 placed: each uplink's VC descriptor bit 0 flags the sop word of a frame that
 leaves from the hold buffer, and `ID` reads 0x5CE0_0002 (Shortcut engine interface, section Metal
-revision). The base revision's layout stays release 1.1's. What stands (run r30):
+revision). The base revision's layout stays release 1.1's. **The metal revision is not signed off.**
+
+| Target | Specification | Measured, metal revision | Run, commit |
+|---|---|---|---|
+| Setup by sign-off | no negative slack | **-0.051 ns** on 9 base endpoints from `sar_ready[3]` into egress[3]'s skid buffer (TNS -0.217 ns); every new flip-flop meets setup | r31, 282fe10 |
+| Hold by sign-off | no negative slack | +0.102 ns | r31, 282fe10 |
+| Routing by sign-off | no fault | **3 Metal1 Min_Area faults** at branch pins of tapped nets | r31, 282fe10 |
+| Frozen base | base layers, pins, outline and clock tree as the base's final DEF; Via4 and above unchanged | sign-off's frozen passed | r31, 282fe10 |
+| Equivalence | final netlist equal to the patched RTL | sign-off's equiv and rtl passed; the equivalence checker's own proof ran out of its 900 s budget with no answer, and its inverted-output test was not run | r31, 282fe10 |
+| LVS, DRC, IR drop, power | as the base | passed; 222.06 mW | r31, 282fe10 |
+| Function | bench, coverage, mutants, faults | bench 15 of 15, coverage and mutants passed; **faults failed** for `held_flag_without_valid` (see below) | r31, 282fe10 |
+| Masks | the layers the change uses | Metal1 to Metal4 and Via1 to Via3 (run r30's layout; not re-run on r31's) | r30 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; slack, routing, faults and record failed | r31, 282fe10 |
+
+What stands:
 
 - The change as patches in `m1/`, applied to a copy by `make m1-sources`, with the model's cases and
-  the bench's checks of bit 0 in every cycle. `make m1-function` (sign-off's lock, design, bench,
-  coverage and mutants) passes: bench 15 of 15, lines 100%, mutants 27 of 30 and 19 of 20, no mutant
-  drawn in the new logic. Three planted faults of the new logic are listed under `[[fault]]` and each
-  failed the bench when run by hand; sign-off's faults check was not run.
-- The layout stage `make m1-route`: taps found by function in the base's netlist
-  (`scripts/m1_taps.py`, committed as `flow/m1_taps.tcl`), 93 spare cells chosen and connected by
-  `flow/m1.tcl`, the changed nets routed on Metal1 to Metal4 with every other net and the supply held
-  as special wiring (`scripts/m1_wires.py`), and the splice checked against the base's DEF: every
-  other net, the components, pins and supply wiring are unchanged. No cell is added, moved or removed.
+  the bench's checks of bit 0 in every cycle. `make m1-function` passed on these sources (commit
+  e740ccd): bench 15 of 15, lines 100%, mutants 27 of 30 and 19 of 20; sign-off's bench, coverage and
+  mutants passed again in run r31.
+- The layout stage `make m1-route`: taps found by function in the base's netlist and kept off the
+  base's paths with less than 0.5 ns of slack (`scripts/m1_taps.py`, `flow/m1_critical.tcl`,
+  committed as `flow/m1_taps.tcl`); two pods of logic per uplink beside the sop and output load,
+  inverting first stages nearest each tap's driver, shared drive-4 buffers for far taps
+  (`flow/m1.tcl`); the changed nets routed on Metal1 to Metal4 with every other net and the supply
+  held as special wiring, and the splice checked against the base's DEF (`scripts/m1_wires.py`). No
+  cell is added, moved or removed. Run r31 records how run r30's -2.50 ns became -0.05 ns.
 - `make base-layout` compares the base's final DEF and GDS with release 1.1's checksums (the GDS with
-  its dates zeroed, since every stream writes the time) and passes on a rebuild; `make gds-layers`
-  gives the masks that differ between the base's and a revision's GDS.
+  its dates zeroed) and passed on this session's rebuild; `make gds-layers` gives the masks that
+  differ between the base's and a revision's GDS; `make signoff` now covers all three revisions.
+- The ECO revision's margin fix (run r29), the placement density setting and the faster ECO Murphi
+  model, listed under Open below.
 
-The layout's final netlist is proved equal to the patched RTL (`make m1-equivalence`), and its
-stream differs from the base's in Metal1 to Metal4 and Via1 to Via3 alone (`make gds-layers`), both
-in run r30.
+Open for release 1.2:
 
-Open for release 1.2: the metal revision misses setup by 2.50 ns (its new flip-flops, whose taps and
-spare groups lie up to 700 um apart, and 0.14 ns on egress[3]'s skid buffer), so it is not signed
-off; its sign-off run, own checks, hand-off views, extra DRC rules and integration
-guide section are not done; nor are the recording
-and release runs of all three configurations.
+- The metal revision's setup miss of 0.051 ns: uplink 3's output-load tap loads base paths from
+  `sar_ready[3]` whose nets were not among the base's paths with less than 0.5 ns. A wider margin
+  (0.7 ns) moved the tap but laid out at -1.83 ns in the flow and was dropped.
+- Three Metal1 Min_Area faults at branch pins, which the router's check of the scratch layout did
+  not report.
+- Sign-off's faults check reports no bench item going from pass to fail for the planted fault
+  `held_flag_without_valid`, although that fault's own run failed the flush item (`BENCH FAIL` with
+  0 failures counted); not understood yet.
+- Not run on the metal revision: the equivalence checker's proof to an answer and its test, the own
+  checks (`check-spares` with the used-spares list included), the hand-off views (`make handoff-m1`),
+  the kit's extra DRC rules, and the integration guide's metal section; nor the recording and release
+  runs of all three configurations, nor a whole sign-off run of the ECO revision with the script of
+  run r29.
 
 ### Open
 
@@ -183,7 +206,7 @@ Other targets:
 | `make cases` | writes the bench cases again from the reference model |
 | `make model` | the two Murphi models of the flush protocol (needs the Debian package rumur; not in CI) |
 | `make function`, `make early` | the sign-off command on lock, design, bench, coverage and mutants, and its early check |
-| `make signoff` | every stage to GDS, the whole sign-off run, the equivalence check and the own checks with their failing inputs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars (the two can't be combined) |
+| `make signoff` | every stage to GDS, the whole sign-off runs of the three revisions, the equivalence check and the own checks with their failing inputs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars (the two can't be combined) |
 | `make loop-report`, `loop-report-test` | the ordering loop's key-match-to-decision slack with sign-off's slow-corner parasitics (after a whole sign-off run, or `signoff run ... --only parasitics`), held to the 0.6 ns reserve and failing if any net with wires and loads lacks parasitics, and the same report failing on a 10 ns reserve and on parasitics with nets removed |
 | `make own-checks` | the project's own checks of the final layout: scan shift through every chain, no unknown control output after reset (RTL and netlist), clock insertion delay and skew at every corner, the floorplan, routing layer and scan check of the routed DEF, the spare cells (`check-spares`), and the loop report |
 | `make own-checks-test` | each of those checks on a damaged input, where it must fail |
@@ -192,7 +215,12 @@ Other targets:
 | `make eco-route`, `eco-final`, `eco-gds` | the hold-limit ECO on the routed base, in `build/shortcut_engine_eco/`: the patched RTL synthesized, its changed cones taken into the layout, the new flip-flops on existing clock leaves and scan chains, incremental routing, repair and fill, then the base's final and stream steps |
 | `make eco-equivalence`, `eco-equivalence-test` | the ECO's final netlist proved equal to the patched RTL, and the same check on a netlist with one inverted output |
 | `make own-checks FLOW_BUILD=build/shortcut_engine_eco` | the project's own checks of the ECO's layout |
-| `make handoff` | the hand-off views of both revisions (`handoff-base`, `handoff-eco`) in each build folder's `handoff/`: GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF of each corner and SDC of each mode, then their check; `handoff-test` shows the check failing on damaged views. How to use them is described in the Shortcut engine integration guide |
+| `make m1-sources`, `m1-cases`, `m1-cases-check`, `m1-bench`, `m1-function` | the metal revision's patched sources in `build/m1/src`, its cases, bench and sign-off function checks |
+| `make m1-synth`, `m1-critical`, `m1-taps`, `m1-taps-check`, `m1-route`, `m1-final`, `m1-gds` | the metal revision in `build/shortcut_engine_m1/`: the patched RTL synthesized for sign-off's reference, the base's critical nets, the taps (written to `flow/m1_taps.tcl`, and compared with it), the spares connected and the changed nets routed on the base's routed database, then the base's final and stream steps |
+| `make m1-equivalence`, `m1-equivalence-test` | the metal revision's final netlist against the patched RTL, and the test with one inverted output |
+| `make base-layout`, `base-layout-test` | the base's final DEF and GDS against release 1.1's checksums in `runs/base-layout-1.1.sha256`, and the check failing on damaged copies |
+| `make gds-layers`, `gds-layers-test` | the layers in which the metal revision's GDS differs from the base's, failing on any base layer, and the check failing on a copy with one cell moved |
+| `make handoff` | the hand-off views of the three revisions (`handoff-base`, `handoff-eco`, `handoff-m1`) in each build folder's `handoff/`: GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF of each corner and SDC of each mode, then their check; `handoff-test` shows the check failing on damaged views. How to use them is described in the Shortcut engine integration guide |
 | `make guide-figures`, `guide-figures-test` | the integration guide's figures of both revisions (pins, clock, port arcs, constraints, supply, scan, revisions, spare regions) read from the hand-off views, final DEFs, own clock reports and sign-off reports into `build/guide_figures_base.txt` and `build/guide_figures_eco.txt`, after `make signoff` and `make handoff`; the test shows the script stopping on a model without `clk_core`'s timing and on an abstract without one pin |
 
 `build/` is a scratch folder; make it a link to a folder under `/var/cache` on your machine.
