@@ -186,20 +186,26 @@ modes = ["func"]
 reason = "the reset is asserted asynchronously and released through the two-stage synchronizer"
 
 # Faults of the held-frame flag that the bench must catch
+# Each fault's copy of the project takes the built cases of over 1 MB by name (needs): past 3 GB of
+# built files the copies lack them otherwise, and the clean copy's flush and control items then fail
+# on a missing file, so that no item of theirs can go from pass to fail (run r31).
 [[fault]]
 patch = "m1/faults/held_flag_without_valid.patch"
 build = "make m1-sources"
 fails = "bench"
+needs = ["build/m1/src/tests/cases/control.out.hex", "build/m1/src/tests/cases/flush.in.hex", "build/m1/src/tests/cases/flush.out.hex"]
 
 [[fault]]
 patch = "m1/faults/second_skid_flag_lost.patch"
 build = "make m1-sources"
 fails = "bench"
+needs = ["build/m1/src/tests/cases/control.out.hex", "build/m1/src/tests/cases/flush.in.hex", "build/m1/src/tests/cases/flush.out.hex"]
 
 [[fault]]
 patch = "m1/faults/output_flag_reset_lost.patch"
 build = "make m1-sources"
 fails = "bench"
+needs = ["build/m1/src/tests/cases/control.out.hex", "build/m1/src/tests/cases/flush.in.hex", "build/m1/src/tests/cases/flush.out.hex"]
 
 [decks]
 extra_rules = false
