@@ -142,6 +142,42 @@ proc take_nearest {masters point} {
   return $best
 }
 
+# Make NOR(a, b) beside a point: the nearest free nor2, or, where that lies beyond m1_local_reach and
+# an a21oi lies within it, the a21oi with its A1 and A2 joined (NOT((a AND a) OR b))
+proc nor_at {a b output point} {
+  global m1_local_reach used
+  set gate [take_spare sg13g2_nor2_1 $point]
+  if {[distance [centre $gate] $point] > $m1_local_reach && ![catch {take_spare sg13g2_a21oi_1 $point} other]} {
+    if {[distance [centre $other] $point] <= $m1_local_reach} {
+      dict unset used [$gate getName]
+      join_pin $other A1 $a
+      join_pin $other A2 $a
+      join_pin $other B1 $b
+      join_pin $other Y $output
+      return $other
+    }
+    dict unset used [$other getName]
+  }
+  # An o21ai with B1 on its group's tie-high net: NOT((a OR b) AND 1)
+  if {[distance [centre $gate] $point] > $m1_local_reach && ![catch {take_spare sg13g2_o21ai_1 $point} other]} {
+    global block
+    set high [$block findNet spare_[group_of $other]_tiehi_net_0]
+    if {[distance [centre $other] $point] <= $m1_local_reach && $high ne "NULL"} {
+      dict unset used [$gate getName]
+      join_pin $other A1 $a
+      join_pin $other A2 $b
+      join_pin $other B1 [$high getName]
+      join_pin $other Y $output
+      return $other
+    }
+    dict unset used [$other getName]
+  }
+  join_pin $gate A $a
+  join_pin $gate B $b
+  join_pin $gate Y $output
+  return $gate
+}
+
 # Drive a net with the complement of another through the nearest spare that inverts
 # Inverters come from inv, nand2, nor2 and o21ai cells with their inputs joined, and from xnor2 with one
 # input left tied low. Where the wire runs far, only the stronger inv and nand2 cells are taken.
@@ -293,26 +329,44 @@ proc free_by_group {master} {
   return $free
 }
 
-# The free flip-flops of one group nearest to a point, where each of the two holds that the pod needs
-# and the group cannot make (with a mux2, or once with an xor2, nand2 and xnor2) counts as
-# m1_missing_mux um more, since it then lies in another group
-proc take_flops {count point} {
-  global used m1_missing_mux
+# The free flip-flops of one group nearest to a point, where each of the two holds (or muxes) that the
+# pod needs and the group cannot make (with a mux2, or once with an xor2, nand2 and xnor2), and each of
+# its two NORs that the group cannot make (with a nor2, or in pod B an a21oi), counts as m1_missing_mux
+# um more, since it then lies in another group
+proc take_flops {count point {holds 2} {nor_count 2} {shun ""}} {
+  global used m1_missing_mux claimed
   set free [free_by_group sg13g2_sdfrbp_1]
   set muxes [free_by_group sg13g2_mux2_1]
   set xors [free_by_group sg13g2_xor2_1]
   set xnors [free_by_group sg13g2_xnor2_1]
   set nands [free_by_group sg13g2_nand2_1]
+  set nors [free_by_group sg13g2_nor2_1]
+  set aois [free_by_group sg13g2_a21oi_1]
+  set oais [free_by_group sg13g2_o21ai_1]
   set best ""
   dict for {group insts} $free {
-    if {[llength $insts] < $count} {
+    if {[llength $insts] < $count || $group eq $shun} {
       continue
     }
     set have [expr {[dict exists $muxes $group] ? [llength [dict get $muxes $group]] : 0}]
     if {[dict exists $xors $group] && [dict exists $xnors $group] && [dict exists $nands $group]} {
       incr have
     }
-    set missing [expr {max(0, 2 - $have)}]
+    set nor_have [expr {[dict exists $nors $group] ? [llength [dict get $nors $group]] : 0}]
+    if {$count == 1} {
+      foreach others [list $aois $oais] {
+        if {[dict exists $others $group]} {
+          incr nor_have [llength [dict get $others $group]]
+        }
+      }
+    }
+    # Less what the pods already chosen in the group will take
+    if {[dict exists $claimed $group]} {
+      lassign [dict get $claimed $group] claimed_holds claimed_nors
+      set have [expr {$have - $claimed_holds}]
+      set nor_have [expr {$nor_have - $claimed_nors}]
+    }
+    set missing [expr {max(0, $holds - $have) + max(0, $nor_count - $nor_have)}]
     set pair_distance [expr {[distance [centre [lindex $insts 0]] $point] + $missing * $m1_missing_mux}]
     if {$best eq "" || $pair_distance < $best_distance} {
       set best [lrange $insts 0 [expr {$count - 1}]]
@@ -326,6 +380,33 @@ proc take_flops {count point} {
     dict set used [$inst getName] 1
   }
   return $best
+}
+
+# Holds that a group can still make: its free mux2 cells, and one of an xor2, a nand2 and an xnor2
+proc group_holds {group} {
+  set have 0
+  foreach master {sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_nand2_1} {
+    set free [free_by_group $master]
+    dict set count $master [expr {[dict exists $free $group] ? [llength [dict get $free $group]] : 0}]
+  }
+  set have [dict get $count sg13g2_mux2_1]
+  if {[dict get $count sg13g2_xor2_1] && [dict get $count sg13g2_xnor2_1] && [dict get $count sg13g2_nand2_1]} {
+    incr have
+  }
+  return $have
+}
+
+# Note the holds and NORs that a pod will take from its flip-flop's group
+proc claim {inst holds nors} {
+  global claimed
+  set group [group_of $inst]
+  lassign [expr {[dict exists $claimed $group] ? [dict get $claimed $group] : {0 0}}] old_holds old_nors
+  dict set claimed $group [list [expr {$old_holds + $holds}] [expr {$old_nors + $nors}]]
+}
+
+proc group_of {inst} {
+  regexp {^spare_(\d+)_} [$inst getName] -> group
+  return $group
 }
 
 # Net that a pod reads for a tap
@@ -385,6 +466,7 @@ proc hold_bit {name load value q flop} {
 # Flag = word taken from the bank and sop. The skid bits load while busy unless their word waits, the
 # output bit loads with the output register while busy, and the three bits' resets come from a new
 # leaf of the core reset tree.
+set claimed [dict create]
 dict for {uplink setup} $m1_uplinks {
   set prefix m1_uplink${uplink}
   set taps [dict get $setup tap]
@@ -396,9 +478,28 @@ dict for {uplink setup} $m1_uplinks {
   # Flip-flops of the two pods, nearest to the midpoint of the sop's and the output load's drivers, the
   # two latest taps
   lassign [take_flops 2 $late_point] flop_skid1 flop_skid0
+  # Where pod A's group can make only one hold, the second skid bit takes the nearest free flip-flop of
+  # a group that can make its hold (pod S), with its own load and, unless it shares pod B's group and
+  # so pod B's flag, its own flag: a hold in another group than its flip-flop cost 0.6 ns of wire there
+  # and back (uplink 3)
+  set split 0
+  if {[group_holds [group_of $flop_skid0]] < 2} {
+    dict unset used [$flop_skid1 getName]
+    claim $flop_skid0 1 1
+    set split 1
+  } else {
+    claim $flop_skid0 2 2
+  }
   set flop_output [take_flops 1 $late_point]
+  claim $flop_output 2 2
+  if {$split} {
+    set flop_skid1 [take_flops 1 $late_point 1 1 [group_of $flop_skid0]]
+    claim $flop_skid1 1 1
+  }
   set point_a [centre $flop_skid0]
   set point_b [centre $flop_output]
+  set point_s [centre $flop_skid1]
+  set shared_flag [expr {$split && [group_of $flop_skid1] eq [group_of $flop_output]}]
   set flops [dict create skid1 $flop_skid1 skid0 $flop_skid0 output $flop_output]
   dict for {bit flop} $flops {
     join_pin $flop D ${prefix}_${bit}_next
@@ -409,25 +510,41 @@ dict for {uplink setup} $m1_uplinks {
   set qo [dict get $held $uplink output]
   puts [format "M1: uplink %d pods at (%.0f, %.0f) and (%.0f, %.0f), sop at (%.0f, %.0f), output load at (%.0f, %.0f)" \
     $uplink {*}$point_a {*}$point_b {*}$sop_point {*}$load_point]
+  if {$split} {
+    puts [format "M1: uplink %d second skid bit at (%.0f, %.0f), %s" $uplink {*}$point_s \
+      [expr {$shared_flag ? "with pod B's flag" : "with its own flag"}]]
+  }
 
   # Plan the taps: which pods take each, and the net each pod reads
   set both [dict create a $point_a b $point_b]
+  set flag_pods $both
+  set full_pods [dict create a $point_a]
+  set busy_pods $both
+  if {$split} {
+    dict set full_pods s $point_s
+    dict set busy_pods s $point_s
+    if {!$shared_flag} {
+      dict set flag_pods s $point_s
+    }
+  }
   set plans [dict create]
   # Pop, sop, empty, output load and busy are read inverted, full as it is
-  foreach {key wanted pods} [list pop 0 $both sop 0 $both empty 0 $both full 1 [dict create a $point_a] \
-      output_load 0 $both busy 0 $both] {
+  foreach {key wanted pods} [list pop 0 $flag_pods sop 0 $flag_pods empty 0 $both full 1 $full_pods \
+      output_load 0 $both busy 0 $busy_pods] {
     lassign [dict get $taps $key] tap positive
     dict set plans $key [tap_plan $key $tap $positive $wanted ${prefix}_$key $pods]
   }
 
   dict set uplink_plans $uplink $plans
-  dict set uplink_points $uplink [list $point_a $point_b]
+  dict set uplink_points $uplink [list $point_a $point_b $point_s]
+  dict set uplink_split $uplink [list $split $shared_flag]
   dict set uplink_flops $uplink $flops
 }
 
 # Drive-4 buffers of the strong taps of every uplink: pairs of a tap and a free buffer within reach of
-# its driver are taken nearest first, the late taps' before the others', so that no tap takes the
-# buffer that lies next to another's driver
+# its driver are taken shortest wire first (from the driver through the buffer to the tap's farthest
+# pod), the late taps' before the others', so that no tap takes the buffer that lies next to another's
+# driver, nor one on the far side of its driver from its pods
 set pairs {}
 dict for {uplink plans} $uplink_plans {
   dict for {key plan} $plans {
@@ -440,12 +557,17 @@ dict for {uplink plans} $uplink_plans {
       }
       set reach [distance [centre $inst] [dict get $plan driver]]
       if {$reach <= $m1_buffer_reach} {
-        lappend pairs [list [expr {$key in $m1_late_taps ? 0 : 1}] $reach $uplink $key $inst]
+        # The wire runs from the driver through the buffer to the farthest pod
+        set pod_reach 0.0
+        dict for {pod point} [dict get $plan pods] {
+          set pod_reach [expr {max($pod_reach, [distance [centre $inst] $point])}]
+        }
+        lappend pairs [list [expr {$key in $m1_late_taps ? 0 : 1}] [expr {$reach + $pod_reach}] $uplink $key $inst]
       }
     }
   }
 }
-# lsort is stable: by lateness, then reach, then key and uplink
+# lsort is stable: by lateness, then wire, then key and uplink
 set pairs [lsort -integer -index 0 [lsort -real -index 1 [lsort -dictionary -index 3 [lsort -integer -index 2 $pairs]]]]
 set buffered [dict create]
 foreach pair $pairs {
@@ -463,7 +585,8 @@ foreach pair $pairs {
 dict for {uplink setup} $m1_uplinks {
   set prefix m1_uplink${uplink}
   set plans [dict get $uplink_plans $uplink]
-  lassign [dict get $uplink_points $uplink] point_a point_b
+  lassign [dict get $uplink_points $uplink] point_a point_b point_s
+  lassign [dict get $uplink_split $uplink] split shared_flag
   set flops [dict get $uplink_flops $uplink]
   set flop_skid1 [dict get $flops skid1]
   set flop_skid0 [dict get $flops skid0]
@@ -480,10 +603,12 @@ dict for {uplink setup} $m1_uplinks {
   join_pin $gate A [tap_net pop a]
   join_pin $gate B [tap_net sop a]
   join_pin $gate Y ${prefix}_flag_a
-  set gate [take_spare sg13g2_nor2_1 $point_a]
-  join_pin $gate A [tap_net busy a]
-  join_pin $gate B [tap_net full a]
-  join_pin $gate Y ${prefix}_skid1_load
+  if {!$split} {
+    set gate [take_spare sg13g2_nor2_1 $point_a]
+    join_pin $gate A [tap_net busy a]
+    join_pin $gate B [tap_net full a]
+    join_pin $gate Y ${prefix}_skid1_load
+  }
   set gate [take_spare sg13g2_nand2_1 $point_a]
   join_pin $gate A [tap_net full a]
   join_pin $gate B $q1
@@ -500,35 +625,45 @@ dict for {uplink setup} $m1_uplinks {
   join_pin $gate Y ${prefix}_skid0_load
   hold_bit ${prefix}_skid0_next ${prefix}_skid0_load ${prefix}_skid0_value $q0 $flop_skid0
   # The first bit's value passes one gate more, so its hold takes the group's mux first
-  hold_bit ${prefix}_skid1_next ${prefix}_skid1_load ${prefix}_flag_a $q1 $flop_skid1
+  if {!$split} {
+    hold_bit ${prefix}_skid1_next ${prefix}_skid1_load ${prefix}_flag_a $q1 $flop_skid1
+  } else {
+    # Pod S, the second skid bit beside its own flip-flop
+    if {$shared_flag} {
+      set flag_s ${prefix}_flag_b
+    } else {
+      set flag_s ${prefix}_flag_s
+      nor_at [tap_net pop s] [tap_net sop s] $flag_s $point_s
+    }
+    nor_at [tap_net busy s] [tap_net full s] ${prefix}_skid1_load $point_s
+    hold_bit ${prefix}_skid1_next ${prefix}_skid1_load $flag_s $q1 $flop_skid1
+  }
 
   # Pod B, the output bit: loads the flag when the skid buffer is empty, else the first skid bit, while
   # busy and loading the output
-  set gate [take_spare sg13g2_nor2_1 $point_b]
-  join_pin $gate A [tap_net pop b]
-  join_pin $gate B [tap_net sop b]
-  join_pin $gate Y ${prefix}_flag_b
+  nor_at [tap_net pop b] [tap_net sop b] ${prefix}_flag_b $point_b
   set gate [take_spare sg13g2_mux2_1 $point_b]
   join_pin $gate S [tap_net empty b]
   join_pin $gate A0 ${prefix}_flag_b
   join_pin $gate A1 $q0
   join_pin $gate X ${prefix}_output_value
-  set gate [take_spare sg13g2_nor2_1 $point_b]
-  join_pin $gate A [tap_net busy b]
-  join_pin $gate B [tap_net output_load b]
-  join_pin $gate Y ${prefix}_output_load_enable
+  nor_at [tap_net busy b] [tap_net output_load b] ${prefix}_output_load_enable $point_b
   hold_bit ${prefix}_output_next ${prefix}_output_load_enable ${prefix}_output_value $qo $flop_output
 
 }
 
-# Taps of every uplink, after the pods have taken their cells: the pods' own inverters of buffered taps,
-# every first stage nearest to its driver, then the pods' connections
-foreach key {busy sop output_load pop empty full} {
+# Taps of every uplink, after the pods have taken their cells: the sop's, the latest of all, first,
+# then the pods' own inverters of the other buffered taps, every other first stage nearest to its
+# driver, then the pods' connections
+dict for {uplink plans} $uplink_plans {
+  dict set uplink_plans $uplink sop [tap_build [tap_reserve [dict get $plans sop]]]
+}
+foreach key {busy output_load pop empty full} {
   dict for {uplink plans} $uplink_plans {
     dict set uplink_plans $uplink $key [tap_reserve [dict get $plans $key]]
   }
 }
-foreach key {busy sop output_load pop empty full} {
+foreach key {busy output_load pop empty full} {
   dict for {uplink plans} $uplink_plans {
     dict set uplink_plans $uplink $key [tap_build [dict get $plans $key]]
   }

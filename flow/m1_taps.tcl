@@ -7,7 +7,7 @@ dict set m1_uplinks 0 anchor {2328.240 1109.430}
 dict set m1_uplinks 0 tap pop {{hold.banks[0].unit._1412_} 1}
 dict set m1_uplinks 0 tap sop {{egress[0].unit._03041_} 1}
 dict set m1_uplinks 0 tap empty {{net149778} 1}
-dict set m1_uplinks 0 tap full {{net157871} 0}
+dict set m1_uplinks 0 tap full {{_05589_} 0}
 dict set m1_uplinks 0 tap output_load {{net160467} 1}
 dict set m1_uplinks 0 tap busy {{egress[0].unit.gate._03_} 1}
 dict set m1_uplinks 0 port_buffer {_12972_}
@@ -38,7 +38,7 @@ dict set m1_uplinks 3 tap pop {{_06805_} 1}
 dict set m1_uplinks 3 tap sop {{net166845} 1}
 dict set m1_uplinks 3 tap empty {{egress[3].unit._00230_} 1}
 dict set m1_uplinks 3 tap full {{net158910} 0}
-dict set m1_uplinks 3 tap output_load {{egress[3].unit._00237_} 1}
+dict set m1_uplinks 3 tap output_load {{egress[3].unit._00233_} 1}
 dict set m1_uplinks 3 tap busy {{egress[3].unit.gate._03_} 1}
 dict set m1_uplinks 3 port_buffer {_12978_}
 

@@ -237,6 +237,175 @@ def scratch(args):
     print(f"Wires: {len(special)} nets held as special wiring, {len(regular)} nets to route, in {args.out}")
 
 
+# Metal1 pin shapes of each cell, in database units of the cell's own frame, and each cell's size
+def read_cell_pins(cell_lef):
+    cells = {}
+    for match in re.finditer(r"\nMACRO (\S+)(.*?)\nEND \1", open(cell_lef).read(), re.S):
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+        pins = {}
+        for pin in re.finditer(r"\n\s*PIN (\S+)(.*?)\n\s*END \1", match.group(2), re.S):
+            for layer in re.finditer(r"LAYER (\w+) ;(.*?)(?=LAYER|\bEND\b)", pin.group(2), re.S):
+                if layer.group(1) == "Metal1":
+                    for rect in re.findall(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", layer.group(2)):
+                        pins.setdefault(pin.group(1), []).append([round(float(value) * 1000) for value in rect])
+        cells[match.group(1)] = ((round(float(size.group(1)) * 1000), round(float(size.group(2)) * 1000)), pins)
+    return cells
+
+
+# Orientation and placement of each component
+def read_components(text):
+    start = text.index("\nCOMPONENTS ")
+    components = {}
+    for statement in text[start:text.index("\nEND COMPONENTS", start)].split(";")[1:]:
+        match = re.search(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement, re.S)
+        if match:
+            components[plain(match.group(1))] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
+    return components
+
+
+# A pin's Metal1 shapes on the die, for the row orientations that the layout uses
+def pin_shapes(component, pin, cells):
+    master, x, y, orientation = component
+    if master not in cells or orientation not in ("N", "S", "FN", "FS"):
+        return None
+    (width, height), pins = cells[master]
+    shapes = []
+    for left, bottom, right, top in pins.get(pin, []):
+        if orientation in ("S", "FN"):
+            left, right = width - right, width - left
+        if orientation in ("S", "FS"):
+            bottom, top = height - top, height - bottom
+        shapes.append((x + left, y + bottom, x + right, y + top))
+    return shapes
+
+
+# Wiring elements of a routed net: segments, vias and patches with their points
+def wiring_elements(wiring):
+    elements = []
+    for text in re.split(r"\+ ROUTED |\n\s*NEW ", wiring.strip()):
+        text = text.strip()
+        if not text:
+            continue
+        tokens = text.replace("(", " ( ").replace(")", " ) ").split()
+        layer = tokens[0]
+        points = []
+        via = rect = None
+        index = 1
+        x = y = None
+        while index < len(tokens):
+            if tokens[index] == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                if rect is None and via is None and tokens[index - 1] != "RECT":
+                    x = x if values[0] == "*" else int(values[0])
+                    y = y if values[1] == "*" else int(values[1])
+                    points.append((x, y))
+                index = close + 1
+            elif tokens[index] == "RECT":
+                rect = True
+                index += 1
+            else:
+                via = tokens[index]
+                index += 1
+        kind = "patch" if rect else "via" if via else "segment"
+        elements.append({"text": text, "kind": kind, "layer": layer, "points": points, "via": via})
+    return elements
+
+
+def metal_index(layer):
+    match = re.fullmatch(r"Metal(\d)", layer)
+    return int(match.group(1)) if match else None
+
+
+def via_layers_of(element):
+    bottom = metal_index(element["layer"])
+    match = re.match(r"Via(\d)", element["via"] or "")
+    if bottom is None or not match or int(match.group(1)) != bottom:
+        return None
+    return (f"Metal{bottom}", f"Metal{bottom + 1}")
+
+
+def on_segment(point, segment):
+    (x1, y1), (x2, y2) = segment
+    return min(x1, x2) <= point[0] <= max(x1, x2) and min(y1, y2) <= point[1] <= max(y1, y2) \
+        and (x1 == x2 or y1 == y2)
+
+
+# Drop the router's dead ends from a changed net's new wiring: a via whose one side meets nothing of
+# the net, a segment's end that meets nothing, and patches left without their via. A side meets a
+# terminal where a Metal1 end lies on a pin shape of the net, or where the branch's own pin stands.
+# Run r31's sign-off found three Metal1 Min_Area faults at such ends: via stacks down to Metal1 beside
+# a branch, where no pin of the net lies.
+def prune_dead_ends(wiring, terminals):
+    elements = wiring_elements(wiring)
+    if any(element["kind"] == "segment" and len(element["points"]) != 2 for element in elements) \
+            or any(element["kind"] == "via" and via_layers_of(element) is None for element in elements):
+        return wiring, 0
+
+    def is_terminal(layer, point):
+        for terminal_layer, (left, bottom, right, top) in terminals:
+            if terminal_layer == layer and left <= point[0] <= right and bottom <= point[1] <= top:
+                return True
+        return False
+
+    def touched(layer, point, skip):
+        for other in alive:
+            if other is skip:
+                continue
+            if other["kind"] == "via" and other["points"][0] == point and layer in via_layers_of(other):
+                return True
+            if other["kind"] == "segment" and other["layer"] == layer and on_segment(point, other["points"]):
+                return True
+        return is_terminal(layer, point)
+
+    alive = list(elements)
+    removed = 0
+    changed = True
+    while changed:
+        changed = False
+        for element in list(alive):
+            if element["kind"] == "via":
+                point = element["points"][0]
+                if not all(touched(layer, point, element) for layer in via_layers_of(element)):
+                    alive.remove(element)
+                    removed += 1
+                    changed = True
+            elif element["kind"] == "segment":
+                layer = element["layer"]
+                ends = element["points"]
+                if all(touched(layer, end, element) for end in ends):
+                    continue
+                # Keep the stretch between the points where anything of the net meets it
+                stops = [end for end in ends if touched(layer, end, element)]
+                for other in alive:
+                    if other is element:
+                        continue
+                    if other["kind"] == "via" and layer in via_layers_of(other) and on_segment(other["points"][0], ends):
+                        stops.append(other["points"][0])
+                    if other["kind"] == "segment" and other["layer"] == layer:
+                        stops += [point for point in other["points"] if on_segment(point, ends)]
+                stops = sorted(set(stops))
+                alive.remove(element)
+                removed += 1
+                changed = True
+                if len(stops) >= 2 and stops[0] != stops[-1]:
+                    (x1, y1), (x2, y2) = stops[0], stops[-1]
+                    alive.append({"text": f"{layer} ( {x1} {y1} ) ( {x2} {y2} )", "kind": "segment",
+                                  "layer": layer, "points": [stops[0], stops[-1]], "via": None})
+        for element in list(alive):
+            if element["kind"] == "patch":
+                point = element["points"][0]
+                if not touched(element["layer"], point, element):
+                    alive.remove(element)
+                    removed += 1
+                    changed = True
+    if not removed:
+        return wiring, 0
+    texts = [element["text"] for element in alive]
+    return "+ ROUTED " + "\n      NEW ".join(texts), removed
+
+
+
 # Splice the routed changes into the patched layout and check every other wire against the base
 def splice(args):
     routed, branches = read_changes(args.nets)
@@ -249,9 +418,37 @@ def splice(args):
     failures = []
     used_layers = set()
 
+    # Pin shapes of the changed nets' cells and the branches' own pins, where new wiring may end
+    cell_lef = os.path.join(os.path.dirname(args.tech_lef), "sg13g2_stdcell.lef")
+    cells = read_cell_pins(cell_lef)
+    components = read_components(before)
+    routed_text = open(args.routed).read()
+    branch_pins = {}
+    for match in re.finditer(r"- (m1_branch_\d+) \+ NET .*?\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
+                             r"\s*\+ FIXED \( (-?\d+) (-?\d+) \)", routed_text, re.S):
+        x, y = int(match.group(7)), int(match.group(8))
+        branch_pins[match.group(1)] = (match.group(2), (x + int(match.group(3)), y + int(match.group(4)),
+                                                        x + int(match.group(5)), y + int(match.group(6))))
+    pruned = 0
+
+    def terminals_of(header):
+        terminals = []
+        for instance, pin in connections(header):
+            if instance == "PIN" or plain(instance) not in components:
+                return None
+            shapes = pin_shapes(components[plain(instance)], pin, cells)
+            if not shapes:
+                return None
+            terminals += [("Metal1", shape) for shape in shapes]
+        return terminals
+
     for name in routed:
         header, _ = split_statement(nets[name])
         _, wiring = split_statement(scratch_nets[name])
+        terminals = terminals_of(header)
+        if wiring and terminals is not None:
+            wiring, count = prune_dead_ends(wiring, terminals)
+            pruned += count
         if len(connections(header)) >= 2 and not wiring:
             failures.append(f"{name} has no wires")
         used_layers |= wire_layers(wiring, via_layers)
@@ -261,10 +458,16 @@ def splice(args):
             if base_layers - allowed:
                 failures.append(f"{name} is routed again and had wires on {sorted(base_layers - allowed)}")
     for index, (name, target, pins) in enumerate(branches):
-        _, wiring = split_statement(scratch_nets[f"m1_branch_{index}"])
+        branch_header, wiring = split_statement(scratch_nets[f"m1_branch_{index}"])
         if not wiring:
             failures.append(f"the branch of {name} has no wires")
             continue
+        terminals = terminals_of(branch_header.replace(f"( PIN m1_branch_{index} )", ""))
+        if f"m1_branch_{index}" not in branch_pins:
+            failures.append(f"the branch of {name} has no pin in {args.routed}")
+        elif terminals is not None:
+            wiring, count = prune_dead_ends(wiring, terminals + [branch_pins[f"m1_branch_{index}"]])
+            pruned += count
         used_layers |= wire_layers(wiring, via_layers)
         header, old_wiring = split_statement(nets[name])
         nets[name] = header + "\n      " + old_wiring + "\n      NEW " + wiring[len("+ ROUTED "):] + " ;"
@@ -294,6 +497,7 @@ def splice(args):
     open(args.out, "w").write(text)
     print(f"Wires: {len(routed)} nets routed whole, {len(branches)} branches, on {' '.join(sorted(used_layers))}")
     print(f"Wires: {held} nets, the components, pins and supply wiring held as in the base")
+    print(f"Wires: {pruned} dead-end wires, vias and patches of the router dropped from the changed nets")
     if failures:
         for failure in failures[:50]:
             print(f"Wires: FAIL, {failure}")
