@@ -430,6 +430,11 @@ def splice(args):
         branch_pins[match.group(1)] = (match.group(2), (x + int(match.group(3)), y + int(match.group(4)),
                                                         x + int(match.group(5)), y + int(match.group(6))))
     pruned = 0
+    # The route may join no cell that the patched layout lacks, such as a diode of its own
+    for name in list(routed) + [f"m1_branch_{index}" for index in range(len(branches))]:
+        for instance, _ in connections(split_statement(scratch_nets.get(name, " ;"))[0]):
+            if instance != "PIN" and plain(instance) not in components:
+                failures.append(f"{name} joins {plain(instance)}, which the patched layout lacks")
 
     def terminals_of(header):
         terminals = []
