@@ -72,9 +72,23 @@ def write_reference(synthesis, folder, top, sources, library_files, removed_port
 # Copy the netlist without the scan outputs
 # The RTL ties scan_out low until the chains are stitched, so the stitched chain ends cannot match it.
 # They stay as internal wires of the copy.
-def copy_netlist(source, target, top, removed_ports):
+def copy_netlist(source, target, top, removed_ports, names=None):
     with open(source) as handle:
         text = handle.read()
+    # Give listed instances and nets the names that synthesis gives their RTL registers, so that the
+    # checker pairs them by name; the names guide the search and prove nothing
+    if names:
+        renamed = 0
+        for line in open(names):
+            if not line.strip() or line.startswith("#"):
+                continue
+            old, new = line.rstrip("\n").split("\t")
+            pattern = re.compile(r"(?<![\w$\\])" + re.escape(old) + r"(?![\w$\[])")
+            text, count = pattern.subn(lambda match: "\\" + new + " ", text)
+            if count == 0:
+                raise RuntimeError(f"{old} of {names} is not in {source}")
+            renamed += 1
+        say(f"{renamed} names of {names} given to the netlist copy")
     header = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
     if not header:
         raise RuntimeError(f"no module {top} in {source}")
@@ -190,7 +204,7 @@ def prepare(arguments, folder, hints):
     reference, open_values = write_reference(arguments.synthesis, work, design["top"], arguments.sources,
                                              library_files, arguments.remove_port, arguments.threads)
     netlist = os.path.join(work, "netlist.v")
-    copy_netlist(arguments.netlist, netlist, design["top"], arguments.remove_port)
+    copy_netlist(arguments.netlist, netlist, design["top"], arguments.remove_port, arguments.names)
     if hints:
         hints = os.path.relpath(os.path.realpath(hints), build)
         if hints.startswith(".."):
@@ -241,6 +255,8 @@ def main():
     parser.add_argument("--build", required=True, help="the flow's build folder")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", help="synthesis stages that guide the search")
+    parser.add_argument("--names", help="instances and nets of the netlist to name as synthesis names their RTL "
+                        "registers in the checker's copy, one 'old<TAB>new' a line")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--threads", type=int, default=4)

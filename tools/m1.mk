@@ -6,7 +6,8 @@ M1_ENVIRONMENT := env FLOW_BUILD=$(M1_LAYOUT) FLOW_BASE=$(BASE_LAYOUT) FLOW_THRE
   M1_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 M1_BASE := $(BASE_LAYOUT)/route.odb $(BASE_LAYOUT)/route.def
 
-.PHONY: m1-synth m1-critical m1-taps m1-taps-check m1-route m1-final m1-gds m1-equivalence m1-equivalence-test
+.PHONY: m1-synth m1-critical m1-taps m1-taps-check m1-route m1-final m1-gds m1-register-names m1-equivalence \
+  m1-equivalence-test
 
 # Synthesis of the patched RTL with the base's script and settings
 m1-synth: m1-sources
@@ -53,11 +54,17 @@ m1-gds:
 	@$(MAKE) --no-print-directory gds FLOW_BUILD=$(M1_LAYOUT)
 
 # Final netlist against the patched RTL, and the same check on a netlist with one inverted output
+# The new flip-flops are spares, whose names the checker's copy replaces with the RTL registers' names
+M1_NAMES := $(M1_LAYOUT)/reports/register_names.tsv
 M1_EQUIVALENCE_ARGUMENTS = --checker $(EQUIVALENCE) --synthesis $(SYNTHESIS) --build $(M1_LAYOUT) \
-  --netlist $(M1_LAYOUT)/final/$(FLOW_DESIGN).v --remove-port scan_out --threads $(FLOW_THREADS)
+  --netlist $(M1_LAYOUT)/final/$(FLOW_DESIGN).v --remove-port scan_out --threads $(FLOW_THREADS) --names $(M1_NAMES)
 
-m1-equivalence: m1-final
+m1-register-names: m1-final
+	python3 scripts/m1_register_names.py --used $(M1_LAYOUT)/reports/spares_used.tsv \
+	  --netlist $(M1_LAYOUT)/final/$(FLOW_DESIGN).v --out $(M1_NAMES)
+
+m1-equivalence: m1-register-names
 	python3 tools/equivalence.py $(M1_EQUIVALENCE_ARGUMENTS) --stages $(M1_LAYOUT)/synth/stages --budget 900 $(M1_RTL)
 
-m1-equivalence-test: m1-final
+m1-equivalence-test: m1-register-names
 	python3 tools/equivalence.py --test $(M1_EQUIVALENCE_ARGUMENTS) --budget 600 $(M1_RTL)
