@@ -487,7 +487,8 @@ def check_used(layout, used, settings, failures):
         elif pin in settings["spare_flow_pins"]:
             wrong_pins.append(f"{instance}/{pin} keeps its clock or scan connection and cannot be used")
         net = layout.net_of.get((instance, pin))
-        if net != row["net"]:
+        # The DEF escapes the brackets of hierarchical names, and the list does not
+        if (net or "").replace("\\", "") != (row["net"] or "").replace("\\", ""):
             wrong_nets.append(f"{instance}/{pin} is on {net or 'no net'}, not {row['net'] or 'no net'} as listed")
     failures.check(not wrong_cells, f"{len({instance for instance, pin in used})} used spares in the layout with "
                    "their listed masters and groups", wrong_cells)
