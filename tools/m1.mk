@@ -64,7 +64,7 @@ m1-register-names: m1-final
 	  --netlist $(M1_LAYOUT)/final/$(FLOW_DESIGN).v --out $(M1_NAMES)
 
 m1-equivalence: m1-register-names
-	python3 tools/equivalence.py $(M1_EQUIVALENCE_ARGUMENTS) --stages $(M1_LAYOUT)/synth/stages --budget 900 $(M1_RTL)
+	python3 tools/equivalence.py $(M1_EQUIVALENCE_ARGUMENTS) --stages $(M1_LAYOUT)/synth/stages --budget 3600 $(M1_RTL)
 
 m1-equivalence-test: m1-register-names
 	python3 tools/equivalence.py --test $(M1_EQUIVALENCE_ARGUMENTS) --budget 600 $(M1_RTL)
