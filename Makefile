@@ -188,8 +188,7 @@ signoff: gds eco-gds m1-synth m1-gds
 	  LOOP_SIGNOFF=$(SIGNOFF_OUT)/$(FLOW_DESIGN)_eco LOOP_BASE_DEF=$(FLOW_BUILD)/final/$(FLOW_DESIGN).def || status=1; \
 	$(MAKE) -k m1-equivalence m1-equivalence-test m1-taps-check || status=1; \
 	$(MAKE) -k own-checks own-checks-test FLOW_BUILD=$(M1_LAYOUT) RTL_SOURCES="$(M1_RTL)" \
-	  SPARE_USED=$(M1_LAYOUT)/reports/spares_used.tsv \
-	  LOOP_SIGNOFF=$(SIGNOFF_OUT)/$(FLOW_DESIGN)_m1 LOOP_BASE_DEF=$(FLOW_BUILD)/final/$(FLOW_DESIGN).def || status=1; \
+	  SPARE_USED=$(M1_LAYOUT)/reports/spares_used.tsv LOOP_SIGNOFF=$(SIGNOFF_OUT)/$(FLOW_DESIGN)_m1 || status=1; \
 	exit $$status
 
 clean:
