@@ -40,6 +40,8 @@ r28    5cc3354    release, both    +0.08 s/o   0.00 s/o     +0.10 s/o  91       
 r29    b38d7ff    ECO, s/o part    +0.08 s/o   0.00 s/o     +0.10 s/o  n/a       0          4.00         ECO flops in free spans, limit paths +0.15
 r30    b69b458    final, m1        -2.50       -13.30       +0.09      n/a       0          n/a          metal revision on 1.1's base: setup missed
 r31    282fe10    s/o whole, m1    -0.05 s/o   -0.22 s/o    +0.10 s/o  n/a       3 s/o      n/a          m1 in pods: 28 pass; slack, routing fail
+r32    9c8179e    s/o whole, m1    +0.08 s/o   0.00 s/o     +0.10 s/o  n/a       1 s/o      n/a          m1 closed in the flow; a router diode, 1 fault
+r32    9d5dd68    record, m1, ECO  +0.08 s/o   0.00 s/o     +0.10 s/o  n/a       0 s/o      n/a          m1 31 and ECO 30 checks SIGNOFF PASS, recorded
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 Runs r29 and r30 were made on commits of a session that did not land (b38d7ff, b69b458); their files
@@ -50,5 +52,7 @@ counts the detailed router's violations.
 
 ``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (``make signoff
 SIGNOFF_FLAGS=--record``), and its check ``record`` then holds later runs to within 2% of it. The
-committed file holds run r27's rows of both revisions (release 1.1). Release 1.0's, of runs r18 and
-r22, stand in the file at commit a692688.
+committed file holds run r27's rows of the base revision (release 1.1) and run r32's of the ECO and
+metal revisions, each written by ``signoff run CONFIGURATION --record`` alone. Release 1.1's ECO rows,
+of run r27, stand in the file at commit 5cc3354, and release 1.0's, of runs r18 and r22, at commit
+a692688.

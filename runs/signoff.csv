@@ -16,17 +16,32 @@ shortcut_engine,timed_endpoints,135177
 shortcut_engine,wire_length_um,1.00744e+07
 shortcut_engine_eco,bench_frames_per_kcycle,442
 shortcut_engine_eco,bench_latency_cycles,16
-shortcut_engine_eco,cell_area_um2,2.60502e+06
+shortcut_engine_eco,cell_area_um2,2.60419e+06
 shortcut_engine_eco,core_area_um2,5.31109e+06
 shortcut_engine_eco,die_area_um2,5.40623e+06
-shortcut_engine_eco,eco_cells_moved_resized,45
+shortcut_engine_eco,eco_cells_moved_resized,2
 shortcut_engine_eco,excepted_endpoints,43810
 shortcut_engine_eco,exceptions,10
-shortcut_engine_eco,hold_slack_ns,0.103894
+shortcut_engine_eco,hold_slack_ns,0.0995
 shortcut_engine_eco,max_delays_ns,6.43
 shortcut_engine_eco,period_ns,6.43
-shortcut_engine_eco,power_mw,222.137
-shortcut_engine_eco,setup_slack_ns,0.014752
+shortcut_engine_eco,power_mw,222.106
+shortcut_engine_eco,setup_slack_ns,0.080743
 shortcut_engine_eco,synth_cells,112336
 shortcut_engine_eco,timed_endpoints,135213
-shortcut_engine_eco,wire_length_um,1.01356e+07
+shortcut_engine_eco,wire_length_um,1.01204e+07
+shortcut_engine_m1,bench_frames_per_kcycle,442
+shortcut_engine_m1,bench_latency_cycles,16
+shortcut_engine_m1,cell_area_um2,2.59799e+06
+shortcut_engine_m1,core_area_um2,5.31109e+06
+shortcut_engine_m1,die_area_um2,5.40623e+06
+shortcut_engine_m1,excepted_endpoints,43822
+shortcut_engine_m1,exceptions,10
+shortcut_engine_m1,hold_slack_ns,0.104539
+shortcut_engine_m1,max_delays_ns,6.43
+shortcut_engine_m1,period_ns,6.43
+shortcut_engine_m1,power_mw,222.058
+shortcut_engine_m1,setup_slack_ns,0.081709
+shortcut_engine_m1,synth_cells,111942
+shortcut_engine_m1,timed_endpoints,135233
+shortcut_engine_m1,wire_length_um,1.00967e+07
