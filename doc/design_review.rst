@@ -40,7 +40,7 @@ that covers the fault. A test or run that does not exist yet is marked planned.
    "I2", "The SAR output register loaded only while ``sar_ready`` was high, so a SAR that waits for ``sar_valid`` before it raises ready, as the handshake allows, never received a word.", "high", "The SAR output register loads when ``sar_ready`` is high or ``sar_valid`` is low, as the ``ctrl_out`` register already did, so valid never waits for ready.", "``test=backpressure`` with ``sar_ready`` and ``ctrl_out_ready`` low while words wait"
    "I3", "A frame whose last input word held 7 or 8 bytes grew by one output word, and the word before that new eop word carried a nonzero ``sar_empty``.", "low", "``sar_empty`` is 0 on every word but the eop word.", "Every bench run, which compares ``sar_empty`` on every word, ``test=smoke`` and ``test=random``"
    "I4", "The decisions stalled while a header processor had two requests awaiting decisions. It took frame 56 from port 3 anyway and could not request it, while frame 57 of the same port and DMAC, on another processor, was requested first. Frame 57 left uplink 3 first, at cycle 1872 of the order case. With 8 processors the backpressure case lost order the same way at cycle 3591.", "high", "A processor reports its requests busy while it holds a frame whose request has not been accepted or waits for two decisions, and the dispatcher offers no frame to a busy processor. Every frame is then requested in the cycle after its word 4, so a port's requests become valid in its frame order. ``test=workload`` still gives 442 frames per 1000 cycles and ``test=latency`` 16 cycles.", "``test=order``, which stalls the decisions while short frames from every port reach processors that wait for decisions, ``test=backpressure`` with ``tb/run.sh --processors 8``, and the order check in every run"
-   "M1", "A flag of sop and release mode was 1 with no word: with the bank's word queue empty, ``held_sop`` still shows the old head slot's sop, so the output register loaded bit 0 = 1 with ``sar_valid`` low, and equivalence failed in every state with no chosen word.", "high", "The flag of the chosen word is ``held_take & held_valid & held_sop``. In the metal revision's netlist it is the bank's pop net, taken with the scheduler's chosen sop, which equals the bank's sop wherever a word is taken.", "``test=flush`` with a release waiting for the next frame's first words and bit 0 checked in every cycle, the planted fault ``m1/faults/held_flag_without_valid.patch`` (fails the bench), sign-off's equiv and rtl of the metal revision passed in run r31. Open: sign-off's faults check reported no bench item going from pass to fail for this fault in run r31, although the fault run's flush item failed; the equivalence checker's own proof of run r31's netlist ran out of its budget with no answer"
-   "M2", "No registered read address exists, so a decode of the last data word broke equivalence after a WRITE_REG to 0x000 with data bits 11:2 set, and an AND into bit 1 gave 0x5CE0_0000.", "high", "The metal revision taps the netlist's select of address 0x000 and the reply register's load. Bit 1 becomes the old bit 1 OR (load AND select), bit 0 the old bit 0 AND NOT (load AND select), at the reply register's inputs, in five spare cells of one group.", "``test=control`` with the ID read and reads of another register after WRITE_REG to ``ID`` with data 0x0000_0FFC and 0xFFFF_FFFF, sign-off's equiv passed on the metal revision in run r31; the equivalence checker's own proof of that netlist ran out of its budget with no answer"
-   "M3", "The core reset tree's leaves carry 7 or 8 reset pins and fanout 8 is held on every net, so no leaf can take the new flip-flops.", "high", "Each uplink's three flag bits get a reset leaf of their own, a spare ``sg13g2_buf_4`` fed from the nearest level-2 net of the core reset tree with fewer than eight loads.", "``test=reset`` with a flagged sop word at the output in mid-frame, the planted fault ``m1/faults/output_flag_reset_lost.patch``; the metal revision's layout stage reports each leaf; sign-off's electrical (fanout) and slack (recovery, removal) checks of the metal revision passed those items in run r31 (slack failed only on a setup path)"
-   "M4", "The grid uses every layer from the Metal1 rails to TopMetal1, so a list of the grid's layers as unchanged fails by construction.", "high", "[frozen] ``layers`` lists only Via4, Metal5, TopVia1 and TopMetal1, which the change does not use. The supply nets and every other net are held as fixed special wiring while the changed nets are routed, and the splice fails if any of them differs from the base.", "``scripts/m1_wires.py splice`` (every other net, the components, pins and supply wiring compared with the base's DEF), ``make gds-layers``; sign-off's frozen, LVS and IR drop of the metal revision passed in run r31"
+   "M1", "A flag of sop and release mode was 1 with no word: with the bank's word queue empty, ``held_sop`` still shows the old head slot's sop, so the output register loaded bit 0 = 1 with ``sar_valid`` low, and equivalence failed in every state with no chosen word.", "high", "The flag of the chosen word is ``held_take & held_valid & held_sop``. In the metal revision's netlist it is the bank's pop net, taken with the scheduler's chosen sop, which equals the bank's sop wherever a word is taken.", "``test=flush`` with a release waiting for the next frame's first words and bit 0 checked in every cycle, the planted fault ``m1/faults/held_flag_without_valid.patch`` (fails the bench), sign-off's faults check (3 of 3 in run r32, once the faults' copies took the built case files of over 1 MB that run r31's copies had lacked), sign-off's equiv and rtl of the metal revision and the equivalence checker's own proof of run r32's final netlist against the patched RTL (940 s; it fails on an inverted ``mac_ready[0]``)"
+   "M2", "No registered read address exists, so a decode of the last data word broke equivalence after a WRITE_REG to 0x000 with data bits 11:2 set, and an AND into bit 1 gave 0x5CE0_0000.", "high", "The metal revision taps the netlist's select of address 0x000 and the reply register's load. Bit 1 becomes the old bit 1 OR (load AND select), bit 0 the old bit 0 AND NOT (load AND select), at the reply register's inputs, in five spare cells of one group.", "``test=control`` with the ID read and reads of another register after WRITE_REG to ``ID`` with data 0x0000_0FFC and 0xFFFF_FFFF, sign-off's equiv and rtl and the equivalence checker's own proof of the metal revision's final netlist in run r32"
+   "M3", "The core reset tree's leaves carry 7 or 8 reset pins and fanout 8 is held on every net, so no leaf can take the new flip-flops.", "high", "Each uplink's three flag bits get a reset leaf of their own, a spare ``sg13g2_buf_4`` fed from the nearest level-2 net of the core reset tree with fewer than eight loads.", "``test=reset`` with a flagged sop word at the output in mid-frame, the planted fault ``m1/faults/output_flag_reset_lost.patch``; the metal revision's layout stage reports each leaf; sign-off's electrical (fanout) and slack (recovery, removal) checks of the metal revision passed in run r32"
+   "M4", "The grid uses every layer from the Metal1 rails to TopMetal1, so a list of the grid's layers as unchanged fails by construction.", "high", "[frozen] ``layers`` lists only Via4, Metal5, TopVia1 and TopMetal1, which the change does not use. The supply nets and every other net are held as fixed special wiring while the changed nets are routed, and the splice fails if any of them differs from the base.", "``scripts/m1_wires.py splice`` (every other net, the components, pins and supply wiring compared with the base's DEF), ``make gds-layers`` (Metal1 to Metal4 and Via1 to Via3 differ, no base layer, run r32); sign-off's frozen, LVS and IR drop of the metal revision passed in run r32"

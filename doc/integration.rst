@@ -17,10 +17,11 @@ be mixed with release 1.1's.
 Views
 -----
 
-``make handoff`` builds the views of both revisions, each from its own final layout, and then checks
+``make handoff`` builds the views of all three revisions, each from its own final layout, and then checks
 them. The base revision's views are written to ``build/shortcut_engine/handoff/`` and the ECO
 revision's to ``build/shortcut_engine_eco/handoff/``, with the same file names. ``make handoff-base``
-and ``make handoff-eco`` build one revision each.
+and ``make handoff-eco`` build one revision each, and ``make handoff-m1`` the metal revision's
+(`Metal revision`_).
 
 =================================  =================================================================
 File                               Content
@@ -290,7 +291,8 @@ layout without fill, and they leave density out.
 Revisions
 ---------
 
-The block has two revisions with the same outline, pins, SRAM placement, clock tree and supply pins.
+The block has two released revisions with the same outline, pins, SRAM placement, clock tree and
+supply pins, and a third of release 1.2, the metal revision (`Metal revision`_), not yet released.
 The ECO revision adds a per-destination hold limit in ``ORDER_CONFIG`` bits 13:8, which are reserved
 and read 0 in the base revision. Its function is specified in the Shortcut engine interface, section
 ECO revision.
@@ -335,9 +337,37 @@ of 0.258 ns at the slow corner with maximum RC, 1.077 and 0.106 ns at the fast c
 0.156 ns at the typical corner, the same as the base, and the scan shift simulation passes through
 all 16 chains (1,380 or 1,381 flip-flops, 0 wrong bits).
 
-The metal revision, ``shortcut_engine_m1`` (Shortcut engine interface, section Metal revision), is in
-work for release 1.2 and not signed off (run r31): its views are not delivered, and nothing in this
-guide describes it yet. The ECO revision does not carry its change.
+Metal revision
+~~~~~~~~~~~~~~
+
+The metal revision, ``shortcut_engine_m1`` (Shortcut engine interface, section Metal revision), is
+the base revision's layout changed in the metal and via layers alone, on the spare cells that the
+base holds (`Spare cells`_). It is signed off and recorded (run r32: SIGNOFF PASS, 31 checks) but not
+yet released: release 1.2's release run is still to come. What it changes for the top:
+
+- **Function.** Bit 0 of each uplink's descriptor (``sar_descriptor`` bits 0, 32, 64 and 96) is 1 on
+  the sop word of a frame that leaves from the hold buffer, and 0 on every other word and in every
+  cycle without a word; in the base and ECO revisions these bits are tied low. Bit 1 of each uplink
+  stays 0. ``ID`` reads 0x5CE0_0002, against 0x5CE0_0001 in the base and ECO revisions, so software
+  tells the revisions apart by it. Every other bit, word, cycle and order on the ports is the base's.
+- **Masks.** Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 differ from the base's GDS; every
+  layer below Metal1 and Via4, Metal5, TopVia1 and TopMetal1 are the base's (``make gds-layers``).
+  No cell is added, moved, removed or resized; 106 spare cells in 14 groups are used.
+- **Abstract.** Outline, pins, blockages and supply straps are the base's: sign-off's frozen check
+  holds pins, outline and clock tree to the base's final DEF.
+- **Timing model.** The four descriptor bits gain clock-to-output arcs, which the base's model lacks
+  since they are tied there. At the points of `Timing model`_ they are 3.19 to 4.00 ns at the slow
+  corner, 1.97 to 2.60 ns at the typical corner and 1.34 to 1.79 ns at the fast corner, within the
+  range of the other SAR outputs (2.86 to 4.80 ns slow, 1.22 to 1.85 ns fast). Every arc that both
+  models have lies within 0.09 ns of the base's; the largest change is the setup of
+  ``sar_ready[2]``, 0.084 ns at the slow corner.
+- **Views.** ``make handoff-m1`` builds its views into ``build/shortcut_engine_m1/handoff/`` with the
+  base's file names and cell name, and the hand-off check passed on them. Keep them apart from the
+  other revisions' views.
+
+Run r32's sign-off of the metal revision reads setup +0.082 ns, hold +0.105 ns, 0.184% static drop
+and 222.06 mW. The ECO revision does not carry this change: its descriptor bits 0, 32, 64
+and 96 stay tied low and its ``ID`` reads 0x5CE0_0001.
 
 Spare cells
 -----------

@@ -1164,29 +1164,40 @@ Layout
    buffer's empty and full flags, the output load and the clock gate's enable, and for the
    identity the select of address 0x000 and the reply register's load. Of the nets with a function
    it takes the one nearest the skid buffer's count, of the polarity that an inverter turns into
-   what the logic reads. ``flow/m1_taps.tcl`` is its output, committed as generated, and ``make
-   m1-taps-check`` compares it with a new run. The equivalence check proves every tap.
+   what the logic reads, and it avoids the nets that ``flow/m1_critical.tcl`` lists: those whose
+   driver's worst setup slack in the base is under 1.0 ns divided by the driver's drive strength,
+   since a tap adds an input and a wire that may run 100 um and more (in run r31 an inv_1 net with
+   0.519 ns of slack lost 0.55 ns to its tap). ``flow/m1_taps.tcl`` is its output, committed as
+   generated, and ``make m1-taps-check`` compares it with a new run. The equivalence check proves
+   every tap.
 2. ``flow/m1.tcl`` chooses the spares by rule. The two skid bits of an uplink take the two free
    flip-flops of the group nearest to the midpoint of the sop's and the output load's drivers, the
-   two latest taps, and the output bit the nearest other free flip-flop; a group that cannot make two
-   holds counts 200 um farther. The logic of each bit lies nearest its flip-flop: each hold is
-   a mux2 of the flip-flop's group, or, where the group has none left, an xor2, a nand2 and an
-   xnor2 as ``XNOR(q, NAND(load, XOR(value, q)))``. Each tapped net gains one spare input, an
-   inverter taken nearest to its driver, or for a late tap more than 400 um from a pod a drive-4
-   buffer within 200 um of its driver with an inverter of its own in each pod. Each uplink's three
-   flip-flops take a reset leaf of their own, a spare ``sg13g2_buf_4`` fed from the nearest
-   level-2 net of the core reset tree with fewer than 8 loads (finding M3). Each changed
-   ``sar_descriptor`` port is cut from its tie and driven from ``output_held`` through a spare
-   drive-4 buffer into the port's own buffer. The spare flip-flops keep their clock and scan pins.
-   No cell is added, moved, resized or removed. The script writes the changed spare pins to
-   ``reports/spares_used.tsv``.
+   two latest taps (pod A), and the output bit the nearest other free flip-flop (pod B). Each hold or
+   NOR that a pod needs and its group cannot make, less what pods chosen earlier claimed there,
+   counts 200 um farther. Where pod A's group can make only one hold, because base wiring shuts in
+   the pins of its other mux and of its xor2, the second skid bit takes the nearest free flip-flop
+   of another group that can make its hold (pod S), with its own load and, where it shares pod B's
+   group, pod B's flag. The logic of each bit lies nearest its flip-flop: each hold is a mux2 of the
+   flip-flop's group, or an xor2, a nand2 and an xnor2 as ``XNOR(q, NAND(load, XOR(value, q)))``;
+   a NOR is a nor2, or within 30 um an a21oi with A1 and A2 joined or an o21ai with B1 on its
+   group's tie-high net. Each tapped net gains one spare input: an inverter taken nearest to its
+   driver, the sop's first of all, or for a late tap more than 400 um from a pod a drive-4 buffer
+   within 200 um of its driver, chosen by the shortest wire from the driver through the buffer to
+   the farthest pod, with an inverter of its own in each pod. Each uplink's three flip-flops take a
+   reset leaf of their own, a spare ``sg13g2_buf_4`` fed from the nearest level-2 net of the core
+   reset tree with fewer than 8 loads (finding M3). Each changed ``sar_descriptor`` port is cut
+   from its tie and driven from ``output_held`` through a spare drive-4 buffer into the port's own
+   buffer. The spare flip-flops keep their clock and scan pins. No cell is added, moved, resized or
+   removed. The script writes the changed spare pins to ``reports/spares_used.tsv``.
 3. ``scripts/m1_wires.py`` writes a scratch layout in which every other net, the supply nets
    included, is special wiring, and where a tapped net gains a branch it ends on a pin laid over its
    held wire. The router routes the changed nets on Metal1 to Metal4 (finding M4). A round that
    leaves a router violation on a changed net marks the spare or branch point there, and the next
    round chooses again without it, up to eight rounds. The wires are then spliced into the base's
-   DEF, and the script checks that every other net, the components, pins and supply wiring are as
-   in the base.
+   DEF, less the router's dead ends (a via or wire of a changed net whose one end meets nothing of
+   the net: run r31's sign-off found three via stacks down to Metal1 beside branches, each a
+   Metal1 Min_Area fault), and the script checks that every other net, the components, pins and
+   supply wiring are as in the base.
 
 The change stays at or below Metal4 because the logic it joins lies within a few hundred microns,
 Metal2 to Metal4 have free tracks over the logic, and Via4 and above would add masks. It crosses no
@@ -1196,24 +1207,27 @@ tree against the base's final DEF, and lists Via4, Metal5, TopVia1 and TopMetal1
 
 The spare cells used, with their groups, the pins that changed and the nets they joined, are listed
 by ``flow/m1.tcl`` in ``reports/spares_used.tsv`` of the metal revision's build folder, and ``make
-check-spares SPARE_USED=...`` holds the layout to that list. Run r31 (commit 282fe10) gave:
+check-spares SPARE_USED=...`` holds the layout to that list. Run r32 (layout of commit cf943f2,
+sign-off at 9d5dd68) gave:
 
 ==============================  ================================================================
-Item                            Run r31
+Item                            Run r32
 ==============================  ================================================================
-Spare cells used                105 (the layout step's count), 12 of them flip-flops
-Per uplink                      3 flip-flops in two pods, a reset leaf, a port buffer, six taps
+Spare cells used                106 (the layout step's count), 12 of them flip-flops, in 14
+                                groups; 11 spares skipped where base wiring shuts their pins in
+Per uplink                      3 flip-flops in two pods (uplink 3: three, its second skid bit
+                                beside a free mux of pod B's group), a reset leaf, a port
+                                buffer, six taps
 Identity                        5 cells nearest the reply register
-Changed nets                    146 routed whole and 42 branches
-Layers changed                  Metal1 to Metal4, Via1 to Via3
-New paths, flow, slow corner    all new flip-flops met; worst setup -0.047 ns on the base's
-                                egress[3] skid paths, which uplink 3's output-load tap loads
-Sign-off                        28 checks passed; slack (-0.051 ns), routing (3 Metal1
-                                Min_Area faults at branch pins) and faults failed, and record
-                                has no row yet
+Changed nets                    148 routed whole and 42 branches; sign-off counts 189 nets
+                                routed again and no cell added, moved, removed or resized
+Layers changed                  Metal1 to Metal4, Via1 to Via3 (``make gds-layers``)
+New paths, flow, slow corner    every new flip-flop met; worst setup +0.101 ns on a base path
+Sign-off                        SIGNOFF PASS, 31 checks (``--record``): setup +0.082 ns, hold
+                                +0.105 ns, 222.06 mW, IR drop 0.184%
+Equivalence checker             final netlist proved equal to the patched RTL (940 s), and the
+                                check fails on an inverted output
 ==============================  ================================================================
-
-The metal revision is therefore not signed off. What stays open is listed in the README.
 
 
 Verification

@@ -23,7 +23,7 @@ supply straps are left out.
 |---|---|---|
 | 1.0 | a692688 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r23) |
 | 1.1 | 5cc3354 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r28), after the recording run r27; own checks and the hand-off check pass |
-| 1.2 | not released | metal revision `shortcut_engine_m1` on release 1.1's routed base: SIGNOFF FAIL, 28 checks passed, setup -0.051 ns, 3 Metal1 Min_Area faults, faults check open (run r31) |
+| 1.2 | not released | all three revisions recorded: base (run r27's record stands, its layout byte-equal), ECO SIGNOFF PASS, 30 checks (run r32), metal revision `shortcut_engine_m1` SIGNOFF PASS, 31 checks (run r32); the release run from a clean checkout is not made yet |
 
 **Release 1.1 is commit 5cc3354.** `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean clone
 of it, with an empty build folder, ends SIGNOFF PASS for the base revision (30 checks) and the ECO
@@ -84,7 +84,8 @@ as its reason. The frozen outline, derived in the specification's outline sectio
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed under `--release` (29 in the recording run r27, where `record` only writes its figures) | r28, 5cc3354 |
 | Release | `signoff run --release`, nothing open | release 1.1: base SIGNOFF PASS, 30 checks, and ECO SIGNOFF PASS, 31 checks (r28, 5cc3354); release 1.0: the same (r23, a692688) | r28, 5cc3354 |
 
-The records of the runs are in `runs/`, and `runs/signoff.csv` holds run r27's figures.
+The records of the runs are in `runs/`, and `runs/signoff.csv` holds run r27's figures of the base
+revision and run r32's of the ECO and metal revisions.
 
 ### ECO revision
 
@@ -104,54 +105,54 @@ the views of both revisions from the same checkout.
 Release 1.2 adds a third revision, `shortcut_engine_m1`, a metal-only change of the base on the spare
 cells that release 1.1 placed: each uplink's VC descriptor bit 0 flags the sop word of a frame that
 leaves from the hold buffer, and `ID` reads 0x5CE0_0002 (Shortcut engine interface, section Metal
-revision). The base revision's layout stays release 1.1's. **The metal revision is not signed off.**
+revision). The base revision's layout stays release 1.1's. **The metal revision and the ECO revision
+are signed off and recorded (run r32); release 1.2 is not made, because its release run from a clean
+checkout is still to come.**
 
 | Target | Specification | Measured, metal revision | Run, commit |
 |---|---|---|---|
-| Setup by sign-off | no negative slack | **-0.051 ns** on 9 base endpoints from `sar_ready[3]` into egress[3]'s skid buffer (TNS -0.217 ns); every new flip-flop meets setup | r31, 282fe10 |
-| Hold by sign-off | no negative slack | +0.102 ns | r31, 282fe10 |
-| Routing by sign-off | no fault | **3 Metal1 Min_Area faults** at branch pins of tapped nets | r31, 282fe10 |
-| Frozen base | base layers, pins, outline and clock tree as the base's final DEF; Via4 and above unchanged | sign-off's frozen passed | r31, 282fe10 |
-| Equivalence | final netlist equal to the patched RTL | sign-off's equiv and rtl passed; the equivalence checker's own proof ran out of its 900 s budget with no answer, and its inverted-output test was not run | r31, 282fe10 |
-| LVS, DRC, IR drop, power | as the base | passed; 222.06 mW | r31, 282fe10 |
-| Function | bench, coverage, mutants, faults | bench 15 of 15, coverage and mutants passed; **faults failed** for `held_flag_without_valid` (see below) | r31, 282fe10 |
-| Masks | the layers the change uses | Metal1 to Metal4 and Via1 to Via3 (run r30's layout; not re-run on r31's) | r30 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; slack, routing, faults and record failed | r31, 282fe10 |
+| Setup by sign-off | no negative slack | +0.082 ns, every mode and corner; every new flip-flop met (flow +0.101 ns) | r32, 9d5dd68 |
+| Hold by sign-off | no negative slack | +0.105 ns (fast corner) | r32, 9d5dd68 |
+| Routing by sign-off | no fault | passed, 0 faults | r32, 9d5dd68 |
+| Frozen base | base layers, pins, outline and clock tree as the base's final DEF; Via4 and above unchanged | sign-off's frozen passed; no cell added, moved, removed or resized, 189 nets routed again | r32, 9d5dd68 |
+| Equivalence | final netlist equal to the patched RTL | proved by the equivalence checker (940 s at 6 threads), which fails on an inverted output; sign-off's equiv and rtl passed | r32, cf943f2 |
+| LVS, DRC, IR drop, power | as the base | passed; IR drop 0.184% (2.21 mV), 222.06 mW | r32, 9d5dd68 |
+| Function | bench, coverage, mutants, faults | bench 15 of 15, lines 100%, branches 99.7%, mutants 90% and 95%, faults 3 of 3 | r32, 9d5dd68 |
+| Masks | the layers the change uses | Metal1 to Metal4 and Via1 to Via3 (`make gds-layers`; no base layer differs) | r32, cf943f2 |
+| Spare cells | used by rule, the rest as placed | 106 spares in 14 groups; `make check-spares` with the used-spares list passes | r32, 8a12632 |
+| Hand-off views | built and checked | `make handoff-m1` built the views and the check passed | r32, 9d5dd68 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, with `--record` | r32, 9d5dd68 |
+
+The ECO revision with run r29's script: SIGNOFF PASS, 30 checks, recorded in run r32 (commit
+a8d07ef): setup +0.081 ns (the base's own worst path; the hold-limit paths no longer lead), hold
++0.100 ns, 222.1 mW, IR drop 0.184%, 650 cells added, 7 removed, 1 resized and 1 moved; its
+equivalence check, own checks and hand-off views passed on that layout. The base revision's record
+of run r27 stands, since its layout is byte-equal to release 1.1's (`make base-layout`).
 
 What stands:
 
 - The change as patches in `m1/`, applied to a copy by `make m1-sources`, with the model's cases and
-  the bench's checks of bit 0 in every cycle. `make m1-function` passed on these sources (commit
-  e740ccd): bench 15 of 15, lines 100%, mutants 27 of 30 and 19 of 20; sign-off's bench, coverage and
-  mutants passed again in run r31.
-- The layout stage `make m1-route`: taps found by function in the base's netlist and kept off the
-  base's paths with less than 0.5 ns of slack (`scripts/m1_taps.py`, `flow/m1_critical.tcl`,
-  committed as `flow/m1_taps.tcl`); two pods of logic per uplink beside the sop and output load,
-  inverting first stages nearest each tap's driver, shared drive-4 buffers for far taps
-  (`flow/m1.tcl`); the changed nets routed on Metal1 to Metal4 with every other net and the supply
-  held as special wiring, and the splice checked against the base's DEF (`scripts/m1_wires.py`). No
-  cell is added, moved or removed. Run r31 records how run r30's -2.50 ns became -0.05 ns.
-- `make base-layout` compares the base's final DEF and GDS with release 1.1's checksums (the GDS with
-  its dates zeroed) and passed on this session's rebuild; `make gds-layers` gives the masks that
-  differ between the base's and a revision's GDS; `make signoff` now covers all three revisions.
-- The ECO revision's margin fix (run r29), the placement density setting and the faster ECO Murphi
-  model, listed under Open below.
+  the bench's checks of bit 0 in every cycle; sign-off's bench, coverage, mutants and faults passed
+  in run r32.
+- The layout stage `make m1-route`: taps found by function in the base's netlist, kept off nets whose
+  driver's slack is under 1.0 ns over its drive strength (`scripts/m1_taps.py`,
+  `flow/m1_critical.tcl`, committed as `flow/m1_taps.tcl`); pods of logic per uplink beside the late
+  taps, counting the holds and NORs that each group can still make, and the second skid bit beside a
+  free mux where its pod's group has none (`flow/m1.tcl`); the changed nets routed on Metal1 to
+  Metal4 with every other net and the supply held as special wiring, antenna violations cured by
+  metal alone, the router's dead ends dropped, and the splice checked against the base's DEF
+  (`scripts/m1_wires.py`). Run r32 records how run r31's -0.05 ns became +0.10 ns.
+- `make base-layout` compares the base's final DEF and GDS with release 1.1's checksums;
+  `make gds-layers` gives the masks that differ between the base's and a revision's GDS;
+  `make signoff` covers all three revisions.
 
 Open for release 1.2:
 
-- The metal revision's setup miss of 0.051 ns: uplink 3's output-load tap loads base paths from
-  `sar_ready[3]` whose nets were not among the base's paths with less than 0.5 ns. A wider margin
-  (0.7 ns) moved the tap but laid out at -1.83 ns in the flow and was dropped.
-- Three Metal1 Min_Area faults at branch pins, which the router's check of the scratch layout did
-  not report.
-- Sign-off's faults check reports no bench item going from pass to fail for the planted fault
-  `held_flag_without_valid`, although that fault's own run failed the flush item (`BENCH FAIL` with
-  0 failures counted); not understood yet.
-- Not run on the metal revision: the equivalence checker's proof to an answer and its test, the own
-  checks (`check-spares` with the used-spares list included), the hand-off views (`make handoff-m1`),
-  the kit's extra DRC rules, and the integration guide's metal section; nor the recording and release
-  runs of all three configurations, nor a whole sign-off run of the ECO revision with the script of
-  run r29.
+- The release run: `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean checkout with an empty
+  build folder, which rebuilds all three layouts and runs every own check; not made yet.
+- The kit's extra DRC rules on the metal revision's final layout: see run r32 for the result.
+- The integration guide's metal revision section gives the views of run r32; its figures are not yet
+  read by `make guide-figures`, which covers the base and ECO revisions.
 
 ### Open
 
@@ -166,11 +167,10 @@ Nothing is open in release 1.1's sign-off. These were seen and left as they are:
   stay, so zero needs more room above the hold columns than the frozen outline and SRAM places give.
   Every edge still has free tracks, and detailed routing ends clean. The sign-off command's open-item
   list takes only rows that name one of its checks, so this item is listed here.
-- The ECO's setup margin is +0.015 ns in release 1.1, the release's thinnest. Its cause, the
+- The ECO's setup margin was +0.015 ns in release 1.1, the release's thinnest. Its cause, the
   legalizer moving the new hold-limit flip-flops 100 to 400 um from their compares, is fixed in the
-  ECO script for release 1.2: the flip-flops now go into free row spans beside their loads, and the
-  ECO's worst setup slack is the base's own, +0.081 ns, with the hold-limit paths at +0.154 ns
-  (run r29, sign-off's slack group alone). That layout is not recorded or released yet.
+  ECO script for release 1.2 (run r29): the ECO's worst setup slack is now the base's own, +0.081 ns
+  (run r32's recording run).
 - Mutants: three of 30 survive and one of 20 in control, each argued in runs r15 and r25.
 - The ECO's scan joins keep the chains within one flip-flop of each other and skip registers that
   drive a port, so one new flip-flop joins its chain 841 um away.
