@@ -172,6 +172,18 @@ its test, ``make gds-layers-test`` and ``make handoff-base`` passed. The base's 
 equivalence check were not run again in this run; its layout is byte-equal to release 1.1's, whose
 release run r28 ran them.
 
+The kit's extra DRC rules on the metal revision's final layout, in a run of its own
+(``signoff run build/extra/shortcut_engine_m1_extra.toml --only drc -j 3 --out
+build/signoff/m1-extra``, a copy of the configuration with ``extra_rules = true``, beside the own
+checks and CI's dry run)::
+
+    PASS  drc          3 of 3 items passed, 5156 s
+
+0 shapes missing from the GDS, 0 cells differing from the database, 862 KLayout rules with no
+marker; the SRAMs are the kit's black boxes and density was not checked.
+
+A dry run of ``.ci/run`` on a clean clone of commit c9aedc4 with an empty HOME passed in 13 min 48 s.
+
 Not done in this run: the release run of the three revisions from a clean checkout; ``make
 guide-figures`` for the metal revision (the integration guide's metal section was written from the
 views by reading the three models' arcs, not by that script).

@@ -121,6 +121,7 @@ checkout is still to come.**
 | Masks | the layers the change uses | Metal1 to Metal4 and Via1 to Via3 (`make gds-layers`; no base layer differs) | r32, cf943f2 |
 | Spare cells | used by rule, the rest as placed | 106 spares in 14 groups; `make check-spares` with the used-spares list passes | r32, 8a12632 |
 | Hand-off views | built and checked | `make handoff-m1` built the views and the check passed | r32, 9d5dd68 |
+| The kit's extra DRC rules | run once on the final layout | PASS, 862 rules, 0 markers (`--only drc` with the extra rules, a run of its own, 86 min at `-j 3`) | r32, 9d5dd68 |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, with `--record` | r32, 9d5dd68 |
 
 The ECO revision with run r29's script: SIGNOFF PASS, 30 checks, recorded in run r32 (commit
@@ -150,7 +151,6 @@ Open for release 1.2:
 
 - The release run: `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean checkout with an empty
   build folder, which rebuilds all three layouts and runs every own check; not made yet.
-- The kit's extra DRC rules on the metal revision's final layout: see run r32 for the result.
 - The integration guide's metal revision section gives the views of run r32; its figures are not yet
   read by `make guide-figures`, which covers the base and ECO revisions.
 
