@@ -193,7 +193,8 @@ command on lock, design, bench, coverage and mutants, synthesizes the full desig
 held-count flip-flops survive, places it, holds the placement to the floorplan and scan targets
 (and shows both checks failing on a damaged input), runs the sign-off command's early check of the
 constraints, then builds the clock tree, routes and extracts, and fails on a router violation, an
-unrouted net or a setup miss that `signoff/pending` does not list. Last, it proves the final netlist
+unrouted net or a setup or hold miss, in functional or test mode, that `signoff/pending` does not
+list, and shows that route check failing on reports with negative hold in both modes. Last, it proves the final netlist
 equal to the RTL with the equivalence checker and shows that check failing on a netlist with one
 inverted output. A clean run of `.ci/run` from an empty build folder with an empty HOME took 14 minutes at 8 threads (commit 29e3406, beside the end of two DRC runs; 32.7 minutes at a692688 beside a sign-off run). `.ci/run` installs what it needs and calls it.
 
