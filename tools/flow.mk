@@ -101,7 +101,7 @@ gds: final
 	@$(GDS_STAGE)
 	@grep -E "^Stream check:" $(FLOW_BUILD)/logs/gds.log || true
 
-# Router violations, unrouted nets and unlisted setup misses of the final layout
+# Router violations, unrouted nets and unlisted setup or hold misses of the final layout
 route-check: final
 	python3 scripts/check_route.py --reports $(FLOW_BUILD)/reports --pending signoff/pending --design $(FLOW_DESIGN)
 
