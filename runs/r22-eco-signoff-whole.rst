@@ -1,5 +1,5 @@
 Whole sign-off run of the ECO revision: SIGNOFF PASS
-===================================================
+====================================================
 
 Run r22 is the ECO stage on the r18 base (``make eco-gds`` in the clean clone of run r18, commit
 d2021a3, 4 minutes) and then ``signoff run signoff/shortcut_engine_eco.toml --record -j 8`` (53
