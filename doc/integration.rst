@@ -278,6 +278,8 @@ synchronizer inside the block, so you can release it without regard to ``clk_cor
 at least 4 rising edges of ``clk_core`` with the clock running. What a reset clears, when the ports
 open again and the length rule are given in the Shortcut engine interface, section Reset. The wires
 from ``rst_core_n`` to its loads are bounded to one period in both modes and have no hold check.
+``mac_ready``, ``ctrl_in_ready``, ``sar_valid`` and ``ctrl_out_valid`` fall as ``rst_core_n`` falls,
+not at a ``clk_core`` edge, so reset the MAC, SAR and host stream logic together with the block.
 
 Fill and density
 ----------------

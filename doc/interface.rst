@@ -97,6 +97,10 @@ new frame goes to the processor that has been free longest among those that can 
 lower-numbered one on a tie. A frame start therefore also waits, and ``mac_ready`` can fall, while
 decisions are stalled behind a full order queue.
 
+A frame's lookup request is made when its word 4, or the eop word of a shorter frame, reaches its
+header processor, which can be any number of cycles after that word transfers while the processor
+is full.
+
 A frame shorter than 60 bytes (a runt) is looked up and forwarded like any other. Two framing faults
 are handled as follows.
 
@@ -143,8 +147,8 @@ IPv4 destination    30-33   Complete in word 4
 ==================  ======  ==================================================================
 
 A frame is IPv4 when its EtherType is 0x0800, its version is 4, and it has at least 33 bytes, so that
-word 4 holds at least one byte. Bytes of the destination that lie beyond the frame's end are taken as
-0. The lookup is requested when word 4 has been received, or at the eop word of a shorter frame.
+word 4 holds at least one byte. Bytes of the DMAC or of the IPv4 destination that lie beyond the
+frame's end are taken as 0. The lookup is requested when word 4 has been received, or at the eop word of a shorter frame.
 
 Each key is hashed with CRC-16/CCITT-FALSE, with polynomial 0x1021, initial value 0xFFFF, no
 reflection and no final XOR. The key's bytes are taken in network order, 6 bytes for a MAC and 4 for
@@ -216,8 +220,9 @@ shortcut. Frames to one IPv4 destination with two DMACs take two LE-ARP or BUS p
 orders them.
 
 The first frame that takes a new path starts a switch. The block holds that frame and every later
-frame to the same destination, and sends a ``FLUSH_REQUEST`` once every frame that was decided
-earlier has been transferred at its SAR port. You then drain the old path, by whatever means the
+frame to the same destination, and sends a ``FLUSH_REQUEST`` once every frame queued for an uplink
+before the switch has been transferred at its SAR port. Frames held under other entries do not delay
+it. You then drain the old path, by whatever means the
 network's protocol gives, and answer with a ``FLUSH_RESPONSE`` that names the request's entry and
 generation. The held frames then leave in order on the new VC, followed by the later frames.
 
@@ -325,7 +330,9 @@ and it takes the cells one by one as it is written. When its bank has no free ce
 written, the frame is dropped and counted in ``OVERFLOW_DROPS``, and the cells that it had taken
 return to the bank. A bank takes one frame at a time, whole. When several header processors wait
 with frames for one bank, they take turns round-robin by processor number, beginning with the
-processor after the one served last.
+processor after the one served last. A processor waits for its bank from the cycle in which its
+frame's first word is ready to be written, and the bank keeps that frame until its last word, also
+while its words wait at the MAC port.
 
 Flow detection
 --------------
@@ -343,7 +350,8 @@ whose destination has no resolved shortcut entry is counted as follows.
 
 The block keeps one ``FLOW_DETECTED`` request waiting for ``ctrl_out``. While that place is taken, a
 frame that reaches the threshold makes no request and leaves the requested bit clear, so a later
-frame to the same destination tries again. An ``INSTALL_SHORTCUT`` into the counting entry's way
+frame to the same destination tries again. The place is free again for the decisions from the cycle
+after the request's last word enters the output buffer. An ``INSTALL_SHORTCUT`` into the counting entry's way
 replaces the entry.
 
 Control packets
@@ -549,7 +557,8 @@ last word, so the SAR and the host must discard such a partial frame or packet. 
 was outstanding gets no ``ACK``. The SRAMs are not reset.
 
 While ``rst_core_n`` is low, ``mac_ready``, ``ctrl_in_ready``, ``sar_valid`` and ``ctrl_out_valid``
-are 0, so no port accepts or offers a transfer. After the release the control unit clears every
+are 0, so no port accepts or offers a transfer. These four outputs fall as ``rst_core_n`` falls, not
+at a ``clk_core`` edge, so reset the MAC, SAR and host stream logic together with the block. After the release the control unit clears every
 entry of every table, index k in block cycle 2k + 1, which takes 512 cycles. ``mac_ready`` and
 ``ctrl_in_ready`` stay 0 until the clear is done and rise together in block cycle 513. If
 ``rst_core_n`` is first high in cycle k, that is cycle k + 515.
@@ -594,9 +603,10 @@ Figure                               Value                             Verified 
 Latency, word 0 at the MAC port to   15 or 16 cycles, at most 16       test=latency
 word 0 at the SAR port, uncontended
 Lookups                              One every 2 cycles (77.76 M/s)    test=workload
-Frames leaving, four ports of        At least 383 per 1000 cycles      test=workload
-back-to-back 64-byte frames over     (59.5 Mframes/s), 444 expected
-four uplinks
+Frames leaving, four ports of        At least 383 per 1000 cycles      test=workload,
+back-to-back 64-byte frames to       (59.5 Mframes/s). 444 with 4      ``tb/run.sh
+four LLC/SNAP VCs on four uplinks    header processors, 500 with 5 to  --processors N``
+                                     10
 Table clear after reset              512 cycles                        test=reset
 Flush timeout tick for a setting T   (T - 1) x 1024 + 2 to             test=flush
                                      T x 1024 + 1 cycles after the
@@ -609,10 +619,13 @@ block cycle and 16 when it transfers in an odd one, because the lookup reads onl
 frame shorter than five words makes its request at its eop word and leaves correspondingly earlier.
 
 Each header processor takes a new minimum frame every 9 cycles, 8 to receive it and one to be
-offered again, so the 4 processors take 4 / 9 of a frame a cycle, 444 per 1000 cycles. The uplinks
-give the same limit with LAN emulation, since a 64-byte frame leaves as 9 words and four uplinks
-carry 4 x 1000 / 9 = 444 such frames per 1000 cycles. With LLC/SNAP a frame leaves as 8 words, and
-the uplinks would carry 500.
+offered again, so the 4 processors take 4 / 9 of a frame a cycle, 444 per 1000 cycles. With 5 or
+more processors the lookup engine, which starts one lookup every 2 cycles, limits the block to 500
+per 1000 cycles, so 8 and 10 processors carry no more than 5. The uplinks give 444 with LAN
+emulation, since a 64-byte frame leaves as 9 words and four uplinks carry 4 x 1000 / 9 = 444 such
+frames per 1000 cycles. With LLC/SNAP a frame leaves as 8 words, and the uplinks carry 500. These
+figures are limits of the design. The testbench's steady-state window counts slightly fewer frames
+(442 with 4 processors, 496 with 5 to 10).
 
 Where requests meet
 -------------------

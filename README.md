@@ -64,7 +64,8 @@ as its reason. The frozen outline, derived in the specification's outline sectio
 | Setup by the layout tool | 6.430 ns | 0.00 ns at the end of placement with ideal clocks; met at maximum RC after routing (TNS 0) | r27, af4e7a0 |
 | Ordering loop reserve | at least 0.6 ns, key match to decision | 1.443 ns with sign-off's slow-corner parasitics (`make loop-report`), with all 138,088 nets that have wires and loads annotated | r28, 5cc3354 |
 | Latency | at most 16 cycles | 16 cycles (bench, sign-off figure `bench_latency_cycles`) | r28, 5cc3354 |
-| Throughput | at least 383 frames per 1000 cycles | 442 (bench, `bench_frames_per_kcycle`) | r28, 5cc3354 |
+| Throughput | at least 383 frames per 1000 cycles (59.5 Mframes/s) | 442 (bench, `bench_frames_per_kcycle`) | r28, 5cc3354 |
+| Header processor rate | a new frame every 8 cycles in each processor, so that 8 processors sustain one frame a cycle | **not met**: a processor takes a new minimum frame every 9 cycles (8 to receive it, 1 to be offered again), and the lookup engine starts one lookup every 2 cycles, so the block carries at most 0.5 frames a cycle at any processor count. Four ports of back-to-back 64-byte frames to four LLC/SNAP VCs: 442 frames per 1000 cycles with 4 processors (limit 444), 496 with 5 to 10 (limit 500). One frame a cycle needs a second read port on every cache and the VC table, because each single-port SRAM alternates a read slot and a write slot, and that changes the memory set and the floorplan. The 59.5 Mframes/s goal is met. | r33, 39baf46 (`tb/run.sh --processors N test=workload`) |
 | Size | about 100,000 cells | 111,826 synthesized cells at four header processors; 138,416 placed, 2,020 of them spare cells | r28, 5cc3354 |
 | Outline | 1.6:1 at 62% starting utilization | core 2,915.04 x 1,821.96 um, 62.0%; 75.3% after routing | r28, 5cc3354 |
 | Insertion delay, skew | at most 3.0 ns, 0.6 ns | insertion 2.513 ns and skew 0.258 ns at slow with maximum RC, 1.077 and 0.106 ns fast, 1.598 and 0.156 ns typical (own clock report on the routed database); sign-off's clock skew 0.248 ns | r28, 5cc3354 |
