@@ -730,6 +730,7 @@ class FlushEntry:
         self.vc_index = 0
         self.vc = VirtualChannel()
         self.vc_pending = False
+        self.owner = None
         self.fallback = False
         self.descriptors = []
         self.markers = 0
@@ -754,6 +755,7 @@ class OrderingController:
         self.order_push = [None] * UPLINKS
         self.decision_push = [None] * UPLINKS
         self.offer = None
+        self.parked_entry = None
         self.prescaler = 0
         self.count_overflow = 0
         self.count_stale = 0
@@ -794,13 +796,14 @@ class OrderingController:
         self.entries[index].markers = UPLINKS
         self.entries[index].markers_to_push = set()
 
-    def allocate(self, index, kind, key, fallback):
+    def allocate(self, index, kind, key, fallback, owner=None):
         entry = self.entries[index]
         entry.state = NEW
         entry.generation = (entry.generation + 1) & 3
         entry.key_kind = kind
         entry.key = key
         entry.vc_pending = fallback
+        entry.owner = owner
         entry.fallback = fallback
         entry.descriptors = []
         entry.queued = False
@@ -899,28 +902,52 @@ class OrderingController:
                     entry.by_timeout = True
 
 
-    # Match IPv4-key entries first, then MAC-key entries
+    # Find the entries of a key that a port's frame may join and those whose VC belongs to another port
+    def entries_for(self, kind, key, port):
+        own = []
+        other = []
+        for index, entry in enumerate(self.entries):
+            if entry.state != FREE and entry.key_kind == kind and entry.key == key:
+                if entry.owner is None or entry.owner == port:
+                    own.append(index)
+                else:
+                    other.append(index)
+        assert len(own) <= 1, "port %d matches entries %s" % (port, own)
+        return (own[0] if own else None), bool(other)
+
+    # Match IPv4-key entries first, then MAC-key entries, and return the match and the key of a conflict
     # A frame on a settled or replaced shortcut skips MAC-key entries, and a shortcut frame skips one whose
-    # VC is pending, so that no destination's frames are held under two keys.
+    # VC is pending or another port's, so that no destination's frames are held under two keys.
     def match(self, request, result):
+        ipv4_other = False
         if request.ipv4:
-            found = self.entry_of(KEY_IPV4, request.destination)
+            found, ipv4_other = self.entries_for(KEY_IPV4, request.destination, request.port)
             if found is not None:
-                return found
+                return found, None
         shortcut = result.path == "shortcut"
-        if shortcut and (not result.path_new or result.replaced):
-            return None
-        found = self.entry_of(KEY_MAC, request.dmac)
-        if found is not None and shortcut and self.entries[found].vc_pending:
-            return None
-        return found
+        mac_other = False
+        found = None
+        if not (shortcut and (not result.path_new or result.replaced)):
+            found, mac_other = self.entries_for(KEY_MAC, request.dmac, request.port)
+            if found is not None and shortcut and self.entries[found].vc_pending:
+                found = None
+            if shortcut:
+                mac_other = False
+        if found is not None:
+            return found, None
+        if ipv4_other:
+            return None, (KEY_IPV4, request.destination)
+        if mac_other:
+            return None, (KEY_MAC, request.dmac)
+        return None, None
 
     def decide_frame(self, cycle, item, s, lookup):
         request = item.request
         result = item.result
-        matched = self.match(request, result)
+        matched, conflict = self.match(request, result)
         available = s.descriptor_available
-        if matched is None and result.path_new and available and self.free_entry() is None:
+        switch = result.path_new or conflict is not None
+        if matched is None and switch and available and self.free_entry() is None:
             return False
 
         flow = lookup.count_flow(request, result, s.flow_config & 0xFFFF, s.flow_room)
@@ -937,25 +964,32 @@ class OrderingController:
                 entry.vc_pending = False
                 entry.vc_index = result.vc_index
                 entry.vc = result.vc
+                entry.owner = request.port
                 self.filled = matched
             self.hold(request, matched, s)
             return True
 
-        if result.path_new:
+        if switch:
             if not available:
                 self.count_overflow = 1
                 self.decision = Decision(request.processor, DROP, 0, result.vc)
                 return True
             index = self.free_entry()
-            if result.path == "shortcut":
+            if conflict is not None:
+                # Switch to the port's own path under the key, leaving the cache's path-new bit as it is
+                kind, key = conflict
+                owner = request.port
+            elif result.path == "shortcut":
                 kind, key = KEY_IPV4, request.destination
+                owner = None
                 entry = lookup.shortcut[result.shortcut_way][result.shortcut_index]
                 entry.path_new = 0
                 entry.replaced = 0
             else:
                 kind, key = KEY_MAC, request.dmac
+                owner = None
                 lookup.learp[result.learp_way][result.learp_index].path_new = 0
-            self.allocate(index, kind, key, False)
+            self.allocate(index, kind, key, False, owner)
             entry = self.entries[index]
             entry.vc_index = result.vc_index
             entry.vc = result.vc
@@ -977,13 +1011,15 @@ class OrderingController:
         s.descriptor_take = (descriptor, held)
         self.decision = Decision(request.processor, HOLD, descriptor, entry.vc, held)
 
-    # Start a fallback flush for a key whose live path is removed
+    # Start a fallback flush for a key whose live path is removed, or re-arm every entry of the key
     def fall_back(self, kind, key):
-        index = self.entry_of(kind, key)
-        if index is not None:
-            self.entries[index].rearm = True
-            return
-        self.allocate(self.free_entry(), kind, key, True)
+        found = False
+        for entry in self.entries:
+            if entry.state != FREE and entry.key_kind == kind and entry.key == key:
+                entry.rearm = True
+                found = True
+        if not found:
+            self.allocate(self.free_entry(), kind, key, True)
 
     def decide_token(self, cycle, item, s, lookup):
         token = item.token
@@ -994,9 +1030,11 @@ class OrderingController:
             return True
         if opcode in (OP_INSTALL_LEARP, OP_INSTALL_SHORTCUT):
             kind = KEY_IPV4 if result.shortcut else KEY_MAC
-            if self.entry_of(kind, result.key) is not None:
+            index = self.entry_of(kind, result.key)
+            if index is not None:
                 s.token_parked = True
                 s.parked_key = (kind, result.key)
+                self.parked_entry = index
                 return True
         evict = result.evict
         if evict is not None and self.entry_of(*evict) is None and self.free_entry() is None:
@@ -1026,8 +1064,7 @@ class OrderingController:
                 push = self.decision_push if index == self.filled else self.order_push
                 push[entry.vc.uplink] = OrderEntry(ORDER_RELEASE, descriptors=list(entry.descriptors),
                                                    sar_descriptor=sar_descriptor_of(entry.vc))
-            parked = parked_key(s.parked_token) if s.parked_token is not None else s.parked_key
-            if parked == (entry.key_kind, entry.key):
+            if (s.parked_token is not None or s.token_parked) and self.parked_entry == index:
                 s.token_replay = True
             if entry.by_timeout:
                 self.count_timeout += 1

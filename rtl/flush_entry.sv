@@ -16,10 +16,14 @@ module flush_entry
   input  logic [47:0] secondary_key,
   input  logic        secondary_kind,
   input  logic        skip_pending,
+  input  logic [1:0]  compare_port,
+  input  logic        compare_token,
   output logic        primary_match,
   output logic        secondary_match,
   output logic        primary_pick,
   output logic        secondary_pick,
+  output logic        primary_other,
+  output logic        secondary_other,
 
   // Decision and release
   input  logic        allocate,
@@ -27,6 +31,8 @@ module flush_entry
   input  logic [47:0] allocate_key,
   input  logic        allocate_kind,
   input  logic [7:0]  allocate_vc_index,
+  input  logic        allocate_owned,
+  input  logic [1:0]  decision_port,
   input  logic        hold,
   input  logic [5:0]  descriptor,
   input  logic        rearm_set,
@@ -73,6 +79,8 @@ module flush_entry
   } entry_state_t;
 
   entry_state_t state;
+  logic        owned;
+  logic [1:0]  owner;
   logic [UPLINKS-1:0] markers;
   logic        queued;
   logic [7:0]  ticks;
@@ -80,10 +88,13 @@ module flush_entry
   logic        fill;
   logic        primary_now;
   logic        secondary_now;
+  logic        owner_match;
   logic        primary_equal;
   logic        secondary_equal;
   logic        primary_pick_equal;
   logic        secondary_pick_equal;
+  logic        primary_other_equal;
+  logic        secondary_other_equal;
   logic        rearm_now;
   logic [UPLINKS-1:0] markers_arrived;
   logic        timed_out;
@@ -94,6 +105,10 @@ module flush_entry
   assign primary_now = primary_enable && kind == primary_kind && key == primary_key;
   assign secondary_now = kind == secondary_kind && key == secondary_key;
 
+  // Split each match by the owner of the entry's VC, which a token ignores
+  // The owner changes only at a decision, so the split made here still holds at the next decision.
+  assign owner_match = compare_token || !owned || owner == compare_port;
+
   // Register each match twice, once for the decision and once for the field selects
   // The field selects load a match with about 30 gates. A copy of its own keeps that load and its wire off
   // the decision's path.
@@ -103,11 +118,15 @@ module flush_entry
       secondary_equal <= 1'b0;
       primary_pick_equal <= 1'b0;
       secondary_pick_equal <= 1'b0;
+      primary_other_equal <= 1'b0;
+      secondary_other_equal <= 1'b0;
     end else if (compare_valid) begin
-      primary_equal <= primary_now;
-      secondary_equal <= secondary_now;
-      primary_pick_equal <= primary_now;
-      secondary_pick_equal <= secondary_now;
+      primary_equal <= primary_now && owner_match;
+      secondary_equal <= secondary_now && owner_match;
+      primary_pick_equal <= primary_now && owner_match;
+      secondary_pick_equal <= secondary_now && owner_match;
+      primary_other_equal <= primary_now && !owner_match;
+      secondary_other_equal <= secondary_now && !owner_match;
     end
   end
 
@@ -117,6 +136,8 @@ module flush_entry
   assign secondary_match = secondary_equal && valid && !(skip_pending && vc_pending);
   assign primary_pick = primary_pick_equal && valid;
   assign secondary_pick = secondary_pick_equal && valid && !(skip_pending && vc_pending);
+  assign primary_other = primary_other_equal && valid;
+  assign secondary_other = secondary_other_equal && valid;
 
   assign leaving = state == LEAVING;
   assign count_full = &count;
@@ -145,6 +166,8 @@ module flush_entry
       fallback <= 1'b0;
       vc_index <= '0;
       vc_pending <= 1'b0;
+      owned <= 1'b0;
+      owner <= '0;
       rearm <= 1'b0;
       by_timeout <= 1'b0;
       count <= '0;
@@ -161,6 +184,8 @@ module flush_entry
       fallback <= allocate_fallback;
       vc_index <= allocate_fallback ? 8'h00 : allocate_vc_index;
       vc_pending <= allocate_fallback;
+      owned <= allocate_owned;
+      owner <= decision_port;
       rearm <= 1'b0;
       by_timeout <= 1'b0;
       count <= allocate_fallback ? 6'd0 : 6'd1;
@@ -186,6 +211,10 @@ module flush_entry
         count <= count + 6'd1;
         tail <= descriptor;
         vc_pending <= 1'b0;
+      end
+      if (hold && vc_pending) begin
+        owned <= 1'b1;
+        owner <= decision_port;
       end
       if (hold && count == 6'd0) begin
         head <= descriptor;

@@ -51,16 +51,20 @@ module lookup_engine
   output logic                  secondary_kind,
   output logic                  secondary_enable,
   output logic                  secondary_skip_pending,
+  output logic [1:0]            compare_port,
+  output logic                  compare_token,
 
   // Result at the decision stage
   output logic                  result_valid,
   output logic                  result_token,
   output logic [3:0]            result_processor,
+  output logic [1:0]            result_port,
   output logic                  result_path_new,
   output logic [7:0]            result_vc_index,
   output logic [47:0]           result_key,
   output logic                  result_kind,
   output logic                  result_evict,
+  output logic [31:0]           result_destination,
   input  logic                  decision_advance,
   input  logic                  decision_switch,
   input  logic                  decision_park,
@@ -148,6 +152,7 @@ module lookup_engine
   logic                  b_valid;
   logic                  b_token;
   logic [3:0]            b_processor;
+  logic [1:0]            b_port;
   logic                  b_path_new;
   logic [7:0]            b_vc_index;
   logic [47:0]           b_key;
@@ -505,6 +510,8 @@ module lookup_engine
   assign secondary_kind = a_token ? token_shortcut : 1'b0;
   assign secondary_enable = a_token ? evict : !(use_shortcut && (!chosen_path_new || chosen_replaced));
   assign secondary_skip_pending = !a_token && use_shortcut;
+  assign compare_port = a_request.port;
+  assign compare_token = a_token;
 
   // Register the result for the decision stage
   always_ff @(posedge clock or negedge reset_n) begin
@@ -512,6 +519,7 @@ module lookup_engine
       b_valid <= 1'b0;
       b_token <= 1'b0;
       b_processor <= '0;
+      b_port <= '0;
       b_path_new <= 1'b0;
       b_vc_index <= '0;
       b_key <= '0;
@@ -533,6 +541,7 @@ module lookup_engine
       b_valid <= 1'b1;
       b_token <= a_token;
       b_processor <= a_processor;
+      b_port <= a_request.port;
       b_path_new <= chosen_path_new;
       b_vc_index <= chosen_vc_index;
       b_key <= a_token ? old_key : (use_shortcut ? {16'h0000, a_request.ipv4_destination} : a_request.dmac);
@@ -563,6 +572,8 @@ module lookup_engine
   assign result_key = b_key;
   assign result_kind = b_kind;
   assign result_evict = b_evict;
+  assign result_port = b_port;
+  assign result_destination = b_destination;
 
   // Count the frame, starting at 1 in a new counting entry and stopping at the top
   assign new_count = b_shortcut_allocate ? 16'd1 : ((&b_old_count) ? b_old_count : b_old_count + 16'd1);

@@ -16,16 +16,20 @@ module ordering_controller
   input  logic        secondary_kind,
   input  logic        secondary_enable,
   input  logic        secondary_skip_pending,
+  input  logic [1:0]  compare_port,
+  input  logic        compare_token,
 
   // Frame or token at the decision stage
   input  logic        result_valid,
   input  logic        result_token,
   input  logic [3:0]  result_processor,
+  input  logic [1:0]  result_port,
   input  logic        result_path_new,
   input  logic [7:0]  result_vc_index,
   input  logic [47:0] result_key,
   input  logic        result_kind,
   input  logic        result_evict,
+  input  logic [31:0] result_destination,
   output logic        decision_advance,
   output logic        decision_switch,
   output logic        decision_park,
@@ -99,6 +103,8 @@ module ordering_controller
   logic [ENTRIES-1:0] secondary_match;
   logic [ENTRIES-1:0] primary_pick;
   logic [ENTRIES-1:0] secondary_pick;
+  logic [ENTRIES-1:0] primary_other;
+  logic [ENTRIES-1:0] secondary_other;
   logic [ENTRIES-1:0] response_accepted;
   logic [ENTRIES-1:0] fallback;
   logic [ENTRIES-1:0] vc_pending;
@@ -133,6 +139,12 @@ module ordering_controller
   logic        secondary_hit;
   logic        secondary_chosen;
   logic        matched;
+  logic        primary_conflict;
+  logic        secondary_conflict;
+  logic        conflict;
+  logic        switch_cause;
+  logic [47:0] allocate_key;
+  logic        allocate_kind;
   logic        frame;
   logic        token;
   logic        frame_hold;
@@ -216,15 +228,21 @@ module ordering_controller
       .secondary_key(secondary_key),
       .secondary_kind(secondary_kind),
       .skip_pending(skip_pending),
+      .compare_port(compare_port),
+      .compare_token(compare_token),
       .primary_match(primary_match[e]),
       .secondary_match(secondary_match[e]),
       .primary_pick(primary_pick[e]),
       .secondary_pick(secondary_pick[e]),
+      .primary_other(primary_other[e]),
+      .secondary_other(secondary_other[e]),
       .allocate(allocate[e]),
       .allocate_fallback(token),
-      .allocate_key(result_key),
-      .allocate_kind(result_kind),
+      .allocate_key(allocate_key),
+      .allocate_kind(allocate_kind),
       .allocate_vc_index(result_vc_index),
+      .allocate_owned(conflict),
+      .decision_port(result_port),
       .hold(hold[e]),
       .descriptor(descriptor_free),
       .rearm_set(rearm_set[e]),
@@ -297,6 +315,16 @@ module ordering_controller
   assign matched = primary_hit || secondary_hit;
   assign secondary_chosen = secondary_active && !primary_hit;
 
+  // Find a key held only under entries whose VC belongs to another port
+  // A frame on a shortcut leaves such a MAC-key entry aside, as it does a pending one.
+  assign primary_conflict = |primary_other;
+  assign secondary_conflict = secondary_active && !skip_pending && (|secondary_other);
+  assign conflict = !matched && (primary_conflict || secondary_conflict);
+
+  // Allocate a conflict's entry under the key that met the other port's entry, the IPv4 key first
+  assign allocate_key = primary_conflict ? {16'h0000, result_destination} : result_key;
+  assign allocate_kind = primary_conflict || result_kind;
+
   // Gather the fields of the IPv4-key and the MAC-key matches apart
   // The hit then selects only between the two results and does not wait for every entry's select.
   always_comb begin
@@ -308,7 +336,6 @@ module ordering_controller
     secondary_pending = 1'b0;
     secondary_tail = '0;
     secondary_empty = 1'b0;
-    primary_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (primary_match[e]) begin
         primary_pending = primary_pending | vc_pending[e];
@@ -321,7 +348,6 @@ module ordering_controller
       if (primary_pick[e]) begin
         primary_vc = primary_vc | vc[e];
         primary_tail = primary_tail | tail[e];
-        primary_index = primary_index | 5'(e);
       end
       if (secondary_pick[e]) begin
         secondary_vc = secondary_vc | vc[e];
@@ -345,12 +371,14 @@ module ordering_controller
   assign entry_hold = primary_take | (secondary_chosen ? secondary_take : '0);
 
   // Choose the frame's action
+  // A new path or a conflict switches. Only a new path's switch clears its path-new bit.
   assign frame = result_valid && !result_token;
   assign token = result_valid && result_token;
-  assign switch_wanted = !matched && result_path_new;
+  assign switch_cause = result_path_new || primary_conflict || secondary_conflict;
+  assign switch_wanted = !matched && switch_cause;
   assign frame_hold = ((|primary_take) || (secondary_chosen && (|secondary_take))) && descriptor_available;
   assign frame_switch = switch_wanted && descriptor_available;
-  assign frame_forward = !matched && !result_path_new;
+  assign frame_forward = !matched && !switch_cause;
 
   // Choose the token's action
   assign park_wanted = primary_hit;
@@ -358,11 +386,11 @@ module ordering_controller
 
   // Stall while any order FIFO is nearly full, or until an entry is free
   // A frame switches and a token falls back only without a match, so the match enters the need once.
-  assign need_entry = !matched && (token ? result_evict : (result_path_new && descriptor_available));
+  assign need_entry = !matched && (token ? result_evict : (switch_cause && descriptor_available));
   assign order_blocked = |order_almost_full;
   assign stall = order_blocked || (need_entry && !free_exists);
   assign decision_advance = phase && result_valid && !stall;
-  assign decision_switch = frame_switch;
+  assign decision_switch = frame_switch && !conflict;
   assign decision_park = park_wanted;
 
   // Enable the holds without the stall, which a matching frame never has beyond a full order FIFO
@@ -431,8 +459,18 @@ module ordering_controller
     end
   end
 
-  // Report a parked install with the entry it waits for
-  // The install has an IPv4-key match and needs no entry, so only a full order FIFO stalls it.
+  // Report a parked install with the lowest entry of its key
+  // The install has an IPv4-key match and needs no entry, so only a full order FIFO stalls it. Ports whose
+  // VCs differ can hold one key under several entries, and the replay parks again behind the next one.
+  always_comb begin
+    primary_index = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (primary_pick[e]) begin
+        primary_index = 5'(e);
+      end
+    end
+  end
+
   assign token_park = phase && token && !order_blocked && park_wanted;
   assign park_entry = primary_index;
 

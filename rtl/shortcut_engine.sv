@@ -361,16 +361,20 @@ module shortcut_engine #(
   logic              secondary_kind;
   logic              secondary_enable;
   logic              secondary_skip_pending;
+  logic [1:0]        compare_port;
+  logic              compare_token;
 
   // Decision stage
   logic              result_valid;
   logic              result_token;
   logic [3:0]        result_processor;
+  logic [1:0]        result_port;
   logic              result_path_new;
   logic [7:0]        result_vc_index;
   logic [47:0]       result_key;
   logic              result_kind;
   logic              result_evict;
+  logic [31:0]       result_destination;
   logic              decision_advance;
   logic              decision_switch;
   logic              decision_park;
@@ -434,14 +438,18 @@ module shortcut_engine #(
     .secondary_kind(secondary_kind),
     .secondary_enable(secondary_enable),
     .secondary_skip_pending(secondary_skip_pending),
+    .compare_port(compare_port),
+    .compare_token(compare_token),
     .result_valid(result_valid),
     .result_token(result_token),
     .result_processor(result_processor),
+    .result_port(result_port),
     .result_path_new(result_path_new),
     .result_vc_index(result_vc_index),
     .result_key(result_key),
     .result_kind(result_kind),
     .result_evict(result_evict),
+    .result_destination(result_destination),
     .decision_advance(decision_advance),
     .decision_switch(decision_switch),
     .decision_park(decision_park),
@@ -460,14 +468,18 @@ module shortcut_engine #(
     .secondary_kind(secondary_kind),
     .secondary_enable(secondary_enable),
     .secondary_skip_pending(secondary_skip_pending),
+    .compare_port(compare_port),
+    .compare_token(compare_token),
     .result_valid(result_valid),
     .result_token(result_token),
     .result_processor(result_processor),
+    .result_port(result_port),
     .result_path_new(result_path_new),
     .result_vc_index(result_vc_index),
     .result_key(result_key),
     .result_kind(result_kind),
     .result_evict(result_evict),
+    .result_destination(result_destination),
     .decision_advance(decision_advance),
     .decision_switch(decision_switch),
     .decision_park(decision_park),
