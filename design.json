@@ -60,7 +60,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=order"
+      "+test=order",
+      "+test=paths"
     ]
   },
   "spec": "doc/plan.rst",

@@ -60,7 +60,8 @@
       "+test=random +seed=1 +cases=build/eco/src/tests/cases",
       "+test=random +seed=2 +cases=build/eco/src/tests/cases",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+5 +cases=build/eco/src/tests/cases",
-      "+test=order +cases=build/eco/src/tests/cases"
+      "+test=order +cases=build/eco/src/tests/cases",
+      "+test=paths +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -328,11 +328,12 @@ class Case:
         self.expectations = []
 
     # Queue a frame on a MAC port
-    # Every IPv4 destination keeps one DMAC in a case, its next hop, as the order guarantee assumes.
+    # Every IPv4 destination keeps one DMAC from one port in a case, its next hop, as the order guarantee
+    # assumes.
     def frame(self, port, dmac, length=64, destination=None, error=0, not_before=0, gap=0):
-        if destination is not None and self.next_hops.setdefault(destination, dmac) != dmac:
-            raise ValueError("%s: IPv4 destination %08x has DMAC %012x and %012x" % (
-                self.name, destination, self.next_hops[destination], dmac))
+        if destination is not None and self.next_hops.setdefault((port, destination), dmac) != dmac:
+            raise ValueError("%s: IPv4 destination %08x has DMAC %012x and %012x from port %d" % (
+                self.name, destination, self.next_hops[(port, destination)], dmac, port))
         frame_id = self.next_frame_id
         self.next_frame_id += 1
         smac = 0x020000000000 | (port << 8) | 1
@@ -977,7 +978,7 @@ class CrossKindWatch:
         found = self.match(request, result)
         for index, entry in enumerate(self.ordering.entries):
             if entry.state != rm.FREE and entry.key_kind == rm.KEY_IPV4 and entry.key == request.dmac:
-                self.frames.append((index, found))
+                self.frames.append((index, found[0]))
         return found
 
     def count(self, entry):
@@ -1137,7 +1138,7 @@ class SkipWatch:
         def observe(request, result):
             found = self.match(request, result)
             if result.path == "shortcut" and result.replaced and self.ordering.entry_of(rm.KEY_MAC, request.dmac) is not None:
-                self.frames += found is None
+                self.frames += found[0] is None
             return found
         self.ordering.match = observe
 
@@ -1873,13 +1874,105 @@ def case_order():
     return case
 
 
+# Count the entries allocated for a port's frame whose key another port's VC holds, and the installs
+# parked behind an entry while another entry of their key is in use
+class OwnerWatch:
+    def __init__(self, case):
+        self.conflicts = 0
+        self.parked_among = 0
+        ordering = case.model.ordering
+        allocate = ordering.allocate
+        decide_token = ordering.decide_token
+
+        def observe_allocate(index, kind, key, fallback, owner=None):
+            if owner is not None:
+                self.conflicts += 1
+            allocate(index, kind, key, fallback, owner)
+
+        def observe_token(cycle, item, s, lookup):
+            decided = decide_token(cycle, item, s, lookup)
+            if s.token_parked:
+                kind, key = s.parked_key
+                if sum(1 for entry in ordering.entries if entry.state != rm.FREE and
+                       (entry.key_kind, entry.key) == (kind, key)) > 1:
+                    self.parked_among += 1
+            return decided
+        ordering.allocate = observe_allocate
+        ordering.decide_token = observe_token
+
+
+def case_paths():
+    case = Case("paths", 3700, seed=64)
+    configure(case)
+    commands = case.commands
+    host = case.host
+    watch = OwnerWatch(case)
+    parked_station = station(0x750)
+    parked_key = (parked_station >> 16, (parked_station & 0xFFFF) << 16)
+
+    # Answer fallback requests late, so that frames of two ports wait under the entry
+    def respond(cycle, entry, generation, words):
+        if words[1] >> 31:
+            return 150
+        return 250 if 3000 <= cycle < 3300 and (words[2], words[3]) == parked_key else 60
+    host.respond = respond
+
+    # Station M on uplink 2 loses its path while its frames go through the BUS of ports 0 and 1, which lie
+    # on uplinks 0 and 1. Port 1 fills the fallback entry and port 0 switches under M on its own BUS, while
+    # uplink 1 is held. Port 0's next frame follows its first on uplink 0.
+    mac = station(0x720)
+    commands.install_learp(mac, LEARP_VC_BASE + 2, not_before=850)
+    case.frame(0, mac, 64, not_before=900)
+    commands.invalidate_learp(mac, not_before=1000)
+    case.frame(1, mac, 64, not_before=1040)
+    case.frame(0, mac, 64, not_before=1080)
+    case.frame(0, mac, 64, not_before=1200)
+    case.frame(0, mac, 64, not_before=1330)
+
+    # IPv4 destination D goes through router M0 from port 0 and router M1 from port 1, on uplinks 0 and 1,
+    # and loses its shortcut on uplink 2. Port 1 fills the fallback entry keyed by D and port 0 switches
+    # under D on M0's VC, while uplink 1 is held again.
+    first_router = station(0x730)
+    second_router = station(0x731)
+    destination = destination_address(0x740)
+    commands.install_learp(first_router, LEARP_VC_BASE + 0, not_before=1600)
+    commands.install_learp(second_router, LEARP_VC_BASE + 1, not_before=1600)
+    commands.install_shortcut(destination, SHORTCUT_VC_BASE + 2, not_before=1600)
+    case.frame(2, first_router, 64, not_before=1700)
+    case.frame(3, second_router, 64, not_before=1700)
+    case.frame(0, first_router, 64, destination=destination, not_before=1800)
+    commands.invalidate_shortcut(destination, not_before=1950)
+    case.frame(1, second_router, 64, destination=destination, not_before=1990)
+    case.frame(0, first_router, 64, destination=destination, not_before=2030)
+    case.frame(0, first_router, 100, destination=destination, not_before=2150)
+    case.frame(0, first_router, 64, destination=destination, not_before=2450)
+
+    # Station N loses its path while ports 3 and 2 hold frames under two entries, and port 2's entry is
+    # answered last. An install of N parks behind the lower entry, and at its release parks again behind
+    # the other.
+    commands.install_learp(parked_station, LEARP_VC_BASE + 0, not_before=2750)
+    case.frame(2, parked_station, 64, not_before=2800)
+    commands.invalidate_learp(parked_station, not_before=2950)
+    case.frame(3, parked_station, 64, not_before=2990)
+    case.frame(2, parked_station, 64, not_before=3030)
+    commands.install_learp(parked_station, LEARP_VC_BASE + 1, not_before=3060)
+    case.frame(2, parked_station, 64, not_before=3450)
+
+    case.sar_ready = pattern([always_high, lambda cycle: 0 if 1060 <= cycle < 1500 or 2040 <= cycle < 2700 else 1,
+                              always_high, always_high])
+    case.expectations.append(("entries allocated for a port whose key another port's VC holds",
+                              lambda: watch.conflicts))
+    case.expectations.append(("installs parked while their key has two entries", lambda: watch.parked_among))
+    return case
+
+
 def case_random(seed):
     case = Case("random_seed%d" % seed, 5600, seed=1000 + seed)
     case.noise = random.Random(seed)
     generator = case.random
 
-    # Put every port's BUS on one uplink, as the order guarantee assumes across a fallback flush
-    configure(case, bus_uplinks=(generator.randrange(rm.UPLINKS),) * rm.PORTS)
+    # Put each port's BUS on an uplink of its own
+    configure(case, bus_uplinks=generator.sample(range(rm.UPLINKS), rm.PORTS))
     commands = case.commands
     host = case.host
     commands.write_reg(rm.REG_ORDER_CONFIG, 1)
@@ -1952,6 +2045,7 @@ CASES = {
     "random_seed1": lambda: case_random(1),
     "random_seed2": lambda: case_random(2),
     "order": case_order,
+    "paths": case_paths,
 }
 
 

@@ -311,7 +311,7 @@ module shortcut_engine_tb;
   bit [31:0] order_config;
   bit [31:0] flow_config;
   bit [7:0] bus_vc [4];
-  bit [255:0] bus_vc_seen;
+  bit [255:0] bus_vc_seen [4];
   bit [47:0] vc_tuples [int][$];
   bit [255:0] learp_vcs [bit [47:0]];
   bit [255:0] shortcut_vcs [bit [31:0]];
@@ -404,7 +404,9 @@ module shortcut_engine_tb;
     ctrl_in_waiting = 0;
     order_config = ORDER_CONFIG_RESET;
     flow_config = FLOW_CONFIG_RESET;
-    bus_vc_seen[0] = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      bus_vc_seen[lane][0] = 1'b1;
+    end
   endfunction
 
   // Clear the bench at the start
@@ -430,7 +432,7 @@ module shortcut_engine_tb;
     flush_events = 0;
     requests_total = 0;
     replies_total = 0;
-    bus_vc_seen = '0;
+    bus_vc_seen = '{default: '0};
     sar_eop_cycles.delete();
     vc_tuples.delete();
     learp_vcs.delete();
@@ -616,10 +618,10 @@ module shortcut_engine_tb;
     return 1;
   endfunction
 
-  // Collect the VC indexes a frame may leave on
+  // Collect the VC indexes a frame may leave on, of the BUS VCs only its own port's
   function automatic bit [255:0] allowed_vcs(frame_record frame);
     bit [255:0] allowed;
-    allowed = bus_vc_seen;
+    allowed = bus_vc_seen[frame.port];
     if (learp_vcs.exists(frame.dmac)) begin
       allowed |= learp_vcs[frame.dmac];
     end
@@ -941,7 +943,7 @@ module shortcut_engine_tb;
       flow_config = {16'd0, data[15:0]};
     end else if (address >= 12'h010 && address <= 12'h01C) begin
       bus_vc[address[3:2]] = data[7:0];
-      bus_vc_seen[data[7:0]] = 1'b1;
+      bus_vc_seen[address[3:2]][data[7:0]] = 1'b1;
       vc_change_cycles.push_back(current_cycle);
     end
   endfunction
@@ -1032,15 +1034,19 @@ module shortcut_engine_tb;
   endfunction
 
   // Check a flush request
+  // A port whose key another port's entry holds switches to its own path, a BUS or, under an IPv4 key, its
+  // router's LE-ARP VC
   function automatic void check_flush_request();
     bit [31:0] entry_word;
     bit [47:0] mac;
     bit [31:0] address;
     bit [7:0] new_vc;
     bit pending;
+    bit [255:0] own_paths;
     entry_word = reply_words[1];
     pending = entry_word[31];
     new_vc = reply_words[4][7:0];
+    own_paths = bus_vc_seen[0] | bus_vc_seen[1] | bus_vc_seen[2] | bus_vc_seen[3];
     if ((entry_word & ~32'h8001_031F) != 32'd0) begin
       fail($sformatf("flush request word 1 %h has reserved bits set", entry_word));
     end
@@ -1058,8 +1064,16 @@ module shortcut_engine_tb;
       if (!known_ips.exists(address)) begin
         fail($sformatf("flush request for IPv4 %h, which no frame or install carried", address));
       end
-      if (!pending && !(shortcut_vcs.exists(address) && shortcut_vcs[address][new_vc])) begin
-        fail($sformatf("flush request for IPv4 %h names VC %0d, which no shortcut install gave it", address, new_vc));
+      if (macs_of_ip.exists(address)) begin
+        for (int index = 0; index < macs_of_ip[address].size(); index++) begin
+          if (learp_vcs.exists(macs_of_ip[address][index])) begin
+            own_paths |= learp_vcs[macs_of_ip[address][index]];
+          end
+        end
+      end
+      if (!pending && !(shortcut_vcs.exists(address) && shortcut_vcs[address][new_vc]) && !own_paths[new_vc]) begin
+        fail($sformatf("flush request for IPv4 %h names VC %0d, which no shortcut install or own path gave it",
+                       address, new_vc));
       end
     end else begin
       mac = {reply_words[2], reply_words[3][31:16]};
@@ -1069,8 +1083,9 @@ module shortcut_engine_tb;
       if (!known_macs.exists(mac)) begin
         fail($sformatf("flush request for MAC %h, which no frame or install carried", mac));
       end
-      if (!pending && !(learp_vcs.exists(mac) && learp_vcs[mac][new_vc])) begin
-        fail($sformatf("flush request for MAC %h names VC %0d, which no LE-ARP install gave it", mac, new_vc));
+      if (!pending && !(learp_vcs.exists(mac) && learp_vcs[mac][new_vc]) && !own_paths[new_vc]) begin
+        fail($sformatf("flush request for MAC %h names VC %0d, which no LE-ARP install or own path gave it",
+                       mac, new_vc));
       end
     end
   endfunction
