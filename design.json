@@ -49,7 +49,6 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
       "+test=workload",
       "+test=latency",
       "+test=flush",

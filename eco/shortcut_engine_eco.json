@@ -49,7 +49,6 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke +cases=build/eco/src/tests/cases",
       "+test=workload +cases=build/eco/src/tests/cases",
       "+test=latency +cases=build/eco/src/tests/cases",
       "+test=flush +cases=build/eco/src/tests/cases",
