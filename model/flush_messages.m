@@ -2,6 +2,8 @@
 
 -- Keys A and B are MAC keys that share one LE-ARP slot, so an install of
 -- one evicts the other. A frame is looked up and decided in one step.
+-- Frames come from ports 0 and 1 in turn, and each port's BUS VC lies on
+-- an uplink of its own.
 
 const
   ENTRIES: 2;
@@ -21,16 +23,18 @@ const
   GENERATION_CHECK: true;
   PARK_INSTALL: true;
   MARKERS_BEFORE_REQUEST: true;
+  OWNED_VC: true;
 
 type
   EntryId: 0..ENTRIES-1;
   Uplink: 0..UPLINKS-1;
+  Port: 0..1;
   FrameId: 0..FRAMES-1;
   FrameCount: 0..FRAMES;
   Gen: 0..3;
   Tag: 0..1;
   Key: enum { KEY_A, KEY_B };
-  Vc: enum { BUS, VC1, VC2 };
+  Vc: enum { BUS0, BUS1, VC1, VC2 };
   Op: enum { INSTALL, INVALIDATE };
   Phase: enum { MARKING, REQUESTED };
   ItemKind: enum { FRAME_ITEM, TOKEN_ITEM };
@@ -78,6 +82,8 @@ type
     key: Key;
     vc_pending: boolean;
     vc: Vc;
+    owned: boolean;
+    owner: Port;
     phase: Phase;
     markers: 0..UPLINKS;
     responded: boolean;
@@ -131,6 +137,7 @@ var
   -- control unit
   write_state: WriteState;
   write_token: Token;
+  parked_entry: EntryId;
   ack_pending: boolean;
   busy_pending: boolean;
   busy_tag: Tag;
@@ -151,16 +158,29 @@ var
   timeouts_left: 0..TIMEOUTS;
   next_frame: FrameCount;
   frame_key: array [FrameId] of Key;
-  last_sent: array [Key] of -1..FRAMES-1;
+  last_sent: array [Port] of array [Key] of -1..FRAMES-1;
   dead: array [Key] of boolean;
   dead_vc: array [Key] of Vc;
 
 function uplink_of(vc: Vc): Uplink;
 begin
-  if vc = VC1 then
+  if vc = VC1 | vc = BUS1 then
     return 1;
   end;
   return 0;
+end;
+
+function port_of(f: FrameId): Port;
+begin
+  return f % 2;
+end;
+
+function bus_of(p: Port): Vc;
+begin
+  if p = 1 then
+    return BUS1;
+  end;
+  return BUS0;
 end;
 
 function next_gen(g: Gen): Gen;
@@ -175,6 +195,17 @@ function entry_of(k: Key): -1..ENTRIES-1;
 begin
   for e: EntryId do
     if flush[e].valid & flush[e].key = k then
+      return e;
+    end;
+  end;
+  return -1;
+end;
+
+-- Entry of key k that a frame from port p joins: one without an owner or with owner p
+function own_entry(k: Key; p: Port): -1..ENTRIES-1;
+begin
+  for e: EntryId do
+    if flush[e].valid & flush[e].key = k & (!OWNED_VC | !flush[e].owned | flush[e].owner = p) then
       return e;
     end;
   end;
@@ -271,20 +302,25 @@ begin
     flush[e].vc := vc;
     undefine flush[e].fallback_vc;
   end;
+  flush[e].owned := false;
+  undefine flush[e].owner;
   flush[e].rearm := false;
   undefine flush[e].rearm_vc;
   flush[e].queue.count := 0;
   put_markers(e);
 end;
 
--- Fall back from the live path of key k, which used old_vc
+-- Fall back from the live path of key k, which used old_vc, or re-arm every entry of k
 procedure fall_back(k: Key; old_vc: Vc);
 var e: -1..ENTRIES-1;
 begin
-  e := entry_of(k);
-  if e >= 0 then
-    flush[e].rearm := true;
-    flush[e].rearm_vc := old_vc;
+  if entry_of(k) >= 0 then
+    for i: EntryId do
+      if flush[i].valid & flush[i].key = k then
+        flush[i].rearm := true;
+        flush[i].rearm_vc := old_vc;
+      end;
+    end;
   else
     e := free_entry();
     allocate(e, k, true, old_vc);
@@ -345,11 +381,14 @@ end;
 -- Check a frame as it leaves the block
 procedure frame_leaves(f: FrameId; vc: Vc);
 var k: Key;
+    p: Port;
 begin
   k := frame_key[f];
-  assert f > last_sent[k] "frames to one destination left out of arrival order";
+  p := port_of(f);
+  assert f > last_sent[p][k] "frames from one port to one destination left out of arrival order";
   assert !(dead[k] & dead_vc[k] = vc) "frame left on a path after the fallback flush request";
-  last_sent[k] := f;
+  assert !(vc = bus_of(1 - p)) "frame left on another port's BUS VC";
+  last_sent[p][k] := f;
 end;
 
 -- Apply a token at the decision stage, false when it must stall
@@ -358,6 +397,7 @@ var evicted: boolean;
 begin
   if PARK_INSTALL & t.op = INSTALL & entry_of(t.key) >= 0 then
     write_state := PARKED;
+    parked_entry := entry_of(t.key);
     return true;
   end;
 
@@ -421,6 +461,8 @@ begin
     undefine flush[e].key;
     undefine flush[e].vc_pending;
     undefine flush[e].vc;
+    undefine flush[e].owned;
+    undefine flush[e].owner;
     undefine flush[e].phase;
     undefine flush[e].markers;
     undefine flush[e].responded;
@@ -431,9 +473,10 @@ begin
     undefine flush[e].rearm_vc;
   end;
 
-  -- Replay a parked install for this key
-  if write_state = PARKED & write_token.key = k then
+  -- Replay a parked install behind this entry, which parks again behind another entry of its key
+  if write_state = PARKED & parked_entry = e then
     write_state := WAITING;
+    undefine parked_entry;
   end;
 end;
 
@@ -458,6 +501,7 @@ begin
   end;
   write_state := NO_WRITE;
   undefine write_token;
+  undefine parked_entry;
   ack_pending := false;
   busy_pending := false;
   undefine busy_tag;
@@ -481,7 +525,9 @@ begin
   next_frame := 0;
   undefine frame_key;
   for k: Key do
-    last_sent[k] := -1;
+    for p: Port do
+      last_sent[p][k] := -1;
+    end;
     dead[k] := false;
     undefine dead_vc[k];
   end;
@@ -509,7 +555,9 @@ rule "decide frame"
 ==>
 var f: FrameId;
     k: Key;
+    p: Port;
     e: -1..ENTRIES-1;
+    conflict: boolean;
     vc: Vc;
     path_new: boolean;
     item: FifoItem;
@@ -517,36 +565,45 @@ var f: FrameId;
 begin
   f := lookup[0].frame;
   k := frame_key[f];
-  e := entry_of(k);
+  p := port_of(f);
+  e := own_entry(k, p);
+  conflict := e < 0 & entry_of(k) >= 0;
   stall := false;
 
   if slot_valid & slot_key = k then
     vc := slot_vc;
     path_new := slot_path_new;
   else
-    vc := BUS;
+    vc := bus_of(p);
     path_new := false;
   end;
 
   if e >= 0 then
-    -- Hold, filling a pending VC from this frame's own lookup
+    -- Hold, filling a pending VC from this frame's own lookup, which makes the entry the port's
     if free_descriptors > 0 then
       if flush[e].vc_pending then
         flush[e].vc_pending := false;
         flush[e].vc := vc;
+        flush[e].owned := true;
+        flush[e].owner := p;
       end;
       free_descriptors := free_descriptors - 1;
       queue_append(flush[e].queue, f);
     end;
-  elsif path_new then
-    -- Switch, or drop without a descriptor
+  elsif path_new | conflict then
+    -- Switch, or drop without a descriptor; a conflict switches to the port's own path under the key
     if free_descriptors > 0 then
       e := free_entry();
       if e < 0 then
         stall := true;
       else
         allocate(e, k, false, vc);
-        slot_path_new := false;
+        if conflict then
+          flush[e].owned := true;
+          flush[e].owner := p;
+        else
+          slot_path_new := false;
+        end;
         free_descriptors := free_descriptors - 1;
         queue_append(flush[e].queue, f);
       end;
@@ -713,7 +770,7 @@ end;
 ruleset t: Tag; op: Op; k: Key; vc: Vc do
   rule "host sends table write"
     !host_open[t] & ctrl_in_count < CHANNEL_DEPTH & host_writes_left > 0
-    & (op = INVALIDATE -> vc = BUS) & (op = INSTALL -> vc != BUS)
+    & (op = INVALIDATE -> vc = BUS0) & (op = INSTALL -> (vc = VC1 | vc = VC2))
     & (host_open[1 - t] -> host_extra_left > 0)
   ==>
   var m: InMessage;
@@ -786,10 +843,18 @@ begin
 end;
 
 -- Properties
-invariant "one flush entry per key"
+invariant "one flush entry per key for each port"
   forall e1: EntryId do forall e2: EntryId do
-    (e1 != e2 & flush[e1].valid & flush[e2].valid) -> flush[e1].key != flush[e2].key
+    (e1 != e2 & flush[e1].valid & flush[e2].valid & flush[e1].key = flush[e2].key)
+    -> (flush[e1].owned & flush[e2].owned & flush[e1].owner != flush[e2].owner)
   end end;
+
+invariant "frames held under an owned entry come from its port"
+  forall e: EntryId do
+    (flush[e].valid & flush[e].owned) -> forall i: FrameId do
+      i < flush[e].queue.count -> port_of(flush[e].queue.frames[i]) = flush[e].owner
+    end
+  end;
 
 invariant "held frames belong to their entry's key"
   forall e: EntryId do
@@ -816,3 +881,4 @@ cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fal
 cover "fallback request sent" exists k: Key do dead[k] end;
 cover "release by timeout" exists e: EntryId do flush[e].valid & flush[e].timed_out & flush[e].queue.count > 0 end;
 cover "two entries in use" forall e: EntryId do flush[e].valid end;
+cover "one key under two ports' entries" flush[0].valid & flush[1].valid & flush[0].key = flush[1].key;

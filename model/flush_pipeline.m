@@ -4,6 +4,7 @@
 -- with DMAC M; frames to M are other frames to DMAC M. M's path is the
 -- LE-ARP slot and K's path is the shortcut slot. Tokens carry the host's
 -- installs and invalidates through the request queue in order with frames.
+-- Processor p takes the frames of MAC port p, whose BUS VC lies on uplink p.
 
 const
   ENTRIES: 2;
@@ -25,17 +26,19 @@ const
   STORE_AND_FORWARD: true;
   TOKEN_BYPASS: true;
   PARK_INSTALL: true;
+  OWNED_VC: true;
 
 type
   EntryId: 0..ENTRIES-1;
   Uplink: 0..UPLINKS-1;
   ProcessorId: 0..PROCESSORS-1;
+  Port: 0..PROCESSORS-1;
   FrameId: 0..FRAMES-1;
   FrameCount: 0..FRAMES;
   Gen: 0..3;
   Dest: enum { DEST_K, DEST_M };
   KeyKind: enum { KEY_K, KEY_M, NO_KEY };
-  Vc: enum { BUS, VC_M, VC_K };
+  Vc: enum { BUS0, BUS1, VC_M, VC_K };
   Op: enum { INSTALL_M, INSTALL_K, INVALIDATE_M, INVALIDATE_K, NO_OP };
   Phase: enum { MARKING, REQUESTED };
   FrameState: enum { UNDECIDED, FORWARDED, HELD, WRITTEN, DROPPED, SENT };
@@ -97,6 +100,8 @@ type
     key: KeyKind;
     vc_pending: boolean;
     vc: Vc;
+    owned: boolean;
+    owner: Port;
     phase: Phase;
     markers: 0..UPLINKS;
     responded: boolean;
@@ -161,7 +166,7 @@ var
 
   -- observers
   next_frame: FrameCount;
-  last_sent: array [Dest] of -1..FRAMES-1;
+  last_sent: array [Port] of array [Dest] of -1..FRAMES-1;
   fresh_m: boolean;
   fresh_k: boolean;
   dead: array [Dest] of boolean;
@@ -169,10 +174,18 @@ var
 
 function uplink_of(vc: Vc): Uplink;
 begin
-  if vc = VC_M then
+  if vc = VC_M | vc = BUS1 then
     return 1;
   end;
   return 0;
+end;
+
+function bus_of(p: Port): Vc;
+begin
+  if p = 1 then
+    return BUS1;
+  end;
+  return BUS0;
 end;
 
 function next_gen(g: Gen): Gen;
@@ -191,6 +204,22 @@ begin
     end;
   end;
   return -1;
+end;
+
+-- Entry of key k that a frame from port p joins, and whether another port's entry holds k
+function own_entry(k: KeyKind; p: Port): -1..ENTRIES-1;
+begin
+  for e: EntryId do
+    if flush[e].valid & flush[e].key = k & (!OWNED_VC | !flush[e].owned | flush[e].owner = p) then
+      return e;
+    end;
+  end;
+  return -1;
+end;
+
+function other_entry(k: KeyKind; p: Port): boolean;
+begin
+  return own_entry(k, p) < 0 & entry_of(k) >= 0;
 end;
 
 function free_entry(): -1..ENTRIES-1;
@@ -277,7 +306,7 @@ begin
 end;
 
 -- Choose the path from the slots, with the token's queued write bypassed
-function choose_path(d: Dest): Path;
+function choose_path(d: Dest; port: Port): Path;
 var p: Path;
     m: Slot;
     k: Slot;
@@ -313,7 +342,7 @@ begin
     p.key := KEY_M;
     p.shortcut := false;
   else
-    p.vc := BUS;
+    p.vc := bus_of(port);
     p.path_new := false;
     p.key := NO_KEY;
     p.shortcut := false;
@@ -325,22 +354,25 @@ function token_live(op: Op): boolean;
 var p: Path;
 begin
   if op = INVALIDATE_M then
-    p := choose_path(DEST_M);
+    p := choose_path(DEST_M, 0);
     return p.key = KEY_M;
   end;
-  p := choose_path(DEST_K);
+  p := choose_path(DEST_K, 0);
   return p.key = KEY_K;
 end;
 
 -- Check a frame as it leaves on an uplink
 procedure frame_leaves(f: FrameId; vc: Vc);
 var d: Dest;
+    p: Port;
 begin
   d := frame[f].dest;
-  assert f > last_sent[d] "frames to one destination left out of arrival order";
+  p := frame[f].processor;
+  assert f > last_sent[p][d] "frames from one port to one destination left out of arrival order";
   assert !(d = DEST_M & vc = VC_K) "frame to M left on the shortcut of K";
   assert !(dead[d] & dead_vc[d] = vc) "frame left on a path after the fallback flush request";
-  last_sent[d] := f;
+  assert !(vc = bus_of(1 - p)) "frame left on another port's BUS VC";
+  last_sent[p][d] := f;
   frame[f].state := SENT;
   undefine frame[f].vc;
   undefine frame[f].processor;
@@ -382,6 +414,8 @@ begin
     flush[e].clear_written := false;
     flush[e].reads_before := 0;
   end;
+  flush[e].owned := false;
+  undefine flush[e].owner;
   flush[e].rearm := false;
   undefine flush[e].rearm_vc;
   flush[e].queue.count := 0;
@@ -408,6 +442,8 @@ begin
   if flush[e].vc_pending then
     flush[e].vc_pending := false;
     flush[e].vc := vc;
+    flush[e].owned := true;
+    flush[e].owner := frame[f].processor;
   end;
   free_descriptors := free_descriptors - 1;
   queue_append(flush[e].queue, f);
@@ -418,17 +454,24 @@ end;
 -- Decide a frame; false when the stage must stall
 function decide_frame(f: FrameId; p: Path): boolean;
 var d: Dest;
+    port: Port;
     ipv4_match: -1..ENTRIES-1;
     mac_match: -1..ENTRIES-1;
+    ipv4_other: boolean;
+    mac_other: boolean;
     e: -1..ENTRIES-1;
     item: FifoItem;
 begin
   d := frame[f].dest;
+  port := frame[f].processor;
   ipv4_match := -1;
+  ipv4_other := false;
   if d = DEST_K then
-    ipv4_match := entry_of(KEY_K);
+    ipv4_match := own_entry(KEY_K, port);
+    ipv4_other := other_entry(KEY_K, port);
   end;
-  mac_match := entry_of(KEY_M);
+  mac_match := own_entry(KEY_M, port);
+  mac_other := other_entry(KEY_M, port);
 
   -- A resolved shortcut has left the LE-ARP path, so a MAC entry is not its queue
   if RESOLVED_IGNORES_MAC & p.shortcut & !p.path_new then
@@ -436,6 +479,11 @@ begin
   end;
   if REPLACED_SHORTCUT_BIT & p.shortcut & p.replaced then
     mac_match := -1;
+  end;
+
+  -- Another port's MAC entry is not a shortcut frame's queue either
+  if p.shortcut then
+    mac_other := false;
   end;
 
   -- A MAC entry with a pending VC holds no frame, so a new shortcut switches on its own
@@ -449,6 +497,25 @@ begin
     hold(f, ipv4_match, p.vc);
   elsif mac_match >= 0 then
     hold(f, mac_match, p.vc);
+  elsif ipv4_other | mac_other then
+    -- Switch to the port's own path under the key that another port's entry holds
+    if free_descriptors = 0 then
+      frame[f].state := DROPPED;
+      return true;
+    end;
+    e := free_entry();
+    if e < 0 then
+      return false;
+    end;
+    if ipv4_other then
+      allocate(e, KEY_K, false, p.vc);
+    else
+      allocate(e, KEY_M, false, p.vc);
+    end;
+    flush[e].owned := true;
+    flush[e].owner := port;
+    flush[e].clear_written := true;
+    hold(f, e, p.vc);
   elsif p.path_new then
     if free_descriptors = 0 then
       frame[f].state := DROPPED;
@@ -489,8 +556,12 @@ var e: -1..ENTRIES-1;
 begin
   e := entry_of(k);
   if e >= 0 then
-    flush[e].rearm := true;
-    flush[e].rearm_vc := old_vc;
+    for i: EntryId do
+      if flush[i].valid & flush[i].key = k then
+        flush[i].rearm := true;
+        flush[i].rearm_vc := old_vc;
+      end;
+    end;
   else
     e := free_entry();
     allocate(e, k, true, old_vc);
@@ -514,7 +585,7 @@ begin
       return true;
     end;
     fresh_k := true;
-    path := choose_path(DEST_K);
+    path := choose_path(DEST_K, 0);
     token_replaced := path.shortcut & (!path.path_new | path.replaced);
   case INVALIDATE_M:
     if live then
@@ -765,7 +836,8 @@ begin
     if capture_stage.full then
       choice_stage := capture_stage;
       if choice_stage.item.kind = FRAME_ITEM then
-        choice_stage.item.path := choose_path(frame[choice_stage.item.frame].dest);
+        choice_stage.item.path := choose_path(frame[choice_stage.item.frame].dest,
+                                              frame[choice_stage.item.frame].processor);
       else
         choice_stage.item.live := token_live(choice_stage.item.op);
       end;
@@ -890,7 +962,9 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
     timeouts_left := TIMEOUTS;
     next_frame := 0;
     for d: Dest do
-      last_sent[d] := -1;
+      for q: Port do
+        last_sent[q][d] := -1;
+      end;
       dead[d] := false;
       undefine dead_vc[d];
     end;
@@ -914,17 +988,27 @@ ruleset arrival: Arrival; op: Op; event: Event; event_entry: EntryId;
 end;
 
 -- Properties
-invariant "one flush entry per key"
+invariant "one flush entry per key for each port"
   forall e1: EntryId do forall e2: EntryId do
-    (e1 != e2 & flush[e1].valid & flush[e2].valid) -> flush[e1].key != flush[e2].key
+    (e1 != e2 & flush[e1].valid & flush[e2].valid & flush[e1].key = flush[e2].key)
+    -> (flush[e1].owned & flush[e2].owned & flush[e1].owner != flush[e2].owner)
   end end;
 
-invariant "frames to K held under one key only"
-  !exists e1: EntryId do exists e2: EntryId do
+invariant "frames held under an owned entry come from its port"
+  forall e: EntryId do
+    (flush[e].valid & flush[e].owned) -> forall i: FrameId do
+      i < flush[e].queue.count -> frame[flush[e].queue.frames[i]].processor = flush[e].owner
+    end
+  end;
+
+invariant "frames to K from one port held under one key only"
+  !exists e1: EntryId do exists e2: EntryId do exists q: Port do
     e1 != e2 & flush[e1].valid & flush[e2].valid
-    & (exists i: FrameId do i < flush[e1].queue.count & frame[flush[e1].queue.frames[i]].dest = DEST_K end)
-    & (exists i: FrameId do i < flush[e2].queue.count & frame[flush[e2].queue.frames[i]].dest = DEST_K end)
-  end end;
+    & (exists i: FrameId do i < flush[e1].queue.count & frame[flush[e1].queue.frames[i]].dest = DEST_K
+                            & frame[flush[e1].queue.frames[i]].processor = q end)
+    & (exists i: FrameId do i < flush[e2].queue.count & frame[flush[e2].queue.frames[i]].dest = DEST_K
+                            & frame[flush[e2].queue.frames[i]].processor = q end)
+  end end end;
 
 invariant "frames to M are held only under M"
   forall e: EntryId do
@@ -942,3 +1026,4 @@ cover "K frame held under M" exists e: EntryId do flush[e].valid & flush[e].key 
 cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fallback & !flush[e].vc_pending end;
 cover "release waits for reads" exists e: EntryId do flush[e].valid & flush[e].responded & flush[e].reads_before > 0 end;
 cover "two entries in use" forall e: EntryId do flush[e].valid end;
+cover "one key under two ports' entries" flush[0].valid & flush[1].valid & flush[0].key = flush[1].key;

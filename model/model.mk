@@ -16,21 +16,25 @@ MODEL_FAULTS := \
   flush_messages.MARKERS_BEFORE_REQUEST \
   flush_messages.TIMEOUT_AFTER_REQUEST \
   flush_messages.GENERATION_CHECK \
+  flush_messages.OWNED_VC \
   flush_pipeline.RESOLVED_IGNORES_MAC \
   flush_pipeline.REPLACED_SHORTCUT_BIT \
   flush_pipeline.PENDING_MAC_NOT_JOINED \
   flush_pipeline.STORE_AND_FORWARD \
   flush_pipeline.TOKEN_BYPASS \
+  flush_pipeline.OWNED_VC \
   flush_pipeline.ENTRIES
 
 expect.flush_messages.MARKERS_BEFORE_REQUEST := left out of arrival order
 expect.flush_messages.TIMEOUT_AFTER_REQUEST := left out of arrival order
 expect.flush_messages.GENERATION_CHECK := left out of arrival order
+expect.flush_messages.OWNED_VC := come from its port
 expect.flush_pipeline.RESOLVED_IGNORES_MAC := left out of arrival order
 expect.flush_pipeline.REPLACED_SHORTCUT_BIT := left out of arrival order
 expect.flush_pipeline.PENDING_MAC_NOT_JOINED := left on the shortcut of K
 expect.flush_pipeline.STORE_AND_FORWARD := left before it was complete
 expect.flush_pipeline.TOKEN_BYPASS := after the fallback flush request
+expect.flush_pipeline.OWNED_VC := come from its port
 expect.flush_pipeline.ENTRIES := the block can drain. violated
 
 # A table of one entry shows the deadlock that three or more entries avoid
