@@ -231,12 +231,19 @@ starting from 0 at reset, so the first request from an entry carries generation 
 stores the VC fields of the new path when it is allocated. A held frame uses these fields for its
 uplink, its rebuilt header and its descriptor, and a later ``WRITE_VC`` does not change them.
 
+An entry that a switch to a new path or a fallback flush allocates belongs to no port, because its
+VC is the same for every port or not yet known. It comes to belong to a port when a frame from that
+port fills its pending VC (see `Fallback flush`_), or when a frame from that port allocates it
+because the key was held only under another port's entry. A frame joins only an entry that belongs
+to no port or to its own port, so one key can have an entry for each port.
+
 A frame is compared with the entries in use as follows.
 
 * An IPv4 frame's IPv4 destination is compared with the entries keyed by an IPv4 destination.
 * Its DMAC is compared with the entries keyed by a MAC address, unless its path is a shortcut whose
   path-new bit is clear or whose replaced bit is set. A frame whose path is a shortcut also skips
   MAC-keyed entries whose VC is pending (see `Fallback flush`_).
+* An entry that belongs to another port does not match.
 * A match on the IPv4 destination takes precedence over a match on the DMAC.
 
 The frame's decision is given by the first row that applies.
@@ -255,6 +262,12 @@ The frame's decision is given by the first row that applies.
        cache entry's path-new and replaced bits are cleared. With no free descriptor the frame is
        dropped and counted, nothing is allocated, and path-new stays set. Otherwise, with no free
        entry, the decisions wait until an entry is released.
+   * - No match, and an entry of another port holds the IPv4 destination, or the DMAC unless the
+       path is a shortcut
+     - Switch to the frame's own path. A free entry is allocated under that key, the IPv4
+       destination first, and it belongs to the frame's port. Its request has ``vc_pending`` clear
+       and the VC index of the frame's own path. The cache entry's path-new and replaced bits are
+       not changed. A missing descriptor or entry is handled as for a switch to a new path.
    * - No match, the path is not new
      - Forwarded on the path's VC
 
@@ -299,20 +312,25 @@ resolved shortcut entry, or by an install into a way that holds a live entry of 
 table write then starts a fallback flush for the removed key. It allocates an entry under that key,
 with its VC pending, and sends a request with ``vc_pending`` set and new VC 0. The frames that match
 the entry are held. The first of them sets the entry's VC from its own path, which now falls back to
-LE-ARP or BUS, and the later ones use that VC. A frame that would set the VC but is dropped leaves
-it pending. A frame on a shortcut does not join a MAC-keyed entry whose VC is pending, and it is
-decided as if that entry were not there.
+LE-ARP or BUS, and the entry then belongs to that frame's port. Later frames from that port use that
+VC. A frame from another port does not join the entry. It switches under an entry of its own, on
+the VC of its own path (see `Flush entries`_), so the frames of every port leave on their own
+paths. A frame that would set the VC but is dropped leaves it pending. A frame on a shortcut does not
+join a MAC-keyed entry whose VC is pending or that belongs to another port, and it is decided as if
+that entry were not there.
 
-If the removed key already has an entry in use, that entry is marked to re-arm instead. At its
-release it is not freed. It takes the next generation and a pending VC, and its new request follows
-the released frames. Frames held before the release leave on the entry's old VC. A request of a
+If the removed key already has entries in use, each of them is marked to re-arm instead. At its
+release a re-armed entry is not freed. It takes the next generation and a pending VC, keeps the port
+it belongs to, and its new request follows the released frames. Frames held before the release
+leave on the entry's old VC. A request of a
 fallback flush or a re-arm has ``vc_pending`` set and new VC 0, also when a frame has set the VC
 before the request leaves. An install over a live entry of the same key, or an ``INVALIDATE`` of a
 counting or free entry, starts no flush.
 
-An install for a key that has an entry in use, of the same kind, is parked until that entry is
-released. It is then replayed, and it passes the lookup and decision again as if it had just
-arrived. An ``INVALIDATE`` is never parked.
+An install for a key that has an entry in use, of the same kind, is parked until the
+lowest-numbered such entry is released. It is then replayed, and it passes the lookup and decision
+again as if it had just arrived, so it parks again while another entry of the key is in use. An
+``INVALIDATE`` is never parked.
 
 Frame storage
 ~~~~~~~~~~~~~
@@ -646,6 +664,9 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - A second install for a key under flush
      - The first install is parked and outstanding, so the second is answered BUSY and has no
        effect.
+   * - An install for a key with entries of two ports
+     - Parked behind the lower-numbered entry. At that entry's release it is replayed and parks
+       behind the other. It is written after the last entry of the key is released.
    * - A second table write while one is outstanding
      - Answered at once with BUSY and no effect.
    * - A stale or repeated flush response
@@ -661,12 +682,16 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The first allocates the entry. The second sees it by bypass and counts in it, so there is one
        entry with count 2.
    * - A frame to a key whose fallback flush is pending
-     - The frame is held. The first such frame sets the entry's VC from its own path, and the later
-       ones use that VC. If it is dropped, the VC stays pending. A frame on a shortcut does not join
-       a MAC-keyed entry whose VC is pending.
+     - The frame is held. The first such frame sets the entry's VC from its own path, and the entry
+       belongs to its port. Later frames from that port use that VC. If it is dropped, the VC stays
+       pending. A frame on a shortcut does not join a MAC-keyed entry whose VC is pending.
+   * - Frames from two ports to a key whose entry belongs to one of them
+     - The other port's first frame switches under an entry of its own, with the VC of its own path
+       and a request of its own, and its later frames join that entry. Each port's frames leave in
+       their order on their own path. Frames from different ports are not ordered with each other.
    * - Invalidate of a key that is under flush
-     - The entry is marked to re-arm. At its release a new fallback flush starts, with a new
-       generation, and its request follows the released frames.
+     - Every entry of the key is marked to re-arm. At its release a new fallback flush starts, with
+       a new generation, and its request follows the released frames.
    * - Install over a live entry of another key
      - A fallback flush starts for the other key, then the install is written.
    * - Install of a shortcut over a resolved entry of the same destination

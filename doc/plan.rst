@@ -337,6 +337,7 @@ LEAVING  Response or timeout taken, waiting for the release
    fallback            1       Allocated by a fallback flush or re-armed, reported as
                                ``vc_pending`` in the request
    VC pending          1       The VC is not known yet
+   owned, owner        1 + 2   The VC belongs to this MAC port
    re-arm              1       Start a new fallback flush when the entry is released
    by timeout          1       The entry left LIVE by its timeout
    VC index            8       New VC, reported in the flush request, 0 for a fallback
@@ -348,14 +349,18 @@ LEAVING  Response or timeout taken, waiting for the release
    request queued      1       The request is in the request register
    ticks               8       Timeout ticks counted since the request left, stopping at 255
    match registers     3       Key equality bits for the next decision, and the shortcut flag
+   other-port matches  2       Key equality bits with an entry that belongs to another port
    VC fill             1       Copy the VC table's output in this cycle
    ==================  ======  ====================================================================
 
-That is 148 flip-flops an entry and 3,552 in the table. A switch's entry copies the VC fields in the
+That is 153 flip-flops an entry and 3,672 in the table. A switch's entry copies the VC fields in the
 cycle after its allocation. An entry with VC pending copies them in the cycle after its first held
-frame, from that frame's own VC read. Every frame held under the entry uses these fields and not its
-own lookup result, except the frame that fills a pending VC. It is parked in bank ``uplink``,
-rebuilt with the entry's VC and sent with the entry's descriptor.
+frame, from that frame's own VC read, and it then belongs to that frame's MAC port. Every frame held
+under the entry uses these fields and not its own lookup result, except the frame that fills a
+pending VC. It is parked in bank ``uplink``, rebuilt with the entry's VC and sent with the entry's
+descriptor. A BUS VC, and the LE-ARP VC by which a port reaches an IPv4 destination, differ from port
+to port, so a filled entry takes only its own port's frames. An entry allocated by a switch to a new
+path or by a fallback flush belongs to no port.
 
 Ordering loop
 -------------
@@ -380,6 +385,12 @@ release, which both come in odd cycles, so the table does not change in the comp
 can be allocated between the compare and the decision either, because only the waiting decision
 could allocate one.
 
+The compare cycle also splits each equality by the entry's owner. The equality bits above are set
+only when the entry belongs to no port or to the frame's port, or the item is a token, and two more
+bits register the equality with an entry of another port. This costs a 2-bit compare of the owner
+with the frame's port in every entry, before the registers. The owner changes only at a decision
+and a release keeps it, so the split still holds in the decision cycle.
+
 In the odd decision cycle each entry gates its registered equality bits with its current valid bit.
 The gate covers an entry that was released while the decision stage stalled. The MAC-key match is
 also gated off for an entry with VC pending when the frame is on a shortcut, and every MAC-key match
@@ -387,6 +398,12 @@ is gated by the registered enable. An entry has room for one more frame unless i
 which gives the 24-bit vector ``entry_room``. This per-entry vector is where the ECO ANDs in its
 limit compare (see `ECO reserve`_), so the compare works from registers beside the key match and adds
 no gate after it.
+
+The other-port bits, gated with valid, are ORed over the table apart, the MAC-key side only for a
+frame off a shortcut. They enter the action only beside the path-new bit and the need for an entry,
+as a wider OR, and not the hold enables or the selects, so the path from the match to the decision
+register gains no gate on the hold side and at most one on the switch side. The allocation key is a
+2:1 select between the IPv4 destination and the result's key, taken by the IPv4-key side.
 
 The IPv4-key and the MAC-key matches are reduced apart. Each side has its own OR of the matches with
 room, and its own select of the matched entry's VC, queue tail, VC-pending and empty flags. Only the
@@ -415,8 +432,9 @@ Matching
 An IPv4 frame's destination is compared with every IPv4-key entry. The DMAC is compared with every
 MAC-key entry, unless the frame's path is a shortcut whose path-new bit is clear or whose replaced
 bit is set. A frame whose path is a shortcut does not match a MAC-key entry with VC pending. An
-IPv4-key match takes precedence, so frames to one IPv4 destination are never held under two keys.
-Entries in state FREE match nothing. The three shortcut rules come from the protocol models, and the
+entry that belongs to another port matches no frame. An IPv4-key match takes precedence, so frames
+from one port to one IPv4 destination are never held under two keys. Entries in state FREE match
+nothing. The three shortcut rules come from the protocol models, and the
 Protocol models document gives the counterexample of each.
 
 Decision
@@ -443,16 +461,22 @@ The first row that applies gives the action.
      - Match
      - DROP, count
    * - 4
-     - Path-new set, no free descriptor
+     - Path-new set or another port's entry, no free descriptor
      - DROP, count. Nothing is allocated and path-new stays set.
    * - 5
-     - Path-new set, no FREE entry
+     - Path-new set or another port's entry, no FREE entry
      - Stall until an entry is released
    * - 6
+     - Another port's entry holds the IPv4 destination, or the DMAC of a frame off a shortcut
+     - Switch under that key, the IPv4 destination first. Allocate the lowest FREE entry (NEW)
+       owned by the frame's port with a held count of 1 and the frame's own VC, put a marker in
+       every order FIFO and HOLD the frame. Path-new is not cleared, because the key can differ from
+       the path's.
+   * - 7
      - Path-new set
      - Switch. Allocate the lowest FREE entry (NEW) with a held count of 1, put a marker in every
        order FIFO, HOLD the frame and write the masked path-new clear.
-   * - 7
+   * - 8
      - Otherwise
      - FORWARD on the looked-up VC, ORDER_FRAME into that uplink's order FIFO
 
@@ -469,11 +493,11 @@ Tokens
 Token at the decision stage                            Action
 =====================================================  =============================================
 Install for key K while K has an entry                 Returned to the control unit's holding
-                                                       register and replayed when K's entry is
-                                                       released
+                                                       register and replayed when K's lowest
+                                                       entry is released
 Install over a live entry of another key M, or         Fallback flush for M, then the write
 invalidate of a live entry of key M
-The same while M has an entry                          Mark M's entry re-arm, then the write
+The same while M has entries                          Mark every entry of M re-arm, then the write
 Install over a FREE, counting or same-key entry        The write, with path-new set
 Invalidate of a counting or FREE entry                 The write only
 VC write                                               Nothing, written at its compare
@@ -483,8 +507,9 @@ Fallback flush that needs an entry while none is FREE  Stall until one is releas
 A fallback flush for key M allocates the lowest FREE entry with VC pending and a held count of 0,
 and it puts a marker in every order FIFO. Its request has ``vc_pending`` set and VC 0. The first
 frame that matches the entry fills its VC fields from its own lookup, which now falls back to LE-ARP
-or BUS. Later frames use the entry's fields. A counting shortcut entry carries no path, so
-invalidating one frees it without a flush.
+or BUS, and the entry becomes its port's. Later frames of that port use the entry's fields, and
+frames of other ports switch under entries of their own (row 6 of the decision table). A counting
+shortcut entry carries no path, so invalidating one frees it without a flush.
 
 Markers and requests
 ~~~~~~~~~~~~~~~~~~~~
@@ -521,8 +546,8 @@ enters in an odd cycle too, but the decision that delayed it was a hold and push
 entry then becomes FREE, and a parked install for its key is replayed. ``FLUSH_TIMEOUTS`` counts the
 release of an entry that left LIVE by its timeout.
 
-An entry marked re-arm is not freed. It takes a new generation, VC pending and state NEW, and its
-new markers enter the order FIFOs two cycles after its release token. On the entry's uplink the
+An entry marked re-arm is not freed. It takes a new generation, VC pending and state NEW, keeps its
+owner, and its new markers enter the order FIFOs two cycles after its release token. On the entry's uplink the
 marker follows the release, so the new request leaves only after the released frames.
 
 The plan first let an entry leave only once its own cache write was done and every lookup read

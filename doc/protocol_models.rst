@@ -45,7 +45,9 @@ Message model
 
 ``model/flush_messages.m`` decides a frame in one step, so lookup and decision
 are atomic here. Keys A and B are MAC keys that share one LE-ARP slot, so an
-install of one evicts the other and starts a fallback flush for it. The host
+install of one evicts the other and starts a fallback flush for it. Frames
+come from ports 0 and 1 in turn, and each port's BUS VC lies on an uplink of
+its own. The host
 sends table writes with a tag and waits for the reply, may send one more
 write while a write is outstanding, answers every flush request, and may
 repeat one old flush response. Control packets travel over channels one
@@ -60,11 +62,11 @@ order FIFO whenever it likes.
    * - flush entries
      - 2, generation of 2 bits
    * - keys and VCs
-     - A and B in one LE-ARP slot, VCs BUS and VC2 on uplink 0, VC1 on uplink 1
+     - A and B in one LE-ARP slot, VCs BUS0 and VC2 on uplink 0, BUS1 and VC1 on uplink 1
    * - uplinks
      - 2, each with an egress order FIFO of 4
    * - frames
-     - 3, to A or B in any order
+     - 3, to A or B in any order, from ports 0, 1 and 0
    * - table writes
      - 2 (install or invalidate), one of them may arrive while the other is outstanding
    * - descriptors
@@ -78,7 +80,8 @@ Pipeline model
 ``model/flush_pipeline.m`` advances the whole block by one clock cycle per
 rule. Frames to K are IPv4 frames to destination K with DMAC M, and frames to
 M are other frames to DMAC M. M's path is its LE-ARP slot (VC_M on uplink 1),
-K's path is its shortcut slot (VC_K on uplink 0), and BUS is on uplink 0. The
+K's path is its shortcut slot (VC_K on uplink 0). Header processor p takes
+the frames of port p, whose BUS VC (BUS0 or BUS1) lies on uplink p. The
 model starts from every combination of the two slots being absent, live, or
 live with path-new set.
 
@@ -170,7 +173,8 @@ Properties
 
 Cover properties confirm that the runs reach a parked install, a BUSY reply,
 a re-armed entry, a filled fallback entry, a release by timeout, a frame to K
-held under M, a release that waits for earlier reads, and both entries in use.
+held under M, a release that waits for earlier reads, both entries in use, and
+one key under entries of both ports.
 
 Results
 -------
@@ -184,14 +188,14 @@ Results
      - Time (2 threads)
      - Result
    * - flush_messages
-     - 2,154,322
-     - 7,135,218
-     - 67 s
+     - 2,412,492
+     - 7,993,602
+     - 69 s
      - no error
    * - flush_pipeline
-     - 493,611
-     - 4,341,988
-     - 42 to 134 s
+     - 534,426
+     - 4,635,200
+     - 102 s
      - no error
 
 The pipeline model's time depends on the load of the machine. With 4 frames
@@ -222,6 +226,8 @@ plan, and the Shortcut engine specification and interface now state them.
      - K is on its resolved shortcut and M is switching. The host installs K again, which sets path-new. The next frame to K has a shortcut with path-new set, so the rule for IPv4 and DMAC matching puts it into M's queue on VC_M, and it leaves before the previous frame to K that waits on uplink 0.
    * - new: a frame on a shortcut does not join a MAC-key entry whose VC is pending
      - M's LE-ARP entry is invalidated, which starts a fallback flush for M with the VC pending, and K has a new shortcut with path-new set. A frame to K joins M's entry by its DMAC and fills the pending VC from its own lookup, VC_K. The next frame to M is held there and leaves on K's shortcut.
+   * - new: a filled fallback entry belongs to the port whose frame filled it, and another port's frame switches under an entry of its own
+     - The path of A is removed, and a frame from port 1 fills the fallback entry with BUS1 on uplink 1. A frame from port 0 joins the entry, is released onto uplink 1 and leaves on port 1's BUS. The check of the entries' ports fails first, and without it the frame leaving on BUS1 does. In the RTL the next frame from port 0 then takes BUS0 on uplink 0 and overtakes it while uplink 1 is held.
    * - held frames are store-and-forward (design review R8)
      - The shortcut of K is invalidated, and the next frame to K is held under the fallback entry. The response releases the queue while the header processor is still writing the frame, and the release token reads it before it is complete.
    * - the token's queued write is bypassed to later reads (design review R5)
@@ -250,7 +256,10 @@ Shortcut engine specification and interface now state them.
   that point. Frames held by a re-armed entry before its release leave on the
   entry's old VC.
 - A frame that fills a pending VC takes the VC of its own path, so a frame to
-  an IPv4 destination fills an IPv4-key entry with its LE-ARP or BUS VC.
+  an IPv4 destination fills an IPv4-key entry with its LE-ARP or BUS VC. The
+  entry then belongs to that frame's port, and a re-arm keeps it so. A frame
+  from another port switches under an entry of its own, so one key has at most
+  one entry for each port, and an eviction re-arms all of them.
 - The shortcut entry gets a replaced bit from its spare bits. An install over
   a resolved entry of the same IPv4 key sets it, and the path-new clear clears
   both bits with one masked write.
@@ -285,8 +294,8 @@ What the models leave out
 - The full size. The models have 2 entries, 2 uplinks, 2 header processors and
   2 destinations against 24 entries, 4 uplinks, 4 header processors and 1,280
   cache entries. Generations never wrap within the budgets of the runs.
-- One BUS VC per destination. Frames to one destination from two ports whose
-  BUS VCs lie on different uplinks are not kept in order by any flush.
+- Free choice of ports. Frames alternate between ports 0 and 1 by their number,
+  which keeps the state count near that of one port.
 - Register access, packet framing on the control stream, reset, and the hold
   limit of the ECO.
 
