@@ -1,8 +1,8 @@
 diff --git a/model/flush_pipeline.m b/model/flush_pipeline.m
-index e83fc5d..ac32b93 100644
+index bc85a93..e0732e8 100644
 --- a/model/flush_pipeline.m
 +++ b/model/flush_pipeline.m
-@@ -12,7 +12,9 @@ const
+@@ -13,7 +13,9 @@ const
    PROCESSOR_FRAMES: 2;
    FRAMES: 3;
    HOST_OPS: 1;
@@ -13,15 +13,15 @@ index e83fc5d..ac32b93 100644
    DESCRIPTORS: 2;
    REQUEST_DEPTH: 3;
    FIFO_DEPTH: 5;
-@@ -25,6 +27,7 @@ const
-   STORE_AND_FORWARD: true;
+@@ -27,6 +29,7 @@ const
    TOKEN_BYPASS: true;
    PARK_INSTALL: true;
+   OWNED_VC: true;
 +  LIMIT_DROPS: true;
  
  type
    EntryId: 0..ENTRIES-1;
-@@ -44,6 +47,8 @@ type
+@@ -47,6 +50,8 @@ type
    WriteState: enum { NO_WRITE, IN_FLIGHT, PARKED, REPLAY };
    Arrival: enum { NO_FRAME, FRAME_K, FRAME_M };
    Event: enum { NO_EVENT, RESPONSE, TIMEOUT };
@@ -30,7 +30,7 @@ index e83fc5d..ac32b93 100644
  
    Slot: record
      valid: boolean;
-@@ -159,6 +164,9 @@ var
+@@ -164,6 +169,9 @@ var
    host_ops_left: 0..HOST_OPS;
    timeouts_left: 0..TIMEOUTS;
  
@@ -39,8 +39,8 @@ index e83fc5d..ac32b93 100644
 +
    -- observers
    next_frame: FrameCount;
-   last_sent: array [Dest] of -1..FRAMES-1;
-@@ -400,11 +408,28 @@ end;
+   last_sent: array [Port] of array [Dest] of -1..FRAMES-1;
+@@ -434,11 +442,28 @@ end;
  
  -- Hold a frame in an entry, filling a pending VC from the frame's own path
  procedure hold(f: FrameId; e: EntryId; vc: Vc);
@@ -69,7 +69,7 @@ index e83fc5d..ac32b93 100644
    if flush[e].vc_pending then
      flush[e].vc_pending := false;
      flush[e].vc := vc;
-@@ -629,7 +654,7 @@ end;
+@@ -700,7 +725,7 @@ end;
  
  -- Clock cycle
  procedure cycle(arrival: Arrival; op: Op; event: Event; event_entry: EntryId;
@@ -78,7 +78,7 @@ index e83fc5d..ac32b93 100644
  var item: Item;
      decided: boolean;
      f: FrameId;
-@@ -821,6 +846,11 @@ begin
+@@ -893,6 +918,11 @@ begin
      next_frame := next_frame + 1;
    end;
  
@@ -90,15 +90,15 @@ index e83fc5d..ac32b93 100644
    odd_cycle := !odd_cycle;
  end;
  
-@@ -888,6 +918,7 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
+@@ -960,6 +990,7 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
      undefine write_op;
      host_ops_left := HOST_OPS;
      timeouts_left := TIMEOUTS;
 +    hold_limit := 0;
      next_frame := 0;
      for d: Dest do
-       last_sent[d] := -1;
-@@ -897,19 +928,64 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
+       for q: Port do
+@@ -971,19 +1002,64 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
    end;
  end;
  
@@ -170,16 +170,16 @@ index e83fc5d..ac32b93 100644
    end;
  end;
  
-@@ -942,3 +1018,7 @@ cover "K frame held under M" exists e: EntryId do flush[e].valid & flush[e].key
- cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fallback & !flush[e].vc_pending end;
+@@ -1027,3 +1103,7 @@ cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fal
  cover "release waits for reads" exists e: EntryId do flush[e].valid & flush[e].responded & flush[e].reads_before > 0 end;
  cover "two entries in use" forall e: EntryId do flush[e].valid end;
+ cover "one key under two ports' entries" flush[0].valid & flush[1].valid & flush[0].key = flush[1].key;
 +cover "frame refused at the hold limit" exists f: FrameId do f < next_frame & frame[f].state = DROPPED end
 +  & free_descriptors > 0 & hold_limit > 0;
 +cover "hold limit under a held count" exists e: EntryId do flush[e].valid & flush[e].queue.count > hold_limit
 +  & hold_limit > 0 end;
 diff --git a/model/model.mk b/model/model.mk
-index 398aed5..a19a518 100644
+index f467ebc..a678b80 100644
 --- a/model/model.mk
 +++ b/model/model.mk
 @@ -5,6 +5,8 @@ MODEL_BUILD ?= build/model
@@ -191,23 +191,23 @@ index 398aed5..a19a518 100644
  MODEL_CC ?= cc
  MODEL_CFLAGS ?= -O2 -mcx16 -std=gnu11
  MODEL_LIBS ?= -lpthread
-@@ -21,6 +23,7 @@ MODEL_FAULTS := \
-   flush_pipeline.PENDING_MAC_NOT_JOINED \
+@@ -23,6 +25,7 @@ MODEL_FAULTS := \
    flush_pipeline.STORE_AND_FORWARD \
    flush_pipeline.TOKEN_BYPASS \
+   flush_pipeline.OWNED_VC \
 +  flush_pipeline.LIMIT_DROPS \
    flush_pipeline.ENTRIES
  
  expect.flush_messages.MARKERS_BEFORE_REQUEST := left out of arrival order
-@@ -31,6 +34,7 @@ expect.flush_pipeline.REPLACED_SHORTCUT_BIT := left out of arrival order
- expect.flush_pipeline.PENDING_MAC_NOT_JOINED := left on the shortcut of K
+@@ -35,6 +38,7 @@ expect.flush_pipeline.PENDING_MAC_NOT_JOINED := left on the shortcut of K
  expect.flush_pipeline.STORE_AND_FORWARD := left before it was complete
  expect.flush_pipeline.TOKEN_BYPASS := after the fallback flush request
+ expect.flush_pipeline.OWNED_VC := come from its port
 +expect.flush_pipeline.LIMIT_DROPS := left out of arrival order
  expect.flush_pipeline.ENTRIES := the block can drain. violated
  
  # A table of one entry shows the deadlock that three or more entries avoid
-@@ -46,7 +50,7 @@ model-faults: $(MODEL_FAULTS:%=model-fault-%)
+@@ -50,7 +54,7 @@ model-faults: $(MODEL_FAULTS:%=model-fault-%)
  define model_run
  	@mkdir -p $(MODEL_BUILD)
  	@echo "model $(1): generating the verifier"
