@@ -80,8 +80,9 @@ Pipeline model
 ``model/flush_pipeline.m`` advances the whole block by one clock cycle per
 rule. Frames to K are IPv4 frames to destination K with DMAC M, and frames to
 M are other frames to DMAC M. M's path is its LE-ARP slot (VC_M on uplink 1),
-K's path is its shortcut slot (VC_K on uplink 0). Header processor p takes
-the frames of port p, whose BUS VC (BUS0 or BUS1) lies on uplink p. The
+K's path is its shortcut slot (VC_K on uplink 0). Frame 0 comes from port 1
+and the others from port 0, and each port's BUS VC (BUS0 or BUS1) lies on the
+uplink of its number. The
 model starts from every combination of the two slots being absent, live, or
 live with path-new set.
 
@@ -193,9 +194,9 @@ Results
      - 69 s
      - no error
    * - flush_pipeline
-     - 534,426
-     - 4,635,200
-     - 102 s
+     - 530,170
+     - 4,605,956
+     - 96 s
      - no error
 
 The pipeline model's time depends on the load of the machine. With 4 frames
@@ -294,8 +295,10 @@ What the models leave out
 - The full size. The models have 2 entries, 2 uplinks, 2 header processors and
   2 destinations against 24 entries, 4 uplinks, 4 header processors and 1,280
   cache entries. Generations never wrap within the budgets of the runs.
-- Free choice of ports. Frames alternate between ports 0 and 1 by their number,
-  which keeps the state count near that of one port.
+- Free choice of ports. The port of a frame follows from its number, in the
+  message model ports 0, 1 and 0 and in the pipeline model ports 1, 0 and 0,
+  which keeps the state count near that of one port and leaves two frames of
+  one port behind a frame of the other.
 - Register access, packet framing on the control stream, reset, and the hold
   limit of the ECO.
 

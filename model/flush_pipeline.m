@@ -4,7 +4,8 @@
 -- with DMAC M; frames to M are other frames to DMAC M. M's path is the
 -- LE-ARP slot and K's path is the shortcut slot. Tokens carry the host's
 -- installs and invalidates through the request queue in order with frames.
--- Processor p takes the frames of MAC port p, whose BUS VC lies on uplink p.
+-- Frame 0 comes from MAC port 1 and the others from port 0. Each port's BUS VC
+-- lies on the uplink of its number.
 
 const
   ENTRIES: 2;
@@ -175,6 +176,14 @@ var
 function uplink_of(vc: Vc): Uplink;
 begin
   if vc = VC_M | vc = BUS1 then
+    return 1;
+  end;
+  return 0;
+end;
+
+function port_of(f: FrameId): Port;
+begin
+  if f = 0 then
     return 1;
   end;
   return 0;
@@ -367,7 +376,7 @@ var d: Dest;
     p: Port;
 begin
   d := frame[f].dest;
-  p := frame[f].processor;
+  p := port_of(f);
   assert f > last_sent[p][d] "frames from one port to one destination left out of arrival order";
   assert !(d = DEST_M & vc = VC_K) "frame to M left on the shortcut of K";
   assert !(dead[d] & dead_vc[d] = vc) "frame left on a path after the fallback flush request";
@@ -443,7 +452,7 @@ begin
     flush[e].vc_pending := false;
     flush[e].vc := vc;
     flush[e].owned := true;
-    flush[e].owner := frame[f].processor;
+    flush[e].owner := port_of(f);
   end;
   free_descriptors := free_descriptors - 1;
   queue_append(flush[e].queue, f);
@@ -463,7 +472,7 @@ var d: Dest;
     item: FifoItem;
 begin
   d := frame[f].dest;
-  port := frame[f].processor;
+  port := port_of(f);
   ipv4_match := -1;
   ipv4_other := false;
   if d = DEST_K then
@@ -837,7 +846,7 @@ begin
       choice_stage := capture_stage;
       if choice_stage.item.kind = FRAME_ITEM then
         choice_stage.item.path := choose_path(frame[choice_stage.item.frame].dest,
-                                              frame[choice_stage.item.frame].processor);
+                                              port_of(choice_stage.item.frame));
       else
         choice_stage.item.live := token_live(choice_stage.item.op);
       end;
@@ -997,7 +1006,7 @@ invariant "one flush entry per key for each port"
 invariant "frames held under an owned entry come from its port"
   forall e: EntryId do
     (flush[e].valid & flush[e].owned) -> forall i: FrameId do
-      i < flush[e].queue.count -> frame[flush[e].queue.frames[i]].processor = flush[e].owner
+      i < flush[e].queue.count -> port_of(flush[e].queue.frames[i]) = flush[e].owner
     end
   end;
 
@@ -1005,9 +1014,9 @@ invariant "frames to K from one port held under one key only"
   !exists e1: EntryId do exists e2: EntryId do exists q: Port do
     e1 != e2 & flush[e1].valid & flush[e2].valid
     & (exists i: FrameId do i < flush[e1].queue.count & frame[flush[e1].queue.frames[i]].dest = DEST_K
-                            & frame[flush[e1].queue.frames[i]].processor = q end)
+                            & port_of(flush[e1].queue.frames[i]) = q end)
     & (exists i: FrameId do i < flush[e2].queue.count & frame[flush[e2].queue.frames[i]].dest = DEST_K
-                            & frame[flush[e2].queue.frames[i]].processor = q end)
+                            & port_of(flush[e2].queue.frames[i]) = q end)
   end end end;
 
 invariant "frames to M are held only under M"
