@@ -1,8 +1,8 @@
 diff --git a/model/flush_pipeline.m b/model/flush_pipeline.m
-index bc85a93..e0732e8 100644
+index 887cd0f..ebc0070 100644
 --- a/model/flush_pipeline.m
 +++ b/model/flush_pipeline.m
-@@ -13,7 +13,9 @@ const
+@@ -14,7 +14,9 @@ const
    PROCESSOR_FRAMES: 2;
    FRAMES: 3;
    HOST_OPS: 1;
@@ -13,7 +13,7 @@ index bc85a93..e0732e8 100644
    DESCRIPTORS: 2;
    REQUEST_DEPTH: 3;
    FIFO_DEPTH: 5;
-@@ -27,6 +29,7 @@ const
+@@ -28,6 +30,7 @@ const
    TOKEN_BYPASS: true;
    PARK_INSTALL: true;
    OWNED_VC: true;
@@ -21,7 +21,7 @@ index bc85a93..e0732e8 100644
  
  type
    EntryId: 0..ENTRIES-1;
-@@ -47,6 +50,8 @@ type
+@@ -48,6 +51,8 @@ type
    WriteState: enum { NO_WRITE, IN_FLIGHT, PARKED, REPLAY };
    Arrival: enum { NO_FRAME, FRAME_K, FRAME_M };
    Event: enum { NO_EVENT, RESPONSE, TIMEOUT };
@@ -30,7 +30,7 @@ index bc85a93..e0732e8 100644
  
    Slot: record
      valid: boolean;
-@@ -164,6 +169,9 @@ var
+@@ -165,6 +170,9 @@ var
    host_ops_left: 0..HOST_OPS;
    timeouts_left: 0..TIMEOUTS;
  
@@ -40,7 +40,7 @@ index bc85a93..e0732e8 100644
    -- observers
    next_frame: FrameCount;
    last_sent: array [Port] of array [Dest] of -1..FRAMES-1;
-@@ -434,11 +442,28 @@ end;
+@@ -443,11 +451,28 @@ end;
  
  -- Hold a frame in an entry, filling a pending VC from the frame's own path
  procedure hold(f: FrameId; e: EntryId; vc: Vc);
@@ -69,7 +69,7 @@ index bc85a93..e0732e8 100644
    if flush[e].vc_pending then
      flush[e].vc_pending := false;
      flush[e].vc := vc;
-@@ -700,7 +725,7 @@ end;
+@@ -709,7 +734,7 @@ end;
  
  -- Clock cycle
  procedure cycle(arrival: Arrival; op: Op; event: Event; event_entry: EntryId;
@@ -78,7 +78,7 @@ index bc85a93..e0732e8 100644
  var item: Item;
      decided: boolean;
      f: FrameId;
-@@ -893,6 +918,11 @@ begin
+@@ -902,6 +927,11 @@ begin
      next_frame := next_frame + 1;
    end;
  
@@ -90,7 +90,7 @@ index bc85a93..e0732e8 100644
    odd_cycle := !odd_cycle;
  end;
  
-@@ -960,6 +990,7 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
+@@ -969,6 +999,7 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
      undefine write_op;
      host_ops_left := HOST_OPS;
      timeouts_left := TIMEOUTS;
@@ -98,7 +98,7 @@ index bc85a93..e0732e8 100644
      next_frame := 0;
      for d: Dest do
        for q: Port do
-@@ -971,19 +1002,64 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
+@@ -980,19 +1011,64 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
    end;
  end;
  
@@ -170,7 +170,7 @@ index bc85a93..e0732e8 100644
    end;
  end;
  
-@@ -1027,3 +1103,7 @@ cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fal
+@@ -1036,3 +1112,7 @@ cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fal
  cover "release waits for reads" exists e: EntryId do flush[e].valid & flush[e].responded & flush[e].reads_before > 0 end;
  cover "two entries in use" forall e: EntryId do flush[e].valid end;
  cover "one key under two ports' entries" flush[0].valid & flush[1].valid & flush[0].key = flush[1].key;
