@@ -174,8 +174,10 @@ Properties
 
 Cover properties confirm that the runs reach a parked install, a BUSY reply,
 a re-armed entry, a filled fallback entry, a release by timeout, a frame to K
-held under M, a release that waits for earlier reads, both entries in use, and
-one key under entries of both ports.
+held under M, a release that waits for earlier reads, and both entries in use.
+In the message model a cover also confirms one key under entries of both
+ports. The pipeline model leaves that cover out, because its one-entry table
+of the rule under test cannot reach it.
 
 Results
 -------
@@ -345,9 +347,9 @@ entries owned by a port, the ECO copy gives the figures below.
      - Time (2 threads)
      - Result
    * - flush_pipeline, ECO revision
-     - 455,900
-     - 2,902,008
-     - 80 s
+     - 452,610
+     - 2,875,516
+     - 75 s
      - no error
 
 The order, ownership, data and deadlock properties above hold unchanged. The covers confirm that a

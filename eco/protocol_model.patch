@@ -1,5 +1,5 @@
 diff --git a/model/flush_pipeline.m b/model/flush_pipeline.m
-index 887cd0f..ebc0070 100644
+index b74dbd2..633eb5d 100644
 --- a/model/flush_pipeline.m
 +++ b/model/flush_pipeline.m
 @@ -14,7 +14,9 @@ const
@@ -170,10 +170,10 @@ index 887cd0f..ebc0070 100644
    end;
  end;
  
-@@ -1036,3 +1112,7 @@ cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fal
+@@ -1035,3 +1111,7 @@ cover "K frame held under M" exists e: EntryId do flush[e].valid & flush[e].key
+ cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fallback & !flush[e].vc_pending end;
  cover "release waits for reads" exists e: EntryId do flush[e].valid & flush[e].responded & flush[e].reads_before > 0 end;
  cover "two entries in use" forall e: EntryId do flush[e].valid end;
- cover "one key under two ports' entries" flush[0].valid & flush[1].valid & flush[0].key = flush[1].key;
 +cover "frame refused at the hold limit" exists f: FrameId do f < next_frame & frame[f].state = DROPPED end
 +  & free_descriptors > 0 & hold_limit > 0;
 +cover "hold limit under a held count" exists e: EntryId do flush[e].valid & flush[e].queue.count > hold_limit

@@ -881,4 +881,5 @@ cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fal
 cover "fallback request sent" exists k: Key do dead[k] end;
 cover "release by timeout" exists e: EntryId do flush[e].valid & flush[e].timed_out & flush[e].queue.count > 0 end;
 cover "two entries in use" forall e: EntryId do flush[e].valid end;
-cover "one key under two ports' entries" flush[0].valid & flush[1].valid & flush[0].key = flush[1].key;
+cover "one key under two ports' entries" exists e1: EntryId do exists e2: EntryId do
+  e1 != e2 & flush[e1].valid & flush[e2].valid & flush[e1].key = flush[e2].key end end;

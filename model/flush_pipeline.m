@@ -1035,4 +1035,3 @@ cover "K frame held under M" exists e: EntryId do flush[e].valid & flush[e].key 
 cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fallback & !flush[e].vc_pending end;
 cover "release waits for reads" exists e: EntryId do flush[e].valid & flush[e].responded & flush[e].reads_before > 0 end;
 cover "two entries in use" forall e: EntryId do flush[e].valid end;
-cover "one key under two ports' entries" flush[0].valid & flush[1].valid & flush[0].key = flush[1].key;
