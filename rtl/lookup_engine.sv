@@ -147,6 +147,7 @@ module lookup_engine
   // Decision stage
   logic                  b_valid;
   logic                  b_token;
+  logic                  b_vc_write;
   logic [3:0]            b_processor;
   logic                  b_path_new;
   logic [7:0]            b_vc_index;
@@ -171,6 +172,7 @@ module lookup_engine
   logic                  flow_granted;
   logic                  frame_decided;
   logic                  token_decided;
+  logic                  cache_token_decided;
 
   // Table writes
   logic                  learp_write;
@@ -511,6 +513,7 @@ module lookup_engine
     if (!reset_n) begin
       b_valid <= 1'b0;
       b_token <= 1'b0;
+      b_vc_write <= 1'b0;
       b_processor <= '0;
       b_path_new <= 1'b0;
       b_vc_index <= '0;
@@ -532,6 +535,7 @@ module lookup_engine
     end else if (compare_now) begin
       b_valid <= 1'b1;
       b_token <= a_token;
+      b_vc_write <= a_token && token_vc_write;
       b_processor <= a_processor;
       b_path_new <= chosen_path_new;
       b_vc_index <= chosen_vc_index;
@@ -576,19 +580,24 @@ module lookup_engine
   assign flow_detected = frame_decided && flow_granted;
   assign flow_destination = b_destination;
 
+  // Leave the slot alone at the decision of a VC write
+  // A VC write frees the slot at its compare, so the slot may already hold the next table write while the VC
+  // write waits here. A cache token keeps the slot until its write is reported.
+  assign cache_token_decided = token_decided && !b_vc_write;
+
   // Build the entries that tokens and counting write
   assign learp_token_data = token_install ? {token_key, token_vc_index, token_age, 2'b11} : 64'h0;
   assign shortcut_token_data = token_install ? {token_key[31:0], token_vc_index, 16'h0000, 4'b1110, b_replaced, 3'b000} : 64'h0;
   assign counting_data = {b_destination, 8'h00, new_count, 3'b100, b_old_requested || flow_granted, 4'h0};
 
   // Write the LE-ARP path-new clear of a switch, or the token's entry
-  assign learp_write = (frame_decided && decision_switch && b_learp_clear) || (token_decided && !token_vc_write && !token_shortcut);
+  assign learp_write = (frame_decided && decision_switch && b_learp_clear) || (cache_token_decided && !token_shortcut);
   assign learp_write_way = b_token ? token_way : b_learp_way;
   assign learp_write_index = b_token ? token_index : b_learp_index;
   assign learp_write_data = b_token ? learp_token_data : 64'h0;
 
   // Write the shortcut path-new clear, the count, a counting entry, or the token's entry
-  assign shortcut_write = (frame_decided && ((decision_switch && b_shortcut_clear) || ((b_shortcut_count || b_shortcut_allocate) && counting_on))) || (token_decided && !token_vc_write && token_shortcut);
+  assign shortcut_write = (frame_decided && ((decision_switch && b_shortcut_clear) || ((b_shortcut_count || b_shortcut_allocate) && counting_on))) || (cache_token_decided && token_shortcut);
   assign shortcut_write_way = b_token ? token_way[0] : b_shortcut_way;
   assign shortcut_write_index = b_token ? token_index : b_shortcut_index;
   assign shortcut_write_data = b_token ? shortcut_token_data : counting_data;
@@ -600,7 +609,7 @@ module lookup_engine
     if (!reset_n) begin
       token_write_pending <= 1'b0;
     end else if (phase) begin
-      token_write_pending <= token_decided && !token_vc_write;
+      token_write_pending <= cache_token_decided;
     end
   end
 
