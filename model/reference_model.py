@@ -900,9 +900,12 @@ class OrderingController:
 
 
     # Match IPv4-key entries first, then MAC-key entries
-    # A frame on a settled or replaced shortcut skips MAC-key entries, and a shortcut frame skips one whose
-    # VC is pending, so that no destination's frames are held under two keys.
+    # A frame with a group DMAC stays on its port's BUS and matches no entry. A frame on a settled or replaced
+    # shortcut skips MAC-key entries, and a shortcut frame skips one whose VC is pending, so that no
+    # destination's frames are held under two keys.
     def match(self, request, result):
+        if request.group:
+            return None
         if request.ipv4:
             found = self.entry_of(KEY_IPV4, request.destination)
             if found is not None:

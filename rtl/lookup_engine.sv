@@ -95,6 +95,7 @@ module lookup_engine
 
   // Read stage
   logic                  read_now;
+  logic                  head_unicast_ipv4;
   logic                  learp_read;
   logic                  shortcut_read;
   logic [7:0]            learp_read_index;
@@ -320,8 +321,9 @@ module lookup_engine
   end
 
   // Read only the tables that the entry needs
+  assign head_unicast_ipv4 = queue_request[0].ipv4 && !queue_request[0].group_address;
   assign learp_read = read_now && (queue_token[0] ? (!token_vc_write && !token_shortcut) : 1'b1);
-  assign shortcut_read = read_now && (queue_token[0] ? (!token_vc_write && token_shortcut) : (queue_request[0].ipv4 && !queue_request[0].group_address));
+  assign shortcut_read = read_now && (queue_token[0] ? (!token_vc_write && token_shortcut) : head_unicast_ipv4);
   assign learp_read_index = queue_token[0] ? token_index : queue_request[0].learp_index;
   assign shortcut_read_index = queue_token[0] ? token_index : queue_request[0].shortcut_index;
 
@@ -345,6 +347,7 @@ module lookup_engine
   // Keep the flush-table keys in registers of their own
   // They feed only the 24 entry compares, so that these registers can sit among the entries. The token's
   // fields stay the same from its acceptance to its write, which lets its IPv4 key be taken at the read.
+  // A frame with a group DMAC takes its port's BUS and is compared with no entry.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       a_primary_key <= '0;
@@ -354,7 +357,7 @@ module lookup_engine
     end else if (read_now) begin
       a_primary_key <= queue_token[0] ? token_key : {16'h0000, queue_request[0].ipv4_destination};
       a_primary_kind <= queue_token[0] ? token_shortcut : 1'b1;
-      a_primary_enable <= queue_token[0] ? (token_install && !token_vc_write) : queue_request[0].ipv4;
+      a_primary_enable <= queue_token[0] ? (token_install && !token_vc_write) : head_unicast_ipv4;
       a_dmac <= queue_request[0].dmac;
     end
   end
@@ -505,7 +508,7 @@ module lookup_engine
   assign primary_enable = a_primary_enable;
   assign secondary_key = a_token ? old_key : a_dmac;
   assign secondary_kind = a_token ? token_shortcut : 1'b0;
-  assign secondary_enable = a_token ? evict : !(use_shortcut && (!chosen_path_new || chosen_replaced));
+  assign secondary_enable = a_token ? evict : (!a_request.group_address && !(use_shortcut && (!chosen_path_new || chosen_replaced)));
   assign secondary_skip_pending = !a_token && use_shortcut;
 
   // Register the result for the decision stage
