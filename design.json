@@ -49,7 +49,6 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
       "+test=workload",
       "+test=latency",
       "+test=flush",
@@ -60,7 +59,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=order"
+      "+test=order",
+      "+test=paths"
     ]
   },
   "spec": "doc/plan.rst",

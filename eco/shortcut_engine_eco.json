@@ -49,7 +49,6 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke +cases=build/eco/src/tests/cases",
       "+test=workload +cases=build/eco/src/tests/cases",
       "+test=latency +cases=build/eco/src/tests/cases",
       "+test=flush +cases=build/eco/src/tests/cases",
@@ -60,7 +59,8 @@
       "+test=random +seed=1 +cases=build/eco/src/tests/cases",
       "+test=random +seed=2 +cases=build/eco/src/tests/cases",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+5 +cases=build/eco/src/tests/cases",
-      "+test=order +cases=build/eco/src/tests/cases"
+      "+test=order +cases=build/eco/src/tests/cases",
+      "+test=paths +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

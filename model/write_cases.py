@@ -27,6 +27,10 @@ def mac_bytes(value):
     return value.to_bytes(6, "big")
 
 
+def group_address(value):
+    return (value >> 40) & 1
+
+
 def fill_bytes(seed, length):
     generator = random.Random(seed)
     return bytes(generator.randrange(256) for _ in range(length))
@@ -328,9 +332,10 @@ class Case:
         self.expectations = []
 
     # Queue a frame on a MAC port
-    # Every IPv4 destination keeps one DMAC in a case, its next hop, as the order guarantee assumes.
+    # Every IPv4 destination keeps one unicast DMAC in a case, its next hop, as the order guarantee assumes.
     def frame(self, port, dmac, length=64, destination=None, error=0, not_before=0, gap=0):
-        if destination is not None and self.next_hops.setdefault(destination, dmac) != dmac:
+        unicast = destination is not None and not group_address(dmac)
+        if unicast and self.next_hops.setdefault(destination, dmac) != dmac:
             raise ValueError("%s: IPv4 destination %08x has DMAC %012x and %012x" % (
                 self.name, destination, self.next_hops[destination], dmac))
         frame_id = self.next_frame_id
@@ -423,7 +428,8 @@ class Case:
                 handle.write("%0*x\n" % (rm.OUTPUT_DIGITS, value))
 
     # Match output frames to sent frames and check the order per MAC port and destination
-    # The destination of an IPv4 frame is its IPv4 destination, and of any other frame its DMAC.
+    # The destination of an IPv4 frame with a unicast DMAC is its IPv4 destination, and of any other frame
+    # its DMAC.
     def check(self):
         sent = {}
         for source in self.sources:
@@ -463,7 +469,10 @@ class Case:
         for frame_id in sorted(seen, key=lambda f: seen[f].first_cycle):
             frame = sent[frame_id]
             dmac, destination = frame.key
-            order_key = (frame.port, "mac", dmac) if destination is None else (frame.port, "ipv4", destination)
+            if destination is None or group_address(dmac):
+                order_key = (frame.port, "mac", dmac)
+            else:
+                order_key = (frame.port, "ipv4", destination)
             if last.get(order_key, 0) > frame_id:
                 self.order_misses.append((last[order_key], frame_id))
             else:
@@ -1873,6 +1882,187 @@ def case_order():
     return case
 
 
+# Count table writes that enter the lookup while a WRITE_VC waits at the decision stage, and of those the
+# installs behind a frame to their own key
+class VcWriteWatch:
+    def __init__(self, case):
+        self.writes = 0
+        self.behind_frame = 0
+        model = case.model
+        lookup = model.lookup
+        control = model.control
+        step = model.step
+
+        def observe(inputs):
+            step(inputs)
+            if control.slot != rm.SLOT_WAITING or control.slot_before == rm.SLOT_WAITING:
+                return
+            waiting = lookup.stage_b
+            if waiting is None or waiting.token is None or waiting.token.opcode != rm.OP_WRITE_VC:
+                return
+            self.writes += 1
+            ahead = lookup.stage_a
+            token = control.token
+            if (token.opcode == rm.OP_INSTALL_LEARP and ahead is not None and ahead.request is not None and
+                    ahead.request.dmac == rm.parked_key(token)[1]):
+                self.behind_frame += 1
+        model.step = observe
+
+
+# Call an action once, in the cycle after a WRITE_VC of one VC index is read in the lookup
+def after_vc_read(case, index, action):
+    model = case.model
+    step = model.step
+    done = []
+
+    def observe(inputs):
+        step(inputs)
+        item = model.lookup.stage_a
+        if (not done and item is not None and item.token is not None and item.token.opcode == rm.OP_WRITE_VC and
+                item.token.words[1] & 0xFF == index):
+            done.append(case.cycle)
+            case.at(case.cycle + 1, action)
+    model.step = observe
+
+
+# Pick a station whose LE-ARP index is that of another
+def same_index_station(mac, first):
+    index = rm.table_index(mac_bytes(mac))
+    number = first
+    while rm.table_index(mac_bytes(station(number))) != index:
+        number += 1
+    return station(number)
+
+
+# Stall the decisions behind uplink 0's order FIFO
+# Four frames wait on the uplink, and nine invalidates of live stations put their fallback markers behind
+# them, which makes 13 entries.
+def stall_decisions(case, local, stations, start):
+    for number in range(4):
+        case.frame(0, local, 64, not_before=start)
+    for mac in stations:
+        case.commands.invalidate_learp(mac, way=1, not_before=start + 60)
+
+
+# Count frames with a group DMAC decided while a flush entry of their IPv4 destination or their DMAC is in use
+class GroupWatch:
+    def __init__(self, case):
+        self.ipv4 = 0
+        self.mac = 0
+        ordering = case.model.ordering
+        decide_frame = ordering.decide_frame
+
+        def observe(cycle, item, s, lookup):
+            request = item.request
+            if request.group:
+                if request.ipv4 and ordering.entry_of(rm.KEY_IPV4, request.destination) is not None:
+                    self.ipv4 += 1
+                if ordering.entry_of(rm.KEY_MAC, request.dmac) is not None:
+                    self.mac += 1
+            return decide_frame(cycle, item, s, lookup)
+        ordering.decide_frame = observe
+
+
+# Switch a destination to an LLC/SNAP shortcut and remove an installed multicast address, with group frames
+# to both throughout
+# Broadcast and multicast frames to the destination, before and during its switch and after the release,
+# must all leave in order on their own port's BUS. The fallback entry of the multicast address must hold none
+# of the frames to it, since they never took its path.
+def group_frames(case, responder, lows, start):
+    commands = case.commands
+    watch = GroupWatch(case)
+    broadcast = 0xFFFFFFFFFFFF
+    router = station(0x650)
+    target = destination_address(0x650)
+    commands.install_learp(router, LEARP_VC_BASE + 0, not_before=start)
+    case.frame(1, router, 64, destination=target, not_before=start + 100)
+
+    first = start + 300
+    commands.install_shortcut(target, SHORTCUT_VC_BASE + 2, not_before=first)
+    responder.rule(target, None)
+    case.frame(0, broadcast, 64, destination=target, not_before=first + 40)
+    case.frame(1, router, 64, destination=target, not_before=first + 100)
+    case.frame(0, broadcast, 64, destination=target, not_before=first + 200)
+    case.frame(2, broadcast, 100, destination=target, not_before=first + 210)
+    case.frame(3, 0x01005E000001, 64, destination=target, not_before=first + 220)
+    case.frame(1, router, 64, destination=target, not_before=first + 230)
+    case.at(first + 300, lambda cycle: responder.answer(cycle, target))
+    case.frame(0, broadcast, 64, destination=target, not_before=first + 360)
+    case.frame(1, router, 64, destination=target, not_before=first + 380)
+    lows[2].append((first + 250, first + 500))
+
+    second = start + 1100
+    multicast = 0x01005E0000FB
+    commands.install_learp(multicast, LEARP_VC_BASE + 1, not_before=second)
+    case.frame(2, multicast, 64, not_before=second + 60)
+    responder.rule(multicast, None)
+    commands.invalidate_learp(multicast, not_before=second + 100)
+    case.frame(2, multicast, 64, not_before=second + 160)
+    case.frame(2, multicast, 64, destination=target, not_before=second + 170)
+    case.frame(0, multicast, 128, not_before=second + 180)
+    case.at(second + 400, lambda cycle: responder.answer(cycle, multicast))
+    case.frame(2, multicast, 64, not_before=second + 460)
+    lows[3].append((second + 150, second + 250))
+    case.expectations.append(("group frames decided while their IPv4 destination had an entry",
+                              lambda: watch.ipv4))
+    case.expectations.append(("group frames decided while their DMAC had an entry", lambda: watch.mac))
+
+
+# Stall the decisions with a WRITE_VC waiting for its own, and install over a station right after its ACK
+# The install must start a fallback flush for the station that it overwrites, so that the station's next
+# frame is held until its older frame, which waits on stalled uplink 1, has left. A second round puts a frame
+# to the installed key between the WRITE_VC and the install, which must find no LE-ARP entry.
+def write_behind_vc_write(case, lows, start):
+    commands = case.commands
+    watch = VcWriteWatch(case)
+    target = station(0x610)
+    local = station(0x611)
+    newcomer = same_index_station(target, 0x700)
+    fillers = probe_stations(9, 0x620, {rm.table_index(mac_bytes(mac)) for mac in (target, local)})
+    commands.install_learp(target, LEARP_VC_BASE + 1, way=2, not_before=start)
+    commands.install_learp(local, LEARP_VC_BASE + 0, way=0)
+    for mac in fillers:
+        commands.install_learp(mac, LEARP_VC_BASE + 2, way=1)
+    case.frame(1, target, 64, not_before=start + 200)
+    case.frame(0, local, 64, not_before=start + 200)
+
+    first = start + 500
+    case.frame(1, target, 64, not_before=first + 80)
+    stall_decisions(case, local, fillers, first + 200)
+    commands.write_vc(40, 4, 400, 0, 2, 0x40)
+    commands.install_learp(newcomer, LEARP_VC_BASE + 3, way=2)
+    after_vc_read(case, 40, lambda cycle: case.frame(1, target, 64, not_before=cycle + 40))
+    lows[0].append((first + 150, first + 700))
+    lows[1].append((first + 40, first + 1200))
+
+    second = start + 2500
+    for mac in fillers:
+        commands.install_learp(mac, LEARP_VC_BASE + 2, way=1, not_before=second)
+    stall_decisions(case, local, fillers, second + 200)
+    commands.write_vc(41, 4, 401, 0, 2, 0x41)
+    commands.install_learp(target, LEARP_VC_BASE + 1, way=2)
+    after_vc_read(case, 41, lambda cycle: [case.frame(2, target, 64, not_before=cycle),
+                                           case.frame(2, target, 64, not_before=second + 900)])
+    lows[0].append((second + 150, second + 700))
+    case.expectations.append(("table writes taken while a WRITE_VC waited for its decision", lambda: watch.writes))
+    case.expectations.append(("installs taken behind a frame to their own key", lambda: watch.behind_frame))
+
+
+def case_paths():
+    case = Case("paths", 8500, seed=51)
+    configure(case, bus_uplinks=(3, 3, 3, 3))
+    commands = case.commands
+    commands.write_reg(rm.REG_ORDER_CONFIG, 0)
+    commands.write_reg(rm.REG_FLOW_CONFIG, 0)
+    responder = Responder(case.host, 10)
+    case.host.respond = responder
+    lows = [[] for _ in range(rm.UPLINKS)]
+    group_frames(case, responder, lows, 900)
+    write_behind_vc_write(case, lows, 3000)
+    case.sar_ready = lambda cycle, uplink: 0 if any(low <= cycle < high for low, high in lows[uplink]) else 1
+    return case
+
+
 def case_random(seed):
     case = Case("random_seed%d" % seed, 5600, seed=1000 + seed)
     case.noise = random.Random(seed)
@@ -1952,6 +2142,7 @@ CASES = {
     "random_seed1": lambda: case_random(1),
     "random_seed2": lambda: case_random(2),
     "order": case_order,
+    "paths": case_paths,
 }
 
 

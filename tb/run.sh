@@ -26,7 +26,7 @@ fi
 # The second reset run starts from random flip-flop and memory contents instead of zeros.
 runs=("+test=smoke" "+test=workload" "+test=latency" "+test=flush" "+test=overflow" "+test=backpressure"
       "+test=control" "+test=reset" "+test=errors" "+test=random +seed=1" "+test=random +seed=2"
-      "+test=reset +verilator+rand+reset+2 +verilator+seed+5" "+test=order")
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5" "+test=order" "+test=paths")
 if [ $# -gt 0 ]; then
   runs=()
   for name in "$@"; do

@@ -616,10 +616,11 @@ module shortcut_engine_tb;
     return 1;
   endfunction
 
-  // Collect the VC indexes a frame may leave on
+  // Collect the VC indexes a frame may leave on, BUS VCs alone for a group DMAC
   function automatic bit [255:0] allowed_vcs(frame_record frame);
     bit [255:0] allowed;
     allowed = bus_vc_seen;
+    if (frame.dmac[40]) return allowed;
     if (learp_vcs.exists(frame.dmac)) begin
       allowed |= learp_vcs[frame.dmac];
     end
@@ -689,7 +690,7 @@ module shortcut_engine_tb;
   endfunction
 
   // Check order against the frames from the same port to the same destination that left before. The
-  // destination of an IPv4 frame is its IPv4 destination, of any other frame its DMAC.
+  // destination of an IPv4 frame with a unicast DMAC is its IPv4 destination, of any other frame its DMAC.
   function automatic void check_order(frame_record frame, int uplink, int sop_cycle);
     departure_t departure;
     bit [50:0] key;
@@ -699,7 +700,7 @@ module shortcut_engine_tb;
     departure.uplink = uplink;
     departure.sop_cycle = sop_cycle;
     departure.dmac = frame.dmac;
-    if (frame.ipv4) begin
+    if (frame.ipv4 && !frame.dmac[40]) begin
       key = {frame.port[1:0], 1'b1, 16'd0, frame.ipv4_destination};
       destination = $sformatf("IPv4 %h", frame.ipv4_destination);
     end else begin
