@@ -6,7 +6,8 @@ taken no part in it. The first review found faults R1 to R11 in ordinary operati
 errors, and in the budgets. The second review, made after the first fixes, found S1 to S6 in the
 flush protocol and the stream handshakes. The protocol models then found P1 to P4 before the
 ordering controller's RTL was written, and the first run of the RTL against the reference model and
-the testbench found I1 to I3. The testbench's order case later found I4. The plan's metal revision section was reviewed in one
+the testbench found I1 to I3. The testbench's order case later found I4, and I5 and I6 were found
+afterwards in the RTL of all three revisions. The plan's metal revision section was reviewed in one
 reading before any of it was built, which found M1 to M4. Every fault below is fixed in the Shortcut engine specification and the
 Shortcut engine interface. The last column names the bench run (``test=``), Murphi model or flow run
 that covers the fault. A test or run that does not exist yet is marked planned.
@@ -40,6 +41,8 @@ that covers the fault. A test or run that does not exist yet is marked planned.
    "I2", "The SAR output register loaded only while ``sar_ready`` was high, so a SAR that waits for ``sar_valid`` before it raises ready, as the handshake allows, never received a word.", "high", "The SAR output register loads when ``sar_ready`` is high or ``sar_valid`` is low, as the ``ctrl_out`` register already did, so valid never waits for ready.", "``test=backpressure`` with ``sar_ready`` and ``ctrl_out_ready`` low while words wait"
    "I3", "A frame whose last input word held 7 or 8 bytes grew by one output word, and the word before that new eop word carried a nonzero ``sar_empty``.", "low", "``sar_empty`` is 0 on every word but the eop word.", "Every bench run, which compares ``sar_empty`` on every word, ``test=smoke`` and ``test=random``"
    "I4", "The decisions stalled while a header processor had two requests awaiting decisions. It took frame 56 from port 3 anyway and could not request it, while frame 57 of the same port and DMAC, on another processor, was requested first. Frame 57 left uplink 3 first, at cycle 1872 of the order case. With 8 processors the backpressure case lost order the same way at cycle 3591.", "high", "A processor reports its requests busy while it holds a frame whose request has not been accepted or waits for two decisions, and the dispatcher offers no frame to a busy processor. Every frame is then requested in the cycle after its word 4, so a port's requests become valid in its frame order. ``test=workload`` still gives 442 frames per 1000 cycles and ``test=latency`` 16 cycles.", "``test=order``, which stalls the decisions while short frames from every port reach processors that wait for decisions, ``test=backpressure`` with ``tb/run.sh --processors 8``, and the order check in every run"
+   "I5", "A WRITE_VC frees the table-write slot at its compare. With the decisions stalled behind a full order FIFO, the host's next install entered the slot while the WRITE_VC waited for its decision, and that decision wrote the install into the cache without its eviction check and reported it written. The station that it overwrote got no fallback flush, so its next frame left on the BUS before an older frame that waited on the station's uplink.", "high", "The decision stage keeps a flag of its own that its token is a VC write, and such a decision writes no cache and reports no write. A cache token keeps the slot until its write.", "``test=paths``, with an install right after a WRITE_VC's ACK and, in a second round, a frame to the installed key between them"
+   "I6", "A broadcast IPv4 frame to a destination under a shortcut switch was held under the IPv4-keyed entry and sent on the shortcut rebuilt for LLC/SNAP, and a later broadcast frame to it left first on its port's BUS.", "high", "A frame with a group DMAC is compared with no entry, IPv4-keyed or MAC-keyed, so it always leaves on its port's BUS.", "``test=paths``, with group frames around a shortcut switch and during the fallback flush of an installed multicast address"
    "M1", "A flag of sop and release mode was 1 with no word: with the bank's word queue empty, ``held_sop`` still shows the old head slot's sop, so the output register loaded bit 0 = 1 with ``sar_valid`` low, and equivalence failed in every state with no chosen word.", "high", "The flag of the chosen word is ``held_take & held_valid & held_sop``. In the metal revision's netlist it is the bank's pop net, taken with the scheduler's chosen sop, which equals the bank's sop wherever a word is taken.", "``test=flush`` with a release waiting for the next frame's first words and bit 0 checked in every cycle, the planted fault ``m1/faults/held_flag_without_valid.patch`` (fails the bench), sign-off's faults check (3 of 3 in run r32, once the faults' copies took the built case files of over 1 MB that run r31's copies had lacked), sign-off's equiv and rtl of the metal revision and the equivalence checker's own proof of run r32's final netlist against the patched RTL (940 s; it fails on an inverted ``mac_ready[0]``)"
    "M2", "No registered read address exists, so a decode of the last data word broke equivalence after a WRITE_REG to 0x000 with data bits 11:2 set, and an AND into bit 1 gave 0x5CE0_0000.", "high", "The metal revision taps the netlist's select of address 0x000 and the reply register's load. Bit 1 becomes the old bit 1 OR (load AND select), bit 0 the old bit 0 AND NOT (load AND select), at the reply register's inputs, in five spare cells of one group.", "``test=control`` with the ID read and reads of another register after WRITE_REG to ``ID`` with data 0x0000_0FFC and 0xFFFF_FFFF, sign-off's equiv and rtl and the equivalence checker's own proof of the metal revision's final netlist in run r32"
    "M3", "The core reset tree's leaves carry 7 or 8 reset pins and fanout 8 is held on every net, so no leaf can take the new flip-flops.", "high", "Each uplink's three flag bits get a reset leaf of their own, a spare ``sg13g2_buf_4`` fed from the nearest level-2 net of the core reset tree with fewer than eight loads.", "``test=reset`` with a flagged sop word at the output in mid-frame, the planted fault ``m1/faults/output_flag_reset_lost.patch``; the metal revision's layout stage reports each leaf; sign-off's electrical (fanout) and slack (recovery, removal) checks of the metal revision passed in run r32"

@@ -207,13 +207,13 @@ Order and flush
 ---------------
 
 Frames from one MAC port to one destination leave the block in the order in which they arrived, also
-when the path to that destination changes. The destination of an IPv4 frame is its IPv4 destination
-address, and that of any other frame is its DMAC. Frames from different ports are not ordered with
-each other, even when they go to one destination, and frames to different destinations may overtake
-each other. A dropped frame is missing from the sequence and changes nothing else. The guarantee for
-an IPv4 destination assumes that its frames from one port carry one DMAC while they take no
-shortcut. Frames to one IPv4 destination with two DMACs take two LE-ARP or BUS paths, and no flush
-orders them.
+when the path to that destination changes. The destination of an IPv4 frame with a unicast DMAC is
+its IPv4 destination address, and that of any other frame is its DMAC. Frames from different ports
+are not ordered with each other, even when they go to one destination, and frames to different
+destinations may overtake each other. A dropped frame is missing from the sequence and changes
+nothing else. The guarantee for an IPv4 destination assumes that its frames from one port carry one
+DMAC while they take no shortcut. Frames to one IPv4 destination with two DMACs take two LE-ARP or
+BUS paths, and no flush orders them.
 
 The first frame that takes a new path starts a switch. The block holds that frame and every later
 frame to the same destination, and sends a ``FLUSH_REQUEST`` once every frame that was decided
@@ -231,7 +231,9 @@ starting from 0 at reset, so the first request from an entry carries generation 
 stores the VC fields of the new path when it is allocated. A held frame uses these fields for its
 uplink, its rebuilt header and its descriptor, and a later ``WRITE_VC`` does not change them.
 
-A frame is compared with the entries in use as follows.
+A frame with a group DMAC is compared with no entry, so it is never held and always leaves on
+``BUS_VC[p]`` of its port. A frame with a unicast DMAC is compared with the entries in use as
+follows.
 
 * An IPv4 frame's IPv4 destination is compared with the entries keyed by an IPv4 destination.
 * Its DMAC is compared with the entries keyed by a MAC address, unless its path is a shortcut whose
@@ -411,8 +413,9 @@ You may have one table write outstanding. It is outstanding from its last word u
 been queued for ``ctrl_out``, which happens once the SRAM has been written. The ``ACK`` may then
 still wait for the output. A table write whose last word transfers while another is outstanding is
 consumed, has no effect, and is answered at once with status BUSY. A parked install stays
-outstanding until the ``ACK`` of its replay is queued. Register accesses and flush responses are never
-held up by a table write.
+outstanding until the ``ACK`` of its replay is queued. A ``WRITE_VC`` writes the VC table in the
+compare cycle of its lookup, ahead of its decision, so its ``ACK`` can be queued while decisions are
+stalled. Register accesses and flush responses are never held up by a table write.
 
 Output order
 ~~~~~~~~~~~~
@@ -687,6 +690,11 @@ The table gives the outcome wherever two requests can meet on one address or res
      - In the order of `Output order`_, each packet whole.
    * - ``WRITE_VC`` against frames that use that VC
      - A frame whose VC read comes first uses the old fields. Held frames keep their entry's copy.
+   * - A table write after a ``WRITE_VC``'s ``ACK`` while the ``WRITE_VC`` still waits for its
+       decision
+     - The ``WRITE_VC``'s decision changes nothing. The table write is looked up and decided after it,
+       with its own entry and its own check of the way that it overwrites, as if the ``WRITE_VC`` had
+       been decided before it arrived.
    * - ``READ_REG`` of ``HELD_STATUS`` in a cycle that changes the entry
      - The read returns the value before that cycle's change.
    * - Decisions against full order queues

@@ -276,6 +276,13 @@ decision stage and writes in the odd cycle after its decision. A VC write token 
 in its compare cycle, where frames read it. A frame accepted before the token therefore sees the old
 entry, and a frame accepted after it sees the new one.
 
+The lookup engine reads a token's fields from the control unit's holding register (see `Control
+unit`_) in every stage. A cache token keeps that register until its write, but a VC write frees it
+at its compare, so the register can hold the next table write while the VC write still waits for
+its decision. The decision stage therefore keeps a flag of its own that its token is a VC write, and
+such a decision writes no cache and reports no write. The flag is one flip-flop loaded at the
+compare, and it replaces the register's VC-write bit in the cache write enables.
+
 The SRAM reads are captured by a flip-flop beside the macro's pins with no logic in between (see
 `SRAM read margin`_). ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST pins are tied off in the
 wrappers.
@@ -412,12 +419,14 @@ after the decision broadcast, when the VC capture register gives the uplink.
 Matching
 ~~~~~~~~
 
-An IPv4 frame's destination is compared with every IPv4-key entry. The DMAC is compared with every
-MAC-key entry, unless the frame's path is a shortcut whose path-new bit is clear or whose replaced
-bit is set. A frame whose path is a shortcut does not match a MAC-key entry with VC pending. An
-IPv4-key match takes precedence, so frames to one IPv4 destination are never held under two keys.
-Entries in state FREE match nothing. The three shortcut rules come from the protocol models, and the
-Protocol models document gives the counterexample of each.
+A frame with a group DMAC is compared with no entry and stays on its port's BUS VC. Both compare
+enables are cleared for it, the IPv4-key enable at the read and the MAC-key enable at the compare.
+For a frame with a unicast DMAC, an IPv4 frame's destination is compared with every IPv4-key entry.
+The DMAC is compared with every MAC-key entry, unless the frame's path is a shortcut whose path-new
+bit is clear or whose replaced bit is set. A frame whose path is a shortcut does not match a MAC-key
+entry with VC pending. An IPv4-key match takes precedence, so frames to one IPv4 destination are
+never held under two keys. Entries in state FREE match nothing. The three shortcut rules come from
+the protocol models, and the Protocol models document gives the counterexample of each.
 
 Decision
 ~~~~~~~~
@@ -1237,14 +1246,17 @@ The reference model in ``model/`` is cycle-exact at the ports and writes the cas
 ``tests/cases/``. The testbench is self-checking, compares every port in every cycle, and keeps its
 own scoreboard of order per MAC port and destination. Its runs are smoke, workload, latency, flush,
 overflow, backpressure, control, reset, errors, two random seeds, the reset case again from random
-flip-flop and memory contents, and order, all with the default of 4 header processors. The order run
-stalls the decisions while short frames from every port reach processors that already wait for
-decisions, which the busy rule of `Lookup queue`_ holds back. The workload run prints
-``FIGURE frames_per_kcycle``, which must be at least 383, and 442 was measured in run r13. The latency run
-prints the worst uncontended ``FIGURE latency_cycles``, which must be at most 16, and 16 is
-expected. Every run checks that the input ports stay closed from the reset until block cycle 513
-and open together then. The sign-off command takes at most twelve runs, so its list leaves out the
-reset run from zeros, whose stimulus and expected outputs the run from random contents repeats.
+flip-flop and memory contents, order and paths, all with the default of 4 header processors. The
+order run stalls the decisions while short frames from every port reach processors that already wait
+for decisions, which the busy rule of `Lookup queue`_ holds back. The paths run sends group frames
+to keys under flush, and table writes right behind a ``WRITE_VC`` that waits for its decision. The
+workload run prints ``FIGURE frames_per_kcycle``, which must be at least 383, and 442 was measured
+in run r13. The latency run prints the worst uncontended ``FIGURE latency_cycles``, which must be at
+most 16, and 16 is expected. Every run checks that the input ports stay closed from the reset until
+block cycle 513 and open together then. The sign-off command takes at most twelve runs, so its list
+leaves out the reset run from zeros, whose stimulus and expected outputs the run from random
+contents repeats, and the smoke run, whose switches, group and unknown frames and register reads the
+flush, control and paths runs also make.
 
 The runs at 8 header processors need a separate build of the testbench, because the sign-off bench
 does not override parameters. ``tb/run.sh --processors 8`` builds it and replays each case's words

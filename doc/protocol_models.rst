@@ -280,6 +280,8 @@ What the models leave out
   one write in each table and the writes reach the SRAM in decision order.
 - VC table writes. A VC that is rewritten while frames use it can reorder
   frames, and the host must not do that.
+- Frames with a group DMAC. They match no flush entry and always take their
+  port's BUS VC.
 - Frames of several words, hold-buffer cells and drops during a frame. A frame
   is one step at the output, and a drop happens only for lack of a descriptor.
 - The full size. The models have 2 entries, 2 uplinks, 2 header processors and
