@@ -218,7 +218,7 @@ plan, and the Shortcut engine specification and interface now state them.
    * - Rule
      - Counterexample without it
    * - markers before the request (design review R3)
-     - A frame to B waits on stalled uplink 0. B is installed on VC1 and the next frame to B switches. Without markers the request goes out at once, the response releases the held frame on uplink 1, and it leaves before the older frame.
+     - A frame to B waits on its uplink when a table write makes B's path change. Without markers the flush request goes out at once, and the waiting frame leaves on the old path after the request, so the host may drain that path too early.
    * - new: the flush timeout starts when the request has gone out
      - Two frames to A are forwarded on BUS and the second waits on stalled uplink 0. A is installed on VC1, the next frame to A switches, and its marker on uplink 1 leaves. A timeout counted from allocation releases the held frame on uplink 1 before the marker on uplink 0 is out, and it overtakes the waiting frame.
    * - generation check on responses (design review R7)
@@ -292,6 +292,8 @@ What the models leave out
   one write in each table and the writes reach the SRAM in decision order.
 - VC table writes. A VC that is rewritten while frames use it can reorder
   frames, and the host must not do that.
+- Frames with a group DMAC. They match no flush entry and always take their
+  port's BUS VC.
 - Frames of several words, hold-buffer cells and drops during a frame. A frame
   is one step at the output, and a drop happens only for lack of a descriptor.
 - The full size. The models have 2 entries, 2 uplinks, 2 header processors and

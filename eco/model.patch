@@ -83,7 +83,7 @@ index 19f6454..7fc27dd 100644
 +        self.step(cycle, s, lookup)
 +
 +    def observe_decision(self, cycle, item, s, lookup):
-+        matched = self.ordering.match(item.request, item.result)
++        matched = self.ordering.match(item.request, item.result)[0]
 +        entry = self.ordering.entries[matched] if matched is not None else None
 +        count = len(entry.descriptors) if entry is not None else None
 +        key = (entry.key_kind, entry.key) if entry is not None else None
@@ -250,8 +250,8 @@ index 19f6454..7fc27dd 100644
 +    commands.write_reg(rm.REG_ORDER_CONFIG, hold_limit(1), not_before=line)
 +    commands.install_learp(fallback, LEARP_VC_BASE + 3, not_before=line)
 +    commands.invalidate_learp(fallback, not_before=line)
-+    for number in range(3):
-+        case.frame(number, fallback, 64, not_before=line + 150)
++    for _ in range(3):
++        case.frame(0, fallback, 64, not_before=line + 150)
 +    read_counts(line + 250)
 +    case.at(line + 400, lambda cycle: responder.answer(cycle, fallback))
 +    line += 500

@@ -25,7 +25,7 @@ MODEL_FAULTS := \
   flush_pipeline.OWNED_VC \
   flush_pipeline.ENTRIES
 
-expect.flush_messages.MARKERS_BEFORE_REQUEST := left out of arrival order
+expect.flush_messages.MARKERS_BEFORE_REQUEST := left on a path after the fallback flush request
 expect.flush_messages.TIMEOUT_AFTER_REQUEST := left out of arrival order
 expect.flush_messages.GENERATION_CHECK := left out of arrival order
 expect.flush_messages.OWNED_VC := come from its port

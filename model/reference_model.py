@@ -916,9 +916,12 @@ class OrderingController:
         return (own[0] if own else None), bool(other)
 
     # Match IPv4-key entries first, then MAC-key entries, and return the match and the key of a conflict
-    # A frame on a settled or replaced shortcut skips MAC-key entries, and a shortcut frame skips one whose
-    # VC is pending or another port's, so that no destination's frames are held under two keys.
+    # A frame with a group DMAC stays on its port's BUS and matches no entry. A frame on a settled or replaced
+    # shortcut skips MAC-key entries, and a shortcut frame skips one whose VC is pending or another port's, so
+    # that no destination's frames are held under two keys.
     def match(self, request, result):
+        if request.group:
+            return None, None
         ipv4_other = False
         if request.ipv4:
             found, ipv4_other = self.entries_for(KEY_IPV4, request.destination, request.port)

@@ -99,6 +99,7 @@ module lookup_engine
 
   // Read stage
   logic                  read_now;
+  logic                  head_unicast_ipv4;
   logic                  learp_read;
   logic                  shortcut_read;
   logic [7:0]            learp_read_index;
@@ -151,6 +152,7 @@ module lookup_engine
   // Decision stage
   logic                  b_valid;
   logic                  b_token;
+  logic                  b_vc_write;
   logic [3:0]            b_processor;
   logic [1:0]            b_port;
   logic                  b_path_new;
@@ -176,6 +178,7 @@ module lookup_engine
   logic                  flow_granted;
   logic                  frame_decided;
   logic                  token_decided;
+  logic                  cache_token_decided;
 
   // Table writes
   logic                  learp_write;
@@ -323,8 +326,9 @@ module lookup_engine
   end
 
   // Read only the tables that the entry needs
+  assign head_unicast_ipv4 = queue_request[0].ipv4 && !queue_request[0].group_address;
   assign learp_read = read_now && (queue_token[0] ? (!token_vc_write && !token_shortcut) : 1'b1);
-  assign shortcut_read = read_now && (queue_token[0] ? (!token_vc_write && token_shortcut) : (queue_request[0].ipv4 && !queue_request[0].group_address));
+  assign shortcut_read = read_now && (queue_token[0] ? (!token_vc_write && token_shortcut) : head_unicast_ipv4);
   assign learp_read_index = queue_token[0] ? token_index : queue_request[0].learp_index;
   assign shortcut_read_index = queue_token[0] ? token_index : queue_request[0].shortcut_index;
 
@@ -348,6 +352,7 @@ module lookup_engine
   // Keep the flush-table keys in registers of their own
   // They feed only the 24 entry compares, so that these registers can sit among the entries. The token's
   // fields stay the same from its acceptance to its write, which lets its IPv4 key be taken at the read.
+  // A frame with a group DMAC takes its port's BUS and is compared with no entry.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       a_primary_key <= '0;
@@ -357,7 +362,7 @@ module lookup_engine
     end else if (read_now) begin
       a_primary_key <= queue_token[0] ? token_key : {16'h0000, queue_request[0].ipv4_destination};
       a_primary_kind <= queue_token[0] ? token_shortcut : 1'b1;
-      a_primary_enable <= queue_token[0] ? (token_install && !token_vc_write) : queue_request[0].ipv4;
+      a_primary_enable <= queue_token[0] ? (token_install && !token_vc_write) : head_unicast_ipv4;
       a_dmac <= queue_request[0].dmac;
     end
   end
@@ -508,7 +513,7 @@ module lookup_engine
   assign primary_enable = a_primary_enable;
   assign secondary_key = a_token ? old_key : a_dmac;
   assign secondary_kind = a_token ? token_shortcut : 1'b0;
-  assign secondary_enable = a_token ? evict : !(use_shortcut && (!chosen_path_new || chosen_replaced));
+  assign secondary_enable = a_token ? evict : (!a_request.group_address && !(use_shortcut && (!chosen_path_new || chosen_replaced)));
   assign secondary_skip_pending = !a_token && use_shortcut;
   assign compare_port = a_request.port;
   assign compare_token = a_token;
@@ -518,6 +523,7 @@ module lookup_engine
     if (!reset_n) begin
       b_valid <= 1'b0;
       b_token <= 1'b0;
+      b_vc_write <= 1'b0;
       b_processor <= '0;
       b_port <= '0;
       b_path_new <= 1'b0;
@@ -540,6 +546,7 @@ module lookup_engine
     end else if (compare_now) begin
       b_valid <= 1'b1;
       b_token <= a_token;
+      b_vc_write <= a_token && token_vc_write;
       b_processor <= a_processor;
       b_port <= a_request.port;
       b_path_new <= chosen_path_new;
@@ -587,19 +594,24 @@ module lookup_engine
   assign flow_detected = frame_decided && flow_granted;
   assign flow_destination = b_destination;
 
+  // Leave the slot alone at the decision of a VC write
+  // A VC write frees the slot at its compare, so the slot may already hold the next table write while the VC
+  // write waits here. A cache token keeps the slot until its write is reported.
+  assign cache_token_decided = token_decided && !b_vc_write;
+
   // Build the entries that tokens and counting write
   assign learp_token_data = token_install ? {token_key, token_vc_index, token_age, 2'b11} : 64'h0;
   assign shortcut_token_data = token_install ? {token_key[31:0], token_vc_index, 16'h0000, 4'b1110, b_replaced, 3'b000} : 64'h0;
   assign counting_data = {b_destination, 8'h00, new_count, 3'b100, b_old_requested || flow_granted, 4'h0};
 
   // Write the LE-ARP path-new clear of a switch, or the token's entry
-  assign learp_write = (frame_decided && decision_switch && b_learp_clear) || (token_decided && !token_vc_write && !token_shortcut);
+  assign learp_write = (frame_decided && decision_switch && b_learp_clear) || (cache_token_decided && !token_shortcut);
   assign learp_write_way = b_token ? token_way : b_learp_way;
   assign learp_write_index = b_token ? token_index : b_learp_index;
   assign learp_write_data = b_token ? learp_token_data : 64'h0;
 
   // Write the shortcut path-new clear, the count, a counting entry, or the token's entry
-  assign shortcut_write = (frame_decided && ((decision_switch && b_shortcut_clear) || ((b_shortcut_count || b_shortcut_allocate) && counting_on))) || (token_decided && !token_vc_write && token_shortcut);
+  assign shortcut_write = (frame_decided && ((decision_switch && b_shortcut_clear) || ((b_shortcut_count || b_shortcut_allocate) && counting_on))) || (cache_token_decided && token_shortcut);
   assign shortcut_write_way = b_token ? token_way[0] : b_shortcut_way;
   assign shortcut_write_index = b_token ? token_index : b_shortcut_index;
   assign shortcut_write_data = b_token ? shortcut_token_data : counting_data;
@@ -611,7 +623,7 @@ module lookup_engine
     if (!reset_n) begin
       token_write_pending <= 1'b0;
     end else if (phase) begin
-      token_write_pending <= token_decided && !token_vc_write;
+      token_write_pending <= cache_token_decided;
     end
   end
 

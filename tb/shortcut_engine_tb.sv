@@ -618,10 +618,11 @@ module shortcut_engine_tb;
     return 1;
   endfunction
 
-  // Collect the VC indexes a frame may leave on, of the BUS VCs only its own port's
+  // Collect the VC indexes a frame may leave on, with its own port's BUS VCs alone for a group DMAC
   function automatic bit [255:0] allowed_vcs(frame_record frame);
     bit [255:0] allowed;
     allowed = bus_vc_seen[frame.port];
+    if (frame.dmac[40]) return allowed;
     if (learp_vcs.exists(frame.dmac)) begin
       allowed |= learp_vcs[frame.dmac];
     end
@@ -691,7 +692,7 @@ module shortcut_engine_tb;
   endfunction
 
   // Check order against the frames from the same port to the same destination that left before. The
-  // destination of an IPv4 frame is its IPv4 destination, of any other frame its DMAC.
+  // destination of an IPv4 frame with a unicast DMAC is its IPv4 destination, of any other frame its DMAC.
   function automatic void check_order(frame_record frame, int uplink, int sop_cycle);
     departure_t departure;
     bit [50:0] key;
@@ -701,7 +702,7 @@ module shortcut_engine_tb;
     departure.uplink = uplink;
     departure.sop_cycle = sop_cycle;
     departure.dmac = frame.dmac;
-    if (frame.ipv4) begin
+    if (frame.ipv4 && !frame.dmac[40]) begin
       key = {frame.port[1:0], 1'b1, 16'd0, frame.ipv4_destination};
       destination = $sformatf("IPv4 %h", frame.ipv4_destination);
     end else begin
