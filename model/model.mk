@@ -25,7 +25,8 @@ MODEL_FAULTS := \
   flush_pipeline.OWNED_VC \
   flush_pipeline.ENTRIES
 
-expect.flush_messages.MARKERS_BEFORE_REQUEST := left on a path after the fallback flush request
+# A search on several threads can meet either of the markers rule's two counterexamples first.
+expect.flush_messages.MARKERS_BEFORE_REQUEST := left out of arrival order|left on a path after the fallback flush request
 expect.flush_messages.TIMEOUT_AFTER_REQUEST := left out of arrival order
 expect.flush_messages.GENERATION_CHECK := left out of arrival order
 expect.flush_messages.OWNED_VC := come from its port
@@ -78,7 +79,7 @@ $(MODEL_FAULTS:%=model-fault-%): model-fault-%:
 	    echo "model fault $*: the rule was not found in $$model.m"; exit 1; \
 	  fi
 	$(call model_run,fault-$*,$(MODEL_BUILD)/fault-$*.m)
-	@if [ "$$(cat $(MODEL_BUILD)/fault-$*.status)" != 0 ] && grep -q '$(expect.$*)' $(MODEL_BUILD)/fault-$*.log; then \
+	@if [ "$$(cat $(MODEL_BUILD)/fault-$*.status)" != 0 ] && grep -qE '$(expect.$*)' $(MODEL_BUILD)/fault-$*.log; then \
 	  echo "model fault $*: counterexample found as expected ($(expect.$*))"; \
 	else \
 	  echo "model fault $*: FAIL, expected \"$(expect.$*)\" (log $(MODEL_BUILD)/fault-$*.log)"; \
