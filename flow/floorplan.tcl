@@ -27,15 +27,11 @@ foreach inst [$block getInsts] {
 }
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core from the area
-# The core is a whole number of rows and sites, so the outline lands within a row of the target.
+# Size the core at the frozen outline
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_width / $aspect_ratio}]
-set sites [expr {int(round($core_width / $site_width))}]
-set rows [expr {int(round($core_height / $row_height))}]
+set sites $core_sites
+set rows $core_rows
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site CoreSite
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($units)}]

@@ -4,8 +4,10 @@
 set design shortcut_engine
 
 # Floorplan
-set start_utilization 0.62
-set aspect_ratio 1.6
+# The core is frozen at the outline of the RTL freeze, 6,073 sites by 482 rows (2,915.04 x 1,821.96 um),
+# which 62% starting utilization and a 1.6:1 ratio gave then. Later RTL changes fill it a little more.
+set core_sites 6073
+set core_rows 482
 set core_margin 10.0
 set macro_halo 20.0
 # Gaps that the wires across a row of SRAMs pass through, wider than two halos
@@ -92,7 +94,7 @@ set spare_flow_pins {CLK SCE SCD}
 set spare_group_rows 3
 set spare_region_size 250.0
 set spare_logic_share 0.25
-set spare_late_patterns {ordering.* control.registers.*}
+set spare_late_patterns {ordering.* control.registers.* egress*}
 set spare_late_share 0.25
 set spare_late_split 2
 set spare_search 100.0

@@ -185,7 +185,7 @@ def side_of(place, die, units):
     return min(distances, key=distances.get)
 
 
-def check_outline(design, settings, netlist_area, failures, tolerance):
+def check_outline(design, settings, netlist_area, failures):
     units = design["units"]
     die = [value / units for value in design["die"]]
     margin = settings["core_margin"]
@@ -197,12 +197,16 @@ def check_outline(design, settings, netlist_area, failures, tolerance):
     print(f"Core {core_width:.1f} x {core_height:.1f} um, die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um")
     failures.check(abs(row_left - core[0]) < 1.0 and abs(row_right - core[2]) < 1.0 and row_bottom - core[1] < 4.0,
                    f"rows span the core within its {margin} um margin")
-    ratio = core_width / core_height
-    failures.check(abs(ratio / settings["aspect_ratio"] - 1) < tolerance,
-                   f"outline ratio {ratio:.3f}, target {settings['aspect_ratio']}")
+    site = design["rows"][0][3] / units
+    heights = sorted({row[1] for row in design["rows"]})
+    row_height = min(upper - lower for lower, upper in zip(heights, heights[1:])) / units
+    frozen = (settings["core_sites"] * site, settings["core_rows"] * row_height)
+    failures.check(abs(core_width - frozen[0]) < 0.01 and abs(core_height - frozen[1]) < 0.01,
+                   f"core {core_width:.2f} x {core_height:.2f} um, frozen at {settings['core_sites']:.0f} sites by "
+                   f"{settings['core_rows']:.0f} rows, {frozen[0]:.2f} x {frozen[1]:.2f} um")
     utilization = netlist_area / (core_width * core_height)
-    failures.check(abs(utilization - settings["start_utilization"]) < tolerance * settings["start_utilization"],
-                   f"starting utilization {100 * utilization:.1f}% of the synthesized netlist, target {100 * settings['start_utilization']:.0f}%")
+    print(f"Outline ratio {core_width / core_height:.3f}, starting utilization {100 * utilization:.1f}% of the "
+          "synthesized netlist")
     return core
 
 
@@ -460,7 +464,7 @@ def run_check(arguments):
     netlist_area = sum(sizes[cell][0] * sizes[cell][1] * count for cell, count in counts.items())
     print(f"Synthesized netlist: {sum(counts.values())} cells, {netlist_area:.0f} um2 with macros")
 
-    core = check_outline(design, settings, netlist_area, failures, arguments.tolerance)
+    core = check_outline(design, settings, netlist_area, failures)
     lookup_east = check_macros(design, settings, sizes, pin_bottoms, core, failures)
     check_pins(design, settings, lookup_east, failures)
     check_layers(design, settings, failures, lef_vias, arguments.routed)
@@ -502,7 +506,6 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--tolerance", type=float, default=0.02)
     parser.add_argument("--routed", action="store_true", help="the DEF is routed, check its wires too")
     parser.add_argument("--test", action="store_true", help="show that a flipped macro fails the check")
     parser.add_argument("--scratch", default="build/check_floorplan")
