@@ -1,19 +1,19 @@
 name,figure,value
 shortcut_engine,bench_frames_per_kcycle,442
 shortcut_engine,bench_latency_cycles,16
-shortcut_engine,cell_area_um2,2.59799e+06
+shortcut_engine,cell_area_um2,2.64539e+06
 shortcut_engine,core_area_um2,5.31109e+06
 shortcut_engine,die_area_um2,5.40623e+06
-shortcut_engine,excepted_endpoints,43798
+shortcut_engine,excepted_endpoints,44044
 shortcut_engine,exceptions,10
-shortcut_engine,hold_slack_ns,0.103895
+shortcut_engine,hold_slack_ns,0.088285
 shortcut_engine,max_delays_ns,6.43
 shortcut_engine,period_ns,6.43
-shortcut_engine,power_mw,222.023
-shortcut_engine,setup_slack_ns,0.080743
-shortcut_engine,synth_cells,111826
-shortcut_engine,timed_endpoints,135177
-shortcut_engine,wire_length_um,1.00744e+07
+shortcut_engine,power_mw,227.695
+shortcut_engine,setup_slack_ns,0.138987
+shortcut_engine,synth_cells,112665
+shortcut_engine,timed_endpoints,136071
+shortcut_engine,wire_length_um,9.76214e+06
 shortcut_engine_eco,bench_frames_per_kcycle,442
 shortcut_engine_eco,bench_latency_cycles,16
 shortcut_engine_eco,cell_area_um2,2.60419e+06
