@@ -117,6 +117,35 @@ proc distance {a b} {
   expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
 }
 
+# Origin of a tap, where its first stage goes: the driver, or the load whose farthest pod is nearer
+# The base's wire already runs to every load, so a first stage beside a load toward the pods adds only a
+# short branch. Beside the driver it can lie on the far side from the pods: uplink 3's clock gate enable
+# (a nand4_1 400 um west of its clock gate) got the nearest free inverter 355 um farther west and lost
+# 3.2 ns.
+proc tap_point {name pods} {
+  global block
+  set best [driver_point $name]
+  set best_reach 0.0
+  dict for {pod point} $pods {
+    set best_reach [expr {max($best_reach, [distance $best $point])}]
+  }
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set place [centre [$iterm getInst]]
+    set reach 0.0
+    dict for {pod point} $pods {
+      set reach [expr {max($reach, [distance $place $point])}]
+    }
+    if {$reach < $best_reach} {
+      set best $place
+      set best_reach $reach
+    }
+  }
+  return $best
+}
+
 # Take the free spare of the first master in a list of kinds nearest to a point
 proc take_nearest {masters point} {
   global used
@@ -205,15 +234,19 @@ proc invert_at {input output point {far 0}} {
 }
 
 # Bring a tap to the pods of logic that use it, in the wanted polarity
-# Each tapped net gains exactly one spare input, the first stage, taken nearest to the tap's driver
-# once the pods' logic has its cells. Where a pod lies more than m1_strong_distance away, the first
-# stage is a spare drive-4 buffer within m1_buffer_reach of the driver if one is free. Otherwise it is
-# an inverter (only inv and nand2 where a pod lies more than m1_far_distance away), or, where the tap
-# already has the wanted polarity and lies near, an xor2 with one input tied low as a buffer. A pod
-# that wants the other polarity than the first stage gives reads it through an inverter of its own.
+# Each tapped net gains exactly one spare input, the first stage, taken nearest to the tap's origin once
+# the pods' logic has its cells. Where a pod lies more than m1_strong_distance from the driver, the
+# first stage is a spare drive-4 buffer within m1_buffer_reach of the origin if one is free. Otherwise
+# it is an inverter (only inv and nand2 where a pod lies more than m1_far_distance from the driver), or,
+# where the tap already has the wanted polarity and lies near, an xor2 with one input tied low as a
+# buffer. A pod that wants the other polarity than the first stage gives reads it through an inverter
+# of its own.
 proc tap_plan {key tap positive wanted name pods} {
   global m1_far_distance m1_strong_distance m1_late_taps
+  # The distances that choose the first stage's kind run from the driver, where the tap's trip begins,
+  # and only its place moves to the origin
   set driver [driver_point $tap]
+  set origin [tap_point $tap $pods]
   set far 0
   dict for {pod point} $pods {
     if {[distance $driver $point] > $m1_far_distance} {
@@ -231,7 +264,7 @@ proc tap_plan {key tap positive wanted name pods} {
       set strong 1
     }
   }
-  return [dict create tap $tap positive $positive wanted $wanted name $name pods $pods driver $driver far $far \
+  return [dict create tap $tap positive $positive wanted $wanted name $name pods $pods origin $origin far $far \
     strong $strong nets $nets]
 }
 
@@ -257,10 +290,10 @@ proc tap_build {plan} {
     join_pin $buffer X $line
     set line_positive $positive
   } elseif {$positive != $wanted} {
-    invert_at $tap $line $driver $far
+    invert_at $tap $line $origin $far
     set line_positive [expr {!$positive}]
   } else {
-    set buffer [take_spare sg13g2_xor2_1 $driver]
+    set buffer [take_spare sg13g2_xor2_1 $origin]
     join_pin $buffer A $tap
     join_pin $buffer X $line
     set line_positive $positive
@@ -305,7 +338,7 @@ proc tap_reserve {plan} {
 
 
 # Taps that arrive late in the cycle, the distance from a tap's driver to a pod beyond which the tap
-# may get a drive-4 buffer, and the farthest that the buffer may lie from the driver, in um
+# may get a drive-4 buffer, and the farthest that the buffer may lie from the tap's origin, in um
 set m1_late_taps {sop output_load busy}
 set m1_far_distance 150.0
 # The sop, the latest of all, takes a buffer from a shorter distance on
@@ -542,9 +575,9 @@ dict for {uplink setup} $m1_uplinks {
 }
 
 # Drive-4 buffers of the strong taps of every uplink: pairs of a tap and a free buffer within reach of
-# its driver are taken shortest wire first (from the driver through the buffer to the tap's farthest
+# its origin are taken shortest wire first (from the origin through the buffer to the tap's farthest
 # pod), the late taps' before the others', so that no tap takes the buffer that lies next to another's
-# driver, nor one on the far side of its driver from its pods
+# origin, nor one on the far side of its origin from its pods
 set pairs {}
 dict for {uplink plans} $uplink_plans {
   dict for {key plan} $plans {
@@ -555,9 +588,9 @@ dict for {uplink plans} $uplink_plans {
       if {[dict exists $used [$inst getName]] || [dict exists $unreachable [$inst getName]]} {
         continue
       }
-      set reach [distance [centre $inst] [dict get $plan driver]]
+      set reach [distance [centre $inst] [dict get $plan origin]]
       if {$reach <= $m1_buffer_reach} {
-        # The wire runs from the driver through the buffer to the farthest pod
+        # The wire runs from the origin through the buffer to the farthest pod
         set pod_reach 0.0
         dict for {pod point} [dict get $plan pods] {
           set pod_reach [expr {max($pod_reach, [distance [centre $inst] $point])}]
@@ -654,7 +687,7 @@ dict for {uplink setup} $m1_uplinks {
 
 # Taps of every uplink, after the pods have taken their cells: the sop's, the latest of all, first,
 # then the pods' own inverters of the other buffered taps, every other first stage nearest to its
-# driver, then the pods' connections
+# origin, then the pods' connections
 dict for {uplink plans} $uplink_plans {
   dict set uplink_plans $uplink sop [tap_build [tap_reserve [dict get $plans sop]]]
 }

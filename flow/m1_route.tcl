@@ -17,6 +17,6 @@ read_def $build/update/scratch.def
 # its branch kept a via down to where the diode had stood).
 set_routing_layers -signal $signal_bottom_layer-Metal4
 global_route -congestion_report_file $reports/m1_congestion.rpt
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -output_drc $reports/m1_route_drc.rpt \
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -output_drc $reports/m1_scratch_drc.rpt \
   -bridge_antennas -verbose 1
 write_def $build/update/scratch_routed.def

@@ -3,48 +3,48 @@
 # check of the metal revision's netlist against its RTL proves them.
 
 # Uplink 0
-dict set m1_uplinks 0 anchor {2328.240 1109.430}
-dict set m1_uplinks 0 tap pop {{hold.banks[0].unit._1412_} 1}
-dict set m1_uplinks 0 tap sop {{egress[0].unit._03041_} 1}
-dict set m1_uplinks 0 tap empty {{net149778} 1}
-dict set m1_uplinks 0 tap full {{_05589_} 0}
-dict set m1_uplinks 0 tap output_load {{net160467} 1}
+dict set m1_uplinks 0 anchor {2713.680 1071.630}
+dict set m1_uplinks 0 tap pop {{hold.banks[0].unit._0315_} 1}
+dict set m1_uplinks 0 tap sop {{net152655} 1}
+dict set m1_uplinks 0 tap empty {{net154423} 1}
+dict set m1_uplinks 0 tap full {{net146383} 0}
+dict set m1_uplinks 0 tap output_load {{egress[0].unit._00211_} 0}
 dict set m1_uplinks 0 tap busy {{egress[0].unit.gate._03_} 1}
-dict set m1_uplinks 0 port_buffer {_12972_}
+dict set m1_uplinks 0 port_buffer {_13198_}
 
 # Uplink 1
-dict set m1_uplinks 1 anchor {2833.680 962.010}
-dict set m1_uplinks 1 tap pop {{net154980} 1}
-dict set m1_uplinks 1 tap sop {{net166960} 1}
-dict set m1_uplinks 1 tap empty {{net139317} 1}
-dict set m1_uplinks 1 tap full {{_05594_} 0}
-dict set m1_uplinks 1 tap output_load {{net154815} 1}
+dict set m1_uplinks 1 anchor {2802.240 1135.890}
+dict set m1_uplinks 1 tap pop {{_08070_} 1}
+dict set m1_uplinks 1 tap sop {{egress[1].unit._03357_} 1}
+dict set m1_uplinks 1 tap empty {{egress[1].unit._00314_} 1}
+dict set m1_uplinks 1 tap full {{net151962} 0}
+dict set m1_uplinks 1 tap output_load {{net152099} 1}
 dict set m1_uplinks 1 tap busy {{egress[1].unit.gate._03_} 1}
-dict set m1_uplinks 1 port_buffer {_12974_}
+dict set m1_uplinks 1 port_buffer {_13200_}
 
 # Uplink 2
-dict set m1_uplinks 2 anchor {1775.040 1041.390}
-dict set m1_uplinks 2 tap pop {{_05514_} 1}
-dict set m1_uplinks 2 tap sop {{net156045} 1}
-dict set m1_uplinks 2 tap empty {{egress[2].unit._00164_} 1}
-dict set m1_uplinks 2 tap full {{_05511_} 0}
-dict set m1_uplinks 2 tap output_load {{egress[2].unit._00630_} 1}
+dict set m1_uplinks 2 anchor {2836.320 1003.590}
+dict set m1_uplinks 2 tap pop {{_06827_} 1}
+dict set m1_uplinks 2 tap sop {{egress[2].unit._03306_} 1}
+dict set m1_uplinks 2 tap empty {{egress[2].unit._00371_} 0}
+dict set m1_uplinks 2 tap full {{_05382_} 0}
+dict set m1_uplinks 2 tap output_load {{egress[2].unit._00381_} 1}
 dict set m1_uplinks 2 tap busy {{egress[2].unit.gate._03_} 1}
-dict set m1_uplinks 2 port_buffer {_12976_}
+dict set m1_uplinks 2 port_buffer {_13202_}
 
 # Uplink 3
-dict set m1_uplinks 3 anchor {2747.040 725.760}
-dict set m1_uplinks 3 tap pop {{_06805_} 1}
-dict set m1_uplinks 3 tap sop {{net166845} 1}
-dict set m1_uplinks 3 tap empty {{egress[3].unit._00230_} 1}
-dict set m1_uplinks 3 tap full {{net158910} 0}
-dict set m1_uplinks 3 tap output_load {{egress[3].unit._00233_} 1}
-dict set m1_uplinks 3 tap busy {{egress[3].unit.gate._03_} 1}
-dict set m1_uplinks 3 port_buffer {_12978_}
+dict set m1_uplinks 3 anchor {2727.840 429.030}
+dict set m1_uplinks 3 tap pop {{net154671} 1}
+dict set m1_uplinks 3 tap sop {{net153192} 1}
+dict set m1_uplinks 3 tap empty {{egress[3].unit._00241_} 1}
+dict set m1_uplinks 3 tap full {{_06868_} 0}
+dict set m1_uplinks 3 tap output_load {{net151900} 1}
+dict set m1_uplinks 3 tap busy {{egress[3].unit.gate._02_} 1}
+dict set m1_uplinks 3 port_buffer {_13204_}
 
 # Identity
-dict set m1_identity anchor {789.840 1228.500}
-dict set m1_identity select {net143203}
-dict set m1_identity load {control.parser._0180_}
+dict set m1_identity anchor {1676.400 1245.510}
+dict set m1_identity select {control.parser._0245_}
+dict set m1_identity load {control.parser._0343_}
 dict set m1_identity reply 0 {control.parser.reply_data[0]$_DFFE_PP0P_}
 dict set m1_identity reply 1 {control.parser.reply_data[1]$_DFFE_PP0P_}

@@ -154,9 +154,7 @@ def branch_point(wiring, place, skipped):
         distance = abs(point[0] - place[0]) + abs(point[1] - place[1])
         if best is None or distance < best[0]:
             best = (distance, point, layer, horizontal)
-    if best is None:
-        raise SystemExit("Wires: a held net has no Metal2 to Metal4 wire long enough for its branch")
-    return best[1:]
+    return None if best is None else best[1:]
 
 
 def connections(header):
@@ -194,16 +192,42 @@ def scratch(args):
     if args.skip and os.path.exists(args.skip):
         skipped = [tuple(int(value) for value in line.split(":")[1:]) for line in open(args.skip).read().split()
                    if line.startswith("point:")]
+
+    # Route again whole a tapped net with no held wire long enough for a branch pin, and note it in the
+    # change list for the splice. A net between two abutting cells can have nothing but a via on each pin
+    # and a short Metal2 jog, and its wires lie on Metal1 and Metal2, which the change may use.
+    whole = set()
+    points = {}
+    for name, target, _ in branches:
+        wiring = split_statement(nets[name])[1]
+        found = branch_point(wiring, places[target[0]], skipped)
+        if found is None:
+            if re.search(r"\b(Metal5|TopMetal\d|Via4|TopVia\d)", wiring):
+                raise SystemExit(f"Wires: {name} has no Metal2 to Metal4 wire long enough for its branch, "
+                                 "and wires above Metal4")
+            whole.add(name)
+            print(f"Wires: {name} has no Metal2 to Metal4 wire long enough for a branch, so it is routed again whole")
+        else:
+            points[name] = found
+    if whole:
+        lines = open(args.nets).read().splitlines()
+        with open(args.nets, "w") as handle:
+            for line in lines:
+                fields = line.split("\t")
+                if fields[0] == "branch" and plain(fields[1]) in whole:
+                    line = f"route\t{fields[1]}"
+                handle.write(line + "\n")
+        routed, branches = read_changes(args.nets)
     branch_by_net = {name: (target, pins) for name, target, pins in branches}
     regular = []
     special = []
     ports = []
     for name in order:
         statement = nets[name]
-        if name in routed:
-            regular.append(statement)
-            continue
         header, wiring = split_statement(statement)
+        if name in routed:
+            regular.append(header + " ;" if name in whole else statement)
+            continue
         name_text = re.match(r"\s*- (\S+)", header).group(1)
         use = re.search(r"\+ USE (\w+)", header).group(1)
         pins = connections(header)
@@ -212,7 +236,7 @@ def scratch(args):
             kept = [pin for pin in pins if (plain(pin[0]), pin[1]) not in new_pins]
             branch_pins = [pin for pin in pins if pin not in kept]
             index = [branch[0] for branch in branches].index(name)
-            point, layer, horizontal = branch_point(wiring, places[target[0]], skipped)
+            point, layer, horizontal = points[name]
             half = (BRANCH_PIN // 2, WIDTHS[layer] // 2) if horizontal else (WIDTHS[layer] // 2, BRANCH_PIN // 2)
             ports.append(f"    - m1_branch_{index} + NET m1_branch_{index} + DIRECTION INPUT + USE SIGNAL\n"
                          f"      + PORT + LAYER {layer} ( {-half[0]} {-half[1]} ) ( {half[0]} {half[1]} )"
@@ -517,7 +541,13 @@ def unreachable(args):
     routed, branches = read_changes(args.nets)
     branch_names = {f"m1_branch_{index}": name for index, (name, _, _) in enumerate(branches)}
     changed = set(routed) | set(branch_names)
-    places = read_places(open(args.patched).read())
+    patched_text = open(args.patched).read()
+    places = read_places(patched_text)
+    sizes = {master: size for master, (size, _) in read_cell_pins(args.cell_lef).items()}
+    outlines = {}
+    for name, (master, x, y, _) in read_components(patched_text).items():
+        if name.startswith("spare_") and master in sizes:
+            outlines[name] = (x, y, x + sizes[master][0], y + sizes[master][1])
     spare_nets = {}
     for line in open(args.used).read().splitlines()[1:]:
         instance, _, _, _, _, net = line.split("\t")
@@ -548,6 +578,12 @@ def unreachable(args):
             found.add(f"point:{int(centre[0])}:{int(centre[1])}")
         elif nearest is not None:
             found.add(nearest)
+        # Every spare under the violation goes too: a held wire over one cell's pins often shuts in its
+        # neighbour's, and the next round would otherwise take the neighbour and meet the same wire (on
+        # the base with the egress spares, three rounds went to one Metal2 wire over a row of gates)
+        for name, (left, bottom, right, top) in outlines.items():
+            if left <= box[2] and box[0] <= right and bottom <= box[3] and box[1] <= top and name not in listed:
+                found.add(name)
         print(f"Wires: violation of a changed net: {' '.join(report.split())}")
     with open(args.list, "a") as handle:
         for name in sorted(found):
@@ -577,6 +613,7 @@ def main():
     reach_parser.add_argument("--patched", required=True)
     reach_parser.add_argument("--used", required=True)
     reach_parser.add_argument("--list", required=True)
+    reach_parser.add_argument("--cell-lef", required=True)
     args = parser.parse_args()
     if args.command == "unreachable":
         args.list_exists = os.path.exists(args.list)
