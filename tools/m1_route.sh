@@ -18,8 +18,9 @@ for round in $(seq 1 ${M1_ROUNDS:-8}); do
   laypnr -exit flow/m1_route.tcl > $build/logs/m1_route_$round.log 2>&1 || { tail -20 $build/logs/m1_route_$round.log; exit 1; }
   grep "^Violations left\|^Total wire length =" $build/logs/m1_route_$round.log || true
   status=0
-  python3 scripts/m1_wires.py unreachable --drc $build/reports/m1_route_drc.rpt --nets $update/nets.tsv \
-    --patched $update/patched.def --used $build/reports/spares_used.tsv --list $update/unreachable.txt || status=$?
+  python3 scripts/m1_wires.py unreachable --drc $build/reports/m1_scratch_drc.rpt --nets $update/nets.tsv \
+    --patched $update/patched.def --used $build/reports/spares_used.tsv --list $update/unreachable.txt \
+    --cell-lef $(dirname $M1_TECH_LEF)/sg13g2_stdcell.lef || status=$?
   if [ $status -eq 0 ]; then
     break
   elif [ $status -ne 3 ] || [ $round -eq ${M1_ROUNDS:-8} ]; then
@@ -32,3 +33,4 @@ done
 python3 scripts/m1_wires.py splice --patched $update/patched.def --nets $update/nets.tsv \
   --routed $update/scratch_routed.def --base $FLOW_BASE/route.def --tech-lef $M1_TECH_LEF --out $update/spliced.def
 laypnr -exit flow/m1_read.tcl > $build/logs/m1_read.log 2>&1 || { tail -20 $build/logs/m1_read.log; exit 1; }
+grep "^M1:" $build/logs/m1_read.log
