@@ -14,6 +14,11 @@ the sign-off reports (``scripts/guide_figures.py``). See `Revisions`_ for the EC
 `Changes from release 1.0`_ for what differs from release 1.0 (commit a692688), whose views must not
 be mixed with release 1.1's.
 
+Release 1.1 holds three ordering faults that release 1.2 mends (Shortcut engine interface, sections
+Flush entries and Fallback flush). Release 1.2 lays the block out again with the mends, on the same
+outline, and is not yet made. Its layouts (run r33) differ from release 1.1's in every layer, and
+this guide's figures are not yet read from them.
+
 Views
 -----
 
@@ -344,8 +349,9 @@ Metal revision
 
 The metal revision, ``shortcut_engine_m1`` (Shortcut engine interface, section Metal revision), is
 the base revision's layout changed in the metal and via layers alone, on the spare cells that the
-base holds (`Spare cells`_). It is signed off and recorded (run r32: SIGNOFF PASS, 31 checks) but not
-yet released: release 1.2's release run is still to come. What it changes for the top:
+base holds (`Spare cells`_). The figures below are of its first layout, on release 1.1's base (run
+r32: SIGNOFF PASS, 31 checks). Release 1.2 makes it again on its own base (run r33), with the same
+function and masks, and its views and figures are not yet made. What it changes for the top:
 
 - **Function.** Bit 0 of each uplink's descriptor (``sar_descriptor`` bits 0, 32, 64 and 96) is 1 on
   the sop word of a frame that leaves from the hold buffer, and 0 on every other word and in every

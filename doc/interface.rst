@@ -624,9 +624,9 @@ Figure                               Value                             Verified 
 Latency, word 0 at the MAC port to   15 or 16 cycles, at most 16       test=latency
 word 0 at the SAR port, uncontended
 Lookups                              One every 2 cycles (77.76 M/s)    test=workload
-Frames leaving, four ports of        At least 383 per 1000 cycles      test=workload,
-back-to-back 64-byte frames to       (59.5 Mframes/s). 444 with 4      ``tb/run.sh
-four LLC/SNAP VCs on four uplinks    header processors, 500 with 5 to  --processors N``
+Frames leaving, four ports of        At least 383 per 1000 cycles      test=workload, also
+back-to-back 64-byte frames to       (59.5 Mframes/s). 444 with 4      in builds with 5 to
+four LLC/SNAP VCs on four uplinks    header processors, 500 with 5 to  10 processors
                                      10
 Table clear after reset              512 cycles                        test=reset
 Flush timeout tick for a setting T   (T - 1) x 1024 + 2 to             test=flush

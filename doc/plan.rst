@@ -506,7 +506,7 @@ Install for key K while K has an entry                 Returned to the control u
                                                        entry is released
 Install over a live entry of another key M, or         Fallback flush for M, then the write
 invalidate of a live entry of key M
-The same while M has entries                          Mark every entry of M re-arm, then the write
+The same while M has entries                           Mark every entry of M re-arm, then the write
 Install over a FREE, counting or same-key entry        The write, with path-new set
 Invalidate of a counting or FREE entry                 The write only
 VC write                                               Nothing, written at its compare
@@ -859,8 +859,8 @@ The flip-flop storage alone (rings, flush table, descriptors, cell pointers and 
 about 15,000 bits. At 87 um2 a bit for ``sg13g2_sdfrbp_1`` (69 um2) with its enable mux, that is
 about 1.3 mm2. With the logic around it the cells are estimated at 2.17 mm2. The core is then (2.17
 + 1.40) / 0.62 = 5.76 mm2. At 1.6:1 the width is sqrt(5.76 x 1.6) = 3.04 mm and the height 1.90 mm,
-so the core is planned at about 3,030 x 1,900 um. The cell area, and with it the outline, is set
-from the synthesized netlist.
+so the core is planned at about 3,030 x 1,900 um. The synthesized netlist at RTL freeze set the
+outline, which is frozen since then.
 
 At RTL freeze (commit a9a596e) synthesis gives 111,896 cells, 21,876 of them flip-flops, with a
 standard-cell area of 1.8923 mm2 before scan (run r13). The core is then (1.8923 + 1.4001) / 0.62 =
@@ -876,6 +876,10 @@ Die      2,935.04 x 1,841.96        5.406
 =======  =========================  ==========
 
 The ratio is 1.600 and the starting utilization 62.0%, counting cells and macros over the core.
+``flow/floorplan.tcl`` lays the core at these 6,073 sites by 482 rows (``core_sites`` and
+``core_rows`` in ``flow/settings.tcl``), whatever the netlist's area, and ``make check-floorplan``
+holds it there. The mends of the ordering faults added 0.8% of cell area after the freeze, and the
+netlist now starts at 62.3%.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1022,9 +1026,10 @@ stitched, by this rule:
 1. The core is cut into a grid of regions of about 250 um, 12 x 7 regions of 242.9 x 260.3 um.
 2. A region whose placed cells cover less than 25% of it lies over SRAMs or their channels and gets
    no group.
-3. A region where the ordering controller (``ordering.*``) and the control registers
-   (``control.registers.*``) hold at least 25% of the cell area is split in four, with a group in
-   each quarter, because late changes fall in those units.
+3. A region where the ordering controller (``ordering.*``), the control registers
+   (``control.registers.*``) and the egress schedulers (``egress*``) hold at least 25% of the cell
+   area is split in four, with a group in each quarter, because late changes fall in those units.
+   The egress schedulers joined them after the metal revision's change fell there.
 4. Every other region gets one group at its centre.
 5. A group takes the free place nearest its region's or quarter's centre, within 100 um and inside
    the region, on rows and sites, clear of the macros' halos, the gaps beside the SRAMs and the SRAM
@@ -1039,23 +1044,23 @@ change can therefore name them in sign-off's [frozen] table with ``except = ["sp
 every other cell and connection is held to the base. The ECO revision's netlist step carries the
 spares over from the base layout, because the patched RTL has none.
 
-The placement made these groups in the layout of commit 721caff (run r24), and release 1.1 keeps that
-placement. The split regions cover
-x 253 to 1,468 um between y 792 and 1,052 um, the row between y 1,052 and 1,313 um as far east as x
-1,953 um, and x 10 to 496 um and 1,225 to 1,468 um between y 1,313 and 1,573 um, where the ordering
-controller lies in that layout. The counts of placed cells leave out fill, decap and antenna cells
-(``make check-spares``, run r27).
+The placement made these groups in the layout of commit 455ec1a (run r33), the base of release 1.2.
+The split regions lie where the ordering controller, the control registers and the egress schedulers
+lie in that layout. The counts of placed cells leave out fill, decap and antenna cells (``make
+check-spares``, run r33).
 
 =====================  ===============================================================
 Item                   Result
 =====================  ===============================================================
-Regions                84, 31 of them without logic and 16 split
-Groups                 101, 37 alone in their region and 64 in split regions
-Cells                  2,020, 1.46% of the 138,400 placed cells
-Area                   31,520 um2, 1.21% of the placed cell area
-Spare flip-flops       202, on 118 leaves of the clock tree
-Scan chains            1,379 or 1,380 flip-flops, 22,078 in all
+Regions                84, 31 of them without logic and 29 split
+Groups                 140, 24 alone in their region and 116 in split regions
+Cells                  2,800, 2.00% of the 140,326 placed cells
+Area                   43,691 um2, 1.65% of the placed cell area
+Scan chains            1,392 or 1,393 flip-flops
 =====================  ===============================================================
+
+Release 1.1's layout (commit 721caff, run r24) had 101 groups, 16 split regions and 2,020 cells,
+1.46% of its placed cells.
 
 Margins
 -------
@@ -1214,24 +1219,29 @@ Layout
    group, pod B's flag. The logic of each bit lies nearest its flip-flop: each hold is a mux2 of the
    flip-flop's group, or an xor2, a nand2 and an xnor2 as ``XNOR(q, NAND(load, XOR(value, q)))``;
    a NOR is a nor2, or within 30 um an a21oi with A1 and A2 joined or an o21ai with B1 on its
-   group's tie-high net. Each tapped net gains one spare input: an inverter taken nearest to its
-   driver, the sop's first of all, or for a late tap more than 400 um from a pod a drive-4 buffer
-   within 200 um of its driver, chosen by the shortest wire from the driver through the buffer to
-   the farthest pod, with an inverter of its own in each pod. Each uplink's three flip-flops take a
-   reset leaf of their own, a spare ``sg13g2_buf_4`` fed from the nearest level-2 net of the core
-   reset tree with fewer than 8 loads (finding M3). Each changed ``sar_descriptor`` port is cut
-   from its tie and driven from ``output_held`` through a spare drive-4 buffer into the port's own
-   buffer. The spare flip-flops keep their clock and scan pins. No cell is added, moved, resized or
-   removed. The script writes the changed spare pins to ``reports/spares_used.tsv``.
+   group's tie-high net. Each tapped net gains one spare input at its origin, which is its driver
+   or, where one of its loads lies nearer the pods, that load, since the base's wire already runs
+   there: an inverter taken nearest to the origin, the sop's first of all, or for a tap whose driver
+   lies more than 400 um from a pod a drive-4 buffer within 200 um of the origin, chosen by the
+   shortest wire from the origin through the buffer to the farthest pod, with an inverter of its own
+   in each pod. Each uplink's three flip-flops take a reset leaf of their own, a spare
+   ``sg13g2_buf_4`` fed from the nearest level-2 net of the core reset tree with fewer than 8 loads
+   (finding M3). Each changed ``sar_descriptor`` port is cut from its tie and driven from
+   ``output_held`` through a spare drive-4 buffer into the port's own buffer. The spare flip-flops
+   keep their clock and scan pins. No cell is added, moved, resized or removed. The script writes
+   the changed spare pins to ``reports/spares_used.tsv``.
 3. ``scripts/m1_wires.py`` writes a scratch layout in which every other net, the supply nets
    included, is special wiring, and where a tapped net gains a branch it ends on a pin laid over its
-   held wire. The router routes the changed nets on Metal1 to Metal4 (finding M4). A round that
-   leaves a router violation on a changed net marks the spare or branch point there, and the next
-   round chooses again without it, up to eight rounds. The wires are then spliced into the base's
-   DEF, less the router's dead ends (a via or wire of a changed net whose one end meets nothing of
-   the net: run r31's sign-off found three via stacks down to Metal1 beside branches, each a
-   Metal1 Min_Area fault), and the script checks that every other net, the components, pins and
-   supply wiring are as in the base.
+   held wire. A tapped net whose held wires have no piece long enough for such a pin (two abutting
+   cells joined by vias and a short Metal2 jog) is routed again whole. The router routes the
+   changed nets on Metal1 to Metal4 (finding M4). A round that leaves a router violation on a
+   changed net marks the spare or branch point there, and every spare under the violation, and
+   the next round chooses again without them, up to eight rounds. The wires are then spliced into
+   the base's DEF, less the router's dead ends (a via or wire of a changed net whose one end meets
+   nothing of the net: run r31's sign-off found three via stacks down to Metal1 beside branches,
+   each a Metal1 Min_Area fault), and the script checks that every other net, the components, pins
+   and supply wiring are as in the base. The router's check of the spliced layout is written to
+   ``reports/m1_route_drc.rpt``, which must be empty.
 
 The change stays at or below Metal4 because the logic it joins lies within a few hundred microns,
 Metal2 to Metal4 have free tracks over the logic, and Via4 and above would add masks. It crosses no
