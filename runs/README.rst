@@ -42,6 +42,10 @@ r30    b69b458    final, m1        -2.50       -13.30       +0.09      n/a      
 r31    282fe10    s/o whole, m1    -0.05 s/o   -0.22 s/o    +0.10 s/o  n/a       3 s/o      n/a          m1 in pods: 28 pass; slack, routing fail
 r32    9c8179e    s/o whole, m1    +0.08 s/o   0.00 s/o     +0.10 s/o  n/a       1 s/o      n/a          m1 closed in the flow; a router diode, 1 fault
 r32    9d5dd68    record, m1, ECO  +0.08 s/o   0.00 s/o     +0.10 s/o  n/a       0 s/o      n/a          m1 31 and ECO 30 checks SIGNOFF PASS, recorded
+r33    455ec1a    record, base     +0.14 s/o   0.00 s/o     +0.09 s/o  130       0 s/o      4.05         ordering mends laid out; frozen outline; base 29
+r33    7353c63    final, m1        +0.11       0.00         +0.08      n/a       0          n/a          m1 on the new base: whole nets, tap origins
+r33    676181e    record, m1       +0.14 s/o   0.00 s/o     +0.09 s/o  n/a       0 s/o      n/a          m1 31 checks SIGNOFF PASS, recorded
+r33    455ec1a    ECO, final       -1.37       n/a          +0.08      n/a       0          n/a          ECO does not close: compares on a longer loop
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 Runs r29 and r30 were made on commits of a session that did not land (b38d7ff, b69b458); their files
@@ -52,7 +56,7 @@ counts the detailed router's violations.
 
 ``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (``make signoff
 SIGNOFF_FLAGS=--record``), and its check ``record`` then holds later runs to within 2% of it. The
-committed file holds run r27's rows of the base revision (release 1.1) and run r32's of the ECO and
-metal revisions, each written by ``signoff run CONFIGURATION --record`` alone. Release 1.1's ECO rows,
+committed file holds run r33's rows of the base and metal revisions (release 1.2's layouts) and run
+r32's of the ECO revision, each written by ``signoff run CONFIGURATION --record`` alone. Release 1.1's ECO rows,
 of run r27, stand in the file at commit 5cc3354, and release 1.0's, of runs r18 and r22, at commit
 a692688.

@@ -22,166 +22,106 @@ supply straps are left out.
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | a692688 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r23) |
-| 1.1 | 5cc3354 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r28), after the recording run r27; own checks and the hand-off check pass |
-| 1.2 | not released | all three revisions recorded: base (run r27's record stands, its layout byte-equal), ECO SIGNOFF PASS, 30 checks (run r32), metal revision `shortcut_engine_m1` SIGNOFF PASS, 31 checks (run r32); the release run from a clean checkout is not made yet |
+| 1.1 | 5cc3354 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r28); carries the three ordering faults below |
+| 1.2 | not released | base laid out again with the ordering mends: SIGNOFF PASS, 29 checks, recorded (run r33); metal revision SIGNOFF PASS, 31 checks, recorded (run r33); ECO revision **not closed** on the new base (setup -1.37 ns, run r33); the release run is not made |
 
-**Release 1.1 is commit 5cc3354.** `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean clone
-of it, with an empty build folder, ends SIGNOFF PASS for the base revision (30 checks) and the ECO
-revision (31 checks), and every own check passes and fails on its damaged input (run r28). `make
-handoff` from the same checkout built the views of both revisions and their check passed, and the
-kit's extra DRC rules find no marker on either final layout. Release 1.0 (commit a692688) stays
-buildable from its commit. What changed from 1.0:
+**Release 1.1 (commit 5cc3354) holds three ordering faults** that the bench case `paths` shows and
+that release 1.2 mends in the RTL of every revision (Shortcut engine interface, sections Flush
+entries and Fallback flush; design review rows I5 to I7): a fallback flush entry gave every port the
+path of its first held frame, so frames of one port could leave on another port's BUS and be
+overtaken by that port's later frames; a table write after a `WRITE_VC` was written at the
+`WRITE_VC`'s decision without its eviction check; and a frame with a group DMAC could be held under
+an IPv4-keyed entry and sent on the shortcut. Releases 1.0 and 1.1 stay buildable from their
+commits.
 
-- 101 groups of spare cells (2,020 cells, 1.46% of the placed cells) for metal-only changes, placed by
-  a grid rule that is denser over the ordering controller and the control registers, tied, fixed,
-  clocked from the tree and stitched into the scan chains (`make check-spares`).
-- Synthesis names the bits of unpacked arrays as sign-off's RTL reader does, and the hash keeps its
-  byte sums as nets. Sign-off's `rtl` check now proves all 21,876 registers, and `[[retimed]]` is gone.
-- The core reset and the four hold banks' resets reach their flip-flops through planned buffer trees,
-  and the end of placement meets setup (0.00 ns with ideal clocks, against -1.58 ns).
-- The SRAM clock taps no longer load the tree's upper nets, which brings the slow-corner insertion
-  delay from 2.755 to 2.513 ns, and full clock leaves beside the control registers and the ordering
-  controller are split for late flip-flops.
-- The global router's capacity is cut once per gcell, and the halos and gaps keep all of Metal2 and
-  Metal3: the first global route overflows 91 tracks, against 595 (run r27), and repair adds about
-  4,900 fewer cells.
-- The ECO joins its new flip-flops to clock leaves beside them and to scan chains only behind
-  registers that drive no port. The base bench holds the fix for a reset in the simulator's time-0
-  step, and the loop report fails on any net with wires and loads that lacks parasitics.
-- The pins keep their edges and layers, but lie at new places along the edges; the
-  Shortcut engine integration guide gives them, with the new timing models' figures.
-
-RTL freeze: the RTL is frozen at commit a9a596e. Later RTL changes need a reason from a report, a
-review or a failing test; the one of release 1.1 (the hash's byte sums) gives sign-off's `rtl` report
-as its reason. The frozen outline, derived in the specification's outline section, is a core of
-2,915.04 x 1,821.96 um (5.311 mm2) in a die of 2,935.04 x 1,841.96 um (5.406 mm2).
+The RTL was frozen at commit a9a596e. Its later changes each have a reason from a report or a failing
+test: the hash's byte sums in release 1.1 (sign-off's `rtl` report) and the ordering mends of
+c7e4bc1 (the failing case `paths`). The frozen outline, derived in the specification's outline
+section, is a core of 2,915.04 x 1,821.96 um (5.311 mm2) in a die of 2,935.04 x 1,841.96 um (5.406
+mm2); the floorplan lays it at 6,073 sites by 482 rows whatever the netlist's area.
 
 | Target | Specification | Measured, base revision | Run, commit |
 |---|---|---|---|
-| Setup by sign-off | no negative slack, slow corner, maximum RC | +0.081 ns, every mode and corner | r28, 5cc3354 |
-| Hold by sign-off | no negative slack | +0.104 ns (fast corner) | r28, 5cc3354 |
-| Reset recovery, removal by sign-off | no negative slack | +2.113 ns recovery (slow), +0.560 ns removal (fast) | r28, 5cc3354 |
-| Setup by the layout tool | 6.430 ns | 0.00 ns at the end of placement with ideal clocks; met at maximum RC after routing (TNS 0) | r27, af4e7a0 |
-| Ordering loop reserve | at least 0.6 ns, key match to decision | 1.443 ns with sign-off's slow-corner parasitics (`make loop-report`), with all 138,088 nets that have wires and loads annotated | r28, 5cc3354 |
-| Latency | at most 16 cycles | 16 cycles (bench, sign-off figure `bench_latency_cycles`) | r28, 5cc3354 |
-| Throughput | at least 383 frames per 1000 cycles (59.5 Mframes/s) | 442 (bench, `bench_frames_per_kcycle`) | r28, 5cc3354 |
+| Setup by sign-off | no negative slack, slow corner, maximum RC | +0.139 ns, every mode and corner | r33, 455ec1a |
+| Hold by sign-off | no negative slack | +0.088 ns (fast corner) | r33, 455ec1a |
+| Reset recovery, removal by sign-off | no negative slack | +1.665 ns recovery (slow; +0.953 ns in shift mode), +0.872 ns removal (fast) | r33, 455ec1a |
+| Setup by the layout tool | 6.430 ns | +0.109 ns at maximum RC after routing, hold +0.078 ns (route check) | r33, 455ec1a |
+| Ordering loop reserve | at least 0.6 ns, key match to decision | 0.688 ns with sign-off's slow-corner parasitics (`make loop-report`) | r33, 455ec1a |
+| Latency | at most 16 cycles | 16 cycles (bench, sign-off figure `bench_latency_cycles`) | r33, 455ec1a |
+| Throughput | at least 383 frames per 1000 cycles (59.5 Mframes/s) | 442 (bench, `bench_frames_per_kcycle`) | r33, 455ec1a |
 | Header processor rate | a new frame every 8 cycles in each processor, so that 8 processors sustain one frame a cycle | **not met**: a processor takes a new minimum frame every 9 cycles (8 to receive it, 1 to be offered again), and the lookup engine starts one lookup every 2 cycles, so the block carries at most 0.5 frames a cycle at any processor count. Four ports of back-to-back 64-byte frames to four LLC/SNAP VCs: 442 frames per 1000 cycles with 4 processors (limit 444), 496 with 5 to 10 (limit 500). One frame a cycle needs a second read port on every cache and the VC table, because each single-port SRAM alternates a read slot and a write slot, and that changes the memory set and the floorplan. The 59.5 Mframes/s goal is met. | r33, 39baf46 (`tb/run.sh --processors N test=workload`) |
-| Size | about 100,000 cells | 111,826 synthesized cells at four header processors; 138,416 placed, 2,020 of them spare cells | r28, 5cc3354 |
-| Outline | 1.6:1 at 62% starting utilization | core 2,915.04 x 1,821.96 um, 62.0%; 75.3% after routing | r28, 5cc3354 |
-| Insertion delay, skew | at most 3.0 ns, 0.6 ns | insertion 2.513 ns and skew 0.258 ns at slow with maximum RC, 1.077 and 0.106 ns fast, 1.598 and 0.156 ns typical (own clock report on the routed database); sign-off's clock skew 0.248 ns | r28, 5cc3354 |
-| Equivalence | final netlist equal to the RTL | proved in functional mode with the scan outputs left out (equivalence checker); sign-off's equiv and rtl passed, rtl with all 21,876 registers proved | r28, 5cc3354 |
-| Router DRC, antennas | none | 0 violations, 0 antenna violations; first global routing overflow 91 tracks (595 in r24 to r26, 432 on r18) | r27, af4e7a0 |
-| DRC, LVS by sign-off | none | 0 violations, LVS clean (SRAMs as the kit's black boxes, density not checked) | r28, 5cc3354 |
-| The kit's extra DRC rules | run once on each revision's final layout | PASS on both revisions' final layouts, 862 rules, 0 markers (`--only drc` with the extra rules, a run of its own for each, in run r28's checkout) | r28, 5cc3354 |
-| Static IR drop | at most 3% per rail | 0.159% VDD (1.90 mV), 0.184% VSS (2.21 mV) | r28, 5cc3354 |
-| Power | reported | 222.0 mW at the workload | r28, 5cc3354 |
-| Bench | every run passes | 12 of 12 runs in sign-off's list pass; `tb/run.sh` runs 13, all pass | r28, 5cc3354 |
-| Coverage | 90% of lines and branches | 100% of lines (1,651), 99.7% of branches (756 of 758) | r28, 5cc3354 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% of 30 (27), 95% of 20 in control | r28, 5cc3354 |
-| Scan shift | every chain shifts at 50 MHz | 16 chains of 1,379 to 1,380 flip-flops, spare flip-flops included, 0 wrong bits | r28, 5cc3354 |
-| Known control outputs | none unknown after reset | none unknown in 630 cycles, RTL and final netlist | r28, 5cc3354 |
-| Spare cells | about 1 to 2% of the cells | 101 groups, 2,020 cells (1.46% of the placed cells, 1.21% of the cell area); `make check-spares` passes | r28, 5cc3354 |
-| Hand-off views | built and checked from the released checkout | `make handoff` built both revisions' views and their check passed; `make guide-figures` gives the integration guide's figures from them | r28, 5cc3354 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed under `--release` (29 in the recording run r27, where `record` only writes its figures) | r28, 5cc3354 |
-| Release | `signoff run --release`, nothing open | release 1.1: base SIGNOFF PASS, 30 checks, and ECO SIGNOFF PASS, 31 checks (r28, 5cc3354); release 1.0: the same (r23, a692688) | r28, 5cc3354 |
+| Size | about 100,000 cells | 112,665 synthesized cells at four header processors; 140,334 placed, 2,800 of them spare cells | r33, 455ec1a |
+| Outline | 1.6:1 at 62% starting utilization | core 2,915.04 x 1,821.96 um, frozen; 62.3% of the mended netlist; 76.2% after routing | r33, 455ec1a |
+| Insertion delay, skew | at most 3.0 ns, 0.6 ns | insertion 2.533 ns and skew 0.272 ns at slow with maximum RC, 1.148 and 0.144 ns fast, 1.655 and 0.197 ns typical (own clock report on the routed database); sign-off's clock skew 0.260 ns | r33, 455ec1a |
+| Equivalence | final netlist equal to the RTL | proved in functional mode with the scan outputs left out (equivalence checker, 20 s), failing on an inverted output as it must; sign-off's equiv and rtl passed, rtl with all 21,999 registers | r33, 455ec1a |
+| Router DRC, antennas | none | 0 violations, 0 antenna violations; first global routing overflow 130 tracks on 126 gcell edges | r33, 455ec1a |
+| DRC, LVS by sign-off | none | 0 violations, LVS clean (SRAMs as the kit's black boxes, density not checked) | r33, 455ec1a |
+| The kit's extra DRC rules | run once on each revision's final layout | not run on the layouts of run r33; the last runs passed on release 1.1's layouts and on run r32's metal revision | r28, r32 |
+| Static IR drop | at most 3% per rail | 0.251% VDD (3.01 mV), 0.145% VSS (1.73 mV) | r33, 455ec1a |
+| Power | reported | 227.7 mW at the workload | r33, 455ec1a |
+| Bench | every run passes | 12 of 12 runs in sign-off's list pass; `tb/run.sh` runs 14, all pass, also with 10 header processors | r33, c7e4bc1 |
+| Coverage | 90% of lines and branches | 100% of lines (1,672), 99.7% of branches (762 of 764) | r33, 455ec1a |
+| Mutants | 85% of 30, 70% of 20 in control | 87% of 30 (26), 95% of 20 in control | r33, 455ec1a |
+| Scan shift | every chain shifts at 50 MHz | 16 chains of 1,392 to 1,393 flip-flops, spare flip-flops included, 0 wrong bits | r33, 455ec1a |
+| Known control outputs | none unknown after reset | none unknown, RTL and final netlist | r33, 455ec1a |
+| Spare cells | about 1 to 2% of the cells | 140 groups, 2,800 cells (2.00% of the placed cells, 1.65% of the cell area); `make check-spares` passes | r33, 455ec1a |
+| Hand-off views | built and checked from the released checkout | `make handoff-base` built the views of run r33's layout and their check passed; the integration guide's figures are not yet read from them | r33, 676181e |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` | r33, 455ec1a |
+| Release | `signoff run --release`, nothing open | release 1.2 not made; release 1.1: base SIGNOFF PASS, 30 checks, and ECO SIGNOFF PASS, 31 checks (r28, 5cc3354) | r28, 5cc3354 |
 
-The records of the runs are in `runs/`, and `runs/signoff.csv` holds run r27's figures of the base
-revision and run r32's of the ECO and metal revisions.
-
-### ECO revision
-
-The ECO revision (the per-destination hold limit in `ORDER_CONFIG` bits 13:8) is **signed off** in
-both releases: release 1.0 on the r18 base (runs r22 and r23), and release 1.1 on its own base (runs
-r27 and r28). In release 1.1 the ECO script, changed from 1.0 only in its scan-join rule and in how
-it joins the dont_touch reset trees, ends SIGNOFF PASS with 31 checks under `--release`: setup
-+0.015 ns (the new hold limit's path into `ordering.order_push`), hold +0.104 ns, IR drop 0.184%,
-222.1 mW, 721 cells added, 7 removed, 28 resized and 17 moved (45 against the goal of at most 300),
-the pins, outline and clock tree unchanged, and all 21,882 registers proved by `rtl`. Its loop keeps
-1.398 ns, and 1.658 ns through the 848 cells between the hold limit and the decision (`make
-loop-report`). Its own checks pass on that layout, and `make handoff` built and checked
-the views of both revisions from the same checkout.
+The records of the runs are in `runs/`, and `runs/signoff.csv` holds run r33's figures of the base
+and metal revisions and run r32's of the ECO revision, whose layout run r33 could not close.
 
 ### Release 1.2, in work
 
-Release 1.2 adds a third revision, `shortcut_engine_m1`, a metal-only change of the base on the spare
-cells that release 1.1 placed: each uplink's VC descriptor bit 0 flags the sop word of a frame that
-leaves from the hold buffer, and `ID` reads 0x5CE0_0002 (Shortcut engine interface, section Metal
-revision). The base revision's layout stays release 1.1's. **The metal revision and the ECO revision
-are signed off and recorded (run r32); release 1.2 is not made, because its release run from a clean
-checkout is still to come.**
+Release 1.2 has three revisions on one new base layout: the base with the ordering mends, the ECO
+revision (the per-destination hold limit in `ORDER_CONFIG` bits 13:8), and the metal revision
+`shortcut_engine_m1` (each uplink's VC descriptor bit 0 flags the sop word of a frame that leaves
+from the hold buffer, and `ID` reads 0x5CE0_0002; Shortcut engine interface, section Metal revision),
+made on the base's spare cells in the metal layers alone. **The base and metal revisions are signed
+off and recorded (run r33); the ECO revision is not closed, so release 1.2 is not made.**
 
 | Target | Specification | Measured, metal revision | Run, commit |
 |---|---|---|---|
-| Setup by sign-off | no negative slack | +0.082 ns, every mode and corner; every new flip-flop met (flow +0.101 ns) | r32, 9d5dd68 |
-| Hold by sign-off | no negative slack | +0.105 ns (fast corner) | r32, 9d5dd68 |
-| Routing by sign-off | no fault | passed, 0 faults | r32, 9d5dd68 |
-| Frozen base | base layers, pins, outline and clock tree as the base's final DEF; Via4 and above unchanged | sign-off's frozen passed; no cell added, moved, removed or resized, 189 nets routed again | r32, 9d5dd68 |
-| Equivalence | final netlist equal to the patched RTL | proved by the equivalence checker (940 s at 6 threads), which fails on an inverted output; sign-off's equiv and rtl passed | r32, cf943f2 |
-| LVS, DRC, IR drop, power | as the base | passed; IR drop 0.184% (2.21 mV), 222.06 mW | r32, 9d5dd68 |
-| Function | bench, coverage, mutants, faults | bench 15 of 15, lines 100%, branches 99.7%, mutants 90% and 95%, faults 3 of 3 | r32, 9d5dd68 |
-| Masks | the layers the change uses | Metal1 to Metal4 and Via1 to Via3 (`make gds-layers`; no base layer differs) | r32, cf943f2 |
-| Spare cells | used by rule, the rest as placed | 106 spares in 14 groups; `make check-spares` with the used-spares list passes | r32, 8a12632 |
-| Hand-off views | built and checked | `make handoff-m1` built the views and the check passed | r32, 9d5dd68 |
-| The kit's extra DRC rules | run once on the final layout | PASS, 862 rules, 0 markers (`--only drc` with the extra rules, a run of its own, 86 min at `-j 3`) | r32, 9d5dd68 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, with `--record` | r32, 9d5dd68 |
+| Setup by sign-off | no negative slack | +0.138 ns, every mode and corner; every new flip-flop met (flow +0.20 ns and more) | r33, 676181e |
+| Hold by sign-off | no negative slack | +0.089 ns (fast corner) | r33, 676181e |
+| Frozen base | base layers, pins, outline and clock tree as the base's final DEF; Via4 and above unchanged | sign-off's frozen passed with 0 changes in each; no cell added, moved, removed or resized | r33, 676181e |
+| Equivalence | final netlist equal to the patched RTL | proved by the equivalence checker (18 min at 8 threads), which fails on an inverted output; sign-off's equiv and rtl passed | r33, 7353c63 |
+| LVS, DRC, IR drop, power | as the base | passed; IR drop 0.257% (3.09 mV), 227.7 mW | r33, 676181e |
+| Function | bench, coverage, mutants, faults | bench 15 of 15, lines 100%, branches 99.7%, mutants 87% and 95%, faults 3 of 3 | r33, 676181e |
+| Masks | the layers the change uses | Metal1 to Metal4 and Via1 to Via3 (`make gds-layers`; no base layer differs) | r33, 676181e |
+| Spare cells | used by rule, the rest as placed | 114 spares in 20 groups, 163 nets routed whole and 41 branches on Metal1 to Metal4 | r33, 7353c63 |
+| Hand-off views | built and checked | `make handoff-m1` built the views and the check passed | r33, 676181e |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, with `--record` | r33, 676181e |
 
-The ECO revision with run r29's script: SIGNOFF PASS, 30 checks, recorded in run r32 (commit
-a8d07ef): setup +0.081 ns (the base's own worst path; the hold-limit paths no longer lead), hold
-+0.100 ns, 222.1 mW, IR drop 0.184%, 650 cells added, 7 removed, 1 resized and 1 moved; its
-equivalence check, own checks and hand-off views passed on that layout. The base revision's record
-of run r27 stands, since its layout is byte-equal to release 1.1's (`make base-layout`).
-
-What stands:
-
-- The change as patches in `m1/`, applied to a copy by `make m1-sources`, with the model's cases and
-  the bench's checks of bit 0 in every cycle; sign-off's bench, coverage, mutants and faults passed
-  in run r32.
-- The layout stage `make m1-route`: taps found by function in the base's netlist, kept off nets whose
-  driver's slack is under 1.0 ns over its drive strength (`scripts/m1_taps.py`,
-  `flow/m1_critical.tcl`, committed as `flow/m1_taps.tcl`); pods of logic per uplink beside the late
-  taps, counting the holds and NORs that each group can still make, and the second skid bit beside a
-  free mux where its pod's group has none (`flow/m1.tcl`); the changed nets routed on Metal1 to
-  Metal4 with every other net and the supply held as special wiring, antenna violations cured by
-  metal alone, the router's dead ends dropped, and the splice checked against the base's DEF
-  (`scripts/m1_wires.py`). Run r32 records how run r31's -0.05 ns became +0.10 ns.
-- `make base-layout` compares the base's final DEF and GDS with release 1.1's checksums;
-  `make gds-layers` gives the masks that differ between the base's and a revision's GDS;
-  `make signoff` covers all three revisions.
-
-Open for release 1.2:
-
-- The release run: `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean checkout with an empty
-  build folder, which rebuilds all three layouts and runs every own check; not made yet.
-- The integration guide's metal revision section gives the views of run r32; its figures are not yet
-  read by `make guide-figures`, which covers the base and ECO revisions.
+The ECO revision's function, patches and bench are unchanged, and its bench passes all 14 runs on the
+mended RTL. Its layout does not close on the new base: the 24 compares of each entry's held count
+with the limit lie on the decision path, which the port-owned flush entries made longer. The ECO
+script of release 1.1 ends at -1.37 ns; placing the new flip-flops beside their loads or in spare
+flip-flops' places ends at -2.60 and -1.34 ns; registering the limit flags a cycle ahead takes the
+compare off the path, but its 670 to 1,010 cells do not fit the ordering controller's region and
+the route fails (run r33; the trials are on the branch `eco-trials`, outside the flow).
 
 ### Open
 
-Nothing is open in release 1.1's sign-off. These were seen and left as they are:
-
-- Global routing overflows 91 tracks on 86 gcell edges at the first global route (run r27; 595 in
-  runs r24 to r26, 432 on r18). The release 1.1 request asked for zero. Run r27 found and fixed the
-  flow's own cause (capacity cut two or three times where its regions met inside a gcell, and a
-  reserve in the pin-free gap between the hold columns); what is left is demand where wires turn
-  round the SRAM blocks' corners and cross between units, above the hold columns, across the ordering
-  controller and beside the upper cache row's east end. Even with no reserve on Metal5 27 tracks
-  stay, so zero needs more room above the hold columns than the frozen outline and SRAM places give.
-  Every edge still has free tracks, and detailed routing ends clean. The sign-off command's open-item
-  list takes only rows that name one of its checks, so this item is listed here.
-- The ECO's setup margin was +0.015 ns in release 1.1, the release's thinnest. Its cause, the
-  legalizer moving the new hold-limit flip-flops 100 to 400 um from their compares, is fixed in the
-  ECO script for release 1.2 (run r29): the ECO's worst setup slack is now the base's own, +0.081 ns
-  (run r32's recording run).
-- Mutants: three of 30 survive and one of 20 in control, each argued in runs r15 and r25.
+- **The ECO revision on the new base** (above): not laid out to timing, not signed off. Closing it
+  needs room in the base's ordering region for a registered limit flag per entry, or a shorter
+  decision path.
+- **The header processor rate**: a new frame every 9 cycles and at most 0.5 frames a cycle at any
+  processor count, against the requirement's 8 cycles and one frame a cycle at 8 processors (targets
+  table).
+- The integration guide's figures are release 1.1's: `make guide-figures` needs the ECO revision's
+  sign-off, which run r33 does not have. The hand-off views of the base and metal revisions are
+  built and checked (run r33). The kit's extra DRC rules are not yet run on the layouts of run r33.
+- The release run of release 1.2 from a clean checkout.
+- Global routing first overflows 130 tracks on 126 gcell edges (run r33; 91 in release 1.1). Every
+  edge still has free tracks, and detailed routing ends clean. The sign-off command's open-item list
+  takes only rows that name one of its checks, so this item is listed here.
+- The ordering loop reserve is 0.688 ns against 1.443 ns in release 1.1, still above the 0.6 ns
+  reserve.
+- Mutants: four of 30 survive and one of 20 in control, the places that run r25 argues.
 - The ECO's scan joins keep the chains within one flip-flop of each other and skip registers that
-  drive a port, so one new flip-flop joins its chain 841 um away.
-- The pins of release 1.1 lie at other places along their edges than those of release 1.0; the top
-  must be routed to the new abstract (Shortcut engine integration guide, section Changes from
-  release 1.0).
-- The placement density is now set to the 0.85 that the placer used in place of the 0.70 setting,
-  which left the base's final DEF byte-equal (run r30).
-- The ECO Murphi pipeline model now runs 70 to 74 s against its 300 s limit, over the same 434,090
-  states (Shortcut engine protocol models, ECO section); it ran 241 to 244 s before.
+  drive a port, so a new flip-flop can join its chain far away (841 um in release 1.1).
 
 ## Building and testing
 
@@ -189,7 +129,7 @@ The test command is:
 
     make ci
 
-It checks that the committed bench cases, those of the base and those of the ECO revision, are what the reference model writes, runs the sign-off
+It checks that the committed bench cases, those of the base, the ECO and the metal revisions, are what the reference model writes, runs the sign-off
 command on lock, design, bench, coverage and mutants, synthesizes the full design and checks that the 144
 held-count flip-flops survive, places it, holds the placement to the floorplan and scan targets
 (and shows both checks failing on a damaged input), runs the sign-off command's early check of the
@@ -220,7 +160,7 @@ Other targets:
 | `make m1-sources`, `m1-cases`, `m1-cases-check`, `m1-bench`, `m1-function` | the metal revision's patched sources in `build/m1/src`, its cases, bench and sign-off function checks |
 | `make m1-synth`, `m1-critical`, `m1-taps`, `m1-taps-check`, `m1-route`, `m1-final`, `m1-gds` | the metal revision in `build/shortcut_engine_m1/`: the patched RTL synthesized for sign-off's reference, the base's critical nets, the taps (written to `flow/m1_taps.tcl`, and compared with it), the spares connected and the changed nets routed on the base's routed database, then the base's final and stream steps |
 | `make m1-equivalence`, `m1-equivalence-test` | the metal revision's final netlist against the patched RTL, and the test with one inverted output |
-| `make base-layout`, `base-layout-test` | the base's final DEF and GDS against release 1.1's checksums in `runs/base-layout-1.1.sha256`, and the check failing on damaged copies |
+| `make base-layout`, `base-layout-test` | the base's final DEF and GDS against release 1.2's checksums in `runs/base-layout-1.2.sha256` (release 1.1's stay in `runs/base-layout-1.1.sha256`), and the check failing on damaged copies |
 | `make gds-layers`, `gds-layers-test` | the layers in which the metal revision's GDS differs from the base's, failing on any base layer, and the check failing on a copy with one cell moved |
 | `make handoff` | the hand-off views of the three revisions (`handoff-base`, `handoff-eco`, `handoff-m1`) in each build folder's `handoff/`: GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF of each corner and SDC of each mode, then their check; `handoff-test` shows the check failing on damaged views. How to use them is described in the Shortcut engine integration guide |
 | `make guide-figures`, `guide-figures-test` | the integration guide's figures of both revisions (pins, clock, port arcs, constraints, supply, scan, revisions, spare regions) read from the hand-off views, final DEFs, own clock reports and sign-off reports into `build/guide_figures_base.txt` and `build/guide_figures_eco.txt`, after `make signoff` and `make handoff`; the test shows the script stopping on a model without `clk_core`'s timing and on an abstract without one pin |
