@@ -126,7 +126,9 @@ and ``make m1-taps-check`` finds the committed taps equal to the base's.
 Sign-off's figures: setup +0.138 ns, hold +0.089 ns, IR drop 0.257% (3.09 mV), 227.7 mW, lines
 100%, branches 99.7%, mutants 87% and 95%; frozen found 0 changes in the base layers, pins,
 outline, clock tree, Via4, Metal5, TopVia1 and TopMetal1. ``make handoff-base`` and ``make
-handoff-m1`` built both revisions' views and their checks passed.
+handoff-m1`` built both revisions' views and their checks passed. Every own check of the metal
+revision passed and failed on its damaged input (scan shift, known outputs, clock, floorplan,
+spares with the used list, loop 0.688 ns).
 
 Not run or not met
 ------------------
