@@ -137,7 +137,7 @@ constraints, then builds the clock tree, routes and extracts, and fails on a rou
 unrouted net or a setup or hold miss, in functional or test mode, that `signoff/pending` does not
 list, and shows that route check failing on reports with negative hold in both modes. Last, it proves the final netlist
 equal to the RTL with the equivalence checker and shows that check failing on a netlist with one
-inverted output. A clean run of `.ci/run` from an empty build folder with an empty HOME took 14 minutes at 8 threads (commit 29e3406, beside the end of two DRC runs; 32.7 minutes at a692688 beside a sign-off run). `.ci/run` installs what it needs and calls it.
+inverted output. A clean run of `.ci/run` from an empty build folder with an empty HOME took 17.5 minutes at 8 threads (commit d1495b2, beside a sign-off run and a layout run). `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
