@@ -93,13 +93,17 @@ Script of release 1.1 and run r29 (flip-flops 300 um off, in free spans)    -1.3
 Flip-flops beside their loads, row neighbours slid aside (74 cells)         -2.60 ns
 Flip-flops in the places of removed spare flip-flops                        -1.34 ns
 Limit flags registered a cycle ahead (30 flip-flops, 670 to 1,010 cells)    not routable
+The same on a trial base with 4 sites of padding round the ordering cells   -1.79 ns
 ==========================================================================  ==================
 
 The registered flags take the compare off the decision path, but their cells do not fit the
 ordering controller's region: the legalizer moved up to 310 of them 120 to 360 um away, and with
 more padding in the base (3 sites, a trial layout) 143 still moved, and the detailed route left
-over 1,000 violations. The trials are kept on the branch ``eco-trials`` (2caf9fd) and are not part of
-the flow. The ECO's function is unchanged: its bench passes all 14 runs with the mends, and
+over 1,000 violations. With 4 sites of padding (a second trial base, whose own setup fell to +0.002
+ns) the registered flags route, 60 cells still legalized far off, and the ECO ends at -1.79 ns on a
+new path: from the control parser's write decode through the next limit's compare into a flag
+(``control.parser.word_count[2]`` to ``ordering.limit_reached[19]``). The trials are kept on the
+branch ``eco-trials`` (2caf9fd, d9966d8) and are not part of the flow. The ECO's function is unchanged: its bench passes all 14 runs with the mends, and
 ``signoff run signoff/shortcut_engine_eco.toml --only lock,design,bench,coverage,mutants`` passed
 (lines 100%, branches 99.7%, mutants 87% of 30 and 95% of 20 in control).
 

@@ -104,9 +104,11 @@ the route fails (run r33; the trials are on the branch `eco-trials`, outside the
 
 ### Open
 
-- **The ECO revision on the new base** (above): not laid out to timing, not signed off. Closing it
-  needs room in the base's ordering region for a registered limit flag per entry, or a shorter
-  decision path.
+- **The ECO revision on the new base** (above): not laid out to timing, not signed off. A limit flag
+  registered a cycle ahead for each entry takes the compare off the decision path; on a trial base
+  with 4 sites of padding round the ordering cells it routes, and ends at -1.79 ns on the limit's
+  write path from the control parser (run r33). Closing it needs that path shortened and the base's
+  room settled.
 - **The header processor rate**: a new frame every 9 cycles and at most 0.5 frames a cycle at any
   processor count, against the requirement's 8 cycles and one frame a cycle at 8 processors (targets
   table).
