@@ -845,9 +845,12 @@ The ECO revision runs every testbench run of the base revision. Its overflow run
 the base stimulus with a directed part for the hold limit: limit 4 with frames from two ports and a
 station on the BUS between them, limit 1, a limit lowered under a held count and then set to 0, a
 limit write and a release raced against decisions at cycle offsets around them, a re-armed and a
-fallback entry, and limit 63. It reads ``ORDER_CONFIG``, ``OVERFLOW_DROPS`` and ``HELD_STATUS`` after
-each part. The control run reads back ``ORDER_CONFIG`` after a write that sets bits 31 to 8, and gets
-the limit 63 in bits 13:8.
+fallback entry, and limit 63. It then raises the limit to one above a held count, writes a limit
+around the decision of a frame that brings its entry up to that limit, and sends a ``WRITE_REG`` of
+``ORDER_CONFIG`` with a word too many, which must be answered MALFORMED and leave the old limit in
+force. It reads ``ORDER_CONFIG``, ``OVERFLOW_DROPS`` and ``HELD_STATUS`` after each part. The control
+run reads back ``ORDER_CONFIG`` after a write that sets bits 31 to 8, and gets the limit 63 in bits
+13:8.
 
 Metal revision
 --------------

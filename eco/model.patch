@@ -1,5 +1,5 @@
 diff --git a/model/reference_model.py b/model/reference_model.py
-index 74188ad..1873ef2 100644
+index 5f5273a..ab09a34 100644
 --- a/model/reference_model.py
 +++ b/model/reference_model.py
 @@ -719,6 +719,8 @@ NEW = 1
@@ -11,7 +11,7 @@ index 74188ad..1873ef2 100644
  
  
  class FlushEntry:
-@@ -929,7 +931,9 @@ class OrderingController:
+@@ -959,7 +961,9 @@ class OrderingController:
  
          if matched is not None:
              entry = self.entries[matched]
@@ -22,7 +22,7 @@ index 74188ad..1873ef2 100644
                  self.count_overflow = 1
                  self.decision = Decision(request.processor, DROP, 0, result.vc)
                  return True
-@@ -1485,7 +1489,7 @@ class ControlUnit:
+@@ -1525,7 +1529,7 @@ class ControlUnit:
              busy = 1 if self.slot_before != SLOT_IDLE else 0
              return (parked << 2) | (busy << 1) | s.tables_ready
          if address == REG_ORDER_CONFIG:
@@ -31,7 +31,7 @@ index 74188ad..1873ef2 100644
          if address == REG_FLOW_CONFIG:
              return self.flow_config & 0xFFFF
          if REG_BUS_VC <= address < REG_BUS_VC + 4 * PORTS:
-@@ -1512,7 +1516,7 @@ class ControlUnit:
+@@ -1552,7 +1556,7 @@ class ControlUnit:
      def write_register(self, address, data):
          address &= 0xFFC
          if address == REG_ORDER_CONFIG:
@@ -41,10 +41,10 @@ index 74188ad..1873ef2 100644
              self.flow_config = data & 0xFFFF
          elif REG_BUS_VC <= address < REG_BUS_VC + 4 * PORTS:
 diff --git a/model/write_cases.py b/model/write_cases.py
-index 19f6454..7fc27dd 100644
+index 3c5fc29..3bb93d3 100644
 --- a/model/write_cases.py
 +++ b/model/write_cases.py
-@@ -1103,9 +1103,274 @@ def case_overflow():
+@@ -1249,9 +1249,387 @@ def case_overflow():
                                lambda: watch.count([long_key], "incomplete")))
      for address in (rm.REG_OVERFLOW_DROPS, rm.REG_FLUSH_REQUESTS) + tuple(rm.REG_HELD_STATUS + 4 * e for e in range(6)):
          commands.read_reg(address, not_before=3300)
@@ -60,13 +60,15 @@ index 19f6454..7fc27dd 100644
 +
 +
 +# Record each frame decision of the model with its entry's held count and the hold limit of this cycle and
-+# the cycle before, and each release with the decision of its cycle
++# the cycle before, each release with the decision of its cycle, and each change of the limit with the
++# held counts that it finds
 +class HoldLimitWatch:
 +    def __init__(self, case):
 +        self.case = case
 +        self.decisions = []
 +        self.releases = []
 +        self.precedence = []
++        self.changes = []
 +        self.limit_now = 0
 +        self.limit_before = 0
 +        self.ordering = case.model.ordering
@@ -80,6 +82,10 @@ index 19f6454..7fc27dd 100644
 +    def observe_step(self, cycle, s, lookup):
 +        self.limit_before = self.limit_now
 +        self.limit_now = (s.order_config >> rm.HOLD_LIMIT_SHIFT) & rm.HOLD_LIMIT_MASK
++        if self.limit_now != self.limit_before:
++            counts = {(entry.key_kind, entry.key): len(entry.descriptors) for entry in self.ordering.entries
++                      if entry.state != rm.FREE}
++            self.changes.append((self.case.cycle, self.limit_now, counts))
 +        self.step(cycle, s, lookup)
 +
 +    def observe_decision(self, cycle, item, s, lookup):
@@ -118,10 +124,42 @@ index 19f6454..7fc27dd 100644
 +        return sum(1 for cycle, key, decision in self.releases
 +                   if key[1] in keys and decision is not None and decision[6] == action)
 +
++    # Give the actions of a key's decisions from a cycle on
++    def actions_from(self, key, cycle):
++        return [decision[6] for decision in self.decisions if decision[0] >= cycle and decision[2] == key]
++
++    # Count frames held in the last cycle of an old limit that bring their entry to the new limit, when the
++    # key's next frame is dropped
++    def closed_by_write(self, keys):
++        limits = {cycle: limit for cycle, limit, counts in self.changes}
++        met = 0
++        for cycle, matched, key, count, limit, before, taken in self.decisions:
++            written = limits.get(cycle + 1, 0)
++            if key is None or key[1] not in keys or written == 0 or count != written - 1 or taken != rm.HOLD:
++                continue
++            if self.actions_from(key, cycle + 1)[:1] == [rm.DROP]:
++                met += 1
++        return met
++
++    # Count entries that hold one frame less than a newly written limit, with no frame decided in the
++    # write's cycle, whose next frame is held and the one after dropped
++    def opened_by_write(self, keys):
++        met = 0
++        for cycle, limit, counts in self.changes:
++            for key, count in counts.items():
++                if key[1] not in keys or limit == 0 or count != limit - 1:
++                    continue
++                if any(decision[0] == cycle - 1 and decision[2] == key for decision in self.decisions):
++                    continue
++                if self.actions_from(key, cycle)[:2] == [rm.HOLD, rm.DROP]:
++                    met += 1
++        return met
++
 +
 +# Drive the hold limit against a switch, the frames that follow it, a limit lowered under a held count, a
 +# limit write and a release in the cycle of a decision, a re-armed and a fallback entry, an IPv4-key entry
-+# at its limit, and limits 1 and 63. Frames to other keys pass on the BUS between them.
++# at its limit, limits 1 and 63, a limit raised or written one above a held count, also in the cycle of a
++# decision, and a malformed write of the limit. Frames to other keys pass on the BUS between them.
 +def hold_limit_sections(case, start):
 +    commands = case.commands
 +    host = case.host
@@ -291,6 +329,72 @@ index 19f6454..7fc27dd 100644
 +    read_counts(line + 1100)
 +    line += 1300
 +
++    # A limit raised from 2 to 3 under a count of 2 lets exactly one more frame join
++    raised = station(0x850)
++    responder.rule(raised, None)
++    commands.write_reg(rm.REG_ORDER_CONFIG, hold_limit(2), not_before=line)
++    commands.install_learp(raised, LEARP_VC_BASE + 3, not_before=line)
++    for number in range(3):
++        case.frame(number % 2, raised, 64, not_before=line + 100)
++    read_counts(line + 200)
++    commands.write_reg(rm.REG_ORDER_CONFIG, hold_limit(3), not_before=line + 300)
++    for number in range(2):
++        case.frame(number % 2, raised, 64, not_before=line + 330)
++    read_counts(line + 400)
++    case.at(line + 550, lambda cycle: responder.answer(cycle, raised))
++    line += 650
++
++    # Limit 3 written around the decision of a frame that brings its entry from 2 to 3 frames: the frame
++    # is held whichever limit it meets, and the next frame is dropped. Frames are decided only in every
++    # other cycle, so the write is sent at both parities to put a decision in the old limit's last cycle.
++    timings = [(offset, parity) for offset in range(-9, -5) for parity in (0, 1)]
++    closers = [station(0x860 + number) for number in range(len(timings))]
++    for number, mac in enumerate(closers):
++        responder.rule(mac, None)
++        commands.install_learp(mac, LEARP_VC_BASE + number % rm.UPLINKS, not_before=line)
++    line += 250
++    for number, (mac, (offset, parity)) in enumerate(zip(closers, timings)):
++        port = number % rm.PORTS
++        case.frame(port, mac, 64, not_before=line)
++        case.frame(port, mac, 64, not_before=line)
++        commands.write_reg(rm.REG_ORDER_CONFIG, hold_limit(3), not_before=line + 60 + parity)
++        case.frame(port, mac, 64, not_before=line + 60 + offset)
++        case.frame(port, mac, 64, not_before=line + 80)
++        commands.write_reg(rm.REG_ORDER_CONFIG, 0, not_before=line + 100)
++        line += 120
++    for mac in closers:
++        case.at(line, lambda cycle, mac=mac: responder.answer(cycle, mac))
++        line += 20
++    line += 100
++
++    # A WRITE_REG of ORDER_CONFIG with one word too many, whose data would set limit 5, is answered
++    # MALFORMED and changes nothing, so ORDER_CONFIG reads back limit 2 and limit 2 still drops
++    kept = station(0x851)
++    responder.rule(kept, None)
++    commands.write_reg(rm.REG_ORDER_CONFIG, hold_limit(2), not_before=line)
++    malformed_tag = host.next_tag()
++    commands.raw([header(rm.OP_WRITE_REG, malformed_tag), rm.REG_ORDER_CONFIG, hold_limit(5), hold_limit(5)],
++                 not_before=line)
++    read_tag = host.next_tag()
++    commands.raw([header(rm.OP_READ_REG, read_tag), rm.REG_ORDER_CONFIG])
++    commands.install_learp(kept, LEARP_VC_BASE + 0, not_before=line)
++    for number in range(5):
++        case.frame(number % 2, kept, 64, not_before=line + 100)
++    read_counts(line + 200)
++    case.at(line + 350, lambda cycle: responder.answer(cycle, kept))
++    line += 450
++
++    # Find the MALFORMED answer to the write, and the limit that the read behind it returns
++    def malformed_kept():
++        answer = header(rm.OP_ACK, malformed_tag) | (rm.STATUS_MALFORMED << 8)
++        reply = header(rm.OP_READ_DATA, read_tag)
++        packets = [words for cycle, words in host.received if cycle >= start]
++        for number, words in enumerate(packets):
++            if words[0] == answer:
++                reads = [read for read in packets[number:] if read[0] == reply]
++                return int(bool(reads) and (reads[0][1] >> rm.HOLD_LIMIT_SHIFT) & rm.HOLD_LIMIT_MASK == 2)
++        return 0
++
 +    case.expectations.append(("frames dropped at limit 4", lambda: watch.at_limit([first], rm.DROP)))
 +    case.expectations.append(("frames dropped at limit 1", lambda: watch.at_limit([single], rm.DROP)))
 +    case.expectations.append(("frames dropped under a limit written below the held count",
@@ -313,6 +417,15 @@ index 19f6454..7fc27dd 100644
 +                              lambda: sum(1 for key, full, taken in watch.precedence
 +                                          if key == destination and full and taken == rm.DROP)))
 +    case.expectations.append(("frames dropped at limit 63", lambda: watch.at_limit([largest], rm.DROP)))
++    case.expectations.append(("entries raised to one above their count that held one more frame",
++                              lambda: watch.opened_by_write([raised])))
++    case.expectations.append(("frames held up to a new limit in the old limit's last cycle, next frame dropped",
++                              lambda: watch.closed_by_write(closers)))
++    case.expectations.append(("entries one below a limit written with no frame in its cycle, one more held",
++                              lambda: watch.opened_by_write(closers)))
++    case.expectations.append(("malformed writes of ORDER_CONFIG read back with the old limit", malformed_kept))
++    case.expectations.append(("frames dropped at a limit kept through a malformed write",
++                              lambda: watch.at_limit([kept], rm.DROP)))
 +    return line
 +
 +
@@ -320,15 +433,15 @@ index 19f6454..7fc27dd 100644
      case = Case("backpressure", 6400, seed=61)
      configure(case)
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 28766d5..f259b73 100644
+index 21c4de1..b35ab7d 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -90,9 +90,16 @@ Case               Cycles  Content
+@@ -89,9 +89,20 @@ Case               Cycles  Content
                             its router's MAC is under flush, and its next frame switches under
                             the IPv4 key instead of joining the MAC entry. The writer prints how
                             often each race was met and stops if one never is.
 -``overflow``       3800    Frames held with no free descriptor, the 64th frame of one entry, and
-+``overflow``       12360   Frames held with no free descriptor, the 64th frame of one entry, and
++``overflow``       14930   Frames held with no free descriptor, the 64th frame of one entry, and
                             a 1518-byte frame that runs its bank out of cells after its release
 -                           (design review R8)
 +                           (design review R8). From cycle 3800 the hold limit: limit 4 from two
@@ -336,9 +449,13 @@ index 28766d5..f259b73 100644
 +                           held count and then set to 0, limit 2 written at offsets around a
 +                           decision, releases at limit 2 raced against a frame at and below the
 +                           limit, a re-armed and a fallback entry, an IPv4-key entry at its limit
-+                           against a MAC-key entry with room, and limit 63. ``ORDER_CONFIG``,
-+                           ``OVERFLOW_DROPS`` and ``HELD_STATUS`` are read after each part. The
-+                           writer prints how often each race was met and stops if one never is.
++                           against a MAC-key entry with room, and limit 63. Then limit 2 raised
++                           to 3 under a count of 2, limit 3 written at offsets and in both cycle
++                           parities around the decision that brings an entry from 2 to 3 frames,
++                           and a ``WRITE_REG`` of ``ORDER_CONFIG`` with a word too many, which
++                           leaves limit 2 in force. ``ORDER_CONFIG``, ``OVERFLOW_DROPS`` and
++                           ``HELD_STATUS`` are read after each part. The writer prints how
++                           often each race was met and stops if one never is.
  ``backpressure``   6400    Random, alternating, stalled and steady ``sar_ready`` on the four
                             uplinks, ``ctrl_out_ready`` low while replies and requests wait, a
                             switch under load, and a flood of broadcast frames into a stalled
