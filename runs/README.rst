@@ -46,6 +46,7 @@ r33    455ec1a    record, base     +0.14 s/o   0.00 s/o     +0.09 s/o  130      
 r33    7353c63    final, m1        +0.11       0.00         +0.08      n/a       0          n/a          m1 on the new base: whole nets, tap origins
 r33    676181e    record, m1       +0.14 s/o   0.00 s/o     +0.09 s/o  n/a       0 s/o      n/a          m1 31 checks SIGNOFF PASS, recorded
 r33    455ec1a    ECO, final       -1.37       n/a          +0.08      n/a       0          n/a          ECO does not close: compares on a longer loop
+r34    b8b0fec    ECO, routed      -0.52       n/a          +0.07      n/a       n/a        n/a          ECO on a padded trial base: best of 11, open
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 Runs r29 and r30 were made on commits of a session that did not land (b38d7ff, b69b458); their files

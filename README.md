@@ -23,7 +23,7 @@ supply straps are left out.
 |---|---|---|
 | 1.0 | a692688 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r23) |
 | 1.1 | 5cc3354 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r28); carries the three ordering faults below |
-| 1.2 | not released | base laid out again with the ordering mends: SIGNOFF PASS, 29 checks, recorded (run r33); metal revision SIGNOFF PASS, 31 checks, recorded (run r33); ECO revision **not closed** on the new base (setup -1.37 ns, run r33); the release run is not made |
+| 1.2 | not released | base laid out again with the ordering mends: SIGNOFF PASS, 29 checks, recorded (run r33); metal revision SIGNOFF PASS, 31 checks, recorded (run r33); ECO revision **not closed** on the new base (setup -1.37 ns, run r33; best -0.52 ns on a trial base, run r34); the release run is not made |
 
 **Release 1.1 (commit 5cc3354) holds three ordering faults** that the bench case `paths` shows and
 that release 1.2 mends in the RTL of every revision (Shortcut engine interface, sections Flush
@@ -94,21 +94,27 @@ off and recorded (run r33); the ECO revision is not closed, so release 1.2 is no
 | Hand-off views | built and checked | `make handoff-m1` built the views and the check passed | r33, 676181e |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, with `--record` | r33, 676181e |
 
-The ECO revision's function, patches and bench are unchanged, and its bench passes all 14 runs on the
-mended RTL. Its layout does not close on the new base: the 24 compares of each entry's held count
-with the limit lie on the decision path, which the port-owned flush entries made longer. The ECO
-script of release 1.1 ends at -1.37 ns; placing the new flip-flops beside their loads or in spare
-flip-flops' places ends at -2.60 and -1.34 ns; registering the limit flags a cycle ahead takes the
-compare off the path, but its 670 to 1,010 cells do not fit the ordering controller's region and
-the route fails (run r33; the trials are on the branch `eco-trials`, outside the flow).
+The ECO revision's function and patches are unchanged, and its bench passes all 14 runs on the
+mended RTL, with three more directed hold-limit sections in its overflow run (a limit raised to one
+above a held count, a limit written around the decision that brings an entry up to it, and a
+malformed write of `ORDER_CONFIG`). Its layout does not close on the new base: the 24 compares of
+each entry's held count with the limit lie on the decision path, which the port-owned flush entries
+made longer. The ECO script of release 1.1 ends at -1.37 ns (run r33). Run r34 laid out a trial base
+with four sites of padding round the ordering controller's cells (SIGNOFF PASS, setup +0.032 ns)
+and ran the ECO on it eleven times, with the limit flags registered a cycle ahead in several forms
+and the new loads kept off the base's critical nets. The best run ended at -0.52 ns, and no form
+closed: the new cells are legalized up to 250 um from their logic in the full flush-entry region,
+and the ORDER_CONFIG write and readback disturb the unpadded control parser, whose reply paths lose
+0.4 to 1.1 ns. The metal revision failed sign-off on the trial base (-0.948 ns), so the trial base
+was not adopted. The trials are on the branches `eco-trials` (run r33) and `eco-close` (run r34),
+outside the flow.
 
 ### Open
 
-- **The ECO revision on the new base** (above): not laid out to timing, not signed off. A limit flag
-  registered a cycle ahead for each entry takes the compare off the decision path; on a trial base
-  with 4 sites of padding round the ordering cells it routes, and ends at -1.79 ns on the limit's
-  write path from the control parser (run r33). Closing it needs that path shortened and the base's
-  room settled.
+- **The ECO revision on the new base** (above): not laid out to timing, not signed off. Run r34's
+  best form ends at -0.52 ns on a trial base with room round the ordering controller. Closing it
+  needs room in the control unit as well, and flags whose new cells and loads stay beside the held
+  counts; the base and the metal revision must then be laid out and signed off again.
 - **The header processor rate**: a new frame every 9 cycles and at most 0.5 frames a cycle at any
   processor count, against the requirement's 8 cycles and one frame a cycle at 8 processors (targets
   table).
