@@ -95,7 +95,8 @@ the last-word test. The overflow run's hold-limit part now also raises the limit
 count, writes a limit around the decision of the frame that brings its entry up to it, at both
 cycle parities, and sends a ``WRITE_REG`` of ``ORDER_CONFIG`` with a word too many (7bbfa70). Each
 of the three mutants fails it (cycles 14034, 12466 and 14201), and the ECO revision of ``main``
-passes all 14 runs with it.
+passes all 14 runs with it. ``make eco-function`` on 7bbfa70 passed: lines 100%, branches 99.7%,
+mutants 86.7% of 30 and 95% of 20 in control, the same survivors as in run r33.
 
 Not run
 -------
