@@ -98,6 +98,22 @@ of the three mutants fails it (cycles 14034, 12466 and 14201), and the ECO revis
 passes all 14 runs with it. ``make eco-function`` on 7bbfa70 passed: lines 100%, branches 99.7%,
 mutants 86.7% of 30 and 95% of 20 in control, the same survivors as in run r33.
 
+Release 1.2's base and metal layouts
+------------------------------------
+
+The base and metal layouts of run r33 were built again on 7bbfa70 at 8 threads; the base's final DEF
+equals run r33's (``runs/base-layout-1.2.sha256``). The kit's extra DRC rules ran once on each, in a
+run of its own (``signoff run ... --only drc`` on a copy of the configuration with ``extra_rules =
+true``):
+
+::
+
+    PASS  drc          3 of 3 items passed, 4128 s      (base: ran 862 KLayout rules, 0 violations)
+    PASS  drc          3 of 3 items passed, 4253 s      (metal revision: ran 862 KLayout rules, 0 violations)
+
+``make handoff-base`` and ``make handoff-m1`` built and checked both revisions' views, and a clean
+run of ``.ci/run`` with an empty HOME passed in 14.5 minutes (2666d1d).
+
 Not run
 -------
 

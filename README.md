@@ -56,7 +56,7 @@ mm2); the floorplan lays it at 6,073 sites by 482 rows whatever the netlist's ar
 | Equivalence | final netlist equal to the RTL | proved in functional mode with the scan outputs left out (equivalence checker, 20 s), failing on an inverted output as it must; sign-off's equiv and rtl passed, rtl with all 21,999 registers | r33, 455ec1a |
 | Router DRC, antennas | none | 0 violations, 0 antenna violations; first global routing overflow 130 tracks on 126 gcell edges | r33, 455ec1a |
 | DRC, LVS by sign-off | none | 0 violations, LVS clean (SRAMs as the kit's black boxes, density not checked) | r33, 455ec1a |
-| The kit's extra DRC rules | run once on each revision's final layout | not run on the layouts of run r33; the last runs passed on release 1.1's layouts and on run r32's metal revision | r28, r32 |
+| The kit's extra DRC rules | run once on each revision's final layout | passed on release 1.2's base and metal layouts, 862 rules, 0 markers each (69 and 71 minutes); not run on an ECO layout of release 1.2, which does not exist | r34, 7bbfa70 |
 | Static IR drop | at most 3% per rail | 0.251% VDD (3.01 mV), 0.145% VSS (1.73 mV) | r33, 455ec1a |
 | Power | reported | 227.7 mW at the workload | r33, 455ec1a |
 | Bench | every run passes | 12 of 12 runs in sign-off's list pass; `tb/run.sh` runs 14, all pass, also with 10 header processors | r33, c7e4bc1 |
@@ -120,7 +120,7 @@ outside the flow.
   table).
 - The integration guide's figures are release 1.1's: `make guide-figures` needs the ECO revision's
   sign-off, which run r33 does not have. The hand-off views of the base and metal revisions are
-  built and checked (run r33). The kit's extra DRC rules are not yet run on the layouts of run r33.
+  built and checked (run r33, and again in run r34).
 - The release run of release 1.2 from a clean checkout.
 - Global routing first overflows 130 tracks on 126 gcell edges (run r33; 91 in release 1.1). Every
   edge still has free tracks, and detailed routing ends clean. The sign-off command's open-item list
@@ -145,7 +145,7 @@ constraints, then builds the clock tree, routes and extracts, and fails on a rou
 unrouted net or a setup or hold miss, in functional or test mode, that `signoff/pending` does not
 list, and shows that route check failing on reports with negative hold in both modes. Last, it proves the final netlist
 equal to the RTL with the equivalence checker and shows that check failing on a netlist with one
-inverted output. A clean run of `.ci/run` from an empty build folder with an empty HOME took 17.5 minutes at 8 threads (commit d1495b2, beside a sign-off run and a layout run). `.ci/run` installs what it needs and calls it.
+inverted output. A clean run of `.ci/run` from an empty build folder with an empty HOME took 14.5 minutes at 8 threads (commit 2666d1d, beside two DRC runs). `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
