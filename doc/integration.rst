@@ -16,8 +16,9 @@ be mixed with release 1.1's.
 
 Release 1.1 holds three ordering faults that release 1.2 mends (Shortcut engine interface, sections
 Flush entries and Fallback flush). Release 1.2 lays the block out again with the mends, on the same
-outline, and is not yet made. Its layouts (run r33) differ from release 1.1's in every layer, and
-this guide's figures are not yet read from them.
+outline, and is not yet made, because its ECO revision does not yet close. Its base and metal
+layouts (run r33) differ from release 1.1's in every layer. `Release 1.2 base revision`_ gives the
+figures of its base revision's views. The other sections keep release 1.1's figures.
 
 Views
 -----
@@ -423,6 +424,42 @@ spares' connections. In its sign-off configuration, name the spares in the [froz
 The spare flip-flops add 202 places to the scan chains, which hold 1,379 or 1,380 flip-flops each in
 this layout. In functional mode they load 0 on every clock. During scan shift they pass the pattern
 on like any other flip-flop, so a test pattern must count them.
+
+Release 1.2 base revision
+-------------------------
+
+Release 1.2's base revision is signed off (run r33: SIGNOFF PASS, setup +0.139 ns, hold +0.088 ns)
+but not released. Its views, built by ``make handoff-base`` on commit 7bbfa70 from the layout of run
+r33 and checked, replace release 1.1's as a whole, and must not be mixed with them. Its ports,
+outline, SRAM places and supply straps are those of release 1.1. The table gives the figures that
+differ, read by ``make guide-figures`` from those views, the final DEF, the own clock report and a
+whole sign-off run of that layout on 7bbfa70 (SIGNOFF PASS, 30 checks).
+
+==============================  ===========================================  ======================================
+Item                            Release 1.2 base (run r33)                   Release 1.1 base (run r27)
+==============================  ===========================================  ======================================
+``mac_*`` pins                  y from 830.3 to 1,338.5 um                   y from 777.3 to 1,285.5 um
+``sar_*`` pins                  y from 51.6 to 1,492.2 um                    y from 39.8 to 1,480.4 um
+``rst_core_n``, ``scan_out``    x = 580.2 um, x from 891.3 to 907.6 um       x = 765.5 um, x from 721.4 to 753.0 um
+Clock insertion, slow           2.533 ns latest, skew 0.272 ns               2.513 ns latest, skew 0.258 ns
+Clock insertion, fast           1.148 ns latest, skew 0.144 ns               1.077 ns latest, skew 0.106 ns
+Model clock tree path, slow     1.755 to 2.416 ns                            1.843 to 2.382 ns
+Minimum period, slow model      6.121 ns                                     6.098 ns
+MAC inputs, slow setup, hold    -1.300 to 0.379 ns, 1.221 to 1.721 ns        -1.252 to 0.375 ns, 0.807 to 1.675 ns
+SAR outputs, slow               2.798 to 3.514 ns clock to output            2.853 to 4.787 ns
+``ctrl_in_*``, slow setup/hold  -1.232 to 0.505 ns, 0.959 to 1.645 ns        -0.636 to 0.325 ns, 0.184 to 1.232 ns
+``ctrl_out_*``, slow            3.520 to 4.459 ns clock to output            3.524 to 4.753 ns
+Power, static drop              227.7 mW, 0.251% on ``VDD``, 0.144% on       222.0 mW, 0.159% on ``VDD``, 0.184% on
+                                ``VSS``                                      ``VSS``
+Scan chains                     16 chains of 1,392 or 1,393 flip-flops       1,379 or 1,380 flip-flops
+Spare cells                     140 groups, 2,800 cells, 280 flip-flops      101 groups, 2,020 cells
+==============================  ===========================================  ======================================
+
+Sign-off read 0.139 ns of setup slack where the slow model's layout session read 0.109 ns, so the
+slow model is 0.030 ns pessimistic. The port arcs are at the points of `Timing model`_. The written
+constraints give the port budgets' reference as ``processors[2].unit.credit_return[1]$_DFF_PP0_/CLK``.
+The 39 added spare groups lie over the egress schedulers. The metal revision's views of release 1.2
+(``make handoff-m1``) were built and checked too, but their figures are not read into this guide.
 
 Changes from release 1.0
 ------------------------

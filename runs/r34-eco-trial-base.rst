@@ -112,7 +112,18 @@ true``):
     PASS  drc          3 of 3 items passed, 4253 s      (metal revision: ran 862 KLayout rules, 0 violations)
 
 ``make handoff-base`` and ``make handoff-m1`` built and checked both revisions' views, and a clean
-run of ``.ci/run`` with an empty HOME passed in 14.5 minutes (2666d1d).
+run of ``.ci/run`` with an empty HOME passed in 14.5 minutes (2666d1d). A first whole sign-off run
+of the base on 7bbfa70 was stopped by the machine's memory limit while both extra DRC runs were
+going; the second, started after the base's extra DRC run had ended, passed:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS shortcut_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal run r33's (setup +0.139 ns, hold +0.088 ns, 227.7 mW), and
+``scripts/guide_figures.py`` read the base revision's figures of the integration guide from it, the
+views and the own clock report.
 
 Not run
 -------

@@ -65,7 +65,7 @@ mm2); the floorplan lays it at 6,073 sites by 482 rows whatever the netlist's ar
 | Scan shift | every chain shifts at 50 MHz | 16 chains of 1,392 to 1,393 flip-flops, spare flip-flops included, 0 wrong bits | r33, 455ec1a |
 | Known control outputs | none unknown after reset | none unknown, RTL and final netlist | r33, 455ec1a |
 | Spare cells | about 1 to 2% of the cells | 140 groups, 2,800 cells (2.00% of the placed cells, 1.65% of the cell area); `make check-spares` passes | r33, 455ec1a |
-| Hand-off views | built and checked from the released checkout | `make handoff-base` built the views of run r33's layout and their check passed; the integration guide's figures are not yet read from them | r33, 676181e |
+| Hand-off views | built and checked from the released checkout | `make handoff-base` built the views of run r33's layout and their check passed (again on 7bbfa70); the integration guide's section on release 1.2's base revision is read from them | r34, 7bbfa70 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` | r33, 455ec1a |
 | Release | `signoff run --release`, nothing open | release 1.2 not made; release 1.1: base SIGNOFF PASS, 30 checks, and ECO SIGNOFF PASS, 31 checks (r28, 5cc3354) | r28, 5cc3354 |
 
@@ -118,9 +118,11 @@ outside the flow.
 - **The header processor rate**: a new frame every 9 cycles and at most 0.5 frames a cycle at any
   processor count, against the requirement's 8 cycles and one frame a cycle at 8 processors (targets
   table).
-- The integration guide's figures are release 1.1's: `make guide-figures` needs the ECO revision's
-  sign-off, which run r33 does not have. The hand-off views of the base and metal revisions are
-  built and checked (run r33, and again in run r34).
+- The integration guide's figures are release 1.1's, with a section that gives release 1.2's base
+  revision figures (read by `scripts/guide_figures.py` from run r33's layout, its views and a whole
+  sign-off run on 7bbfa70). `make guide-figures` as a whole needs the ECO revision's sign-off, and
+  the metal revision's figures of release 1.2 are not read. The hand-off views of the base and metal
+  revisions are built and checked (run r33, and again in run r34).
 - The release run of release 1.2 from a clean checkout.
 - Global routing first overflows 130 tracks on 126 gcell edges (run r33; 91 in release 1.1). Every
   edge still has free tracks, and detailed routing ends clean. The sign-off command's open-item list
