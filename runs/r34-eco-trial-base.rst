@@ -7,8 +7,9 @@ base), made the metal revision on it, and ran the ECO on it eleven times (and on
 base), changing the patched RTL and the ECO script between runs from the failing paths of the one
 before. The ECO did not close, so
 release 1.2 keeps run r33's base and metal layouts. The trial is kept on the branch ``eco-close``
-(commits e4ba208 to b8b0fec and 3ce4c96); nothing of it is part of the flow on ``main`` except the
-bench's new hold-limit sections (7bbfa70). All runs used 8 threads of the router.
+(commits e4ba208 to b8b0fec and 3ce4c96), and as ``runs/r34/eco-close.diff`` against 7bbfa70, with
+run r33's trials in ``runs/r34/eco-trials.diff`` against 455ec1a. Nothing of it is part of the flow
+on ``main`` except the bench's new hold-limit sections (7bbfa70). All runs used 8 threads of the router.
 
 Trial base
 ----------

@@ -107,7 +107,7 @@ closed: the new cells are legalized up to 250 um from their logic in the full fl
 and the ORDER_CONFIG write and readback disturb the unpadded control parser, whose reply paths lose
 0.4 to 1.1 ns. The metal revision failed sign-off on the trial base (-0.948 ns), so the trial base
 was not adopted. The trials are on the branches `eco-trials` (run r33) and `eco-close` (run r34),
-outside the flow.
+outside the flow, and are kept as diffs in `runs/r34/` (`git apply` on 455ec1a and 7bbfa70).
 
 ### Open
 
