@@ -4,10 +4,11 @@ BASE_LAYOUT := build/$(FLOW_DESIGN)
 ECO_NETLIST := $(ECO_LAYOUT)/synth/$(FLOW_DESIGN).v
 ECO_STAGE := python3 tools/stage.py --build $(ECO_LAYOUT) --variables FLOW_THREADS
 ECO_ENVIRONMENT := env FLOW_BUILD=$(ECO_LAYOUT) FLOW_BASE=$(BASE_LAYOUT) FLOW_THREADS=$(FLOW_THREADS)
-BASE_RESULTS := $(BASE_LAYOUT)/route.odb \
+BASE_RESULTS := $(BASE_LAYOUT)/route.odb $(BASE_LAYOUT)/final/$(FLOW_DESIGN).v \
   $(BASE_LAYOUT)/final/$(FLOW_DESIGN).slow.spef $(BASE_LAYOUT)/final/$(FLOW_DESIGN).fast.spef
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: eco-synth eco-chains eco-netlist eco-route eco-final eco-gds eco-equivalence eco-equivalence-test
+.PHONY: eco-synth eco-chains eco-patch eco-route eco-final eco-gds eco-equivalence eco-equivalence-test
 
 # Base results, built only where missing
 # The ECO reads the base's files and never its stage targets, so that a thread count given for the ECO
@@ -30,25 +31,25 @@ eco-chains: $(BASE_RESULTS)
 	  -- $(ECO_ENVIRONMENT) $(LAYOUT) -exit flow/eco_chains.tcl
 	@grep -E "^Scan:" $(ECO_LAYOUT)/logs/chains.log || true
 
-# Patched netlist with the base's scan flip-flops and chains
-eco-netlist: eco-synth eco-chains
-	@$(ECO_STAGE) --name netlist \
-	  --inputs $(ECO_NETLIST) $(ECO_LAYOUT)/update/chains.txt flow/settings.tcl flow/libraries.tcl \
-	    flow/scan_swap.tcl flow/eco_netlist.tcl \
-	  --outputs $(ECO_LAYOUT)/update/netlist.v \
-	  -- $(ECO_ENVIRONMENT) $(LAYOUT) -exit flow/eco_netlist.tcl
-	@grep -E "^Scan:" $(ECO_LAYOUT)/logs/netlist.log || true
+# Netlist patch of the ECO's logic, found in the base's own netlist
+eco-patch: $(BASE_RESULTS)
+	@$(ECO_STAGE) --name patch \
+	  --inputs scripts/eco_patch.py $(BASE_LAYOUT)/final/$(FLOW_DESIGN).v $(ECO_LIBERTY) \
+	  --outputs $(ECO_LAYOUT)/update/patch.txt \
+	  -- python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --base $(BASE_LAYOUT)/final/$(FLOW_DESIGN).v \
+	    --out $(ECO_LAYOUT)/update/patch.txt
+	@grep -E "^eco_patch:" $(ECO_LAYOUT)/logs/patch.log | tail -n 3 || true
 
-# Changed cones, placement, incremental routing, repair and fill on the routed base
-eco-route: eco-netlist $(BASE_RESULTS)
+# The patch, placement, incremental routing, repair and fill on the routed base
+# The patched synthesis (eco-synth) is not laid out; the equivalence check and sign-off read it.
+eco-route: eco-synth eco-chains eco-patch $(BASE_RESULTS)
 	@$(ECO_STAGE) --name route \
-	  --inputs $(BASE_RESULTS) $(ECO_LAYOUT)/update/netlist.v $(ECO_LAYOUT)/update/chains.txt \
-	    $(LIBRARY_SCRIPTS) flow/eco_settings.tcl flow/eco.tcl flow/test_controls.tcl flow/ordering_region.tcl \
-	    tools/hooks/eco_netlist.tcl tools/hooks/eco_repair.tcl $(FLOW_KIT_RULES) constraints/func.sdc \
+	  --inputs $(BASE_RESULTS) $(ECO_LAYOUT)/update/patch.txt $(ECO_LAYOUT)/update/chains.txt \
+	    $(LIBRARY_SCRIPTS) flow/eco_settings.tcl flow/eco.tcl flow/eco_patch.tcl flow/test_controls.tcl \
+	    flow/ordering_region.tcl tools/hooks/eco_repair.tcl $(FLOW_KIT_RULES) constraints/func.sdc \
 	  --outputs $(ECO_LAYOUT)/route.odb $(ECO_LAYOUT)/route.def \
-	  -- $(ECO_ENVIRONMENT) FLOW_ECO_NETLIST=tools/hooks/eco_netlist.tcl FLOW_ECO_REPAIR=tools/hooks/eco_repair.tcl \
-	    $(LAYOUT) -exit flow/eco.tcl
-	@grep -E "^(ECO|Paths):|^wns|^tns|^worst slack" $(ECO_LAYOUT)/logs/route.log || true
+	  -- $(ECO_ENVIRONMENT) FLOW_ECO_REPAIR=tools/hooks/eco_repair.tcl $(LAYOUT) -exit flow/eco.tcl
+	@grep -E "^(ECO|ECO patch|Paths):|^wns|^tns|^worst slack" $(ECO_LAYOUT)/logs/route.log || true
 
 # Final reports, netlist, DEF, parasitics and stream of the ECO by the base's own steps
 eco-final:
