@@ -142,18 +142,18 @@ foreach {layer share} $layer_adjustments {
 # Open an incremental global route, so that the edits below are routed again at its end
 global_route -start_incremental
 
-# Take the patched netlist's changed cones into the layout
-# OpenROAD has no functional netlist update, so the make include names the router's own in a hook. It
-# pairs registers, macros and ports by name, finds which of their inputs change function, and brings in
-# only the gates behind those, near the cells that they join.
-if {![info exists ::env(FLOW_ECO_NETLIST)]} {
-  error "ECO: no netlist update is named by FLOW_ECO_NETLIST"
-}
-set eco_netlist $build/update/netlist.v
-source $::env(FLOW_ECO_NETLIST)
-check_clock_tree "the netlist update"
+# Patch the base netlist with the ECO's logic
+# The patch (scripts/eco_patch.py) adds the hold-limit registers, their load and readback, and each flush
+# entry's limit compare ORed into the entry's full flag, and keeps every base gate. A netlist update that
+# brings in the patched synthesis's changed cones replaces the decision logic of every flush entry, and
+# its layouts missed setup by 0.5 to 2.7 ns (the run records of release 1.2's ECO). The equivalence
+# checker proves the patched layout equal to the patched RTL.
+set edited_nets {}
+set eco_patch $build/update/patch.txt
+source flow/eco_patch.tcl
+check_clock_tree "the netlist patch"
 
-# List the new cells, the new flip-flops and the cells that the update changed
+# List the new cells, the new flip-flops and the cells that the patch changed
 set added {}
 set new_flops {}
 set changed {}
@@ -168,7 +168,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "ECO: the update added [llength $added] cells, [llength $new_flops] of them flip-flops, and changed [llength $changed]"
+puts "ECO: the patch added [llength $added] cells, [llength $new_flops] of them flip-flops, and changed [llength $changed]"
 
 # Find the centre of the cells that a flip-flop drives
 proc load_centre {flop} {
@@ -195,13 +195,16 @@ proc load_centre {flop} {
 }
 
 # Find the free spans of each row in the base layout, with the fill counted as free
+# New cells named in span_taken count as taken too.
+set span_taken [dict create]
 proc free_spans {} {
-  global before
+  global before span_taken
   set block [ord::get_db_block]
   set taken [dict create]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+    if {!([dict exists $before [$inst getName]] || [dict exists $span_taken [$inst getName]]) || \
+          [[$inst getMaster] getType] eq "CORE_SPACER"} {
       continue
     }
     set box [$inst getBBox]
@@ -293,17 +296,25 @@ proc take_span {inst point room} {
   $inst setLocation [expr {$x + ($room / $site / 2) * $site}] $y
 }
 
+# Lift the fill, whose white space the new cells take
+# The fill is laid again at the end, and each filler that no new cell overlaps goes back as it was.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+
 # Place each new flip-flop beside its loads, and hang it on a clock leaf of its own clock that has room
-# The netlist update puts a new register beside the registers of its own unit (the control registers),
-# but each hold-limit bit drives the compares of all 24 flush entries in the ordering controller, several
-# hundred microns away. The flip-flop therefore takes the free span nearest the centre of its loads. The
-# whitespace there lies mostly in gaps of a few microns, and a flip-flop left to the legalizer went 100 to
-# 300 um from its leaf and loads, which cost the hold-limit paths up to 0.3 ns.
+# Each hold-limit bit drives the compares of all 24 flush entries in the ordering controller, so the
+# flip-flop is set down at the centre of its loads, where make_room below opens a place for it. Taking
+# the nearest free span instead put the flip-flops 280 to 330 um from their loads (run r35's first
+# layouts).
 # The kit's fanout limit of 8 holds on the tree too, and the tree's cells stay as they are, so a new
 # flip-flop can only join a leaf that drives fewer registers. Of the leaves with room, the one whose clock
 # arrives earliest comes first, with each micron between its registers and the flip-flop counted as the
 # settings' wire delay.
-set edited_nets {}
 set leaves [clock_leaves]
 set leaf_roots [dict create]
 set leaf_arrivals [dict create]
@@ -317,12 +328,98 @@ foreach leaf $leaves {
     }
   }
 }
+# Make room for a new flip-flop at a point by shifting the base's gates beside it along their rows
+# The rows round the flush entries hold no free span as wide as a flip-flop within 300 um (their
+# whitespace lies in gaps of under 15 um), so the flip-flop is set down at the point and the legalizer
+# shifts the gates in a window of the settings' width round it aside. Flip-flops, clock tree cells and
+# cells outside the window stay locked. The shifted gates count among the ECO's moved cells.
+# The flip-flops take the rows nearest the point in turn, each one row apart from the last.
+proc make_room {flop point order} {
+  global before changed span_taken eco_room_window units
+  set block [ord::get_db_block]
+  set near {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[lindex $point 0] > [$box xMin] && [lindex $point 0] < [$box xMax]} {
+      lappend near [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}] $row]
+    }
+  }
+  set near [lsort -integer -index 0 $near]
+  set row [lindex $near [expr {2 * $order}] 1]
+  set site [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set width [[$flop getMaster] getWidth]
+  set x [expr {$origin + (([lindex $point 0] - $width / 2 - $origin) / $site) * $site}]
+  set y [[$row getBBox] yMin]
+  $flop setOrient [$row getOrient]
+  $flop setLocation $x $y
+  $flop setPlacementStatus FIRM
+  set window [expr {round($eco_room_window * $units)}]
+  set clock [clock_cells]
+  set opened {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$inst eq $flop || $status eq "LOCKED" || $status eq "FIRM" || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $before [$inst getName]] && [[$inst getMaster] findMTerm SCD] eq "NULL" && \
+          ![dict exists $clock [$inst getName]] && [[$inst getMaster] getType] eq "CORE" && \
+          [$box yMax] > $y - 2 * [$box dy] && [$box yMin] < $y + 3 * [$box dy] && \
+          [$box xMax] > $x - $window && [$box xMin] < $x + $width + $window} {
+      lappend opened $inst
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  $flop setPlacementStatus PLACED
+  set shifted 0
+  foreach inst $opened {
+    lassign [dict get $before [$inst getName]] master location orient
+    if {[$inst getLocation] ne $location} {
+      if {$inst ni $changed} {
+        lappend changed $inst
+      }
+      incr shifted
+    }
+  }
+  dict set span_taken [$flop getName] 1
+  puts "ECO: [$flop getName] set down at its loads' centre, [llength $opened] gates round it free to shift, $shifted shifted"
+}
+
+# The new gates stand at rough places until they are packed below, so they stay out of the legalizer's way.
+set centres {}
+foreach flop $new_flops {
+  lappend centres [load_centre $flop]
+}
+set rough {}
+foreach inst $added {
+  if {$inst ni $new_flops} {
+    lappend rough [list $inst [$inst getLocation]]
+    $inst setPlacementStatus UNPLACED
+  }
+}
+set order 0
+foreach flop $new_flops centre $centres {
+  make_room $flop $centre $order
+  incr order
+}
+foreach entry $rough {
+  lassign $entry inst location
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
 set spans [free_spans]
 foreach flop $new_flops {
   set clock_pin [$flop findITerm CLK]
   set root [net_root [$clock_pin getNet]]
   set loads [load_centre $flop]
-  take_span $flop $loads [expr {round($eco_flop_margin * $units)}]
   set place [centre $flop]
   lappend edited_nets [$clock_pin getNet]
   $clock_pin disconnect
@@ -356,9 +453,54 @@ foreach flop $new_flops {
     [microns [distance $sinks [centre $flop]]] [sink_count $leaf] [dict get $leaf_arrivals $leaf]]
 }
 
-# Take a new flip-flop's reset and scan enable from the nearest flip-flop whose pins have the same source
-# Only a net with room under the kit's fanout limit is taken. The reset trees' nets are marked
-# dont_touch, so the mark is lifted while the pin joins and set again.
+# Pack each new gate into the free span nearest the placed cells that it joins
+# Left to the legalizer, the gates of one compare spread over the full rows round the flush entries, up to
+# 180 um from their first places, and the compare's five levels cost 2.4 ns. The gates therefore take
+# free spans one by one in the patch's order, each nearest the centre of the base cells and the gates
+# already packed on its nets, so that a compare grows outward from its entry's count and take gates.
+# Nets of more than $eco_patch_wide pins, the limit bits, do not pull.
+proc packed_centre {inst packed} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::eco_patch_wide} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && ([dict exists $::before [$cell getName]] || [dict exists $packed [$cell getName]])} {
+        lassign [centre $cell] cell_x cell_y
+        incr x $cell_x
+        incr y $cell_y
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return [centre $inst]
+  }
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+set packed [dict create]
+foreach flop $new_flops {
+  dict set packed [$flop getName] 1
+}
+set farthest 0
+foreach inst $added {
+  if {[dict exists $packed [$inst getName]]} {
+    continue
+  }
+  set point [packed_centre $inst $packed]
+  take_span $inst $point 0
+  dict set packed [$inst getName] 1
+  set farthest [expr {max($farthest, [distance [centre $inst] $point])}]
+}
+puts "ECO: [expr {[llength $added] - [llength $new_flops]}] new gates packed into free spans, the farthest\
+  [microns $farthest] um from the centre of its placed neighbours"
+
+# Count the loads of a net
 proc input_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -368,33 +510,92 @@ proc input_loads {net} {
   }
   return $loads
 }
+# Find the net at a net's source behind buffers and inverters, with the number of inversions on the way
+proc source_net {net} {
+  set inverted 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_inv_\d+$} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^sg13g2_(buf_\d+|dlygate\w+)$} $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  list $net $inverted
+}
+
+# Every net of a buffer tree from its source net, with its number of inversions
+proc tree_nets {net} {
+  set found [list [list $net 0]]
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_inv_\d+$} $master]} {
+        set output [$inst findITerm Y]
+        set next [expr {!$inverted}]
+      } elseif {[regexp {^sg13g2_(buf_\d+|dlygate\w+)$} $master]} {
+        set output [$inst findITerm X]
+        set next $inverted
+      } else {
+        continue
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend found [list [$output getNet] $next]
+        lappend queue [list [$output getNet] $next]
+      }
+    }
+  }
+  return $found
+}
+
+# Take a new flip-flop's pin from the nearest net of its source's buffer tree that has room
+# Any net of the tree with the same number of inversions and fewer loads than the kit's fanout limit may
+# take the pin, a leaf beside another flip-flop or a net one level up, whichever has a cell nearest the
+# flip-flop. The reset trees' nets are marked dont_touch, so the marks are lifted while the pin moves and
+# set again.
 proc nearest_equal {flop pin} {
   set net [[$flop findITerm $pin] getNet]
-  set root [net_root $net]
+  lassign [source_net $net] source parity
   set place [centre $flop]
   set best {}
-  foreach other [[ord::get_db_block] getInsts] {
-    if {$other eq $flop || [[$other getMaster] findMTerm SCD] eq "NULL"} {
+  foreach entry [tree_nets $source] {
+    lassign $entry other_net inverted
+    if {$inverted != $parity || $other_net eq $net || [llength [$other_net getBTerms]] > 0 || \
+          [input_loads $other_net] >= $::clock_fanout_limit} {
       continue
     }
-    set length [distance [centre $other] $place]
-    if {$best ne "" && $length >= [lindex $best 0]} {
-      continue
-    }
-    set other_net [[$other findITerm $pin] getNet]
-    if {$other_net ne "NULL" && $other_net ne $net && [net_root $other_net] eq $root
-        && [input_loads $other_net] < $::clock_fanout_limit} {
-      set best [list $length $other_net]
+    foreach iterm [$other_net getITerms] {
+      set length [distance [centre [$iterm getInst]] $place]
+      if {$best eq "" || $length < [lindex $best 0]} {
+        set best [list $length $other_net]
+      }
     }
   }
   if {$best ne ""} {
     set target [lindex $best 1]
     set kept [$target isDoNotTouch]
+    set kept_here [$net isDoNotTouch]
     $target setDoNotTouch 0
+    $net setDoNotTouch 0
     lappend ::edited_nets $net
     [$flop findITerm $pin] disconnect
     [$flop findITerm $pin] connect $target
     $target setDoNotTouch $kept
+    $net setDoNotTouch $kept_here
+    puts "ECO: [$flop getName]/$pin joins [$target getName], a cell of it [microns [lindex $best 0]] um away"
   }
 }
 foreach flop $new_flops {
@@ -508,15 +709,6 @@ foreach flop $new_flops {
 set lengths [dict values $chain_length]
 puts "ECO: chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops"
 
-# Lift the fill, whose white space the new cells take
-# The fill is laid again at the end, and each filler that no new cell overlaps goes back as it was.
-set fillers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-}
-remove_fillers
 
 # Keep the repairs off every cell and net that the ECO has not touched
 # A cell is touched if the ECO added or changed it, and a net if it joins such a cell. The rest, the
@@ -601,7 +793,7 @@ if {[info exists ::env(FLOW_ECO_REPAIR)]} {
 }
 
 # Repair the new logic's loads and timing on estimated wires
-# The netlist update brings the new gates in at synthesis sizes, with no buffer on their wide nets.
+# The patch brings the new gates in at their smallest sizes, with no buffer on their wide nets.
 freeze_untouched
 estimate_parasitics -placement
 repair_design
@@ -642,8 +834,10 @@ set routed $before
 route_changes $edited_nets
 
 # Extract the routed wires at each corner and time them
+# Each timing of the routed layout writes its worst setup ends and paths to eco_routed_N.rpt
+set routed_timings 0
 proc time_routed {} {
-  global corners build
+  global corners build reports routed_timings
   foreach corner $corners {
     extract_parasitics -ext_model_file [corner_rules $corner]
     write_spef $build/update/$corner.spef
@@ -654,6 +848,14 @@ proc time_routed {} {
   free_test_controls
   set slacks [list [worst_slack -max] [worst_slack -min]]
   puts [format "ECO: routed setup slack %.3f ns, hold slack %.3f ns with the test controls free" {*}$slacks]
+  incr routed_timings
+  set handle [open $reports/eco_routed_$routed_timings.rpt w]
+  with_output_to_variable text {
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+    report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout}
+  }
+  puts $handle $text
+  close $handle
   return $slacks
 }
 set_extraction_vias lef

@@ -164,7 +164,7 @@ Other targets:
 | `make own-checks-test` | each of those checks on a damaged input, where it must fail |
 | `make eco-sources`, `eco-bench`, `eco-cases-check`, `eco-model`, `eco-function` | the ECO revision: the frozen sources copied to `build/eco/src` with the patches of `eco/` applied, and its bench, cases, Murphi models and sign-off function checks (the specification's ECO revision section lists them all) |
 | `make equivalence`, `equivalence-test` | the final netlist proved equal to the RTL in functional mode, and the same check on a netlist with one inverted output, which must fail |
-| `make eco-route`, `eco-final`, `eco-gds` | the hold-limit ECO on the routed base, in `build/shortcut_engine_eco/`: the patched RTL synthesized, its changed cones taken into the layout, the new flip-flops on existing clock leaves and scan chains, incremental routing, repair and fill, then the base's final and stream steps |
+| `make eco-route`, `eco-final`, `eco-gds` | the hold-limit ECO on the routed base, in `build/shortcut_engine_eco/`: the patched RTL synthesized for the checks, the ECO's logic patched into the base's own netlist, the new flip-flops on existing clock leaves and scan chains, incremental routing, repair and fill, then the base's final and stream steps |
 | `make eco-equivalence`, `eco-equivalence-test` | the ECO's final netlist proved equal to the patched RTL, and the same check on a netlist with one inverted output |
 | `make own-checks FLOW_BUILD=build/shortcut_engine_eco` | the project's own checks of the ECO's layout |
 | `make m1-sources`, `m1-cases`, `m1-cases-check`, `m1-bench`, `m1-function` | the metal revision's patched sources in `build/m1/src`, its cases, bench and sign-off function checks |
