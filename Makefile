@@ -17,7 +17,7 @@ include tools/m1.mk
 .PHONY: loop-report loop-report-test
 .PHONY: own-checks own-checks-test scan-shift scan-shift-test check-floorplan-routed check-floorplan-routed-test
 .PHONY: check-spares check-spares-test guide-figures guide-figures-test base-layout base-layout-test
-.PHONY: gds-layers gds-layers-test route-check-test
+.PHONY: gds-layers gds-layers-test route-check-test eco-patch-test
 
 all: place
 
@@ -171,9 +171,13 @@ own-checks-test: scan-shift-test known-outputs-test clock-report-test check-floo
 route-check-test:
 	python3 scripts/check_route.py --test --design $(FLOW_DESIGN) --scratch $(FLOW_BUILD)/route_check_test
 
+# Check that the ECO patch's compare check fails on a wrong compare
+eco-patch-test:
+	python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --self-test
+
 # Continuous integration
-ci: cases-check eco-cases-check m1-cases-check function place check-held-counts check-floorplan check-floorplan-test early route-check \
-  route-check-test \
+ci: cases-check eco-cases-check m1-cases-check eco-patch-test function place check-held-counts check-floorplan \
+  check-floorplan-test early route-check route-check-test \
   equivalence equivalence-test
 
 # Every result of the three revisions from the RTL to GDS, their whole sign-off runs and the own checks

@@ -1041,8 +1041,8 @@ writes the regions and groups that it chose to ``reports/spare_cells.tsv`` in th
 Every instance and net of the spares begins with ``spare``: ``spare_12_nand2_0`` is a cell,
 ``spare_12_tielo_net_0`` a tie net and ``spare_12_flop_0_scan_q`` a chain link. A later metal-only
 change can therefore name them in sign-off's [frozen] table with ``except = ["spare*"]``, so that
-every other cell and connection is held to the base. The ECO revision's netlist step carries the
-spares over from the base layout, because the patched RTL has none.
+every other cell and connection is held to the base. The ECO revision's patch leaves the spares as
+the base has them.
 
 The placement made these groups in the layout of commit 455ec1a (run r33), the base of release 1.2.
 The split regions lie where the ordering controller, the control registers and the egress schedulers
@@ -1117,7 +1117,9 @@ that gate and the wire to the white space where the ECO's cells are placed. A 24
 held count followed by a 6-bit compare would take about 1.4 to 1.8 ns, so the ECO instead compares
 each entry's own count against the limit, from registers, in parallel with the key match. The base
 revision's timing report of that path gives its slack, which was 2.14 ns at the first trial
-synthesis.
+synthesis. Release 1.2's ECO patch ORs the compare into each entry's full flag ahead of the take
+gates, so the key match keeps its own gates and only the flag's side of the take gates gains the
+compare's levels (see `ECO revision`_).
 
 ECO revision
 ------------
@@ -1142,6 +1144,27 @@ writer, the pipeline model and the testbench have patches of their own in ``eco/
 
 ``make eco-sources`` copies the frozen RTL, testbench, model and cases to ``build/eco/src`` and
 applies every patch there, and the ECO revision is built and checked from that copy only.
+
+From release 1.2 the layout takes the ECO as a patch of the base's own netlist
+(``scripts/eco_patch.py``, ``make eco-patch``), not as the patched synthesis's changed cones, which
+brought in the decision logic of every flush entry and missed setup by 0.5 to 2.7 ns on release 1.2's
+base (runs r33 and r34). The patch keeps every base gate and adds:
+
+- the six ``hold_limit`` flip-flops, each loaded through a mux from its bit of the register write's
+  data word under the write enable of ``timeout_limit``, which shares their register word;
+- the readback, one AND-OR gate per bit ahead of the reply register's load select of bits 13:8, with
+  the register-word decode of the ``timeout_limit`` readback;
+- per flush entry, a compare of its held count with the limit in five gate levels, ORed into the
+  entry's full flag (``count_full``). The script finds that flag by function: the one net whose truth
+  table over the entry's six count bits is their AND or NAND, read only by the entry's two take gates,
+  since ``count_full`` feeds nothing but ``entry_room``.
+
+The other points are found by the shapes that synthesis gave them, and the script stops where a shape
+differs. Its compare is checked on every count, limit and flag value, and ``make eco-patch-test``
+shows that check failing on a wrong compare. The equivalence checker then proves the patched layout
+equal to the patched RTL. The ECO script packs the new gates into free spans next to their logic and
+opens room for each new flip-flop at the centre of its loads by shifting the gates beside it, which
+count among the moved cells (run r35).
 
 ==========================  ==================================================================
 Target                      Result

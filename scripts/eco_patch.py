@@ -169,7 +169,7 @@ def compare_cells(prefix, count, count_n, limit, limit_n, nz, full, full_inverte
         cells.append((f"{prefix}_{name}", master, pins))
         return pins.get("Y") or pins.get("X")
 
-    n = lambda name: f"{prefix}_{name}"
+    n = lambda name: f"{prefix}_{name}_net"
     gt = {}
     ngt = {}
     cb = {}
@@ -341,8 +341,8 @@ def main():
         add("connect", gate, "A1", decode)
         add("connect", gate, "A2", limit_q[bit])
         add("connect", gate, "B1", pins[read_pin])
-        add("connect", gate, "X", f"eco_hold_limit_read_{bit}")
-        add("reconnect", select, read_pin, f"eco_hold_limit_read_{bit}")
+        add("connect", gate, "X", f"eco_hold_limit_read_{bit}_net")
+        add("reconnect", select, read_pin, f"eco_hold_limit_read_{bit}_net")
         print(f"eco_patch: reply_data[{position}] read data {pins[read_pin]} at {select}/{read_pin}")
 
     # A limit of 0 sets no bound
@@ -353,11 +353,11 @@ def main():
         add("connect", "eco_hold_limit_zero_low", pin, limit_q[bit])
     for pin, bit in zip("ABC", (3, 4, 5)):
         add("connect", "eco_hold_limit_zero_high", pin, limit_q[bit])
-    add("connect", "eco_hold_limit_zero_low", "Y", "eco_hold_limit_zero_low")
-    add("connect", "eco_hold_limit_zero_high", "Y", "eco_hold_limit_zero_high")
-    add("connect", "eco_hold_limit_nonzero", "A", "eco_hold_limit_zero_low")
-    add("connect", "eco_hold_limit_nonzero", "B", "eco_hold_limit_zero_high")
-    add("connect", "eco_hold_limit_nonzero", "Y", "eco_hold_limit_nonzero")
+    add("connect", "eco_hold_limit_zero_low", "Y", "eco_hold_limit_zero_low_net")
+    add("connect", "eco_hold_limit_zero_high", "Y", "eco_hold_limit_zero_high_net")
+    add("connect", "eco_hold_limit_nonzero", "A", "eco_hold_limit_zero_low_net")
+    add("connect", "eco_hold_limit_nonzero", "B", "eco_hold_limit_zero_high_net")
+    add("connect", "eco_hold_limit_nonzero", "Y", "eco_hold_limit_nonzero_net")
 
     # Each entry's full flag ORed with its limit compare
     for entry, (net, inverted, readers) in sorted(full_flags(netlist).items()):
@@ -375,9 +375,9 @@ def main():
         for bit in range(LIMIT_BITS):
             if count_n[bit] is None:
                 flop = netlist.find(rf"ordering\.entry\[{entry}\]\.table_entry\.count\[{bit}\]\$\S+")
-                count_n[bit] = f"{prefix}_count_n{bit}"
+                count_n[bit] = f"{prefix}_count_n{bit}_net"
                 add("connect", flop, "Q_N", count_n[bit])
-        cells, out = compare_cells(prefix, count, count_n, limit_q, limit_qn, "eco_hold_limit_nonzero",
+        cells, out = compare_cells(prefix, count, count_n, limit_q, limit_qn, "eco_hold_limit_nonzero_net",
                                    net, inverted)
         for name, master, pins in cells:
             add("cell", name, master)
@@ -388,6 +388,13 @@ def main():
         print(f"eco_patch: entry {entry} full flag {net}{' (inverted)' if inverted else ''}, "
               f"{len(cells)} cells, read by {', '.join(name for name, _ in readers)}")
 
+    # A net may not share a name with a cell in the written netlist
+    new_cells = {line.split("\t")[1] for line in lines if line.startswith("cell\t")}
+    new_nets = {line.split("\t")[3] for line in lines if not line.startswith("cell\t")}
+    base_nets = set(netlist.driver) | set(netlist.readers)
+    clashes = sorted(((new_cells | set(netlist.cells)) & new_nets) | (new_cells & base_nets))
+    if clashes:
+        sys.exit(f"eco_patch: {len(clashes)} new nets share a name with a cell, first {clashes[0]}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"eco_patch: {sum(1 for line in lines if line.startswith('cell'))} cells in {args.out}")

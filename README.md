@@ -139,7 +139,7 @@ The test command is:
 
     make ci
 
-It checks that the committed bench cases, those of the base, the ECO and the metal revisions, are what the reference model writes, runs the sign-off
+It checks that the committed bench cases, those of the base, the ECO and the metal revisions, are what the reference model writes, checks the ECO patch's limit compare on every count and limit and shows that check failing on a wrong compare, runs the sign-off
 command on lock, design, bench, coverage and mutants, synthesizes the full design and checks that the 144
 held-count flip-flops survive, places it, holds the placement to the floorplan and scan targets
 (and shows both checks failing on a damaged input), runs the sign-off command's early check of the
@@ -164,6 +164,7 @@ Other targets:
 | `make own-checks-test` | each of those checks on a damaged input, where it must fail |
 | `make eco-sources`, `eco-bench`, `eco-cases-check`, `eco-model`, `eco-function` | the ECO revision: the frozen sources copied to `build/eco/src` with the patches of `eco/` applied, and its bench, cases, Murphi models and sign-off function checks (the specification's ECO revision section lists them all) |
 | `make equivalence`, `equivalence-test` | the final netlist proved equal to the RTL in functional mode, and the same check on a netlist with one inverted output, which must fail |
+| `make eco-patch`, `eco-patch-test` | the ECO's logic written as a patch of the base's own netlist (`scripts/eco_patch.py`), and its compare check shown failing on a wrong compare |
 | `make eco-route`, `eco-final`, `eco-gds` | the hold-limit ECO on the routed base, in `build/shortcut_engine_eco/`: the patched RTL synthesized for the checks, the ECO's logic patched into the base's own netlist, the new flip-flops on existing clock leaves and scan chains, incremental routing, repair and fill, then the base's final and stream steps |
 | `make eco-equivalence`, `eco-equivalence-test` | the ECO's final netlist proved equal to the patched RTL, and the same check on a netlist with one inverted output |
 | `make own-checks FLOW_BUILD=build/shortcut_engine_eco` | the project's own checks of the ECO's layout |
