@@ -47,6 +47,7 @@ r33    7353c63    final, m1        +0.11       0.00         +0.08      n/a      
 r33    676181e    record, m1       +0.14 s/o   0.00 s/o     +0.09 s/o  n/a       0 s/o      n/a          m1 31 checks SIGNOFF PASS, recorded
 r33    455ec1a    ECO, final       -1.37       n/a          +0.08      n/a       0          n/a          ECO does not close: compares on a longer loop
 r34    b8b0fec    ECO, routed      -0.52       n/a          +0.07      n/a       n/a        n/a          ECO on a padded trial base: best of 11, open
+r35    d114f63+   record, ECO      +0.12 s/o   0.00 s/o     +0.09 s/o  n/a       0 s/o      4.06         ECO as a patch of the base netlist: SIGNOFF PASS
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 Runs r29 and r30 were made on commits of a session that did not land (b38d7ff, b69b458); their files
@@ -57,7 +58,7 @@ counts the detailed router's violations.
 
 ``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (``make signoff
 SIGNOFF_FLAGS=--record``), and its check ``record`` then holds later runs to within 2% of it. The
-committed file holds run r33's rows of the base and metal revisions (release 1.2's layouts) and run
-r32's of the ECO revision, each written by ``signoff run CONFIGURATION --record`` alone. Release 1.1's ECO rows,
+committed file holds run r33's rows of the base and metal revisions and run r35's of the ECO
+revision (release 1.2's layouts), each written by ``signoff run CONFIGURATION --record`` alone. Release 1.1's ECO rows,
 of run r27, stand in the file at commit 5cc3354, and release 1.0's, of runs r18 and r22, at commit
 a692688.

@@ -16,20 +16,20 @@ shortcut_engine,timed_endpoints,136071
 shortcut_engine,wire_length_um,9.76214e+06
 shortcut_engine_eco,bench_frames_per_kcycle,442
 shortcut_engine_eco,bench_latency_cycles,16
-shortcut_engine_eco,cell_area_um2,2.60419e+06
+shortcut_engine_eco,cell_area_um2,2.65097e+06
 shortcut_engine_eco,core_area_um2,5.31109e+06
 shortcut_engine_eco,die_area_um2,5.40623e+06
-shortcut_engine_eco,eco_cells_moved_resized,2
-shortcut_engine_eco,excepted_endpoints,43810
+shortcut_engine_eco,eco_cells_moved_resized,104
+shortcut_engine_eco,excepted_endpoints,44056
 shortcut_engine_eco,exceptions,10
-shortcut_engine_eco,hold_slack_ns,0.0995
+shortcut_engine_eco,hold_slack_ns,0.088126
 shortcut_engine_eco,max_delays_ns,6.43
 shortcut_engine_eco,period_ns,6.43
-shortcut_engine_eco,power_mw,222.106
-shortcut_engine_eco,setup_slack_ns,0.080743
-shortcut_engine_eco,synth_cells,112336
-shortcut_engine_eco,timed_endpoints,135213
-shortcut_engine_eco,wire_length_um,1.01204e+07
+shortcut_engine_eco,power_mw,227.786
+shortcut_engine_eco,setup_slack_ns,0.116993
+shortcut_engine_eco,synth_cells,112951
+shortcut_engine_eco,timed_endpoints,136107
+shortcut_engine_eco,wire_length_um,9.8079e+06
 shortcut_engine_m1,bench_frames_per_kcycle,442
 shortcut_engine_m1,bench_latency_cycles,16
 shortcut_engine_m1,cell_area_um2,2.64539e+06

@@ -294,7 +294,8 @@ def main():
     limit_q = []
     limit_qn = []
     for bit in range(LIMIT_BITS):
-        flop = f"control.registers.hold_limit[{bit}]$_DFFE_PP0P_"
+        # Named as the layout database names synthesis's registers, with the brackets escaped
+        flop = f"control.registers.hold_limit\\[{bit}\\]$_DFFE_PP0P_"
         q = f"eco_hold_limit_q_{bit}"
         qn = f"eco_hold_limit_q_n_{bit}"
         data = netlist.cells[netlist.find(rf"control\.parser\.word_data\[{LIMIT_LSB + bit}\]\$\S+")][1]["Q"]
