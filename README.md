@@ -23,7 +23,7 @@ supply straps are left out.
 |---|---|---|
 | 1.0 | a692688 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r23) |
 | 1.1 | 5cc3354 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r28); carries the three ordering faults below |
-| 1.2 | not released | base laid out again with the ordering mends: SIGNOFF PASS, 29 checks, recorded (run r33); metal revision SIGNOFF PASS, 31 checks, recorded (run r33); ECO revision **not closed** on the new base (setup -1.37 ns, run r33; best -0.52 ns on a trial base, run r34); the release run is not made |
+| 1.2 | not released | three revisions on one new base with the ordering mends, each SIGNOFF PASS and recorded: base, 29 checks (run r33), metal revision, 31 checks (run r33), ECO revision, 30 checks (run r35, the ECO as a patch of the base's own netlist); the release run is going |
 
 **Release 1.1 (commit 5cc3354) holds three ordering faults** that the bench case `paths` shows and
 that release 1.2 mends in the RTL of every revision (Shortcut engine interface, sections Flush
@@ -70,7 +70,7 @@ mm2); the floorplan lays it at 6,073 sites by 482 rows whatever the netlist's ar
 | Release | `signoff run --release`, nothing open | release 1.2 not made; release 1.1: base SIGNOFF PASS, 30 checks, and ECO SIGNOFF PASS, 31 checks (r28, 5cc3354) | r28, 5cc3354 |
 
 The records of the runs are in `runs/`, and `runs/signoff.csv` holds run r33's figures of the base
-and metal revisions and run r32's of the ECO revision, whose layout run r33 could not close.
+and metal revisions and run r35's of the ECO revision.
 
 ### Release 1.2, in work
 
@@ -78,8 +78,9 @@ Release 1.2 has three revisions on one new base layout: the base with the orderi
 revision (the per-destination hold limit in `ORDER_CONFIG` bits 13:8), and the metal revision
 `shortcut_engine_m1` (each uplink's VC descriptor bit 0 flags the sop word of a frame that leaves
 from the hold buffer, and `ID` reads 0x5CE0_0002; Shortcut engine interface, section Metal revision),
-made on the base's spare cells in the metal layers alone. **The base and metal revisions are signed
-off and recorded (run r33); the ECO revision is not closed, so release 1.2 is not made.**
+made on the base's spare cells in the metal layers alone. **All three are signed off and recorded:
+the base and metal revisions in run r33, the ECO revision in run r35.** The release run from a clean
+checkout is not yet made.
 
 | Target | Specification | Measured, metal revision | Run, commit |
 |---|---|---|---|
@@ -94,36 +95,50 @@ off and recorded (run r33); the ECO revision is not closed, so release 1.2 is no
 | Hand-off views | built and checked | `make handoff-m1` built the views and the check passed | r33, 676181e |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, with `--record` | r33, 676181e |
 
+| Target | Specification | Measured, ECO revision | Run, commit |
+|---|---|---|---|
+| Setup by sign-off | no negative slack | +0.117 ns, every mode and corner | r35, 50162dc |
+| Hold by sign-off | no negative slack | +0.088 ns (fast corner) | r35, 50162dc |
+| Cells moved or resized | at most 300 | 104 (91 moved, 13 resized); 617 added (481 of the patch, 136 repair buffers), none removed | r35, 50162dc |
+| Frozen base | pins, outline and clock tree as the base's final DEF, six new clock sinks | sign-off's frozen passed, 4 of 4 | r35, 50162dc |
+| Equivalence | final netlist equal to the patched RTL | proved by the equivalence checker (22 s); sign-off's equiv and rtl passed | r35, 50162dc |
+| LVS, DRC, IR drop, power | as the base | passed; 227.8 mW | r35, 50162dc |
+| Function | bench, coverage, mutants | bench 15 of 15; lines 100% (1,677), branches 99.7% (762 of 764); mutants 87% of 30 (26), 95% of 20 in control | r35, 50162dc |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, with `--record` | r35, 50162dc |
+
 The ECO revision's function and patches are unchanged, and its bench passes all 14 runs on the
 mended RTL, with three more directed hold-limit sections in its overflow run (a limit raised to one
 above a held count, a limit written around the decision that brings an entry up to it, and a
-malformed write of `ORDER_CONFIG`). Its layout does not close on the new base: the 24 compares of
-each entry's held count with the limit lie on the decision path, which the port-owned flush entries
-made longer. The ECO script of release 1.1 ends at -1.37 ns (run r33). Run r34 laid out a trial base
-with four sites of padding round the ordering controller's cells (SIGNOFF PASS, setup +0.032 ns)
-and ran the ECO on it eleven times, with the limit flags registered a cycle ahead in several forms
-and the new loads kept off the base's critical nets. The best run ended at -0.52 ns, and no form
-closed: the new cells are legalized up to 250 um from their logic in the full flush-entry region,
-and the ORDER_CONFIG write and readback disturb the unpadded control parser, whose reply paths lose
-0.4 to 1.1 ns. The metal revision failed sign-off on the trial base (-0.948 ns), so the trial base
-was not adopted. The trials are on the branches `eco-trials` (run r33) and `eco-close` (run r34),
-outside the flow, and are kept as diffs in `runs/r34/` (`git apply` on 455ec1a and 7bbfa70).
+malformed write of `ORDER_CONFIG`). On the new base, the router's netlist update, which brings in
+the patched synthesis's gates behind every changed register input, replaced the decision logic of
+every flush entry, and none of its layouts met setup: -1.37 ns on run r33's base, and -0.52 ns at
+best in eleven runs on a trial base with more room (run r34, kept as diffs in `runs/r34/` and on
+the branches `eco-trials` and `eco-close`). From run r35 the ECO script takes the ECO as a patch of
+the base's own netlist (`scripts/eco_patch.py`, plan section ECO revision): it ORs each entry's
+limit compare into the entry's full flag, which it finds by the flag's truth table over the count
+bits, adds the six registers with their load and readback beside `timeout_limit`'s, and keeps every
+base gate. The new gates are packed into free spans beside their logic and the gates round each new
+flip-flop are shifted to make room for it, at the centre of its loads. The layout closes on run
+r33's base, which stays release 1.2's base.
 
 ### Open
 
-- **The ECO revision on the new base** (above): not laid out to timing, not signed off. Run r34's
-  best form ends at -0.52 ns on a trial base with room round the ordering controller. Closing it
-  needs room in the control unit as well, and flags whose new cells and loads stay beside the held
-  counts; the base and the metal revision must then be laid out and signed off again.
 - **The header processor rate**: a new frame every 9 cycles and at most 0.5 frames a cycle at any
   processor count, against the requirement's 8 cycles and one frame a cycle at 8 processors (targets
   table).
 - The integration guide's figures are release 1.1's, with a section that gives release 1.2's base
   revision figures (read by `scripts/guide_figures.py` from run r33's layout, its views and a whole
-  sign-off run on 7bbfa70). `make guide-figures` as a whole needs the ECO revision's sign-off, and
-  the metal revision's figures of release 1.2 are not read. The hand-off views of the base and metal
-  revisions are built and checked (run r33, and again in run r34).
+  sign-off run on 7bbfa70); the ECO and metal revisions' figures of release 1.2 are not read into it
+  yet. The hand-off views of the base and metal revisions are built and checked (run r33, and again
+  in run r34).
 - The release run of release 1.2 from a clean checkout.
+- The ECO revision of release 1.2: its own checks, hand-off views and the kit's extra DRC rules are
+  being run; they are not in this table until they end.
+- The ECO patch finds the full flags by function but the write enable, the readback decode and the
+  reply register's load select by the shapes that synthesis gave them, so a base synthesized again
+  may need the script changed; it stops, and does not guess, where a shape differs. Its routed repair
+  sized `hold_limit[2]` up and the legalizer put it 155 um from its first place (run r35), where
+  the layout still met setup.
 - Global routing first overflows 130 tracks on 126 gcell edges (run r33; 91 in release 1.1). Every
   edge still has free tracks, and detailed routing ends clean. The sign-off command's open-item list
   takes only rows that name one of its checks, so this item is listed here.
