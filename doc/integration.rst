@@ -461,6 +461,45 @@ constraints give the port budgets' reference as ``processors[2].unit.credit_retu
 The 39 added spare groups lie over the egress schedulers. The metal revision's views of release 1.2
 (``make handoff-m1``) were built and checked too, but their figures are not read into this guide.
 
+Release 1.2 ECO revision
+------------------------
+
+Release 1.2's ECO revision is signed off (run r35: SIGNOFF PASS, 30 checks, setup +0.117 ns, hold
++0.088 ns) but not released. Its function is that of `Revisions`_: the hold limit in
+``ORDER_CONFIG`` bits 13:8. It is made on release 1.2's base layout (`Release 1.2 base revision`_)
+by the ECO script, which takes the ECO as a patch of the base's own netlist: each flush entry's
+compare of its held count with the limit is ORed into the entry's full flag, and the six limit
+registers with their load and readback are added beside ``timeout_limit``'s. Its views, built by
+``make handoff-eco`` on commit 78060fc from the layout of run r35 and checked, replace release 1.1's
+ECO views as a whole, and must not be mixed with them or with the base revision's. The table gives
+the figures read by ``make guide-figures`` from those views, the final DEFs, the own clock reports
+and the sign-off runs of both revisions.
+
+==============================  ==========================================  ==========================================
+Item                            Release 1.2 ECO (run r35)                   Release 1.2 base (run r33)
+==============================  ==========================================  ==========================================
+Changed instances               617 added, 0 removed, 13 resized, 91 moved  none
+Pins, supply shapes, SRAMs      the base's, 0 of 3,808 clock tree cells     the flow's layout
+                                changed
+Flip-flops on the scan chains   22,285, the six new ones on existing clock  22,279
+                                leaves; 1,392 to 1,393 per chain
+Clock insertion, slow           2.546 ns latest, skew 0.281 ns              2.533 ns latest, skew 0.272 ns
+Clock insertion, fast           1.155 ns latest, skew 0.150 ns              1.148 ns latest, skew 0.144 ns
+Minimum period, slow model      6.146 ns                                    6.121 ns
+Setup slack by sign-off         +0.117 ns                                   +0.139 ns
+Power, static drop              227.8 mW, 0.251% on ``VDD``, 0.144% on      227.7 mW, 0.251% on ``VDD``, 0.144% on
+                                ``VSS``                                     ``VSS``
+Sign-off                        SIGNOFF PASS                                SIGNOFF PASS
+Views                           ``build/shortcut_engine_eco/handoff/``      ``build/shortcut_engine/handoff/``
+==============================  ==========================================  ==========================================
+
+At the slow corner and the points of `Timing model`_, none of the 1,106 port arcs of the ECO
+revision's model lies more than 0.08 ns from the base revision's; the largest change is the clock to
+output of ``ctrl_out_data[12]``, 0.072 ns later. Sign-off read 0.117 ns of setup slack where the slow
+model's layout session read 0.084 ns, so the slow model is 0.033 ns pessimistic. The ECO model's
+inputs and outputs without arcs to ``clk_core`` are the base's (the scan inputs, and the tied
+descriptor bits). The hand-off check passed on the views.
+
 Changes from release 1.0
 ------------------------
 
