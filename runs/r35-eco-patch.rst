@@ -108,9 +108,18 @@ sign-off tries of this run's layouts failed and were stopped, and wrote no rows:
 clash of net and cell names (rtl, structure, equiv, power, ir and frozen could not read the netlist),
 the second on the unescaped flip-flop names (parasitics, 30 nets).
 
-Not run
--------
+Checks of the ECO layout
+------------------------
 
-The ECO layout's own checks, its hand-off views and the kit's extra DRC rules are not part of this
-record; the release run of release 1.2 runs the own checks, and the README gives the rest with the
-runs that made them.
+On the same layout, each a run of its own:
+
+- ``make own-checks own-checks-test FLOW_BUILD=build/shortcut_engine_eco`` with the patched RTL and
+  this sign-off run's parasitics: scan shift through the 16 chains (1,392 to 1,393 flip-flops), known
+  outputs on the RTL and the netlist, the clock report (insertion 2.546 ns, skew 0.281 ns at the slow
+  corner), the routed floorplan check, the spare check and the loop report passed, and each failed
+  on its damaged input. The loop report reads 0.662 ns from the key match to the decision (reserve
+  0.6 ns) and 1.779 ns on the key match's paths through the new compare.
+- ``make handoff-eco`` built the views and the hand-off check passed; ``make guide-figures`` read the
+  integration guide's section on release 1.2's ECO revision from them.
+- The kit's extra DRC rules, ``signoff run`` on a build-folder copy of the configuration with
+  ``extra_rules = true``, ``--only drc -j 3``: PASS, 862 rules, 0 markers, 4,966 s.

@@ -56,7 +56,7 @@ mm2); the floorplan lays it at 6,073 sites by 482 rows whatever the netlist's ar
 | Equivalence | final netlist equal to the RTL | proved in functional mode with the scan outputs left out (equivalence checker, 20 s), failing on an inverted output as it must; sign-off's equiv and rtl passed, rtl with all 21,999 registers | r33, 455ec1a |
 | Router DRC, antennas | none | 0 violations, 0 antenna violations; first global routing overflow 130 tracks on 126 gcell edges | r33, 455ec1a |
 | DRC, LVS by sign-off | none | 0 violations, LVS clean (SRAMs as the kit's black boxes, density not checked) | r33, 455ec1a |
-| The kit's extra DRC rules | run once on each revision's final layout | passed on release 1.2's base and metal layouts, 862 rules, 0 markers each (69 and 71 minutes); not run on an ECO layout of release 1.2, which does not exist | r34, 7bbfa70 |
+| The kit's extra DRC rules | run once on each revision's final layout | passed on release 1.2's base and metal layouts (run r34, 7bbfa70) and ECO layout (run r35, 50162dc), 862 rules, 0 markers each (69, 71 and 83 minutes) | r34, r35 |
 | Static IR drop | at most 3% per rail | 0.251% VDD (3.01 mV), 0.145% VSS (1.73 mV) | r33, 455ec1a |
 | Power | reported | 227.7 mW at the workload | r33, 455ec1a |
 | Bench | every run passes | 12 of 12 runs in sign-off's list pass; `tb/run.sh` runs 14, all pass, also with 10 header processors | r33, c7e4bc1 |
@@ -104,6 +104,8 @@ checkout is not yet made.
 | Equivalence | final netlist equal to the patched RTL | proved by the equivalence checker (22 s); sign-off's equiv and rtl passed | r35, 50162dc |
 | LVS, DRC, IR drop, power | as the base | passed; 227.8 mW | r35, 50162dc |
 | Function | bench, coverage, mutants | bench 15 of 15; lines 100% (1,677), branches 99.7% (762 of 764); mutants 87% of 30 (26), 95% of 20 in control | r35, 50162dc |
+| Own checks | scan shift, known outputs, clock, floorplan, spares, loop, each failing on its damaged input | all passed, and each test failed on its damaged input; loop reserve 0.662 ns (key match to decision), the limit path 1.779 ns | r35, 50162dc |
+| Hand-off views | built and checked | `make handoff-eco` built the views and the check passed; the integration guide's section on release 1.2's ECO revision is read from them | r35, 78060fc |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, with `--record` | r35, 50162dc |
 
 The ECO revision's function and patches are unchanged, and its bench passes all 14 runs on the
@@ -132,8 +134,6 @@ r33's base, which stays release 1.2's base.
   yet. The hand-off views of the base and metal revisions are built and checked (run r33, and again
   in run r34).
 - The release run of release 1.2 from a clean checkout.
-- The ECO revision of release 1.2: its own checks, hand-off views and the kit's extra DRC rules are
-  being run; they are not in this table until they end.
 - The ECO patch finds the full flags by function but the write enable, the readback decode and the
   reply register's load select by the shapes that synthesis gave them, so a base synthesized again
   may need the script changed; it stops, and does not guess, where a shape differs. Its routed repair
