@@ -299,8 +299,9 @@ layout without fill, and they leave density out.
 Revisions
 ---------
 
-The block has two released revisions with the same outline, pins, SRAM placement, clock tree and
-supply pins, and a third of release 1.2, the metal revision (`Metal revision`_), not yet released.
+The block has two revisions with the same outline, pins, SRAM placement, clock tree and supply pins,
+released in releases 1.0 and 1.1, and release 1.2 adds a third, the metal revision (`Metal
+revision`_), with all three made on release 1.2's base layout (commit 50162dc).
 The ECO revision adds a per-destination hold limit in ``ORDER_CONFIG`` bits 13:8, which are reserved
 and read 0 in the base revision. Its function is specified in the Shortcut engine interface, section
 ECO revision.
@@ -429,11 +430,12 @@ Release 1.2 base revision
 -------------------------
 
 Release 1.2's base revision is signed off (run r33: SIGNOFF PASS, setup +0.139 ns, hold +0.088 ns)
-but not released. Its views, built by ``make handoff-base`` on commit 7bbfa70 from the layout of run
-r33 and checked, replace release 1.1's as a whole, and must not be mixed with them. Its ports,
-outline, SRAM places and supply straps are those of release 1.1. The table gives the figures that
-differ, read by ``make guide-figures`` from those views, the final DEF, the own clock report and a
-whole sign-off run of that layout on 7bbfa70 (SIGNOFF PASS, 30 checks).
+and released with release 1.2 (commit 50162dc, run r36). Its views, built by ``make handoff-base``
+on commit 7bbfa70 from the layout of run r33 and checked, replace release 1.1's as a whole, and must
+not be mixed with them. Its ports, outline, SRAM places and supply straps are those of release 1.1.
+The table gives the figures that differ, read by ``make guide-figures`` from those views, the final
+DEF, the own clock report and a whole sign-off run of that layout on 7bbfa70 (SIGNOFF PASS, 30
+checks).
 
 ==============================  ===========================================  ======================================
 Item                            Release 1.2 base (run r33)                   Release 1.1 base (run r27)
@@ -465,15 +467,15 @@ Release 1.2 ECO revision
 ------------------------
 
 Release 1.2's ECO revision is signed off (run r35: SIGNOFF PASS, 30 checks, setup +0.117 ns, hold
-+0.088 ns) but not released. Its function is that of `Revisions`_: the hold limit in
-``ORDER_CONFIG`` bits 13:8. It is made on release 1.2's base layout (`Release 1.2 base revision`_)
-by the ECO script, which takes the ECO as a patch of the base's own netlist: each flush entry's
-compare of its held count with the limit is ORed into the entry's full flag, and the six limit
-registers with their load and readback are added beside ``timeout_limit``'s. Its views, built by
-``make handoff-eco`` on commit 78060fc from the layout of run r35 and checked, replace release 1.1's
-ECO views as a whole, and must not be mixed with them or with the base revision's. The table gives
-the figures read by ``make guide-figures`` from those views, the final DEFs, the own clock reports
-and the sign-off runs of both revisions.
++0.088 ns) and released with release 1.2 (commit 50162dc, run r36). Its function is that of
+`Revisions`_: the hold limit in ``ORDER_CONFIG`` bits 13:8. It is made on release 1.2's base layout
+(`Release 1.2 base revision`_) by the ECO script, which takes the ECO as a patch of the base's own
+netlist: each flush entry's compare of its held count with the limit is ORed into the entry's full
+flag, and the six limit registers with their load and readback are added beside ``timeout_limit``'s.
+Its views, built by ``make handoff-eco`` on commit 78060fc from the layout of run r35 and checked,
+replace release 1.1's ECO views as a whole, and must not be mixed with them or with the base
+revision's. The table gives the figures read by ``make guide-figures`` from those views, the final
+DEFs, the own clock reports and the sign-off runs of both revisions.
 
 ==============================  ==========================================  ==========================================
 Item                            Release 1.2 ECO (run r35)                   Release 1.2 base (run r33)

@@ -48,6 +48,7 @@ r33    676181e    record, m1       +0.14 s/o   0.00 s/o     +0.09 s/o  n/a      
 r33    455ec1a    ECO, final       -1.37       n/a          +0.08      n/a       0          n/a          ECO does not close: compares on a longer loop
 r34    b8b0fec    ECO, routed      -0.52       n/a          +0.07      n/a       n/a        n/a          ECO on a padded trial base: best of 11, open
 r35    d114f63+   record, ECO      +0.12 s/o   0.00 s/o     +0.09 s/o  n/a       0 s/o      4.06         ECO as a patch of the base netlist: SIGNOFF PASS
+r36    50162dc    release, all 3   +0.12 s/o   0.00 s/o     +0.09 s/o  130       0 s/o      4.05         release 1.2: three SIGNOFF PASS, --release
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 Runs r29 and r30 were made on commits of a session that did not land (b38d7ff, b69b458); their files

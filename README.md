@@ -23,7 +23,7 @@ supply straps are left out.
 |---|---|---|
 | 1.0 | a692688 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r23) |
 | 1.1 | 5cc3354 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r28); carries the three ordering faults below |
-| 1.2 | not released | three revisions on one new base with the ordering mends, each SIGNOFF PASS and recorded: base, 29 checks (run r33), metal revision, 31 checks (run r33), ECO revision, 30 checks (run r35, the ECO as a patch of the base's own netlist); the release run is going |
+| 1.2 | 50162dc | three revisions on one new base with the ordering mends, each SIGNOFF PASS under `signoff run --release` from a clean checkout (run r36): base 29 checks, ECO revision 30 (the ECO as a patch of the base's own netlist, run r35), metal revision 32; the base's and ECO's `lock` found no lock beside that clone and passed in runs of their own on the same checkout |
 
 **Release 1.1 (commit 5cc3354) holds three ordering faults** that the bench case `paths` shows and
 that release 1.2 mends in the RTL of every revision (Shortcut engine interface, sections Flush
@@ -65,22 +65,24 @@ mm2); the floorplan lays it at 6,073 sites by 482 rows whatever the netlist's ar
 | Scan shift | every chain shifts at 50 MHz | 16 chains of 1,392 to 1,393 flip-flops, spare flip-flops included, 0 wrong bits | r33, 455ec1a |
 | Known control outputs | none unknown after reset | none unknown, RTL and final netlist | r33, 455ec1a |
 | Spare cells | about 1 to 2% of the cells | 140 groups, 2,800 cells (2.00% of the placed cells, 1.65% of the cell area); `make check-spares` passes | r33, 455ec1a |
-| Hand-off views | built and checked from the released checkout | `make handoff-base` built the views of run r33's layout and their check passed (again on 7bbfa70); the integration guide's section on release 1.2's base revision is read from them | r34, 7bbfa70 |
+| Hand-off views | built and checked from the released checkout | `make handoff` in release 1.2's checkout built the views of the three revisions and the check passed on each; `make handoff-test` failed on its damaged views as it must; the integration guide's sections on release 1.2's base and ECO revisions are read from views of the same layouts | r36, 50162dc |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` | r33, 455ec1a |
-| Release | `signoff run --release`, nothing open | release 1.2 not made; release 1.1: base SIGNOFF PASS, 30 checks, and ECO SIGNOFF PASS, 31 checks (r28, 5cc3354) | r28, 5cc3354 |
+| Release | `signoff run --release`, nothing open | release 1.2: base SIGNOFF PASS, 29 checks, ECO 30, metal revision 32, from a clean clone with an empty build folder and HOME, 2 h 41 min; own checks and `make handoff` passed in the same checkout | r36, 50162dc |
 
 The records of the runs are in `runs/`, and `runs/signoff.csv` holds run r33's figures of the base
 and metal revisions and run r35's of the ECO revision.
 
-### Release 1.2, in work
+### Release 1.2
 
 Release 1.2 has three revisions on one new base layout: the base with the ordering mends, the ECO
 revision (the per-destination hold limit in `ORDER_CONFIG` bits 13:8), and the metal revision
 `shortcut_engine_m1` (each uplink's VC descriptor bit 0 flags the sop word of a frame that leaves
 from the hold buffer, and `ID` reads 0x5CE0_0002; Shortcut engine interface, section Metal revision),
-made on the base's spare cells in the metal layers alone. **All three are signed off and recorded:
-the base and metal revisions in run r33, the ECO revision in run r35.** The release run from a clean
-checkout is not yet made.
+made on the base's spare cells in the metal layers alone. **All three are signed off and recorded
+(the base and metal revisions in run r33, the ECO revision in run r35), and release 1.2 is commit
+50162dc: the release run from a clean checkout (run r36) ended SIGNOFF PASS for all three under the
+release bars, with every own check, and `make handoff` built and checked the three revisions' views
+in that checkout.**
 
 | Target | Specification | Measured, metal revision | Run, commit |
 |---|---|---|---|
@@ -128,12 +130,10 @@ r33's base, which stays release 1.2's base.
 - **The header processor rate**: a new frame every 9 cycles and at most 0.5 frames a cycle at any
   processor count, against the requirement's 8 cycles and one frame a cycle at 8 processors (targets
   table).
-- The integration guide's figures are release 1.1's, with a section that gives release 1.2's base
-  revision figures (read by `scripts/guide_figures.py` from run r33's layout, its views and a whole
-  sign-off run on 7bbfa70); the ECO and metal revisions' figures of release 1.2 are not read into it
-  yet. The hand-off views of the base and metal revisions are built and checked (run r33, and again
-  in run r34).
-- The release run of release 1.2 from a clean checkout.
+- The integration guide's main sections give release 1.1's figures, with sections for release 1.2's
+  base and ECO revisions read by `scripts/guide_figures.py` from run r33's and run r35's layouts,
+  views and sign-off runs; its metal revision section gives the first layout's figures (run r32, on
+  release 1.1's base), and the figures of release 1.2's metal revision are not read into it.
 - The ECO patch finds the full flags by function but the write enable, the readback decode and the
   reply register's load select by the shapes that synthesis gave them, so a base synthesized again
   may need the script changed; it stops, and does not guess, where a shape differs. Its routed repair
@@ -162,7 +162,7 @@ constraints, then builds the clock tree, routes and extracts, and fails on a rou
 unrouted net or a setup or hold miss, in functional or test mode, that `signoff/pending` does not
 list, and shows that route check failing on reports with negative hold in both modes. Last, it proves the final netlist
 equal to the RTL with the equivalence checker and shows that check failing on a netlist with one
-inverted output. A clean run of `.ci/run` from an empty build folder with an empty HOME took 14.5 minutes at 8 threads (commit 2666d1d, beside two DRC runs). `.ci/run` installs what it needs and calls it.
+inverted output. A clean run of `.ci/run` from an empty build folder with an empty HOME took 14.4 minutes at 8 threads (commit 66a45f3, beside the release run of release 1.2). `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
