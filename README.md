@@ -146,7 +146,8 @@ r33's base, which stays release 1.2's base.
   reserve.
 - Mutants: four of 30 survive and one of 20 in control, the places that run r25 argues.
 - The ECO's scan joins keep the chains within one flip-flop of each other and skip registers that
-  drive a port, so a new flip-flop can join its chain far away (841 um in release 1.1).
+  drive a port, so a new flip-flop can join its chain far away (up to 1,010 um in release 1.2, run r36; 841 um in
+  release 1.1).
 
 ## Building and testing
 
