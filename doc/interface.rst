@@ -240,7 +240,9 @@ An entry that a switch to a new path or a fallback flush allocates belongs to no
 VC is the same for every port or not yet known. It comes to belong to a port when a frame from that
 port fills its pending VC (see `Fallback flush`_), or when a frame from that port allocates it
 because the key was held only under another port's entry. A frame joins only an entry that belongs
-to no port or to its own port, so one key can have an entry for each port.
+to no port or to its own port, so one key can have an entry for each port. An entry of the second
+kind, a conflict entry, keeps only its own port's frames in order. Frames of other ports are decided
+as if it were not there, until it is marked to re-arm (see `Fallback flush`_).
 
 A frame with a group DMAC is compared with no entry, so it is never held and always leaves on
 ``BUS_VC[p]`` of its port. A frame with a unicast DMAC is compared with the entries in use as
@@ -248,10 +250,14 @@ follows.
 
 * An IPv4 frame's IPv4 destination is compared with the entries keyed by an IPv4 destination.
 * Its DMAC is compared with the entries keyed by a MAC address, unless its path is a shortcut whose
-  path-new bit is clear or whose replaced bit is set. A frame whose path is a shortcut also skips
+  path-new bit is clear or whose replaced bit is set, or an entry in use holds its IPv4
+  destination, whichever port that entry belongs to. A frame whose path is a shortcut also skips
   MAC-keyed entries whose VC is pending (see `Fallback flush`_).
 * An entry that belongs to another port does not match.
-* A match on the IPv4 destination takes precedence over a match on the DMAC.
+
+A frame whose IPv4 destination is held only under another port's entry therefore switches under its
+IPv4 destination, and its request follows the port's earlier frames to that destination, also when
+its DMAC is under flush.
 
 The frame's decision is given by the first row that applies.
 
@@ -326,9 +332,10 @@ paths. A frame that would set the VC but is dropped leaves it pending. A frame o
 join a MAC-keyed entry whose VC is pending or that belongs to another port, and it is decided as if
 that entry were not there.
 
-If the removed key already has entries in use, each of them is marked to re-arm instead. At its
-release a re-armed entry is not freed. It takes the next generation and a pending VC, keeps the port
-it belongs to, and its new request follows the released frames. Frames held before the release
+If the removed key already has entries in use, each of them is marked to re-arm instead. From then
+on a conflict entry among them counts for every port, as the other entries do. At its release a
+re-armed entry is not freed. It takes the next generation and a pending VC, keeps the port it
+belongs to, and its new request follows the released frames. Frames held before the release
 leave on the entry's old VC. A request of a
 fallback flush or a re-arm has ``vc_pending`` set and new VC 0, also when a frame has set the VC
 before the request leaves. An install over a live entry of the same key, or an ``INVALIDATE`` of a
@@ -682,7 +689,9 @@ The table gives the outcome wherever two requests can meet on one address or res
        effect.
    * - An install for a key with entries of two ports
      - Parked behind the lower-numbered entry. At that entry's release it is replayed and parks
-       behind the other. It is written after the last entry of the key is released.
+       behind the other. It is written after the last entry of the key is released. While it is
+       parked, a frame allocates an entry of the key only in a conflict with an entry that is not a
+       conflict entry, so the key's entries end once their flushes end, however the ports send.
    * - A second table write while one is outstanding
      - Answered at once with BUSY and no effect.
    * - A stale or repeated flush response
@@ -705,6 +714,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The other port's first frame switches under an entry of its own, with the VC of its own path
        and a request of its own, and its later frames join that entry. Each port's frames leave in
        their order on their own path. Frames from different ports are not ordered with each other.
+       Once the first entry is released, the first port's frames are forwarded, because the other
+       port's entry is a conflict entry.
    * - Invalidate of a key that is under flush
      - Every entry of the key is marked to re-arm. At its release a new fallback flush starts, with
        a new generation, and its request follows the released frames.

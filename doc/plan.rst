@@ -345,6 +345,7 @@ LEAVING  Response or timeout taken, waiting for the release
                                ``vc_pending`` in the request
    VC pending          1       The VC is not known yet
    owned, owner        1 + 2   The VC belongs to this MAC port
+   by conflict         1       Allocated by a conflict switch and not marked to re-arm since
    re-arm              1       Start a new fallback flush when the entry is released
    by timeout          1       The entry left LIVE by its timeout
    VC index            8       New VC, reported in the flush request, 0 for a fallback
@@ -357,17 +358,21 @@ LEAVING  Response or timeout taken, waiting for the release
    ticks               8       Timeout ticks counted since the request left, stopping at 255
    match registers     3       Key equality bits for the next decision, and the shortcut flag
    other-port matches  2       Key equality bits with an entry that belongs to another port
+   IPv4 key seen       1       IPv4-key equality with any entry that the frame does not ignore
    VC fill             1       Copy the VC table's output in this cycle
    ==================  ======  ====================================================================
 
-That is 153 flip-flops an entry and 3,672 in the table. A switch's entry copies the VC fields in the
+That is 155 flip-flops an entry and 3,720 in the table. A switch's entry copies the VC fields in the
 cycle after its allocation. An entry with VC pending copies them in the cycle after its first held
 frame, from that frame's own VC read, and it then belongs to that frame's MAC port. Every frame held
 under the entry uses these fields and not its own lookup result, except the frame that fills a
 pending VC. It is parked in bank ``uplink``, rebuilt with the entry's VC and sent with the entry's
 descriptor. A BUS VC, and the LE-ARP VC by which a port reaches an IPv4 destination, differ from port
 to port, so a filled entry takes only its own port's frames. An entry allocated by a switch to a new
-path or by a fallback flush belongs to no port.
+path or by a fallback flush belongs to no port. An entry allocated by a conflict switch keeps only
+its own port's frames in order, so other ports' frames ignore it until it is marked to re-arm. A
+port's frames after a path change therefore make one conflict switch per entry that holds the
+change, and the key's entries end when those flushes end, which a parked install needs.
 
 Ordering loop
 -------------
@@ -394,9 +399,11 @@ could allocate one.
 
 The compare cycle also splits each equality by the entry's owner. The equality bits above are set
 only when the entry belongs to no port or to the frame's port, or the item is a token, and two more
-bits register the equality with an entry of another port. This costs a 2-bit compare of the owner
-with the frame's port in every entry, before the registers. The owner changes only at a decision
-and a release keeps it, so the split still holds in the decision cycle.
+bits register the equality with an entry of another port that is not a conflict entry. A third bit
+registers the IPv4-key equality with any entry that the frame does not ignore, the sum of the first
+IPv4-key bit and its other-port bit. This costs a 2-bit compare of the owner with the frame's port in
+every entry, before the registers. The owner and the conflict flag change only at a decision, and a
+release keeps the owner, so the split still holds in the decision cycle.
 
 In the odd decision cycle each entry gates its registered equality bits with its current valid bit.
 The gate covers an entry that was released while the decision stage stalled. The MAC-key match is
@@ -415,8 +422,10 @@ register gains no gate on the hold side and at most one on the switch side. The 
 The IPv4-key and the MAC-key matches are reduced apart. Each side has its own OR of the matches with
 room, and its own select of the matched entry's VC, queue tail, VC-pending and empty flags. Only the
 last gate of each result takes the IPv4-key hit, which chooses the IPv4-key side whenever it matched,
-so the hit never waits for a select in the 24 entries. The entry's own hold bit, ``entry_hold``, is
-its IPv4-key match with room, or its MAC-key match with room when no IPv4-key entry matched. Each
+so the hit never waits for a select in the 24 entries. The MAC-key side is chosen only when no entry
+that the frame sees holds its IPv4 destination, from an OR of the third equality bit, as deep as
+the IPv4-key hit. The entry's own hold bit, ``entry_hold``, is its IPv4-key match with room, or its
+MAC-key match with room when the MAC-key side is chosen. Each
 entry updates itself from its own bit of ``entry_hold`` and the shared descriptor number. The action
 follows from the two reductions, the path-new bit and the free descriptor.
 
@@ -441,8 +450,11 @@ enables are cleared for it, the IPv4-key enable at the read and the MAC-key enab
 For a frame with a unicast DMAC, an IPv4 frame's destination is compared with every IPv4-key entry.
 The DMAC is compared with every MAC-key entry, unless the frame's path is a shortcut whose path-new
 bit is clear or whose replaced bit is set. A frame whose path is a shortcut does not match a MAC-key
-entry with VC pending. An entry that belongs to another port matches no frame. An IPv4-key match
-takes precedence, so frames from one port to one IPv4 destination are never held under two keys.
+entry with VC pending. An entry that belongs to another port matches no frame, and a conflict entry
+of another port is ignored. A frame whose IPv4 destination is held by any entry that it does not
+ignore is not held for its DMAC, so frames from one port to one IPv4 destination are never held
+under two keys, and a frame that finds its destination only under another port's entry switches
+under the destination behind the port's earlier frames to it.
 Entries in state FREE match nothing. The three shortcut rules come from the protocol models, and the
 Protocol models document gives the counterexample of each.
 

@@ -1,5 +1,5 @@
 diff --git a/model/reference_model.py b/model/reference_model.py
-index 5f5273a..ab09a34 100644
+index 8dc9c05..b03c0e1 100644
 --- a/model/reference_model.py
 +++ b/model/reference_model.py
 @@ -719,6 +719,8 @@ NEW = 1
@@ -11,7 +11,7 @@ index 5f5273a..ab09a34 100644
  
  
  class FlushEntry:
-@@ -959,7 +961,9 @@ class OrderingController:
+@@ -964,7 +966,9 @@ class OrderingController:
  
          if matched is not None:
              entry = self.entries[matched]
@@ -22,7 +22,7 @@ index 5f5273a..ab09a34 100644
                  self.count_overflow = 1
                  self.decision = Decision(request.processor, DROP, 0, result.vc)
                  return True
-@@ -1525,7 +1529,7 @@ class ControlUnit:
+@@ -1532,7 +1536,7 @@ class ControlUnit:
              busy = 1 if self.slot_before != SLOT_IDLE else 0
              return (parked << 2) | (busy << 1) | s.tables_ready
          if address == REG_ORDER_CONFIG:
@@ -31,7 +31,7 @@ index 5f5273a..ab09a34 100644
          if address == REG_FLOW_CONFIG:
              return self.flow_config & 0xFFFF
          if REG_BUS_VC <= address < REG_BUS_VC + 4 * PORTS:
-@@ -1552,7 +1556,7 @@ class ControlUnit:
+@@ -1559,7 +1563,7 @@ class ControlUnit:
      def write_register(self, address, data):
          address &= 0xFFC
          if address == REG_ORDER_CONFIG:
@@ -41,7 +41,7 @@ index 5f5273a..ab09a34 100644
              self.flow_config = data & 0xFFFF
          elif REG_BUS_VC <= address < REG_BUS_VC + 4 * PORTS:
 diff --git a/model/write_cases.py b/model/write_cases.py
-index 3c5fc29..3bb93d3 100644
+index 91694e1..c618b2a 100644
 --- a/model/write_cases.py
 +++ b/model/write_cases.py
 @@ -1249,9 +1249,387 @@ def case_overflow():
@@ -433,10 +433,10 @@ index 3c5fc29..3bb93d3 100644
      case = Case("backpressure", 6400, seed=61)
      configure(case)
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 21c4de1..b35ab7d 100644
+index 90e5a67..5dbefb2 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -89,9 +89,20 @@ Case               Cycles  Content
+@@ -90,9 +90,20 @@ Case               Cycles  Content
                             its router's MAC is under flush, and its next frame switches under
                             the IPv4 key instead of joining the MAC entry. The writer prints how
                             often each race was met and stops if one never is.

@@ -731,6 +731,7 @@ class FlushEntry:
         self.vc = VirtualChannel()
         self.vc_pending = False
         self.owner = None
+        self.by_conflict = False
         self.fallback = False
         self.descriptors = []
         self.markers = 0
@@ -804,6 +805,7 @@ class OrderingController:
         entry.key = key
         entry.vc_pending = fallback
         entry.owner = owner
+        entry.by_conflict = owner is not None
         entry.fallback = fallback
         entry.descriptors = []
         entry.queued = False
@@ -903,6 +905,8 @@ class OrderingController:
 
 
     # Find the entries of a key that a port's frame may join and those whose VC belongs to another port
+    # Another port's entry that a conflict allocated is left out of both, since it only keeps that port's own
+    # frames in order.
     def entries_for(self, kind, key, port):
         own = []
         other = []
@@ -910,23 +914,26 @@ class OrderingController:
             if entry.state != FREE and entry.key_kind == kind and entry.key == key:
                 if entry.owner is None or entry.owner == port:
                     own.append(index)
-                else:
+                elif not entry.by_conflict:
                     other.append(index)
         assert len(own) <= 1, "port %d matches entries %s" % (port, own)
         return (own[0] if own else None), bool(other)
 
     # Match IPv4-key entries first, then MAC-key entries, and return the match and the key of a conflict
-    # A frame with a group DMAC stays on its port's BUS and matches no entry. A frame on a settled or replaced
-    # shortcut skips MAC-key entries, and a shortcut frame skips one whose VC is pending or another port's, so
-    # that no destination's frames are held under two keys.
+    # A frame with a group DMAC stays on its port's BUS and matches no entry. A frame whose IPv4 destination
+    # is held under another port's entry switches under that key and skips MAC-key entries, so that its
+    # request follows the port's earlier frames to the destination. A frame on a settled or replaced shortcut
+    # skips MAC-key entries, and a shortcut frame skips one whose VC is pending or another port's, so that no
+    # destination's frames are held under two keys.
     def match(self, request, result):
         if request.group:
             return None, None
-        ipv4_other = False
         if request.ipv4:
             found, ipv4_other = self.entries_for(KEY_IPV4, request.destination, request.port)
             if found is not None:
                 return found, None
+            if ipv4_other:
+                return None, (KEY_IPV4, request.destination)
         shortcut = result.path == "shortcut"
         mac_other = False
         found = None
@@ -938,8 +945,6 @@ class OrderingController:
                 mac_other = False
         if found is not None:
             return found, None
-        if ipv4_other:
-            return None, (KEY_IPV4, request.destination)
         if mac_other:
             return None, (KEY_MAC, request.dmac)
         return None, None
@@ -1020,6 +1025,7 @@ class OrderingController:
         for entry in self.entries:
             if entry.state != FREE and entry.key_kind == kind and entry.key == key:
                 entry.rearm = True
+                entry.by_conflict = False
                 found = True
         if not found:
             self.allocate(self.free_entry(), kind, key, True)
@@ -1073,6 +1079,7 @@ class OrderingController:
                 self.count_timeout += 1
             entry.descriptors = []
             entry.by_timeout = False
+            entry.by_conflict = False
             if entry.rearm:
                 entry.generation = (entry.generation + 1) & 3
                 entry.state = NEW

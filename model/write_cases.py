@@ -2139,6 +2139,163 @@ def write_behind_vc_write(case, lows, start):
     case.expectations.append(("installs taken behind a frame to their own key", lambda: watch.behind_frame))
 
 
+# Count frames whose IPv4 destination only another port's entry holds while their DMAC has an entry that
+# they could join, and of those the frames held under their destination
+class DestinationWatch:
+    def __init__(self, case):
+        self.met = 0
+        self.under_destination = 0
+        ordering = case.model.ordering
+        decide_frame = ordering.decide_frame
+
+        def observe(cycle, item, s, lookup):
+            request = item.request
+            met = False
+            if request.ipv4 and not request.group:
+                own, other = ordering.entries_for(rm.KEY_IPV4, request.destination, request.port)
+                mac_own = ordering.entries_for(rm.KEY_MAC, request.dmac, request.port)[0]
+                met = own is None and other and mac_own is not None
+            decided = decide_frame(cycle, item, s, lookup)
+            if decided and met:
+                self.met += 1
+                decision = ordering.decision
+                if decision.action == rm.HOLD and any(
+                        entry.state != rm.FREE and (entry.key_kind, entry.key) == (rm.KEY_IPV4, request.destination)
+                        and decision.descriptor in entry.descriptors for entry in ordering.entries):
+                    self.under_destination += 1
+            return decided
+        ordering.decide_frame = observe
+
+
+# Remove a settled shortcut while a frame on it waits at stalled uplink 2 and its router's MAC is under flush
+# Port 1 fills the destination's fallback entry with the router's LE-ARP VC. Port 0's next frame finds its
+# destination held only under that entry and must switch under the destination instead of joining the MAC
+# entry, whose response comes first, so that it leaves after port 0's waiting frame. The lines count from the
+# last word of the shortcut install.
+def destination_under_other_port(case, responder, lows, start):
+    commands = case.commands
+    watch = DestinationWatch(case)
+    router = station(0x760)
+    destination = destination_address(0x760)
+    frames = {}
+    responder.rule(router, None)
+
+    # Queue the part when it starts, behind the frames that the parts before add as they run
+    def queue(cycle):
+        commands.install_shortcut(destination, SHORTCUT_VC_BASE + 2, not_before=start - 3)
+        case.frame(0, router, 64, destination=destination, not_before=start + 10)
+        commands.install_learp(router, LEARP_VC_BASE + 1, not_before=start + 362)
+        case.frame(2, router, 64, not_before=start + 374)
+        frames["waiting"] = case.frame(0, router, 64, destination=destination, not_before=start + 399)
+        commands.invalidate_shortcut(destination, not_before=start + 462)
+        case.frame(1, router, 64, destination=destination, not_before=start + 492)
+        frames["next"] = case.frame(0, router, 64, destination=destination, not_before=start + 552)
+    case.at(start - 100, queue)
+    case.at(start + 635, lambda cycle: responder.answer(cycle, router))
+    lows[2].append((start + 396, start + 926))
+
+    def in_order():
+        waiting = case.delivered.get(frames["waiting"].frame_id)
+        following = case.delivered.get(frames["next"].frame_id)
+        return int(waiting is not None and following is not None and waiting.first_cycle < following.first_cycle)
+    case.expectations.append(("frames whose IPv4 destination only another port's entry held, with an entry of "
+                              "their DMAC", lambda: watch.met))
+    case.expectations.append(("of those, frames held under their IPv4 destination", lambda: watch.under_destination))
+    case.expectations.append(("frames switched under their destination that left after the port's frame on the "
+                              "stalled shortcut", in_order))
+    return start + 1100
+
+
+# Count the frames of a key decided while it has entries of two ports, and the parks of its installs
+class TwoPortWatch:
+    def __init__(self, case, key):
+        self.frames = 0
+        self.parks = 0
+        ordering = case.model.ordering
+        decide_frame = ordering.decide_frame
+        decide_token = ordering.decide_token
+
+        def owners():
+            return {entry.owner for entry in ordering.entries
+                    if entry.state != rm.FREE and (entry.key_kind, entry.key) == key}
+
+        def observe_frame(cycle, item, s, lookup):
+            request = item.request
+            if request.ipv4 and (rm.KEY_IPV4, request.destination) == key and len(owners()) > 1:
+                self.frames += 1
+            return decide_frame(cycle, item, s, lookup)
+
+        def observe_token(cycle, item, s, lookup):
+            decided = decide_token(cycle, item, s, lookup)
+            if s.token_parked and s.parked_key == key:
+                self.parks += 1
+            return decided
+        ordering.decide_frame = observe_frame
+        ordering.decide_token = observe_token
+
+
+# Keep ports 0 and 1 sending to a destination every 80 cycles, remove its shortcut, and install it again
+# The router is not installed, so the frames fall back to each port's BUS, and port 1 keeps quiet for 500
+# cycles after the removal so that port 0 fills the fallback entry. Port 1 then switches under an entry of
+# its own, and the install arrives while the destination has entries. Every request of the destination is
+# answered 1000 cycles after it. The install must be written, and frames of both ports must take the new
+# shortcut, before the ports stop 800 cycles after the install.
+def install_between_ports(case, responder, start):
+    commands = case.commands
+    host = case.host
+    router = station(0x770)
+    destination = destination_address(0x770)
+    new_vc = 42
+    new_vci = 210
+    periodic = start + 700
+    removed = periodic + 400
+    installed = removed + 1202
+    stop = removed + 2000
+    watch = TwoPortWatch(case, (rm.KEY_IPV4, destination))
+    install = {}
+    responder.rule(destination, lambda cycle, entry, generation: 10 if cycle < periodic else 999)
+
+    # Put each port's BUS on its own uplink, settle the first shortcut by one switch, then send
+    def queue(cycle):
+        configure(case, bus_uplinks=(0, 1, 2, 3), not_before=start)
+        commands.write_vc(new_vc, 2, new_vci, 1, 2, 0)
+        commands.install_shortcut(destination, SHORTCUT_VC_BASE + 2, not_before=start + 400)
+        case.frame(0, router, 64, destination=destination, not_before=start + 500)
+        for line in range(periodic, stop, 80):
+            case.frame(0, router, 64, destination=destination, not_before=line)
+            if not removed <= line + 40 < removed + 500:
+                case.frame(1, router, 64, destination=destination, not_before=line + 40)
+        commands.invalidate_shortcut(destination, not_before=removed - 1)
+        commands.install_shortcut(destination, new_vc, not_before=installed - 3)
+        install["tag"] = host.tag
+    case.at(start - 100, queue)
+
+    # Find the cycle of the install's acknowledgement
+    def acknowledged():
+        answer = header(rm.OP_ACK, install["tag"]) | (rm.STATUS_OK << 8)
+        cycles = [line for line, words in host.received if line > installed and words[0] == answer]
+        return cycles[0] if cycles else None
+
+    def written_while_sending():
+        cycle = acknowledged()
+        return int(cycle is not None and cycle < stop)
+
+    def new_path_frames(port):
+        return sum(1 for frame_id, out in case.delivered.items()
+                   if case.sent[frame_id].port == port and case.sent[frame_id].key[1] == destination
+                   and case.sent[frame_id].first_cycle < stop and (out.descriptor >> 4) & 0xFFFF == new_vci)
+    case.expectations.append(("frames decided while their destination had entries of two ports",
+                              lambda: watch.frames))
+    case.expectations.append(("parks of the install behind the destination's entries", lambda: watch.parks))
+    case.expectations.append(("installs written while both ports sent to their key", written_while_sending))
+    case.expectations.append(("cycles from that install's last word to its acknowledgement",
+                              lambda: (acknowledged() or installed) - installed))
+    for port in (0, 1):
+        case.expectations.append(("port %d frames sent before the ports stopped that left on the new shortcut" % port,
+                                  lambda port=port: new_path_frames(port)))
+    return stop + 1000
+
+
 def case_paths():
     case = Case("paths", 11500, seed=64)
     configure(case)
@@ -2158,6 +2315,11 @@ def case_paths():
         respond_fallback if cycle < second else responder)(cycle, entry, generation, words)
     group_frames(case, responder, lows, second + 100)
     write_behind_vc_write(case, lows, second + 2200)
+
+    # A destination held only under another port's entry, then an install behind two ports' entries
+    line = destination_under_other_port(case, responder, lows, 9800)
+    line = install_between_ports(case, responder, line + 200)
+    case.cycles = max(case.cycles, line + 300)
     case.sar_ready = lambda cycle, uplink: 0 if any(low <= cycle < high for low, high in lows[uplink]) else 1
     return case
 

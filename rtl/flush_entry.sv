@@ -24,6 +24,7 @@ module flush_entry
   output logic        secondary_pick,
   output logic        primary_other,
   output logic        secondary_other,
+  output logic        primary_known,
 
   // Decision and release
   input  logic        allocate,
@@ -81,6 +82,7 @@ module flush_entry
   entry_state_t state;
   logic        owned;
   logic [1:0]  owner;
+  logic        by_conflict;
   logic [UPLINKS-1:0] markers;
   logic        queued;
   logic [7:0]  ticks;
@@ -95,6 +97,8 @@ module flush_entry
   logic        secondary_pick_equal;
   logic        primary_other_equal;
   logic        secondary_other_equal;
+  logic        primary_known_equal;
+  logic        other_now;
   logic        rearm_now;
   logic [UPLINKS-1:0] markers_arrived;
   logic        timed_out;
@@ -106,8 +110,11 @@ module flush_entry
   assign secondary_now = kind == secondary_kind && key == secondary_key;
 
   // Split each match by the owner of the entry's VC, which a token ignores
-  // The owner changes only at a decision, so the split made here still holds at the next decision.
+  // The owner changes only at a decision, so the split made here still holds at the next decision. An entry
+  // that a conflict allocated only keeps its own port's frames in order, so for other ports it is not there
+  // until a re-arm makes it hold a lost path.
   assign owner_match = compare_token || !owned || owner == compare_port;
+  assign other_now = !owner_match && !by_conflict;
 
   // Register each match twice, once for the decision and once for the field selects
   // The field selects load a match with about 30 gates. A copy of its own keeps that load and its wire off
@@ -120,13 +127,15 @@ module flush_entry
       secondary_pick_equal <= 1'b0;
       primary_other_equal <= 1'b0;
       secondary_other_equal <= 1'b0;
+      primary_known_equal <= 1'b0;
     end else if (compare_valid) begin
       primary_equal <= primary_now && owner_match;
       secondary_equal <= secondary_now && owner_match;
       primary_pick_equal <= primary_now && owner_match;
       secondary_pick_equal <= secondary_now && owner_match;
-      primary_other_equal <= primary_now && !owner_match;
-      secondary_other_equal <= secondary_now && !owner_match;
+      primary_other_equal <= primary_now && other_now;
+      secondary_other_equal <= secondary_now && other_now;
+      primary_known_equal <= primary_now && (owner_match || other_now);
     end
   end
 
@@ -138,6 +147,7 @@ module flush_entry
   assign secondary_pick = secondary_pick_equal && valid && !(skip_pending && vc_pending);
   assign primary_other = primary_other_equal && valid;
   assign secondary_other = secondary_other_equal && valid;
+  assign primary_known = primary_known_equal && valid;
 
   assign leaving = state == LEAVING;
   assign count_full = &count;
@@ -168,6 +178,7 @@ module flush_entry
       vc_pending <= 1'b0;
       owned <= 1'b0;
       owner <= '0;
+      by_conflict <= 1'b0;
       rearm <= 1'b0;
       by_timeout <= 1'b0;
       count <= '0;
@@ -186,6 +197,7 @@ module flush_entry
       vc_pending <= allocate_fallback;
       owned <= allocate_owned;
       owner <= decision_port;
+      by_conflict <= allocate_owned;
       rearm <= 1'b0;
       by_timeout <= 1'b0;
       count <= allocate_fallback ? 6'd0 : 6'd1;
@@ -200,6 +212,7 @@ module flush_entry
       fallback <= 1'b1;
       vc_index <= 8'h00;
       vc_pending <= 1'b1;
+      by_conflict <= 1'b0;
       rearm <= 1'b0;
       by_timeout <= 1'b0;
       count <= '0;
@@ -221,6 +234,7 @@ module flush_entry
       end
       if (rearm_set) begin
         rearm <= 1'b1;
+        by_conflict <= 1'b0;
       end
       markers <= markers & ~markers_arrived;
       if (request_queue) begin

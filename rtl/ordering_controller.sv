@@ -105,6 +105,7 @@ module ordering_controller
   logic [ENTRIES-1:0] secondary_pick;
   logic [ENTRIES-1:0] primary_other;
   logic [ENTRIES-1:0] secondary_other;
+  logic [ENTRIES-1:0] primary_known;
   logic [ENTRIES-1:0] response_accepted;
   logic [ENTRIES-1:0] fallback;
   logic [ENTRIES-1:0] vc_pending;
@@ -236,6 +237,7 @@ module ordering_controller
       .secondary_pick(secondary_pick[e]),
       .primary_other(primary_other[e]),
       .secondary_other(secondary_other[e]),
+      .primary_known(primary_known[e]),
       .allocate(allocate[e]),
       .allocate_fallback(token),
       .allocate_key(allocate_key),
@@ -310,10 +312,13 @@ module ordering_controller
   end
 
   // Hold on the IPv4-key match first, else on the MAC-key match
+  // A frame whose IPv4 destination is held by any entry that it sees, its own or another port's, is not held
+  // for its DMAC, so that its request follows the port's earlier frames to the destination. The entries'
+  // registered sum of both keeps the choice as deep as the IPv4-key hit alone.
   assign primary_hit = |primary_match;
-  assign secondary_hit = secondary_active && (|secondary_match);
+  assign secondary_chosen = secondary_active && !(|primary_known);
+  assign secondary_hit = secondary_chosen && (|secondary_match);
   assign matched = primary_hit || secondary_hit;
-  assign secondary_chosen = secondary_active && !primary_hit;
 
   // Find a key held only under entries whose VC belongs to another port
   // A frame on a shortcut leaves such a MAC-key entry aside, as it does a pending one.
