@@ -863,15 +863,16 @@ lassign [time_routed] setup hold
 
 # Repair on the extracted wires where the change missed
 # The rounds aim at the routed repair's margin, as the base layout's did, and stop once setup meets it.
-# If the new logic alone cannot close setup, the untouched cells on the failing paths are freed for the
-# next round too, up to the settings' number, and count among the ECO's resized cells.
+# If the new logic alone cannot reach the margin, the untouched cells on the paths under it are freed
+# for the next round too, up to the settings' number, and count among the ECO's resized cells. A round
+# that may resize only the new logic loads its shared nets more and can lose slack on base paths.
 for {set round 1} {$round <= 3 && ($setup < $routed_setup_margin || $hold < $routed_hold_margin)} {incr round} {
   global_route -start_incremental
   freeze_untouched
-  if {$setup < 0 && $round > 1} {
+  if {$setup < $routed_setup_margin && $round > 1} {
     set freed [dict create]
-    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
-                    -sort_by_slack] {
+    foreach path [find_timing_paths -path_delay max -slack_max $routed_setup_margin -group_path_count 1000 \
+                    -endpoint_path_count 1 -sort_by_slack] {
       foreach point [get_property $path points] {
         set inst [sta::sta_to_db_inst [get_property [get_property $point pin] instance]]
         if {$inst eq "NULL"} {

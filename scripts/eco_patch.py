@@ -243,6 +243,39 @@ def check_compare(functions, wrong=False):
     return True
 
 
+def reply_select(netlist, flop_pins, position):
+    """Find the reply register's load select: (cell, read-data pin, read data in complement form).
+
+    Two shapes are known, both of an a22oi whose first pair holds on the register's own output:
+    behind an inverter, D = hold & Q | load & data, and the read data is the pin paired with the
+    complement of hold; without the inverter, D = !(hold & !Q | product), and the other pair is a
+    product that is the complement of load & data, so any factor of it can take one more.
+    """
+    q = flop_pins["Q"]
+    driver, _ = netlist.driver[flop_pins["D"]]
+    master, pins = netlist.cells[driver]
+    behind_inverter = bool(re.fullmatch(r"sg13g2_inv_\d+", master))
+    if behind_inverter:
+        driver, _ = netlist.driver[pins["A"]]
+        master, pins = netlist.cells[driver]
+    if master != "sg13g2_a22oi_1":
+        sys.exit(f"eco_patch: reply_data[{position}]'s load select {driver} ({master}) has no known shape")
+    pairs = (("A1", "A2"), ("B1", "B2"))
+    roots = {pin: netlist.through_buffers(pins[pin]) for pair in pairs for pin in pair}
+    for own, other in (pairs, pairs[::-1]):
+        for q_pin, hold_pin in (own, own[::-1]):
+            if roots[q_pin] != (q, not behind_inverter):
+                continue
+            hold_root, hold_inverted = roots[hold_pin]
+            if behind_inverter:
+                for load_pin, data_pin in (other, other[::-1]):
+                    if roots[load_pin] == (hold_root, not hold_inverted) and roots[data_pin][0] != q:
+                        return driver, data_pin, False
+            elif all(roots[pin][0] not in (q, hold_root) for pin in other):
+                return driver, other[1], True
+    sys.exit(f"eco_patch: reply_data[{position}]'s load select {driver} has no known shape")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--liberty", required=True)
@@ -314,10 +347,14 @@ def main():
         limit_qn.append(qn)
 
     # Readback: the word-2 decode of the timeout_limit readback, ANDed with each hold-limit bit
+    # The layout's repair can put buffers or a pair of inverters between the register and the readback.
     decode = None
-    for name, pin in netlist.readers[timeout_pins["Q"]]:
-        master, pins = netlist.cells[name]
-        if name.startswith("control.parser.") and master == "sg13g2_a221oi_1" and pin == "A2":
+    for name, (master, pins) in netlist.cells.items():
+        if not name.startswith("control.parser.") or master != "sg13g2_a221oi_1":
+            continue
+        if netlist.through_buffers(pins["A2"]) == (timeout_pins["Q"], False):
+            if decode is not None:
+                sys.exit("eco_patch: two a221oi read timeout_limit[0] into the read data")
             decode = pins["A1"]
     if decode is None:
         sys.exit("eco_patch: no a221oi reads timeout_limit[0] into the read data")
@@ -326,25 +363,29 @@ def main():
         position = LIMIT_LSB + bit
         flop = netlist.find(rf"control\.parser\.reply_data\[{position}\]\$\S+")
         flop_pins = netlist.cells[flop][1]
-        inverter, _ = netlist.driver[flop_pins["D"]]
-        if not netlist.cells[inverter][0].startswith("sg13g2_inv_"):
-            sys.exit(f"eco_patch: reply_data[{position}] is not loaded through an inverter")
-        select, _ = netlist.driver[netlist.cells[inverter][1]["A"]]
-        master, pins = netlist.cells[select]
-        if master == "sg13g2_a22oi_1" and pins["B2"] == flop_pins["Q"]:
-            read_pin = "A1"  # D = select ? A1 : Q
-        elif master == "sg13g2_o21ai_1" and pins["A2"] == flop_pins["Q"]:
-            read_pin = "B1"  # D = (select + Q) & B1, with B1 = read data | !select
-        else:
-            sys.exit(f"eco_patch: reply_data[{position}]'s load select {select} ({master}) has no known shape")
+        select, read_pin, inverted = reply_select(netlist, flop_pins, position)
+        pins = netlist.cells[select][1]
         gate = f"eco_hold_limit_read_{bit}"
-        add("cell", gate, "sg13g2_a21o_1")
-        add("connect", gate, "A1", decode)
-        add("connect", gate, "A2", limit_q[bit])
-        add("connect", gate, "B1", pins[read_pin])
-        add("connect", gate, "X", f"eco_hold_limit_read_{bit}_net")
+        if not inverted:
+            # Read data in true form: OR in the hold-limit bit
+            add("cell", gate, "sg13g2_a21o_1")
+            add("connect", gate, "A1", decode)
+            add("connect", gate, "A2", limit_q[bit])
+            add("connect", gate, "B1", pins[read_pin])
+            add("connect", gate, "X", f"eco_hold_limit_read_{bit}_net")
+        else:
+            # Read data as a product of complements: AND in the complement of the hold-limit bit
+            add("cell", f"{gate}_n", "sg13g2_nand2_1")
+            add("connect", f"{gate}_n", "A", decode)
+            add("connect", f"{gate}_n", "B", limit_q[bit])
+            add("connect", f"{gate}_n", "Y", f"eco_hold_limit_read_{bit}_n_net")
+            add("cell", gate, "sg13g2_and2_1")
+            add("connect", gate, "A", pins[read_pin])
+            add("connect", gate, "B", f"eco_hold_limit_read_{bit}_n_net")
+            add("connect", gate, "X", f"eco_hold_limit_read_{bit}_net")
         add("reconnect", select, read_pin, f"eco_hold_limit_read_{bit}_net")
-        print(f"eco_patch: reply_data[{position}] read data {pins[read_pin]} at {select}/{read_pin}")
+        form = "complement" if inverted else "true"
+        print(f"eco_patch: reply_data[{position}] read data {pins[read_pin]} at {select}/{read_pin} ({form})")
 
     # A limit of 0 sets no bound
     add("cell", "eco_hold_limit_zero_low", "sg13g2_nor3_1")
