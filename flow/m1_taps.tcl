@@ -3,48 +3,48 @@
 # check of the metal revision's netlist against its RTL proves them.
 
 # Uplink 0
-dict set m1_uplinks 0 anchor {2713.680 1071.630}
-dict set m1_uplinks 0 tap pop {{hold.banks[0].unit._0315_} 1}
-dict set m1_uplinks 0 tap sop {{net152655} 1}
-dict set m1_uplinks 0 tap empty {{net154423} 1}
-dict set m1_uplinks 0 tap full {{net146383} 0}
-dict set m1_uplinks 0 tap output_load {{egress[0].unit._00211_} 0}
+dict set m1_uplinks 0 anchor {2268.240 1035.720}
+dict set m1_uplinks 0 tap pop {{hold.banks[0].unit._0478_} 1}
+dict set m1_uplinks 0 tap sop {{egress[0].unit._03488_} 1}
+dict set m1_uplinks 0 tap empty {{net150069} 1}
+dict set m1_uplinks 0 tap full {{_05360_} 0}
+dict set m1_uplinks 0 tap output_load {{net156395} 1}
 dict set m1_uplinks 0 tap busy {{egress[0].unit.gate._03_} 1}
-dict set m1_uplinks 0 port_buffer {_13198_}
+dict set m1_uplinks 0 port_buffer {_13501_}
 
 # Uplink 1
-dict set m1_uplinks 1 anchor {2802.240 1135.890}
-dict set m1_uplinks 1 tap pop {{_08070_} 1}
-dict set m1_uplinks 1 tap sop {{egress[1].unit._03357_} 1}
-dict set m1_uplinks 1 tap empty {{egress[1].unit._00314_} 1}
-dict set m1_uplinks 1 tap full {{net151962} 0}
-dict set m1_uplinks 1 tap output_load {{net152099} 1}
+dict set m1_uplinks 1 anchor {2851.920 782.460}
+dict set m1_uplinks 1 tap pop {{hold.banks[1].unit._2871_} 1}
+dict set m1_uplinks 1 tap sop {{net161227} 1}
+dict set m1_uplinks 1 tap empty {{egress[1].unit._00152_} 1}
+dict set m1_uplinks 1 tap full {{net139502} 0}
+dict set m1_uplinks 1 tap output_load {{egress[1].unit._00444_} 1}
 dict set m1_uplinks 1 tap busy {{egress[1].unit.gate._03_} 1}
-dict set m1_uplinks 1 port_buffer {_13200_}
+dict set m1_uplinks 1 port_buffer {_13503_}
 
 # Uplink 2
-dict set m1_uplinks 2 anchor {2836.320 1003.590}
-dict set m1_uplinks 2 tap pop {{_06827_} 1}
-dict set m1_uplinks 2 tap sop {{egress[2].unit._03306_} 1}
-dict set m1_uplinks 2 tap empty {{egress[2].unit._00371_} 0}
-dict set m1_uplinks 2 tap full {{_05382_} 0}
-dict set m1_uplinks 2 tap output_load {{egress[2].unit._00381_} 1}
+dict set m1_uplinks 2 anchor {2677.680 960.120}
+dict set m1_uplinks 2 tap pop {{net150486} 1}
+dict set m1_uplinks 2 tap sop {{net163770} 1}
+dict set m1_uplinks 2 tap empty {{net155672} 1}
+dict set m1_uplinks 2 tap full {{net150172} 0}
+dict set m1_uplinks 2 tap output_load {{net140425} 1}
 dict set m1_uplinks 2 tap busy {{egress[2].unit.gate._03_} 1}
-dict set m1_uplinks 2 port_buffer {_13202_}
+dict set m1_uplinks 2 port_buffer {_13505_}
 
 # Uplink 3
-dict set m1_uplinks 3 anchor {2727.840 429.030}
-dict set m1_uplinks 3 tap pop {{net154671} 1}
-dict set m1_uplinks 3 tap sop {{net153192} 1}
-dict set m1_uplinks 3 tap empty {{egress[3].unit._00241_} 1}
-dict set m1_uplinks 3 tap full {{_06868_} 0}
-dict set m1_uplinks 3 tap output_load {{net151900} 1}
-dict set m1_uplinks 3 tap busy {{egress[3].unit.gate._02_} 1}
-dict set m1_uplinks 3 port_buffer {_13204_}
+dict set m1_uplinks 3 anchor {2823.120 338.310}
+dict set m1_uplinks 3 tap pop {{net150533} 1}
+dict set m1_uplinks 3 tap sop {{net153343} 1}
+dict set m1_uplinks 3 tap empty {{net162082} 1}
+dict set m1_uplinks 3 tap full {{net150175} 0}
+dict set m1_uplinks 3 tap output_load {{net140720} 1}
+dict set m1_uplinks 3 tap busy {{egress[3].unit.gate._03_} 1}
+dict set m1_uplinks 3 port_buffer {_13507_}
 
 # Identity
-dict set m1_identity anchor {1676.400 1245.510}
-dict set m1_identity select {control.parser._0245_}
-dict set m1_identity load {control.parser._0343_}
+dict set m1_identity anchor {1530.480 1256.850}
+dict set m1_identity select {control.parser._0412_}
+dict set m1_identity load {control.parser._0058_}
 dict set m1_identity reply 0 {control.parser.reply_data[0]$_DFFE_PP0P_}
 dict set m1_identity reply 1 {control.parser.reply_data[1]$_DFFE_PP0P_}
