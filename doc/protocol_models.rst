@@ -54,6 +54,11 @@ repeat one old flush response. Control packets travel over channels one
 message deep in each direction, and each uplink takes the head of its egress
 order FIFO whenever it likes.
 
+The LE-ARP slot starts either empty or with A live on VC1. From the live
+start, the two table writes can remove A's path and then install A again,
+which parks behind the fallback entry. From that start no entry times out and
+the host repeats no response, which keeps the run within the time limit.
+
 .. list-table::
    :header-rows: 1
 
@@ -71,8 +76,10 @@ order FIFO whenever it likes.
      - 2 (install or invalidate), one of them may arrive while the other is outstanding
    * - descriptors
      - 2
+   * - start of the LE-ARP slot
+     - empty, or A live on VC1
    * - timeouts and repeated responses
-     - 1 each
+     - 1 each from the empty start, none from the live start
 
 Pipeline model
 --------------
@@ -108,14 +115,15 @@ The model holds these tables: the LE-ARP and shortcut slots with valid,
 path-new and the new replaced bit, the queued path-new clears and token write,
 the flush table (valid, generation, key, VC or VC pending, markers out,
 response and timeout flags, clear written, reads still before the decision,
-fallback and re-arm), the hold queues with one shared pool of 2 descriptors,
-two egress order FIFOs of 5 with forwarded frames, markers and release
-tokens, two header processors of two frames each that output or write their
-frames in decision order, and the control unit's holding register. A held
-frame is written by its header processor before its descriptor is complete.
-The stalls are the decision stage waiting for a free flush entry, a release
-waiting for its path-new clear and earlier reads, an egress FIFO waiting for
-its header processor, and a release token waiting for a complete frame.
+fallback, re-arm, owner and conflict flag), the hold queues with one shared
+pool of 2 descriptors, two egress order FIFOs of 5 with forwarded frames,
+markers and release tokens, two header processors of two frames each that
+output or write their frames in decision order, and the control unit's holding
+register. A held frame is written by its header processor before its
+descriptor is complete. The stalls are the decision stage waiting for a free
+flush entry, a release waiting for its path-new clear and earlier reads, an
+egress FIFO waiting for its header processor, and a release token waiting for
+a complete frame.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +157,7 @@ Properties
      - frames to one destination leave in arrival order, and dropped frames may be missing
    * - ownership
      - both
-     - one valid flush entry per key
+     - one valid flush entry per key for each port, and the frames under a port's entry come from that port
    * - ownership
      - pipeline
      - frames to K are held under one key at a time, and frames to M only under M
@@ -171,13 +179,26 @@ Properties
    * - deadlock
      - both
      - from every reachable state the block can drain (a liveness property)
+   * - progress
+     - message
+     - while an install waits after it has parked, its key takes a new entry only by a conflict switch beside an entry that held the key when the install first parked
+
+Rumur checks a liveness property as a state that can be reached from every
+reachable state. A parked install that two ports keep replaying does not
+break such a property, because the ports can always stop sending, and the
+model's frames run out anyway. The message model therefore checks the
+condition that bounds the wait. The entries that held the key when the
+install parked end within the flush timeout, the conflict entries beside them
+end within one more timeout, and no other entry of the key can start, so the
+install is then written.
 
 Cover properties confirm that the runs reach a parked install, a BUSY reply,
 a re-armed entry, a filled fallback entry, a release by timeout, a frame to K
 held under M, a release that waits for earlier reads, and both entries in use.
-In the message model a cover also confirms one key under entries of both
-ports. The pipeline model leaves that cover out, because its one-entry table
-of the rule under test cannot reach it.
+In the message model covers also confirm one key under entries of both ports
+and an install parked beside a conflict entry. The pipeline model leaves the
+first of these out, because its one-entry table of the rule under test cannot
+reach it.
 
 Results
 -------
@@ -191,19 +212,21 @@ Results
      - Time (2 threads)
      - Result
    * - flush_messages
-     - 2,412,492
-     - 7,993,602
-     - 69 s
+     - 4,683,671
+     - 15,001,440
+     - 135 s
      - no error
    * - flush_pipeline
      - 530,170
      - 4,605,956
-     - 96 s
+     - 102 s
      - no error
 
-The pipeline model's time depends on the load of the machine. With 4 frames
-the message model needed 317 s for 9.5 million states, so it was cut down to 3
-frames and one-deep channels.
+The times depend on the load of the machine. With 4 frames the message model
+needed 317 s for 9.5 million states, so it was cut down to 3 frames and
+one-deep channels. With a timeout and a repeated response from the live start
+as well, it needed 543 s for 17.0 million states, so the live start has
+neither.
 
 Counterexamples and the rules that remove them
 ----------------------------------------------
@@ -223,6 +246,8 @@ plan, and the Shortcut engine specification and interface now state them.
      - Two frames to A are forwarded on BUS and the second waits on stalled uplink 0. A is installed on VC1, the next frame to A switches, and its marker on uplink 1 leaves. A timeout counted from allocation releases the held frame on uplink 1 before the marker on uplink 0 is out, and it overtakes the waiting frame.
    * - generation check on responses (design review R7)
      - An entry is released by timeout and reallocated with the next generation for a new switch of A. The host's answer to the first request then arrives. Matched by entry number alone it releases the new switch while its old-path frame still waits on the other uplink.
+   * - an install for a key with a flush entry is parked until the entry is released (design review R6)
+     - A is live on VC1, and the host invalidates it, which starts a fallback flush of A with the VC pending. The host installs A on VC1 again, and the install is written at once. The next frame to A fills the fallback entry with VC1 from its own lookup, the fallback request tells the host that VC1 is free of A's frames, and the frame is then released onto VC1. A search on several threads can meet first a second case, in which the written install's path-new bit makes port 0's frame switch under a new entry beside port 1's conflict entry.
    * - new: a frame on a resolved shortcut does not match MAC-key entries
      - K is on its resolved shortcut and M switches to a new LE-ARP VC. A frame to K matches M's entry by its DMAC and is held on VC_M. M's response releases it, the next frame to K is forwarded on VC_K (uplink 0), and it leaves while the held frame still waits on uplink 1.
    * - new: a shortcut installed over a resolved shortcut of the same key is marked replaced, and a replaced shortcut does not match MAC-key entries
@@ -231,6 +256,8 @@ plan, and the Shortcut engine specification and interface now state them.
      - M's LE-ARP entry is invalidated, which starts a fallback flush for M with the VC pending, and K has a new shortcut with path-new set. A frame to K joins M's entry by its DMAC and fills the pending VC from its own lookup, VC_K. The next frame to M is held there and leaves on K's shortcut.
    * - new: a filled fallback entry belongs to the port whose frame filled it, and another port's frame switches under an entry of its own
      - The path of A is removed, and a frame from port 1 fills the fallback entry with BUS1 on uplink 1. A frame from port 0 joins the entry, is released onto uplink 1 and leaves on port 1's BUS. The check of the entries' ports fails first, and without it the frame leaving on BUS1 does. In the RTL the next frame from port 0 then takes BUS0 on uplink 0 and overtakes it while uplink 1 is held.
+   * - new: an entry that a conflict switch allocates is not seen by the frames of other ports until it is marked to re-arm
+     - A is live on VC1, and the host installs B, which removes A's path. A frame from port 0 fills A's fallback entry with BUS0, and the host's install of A parks behind it. A frame from port 1 switches under an entry of its own with BUS1. The response releases port 0's entry, and the install is replayed and parks behind port 1's entry. Port 0's next frame then switches again beside port 1's entry, which is newer than the park. Frames that keep coming from both ports keep A under flush, and the install is never written.
    * - held frames are store-and-forward (design review R8)
      - The shortcut of K is invalidated, and the next frame to K is held under the fallback entry. The response releases the queue while the header processor is still writing the frame, and the release token reads it before it is complete.
    * - the token's queued write is bypassed to later reads (design review R5)
@@ -261,25 +288,55 @@ Shortcut engine specification and interface now state them.
 - A frame that fills a pending VC takes the VC of its own path, so a frame to
   an IPv4 destination fills an IPv4-key entry with its LE-ARP or BUS VC. The
   entry then belongs to that frame's port, and a re-arm keeps it so. A frame
-  from another port switches under an entry of its own, so one key has at most
-  one entry for each port, and an eviction re-arms all of them.
+  from another port switches under an entry of its own (a conflict switch),
+  so one key has at most one entry for each port, and an eviction re-arms all
+  of them.
+- An entry that a conflict switch allocates keeps only its own port's frames
+  in order. Frames of other ports neither join it nor switch for it, as if it
+  were not there. Once it is marked to re-arm it stands for the lost path, and
+  every port sees it as any other entry.
+- A frame whose IPv4 destination is held under an entry that it sees (its own
+  port's, one of no port, or another port's entry that no conflict switch
+  allocated) is not compared with MAC-key entries. If only another port's
+  entry holds the destination, the frame makes a conflict switch under the
+  destination.
 - The shortcut entry gets a replaced bit from its spare bits. An install over
   a resolved entry of the same IPv4 key sets it, and the path-new clear clears
   both bits with one masked write.
 - A held frame leaves on the VC stored in its entry, so the VC table is read
   only for the switching frame.
 
-Two adopted rules never changed a result. Without parking an install for a key
-under flush, both models still pass, because the flush entry keeps its own VC
-and the key switches again after the release. Without the release condition
-on the path-new clear and the earlier reads, the pipeline model also passes,
+Two adopted rules never changed a result of the pipeline model. Without
+parking an install for a key under flush it still passes, because its one
+table write cannot both start a flush and install the key again. Without the
+release condition on the path-new clear and the earlier reads it also passes,
 because the fastest flush round trip is longer than the three cycles between a
-read and its decision. The parking rule stays. The ordering controller leaves
-the release condition out, because every cache write, the path-new clear
-included, is merged into the reads issued before it. The pipeline model with
-``RELEASE_AFTER_CLEAR`` set to false finds no error in 484,848 states. Without
-the condition an entry never waits for earlier reads, so the deadlock of the
-one-entry table above does not arise.
+read and its decision. The ordering controller leaves the release condition
+out, because every cache write, the path-new clear included, is merged into
+the reads issued before it. The pipeline model with ``RELEASE_AFTER_CLEAR``
+set to false finds no error in 484,848 states. Without the condition an entry
+never waits for earlier reads, so the deadlock of the one-entry table above
+does not arise.
+
+The pipeline model also holds the rule on conflict entries
+(``CONFLICT_ENTRY_HIDDEN``) and the rule that a frame whose IPv4 destination
+is held under an entry that it sees is not compared with MAC-key entries
+(``HELD_IPV4_IGNORES_MAC``). Turning either off changes no result there. The
+fault of the first needs two table writes and a frame of the other port
+between two frames of one port, which the pipeline model's one table write
+and ports 1, 0 and 0 do not give, and the message model shows it.
+
+Neither model shows the fault of the second rule. The message model has MAC
+keys only. In the pipeline model the fault needs a switch of M, a frame of
+port 0 to K that waits at a held uplink, a frame of port 1 that fills K's
+fallback entry, and port 0's next frame to K, which joins M's entry and
+leaves first on M's uplink. These are four frames. The two header processors
+take frames in turn, so the waiting frame and the one that overtakes it share
+a processor unless the first is held and released, and that takes a fourth
+descriptor. A run with four frames and three descriptors needed 2.45 million
+states and 463 s on four threads without reaching the fault, so the models
+stay at three frames and two descriptors, and the testbench's paths case
+covers this rule.
 
 What the models leave out
 -------------------------
@@ -351,7 +408,7 @@ entries owned by a port, the ECO copy gives the figures below.
    * - flush_pipeline, ECO revision
      - 452,610
      - 2,875,516
-     - 75 s
+     - 86 s
      - no error
 
 The order, ownership, data and deadlock properties above hold unchanged. The covers confirm that a

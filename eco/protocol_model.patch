@@ -1,5 +1,5 @@
 diff --git a/model/flush_pipeline.m b/model/flush_pipeline.m
-index b74dbd2..633eb5d 100644
+index 21d140e..b672d30 100644
 --- a/model/flush_pipeline.m
 +++ b/model/flush_pipeline.m
 @@ -14,7 +14,9 @@ const
@@ -13,15 +13,15 @@ index b74dbd2..633eb5d 100644
    DESCRIPTORS: 2;
    REQUEST_DEPTH: 3;
    FIFO_DEPTH: 5;
-@@ -28,6 +30,7 @@ const
-   TOKEN_BYPASS: true;
-   PARK_INSTALL: true;
+@@ -30,6 +32,7 @@ const
    OWNED_VC: true;
+   HELD_IPV4_IGNORES_MAC: true;
+   CONFLICT_ENTRY_HIDDEN: true;
 +  LIMIT_DROPS: true;
  
  type
    EntryId: 0..ENTRIES-1;
-@@ -48,6 +51,8 @@ type
+@@ -50,6 +53,8 @@ type
    WriteState: enum { NO_WRITE, IN_FLIGHT, PARKED, REPLAY };
    Arrival: enum { NO_FRAME, FRAME_K, FRAME_M };
    Event: enum { NO_EVENT, RESPONSE, TIMEOUT };
@@ -30,7 +30,7 @@ index b74dbd2..633eb5d 100644
  
    Slot: record
      valid: boolean;
-@@ -165,6 +170,9 @@ var
+@@ -168,6 +173,9 @@ var
    host_ops_left: 0..HOST_OPS;
    timeouts_left: 0..TIMEOUTS;
  
@@ -40,7 +40,7 @@ index b74dbd2..633eb5d 100644
    -- observers
    next_frame: FrameCount;
    last_sent: array [Port] of array [Dest] of -1..FRAMES-1;
-@@ -443,11 +451,28 @@ end;
+@@ -456,11 +464,28 @@ end;
  
  -- Hold a frame in an entry, filling a pending VC from the frame's own path
  procedure hold(f: FrameId; e: EntryId; vc: Vc);
@@ -69,7 +69,7 @@ index b74dbd2..633eb5d 100644
    if flush[e].vc_pending then
      flush[e].vc_pending := false;
      flush[e].vc := vc;
-@@ -709,7 +734,7 @@ end;
+@@ -730,7 +755,7 @@ end;
  
  -- Clock cycle
  procedure cycle(arrival: Arrival; op: Op; event: Event; event_entry: EntryId;
@@ -78,7 +78,7 @@ index b74dbd2..633eb5d 100644
  var item: Item;
      decided: boolean;
      f: FrameId;
-@@ -902,6 +927,11 @@ begin
+@@ -923,6 +948,11 @@ begin
      next_frame := next_frame + 1;
    end;
  
@@ -90,7 +90,7 @@ index b74dbd2..633eb5d 100644
    odd_cycle := !odd_cycle;
  end;
  
-@@ -969,6 +999,7 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
+@@ -990,6 +1020,7 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
      undefine write_op;
      host_ops_left := HOST_OPS;
      timeouts_left := TIMEOUTS;
@@ -98,7 +98,7 @@ index b74dbd2..633eb5d 100644
      next_frame := 0;
      for d: Dest do
        for q: Port do
-@@ -980,19 +1011,64 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
+@@ -1001,19 +1032,64 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
    end;
  end;
  
@@ -170,7 +170,7 @@ index b74dbd2..633eb5d 100644
    end;
  end;
  
-@@ -1035,3 +1111,7 @@ cover "K frame held under M" exists e: EntryId do flush[e].valid & flush[e].key
+@@ -1056,3 +1132,7 @@ cover "K frame held under M" exists e: EntryId do flush[e].valid & flush[e].key
  cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fallback & !flush[e].vc_pending end;
  cover "release waits for reads" exists e: EntryId do flush[e].valid & flush[e].responded & flush[e].reads_before > 0 end;
  cover "two entries in use" forall e: EntryId do flush[e].valid end;
@@ -179,7 +179,7 @@ index b74dbd2..633eb5d 100644
 +cover "hold limit under a held count" exists e: EntryId do flush[e].valid & flush[e].queue.count > hold_limit
 +  & hold_limit > 0 end;
 diff --git a/model/model.mk b/model/model.mk
-index f467ebc..a678b80 100644
+index bead819..2548157 100644
 --- a/model/model.mk
 +++ b/model/model.mk
 @@ -5,6 +5,8 @@ MODEL_BUILD ?= build/model
@@ -191,15 +191,15 @@ index f467ebc..a678b80 100644
  MODEL_CC ?= cc
  MODEL_CFLAGS ?= -O2 -mcx16 -std=gnu11
  MODEL_LIBS ?= -lpthread
-@@ -23,6 +25,7 @@ MODEL_FAULTS := \
+@@ -25,6 +27,7 @@ MODEL_FAULTS := \
    flush_pipeline.STORE_AND_FORWARD \
    flush_pipeline.TOKEN_BYPASS \
    flush_pipeline.OWNED_VC \
 +  flush_pipeline.LIMIT_DROPS \
    flush_pipeline.ENTRIES
  
- expect.flush_messages.MARKERS_BEFORE_REQUEST := left out of arrival order
-@@ -35,6 +38,7 @@ expect.flush_pipeline.PENDING_MAC_NOT_JOINED := left on the shortcut of K
+ # A search on several threads can meet either of two counterexamples of the markers rule or of the
+@@ -41,6 +44,7 @@ expect.flush_pipeline.PENDING_MAC_NOT_JOINED := left on the shortcut of K
  expect.flush_pipeline.STORE_AND_FORWARD := left before it was complete
  expect.flush_pipeline.TOKEN_BYPASS := after the fallback flush request
  expect.flush_pipeline.OWNED_VC := come from its port
@@ -207,7 +207,7 @@ index f467ebc..a678b80 100644
  expect.flush_pipeline.ENTRIES := the block can drain. violated
  
  # A table of one entry shows the deadlock that three or more entries avoid
-@@ -50,7 +54,7 @@ model-faults: $(MODEL_FAULTS:%=model-fault-%)
+@@ -56,7 +60,7 @@ model-faults: $(MODEL_FAULTS:%=model-fault-%)
  define model_run
  	@mkdir -p $(MODEL_BUILD)
  	@echo "model $(1): generating the verifier"

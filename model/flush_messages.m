@@ -24,6 +24,7 @@ const
   PARK_INSTALL: true;
   MARKERS_BEFORE_REQUEST: true;
   OWNED_VC: true;
+  CONFLICT_ENTRY_HIDDEN: true;
 
 type
   EntryId: 0..ENTRIES-1;
@@ -84,6 +85,8 @@ type
     vc: Vc;
     owned: boolean;
     owner: Port;
+    by_conflict: boolean;
+    before_park: boolean;
     phase: Phase;
     markers: 0..UPLINKS;
     responded: boolean;
@@ -138,6 +141,7 @@ var
   write_state: WriteState;
   write_token: Token;
   parked_entry: EntryId;
+  install_parked: boolean;
   ack_pending: boolean;
   busy_pending: boolean;
   busy_tag: Tag;
@@ -210,6 +214,20 @@ begin
     end;
   end;
   return -1;
+end;
+
+-- Whether key k is held only under other ports' entries, where a conflict entry counts only once re-armed
+function other_entry(k: Key; p: Port): boolean;
+begin
+  if own_entry(k, p) >= 0 then
+    return false;
+  end;
+  for e: EntryId do
+    if flush[e].valid & flush[e].key = k & (!CONFLICT_ENTRY_HIDDEN | !flush[e].by_conflict) then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function free_entry(): -1..ENTRIES-1;
@@ -304,6 +322,8 @@ begin
   end;
   flush[e].owned := false;
   undefine flush[e].owner;
+  flush[e].by_conflict := false;
+  flush[e].before_park := false;
   flush[e].rearm := false;
   undefine flush[e].rearm_vc;
   flush[e].queue.count := 0;
@@ -319,6 +339,7 @@ begin
       if flush[i].valid & flush[i].key = k then
         flush[i].rearm := true;
         flush[i].rearm_vc := old_vc;
+        flush[i].by_conflict := false;
       end;
     end;
   else
@@ -396,6 +417,12 @@ function apply_token(t: Token): boolean;
 var evicted: boolean;
 begin
   if PARK_INSTALL & t.op = INSTALL & entry_of(t.key) >= 0 then
+    if !install_parked then
+      for e: EntryId do
+        flush[e].before_park := flush[e].valid & flush[e].key = t.key;
+      end;
+      install_parked := true;
+    end;
     write_state := PARKED;
     parked_entry := entry_of(t.key);
     return true;
@@ -412,6 +439,12 @@ begin
   end;
 
   if t.op = INSTALL then
+    install_parked := false;
+    for e: EntryId do
+      if flush[e].valid then
+        flush[e].before_park := false;
+      end;
+    end;
     slot_valid := true;
     slot_key := t.key;
     slot_vc := t.vc;
@@ -463,6 +496,8 @@ begin
     undefine flush[e].vc;
     undefine flush[e].owned;
     undefine flush[e].owner;
+    undefine flush[e].by_conflict;
+    undefine flush[e].before_park;
     undefine flush[e].phase;
     undefine flush[e].markers;
     undefine flush[e].responded;
@@ -480,56 +515,67 @@ begin
   end;
 end;
 
-startstate
-begin
-  slot_valid := false;
-  undefine slot_key;
-  undefine slot_vc;
-  undefine slot_path_new;
-  for e: EntryId do
-    undefine flush[e];
-    flush[e].valid := false;
-    flush[e].gen := 0;
-    flush[e].queue.count := 0;
-  end;
-  free_descriptors := DESCRIPTORS;
-  lookup_count := 0;
-  undefine lookup;
-  for u: Uplink do
-    fifo[u].count := 0;
-    undefine fifo[u].items;
-  end;
-  write_state := NO_WRITE;
-  undefine write_token;
-  undefine parked_entry;
-  ack_pending := false;
-  busy_pending := false;
-  undefine busy_tag;
-  ctrl_in_count := 0;
-  undefine ctrl_in;
-  ctrl_out_count := 0;
-  undefine ctrl_out;
-  host_writes_left := WRITES;
-  host_extra_left := EXTRA_WRITES;
-  host_stale_left := STALE_RESPONSES;
-  for t: Tag do
-    host_open[t] := false;
-  end;
-  for e: EntryId do
-    host_request[e].open := false;
-    undefine host_request[e].gen;
-    host_request[e].answered := false;
-    undefine host_request[e].answered_gen;
-  end;
-  timeouts_left := TIMEOUTS;
-  next_frame := 0;
-  undefine frame_key;
-  for k: Key do
-    for p: Port do
-      last_sent[p][k] := -1;
+-- Start with the LE-ARP slot empty, or with A live on VC1
+-- The live start has no timeout and no repeated response, which keeps the run within its time limit.
+ruleset live: boolean do
+  startstate "LE-ARP slot"
+  begin
+    slot_valid := live;
+    if live then
+      slot_key := KEY_A;
+      slot_vc := VC1;
+      slot_path_new := false;
+    else
+      undefine slot_key;
+      undefine slot_vc;
+      undefine slot_path_new;
     end;
-    dead[k] := false;
-    undefine dead_vc[k];
+    for e: EntryId do
+      undefine flush[e];
+      flush[e].valid := false;
+      flush[e].gen := 0;
+      flush[e].queue.count := 0;
+    end;
+    free_descriptors := DESCRIPTORS;
+    lookup_count := 0;
+    undefine lookup;
+    for u: Uplink do
+      fifo[u].count := 0;
+      undefine fifo[u].items;
+    end;
+    write_state := NO_WRITE;
+    undefine write_token;
+    undefine parked_entry;
+    install_parked := false;
+    ack_pending := false;
+    busy_pending := false;
+    undefine busy_tag;
+    ctrl_in_count := 0;
+    undefine ctrl_in;
+    ctrl_out_count := 0;
+    undefine ctrl_out;
+    host_writes_left := WRITES;
+    host_extra_left := EXTRA_WRITES;
+    host_stale_left := live ? 0 : STALE_RESPONSES;
+    for t: Tag do
+      host_open[t] := false;
+    end;
+    for e: EntryId do
+      host_request[e].open := false;
+      undefine host_request[e].gen;
+      host_request[e].answered := false;
+      undefine host_request[e].answered_gen;
+    end;
+    timeouts_left := live ? 0 : TIMEOUTS;
+    next_frame := 0;
+    undefine frame_key;
+    for k: Key do
+      for p: Port do
+        last_sent[p][k] := -1;
+      end;
+      dead[k] := false;
+      undefine dead_vc[k];
+    end;
   end;
 end;
 
@@ -567,7 +613,7 @@ begin
   k := frame_key[f];
   p := port_of(f);
   e := own_entry(k, p);
-  conflict := e < 0 & entry_of(k) >= 0;
+  conflict := other_entry(k, p);
   stall := false;
 
   if slot_valid & slot_key = k then
@@ -597,10 +643,18 @@ begin
       if e < 0 then
         stall := true;
       else
+        -- Check that a waiting install's key takes entries only beside those it had at the park
+        if install_parked then
+          if write_token.key = k then
+            assert conflict & exists i: EntryId do flush[i].valid & flush[i].key = k & flush[i].before_park end
+              "a key took an entry while its install was parked, beside no entry that held the key at the park";
+          end;
+        end;
         allocate(e, k, false, vc);
         if conflict then
           flush[e].owned := true;
           flush[e].owner := p;
+          flush[e].by_conflict := true;
         else
           slot_path_new := false;
         end;
@@ -883,3 +937,5 @@ cover "release by timeout" exists e: EntryId do flush[e].valid & flush[e].timed_
 cover "two entries in use" forall e: EntryId do flush[e].valid end;
 cover "one key under two ports' entries" exists e1: EntryId do exists e2: EntryId do
   e1 != e2 & flush[e1].valid & flush[e2].valid & flush[e1].key = flush[e2].key end end;
+cover "install parked beside a conflict entry" write_state = PARKED
+  & exists e: EntryId do flush[e].valid & flush[e].by_conflict end;

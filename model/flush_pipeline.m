@@ -28,6 +28,8 @@ const
   TOKEN_BYPASS: true;
   PARK_INSTALL: true;
   OWNED_VC: true;
+  HELD_IPV4_IGNORES_MAC: true;
+  CONFLICT_ENTRY_HIDDEN: true;
 
 type
   EntryId: 0..ENTRIES-1;
@@ -103,6 +105,7 @@ type
     vc: Vc;
     owned: boolean;
     owner: Port;
+    by_conflict: boolean;
     phase: Phase;
     markers: 0..UPLINKS;
     responded: boolean;
@@ -215,7 +218,8 @@ begin
   return -1;
 end;
 
--- Entry of key k that a frame from port p joins, and whether another port's entry holds k
+-- Entry of key k that a frame from port p joins, and whether k is held only under other ports' entries, where a
+-- conflict entry counts only once re-armed
 function own_entry(k: KeyKind; p: Port): -1..ENTRIES-1;
 begin
   for e: EntryId do
@@ -228,7 +232,15 @@ end;
 
 function other_entry(k: KeyKind; p: Port): boolean;
 begin
-  return own_entry(k, p) < 0 & entry_of(k) >= 0;
+  if own_entry(k, p) >= 0 then
+    return false;
+  end;
+  for e: EntryId do
+    if flush[e].valid & flush[e].key = k & (!CONFLICT_ENTRY_HIDDEN | !flush[e].by_conflict) then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function free_entry(): -1..ENTRIES-1;
@@ -425,6 +437,7 @@ begin
   end;
   flush[e].owned := false;
   undefine flush[e].owner;
+  flush[e].by_conflict := false;
   flush[e].rearm := false;
   undefine flush[e].rearm_vc;
   flush[e].queue.count := 0;
@@ -495,6 +508,12 @@ begin
     mac_other := false;
   end;
 
+  -- Leave the DMAC aside once an entry that the frame sees holds its destination
+  if HELD_IPV4_IGNORES_MAC & (ipv4_match >= 0 | ipv4_other) then
+    mac_match := -1;
+    mac_other := false;
+  end;
+
   -- A MAC entry with a pending VC holds no frame, so a new shortcut switches on its own
   if PENDING_MAC_NOT_JOINED & p.shortcut & mac_match >= 0 then
     if flush[mac_match].vc_pending then
@@ -523,6 +542,7 @@ begin
     end;
     flush[e].owned := true;
     flush[e].owner := port;
+    flush[e].by_conflict := true;
     flush[e].clear_written := true;
     hold(f, e, p.vc);
   elsif p.path_new then
@@ -569,6 +589,7 @@ begin
       if flush[i].valid & flush[i].key = k then
         flush[i].rearm := true;
         flush[i].rearm_vc := old_vc;
+        flush[i].by_conflict := false;
       end;
     end;
   else

@@ -16,7 +16,9 @@ MODEL_FAULTS := \
   flush_messages.MARKERS_BEFORE_REQUEST \
   flush_messages.TIMEOUT_AFTER_REQUEST \
   flush_messages.GENERATION_CHECK \
+  flush_messages.PARK_INSTALL \
   flush_messages.OWNED_VC \
+  flush_messages.CONFLICT_ENTRY_HIDDEN \
   flush_pipeline.RESOLVED_IGNORES_MAC \
   flush_pipeline.REPLACED_SHORTCUT_BIT \
   flush_pipeline.PENDING_MAC_NOT_JOINED \
@@ -25,11 +27,14 @@ MODEL_FAULTS := \
   flush_pipeline.OWNED_VC \
   flush_pipeline.ENTRIES
 
-# A search on several threads can meet either of the markers rule's two counterexamples first.
+# A search on several threads can meet either of two counterexamples of the markers rule or of the
+# parking rule first.
 expect.flush_messages.MARKERS_BEFORE_REQUEST := left out of arrival order|left on a path after the fallback flush request
 expect.flush_messages.TIMEOUT_AFTER_REQUEST := left out of arrival order
 expect.flush_messages.GENERATION_CHECK := left out of arrival order
+expect.flush_messages.PARK_INSTALL := left on a path after the fallback flush request|one flush entry per key for each port
 expect.flush_messages.OWNED_VC := come from its port
+expect.flush_messages.CONFLICT_ENTRY_HIDDEN := while its install was parked
 expect.flush_pipeline.RESOLVED_IGNORES_MAC := left out of arrival order
 expect.flush_pipeline.REPLACED_SHORTCUT_BIT := left out of arrival order
 expect.flush_pipeline.PENDING_MAC_NOT_JOINED := left on the shortcut of K
