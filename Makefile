@@ -79,11 +79,11 @@ check-spares-test: final
 	python3 scripts/check_spares.py --test --def $(FLOW_BUILD)/final/$(FLOW_DESIGN).def --plan $(SPARE_PLAN) \
 	  --settings flow/settings.tcl --used $(SPARE_USED_TEST) --scratch $(FLOW_BUILD)/check_spares
 
-# Base revision's final DEF and GDS against release 1.2's checksums, since the ECO and metal revisions are
+# Base revision's final DEF and GDS against release 1.3's checksums, since the ECO and metal revisions are
 # made on that layout, and the check shown failing on a DEF with one component moved, a GDS with one coordinate
 # shifted and a missing GDS. The GDS is hashed with its dates cleared, because every stream carries the
 # time at which it was written.
-BASE_LAYOUT_SUMS ?= runs/base-layout-1.2.sha256
+BASE_LAYOUT_SUMS ?= runs/base-layout-1.3.sha256
 BASE_LAYOUT_DEF ?= build/$(FLOW_DESIGN)/final/$(FLOW_DESIGN).def
 BASE_LAYOUT_GDS ?= build/$(FLOW_DESIGN)/final/$(FLOW_DESIGN).gds
 BASE_CHECKSUMS = python3 scripts/base_layout.py --sums $(BASE_LAYOUT_SUMS) --def $(BASE_LAYOUT_DEF) --gds $(BASE_LAYOUT_GDS)
