@@ -49,6 +49,12 @@ r33    455ec1a    ECO, final       -1.37       n/a          +0.08      n/a      
 r34    b8b0fec    ECO, routed      -0.52       n/a          +0.07      n/a       n/a        n/a          ECO on a padded trial base: best of 11, open
 r35    d114f63+   record, ECO      +0.12 s/o   0.00 s/o     +0.09 s/o  n/a       0 s/o      4.06         ECO as a patch of the base netlist: SIGNOFF PASS
 r36    50162dc    release, all 3   +0.12 s/o   0.00 s/o     +0.09 s/o  130       0 s/o      4.05         release 1.2: three SIGNOFF PASS, --release
+r37    09745a2    final, base      +0.14       0.00         +0.09      383       0          4.04         conflict entries mended; base laid out again
+r37    ce6e775    record, base     +0.16 s/o   0.00 s/o     +0.09 s/o  383       0 s/o      4.04         base 29 checks SIGNOFF PASS, recorded
+r37    8625627    ECO, final       +0.11       0.00         +0.09      n/a       0          4.04         readback shapes; base cells freed under margin
+r37    71b3e1d    record, ECO      +0.12 s/o   0.00 s/o     +0.09 s/o  n/a       0 s/o      4.04         ECO 30 checks SIGNOFF PASS, recorded
+r37    ce6e775    final, m1        +0.02       0.00         +0.09      n/a       0          n/a          metal revision on the relaid base, 104 spares
+r37    71b3e1d    record, m1       +0.10 s/o   0.00 s/o     +0.09 s/o  n/a       0 s/o      n/a          m1 31 checks SIGNOFF PASS, recorded
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 Runs r29 and r30 were made on commits of a session that did not land (b38d7ff, b69b458); their files
@@ -59,7 +65,7 @@ counts the detailed router's violations.
 
 ``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (``make signoff
 SIGNOFF_FLAGS=--record``), and its check ``record`` then holds later runs to within 2% of it. The
-committed file holds run r33's rows of the base and metal revisions and run r35's of the ECO
-revision (release 1.2's layouts), each written by ``signoff run CONFIGURATION --record`` alone. Release 1.1's ECO rows,
-of run r27, stand in the file at commit 5cc3354, and release 1.0's, of runs r18 and r22, at commit
-a692688.
+committed file holds run r37's rows of the three revisions (the layouts of release 1.3, in work),
+each written by ``signoff run CONFIGURATION --record`` alone. Release 1.2's rows, of runs r33 and
+r35, stand in the file at commit 50162dc, release 1.1's ECO rows, of run r27, at commit 5cc3354, and
+release 1.0's, of runs r18 and r22, at commit a692688.

@@ -32,16 +32,16 @@ shortcut_engine_eco,timed_endpoints,136407
 shortcut_engine_eco,wire_length_um,1.03927e+07
 shortcut_engine_m1,bench_frames_per_kcycle,442
 shortcut_engine_m1,bench_latency_cycles,16
-shortcut_engine_m1,cell_area_um2,2.64539e+06
+shortcut_engine_m1,cell_area_um2,2.63806e+06
 shortcut_engine_m1,core_area_um2,5.31109e+06
 shortcut_engine_m1,die_area_um2,5.40623e+06
-shortcut_engine_m1,excepted_endpoints,44068
+shortcut_engine_m1,excepted_endpoints,44164
 shortcut_engine_m1,exceptions,10
-shortcut_engine_m1,hold_slack_ns,0.089083
+shortcut_engine_m1,hold_slack_ns,0.088882
 shortcut_engine_m1,max_delays_ns,6.43
 shortcut_engine_m1,period_ns,6.43
-shortcut_engine_m1,power_mw,227.736
-shortcut_engine_m1,setup_slack_ns,0.137972
-shortcut_engine_m1,synth_cells,112550
-shortcut_engine_m1,timed_endpoints,136127
-shortcut_engine_m1,wire_length_um,9.78152e+06
+shortcut_engine_m1,power_mw,229.799
+shortcut_engine_m1,setup_slack_ns,0.096017
+shortcut_engine_m1,synth_cells,112860
+shortcut_engine_m1,timed_endpoints,136427
+shortcut_engine_m1,wire_length_um,1.03714e+07
