@@ -1319,7 +1319,9 @@ overflow, backpressure, control, reset, errors, two random seeds, the reset case
 flip-flop and memory contents, order and paths, all with the default of 4 header processors. The
 order run stalls the decisions while short frames from every port reach processors that already wait
 for decisions, which the busy rule of `Lookup queue`_ holds back. The paths run sends group frames
-to keys under flush, and table writes right behind a ``WRITE_VC`` that waits for its decision. The
+to keys under flush, table writes right behind a ``WRITE_VC`` that waits for its decision, and
+frames of two ports to destinations whose paths are lost while they send, so that each port's
+frames meet the other port's entries and a parked install must still be written. The
 workload run prints ``FIGURE frames_per_kcycle``, which must be at least 383, and 442 was measured
 in run r13. The latency run prints the worst uncontended ``FIGURE latency_cycles``, which must be at
 most 16, and 16 is expected. Every run checks that the input ports stay closed from the reset until
