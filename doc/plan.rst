@@ -1164,8 +1164,9 @@ base (runs r33 and r34). The patch keeps every base gate and adds:
 
 - the six ``hold_limit`` flip-flops, each loaded through a mux from its bit of the register write's
   data word under the write enable of ``timeout_limit``, which shares their register word;
-- the readback, one AND-OR gate per bit ahead of the reply register's load select of bits 13:8, with
-  the register-word decode of the ``timeout_limit`` readback;
+- the readback of bits 13:8 at the reply register's load select, gated by the register-word decode
+  of the ``timeout_limit`` readback: an AND-OR gate ahead of a read data input in true form, or a
+  NAND and an AND that add a factor to a read data product in complement form (bit 8 in run r37);
 - per flush entry, a compare of its held count with the limit in five gate levels, ORed into the
   entry's full flag (``count_full``). The script finds that flag by function: the one net whose truth
   table over the entry's six count bits is their AND or NAND, read only by the entry's two take gates,
@@ -1176,7 +1177,9 @@ differs. Its compare is checked on every count, limit and flag value, and ``make
 shows that check failing on a wrong compare. The equivalence checker then proves the patched layout
 equal to the patched RTL. The ECO script packs the new gates into free spans next to their logic and
 opens room for each new flip-flop at the centre of its loads by shifting the gates beside it, which
-count among the moved cells (run r35).
+count among the moved cells (run r35). Its repair rounds on the routed layout may resize base cells
+on the paths under the repair margin, up to the settings' number, which count among the resized
+cells (run r37).
 
 ==========================  ==================================================================
 Target                      Result
