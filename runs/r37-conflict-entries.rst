@@ -154,6 +154,9 @@ Not run or not met
 - The release run from a clean checkout, which makes release 1.3: the three record runs took the
   session's time (33, 41 and 39 minutes, one after another, and the first base run was killed by
   the machine's memory limit).
-- The kit's extra DRC rules on the three layouts. Three tries on the base beside the sign-off runs
-  were stopped when the machine's memory ran short.
+- The kit's extra DRC rules on the metal revision's layout. Three tries on the base beside the
+  sign-off runs, and one on the metal revision beside the base's and ECO's, were stopped when the
+  machine's memory ran short. The base's and ECO's layouts then passed them side by side
+  (``signoff run`` on a build-folder copy of each configuration with ``extra_rules = true``,
+  ``--only drc -j 3``): 862 rules, 0 markers each, in 86 and 86 minutes.
 - The integration guide's figures of these layouts.
