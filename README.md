@@ -64,7 +64,7 @@ mm2); the floorplan lays it at 6,073 sites by 482 rows whatever the netlist's ar
 | Equivalence | final netlist equal to the RTL | proved in functional mode with the scan outputs left out (equivalence checker, 50 s), failing on an inverted output as it must; sign-off's equiv and rtl passed, rtl with all 22,047 registers | r37, ce6e775 |
 | Router DRC, antennas | none | 0 violations, 0 antenna violations; first global routing overflow 383 tracks on 326 gcell edges | r37, ce6e775 |
 | DRC, LVS by sign-off | none | 0 violations, LVS clean (SRAMs as the kit's black boxes, density not checked) | r37, ce6e775 |
-| The kit's extra DRC rules | run once on each revision's final layout | passed on run r37's base and ECO layouts, 862 rules, 0 markers each (86 and 86 minutes at `-j 3`, side by side); not run on its metal layout (Open) | r37, a6ec803 |
+| The kit's extra DRC rules | run once on each revision's final layout | passed on run r37's base and ECO layouts, 862 rules, 0 markers each (86 and 86 minutes at `-j 3`, side by side); not run on its metal layout (Open) | r37, 595f4c3 |
 | Static IR drop | at most 3% per rail | 0.175% VDD (2.10 mV), 0.127% VSS (1.52 mV) | r37, ce6e775 |
 | Power | reported | 229.8 mW at the workload | r37, ce6e775 |
 | Bench | every run passes | 12 of 12 runs in sign-off's list pass; `tb/run.sh` runs 14, all pass, also with 10 header processors | r37, 09745a2 |
