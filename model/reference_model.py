@@ -737,6 +737,9 @@ class FlushEntry:
         self.markers = 0
         self.markers_to_push = set()
         self.markers_due = None
+        self.await_load = 0
+        self.awaited = set()
+        self.markers_again = False
         self.queued = False
         self.by_timeout = False
         self.ticks = 0
@@ -778,7 +781,8 @@ class OrderingController:
     def latch_offer(self):
         for index, entry in enumerate(self.entries):
             if entry.state == NEW and not entry.queued and entry.markers == 0 and not entry.markers_to_push \
-                    and entry.markers_due is None:
+                    and entry.markers_due is None and not entry.await_load and not entry.awaited \
+                    and not entry.markers_again:
                 entry.queued = True
                 if entry.key_kind == KEY_MAC:
                     high = entry.key >> 16
@@ -811,6 +815,9 @@ class OrderingController:
         entry.queued = False
         entry.by_timeout = False
         entry.markers_due = None
+        entry.await_load = 1
+        entry.awaited = set()
+        entry.markers_again = False
         entry.ticks = 0
         entry.rearm = False
         self.push_markers(index)
@@ -873,6 +880,28 @@ class OrderingController:
             self.offer = None
         elif self.offer is None:
             self.latch_offer()
+
+        # Choose the lowest entry whose awaited entries are all released for second markers, which go out in
+        # the next cycle, a decision cycle, unless a re-arm's markers go out then
+        if phase == 0 and not s.almost_full and not any(entry.markers_due == cycle + 1 for entry in self.entries):
+            for entry in self.entries:
+                if entry.markers_again and not entry.awaited and entry.markers == 0:
+                    entry.markers_again = False
+                    entry.markers = UPLINKS
+                    entry.markers_due = cycle + 1
+                    break
+
+        # Load the entries that an entry allocated or re-armed in the last cycle waits for: those of the other
+        # key kind in use, leaving out of an IPv4-keyed entry's set a MAC-keyed entry that loads with it
+        loading = [entry for entry in self.entries if entry.await_load == 2]
+        for entry in loading:
+            entry.await_load = 0
+            entry.awaited = set(index for index, other in enumerate(self.entries) if other.state != FREE and
+                                other.key_kind != entry.key_kind and
+                                not (entry.key_kind == KEY_IPV4 and other in loading))
+        for entry in self.entries:
+            if entry.await_load == 1:
+                entry.await_load = 2
 
         # Markers that reached the outputs
         for uplink in range(UPLINKS):
@@ -1080,6 +1109,12 @@ class OrderingController:
             entry.descriptors = []
             entry.by_timeout = False
             entry.by_conflict = False
+            entry.awaited = set()
+            entry.markers_again = False
+            for other in self.entries:
+                if index in other.awaited:
+                    other.awaited.discard(index)
+                    other.markers_again = True
             if entry.rearm:
                 entry.generation = (entry.generation + 1) & 3
                 entry.state = NEW
@@ -1090,6 +1125,7 @@ class OrderingController:
                 entry.rearm = False
                 entry.markers = UPLINKS
                 entry.markers_due = cycle + 2
+                entry.await_load = 1
             else:
                 entry.state = FREE
             return

@@ -995,16 +995,17 @@ class CrossKindWatch:
         return sum(1 for index, found in self.frames if index == entry and found != index)
 
 
-# Fill entries 0 to 7 with MAC keys below and IPv4 keys from entry 5 up, and keep their requests. A
-# frame whose DMAC is 00:00 and then entry 5's IPv4 destination is forwarded on the BUS and does not
-# join that entry. Installs then park behind the odd entries 5, 7, 3 and 1, and each is replayed by its
-# own entry's release while the even entry below is still in use.
+# Fill entries 0 and 1 with IPv4 keys and entries 2 to 7 with MAC keys, and keep their requests. A frame
+# whose DMAC is 00:00 and then entry 0's IPv4 destination is forwarded on the BUS and does not join that
+# entry. Installs then park behind the odd entries 1, 3, 5 and 7, and each is replayed by its own entry's
+# release while the entry below, of the same key kind, is still in use. The MAC-keyed entries wait for
+# both IPv4-keyed entries, so entry 0 is released before their installs park.
 def entry_number_races(case, responder, start):
     commands = case.commands
     watch = ParkWatch(case)
     kinds = CrossKindWatch(case)
-    macs = [station(0x1E0 + number) for number in range(5)]
-    destinations = [destination_address(0x1E5 + number) for number in range(3)]
+    macs = [station(0x1E0 + number) for number in range(6)]
+    destinations = [destination_address(0x1E5 + number) for number in range(2)]
     router = station(0x1EF)
     for number, mac in enumerate(macs):
         responder.rule(mac, None)
@@ -1015,35 +1016,38 @@ def entry_number_races(case, responder, start):
 
     # Switch the keys one at a time from one port, so that they take the entries in order
     line = start + 400
-    for mac in macs:
-        case.frame(0, mac, 64, not_before=line)
-        line += 30
     for address in destinations:
         case.frame(0, router, 64, destination=address, not_before=line)
+        line += 30
+    for mac in macs:
+        case.frame(0, mac, 64, not_before=line)
         line += 30
     case.frame(1, destinations[0], 64, not_before=line + 20)
     case.frame(2, destinations[0], 64, not_before=line + 60)
     line += 120
 
-    # Park an install behind each odd entry and release that entry alone
-    parks = [(destinations[0], True), (destinations[2], True), (macs[3], False), (macs[1], False)]
-    for number, (key, shortcut) in enumerate(parks):
-        if shortcut:
-            commands.install_shortcut(key, SHORTCUT_VC_BASE + 3, not_before=line)
-        else:
-            commands.install_learp(key, LEARP_VC_BASE + 3, not_before=line)
+    # Park an install behind entry 1 and release it alone, then release entry 0
+    commands.install_shortcut(destinations[1], SHORTCUT_VC_BASE + 3, not_before=line)
+    case.at(line + 100, lambda cycle: responder.answer(cycle, destinations[1]))
+    line += 160
+    case.at(line, lambda cycle: responder.answer(cycle, destinations[0]))
+    line += 200
+
+    # Park an install behind each odd MAC-keyed entry and release that entry alone
+    for key in (macs[1], macs[3], macs[5]):
+        commands.install_learp(key, LEARP_VC_BASE + 3, not_before=line)
         case.at(line + 100, lambda cycle, key=key: responder.answer(cycle, key))
         line += 160
 
     # Release the rest
-    for key in (macs[0], macs[2], macs[4], destinations[1]):
+    for key in (macs[0], macs[2], macs[4]):
         case.at(line, lambda cycle, key=key: responder.answer(cycle, key))
         line += 40
     for key in macs + destinations:
         case.at(line, lambda cycle, key=key: responder.rule(key, 30))
 
-    case.expectations.append(("frames with an IPv4-key entry's key as DMAC, not held under entry 5",
-                              lambda: kinds.count(5)))
+    case.expectations.append(("frames with an IPv4-key entry's key as DMAC, not held under entry 0",
+                              lambda: kinds.count(0)))
     for entry in (1, 3, 5, 7):
         case.expectations.append(("installs replayed by entry %d's release while entry %d is in use" % (entry, entry - 1),
                                   lambda entry=entry: watch.count((entry,))))
@@ -2296,6 +2300,84 @@ def install_between_ports(case, responder, start):
     return stop + 1000
 
 
+# A port's frames to an IPv4 destination held under one key, then under the other
+# Each part has its own router M and destination D, and every frame of port 0 or 2 to D carries M. Frame A
+# is held under one key and frame B, the port's next frame to D, under the other key or forwarded. The
+# entry that B meets is allocated while A's entry is in use, so its request waits for A's entry to be
+# released and for A to leave. Without that wait B leaves first in each part.
+def two_keys(case, responder, lows, start):
+    commands = case.commands
+    frames = {}
+    parts = []
+
+    def in_order(part):
+        first = case.delivered.get(frames[(part, "A")].frame_id)
+        second = case.delivered.get(frames[(part, "B")].frame_id)
+        return int(first is not None and second is not None and first.first_cycle < second.first_cycle)
+
+    # Part 1: D's fallback entry holds A on port 0's BUS, M is installed, and port 2 switches under M while
+    # D's entry is in use. D's entry is released while uplink 0 is held, and B is held under M's entry.
+    # Part 2: the same, with M's entry answered first, so that B finds neither key in use and is forwarded.
+    for part, (fallback_delay, router_delay) in enumerate(((140, 200), (210, 40)), start=1):
+        line = start + (part - 1) * 1300
+        router = station(0x780 + part)
+        destination = destination_address(0x780 + part)
+        parts.append(part)
+        responder.rule(destination, lambda cycle, entry, generation, line=line, delay=fallback_delay: (
+            10 if cycle < line + 300 else delay))
+        responder.rule(router, router_delay)
+
+        def queue(cycle, part=part, line=line, router=router, destination=destination):
+            commands.install_shortcut(destination, SHORTCUT_VC_BASE + 2, not_before=line - 3)
+            case.frame(0, router, 64, destination=destination, not_before=line + 14)
+            commands.invalidate_shortcut(destination, not_before=line + 360)
+            frames[(part, "A")] = case.frame(0, router, 64, destination=destination, not_before=line + 386)
+            commands.install_learp(router, LEARP_VC_BASE + 1, not_before=line + 442)
+            case.frame(2, router, 64, not_before=line + 461)
+            frames[(part, "B")] = case.frame(0, router, 64, destination=destination,
+                                             not_before=line + (586 if part == 1 else 646))
+        case.at(line - 100, queue)
+        lows[0].append((line + 519, line + 959) if part == 1 else (line + 579, line + 1028))
+
+    # Part 3: A on K's new shortcut joins M's entry by its DMAC, K is invalidated, and B is held under K's
+    # fallback entry, which it fills with M's VC.
+    # Part 4: A on D's new shortcut joins M's entry by its DMAC, port 0 switches to the shortcut under D with
+    # another DMAC, and B is forwarded on the shortcut or held under D's entry.
+    for part in (3, 4):
+        line = start + (part - 1) * 1300
+        router = station(0x780 + part)
+        other_router = station(0x790 + part)
+        destination = destination_address(0x780 + part)
+        parts.append(part)
+        responder.rule(router, 400 if part == 3 else 260)
+        responder.rule(destination, 90 if part == 3 else 10)
+
+        def queue(cycle, part=part, line=line, router=router, other_router=other_router, destination=destination):
+            commands.install_learp(router, LEARP_VC_BASE + 1, not_before=line - 3)
+            case.frame(3 if part == 4 else 2, router, 64, not_before=line + 17)
+            commands.install_shortcut(destination, SHORTCUT_VC_BASE + 2, not_before=line + 38)
+            frames[(part, "A")] = case.frame(0 if part == 3 else 2, router, 64, destination=destination,
+                                             not_before=line + 57)
+            if part == 3:
+                commands.invalidate_shortcut(destination, not_before=line + 118)
+                frames[(part, "B")] = case.frame(0, router, 64, destination=destination, not_before=line + 144)
+            else:
+                case.frame(0, other_router, 64, destination=destination, not_before=line + 124)
+                frames[(part, "B")] = case.frame(2, router, 64, destination=destination, not_before=line + 208)
+        case.at(line - 100, queue)
+
+    descriptions = {
+        1: "a release after another key's switch, then B held under that key",
+        2: "a release after another key's switch, then B forwarded after that key's release",
+        3: "a fallback flush beside A held under its DMAC's entry",
+        4: "another port's switch to a new shortcut while A waits under its DMAC's entry",
+    }
+    for part in parts:
+        case.expectations.append(("two keys, part %d, %s: A left before B" % (part, descriptions[part]),
+                                  lambda part=part: in_order(part)))
+    return start + 4 * 1300
+
+
 def case_paths():
     case = Case("paths", 11500, seed=64)
     configure(case)
@@ -2319,6 +2401,7 @@ def case_paths():
     # A destination held only under another port's entry, then an install behind two ports' entries
     line = destination_under_other_port(case, responder, lows, 9800)
     line = install_between_ports(case, responder, line + 200)
+    line = two_keys(case, responder, lows, line + 200)
     case.cycles = max(case.cycles, line + 300)
     case.sar_ready = lambda cycle, uplink: 0 if any(low <= cycle < high for low, high in lows[uplink]) else 1
     return case

@@ -40,6 +40,12 @@ module flush_entry
   input  logic        release_now,
   input  vc_entry_t   vc_capture,
 
+  // Entries in use of each key kind, and the entry released in this cycle
+  input  logic [FLUSH_ENTRIES-1:0] awaited_mac,
+  input  logic [FLUSH_ENTRIES-1:0] awaited_ipv4,
+  input  logic [FLUSH_ENTRIES-1:0] released,
+  input  logic        markers_again_push,
+
   // Markers, request and response
   input  logic [UPLINKS-1:0] marker_done,
   input  logic [4:0]  marker_entry [UPLINKS],
@@ -57,6 +63,8 @@ module flush_entry
   output logic        valid,
   output logic        leaving,
   output logic        request_ready,
+  output logic        await_load,
+  output logic        markers_again_ready,
   output logic [1:0]  generation,
   output logic        kind,
   output logic [47:0] key,
@@ -84,6 +92,8 @@ module flush_entry
   logic [1:0]  owner;
   logic        by_conflict;
   logic [UPLINKS-1:0] markers;
+  logic [FLUSH_ENTRIES-1:0] awaited;
+  logic        markers_again;
   logic        queued;
   logic [7:0]  ticks;
   logic [7:0]  next_ticks;
@@ -151,7 +161,10 @@ module flush_entry
 
   assign leaving = state == LEAVING;
   assign count_full = &count;
-  assign request_ready = state == NEW && markers == '0 && !queued;
+  assign request_ready = state == NEW && markers == '0 && !queued && !await_load && awaited == '0 && !markers_again;
+
+  // Ask for a second round of markers once every awaited entry is released and the first round has passed
+  assign markers_again_ready = markers_again && awaited == '0 && markers == '0;
 
   // Clear a marker when it reaches its FIFO's head
   for (genvar u = 0; u < UPLINKS; u++) begin : uplink
@@ -236,7 +249,7 @@ module flush_entry
         rearm <= 1'b1;
         by_conflict <= 1'b0;
       end
-      markers <= markers & ~markers_arrived;
+      markers <= (markers & ~markers_arrived) | {UPLINKS{markers_again_push}};
       if (request_queue) begin
         queued <= 1'b1;
       end
@@ -253,6 +266,38 @@ module flush_entry
           state <= LEAVING;
           by_timeout <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Wait for the entries of the other key kind that are in use when this entry is allocated or re-armed
+  // A port's frames to one IPv4 destination can be held under its IPv4-keyed entry and under its DMAC's
+  // entry, and are never held under two entries of one kind. The set is loaded in the cycle after the
+  // allocation or re-arm, which is never a release cycle. An IPv4-keyed entry leaves out a MAC-keyed
+  // entry loaded in the same cycle, which waits for it instead. Each awaited entry drops out at its next
+  // release, and the entry then needs markers behind the frames that it released.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      await_load <= 1'b0;
+      awaited <= '0;
+      markers_again <= 1'b0;
+    end else if (allocate) begin
+      await_load <= 1'b1;
+      awaited <= '0;
+      markers_again <= 1'b0;
+    end else if (release_now) begin
+      await_load <= rearm_now;
+      awaited <= '0;
+      markers_again <= 1'b0;
+    end else if (await_load) begin
+      await_load <= 1'b0;
+      awaited <= kind ? awaited_mac : awaited_ipv4;
+    end else begin
+      awaited <= awaited & ~released;
+      if (|(awaited & released)) begin
+        markers_again <= 1'b1;
+      end else if (markers_again_push) begin
+        markers_again <= 1'b0;
       end
     end
   end

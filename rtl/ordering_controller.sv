@@ -99,6 +99,9 @@ module ordering_controller
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] leaving;
   logic [ENTRIES-1:0] request_ready;
+  logic [ENTRIES-1:0] await_load;
+  logic [ENTRIES-1:0] markers_again_ready;
+  logic [ENTRIES-1:0] ipv4_kind;
   logic [ENTRIES-1:0] primary_match;
   logic [ENTRIES-1:0] secondary_match;
   logic [ENTRIES-1:0] primary_pick;
@@ -127,6 +130,9 @@ module ordering_controller
   logic [ENTRIES-1:0] rearm_set;
   logic [ENTRIES-1:0] release_now;
   logic [ENTRIES-1:0] request_queue;
+  logic [ENTRIES-1:0] awaited_mac;
+  logic [ENTRIES-1:0] awaited_ipv4;
+  logic [ENTRIES-1:0] markers_again_push;
 
   // Decision
   logic        secondary_active;
@@ -208,6 +214,10 @@ module ordering_controller
   logic [4:0]  rearm_first_entry;
   logic        rearm_markers;
   logic [4:0]  rearm_markers_entry;
+  logic [ENTRIES-1:0] first_markers_again;
+  logic [4:0]  markers_again_index;
+  logic        again_markers;
+  logic [4:0]  again_markers_entry;
 
   // Requests and timeout ticks
   logic [ENTRIES-1:0] first_request;
@@ -250,6 +260,10 @@ module ordering_controller
       .rearm_set(rearm_set[e]),
       .release_now(release_now[e]),
       .vc_capture(vc_capture),
+      .awaited_mac(awaited_mac),
+      .awaited_ipv4(awaited_ipv4),
+      .released(release_now),
+      .markers_again_push(markers_again_push[e]),
       .marker_done(marker_done),
       .marker_entry(marker_entry),
       .request_queue(request_queue[e]),
@@ -264,6 +278,8 @@ module ordering_controller
       .valid(valid[e]),
       .leaving(leaving[e]),
       .request_ready(request_ready[e]),
+      .await_load(await_load[e]),
+      .markers_again_ready(markers_again_ready[e]),
       .generation(generation[e]),
       .kind(kind[e]),
       .key(key[e]),
@@ -279,6 +295,7 @@ module ordering_controller
       .tail(tail[e])
     );
 
+    assign ipv4_kind[e] = kind[e];
     assign held_valid[e] = valid[e];
     assign held_generation[e] = generation[e];
     assign held_count[e] = count[e];
@@ -295,6 +312,7 @@ module ordering_controller
       first_free[e] = !valid[e] && !(|(~valid & lower));
       first_leaving[e] = leaving[e] && !(|(leaving & lower));
       first_request[e] = request_ready[e] && !(|(request_ready & lower));
+      first_markers_again[e] = markers_again_ready[e] && !(|(markers_again_ready & lower));
     end
   end
 
@@ -494,8 +512,42 @@ module ordering_controller
     end
   end
 
-  // Release the lowest leaving entry in a decision cycle, unless markers of a re-arm go out then
-  assign release_fire = phase && (|leaving) && !order_blocked && !rearm_markers;
+  // Give each entry the entries that it waits for when it is allocated or re-armed
+  // An entry waits for the entries of the other key kind in use. A MAC-keyed entry that loads its set in
+  // the same cycle as an IPv4-keyed one is left out of the IPv4-keyed entry's set, so that no two entries
+  // wait for each other.
+  assign awaited_mac = valid & ~ipv4_kind & ~await_load;
+  assign awaited_ipv4 = valid & ipv4_kind;
+
+  // Put the second markers of the lowest entry whose awaited entries are all released into every order FIFO
+  // They go out at the end of a decision cycle, in the slot of the releases and a re-arm's markers, and so
+  // follow the tokens of every release before them.
+  always_comb begin
+    markers_again_index = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (first_markers_again[e]) begin
+        markers_again_index = markers_again_index | 5'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      again_markers <= 1'b0;
+      again_markers_entry <= '0;
+    end else begin
+      again_markers <= !phase && (|markers_again_ready) && !rearm_first && !order_blocked;
+      again_markers_entry <= markers_again_index;
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : again
+    assign markers_again_push[e] = again_markers && again_markers_entry == 5'(e);
+  end
+
+  // Release the lowest leaving entry in a decision cycle, unless markers of a re-arm or second markers go
+  // out then
+  assign release_fire = phase && (|leaving) && !order_blocked && !rearm_markers && !again_markers;
   assign release_now = release_fire ? first_leaving : '0;
 
   always_comb begin
@@ -590,10 +642,10 @@ module ordering_controller
           order_entry[u].processor <= push_processor;
           order_entry[u].sar_descriptor <= {vc_capture.vpi, vc_capture.vci, vc_capture.encapsulation, 2'b00};
         end
-        if (push_markers || rearm_markers) begin
+        if (push_markers || rearm_markers || again_markers) begin
           order_push[u] <= 1'b1;
           order_entry[u].kind <= ORDER_MARKER;
-          order_entry[u].flush_entry <= push_markers ? push_marker_entry : rearm_markers_entry;
+          order_entry[u].flush_entry <= push_markers ? push_marker_entry : (rearm_markers ? rearm_markers_entry : again_markers_entry);
         end
       end
     end
