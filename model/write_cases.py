@@ -893,6 +893,7 @@ def case_flush():
     line = entry_number_races(case, responder, line + 200)
     line = high_entry_races(case, responder, line + 200)
     line = replaced_install(case, responder, line + 200)
+    line = switch_behind_full_table(case, responder, line + 200)
     case.cycles = max(case.cycles, line + 300)
     return case
 
@@ -1188,6 +1189,60 @@ def replaced_install(case, responder, start):
 
 
 # Count a key's flush requests, or give 0 if one of them left before the cycle
+# Fill all 24 entries with MAC keys and keep their requests, then send two frames to a newly installed
+# station M from two ports. The first waits at the decision stage for a free entry, and the second waits
+# for its compare behind it. When one entry is released the first frame switches under M and clears M's
+# path-new bit, and the second frame's compare, which follows that decision, reads the clear from the
+# write that still waits for its slot and joins the new entry. M takes one flush request.
+def switch_behind_full_table(case, responder, start):
+    commands = case.commands
+    host = case.host
+    macs = [station(0x200 + number) for number in range(rm.FLUSH_ENTRIES)]
+    router = station(0x220)
+    stalls = []
+    held = []
+    ordering = case.model.ordering
+    decide_frame = ordering.decide_frame
+
+    def observe(cycle, item, s, lookup):
+        before = [entry.held_count() for entry in ordering.entries]
+        decided = decide_frame(cycle, item, s, lookup)
+        if item.request.dmac == router:
+            if not decided:
+                stalls.append(cycle)
+            else:
+                index = ordering.entry_of(rm.KEY_MAC, router)
+                if index is not None and ordering.entries[index].held_count() == before[index] + 1 and before[index] > 0:
+                    held.append(cycle)
+        return decided
+    ordering.decide_frame = observe
+
+    for number, mac in enumerate(macs):
+        responder.rule(mac, None)
+        commands.install_learp(mac, LEARP_VC_BASE + number % rm.UPLINKS, not_before=start)
+    line = start + 300
+    for number, mac in enumerate(macs):
+        case.frame(number % rm.PORTS, mac, 64, not_before=line)
+        line += 12
+    line += 100
+    commands.install_learp(router, LEARP_VC_BASE + 2, not_before=line)
+    case.frame(1, router, 64, not_before=line + 60)
+    case.frame(2, router, 64, not_before=line + 62)
+    case.at(line + 160, lambda cycle: responder.answer(cycle, macs[0]))
+    line += 260
+    for mac in macs[1:]:
+        case.at(line, lambda cycle, mac=mac: responder.answer(cycle, mac))
+        line += 20
+
+    def router_requests():
+        return sum(1 for cycle, entry, generation, words in host.requests if (words[2], words[3]) == request_key(router))
+    case.expectations.append(("cycles a switch to M waited at the decision for a free entry", lambda: len(stalls)))
+    case.expectations.append(("frames to M held under the entry of the switch decided just before them",
+                              lambda: len(held)))
+    case.expectations.append(("M took one flush request", lambda: int(router_requests() == 1)))
+    return line + 200
+
+
 def requests_after(host, key, cycle):
     cycles = [line for line, entry, generation, words in host.requests if (words[2], words[3]) == request_key(key)]
     return len(cycles) if cycles and min(cycles) >= cycle else 0
