@@ -220,11 +220,21 @@ DMAC while they take no shortcut. Frames to one IPv4 destination with two DMACs 
 BUS paths, and no flush orders them.
 
 The first frame that takes a new path starts a switch. The block holds that frame and every later
-frame to the same destination, and sends a ``FLUSH_REQUEST`` once every frame queued for an uplink
-before the switch has been transferred at its SAR port. Frames held under other entries do not delay
-it. You then drain the old path, by whatever means the
-network's protocol gives, and answer with a ``FLUSH_RESPONSE`` that names the request's entry and
-generation. The held frames then leave in order on the new VC, followed by the later frames.
+frame to the same destination, and places a marker in the queue of each uplink. A marker passes once
+every frame ahead of it has been transferred at its SAR port, and the block sends a
+``FLUSH_REQUEST`` when all four markers have passed. You then drain the old path, by whatever means
+the network's protocol gives, and answer with a ``FLUSH_RESPONSE`` that names the request's entry
+and generation. The held frames then leave in order on the new VC, followed by the later frames.
+
+A port's frames to one IPv4 destination can also be held under the entry of their DMAC, and the
+frames of an entry are queued for their uplink only at its release. The request of an entry keyed by
+an IPv4 destination therefore also waits for the MAC-keyed entries that are in use when the entry is
+allocated or re-armed, and that of a MAC-keyed entry waits for the IPv4-keyed entries in use then.
+Each of these must be released, by its response or its timeout, and the frames that it released
+must have been transferred at their SAR ports before the request is sent (see `Release`_). A
+request can therefore wait for your answers to requests sent before it. Entries of one key kind
+never wait for each other, because a port's frames to one key are never held under two entries of
+one kind at once.
 
 Flush entries
 ~~~~~~~~~~~~~
@@ -298,8 +308,24 @@ free, and a later frame to its key no longer matches it.
 
 The release happens in an odd cycle, from the third cycle after the response's last word transfers,
 or from the cycle after the timeout tick. It waits while any uplink's order queue is nearly full
-(see `Where requests meet`_), and in the second cycle after the release of a re-armed entry. One
-entry is released a cycle, the lowest-numbered first.
+(see `Where requests meet`_), in the second cycle after the release of a re-armed entry, and in a
+cycle in which second markers are placed (below). One entry is released a cycle, the lowest-numbered
+first.
+
+The entries that an entry waits for (see `Order and flush`_) are the entries of the other key kind
+that are in use in the cycle after its allocation, or after the release that re-arms it, which is
+never a release cycle. An allocation and the release of a re-armed entry can fall in one cycle. An
+IPv4-keyed entry then leaves out a MAC-keyed entry that is allocated or re-armed in the same cycle,
+and that entry waits for it instead, so no two entries wait for each other. An awaited entry drops
+out at its next release, also when that release re-arms it. An entry that has waited for at least
+one entry then owes second markers, one in the queue of each uplink, which follow the frames that
+the awaited entries released. They are placed once every awaited entry has dropped out and the
+entry's first markers have passed. In an even cycle in which no order queue is nearly full, the
+lowest entry that owes second markers is chosen, unless a re-armed entry's markers are placed in the
+next cycle. Its second markers are placed in that next cycle, an odd one, and no entry is released
+in it. The request is sent only when the entry waits for no entry and all its markers, second
+markers included, have passed. The timeout does not run during this wait, because it counts from the
+request.
 
 The timeout is ``ORDER_CONFIG[7:0]`` units of 1024 cycles, and 0 disables it. Ticks fall in block
 cycles 1023, 2047 and every 1024th cycle after. An entry counts the ticks from the second cycle
@@ -335,11 +361,12 @@ that entry were not there.
 If the removed key already has entries in use, each of them is marked to re-arm instead. From then
 on a conflict entry among them counts for every port, as the other entries do. At its release a
 re-armed entry is not freed. It takes the next generation and a pending VC, keeps the port it
-belongs to, and its new request follows the released frames. Frames held before the release
-leave on the entry's old VC. A request of a
-fallback flush or a re-arm has ``vc_pending`` set and new VC 0, also when a frame has set the VC
-before the request leaves. An install over a live entry of the same key, or an ``INVALIDATE`` of a
-counting or free entry, starts no flush.
+belongs to, and its new request follows the released frames. Frames held before the release leave on
+the entry's old VC. As at an allocation, the re-armed entry waits for the entries of the other key
+kind that are in use in the next cycle (see `Release`_). A request of a fallback flush or a re-arm
+has ``vc_pending`` set and new VC 0, also when a frame has set the VC before the request leaves. An
+install over a live entry of the same key, or an ``INVALIDATE`` of a counting or free entry, starts
+no flush.
 
 An install for a key that has an entry in use, of the same kind, is parked until the
 lowest-numbered such entry is released. It is then replayed, and it passes the lookup and decision
@@ -460,7 +487,8 @@ to its last word. When a packet ends, the next one is chosen in this order.
    MALFORMED)
 2. The ``ACK`` of a table write
 3. A ``FLUSH_REQUEST``. The block keeps one request ready for the output. Whenever that place is
-   empty, it takes the request of the lowest entry whose markers have all passed.
+   empty, it takes the request of the lowest entry that waits for no other entry and whose
+   markers, second markers included, have all passed (see `Release`_).
 4. The waiting ``FLOW_DETECTED`` request
 
 The output has a buffer of 2 words behind its output register. A packet's words enter the buffer one
@@ -472,7 +500,9 @@ Host duties
 
 * Choose every install's index with the hash above, and never install one key in two ways.
 * Wait for each table write's ``ACK`` before the next, and repeat a write that was answered BUSY.
-* Answer every flush request with its entry and generation.
+* Answer every flush request with its entry and generation, also while you wait to answer others.
+  Do not make an answer wait for a request that has not been sent yet. That request can itself wait
+  for the answer (see `Order and flush`_), and with the timeout off neither would ever come.
 * Age LE-ARP entries yourself. The block stores the age but never reads it or expires an entry, so you
   invalidate expired ones.
 * Change the fields of a VC that carries traffic only by installing a new VC index. A frame whose VC
@@ -728,6 +758,18 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The decision stage waits, with every frame behind it, until an entry is released.
    * - Two entries ready for release in one cycle
      - The lower entry is released first, the other in a later odd cycle.
+   * - An IPv4-keyed and a MAC-keyed entry allocated or re-armed in one cycle
+     - The MAC-keyed entry waits for the IPv4-keyed one, and the IPv4-keyed entry does not wait for
+       it.
+   * - The release of an entry that other entries wait for
+     - The entry drops out of every waiting entry's set, also when the release re-arms it. The
+       waiting entries do not wait for its new request.
+   * - Second markers against a release, a re-armed entry's markers or another entry's second
+       markers
+     - A re-armed entry's markers go out first, and the second markers wait for the next even cycle
+       in which they can be chosen. Second markers go out ahead of a release in the same odd cycle,
+       and the release waits for a later odd cycle. Of two entries that owe second markers, the
+       lower one places them first.
    * - Lookup requests from two header processors
      - Requests are served in the order in which they were made, also after the decision stage has
        stalled. Two requests made in one cycle go lower processor first. A waiting table write goes
@@ -748,8 +790,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The read returns the value before that cycle's change.
    * - Decisions against full order queues
      - Each uplink queues up to 16 frames, releases and markers between the decision stage and its
-       SAR port. While any queue holds 13 or more, no frame or table write is decided and no entry
-       is released.
+       SAR port. While any queue holds 13 or more, no frame or table write is decided, no entry is
+       released and no entry is chosen to place second markers.
 
 ECO revision
 ------------

@@ -326,8 +326,8 @@ The flush table has 24 entries in flip-flops. Each entry has a 2-bit state.
 State    Meaning
 =======  ===================================================================================
 FREE     Not in use, matches no frame
-NEW      Allocated by a switch or a fallback flush, or re-armed. Markers travelling, request
-         not yet sent.
+NEW      Allocated by a switch or a fallback flush, or re-armed. Markers travelling or entries
+         awaited, request not yet sent.
 LIVE     Request sent, waiting for the flush response or the timeout
 LEAVING  Response or timeout taken, waiting for the release
 =======  ===================================================================================
@@ -354,6 +354,10 @@ LEAVING  Response or timeout taken, waiting for the release
    held count          6       Frames held since allocation or re-arm
    queue head, tail    6 + 6   Descriptors of the first and last held frame
    markers             4       One for each uplink, cleared as the marker passes
+   awaited             24      Entries of the other key kind in use at the allocation or re-arm
+                               and not released since
+   awaited load        1       Load the awaited set in this cycle
+   second markers      1       Second markers owed, set when an awaited entry is released
    request queued      1       The request is in the request register
    ticks               8       Timeout ticks counted since the request left, stopping at 255
    match registers     3       Key equality bits for the next decision, and the shortcut flag
@@ -362,7 +366,7 @@ LEAVING  Response or timeout taken, waiting for the release
    VC fill             1       Copy the VC table's output in this cycle
    ==================  ======  ====================================================================
 
-That is 155 flip-flops an entry and 3,720 in the table. A switch's entry copies the VC fields in the
+That is 181 flip-flops an entry and 4,344 in the table. A switch's entry copies the VC fields in the
 cycle after its allocation. An entry with VC pending copies them in the cycle after its first held
 frame, from that frame's own VC read, and it then belongs to that frame's MAC port. Every frame held
 under the entry uses these fields and not its own lookup result, except the frame that fills a
@@ -452,9 +456,11 @@ The DMAC is compared with every MAC-key entry, unless the frame's path is a shor
 bit is clear or whose replaced bit is set. A frame whose path is a shortcut does not match a MAC-key
 entry with VC pending. An entry that belongs to another port matches no frame, and a conflict entry
 of another port is ignored. A frame whose IPv4 destination is held by any entry that it does not
-ignore is not held for its DMAC, so frames from one port to one IPv4 destination are never held
-under two keys, and a frame that finds its destination only under another port's entry switches
-under the destination behind the port's earlier frames to it.
+ignore is not held for its DMAC, and a frame that finds its destination only under another port's
+entry switches under the destination behind the port's earlier frames to it. A port's frames to one
+IPv4 destination can still meet both keys in turn, an earlier frame held under one key and a later
+one held under the other or forwarded. The wait of each entry's request for the entries of the other
+key kind keeps them in order (see `Markers and requests`_).
 Entries in state FREE match nothing. The three shortcut rules come from the protocol models, and the
 Protocol models document gives the counterexample of each.
 
@@ -546,6 +552,30 @@ LIVE in the second cycle after the request's last word transfers on ``ctrl_out``
 starts from 0 then. The request carries the entry number, the generation, the key and the new VC
 index.
 
+Nor may the request overtake frames that another entry holds when this one is allocated or re-armed.
+A port's frames to an IPv4 destination can be held first under their DMAC's entry and then under the
+destination's entry, or the other way round, and the frames of the other entry enter an order FIFO
+only at its release, behind this entry's markers. In the cycle after its allocation or re-arm, an
+even cycle and never a release cycle, each entry therefore loads its awaited set. An IPv4-keyed
+entry takes the MAC-keyed entries in use, and a MAC-keyed entry the IPv4-keyed ones. Entries of one
+kind need not wait for each other, because a port's frames to one key are never held under two
+entries of one kind at once. An allocation and a re-arm's release can fall in one decision cycle, so
+an IPv4-keyed and a MAC-keyed entry can load in the same cycle. The IPv4-keyed entry then leaves the
+MAC-keyed one out of its set (``awaited_mac`` masks entries with ``await_load`` set), and the
+MAC-keyed entry waits for it, so no two entries wait for each other.
+
+An awaited entry drops out of the set at its next release, a re-arm's release included, and the
+entry's second-markers flag is set. Once the set is empty and the first markers have all passed, an
+entry that owes second markers puts a marker into every order FIFO again. In an even cycle in which
+no order FIFO holds 13 or more entries and no re-arm's markers are due in the next cycle, the lowest
+such entry is chosen. Its second markers are pushed at the end of the next cycle, a decision cycle,
+in the slot of the releases and the re-arm markers, so they follow on each uplink the release token
+of every awaited entry. They set the entry's marker bits again, which clear as the markers pass. The
+request register takes an entry only when its markers have passed, its set is empty and it owes no
+second markers. A request can therefore wait for other entries' responses or timeouts and for the
+frames that they release. The tick count starts only at the request, so the wait does not count
+toward the timeout.
+
 Release
 ~~~~~~~
 
@@ -556,20 +586,21 @@ LEAVING with the entry's generation is accepted and changes nothing. A response 
 in state FREE or NEW, or another generation, is stale and is dropped.
 
 The release takes the lowest LEAVING entry in an odd cycle, unless any order FIFO holds 13 or more
-entries or the markers of a re-armed entry go out in that cycle. It puts one ORDER_RELEASE with the
-queue head, the held count and the entry's VC descriptor into the order FIFO of the entry's uplink,
-unless the queue is empty. A frame of the same key decided in the release cycle joins the queue
-first and leaves with it, and its count is added beforehand. The token is pushed at the end of the
-release cycle and enters the FIFO in the next, an even cycle. When that joining frame also fills the
-entry's pending VC, the token waits one more cycle for the VC capture register. The pushes of a
-decision enter the FIFOs in odd cycles, so no order FIFO takes two pushes in one cycle. A late token
-enters in an odd cycle too, but the decision that delayed it was a hold and pushes nothing. The
-entry then becomes FREE, and a parked install for its key is replayed. ``FLUSH_TIMEOUTS`` counts the
-release of an entry that left LIVE by its timeout.
+entries, or the markers of a re-armed entry or an entry's second markers go out in that cycle. It
+puts one ORDER_RELEASE with the queue head, the held count and the entry's VC descriptor into the
+order FIFO of the entry's uplink, unless the queue is empty. A frame of the same key decided in the
+release cycle joins the queue first and leaves with it, and its count is added beforehand. The token
+is pushed at the end of the release cycle and enters the FIFO in the next, an even cycle. When that
+joining frame also fills the entry's pending VC, the token waits one more cycle for the VC capture
+register. The pushes of a decision enter the FIFOs in odd cycles, so no order FIFO takes two pushes
+in one cycle. A late token enters in an odd cycle too, but the decision that delayed it was a hold
+and pushes nothing. The entry then becomes FREE, and a parked install for its key is replayed.
+``FLUSH_TIMEOUTS`` counts the release of an entry that left LIVE by its timeout.
 
 An entry marked re-arm is not freed. It takes a new generation, VC pending and state NEW, keeps its
-owner, and its new markers enter the order FIFOs two cycles after its release token. On the entry's uplink the
-marker follows the release, so the new request leaves only after the released frames.
+owner, and its new markers enter the order FIFOs two cycles after its release token. On the entry's
+uplink the marker follows the release, so the new request leaves only after the released frames. In
+the next cycle the entry loads a new awaited set, as at an allocation.
 
 The plan first let an entry leave only once its own cache write was done and every lookup read
 issued before that write had passed the decision stage. The ordering controller has no such guard.
@@ -1323,15 +1354,17 @@ flip-flop and memory contents, order and paths, all with the default of 4 header
 order run stalls the decisions while short frames from every port reach processors that already wait
 for decisions, which the busy rule of `Lookup queue`_ holds back. The paths run sends group frames
 to keys under flush, table writes right behind a ``WRITE_VC`` that waits for its decision, and
-frames of two ports to destinations whose paths are lost while they send, so that each port's
-frames meet the other port's entries and a parked install must still be written. The
-workload run prints ``FIGURE frames_per_kcycle``, which must be at least 383, and 442 was measured
-in run r13. The latency run prints the worst uncontended ``FIGURE latency_cycles``, which must be at
-most 16, and 16 is expected. Every run checks that the input ports stay closed from the reset until
-block cycle 513 and open together then. The sign-off command takes at most twelve runs, so its list
-leaves out the reset run from zeros, whose stimulus and expected outputs the run from random
-contents repeats, and the smoke run, whose switches, group and unknown frames and register reads the
-flush, control and paths runs also make.
+frames of two ports to destinations whose paths are lost while they send, so that each port's frames
+meet the other port's entries and a parked install must still be written. Its last part, "two keys",
+holds a port's frame to an IPv4 destination under one key while the port's next frame to it meets an
+entry of the other key, or none, so that the other entry's request must wait for the first entry's
+release and for the frame that it releases. The workload run prints ``FIGURE frames_per_kcycle``,
+which must be at least 383, and 442 was measured in run r13. The latency run prints the worst
+uncontended ``FIGURE latency_cycles``, which must be at most 16, and 16 is expected. Every run
+checks that the input ports stay closed from the reset until block cycle 513 and open together then.
+The sign-off command takes at most twelve runs, so its list leaves out the reset run from zeros,
+whose stimulus and expected outputs the run from random contents repeats, and the smoke run, whose
+switches, group and unknown frames and register reads the flush, control and paths runs also make.
 
 The runs at 8 header processors need a separate build of the testbench, because the sign-off bench
 does not override parameters. ``tb/run.sh --processors 8`` builds it and replays each case's words
@@ -1341,8 +1374,9 @@ Two Murphi models check the flush protocol at two entries and two keys. The mess
 table writes, BUSY replies, parking, markers, requests, responses, generations, timeouts, fallback
 flushes and re-arm. The pipeline model covers the lookup and decision stages cycle by cycle with the
 stalls and bypasses described above. It also passes without the release guard that the ordering
-controller leaves out (see `Release`_). The Design review table names the test or run that covers
-each fault found in review.
+controller leaves out (see `Release`_). Neither model contains the wait of an entry for the entries
+of the other key kind (see `Markers and requests`_), which the paths run covers. The Design
+review table names the test or run that covers each fault found in review.
 
 The block is signed off as one level. Sign-off times the whole routed block flat with its macros'
 Liberty views, so its timing is the block's flat timing, and no separate flat-timing script is
