@@ -1,8 +1,7 @@
 diff --git a/model/reference_model.py b/model/reference_model.py
-index 8dc9c05..b03c0e1 100644
 --- a/model/reference_model.py
 +++ b/model/reference_model.py
-@@ -719,6 +719,8 @@ NEW = 1
+@@ -719,6 +719,8 @@
  LIVE = 2
  LEAVING = 3
  HELD_LIMIT = 63
@@ -11,7 +10,7 @@ index 8dc9c05..b03c0e1 100644
  
  
  class FlushEntry:
-@@ -964,7 +966,9 @@ class OrderingController:
+@@ -993,7 +995,9 @@
  
          if matched is not None:
              entry = self.entries[matched]
@@ -22,7 +21,7 @@ index 8dc9c05..b03c0e1 100644
                  self.count_overflow = 1
                  self.decision = Decision(request.processor, DROP, 0, result.vc)
                  return True
-@@ -1532,7 +1536,7 @@ class ControlUnit:
+@@ -1568,7 +1572,7 @@
              busy = 1 if self.slot_before != SLOT_IDLE else 0
              return (parked << 2) | (busy << 1) | s.tables_ready
          if address == REG_ORDER_CONFIG:
@@ -31,7 +30,7 @@ index 8dc9c05..b03c0e1 100644
          if address == REG_FLOW_CONFIG:
              return self.flow_config & 0xFFFF
          if REG_BUS_VC <= address < REG_BUS_VC + 4 * PORTS:
-@@ -1559,7 +1563,7 @@ class ControlUnit:
+@@ -1595,7 +1599,7 @@
      def write_register(self, address, data):
          address &= 0xFFC
          if address == REG_ORDER_CONFIG:
@@ -41,10 +40,9 @@ index 8dc9c05..b03c0e1 100644
              self.flow_config = data & 0xFFFF
          elif REG_BUS_VC <= address < REG_BUS_VC + 4 * PORTS:
 diff --git a/model/write_cases.py b/model/write_cases.py
-index 91694e1..c618b2a 100644
 --- a/model/write_cases.py
 +++ b/model/write_cases.py
-@@ -1249,9 +1249,387 @@ def case_overflow():
+@@ -1308,9 +1308,387 @@
                                lambda: watch.count([long_key], "incomplete")))
      for address in (rm.REG_OVERFLOW_DROPS, rm.REG_FLUSH_REQUESTS) + tuple(rm.REG_HELD_STATUS + 4 * e for e in range(6)):
          commands.read_reg(address, not_before=3300)
@@ -309,8 +307,8 @@ index 91694e1..c618b2a 100644
 +    commands.invalidate_shortcut(destination, not_before=line + 200)
 +    case.frame(0, router, 64, destination=destination, not_before=line + 300)
 +    read_counts(line + 350)
-+    case.at(line + 500, lambda cycle: responder.answer(cycle, router))
 +    case.at(line + 500, lambda cycle: responder.answer(cycle, destination))
++    case.at(line + 560, lambda cycle: responder.answer(cycle, router))
 +    case.frame(0, router, 64, destination=destination, not_before=line + 600)
 +    case.at(line + 700, lambda cycle: responder.answer(cycle, destination))
 +    line += 800
@@ -433,13 +431,12 @@ index 91694e1..c618b2a 100644
      case = Case("backpressure", 6400, seed=61)
      configure(case)
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 90e5a67..5dbefb2 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -90,9 +90,20 @@ Case               Cycles  Content
-                            its router's MAC is under flush, and its next frame switches under
-                            the IPv4 key instead of joining the MAC entry. The writer prints how
-                            often each race was met and stops if one never is.
+@@ -98,9 +98,20 @@
+                            path-new clear and joins its entry, and M takes one flush request.
+                            The writer prints how often each race was met and stops if one never
+                            is.
 -``overflow``       3800    Frames held with no free descriptor, the 64th frame of one entry, and
 +``overflow``       14930   Frames held with no free descriptor, the 64th frame of one entry, and
                             a 1518-byte frame that runs its bank out of cells after its release
