@@ -996,11 +996,13 @@ class CrossKindWatch:
         return sum(1 for index, found in self.frames if index == entry and found != index)
 
 
-# Fill entries 0 and 1 with IPv4 keys and entries 2 to 7 with MAC keys, and keep their requests. A frame
-# whose DMAC is 00:00 and then entry 0's IPv4 destination is forwarded on the BUS and does not join that
-# entry. Installs then park behind the odd entries 1, 3, 5 and 7, and each is replayed by its own entry's
-# release while the entry below, of the same key kind, is still in use. The MAC-keyed entries wait for
-# both IPv4-keyed entries, so entry 0 is released before their installs park.
+# Fill entries 0 to 3, 6 and 7 with MAC keys and entries 4 and 5 with IPv4 keys, and keep their
+# requests. A frame whose DMAC is 00:00 and then entry 5's IPv4 destination is forwarded on the BUS and
+# does not join that entry. Installs then park behind the odd entries 1, 3, 5 and 7, and each is
+# replayed by its own entry's release while the entry below, of the same key kind, is still in use.
+# Entries 4 and 5 wait for the MAC-keyed entries below them and entries 6 and 7 for entries 4 and 5, so
+# entries 0 and 2 are released before the install behind entry 5 parks, and entry 4 before the one
+# behind entry 7.
 def entry_number_races(case, responder, start):
     commands = case.commands
     watch = ParkWatch(case)
@@ -1017,38 +1019,50 @@ def entry_number_races(case, responder, start):
 
     # Switch the keys one at a time from one port, so that they take the entries in order
     line = start + 400
+    for mac in macs[:4]:
+        case.frame(0, mac, 64, not_before=line)
+        line += 30
     for address in destinations:
         case.frame(0, router, 64, destination=address, not_before=line)
         line += 30
-    for mac in macs:
+    for mac in macs[4:]:
         case.frame(0, mac, 64, not_before=line)
         line += 30
-    case.frame(1, destinations[0], 64, not_before=line + 20)
-    case.frame(2, destinations[0], 64, not_before=line + 60)
+    case.frame(1, destinations[1], 64, not_before=line + 20)
+    case.frame(2, destinations[1], 64, not_before=line + 60)
     line += 120
 
-    # Park an install behind entry 1 and release it alone, then release entry 0
-    commands.install_shortcut(destinations[1], SHORTCUT_VC_BASE + 3, not_before=line)
-    case.at(line + 100, lambda cycle: responder.answer(cycle, destinations[1]))
-    line += 160
-    case.at(line, lambda cycle: responder.answer(cycle, destinations[0]))
-    line += 200
-
-    # Park an install behind each odd MAC-keyed entry and release that entry alone
-    for key in (macs[1], macs[3], macs[5]):
-        commands.install_learp(key, LEARP_VC_BASE + 3, not_before=line)
-        case.at(line + 100, lambda cycle, key=key: responder.answer(cycle, key))
+    # Park an install behind each odd entry and release that entry alone, releasing the entries that the
+    # next one waits for in between
+    def park(key, shortcut):
+        nonlocal line
+        if shortcut:
+            commands.install_shortcut(key, SHORTCUT_VC_BASE + 3, not_before=line)
+        else:
+            commands.install_learp(key, LEARP_VC_BASE + 3, not_before=line)
+        case.at(line + 100, lambda cycle: responder.answer(cycle, key))
         line += 160
 
-    # Release the rest
-    for key in (macs[0], macs[2], macs[4]):
-        case.at(line, lambda cycle, key=key: responder.answer(cycle, key))
+    def release(key):
+        nonlocal line
+        case.at(line, lambda cycle: responder.answer(cycle, key))
         line += 40
+
+    park(macs[1], False)
+    park(macs[3], False)
+    release(macs[0])
+    release(macs[2])
+    line += 160
+    park(destinations[1], True)
+    release(destinations[0])
+    line += 160
+    park(macs[5], False)
+    release(macs[4])
     for key in macs + destinations:
         case.at(line, lambda cycle, key=key: responder.rule(key, 30))
 
-    case.expectations.append(("frames with an IPv4-key entry's key as DMAC, not held under entry 0",
-                              lambda: kinds.count(0)))
+    case.expectations.append(("frames with an IPv4-key entry's key as DMAC, not held under entry 5",
+                              lambda: kinds.count(5)))
     for entry in (1, 3, 5, 7):
         case.expectations.append(("installs replayed by entry %d's release while entry %d is in use" % (entry, entry - 1),
                                   lambda entry=entry: watch.count((entry,))))
