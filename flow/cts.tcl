@@ -3,6 +3,7 @@
 set corners {slow fast}
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/eco_reserve.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -12,6 +13,7 @@ set_thread_count $thread_count
 read_db $build/place.odb
 set_wire_values
 read_sdc constraints/func.sdc
+eco_reserve
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 
 # Drop the ordering fence, whose cells have their places
@@ -50,6 +52,7 @@ source flow/clock_room.tcl
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc constraints/func.sdc
+eco_reserve
 set_propagated_clock [all_clocks]
 free_test_controls
 source flow/port_budgets.tcl

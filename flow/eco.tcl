@@ -458,14 +458,42 @@ foreach flop $new_flops {
 # 180 um from their first places, and the compare's five levels cost 2.4 ns. The gates therefore take
 # free spans one by one in the patch's order, each nearest the centre of the base cells and the gates
 # already packed on its nets, so that a compare grows outward from its entry's count and take gates.
-# Nets of more than $eco_patch_wide pins, the limit bits, do not pull.
+# Nets of more than $eco_patch_wide pins, the limit bits, do not pull. A gate that drives the base's
+# logic is not pulled by the new flip-flops' outputs either: those are registers that change only at a
+# write, and the gate's time goes to the base path through it. Pulled towards the flip-flops, run r38's
+# readback gates stood 300 um from the reply select that they feed, and its path missed by 0.13 ns.
+proc drives_base {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {![$other isOutputSignal] && [dict exists $::before [[$other getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc from_new_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getInst] in $::new_flops} {
+      return 1
+    }
+  }
+  return 0
+}
 proc packed_centre {inst packed} {
   set x 0
   set y 0
   set count 0
+  set base_load [drives_base $inst]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::eco_patch_wide} {
+      continue
+    }
+    if {$base_load && [from_new_flop $net]} {
       continue
     }
     foreach other [$net getITerms] {

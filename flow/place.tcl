@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/eco_reserve.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -11,6 +12,7 @@ set_thread_count $thread_count
 read_db $build/floorplan.odb
 set_wire_values
 read_sdc constraints/func.sdc
+eco_reserve
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 
 # Leave white space around the ordering controller
@@ -21,6 +23,15 @@ if {[llength $ordering_cells] == 0} {
 }
 set_placement_padding -instances $ordering_cells -left $ordering_padding -right $ordering_padding
 puts "Place: [llength $ordering_cells] ordering controller cells padded by $ordering_padding sites"
+
+# Leave white space in the control unit's registers and reply select too, where the ECO's load selects
+# and readback gates go
+set control_cells [get_cells $control_pattern]
+if {[llength $control_cells] == 0} {
+  error "Place: no cells match $control_pattern"
+}
+set_placement_padding -instances $control_cells -left $control_padding -right $control_padding
+puts "Place: [llength $control_cells] control unit cells padded by $control_padding site"
 
 # Fence the ordering controller if the settings give it a box
 source flow/ordering_region.tcl
@@ -60,14 +71,18 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 ordering_adopt
+sram_flops_tile
 detailed_placement
+sram_flops_release
 
 # Repair again on the legal places
 # Legalization moves some repaired cells up to 200 um, most of them out of the rows beside the hold
 # banks' SRAMs, and the paths through them then miss by up to 2 ns.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+sram_flops_tile
 detailed_placement
+sram_flops_release
 check_placement -verbose
 
 # Report the functional mode

@@ -3,6 +3,7 @@
 set corners {slow fast}
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/eco_reserve.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -13,6 +14,7 @@ read_db $build/cts.odb
 set_wire_values
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+eco_reserve
 set_propagated_clock [all_clocks]
 source flow/test_controls.tcl
 free_test_controls
@@ -30,6 +32,7 @@ estimate_parasitics -global_routing
 # The port budgets count from the clock arrival with the parasitics that the constraints see when they
 # are read, so they are read again now that the tree's wires are routed.
 read_sdc constraints/func.sdc
+eco_reserve
 set_propagated_clock [all_clocks]
 free_test_controls
 source flow/port_budgets.tcl

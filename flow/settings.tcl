@@ -51,11 +51,23 @@ set scan_output_port scan_out
 set synchronizer_pattern {reset_sync.*}
 
 # Placement
-# The cells take 84.4% of the free area, and the placer raises any lower target to that share
-# rounded up to the next hundredth (GPL-0302), so 0.85 is the density it places at.
+# The placer raises a target below the cells' share of the free area, paddings included, to that share
+# rounded up to the next hundredth (GPL-0302): 0.89 since the flush entries wait for each other (run
+# r38), 0.86 before.
 set place_density 0.85
 set ordering_pattern {ordering.*}
 set ordering_padding 2
+# The ECO's load selects and readback gates splice into the control unit's registers and reply select,
+# whose rows the placer otherwise fills: run r38's first base held no free site within 30 um of them,
+# and the ECO packed its readback gates up to 123 um away.
+set control_pattern {control.parser.* control.registers.*}
+set control_padding 1
+
+# ECO reserve: how much shorter than the clock the base's repairs hold the paths that the ECO lengthens,
+# in ns (flow/eco_reserve.tcl)
+set eco_reserve_count 0.8
+set eco_reserve_load 0.6
+set eco_reserve_readback 0.4
 set decision_pattern {ordering.decision* ordering.descriptor_link*}
 # Left empty, because the fence cost the routed lookup-to-ordering paths more than the loop gained.
 # A box {left bottom right top} in microns, such as {800 845 1995 1440}, turns it on.
