@@ -311,7 +311,7 @@ def main():
         sys.exit(f"eco_patch: timeout_limit[0] is loaded by {netlist.cells[loader][0]}, an inverter expected")
     select, _ = netlist.driver[netlist.cells[loader][1]["A"]]
     master, pins = netlist.cells[select]
-    if master != "sg13g2_a22oi_1" or pins["A2"] != timeout_pins["Q"]:
+    if master != "sg13g2_a22oi_1" or netlist.through_buffers(pins["A2"]) != (timeout_pins["Q"], False):
         sys.exit(f"eco_patch: timeout_limit[0]'s load select {select} is not an a22oi of its own output")
     data_root, data_inverted = netlist.through_buffers(pins["B1"])
     data0 = netlist.find(r"control\.parser\.word_data\[0\]\$\S+")
@@ -347,10 +347,11 @@ def main():
         limit_qn.append(qn)
 
     # Readback: the word-2 decode of the timeout_limit readback, ANDed with each hold-limit bit
-    # The layout's repair can put buffers or a pair of inverters between the register and the readback.
+    # The layout's repair can put buffers or a pair of inverters between the register and the readback,
+    # and can rebuild the a221oi under a name of its own.
     decode = None
     for name, (master, pins) in netlist.cells.items():
-        if not name.startswith("control.parser.") or master != "sg13g2_a221oi_1":
+        if master != "sg13g2_a221oi_1":
             continue
         if netlist.through_buffers(pins["A2"]) == (timeout_pins["Q"], False):
             if decode is not None:
