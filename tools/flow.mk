@@ -48,7 +48,7 @@ floorplan: synth
 # Global placement, scan stitching, repair and detailed placement
 place: floorplan
 	@$(STAGE) --name place \
-	  --inputs $(FLOW_BUILD)/floorplan.odb $(LIBRARY_SCRIPTS) flow/place.tcl flow/sram_flops.tcl flow/reset_tree.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/path_report.tcl flow/ordering_region.tcl \
+	  --inputs $(FLOW_BUILD)/floorplan.odb $(LIBRARY_SCRIPTS) flow/place.tcl flow/eco_reserve.tcl flow/sram_flops.tcl flow/reset_tree.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/path_report.tcl flow/ordering_region.tcl \
 	    flow/test_controls.tcl flow/ports.tcl constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/place.tcl
@@ -57,7 +57,7 @@ place: floorplan
 # Clock tree and timing repair
 cts: place
 	@$(STAGE) --name cts \
-	  --inputs $(FLOW_BUILD)/place.odb $(LIBRARY_SCRIPTS) flow/cts.tcl flow/port_budgets.tcl flow/sram_clock.tcl flow/clock_room.tcl flow/path_report.tcl flow/ordering_region.tcl \
+	  --inputs $(FLOW_BUILD)/place.odb $(LIBRARY_SCRIPTS) flow/cts.tcl flow/eco_reserve.tcl flow/port_budgets.tcl flow/sram_clock.tcl flow/clock_room.tcl flow/path_report.tcl flow/ordering_region.tcl \
 	    flow/test_controls.tcl constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def \
 	  -- $(FLOW_ENVIRONMENT) $(LAYOUT) -exit flow/cts.tcl
@@ -66,7 +66,7 @@ cts: place
 # Global and detailed routing
 route: cts
 	@$(STAGE) --name route \
-	  --inputs $(FLOW_BUILD)/cts.odb $(LIBRARY_SCRIPTS) flow/route.tcl flow/port_budgets.tcl flow/routing_capacity.tcl tools/hooks/route_repair.tcl \
+	  --inputs $(FLOW_BUILD)/cts.odb $(LIBRARY_SCRIPTS) flow/route.tcl flow/eco_reserve.tcl flow/port_budgets.tcl flow/routing_capacity.tcl tools/hooks/route_repair.tcl \
 	    flow/test_controls.tcl $(FLOW_KIT_RULES) constraints/func.sdc \
 	  --outputs $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def \
 	  -- $(FLOW_ENVIRONMENT) FLOW_ROUTE_REPAIR=tools/hooks/route_repair.tcl $(LAYOUT) -exit flow/route.tcl
