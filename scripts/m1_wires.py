@@ -127,11 +127,25 @@ def read_places(text):
     return places
 
 
+# Routing tracks of each layer: (start, step) of its X tracks and of its Y tracks
+def read_tracks(text):
+    tracks = {}
+    for match in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO \d+ STEP (\d+) LAYER (\w+) ;", text, re.MULTILINE):
+        tracks[(match.group(4), match.group(1))] = (int(match.group(2)), int(match.group(3)))
+    return tracks
+
+
+def on_track(tracks, layer, axis, value):
+    start, step = tracks.get((layer, axis), (0, 1))
+    return (value - start) % step == 0
+
+
 # Point on a held net's Metal2 to Metal4 wires nearest to a place, where its branch will end
 # The branch ends on a pin of its own laid over the held wire, so that the router never lands on the
 # via that the held net already has on a cell pin. Points where an earlier round's branch met another
-# net are skipped.
-def branch_point(wiring, place, skipped):
+# net are skipped, and so are wires off their layer's tracks, on which the router finds no access to
+# the pin (run r38's first metal layout stopped on two such pins, DRT-0073).
+def branch_point(wiring, place, skipped, tracks):
     best = None
     for element in re.split(r"\+ ROUTED |\n\s*NEW ", wiring.strip()):
         match = re.match(r"(Metal[234]) (?:TAPER )?\( (\d+) (\d+)(?: \d+)? \) \( (\S+) (\S+)(?: \d+)? \)\s*$", element.strip())
@@ -144,6 +158,8 @@ def branch_point(wiring, place, skipped):
         horizontal = y1 == y2
         low, high = (min(x1, x2), max(x1, x2)) if horizontal else (min(y1, y2), max(y1, y2))
         if high - low < 2 * BRANCH_PIN:
+            continue
+        if not (on_track(tracks, layer, "Y", y1) if horizontal else on_track(tracks, layer, "X", x1)):
             continue
         along = place[0] if horizontal else place[1]
         along = min(max(along, low + BRANCH_PIN), high - BRANCH_PIN)
@@ -188,6 +204,7 @@ def scratch(args):
     routed, branches = read_changes(args.nets)
     before, nets, order, after = read_nets(args.patched)
     places = read_places(before)
+    tracks = read_tracks(before)
     skipped = []
     if args.skip and os.path.exists(args.skip):
         skipped = [tuple(int(value) for value in line.split(":")[1:]) for line in open(args.skip).read().split()
@@ -200,7 +217,7 @@ def scratch(args):
     points = {}
     for name, target, _ in branches:
         wiring = split_statement(nets[name])[1]
-        found = branch_point(wiring, places[target[0]], skipped)
+        found = branch_point(wiring, places[target[0]], skipped, tracks)
         if found is None:
             if re.search(r"\b(Metal5|TopMetal\d|Via4|TopVia\d)", wiring):
                 raise SystemExit(f"Wires: {name} has no Metal2 to Metal4 wire long enough for its branch, "
