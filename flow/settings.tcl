@@ -63,11 +63,13 @@ set ordering_padding 2
 set control_pattern {control.parser.* control.registers.*}
 set control_padding 1
 
-# ECO reserve: how much shorter than the clock the base's repairs hold the paths that the ECO lengthens,
-# in ns (flow/eco_reserve.tcl)
+# Reserves: how much shorter than the clock the base's repairs hold the paths that the ECO and the metal
+# revision lengthen, in ns (flow/eco_reserve.tcl)
 set eco_reserve_count 0.8
 set eco_reserve_load 0.6
 set eco_reserve_readback 0.4
+set m1_reserve_readback 0.9
+set m1_reserve_enable 1.2
 set decision_pattern {ordering.decision* ordering.descriptor_link*}
 # Left empty, because the fence cost the routed lookup-to-ordering paths more than the loop gained.
 # A box {left bottom right top} in microns, such as {800 845 1995 1440}, turns it on.
