@@ -3,48 +3,48 @@
 # check of the metal revision's netlist against its RTL proves them.
 
 # Uplink 0
-dict set m1_uplinks 0 anchor {2268.240 1035.720}
-dict set m1_uplinks 0 tap pop {{hold.banks[0].unit._0478_} 1}
-dict set m1_uplinks 0 tap sop {{egress[0].unit._03488_} 1}
-dict set m1_uplinks 0 tap empty {{net150069} 1}
-dict set m1_uplinks 0 tap full {{_05360_} 0}
-dict set m1_uplinks 0 tap output_load {{net156395} 1}
-dict set m1_uplinks 0 tap busy {{egress[0].unit.gate._03_} 1}
-dict set m1_uplinks 0 port_buffer {_13501_}
+dict set m1_uplinks 0 anchor {2656.320 1054.620}
+dict set m1_uplinks 0 tap pop {{net180205} 1}
+dict set m1_uplinks 0 tap sop {{egress[0].unit._03257_} 1}
+dict set m1_uplinks 0 tap empty {{net161141} 1}
+dict set m1_uplinks 0 tap full {{net170920} 0}
+dict set m1_uplinks 0 tap output_load {{egress[0].unit._00551_} 1}
+dict set m1_uplinks 0 tap busy {{net171425} 1}
+dict set m1_uplinks 0 port_buffer {_13136_}
 
 # Uplink 1
-dict set m1_uplinks 1 anchor {2851.920 782.460}
-dict set m1_uplinks 1 tap pop {{hold.banks[1].unit._2871_} 1}
-dict set m1_uplinks 1 tap sop {{net161227} 1}
-dict set m1_uplinks 1 tap empty {{egress[1].unit._00152_} 1}
-dict set m1_uplinks 1 tap full {{net139502} 0}
-dict set m1_uplinks 1 tap output_load {{egress[1].unit._00444_} 1}
+dict set m1_uplinks 1 anchor {2819.520 808.920}
+dict set m1_uplinks 1 tap pop {{_06339_} 1}
+dict set m1_uplinks 1 tap sop {{net157624} 1}
+dict set m1_uplinks 1 tap empty {{net178869} 0}
+dict set m1_uplinks 1 tap full {{net170693} 0}
+dict set m1_uplinks 1 tap output_load {{egress[1].unit._00858_} 1}
 dict set m1_uplinks 1 tap busy {{egress[1].unit.gate._03_} 1}
-dict set m1_uplinks 1 port_buffer {_13503_}
+dict set m1_uplinks 1 port_buffer {_13138_}
 
 # Uplink 2
-dict set m1_uplinks 2 anchor {2677.680 960.120}
-dict set m1_uplinks 2 tap pop {{net150486} 1}
-dict set m1_uplinks 2 tap sop {{net163770} 1}
-dict set m1_uplinks 2 tap empty {{net155672} 1}
-dict set m1_uplinks 2 tap full {{net150172} 0}
-dict set m1_uplinks 2 tap output_load {{net140425} 1}
+dict set m1_uplinks 2 anchor {2436.960 1088.640}
+dict set m1_uplinks 2 tap pop {{_07698_} 1}
+dict set m1_uplinks 2 tap sop {{net172419} 1}
+dict set m1_uplinks 2 tap empty {{net178871} 1}
+dict set m1_uplinks 2 tap full {{net165161} 0}
+dict set m1_uplinks 2 tap output_load {{egress[2].unit._00138_} 0}
 dict set m1_uplinks 2 tap busy {{egress[2].unit.gate._03_} 1}
-dict set m1_uplinks 2 port_buffer {_13505_}
+dict set m1_uplinks 2 port_buffer {_13140_}
 
 # Uplink 3
-dict set m1_uplinks 3 anchor {2823.120 338.310}
-dict set m1_uplinks 3 tap pop {{net150533} 1}
-dict set m1_uplinks 3 tap sop {{net153343} 1}
-dict set m1_uplinks 3 tap empty {{net162082} 1}
-dict set m1_uplinks 3 tap full {{net150175} 0}
-dict set m1_uplinks 3 tap output_load {{net140720} 1}
+dict set m1_uplinks 3 anchor {2739.120 756.000}
+dict set m1_uplinks 3 tap pop {{hold.banks[3].unit._1395_} 1}
+dict set m1_uplinks 3 tap sop {{net166832} 1}
+dict set m1_uplinks 3 tap empty {{net166078} 1}
+dict set m1_uplinks 3 tap full {{net160964} 0}
+dict set m1_uplinks 3 tap output_load {{net160176} 1}
 dict set m1_uplinks 3 tap busy {{egress[3].unit.gate._03_} 1}
-dict set m1_uplinks 3 port_buffer {_13507_}
+dict set m1_uplinks 3 port_buffer {_13142_}
 
 # Identity
-dict set m1_identity anchor {1530.480 1256.850}
-dict set m1_identity select {control.parser._0412_}
-dict set m1_identity load {control.parser._0058_}
+dict set m1_identity anchor {860.880 1234.170}
+dict set m1_identity select {net147981}
+dict set m1_identity load {control.parser._0449_}
 dict set m1_identity reply 0 {control.parser.reply_data[0]$_DFFE_PP0P_}
 dict set m1_identity reply 1 {control.parser.reply_data[1]$_DFFE_PP0P_}

@@ -135,17 +135,30 @@ def read_tracks(text):
     return tracks
 
 
-def on_track(tracks, layer, axis, value):
-    start, step = tracks.get((layer, axis), (0, 1))
-    return (value - start) % step == 0
+# Whether a wire lies on a track line of its layer across its own direction: a horizontal wire's y on
+# one of the layer's Y tracks, a vertical wire's x on one of its X tracks
+def on_track(tracks, layer, horizontal, position):
+    start, step = tracks.get((layer, "Y" if horizontal else "X"), (0, 1))
+    return (position - start) % step == 0
 
 
 # Point on a held net's Metal2 to Metal4 wires nearest to a place, where its branch will end
 # The branch ends on a pin of its own laid over the held wire, so that the router never lands on the
-# via that the held net already has on a cell pin. Points where an earlier round's branch met another
-# net are skipped, and so are wires off their layer's tracks, on which the router finds no access to
-# the pin (run r38's first metal layout stopped on two such pins, DRT-0073).
+# via that the held net already has on a cell pin, and the pin keeps half its length from the wire's
+# ends. Points where an earlier round's branch met another net are skipped, and so are wires off their
+# layer's tracks, on which the router finds no access to the pin (run r38's first metal layout stopped
+# on two such pins, DRT-0073; one 25 nm off its track still had none). A net with no such wire takes
+# the nearest one on its track with 100 nm beside the pin instead (run r38's second base: a tapped net
+# whose long Metal4 wires all lie off their tracks).
 def branch_point(wiring, place, skipped, tracks):
+    for margin in (BRANCH_PIN, BRANCH_PIN // 2 + 100):
+        found = branch_point_within(wiring, place, skipped, tracks, margin)
+        if found is not None:
+            return found
+    return None
+
+
+def branch_point_within(wiring, place, skipped, tracks, margin):
     best = None
     for element in re.split(r"\+ ROUTED |\n\s*NEW ", wiring.strip()):
         match = re.match(r"(Metal[234]) (?:TAPER )?\( (\d+) (\d+)(?: \d+)? \) \( (\S+) (\S+)(?: \d+)? \)\s*$", element.strip())
@@ -157,12 +170,12 @@ def branch_point(wiring, place, skipped, tracks):
         y2 = y1 if match.group(5) == "*" else int(match.group(5))
         horizontal = y1 == y2
         low, high = (min(x1, x2), max(x1, x2)) if horizontal else (min(y1, y2), max(y1, y2))
-        if high - low < 2 * BRANCH_PIN:
+        if high - low < 2 * margin:
             continue
-        if not (on_track(tracks, layer, "Y", y1) if horizontal else on_track(tracks, layer, "X", x1)):
+        if not on_track(tracks, layer, horizontal, y1 if horizontal else x1):
             continue
         along = place[0] if horizontal else place[1]
-        along = min(max(along, low + BRANCH_PIN), high - BRANCH_PIN)
+        along = min(max(along, low + margin), high - margin)
         along -= along % 5
         point = (along, y1) if horizontal else (x1, along)
         if any(abs(point[0] - x) + abs(point[1] - y) < 3 * BRANCH_PIN for x, y in skipped):
