@@ -605,8 +605,14 @@ the next cycle the entry loads a new awaited set, as at an allocation.
 The plan first let an entry leave only once its own cache write was done and every lookup read
 issued before that write had passed the decision stage. The ordering controller has no such guard.
 Every cache write, the path-new clear included, is merged into every read issued before it (see
-`Reads and writes`_), so no decision after the release can see the old path-new bit. The pipeline
-model passes without the guard.
+`Reads and writes`_), so no decision after the release can see the old path-new bit. This holds also
+for a frame that waits behind a decision that stalls: its compare, where it takes its path and
+path-new bit, comes only in an even cycle in which the decision stage is empty, so it follows the
+decision ahead of it and merges that decision's clear from the write that still waits for its slot.
+No key therefore switches a second time without an install, and the decision table needs no row for
+it. The bench's flush run holds a switch at the decision for a free entry with a frame of its key
+waiting behind it, and that frame joins the new entry. The pipeline model passes without the guard;
+the Protocol models document gives what its path read must merge.
 
 Loop timing
 ~~~~~~~~~~~
@@ -615,8 +621,10 @@ The path from the key match through the decision to the decision register closes
 at least 0.6 ns of setup slack, which is reserved for the ECO (see `ECO reserve`_). At the first
 trial synthesis that path had 2.14 ns of slack at 6.430 ns. The routed timing at the slow corner
 with maximum RC gives the figure that counts. The loop lies between the lookup block and the hold
-buffer, and one site of padding on each side of every ordering controller cell leaves white space
-for the ECO's cells. A fence between the lower lookup row and the hold buffer, west of the VC table
+buffer, and two sites of padding on each side of every ordering controller cell leave white space
+for the ECO's cells. The control unit's registers and reply select have one site on each side, for
+the ECO's load selects and readback gates: without it no free site lay within 30 um of the reply
+select on run r38's first base, and the ECO packed its readback gates up to 123 um away. A fence between the lower lookup row and the hold buffer, west of the VC table
 (``ordering_fence_box`` in the layout settings), can also hold the controller's cells together. In
 run r12 it raised the loop's slack after the clock tree from 0.65 to 1.17 ns, but it doubled the
 global-route overflow and routed 0.8 ns worse, so it is left off.
@@ -1112,7 +1120,10 @@ SRAM read margin
 ~~~~~~~~~~~~~~~~
 
 The read path runs from the SRAM's clock pin to the capture flip-flop beside its data pins, with no
-logic between. The figures rest on the kit's abstract SRAM timing models at the slow corner (1.08 V,
+logic between. The placement tiles the flip-flops wired straight to an SRAM on legal sites in the
+first rows beyond its halo, nearest the mean x of their pins, and holds them there while the other
+cells are legalized: left to the legalizer at 0.90 density, three VC table captures went 350 um away
+and missed setup by up to 0.11 ns (run r38). The figures rest on the kit's abstract SRAM timing models at the slow corner (1.08 V,
 125 C), so they are estimates.
 
 ==================================================  ===========  =====================
@@ -1163,6 +1174,30 @@ revision's timing report of that path gives its slack, which was 2.14 ns at the 
 synthesis. Release 1.2's ECO patch ORs the compare into each entry's full flag ahead of the take
 gates, so the key match keeps its own gates and only the flag's side of the take gates gains the
 compare's levels (see `ECO revision`_).
+
+The flag's side leads on to the release's push into the order FIFO, and the ECO also lengthens the
+load of the ``ORDER_CONFIG`` timeout, whose select its new register shares, and reply bits 8 to 13,
+where its readback gates splice in. The metal revision lengthens reply bits 0 and 1 and hangs its
+taps on each egress unit's clock gate enable. The base's placement, clock tree and routing repairs
+therefore hold these paths shorter than the clock (``flow/eco_reserve.tcl``, with the figures in the
+layout settings); the final reports, the route check and sign-off time the base with the functional
+constraints alone.
+
+======================================================  =======  ==================================
+Paths                                                   Reserve  Run r38's base, functional timing
+======================================================  =======  ==================================
+Held counts to the order FIFO pushes                    0.8 ns   1.03 ns
+Held counts to the decision register                    0.8 ns   1.62 ns
+Into the timeout's load                                 0.6 ns   1.32 ns
+Into reply bits 8 to 13                                 0.4 ns   0.73 ns
+Into reply bits 0 and 1                                 0.9 ns   1.12 ns
+Into the egress clock gate enables                      1.2 ns   1.51 ns
+======================================================  =======  ==================================
+
+Without the reserve, run r38's first bases kept 0.15 to 0.51 ns from the held counts to the pushes
+(0.84 ns in run r37), and the ECO on them missed setup by 0.10 to 0.40 ns; with the ECO's reserves
+alone the metal revision missed reply bit 0 by 0.60 ns and its skid bits, behind uplink 0's clock
+gate enable, by 0.48 ns.
 
 ECO revision
 ------------
@@ -1301,8 +1336,11 @@ Layout
    the changed spare pins to ``reports/spares_used.tsv``.
 3. ``scripts/m1_wires.py`` writes a scratch layout in which every other net, the supply nets
    included, is special wiring, and where a tapped net gains a branch it ends on a pin laid over its
-   held wire. A tapped net whose held wires have no piece long enough for such a pin (two abutting
-   cells joined by vias and a short Metal2 jog) is routed again whole. The router routes the
+   held wire. The pin keeps half its length from the wire's ends and lies only on a wire on its
+   layer's track, since the router finds no access to a pin off the track (run r38: two such pins
+   stopped the first layout); a net with no such wire takes the nearest on-track one with 100 nm
+   beside the pin. A tapped net whose held wires have no piece long enough for such a pin (two
+   abutting cells joined by vias and a short Metal2 jog) is routed again whole. The router routes the
    changed nets on Metal1 to Metal4 (finding M4). A round that leaves a router violation on a
    changed net marks the spare or branch point there, and every spare under the violation, and
    the next round chooses again without them, up to eight rounds. The wires are then spliced into
