@@ -46,7 +46,7 @@ that covers the fault. A test or run that does not exist yet is marked planned.
    "I7", "A fallback entry kept one VC, set by the first frame held under it. Frames from other ports to the key joined it and were sent on that port's BUS or router, and a port's later frame, with no entry left to match after the release, took its own path and overtook its held frame.", "high", "A pending entry's VC belongs to the port whose frame fills it. A frame joins only an entry of no port or of its own port. A frame whose key is held only under another port's entry switches to its own path under an entry of its own, which sends its own flush request.", "``test=paths``, with fallback flushes of a station and of an IPv4 destination whose frames come from two ports with different paths while uplink 1 is held, ``model/flush_messages.m`` and ``model/flush_pipeline.m`` (owned VC)"
    "I8", "Port 0's frame Y to IPv4 destination D, on its router M's LE-ARP path, found D held only under port 1's fallback entry and M under flush, joined M's entry by its DMAC, and left when M's response came, before port 0's earlier frame X to D, which waited at a stalled uplink on D's removed shortcut.", "high", "A frame is compared with MAC-keyed entries only when no entry that it sees holds its IPv4 destination, another port's entry included. Y therefore switches under D behind X.", "``test=paths``, a frame on a settled shortcut at stalled uplink 2 while the shortcut is removed and its router's MAC is under flush; no protocol model reaches it, as the Protocol models document says"
    "I9", "Ports 0 and 1 sent to D after its shortcut was removed. Each port's frame found D held only under the other port's entry and allocated one of its own, so D always had an entry, and an install of D was replayed at every release and parked again behind the other port's entry until the ports stopped.", "high", "An entry that a conflict allocates keeps only its own port's frames in order. Frames of other ports neither match it nor switch for it, until it is marked to re-arm, so D's entries end when the flushes of its lost path end.", "``test=paths``, ports 0 and 1 sending to D every 80 cycles while its shortcut is removed and installed again, ``model/flush_messages.m`` (conflict entry hidden)"
-   "I10", "Port 0's frame A to IPv4 destination D was held on its BUS under D's fallback entry, and port 2 then switched under A's DMAC M while D's entry was in use. D's entry was released while uplink 0 was stalled, so A entered the order FIFO behind the markers of M's entry, and port 0's next frame B to D, held under M's entry, left at M's response ahead of A. B overtook A in the same way when it found neither key in use after M's release, when A on a new shortcut waited under M's entry and B was held under the shortcut's fallback entry after an invalidate, and when another port's switch to A's new shortcut cleared path-new and B took the shortcut. An entry's request waited only for its own markers, and frames held under an entry of the other key kind enter an order FIFO only at that entry's release.", "high", "In the cycle after its allocation or re-arm an entry loads the set of entries of the other key kind in use, and each drops out at its next release. Once the set is empty and its own markers have passed, the entry puts second markers into every order FIFO, behind the frames that those entries released, and its request waits for them. An IPv4-keyed entry leaves out a MAC-keyed entry that loads in the same cycle, so no two entries wait for each other. The host must answer every request also while it waits to answer others. The table grows by 26 flip-flops an entry.", "``test=paths``, part ""two keys"", with these four cases. Before the fix each part failed the order check of the bench built with 10 header processors (cycles 16367, 17736, 18478 and 19638, each part run alone), and the reference model reported an order miss in each. The Murphi models do not contain the wait."
+   "I10", "Port 0's frame A to IPv4 destination D was held on its BUS under D's fallback entry, and port 2 then switched under A's DMAC M while D's entry was in use. D's entry was released while uplink 0 was stalled, so A entered the order FIFO behind the markers of M's entry, and port 0's next frame B to D, held under M's entry, left at M's response ahead of A. B overtook A in the same way when it found neither key in use after M's release, when A on a new shortcut waited under M's entry and B was held under the shortcut's fallback entry after an invalidate, and when another port's switch to A's new shortcut cleared path-new and B took the shortcut. An entry's request waited only for its own markers, and frames held under an entry of the other key kind enter an order FIFO only at that entry's release.", "high", "In the cycle after its allocation or re-arm an entry loads the set of entries of the other key kind in use, and each drops out at its next release. Once the set is empty and its own markers have passed, the entry puts second markers into every order FIFO, behind the frames that those entries released, and its request waits for them. An IPv4-keyed entry leaves out a MAC-keyed entry that loads in the same cycle, so no two entries wait for each other. The host must answer every request also while it waits to answer others. The table grows by 26 flip-flops an entry.", "``test=paths``, part ""two keys"", with these four cases. Before the fix each part failed the order check of the bench built with 10 header processors (cycles 16367, 17736, 18478 and 19638, each part run alone), and the reference model reported an order miss in each. Both Murphi models carry the wait as ``OTHER_KIND_WAIT``: without it the message model meets the first two cases and the pipeline model the third, and the fourth, which needs a second DMAC, lies outside both (Protocol models document)."
    "M1", "A flag of sop and release mode was 1 with no word: with the bank's word queue empty, ``held_sop`` still shows the old head slot's sop, so the output register loaded bit 0 = 1 with ``sar_valid`` low, and equivalence failed in every state with no chosen word.", "high", "The flag of the chosen word is ``held_take & held_valid & held_sop``. In the metal revision's netlist it is the bank's pop net, taken with the scheduler's chosen sop, which equals the bank's sop wherever a word is taken.", "``test=flush`` with a release waiting for the next frame's first words and bit 0 checked in every cycle, the planted fault ``m1/faults/held_flag_without_valid.patch`` (fails the bench), sign-off's faults check (3 of 3 in run r32, once the faults' copies took the built case files of over 1 MB that run r31's copies had lacked), sign-off's equiv and rtl of the metal revision and the equivalence checker's own proof of run r32's final netlist against the patched RTL (940 s; it fails on an inverted ``mac_ready[0]``)"
    "M2", "No registered read address exists, so a decode of the last data word broke equivalence after a WRITE_REG to 0x000 with data bits 11:2 set, and an AND into bit 1 gave 0x5CE0_0000.", "high", "The metal revision taps the netlist's select of address 0x000 and the reply register's load. Bit 1 becomes the old bit 1 OR (load AND select), bit 0 the old bit 0 AND NOT (load AND select), at the reply register's inputs, in five spare cells of one group.", "``test=control`` with the ID read and reads of another register after WRITE_REG to ``ID`` with data 0x0000_0FFC and 0xFFFF_FFFF, sign-off's equiv and rtl and the equivalence checker's own proof of the metal revision's final netlist in run r32"
    "M3", "The core reset tree's leaves carry 7 or 8 reset pins and fanout 8 is held on every net, so no leaf can take the new flip-flops.", "high", "Each uplink's three flag bits get a reset leaf of their own, a spare ``sg13g2_buf_4`` fed from the nearest level-2 net of the core reset tree with fewer than eight loads.", "``test=reset`` with a flagged sop word at the output in mid-frame, the planted fault ``m1/faults/output_flag_reset_lost.patch``; the metal revision's layout stage reports each leaf; sign-off's electrical (fanout) and slack (recovery, removal) checks of the metal revision passed in run r32"

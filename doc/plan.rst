@@ -1412,9 +1412,10 @@ Two Murphi models check the flush protocol at two entries and two keys. The mess
 table writes, BUSY replies, parking, markers, requests, responses, generations, timeouts, fallback
 flushes and re-arm. The pipeline model covers the lookup and decision stages cycle by cycle with the
 stalls and bypasses described above. It also passes without the release guard that the ordering
-controller leaves out (see `Release`_). Neither model contains the wait of an entry for the entries
-of the other key kind (see `Markers and requests`_), which the paths run covers. The Design
-review table names the test or run that covers each fault found in review.
+controller leaves out (see `Release`_). Both carry the wait of an entry for the entries of the
+other key kind (see `Markers and requests`_) as a rule under test, and each finds an order miss
+without it; the paths run covers the case that neither reaches. The Design review table names the
+test or run that covers each fault found in review.
 
 The block is signed off as one level. Sign-off times the whole routed block flat with its macros'
 Liberty views, so its timing is the block's flat timing, and no separate flat-timing script is

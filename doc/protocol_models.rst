@@ -45,19 +45,26 @@ Message model
 
 ``model/flush_messages.m`` decides a frame in one step, so lookup and decision
 are atomic here. Keys A and B are MAC keys that share one LE-ARP slot, so an
-install of one evicts the other and starts a fallback flush for it. Frames
-come from ports 0 and 1 in turn, and each port's BUS VC lies on an uplink of
-its own. The host
-sends table writes with a tag and waits for the reply, may send one more
-write while a write is outstanding, answers every flush request, and may
+install of one evicts the other and starts a fallback flush for it. Key D is
+an IPv4 destination whose frames carry DMAC A. Its shortcut starts resolved on
+VC3 and can only be invalidated, which starts a fallback flush for D. A frame
+to D takes the shortcut while it is live, else A's LE-ARP path, else its
+port's BUS VC. It joins an entry of D that it sees, and otherwise, off the
+shortcut, an entry of A, as the ordering controller does. Frames come from
+ports 0 and 1 in turn, and each port's BUS VC lies on an uplink of its own.
+The host sends table writes with a tag and waits for the reply, may send one
+more write while a write is outstanding, answers every flush request, and may
 repeat one old flush response. Control packets travel over channels one
 message deep in each direction, and each uplink takes the head of its egress
 order FIFO whenever it likes.
 
-The LE-ARP slot starts either empty or with A live on VC1. From the live
-start, the two table writes can remove A's path and then install A again,
-which parks behind the fallback entry. From that start no entry times out and
-the host repeats no response, which keeps the run within the time limit.
+The tables start in one of three ways: the LE-ARP slot empty, A live on VC1,
+or D's shortcut live with the slot empty. The first two starts have frames
+and table writes to A and B, the third to A and D. From the start with A
+live, the two table writes can remove A's path and then install A again,
+which parks behind the fallback entry. From the second and third starts no
+entry times out and the host repeats no response, which keeps the run within
+the time limit.
 
 .. list-table::
    :header-rows: 1
@@ -67,19 +74,19 @@ the host repeats no response, which keeps the run within the time limit.
    * - flush entries
      - 2, generation of 2 bits
    * - keys and VCs
-     - A and B in one LE-ARP slot, VCs BUS0 and VC2 on uplink 0, BUS1 and VC1 on uplink 1
+     - A and B in one LE-ARP slot, D on its shortcut, VCs BUS0, VC2 and VC3 on uplink 0, BUS1 and VC1 on uplink 1
    * - uplinks
      - 2, each with an egress order FIFO of 4
    * - frames
-     - 3, to A or B in any order, from ports 0, 1 and 0
+     - 3, to A or B (to A or D from the third start) in any order, from ports 0, 1 and 0
    * - table writes
-     - 2 (install or invalidate), one of them may arrive while the other is outstanding
+     - 2 (install or invalidate of A or B, invalidate of D), one of them may arrive while the other is outstanding
    * - descriptors
-     - 2
-   * - start of the LE-ARP slot
-     - empty, or A live on VC1
+     - 3
+   * - start of the tables
+     - LE-ARP slot empty, A live on VC1, or D's shortcut live on VC3
    * - timeouts and repeated responses
-     - 1 each from the empty start, none from the live start
+     - 1 each from the empty start, none from the other two
 
 Pipeline model
 --------------
@@ -99,31 +106,55 @@ live with path-new set.
    * - Cycle (relative)
      - Step in the model
    * - odd
-     - the head of the request queue enters the read stage, so reads fall in even cycles
+     - the head of the request queue enters the read stage if the compare stage will be free, so reads fall in even cycles
    * - read + 1
      - data captured
-   * - read + 2
-     - way compare and path choice, with written values and the token's queued write bypassed
-   * - read + 3
-     - decision: flush table match, hold, switch, forward or drop, markers, queue tail
+   * - read + 2, or a later even cycle
+     - way compare and path choice, once the decision stage is empty, with written values, the queued path-new clears and the token's queued write bypassed
+   * - next odd cycle
+     - decision: flush table match, hold, switch, forward or drop, markers, queue tail, and a stalled decision is tried again two cycles later
    * - same cycle
-     - release of any entry whose conditions hold, after the decision of that cycle joined
+     - release of any entry whose conditions hold, after the decision of that cycle joined, then the awaited entries of each entry allocated or re-armed in the cycle
    * - odd
      - write slot: path-new clears first, then the token's write
+
+The stages follow the lookup engine's registers. A lookup holds one register
+from its read to its compare, the compare takes place only in an even cycle
+in which the decision stage is empty, and a read starts only when the compare
+stage will be free. The path is therefore chosen after the decision of the
+item ahead, and the choice merges that decision's path-new clear, which still
+waits for its write slot, as the compare merges the write waiting for its slot
+and the write done in the last slot. If that merge is taken out, the model
+with ``OTHER_KIND_WAIT`` off and the order check set aside finds at three
+descriptors a second switch of M without a new install. M's path is new and
+K's shortcut is invalidated. Port 1's frame to K fills K's fallback entry with
+VC_M, port 0's frame to M switches under the second entry, and port 0's next
+frame to K, compared in the cycle after that switch, keeps path-new set. It
+waits for an entry for its conflict switch under K until both entries are
+released, then switches M a second time. The compare in the RTL sees the
+clear, so that frame is forwarded on VC_M, and the assertion comes from the
+model's path read, not from the design. With the wait on, M's entry stays
+until that frame joins it, and the model without the merge finds no error.
+
+The token of a release reaches its order FIFO one cycle ahead of the frame or
+markers of a decision made in the same cycle, and the model pushes them in
+that order within its one rule for the cycle. An entry allocated in the cycle
+of another entry's release therefore puts its markers behind the released
+frames, and it does not wait for that entry.
 
 The model holds these tables: the LE-ARP and shortcut slots with valid,
 path-new and the new replaced bit, the queued path-new clears and token write,
 the flush table (valid, generation, key, VC or VC pending, markers out,
 response and timeout flags, clear written, reads still before the decision,
-fallback, re-arm, owner and conflict flag), the hold queues with one shared
-pool of 2 descriptors, two egress order FIFOs of 5 with forwarded frames,
-markers and release tokens, two header processors of two frames each that
-output or write their frames in decision order, and the control unit's holding
-register. A held frame is written by its header processor before its
-descriptor is complete. The stalls are the decision stage waiting for a free
-flush entry, a release waiting for its path-new clear and earlier reads, an
-egress FIFO waiting for its header processor, and a release token waiting for
-a complete frame.
+fallback, re-arm, owner and conflict flag, awaited entries, second markers
+owed), the hold queues with one shared pool of 3 descriptors, two egress order
+FIFOs of 5 with forwarded frames, markers and release tokens, two header
+processors of two frames each that output or write their frames in decision
+order, and the control unit's holding register. A held frame is written by its
+header processor before its descriptor is complete. The stalls are the
+decision stage waiting for a free flush entry, a release waiting for its
+path-new clear and earlier reads, an egress FIFO waiting for its header
+processor, and a release token waiting for a complete frame.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +167,8 @@ a complete frame.
      - K and M
    * - frames
      - 3, dispatched to the two header processors in turn
+   * - descriptors
+     - 3
    * - table writes
      - 1 (install or invalidate of M or K)
    * - timeouts
@@ -159,8 +192,11 @@ Properties
      - both
      - one valid flush entry per key for each port, and the frames under a port's entry come from that port
    * - ownership
+     - message
+     - held frames belong to their entry's key, and frames to D also to A's entries
+   * - ownership
      - pipeline
-     - frames to K are held under one key at a time, and frames to M only under M
+     - frames to M are held only under M, and with the other kind's wait a port's frame to K held under another entry than its earlier frame to K belongs to an entry that waits for the earlier frame's entry
    * - data
      - both
      - no frame leaves on the path that a fallback flush removed once that flush's request has gone out, until a new install of its key, and held frames are never released without a VC
@@ -195,10 +231,12 @@ install is then written.
 Cover properties confirm that the runs reach a parked install, a BUSY reply,
 a re-armed entry, a filled fallback entry, a release by timeout, a frame to K
 held under M, a release that waits for earlier reads, and both entries in use.
-In the message model covers also confirm one key under entries of both ports
-and an install parked beside a conflict entry. The pipeline model leaves the
-first of these out, because its one-entry table of the rule under test cannot
-reach it.
+In the message model covers also confirm one key under entries of both ports,
+an install parked beside a conflict entry, a frame to D held under A's entry,
+and an entry that owes second markers. The pipeline model has no cover
+of one key under two ports' entries or of owed second markers, because its
+one-entry table of the rule under test cannot reach them, and a cover that is
+not reached ends the run before the liveness check.
 
 Results
 -------
@@ -212,21 +250,24 @@ Results
      - Time (2 threads)
      - Result
    * - flush_messages
-     - 4,683,671
-     - 15,001,440
-     - 135 s
+     - 5,037,681
+     - 16,257,667
+     - 187 s
      - no error
    * - flush_pipeline
-     - 530,170
-     - 4,605,956
-     - 102 s
+     - 496,558
+     - 4,066,888
+     - 101 s
      - no error
 
-The times depend on the load of the machine. With 4 frames the message model
-needed 317 s for 9.5 million states, so it was cut down to 3 frames and
-one-deep channels. With a timeout and a repeated response from the live start
-as well, it needed 543 s for 17.0 million states, so the live start has
-neither.
+The times depend on the load of the machine, and the two models ran side by
+side. Three descriptors reach the cases of the wait for the other key kind
+that the models can hold, at about the states of two. Larger sizes run past
+the limit. With 4 frames the message model searched 19.6 million states in
+300 s without reaching its liveness check, so it stays at 3 frames and
+one-deep channels. The pipeline model with 4 frames found no error in
+2,200,888 states in 489 s, and with 2 table writes no error in 4,682,421
+states in 1,114 s, so it stays at 3 frames and 1 table write.
 
 Counterexamples and the rules that remove them
 ----------------------------------------------
@@ -262,13 +303,42 @@ plan, and the Shortcut engine specification and interface now state them.
      - The shortcut of K is invalidated, and the next frame to K is held under the fallback entry. The response releases the queue while the header processor is still writing the frame, and the release token reads it before it is complete.
    * - the token's queued write is bypassed to later reads (design review R5)
      - The shortcut of K is invalidated. The frame right behind the token reads the shortcut before the token's write, joins the fallback entry, fills its VC with VC_K, and leaves on VC_K after the fallback flush request.
+   * - new: an entry that is allocated or re-armed waits for the entries of the other key kind in use then, and for second markers behind their releases (``OTHER_KIND_WAIT``)
+     - Message model: D's shortcut is invalidated, and port 0's frame to D fills D's fallback entry with BUS0. A is installed on VC1, and port 1's frame to A switches under a second entry. D's entry is released while uplink 0 still holds port 0's frame, and port 0's next frame to D finds no entry of D, takes A's path and joins A's entry. A's response releases it on uplink 1, and it leaves first. If A's entry is released first, the next frame finds neither key and is forwarded on VC1, and it overtakes in the same way. Pipeline model: port 1's frame to M switches under a new entry, and port 0's frame to K on K's new shortcut joins it by its DMAC. An invalidate of K starts a fallback entry, port 0's next frame to K fills it with VC_M, K's response comes first, and that frame leaves ahead of the one held under M.
    * - at least three flush entries
-     - With one entry, K switches and an invalidate of M follows close behind. The invalidate was read before K's path-new clear was written and needs an entry for its fallback flush, so the decision stage stalls. K's entry waits for that read to pass the decision stage, and neither can move.
+     - With one entry, K switches and a frame to M with path-new set follows close behind. That frame was read before K's path-new clear was written and needs an entry for its own switch, so the decision stage stalls. K's entry waits for that read to pass the decision stage, and neither can move.
 
 The last case cannot occur in the 24-entry table. An entry waits only for the
 reads that were in flight when its clear was written. Reads come at most every
 second cycle, so no more than two entries can wait for a stalled decision,
 and the others release normally.
+
+A port's frames to one IPv4 destination can be held under its IPv4-keyed
+entry and under the entry of their DMAC, one after the other, but never under
+two entries of one kind. An entry that is allocated or re-armed therefore
+waits for the entries of the other key kind that are in use at that time.
+Each of them drops out at its next release, a re-arm included, and the entry
+then puts second markers into every egress order FIFO behind the tokens of
+those releases. Its request goes once its markers are out, no awaited entry
+is left and no second markers are owed. An IPv4-keyed entry leaves out a
+MAC-keyed entry that loads its set in the same cycle, and that entry waits for
+it instead, so no two entries wait for each other. In the message model an
+allocation and a re-arm never fall in one step, so only the pipeline model
+has that case. The order holds as long as a port's frames to one IPv4
+destination carry one DMAC while they take no shortcut.
+
+The rule mends four cases in which a port's later frame to an IPv4
+destination leaves before an earlier one held under the other key. The
+message model at three descriptors reaches two of them: the later frame held
+under the DMAC's entry, as above, and the later frame forwarded after that
+entry's release. The pipeline model at three descriptors reaches the third,
+with the earlier frame held under M's entry on K's new shortcut and the later
+one under K's fallback entry. In the fourth, another port's frame to the
+destination with another DMAC switches to the destination's new shortcut and
+clears path-new, and the later frame then takes the shortcut. That case needs
+a second DMAC and four frames. The pipeline model's frames to K all carry
+DMAC M, so neither model reaches it, and the testbench's paths case covers
+all four.
 
 Choices made in the models
 --------------------------
@@ -307,36 +377,37 @@ Shortcut engine specification and interface now state them.
   only for the switching frame.
 
 Two adopted rules never changed a result of the pipeline model. Without
-parking an install for a key under flush it still passes, because its one
-table write cannot both start a flush and install the key again. Without the
-release condition on the path-new clear and the earlier reads it also passes,
-because the fastest flush round trip is longer than the three cycles between a
-read and its decision. The ordering controller leaves the release condition
-out, because every cache write, the path-new clear included, is merged into
-the reads issued before it. The pipeline model with ``RELEASE_AFTER_CLEAR``
-set to false finds no error in 484,848 states. Without the condition an entry
-never waits for earlier reads, so the deadlock of the one-entry table above
-does not arise.
+parking an install for a key under flush it still finds no error, because its
+one table write cannot both start a flush and install the key again, and only
+the cover of a parked install is not reached. Without the release condition on
+the path-new clear and the earlier reads it also passes, because the fastest
+flush round trip is longer than the three cycles between a read and its
+decision. The ordering controller leaves the release condition out, because
+every cache write, the path-new clear included, is merged into the reads
+issued before it. The pipeline model with ``RELEASE_AFTER_CLEAR`` set to false
+finds no error in 490,653 states. Without the condition an entry never waits
+for earlier reads, so the deadlock of the one-entry table above does not
+arise.
 
 The pipeline model also holds the rule on conflict entries
 (``CONFLICT_ENTRY_HIDDEN``) and the rule that a frame whose IPv4 destination
 is held under an entry that it sees is not compared with MAC-key entries
-(``HELD_IPV4_IGNORES_MAC``). Turning either off changes no result there. The
-fault of the first needs two table writes and a frame of the other port
-between two frames of one port, which the pipeline model's one table write
-and ports 1, 0 and 0 do not give, and the message model shows it.
+(``HELD_IPV4_IGNORES_MAC``). Turning either off changes no result there
+(496,558 and 496,466 states). The fault of the first needs two table writes
+and a frame of the other port between two frames of one port, which the
+pipeline model's one table write and ports 1, 0 and 0 do not give, and the
+message model shows it.
 
-Neither model shows the fault of the second rule. The message model has MAC
-keys only. In the pipeline model the fault needs a switch of M, a frame of
-port 0 to K that waits at a held uplink, a frame of port 1 that fills K's
-fallback entry, and port 0's next frame to K, which joins M's entry and
-leaves first on M's uplink. These are four frames. The two header processors
-take frames in turn, so the waiting frame and the one that overtakes it share
-a processor unless the first is held and released, and that takes a fourth
-descriptor. A run with four frames and three descriptors needed 2.45 million
-states and 463 s on four threads without reaching the fault, so the models
-stay at three frames and two descriptors, and the testbench's paths case
-covers this rule.
+Neither model shows the fault of the second rule, which the message model
+holds without a constant for D and A. The fault needs a switch of M, a frame
+of port 0 to K that waits at a held uplink, a frame of port 1 that fills K's
+fallback entry, and port 0's next frame to K, which joins M's entry and leaves
+first on M's uplink. These are four frames. In the pipeline model the two
+header processors take frames in turn, so the waiting frame and the one that
+overtakes it share a processor unless the first is held and released, and
+that takes a fourth descriptor. Four frames run past the limit (see Results),
+so the models stay at three frames and three descriptors, and the testbench's
+paths case covers this rule.
 
 What the models leave out
 -------------------------
@@ -353,13 +424,16 @@ What the models leave out
   port's BUS VC.
 - Frames of several words, hold-buffer cells and drops during a frame. A frame
   is one step at the output, and a drop happens only for lack of a descriptor.
-- The full size. The models have 2 entries, 2 uplinks, 2 header processors and
-  2 destinations against 24 entries, 4 uplinks, 4 header processors and 1,280
-  cache entries. Generations never wrap within the budgets of the runs.
+- The full size. The models have 2 entries, 2 uplinks, 2 header processors,
+  3 descriptors and 2 or 3 keys against 24 entries, 4 uplinks, 4 header
+  processors, 64 descriptors and 1,280 cache entries. Generations never wrap
+  within the budgets of the runs.
 - Free choice of ports. The port of a frame follows from its number, in the
   message model ports 0, 1 and 0 and in the pipeline model ports 1, 0 and 0,
   which keeps the state count near that of one port and leaves two frames of
   one port behind a frame of the other.
+- A second DMAC for one IPv4 destination, which the fourth case of the wait
+  for the other key kind needs, and shortcut installs in the message model.
 - Register access, packet framing on the control stream, reset, and the hold
   limit of the ECO.
 
@@ -374,8 +448,8 @@ it takes no descriptor and fills no pending VC. A frame that allocates an entry 
 empty. Run it with ``make eco-model``, and its rules under test with ``make eco-model-faults``. The
 message model is the same in both revisions.
 
-The write in any cycle doubles the states. With one timeout as well, the model took 589 s for
-1,075,018 states, past the limit of 300 s, so the ECO copy sets ``TIMEOUTS`` to 0. A timeout
+The write in any cycle doubles the states. With one timeout as well, the model took 315 s for
+1,096,895 states, past the limit of 300 s, so the ECO copy sets ``TIMEOUTS`` to 0. A timeout
 releases an entry in the same way as a response, and the base revision's models check timeouts.
 
 The verifier tries every input of the cycle rule in every state, first in its search and then again
@@ -385,10 +459,11 @@ the time, more than the cycles themselves, so the ECO copy gives the rule fewer 
 - An event is one number for none, a response to an entry, or a timeout of an entry. There are no
   timeout numbers while ``TIMEOUTS`` is 0, so the rule has 360 inputs in place of 720.
 - Ready high is offered to an uplink only where a frame can leave on it in that cycle, because
-  elsewhere it gives the same next state as ready low (``ready_matters``). A run of the rule with
-  every input and an assertion wherever ready let a frame leave found no error in the same states.
-  If you change the egress step, change ``ready_matters`` with it. A state count that falls
-  shows that it no longer matches.
+  elsewhere it gives the same next state as ready low (``ready_matters``). From an empty order FIFO
+  that takes a frame decided in that cycle, which is an odd one, or a release. A run of the rule
+  with every input reaches the same 446,163 states with 4,895,764 rules fired. If you change the
+  egress step or the cycles of the decision, change ``ready_matters`` with it. A state count that
+  falls shows that it no longer matches.
 - The narrow inputs are the outer parameters of the rule, which the verifier writes less often.
 - The ECO copy's make file passes ``RUMUR_FLAGS`` (``--pack-state off``) to the generator, which
   keeps each state's trace link unpacked.
@@ -406,9 +481,9 @@ entries owned by a port, the ECO copy gives the figures below.
      - Time (2 threads)
      - Result
    * - flush_pipeline, ECO revision
-     - 452,610
-     - 2,875,516
-     - 86 s
+     - 446,163
+     - 2,611,408
+     - 77 s
      - no error
 
 The order, ownership, data and deadlock properties above hold unchanged. The covers confirm that a
@@ -426,4 +501,4 @@ frame is refused at the limit and that the limit is written below a count alread
 
 The ECO copy's verifier also finds every counterexample of the base revision's rules. With every
 rule under test turned off in turn, ``make eco-model-faults`` gives each expected counterexample,
-as it did with the previous patch.
+the wait for the other key kind included.

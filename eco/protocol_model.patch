@@ -1,5 +1,5 @@
 diff --git a/model/flush_pipeline.m b/model/flush_pipeline.m
-index 21d140e..b672d30 100644
+index 158c8e5..2336b99 100644
 --- a/model/flush_pipeline.m
 +++ b/model/flush_pipeline.m
 @@ -14,7 +14,9 @@ const
@@ -10,18 +10,18 @@ index 21d140e..b672d30 100644
 +  -- No timeouts beside the hold limit's write, which doubles the states. A timeout releases an entry as a
 +  -- response does, and the base model checks both.
 +  TIMEOUTS: 0;
-   DESCRIPTORS: 2;
+   DESCRIPTORS: 3;
    REQUEST_DEPTH: 3;
    FIFO_DEPTH: 5;
-@@ -30,6 +32,7 @@ const
-   OWNED_VC: true;
+@@ -31,6 +33,7 @@ const
    HELD_IPV4_IGNORES_MAC: true;
    CONFLICT_ENTRY_HIDDEN: true;
+   OTHER_KIND_WAIT: true;
 +  LIMIT_DROPS: true;
  
  type
    EntryId: 0..ENTRIES-1;
-@@ -50,6 +53,8 @@ type
+@@ -51,6 +54,8 @@ type
    WriteState: enum { NO_WRITE, IN_FLIGHT, PARKED, REPLAY };
    Arrival: enum { NO_FRAME, FRAME_K, FRAME_M };
    Event: enum { NO_EVENT, RESPONSE, TIMEOUT };
@@ -30,7 +30,7 @@ index 21d140e..b672d30 100644
  
    Slot: record
      valid: boolean;
-@@ -168,6 +173,9 @@ var
+@@ -181,6 +186,9 @@ var
    host_ops_left: 0..HOST_OPS;
    timeouts_left: 0..TIMEOUTS;
  
@@ -40,7 +40,7 @@ index 21d140e..b672d30 100644
    -- observers
    next_frame: FrameCount;
    last_sent: array [Port] of array [Dest] of -1..FRAMES-1;
-@@ -456,11 +464,28 @@ end;
+@@ -488,11 +496,28 @@ end;
  
  -- Hold a frame in an entry, filling a pending VC from the frame's own path
  procedure hold(f: FrameId; e: EntryId; vc: Vc);
@@ -69,16 +69,16 @@ index 21d140e..b672d30 100644
    if flush[e].vc_pending then
      flush[e].vc_pending := false;
      flush[e].vc := vc;
-@@ -730,7 +755,7 @@ end;
+@@ -772,7 +797,7 @@ end;
  
  -- Clock cycle
  procedure cycle(arrival: Arrival; op: Op; event: Event; event_entry: EntryId;
 -                ready0: boolean; ready1: boolean);
 +                ready0: boolean; ready1: boolean; limit_write: boolean);
  var item: Item;
+     item_out: FifoItem;
      decided: boolean;
-     f: FrameId;
-@@ -923,6 +948,11 @@ begin
+@@ -1018,6 +1043,11 @@ begin
      next_frame := next_frame + 1;
    end;
  
@@ -90,7 +90,7 @@ index 21d140e..b672d30 100644
    odd_cycle := !odd_cycle;
  end;
  
-@@ -990,6 +1020,7 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
+@@ -1090,6 +1120,7 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
      undefine write_op;
      host_ops_left := HOST_OPS;
      timeouts_left := TIMEOUTS;
@@ -98,7 +98,7 @@ index 21d140e..b672d30 100644
      next_frame := 0;
      for d: Dest do
        for q: Port do
-@@ -1001,19 +1032,64 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
+@@ -1101,19 +1132,64 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
    end;
  end;
  
@@ -141,7 +141,7 @@ index 21d140e..b672d30 100644
 +      return frame[f].state = WRITTEN | (!STORE_AND_FORWARD & frame[f].state != DROPPED);
 +    end;
 +  end;
-+  return (decision_stage.full & decision_stage.item.kind = FRAME_ITEM)
++  return (odd_cycle & decision_stage.full & decision_stage.item.kind = FRAME_ITEM)
 +    | exists e: EntryId do flush[e].valid & (flush[e].responded | flush[e].timed_out) end;
 +end;
 +
@@ -170,7 +170,7 @@ index 21d140e..b672d30 100644
    end;
  end;
  
-@@ -1056,3 +1132,7 @@ cover "K frame held under M" exists e: EntryId do flush[e].valid & flush[e].key
+@@ -1160,3 +1236,7 @@ cover "K frame held under M" exists e: EntryId do flush[e].valid & flush[e].key
  cover "fallback entry filled" exists e: EntryId do flush[e].valid & flush[e].fallback & !flush[e].vc_pending end;
  cover "release waits for reads" exists e: EntryId do flush[e].valid & flush[e].responded & flush[e].reads_before > 0 end;
  cover "two entries in use" forall e: EntryId do flush[e].valid end;
@@ -179,7 +179,7 @@ index 21d140e..b672d30 100644
 +cover "hold limit under a held count" exists e: EntryId do flush[e].valid & flush[e].queue.count > hold_limit
 +  & hold_limit > 0 end;
 diff --git a/model/model.mk b/model/model.mk
-index bead819..2548157 100644
+index 239b7b7..4b50dc5 100644
 --- a/model/model.mk
 +++ b/model/model.mk
 @@ -5,6 +5,8 @@ MODEL_BUILD ?= build/model
@@ -191,23 +191,23 @@ index bead819..2548157 100644
  MODEL_CC ?= cc
  MODEL_CFLAGS ?= -O2 -mcx16 -std=gnu11
  MODEL_LIBS ?= -lpthread
-@@ -25,6 +27,7 @@ MODEL_FAULTS := \
-   flush_pipeline.STORE_AND_FORWARD \
+@@ -27,6 +29,7 @@ MODEL_FAULTS := \
    flush_pipeline.TOKEN_BYPASS \
    flush_pipeline.OWNED_VC \
+   flush_pipeline.OTHER_KIND_WAIT \
 +  flush_pipeline.LIMIT_DROPS \
    flush_pipeline.ENTRIES
  
  # A search on several threads can meet either of two counterexamples of the markers rule or of the
-@@ -41,6 +44,7 @@ expect.flush_pipeline.PENDING_MAC_NOT_JOINED := left on the shortcut of K
- expect.flush_pipeline.STORE_AND_FORWARD := left before it was complete
+@@ -45,6 +48,7 @@ expect.flush_pipeline.STORE_AND_FORWARD := left before it was complete
  expect.flush_pipeline.TOKEN_BYPASS := after the fallback flush request
  expect.flush_pipeline.OWNED_VC := come from its port
+ expect.flush_pipeline.OTHER_KIND_WAIT := left out of arrival order
 +expect.flush_pipeline.LIMIT_DROPS := left out of arrival order
  expect.flush_pipeline.ENTRIES := the block can drain. violated
  
  # A table of one entry shows the deadlock that three or more entries avoid
-@@ -56,7 +60,7 @@ model-faults: $(MODEL_FAULTS:%=model-fault-%)
+@@ -60,7 +64,7 @@ model-faults: $(MODEL_FAULTS:%=model-fault-%)
  define model_run
  	@mkdir -p $(MODEL_BUILD)
  	@echo "model $(1): generating the verifier"

@@ -1,9 +1,10 @@
 -- Flush protocol messages
 
 -- Keys A and B are MAC keys that share one LE-ARP slot, so an install of
--- one evicts the other. A frame is looked up and decided in one step.
--- Frames come from ports 0 and 1 in turn, and each port's BUS VC lies on
--- an uplink of its own.
+-- one evicts the other. Key D is an IPv4 destination whose frames carry
+-- DMAC A and whose shortcut starts resolved on VC3. A frame is looked up and
+-- decided in one step. Frames come from ports 0 and 1 in turn, and each
+-- port's BUS VC lies on an uplink of its own.
 
 const
   ENTRIES: 2;
@@ -13,7 +14,7 @@ const
   EXTRA_WRITES: 1;
   STALE_RESPONSES: 1;
   TIMEOUTS: 1;
-  DESCRIPTORS: 2;
+  DESCRIPTORS: 3;
   LOOKUP_DEPTH: 2;
   FIFO_DEPTH: 4;
   CHANNEL_DEPTH: 1;
@@ -25,6 +26,7 @@ const
   MARKERS_BEFORE_REQUEST: true;
   OWNED_VC: true;
   CONFLICT_ENTRY_HIDDEN: true;
+  OTHER_KIND_WAIT: true;
 
 type
   EntryId: 0..ENTRIES-1;
@@ -34,8 +36,9 @@ type
   FrameCount: 0..FRAMES;
   Gen: 0..3;
   Tag: 0..1;
-  Key: enum { KEY_A, KEY_B };
-  Vc: enum { BUS0, BUS1, VC1, VC2 };
+  Key: enum { KEY_A, KEY_B, KEY_D };
+  Vc: enum { BUS0, BUS1, VC1, VC2, VC3 };
+  Start: enum { EMPTY_SLOT, A_LIVE, D_SHORTCUT };
   Op: enum { INSTALL, INVALIDATE };
   Phase: enum { MARKING, REQUESTED };
   ItemKind: enum { FRAME_ITEM, TOKEN_ITEM };
@@ -95,6 +98,8 @@ type
     fallback_vc: Vc;
     rearm: boolean;
     rearm_vc: Vc;
+    awaited: array [EntryId] of boolean;
+    markers_again: boolean;
     queue: Queue;
   end;
 
@@ -128,6 +133,10 @@ var
   slot_key: Key;
   slot_vc: Vc;
   slot_path_new: boolean;
+
+  -- shortcut of D, and whether the run has frames to D in place of B
+  shortcut_valid: boolean;
+  with_d: boolean;
 
   flush: array [EntryId] of FlushEntry;
   free_descriptors: 0..DESCRIPTORS;
@@ -172,6 +181,11 @@ begin
     return 1;
   end;
   return 0;
+end;
+
+function is_ipv4(k: Key): boolean;
+begin
+  return k = KEY_D;
 end;
 
 function port_of(f: FrameId): Port;
@@ -303,6 +317,12 @@ begin
   flush[e].phase := MARKING;
   flush[e].responded := false;
   flush[e].timed_out := false;
+
+  -- Wait for the entries of the other key kind in use
+  for x: EntryId do
+    flush[e].awaited[x] := OTHER_KIND_WAIT & x != e & flush[x].valid & is_ipv4(flush[x].key) != is_ipv4(flush[e].key);
+  end;
+  flush[e].markers_again := false;
 end;
 
 -- Start a switch, or a fallback flush with the VC pending
@@ -428,6 +448,20 @@ begin
     return true;
   end;
 
+  -- Invalidate D's shortcut, with a fallback flush if it was live
+  if t.key = KEY_D then
+    if shortcut_valid then
+      if entry_of(KEY_D) < 0 & (free_entry() < 0 | !fifos_have_room()) then
+        return false;
+      end;
+      fall_back(KEY_D, VC3);
+      shortcut_valid := false;
+    end;
+    write_state := NO_WRITE;
+    ack_pending := true;
+    return true;
+  end;
+
   -- Stall when a fallback flush needs an entry and none is free
   evicted := slot_valid & (t.op = INSTALL -> slot_key != t.key) & (t.op = INVALIDATE -> slot_key = t.key);
   if evicted & entry_of(slot_key) < 0 & (free_entry() < 0 | !fifos_have_room()) then
@@ -480,6 +514,16 @@ begin
   undefine flush[e].queue.frames;
   flush[e].queue.count := 0;
 
+  -- Drop the entry from every set that waits for it
+  for x: EntryId do
+    if x != e & flush[x].valid then
+      if flush[x].awaited[e] then
+        flush[x].awaited[e] := false;
+        flush[x].markers_again := true;
+      end;
+    end;
+  end;
+
   if flush[e].rearm then
     flush[e].gen := next_gen(flush[e].gen);
     flush[e].vc_pending := true;
@@ -506,6 +550,8 @@ begin
     undefine flush[e].fallback_vc;
     undefine flush[e].rearm;
     undefine flush[e].rearm_vc;
+    undefine flush[e].awaited;
+    undefine flush[e].markers_again;
   end;
 
   -- Replay a parked install behind this entry, which parks again behind another entry of its key
@@ -515,13 +561,17 @@ begin
   end;
 end;
 
--- Start with the LE-ARP slot empty, or with A live on VC1
--- The live start has no timeout and no repeated response, which keeps the run within its time limit.
-ruleset live: boolean do
-  startstate "LE-ARP slot"
+-- Start with the LE-ARP slot empty, with A live on VC1, or with D's shortcut live and the slot empty
+-- Only the empty start has a timeout and a repeated response, which keeps the run within its time limit.
+ruleset start: Start do
+  startstate "tables"
+  var live: boolean;
   begin
-    slot_valid := live;
-    if live then
+    live := start != EMPTY_SLOT;
+    with_d := start = D_SHORTCUT;
+    shortcut_valid := with_d;
+    slot_valid := start = A_LIVE;
+    if slot_valid then
       slot_key := KEY_A;
       slot_vc := VC1;
       slot_path_new := false;
@@ -582,7 +632,7 @@ end;
 -- Frames arrive in the lookup queue
 ruleset k: Key do
   rule "frame arrives"
-    next_frame < FRAMES & lookup_count < LOOKUP_DEPTH
+    next_frame < FRAMES & lookup_count < LOOKUP_DEPTH & (k = KEY_D -> with_d) & (k = KEY_B -> !with_d)
   ==>
   var item: LookupItem;
   begin
@@ -601,6 +651,7 @@ rule "decide frame"
 ==>
 var f: FrameId;
     k: Key;
+    key: Key;
     p: Port;
     e: -1..ENTRIES-1;
     conflict: boolean;
@@ -612,16 +663,28 @@ begin
   f := lookup[0].frame;
   k := frame_key[f];
   p := port_of(f);
-  e := own_entry(k, p);
-  conflict := other_entry(k, p);
   stall := false;
 
-  if slot_valid & slot_key = k then
+  -- Take D's shortcut, else the LE-ARP path of the frame's DMAC, else the port's BUS
+  if k = KEY_D & shortcut_valid then
+    vc := VC3;
+    path_new := false;
+  elsif slot_valid & (slot_key = k | (k = KEY_D & slot_key = KEY_A)) then
     vc := slot_vc;
     path_new := slot_path_new;
   else
     vc := bus_of(p);
     path_new := false;
+  end;
+
+  -- Match D, then DMAC A unless the frame is on the resolved shortcut or D is held under an entry it sees
+  key := k;
+  e := own_entry(k, p);
+  conflict := other_entry(k, p);
+  if k = KEY_D & e < 0 & !conflict & !shortcut_valid then
+    key := KEY_A;
+    e := own_entry(KEY_A, p);
+    conflict := other_entry(KEY_A, p);
   end;
 
   if e >= 0 then
@@ -645,12 +708,12 @@ begin
       else
         -- Check that a waiting install's key takes entries only beside those it had at the park
         if install_parked then
-          if write_token.key = k then
-            assert conflict & exists i: EntryId do flush[i].valid & flush[i].key = k & flush[i].before_park end
+          if write_token.key = key then
+            assert conflict & exists i: EntryId do flush[i].valid & flush[i].key = key & flush[i].before_park end
               "a key took an entry while its install was parked, beside no entry that held the key at the park";
           end;
         end;
-        allocate(e, k, false, vc);
+        allocate(e, key, false, vc);
         if conflict then
           flush[e].owned := true;
           flush[e].owner := p;
@@ -716,10 +779,33 @@ ruleset u: Uplink do
   end;
 end;
 
--- Send the flush request once every marker has reached the output
+-- Put markers again behind the releases of the awaited entries, once the first markers are out
+ruleset e: EntryId do
+  rule "put second markers"
+    flush[e].valid & flush[e].markers_again & flush[e].markers = 0
+    & !exists x: EntryId do flush[e].awaited[x] end & fifos_have_room()
+  ==>
+  var item: FifoItem;
+  begin
+    if MARKERS_BEFORE_REQUEST then
+      undefine item;
+      item.kind := MARKER;
+      item.entry := e;
+      item.gen := flush[e].gen;
+      for u: Uplink do
+        fifo_push(u, item);
+      end;
+      flush[e].markers := UPLINKS;
+    end;
+    flush[e].markers_again := false;
+  end;
+end;
+
+-- Send the flush request once every marker has reached the output and no awaited entry is left
 ruleset e: EntryId do
   rule "send flush request"
     flush[e].valid & flush[e].phase = MARKING & flush[e].markers = 0
+    & !flush[e].markers_again & !exists x: EntryId do flush[e].awaited[x] end
     & ctrl_out_count < CHANNEL_DEPTH & !ack_pending & !busy_pending
   ==>
   var m: OutMessage;
@@ -825,6 +911,7 @@ ruleset t: Tag; op: Op; k: Key; vc: Vc do
   rule "host sends table write"
     !host_open[t] & ctrl_in_count < CHANNEL_DEPTH & host_writes_left > 0
     & (op = INVALIDATE -> vc = BUS0) & (op = INSTALL -> (vc = VC1 | vc = VC2))
+    & (k = KEY_D -> (with_d & op = INVALIDATE)) & (k = KEY_B -> !with_d)
     & (host_open[1 - t] -> host_extra_left > 0)
   ==>
   var m: InMessage;
@@ -910,10 +997,11 @@ invariant "frames held under an owned entry come from its port"
     end
   end;
 
-invariant "held frames belong to their entry's key"
+invariant "held frames belong to their entry's key or, frames to D, to DMAC A"
   forall e: EntryId do
     flush[e].valid -> forall i: FrameId do
-      i < flush[e].queue.count -> frame_key[flush[e].queue.frames[i]] = flush[e].key
+      i < flush[e].queue.count -> (frame_key[flush[e].queue.frames[i]] = flush[e].key
+                                   | (frame_key[flush[e].queue.frames[i]] = KEY_D & flush[e].key = KEY_A))
     end
   end;
 
@@ -939,3 +1027,6 @@ cover "one key under two ports' entries" exists e1: EntryId do exists e2: EntryI
   e1 != e2 & flush[e1].valid & flush[e2].valid & flush[e1].key = flush[e2].key end end;
 cover "install parked beside a conflict entry" write_state = PARKED
   & exists e: EntryId do flush[e].valid & flush[e].by_conflict end;
+cover "frame to D held under A" exists e: EntryId do flush[e].valid & flush[e].key = KEY_A
+  & exists i: FrameId do i < flush[e].queue.count & frame_key[flush[e].queue.frames[i]] = KEY_D end end;
+cover "second markers owed" exists e: EntryId do flush[e].valid & flush[e].markers_again end;

@@ -15,7 +15,7 @@ const
   FRAMES: 3;
   HOST_OPS: 1;
   TIMEOUTS: 1;
-  DESCRIPTORS: 2;
+  DESCRIPTORS: 3;
   REQUEST_DEPTH: 3;
   FIFO_DEPTH: 5;
 
@@ -30,6 +30,7 @@ const
   OWNED_VC: true;
   HELD_IPV4_IGNORES_MAC: true;
   CONFLICT_ENTRY_HIDDEN: true;
+  OTHER_KIND_WAIT: true;
 
 type
   EntryId: 0..ENTRIES-1;
@@ -97,6 +98,11 @@ type
     items: array [0..FIFO_DEPTH-1] of FifoItem;
   end;
 
+  Push: record
+    full: boolean;
+    item: FifoItem;
+  end;
+
   FlushEntry: record
     valid: boolean;
     gen: Gen;
@@ -117,6 +123,9 @@ type
     rearm: boolean;
     rearm_vc: Vc;
     host_open: boolean;
+    awaited: array [EntryId] of boolean;
+    markers_again: boolean;
+    await_load: boolean;
     queue: Queue;
   end;
 
@@ -159,6 +168,10 @@ var
   flush: array [EntryId] of FlushEntry;
   free_descriptors: 0..DESCRIPTORS;
   fifo: array [Uplink] of Fifo;
+
+  -- pushes of the decision, held until the releases of its cycle are pushed
+  staging: boolean;
+  staged: array [Uplink] of Push;
   processor: array [ProcessorId] of Processor;
   frame: array [FrameId] of Frame;
 
@@ -263,8 +276,15 @@ begin
   return n;
 end;
 
+-- Push into an egress order FIFO, or hold a push of the decision
 procedure fifo_push(u: Uplink; item: FifoItem);
 begin
+  if staging then
+    assert !staged[u].full "two pushes of one decision into one order FIFO";
+    staged[u].full := true;
+    staged[u].item := item;
+    return;
+  end;
   assert fifo[u].count < FIFO_DEPTH "egress order FIFO overflow in the model";
   fifo[u].items[fifo[u].count] := item;
   fifo[u].count := fifo[u].count + 1;
@@ -326,7 +346,7 @@ begin
   undefine request[request_count];
 end;
 
--- Choose the path from the slots, with the token's queued write bypassed
+-- Choose the path from the slots, with the queued path-new clears and the token's queued write bypassed
 function choose_path(d: Dest; port: Port): Path;
 var p: Path;
     m: Slot;
@@ -334,6 +354,13 @@ var p: Path;
 begin
   m := slot_m;
   k := slot_k;
+  if clear_m then
+    m.path_new := false;
+  end;
+  if clear_k then
+    k.path_new := false;
+    k.replaced := false;
+  end;
   if TOKEN_BYPASS & !isundefined(token_write) then
     switch token_write
     case INSTALL_M:
@@ -415,6 +442,11 @@ begin
   flush[e].responded := false;
   flush[e].timed_out := false;
   flush[e].host_open := false;
+  for x: EntryId do
+    flush[e].awaited[x] := false;
+  end;
+  flush[e].markers_again := false;
+  flush[e].await_load := true;
 end;
 
 procedure allocate(e: EntryId; k: KeyKind; pending: boolean; vc: Vc);
@@ -654,6 +686,16 @@ begin
   undefine flush[e].queue.frames;
   flush[e].queue.count := 0;
 
+  -- Drop the entry from every set that waits for it
+  for x: EntryId do
+    if x != e & flush[x].valid then
+      if flush[x].awaited[e] then
+        flush[x].awaited[e] := false;
+        flush[x].markers_again := true;
+      end;
+    end;
+  end;
+
   if flush[e].rearm then
     flush[e].gen := next_gen(flush[e].gen);
     flush[e].vc_pending := true;
@@ -732,6 +774,7 @@ end;
 procedure cycle(arrival: Arrival; op: Op; event: Event; event_entry: EntryId;
                 ready0: boolean; ready1: boolean);
 var item: Item;
+    item_out: FifoItem;
     decided: boolean;
     f: FrameId;
     ready: array [Uplink] of boolean;
@@ -742,9 +785,12 @@ begin
   ready[0] := ready0;
   ready[1] := ready1;
 
-  -- Decide the frame or token in the decision stage
+  -- Decide the frame or token in the decision stage, in odd cycles
+  -- Its pushes wait until the releases of the cycle are pushed, as the pushes of a decision follow those
+  -- of a release by one cycle in the RTL.
   decided := true;
-  if decision_stage.full then
+  staging := true;
+  if odd_cycle & decision_stage.full then
     if decision_stage.item.kind = FRAME_ITEM then
       decided := decide_frame(decision_stage.item.frame, decision_stage.item.path);
     else
@@ -752,6 +798,8 @@ begin
     end;
     stalled := !decided;
     if decided then
+      undefine decision_stage;
+      decision_stage.full := false;
       for e: EntryId do
         if flush[e].valid & flush[e].clear_written & flush[e].reads_before > 0 then
           flush[e].reads_before := flush[e].reads_before - 1;
@@ -759,6 +807,7 @@ begin
       end;
     end;
   end;
+  staging := false;
 
   -- Release entries in the same cycle, after this cycle's decision joined
   for e: EntryId do
@@ -766,6 +815,33 @@ begin
       if !RELEASE_AFTER_CLEAR | (flush[e].clear_written & flush[e].reads_before = 0) then
         release(e);
       end;
+    end;
+  end;
+
+  -- Push the decision's frame or markers
+  for u: Uplink do
+    if staged[u].full then
+      fifo_push(u, staged[u].item);
+    end;
+  end;
+  undefine staged;
+  for u: Uplink do
+    staged[u].full := false;
+  end;
+
+  -- Load the entries of the other key kind in use for each entry allocated or re-armed in this cycle
+  -- A K entry leaves out an M entry that loads with it, which waits for the K entry instead.
+  for e: EntryId do
+    if flush[e].valid & flush[e].await_load & OTHER_KIND_WAIT then
+      for x: EntryId do
+        flush[e].awaited[x] := x != e & flush[x].valid & flush[x].key != flush[e].key
+          & !(flush[e].key = KEY_K & flush[x].await_load);
+      end;
+    end;
+  end;
+  for e: EntryId do
+    if flush[e].valid then
+      flush[e].await_load := false;
     end;
   end;
 
@@ -822,9 +898,26 @@ begin
     end;
   end;
 
-  -- Flush requests once every marker is out
+  -- Put second markers behind the releases of the awaited entries once the first markers are out
   for e: EntryId do
-    if flush[e].valid & flush[e].phase = MARKING & flush[e].markers = 0 then
+    if flush[e].valid & flush[e].markers_again & flush[e].markers = 0
+       & !exists x: EntryId do flush[e].awaited[x] end then
+      undefine item_out;
+      item_out.kind := MARKER;
+      item_out.entry := e;
+      item_out.gen := flush[e].gen;
+      for u: Uplink do
+        fifo_push(u, item_out);
+      end;
+      flush[e].markers := UPLINKS;
+      flush[e].markers_again := false;
+    end;
+  end;
+
+  -- Flush requests once every marker is out and no awaited entry is left
+  for e: EntryId do
+    if flush[e].valid & flush[e].phase = MARKING & flush[e].markers = 0 & !flush[e].markers_again
+       & !exists x: EntryId do flush[e].awaited[x] end then
       flush[e].phase := REQUESTED;
       flush[e].host_open := true;
       if flush[e].fallback then
@@ -854,36 +947,38 @@ begin
     end;
   end;
 
-  -- Advance the pipeline unless the decision stage stalled
-  if decided then
-    undefine decision_stage;
-    decision_stage.full := false;
-    if choice_stage.full then
-      decision_stage := choice_stage;
-    end;
-    undefine choice_stage;
-    choice_stage.full := false;
+  -- Capture the read in odd cycles, and read the next request if the compare will be free
+  -- The decision stage empties only in odd cycles, so its state now holds through the next cycle.
+  if odd_cycle then
+    assert !(choice_stage.full & capture_stage.full) "two lookups between the read and the compare";
     if capture_stage.full then
       choice_stage := capture_stage;
-      if choice_stage.item.kind = FRAME_ITEM then
-        choice_stage.item.path := choose_path(frame[choice_stage.item.frame].dest,
-                                              port_of(choice_stage.item.frame));
-      else
-        choice_stage.item.live := token_live(choice_stage.item.op);
-      end;
     end;
     undefine capture_stage;
     capture_stage.full := false;
+    if request_count > 0 & (!choice_stage.full | !decision_stage.full) then
+      read_stage.full := true;
+      read_stage.item := request[0];
+      request_pop();
+    end;
+  else
+    -- Compare in even cycles once the decision before has been made
+    if choice_stage.full & !decision_stage.full then
+      decision_stage := choice_stage;
+      if decision_stage.item.kind = FRAME_ITEM then
+        decision_stage.item.path := choose_path(frame[decision_stage.item.frame].dest,
+                                                port_of(decision_stage.item.frame));
+      else
+        decision_stage.item.live := token_live(decision_stage.item.op);
+      end;
+      undefine choice_stage;
+      choice_stage.full := false;
+    end;
     if read_stage.full then
       capture_stage := read_stage;
     end;
     undefine read_stage;
     read_stage.full := false;
-    if odd_cycle & request_count > 0 then
-      read_stage.full := true;
-      read_stage.item := request[0];
-      request_pop();
-    end;
   end;
 
   -- Replay a parked install, or take the host's next table write
@@ -981,6 +1076,11 @@ ruleset m_valid: boolean; m_new: boolean; k_valid: boolean; k_new: boolean do
       fifo[u].count := 0;
       undefine fifo[u].items;
     end;
+    staging := false;
+    undefine staged;
+    for u: Uplink do
+      staged[u].full := false;
+    end;
     for q: ProcessorId do
       processor[q].count := 0;
       undefine processor[q].frames;
@@ -1031,14 +1131,18 @@ invariant "frames held under an owned entry come from its port"
     end
   end;
 
-invariant "frames to K from one port held under one key only"
-  !exists e1: EntryId do exists e2: EntryId do exists q: Port do
-    e1 != e2 & flush[e1].valid & flush[e2].valid
-    & (exists i: FrameId do i < flush[e1].queue.count & frame[flush[e1].queue.frames[i]].dest = DEST_K
-                            & port_of(flush[e1].queue.frames[i]) = q end)
-    & (exists i: FrameId do i < flush[e2].queue.count & frame[flush[e2].queue.frames[i]].dest = DEST_K
-                            & port_of(flush[e2].queue.frames[i]) = q end)
-  end end end;
+-- Checked only with the rule, so that without it the search goes on to the frames' order
+invariant "a port's later frame to K under another entry waits for the earlier frame's entry"
+  OTHER_KIND_WAIT -> forall e1: EntryId do forall e2: EntryId do
+    (e1 != e2 & flush[e1].valid & flush[e2].valid
+     & exists i: FrameId do exists j: FrameId do
+         i < flush[e1].queue.count & j < flush[e2].queue.count
+         & frame[flush[e1].queue.frames[i]].dest = DEST_K & frame[flush[e2].queue.frames[j]].dest = DEST_K
+         & port_of(flush[e1].queue.frames[i]) = port_of(flush[e2].queue.frames[j])
+         & flush[e1].queue.frames[i] < flush[e2].queue.frames[j]
+       end end)
+    -> flush[e2].awaited[e1]
+  end end;
 
 invariant "frames to M are held only under M"
   forall e: EntryId do

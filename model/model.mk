@@ -19,12 +19,14 @@ MODEL_FAULTS := \
   flush_messages.PARK_INSTALL \
   flush_messages.OWNED_VC \
   flush_messages.CONFLICT_ENTRY_HIDDEN \
+  flush_messages.OTHER_KIND_WAIT \
   flush_pipeline.RESOLVED_IGNORES_MAC \
   flush_pipeline.REPLACED_SHORTCUT_BIT \
   flush_pipeline.PENDING_MAC_NOT_JOINED \
   flush_pipeline.STORE_AND_FORWARD \
   flush_pipeline.TOKEN_BYPASS \
   flush_pipeline.OWNED_VC \
+  flush_pipeline.OTHER_KIND_WAIT \
   flush_pipeline.ENTRIES
 
 # A search on several threads can meet either of two counterexamples of the markers rule or of the
@@ -35,12 +37,14 @@ expect.flush_messages.GENERATION_CHECK := left out of arrival order
 expect.flush_messages.PARK_INSTALL := left on a path after the fallback flush request|one flush entry per key for each port
 expect.flush_messages.OWNED_VC := come from its port
 expect.flush_messages.CONFLICT_ENTRY_HIDDEN := while its install was parked
+expect.flush_messages.OTHER_KIND_WAIT := left out of arrival order
 expect.flush_pipeline.RESOLVED_IGNORES_MAC := left out of arrival order
 expect.flush_pipeline.REPLACED_SHORTCUT_BIT := left out of arrival order
 expect.flush_pipeline.PENDING_MAC_NOT_JOINED := left on the shortcut of K
 expect.flush_pipeline.STORE_AND_FORWARD := left before it was complete
 expect.flush_pipeline.TOKEN_BYPASS := after the fallback flush request
 expect.flush_pipeline.OWNED_VC := come from its port
+expect.flush_pipeline.OTHER_KIND_WAIT := left out of arrival order
 expect.flush_pipeline.ENTRIES := the block can drain. violated
 
 # A table of one entry shows the deadlock that three or more entries avoid
