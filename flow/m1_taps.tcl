@@ -9,7 +9,7 @@ dict set m1_uplinks 0 tap sop {{egress[0].unit._03257_} 1}
 dict set m1_uplinks 0 tap empty {{net161141} 1}
 dict set m1_uplinks 0 tap full {{net170920} 0}
 dict set m1_uplinks 0 tap output_load {{egress[0].unit._00551_} 1}
-dict set m1_uplinks 0 tap busy {{net171425} 1}
+dict set m1_uplinks 0 tap busy {{egress[0].unit.gate._03_} 1}
 dict set m1_uplinks 0 port_buffer {_13136_}
 
 # Uplink 1

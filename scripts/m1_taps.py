@@ -191,7 +191,17 @@ def main():
         queue_pop = held_take & held_valid
         ready = values[f"sar_ready[{uplink}]"]
         output_load = (ready | ~state(egress + "sar_valid")) & mask
+        # The clock gate's enable, taken ahead of any buffer that the layout put in front of the gate: such
+        # a buffer may stand far from the gate with its wire on Metal5, and a branch on that wire's Metal4
+        # joins the new gate to the driver only through Metal5 (run r38: uplink 0's branch broke the
+        # antenna rule at sign-off, ratio 242 against 200). The buffer's input carries the same value.
         gate = netlist.instances[f"\\{egress}gate.gate"][1]["GATE"]
+        while gate in netlist.drivers:
+            driver, pin = netlist.drivers[gate]
+            cell, pins = netlist.instances[driver]
+            if not cell.startswith("sg13g2_buf_") or pin != "X":
+                break
+            gate = pins["A"]
 
         skid_places = [places[flops[egress + f"skid_count[{bit}]"][0].lstrip("\\")] for bit in (0, 1)]
         anchor = tuple(sum(point[axis] for point in skid_places) / 2 for axis in (0, 1))
