@@ -6,19 +6,25 @@ clock, one reset, 810 signal pins on its four edges and its supply on TopMetal1 
 from its LEF abstract, time it at the top with its Liberty model, and reach its supply from
 TopMetal2. The block uses Metal1 to TopMetal1, and TopMetal2 belongs to the top.
 
-This guide describes release 1.1, commit 5cc3354. Its figures are of the layouts of both revisions
-in run r27, which the release run r28 rebuilt byte for byte from a clean checkout of the release and
-signed off (SIGNOFF PASS under ``--release``), and of the views that ``make handoff`` built from that
-checkout. ``make guide-figures`` reads them from the views, the final DEFs, the own clock reports and
-the sign-off reports (``scripts/guide_figures.py``). See `Revisions`_ for the ECO revision, and
-`Changes from release 1.0`_ for what differs from release 1.0 (commit a692688), whose views must not
-be mixed with release 1.1's.
+This guide describes release 1.3, which is in work on main. Its three revisions are laid out again
+on a new base layout from the RTL with the ordering mends (run r38). All three are signed off with
+``--record``. The release run from a clean checkout, which makes the release, has not been made.
+`Release 1.3 base revision`_, `Release 1.3 ECO revision`_ and `Release 1.3 metal revision`_ give
+their figures and what changed at the top since release 1.2. ``make guide-figures`` reads the
+figures from the views, the final DEFs, the own clock reports and the sign-off reports
+(``scripts/guide_figures.py``).
 
-Release 1.1 holds three ordering faults that release 1.2 mends (Shortcut engine interface, sections
-Flush entries and Fallback flush). Release 1.2 lays the block out again with the mends, on the same
-outline, and is not yet made, because its ECO revision does not yet close. Its base and metal
-layouts (run r33) differ from release 1.1's in every layer. `Release 1.2 base revision`_ gives the
-figures of its base revision's views. The other sections keep release 1.1's figures.
+The other sections are kept as the record of the earlier releases. The sections from `Placing the
+block`_ to `Spare cells`_ give the figures of release 1.1 (commit 5cc3354), whose two revisions were
+laid out in run r27 and which the release run r28 rebuilt byte for byte from a clean checkout and
+signed off under ``--release``. Only `Metal revision`_ differs, with the metal revision's first
+layout, on release 1.1's base (run r32). `Release 1.2 base revision`_ and `Release 1.2 ECO
+revision`_ give the figures of release 1.2 (commit 50162dc, release run r36), and `Changes from
+release 1.0`_ what release 1.1 changed. Release 1.1 holds three ordering faults that release 1.2 mends (Shortcut engine interface,
+sections Flush entries and Fallback flush), and release 1.2 holds faults of the port-owned flush
+entries and of the order across two keys that release 1.3 mends (sections Flush entries and Order
+and flush). The views of each release replace those of the release before as a whole, and must not
+be mixed with them.
 
 Views
 -----
@@ -501,6 +507,137 @@ output of ``ctrl_out_data[12]``, 0.072 ns later. Sign-off read 0.117 ns of setup
 model's layout session read 0.084 ns, so the slow model is 0.033 ns pessimistic. The ECO model's
 inputs and outputs without arcs to ``clk_core`` are the base's (the scan inputs, and the tied
 descriptor bits). The hand-off check passed on the views.
+
+Release 1.3 base revision
+-------------------------
+
+Release 1.3's base revision is laid out again from the RTL with the ordering mends (run r38, the
+layout of commit 98f4fc6) and is signed off with ``--record`` (SIGNOFF PASS, 29 checks, setup
++0.178 ns, hold +0.080 ns). The release run from a clean checkout has not been made. Its views are
+built by ``make handoff`` (``make handoff-base``) from main, and the hand-off check passed on them.
+They replace release 1.2's views as a whole, and must not be mixed with them.
+
+The outline (2,935.04 x 1,841.96 um, ``FOREIGN shortcut_engine 0.080 1.340``), the 810 signal pins
+with their edges, layers and shapes, and the ``VDD`` and ``VSS`` straps of `Supply`_ with their 40
+and 44 pin shapes are those of release 1.2. The pins were placed anew along their edges, so the
+``mac_*``, ``sar_*``, ``rst_core_n``, ``scan_mode`` and ``scan_out`` pins lie elsewhere, and you must
+route the top to the new abstract. The ``ctrl_*`` pins, ``clk_core``, ``scan_en`` and the
+``scan_in`` pins lie where they did. The figures read from the views do not give the SRAM places,
+which the abstract hides under its Metal1 to Metal5 blockage. The table gives the figures that
+differ, read by ``make guide-figures`` from those views, the final DEF, the own clock report and
+the sign-off report of that layout.
+
+==============================  ===========================================  ======================================
+Item                            Release 1.3 base (run r38)                   Release 1.2 base (run r33)
+==============================  ===========================================  ======================================
+``mac_*`` pins                  y from 564.0 to 1,077.2 um, 72 pins up to    y from 830.3 to 1,338.5 um
+                                669.8 um and 216 from 691.7 um
+``sar_*`` pins                  y from 65.0 to 1,414.9 um                    y from 51.6 to 1,492.2 um
+``rst_core_n``, ``scan_out``    x = 672.4 um, x from 602.3 to 623.4 um       x = 580.2 um, x from 891.3 to 907.6 um
+Clock insertion, slow           2.340 ns latest, skew 0.306 ns               2.533 ns latest, skew 0.272 ns
+Clock insertion, fast           1.064 ns latest, skew 0.172 ns               1.148 ns latest, skew 0.144 ns
+Model clock tree path, slow     1.540 to 2.232 ns                            1.755 to 2.416 ns
+Minimum period, slow model      6.066 ns                                     6.121 ns
+Setup slack by sign-off         +0.178 ns                                    +0.139 ns
+MAC inputs, slow setup, hold    -1.153 to 0.910 ns, 0.879 to 1.545 ns        -1.300 to 0.379 ns, 1.221 to 1.721 ns
+SAR outputs, slow               2.584 to 3.663 ns clock to output            2.798 to 3.514 ns
+``ctrl_in_*``, slow setup/hold  -0.638 to 0.672 ns, -0.166 to 1.046 ns       -1.232 to 0.505 ns, 0.959 to 1.645 ns
+``ctrl_out_*``, slow            3.676 to 4.645 ns clock to output            3.520 to 4.459 ns
+Power, static drop              232.8 mW, 0.175% on ``VDD``, 0.128% on       227.7 mW, 0.251% on ``VDD``, 0.144% on
+                                ``VSS``                                      ``VSS``
+Scan chains                     16 chains of 1,434 or 1,435 flip-flops       1,392 or 1,393 flip-flops
+Spare cells                     140 groups, 2,800 cells, 280 flip-flops      140 groups, 2,800 cells, 280 flip-flops
+==============================  ===========================================  ======================================
+
+``scan_mode`` lies beside ``rst_core_n``, at x = 670.5 um. The ``sar_*`` pins form two groups, 387
+pins up to y = 1,135.2 um and 29 pins from y = 1,243.5 um. The second group holds ``sar_descriptor``
+bits 0, 2 to 7, 12, 14 to 18, 21 to 33 and 96, and ``sar_data[45]`` and ``sar_data[47]``. Sign-off read 0.178 ns of setup slack where the slow model's layout
+session read 0.164 ns, so the slow model is 0.014 ns pessimistic. Sign-off's clock check reads
+0.296 ns of skew and a mean arrival of 2.060 ns at the registers at the slow corner. The port arcs
+are at the points of `Timing model`_. Note that the hold figures of the control inputs now start
+below zero at the slow corner. The written constraints give the port budgets' reference as
+``control.parser.response_generation[1]$_DFF_PP0_/CLK``.
+
+The block's function changes at the flush requests only (Shortcut engine interface, sections Order
+and flush, Release and Host duties). A port's frames to an IPv4 destination can be held under the
+destination's entry and under their DMAC's, so a ``FLUSH_REQUEST`` now also waits until the entries
+of the other key kind that were in use at its entry's allocation or re-arm are released, and until
+the frames that they released have been transferred at their SAR ports. A request can therefore
+wait for your answers to requests sent before it. You must answer every request with its entry and
+generation, also while you wait to answer others, and must not make an answer wait for a request
+that has not been sent yet, because with the timeout off neither would ever come. ``ID`` reads
+0x5CE0_0001 in the base and ECO revisions and 0x5CE0_0002 in the metal revision, as in release 1.2.
+
+Release 1.3 ECO revision
+------------------------
+
+Release 1.3's ECO revision has the function of release 1.2's, the hold limit in ``ORDER_CONFIG``
+bits 13:8 (`Revisions`_). It is made on release 1.3's base layout by the ECO script, which takes the
+ECO as a patch of the base's own netlist as in release 1.2 (run r38, the layout of commit bdcdd72),
+and is signed off with ``--record`` (SIGNOFF PASS, 30 checks, setup +0.090 ns, hold +0.080 ns, 90
+cells moved or resized against the limit of 300). Its views, built by ``make handoff``
+(``make handoff-eco``) from main and checked, replace release 1.2's ECO views as a whole, and must
+not be mixed with them or with the base revision's. The table gives the figures read by ``make
+guide-figures`` from those views, the final DEFs, the own clock reports and the sign-off reports of
+both revisions, against release 1.2's ECO revision.
+
+==============================  ================================  ==========================  ================================
+Item                            Release 1.3 ECO (run r38)         Release 1.3 base (run r38)  Release 1.2 ECO (run r35)
+==============================  ================================  ==========================  ================================
+Changed instances               622 added, 0 removed, 12          none                        617 added, 0 removed, 13
+                                resized, 78 moved                                             resized, 91 moved
+Pins, supply shapes, SRAMs      the base's, 0 of 3,768 clock      the flow's layout           the base's, 0 of 3,808 clock
+                                tree cells changed                                            tree cells changed
+Flip-flops on the scan chains   22,963, the six new ones on       22,957, 1,434 or 1,435 per  22,285, 1,392 or 1,393 per
+                                existing clock leaves, 1,435 or   chain                       chain
+                                1,436 per chain
+Clock insertion, slow           2.340 ns latest, skew 0.303 ns    2.340 ns, skew 0.306 ns     2.546 ns latest, skew 0.281 ns
+Clock insertion, fast           1.064 ns latest, skew 0.171 ns    1.064 ns, skew 0.172 ns     1.155 ns latest, skew 0.150 ns
+Minimum period, slow model      6.127 ns                          6.066 ns                    6.146 ns
+Setup slack by sign-off         +0.090 ns                         +0.178 ns                   +0.117 ns
+Power, static drop              232.9 mW, 0.175% on ``VDD``,      232.8 mW, the same drop     227.8 mW, 0.251% on ``VDD``,
+                                0.128% on ``VSS``                                             0.144% on ``VSS``
+Sign-off                        SIGNOFF PASS                      SIGNOFF PASS                SIGNOFF PASS
+Views                           ``build/shortcut_engine_eco/      ``build/shortcut_engine/    built on commit 78060fc
+                                handoff/``                        handoff/``
+==============================  ================================  ==========================  ================================
+
+The ECO's six flip-flops join existing scan chains, so chains 0 and 10 are two flip-flops longer and
+chains 5 and 6 one longer than the base's. At the slow corner and the points of `Timing model`_,
+none of the 1,106 port arcs of the ECO revision's model lies more than 0.08 ns from the base
+revision's. The largest change is the clock to output of ``ctrl_out_data[26]``, 0.028 ns later.
+Sign-off read 0.090 ns of setup slack where the slow model's layout session read 0.103 ns, so the
+slow model is 0.013 ns optimistic. Allow 6.140 ns where it states 6.127 ns. The ECO model's inputs
+and outputs without arcs to ``clk_core`` are the base's (the scan inputs, and the tied descriptor
+bits). Its written constraints give the port budgets' reference as
+``egress[1].unit.stored[336]$_DFFE_PP0P_/CLK``.
+
+Release 1.3 metal revision
+--------------------------
+
+Release 1.3's metal revision, ``shortcut_engine_m1``, has the function of `Metal revision`_: bit 0 of
+each uplink's ``sar_descriptor`` flags the sop word of a frame that leaves from the hold buffer, and
+``ID`` reads 0x5CE0_0002. It is release 1.3's base layout changed in the metal and via layers alone,
+on the base's spare cells (run r38, the layout of commit bdcdd72). The nets that it taps in the base
+are listed in ``flow/m1_taps.tcl``, which is written from release 1.3's base netlist and DEF. Its
+views, built by ``make handoff`` (``make handoff-m1``) into ``build/shortcut_engine_m1/handoff/``
+from main, passed the hand-off check. In their models the four bit-0 pins have clock-to-output arcs,
+and only the four bit-1 pins are tied and have none. They replace release 1.2's metal revision views as a whole, and must not be mixed
+with them or with the other revisions' views. Their port arcs are not read into this guide, since
+``make guide-figures`` stops on the metal revision, whose descriptor bits have arcs that the base
+lacks. It is signed off with ``--record`` (SIGNOFF PASS, 31 checks).
+
+==============================  ==================================================================
+Item                            Release 1.3 metal revision (run r38)
+==============================  ==================================================================
+Changed wiring                  144 nets routed whole and 40 branches, on Metal1 to Metal4
+Setup by the layout tool        met, worst slack +0.08 ns (``spare_29_flop_0/D``)
+Hold by the layout tool         met, worst slack +0.079 ns
+Sign-off                        SIGNOFF PASS, 31 checks: setup +0.104 ns, hold +0.080 ns,
+                                232.8 mW, IR drop 0.175%; frozen found no change in the base layers,
+                                in the pins, outline and clock tree, or in Via4 and above
+Views                           ``build/shortcut_engine_m1/handoff/``
+==============================  ==================================================================
 
 Changes from release 1.0
 ------------------------
