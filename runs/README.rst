@@ -55,6 +55,14 @@ r37    8625627    ECO, final       +0.11       0.00         +0.09      n/a      
 r37    71b3e1d    record, ECO      +0.12 s/o   0.00 s/o     +0.09 s/o  n/a       0 s/o      4.04         ECO 30 checks SIGNOFF PASS, recorded
 r37    ce6e775    final, m1        +0.02       0.00         +0.09      n/a       0          n/a          metal revision on the relaid base, 104 spares
 r37    71b3e1d    record, m1       +0.10 s/o   0.00 s/o     +0.09 s/o  n/a       0 s/o      n/a          m1 31 checks SIGNOFF PASS, recorded
+r38    4c2a767    final, base      +0.07       0.00         +0.07      1727      0          4.15         two-key wait; ECO on it misses by 0.40
+r38    5ff0de0    final, base      +0.13       0.00         +0.08      2828      0          4.10         ECO reserve, padding, SRAM tiling; ECO +0.10
+r38    98f4fc6    final, base      +0.16       0.00         +0.08      1508      0          4.10         metal revision reserve; the layout kept
+r38    98f4fc6    record, base     +0.18 s/o   0.00 s/o     +0.08 s/o  1508      0 s/o      4.10         base 29 checks SIGNOFF PASS, recorded
+r38    98f4fc6    ECO, final       +0.10       0.00         +0.08      n/a       0          4.12         ECO on the kept base, 90 moved or resized
+r38    35c0822    record, ECO      +0.09 s/o   0.00 s/o     +0.08 s/o  n/a       0 s/o      4.12         ECO 30 checks SIGNOFF PASS, recorded
+r38    f1048fe    final, m1        +0.08       0.00         +0.08      n/a       0          n/a          branch pins on tracks; antenna fails at s/o
+r38    bdcdd72    record, m1       +0.10 s/o   0.00 s/o     +0.08 s/o  n/a       0 s/o      n/a          enable tapped ahead of buffers; 31 PASS
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 Runs r29 and r30 were made on commits of a session that did not land (b38d7ff, b69b458); their files
@@ -65,7 +73,10 @@ counts the detailed router's violations.
 
 ``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (``make signoff
 SIGNOFF_FLAGS=--record``), and its check ``record`` then holds later runs to within 2% of it. The
-committed file holds run r37's rows of the three revisions (the layouts of release 1.3, in work),
-each written by ``signoff run CONFIGURATION --record`` alone. Release 1.2's rows, of runs r33 and
+committed file holds run r38's rows of the three revisions (the layouts of release 1.3, in work). The
+metal revision's were written by its whole ``signoff run CONFIGURATION --record``; the base's and
+the ECO's whole record runs passed, but their rows were lost before they were committed, and runs of
+the checks that measure the figures (``--only`` with ``--record``) wrote them again, the same figures.
+Run r37's rows stand in the file at commit b12e4e5. Release 1.2's rows, of runs r33 and
 r35, stand in the file at commit 50162dc, release 1.1's ECO rows, of run r27, at commit 5cc3354, and
 release 1.0's, of runs r18 and r22, at commit a692688.
