@@ -185,7 +185,8 @@ the floorplan check, the spares, and loop reserves of 1.866 ns (base) and 1.778 
 ``make handoff-test`` failed on its damaged views. ``make base-layout`` holds the base to
 ``runs/base-layout-1.3.sha256``, ``make gds-layers`` passed, and ``make doc-picture`` drew the
 README's picture. The bench passes 14 of 14 runs, also with 10 header processors; the ECO's and metal
-revision's 14 of 14.
+revision's 14 of 14. A run of ``.ci/run`` on a clean clone of 05238e2 with an empty HOME passed in
+14.9 minutes at 8 threads, beside the extra DRC run of the base.
 
 Found and not mended
 --------------------
