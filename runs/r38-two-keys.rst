@@ -201,6 +201,8 @@ Not run or not met
 ------------------
 
 - The release run from a clean checkout, which makes release 1.3.
-- The kit's extra DRC rules on the ECO and metal revisions' layouts; a run on the base's layout started beside the checks above and had not ended when this record was written.
+- The kit's extra DRC rules on the ECO and metal revisions' layouts. On the base's layout they passed
+  (``signoff run`` on a build-folder copy of its configuration with ``extra_rules = true``, ``--only
+  drc -j 3``): 862 rules, 0 markers, in 82 minutes beside the other runs.
 - The integration guide's port arcs of the metal revision, which ``scripts/guide_figures.py`` does
   not read.

@@ -68,7 +68,7 @@ mm2); the floorplan lays it at 6,073 sites by 482 rows whatever the netlist's ar
 | Equivalence | final netlist equal to the RTL | proved in functional mode with the scan outputs left out (equivalence checker, 28 s), failing on an inverted output as it must; sign-off's equiv and rtl passed, rtl with all 22,677 registers | r38, 98f4fc6 |
 | Router DRC, antennas | none | 0 violations, 0 antenna violations; first global routing overflow 1,508 tracks on 1,213 gcell edges | r38, 98f4fc6 |
 | DRC, LVS by sign-off | none | 0 violations, LVS clean (SRAMs as the kit's black boxes, density not checked) | r38, 98f4fc6 |
-| The kit's extra DRC rules | run once on each revision's final layout | not run on run r38's layouts (Open); passed on run r37's base and ECO layouts, 862 rules, 0 markers each | r37, 595f4c3 |
+| The kit's extra DRC rules | run once on each revision's final layout | passed on run r38's base layout, 862 rules, 0 markers (82 minutes at `-j 3`, beside other runs); not run on its ECO and metal layouts (Open) | r38, 98f4fc6 |
 | Static IR drop | at most 3% per rail | 0.175% VDD (2.10 mV), 0.128% VSS (1.53 mV) | r38, 98f4fc6 |
 | Power | reported | 232.8 mW at the workload | r38, 98f4fc6 |
 | Bench | every run passes | 12 of 12 runs in sign-off's list pass; `tb/run.sh` runs 14, all pass, also with 10 header processors | r38, 98f4fc6 |
@@ -139,8 +139,8 @@ short by a reserve, and the readback gates were packed at the reply select (run 
 - **The header processor rate**: a new frame every 9 cycles and at most 0.5 frames a cycle at any
   processor count, against the requirement's 8 cycles and one frame a cycle at 8 processors (targets
   table).
-- The kit's extra DRC rules have not run on run r38's layouts. Each takes about 86 minutes and 15 GB
-  at `-j 3`, and no time was left beside the three record runs.
+- The kit's extra DRC rules have not run on run r38's ECO and metal layouts (the base's passed). Each
+  takes about 85 minutes and 15 GB at `-j 3`, and no time was left beside the record runs.
 - The integration guide gives run r38's base and ECO figures from their hand-off views, but not the
   metal revision's port arcs: `scripts/guide_figures.py` stops on the metal revision, whose
   descriptor bits have arcs that the base lacks.
