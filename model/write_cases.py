@@ -1485,11 +1485,85 @@ def control_probes(case, start):
     case.expectations.append(("re-armed releases of entry 10", lambda: sum(1 for release in watch.releases
                                                                            if release.entry == 10 and release.rearm)))
 
+    answered = set()
+
     def answer_kept(cycle):
-        for number, (entry, generation) in enumerate(sorted(kept.values())):
+        for number, (entry, generation) in enumerate(sorted(set(kept.values()) - answered)):
             host.respond_at(cycle + 3 * number, entry, generation)
+            answered.add((entry, generation))
     case.at(cycle + 800, answer_kept)
     commands.read_reg(rm.REG_STATUS, not_before=cycle + 1000)
+
+    # Answer the re-armed entry's new request, so that no entry is left in use
+    case.at(cycle + 1500, answer_kept)
+    way_one_writes(case, cycle + 1600, used)
+
+
+# Evict the live shortcut in way 1 of an index, by an invalidate and by an install of another destination,
+# while way 0 of that index holds another live destination, and install way 1's destination again over
+# itself. Each eviction's fallback request names way 1's destination; the install over itself evicts none.
+def way_one_writes(case, start, used):
+    commands = case.commands
+    number = 0x900
+    while rm.table_index(destination_address(number).to_bytes(4, "big")) in used:
+        number += 1
+    index = rm.table_index(destination_address(number).to_bytes(4, "big"))
+    keys = [destination_address(number)]
+    while len(keys) < 3:
+        number += 1
+        if rm.table_index(destination_address(number).to_bytes(4, "big")) == index:
+            keys.append(destination_address(number))
+    j, k, l = keys
+    dmac = station(0x9E0)
+
+    def writes(cycle):
+        commands.install_shortcut(j, SHORTCUT_VC_BASE + 0, way=0)
+        commands.install_shortcut(k, SHORTCUT_VC_BASE + 1, way=1)
+        commands.invalidate_shortcut(k, way=1, not_before=start + 300)
+        commands.install_shortcut(k, SHORTCUT_VC_BASE + 1, way=1, not_before=start + 500)
+        commands.install_shortcut(l, SHORTCUT_VC_BASE + 2, way=1, not_before=start + 700)
+        commands.install_shortcut(l, SHORTCUT_VC_BASE + 3, way=1, not_before=start + 900)
+        commands.read_reg(rm.REG_FLUSH_REQUESTS, not_before=start + 1100)
+        commands.read_reg(rm.REG_STATUS, not_before=start + 1100)
+    case.at(start, writes)
+    for offset in (100, 320, 920):
+        case.frame(0, dmac, 64, destination=j, not_before=start + offset)
+    for offset in (100, 310, 560, 720):
+        case.frame(1, dmac, 64, destination=k, not_before=start + offset)
+    for offset in (720, 920):
+        case.frame(2, dmac, 64, destination=l, not_before=start + offset)
+    watch = WayOneWatch(case, index)
+    case.expectations.append(("way 1 evictions while way 0 holds another live destination",
+                              lambda: watch.evictions))
+    case.expectations.append(("way 1 installs over themselves while way 0 holds another live destination",
+                              lambda: watch.over_itself))
+    case.cycles = max(case.cycles, start + 1400)
+
+
+# Count the shortcut table writes into way 1 of an index over a live entry while way 0 holds another live
+# destination
+class WayOneWatch:
+    def __init__(self, case, index):
+        self.evictions = 0
+        self.over_itself = 0
+        lookup = case.model.lookup
+        compare_token = lookup.compare_token
+
+        def observe(token, s):
+            words = token.words
+            install = token.opcode == rm.OP_INSTALL_SHORTCUT
+            invalidate = token.opcode == rm.OP_INVALIDATE and (words[1] >> 16) & 1
+            if (install or invalidate) and words[1] & 0xFF == index and (words[1] >> 8) & 1:
+                old = lookup.shortcut[1][index]
+                other = lookup.shortcut[0][index]
+                if (old is not None and old.resolved and other is not None and other.resolved and
+                        other.destination != old.destination):
+                    if install and words[2] == old.destination:
+                        self.over_itself += 1
+                    else:
+                        self.evictions += 1
+            return compare_token(token, s)
+        lookup.compare_token = observe
 
 
 def case_control():
@@ -1869,7 +1943,46 @@ def case_errors():
     for address in (rm.REG_ERROR_FRAMES, rm.REG_FRAMES_IN + 8):
         commands.read_reg(address, not_before=3450)
     case.expectations.append(("resets with an error frame's count in flight", lambda: watch.resets))
+
+    # After the clear, cut a one-word frame on every port at once by the next frame's sop. The ports wait
+    # in turn for a header processor, so the cutting sop waits behind the first word in the second skid
+    # word of each port that is not granted at once, and keeps its mark when it moves to the head. The
+    # frames are queued after the reset, which empties the sources.
+    def cut_everywhere(line):
+        for port in range(rm.PORTS):
+            open_frame = case.frame_words_only(port, station(0x38 + port), 64)
+            cut = open_frame.sent
+            cut.data = cut.data[:8]
+            following = case.frame_words_only(port, station(0x3C + port), 64)
+            following.sent.error = 0
+            case.sources[port].add(open_frame[:1], cut, line)
+            case.sources[port].add(following, following.sent, line)
+        for address in (rm.REG_ERROR_FRAMES, rm.REG_FRAMES_IN, rm.REG_FRAMES_IN + 4, rm.REG_FRAMES_IN + 8,
+                        rm.REG_FRAMES_IN + 12):
+            commands.read_reg(address, not_before=line + 100)
+    case.at(4000, cut_everywhere)
+    skid = SkidAbortWatch(case)
+    case.expectations.append(("cut marks moved from the second skid word to the head", lambda: skid.count))
+    case.cycles = max(case.cycles, 4400)
     return case
+
+
+# Count the head pops that move a word with the cut mark from the second skid word to the head
+class SkidAbortWatch:
+    def __init__(self, case):
+        self.count = 0
+        for unit in case.model.ingress:
+            self.watch(unit)
+
+    def watch(self, unit):
+        step = unit.step
+
+        def observe(s, inputs):
+            queue = unit.queue
+            if s.head_pop[unit.port] and len(queue) == 2 and not queue[0].abort and queue[1].abort:
+                self.count += 1
+            step(s, inputs)
+        unit.step = observe
 
 
 # Reset for 4 lines from the line in which an error frame's count pulse has passed the event register
