@@ -21,9 +21,10 @@ include tools/m1.mk
 
 all: place
 
-# Lock, design, bench, coverage and mutants as the sign-off command judges them
+# Lock, design, bench, coverage, mutants and the planted faults of tests/faults as the sign-off command
+# judges them
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/function
 
 lock:
 	signoff lock

@@ -1404,6 +1404,13 @@ The sign-off command takes at most twelve runs, so its list leaves out the reset
 whose stimulus and expected outputs the run from random contents repeats, and the smoke run, whose
 switches, group and unknown frames and register reads the flush, control and paths runs also make.
 
+The control run also evicts a live shortcut from way 1 of an index while way 0 holds another live
+destination, and the errors run cuts frames whose cutting sop waits in the second skid word of a
+port. Two one-line faults of the RTL that no case showed before, the overwritten key read from way 0
+for way 1 and the cut mark lost on the way from the second skid word to the head, are kept as
+patches in ``tests/faults/``. The sign-off command's ``faults`` check plants each in a copy of the
+project and requires the control or the errors run to fail, and ``make function`` runs it.
+
 The runs at 8 header processors need a separate build of the testbench, because the sign-off bench
 does not override parameters. ``tb/run.sh --processors 8`` builds it and replays each case's words
 and packets against the design's own ready signals, checked by the bench's scoreboard alone.

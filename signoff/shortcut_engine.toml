@@ -185,5 +185,14 @@ from = ["rst_core_n"]
 modes = ["func"]
 reason = "the reset is asserted asynchronously and released through the two-stage synchronizer"
 
+# Faults that the bench must catch, each at the port outputs of the run named
+[[fault]]
+patch = "tests/faults/evicted_key_way.patch"
+fails = "bench:run/test=control"
+
+[[fault]]
+patch = "tests/faults/skid_cut_mark_lost.patch"
+fails = "bench:run/test=errors"
+
 [decks]
 extra_rules = false

@@ -173,7 +173,8 @@ The test command is:
     make ci
 
 It checks that the committed bench cases, those of the base, the ECO and the metal revisions, are what the reference model writes, checks the ECO patch's limit compare on every count and limit and shows that check failing on a wrong compare, runs the sign-off
-command on lock, design, bench, coverage and mutants, synthesizes the full design and checks that the 144
+command on lock, design, bench, coverage, mutants and faults (each RTL fault of `tests/faults/` must
+fail its bench run), synthesizes the full design and checks that the 144
 held-count flip-flops survive, places it, holds the placement to the floorplan and scan targets
 (and shows both checks failing on a damaged input), runs the sign-off command's early check of the
 constraints, then builds the clock tree, routes and extracts, and fails on a router violation, an
@@ -190,7 +191,7 @@ Other targets:
 | `make bench` | every testbench run in the simulator, outside the sign-off command |
 | `make cases` | writes the bench cases again from the reference model |
 | `make model` | the two Murphi models of the flush protocol (needs the Debian package rumur; not in CI) |
-| `make function`, `make early` | the sign-off command on lock, design, bench, coverage and mutants, and its early check |
+| `make function`, `make early` | the sign-off command on lock, design, bench, coverage, mutants and the planted faults of `tests/faults/`, and its early check |
 | `make signoff` | every stage to GDS, the whole sign-off runs of the three revisions, the equivalence check and the own checks with their failing inputs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars (the two can't be combined) |
 | `make loop-report`, `loop-report-test` | the ordering loop's key-match-to-decision slack with sign-off's slow-corner parasitics (after a whole sign-off run, or `signoff run ... --only parasitics`), held to the 0.6 ns reserve and failing if any net with wires and loads lacks parasitics, and the same report failing on a 10 ns reserve and on parasitics with nets removed |
 | `make own-checks` | the project's own checks of the final layout: scan shift through every chain, no unknown control output after reset (RTL and netlist), clock insertion delay and skew at every corner, the floorplan, routing layer and scan check of the routed DEF, the spare cells (`check-spares`), and the loop report |
