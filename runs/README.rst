@@ -63,6 +63,8 @@ r38    98f4fc6    ECO, final       +0.10       0.00         +0.08      n/a      
 r38    35c0822    record, ECO      +0.09 s/o   0.00 s/o     +0.08 s/o  n/a       0 s/o      4.12         ECO 30 checks SIGNOFF PASS, recorded
 r38    f1048fe    final, m1        +0.08       0.00         +0.08      n/a       0          n/a          branch pins on tracks; antenna fails at s/o
 r38    bdcdd72    record, m1       +0.10 s/o   0.00 s/o     +0.08 s/o  n/a       0 s/o      n/a          enable tapped ahead of buffers; 31 PASS
+r39    e979741    sign-off func.   n/a         n/a          n/a        n/a       n/a        n/a          tests for two missed faults; faults 2 of 2
+r39    e979741    sign-off, whole  +0.18 s/o   0.00 s/o     +0.08 s/o  1508      0 s/o      4.10         r38's base rebuilt equal; 31 checks PASS
 =====  =========  ===============  ==========  ===========  =========  ========  =========  ===========  ==========================================
 
 Runs r29 and r30 were made on commits of a session that did not land (b38d7ff, b69b458); their files

@@ -24,7 +24,7 @@ supply straps are left out.
 | 1.0 | a692688 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r23) |
 | 1.1 | 5cc3354 | both revisions SIGNOFF PASS under `signoff run --release` from a clean checkout (run r28); carries the three ordering faults below |
 | 1.2 | 50162dc | three revisions on one new base with the ordering mends, each SIGNOFF PASS under `signoff run --release` from a clean checkout (run r36): base 29 checks, ECO revision 30 (the ECO as a patch of the base's own netlist, run r35), metal revision 32; the base's and ECO's `lock` found no lock beside that clone and passed in runs of their own on the same checkout; carries the ordering faults below |
-| 1.3, in work | main | three revisions laid out again on a new base with the ordering mends of design review rows I8 to I10 (run r38), each SIGNOFF PASS with `--record`: base 29 checks, ECO revision 30, metal revision 31; the release run from a clean checkout is not made yet |
+| 1.3, in work | main | three revisions laid out again on a new base with the ordering mends of design review rows I8 to I10 (run r38), each SIGNOFF PASS with `--record`: base 29 checks, ECO revision 30, metal revision 31; the bench cases `control` and `errors` then gained a part each for two RTL faults that had passed every test, which the base's `faults` check now plants, and the base passed again on the same layout, 31 checks (run r39); the release run from a clean checkout is not made yet |
 
 **Release 1.1 (commit 5cc3354) holds three ordering faults** that the bench case `paths` shows and
 that release 1.2 mends in the RTL of every revision (Shortcut engine interface, sections Flush
@@ -71,14 +71,15 @@ mm2); the floorplan lays it at 6,073 sites by 482 rows whatever the netlist's ar
 | The kit's extra DRC rules | run once on each revision's final layout | passed on run r38's base layout, 862 rules, 0 markers (82 minutes at `-j 3`, beside other runs); not run on its ECO and metal layouts (Open) | r38, 98f4fc6 |
 | Static IR drop | at most 3% per rail | 0.175% VDD (2.10 mV), 0.128% VSS (1.53 mV) | r38, 98f4fc6 |
 | Power | reported | 232.8 mW at the workload | r38, 98f4fc6 |
-| Bench | every run passes | 12 of 12 runs in sign-off's list pass; `tb/run.sh` runs 14, all pass, also with 10 header processors | r38, 98f4fc6 |
-| Coverage | 90% of lines and branches | 100% of lines (1,713), 99.7% of branches (778 of 780) | r38, 98f4fc6 |
-| Mutants | 85% of 30, 70% of 20 in control | 87% of 30 (26), 95% of 20 in control | r38, 98f4fc6 |
+| Bench | every run passes | 12 of 12 runs in sign-off's list pass, also on the synthesized and final netlists (gatesim 24 of 24); `tb/run.sh` runs 14, all pass, also with 10 header processors | r39, e979741 |
+| Coverage | 90% of lines and branches | 100% of lines (1,713), 99.7% of branches (778 of 780) | r39, e979741 |
+| Mutants | 85% of 30, 70% of 20 in control | 87% of 30 (26), 95% of 20 in control | r39, e979741 |
+| Planted faults | each fault of `tests/faults/` fails its bench run | 2 of 2 (sign-off's `faults`): the shortcut key read from the wrong way fails `control`, the lost cut mark `errors` | r39, e979741 |
 | Scan shift | every chain shifts at 50 MHz | 16 chains of 1,434 to 1,435 flip-flops, spare flip-flops included, 0 wrong bits | r38, 98f4fc6 |
 | Known control outputs | none unknown after reset | none unknown, RTL and final netlist | r38, 98f4fc6 |
 | Spare cells | about 1 to 2% of the cells | 140 groups, 2,800 cells (1.94% of the placed cells); `make check-spares` passes | r38, 98f4fc6 |
 | Hand-off views | built and checked from the released checkout | `make handoff` built the views of run r38's three revisions and the check passed on each; `make handoff-test` failed on its damaged views as it must; the integration guide gives the base's and ECO's figures from them (`make guide-figures`), not the metal revision's (Open) | r38, bdcdd72 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` | r38, 98f4fc6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `record` and `faults`, on run r38's layout rebuilt byte-equal; run r38's record run passed 29 | r39, e979741 |
 | Release | `signoff run --release`, nothing open | release 1.3 not made (Open); release 1.2: base SIGNOFF PASS, 29 checks, ECO 30, metal revision 32, from a clean clone with an empty build folder and HOME, 2 h 41 min; own checks and `make handoff` passed in the same checkout | r36, 50162dc |
 
 The records of the runs are in `runs/`, and `runs/signoff.csv` holds run r38's figures of the three
@@ -103,7 +104,7 @@ record.
 | Frozen base | base layers, pins, outline and clock tree as the base's final DEF; Via4 and above unchanged | sign-off's frozen passed with 0 changes in each; no cell added, moved, removed or resized | r38, bdcdd72 |
 | Equivalence | final netlist equal to the patched RTL | proved by the equivalence checker (1,117 s at 8 threads beside other runs), which fails on an inverted output; sign-off's equiv and rtl passed | r38, bdcdd72 |
 | LVS, DRC, IR drop, power | as the base | passed; IR drop 0.175% (2.10 mV), 232.8 mW | r38, bdcdd72 |
-| Function | bench, coverage, mutants, faults | bench 15 of 15, lines 100% (1,727), branches 99.7% (789 of 791), mutants 87% and 95%, faults 3 of 3 | r38, bdcdd72 |
+| Function | bench, coverage, mutants, faults | bench 15 of 15, gatesim 24 of 24, lines 100% (1,727), branches 99.7% (789 of 791), mutants 87% and 95%, faults 3 of 3, on the cases of run r39 | r39, e979741 |
 | Masks | the layers the change uses | Metal1 to Metal4 and Via1 to Via3 (`make gds-layers`; no base layer differs), and the check failed on a copy with one cell moved | r38, bdcdd72 |
 | Spare cells | used by rule, the rest as placed | 101 spares in 17 groups, 144 nets routed whole and 40 branches on Metal1 to Metal4, in three rounds; the taps of `flow/m1_taps.tcl` are the base's (`make m1-taps-check`) | r38, bdcdd72 |
 | Own checks | as the base's, with the used spares | all passed, and each test failed on its damaged input; scan shift over 16 chains of 1,434 to 1,435 flip-flops, the used spares included; loop reserve 1.866 ns | r38, bdcdd72 |
@@ -118,7 +119,7 @@ record.
 | Frozen base | pins, outline and clock tree as the base's final DEF, six new clock sinks | sign-off's frozen passed, 4 of 4 | r38, 35c0822 |
 | Equivalence | final netlist equal to the patched RTL | proved by the equivalence checker (26 s), which fails on an inverted output; sign-off's equiv and rtl passed | r38, 35c0822 |
 | LVS, DRC, IR drop, power | as the base | passed; IR drop 0.175% (2.10 mV), 232.9 mW | r38, 35c0822 |
-| Function | bench, coverage, mutants | bench 15 of 15; lines 100% (1,718), branches 99.7% (778 of 780); mutants 87% of 30 (26), 95% of 20 in control | r38, 35c0822 |
+| Function | bench, coverage, mutants | bench 15 of 15, gatesim 24 of 24; lines 100% (1,718), branches 99.7% (778 of 780); mutants 87% of 30 (26), 95% of 20 in control, on the cases of run r39 | r39, e979741 |
 | Own checks | scan shift, known outputs, clock, floorplan, spares, loop, each failing on its damaged input | all passed, and each test failed on its damaged input; scan shift over 16 chains of 1,435 to 1,436 flip-flops; loop reserve 1.778 ns (key match to decision, also through the 934 cells between the hold limit and the decision) | r38, 35c0822 |
 | Hand-off views | built and checked | `make handoff-eco` built the views and the check passed | r38, 35c0822 |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, with `--record` | r38, 35c0822 |
@@ -136,6 +137,10 @@ short by a reserve, and the readback gates were packed at the reply select (run 
 
 - **Release 1.3**: the release run from a clean checkout (`make signoff SIGNOFF_FLAGS="--release -j
   8"`, about 2 h 45 min) of the three revisions of run r38 is not made.
+- The ECO and metal revisions' whole sign-off runs are run r38's, made before the bench cases
+  `control` and `errors` gained their parts for two RTL faults. Run r39 ran their function checks
+  and gatesim on the new cases, which passed, and applied each fault to their patched sources by
+  hand, where the same run failed; their configurations do not plant the two faults.
 - **The header processor rate**: a new frame every 9 cycles and at most 0.5 frames a cycle at any
   processor count, against the requirement's 8 cycles and one frame a cycle at 8 processors (targets
   table).
