@@ -110,3 +110,10 @@ mutants 87% of 30 and 95% of 20 in control, the same five survivors as the base.
 m1-function``: the same checks pass, lines 100% (1,727), branches 99.7% (789 of 791), mutants 87%
 and 95% with the same survivors; the metal revision's own ``faults`` passed 3 of 3 on its new cases
 (``--only faults``, 103 s).
+
+CI
+--
+
+A clean clone of e979741, run as ``.ci/run`` with an empty HOME and an empty build folder, passed in
+17.7 minutes at 8 threads, beside the metal revision's function and faults runs; its ``make
+function`` passed the faults check with the rest.

@@ -186,7 +186,7 @@ constraints, then builds the clock tree, routes and extracts, and fails on a rou
 unrouted net or a setup or hold miss, in functional or test mode, that `signoff/pending` does not
 list, and shows that route check failing on reports with negative hold in both modes. Last, it proves the final netlist
 equal to the RTL with the equivalence checker and shows that check failing on a netlist with one
-inverted output. A clean run of `.ci/run` from an empty build folder with an empty HOME took 14.9 minutes at 8 threads (commit 05238e2, beside an extra DRC run of the base). `.ci/run` installs what it needs and calls it.
+inverted output. A clean run of `.ci/run` from an empty build folder with an empty HOME took 17.7 minutes at 8 threads (commit e979741, run r39, beside the metal revision's function and faults runs). `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
