@@ -386,7 +386,11 @@ return to the bank. A bank takes one frame at a time, whole. When several header
 with frames for one bank, they take turns round-robin by processor number, beginning with the
 processor after the one served last. A processor waits for its bank from the cycle in which its
 frame's first word is ready to be written, and the bank keeps that frame until its last word, also
-while its words wait at the MAC port.
+while its words wait at the MAC port. A header processor hands over its frames one at a time, in the
+order in which it took them. The first word of a held frame is therefore ready only once the earlier
+frames of the same processor have gone to their uplinks or banks or have been discarded, and a
+forwarded frame goes to its uplink only when the order queue of that uplink reaches it. Until then,
+frames that other processors decide later can take the free cells of the bank.
 
 Flow detection
 --------------
